@@ -358,7 +358,8 @@ module tb_top;
           tb_reg_done(int'(a), int'(b), int'(status), tries);
         end
         ACT_READ: begin
-          if (16'(a) == 16'h005E) begin
+          // a sequence expectation names its slot, a plain read keeps RPT_INDEX as written
+          if (c != 0) begin
             reg_write(REG_RPT_INDEX, 32'(b), 400, status, tries);
             tb_reg_done(int'(REG_RPT_INDEX), int'(b), int'(status), tries);
           end

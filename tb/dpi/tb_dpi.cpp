@@ -683,6 +683,7 @@ void tb_time(long long now_ps) { bench->now_ps = now_ps; }
 // next action for the SV runner; steps that need no pins run here
 int tb_next_step(long long* a, long long* b, long long* c) {
     Bench& t = *bench;
+    *a = *b = *c = 0;
     while (t.next < t.plan.size()) {
         const Plan& p = t.plan[t.next++];
         t.current = &p;
@@ -727,6 +728,7 @@ int tb_next_step(long long* a, long long* b, long long* c) {
             if (w[0] == "seq") {
                 *a = REG_RPT_SEQ;
                 *b = int64_t(number(w[1]));
+                *c = 1;
                 return ACT_READ;
             }
             if (w[0] == "record") {
