@@ -224,3 +224,13 @@ latency loaded       52 frames  min  1960.0 ns  mean  9239.2 ns  max 31408.0 ns
 
 The loaded figure is six inputs into one uplink at once, a load under which
 the 4 us bound cannot hold (see the latency section of the architecture).
+
+## sequence_wrap on the card (a756f9b)
+
+The case failed one check on the card: its plain read of RPT_SEQ after
+selecting slot 3 returned slot 0's number in both the card and the model.
+The bench wrote RPT_INDEX before every read of 0x005E, which an
+`expect seq` needs, and took the slot from a stale step argument for a
+plain read. Only `expect seq` writes the index now. The case then gives
+329 passed, 0 failed, and the 32 cases of `ci.list` give 12,414 passed,
+14 failed, the 14 being the five listed misses.
