@@ -142,7 +142,12 @@ struct Case {
     }
 
     void record_word(int ptr, int word, uint64_t value, const std::string& text) {
-        expect("record " + std::to_string(ptr) + " " + std::to_string(word) + " " + hex_number(value, 9) + "   # " + text);
+        record_word(std::to_string(ptr), word, value, text);
+    }
+
+    // a record named by the frame whose ISSUE_NEW took it
+    void record_word(const std::string& ptr, int word, uint64_t value, const std::string& text) {
+        expect("record " + ptr + " " + std::to_string(word) + " " + hex_number(value, 9) + "   # " + text);
     }
 
     void write() {
@@ -213,7 +218,7 @@ void storm_with_traffic() {
     std::string p1 = c.packet(0, cid, CLIENT_B, 5001, 40, "other path, clean hit, costs 5 tokens");
     std::string r0 = c.retire(2, cid);
     std::string p2 = c.packet(0, cid, CLIENT_B, 5001, 40, "after the RETIRE: routable miss again");
-    std::string i1 = c.issue(2, cid, CLIENT_C, 5002, "record 0 reused");
+    std::string i1 = c.issue(2, cid, CLIENT_C, 5002, "any free record");
     c.expect(p0 + " forward 3");
     c.expect(i0 + " ack applied");
     c.expect(p1 + " forward 3");
@@ -223,10 +228,10 @@ void storm_with_traffic() {
     c.counter(REG_EVENT_COUNT + EV_ROUTABLE_MISS, 2, "routable misses");
     c.counter(REG_EVENT_COUNT + EV_CLEAN_HIT, 1, "clean hits");
     uint64_t fp = fingerprint(CLIENT_C, 5002);
-    c.record_word(0, 0, word0(2, 1, 0), "fresh record, count 1");
-    c.record_word(0, 1, fp >> 32, "current path C");
-    c.record_word(0, 3, 0, "no pending path from the old connection");
-    c.record_word(0, 5, word5(2048, 0, 0), "full budget");
+    c.record_word(i1, 0, word0(2, 1, 0), "fresh record, count 1");
+    c.record_word(i1, 1, fp >> 32, "current path C");
+    c.record_word(i1, 3, 0, "no pending path from the old connection");
+    c.record_word(i1, 5, word5(2048, 0, 0), "full budget");
     c.write();
 }
 

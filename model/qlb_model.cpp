@@ -1179,6 +1179,7 @@ bool Model::report_grant(ReportOp& op, uint16_t ptr) {
         in_use_[ptr] = true;
         write_record(ptr, r);
         write_words67(loc, key);
+        fates_[op.frame].record = ptr;
         send_ack(op, ST_APPLIED);
         return true;
     }

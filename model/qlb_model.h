@@ -121,6 +121,7 @@ struct FrameFate {
     Drop reason = DR_NONE;
     int ack_status = -1;       // reports: status acknowledged, -1 none
     bool fcs_failed = false;   // forwarded but ended bad
+    int record = -1;           // reports: record that an applied ISSUE_NEW took
 };
 
 struct OutFrame {

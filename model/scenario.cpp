@@ -246,7 +246,17 @@ struct Checker {
         }
         if (w[0] == "record") {
             if (w.size() < 4) return verdict(false, step, "record needs pointer, word and value");
-            uint64_t got = model.record_word(uint16_t(number(w[1])), int(number(w[2])));
+            // a record named by a frame is the one that its ISSUE_NEW took
+            int ptr;
+            if (w[1][0] == '@') {
+                int id = frame_id(w[1]);
+                if (id < 0) return verdict(false, step, "no such frame");
+                ptr = model.fates()[id].record;
+                if (ptr < 0) return verdict(false, step, "the frame took no record");
+            } else {
+                ptr = int(number(w[1]));
+            }
+            uint64_t got = model.record_word(uint16_t(ptr), int(number(w[2])));
             char text[40];
             std::snprintf(text, sizeof text, "word 0x%09llx", static_cast<unsigned long long>(got));
             return verdict(got == number(w[3]), step, text);

@@ -147,6 +147,7 @@ struct Bench {
     void match();
     bool quiet(int busy, std::string* why);
     void expect(const Plan& p);
+    int64_t record_of(const std::string& label);
     int finish();
 };
 
@@ -577,6 +578,19 @@ bool Bench::quiet(int busy, std::string* why) {
     return why->empty();
 }
 
+// the record that a frame's ISSUE_NEW took, or -1 after a failed check
+int64_t Bench::record_of(const std::string& label) {
+    const char* at = current->where.c_str();
+    auto it = labels.find(label);
+    if (it == labels.end()) {
+        check(false, "%s: no frame %s", at, label.c_str());
+        return -1;
+    }
+    int ptr = model.fates()[it->second].record;
+    if (ptr < 0) check(false, "%s: frame %s took no record", at, label.c_str());
+    return ptr;
+}
+
 // assertions of the case file, checked against the model and, where the
 // card shows the same value, against the card as well
 void Bench::expect(const Plan& p) {
@@ -732,7 +746,9 @@ int tb_next_step(long long* a, long long* b, long long* c) {
                 return ACT_READ;
             }
             if (w[0] == "record") {
-                *a = int64_t((number(w[1]) << 3) | number(w[2]));
+                int64_t ptr = w[1][0] == '@' ? t.record_of(w[1]) : int64_t(number(w[1]));
+                if (ptr < 0) continue;
+                *a = (ptr << 3) | int64_t(number(w[2]));
                 return ACT_PEEK;
             }
             t.expect(p);

@@ -234,3 +234,15 @@ The bench wrote RPT_INDEX before every read of 0x005E, which an
 plain read. Only `expect seq` writes the index now. The case then gives
 329 passed, 0 failed, and the 32 cases of `ci.list` give 12,414 passed,
 14 failed, the 14 being the five listed misses.
+
+## storm_with_traffic on the card
+
+The case named record 0 as the record its second ISSUE_NEW takes. That held
+only in the model's own order (lowest free pointer), while the card's free
+pool had prefetched records 1 to 4. The interface leaves the choice open, so
+an assertion may now name a record by the frame whose ISSUE_NEW took it
+(`expect record @f5 0 ...`), and the model and the bench both resolve it
+through the pointer that the model recorded for that report. The four record
+words the case checks are unchanged. A planted copy with one wrong word and
+one record named by a RETIRE frame fails both checks in `qlb_run` and on the
+card. The case now gives 337 passed, 0 failed on the card.
