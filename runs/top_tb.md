@@ -235,7 +235,7 @@ plain read. Only `expect seq` writes the index now. The case then gives
 329 passed, 0 failed, and the 32 cases of `ci.list` give 12,414 passed,
 14 failed, the 14 being the five listed misses.
 
-## storm_with_traffic on the card
+## storm_with_traffic on the card (8d3d60e)
 
 The case named record 0 as the record its second ISSUE_NEW takes. That held
 only in the model's own order (lowest free pointer), while the card's free
