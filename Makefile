@@ -14,7 +14,7 @@ PRIMS      := flow/ecp5_blackbox.sv
 LPF        := constraints/qlb_top.lpf
 STAGE      := python3 scripts/stage.py
 
-.PHONY: all test lint files synth pack pnr release model clean
+.PHONY: all test lint files synth units pack pnr release model clean
 
 all: test
 
@@ -34,6 +34,13 @@ lint: files
 synth: files
 	$(STAGE) $(BUILD)/synth/synth.stamp --inputs $(RTL) $(PRIMS) flow/synth.ys \
 	  --outputs $(BUILD)/synth/qlb_top.json -- yosys -q -l $(BUILD)/synth/yosys.log flow/synth.ys
+
+# Cells of each unit against the customer's estimate, from a hierarchical synthesis
+units: files
+	mkdir -p $(BUILD)/units
+	$(STAGE) $(BUILD)/units/units.stamp --inputs $(RTL) $(PRIMS) flow/synth_units.ys \
+	  --outputs $(BUILD)/units/stat.txt -- yosys -q -l $(BUILD)/units/yosys.log flow/synth_units.ys
+	python3 scripts/unit_utilization.py $(BUILD)/units/stat.txt --out $(BUILD)/units/units.md
 
 pack: synth
 	nextpnr-ecp5 $(DEVICE) --json $(BUILD)/synth/qlb_top.json --lpf $(LPF) --pack-only \

@@ -34,6 +34,7 @@ The specification is in `doc/`: start with `doc/architecture.rst`, then
 | `make test` | the CI check list, the test command that `.ci/run` calls |
 | `make lint` | Verilator and yosys read_slang on the whole design |
 | `make synth` | synth_ecp5 of the whole design, redone when its inputs' content changes |
+| `make units` | hierarchical synthesis and the cells of each unit against the customer's estimate, outside CI |
 | `make pack` | nextpnr-ecp5 pack-only for CABGA381 |
 | `make pnr SPEED=8 SEED=1` | full-size place and route, bitstream and placement picture, outside CI |
 | `make release SPEED=8` | four seeds side by side and the release summary, outside CI |
