@@ -148,20 +148,6 @@ stage of ``qlb_sync`` or ``qlb_reset_sync``.
      - ``clk_125``
      - ``g_port[*].u_tx.u_ends_sync.*``
      - 8.0 ns
-   * - TX event FIFO write pointer
-     - 6
-     - gray
-     - ``clk_125``
-     - ``clk_core``
-     - ``g_port[*].u_tx.u_events.u_wsync.*``
-     - 8.0 ns
-   * - TX event FIFO read pointer
-     - 6
-     - gray
-     - ``clk_core``
-     - ``clk_125``
-     - ``g_port[*].u_tx.u_events.u_rsync.*``
-     - 8.0 ns
    * - SRAM command FIFO write pointer
      - 1
      - gray

@@ -238,11 +238,6 @@ moves, which we bound by one destination period.
      - ``clk_core``, ``clk_125``
      - Gray counts through ``qlb_sync``
      - 6.0 ns
-   * - TX events
-     - 6
-     - ``clk_125``, ``clk_core``
-     - ``qlb_async_fifo`` (``u_events``)
-     - 6.0 ns
    * - TX reset cross-coupling
      - 12
      - both ways

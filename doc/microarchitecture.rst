@@ -76,7 +76,8 @@ Data path
 2. The parser reads one word a cycle, assembles 64-byte cells and writes them
    to the cell buffer (a frame's first cell gives its handle), and sends a
    ``desc_t`` to the arbiter once the headers are parsed. It sends a
-   ``frame_end_t`` when the frame ends, good or bad. Reports go to the report
+   ``frame_end_t`` when the frame ends, good or bad, with the bytes received
+   and, for a bad frame, its end reason. Reports go to the report
    unit and neighbour requests to the frame generator as soon as their FCS
    passes. Those never reach the cell buffer.
 3. The arbiter grants one operation a cycle. Follow-ups come first, then the
@@ -97,7 +98,8 @@ Data path
 6. Steering links a forwarded frame onto its output queue, checking the
    thresholds, or frees its cells. The output reads cells as they are written,
    rewrites the MACs, and fills the TX FIFO. A frame that turns out bad is
-   ended with ``FW_ABORT`` and the TX MAC sends an inverted FCS.
+   ended with ``FW_ABORT`` and the TX MAC sends an inverted FCS. A frame
+   known to be bad before its first word is dropped by the output unsent.
 
 Every frame whose first cell is written gets exactly one ``decision_t`` and
 one ``frame_end_t``, and max(1, ceil(length / 64)) cells. A writer's first
@@ -106,6 +108,48 @@ so frame ends never wait on the cell buffer. OUT_THRESH counts the cells an
 output holds (linked and not yet read). A generated frame that finds its
 output over the threshold is dropped as queue full, and an output port number
 of 6 or 7 is a disabled port.
+
+Counters from steering
+----------------------
+
+The TX frame, byte and abort counters of a port count what steering forwards
+to it, not what its TX MAC puts on the wire. We count there because a frame
+that is known to be bad before it starts does not reach the TX MAC, and the
+specification still counts it as an aborted TX frame. Each output sends one
+``tx_event_t`` for every frame it finishes, so a port never has more than one
+event a cycle, which is what the host counters take.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output finishes a frame by
+     - ``aborted``
+     - ``length``
+   * - sending its last word
+     - 0
+     - ``rx_length`` of the frame end, or the generated length plus 4
+   * - ending it with ``FW_ABORT``
+     - 1
+     - ``rx_length`` of the frame end
+   * - dropping it before its first word
+     - 1
+     - ``rx_length`` of the frame end
+
+A forwarded frame that ends bad counts its end reason (``reason`` of its
+``frame_end_t``) once, on whichever of its link and its frame end comes
+later. The end came first when it was on the steering end bus by the cycle
+of the link. The link then counts it on the steering drop output
+(``drop_valid``) a cycle after the verdict, and a frame refused as queue full
+counts its end reason in place of queue full. When the link came first, the
+end bus counts it on ``end_drop_valid``, which is drop input 2 of the host
+unit. Frames that the TX MAC closes itself with an inverted FCS (an underrun
+or a ``clk_125`` reset) are not counted as aborts, since steering has already
+counted them as sent.
+
+Note that the model orders a frame end against the link verdict by
+``obs_fcs_take``, which can fall a few cycles away from the end bus. A bad
+frame refused as queue full with its end inside that window can therefore
+count queue full where the model counts its end reason, or the reverse.
 
 Observed signals
 ----------------

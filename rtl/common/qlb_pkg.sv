@@ -261,11 +261,15 @@ package qlb_pkg;
   } report_result_t;
 
   // frame completion, parser to record manager and cell buffer
+  // The end reason and received length lead, so a value packed from the
+  // other four fields keeps them in place.
   typedef struct packed {
+    drop_e              reason;    // first bad-end reason, DR_NONE when good
+    logic [LEN_W-1:0]   rx_length; // bytes received with FCS, saturating at 2047
     logic [PORT_W-1:0]  port;
     logic [CELL_W-1:0]  handle;
     logic               good;      // FCS passed and length consistent
-    logic [LEN_W-1:0]   length;    // bytes written without FCS
+    logic [LEN_W-1:0]   length;    // bytes written without FCS, 64 x cells when bad
   } frame_end_t;
 
   // record words
@@ -346,10 +350,10 @@ package qlb_pkg;
     logic [LEN_W-1:0]  length;
   } gen_link_t;
 
-  // transmitted frame, TX MAC to counters
+  // frame done by an output, steering to counters
   typedef struct packed {
     logic              aborted;
-    logic [LEN_W-1:0]  length;
+    logic [LEN_W-1:0]  length;    // with FCS
   } tx_event_t;
 
   // configuration registers, register file to the core units

@@ -27,8 +27,6 @@ module qlb_core
   output logic [NUM_PORTS-1:0]  tx_valid,
   input  logic [NUM_PORTS-1:0]  tx_ready,
   output logic [35:0]           tx_data [NUM_PORTS],
-  input  logic [NUM_PORTS-1:0]  tx_event_valid,
-  input  tx_event_t             tx_event [NUM_PORTS],
 
   // register port and resets held from it
   input  logic                  qspi_sck,
@@ -301,8 +299,10 @@ module qlb_core
   gen_link_t       gen;
   logic            link_obs_valid, link_obs_queue_full;
   logic [PORT_W-1:0] link_obs_in_port;
-  logic            steer_drop_valid;
-  drop_e           steer_drop_reason;
+  logic            steer_drop_valid, end_drop_valid;
+  drop_e           steer_drop_reason, end_drop_reason;
+  logic [NUM_PORTS-1:0] tx_event_valid;
+  tx_event_t       tx_event [NUM_PORTS];
   logic [CELL_W:0] free_cells;
 
   qlb_steer u_steer (
@@ -329,6 +329,10 @@ module qlb_core
     .link_obs_queue_full (link_obs_queue_full),
     .drop_valid          (steer_drop_valid),
     .drop_reason         (steer_drop_reason),
+    .end_drop_valid      (end_drop_valid),
+    .end_drop_reason     (end_drop_reason),
+    .tx_event_valid      (tx_event_valid),
+    .tx_event            (tx_event),
     .free_cells          (free_cells)
   );
 
@@ -340,10 +344,10 @@ module qlb_core
   drop_e      drop_reason [3];
 
   assign core_ready     = !rst_core && table_ready && record_ready;
-  assign drop_valid     = {2'b00, steer_drop_valid};
+  assign drop_valid     = {end_drop_valid, 1'b0, steer_drop_valid};
   assign drop_reason[0] = steer_drop_reason;
   assign drop_reason[1] = record_drop_reason;
-  assign drop_reason[2] = DR_NONE;
+  assign drop_reason[2] = end_drop_reason;
 
   qlb_host #(.DROP_INPUTS(3)) u_host (
     .clk_mgmt            (clk_mgmt),

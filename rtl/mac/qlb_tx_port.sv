@@ -13,8 +13,6 @@ module qlb_tx_port (
   input  logic                in_valid,
   output logic                in_ready,
   input  logic [35:0]         in_data,
-  output logic                tx_event_valid,
-  output qlb_pkg::tx_event_t  tx_event,
 
   input  logic                clk_125,
   input  logic                clk_125_90,
@@ -94,8 +92,6 @@ module qlb_tx_port (
 
   /* verilator lint_off UNUSEDSIGNAL */
   logic        w_afull_unused;
-  logic        event_ready_unused;
-  logic        event_afull_unused;
   /* verilator lint_on UNUSEDSIGNAL */
 
   qlb_async_fifo #(.W(36), .AW(9)) u_fifo (
@@ -195,11 +191,7 @@ module qlb_tx_port (
 
   // A reset does not cut a frame short on the wire. The frame in flight is
   // closed with padding and the inverted FCS, then the MAC goes idle.
-  logic event_push;
-
   always_ff @(posedge clk_125) begin
-    event_push <= 1'b0;
-
     case (state)
       TX_IDLE: begin
         tx_en   <= 1'b0;
@@ -268,10 +260,8 @@ module qlb_tx_port (
         tx_byte <= bad ? crc[8*count[1:0] +: 8] : ~crc[8*count[1:0] +: 8];
         count   <= count + 1'b1;
         if (count == 4'd3) begin
-          state      <= TX_GAP;
-          count      <= '0;
-          length     <= length + 11'd4;
-          event_push <= 1'b1;
+          state <= TX_GAP;
+          count <= '0;
         end
       end
 
@@ -309,30 +299,4 @@ module qlb_tx_port (
   end
   qlb_ddr_out u_tx_ctl (.clk(clk_125), .d_rise(tx_en), .d_fall(tx_en), .pin(rgmii_tx_ctl));
   qlb_ddr_out u_txc (.clk(clk_125_90), .d_rise(1'b1), .d_fall(1'b0), .pin(rgmii_txc));
-
-  // frame events to the core
-
-  tx_event_t event_hold;
-  tx_event_t event_core;
-
-  always_comb begin
-    event_hold.aborted = bad;
-    event_hold.length  = length;
-  end
-
-  qlb_async_fifo #(.W($bits(tx_event_t)), .AW(2)) u_events (
-    .wclk   (clk_125),
-    .wrst   (fifo_rrst),
-    .w_valid(event_push),
-    .w_ready(event_ready_unused),
-    .w_data (event_hold),
-    .w_afull(event_afull_unused),
-    .rclk   (clk),
-    .rrst   (fifo_wrst),
-    .r_valid(tx_event_valid),
-    .r_ready(1'b1),
-    .r_data (event_core)
-  );
-
-  assign tx_event = event_core;
 endmodule

@@ -918,11 +918,13 @@ module qlb_parser #(
 
         END_FRAME: begin
           if (do_frame_end) begin
-            frame_end_valid  <= 1'b1;
-            frame_end.port   <= PORT_ID;
-            frame_end.handle <= handle;
-            frame_end.good   <= !frame_bad;
-            frame_end.length <= frame_bad ? {cells_count, 6'd0} : data_length;
+            frame_end_valid     <= 1'b1;
+            frame_end.port      <= PORT_ID;
+            frame_end.handle    <= handle;
+            frame_end.good      <= !frame_bad;
+            frame_end.length    <= frame_bad ? {cells_count, 6'd0} : data_length;
+            frame_end.reason    <= integrity;
+            frame_end.rx_length <= rx_bytes;
           end
           end_state <= END_OUTPUT;
         end

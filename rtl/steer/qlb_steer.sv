@@ -7,7 +7,10 @@
 // output reads a cell once the following cell or the frame end is known
 // (cut-through), a quarter at a time, rewrites the MACs of the first cell and
 // frees each cell with its last read. The drop walker frees dropped frames once
-// their frame end is in.
+// their frame end is in. Steering also counts what it forwards. Each output
+// reports every frame it finishes, sent or aborted, and a forwarded frame that
+// ends bad counts its end reason once, at its link or at its end, whichever
+// comes later.
 module qlb_steer
   import qlb_pkg::*;
 (
@@ -44,6 +47,10 @@ module qlb_steer
   output logic                  link_obs_queue_full,
   output logic                  drop_valid,
   output drop_e                 drop_reason,
+  output logic                  end_drop_valid,
+  output drop_e                 end_drop_reason,
+  output logic [5:0]            tx_event_valid,
+  output tx_event_t             tx_event [6],
   output logic [CELL_W:0]       free_cells
 );
 
@@ -58,9 +65,12 @@ module qlb_steer
     logic [47:0]       mac;
   } meta_t;
 
-  // A frame end carries its cell count, worked out before it is stored.
+  // A frame end carries its cell count, worked out before it is stored, and
+  // its length with the FCS, which is what the TX byte counter takes. A good
+  // frame was received whole, so that is its data length plus 4.
   typedef struct packed {
     logic              good;
+    drop_e             reason;
     logic [LEN_W-1:0]  length;
     logic [5:0]        cells;
   } end_t;
@@ -207,7 +217,8 @@ module qlb_steer
 
   // frame end serializer
   logic [5:0]          end_pending;
-  frame_end_t          end_held [6];
+  logic [CELL_W-1:0]   end_held_handle [6];
+  end_t                end_held [6];
   logic [2:0]          end_sel;
   logic [5:0]          end_first;
   logic [5:0]          end_match;
@@ -225,7 +236,7 @@ module qlb_steer
     end_first = end_pending & (~end_pending + 6'd1);
     end_sel   = '0;
     for (int p = 0; p < NUM_PORTS; p++) begin
-      end_match[p] = cur_open[p] && cur_handle[p] == end_held[p].handle;
+      end_match[p] = cur_open[p] && cur_handle[p] == end_held_handle[p];
       if (end_first[p]) end_sel = 3'(p);
     end
   end
@@ -234,9 +245,8 @@ module qlb_steer
     if (rst) end_bus_valid <= 1'b0;
     else end_bus_valid <= |(end_first & end_match);
     end_bus_port   <= end_sel;
-    end_bus_handle <= end_held[end_sel].handle;
-    end_bus_data   <= '{good: end_held[end_sel].good, length: end_held[end_sel].length,
-                        cells: cells_of(end_held[end_sel].length)};
+    end_bus_handle <= end_held_handle[end_sel];
+    end_bus_data   <= end_held[end_sel];
   end
 
   always_ff @(posedge clk) begin
@@ -248,7 +258,35 @@ module qlb_steer
         else if (frame_end_valid[p]) end_pending[p] <= 1'b1;
       end
     end
-    for (int p = 0; p < NUM_PORTS; p++) if (frame_end_valid[p]) end_held[p] <= frame_end[p];
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      if (frame_end_valid[p]) begin
+        end_held_handle[p] <= frame_end[p].handle;
+        end_held[p]        <= '{good: frame_end[p].good, reason: frame_end[p].reason,
+                                length: frame_end[p].rx_length,
+                                cells: cells_of(frame_end[p].length)};
+      end
+    end
+  end
+
+  // The end memory is read before the link, so it can miss an end that comes
+  // on the bus just before or during the link. A link to a frame that is still
+  // its writer's current one takes the outcome of its end from these
+  // registers instead.
+  logic [NUM_PORTS-1:0] closed_good;
+  drop_e                closed_reason [NUM_PORTS];
+
+  always_ff @(posedge clk) begin
+    if (end_bus_valid) begin
+      closed_good[end_bus_port]   <= end_bus_data.good;
+      closed_reason[end_bus_port] <= end_bus_data.reason;
+    end
+  end
+
+  // A frame linked before its end counts a bad end here.
+  always_ff @(posedge clk) begin
+    if (rst) end_drop_valid <= 1'b0;
+    else end_drop_valid <= end_bus_valid && link_valid[end_bus_port] && !end_bus_data.good;
+    end_drop_reason <= end_bus_data.reason;
   end
 
   // queue manager
@@ -352,6 +390,10 @@ module qlb_steer
   logic [3:0]          link_list, link_out_list, link_drop_list;
   logic                link_nonempty;
   logic [CELL_W-1:0]   link_tail;
+  logic                verdict_valid;
+  logic                verdict_drop;
+  logic                verdict_forward;
+  drop_e               verdict_reason;
 
   always_comb begin
     link_writer    = qm_state == QM_GEN ? 3'(GEN) : qm_decision.in_port;
@@ -398,7 +440,7 @@ module qlb_steer
     resp_known  = pop_meta.in_port >= 3'(GEN) || !cur_open[pop_meta.in_port]
                   || cur_handle[pop_meta.in_port] != resp_handle || qm_captured;
     if (pop_meta.in_port == 3'(GEN))
-      resp_end = '{good: 1'b1, length: pop_meta.mac[LEN_W-1:0],
+      resp_end = '{good: 1'b1, reason: DR_NONE, length: pop_meta.mac[2*LEN_W-1:LEN_W],
                    cells: cells_of(pop_meta.mac[LEN_W-1:0])};
     else if (qm_captured) resp_end = qm_capture;
     else resp_end = pop_end;
@@ -410,10 +452,10 @@ module qlb_steer
       pop_turn       <= 1'b0;
       nonempty       <= '0;
       link_obs_valid <= 1'b0;
-      drop_valid     <= 1'b0;
+      verdict_valid  <= 1'b0;
     end else begin
       link_obs_valid <= 1'b0;
-      drop_valid     <= 1'b0;
+      verdict_valid  <= 1'b0;
       case (qm_state)
         QM_IDLE: begin
           if (link_start) begin
@@ -433,16 +475,21 @@ module qlb_steer
             nonempty[link_list] <= 1'b1;
           end
           tail[link_list]       <= link_handle;
-          // A generated frame keeps its length in the MAC field.
+          // A generated frame keeps its length in the MAC field, with and
+          // without the FCS.
           meta_mem[link_handle] <= '{in_port: link_writer,
-                                     mac: qm_state == QM_GEN ? 48'(qm_gen.length)
-                                                             : qm_decision.out_mac};
+                                     mac: qm_state == QM_GEN
+                                          ? 48'({qm_gen.length + 11'd4, qm_gen.length})
+                                          : qm_decision.out_mac};
           link_obs_valid      <= qm_state == QM_DECISION;
           link_obs_in_port    <= qm_decision.in_port;
           link_obs_queue_full <= qm_decision.forward && qm_decision.out_port < 3'(NUM_PORTS)
                                  && link_full;
-          drop_valid          <= !link_ok;
-          drop_reason         <= qm_state == QM_DECISION && !qm_decision.forward ? qm_decision.reason
+          verdict_valid       <= 1'b1;
+          verdict_drop        <= !link_ok;
+          verdict_forward     <= qm_state == QM_DECISION && qm_decision.forward
+                                 && link_port < 3'(NUM_PORTS);
+          verdict_reason      <= qm_state == QM_DECISION && !qm_decision.forward ? qm_decision.reason
                                  : link_port >= 3'(NUM_PORTS) ? DR_PORT_DISABLED : DR_QUEUE_FULL;
         end
         QM_POP: qm_state <= QM_RESPOND;
@@ -472,6 +519,33 @@ module qlb_steer
         qm_capture  <= end_bus_data;
       end
     end
+  end
+
+  // link drops
+  // A verdict is counted a cycle after its link, from the writer state of that
+  // cycle. The writer cannot open its next frame in the link cycle, so its
+  // handle and open flag still describe the linked frame, and an end on the
+  // bus in the link cycle has already closed it. A forwarded frame whose end
+  // came first counts its end reason, in place of queue full if it was
+  // refused.
+  logic  verdict_current;
+  logic  verdict_ended;
+  logic  verdict_good;
+  drop_e verdict_end_reason;
+  logic  verdict_bad_end;
+
+  always_comb begin
+    verdict_current    = cur_handle[qm_decision.in_port] == qm_decision.handle;
+    verdict_ended      = !verdict_current || !cur_open[qm_decision.in_port];
+    verdict_good       = verdict_current ? closed_good[qm_decision.in_port] : end_read.good;
+    verdict_end_reason = verdict_current ? closed_reason[qm_decision.in_port] : end_read.reason;
+    verdict_bad_end    = verdict_forward && verdict_ended && !verdict_good;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) drop_valid <= 1'b0;
+    else drop_valid <= verdict_valid && (verdict_drop || verdict_bad_end);
+    drop_reason <= verdict_bad_end ? verdict_end_reason : verdict_reason;
   end
 
   always_ff @(posedge clk) begin
@@ -661,7 +735,9 @@ module qlb_steer
     logic [PORT_W-1:0]   source;
     logic [47:0]         mac;
     logic                known;
+    /* verilator lint_off UNUSEDSIGNAL */
     end_t                frame;
+    /* verilator lint_on UNUSEDSIGNAL */
     logic [5:0]          count;       // cells read so far
     logic                started;
     logic                last;
@@ -675,10 +751,14 @@ module qlb_steer
     logic                cell_done;
     logic                final_word;
     logic [3:0]          tag;
+    logic                sent;
+    logic                aborted;
+    logic                event_valid;
+    tx_event_t           event_data;
 
     always_comb begin
       total      = frame.cells;
-      rest       = 7'(frame.length - {count, 6'd0});
+      rest       = 7'(frame.length - 11'd4 - {count, 6'd0});
       complete   = known ? count < total
                          : source < 3'(WRITERS) && cur_count[source] > count + 6'd1;
       final_word = last && 5'(word) == words - 5'd1;
@@ -689,7 +769,23 @@ module qlb_steer
       else if (!started) tag = FW_SOF;
       else if (final_word) tag = {2'b01, tail_bytes};
       else tag = FW_MID;
+
+      // A frame known bad before its first word is dropped here unsent, and
+      // still counts as an aborted TX frame.
+      sent    = state == O_EMIT && tx_ready[p] && final_word && started;
+      aborted = (state == O_ABORT && tx_ready[p])
+                || (state == O_CHECK && known && !frame.good && !started);
     end
+
+    // TX counter event
+    always_ff @(posedge clk) begin
+      if (rst) event_valid <= 1'b0;
+      else event_valid <= sent || aborted;
+      event_data <= '{aborted: aborted, length: frame.length};
+    end
+
+    assign tx_event_valid[p] = event_valid;
+    assign tx_event[p]       = event_data;
 
     assign pop_request[p]  = state == O_POP && nonempty[p];
     assign read_request[p] = state == O_READ || state == O_DRAIN_READ;

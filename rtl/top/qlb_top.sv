@@ -61,9 +61,8 @@ module qlb_top
   logic [NUM_PORTS-1:0] rx_valid, rx_ready, rx_flush, rx_present, rx_in_reset;
   logic [NUM_PORTS-1:0] rx_clock_loss, rx_overflow;
   logic [35:0]          rx_data [NUM_PORTS];
-  logic [NUM_PORTS-1:0] tx_valid, tx_ready, tx_event_valid;
+  logic [NUM_PORTS-1:0] tx_valid, tx_ready;
   logic [35:0]          tx_data [NUM_PORTS];
-  tx_event_t            tx_event [NUM_PORTS];
 
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_port
     qlb_rx_port u_rx (
@@ -89,8 +88,6 @@ module qlb_top
       .in_valid       (tx_valid[p]),
       .in_ready       (tx_ready[p]),
       .in_data        (tx_data[p]),
-      .tx_event_valid (tx_event_valid[p]),
-      .tx_event       (tx_event[p]),
       .clk_125        (clk_125),
       .clk_125_90     (clk_125_90),
       .rst_125        (rst_125),
@@ -134,8 +131,6 @@ module qlb_top
     .tx_valid       (tx_valid),
     .tx_ready       (tx_ready),
     .tx_data        (tx_data),
-    .tx_event_valid (tx_event_valid),
-    .tx_event       (tx_event),
     .qspi_sck       (qspi_sck),
     .qspi_cs_n      (qspi_cs_n),
     .qspi_io_in     (qspi_io),

@@ -48,15 +48,12 @@ module tb_fourstate;
 
   // TX port with nothing to send
   logic      tx_ready;
-  logic      tx_event_valid;
-  tx_event_t tx_event;
   logic      txc;
   logic [3:0] txd;
   logic      tx_ctl;
 
   qlb_tx_port u_tx (
     .clk(clk), .rst(rst), .in_valid(1'b0), .in_ready(tx_ready), .in_data(36'd0),
-    .tx_event_valid(tx_event_valid), .tx_event(tx_event),
     .clk_125(clk_125), .clk_125_90(clk_125_90), .rst_125(rst_125),
     .rgmii_txc(txc), .rgmii_txd(txd), .rgmii_tx_ctl(tx_ctl)
   );
@@ -91,7 +88,7 @@ module tb_fourstate;
     // a reduction XOR is unknown when any bit is
     check((^{rx_valid, rx_flush, rx_present, rx_in_reset, rx_clock_loss, rx_overflow}) !== 1'bx,
           {when, ": RX port controls known"});
-    check((^{tx_ready, tx_event_valid, txd, tx_ctl, txc}) !== 1'bx, {when, ": TX port outputs known"});
+    check((^{tx_ready, txd, tx_ctl, txc}) !== 1'bx, {when, ": TX port outputs known"});
     check((^{parser_ready, cw_valid, desc_valid, frame_end_valid, report_in_valid,
              neighbour_req_valid, parse_event_valid}) !== 1'bx, {when, ": parser controls known"});
   endtask

@@ -212,15 +212,12 @@ module tb_mac;
   logic        tx_in_valid = 0;
   logic        tx_in_ready;
   logic [35:0] tx_in_data = 0;
-  logic        tx_event_valid;
-  tx_event_t   tx_event;
   logic        txc;
   logic [3:0]  txd;
   logic        tx_ctl;
 
   qlb_tx_port dut_tx (
     .clk(clk), .rst(rst), .in_valid(tx_in_valid), .in_ready(tx_in_ready), .in_data(tx_in_data),
-    .tx_event_valid(tx_event_valid), .tx_event(tx_event),
     .clk_125(clk_125), .clk_125_90(clk_125_90), .rst_125(tx_rst_125),
     .rgmii_txc(txc), .rgmii_txd(txd), .rgmii_tx_ctl(tx_ctl)
   );
@@ -253,9 +250,6 @@ module tb_mac;
       tx_gap++;
     end
   end
-
-  tx_event_t tx_events[$];
-  always @(posedge clk) if (tx_event_valid) tx_events.push_back(tx_event);
 
   task automatic tx_write(input byte unsigned data[$], input bit abort = 0, input int spacing = 0);
     int n;
@@ -545,13 +539,6 @@ module tb_mac;
       check(tx_gaps.size() == 4 && min_gap >= 12, $sformatf("inter-frame gap at least 12 bytes (%0d)", min_gap));
     end
     check(!tx_ctl_error, "TX_ER never asserted");
-    check(tx_events.size() == 4, "one TX event per frame");
-    if (tx_events.size() == 4) begin
-      check(!tx_events[0].aborted && tx_events[0].length == 104, "TX event of the 100-byte frame");
-      check(!tx_events[1].aborted && tx_events[1].length == 64, "TX event of the padded frame");
-      check(tx_events[3].aborted, "TX event of the aborted frame");
-    end
-    tx_events.delete();
 
     // a slow writer: start only at 128 bytes, then the MAC runs dry
     fork
@@ -572,8 +559,6 @@ module tb_mac;
     tx_write(frame);
     wait_core(400);
     tx_check(frame, 0, "TX after an underrun");
-    check(tx_events.size() == 2 && tx_events[0].aborted && !tx_events[1].aborted, "TX events of underrun and next frame");
-    tx_events.delete();
 
     // clk_125 reset during a frame
     fork

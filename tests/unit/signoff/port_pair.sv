@@ -33,8 +33,6 @@ module port_pair (
 
   logic        rx_valid, rx_ready, flush, present, in_reset, clock_loss, overflow;
   logic [35:0] rx_data;
-  logic        event_valid;
-  qlb_pkg::tx_event_t tx_event;
 
   for (genvar p = 0; p < 1; p++) begin : g_port
     qlb_rx_port u_rx (
@@ -47,13 +45,12 @@ module port_pair (
     qlb_tx_port u_tx (
       .clk(clk_core), .rst(rst_core),
       .in_valid(rx_valid), .in_ready(rx_ready), .in_data(rx_data),
-      .tx_event_valid(event_valid), .tx_event,
       .clk_125, .clk_125_90(clk_125), .rst_125,
       .rgmii_txc, .rgmii_txd, .rgmii_tx_ctl
     );
   end
 
   always_ff @(posedge clk_core) begin
-    status <= ^{flush, present, in_reset, clock_loss, overflow, event_valid, tx_event};
+    status <= ^{flush, present, in_reset, clock_loss, overflow};
   end
 endmodule

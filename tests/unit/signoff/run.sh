@@ -80,7 +80,7 @@ expect cdc_row_without_path_allowed 0 "no path" cdc good --crossings $cases/sign
 
 # The real units may carry findings of their own, so only the coverage of
 # the crossing list is judged here.
-expect cdc_port_pair_listed any "^\| TX event FIFO read pointer .*\| pass" cdc pair
+expect cdc_port_pair_listed any "^\| TX frame-end count .*\| pass" cdc pair
 expect cdc_port_pair_no_unlisted 0 "" bash -c "! grep -q 'unlisted crossing' $out/test_cdc_port_pair_listed.log"
 expect cdc_bridge_listed any "^\| Register bridge answer word, id and stat.*\| pass" cdc bridge
 expect cdc_bridge_no_unlisted 0 "" bash -c "! grep -q 'unlisted crossing' $out/test_cdc_bridge_listed.log"

@@ -14,6 +14,10 @@ mutants=(
   "qlb_steer.sv@cur_count\[source\] > count + 6'd1@cur_count[source] > count"
   "qlb_steer.sv@state <= started ? O_ABORT : O_DRAIN@state <= O_DRAIN"
   "qlb_steer.sv@out_cells\[p\] >= cfg.out_thresh@out_cells[p] > 10'd1000"
+  "qlb_steer.sv@verdict_bad_end    = verdict_forward && verdict_ended && !verdict_good;@verdict_bad_end    = 1'b0;"
+  "qlb_steer.sv@ && link_valid\[end_bus_port\] && !end_bus_data.good;@ \&\& !end_bus_data.good;"
+  "qlb_steer.sv@|| (state == O_CHECK && known && !frame.good && !started);@;"
+  "qlb_steer.sv@event_data <= '{aborted: aborted, length: frame.length};@event_data <= '{aborted: aborted, length: frame.length - 11'd4};"
 )
 
 caught=0

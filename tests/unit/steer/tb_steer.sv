@@ -22,6 +22,10 @@ module tb_steer;
   logic [PORT_W-1:0] link_obs_in_port;
   logic              drop_valid;
   drop_e             drop_reason;
+  logic              end_drop_valid;
+  drop_e             end_drop_reason;
+  logic [5:0]        tx_event_valid;
+  tx_event_t         tx_event [6];
   logic [CELL_W:0]   free_cells;
 
   qlb_steer dut (.*);
@@ -51,7 +55,8 @@ module tb_steer;
     int         out_port;
     logic [47:0] out_mac;
     drop_e      reason;
-    int         decide_late;     // 0 after the first cell_index, 1 after the frame end
+    drop_e      end_reason;
+    int         decide_late;     // 0 after the first cell, 1 after the frame end, 2 well after it
     int         cell_gap;
     int         last_cell_cycle;
   endclass
@@ -66,6 +71,13 @@ module tb_steer;
   int    next_id = 0;
   int    drops [32];
   int    drops_expected [32];
+  int    drops_either;          // queue full or the end reason, by timing
+  int    tx_frames [6];
+  int    tx_bytes [6];
+  int    tx_aborts [6];
+  int    tx_frames_expected [6];
+  int    tx_bytes_expected [6];
+  int    tx_aborts_expected [6];
   int    queue_full_seen = 0;
   int    aborts_seen = 0;
   int    frames_seen [6];
@@ -88,6 +100,7 @@ module tb_steer;
     f.out_port = out_port;
     f.out_mac = {16'h0200, 8'(f.id), 8'(in_port), 16'($urandom)};
     f.reason = forward ? DR_NONE : drop_e'($urandom_range(8, 10));
+    f.end_reason = good ? DR_NONE : $urandom_range(0, 1) ? DR_CLOCK_LOSS : DR_FCS;
     f.decide_late = late;
     f.cell_gap = gap;
     return f;
@@ -128,7 +141,10 @@ module tb_steer;
     if (w < 6) begin
       @(negedge clk);
       frame_end_valid[w] = 1'b1;
-      frame_end[w] = '{port: 3'(w), handle: 9'(f.handle), good: f.good, length: 11'(f.length)};
+      // As from the parser, a bad frame gives its length in whole cells.
+      frame_end[w] = '{reason: f.end_reason, rx_length: 11'(f.length + 4), port: 3'(w),
+                       handle: 9'(f.handle), good: f.good,
+                       length: f.good ? 11'(f.length) : 11'(64 * cells)};
       @(posedge clk);
       #1 frame_end_valid[w] = 1'b0;
       f.ended = 1'b1;
@@ -169,6 +185,7 @@ module tb_steer;
       wait (decidable.size() != 0);
       f = decidable[0];
       if (f.decide_late != 0) wait (f.ended);
+      if (f.decide_late == 2) repeat (20) @(posedge clk);
       @(negedge clk);
       decision_valid = 1'b1;
       decision = '{in_port: 3'(f.in_port), handle: 9'(f.handle), forward: f.forward,
@@ -215,15 +232,64 @@ module tb_steer;
         end
         if (link_obs_queue_full) begin
           queue_full_seen++;
-          drops_expected[DR_QUEUE_FULL]++;
+          if (f.good) drops_expected[DR_QUEUE_FULL]++;
+          else drops_either++;
         end else if (f.forward) begin
           expected.push_back(f);
+          expect_tx(f);
+          if (!f.good) drops_expected[f.end_reason]++;
         end
       end
     end
-    if (!rst && gen_valid && gen_ready) expected.push_back(todo[first_for(todo, 6, 1'b0)]);
+    if (!rst && gen_valid && gen_ready) begin
+      expected.push_back(todo[first_for(todo, 6, 1'b0)]);
+      expect_tx(todo[first_for(todo, 6, 1'b0)]);
+    end
     if (!rst && drop_valid) drops[drop_reason]++;
+    if (!rst && end_drop_valid) drops[end_drop_reason]++;
+    for (int p = 0; p < 6; p++) begin
+      if (!rst && tx_event_valid[p]) begin
+        tx_frames[p]++;
+        tx_bytes[p] += int'(tx_event[p].length);
+        if (tx_event[p].aborted) tx_aborts[p]++;
+      end
+    end
   end
+
+  function automatic void expect_tx(input Frame f);
+    tx_frames_expected[f.out_port]++;
+    tx_bytes_expected[f.out_port] += f.length + 4;
+    if (!f.good) tx_aborts_expected[f.out_port]++;
+  endfunction
+
+  // TX events and drop reasons against the frames linked so far
+  function automatic bit counts_match(input string what);
+    int bad = 0;
+    int either = drops_either;
+    for (int p = 0; p < 6; p++)
+      if (tx_frames[p] != tx_frames_expected[p] || tx_bytes[p] != tx_bytes_expected[p]
+          || tx_aborts[p] != tx_aborts_expected[p]) begin
+        bad++;
+        $display("%s: port %0d TX events %0d frames %0d bytes %0d aborts, expected %0d %0d %0d",
+                 what, p, tx_frames[p], tx_bytes[p], tx_aborts[p], tx_frames_expected[p],
+                 tx_bytes_expected[p], tx_aborts_expected[p]);
+      end
+    // A bad frame refused as queue full counts its end reason if its end was
+    // in before the verdict, else queue full.
+    foreach (drops[i]) begin
+      if (drops[i] < drops_expected[i]) bad++;
+      else if (i == DR_QUEUE_FULL || i == DR_FCS || i == DR_CLOCK_LOSS)
+        either -= drops[i] - drops_expected[i];
+      else if (drops[i] != drops_expected[i]) bad++;
+    end
+    if (either != 0) bad++;
+    if (bad != 0)
+      foreach (drops[i])
+        if (drops[i] != drops_expected[i])
+          $display("%s: drop reason %0d: %0d seen, %0d expected, %0d either way", what, i,
+                   drops[i], drops_expected[i], drops_either);
+    return bad == 0;
+  endfunction
 
   // TX sinks
   for (genvar p = 0; p < 6; p++) begin : g_sink
@@ -366,6 +432,15 @@ module tb_steer;
       drops[i] = 0;
       drops_expected[i] = 0;
     end
+    drops_either = 0;
+    for (int p = 0; p < 6; p++) begin
+      tx_frames[p] = 0;
+      tx_bytes[p] = 0;
+      tx_aborts[p] = 0;
+      tx_frames_expected[p] = 0;
+      tx_bytes_expected[p] = 0;
+      tx_aborts_expected[p] = 0;
+    end
     decision_valid = 1'b0;
     decision = '0;
     gen_valid = 1'b0;
@@ -393,6 +468,49 @@ module tb_steer;
       todo.push_back(new_frame(1, 200, 1'b1, 1'b1, 3, 0, 40));
       wait_done("bad FCS after linking", 3000);
       check(aborts_seen == count_before + 1, "bad FCS after linking: frame ended with an abort");
+    end
+
+    // A forwarded frame that ends bad counts its end reason once and one
+    // aborted TX frame on its output, whether it was dropped before its first
+    // word or aborted after it.
+    begin
+      automatic Frame early = new_frame(0, 250, 1'b0, 1'b1, 1, 2, 0);
+      automatic Frame late = new_frame(1, 400, 1'b0, 1'b1, 1, 0, 40);
+      automatic int seen_before = frames_seen[1];
+      automatic int aborts_before = aborts_seen;
+      automatic int fcs_before = drops[DR_FCS];
+      automatic int loss_before = drops[DR_CLOCK_LOSS];
+      automatic int tx_before = tx_frames[1];
+      automatic int tx_aborts_before = tx_aborts[1];
+      automatic int tx_bytes_before = tx_bytes[1];
+      early.end_reason = DR_FCS;
+      late.end_reason = DR_CLOCK_LOSS;
+
+      todo.push_back(early);
+      wait_done("bad before its start", 3000);
+      check(frames_seen[1] == seen_before, "bad before its start: nothing sent");
+      check(drops[DR_FCS] == fcs_before + 1 && drops[DR_CLOCK_LOSS] == loss_before,
+            $sformatf("bad before its start: %0d FCS and %0d clock-loss drops, want 1 and 0",
+                      drops[DR_FCS] - fcs_before, drops[DR_CLOCK_LOSS] - loss_before));
+      check(tx_frames[1] == tx_before + 1 && tx_aborts[1] == tx_aborts_before + 1
+            && tx_bytes[1] == tx_bytes_before + 254,
+            $sformatf("bad before its start: %0d TX frames, %0d aborts, %0d bytes",
+                      tx_frames[1] - tx_before, tx_aborts[1] - tx_aborts_before,
+                      tx_bytes[1] - tx_bytes_before));
+
+      todo.push_back(late);
+      wait_done("bad after its start", 4000);
+      check(frames_seen[1] == seen_before + 1 && aborts_seen == aborts_before + 1,
+            "bad after its start: started and aborted");
+      check(drops[DR_CLOCK_LOSS] == loss_before + 1 && drops[DR_FCS] == fcs_before + 1,
+            $sformatf("bad after its start: %0d clock-loss and %0d FCS drops, want 1 and 1",
+                      drops[DR_CLOCK_LOSS] - loss_before, drops[DR_FCS] - fcs_before));
+      check(tx_frames[1] == tx_before + 2 && tx_aborts[1] == tx_aborts_before + 2
+            && tx_bytes[1] == tx_bytes_before + 254 + 404,
+            $sformatf("bad after its start: %0d TX frames, %0d aborts, %0d bytes",
+                      tx_frames[1] - tx_before, tx_aborts[1] - tx_aborts_before,
+                      tx_bytes[1] - tx_bytes_before));
+      check(counts_match("bad forwarded frames"), "bad forwarded frames: all counts as expected");
     end
 
     // queue full behind a stalled output
@@ -489,14 +607,8 @@ module tb_steer;
                                                             1'b1, i, 0, 0));
     wait_done("random mix", 200000);
 
-    begin
-      automatic int bad = 0;
-      foreach (drops[i]) if (drops[i] != drops_expected[i]) begin
-        bad++;
-        $display("drop reason %0d: %0d seen, %0d expected", i, drops[i], drops_expected[i]);
-      end
-      check(bad == 0, "drop events match the decisions and queue-full verdicts");
-    end
+    $display("bad frames refused as queue full: %0d", drops_either);
+    check(counts_match("random mix"), "drop and TX events match the decisions, verdicts and frame ends");
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1);

@@ -162,3 +162,44 @@ the output word mux cost 107 LUT4 more, so it was dropped. Reading halves
 instead of quarters needs one EBR less and costs about 450 LUT4 more.
 
 Grade 7, the full design, and paths from the module inputs were not checked.
+
+## TX counters and end reasons in steering
+
+The TX frame, byte and abort counters now come from steering, and a
+forwarded frame that ends bad counts its end reason there. Each output sends
+a counter event when it finishes a frame, which adds six 12-bit event
+registers. The end bus carries the end reason and the length with the FCS,
+and a link verdict is counted a cycle after the link, from the writer state
+of that cycle.
+
+The first version timed at 101.82 and 94.68 MHz. The end selection fed a
+second mux on the frame's good bit, and the link verdict logic shared the
+decision compare of the link cell count. We moved the length choice into the
+per-port end registers and the verdict a cycle later, which gave 105.54 and
+105.59 MHz. The output then needed an adder and a mux for the TX length of
+every frame. Keeping the length with the FCS in the frame end removed both,
+at the cost of a subtraction of 4 in the byte count of the last cell. A
+version that took the TX event from the output's state change of the cycle
+before was slower (107.25 and 106.08 MHz) and was dropped.
+
+| Version | Seed 1 | Seed 2 | Seed 3 | Seed 4 | LUT4 | FF | EBR | LUT RAM (RAMW) |
+|---|---|---|---|---|---|---|---|---|
+| before | 112.54 MHz | 113.52 MHz | 112.80 MHz | 108.96 MHz | 7,759 | 3,059 | 21 | 6 |
+| after | 111.82 MHz | 112.47 MHz | 115.78 MHz | 116.20 MHz | 8,133 | 3,272 | 21 | 8 |
+
+```
+qlb_steer  Info: Max frequency for clock 'clk': 111.82 MHz (PASS at 104.00 MHz)   seed 1
+qlb_steer  Info: Max frequency for clock 'clk': 112.47 MHz (PASS at 104.00 MHz)   seed 2
+qlb_steer  Info:     Total LUT4s:      8133/83640     9%
+qlb_steer  Info:      Total DFFs:      3272/83640     3%
+```
+
+Seeds 1 and 2 are 0.72 and 1.05 MHz below the figures before the change,
+so the target of no loss on those seeds is not met. Neither limiting path
+touches the new logic. Seed 1 is limited by the pop response into the list
+heads (`pop_list` through the `tail` LUT RAM, 8.94 ns) and seed 2 by the read
+arbiter (`read_last` into `read_issue_address`, 8.89 ns). Seeds 3 and 4 were
+run to see the spread and were faster than before. Small changes to the new
+logic moved seed 2 between 98 and 118 MHz, which points to placement spread
+rather than a slower design, but the target stays unmet. Grade 7 and the full
+design were not run.

@@ -246,3 +246,14 @@ through the pointer that the model recorded for that report. The four record
 words the case checks are unchanged. A planted copy with one wrong word and
 one record named by a RETIRE frame fails both checks in `qlb_run` and on the
 card. The case now gives 337 passed, 0 failed on the card.
+
+## Counters of frames forwarded and then failed
+
+Steering now counts TX frames, TX bytes and TX aborts per output from the
+frames it finishes, sent, aborted or dropped unsent when known bad before
+their first word, and counts the end reason of a forwarded frame that ends
+bad once, at its link or its end, whichever comes later. The TX MACs no longer
+count (`runs/steer_ooc.md`, `doc/microarchitecture.rst`). `top_traffic`,
+`top_clock`, `review_05_clock_loss` and `review_08_cut_through` pass, and the
+32 cases of `ci.list` give 12,428 passed, 0 failed; with the four-state run,
+`make -C tests/top ci` gives 61,047 passed, 0 failed.
