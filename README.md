@@ -56,7 +56,7 @@ The figures below name the run record and the commit of each.
 | CI (`bash .ci/run`, clean clone, empty HOME) | 19 passed, 0 failed in about 8.5 minutes: lint, model, pins, sign-off tools, seven unit testbenches, planted faults, top-level cases, whole-design synthesis and pack | `tests/checks.txt`, 60beed9 |
 | reference model vectors | AES-128 (FIPS 197 C.1), the QUIC-LB single-pass vector, SipHash-2-4 and CRC-32 match; 509 model checks pass | `runs/model_tests.md`, 09f02ab |
 | protocol models | report protocol 6.0 M states, table and record pipeline 25.1 M states, no error, each rule's mutant caught | `runs/murphi.md`, af9bd36 |
-| top-level testbench at the pins | all 32 CI cases pass against the model, including the five cases of the second plan review (`second_01` to `second_05`), `sequence_wrap`, `storm_with_traffic` and the counters of frames forwarded and then failed; four-state run clean after reset | `runs/top_tb.md`, 60beed9; `sequence_wrap` a756f9b; `storm_with_traffic` 8d3d60e; counters the commit that moves TX counting into steering |
+| top-level testbench at the pins | all 32 CI cases pass against the model, including the five cases of the second plan review (`second_01` to `second_05`), `sequence_wrap`, `storm_with_traffic` and the counters of frames forwarded and then failed; four-state run clean after reset | `runs/top_tb.md`, 60beed9; `sequence_wrap` a756f9b; `storm_with_traffic` 8d3d60e; counters cbf84ad |
 | latency, minimum frame into an idle output | 1.97 us worst against 4 us; single mixed-size stream 2.33 us worst | top-level CI logs (`top_smoke`, `top_stream`), ea5f8ee |
 | out of context, grade 8, a third above each clock | lookup 122.6, parser 119.5/125.9/118.8, CID table 108.7/114.1/111.5, AES 114.7/119.5, record core 121.9, route 109.5/115.6, steer 112.5/113.5 MHz against 104; RX port 210.7/216.5/221.2, TX port 172.6/172.8/172.3, SRAM controller 184.2 MHz against 167 | `runs/*_ooc.md` |
 | pins | all 149 ports located with their I/O standard, RX clocks on PCLKT pins of their own side, oscillator on a PLL input; checked against the Trellis database | `runs/pins.md` |
