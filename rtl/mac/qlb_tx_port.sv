@@ -143,7 +143,9 @@ module qlb_tx_port (
     TX_IDLE, TX_PREAMBLE, TX_DATA, TX_PAD, TX_FCS, TX_GAP, TX_DISCARD
   } tx_state_e;
 
-  tx_state_e   state;
+  // The reset acts only between frames, so yosys must keep this encoding. Its
+  // one-hot recoding powers up with no state bit set and never leaves it.
+  (* fsm_encoding = "none" *) tx_state_e state;
   logic [3:0]  count;
   logic [35:0] word;
   logic [1:0]  lane;

@@ -71,7 +71,7 @@ build() {
     # gcc spends more than half an hour at -O2, so the default is -O0
     local start=$SECONDS
     rm -rf "$out/obj"
-    (cd "$root" && verilator --binary --timing -j 8 --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style \
+    (cd "$root" && verilator --binary --timing -j 4 --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style \
         -Wno-MULTIDRIVEN -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-PINMISSING -DNETLIST \
         -O2 --x-assign unique --x-initial unique \
         -f "$out/netlist.f" tb/models/EHXPLLL.v tb/models/zbt_sram.sv \

@@ -76,7 +76,7 @@ drain state have not been started.
 | the whole design is 61,706 LUT4 and 2,620 carry cells after synthesis, 88% of the device's logic cells at packing, against the customer's estimate of about 52,000 LUTs | the host unit (17,893 LUT4 against 3,500) and the decryptors (12,577 against 9,000) are the largest overruns; 129 EBRs against 125 (`runs/*_ooc.md`, ea5f8ee) |
 | host unit closes 97.3 to 102.4 MHz out of context against 104 | the SipHash round loses up to 2.5 ns to routing in the full unit (`runs/host_ooc.md`) |
 | TX counters follow steering, not the wire | a frame that the TX MAC aborts on its own (underrun, clk_125 reset) counts as sent; a generated frame refused as queue full counts a queue-full drop and no TX frame, where the model counts it as sent; a bad frame refused as queue full within the few cycles between steering's frame end and the record manager's FCS take may count another reason than the model (no case hits it); `rx_length` saturates at 2,047 bytes (`runs/steer_ooc.md`) |
-| smoke test on the synthesized netlist fails (129 passed, 7 failed) | no frame reaches the parsers in the netlist simulation; the x36 DP16KD model written for it is the first suspect (`runs/netlist_smoke.md`) |
+| smoke test on the synthesized netlist | the cause of the earlier failure (129 passed, 7 failed) was the TX MAC state register, which yosys recoded one-hot into a power-up state with no bit set; with `fsm_encoding = "none"` a copy of the RTL gave 317 passed, 0 failed on its netlist, and the per-unit netlist check `tests/top/cells/run.sh` (in CI) passes; the full netlist run has not been repeated on the committed RTL (`runs/netlist_smoke.md`) |
 | line coverage of the top-level testbench | 91.9% measured on the RTL of 16:35, not on the current RTL (`runs/top_tb.md`) |
 | latency under load | 31.4 us worst when six inputs load one uplink (`top_traffic`, ea5f8ee); the architecture's arithmetic shows the bound holds only with at most about 270 bytes queued ahead (`doc/architecture.rst`) |
 | CID table margin on grade 7 | 97.8 MHz out of context against 104 (`runs/table_ooc.md`); the grade-7 restructuring of the AES round is not built |

@@ -23,7 +23,8 @@ or a missing tally all end in `0 passed, 1 failed` and exit 1.
 The netlist of the 17:25 RTL contains 65,945 LUT4, 52,629 TRELLIS_FF, 3,324
 CCU2C, 4,096 PFUMX, 3,072 L6MUX21, 864 TRELLIS_DPR16X4, 128 DP16KD, 36
 TRELLIS_IO, 30 IDDRX1F, 37 ODDRX1F, 6 `$_TBUF_`, one MULT18X18D and one
-EHXPLLL.
+EHXPLLL. That of commit 6aeb835 has 61,706 LUT4, 47,429 TRELLIS_FF, 2,620
+CCU2C, 129 DP16KD and no MULT18X18D, and the other counts are unchanged.
 
 | Cell | Model | What had to be done |
 |---|---|---|
@@ -67,37 +68,166 @@ server frame of `@t3` is sent:
     FAIL port 2: expected frame of 74 bytes from input 0 (frame 1) never came
     tests/cases/top_smoke.scn: 129 passed, 7 failed
 
-To see where the frames stop, `tests/top/netlist_probe.sv` is bound into the
-netlist (diagnosis only, not part of `netlist.sh`) and prints the observed
-transfers of the core by their netlist names. Over the whole run it shows 51
-grants and their table accesses, which are aging scanner entries, and no parse
-event, frame end or generated frame on any port. The frames are therefore
-lost between the RGMII pins and the parsers. The RTL passes with the same
-IDDRX1F model, so the suspects are the RX FIFOs, which are the x36 DP16KD
-mode of our model written on the RX clock and read on clk_core, and the rest
-of the RX domain as synthesized. This is not resolved.
+To see where the frames stop, `tests/top/netlist_probe.sv` was bound into the
+netlist (diagnosis only, not part of `netlist.sh`). Its log of that run shows
+51 grants of the aging scanner and no parse event, but it ends at 344 us in
+the middle of a line, before the first frame is sent at 450 us. The finding
+drawn from it, that frames are lost between the pins and the parsers, was
+wrong. The cause is in the TX MAC and is described below.
+
+## Cell models checked alone
+
+`tests/top/cells/run.sh` synthesizes small units alone with the same
+`read_slang` and `synth_ecp5 -nowidelut` commands, writes each netlist and
+simulates it beside its own RTL in Verilator under one random stimulus. Every
+output is compared on its own clock, a payload only while its valid is set,
+and each unit prints one line, then the script prints `N passed, N failed`. A
+unit that does not synthesize, build or finish, or moves too little data,
+fails.
+
+| Unit | What it covers |
+|---|---|
+| `ram_512x36`, `ram_1024x18`, `ram_2048x9`, `ram_4096x4` | one write and one registered read port on unrelated clocks, mapped to DP16KD at x36 (pseudo dual port, byte enables on ADA3 to ADA0, WEA tied high), x18, x9 and x4 |
+| `ram_512x36_be`, `ram_1024x18_be` | byte enables |
+| `ram_512x36_one`, `ram_1024x18_one` | both ports on one clock, half the reads meeting a write |
+| `ram_4096x8_reset` | the read register cleared by RSTB in RESETMODE SYNC, as the bucket table of the register file is |
+| `table_bank` | `qlb_table_bank`, collisions left out because the RTL inverts them |
+| `fifo` | `qlb_async_fifo` as the RX FIFO, 125 MHz against 78.125 MHz, both sides reset in mid-traffic |
+| `rx_port` | `qlb_rx_port` with 120 frames, PHY errors, an overflow and a clock stop |
+| `tx_port` | `qlb_tx_port` with 200 frames, clk_125 and the core clock meeting every 64 ns as the PLL makes them |
+| `parser` | the parser of a server port, on the four `top_smoke` frames and 400 variants of them |
+
+The RAM units give every DP16KD setting that the full netlist uses: x36
+pseudo dual port, x18, x9 and x4 with READBEFOREWRITE, and x4 with a
+synchronous output reset. No DP16KD of the netlist writes on port B, and no
+unit does either. Yosys ships no behavioural DP16KD to compare with, because
+`ecp5/cells_sim.v` and `lattice/cells_sim_ecp5.v` both declare it as a
+blackbox, so `lattice/brams_map_16kd.v` is the reference for the ports and
+address bits.
+
+| Run (`tests/top/cells/run.sh`) | Result |
+|---|---|
+| all 14 units on the RTL of commit 6aeb835 | 13 passed, 1 failed (`tx_port`, 57,558 of 80,305 values differ) |
+| `tx_port` on a copy with the TX state fix below | passed |
+| DP16KD model planted with byte enables ignored | 5 failed: `ram_512x36`, both `_be` units, `ram_512x36_one`, `fifo` |
+| halves of an x36 read swapped | 5 failed: the x36 units, `fifo` and `rx_port` |
+| synchronous output reset ignored | 1 failed: `ram_4096x8_reset` |
+| read enable ignored | 10 failed |
+
+A planted model is given with `CELLS`, a copy of the RTL with `RTL`. The 14
+units take 65 s with four at a time. The DP16KD model agrees with the
+mapping in every unit, so it is not the cause.
+
+## Cause
+
+The TX MACs never leave their power-up state in the netlist, so no frame goes
+out on any port. We bound the same probe of the RX port, the parser, the report
+unit and the frame generator into the netlist and into the RTL (a scratch
+file, not kept) and compared their logs. The `@t0` report on port 2 is parsed,
+checked, applied and its acknowledgement generated in the same cycles in both
+(the generated frame at 452.3 us), and from there the netlist transmits
+nothing.
+
+The transmit state `state` of `qlb_tx_port` has no unconditional reset. It is
+set to TX_IDLE only when `rst_125` is high in TX_IDLE, TX_GAP or TX_DISCARD,
+so that a reset never cuts a frame on the wire. Yosys takes that mux for the
+reset of an FSM, recodes the register one-hot and maps it onto flip-flops that
+start at zero:
+
+    Extracting FSM `\g_port[2].u_tx.state' from module `\qlb_top'.
+      found reset state: 3'000 (guessed from mux tree)
+      mapping auto encoding to `one-hot` for this FSM.
+      000 -> ------1
+
+All seven bits start at 0, which is no state, and no transition leaves it. In
+RTL simulation every power-up value of the three-bit register is a state or
+goes through `default`, so the RTL runs do not see it. The TRELLIS_FF model
+starts each flip-flop at its REGSET value, as we expect the device to after
+configuration, so the card would show the same. This has not been tried on
+hardware.
+
+The smallest case we found is a five-state FSM whose state also feeds a
+`case` elsewhere (otherwise yosys does not extract it):
+
+    typedef enum logic [2:0] {IDLE, S1, S2, S3, S4} state_e;
+    state_e state;
+
+    always_ff @(posedge clk) begin
+      case (state)
+        IDLE:    begin out <= 8'h00; if (go) state <= S1; end
+        S1:      begin out <= 8'h55; state <= S2; end
+        S2:      begin out <= in;    state <= S3; end
+        S3:      begin out <= ~in;   state <= S4; end
+        S4:      begin out <= 8'hD5; state <= IDLE; end
+        default: state <= IDLE;
+      endcase
+      if (rst && (state == IDLE || state == S4)) state <= IDLE;
+    end
+
+    always_comb begin
+      case (state)
+        S1, S2:  busy = 1'b1;
+        S3:      busy = go;
+        S4:      busy = in[0];
+        default: busy = 1'b0;
+      endcase
+    end
+
+Over 200 cycles of random `go` the RTL is busy for 77 cycles and its netlist
+for none. The netlist agrees with the RTL (77 and 77) with an unconditional
+`if (rst) state <= IDLE`, with `(* fsm_encoding = "none" *)` on `state`, with
+the initializer `state_e state = IDLE`, or with no reset at all, which yosys
+then does not extract. Every other FSM that yosys extracts in this design has
+an unconditional reset.
+
+## Fix
+
+A fix must keep the frame in flight intact on a reset, so the conditional
+reset stays. Either the attribute or the initializer keeps the binary
+encoding, in which the power-up value is TX_IDLE. We checked the attribute on
+a copy of the RTL first, and it is now in `qlb_tx_port`:
+
+    (* fsm_encoding = "none" *) tx_state_e state;
+
+| Run (`tests/top/netlist.sh`) | RTL | Result | Time |
+|---|---|---|---|
+| synthesis | commit 6aeb835 | 61,706 LUT4, 47,429 TRELLIS_FF, 129 DP16KD | 361 s |
+| `top_smoke` on the netlist | commit 6aeb835 | 129 passed, 7 failed | 215 s |
+| synthesis | the copy with the attribute | 61,582 LUT4, 47,405 TRELLIS_FF, 129 DP16KD | 265 s |
+| `top_smoke` on the netlist | the copy with the attribute | 317 passed, 0 failed | 155 s |
+| `top_smoke` on the netlist | that copy with the planted fault below | 135 passed, 10 failed | 216 s |
+
+The 24 flip-flops saved are the four one-hot bits per port that the binary
+encoding does not need. `netlist.sh` now builds with `-j 4`.
 
 ## Planted fault
 
-A copy of the same RTL with bit 0 of the 30th byte of every transmitted frame
-inverted after the FCS is computed (`rtl/mac/qlb_tx_port.sv`, state
-`TX_DATA`) was synthesized into `build/netlist/fault/` (675 s) and run once more
-with a bench relinked against the current model library. It gives the same
-129 passed, 7 failed in 340 s, because the run stops before any frame is
-sent. So it has not been shown that the netlist run catches a planted fault.
+A copy of the RTL with bit 0 of the 30th byte of every transmitted frame
+inverted after the FCS is computed (`qlb_tx_port`, state `TX_DATA`) gave 129
+passed, 7 failed on the 17:25 RTL, because no TX MAC ran. The same fault in the
+copy with the attribute is caught. Every frame on port 2 arrives with a bad
+FCS:
+
+    FAIL port 2: frame of 74 bytes matches no expected frame (bad FCS)
+    tests/cases/top_smoke.scn: 135 passed, 10 failed
 
 ## Not done
 
-- The smoke test does not pass on the netlist. The frames are lost before the
-  parsers, and the cause is not found.
+- With the attribute in the RTL, `tests/top/cells/run.sh` gives 14 passed,
+  0 failed, and 13 passed, 1 failed (`tx_port`) when the attribute is taken
+  out again. The unit check is in CI. The full netlist smoke run has not been
+  repeated on the committed RTL with the attribute.
 - `netlist.sh` builds the model library before Verilator compiles
   `tb/dpi/tb_dpi.cpp`, so a change to the model sources between the two gives
   a bench that crashes (seen once above). It then fails, as it should.
-- The DP16KD model has been checked only through the smoke run. No test of its
-  own was written. The x4 and x1 bit order inside a row is ours, which matters
-  only for mixed widths or initial contents, and this netlist has neither.
+- The DP16KD model is checked against the mapping in small units, not against
+  the primitive itself. Port B writes, mixed port widths and initial contents
+  are not exercised, and the x4 and x1 bit order inside a row is ours. The
+  netlist uses none of them.
 - The IDDRX1F and ODDRX1F models follow the same edge order as the RTL's own
   stand-ins, so a wrong reading of the primitive would not show here.
+- The units other than the RAMs, the FIFO, both ports and one parser (the
+  table, AES, record, steering and host units) were not compared alone.
 - Icarus was not tried, because the bench checks through DPI-C, which Icarus
   does not support.
 - No timing: the netlist runs with zero delays.
