@@ -79,7 +79,12 @@ Data path
    ``frame_end_t`` when the frame ends, good or bad, with the bytes received
    and, for a bad frame, its end reason. Reports go to the report
    unit and neighbour requests to the frame generator as soon as their FCS
-   passes. Those never reach the cell buffer.
+   passes. Those never reach the cell buffer. A parser drives ``report_in``
+   and ``neighbour_req`` from the same registers, so ``port`` and
+   ``src_mac`` are equal in the two, ``neighbour_req.src_ip[31:0]`` is
+   ``report_in.src_ip`` and ``neighbour_req.target_ip`` is
+   ``report_in.payload[511:384]``. The host relies on this and selects those
+   fields once for both units.
 3. The arbiter grants one operation a cycle. Follow-ups come first, then the
    six parsers, the report unit and the scanner in round robin. A grant that
    needs a decryption (a 17-byte DCID) waits for a free engine. The pick is

@@ -187,15 +187,53 @@ module qlb_host
   logic [31:0]        ack_ip;
   logic [15:0]        ack_udp;
   logic [127:0]       ack_payload;
-  logic               drop_check_valid, drop_busy_valid, drop_neighbour_valid;
-  drop_e              drop_check_reason;
+  logic               drop_bad_valid, drop_gap_valid, drop_busy_valid, drop_neighbour_valid;
   logic               event_applied, event_refused, event_repeated;
   logic               event_ack, event_arp, event_na;
+
+  // Shared copy of the parser outputs. A parser drives report_in[p] and neighbour_req[p] from
+  // the same registers, so one six-way selection serves both units. The report unit has it in
+  // its take cycle and the frame generator waits for any other cycle. The select is one-hot and
+  // registered, from each unit's choice for the next cycle.
+  logic                 copy_take;
+  logic                 copy_report_next;
+  logic [PORT_W-1:0]    copy_report_port;
+  logic [PORT_W-1:0]    copy_request_port;
+  logic [NUM_PORTS-1:0] copy_select;
+  report_in_t           copy_report;
+  neighbour_req_t       copy_request;
+  logic                 copy_v6;
+  logic [95:0]          copy_ip_high;
+
+  always_ff @(posedge clk_core) begin
+    for (int p = 0; p < NUM_PORTS; p++)
+      copy_select[p] <= (copy_report_next ? copy_report_port : copy_request_port) == PORT_W'(p);
+  end
+
+  always_comb begin
+    copy_report  = '0;
+    copy_v6      = 1'b0;
+    copy_ip_high = '0;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      if (copy_select[p]) begin
+        copy_report  |= report_in[p];
+        copy_v6      |= neighbour_req[p].v6;
+        copy_ip_high |= neighbour_req[p].src_ip[127:32];
+      end
+    end
+    copy_request.port      = copy_report.port;
+    copy_request.v6        = copy_v6;
+    copy_request.src_mac   = copy_report.src_mac;
+    copy_request.src_ip    = {copy_ip_high, copy_report.src_ip};
+    copy_request.target_ip = copy_report.payload[511 -: 128];
+  end
 
   qlb_host_report u_report (
     .clk(clk_core), .rst(rst_core),
     .fp_key(cfg.fp_key),
     .report_in_valid(report_in_valid), .report_in_ready(report_in_ready), .report_in(report_in),
+    .copy_take(copy_take), .copy_next(copy_report_next), .copy_next_port(copy_report_port),
+    .copy_report(copy_report),
     .obs_valid(obs_report_in_valid), .obs_port(obs_report_in_port), .obs_busy(obs_report_in_busy),
     .report_op_valid(report_op_valid), .report_op_ready(report_op_ready), .report_op(report_op),
     .report_result_valid(report_result_valid), .report_result_ready(report_result_ready),
@@ -209,7 +247,7 @@ module qlb_host
     .seq_rd_done(seq_rd_done), .seq_rd_data(seq_rd_data),
     .ack_valid(ack_valid), .ack_ready(ack_ready), .ack_port(ack_port), .ack_mac(ack_mac),
     .ack_ip(ack_ip), .ack_udp(ack_udp), .ack_payload(ack_payload),
-    .drop_check_valid(drop_check_valid), .drop_check_reason(drop_check_reason),
+    .drop_bad_valid(drop_bad_valid), .drop_gap_valid(drop_gap_valid),
     .drop_busy_valid(drop_busy_valid),
     .event_applied(event_applied), .event_refused(event_refused), .event_repeated(event_repeated)
   );
@@ -221,7 +259,7 @@ module qlb_host
     .nb_wr_valid(nb_wr_valid), .nb_wr_index(nb_wr_index), .nb_wr_addr(nb_wr_addr),
     .nb_wr_mac(nb_wr_mac), .nb_wr_entry_valid(nb_wr_entry_valid), .nb_wr_ports(nb_wr_ports),
     .neighbour_req_valid(neighbour_req_valid), .neighbour_req_ready(neighbour_req_ready),
-    .neighbour_req(neighbour_req),
+    .copy_next_port(copy_request_port), .copy_busy(copy_take), .copy_request(copy_request),
     .ack_valid(ack_valid), .ack_ready(ack_ready), .ack_port(ack_port), .ack_mac(ack_mac),
     .ack_ip(ack_ip), .ack_udp(ack_udp), .ack_payload(ack_payload),
     .cw_valid(cw_valid), .cw_ready(cw_ready), .cw(cw), .cw_cell(cw_cell),
@@ -231,23 +269,11 @@ module qlb_host
   );
 
   // counters
-  localparam int DROP_SOURCES = DROP_INPUTS + 3;
-
-  logic [DROP_SOURCES-1:0] all_drop_valid;
-  drop_e                   all_drop_reason [DROP_SOURCES];
-  logic [13:0]             host_events;
+  logic [3:0]  host_drops;
+  logic [13:0] host_events;
 
   always_comb begin
-    for (int s = 0; s < DROP_INPUTS; s++) begin
-      all_drop_valid[s]  = drop_valid[s];
-      all_drop_reason[s] = drop_reason[s];
-    end
-    all_drop_valid[DROP_INPUTS]      = drop_check_valid;
-    all_drop_reason[DROP_INPUTS]     = drop_check_reason;
-    all_drop_valid[DROP_INPUTS + 1]  = drop_busy_valid;
-    all_drop_reason[DROP_INPUTS + 1] = DR_REPORT_BUSY;
-    all_drop_valid[DROP_INPUTS + 2]  = drop_neighbour_valid;
-    all_drop_reason[DROP_INPUTS + 2] = DR_NEIGHBOUR;
+    host_drops      = {drop_neighbour_valid, drop_busy_valid, drop_gap_valid, drop_bad_valid};
     host_events     = '0;
     host_events[6]  = event_applied;
     host_events[7]  = event_refused;
@@ -257,12 +283,12 @@ module qlb_host
     host_events[11] = event_na;
   end
 
-  qlb_host_counters #(.DROP_SOURCES(DROP_SOURCES)) u_counters (
+  qlb_host_counters #(.DROP_INPUTS(DROP_INPUTS)) u_counters (
     .clk(clk_core), .rst(rst_core),
     .parse_event_valid(parse_event_valid), .parse_event(parse_event),
     .tx_event_valid(tx_event_valid), .tx_event(tx_event),
     .clock_loss(clock_loss), .rx_overflow(rx_overflow),
-    .drop_valid(all_drop_valid), .drop_reason(all_drop_reason),
+    .drop_valid(drop_valid), .drop_reason(drop_reason), .host_drops(host_drops),
     .event_a(event_pulse[13:0]), .event_b(host_events),
     .rd_start(cnt_rd_start), .rd_index(cnt_rd_index),
     .rd_done(cnt_rd_done), .rd_data(cnt_rd_data)

@@ -8,7 +8,7 @@
 module qlb_host_counters
   import qlb_pkg::*;
 #(
-  parameter int DROP_SOURCES = 6
+  parameter int DROP_INPUTS = 3
 ) (
   input  logic                     clk,
   input  logic                     rst,
@@ -19,8 +19,9 @@ module qlb_host_counters
   input  tx_event_t                tx_event [NUM_PORTS],
   input  logic [NUM_PORTS-1:0]     clock_loss,
   input  logic [NUM_PORTS-1:0]     rx_overflow,
-  input  logic [DROP_SOURCES-1:0]  drop_valid,
-  input  drop_e                    drop_reason [DROP_SOURCES],
+  input  logic [DROP_INPUTS-1:0]   drop_valid,
+  input  drop_e                    drop_reason [DROP_INPUTS],
+  input  logic [3:0]               host_drops,     // reasons 13 to 16
   input  logic [13:0]              event_a,
   input  logic [13:0]              event_b,
 
@@ -36,6 +37,12 @@ module qlb_host_counters
   localparam int EVENT_BASE = 78;
   localparam int REASONS = 18;
   localparam int PEND_W = 18;
+
+  function automatic int inc_width(input int index);
+    if (index < DROP_BASE) return index % 10 == 1 || index % 10 == 7 ? LEN_W : 1;
+    if (index < EVENT_BASE) return 4;
+    return 2;
+  endfunction
 
   function automatic int pend_width(input int index);
     if (index < DROP_BASE) begin
@@ -71,36 +78,54 @@ module qlb_host_counters
     end
 
     for (int r = 1; r < REASONS; r++) begin
-      logic [NUM_PORTS+DROP_SOURCES-1:0] hits;
+      logic [NUM_PORTS+DROP_INPUTS-1:0] hits;
       for (int p = 0; p < NUM_PORTS; p++)
         hits[p] = parse_event_valid[p] && parse_event[p].outcome == PO_DROP && parse_event[p].reason == drop_e'(r);
-      for (int s = 0; s < DROP_SOURCES; s++)
+      for (int s = 0; s < DROP_INPUTS; s++)
         hits[NUM_PORTS+s] = drop_valid[s] && drop_reason[s] == drop_e'(r);
       inc[DROP_BASE+r] = PEND_W'($countones(hits));
+      if (r >= int'(DR_REPORT_BAD) && r <= int'(DR_NEIGHBOUR))
+        inc[DROP_BASE+r] = inc[DROP_BASE+r] + PEND_W'(host_drops[r - int'(DR_REPORT_BAD)]);
     end
 
     for (int e = 0; e < 14; e++)
       inc[EVENT_BASE+e] = PEND_W'(event_a[e]) + PEND_W'(event_b[e]);
   end
 
-  // sweep state
-  logic [6:0] sweep_index;
-  logic       sweep_take;
-  logic       clearing;
+  // sweep state, the token marks the counter swept this cycle
+  logic [6:0]          sweep_index;
+  logic [COUNTERS-1:0] token;
+  logic                sweep_take;
+  logic                clearing;
 
-  // pending registers
+  // Pending registers. The increments are registered first and the sweep takes the pending
+  // sum with the increment of its cycle, so a taken counter clears through the flip-flop reset
+  // and no increment bit needs a mux.
   logic [PEND_W-1:0] pend [COUNTERS];
 
   for (genvar i = 0; i < COUNTERS; i++) begin : g_pend
     localparam int W = pend_width(i);
+    localparam int L = inc_width(i);
+    logic [L-1:0] step;
     logic [W-1:0] value;
+    logic [W-1:0] sum;
     logic         taken;
-    assign taken = sweep_take && sweep_index == 7'(i);
+    assign taken = sweep_take && token[i];
+    assign sum   = value + W'(step);
     always_ff @(posedge clk) begin
-      if (rst) value <= '0;
-      else     value <= (taken ? W'(0) : value) + W'(inc[i]);
+      if (rst) step <= '0;
+      else     step <= inc[i][L-1:0];
+      if (rst || taken) value <= '0;
+      else              value <= sum;
     end
-    assign pend[i] = PEND_W'(value);
+    assign pend[i] = PEND_W'(sum);
+  end
+
+  logic [PEND_W-1:0] swept;
+
+  always_comb begin
+    swept = '0;
+    for (int i = 0; i < COUNTERS; i++) swept |= token[i] ? pend[i] : '0;
   end
 
   // RAM pipeline: read and take, register, add and write
@@ -131,6 +156,7 @@ module qlb_host_counters
   always_ff @(posedge clk) begin
     if (rst) begin
       sweep_index <= '0;
+      token       <= COUNTERS'(1);
       clearing    <= 1'b1;
       host_pending <= 1'b0;
       host_issued <= 1'b0;
@@ -155,7 +181,7 @@ module qlb_host_counters
       if (host_issue) host_issued <= 1'b1;
       s1_clear <= clearing;
       s1_index <= sweep_index;
-      s1_pend  <= pend[sweep_index];
+      s1_pend  <= swept;
 
       s2_valid <= s1_valid;
             s2_clear <= s1_clear;
@@ -164,6 +190,7 @@ module qlb_host_counters
       q_reg    <= q;
 
       if (sweep_take) begin
+        token <= {token[COUNTERS-2:0], token[COUNTERS-1]};
         if (sweep_index == 7'(COUNTERS - 1)) begin
           sweep_index <= '0;
           clearing    <= 1'b0;

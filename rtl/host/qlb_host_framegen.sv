@@ -24,7 +24,9 @@ module qlb_host_framegen
   // requests
   input  logic [NUM_PORTS-1:0]   neighbour_req_valid,
   output logic [NUM_PORTS-1:0]   neighbour_req_ready,
-  input  neighbour_req_t         neighbour_req [NUM_PORTS],
+  output logic [PORT_W-1:0]      copy_next_port,     // port of the request in the next cycle
+  input  logic                   copy_busy,          // the report unit takes the shared copy
+  input  neighbour_req_t         copy_request,
   input  logic                   ack_valid,
   output logic                   ack_ready,
   input  logic [PORT_W-1:0]      ack_port,
@@ -48,6 +50,19 @@ module qlb_host_framegen
   output logic                   event_arp,
   output logic                   event_na
 );
+
+  // First requester at or after port first, wrapping, as {found, port}
+  function automatic logic [PORT_W:0] round_robin(input logic [NUM_PORTS-1:0] request,
+                                                  input logic [PORT_W-1:0] first);
+    logic [NUM_PORTS-1:0] upper;
+    logic [NUM_PORTS-1:0] pool;
+    logic [PORT_W:0]      result;
+    for (int p = 0; p < NUM_PORTS; p++) upper[p] = request[p] && PORT_W'(p) >= first;
+    pool   = upper != '0 ? upper : request;
+    result = '0;
+    for (int p = NUM_PORTS - 1; p >= 0; p--) if (pool[p]) result = {1'b1, PORT_W'(p)};
+    return result;
+  endfunction
 
   // neighbour table
   logic [127:0]         nb_addr_mem [16];
@@ -74,33 +89,23 @@ module qlb_host_framegen
   logic [2:0]  rr_next;
   logic [3:0]  search_index;
   logic [47:0] answer_mac;
-  logic [2:0]  sum_index;
+  logic [7:0]  sum_select;   // one-hot, word 7 - k of each address in step k
   logic [20:0] sum_acc;
   logic [15:0] checksum;
   logic        cell_index;
   logic [CELL_W-1:0] first_cell;
 
-  // the request is copied when it is picked and released when its frame is written
+  // The request is copied from the shared copy of the parser outputs in a cycle that the
+  // report unit leaves free, and released when its frame is written.
   neighbour_req_t req;
 
   // request selection
   logic       req_found;
   logic [2:0] req_pick;
 
-  always_comb begin
-    req_found = 1'b0;
-    req_pick  = '0;
-    for (int n = 0; n < NUM_PORTS; n++) begin
-      logic [3:0] sum;
-      logic [2:0] p;
-      sum = 4'(rr_next) + 4'(n);
-      p   = sum >= 4'(NUM_PORTS) ? 3'(sum - 4'(NUM_PORTS)) : 3'(sum);
-      if (neighbour_req_valid[p] && !req_found) begin
-        req_found = 1'b1;
-        req_pick  = p;
-      end
-    end
-  end
+  assign {req_found, req_pick} = round_robin(neighbour_req_valid, rr_next);
+
+  assign copy_next_port = state == G_IDLE && !ack_valid && req_found ? req_pick : req_port;
 
   // table search, read and compare each registered
   logic [127:0]       entry_addr;
@@ -140,14 +145,16 @@ module qlb_host_framegen
   assign source_words = req.src_ip;
 
   always_comb begin
-    target_word = target_words[3'd7 - sum_index];
-    source_word = source_words[3'd7 - sum_index];
-    case (sum_index)
-      3'd0:    mac_word = answer_mac[47:32];
-      3'd1:    mac_word = answer_mac[31:16];
-      3'd2:    mac_word = answer_mac[15:0];
-      default: mac_word = '0;
-    endcase
+    target_word = '0;
+    source_word = '0;
+    for (int k = 0; k < 8; k++) begin
+      if (sum_select[k]) begin
+        target_word |= target_words[7 - k];
+        source_word |= source_words[7 - k];
+      end
+    end
+    mac_word = '0;
+    for (int k = 0; k < 3; k++) if (sum_select[k]) mac_word |= answer_mac[47 - 16*k -: 16];
   end
 
   function automatic logic [15:0] fold(input logic [20:0] total);
@@ -258,7 +265,7 @@ module qlb_host_framegen
       search_index <= '0;
       scanning     <= 1'b0;
       answer_mac   <= '0;
-      sum_index    <= '0;
+      sum_select   <= '0;
       sum_acc      <= '0;
       checksum     <= '0;
       cell_index   <= 1'b0;
@@ -290,8 +297,8 @@ module qlb_host_framegen
           end
         end
 
-        G_COPY: begin
-          req          <= neighbour_req[req_port];
+        G_COPY: if (!copy_busy) begin
+          req          <= copy_request;
           search_index <= '0;
           scanning     <= 1'b1;
           state        <= G_SEARCH;
@@ -310,7 +317,7 @@ module qlb_host_framegen
           if (match_hit) begin
             answer_mac <= match_mac;
             kind       <= req.v6 ? F_NA : F_ARP;
-            sum_index  <= '0;
+            sum_select <= 8'd1;
             sum_acc    <= 21'h0EA5B;
             if (unspecified_source) begin
               drop_valid <= 1'b1;
@@ -327,8 +334,8 @@ module qlb_host_framegen
         // ICMPv6 checksum over the pseudo-header and message
         G_SUM: begin
           sum_acc   <= sum_acc + 21'({target_word, 1'b0}) + 21'(source_word) + 21'(mac_word);
-          sum_index <= sum_index + 3'd1;
-          if (sum_index == 3'd7) state <= G_BUILD;
+          sum_select <= sum_select << 1;
+          if (sum_select[7]) state <= G_BUILD;
         end
 
         G_BUILD: begin

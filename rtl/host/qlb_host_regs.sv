@@ -211,10 +211,12 @@ module qlb_host_regs
 
   // Writes are applied a cycle after they are taken, so that the address decode and the
   // register enables are not one path. A read waits for an applied write, and a second
-  // commit waits until the report unit has the first.
+  // commit waits until the report unit has the first. The strobes of the wide table commits
+  // are decoded already when the write is taken.
   logic        take_write;
   logic        wr_valid;
   logic        wr_commit;
+  logic        wr_srv, wr_mac, wr_key, wr_nb, wr_bkt;
   logic [15:0] wr_addr;
   logic [31:0] wr_data;
 
@@ -222,9 +224,19 @@ module qlb_host_regs
     if (rst) begin
       wr_valid  <= 1'b0;
       wr_commit <= 1'b0;
+      wr_srv    <= 1'b0;
+      wr_mac    <= 1'b0;
+      wr_key    <= 1'b0;
+      wr_nb     <= 1'b0;
+      wr_bkt    <= 1'b0;
     end else begin
       wr_valid  <= take_write;
       wr_commit <= take_write && (bus_addr == 16'h005D || bus_addr == 16'h005E);
+      wr_srv    <= take_write && bus_addr == 16'h0057;
+      wr_mac    <= take_write && bus_addr == 16'h0063;
+      wr_key    <= take_write && bus_addr == 16'h0047;
+      wr_nb     <= take_write && bus_addr == 16'h0070;
+      wr_bkt    <= take_write && bus_addr[15:12] == 4'h1;
     end
     if (take_write) begin
       wr_addr <= bus_addr;
@@ -451,10 +463,32 @@ module qlb_host_regs
         if (wr_addr >= 16'h0051 && wr_addr < 16'h0054) srv_sid[2'(wr_addr - 16'h51)] <= data;
         if (wr_addr >= 16'h0059 && wr_addr < 16'h005D) rpt_key[2'(wr_addr - 16'h59)] <= data;
         if (wr_addr >= 16'h0069 && wr_addr < 16'h006D) nb_addr[2'(wr_addr - 16'h69)] <= data;
-        if (wr_addr[15:12] == 4'h1) begin
+        if (wr_nb) nb_wr_valid <= 1'b1;
+        if (wr_bkt) begin
           bkt_wr_valid <= 1'b1;
           bkt_wr.index <= wr_addr[11:0];
           bkt_wr.slot  <= data[7:0];
+        end
+        if (wr_key) begin
+          key_wr_valid      <= 1'b1;
+          key_wr.codepoint  <= key_index;
+          key_wr.key        <= {key_word[0], key_word[1], key_word[2], key_word[3]};
+          key_wr.sid_len    <= key_sid_len;
+        end
+        if (wr_srv) begin
+          srv_wr_valid <= 1'b1;
+          srv_wr.index <= srv_index;
+          srv_wr.sid   <= {srv_sid[0], srv_sid[1], srv_sid[2]};
+          srv_wr.state <= srv_ctrl[1:0];
+          srv_wr.port  <= srv_ctrl[4:2];
+          srv_wr.mac   <= srv_mac;
+        end
+        if (wr_mac) begin
+          mac_wr_valid <= 1'b1;
+          mac_wr.index <= mac_index;
+          mac_wr.valid <= mac_hi[16];
+          mac_wr.port  <= mac_hi[19:17];
+          mac_wr.mac   <= {mac_hi[15:0], mac_lo};
         end
         case (wr_addr)
           16'h0024: gw_mac[47:32]  <= data[15:0];
@@ -472,24 +506,10 @@ module qlb_host_regs
           16'h0040: key_enable     <= data[6:0];
           16'h0041: key_index      <= data[2:0];
           16'h0046: key_sid_len    <= data[3:0];
-          16'h0047: begin
-            key_wr_valid      <= 1'b1;
-            key_wr.codepoint  <= key_index;
-            key_wr.key        <= {key_word[0], key_word[1], key_word[2], key_word[3]};
-            key_wr.sid_len    <= key_sid_len;
-          end
           16'h0050: srv_index      <= data[7:0];
           16'h0054: srv_mac[47:32] <= data[15:0];
           16'h0055: srv_mac[31:0]  <= data;
           16'h0056: srv_ctrl       <= {data[6:4], data[1:0]};
-          16'h0057: begin
-            srv_wr_valid <= 1'b1;
-            srv_wr.index <= srv_index;
-            srv_wr.sid   <= {srv_sid[0], srv_sid[1], srv_sid[2]};
-            srv_wr.state <= srv_ctrl[1:0];
-            srv_wr.port  <= srv_ctrl[4:2];
-            srv_wr.mac   <= srv_mac;
-          end
           16'h0058: rpt_index      <= data[7:0];
           16'h005D: begin
             rpt_commit_valid     <= 1'b1;
@@ -506,18 +526,10 @@ module qlb_host_regs
           16'h0060: mac_index      <= data[7:0];
           16'h0061: mac_hi         <= {data[22:20], data[16:0]};
           16'h0062: mac_lo         <= data;
-          16'h0063: begin
-            mac_wr_valid <= 1'b1;
-            mac_wr.index <= mac_index;
-            mac_wr.valid <= mac_hi[16];
-            mac_wr.port  <= mac_hi[19:17];
-            mac_wr.mac   <= {mac_hi[15:0], mac_lo};
-          end
           16'h0068: nb_index       <= data[3:0];
           16'h006D: nb_mac[47:32]  <= data[15:0];
           16'h006E: nb_mac[31:0]   <= data;
           16'h006F: nb_ctrl        <= {data[13:8], data[0]};
-          16'h0070: nb_wr_valid    <= 1'b1;
           16'h0080: card_ipv4      <= data;
           default: ;
         endcase
@@ -533,7 +545,7 @@ module qlb_host_regs
       nb_wr_mac         <= '0;
       nb_wr_entry_valid <= 1'b0;
       nb_wr_ports       <= '0;
-    end else if (wr_valid && wr_addr == 16'h0070) begin
+    end else if (wr_nb) begin
       nb_wr_index       <= nb_index;
       nb_wr_addr        <= {nb_addr[0], nb_addr[1], nb_addr[2], nb_addr[3]};
       nb_wr_mac         <= nb_mac;

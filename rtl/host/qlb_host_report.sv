@@ -1,9 +1,9 @@
 // Report unit: tag check, sequence rule, table operations and acknowledgement tags
 //
-// A report is taken into one of two job registers, fetches its slot's key and is hashed by
-// that job's own SipHash core, while a shared Toeplitz engine turns its path into a
-// fingerprint. Jobs leave the check stage in arrival order, so reports of one port stay in
-// order. An accepted report gets a tag ID whose context is kept until a third SipHash core
+// A report is taken from the shared copy of the parser outputs into one of two job
+// registers, fetches its slot's key and is hashed by that job's own SipHash core, while a
+// shared Toeplitz engine turns its path into a fingerprint. Jobs leave the check stage in
+// arrival order, so reports of one port stay in order. An accepted report gets a tag ID whose context is kept until a third SipHash core
 // has hashed its acknowledgement. Each slot keeps the status of its last 16 decided reports,
 // so a repeat is answered with the status of its first copy. A report that waits 72 cycles
 // with both jobs busy is dropped as busy, which still frees the parser before its next
@@ -19,6 +19,10 @@ module qlb_host_report
   input  logic [NUM_PORTS-1:0]      report_in_valid,
   output logic [NUM_PORTS-1:0]      report_in_ready,
   input  report_in_t                report_in [NUM_PORTS],
+  output logic                      copy_take,          // the shared copy is this unit's
+  output logic                      copy_next,          // and will be in the next cycle
+  output logic [PORT_W-1:0]         copy_next_port,
+  input  report_in_t                copy_report,
   output logic                      obs_valid,
   output logic [PORT_W-1:0]         obs_port,
   output logic                      obs_busy,
@@ -59,8 +63,8 @@ module qlb_host_report
   output logic [127:0]              ack_payload,
 
   // counting
-  output logic                      drop_check_valid,
-  output drop_e                     drop_check_reason,
+  output logic                      drop_bad_valid,
+  output logic                      drop_gap_valid,
   output logic                      drop_busy_valid,
   output logic                      event_applied,
   output logic                      event_refused,
@@ -72,6 +76,19 @@ module qlb_host_report
 
   function automatic logic [7:0] payload_byte(input logic [511:0] payload, input int index);
     return payload[511 - 8*index -: 8];
+  endfunction
+
+  // First requester at or after port first, wrapping, as {found, port}
+  function automatic logic [PORT_W:0] round_robin(input logic [NUM_PORTS-1:0] request,
+                                                  input logic [PORT_W-1:0] first);
+    logic [NUM_PORTS-1:0] upper;
+    logic [NUM_PORTS-1:0] pool;
+    logic [PORT_W:0]      result;
+    for (int p = 0; p < NUM_PORTS; p++) upper[p] = request[p] && PORT_W'(p) >= first;
+    pool   = upper != '0 ? upper : request;
+    result = '0;
+    for (int p = NUM_PORTS - 1; p >= 0; p--) if (pool[p]) result = {1'b1, PORT_W'(p)};
+    return result;
   endfunction
 
   // SipHash message words, little-endian, word 7 is the tag
@@ -124,6 +141,7 @@ module qlb_host_report
 
   // input selection, one cycle ahead of the take
   logic             take;
+  logic             select_now;
   logic             drop_busy;
   logic [2:0]       pick;
   logic             pick_found;
@@ -134,34 +152,26 @@ module qlb_host_report
   logic             decide_obs;
   logic             busy_clear;
 
+  logic [NUM_PORTS-1:0] waited;
+
   always_comb begin
     free_job   = !job[0].valid || !job[1].valid;
     free_index = job[0].valid;
-    pick       = '0;
-    pick_found = 1'b0;
-    drop_pick  = '0;
-    drop_found = 1'b0;
-    for (int n = 0; n < NUM_PORTS; n++) begin
-      logic [3:0] sum;
-      logic [2:0] p;
-      sum = 4'(rr_next) + 4'(n);
-      p   = sum >= 4'(NUM_PORTS) ? 3'(sum - 4'(NUM_PORTS)) : 3'(sum);
-      if (report_in_valid[p] && !pick_found) begin
-        pick       = p;
-        pick_found = 1'b1;
-      end
-      if (report_in_valid[p] && wait_count[p] == 7'(BUSY_WAIT) && !drop_found) begin
-        drop_pick  = p;
-        drop_found = 1'b1;
-      end
-    end
+    for (int p = 0; p < NUM_PORTS; p++) waited[p] = report_in_valid[p] && wait_count[p] == 7'(BUSY_WAIT);
+    {pick_found, pick}       = round_robin(report_in_valid, rr_next);
+    {drop_found, drop_pick}  = round_robin(waited, rr_next);
     take      = sel_valid && !rst;
+    copy_take = take;
     drop_busy = busy_valid && !take && !rst && !decide_obs;
     report_in_ready = '0;
     if (take)      report_in_ready[sel_port]  = 1'b1;
     if (drop_busy) report_in_ready[busy_port] = 1'b1;
   end
 
+
+  assign select_now     = !sel_valid && pick_found && free_job && !(busy_valid && busy_port == pick);
+  assign copy_next      = select_now;
+  assign copy_next_port = pick;
 
   // key fetch, half 0 read in the take cycle and half 1 in the next
   logic [8:0]  key_raddr;
@@ -199,7 +209,7 @@ module qlb_host_report
   logic [1:0]       core_start;
   logic [1:0]       core_busy;
   logic [1:0]       core_done;
-  logic [3:0]       core_index [2];
+  logic [7:0]       core_select [2];
   logic [63:0]      core_block [2];
   logic [63:0]      core_tag [2];
   logic [1:0]       job_ready;
@@ -211,14 +221,18 @@ module qlb_host_report
     assign job_ready[c]  = !core_busy[c] && !core_done[c] && !core_start_last[c] && job[c].valid &&
                            job[c].key_step == 2'd2 && !job[c].hashed;
     assign core_start[c] = job_ready[c];
-    assign core_block[c] = core_index[c] == 4'd7 ? 64'h3800_0000_0000_0000 : job_words[c][core_index[c][2:0]];
 
-    qlb_host_siphash u_siphash (
+    always_comb begin
+      core_block[c] = core_select[c][7] ? 64'h3800_0000_0000_0000 : 64'h0;
+      for (int w = 0; w < 7; w++) if (core_select[c][w]) core_block[c] |= job_words[c][w];
+    end
+
+    qlb_host_siphash #(.MAX_BLOCKS(8)) u_siphash (
       .clk(clk), .rst(rst),
       .start(core_start[c]),
       .k0(job[c].k0), .k1(job[c].k1),
       .blocks(4'd8),
-      .block_index(core_index[c]),
+      .block_select(core_select[c]),
       .block(core_block[c]),
       .busy(core_busy[c]),
       .done(core_done[c]),
@@ -283,7 +297,7 @@ module qlb_host_report
   logic [63:0]        ack_k0, ack_k1;
   logic [63:0]        ack_word;
   logic [TAGID_W-1:0] ack_tagid;
-  logic [3:0]         ack_index;
+  logic [1:0]         ack_select;
   logic               ack_busy, ack_done;
   logic [63:0]        ack_tag;
   logic               result_valid;
@@ -291,39 +305,86 @@ module qlb_host_report
   logic               ack_launch;
   logic               hold_load;
 
-  assign ack_ctx    = hash_ctx[ack_pick];
+  // The pick is registered, to keep the priority encoder off the context RAM address. It is a
+  // cycle old at a launch, which is safe because a done tag stays done until its
+  // acknowledgement is out, and no launch follows within a cycle of the last one.
+  logic               ack_found_q;
+  logic [TAGID_W-1:0] ack_pick_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) ack_found_q <= 1'b0;
+    else     ack_found_q <= ack_found;
+    ack_pick_q <= ack_pick;
+  end
+
+  assign ack_ctx    = hash_ctx[ack_pick_q];
   assign ack_msg    = {ack_ctx.seq[7:0], ack_ctx.seq[15:8], ack_ctx.seq[23:16], ack_ctx.seq[31:24],
-                       5'h0, tag_status[ack_pick], ack_ctx.slot, 8'h80 + ack_ctx.kind, 8'h01};
-  assign ack_launch = ack_state == A_IDLE && ack_found && !result_valid;
+                       5'h0, tag_status[ack_pick_q], ack_ctx.slot, 8'h80 | ack_ctx.kind, 8'h01};
+  assign ack_launch = ack_state == A_IDLE && ack_found_q && !result_valid;
   assign hold_load  = result_valid && (!ack_valid || ack_ready);
 
-  qlb_host_siphash u_ack_siphash (
+  qlb_host_siphash #(.MAX_BLOCKS(2)) u_ack_siphash (
     .clk(clk), .rst(rst),
     .start(ack_state == A_LAUNCH),
     .k0(ack_k0), .k1(ack_k1),
     .blocks(4'd2),
-    .block_index(ack_index),
-    .block(ack_index == 4'd0 ? ack_word : 64'h0800_0000_0000_0000),
+    .block_select(ack_select),
+    .block((ack_select[0] ? ack_word : 64'h0) | (ack_select[1] ? 64'h0800_0000_0000_0000 : 64'h0)),
     .busy(ack_busy),
     .done(ack_done),
     .tag(ack_tag)
   );
 
-  // fingerprint engine, 16 path bits a cycle
-  logic        fp_busy;
-  logic        fp_job;
-  logic [3:0]  fp_step;
-  logic [143:0] fp_path;
-  logic [207:0] fp_window;
-  logic [63:0] fp_acc;
-  logic [63:0] fp_next;
-  logic        fp_candidate_found;
-  logic        fp_candidate;
+  // Fingerprint engine, 12 path bits a cycle. The path is read from the job register a chunk
+  // ahead, through a registered one-hot select of job and chunk.
+  localparam int FP_BITS   = 12;
+  localparam int FP_CHUNKS = 144 / FP_BITS;
+
+  logic                      fp_busy;
+  logic                      fp_start;
+  logic                      fp_job;
+  logic [3:0]                fp_step;
+  logic [1:0][FP_CHUNKS-1:0] fp_select;
+  logic [FP_BITS-1:0]        fp_chunk;
+  logic [FP_BITS-1:0]        fp_chunk_next;
+  logic [206:0]              fp_window;
+  logic [63:0]               fp_acc;
+  logic [63:0]               fp_next;
+  logic                      fp_candidate_found;
+  logic                      fp_candidate;
+
+  assign fp_start = !fp_busy && fp_candidate_found;
+
+  always_comb begin
+    fp_chunk_next = '0;
+    for (int j = 0; j < 2; j++)
+      for (int k = 0; k < FP_CHUNKS; k++)
+        if (fp_select[j][k]) fp_chunk_next |= job[j].rpt.payload[311 - FP_BITS*k -: FP_BITS];
+  end
+
+  // The datapath follows fp_busy alone, so that the start decision reaches none of its wide
+  // enables. While idle, the window holds the key and the select points at chunk 0 of the
+  // candidate. Step 0 loads that chunk and clears the accumulator.
+  always_ff @(posedge clk) begin
+    fp_chunk <= fp_chunk_next;
+    if (!fp_busy) begin
+      fp_step   <= '0;
+      fp_acc    <= '0;
+      fp_window <= fp_key[255:49];
+      fp_select <= '0;
+      if (fp_candidate_found) fp_select[fp_candidate] <= FP_CHUNKS'(1);
+    end else begin
+      fp_step   <= fp_step + 4'd1;
+      fp_acc    <= fp_step == 4'd0 ? 64'h0 : fp_next;
+      fp_select <= {fp_select[1] << 1, fp_select[0] << 1};
+      if (fp_step != 4'd0) fp_window <= {fp_window[206-FP_BITS:0], FP_BITS'(0)};
+    end
+  end
 
   always_comb begin
     fp_next = fp_acc;
-    for (int j = 0; j < 16; j++)
-      if (fp_path[143 - j]) fp_next = fp_next ^ fp_window[207 - j -: 64];
+    for (int j = 0; j < FP_BITS; j++)
+      if (fp_chunk[FP_BITS - 1 - j]) fp_next = fp_next ^ fp_window[206 - j -: 64];
   end
 
   always_comb begin
@@ -358,6 +419,7 @@ module qlb_host_report
   logic         full_reg;
   logic [2:0]   status_reg;
   logic         wait_reg;
+  logic         result_take;
 
   assign settle     = settle_count == 2'd0;
   assign decide_obs = check_state == S_DECIDE;
@@ -426,6 +488,7 @@ module qlb_host_report
 
   // Results are not taken in the decide cycle, so a local completion never meets one.
   assign report_result_ready = !rst && check_state != S_DECIDE;
+  assign result_take         = report_result_valid && report_result_ready && tag_used[report_result.tagid];
   assign free_take = report_op_valid && report_op_ready && report_op.kind == OP_ISSUE_NEW;
 
   assign commit_ready_now = !clearing && check_state == S_IDLE && !can_check && commit_state == K_IDLE;
@@ -448,8 +511,15 @@ module qlb_host_report
   always_ff @(posedge clk) begin
     if (check_state == S_DECIDE && cur_apply)
       status_mem[{cur_slot, cur_seq[3:0]}] <= no_record_reg ? 3'(ST_NO_RECORD) : IN_FLIGHT;
-    else if (report_result_valid && report_result_ready && tag_used[report_result.tagid])
+    else if (result_take)
       status_mem[tag_entry[report_result.tagid]] <= report_result.status[2:0];
+  end
+
+  // Tag statuses in LUT RAM. An entry is written with its done flag and read only after it, so
+  // it needs no reset, and a result never arrives in the decide cycle of a local completion.
+  always_ff @(posedge clk) begin
+    if (!rst && local_done)       tag_status[alloc_tag]           <= local_status[2:0];
+    else if (!rst && result_take) tag_status[report_result.tagid] <= report_result.status[2:0];
   end
 
   // context writes at acceptance
@@ -494,11 +564,8 @@ module qlb_host_report
       tag_used         <= '0;
       tag_done         <= '0;
       tag_hashing      <= '0;
-      for (int t = 0; t < TAGS; t++) tag_status[t] <= '0;
       fp_busy          <= 1'b0;
       fp_job           <= 1'b0;
-      fp_step          <= '0;
-      fp_acc           <= '0;
       check_state      <= S_IDLE;
       bad_reg          <= 1'b0;
       apply_reg        <= 1'b0;
@@ -522,13 +589,14 @@ module qlb_host_report
       commit_state     <= K_IDLE;
       report_op_valid  <= 1'b0;
       ack_valid        <= 1'b0;
-      drop_check_valid <= 1'b0;
-      drop_check_reason <= DR_NONE;
+      drop_bad_valid   <= 1'b0;
+      drop_gap_valid   <= 1'b0;
       event_applied    <= 1'b0;
       event_refused    <= 1'b0;
       event_repeated   <= 1'b0;
     end else begin
-      drop_check_valid <= 1'b0;
+      drop_bad_valid   <= 1'b0;
+      drop_gap_valid   <= 1'b0;
       event_applied    <= 1'b0;
       event_refused    <= 1'b0;
       event_repeated   <= 1'b0;
@@ -554,7 +622,7 @@ module qlb_host_report
       end
 
       // select a port, then take its report
-      if (!sel_valid && pick_found && free_job && !(busy_valid && busy_port == pick)) begin
+      if (select_now) begin
         sel_valid <= 1'b1;
         sel_port  <= pick;
         sel_slot  <= payload_byte(report_in[pick].payload, 2);
@@ -564,7 +632,7 @@ module qlb_host_report
       if (take) begin
         sel_valid <= 1'b0;
         job[free_index].valid    <= 1'b1;
-        job[free_index].rpt      <= report_in[sel_port];
+        job[free_index].rpt      <= copy_report;
         job[free_index].key_step <= 2'd0;
         job[free_index].hashed   <= 1'b0;
         job[free_index].fp_done  <= 1'b0;
@@ -583,23 +651,13 @@ module qlb_host_report
       end
 
       // fingerprint
-      if (!fp_busy && fp_candidate_found) begin
-        fp_busy   <= 1'b1;
-        fp_job    <= fp_candidate;
-        fp_step   <= '0;
-        fp_acc    <= '0;
-        fp_path   <= job[fp_candidate].rpt.payload[311:168];
-        fp_window <= fp_key[255:48];
-      end else if (fp_busy) begin
-        fp_acc    <= fp_next;
-        fp_path   <= {fp_path[127:0], 16'h0};
-        fp_window <= {fp_window[191:0], 16'h0};
-        fp_step   <= fp_step + 4'd1;
-        if (fp_step == 4'd8) begin
-          fp_busy             <= 1'b0;
-          job[fp_job].fp      <= fp_next;
-          job[fp_job].fp_done <= 1'b1;
-        end
+      if (fp_start) begin
+        fp_busy <= 1'b1;
+        fp_job  <= fp_candidate;
+      end else if (fp_busy && fp_step == 4'(FP_CHUNKS)) begin
+        fp_busy             <= 1'b0;
+        job[fp_job].fp      <= fp_next;
+        job[fp_job].fp_done <= 1'b1;
       end
 
       // cores
@@ -614,11 +672,11 @@ module qlb_host_report
       case (ack_state)
         A_IDLE: if (ack_launch) begin
           ack_state            <= A_LAUNCH;
-          ack_tagid            <= ack_pick;
+          ack_tagid            <= ack_pick_q;
           ack_word             <= ack_msg;
           ack_k0               <= ack_ctx.k0;
           ack_k1               <= ack_ctx.k1;
-          tag_hashing[ack_pick] <= 1'b1;
+          tag_hashing[ack_pick_q] <= 1'b1;
         end
         A_LAUNCH: ack_state <= A_HASH;
         A_HASH: if (ack_done) begin
@@ -648,9 +706,8 @@ module qlb_host_report
       end
 
       // results from the record manager
-      if (report_result_valid && report_result_ready && tag_used[report_result.tagid]) begin
+      if (result_take) begin
         tag_done[report_result.tagid]   <= 1'b1;
-        tag_status[report_result.tagid] <= report_result.status[2:0];
         event_applied <= report_result.status == ST_APPLIED;
         event_refused <= report_result.status != ST_APPLIED && report_result.status != ST_REPEAT;
       end
@@ -698,13 +755,12 @@ module qlb_host_report
           job[check_job].valid  <= 1'b0;
           oldest                <= !check_job;
           if (drop_reg) begin
-            drop_check_valid  <= 1'b1;
-            drop_check_reason <= bad_reg ? DR_REPORT_BAD : DR_REPORT_GAP;
+            drop_bad_valid <= bad_reg;
+            drop_gap_valid <= !bad_reg;
           end
           if (accept) tag_used[alloc_tag] <= 1'b1;
           if (local_done) begin
             tag_done[alloc_tag]   <= 1'b1;
-            tag_status[alloc_tag] <= local_status[2:0];
             event_repeated       <= cur_repeat;
             event_refused        <= !cur_repeat;
           end
@@ -750,7 +806,7 @@ module qlb_host_report
   // busy flag is implied by its state.
   /* verilator lint_off UNUSEDSIGNAL */
   logic unused;
-  assign unused = ^{fp_key[47:0], ack_busy, local_status[7:3]};
+  assign unused = ^{fp_key[48:0], ack_busy, local_status[7:3]};
   /* verilator lint_on UNUSEDSIGNAL */
 
 endmodule

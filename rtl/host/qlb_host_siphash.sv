@@ -1,19 +1,20 @@
 // SipHash-2-4, one SipRound a cycle
 //
 // A start loads the key and the block count, each block then takes two rounds, and the
-// finalization takes four. v3 is XORed with a block on entry to its first round, and v0 on
-// entry to the round after its second, which keeps that XOR off the adder outputs. block_index names the block needed in the next cycle, and the caller must
-// present it combinationally, because the block and the round controls are registered one
-// cycle ahead to keep them out of the adder path. The tag is valid from the done pulse until
-// the next start.
-module qlb_host_siphash (
+// finalization takes four. Each block is registered twice, to be XORed into v3 before its
+// first round and into v0 as the result of its second round is stored, so no XOR follows an
+// adder. The registered one-hot block_select names the block needed in the next cycle, and
+// the tag is valid from the done pulse until the next start.
+module qlb_host_siphash #(
+  parameter int MAX_BLOCKS = 8
+) (
   input  logic        clk,
   input  logic        rst,
   input  logic        start,
   input  logic [63:0] k0,
   input  logic [63:0] k1,
-  input  logic [3:0]  blocks,        // final length block included
-  output logic [3:0]  block_index,
+  input  logic [3:0]  blocks,        // final length block included, at least 1
+  output logic [MAX_BLOCKS-1:0] block_select,
   input  logic [63:0] block,
   output logic        busy,
   output logic        done,
@@ -21,39 +22,46 @@ module qlb_host_siphash (
 );
 
   logic [63:0] v0, v1, v2, v3;
-  logic [63:0] block_reg;
-  logic [63:0] previous;
+  logic [63:0] block_v3;
+  logic [63:0] block_v0;
   logic [4:0]  step;
   logic [4:0]  step_next;
   logic [3:0]  count;
-  logic        mix_v3, mix_v0, mix_v2;
+  logic        fold_v2;
 
   // controls of the next step
   logic [3:0] next_count;
   assign next_count  = start && !busy ? blocks : count;
   assign step_next   = start && !busy ? 5'd0 : step + 5'd1;
-  assign block_index = step_next[4:1];
+
+  // Block select, one-hot copy of step_next[4:1]. It returns to block 0 whenever the next
+  // cycle is idle, so it is right in a start cycle without depending on start.
+  logic last_step;
+  assign last_step = step == {count, 1'b0} + 5'd3;
 
   always_ff @(posedge clk) begin
-    block_reg <= block;
-    mix_v3    <= step_next[4:1] < next_count && !step_next[0];
-    mix_v0    <= step_next[4:1] != 4'd0 && step_next[4:1] <= next_count && !step_next[0];
-    mix_v2    <= step_next == {next_count, 1'b0};
+    if (rst || (!busy && !start) || (busy && last_step)) block_select <= MAX_BLOCKS'(1);
+    else if (busy && !step[0])                           block_select <= block_select << 1;
+  end
+
+  // block copies, zero in every other round, and the finalization constant of v2
+  always_ff @(posedge clk) begin
+    block_v3 <= step_next[4:1] < next_count && !step_next[0] ? block : '0;
+    block_v0 <= step_next[4:1] < next_count && step_next[0] ? block : '0;
+    fold_v2  <= step_next == {next_count, 1'b0} - 5'd1;
   end
 
   // one SipRound with the block inputs folded in
-  logic [63:0] in0, in2, in3;
+  logic [63:0] in3;
   logic [63:0] a0, a2, b1, b3, c0, d0, d1, d2, d3;
 
   always_comb begin
-    in0 = mix_v0 ? v0 ^ previous : v0;
-    in2 = mix_v2 ? v2 ^ 64'hff : v2;
-    in3 = mix_v3 ? v3 ^ block_reg : v3;
+    in3 = v3 ^ block_v3;
 
-    a0 = in0 + v1;
+    a0 = v0 + v1;
     b1 = {v1[50:0], v1[63:51]} ^ a0;
     c0 = {a0[31:0], a0[63:32]};
-    a2 = in2 + in3;
+    a2 = v2 + in3;
     b3 = {in3[47:0], in3[63:48]} ^ a2;
     d0 = c0 + b3;
     d3 = {b3[42:0], b3[63:43]} ^ d0;
@@ -78,13 +86,12 @@ module qlb_host_siphash (
         v2    <= k0 ^ 64'h6c7967656e657261;
         v3    <= k1 ^ 64'h7465646279746573;
       end else if (busy) begin
-        v0   <= d0;
-        if (step[0]) previous <= block_reg;
+        v0   <= d0 ^ block_v0;
         v1   <= d1;
-        v2   <= {d2[31:0], d2[63:32]};
+        v2   <= {d2[31:0], d2[63:32]} ^ (fold_v2 ? 64'hff : 64'h0);
         v3   <= d3;
         step <= step + 5'd1;
-        if (step == {count, 1'b0} + 5'd3) begin
+        if (last_step) begin
           busy <= 1'b0;
           done <= 1'b1;
         end

@@ -365,6 +365,55 @@ module tb_host;
     if (obs_valid && obs_busy) obs_busy_count++;
   end
 
+  // Round-robin model of the report and neighbour request picks, checked at every pick
+  int rr_checks = 0;
+  int rr_contended = 0;
+  int rr_errors = 0;
+  int report_rr = 0;
+  int request_rr = 0;
+
+  function automatic int rr_expect(input logic [5:0] request, input int first);
+    for (int n = 0; n < 6; n++) if (request[(first + n) % 6]) return (first + n) % 6;
+    return -1;
+  endfunction
+
+  always @(posedge clk_core) begin
+    if (rst_core) begin
+      report_rr  = 0;
+      request_rr = 0;
+    end else begin
+      if (dut.u_report.select_now) begin
+        int expected;
+        expected = rr_expect(report_in_valid, report_rr);
+        rr_checks++;
+        if ($countones(report_in_valid) > 1) rr_contended++;
+        if (int'(dut.u_report.pick) != expected) rr_errors++;
+        report_rr = (expected + 1) % 6;
+      end
+      if (dut.u_framegen.state == 4'd0 && !dut.u_framegen.ack_valid && neighbour_req_valid != '0) begin
+        int expected;
+        expected = rr_expect(neighbour_req_valid, request_rr);
+        rr_checks++;
+        if ($countones(neighbour_req_valid) > 1) rr_contended++;
+        if (int'(dut.u_framegen.req_pick) != expected) rr_errors++;
+        request_rr = (expected + 1) % 6;
+      end
+    end
+  end
+
+  // The frame generator and the report unit share one copy of the parser outputs. A cycle in
+  // which the generator waits to copy while the report unit takes is a meeting, and the
+  // generator must still be waiting in the next cycle.
+  int  copy_meets = 0;
+  int  copy_collisions = 0;
+  bit  copy_met_last = 1'b0;
+
+  always @(posedge clk_core) begin
+    if (copy_met_last && dut.u_framegen.state != 4'd1) copy_collisions++;
+    copy_met_last = !rst_core && dut.u_framegen.state == 4'd1 && dut.copy_take;
+    if (copy_met_last) copy_meets++;
+  end
+
   // table writes since the last core reset
   int sweep_writes [4];
 
@@ -417,14 +466,41 @@ module tb_host;
     return r;
   endfunction
 
+  // A parser drives its report and neighbour outputs from the same registers, and so does
+  // the testbench: the source address, the MAC and payload bytes 0 to 15 are shared.
+  logic [47:0]  parser_mac [6];
+  logic [127:0] parser_ip [6];
+  logic [15:0]  parser_udp [6];
+  logic [511:0] parser_payload [6];
+  logic         parser_v6 [6];
+
+  always_comb begin
+    for (int p = 0; p < 6; p++) begin
+      report_in[p].port          = 3'(p);
+      report_in[p].src_mac       = parser_mac[p];
+      report_in[p].src_ip        = parser_ip[p][31:0];
+      report_in[p].src_udp       = parser_udp[p];
+      report_in[p].payload       = parser_payload[p];
+      neighbour_req[p].port      = 3'(p);
+      neighbour_req[p].v6        = parser_v6[p];
+      neighbour_req[p].src_mac   = parser_mac[p];
+      neighbour_req[p].src_ip    = parser_ip[p];
+      neighbour_req[p].target_ip = parser_payload[p][511 -: 128];
+    end
+  end
+
+  task automatic load_report(input report_t r);
+    parser_v6[r.port]  = 1'b0;
+    parser_mac[r.port] = r.mac;
+    parser_ip[r.port]  = {96'h0000_0000_0000_0000_0000_FFFF, r.ip};
+    parser_udp[r.port] = r.udp;
+    for (int i = 0; i < 64; i++) parser_payload[r.port][511 - 8*i -: 8] = r.bytes[i];
+  endtask
+
   task automatic send_report(input report_t r);
     @(negedge clk_core);
-    report_in_valid[r.port]   = 1'b1;
-    report_in[r.port].port    = 3'(r.port);
-    report_in[r.port].src_mac = r.mac;
-    report_in[r.port].src_ip  = r.ip;
-    report_in[r.port].src_udp = r.udp;
-    for (int i = 0; i < 64; i++) report_in[r.port].payload[511 - 8*i -: 8] = r.bytes[i];
+    report_in_valid[r.port] = 1'b1;
+    load_report(r);
     do @(posedge clk_core); while (!report_in_ready[r.port]);
     @(negedge clk_core);
     report_in_valid[r.port] = 1'b0;
@@ -490,12 +566,11 @@ module tb_host;
   task automatic send_neighbour(input int port, input bit v6, input logic [47:0] mac,
                                 input logic [127:0] source, input logic [127:0] target);
     @(negedge clk_core);
-    neighbour_req_valid[port]         = 1'b1;
-    neighbour_req[port].port          = 3'(port);
-    neighbour_req[port].v6            = v6;
-    neighbour_req[port].src_mac       = mac;
-    neighbour_req[port].src_ip        = source;
-    neighbour_req[port].target_ip     = target;
+    neighbour_req_valid[port]        = 1'b1;
+    parser_v6[port]                  = v6;
+    parser_mac[port]                 = mac;
+    parser_ip[port]                  = source;
+    parser_payload[port][511 -: 128] = target;
     do @(posedge clk_core); while (!neighbour_req_ready[port]);
     @(negedge clk_core);
     neighbour_req_valid[port] = 1'b0;
@@ -504,6 +579,7 @@ module tb_host;
   // ---------------------------------------------------------------- counter traffic
   int  expect_count [92];
   bit  traffic_on = 1'b0;
+  bit  runt_burst = 1'b0;
   int  traffic_seed = 1;
 
   always @(posedge clk_core) begin
@@ -572,6 +648,17 @@ module tb_host;
         traffic_seed = traffic_seed + 1;
       end
     end
+
+    // a runt on every port in every cycle
+    if (runt_burst && !rst_core) begin
+      for (int p = 0; p < 6; p++) begin
+        parse_event_valid[p]  <= 1'b1;
+        parse_event[p].port    <= 3'(p);
+        parse_event[p].outcome <= PO_DROP;
+        parse_event[p].reason  <= DR_RUNT;
+        parse_event[p].length  <= 11'(40 + p);
+      end
+    end
   end
 
   function automatic logic [15:0] counter_address(input int index);
@@ -627,8 +714,11 @@ module tb_host;
     free_ptr = 15'd100;
     neighbour_req_valid = '0;
     for (int p = 0; p < 6; p++) begin
-      report_in[p] = '0;
-      neighbour_req[p] = '0;
+      parser_v6[p]      = 1'b0;
+      parser_mac[p]     = '0;
+      parser_ip[p]      = '0;
+      parser_udp[p]     = '0;
+      parser_payload[p] = '0;
     end
     for (int i = 0; i < 92; i++) expect_count[i] = 0;
     for (int s = 0; s < 256; s++) for (int i = 0; i < 16; i++) slot_key[s][i] = 8'h00;
@@ -1151,12 +1241,8 @@ module tb_host;
               if (!offering[p] && cycle >= next_time[p] && sent[p] < rounds) begin
                 report_t rr;
                 rr = make_report(p, 4, 40 + p, 32'(sent[p]), sent[p]);
-                report_in_valid[p]   = 1'b1;
-                report_in[p].port    = 3'(p);
-                report_in[p].src_mac = rr.mac;
-                report_in[p].src_ip  = rr.ip;
-                report_in[p].src_udp = rr.udp;
-                for (int i = 0; i < 64; i++) report_in[p].payload[511 - 8*i -: 8] = rr.bytes[i];
+                report_in_valid[p] = 1'b1;
+                load_report(rr);
                 offering[p] = 1'b1;
                 sent[p]++;
                 next_time[p] += 81;
@@ -1214,12 +1300,8 @@ module tb_host;
     repeat (4) @(negedge clk_core);
     read_expect(16'h0000, 32'h51B0_0100, "ID during a core reset");
     r = make_report(3, 4, 5, 32'd0, 11);
-    report_in_valid[3]   = 1'b1;
-    report_in[3].port    = 3'd3;
-    report_in[3].src_mac = r.mac;
-    report_in[3].src_ip  = r.ip;
-    report_in[3].src_udp = r.udp;
-    for (int i = 0; i < 64; i++) report_in[3].payload[511 - 8*i -: 8] = r.bytes[i];
+    report_in_valid[3] = 1'b1;
+    load_report(r);
     @(posedge clk_core);
     check(report_in_ready[3] == 1'b0, "no report taken in reset");
     @(negedge clk_core);
@@ -1297,6 +1379,117 @@ module tb_host;
     half_period = 80;
 
     check(mdc == 2'b00 && mdio_oe == 2'b00, "MDIO stub");
+
+    // a neighbour request and a report in the same cycle meet at the shared copy
+    write_ok(16'h0068, 32'd3);
+    write_ok(16'h0069, 32'h0);
+    write_ok(16'h006A, 32'h0);
+    write_ok(16'h006B, 32'h0000_FFFF);
+    write_ok(16'h006C, 32'h0A00_0005);
+    write_ok(16'h006D, 32'h0000_0200);
+    write_ok(16'h006E, 32'h5E00_0005);
+    write_ok(16'h006F, 32'h0000_0301);
+    write_ok(16'h0070, 32'h1);
+    begin
+      int meets;
+      meets = copy_meets;
+      fork
+        send_neighbour(1, 1'b0, 48'h00_1B_21_00_00_01, 128'h0000_0000_0000_0000_0000_FFFF_0A00_0001,
+                       128'h0000_0000_0000_0000_0000_FFFF_0A00_0005);
+        send_report(r);
+      join
+      check(copy_meets > meets, "neighbour copy held off by a report take");
+      wait_frame(f, got);
+      check(got, "ARP reply after meeting a report take");
+      if (got) begin
+        logic [7:0] expected [60];
+        bit same;
+        expected = '{8'h00, 8'h1B, 8'h21, 8'h00, 8'h00, 8'h01,  8'h02, 8'h00, 8'hCA, 8'hFE, 8'h00, 8'h01,
+                     8'h08, 8'h06, 8'h00, 8'h01, 8'h08, 8'h00, 8'h06, 8'h04, 8'h00, 8'h02,
+                     8'h02, 8'h00, 8'h5E, 8'h00, 8'h00, 8'h05,  8'h0A, 8'h00, 8'h00, 8'h05,
+                     8'h00, 8'h1B, 8'h21, 8'h00, 8'h00, 8'h01,  8'h0A, 8'h00, 8'h00, 8'h01,
+                     8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00,
+                     8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00};
+        same = 1'b1;
+        for (int i = 0; i < 60; i++) if (f.bytes[i] !== expected[i]) same = 1'b0;
+        check(same && f.port == 1 && f.length == 60, "ARP reply bytes after meeting a report take");
+      end
+      check_ack(r, 1, "repeat taken in the cycle of a neighbour copy");
+    end
+    check(copy_collisions == 0, $sformatf("%0d cycles with both units copying", copy_collisions));
+
+    // two fingerprints in flight, the second from the other job register
+    for (int k = 0; k < 8; k++) write_ok(16'h0038 + 16'(k), fp_words[k]);
+    begin
+      report_t first_report, second_report;
+      report_op_t first_op, second_op;
+      bit first_got, second_got;
+      logic [7:0] path [18];
+      first_report  = make_report(3, 4, 5, 32'd1, 40);
+      second_report = make_report(3, 4, 5, 32'd2, 41);
+      send_report(first_report);
+      send_report(second_report);
+      wait_op(first_op, first_got);
+      wait_op(second_op, second_got);
+      check(first_got && second_got, "two ACTIVE_PATH operations");
+      if (first_got && second_got) begin
+        for (int i = 0; i < 18; i++) path[i] = first_report.bytes[25 + i];
+        check(first_op.fp == toeplitz(path), "fingerprint of the first job");
+        for (int i = 0; i < 18; i++) path[i] = second_report.bytes[25 + i];
+        check(second_op.fp == toeplitz(path), "fingerprint of the second job");
+        send_result(first_op.tagid, ST_APPLIED);
+        send_result(second_op.tagid, ST_APPLIED);
+        check_ack(first_report, 0, "first of two in flight");
+        check_ack(second_report, 0, "second of two in flight");
+      end
+    end
+
+    // back-to-back runts on all six ports, every increment counted
+    begin
+      int start_count [19];
+      int end_count [19];
+      int index [19];
+      bit exact;
+      for (int p = 0; p < 6; p++) begin
+        index[3*p]     = p*10 + 0;
+        index[3*p + 1] = p*10 + 1;
+        index[3*p + 2] = p*10 + 3;
+      end
+      index[18] = 60 + 2;
+      repeat (400) @(posedge clk_core);
+      for (int i = 0; i < 19; i++) begin
+        read_value(counter_address(index[i]), data);
+        start_count[i] = int'(data);
+      end
+      @(negedge clk_core);
+      runt_burst = 1'b1;
+      repeat (300) @(negedge clk_core);
+      runt_burst = 1'b0;
+      repeat (400) @(posedge clk_core);
+      for (int i = 0; i < 19; i++) begin
+        read_value(counter_address(index[i]), data);
+        end_count[i] = int'(data);
+      end
+      exact = 1'b1;
+      for (int p = 0; p < 6; p++) begin
+        if (end_count[3*p] - start_count[3*p] != 300 || end_count[3*p + 1] - start_count[3*p + 1] != 300 * (40 + p) ||
+            end_count[3*p + 2] - start_count[3*p + 2] != 300) begin
+          exact = 1'b0;
+          $display("  port %0d: %0d frames, %0d bytes, %0d runts", p, end_count[3*p] - start_count[3*p],
+                   end_count[3*p + 1] - start_count[3*p + 1], end_count[3*p + 2] - start_count[3*p + 2]);
+        end
+      end
+      if (end_count[18] - start_count[18] != 1800) begin
+        exact = 1'b0;
+        $display("  %0d runt drops", end_count[18] - start_count[18]);
+      end
+      check(exact, "runts on every port in every cycle for 300 cycles");
+    end
+
+    check(rr_errors == 0 && rr_contended > 50, $sformatf("round robin: %0d picks, %0d contended, %0d wrong",
+                                                         rr_checks, rr_contended, rr_errors));
+    $display("round robin: %0d picks, %0d contended; shared copy: %0d meetings", rr_checks, rr_contended,
+             copy_meets);
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "host unit test failed");

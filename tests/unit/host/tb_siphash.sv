@@ -7,16 +7,16 @@ module tb_siphash;
   logic        start = 1'b0;
   logic [63:0] k0, k1;
   logic [3:0]  blocks;
-  logic [3:0]  block_index;
+  logic [15:0] block_select;
   logic [63:0] block;
   logic        busy, done;
   logic [63:0] tag;
 
   always #5 clk = !clk;
 
-  qlb_host_siphash dut (
+  qlb_host_siphash #(.MAX_BLOCKS(16)) dut (
     .clk(clk), .rst(rst), .start(start), .k0(k0), .k1(k1), .blocks(blocks),
-    .block_index(block_index), .block(block), .busy(busy), .done(done), .tag(tag)
+    .block_select(block_select), .block(block), .busy(busy), .done(done), .tag(tag)
   );
 
   int passed = 0;
@@ -35,7 +35,10 @@ module tb_siphash;
   logic [63:0] words [9];
   int          length;
 
-  always_comb block = words[block_index];
+  always_comb begin
+    block = '0;
+    for (int b = 0; b < 9; b++) if (block_select[b]) block |= words[b];
+  end
 
   function automatic logic [63:0] rotl(input logic [63:0] x, input int b);
     return (x << b) | (x >> (64 - b));
@@ -131,6 +134,22 @@ module tb_siphash;
     check(printed(result) == 64'h310e0edd47db6f72, "core n=0 against the printed vector");
     run_core(63, result, cycles);
     check(printed(result) == 64'h724506eb4c328a95, "core n=63 against the printed vector");
+
+    // a start in the idle cycle that carries done, so the block select must already be back at 0
+    for (int n = 0; n < 64; n += 9) begin
+      logic [63:0] first, second;
+      run_core(n, first, cycles);
+      for (int b = 0; b < 9; b++) words[b] = '0;
+      for (int i = 0; i < 63; i++) words[i / 8][8*(i % 8) +: 8] = message[i];
+      words[7][63:56] = 8'd63;
+      blocks = 4'd8;
+      start = 1'b1;
+      @(negedge clk);
+      start = 1'b0;
+      while (!done) @(negedge clk);
+      second = tag;
+      check(first == reference(n) && second == reference(63), $sformatf("back-to-back start after n=%0d", n));
+    end
 
     // a wrong key must be seen to fail
     k0 = 64'h0706050403020101;

@@ -124,3 +124,125 @@ about 11 cycles, so it has a margin of about 1.5.
 
 Hold time is not reported out of context, and clk_mgmt to clk_core paths go through
 the synchronizers in rtl/common and are not constrained here.
+
+# Shared parser copy, cheaper pending counters and a narrower fingerprint engine
+
+Synthesized hierarchically inside the whole design, as `make units` does, the unit was
+14,659 LUT4 against the 3,500 LUTs of the customer's estimate. The cut was aimed at 3,500
+LUT4 and removed 2,942 of them. Nothing was removed from what the unit does at its ports,
+and the cycle timing changed only behind valid and ready.
+
+The largest item was the six-way selection of the parser outputs, which the report unit (611
+bits) and the frame generator (308 bits) each had, at about 4 LUT4 a bit. A parser drives
+its report and neighbour outputs from the same registers (Microarchitecture, Data path), so
+qlb_host now selects 708 bits once for both units: the report record, v6 and the upper 96
+bits of the requester's address. The select is one-hot and registered from each unit's
+choice for the next cycle. The report unit owns it in its take cycle and the frame generator
+copies in any other cycle. Takes are never in consecutive cycles, so a neighbour copy waits
+one cycle at most and a take never waits. The unit testbench now drives both outputs of a
+port from one set of registers, as the parser does.
+
+The counters cleared a swept pending register through a mux in front of each of its 910
+bits. The increments are now registered first and the sweep takes the pending sum together
+with the increment of its own cycle, so a taken register clears on its flip-flop reset. A
+one-hot token replaces the 92 index compares, and the four drop reasons of the report unit
+and the frame generator arrive as pulses instead of three more drop sources with a decoded
+reason. Every increment is still counted for any traffic, with the pending widths and the
+92-cycle sweep unchanged. A read-modify-write sequencer per port was not taken, because the
+unit testbench drives about 1.2 port updates a cycle on each port, up to eight in one cycle,
+and its RAM, adders and read mux would cost about what the pending bits cost.
+
+In the report unit, each SipHash core gives a registered one-hot block select, so the block
+is an AND-OR of the job words. v0 now takes its block, and v2 its finalization constant, as
+they are stored, which takes a LUT and a high-fanout control out of the round. The
+fingerprint engine reads 12 path bits a cycle from the job register through a one-hot chunk
+select, instead of copying the path into a shift register and using 16 bits a cycle. The tag
+statuses moved to LUT RAM, the report and neighbour picks use a masked priority round robin,
+and 0x80 plus the type became an OR, since an accepted type is 1 to 4.
+
+Three paths that the new placements exposed were fixed on the way. The fingerprint start
+decision drove the resets of 300 datapath flip-flops (96.7 MHz, seed 2), so the datapath now
+follows fp_busy alone. The priority encoder of the acknowledgement pick reached the context
+RAM address (104.4 MHz, seed 1), so the pick is registered. The write decode of the register
+file reached srv_wr across the die (94.6 MHz, seed 1), so the wide table commits are decoded
+when a write is taken.
+
+## Throughput at five ports of 110-byte reports
+
+One report arrives every 16.2 cycles. The fingerprint engine now takes 14 cycles a report, a
+start cycle and 13 steps, so it is busy 86% of the time and normally finishes before the
+SipHash of the same job. A job is still held about 30 cycles, so the two jobs give one report every 15
+cycles, and the acknowledgement core is unchanged at about 11 cycles an acknowledgement. The
+shared copy never delays a take. The full-rate test, five ports in phase with 60 reports
+each, saw no busy drop and a longest wait of 63 cycles before and after, against 72 for a
+busy drop.
+
+## Size
+
+Hierarchical synthesis of the whole design (`read_slang --best-effort-hierarchy`,
+`synth_ecp5 -nowidelut -noflatten`), cells of each instance of the host.
+
+| Instance | LUT4 before | LUT4 after | CCU2C | DPR16X4 | FF | EBR |
+|---|---|---|---|---|---|---|
+| qlb_host, shared copy | 1 | 2,844 | 0 | 0 | 1 to 7 | 0 |
+| report unit | 6,274 | 3,305 | 80 to 91 | 104 to 105 | 3,365 to 3,209 | 4 |
+| three SipHash cores | 1,851 | 1,640 | 393 | 0 | 1,194 to 1,206 | 0 |
+| frame generator | 2,877 | 1,532 | 33 | 46 | 1,154 to 1,159 | 0 |
+| counters | 2,572 | 1,306 | 478 | 0 | 1,109 to 1,477 | 1 |
+| register file | 778 | 784 | 125 | 0 | 2,572 to 2,577 | 3 |
+| QSPI slave | 264 | 264 | 14 | 0 | 229 | 0 |
+| bridge and its FIFO | 42 | 42 | 9 | 13 | 205 | 0 |
+| host unit | 14,659 | 11,717 | 1,132 to 1,143 | 163 to 164 | 9,897 to 10,137 | 8 |
+| whole design | 57,007 | 54,069 | 2,649 to 2,660 | 902 to 903 | 48,638 to 48,878 | 161 |
+
+## Out of context
+
+The flow is unchanged, `SEED=1` and `SEED=2 tests/unit/host/ooc.sh` side by side. The before
+columns are the same flow on the host as it was before these changes.
+
+| | before, seed 1 | before, seed 2 | after, seed 1 | after, seed 2 |
+|---|---|---|---|---|
+| clk_core (104 MHz) | 107.18 MHz, pass | 102.81 MHz, fail | 110.51 MHz, pass | 111.93 MHz, pass |
+| clk_mgmt (25 MHz) | 167.53 MHz | 162.15 MHz | 169.52 MHz | 161.92 MHz |
+| TRELLIS_COMB | 18,585 | same netlist | 15,661 | same netlist |
+| TRELLIS_FF | 9,872 | | 10,103 | |
+| TRELLIS_RAMW | 163 | | 164 | |
+| DP16KD | 8 | | 8 | |
+
+    seed 1: Info: Max frequency for clock 'clk_core': 110.51 MHz (PASS at 104.00 MHz)
+            Info: 3.04 ns logic, 6.01 ns routing    (check_state to wait_reg, the window compare)
+    seed 2: Info: Max frequency for clock 'clk_core': 111.93 MHz (PASS at 104.00 MHz)
+            Info: 3.70 ns logic, 5.23 ns routing    (SipHash round, block_v3 to v0)
+
+## Checks
+
+`tests/unit/host/run.sh` passes with 141 checks in tb_siphash and 1,431 in tb_host, and
+`make lint` passes. Each change got a directed check, and each check was seen to fail on a
+copy of the design with the fault below planted.
+
+| Check | Planted fault | Result |
+|---|---|---|
+| a neighbour request and a report offered in the same cycle, reply and acknowledgement exact, a monitor of cycles with both units copying | frame generator copies in the take cycle | ARP reply, acknowledgement and monitor fail |
+| runts on all six ports in every cycle for 300 cycles, frames, bytes, runts and runt drops exact | sweep takes the pending value without the increment of its cycle | runt burst, traffic and event counts fail |
+| two ACTIVE_PATH reports in flight, both fingerprints against the model | window shifted in the load step | all three fingerprint checks fail |
+| the same | candidate's chunk select always in job 0 | second fingerprint fails |
+| tb_siphash, a start in the idle cycle that carries done | block select not returned to block 0 on the last step | 8 back-to-back runs fail |
+| model of the round robin at every report and neighbour pick (351 picks, 240 contended) | a port loses priority at its own turn | 180 of 351 picks wrong |
+| statuses in acknowledgements (existing) | result status written at the local tag | three acknowledgements fail |
+| DROP_COUNT 13 and 14 (existing) | report bad and gap pulses swapped | six counter checks fail |
+| SRV_COMMIT fields (existing) | server commit decoded at 0x0056 | testbench times out, counted as failed |
+
+## Not met and not checked
+
+The cut is 2,942 LUT4 of the 3,500 aimed at, and the unit is 11,717 LUT4, still over three
+times the estimate. What is left is mostly at the floor of its own structure: the shared
+copy is 4 LUT4 for each of 708 bits, the three SipHash cores 1,640, the fingerprint AND-XOR
+about 510, the job to core block selects about 640 and the frame assembly about 850. Going
+further would change what the unit does or its interface, for example by assuming a maximum
+event rate per port in the counters or fetching the acknowledgement key again from the key
+RAM. Carry cells grew by 11 and flip-flops by 240, mostly the registered counter increments.
+
+Registering the acknowledgement pick has no check of its own: the planted fault tried (the
+hashing flag set from the unregistered pick) passed, because the two picks almost always
+agree. Hold time is not reported out of context, and seeds other than 1 and 2 were not run.
+The top-level testbench and the full-size place and route were not run for this change.
