@@ -227,7 +227,12 @@ cycles a block, including loading and unloading. Three engines give
 3 x 78.125 M / 12 = 19.5 M blocks/s against 8.93 M needed, a margin of 2.2.
 The round key for each cycle comes from the slot's final round key in LUT RAM
 through a key schedule that runs backwards beside the rounds, because an EBR
-cannot deliver 128 bits of round key a cycle.
+cannot deliver 128 bits of round key a cycle. The S-boxes are EBR ROMs, two
+lookups an EBR. An engine's 16 inverse lookups take 8 EBRs in 1024 x 18 mode,
+returning 09 s and 0b s of each S-box output s so that InvMixColumns is two
+levels of XOR, and its 4 key-schedule lookups take 2 more. With the 4 lookups
+of the forward key expansion that makes 32 EBRs, in place of about 8,700 LUT4
+of S-box logic.
 
 A report tag is SipHash-2-4 over 56 bytes, which is eight blocks of two
 SipRounds plus four finishing rounds, 20 rounds. An acknowledgement tag covers
@@ -293,4 +298,5 @@ buffer takes 16 EBRs for 512 cells of 64 bytes, and the bucket table of 4,096
 server slots takes two. We expect each decryptor nearer 3,500 LUTs because of
 the backward key schedule, and the host unit larger by the second SipHash
 core and the frame generator. The report status store of :doc:`design_review`
-adds one EBR to the host unit.
+adds one EBR to the host unit. The S-box ROMs add 32 EBRs to the decryptors,
+so the design uses 161 of the 208 EBRs against the estimate of 125.

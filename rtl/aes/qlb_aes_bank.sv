@@ -30,16 +30,17 @@ module qlb_aes_bank
   // key expansion
   logic         expanding, write_slot;
   logic [3:0]   step;
-  logic [127:0] expanded, expanded_next;
+  logic [127:0] expanded, expanded_load, load_base;
   logic [2:0]   commit_codepoint;
   logic [3:0]   commit_sid_len;
   logic [NUM_CODEPOINTS-1:0][3:0] sid_len;
-  logic         refuse_now, refuse_wait;
+  logic         refuse_now, refuse_wait, expand_start;
   logic [31:0]  sub_word;
   logic [7:0]   expand_rcon;
 
-  assign refuse_now = key_wr_valid && (expanding || key_wr.codepoint == 3'd7
-                                       || key_enable[key_wr.codepoint]);
+  assign refuse_now   = key_wr_valid && (expanding || key_wr.codepoint == 3'd7
+                                         || key_enable[key_wr.codepoint]);
+  assign expand_start = key_wr_valid && !refuse_now;
 
   always_comb begin
     case (step)
@@ -56,18 +57,42 @@ module qlb_aes_bank
     endcase
   end
 
+  // A step adds SubWord(RotWord(w3)) and the round constant to every prefix
+  // sum of the four words. The S-box EBRs are addressed from the value being
+  // loaded into expanded, so their output belongs to the key it then holds.
   logic [31:0] rot_word;
 
-  assign rot_word = {expanded[23:0], expanded[31:24]};
+  assign load_base = expanding    ? {expanded[127:96],
+                                     expanded[127:96] ^ expanded[95:64],
+                                     expanded[127:96] ^ expanded[95:64] ^ expanded[63:32],
+                                     expanded[127:96] ^ expanded[95:64] ^ expanded[63:32] ^ expanded[31:0]}
+                                    ^ {4{expand_rcon, 24'h0}}
+                   : expand_start ? key_wr.key
+                   :                expanded;
 
-  for (genvar i = 0; i < 4; i++) begin : gen_expand_sbox
-    qlb_aes_sbox #(.INVERSE(1'b0)) u_sbox (.in(rot_word[8*i +: 8]), .out(sub_word[8*i +: 8]));
+  // one LUT from the S-box EBR to the expanded register and the EBR address,
+  // b ^ (a & (c ^ d)) with d unused
+  for (genvar i = 0; i < 128; i++) begin : gen_expand_load
+    qlb_aes_lut4 #(.INIT(16'hc66c)) u_lut (
+      .a (expanding),
+      .b (load_base[i]),
+      .c (sub_word[i%32]),
+      .d (1'b0),
+      .z (expanded_load[i])
+    );
   end
 
-  assign expanded_next[127:96] = expanded[127:96] ^ sub_word ^ {expand_rcon, 24'h0};
-  assign expanded_next[95:64]  = expanded[95:64] ^ expanded_next[127:96];
-  assign expanded_next[63:32]  = expanded[63:32] ^ expanded_next[95:64];
-  assign expanded_next[31:0]   = expanded[31:0]  ^ expanded_next[63:32];
+  assign rot_word = {expanded_load[23:0], expanded_load[31:24]};
+
+  for (genvar i = 0; i < 2; i++) begin : gen_expand_sbox
+    qlb_aes_sbox #(.INVERSE(1'b0)) u_sbox (
+      .clk       (clk),
+      .address_a (rot_word[16*i +: 8]),
+      .address_b (rot_word[16*i+8 +: 8]),
+      .data_a    (sub_word[16*i +: 8]),
+      .data_b    (sub_word[16*i+8 +: 8])
+    );
+  end
 
   // step counts the forward rounds, 1 to 10; the slot is written once they are done
   always_ff @(posedge clk) begin
@@ -86,15 +111,15 @@ module qlb_aes_bank
         key_ready[commit_codepoint] <= 1'b1;
         sid_len[commit_codepoint]   <= commit_sid_len;
       end
-      if (key_wr_valid && !refuse_now) begin
+      if (expand_start) begin
         expanding                   <= 1'b1;
         step                        <= 4'd1;
-        expanded                    <= key_wr.key;
+        expanded                    <= expanded_load;
         commit_codepoint            <= key_wr.codepoint;
         commit_sid_len              <= key_wr.sid_len;
         key_ready[key_wr.codepoint] <= 1'b0;
       end else if (expanding) begin
-        expanded <= expanded_next;
+        expanded <= expanded_load;
         step     <= step + 1'b1;
         if (step == 4'd10) begin
           expanding  <= 1'b0;

@@ -1,4 +1,4 @@
-// Port lists of the ECP5 slice cells that the S-boxes instantiate, read for synthesis and lint only
+// Port list of the ECP5 LUT4 that qlb_aes_lut4 instantiates, read for synthesis and lint only
 `ifdef SYNTHESIS
 /* verilator lint_off UNDRIVEN */
 /* verilator lint_off UNUSEDSIGNAL */
@@ -6,14 +6,6 @@
 module LUT4 #(parameter logic [15:0] INIT = 16'h0000) (
   input logic A, input logic B, input logic C, input logic D, output logic Z
 );
-endmodule
-
-(* blackbox *)
-module PFUMX (input logic ALUT, input logic BLUT, input logic C0, output logic Z);
-endmodule
-
-(* blackbox *)
-module L6MUX21 (input logic D0, input logic D1, input logic SD, output logic Z);
 endmodule
 /* verilator lint_on UNUSEDSIGNAL */
 /* verilator lint_on UNDRIVEN */

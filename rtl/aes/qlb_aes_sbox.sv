@@ -1,9 +1,14 @@
-// AES S-box or inverse S-box as logic, never as a ROM, so that no EBR is spent on it
+// AES S-box ROM, two registered lookups in one DP16KD
 module qlb_aes_sbox #(
-  parameter bit INVERSE = 1'b0
+  parameter bit INVERSE  = 1'b0,
+  parameter bit PRODUCTS = 1'b0,
+  localparam int WIDTH   = PRODUCTS ? 16 : 8
 ) (
-  input  logic [7:0] in,
-  output logic [7:0] out
+  input  logic             clk,
+  input  logic [7:0]       address_a,
+  input  logic [7:0]       address_b,
+  output logic [WIDTH-1:0] data_a,
+  output logic [WIDTH-1:0] data_b
 );
   // tables are listed in the usual order, so entry 0 is in the top byte
   localparam logic [2047:0] FORWARD = {
@@ -44,45 +49,42 @@ module qlb_aes_sbox #(
     8'h17, 8'h2b, 8'h04, 8'h7e, 8'hba, 8'h77, 8'hd6, 8'h26, 8'he1, 8'h69, 8'h14, 8'h63, 8'h55, 8'h21, 8'h0c, 8'h7d
   };
 
-  localparam logic [2047:0] TABLE = INVERSE ? BACKWARD : FORWARD;
-
-`ifdef SYNTHESIS
-  // The project flow maps without wide LUTs, and an 8-input table then costs
-  // 31 LUT4s in five levels a bit. We build the usual LUT7 tree from slice
-  // cells by hand, so a bit is 16 LUT4s of in[3:0], the PFUMX and L6MUX21
-  // cells and a last 2:1 mux on in[7]. The LUT4s are instances too, because
-  // an indexed constant becomes a ROM that takes the state register into it.
-  function automatic logic [15:0] column(input int high, input logic [2:0] bit_index);
-    logic [15:0] values;
-    for (int low = 0; low < 16; low++) values[low] = TABLE[2047 - 8*(16*high + low) - 7 + int'(bit_index)];
-    return values;
+  function automatic logic [7:0] field_product(input logic [7:0] a, input logic [7:0] c);
+    logic [7:0] sum = '0;
+    for (int i = 0; i < 8; i++) begin
+      if (c[i]) sum ^= a;
+      a = {a[6:0], 1'b0} ^ (a[7] ? 8'h1b : 8'h00);
+    end
+    return sum;
   endfunction
 
-  for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : gen_bit
-    logic [15:0] quarter;
-    logic [7:0]  f5;
-    logic [3:0]  f6;
-    logic [1:0]  f7;
+  // With PRODUCTS an entry holds 09 s and 0b s of the S-box output s, from
+  // which the engines form InvMixColumns. Entry i is in bits [WIDTH*i +: WIDTH],
+  // flat because Icarus takes no packed array parameters.
+  function automatic logic [256*WIDTH-1:0] contents();
+    logic [256*WIDTH-1:0] words;
+    logic [7:0] out;
+    for (int i = 0; i < 256; i++) begin
+      out = INVERSE ? BACKWARD[2047 - 8*i -: 8] : FORWARD[2047 - 8*i -: 8];
+      if (PRODUCTS) words[WIDTH*i +: WIDTH] = WIDTH'({field_product(out, 8'h09), field_product(out, 8'h0b)});
+      else          words[WIDTH*i +: WIDTH] = WIDTH'(out);
+    end
+    return words;
+  endfunction
 
-    for (genvar high = 0; high < 16; high++) begin : gen_lut
-      LUT4 #(.INIT(column(high, 3'(bit_index)))) u_lut (
-        .A(in[0]), .B(in[1]), .C(in[2]), .D(in[3]), .Z(quarter[high])
-      );
-    end
+  localparam logic [256*WIDTH-1:0] CONTENTS = contents();
 
-    for (genvar i = 0; i < 8; i++) begin : gen_f5
-      PFUMX u_mux (.ALUT(quarter[2*i+1]), .BLUT(quarter[2*i]), .C0(in[4]), .Z(f5[i]));
-    end
-    for (genvar i = 0; i < 4; i++) begin : gen_f6
-      L6MUX21 u_mux (.D0(f5[2*i]), .D1(f5[2*i+1]), .SD(in[5]), .Z(f6[i]));
-    end
-    for (genvar i = 0; i < 2; i++) begin : gen_f7
-      L6MUX21 u_mux (.D0(f6[2*i]), .D1(f6[2*i+1]), .SD(in[6]), .Z(f7[i]));
-    end
+  // Without the attribute yosys builds an 8-bit table from LUTs and
+  // flip-flops. With it every table is one EBR (2048 x 9 or 1024 x 18), read
+  // without output register.
+  (* rom_style = "block" *) logic [WIDTH-1:0] rom [256];
 
-    assign out[bit_index] = in[7] ? f7[1] : f7[0];
+  initial begin
+    for (int i = 0; i < 256; i++) rom[i] = CONTENTS[WIDTH*i +: WIDTH];
   end
-`else
-  assign out = TABLE[2047 - 8*in -: 8];
-`endif
+
+  always_ff @(posedge clk) begin
+    data_a <= rom[address_a];
+    data_b <= rom[address_b];
+  end
 endmodule

@@ -12,10 +12,10 @@ mkdir -p "$out"
 export TMPDIR=/tmp
 cd "$root"
 
-yosys -q -l "$out/yosys.log" -p "read_slang rtl/common/qlb_pkg.sv rtl/aes/qlb_aes_cells.sv rtl/aes/qlb_aes_sbox.sv rtl/aes/qlb_aes_engine.sv rtl/aes/qlb_aes_bank.sv --top qlb_aes_bank -D SYNTHESIS; synth_ecp5 ${synth_opts[*]} -top qlb_aes_bank -json $out/aes.json"
+yosys -q -l "$out/yosys.log" -p "read_slang rtl/common/qlb_pkg.sv rtl/aes/qlb_aes_cells.sv rtl/aes/qlb_aes_sbox.sv rtl/aes/qlb_aes_lut4.sv rtl/aes/qlb_aes_engine.sv rtl/aes/qlb_aes_bank.sv --top qlb_aes_bank -D SYNTHESIS; synth_ecp5 ${synth_opts[*]} -top qlb_aes_bank -json $out/aes.json"
 
-nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --freq 104 --threads 4 \
+nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --freq 104 --threads 2 \
   --json "$out/aes.json" --report "$out/report.json" --log "$out/nextpnr.log" "$@" > /dev/null 2>&1 || true
 
 grep -E "Max frequency for clock" "$out/nextpnr.log" | tail -1
-grep -E "^Info: +(TRELLIS_COMB|TRELLIS_FF|DP16KD|TRELLIS_RAMW):" "$out/nextpnr.log" | head -4
+grep -E "^Info:[[:space:]]+(TRELLIS_COMB|TRELLIS_FF|DP16KD|TRELLIS_RAMW):" "$out/nextpnr.log" | head -4

@@ -49,5 +49,10 @@ module tb_aes
   assign resp_ok      = resp.valid;
   assign resp_pt      = resp.pt;
   assign resp_sid_len = resp.sid_len;
+`ifdef NETLIST
+  // the netlist keeps no parameters
+  assign latency      = 32'd12;
+`else
   assign latency      = dut.LATENCY;
+`endif
 endmodule

@@ -295,6 +295,7 @@ int main(int argc, char **argv) {
   Block fips_pt = from_hex("00112233445566778899aabbccddeeff");
   Block fips_ct = from_hex("69c4e0d86a7b0430d8cdb78070b4c55a");
   check(bench.aes.encrypt(fips_key, fips_pt) == fips_ct, "testbench encryptor gives the FIPS 197 C.1 ciphertext");
+  check(bench.latency == 12, "results leave 12 cycles after acceptance (LATENCY " + std::to_string(bench.latency) + ")");
 
   // reset
   bool ready_in_reset = false;
