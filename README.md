@@ -62,6 +62,23 @@ The figures below name the run record and the commit of each.
 | pins | all 149 ports located with their I/O standard, RX clocks on PCLKT pins of their own side, oscillator on a PLL input; checked against the Trellis database | `runs/pins.md` |
 | SRAM registers in I/O cells | 58 of 58 in SIOLOGIC | `runs/sram_ooc.md`, d9f5c65 |
 
+### Cells per unit
+
+`make units` at 9741d73, hierarchical synthesis (the flat synthesis of the same commit gives 52,772 LUT4, 2,641 carry cells, 47,225 FF and 161 EBRs, because it optimizes across units):
+
+| Unit | LUT4 | carry (CCU2C) | LUT RAM (DPR16X4) | FF | EBR | estimate LUTs | estimate RAMs |
+|---|---|---|---|---|---|---|---|
+| RGMII MAC with FIFOs, six | 3,169 | 558 | 0 | 3,690 | 12 | 12,000 | 12 |
+| header parser, six | 8,881 | 402 | 54 | 13,692 | 0 | 7,200 | 0 |
+| AES-128 decryptors, three | 5,592 | 0 | 96 | 1,293 | 32 | 9,000 | 3 |
+| CID table | 7,950 | 21 | 0 | 6,004 | 64 | 8,000 | 64 |
+| record manager, SRAM controller, path tracker, aging | 4,456 | 199 | 338 | 4,807 | 15 | 6,500 | 16 |
+| steering, route stage, output queues | 9,825 | 311 | 24 | 7,242 | 30 | 6,000 | 24 |
+| host registers, statistics, reports | 11,724 | 1,143 | 164 | 10,137 | 8 | 3,500 | 6 |
+| lookup arbiter (not in the estimate) | 2,052 | 10 | 227 | 1,693 | 0 | 0 | 0 |
+| top level, clocks and resets | 30 | 16 | 0 | 40 | 0 | 0 | 0 |
+| whole design | 53,679 | 2,660 | 903 | 48,598 | 161 | 52,000 | 125 |
+
 ### Open
 
 Everything in the known-issues list below. No release has been made: the
@@ -72,7 +89,7 @@ drain state have not been started.
 
 | Item | Best figure and cause |
 |---|---|
-| first full-size place and route on grade 8 | placed at 88% of the logic cells but did not route in the session: router1 left 214,032 arcs after 2,327 s, router2 93,660 overused wires after 4 iterations; clock estimates after placement 37.7 MHz for clk_core and 51.1 MHz for clk_125; cause: congestion from a design 40% over its LUT estimate, next run cuts the host and moves the AES S-boxes into EBR (`runs/pnr_s8_first.md`, 4f0df2a) |
+| full-size place and route on grade 8 | not routed. The second run (9741d73, 52,772 LUT4, 77% of the logic cells) placed in 8 minutes; router1 left 146,083 of 309,479 arcs after 4,811 s, and router2 stalled at about 70,000 overused wires; `--no-tmdriv`, the heap placer and wide-LUT synthesis did no better. Clock estimates after placement: clk_core 36.0 MHz, clk_125 47.6 MHz. The congestion sits where the parsers meet the host and steering: the 708-bit report copy and the 512-bit cell write muxes and their selects; the next run narrows both paths (`runs/pnr_s8_second.md`; first run `runs/pnr_s8_first.md`, 4f0df2a) |
 | the whole design is 52,772 LUT4, 2,641 carry cells and 161 EBRs after synthesis, 77% of the logic cells at packing, against the customer's estimate of about 52,000 LUTs and 125 block RAMs | the S-boxes moved into 32 EBRs (LUT4 down by 6,800, EBR up by 32) and the host unit was cut by 2,900 LUT4; the host unit (11,717 LUT4 against 3,500), the parsers (8,875 against 7,200) and steering with the route stage (9,557 against 6,000) remain over their estimates (`make units`, `runs/aes_ooc.md`, `runs/host_ooc.md`) |
 | TX counters follow steering, not the wire | a frame that the TX MAC aborts on its own (underrun, clk_125 reset) counts as sent; a generated frame refused as queue full counts a queue-full drop and no TX frame, where the model counts it as sent; a bad frame refused as queue full within the few cycles between steering's frame end and the record manager's FCS take may count another reason than the model (no case hits it); `rx_length` saturates at 2,047 bytes (`runs/steer_ooc.md`) |
 | smoke test on the synthesized netlist | the cause of the earlier failure (129 passed, 7 failed) was the TX MAC state register, which yosys recoded one-hot into a power-up state with no bit set; with `fsm_encoding = "none"` a copy of the RTL gave 317 passed, 0 failed on its netlist, and the per-unit netlist check `tests/top/cells/run.sh` (in CI) passes; the full netlist run has not been repeated on the committed RTL (`runs/netlist_smoke.md`) |
