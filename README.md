@@ -59,6 +59,7 @@ The figures below name the run record and the commit of each.
 | top-level testbench at the pins | all 32 CI cases pass against the model, including the five cases of the second plan review (`second_01` to `second_05`), `sequence_wrap`, `storm_with_traffic` and the counters of frames forwarded and then failed; four-state run clean after reset | `runs/top_tb.md`, 60beed9; `sequence_wrap` a756f9b; `storm_with_traffic` 8d3d60e; counters cbf84ad |
 | latency, minimum frame into an idle output | 1.97 us worst against 4 us; single mixed-size stream 2.33 us worst | top-level CI logs (`top_smoke`, `top_stream`), ea5f8ee |
 | out of context, grade 8, a third above each clock | lookup 122.6, parser 119.5/125.9/118.8, CID table 108.7/114.1/111.5, AES 105.9 (seed 1; seed 2 misses, see known issues) and 120.2/120.6 with the static placer of the full flow, record core 121.9, route 109.5/115.6, steer 111.8/112.5, host 110.5/111.9 MHz against 104; RX port 210.7/216.5/221.2, TX port 172.6/172.8/172.3, SRAM controller 184.2 MHz against 167 | `runs/*_ooc.md` |
+| line coverage of the top-level CI cases | 3,433 of 3,727 RTL lines, 92.1%, against 90% (`make -C tests/top coverage`) | `runs/top_tb.md`, 4fe83a8 |
 | pins | all 149 ports located with their I/O standard, RX clocks on PCLKT pins of their own side, oscillator on a PLL input; checked against the Trellis database | `runs/pins.md` |
 | SRAM registers in I/O cells | 58 of 58 in SIOLOGIC | `runs/sram_ooc.md`, d9f5c65 |
 
@@ -93,7 +94,6 @@ drain state have not been started.
 | the whole design is 52,772 LUT4, 2,641 carry cells and 161 EBRs after synthesis, 77% of the logic cells at packing, against the customer's estimate of about 52,000 LUTs and 125 block RAMs | the S-boxes moved into 32 EBRs (LUT4 down by 6,800, EBR up by 32) and the host unit was cut by 2,900 LUT4; the host unit (11,717 LUT4 against 3,500), the parsers (8,875 against 7,200) and steering with the route stage (9,557 against 6,000) remain over their estimates (`make units`, `runs/aes_ooc.md`, `runs/host_ooc.md`) |
 | TX counters follow steering, not the wire | a frame that the TX MAC aborts on its own (underrun, clk_125 reset) counts as sent; a generated frame refused as queue full counts a queue-full drop and no TX frame, where the model counts it as sent; a bad frame refused as queue full within the few cycles between steering's frame end and the record manager's FCS take may count another reason than the model (no case hits it); `rx_length` saturates at 2,047 bytes (`runs/steer_ooc.md`) |
 | smoke test on the synthesized netlist | the cause of the earlier failure (129 passed, 7 failed) was the TX MAC state register, which yosys recoded one-hot into a power-up state with no bit set; with `fsm_encoding = "none"` a copy of the RTL gave 317 passed, 0 failed on its netlist, and the per-unit netlist check `tests/top/cells/run.sh` (in CI) passes; the full netlist run has not been repeated on the committed RTL (`runs/netlist_smoke.md`) |
-| line coverage of the top-level testbench | 91.9% measured on the RTL of 16:35, not on the current RTL (`runs/top_tb.md`) |
 | latency under load | 31.4 us worst when six inputs load one uplink (`top_traffic`, ea5f8ee); the architecture's arithmetic shows the bound holds only with at most about 270 bytes queued ahead (`doc/architecture.rst`) |
 | AES out of context with the default placer | seed 1 105.9 MHz, seed 2 102.8 MHz against 104; the round is EBR clock-to-out (4.3 ns) and two LUTs, and the default placer puts each engine's logic 10 to 30 columns from its EBRs; the static placer of the full flow gives 120.2/120.6 MHz (`runs/aes_ooc.md`) |
 | CID table margin on grade 7 | 97.8 MHz out of context against 104 (`runs/table_ooc.md`); the grade-7 restructuring of the AES round is not built |

@@ -257,3 +257,11 @@ count (`runs/steer_ooc.md`, `doc/microarchitecture.rst`). `top_traffic`,
 `top_clock`, `review_05_clock_loss` and `review_08_cut_through` pass, and the
 32 cases of `ci.list` give 12,428 passed, 0 failed; with the four-state run,
 `make -C tests/top ci` gives 61,047 passed, 0 failed.
+
+## Line coverage at 4fe83a8
+
+`make -C tests/top coverage` on a clean clone of 4fe83a8 runs the 32 CI
+cases with coverage and counts 3,433 of 3,727 RTL lines, 92.1%. The lowest
+files are `qlb_aes_sbox.sv` (26%) and `qlb_aes_engine.sv` (49%), whose
+table-building functions run only at elaboration, then `qlb_tx_port.sv`
+(80%), `qlb_host_framegen.sv` (85%) and `qlb_host_regs.sv` (87%).
