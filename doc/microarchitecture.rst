@@ -74,7 +74,8 @@ Data path
    carries its drop reason in data[4:0], and an ``FW_EOF`` with no
    ``FW_SOF`` before it is a whole frame of 1 to 4 bytes.
 2. The parser reads one word a cycle, assembles 64-byte cells and writes them
-   to the cell buffer (a frame's first cell gives its handle), and sends a
+   to the cell buffer a quarter at a time (a frame's first cell gives its
+   handle, see Cell writes below), and sends a
    ``desc_t`` to the arbiter once the headers are parsed. It sends a
    ``frame_end_t`` when the frame ends, good or bad, with the bytes received
    and, for a bad frame, its end reason. Reports go to the report
@@ -113,6 +114,64 @@ so frame ends never wait on the cell buffer. OUT_THRESH counts the cells an
 output holds (linked and not yet read). A generated frame that finds its
 output over the threshold is dropped as queue full, and an output port number
 of 6 or 7 is a disabled port.
+
+Cell writes
+-----------
+
+The six parsers and the frame generator hand cells to steering over one
+shared write port, one 128-bit quarter of a cell per transfer
+(``cell_write_t``). Steering writes every quarter into the buffer as it
+arrives, at ``{cw_cell, quarter}``, so the writer buses and the multiplexer
+in front of the buffer are a quarter of a cell wide. ``cw_cell`` is the cell
+that the writer is filling, and it stays the same until that cell is
+complete.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Meaning
+   * - ``first``
+     - the quarter belongs to the first cell of a frame
+   * - ``last``
+     - the quarter completes its cell
+   * - ``quarter``
+     - position in the cell, bytes 16 x ``quarter`` to 16 x ``quarter`` + 15
+   * - ``data``
+     - byte 16 x ``quarter`` in [7:0]
+
+The quarters of a cell are sent in order from 0. A full cell ends with
+quarter 3, and the last cell of a frame ends with the quarter that holds the
+frame's last byte. Counted without the FCS, a minimum frame (60 bytes)
+therefore takes four quarters, a 65-byte frame five, and an 86-byte neighbour
+advertisement six.
+
+A cell counts as written only when its last quarter is taken. The cell count
+that linking and cut-through use, the buffer occupancy and the writer's next
+cell all change with that transfer, and the writer takes its frame handle
+(``cw_cell`` of the first cell) then as well. Earlier quarters are already in
+the buffer, but no reader looks at a cell before it counts. A parser gives
+up an unfinished cell when its frame turns out bad or is not to be stored
+(a report, or headers cut short), and its next quarter 0 starts the same
+cell again. The next-cell pointer is written with every quarter but is only
+valid in quarter 3 of a full cell, which is where the outputs and the drop
+walker take it from. The pointer that comes with the last quarter of a frame
+is never used.
+
+Steering takes one quarter a cycle from all writers together, and a lone
+writer can send a quarter in every cycle. A port at line rate brings 1.6
+bytes a cycle, so it needs a quarter every ten cycles. The partial quarter at
+the end of a frame is covered by the 20 bytes of preamble and gap. A report
+or neighbour request writes no cells, and the frame generated for it (four
+quarters, six for an advertisement) is shorter than the request's own time
+on the wire would allow. All writers together therefore need at most 0.6
+quarters a cycle.
+
+The parser sends a full quarter as soon as the word after it is in. Two
+quarters wait. The one that completes the first cell waits for the class,
+so a frame that is not stored never writes a cell, and the last quarter of
+a frame waits for the FCS check, as the whole last cell did when cells were
+written at once.
 
 Counters from steering
 ----------------------

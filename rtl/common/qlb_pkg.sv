@@ -337,10 +337,12 @@ package qlb_pkg;
     logic [LEN_W-1:0]  length;    // bytes received with FCS, saturating at 2047
   } parse_event_t;
 
-  // cell write, parser or frame generator to cell buffer
+  // one quarter of a cell, parser or frame generator to cell buffer
   typedef struct packed {
-    logic              first;     // first cell of a frame
-    logic [511:0]      data;      // byte 0 in [7:0]
+    logic              first;     // quarter of the first cell of a frame
+    logic              last;      // last quarter of its cell, which completes the cell
+    logic [1:0]        quarter;   // cell bytes 16 * quarter to 16 * quarter + 15
+    logic [127:0]      data;      // byte 16 * quarter in [7:0]
   } cell_write_t;
 
   // generated frame, frame generator to steering

@@ -1,7 +1,7 @@
 // Frame generator: report acknowledgements, ARP replies and neighbour advertisements
 //
 // One frame is built at a time from the request that is still held at its source, written
-// to the cell buffer a cell at a time and then linked to its output. A neighbour request
+// to the cell buffer a quarter cell at a time and then linked to its output. A neighbour request
 // searches the 16-entry table one entry a cycle, and the ICMPv6 checksum is summed over
 // eight cycles. A request with no valid entry for its port is dropped and counted.
 module qlb_host_framegen
@@ -92,7 +92,8 @@ module qlb_host_framegen
   logic [7:0]  sum_select;   // one-hot, word 7 - k of each address in step k
   logic [20:0] sum_acc;
   logic [15:0] checksum;
-  logic        cell_index;
+  logic [2:0]  quarter;
+  logic [2:0]  quarters;
   logic [CELL_W-1:0] first_cell;
 
   // The request is copied from the shared copy of the parser outputs in a cycle that the
@@ -243,8 +244,8 @@ module qlb_host_framegen
     endcase
   end
 
-  logic last_cell;
-  assign last_cell = kind != F_NA || cell_index;
+  // An advertisement (86 bytes) takes six quarters, the other frames four.
+  assign quarters = kind == F_NA ? 3'd6 : 3'd4;
 
   always_comb begin
     neighbour_req_ready = '0;
@@ -268,7 +269,7 @@ module qlb_host_framegen
       sum_select   <= '0;
       sum_acc      <= '0;
       checksum     <= '0;
-      cell_index   <= 1'b0;
+      quarter      <= '0;
       first_cell   <= '0;
       cw_valid     <= 1'b0;
       cw           <= '0;
@@ -286,7 +287,7 @@ module qlb_host_framegen
 
       case (state)
         G_IDLE: begin
-          cell_index <= 1'b0;
+          quarter <= '0;
           if (ack_valid) begin
             kind  <= F_ACK;
             state <= G_ACK_SUM;
@@ -344,18 +345,18 @@ module qlb_host_framegen
         end
 
         G_WRITE: begin
-          if (!cw_valid) begin
-            cw_valid   <= 1'b1;
-            cw.first   <= !cell_index;
-            for (int b = 0; b < 64; b++) cw.data[8*b +: 8] <= cell_index ? frame[64 + b] : frame[b];
-          end else if (cw_ready) begin
-            cw_valid <= 1'b0;
-            if (!cell_index) first_cell <= cw_cell;
-            if (last_cell) begin
-              state <= G_RELEASE;
+          if (cw_valid && cw_ready && cw.first) first_cell <= cw_cell;
+          if (!cw_valid || cw_ready) begin
+            if (quarter == quarters) begin
+              cw_valid <= 1'b0;
+              state    <= G_RELEASE;
             end else begin
-              cell_index <= 1'b1;
-              state      <= G_WRITE;
+              cw_valid   <= 1'b1;
+              cw.first   <= !quarter[2];
+              cw.last    <= quarter[1:0] == 2'd3 || quarter == quarters - 3'd1;
+              cw.quarter <= quarter[1:0];
+              for (int b = 0; b < 16; b++) cw.data[8*b +: 8] <= frame[{quarter, 4'(b)}];
+              quarter    <= quarter + 3'd1;
             end
           end
         end

@@ -640,8 +640,10 @@ module qlb_parser #(
   //--------------------------------------------------------------------------
   // cell stage
 
-  logic [511:0]       cell_data;
   logic [4:0]         cell_words;
+  logic [1:0]         cell_quarter;
+  logic               cell_first;
+  logic [127:0]       fill;
   logic [31:0]        held;
   logic               cell_end_seen;
   logic               cells_written;
@@ -653,54 +655,88 @@ module qlb_parser #(
   logic        skip;
   logic [3:0]  head_tag;
   logic        cell_room;
+  logic        word_store;
+  logic        quarter_full;
+  logic        quarter_move;
+  logic        quarter_last;
 
   // The first cell waits for the class, so that a frame whose headers are cut
   // short never writes cells.
   assign store = cells_written || (route_known_q && route_q == ROUTE_CELLS && class_known_q && !class_cut_q);
   assign skip  = !cells_written && route_known_q && (route_q != ROUTE_CELLS || (class_known_q && class_cut_q));
 
+  // quarter hand-over
+  // Words gather in fill, which moves to the cw register once it holds a
+  // quarter. A full quarter moves before the frame end only when the held
+  // word will follow it, so it is never the last quarter of a frame, and the
+  // quarter from the frame end on waits for the FCS. Only the quarter that
+  // completes the first cell waits for the class, because a cell without its
+  // last quarter is never seen and the next frame writes over it.
+  assign quarter_full = cell_words[4:2] > {1'b0, cell_quarter};
+  assign quarter_last = cell_quarter == 2'd3 || (final_write && cell_words <= {1'b0, cell_quarter, 2'b00} + 5'd4);
+  assign quarter_move = !cw_valid
+                        && ((!skip && !cell_end_seen && quarter_full && (store || cell_quarter != 2'd3))
+                            || final_write);
+
   assign head_tag   = delay_head[35:32];
-  assign cell_room  = cell_words != 5'd16 || skip;
+  assign cell_room  = !quarter_full || (quarter_move && !quarter_last) || skip;
 
   // The head word is taken once the held word can go into the cell. A word is
   // held back one step because the last four bytes of a frame are its FCS.
   assign delay_pop = !delay_empty && !cell_end_seen && (head_tag == FW_SOF || head_tag == FW_ABORT || cell_room);
 
-  assign cw_valid = (cell_words == 5'd16 && store && !skip && !cell_end_seen) || final_write;
-  always_comb begin
-    cw.first = !cells_written;
-    cw.data  = cell_data;
+  // every word but the last is a whole one, so counting cells is enough
+  assign word_store = delay_pop && head_tag != FW_SOF && head_tag != FW_ABORT && !skip
+                      && cells_count < 5'(STORE_CELLS);
+
+  always_ff @(posedge clk) begin
+    if (rst) cw_valid <= 1'b0;
+    else if (quarter_move) cw_valid <= 1'b1;
+    else if (cw_ready) cw_valid <= 1'b0;
+
+    if (quarter_move) begin
+      cw.first   <= cell_first;
+      cw.last    <= quarter_last;
+      cw.quarter <= cell_quarter;
+      cw.data    <= fill;
+    end
   end
 
   always_ff @(posedge clk) begin
     if (rst || end_release) begin
       cell_words    <= '0;
+      cell_quarter  <= '0;
+      cell_first    <= 1'b1;
       cell_end_seen <= 1'b0;
       cells_written <= 1'b0;
       cells_count   <= '0;
     end else begin
-      if (cw_valid && cw_ready) begin
-        cell_words  <= '0;
-        cells_count <= cells_count + 1'b1;
-        if (!cells_written) begin
-          cells_written <= 1'b1;
-          handle        <= cw_cell;
-        end
+      if (cw_valid && cw_ready && cw.first && cw.last) begin
+        cells_written <= 1'b1;
+        handle        <= cw_cell;
+      end
+
+      if (word_store) begin
+        for (int k = 0; k < 4; k++) if (cell_words[1:0] == 2'(k)) fill[32*k +: 32] <= held;
+        cell_words <= cell_words + 5'd1;
       end else if (skip) begin
         cell_words <= '0;
       end
+      if (skip) cell_quarter <= '0;
+
+      // No word comes in with a last quarter, so the count restarts here.
+      if (quarter_move && quarter_last) begin
+        cell_words   <= '0;
+        cell_quarter <= '0;
+        cell_first   <= 1'b0;
+        cells_count  <= cells_count + 1'b1;
+      end else if (quarter_move) begin
+        cell_quarter <= cell_quarter + 2'd1;
+      end
 
       if (delay_pop) begin
-        if (head_tag == FW_SOF) begin
-          held <= delay_head[31:0];
-        end else if (head_tag == FW_ABORT) begin
-          cell_end_seen <= 1'b1;
-        end else begin
-          // every word but the last is a whole one, so counting cells is enough
-          if (!skip && cells_count < 5'(STORE_CELLS)) begin
-            for (int k = 0; k < 16; k++) if (cell_words[3:0] == 4'(k)) cell_data[32*k +: 32] <= held;
-            cell_words <= cell_words + 5'd1;
-          end
+        if (head_tag == FW_ABORT) cell_end_seen <= 1'b1;
+        else begin
           held <= delay_head[31:0];
           if (fw_is_eof(head_tag)) cell_end_seen <= 1'b1;
         end
@@ -868,7 +904,7 @@ module qlb_parser #(
     frame_end_valid   <= 1'b0;
     parse_event_valid <= 1'b0;
     end_release       <= 1'b0;
-    final_write       <= final_write && !(cw_valid && cw_ready);
+    final_write       <= final_write && !(quarter_move && quarter_last);
 
     if (early_event) begin
       parse_event_valid  <= 1'b1;
@@ -905,7 +941,7 @@ module qlb_parser #(
         end
 
         END_CELL: begin
-          if (!final_write) begin
+          if (!final_write && !cw_valid) begin
             do_desc      <= cells_written;
             do_frame_end <= cells_written;
             end_state    <= END_DESC;

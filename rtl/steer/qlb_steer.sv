@@ -1,16 +1,17 @@
 // Cell buffer, linking, output queues and MAC rewrite
 //
-// Seven writers fill 64-byte cells of a shared buffer. Each writer holds one
-// cell ahead, so a cell is written together with the pointer to the writer's
-// next cell. A decision links its frame onto an output list, or onto the drop
-// list of its input, and one queue manager serializes every link and pop. An
-// output reads a cell once the following cell or the frame end is known
-// (cut-through), a quarter at a time, rewrites the MACs of the first cell and
-// frees each cell with its last read. The drop walker frees dropped frames once
-// their frame end is in. Steering also counts what it forwards. Each output
-// reports every frame it finishes, sent or aborted, and a forwarded frame that
-// ends bad counts its end reason once, at its link or at its end, whichever
-// comes later.
+// Seven writers fill 64-byte cells of a shared buffer a quarter at a time.
+// Each writer holds one cell ahead, and the last quarter of a cell is written
+// with the pointer to the writer's next cell. A cell counts as written once
+// its last quarter is in. A decision links its frame onto an output list, or
+// onto the drop list of its input, and one queue manager serializes every
+// link and pop. An output reads a cell once the following cell or the frame
+// end is known (cut-through), a quarter at a time, rewrites the MACs of the
+// first cell and frees each cell with its last read. The drop walker frees
+// dropped frames once their frame end is in. Steering also counts what it
+// forwards. Each output reports every frame it finishes, sent or aborted, and
+// a forwarded frame that ends bad counts its end reason once, at its link or
+// at its end, whichever comes later.
 module qlb_steer
   import qlb_pkg::*;
 (
@@ -95,11 +96,11 @@ module qlb_steer
   endfunction
 
   // memories
-  // A cell is kept as four 128-bit quarters at {cell, quarter}, each with the
-  // next-cell pointer. The quarters are written in one cycle and read one at a
-  // time, so the memory maps onto 36-bit write and 9-bit read ports. No read
-  // meets a write of the same cell (see the write below), so yosys is told to
-  // leave out its collision logic.
+  // A cell is kept as four 128-bit quarters at {cell, quarter}, each with a
+  // next-cell pointer, which is only valid in the last quarter of a full cell.
+  // Quarters are written and read one at a time. No read meets a write of the
+  // same cell (see the write below), so yosys is told to leave out its
+  // collision logic.
   (* no_rw_check *)
   logic [PART_W-1:0]   cell_mem [4*NUM_CELLS];
   meta_t               meta_mem [NUM_CELLS];
@@ -140,14 +141,17 @@ module qlb_steer
 
   // cell write arbiter
   // The grant for a cycle is chosen in the cycle before from the writers
-  // that wait, so the selects of the wide data path come from registers.
-  // A writer keeps its cell valid until it is taken, so a granted writer
-  // still asks unless it was just taken or is held back this cycle.
+  // that wait, so the selects of the data path come from registers. The
+  // writer taken in the choosing cycle stays a candidate, with the lowest
+  // priority, so a lone writer can hand over a quarter every cycle. If it has
+  // nothing in the next cycle the grant goes unused.
   logic [WRITERS-1:0]  write_eligible;
   logic                write_any;
+  logic                write_done;
   logic [2:0]          write_sel, write_last, write_next;
   logic                write_granted;
   logic                write_first;
+  logic                write_end;
   cell_write_t         write_source [8];
 
   always_comb begin
@@ -162,33 +166,29 @@ module qlb_steer
     for (int w = 0; w < WRITERS; w++) write_source[w] = cw[w];
     write_source[7] = cw[WRITERS-1];
     write_first = write_source[write_sel].first;
+    write_end   = write_source[write_sel].last;
+    write_done  = write_any && write_end;
     cw_ready    = write_any ? 7'(1) << write_sel : '0;
     for (int w = 0; w < WRITERS; w++) cw_cell[w] = ahead[w];
   end
 
-  logic [WRITERS-1:0] write_waiting;
+  assign write_next = round_robin(write_eligible, write_last, WRITERS);
 
-  assign write_waiting = write_eligible & ~cw_ready;
-  assign write_next    = round_robin(write_waiting, write_last, WRITERS);
-
-  assign free_pop  = write_any && fresh_next[CELL_W];
+  assign free_pop  = write_done && fresh_next[CELL_W];
   assign free_load = free_stored != '0 && (!free_head_valid || free_pop);
 
-  // The accepted cell is written one cycle later, because the memory spans
+  // The accepted quarter is written one cycle later, because the memory spans
   // half the device. Readers only look at a cell once a later event is seen,
-  // which is never earlier than that write.
+  // which is never earlier than the write of its last quarter.
   logic                write_held;
-  logic [CELL_W-1:0]   write_held_address;
-  logic [CELL_W+511:0] write_held_data;
+  logic [CELL_W+1:0]   write_held_address;
+  logic [PART_W-1:0]   write_held_data;
 
   always_ff @(posedge clk) begin
     write_held         <= write_any;
-    write_held_address <= ahead[write_sel];
+    write_held_address <= {ahead[write_sel], write_source[write_sel].quarter};
     write_held_data    <= {alloc_cell, write_source[write_sel].data};
-    if (write_held)
-      for (int q = 0; q < 4; q++)
-        cell_mem[{write_held_address, 2'(q)}] <= {write_held_data[CELL_W+511:512],
-                                                 write_held_data[128*q +: 128]};
+    if (write_held) cell_mem[write_held_address] <= write_held_data;
     if (free_push) free_mem[free_wr] <= free_cell;
     if (free_load) free_head <= free_mem[free_rd];
   end
@@ -204,10 +204,10 @@ module qlb_steer
       write_granted   <= 1'b0;
       write_sel       <= '0;
     end else begin
-      write_granted <= |write_waiting;
+      write_granted <= |write_eligible;
       write_sel     <= write_next;
-      if (|write_waiting) write_last <= write_next;
-      if (write_any && !fresh_next[CELL_W]) fresh_next <= fresh_next + 1'b1;
+      if (|write_eligible) write_last <= write_next;
+      if (write_done && !fresh_next[CELL_W]) fresh_next <= fresh_next + 1'b1;
       if (free_push) free_wr <= free_wr + 1'b1;
       if (free_load) free_rd <= free_rd + 1'b1;
       free_stored     <= free_stored + (CELL_W+1)'(free_push) - (CELL_W+1)'(free_load);
@@ -614,7 +614,7 @@ module qlb_steer
       in_use     <= (CELL_W+1)'(WRITERS);
       for (int p = 0; p < NUM_PORTS; p++) out_cells[p] <= '0;
     end else begin
-      if (write_any) begin
+      if (write_done) begin
         ahead[write_sel] <= alloc_cell;
         if (write_first) begin
           cur_handle[write_sel] <= ahead[write_sel];
@@ -631,7 +631,7 @@ module qlb_steer
         link_out[link_writer]   <= link_port;
       end
 
-      in_use <= in_use + (CELL_W+1)'(write_any) - (CELL_W+1)'(free_push);
+      in_use <= in_use + (CELL_W+1)'(write_done) - (CELL_W+1)'(free_push);
       for (int p = 0; p < NUM_PORTS; p++) begin
         out_cells[p] <= out_cells[p]
           + (add_valid && add_port == 3'(p) ? 10'(add_cells) : 10'd0)
@@ -650,7 +650,7 @@ module qlb_steer
       grow_valid <= 1'b0;
     end else begin
       add_valid  <= (qm_state == QM_DECISION || qm_state == QM_GEN) && link_ok;
-      grow_valid <= write_any && !write_first && link_valid[write_sel];
+      grow_valid <= write_done && !write_first && link_valid[write_sel];
     end
     add_port  <= link_port;
     add_cells <= link_cells;

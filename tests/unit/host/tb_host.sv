@@ -268,12 +268,20 @@ module tb_host;
 
   assign cw_cell = 9'(cell_counter);
 
+  // A cell is written a quarter at a time and moves on with its last quarter.
+  int         next_quarter = 0;
+  int         quarter_errors = 0;
+
   always @(posedge clk_core) begin
     if (cw_valid && cw_ready) begin
-      for (int b = 0; b < 64; b++) cells[cell_counter][b] = cw.data[8*b +: 8];
-      if (!cw.first) next_cell[last_cell_written] = cell_counter;
-      last_cell_written = cell_counter;
-      cell_counter <= (cell_counter * 7 + 3) % 512;
+      if (int'(cw.quarter) != next_quarter || (cw.quarter == 2'd3 && !cw.last)) quarter_errors++;
+      for (int b = 0; b < 16; b++) cells[cell_counter][16 * int'(cw.quarter) + b] = cw.data[8*b +: 8];
+      next_quarter = cw.last ? 0 : int'(cw.quarter) + 1;
+      if (cw.last) begin
+        if (!cw.first) next_cell[last_cell_written] = cell_counter;
+        last_cell_written = cell_counter;
+        cell_counter <= (cell_counter * 7 + 3) % 512;
+      end
     end
     if (gen_valid && gen_ready) begin
       frame_t f;
@@ -1490,6 +1498,7 @@ module tb_host;
                                                          rr_checks, rr_contended, rr_errors));
     $display("round robin: %0d picks, %0d contended; shared copy: %0d meetings", rr_checks, rr_contended,
              copy_meets);
+    check(quarter_errors == 0, $sformatf("%0d generated quarters out of order", quarter_errors));
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "host unit test failed");

@@ -122,7 +122,7 @@ module tb_chain;
     if (desc_valid) descs.push_back(desc);
     if (frame_end_valid) frame_ends.push_back(frame_end);
   end
-  always @(posedge clk) if (cw_valid && cw_ready) cw_cell <= cw_cell + 9'd1;
+  always @(posedge clk) if (cw_valid && cw_ready && cw.last) cw_cell <= cw_cell + 9'd1;
 
   // RGMII-ID: each nibble changes halfway between the edges that sample it
   bit rx_cut = 0;

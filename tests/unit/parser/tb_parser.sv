@@ -242,6 +242,9 @@ module tb_parser;
   bytes_t cell_bytes;
   int     cell_count = 0;
   int     first_index = -1;
+  logic [7:0] quarter_bytes [64];
+  int     next_quarter = 0;
+  int     last_quarters = 0;     // quarters of the last cell written
   desc_t  descs[$];
   frame_end_t frame_ends[$];
   report_in_t reports[$];
@@ -270,16 +273,31 @@ module tb_parser;
     end
     if (debug && parse_event_valid) $display("%0t event %p", $time, parse_event);
     if (debug && desc_valid && desc_ready) $display("%0t desc cls %0d", $time, desc.cls);
-    if (debug && cw_valid && cw_ready) $display("%0t cell first %0d", $time, cw.first);
+    if (debug && cw_valid && cw_ready) $display("%0t quarter %0d first %0d last %0d", $time, cw.quarter, cw.first, cw.last);
     if (input_queue.size() > max_depth) max_depth = input_queue.size();
 
+    // Quarters of a cell come in order. A cell left unfinished at a frame
+    // end is given up, and the next cell starts again at quarter 0.
     if (cw_valid && cw_ready) begin
-      if (cw.first) begin
-        if (cell_count != 0) order_error = 1;
-        first_index = cw_cell;
+      if (cw.quarter == 2'd0) begin
+        next_quarter = 0;
+        foreach (quarter_bytes[k]) quarter_bytes[k] = 8'h00;
       end
-      for (int k = 0; k < 64; k++) cell_bytes.push_back(cw.data[8*k +: 8]);
-      cell_count++;
+      if (int'(cw.quarter) != next_quarter || (cw.quarter == 2'd3 && !cw.last)) begin
+        check(0, $sformatf("quarter %0d after %0d quarters, last %0d", cw.quarter, next_quarter, cw.last));
+      end
+      for (int k = 0; k < 16; k++) quarter_bytes[16 * int'(cw.quarter) + k] = cw.data[8*k +: 8];
+      next_quarter = int'(cw.quarter) + 1;
+      if (cw.last) begin
+        if (cw.first) begin
+          if (cell_count != 0) order_error = 1;
+          first_index = cw_cell;
+        end else if (cell_count == 0) order_error = 1;
+        for (int k = 0; k < 64; k++) cell_bytes.push_back(quarter_bytes[k]);
+        cell_count++;
+        last_quarters = next_quarter;
+        next_quarter = 0;
+      end
     end
     if (desc_valid && desc_ready) descs.push_back(desc);
     if (frame_end_valid) begin
@@ -291,7 +309,7 @@ module tb_parser;
     if (parse_event_valid) events.push_back(parse_event);
   end
 
-  always @(posedge clk) if (cw_valid && cw_ready) cw_cell <= cw_cell + 9'd1;
+  always @(posedge clk) if (cw_valid && cw_ready && cw.last) cw_cell <= cw_cell + 9'd1;
 
   // words of one frame; cut_at ends the frame early with an abort or a flush
   function automatic void frame_words(ref entry_t q[$], input bytes_t frame, input int cut_at = -1,
@@ -481,6 +499,10 @@ module tb_parser;
         check(f.handle == 9'(first_index), {e.name, ": frame end handle"});
         if (e.good) check(f.length == 11'(e.data.size()), $sformatf("%s: frame end length %0d", e.name, f.length));
         check(cell_bytes.size() == 64 * ((length + 63) / 64), $sformatf("%s: %0d cells for %0d bytes", e.name, cell_count, length));
+        // a good frame ends its last cell with the quarter of its last byte
+        if (e.good && length > 0)
+          check(last_quarters == (length - 64 * ((length - 1) / 64) + 15) / 16,
+                $sformatf("%s: %0d quarters in the last cell for %0d bytes", e.name, last_quarters, length));
         for (int k = 0; k < length && k < cell_bytes.size() && k < e.data.size(); k++)
           if (cell_bytes[k] != e.data[k]) begin
             check(0, $sformatf("%s: cell byte %0d", e.name, k));

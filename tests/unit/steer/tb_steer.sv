@@ -58,6 +58,10 @@ module tb_steer;
     drop_e      end_reason;
     int         decide_late;     // 0 after the first cell, 1 after the frame end, 2 well after it
     int         cell_gap;
+    int         quarter_gap;
+    bit         full_tail;       // the last cell is written with all four quarters
+    int         quarters;
+    int         first_quarter_cycle;
     int         last_cell_cycle;
   endclass
 
@@ -103,15 +107,26 @@ module tb_steer;
     f.end_reason = good ? DR_NONE : $urandom_range(0, 1) ? DR_CLOCK_LOSS : DR_FCS;
     f.decide_late = late;
     f.cell_gap = gap;
+    f.quarter_gap = 0;
+    f.full_tail = $urandom_range(0, 3) == 0;
     return f;
   endfunction
 
   // writers
-  task automatic write_cell(input int w, input bit first, input logic [511:0] data,
-                            output int cell_index);
-    @(negedge clk);
-    cw_valid[w] = 1'b1;
-    cw[w] = '{first: first, data: data};
+  // A quarter follows the one before it without a gap, with valid kept high,
+  // and is called just after a clock edge.
+  int quarters_taken = 0;
+  int last_take_cycle = 0;
+
+  task automatic write_quarter(input int w, input cell_write_t value, output int cell_index);
+    if (!cw_valid[w]) begin
+      @(negedge clk);
+      cw_valid[w] = 1'b1;
+      cw[w] = value;
+    end else begin
+      cw[w] = value;
+      @(negedge clk);
+    end
     forever begin
       #1;
       if (cw_ready[w]) break;
@@ -119,24 +134,44 @@ module tb_steer;
     end
     cell_index = int'(cw_cell[w]);
     @(posedge clk);
-    #1 cw_valid[w] = 1'b0;
+    #1;
   endtask
 
+  // The last cell of a frame is written up to the quarter of its last byte,
+  // or whole if full_tail is set.
   task automatic send_frame(input int w, input Frame f);
     int cells = (f.length + 63) / 64;
     int cell_index;
+    f.quarters = 0;
     for (int c = 0; c < cells; c++) begin
-      logic [511:0] data = '0;
-      for (int i = 0; i < 64; i++)
-        if (64*c + i < f.length) data[8*i +: 8] = f.data[64*c + i];
-      if (c > 0) repeat (f.cell_gap) @(posedge clk);
-      write_cell(w, c == 0, data, cell_index);
+      int bytes = f.length - 64*c > 64 ? 64 : f.length - 64*c;
+      int quarters = f.full_tail ? 4 : (bytes + 15) / 16;
+      if (c > 0 && f.cell_gap > 0) begin
+        cw_valid[w] = 1'b0;
+        repeat (f.cell_gap) @(posedge clk);
+        #1;
+      end
+      for (int q = 0; q < quarters; q++) begin
+        logic [127:0] data = '0;
+        for (int i = 0; i < 16; i++)
+          if (64*c + 16*q + i < f.length) data[8*i +: 8] = f.data[64*c + 16*q + i];
+        if (q > 0 && f.quarter_gap > 0) begin
+          cw_valid[w] = 1'b0;
+          repeat (f.quarter_gap) @(posedge clk);
+          #1;
+        end
+        write_quarter(w, '{first: c == 0, last: q == quarters - 1, quarter: 2'(q), data: data},
+                      cell_index);
+        if (f.quarters == 0) f.first_quarter_cycle = cycle;
+        f.quarters++;
+      end
       if (c == 0) begin
         f.handle = cell_index;
         f.handle_known = 1'b1;
         if (w < 6) decidable.push_back(f);
       end
     end
+    cw_valid[w] = 1'b0;
     f.last_cell_cycle = cycle;
     if (w < 6) begin
       @(negedge clk);
@@ -220,6 +255,8 @@ module tb_steer;
   // link and drop observation
   always @(posedge clk) begin
     cycle <= cycle + 1;
+    if (!rst) quarters_taken <= quarters_taken + $countones(cw_valid & cw_ready);
+    if (!rst && (cw_valid & cw_ready) != '0) last_take_cycle <= cycle;
     if (!rst && link_obs_valid) begin
       if (decided.size() == 0) begin
         mismatches++;
@@ -454,11 +491,65 @@ module tb_steer;
     // cut-through: decided after the first cell, the rest arrives later
     begin
       automatic Frame f = new_frame(0, 300, 1'b1, 1'b1, 2, 0, 40);
+      f.quarter_gap = 12;
+      f.full_tail = 1'b0;
       todo.push_back(f);
       wait_done("cut-through", 2000);
       check(first_sof_cycle[2] >= 0 && first_sof_cycle[2] < f.last_cell_cycle,
             $sformatf("cut-through: first word at %0d count_before the last cell_index at %0d",
                       first_sof_cycle[2], f.last_cell_cycle));
+    end
+
+    // A lone writer hands over a quarter every cycle.
+    begin
+      automatic Frame f = new_frame(6, 86, 1'b1, 1'b1, 3, 0, 0);
+      f.full_tail = 1'b0;
+      todo.push_back(f);
+      wait_done("lone writer", 2000);
+      check(f.quarters == 6 && f.last_cell_cycle - f.first_quarter_cycle == 5,
+            $sformatf("lone writer: %0d quarters in %0d cycles", f.quarters,
+                      f.last_cell_cycle - f.first_quarter_cycle + 1));
+    end
+
+    // Seven writers at once, every frame ending inside a cell, take the
+    // write port nearly every cycle. Long frames are cut through while their
+    // quarters still arrive.
+    begin
+      automatic int start_cycle;
+      automatic int start_quarters;
+      automatic int elapsed;
+      automatic int taken;
+      automatic Frame long_frame;
+      for (int w = 0; w < 7; w++)
+        for (int i = 0; i < 6; i++) begin
+          automatic Frame f = new_frame(w, 64 * $urandom_range(0, 3) + $urandom_range(1, 48),
+                                        1'b1, 1'b1, (w + i) % 6, 0, 0);
+          if (f.length < 60) f = new_frame(w, f.length + 64, 1'b1, 1'b1, (w + i) % 6, 0, 0);
+          f.full_tail = 1'b0;
+          todo.push_back(f);
+        end
+      start_cycle = cycle;
+      start_quarters = quarters_taken;
+      while (!all_idle()) @(posedge clk);
+      elapsed = last_take_cycle - start_cycle;
+      taken = quarters_taken - start_quarters;
+      $display("seven writers: %0d quarters in %0d cycles", taken, elapsed);
+      check(taken * 10 >= elapsed * 8,
+            $sformatf("seven writers: %0d quarters in %0d cycles", taken, elapsed));
+      wait_done("seven writers", 20000);
+
+      first_sof_cycle[4] = -1;
+      long_frame = new_frame(1, 1514, 1'b1, 1'b1, 4, 0, 0);
+      long_frame.quarter_gap = 6;
+      long_frame.full_tail = 1'b0;
+      todo.push_back(long_frame);
+      for (int w = 0; w < 7; w++)
+        if (w != 1) todo.push_back(new_frame(w, 64 * $urandom_range(1, 5) + $urandom_range(1, 48),
+                                             1'b1, 1'b1, w % 6 == 4 ? 5 : w % 6, 0, 3));
+      wait_done("long frame among six writers", 20000);
+      check(first_sof_cycle[4] >= 0 && first_sof_cycle[4] < long_frame.last_cell_cycle,
+            $sformatf("long frame: first word at %0d, last quarter at %0d", first_sof_cycle[4],
+                      long_frame.last_cell_cycle));
     end
 
     // bad FCS after linking
@@ -546,7 +637,8 @@ module tb_steer;
         automatic int bytes = 0;
         for (int i = 0; i < 8; i++) begin
           automatic Frame f = new_frame(w, $urandom_range(60, 1514), 1'b1, 1'b1, (w + 1) % 6,
-                                        $urandom_range(0, 1), 38);
+                                        $urandom_range(0, 1), 9);
+          f.quarter_gap = 9;
           todo.push_back(f);
           bytes += 4 * ((f.length + 3) / 4);
         end

@@ -119,3 +119,57 @@ with an unrelated edit. In the full image the units are flattened together,
 and the parser's share there is not this figure. Six parsers take about
 10,300 LUT4, still well above the 7,200 of the customer's estimate. Grade 7
 was not run.
+
+## Quarter-wide cell output
+
+Steering now takes a cell one 128-bit quarter at a time (see the quarter-wide
+cell writes in the steering run record). The parser collects words in a
+128-bit fill register and moves each full quarter to its `cw` register, so the
+512-bit cell under assembly and its output mux are gone. A full quarter moves
+as soon as the word after it is in. The quarter that completes the first cell
+still waits for the class, and the last quarter of a frame waits for the FCS.
+A first cell given up without its last quarter is written over by the next
+frame.
+
+A first version held the whole first cell until the class was known, as
+before, and sent its four quarters after it. The IPv6 line-rate test then
+built up 145 words of input backlog, because the 84-byte frames learn their
+class late and every frame paid three more cycles. Sending the first three
+quarters ahead brought it back to 6 words. A version that kept the cell in
+four lane LUT RAMs was also tried and dropped, since its 32 DPR16X4 cost about
+190 LUT4 and took the parser over its 1,800 LUT4 limit.
+
+| Run | Fmax clk seed 1 | Fmax clk seed 2 | LUT4 | TRELLIS_COMB | FF | EBR |
+|---|---|---|---|---|---|---|
+| before | 137.31 MHz | 120.44 MHz | 1,762 | 1,840 | 2,282 | 0 |
+| after | 129.65 MHz | 126.66 MHz | 1,719 | 1,801 | 2,034 | 0 |
+
+```
+qlb_parser  Info: Max frequency for clock 'clk': 129.65 MHz (PASS at 104.00 MHz)   seed 1
+qlb_parser  Info: Max frequency for clock 'clk': 126.66 MHz (PASS at 104.00 MHz)   seed 2
+qlb_parser  Info:     Total LUT4s:      1719/83640     2%
+qlb_parser  Info:      Total DFFs:      2034/83640     2%
+```
+
+Both rows were run side by side with the flow of `tests/unit/parser/ooc.sh`,
+the before row on the parser as committed. Both seeds of both versions are
+limited by the delay pointers through the input handshake, which this change
+does not touch. Seed 1 is 7.7 MHz slower than before, which we take for
+placement spread, since seed 2 moved the other way and the limiting path is
+the same. In the hierarchical synthesis the six parsers go from 8,881 to 8,886
+LUT4 and from 13,692 to 12,204 FF.
+
+| Test | Before | After |
+|---|---|---|
+| line rate, 64-byte IPv4, input backlog | 3 words | 3 words |
+| line rate, 84-byte IPv6, input backlog | 5 words | 6 words |
+
+The parser testbench now rebuilds cells from quarters, checks their order and
+flags, and checks that the last cell of a good frame has exactly the quarters
+up to its last byte. With `quarter_last` planted as quarter 3 only, that
+check failed on 31 frames while every byte compare passed.
+`tests/unit/parser/run.sh` passes (1,744 checks in tb_parser, 1,685 before, the planted
+fingerprint fault caught, tb_chain and tb_crc), and so does the netlist
+compare of `tests/top/cells/run.sh parser`. The frame end message of a stored
+frame now leaves one or two cycles later (14 to 27 ns in top_smoke). Seed 3
+and grade 7 were not run.

@@ -203,3 +203,60 @@ run to see the spread and were faster than before. Small changes to the new
 logic moved seed 2 between 98 and 118 MHz, which points to placement spread
 rather than a slower design, but the target stays unmet. Grade 7 and the full
 design were not run.
+
+## Quarter-wide cell writes
+
+The whole design did not route. Among the most congested nets in router2's
+heatmap was `u_core.u_steer.write_sel`, the select of the cell write mux, with
+a fanout of 630. Seven writers each drove a whole 64-byte cell into steering,
+and an 8:1 mux of 512 bits picked one, so the buffer could write all four
+quarters of a cell in one cycle.
+
+We now take one 128-bit quarter per transfer (`cell_write_t` carries the
+quarter number and a flag for the quarter that completes the cell), and the
+buffer is written a quarter a cycle. A cell still counts only when its last
+quarter is in. The cell count, the occupancy and the writer's next cell move
+with that transfer, as they moved with the whole cell before, and the
+next-cell pointer goes with quarter 3, which is the quarter that the readers
+and the drop walker take it from. Neither of them changes. The last cell of
+a frame ends with the quarter of its last byte. The write arbiter keeps the
+writer that was just taken as a candidate with the lowest priority, so a
+lone writer can hand over a quarter every cycle. Seven writers need at most 0.6 quarters
+a cycle at line rate (see the cell writes section of the microarchitecture).
+
+| Version | Seed 1 | Seed 2 | LUT4 | FF | EBR | LUT RAM (RAMW) |
+|---|---|---|---|---|---|---|
+| before | 111.82 MHz | 112.47 MHz | 8,133 | 3,272 | 21 | 8 |
+| after | 113.37 MHz | 116.20 MHz | 5,791 | 2,890 | 21 | 8 |
+
+```
+qlb_steer  Info: Max frequency for clock 'clk': 113.37 MHz (PASS at 104.00 MHz)   seed 1
+qlb_steer  Info: Max frequency for clock 'clk': 116.20 MHz (PASS at 104.00 MHz)   seed 2
+qlb_steer  Info:     Total LUT4s:      5791/83640     6%
+qlb_steer  Info:      Total DFFs:      2890/83640     3%
+```
+
+Both rows were run side by side, two seeds on one synthesis each, and the
+before row on the committed RTL gave exactly the figures recorded above. Seed 1 is still limited by the pop response
+into the list heads (`pop_list`, 2.02 ns logic and 6.81 ns routing) and seed 2
+by an output's state into its word count. The cell memory stays at 16 EBRs.
+In the hierarchical synthesis (`make units`) the steering group drops from
+9,825 to 7,390 LUT4 and from 7,242 to 6,860 FF.
+
+The steering testbench writes every cell as quarters, the last cell up to the
+quarter of its last byte or, for a quarter of the frames, whole. The line-rate
+test now spaces quarters rather than cells, nine cycles apart, so the inputs
+write about 1.6 bytes a cycle as before. It took 6,129 cycles against its
+limit of 6,257. Three directed checks were added, and each was seen to fail
+on a copy with a planted fault.
+
+| Check | Planted fault | Result |
+|---|---|---|
+| seven writers at once, every frame ending inside a cell (400 quarters in 403 cycles) | the last flag ignored, so only quarter 3 completes a cell | 17 mismatches, cells lost, time-out |
+| a 1,514-byte frame with its quarters six cycles apart, cut through while the other writers run | the same | never sent, time-out |
+| a lone writer hands over six quarters in six cycles | the same | time-out |
+| the same | the writer just taken left out of the next pick | 6 quarters in 11 cycles |
+
+`tests/unit/steer/run.sh` passes (86 checks) and `tests/unit/steer/mutants.sh`
+catches all 12 of its faults. Seeds 3 and 4, grade 7 and the full-size place
+and route were not run, so it is not yet known whether the design routes.
