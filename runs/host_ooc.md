@@ -246,3 +246,11 @@ Registering the acknowledgement pick has no check of its own: the planted fault 
 hashing flag set from the unregistered pick) passed, because the two picks almost always
 agree. Hold time is not reported out of context, and seeds other than 1 and 2 were not run.
 The top-level testbench and the full-size place and route were not run for this change.
+
+# Quarter cell writes
+
+The frame generator now writes its frames a 128-bit quarter at a time into
+the cell buffer (see the steering record), which adds a quarter select of
+about 290 LUT4. Out of context on seeds 1 and 2 the unit gives 106.68 and
+106.66 MHz against 104, from 110.51 and 111.93. The limiting paths are the
+SipHash round and the ICMPv6 checksum, not the cell path.
