@@ -3,7 +3,7 @@
 set -u
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
-out=${OUT:-$root/build/netlist}
+out=$(realpath -m "${OUT:-$root/build/netlist}")
 stage=${1:-all}
 export TMPDIR=/tmp
 
