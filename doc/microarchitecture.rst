@@ -80,12 +80,8 @@ Data path
    ``frame_end_t`` when the frame ends, good or bad, with the bytes received
    and, for a bad frame, its end reason. Reports go to the report
    unit and neighbour requests to the frame generator as soon as their FCS
-   passes. Those never reach the cell buffer. A parser drives ``report_in``
-   and ``neighbour_req`` from the same registers, so ``port`` and
-   ``src_mac`` are equal in the two, ``neighbour_req.src_ip[31:0]`` is
-   ``report_in.src_ip`` and ``neighbour_req.target_ip`` is
-   ``report_in.payload[511:384]``. The host relies on this and selects those
-   fields once for both units.
+   passes. Those never reach the cell buffer. The host reads them through
+   the copy port of the parser (see Copy port).
 3. The arbiter grants one operation a cycle. Follow-ups come first, then the
    six parsers, the report unit and the scanner in round robin. A grant that
    needs a decryption (a 17-byte DCID) waits for a free engine. The pick is
@@ -172,6 +168,68 @@ quarters wait. The one that completes the first cell waits for the class,
 so a frame that is not stored never writes a cell, and the last quarter of
 a frame waits for the FCS check, as the whole last cell did when cells were
 written at once.
+
+Copy port
+---------
+
+A parser does not send its report or neighbour request as a record. The
+header stage writes every word it aligns into a 16-entry, 64-bit LUT RAM (two
+16 x 32 RAMs for even and odd words), one cycle after it takes the word, and
+the host reads the RAM a block of eight bytes at a time. The host drives one
+read address, ``copy_addr``, to all six parsers. Each parser registers its
+block (``copy_block``, the first byte in [63:56]), so a block arrives in the
+cycle after its address, and the host selects the block of the port it is
+loading. Two fields go beside the port: ``report_in_slot`` (payload byte 2),
+so that the key fetch can start before block 0 is in, and
+``neighbour_req_v6``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block
+     - Contents
+     - Read for
+   * - 0 to 7
+     - UDP payload bytes 0 to 63, or the ICMPv6 target from byte 0. An ARP
+       target is in bytes 28 to 31 of block 1 only.
+     - reports 0 to 7, requests 0 and 1
+   * - 8
+     - frame bytes 6 to 13, the source MAC in [63:16]
+     - both
+   * - 9
+     - UDP ports in [63:32], IP header word 3 in [31:0]
+     - both
+   * - 10
+     - IP header words 4 and 5
+     - requests
+   * - 11
+     - IP header word 2 in [63:32]
+     - requests
+
+An IPv4 source is IP header word 3, and an IPv6 source is words 2 to 5. An ARP
+sender address sits in the lower half of word 3 and the upper half of word 4,
+and the frame generator gives an ARP target the ``::ffff:`` prefix. IP header
+word 5 of an IPv4 frame with a 20-byte header is overwritten by the UDP ports,
+which is harmless because only an IPv6 source uses it.
+
+A report is loaded in blocks 0 to 9 and a request in blocks 0, 1 and 8 to 11,
+one block a cycle. Only one load runs at a time. A load is granted in the last
+address cycle of the one before, so its first address follows directly, and
+when both units wait, the unit that did not have the last load goes first.
+Either unit therefore waits at most one load of the other. The report unit
+picks a port one cycle ahead, as before, takes the report into a free job in the first address cycle (cycle 0) and fetches the
+key there. Its SipHash core starts in cycle 3 and reads block w in cycle
+2w + 3 or later, while block w is in by cycle w + 2. The fingerprint starts
+once block 5 is in. The parser's ``report_in_ready`` comes in the cycle that
+block 9 arrives, and a request is released by the frame generator as before.
+
+The RAM stays valid while the host reads, because the header stage takes no
+word of the next frame before the end stage releases the current one, and that
+happens only after ``report_in_ready`` or ``neighbour_req_ready``.
+
+At five ports of 110-byte reports a report arrives every 16.25 cycles, and a
+report holds the port for 10 of them. A report's wait for a busy drop (72
+cycles) ends when its load starts.
 
 Counters from steering
 ----------------------

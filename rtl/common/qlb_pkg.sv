@@ -304,7 +304,7 @@ package qlb_pkg;
     logic [8*36-1:0]      data;     // word w in [36*w +: 36]
   } sram_cmd_t;
 
-  // report frame, parser to report unit, sent once its FCS has passed
+  // report frame as the report unit loads it from the copy port of its parser
   typedef struct packed {
     logic [PORT_W-1:0] port;
     logic [47:0]       src_mac;
@@ -313,7 +313,7 @@ package qlb_pkg;
     logic [511:0]      payload;   // payload byte 0 in [511:504]
   } report_in_t;
 
-  // ARP request or neighbour solicitation, parser to frame generator
+  // ARP request or neighbour solicitation as the frame generator loads it
   typedef struct packed {
     logic [PORT_W-1:0] port;
     logic              v6;

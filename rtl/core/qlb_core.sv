@@ -60,9 +60,10 @@ module qlb_core
   logic [NUM_PORTS-1:0] frame_end_valid;
   frame_end_t           frame_end [NUM_PORTS];
   logic [NUM_PORTS-1:0] report_in_valid, report_in_ready;
-  report_in_t           report_in [NUM_PORTS];
-  logic [NUM_PORTS-1:0] neighbour_req_valid, neighbour_req_ready;
-  neighbour_req_t       neighbour_req [NUM_PORTS];
+  logic [7:0]           report_in_slot [NUM_PORTS];
+  logic [NUM_PORTS-1:0] neighbour_req_valid, neighbour_req_ready, neighbour_req_v6;
+  logic [3:0]           copy_addr;
+  logic [63:0]          copy_block [NUM_PORTS];
   logic [NUM_PORTS-1:0] parse_event_valid;
   parse_event_t         parse_event [NUM_PORTS];
 
@@ -86,10 +87,12 @@ module qlb_core
       .frame_end           (frame_end[p]),
       .report_in_valid     (report_in_valid[p]),
       .report_in_ready     (report_in_ready[p]),
-      .report_in           (report_in[p]),
+      .report_in_slot      (report_in_slot[p]),
       .neighbour_req_valid (neighbour_req_valid[p]),
       .neighbour_req_ready (neighbour_req_ready[p]),
-      .neighbour_req       (neighbour_req[p]),
+      .neighbour_req_v6    (neighbour_req_v6[p]),
+      .copy_addr           (copy_addr),
+      .copy_block          (copy_block[p]),
       .parse_event_valid   (parse_event_valid[p]),
       .parse_event         (parse_event[p])
     );
@@ -393,7 +396,7 @@ module qlb_core
     .table_entries       (table_entries),
     .report_in_valid     (report_in_valid),
     .report_in_ready     (report_in_ready),
-    .report_in           (report_in),
+    .report_in_slot      (report_in_slot),
     .report_op_valid     (report_op_valid),
     .report_op_ready     (report_op_ready),
     .report_op           (report_op),
@@ -408,7 +411,9 @@ module qlb_core
     .obs_report_in_busy  (obs_report_in_busy),
     .neighbour_req_valid (neighbour_req_valid),
     .neighbour_req_ready (neighbour_req_ready),
-    .neighbour_req       (neighbour_req),
+    .neighbour_req_v6    (neighbour_req_v6),
+    .copy_addr           (copy_addr),
+    .copy_block          (copy_block),
     .cw_valid            (cw_valid[6]),
     .cw_ready            (cw_ready[6]),
     .cw                  (cw[6]),

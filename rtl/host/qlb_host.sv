@@ -56,7 +56,7 @@ module qlb_host
   // reports
   input  logic [NUM_PORTS-1:0]         report_in_valid,
   output logic [NUM_PORTS-1:0]         report_in_ready,
-  input  report_in_t                   report_in [NUM_PORTS],
+  input  logic [7:0]                   report_in_slot [NUM_PORTS],
   output logic                         report_op_valid,
   input  logic                         report_op_ready,
   output report_op_t                   report_op,
@@ -73,7 +73,11 @@ module qlb_host
   // frame generator
   input  logic [NUM_PORTS-1:0]         neighbour_req_valid,
   output logic [NUM_PORTS-1:0]         neighbour_req_ready,
-  input  neighbour_req_t               neighbour_req [NUM_PORTS],
+  input  logic [NUM_PORTS-1:0]         neighbour_req_v6,
+
+  // copy port of the parsers
+  output logic [3:0]                   copy_addr,
+  input  logic [63:0]                  copy_block [NUM_PORTS],
   output logic                         cw_valid,
   input  logic                         cw_ready,
   output cell_write_t                  cw,
@@ -191,49 +195,75 @@ module qlb_host
   logic               event_applied, event_refused, event_repeated;
   logic               event_ack, event_arp, event_na;
 
-  // Shared copy of the parser outputs. A parser drives report_in[p] and neighbour_req[p] from
-  // the same registers, so one six-way selection serves both units. The report unit has it in
-  // its take cycle and the frame generator waits for any other cycle. The select is one-hot and
-  // registered, from each unit's choice for the next cycle.
-  logic                 copy_take;
+  // Copy port. Each parser keeps its report or neighbour request in a LUT RAM, and one
+  // read address, driven to all six, reads it a 64-bit block a cycle. A report is blocks 0
+  // to 9 and a request blocks 0, 1 and 8 to 11. The parser registers the block, so it
+  // arrives a cycle after its address. A load is granted in the last address cycle of the
+  // one before, and when both units wait, the one that did not have the last load goes
+  // first.
   logic                 copy_report_next;
   logic [PORT_W-1:0]    copy_report_port;
+  logic                 copy_report_allowed;
+  logic                 copy_request_want;
   logic [PORT_W-1:0]    copy_request_port;
-  logic [NUM_PORTS-1:0] copy_select;
-  report_in_t           copy_report;
-  neighbour_req_t       copy_request;
-  logic                 copy_v6;
-  logic [95:0]          copy_ip_high;
+  logic                 copy_request_start;
+  logic                 copy_active;
+  logic                 copy_owner_report;
+  logic                 copy_last_report;
+  logic [PORT_W-1:0]    copy_port;
+  logic                 copy_last;
+  logic                 copy_free;
+
+  assign copy_last           = copy_owner_report ? copy_addr == 4'd9 : copy_addr == 4'd11;
+  assign copy_free           = !copy_active || copy_last;
+  assign copy_report_allowed = copy_free && !(copy_request_want && copy_last_report);
+  assign copy_request_start  = copy_free && copy_request_want && !copy_report_next;
 
   always_ff @(posedge clk_core) begin
-    for (int p = 0; p < NUM_PORTS; p++)
-      copy_select[p] <= (copy_report_next ? copy_report_port : copy_request_port) == PORT_W'(p);
+    if (rst_core) begin
+      copy_active       <= 1'b0;
+      copy_owner_report <= 1'b0;
+      copy_last_report  <= 1'b0;
+      copy_addr         <= 4'd0;
+    end else if (copy_report_next || copy_request_start) begin
+      copy_active       <= 1'b1;
+      copy_owner_report <= copy_report_next;
+      copy_last_report  <= copy_report_next;
+      copy_port         <= copy_report_next ? copy_report_port : copy_request_port;
+      copy_addr         <= 4'd0;
+    end else if (copy_active) begin
+      if (copy_last) copy_active <= 1'b0;
+      copy_addr <= copy_addr == 4'd1 && !copy_owner_report ? 4'd8 : copy_addr + 4'd1;
+    end
+  end
+
+  // block from the parser of the load
+  logic                 block_valid;
+  logic                 block_report;
+  logic [3:0]           block_index;
+  logic [NUM_PORTS-1:0] block_select;
+  logic [63:0]          block;
+
+  always_ff @(posedge clk_core) begin
+    block_valid  <= copy_active && !rst_core;
+    block_report <= copy_owner_report;
+    block_index  <= copy_addr;
+    for (int p = 0; p < NUM_PORTS; p++) block_select[p] <= copy_port == PORT_W'(p);
   end
 
   always_comb begin
-    copy_report  = '0;
-    copy_v6      = 1'b0;
-    copy_ip_high = '0;
-    for (int p = 0; p < NUM_PORTS; p++) begin
-      if (copy_select[p]) begin
-        copy_report  |= report_in[p];
-        copy_v6      |= neighbour_req[p].v6;
-        copy_ip_high |= neighbour_req[p].src_ip[127:32];
-      end
-    end
-    copy_request.port      = copy_report.port;
-    copy_request.v6        = copy_v6;
-    copy_request.src_mac   = copy_report.src_mac;
-    copy_request.src_ip    = {copy_ip_high, copy_report.src_ip};
-    copy_request.target_ip = copy_report.payload[511 -: 128];
+    block = '0;
+    for (int p = 0; p < NUM_PORTS; p++) if (block_select[p]) block |= copy_block[p];
   end
 
   qlb_host_report u_report (
     .clk(clk_core), .rst(rst_core),
     .fp_key(cfg.fp_key),
-    .report_in_valid(report_in_valid), .report_in_ready(report_in_ready), .report_in(report_in),
-    .copy_take(copy_take), .copy_next(copy_report_next), .copy_next_port(copy_report_port),
-    .copy_report(copy_report),
+    .report_in_valid(report_in_valid), .report_in_ready(report_in_ready),
+    .report_in_slot(report_in_slot),
+    .copy_allowed(copy_report_allowed), .copy_next(copy_report_next),
+    .copy_next_port(copy_report_port),
+    .block_valid(block_valid && block_report), .block_index(block_index), .block(block),
     .obs_valid(obs_report_in_valid), .obs_port(obs_report_in_port), .obs_busy(obs_report_in_busy),
     .report_op_valid(report_op_valid), .report_op_ready(report_op_ready), .report_op(report_op),
     .report_result_valid(report_result_valid), .report_result_ready(report_result_ready),
@@ -259,7 +289,9 @@ module qlb_host
     .nb_wr_valid(nb_wr_valid), .nb_wr_index(nb_wr_index), .nb_wr_addr(nb_wr_addr),
     .nb_wr_mac(nb_wr_mac), .nb_wr_entry_valid(nb_wr_entry_valid), .nb_wr_ports(nb_wr_ports),
     .neighbour_req_valid(neighbour_req_valid), .neighbour_req_ready(neighbour_req_ready),
-    .copy_next_port(copy_request_port), .copy_busy(copy_take), .copy_request(copy_request),
+    .neighbour_req_v6(neighbour_req_v6),
+    .copy_want(copy_request_want), .copy_port(copy_request_port), .copy_start(copy_request_start),
+    .block_valid(block_valid && !block_report), .block_index(block_index), .block(block),
     .ack_valid(ack_valid), .ack_ready(ack_ready), .ack_port(ack_port), .ack_mac(ack_mac),
     .ack_ip(ack_ip), .ack_udp(ack_udp), .ack_payload(ack_payload),
     .cw_valid(cw_valid), .cw_ready(cw_ready), .cw(cw), .cw_cell(cw_cell),

@@ -1,7 +1,8 @@
 // Frame generator: report acknowledgements, ARP replies and neighbour advertisements
 //
-// One frame is built at a time from the request that is still held at its source, written
-// to the cell buffer a quarter cell at a time and then linked to its output. A neighbour request
+// One frame is built at a time from a request that is loaded from its parser's copy port and
+// still held at its source, written to the cell buffer a quarter cell at a time and then
+// linked to its output. A neighbour request
 // searches the 16-entry table one entry a cycle, and the ICMPv6 checksum is summed over
 // eight cycles. A request with no valid entry for its port is dropped and counted.
 module qlb_host_framegen
@@ -24,9 +25,13 @@ module qlb_host_framegen
   // requests
   input  logic [NUM_PORTS-1:0]   neighbour_req_valid,
   output logic [NUM_PORTS-1:0]   neighbour_req_ready,
-  output logic [PORT_W-1:0]      copy_next_port,     // port of the request in the next cycle
-  input  logic                   copy_busy,          // the report unit takes the shared copy
-  input  neighbour_req_t         copy_request,
+  input  logic [NUM_PORTS-1:0]   neighbour_req_v6,
+  output logic                   copy_want,
+  output logic [PORT_W-1:0]      copy_port,
+  input  logic                   copy_start,
+  input  logic                   block_valid,
+  input  logic [3:0]             block_index,
+  input  logic [63:0]            block,
   input  logic                   ack_valid,
   output logic                   ack_ready,
   input  logic [PORT_W-1:0]      ack_port,
@@ -78,7 +83,7 @@ module qlb_host_framegen
   end
 
   typedef enum logic [3:0] {
-    G_IDLE, G_COPY, G_SEARCH, G_SUM, G_ACK_SUM, G_BUILD, G_WRITE, G_LINK, G_RELEASE
+    G_IDLE, G_COPY, G_SEARCH, G_SUM, G_ACK_SUM, G_BUILD, G_WRITE, G_LINK, G_RELEASE, G_LOAD
   } gen_state_e;
 
   typedef enum logic [1:0] {F_ACK, F_ARP, F_NA} frame_kind_e;
@@ -96,8 +101,8 @@ module qlb_host_framegen
   logic [2:0]  quarters;
   logic [CELL_W-1:0] first_cell;
 
-  // The request is copied from the shared copy of the parser outputs in a cycle that the
-  // report unit leaves free, and released when its frame is written.
+  // The request is loaded from blocks 0 and 1 (the target) and 8 to 11 (the source MAC and
+  // address), and released when its frame is written.
   neighbour_req_t req;
 
   // request selection
@@ -106,7 +111,8 @@ module qlb_host_framegen
 
   assign {req_found, req_pick} = round_robin(neighbour_req_valid, rr_next);
 
-  assign copy_next_port = state == G_IDLE && !ack_valid && req_found ? req_pick : req_port;
+  assign copy_want = state == G_COPY;
+  assign copy_port = req_port;
 
   // table search, read and compare each registered
   logic [127:0]       entry_addr;
@@ -293,16 +299,37 @@ module qlb_host_framegen
             state <= G_ACK_SUM;
           end else if (req_found) begin
             req_port <= req_pick;
+            req.port <= req_pick;
+            req.v6   <= neighbour_req_v6[req_pick];
             rr_next  <= req_pick == 3'(NUM_PORTS - 1) ? 3'd0 : req_pick + 3'd1;
             state    <= G_COPY;
           end
         end
 
-        G_COPY: if (!copy_busy) begin
-          req          <= copy_request;
-          search_index <= '0;
-          scanning     <= 1'b1;
-          state        <= G_SEARCH;
+        G_COPY: if (copy_start) state <= G_LOAD;
+
+        // An ARP request keeps the sender address in IP header words 3 and 4, and its
+        // target gets the ::ffff: prefix here.
+        G_LOAD: if (block_valid) begin
+          case (block_index)
+            4'd0:  req.target_ip[127:64] <= req.v6 ? block : 64'h0;
+            4'd1:  req.target_ip[63:0]   <= req.v6 ? block : {32'h0000_FFFF, block[31:0]};
+            4'd8:  req.src_mac           <= block[63:16];
+            4'd9:  begin
+              req.src_ip[95:64] <= block[31:0];
+              if (!req.v6) req.src_ip[31:16] <= block[15:0];
+            end
+            4'd10: begin
+              if (req.v6) req.src_ip[63:0]  <= block;
+              else        req.src_ip[15:0]  <= block[63:48];
+            end
+            default: begin
+              req.src_ip[127:96] <= block[63:32];
+              search_index       <= '0;
+              scanning           <= 1'b1;
+              state              <= G_SEARCH;
+            end
+          endcase
         end
 
         // IPv4 header checksum, folded in the build step

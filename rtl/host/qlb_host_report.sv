@@ -1,11 +1,12 @@
 // Report unit: tag check, sequence rule, table operations and acknowledgement tags
 //
-// A report is taken from the shared copy of the parser outputs into one of two job
-// registers, fetches its slot's key and is hashed by that job's own SipHash core, while a
-// shared Toeplitz engine turns its path into a fingerprint. Jobs leave the check stage in
-// arrival order, so reports of one port stay in order. An accepted report gets a tag ID whose context is kept until a third SipHash core
-// has hashed its acknowledgement. Each slot keeps the status of its last 16 decided reports,
-// so a repeat is answered with the status of its first copy. A report that waits 72 cycles
+// A report is loaded from its parser's copy port into one of two job registers, a block a
+// cycle. It fetches its slot's key and is hashed by that job's own SipHash core while the
+// load goes on, and a shared Toeplitz engine turns its path into a fingerprint. Jobs leave
+// the check stage in arrival order, so reports of one port stay in order. An accepted report
+// gets a tag ID whose context is kept until a third SipHash core has hashed its
+// acknowledgement. Each slot keeps the status of its last 16 decided reports, so a repeat is
+// answered with the status of its first copy. A report that waits 72 cycles for its load
 // with both jobs busy is dropped as busy, which still frees the parser before its next
 // 110-byte report can end.
 module qlb_host_report
@@ -18,11 +19,13 @@ module qlb_host_report
   // reports from the parsers
   input  logic [NUM_PORTS-1:0]      report_in_valid,
   output logic [NUM_PORTS-1:0]      report_in_ready,
-  input  report_in_t                report_in [NUM_PORTS],
-  output logic                      copy_take,          // the shared copy is this unit's
-  output logic                      copy_next,          // and will be in the next cycle
+  input  logic [7:0]                report_in_slot [NUM_PORTS],
+  input  logic                      copy_allowed,       // a load may start in the next cycle
+  output logic                      copy_next,          // and starts, from copy_next_port
   output logic [PORT_W-1:0]         copy_next_port,
-  input  report_in_t                copy_report,
+  input  logic                      block_valid,
+  input  logic [3:0]                block_index,
+  input  logic [63:0]               block,
   output logic                      obs_valid,
   output logic [PORT_W-1:0]         obs_port,
   output logic                      obs_busy,
@@ -120,6 +123,7 @@ module qlb_host_report
   // jobs
   typedef struct packed {
     logic        valid;
+    logic        path_loaded;  // blocks 0 to 5 are in
     report_in_t  rpt;
     logic [1:0]  key_step;     // 0 half 0 due, 1 half 1 due, 2 key complete
     logic [63:0] k0;
@@ -139,8 +143,11 @@ module qlb_host_report
   logic [6:0] wait_count [NUM_PORTS];
   logic [2:0] rr_next;
 
-  // input selection, one cycle ahead of the take
+  // input selection, one cycle ahead of the take, and the load
   logic             take;
+  logic             loading;
+  logic             load_index;
+  logic             release_now;
   logic             select_now;
   logic             drop_busy;
   logic [2:0]       pick;
@@ -160,16 +167,16 @@ module qlb_host_report
     for (int p = 0; p < NUM_PORTS; p++) waited[p] = report_in_valid[p] && wait_count[p] == 7'(BUSY_WAIT);
     {pick_found, pick}       = round_robin(report_in_valid, rr_next);
     {drop_found, drop_pick}  = round_robin(waited, rr_next);
-    take      = sel_valid && !rst;
-    copy_take = take;
-    drop_busy = busy_valid && !take && !rst && !decide_obs;
+    take        = sel_valid && !loading && !rst;
+    release_now = loading && block_valid && block_index == 4'd9 && !rst;
+    drop_busy   = busy_valid && !take && !rst && !decide_obs;
     report_in_ready = '0;
-    if (take)      report_in_ready[sel_port]  = 1'b1;
-    if (drop_busy) report_in_ready[busy_port] = 1'b1;
+    if (release_now) report_in_ready[sel_port]  = 1'b1;
+    if (drop_busy)   report_in_ready[busy_port] = 1'b1;
   end
 
-
-  assign select_now     = !sel_valid && pick_found && free_job && !(busy_valid && busy_port == pick);
+  assign select_now     = !sel_valid && pick_found && free_job && !(busy_valid && busy_port == pick) &&
+                          copy_allowed;
   assign copy_next      = select_now;
   assign copy_next_port = pick;
 
@@ -182,7 +189,8 @@ module qlb_host_report
 
   logic [7:0] sel_slot;
 
-  assign key_raddr = fetch_second ? {job[fetch_index].rpt.payload[495:488], 1'b1} : {sel_slot, 1'b0};
+  // The slot comes from the parser beside the copy port, since block 0 is not in yet.
+  assign key_raddr = {sel_slot, fetch_second};
 
   always_ff @(posedge clk) key_q <= key_mem[key_raddr];
 
@@ -390,9 +398,9 @@ module qlb_host_report
   always_comb begin
     fp_candidate_found = 1'b0;
     fp_candidate       = oldest;
-    if (job[oldest].valid && !job[oldest].fp_done) begin
+    if (job[oldest].valid && job[oldest].path_loaded && !job[oldest].fp_done) begin
       fp_candidate_found = 1'b1;
-    end else if (job[!oldest].valid && !job[!oldest].fp_done) begin
+    end else if (job[!oldest].valid && job[!oldest].path_loaded && !job[!oldest].fp_done) begin
       fp_candidate_found = 1'b1;
       fp_candidate       = !oldest;
     end
@@ -541,15 +549,18 @@ module qlb_host_report
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int j = 0; j < 2; j++) begin
-        job[j].valid    <= 1'b0;
-        job[j].key_step <= '0;
-        job[j].hashed   <= 1'b0;
-        job[j].tag_ok   <= 1'b0;
-        job[j].fp_done  <= 1'b0;
+        job[j].valid       <= 1'b0;
+        job[j].path_loaded <= 1'b0;
+        job[j].key_step    <= '0;
+        job[j].hashed      <= 1'b0;
+        job[j].tag_ok      <= 1'b0;
+        job[j].fp_done     <= 1'b0;
       end
       oldest           <= 1'b0;
       sel_valid        <= 1'b0;
       sel_port         <= '0;
+      loading          <= 1'b0;
+      load_index       <= 1'b0;
       busy_valid       <= 1'b0;
       busy_port        <= '0;
       fetch_index      <= 1'b0;
@@ -610,7 +621,7 @@ module qlb_host_report
 
       // busy waits
       for (int p = 0; p < NUM_PORTS; p++) begin
-        if (!report_in_valid[p] || report_in_ready[p]) wait_count[p] <= '0;
+        if (!report_in_valid[p] || report_in_ready[p] || (select_now && pick == PORT_W'(p))) wait_count[p] <= '0;
         else if (wait_count[p] != 7'(BUSY_WAIT)) wait_count[p] <= wait_count[p] + 7'd1;
       end
 
@@ -621,24 +632,40 @@ module qlb_host_report
         busy_port  <= drop_pick;
       end
 
-      // select a port, then take its report
+      // select a port, take its report into a job and load it
       if (select_now) begin
         sel_valid <= 1'b1;
         sel_port  <= pick;
-        sel_slot  <= payload_byte(report_in[pick].payload, 2);
+        sel_slot  <= report_in_slot[pick];
         rr_next   <= pick == 3'(NUM_PORTS - 1) ? 3'd0 : pick + 3'd1;
       end
       fetch_second <= take;
       if (take) begin
-        sel_valid <= 1'b0;
-        job[free_index].valid    <= 1'b1;
-        job[free_index].rpt      <= copy_report;
-        job[free_index].key_step <= 2'd0;
-        job[free_index].hashed   <= 1'b0;
-        job[free_index].fp_done  <= 1'b0;
+        loading    <= 1'b1;
+        load_index <= free_index;
+        job[free_index].valid       <= 1'b1;
+        job[free_index].path_loaded <= 1'b0;
+        job[free_index].rpt.port    <= sel_port;
+        job[free_index].key_step    <= 2'd0;
+        job[free_index].hashed      <= 1'b0;
+        job[free_index].fp_done     <= 1'b0;
         fetch_index <= free_index;
         if (job[!free_index].valid) oldest <= !free_index;
         else                        oldest <= free_index;
+      end
+      if (loading && block_valid) begin
+        for (int b = 0; b < 8; b++)
+          if (block_index == 4'(b)) job[load_index].rpt.payload[511 - 64*b -: 64] <= block;
+        if (block_index == 4'd5) job[load_index].path_loaded <= 1'b1;
+        if (block_index == 4'd8) job[load_index].rpt.src_mac <= block[63:16];
+        if (block_index == 4'd9) begin
+          job[load_index].rpt.src_udp <= block[63:48];
+          job[load_index].rpt.src_ip  <= block[31:0];
+        end
+      end
+      if (release_now) begin
+        sel_valid <= 1'b0;
+        loading   <= 1'b0;
       end
       fetch_third <= fetch_second;
       if (fetch_second) begin

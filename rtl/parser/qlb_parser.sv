@@ -6,7 +6,8 @@
 // consumed, dropped or stored, and the cell stage behind a sixteen-word delay
 // writes 64-byte cells once that decision is known. The end stage closes each
 // frame in order: last cell, descriptor, frame end, report or neighbour
-// request, and the parse event.
+// request, and the parse event. The host reads a report or request in 64-bit
+// blocks from a LUT RAM that the header stage fills beside its captures.
 module qlb_parser #(
   parameter int PORT = 0
 ) (
@@ -35,11 +36,14 @@ module qlb_parser #(
 
   output logic                        report_in_valid,
   input  logic                        report_in_ready,
-  output qlb_pkg::report_in_t         report_in,
+  output logic [7:0]                  report_in_slot,
 
   output logic                        neighbour_req_valid,
   input  logic                        neighbour_req_ready,
-  output qlb_pkg::neighbour_req_t     neighbour_req,
+  output logic                        neighbour_req_v6,
+
+  input  logic [3:0]                  copy_addr,
+  output logic [63:0]                 copy_block,
 
   output logic                        parse_event_valid,
   output qlb_pkg::parse_event_t       parse_event
@@ -111,7 +115,8 @@ module qlb_parser #(
   logic [35:0] delay_in;
 
   // captured fields, lanes as on the wire
-  logic [31:0] mac_word [3];
+  logic [31:0] mac_word;
+  logic [15:0] mac_low;
   logic        vlan;
   logic        type_have;
   logic        inner_have;
@@ -123,7 +128,7 @@ module qlb_parser #(
   logic [31:0] udp_ports;
   logic [15:0] udp_length;
   logic [1:0]  l4_have;
-  logic [31:0] payload [16];
+  logic [31:0] payload [6];
   logic [15:0] payload_have;
   logic [15:0] payload_slot;     // one-hot, the payload word taken next
 
@@ -194,7 +199,7 @@ module qlb_parser #(
           head_word   <= 3'd1;
           rx_bytes    <= 11'd4;
           upper_half  <= in_word[31:16];
-          mac_word[0] <= in_word;
+          mac_word    <= in_word;
           ip_word     <= '1;
           udp_word    <= '1;
           l4_known    <= 1'b0;
@@ -215,8 +220,7 @@ module qlb_parser #(
           upper_half <= in_word[31:16];
 
           // Ethernet header, the type behind at most one tag
-          if (head_word == 3'd1) mac_word[1] <= in_word;
-          if (head_word == 3'd2) mac_word[2] <= in_word;
+          if (head_word == 3'd1) mac_low <= in_word[15:0];
           if (head_word == 3'd3) begin
             ipv4_type <= in_type == 16'h0800;
             ipv6_type <= in_type == 16'h86DD;
@@ -236,14 +240,12 @@ module qlb_parser #(
           if (head_word == 3'd3)                         ip_word <= in_type == 16'h8100 ? '1 : '0;
           else if (head_word > 3'd3 && ip_word != 4'd7) ip_word <= ip_word + 4'd1;
 
-          // IP header words. ARP addresses go where a solicitation keeps its
-          // own, so the neighbour request needs no mux.
+          // IP header words
           if (ip_word < 4'd7) l3_have[ip_word[2:0]] <= 1'b1;
           if (ip_word == 4'd0) ip_head       <= aligned_word;
           if (ip_word == 4'd1) ip_second     <= aligned_word;
           if (ip_word == 4'd2) ipv4_protocol <= aligned_word[15:8];
           if (ipv6_type ? ip_word == 4'd5 : ip_word == 4'd3) src_word[3] <= arp_type ? in_word : aligned_word;
-          if (arp_type && ip_word == 4'd6) payload[3] <= aligned_word;
 
           if (ip_word == 4'd0) begin
             udp_word <= ipv6_type ? 6'h37 : 6'd1 - 6'(aligned_word[3:0]);
@@ -256,11 +258,8 @@ module qlb_parser #(
             if (udp_word == 6'd0) udp_ports  <= aligned_word;
             if (udp_word == 6'd1) udp_length <= be16(aligned_word, 0);
             if (udp_word < 6'd2) l4_have[udp_word[0]] <= 1'b1;
-            for (int k = 0; k < 16; k++)
-              if (payload_slot[k]) begin
-                payload[k]      <= aligned_word;
-                payload_have[k] <= 1'b1;
-              end
+            for (int k = 0; k < 16; k++) if (payload_slot[k]) payload_have[k] <= 1'b1;
+            for (int k = 0; k < 6; k++) if (payload_slot[k]) payload[k] <= aligned_word;
             payload_slot <= {payload_slot[14:0], udp_word == 6'd1};
           end
 
@@ -269,13 +268,6 @@ module qlb_parser #(
             frame_done <= 1'b1;
           end
         end
-      end
-
-      // ARP target address as ::ffff:a.b.c.d
-      if (take_first) begin
-        payload[0] <= 32'h0000_0000;
-        payload[1] <= 32'h0000_0000;
-        payload[2] <= 32'hFFFF_0000;
       end
     end
   end
@@ -300,17 +292,14 @@ module qlb_parser #(
   // header fields
 
   logic [47:0] dst_mac;
-  logic [47:0] src_mac;
   logic        eth_have;
   logic        unicast;
   logic        to_port;
 
-  assign dst_mac    = {lane(mac_word[0], 0), lane(mac_word[0], 1), lane(mac_word[0], 2), lane(mac_word[0], 3),
-                       lane(mac_word[1], 0), lane(mac_word[1], 1)};
-  assign src_mac    = {lane(mac_word[1], 2), lane(mac_word[1], 3), lane(mac_word[2], 0), lane(mac_word[2], 1),
-                       lane(mac_word[2], 2), lane(mac_word[2], 3)};
+  assign dst_mac    = {lane(mac_word, 0), lane(mac_word, 1), lane(mac_word, 2), lane(mac_word, 3),
+                       mac_low[7:0], mac_low[15:8]};
   assign eth_have   = type_have && (!vlan || inner_have);
-  assign unicast    = !mac_word[0][0];
+  assign unicast    = !mac_word[0];
   assign to_port    = dst_mac == port_mac;
 
   logic        is_arp;
@@ -351,14 +340,11 @@ module qlb_parser #(
   assign udp_src_port = be16(udp_ports, 0);
   assign udp_dst_port = be16(udp_ports, 2);
 
-  // payload bytes
-  logic [7:0] payload_byte [64];
+  // payload bytes the classifier reads
+  logic [7:0] payload_byte [24];
 
-  logic [511:0] payload_vector;   // byte 0 in [511:504]
-
-  for (genvar i = 0; i < 64; i++) begin : g_payload_byte
+  for (genvar i = 0; i < 24; i++) begin : g_payload_byte
     assign payload_byte[i] = lane(payload[i/4], i%4);
-    assign payload_vector[511-8*i -: 8] = payload_byte[i];
   end
 
   // source address, IPv4 mapped
@@ -876,7 +862,8 @@ module qlb_parser #(
     integrity    <= integrity_now;
   end
 
-  assign report_ok_now = udp_length == 16'd72 && &payload_have;
+  // Payload words arrive in order, so the last one stands for all sixteen.
+  assign report_ok_now = udp_length == 16'd72 && payload_have[15];
   assign cells_class   = route_q == ROUTE_CELLS;
 
   always_comb begin
@@ -987,25 +974,65 @@ module qlb_parser #(
   end
 
   //--------------------------------------------------------------------------
-  // report and neighbour outputs, held stable by the end stage
+  // report and neighbour outputs, held by the end stage
 
-  assign report_in_valid = end_state == END_OUTPUT && do_report;
-  always_comb begin
-    report_in.port    = PORT_ID;
-    report_in.src_mac = src_mac;
-    report_in.src_ip  = src_address[31:0];
-    report_in.src_udp = udp_src_port;
-    report_in.payload = payload_vector;
-  end
-
+  assign report_in_valid     = end_state == END_OUTPUT && do_report;
+  assign report_in_slot      = payload_byte[2];
   assign neighbour_req_valid = end_state == END_OUTPUT && do_neighbour;
+  assign neighbour_req_v6    = !arp_q;
+
+  //--------------------------------------------------------------------------
+  // copy RAM
+
+  // Every word goes in as it is aligned, so the RAM needs no data mux. Words
+  // 0 to 15 are the UDP payload or the solicitation target, with the ARP
+  // target in word 3. Words 16 and 17 are frame bytes 6 to 13 (the source
+  // MAC), word 18 the UDP ports, and words 19 to 22 IP header words 3, 4, 5
+  // and 2. The ports win over IP header word 5, which only an IPv6 source uses.
+  logic        capture;
+  logic [4:0]  capture_addr;
+  logic        copy_write;
+  logic [4:0]  copy_write_addr;
+  logic [31:0] copy_write_word;
+  logic [31:0] copy_even [16];
+  logic [31:0] copy_odd [16];
+
+  // Payload word k is taken at UDP word k + 2.
   always_comb begin
-    neighbour_req.port    = PORT_ID;
-    neighbour_req.v6      = !arp_q;
-    neighbour_req.src_mac = src_mac;
-    neighbour_req.src_ip    = src_address;
-    neighbour_req.target_ip = payload_vector[511 -: 128];
+    capture = 1'b1;
+    if (head_word == 3'd2)                   capture_addr = 5'd16;
+    else if (head_word == 3'd3)              capture_addr = 5'd17;
+    else if (l4_known && udp_word == 6'd0)   capture_addr = 5'd18;
+    else if (ip_word == 4'd3)                capture_addr = 5'd19;
+    else if (ip_word == 4'd4)                capture_addr = 5'd20;
+    else if (ip_word == 4'd5)                capture_addr = 5'd21;
+    else if (ip_word == 4'd2)                capture_addr = 5'd22;
+    else if (arp_type && ip_word == 4'd6)    capture_addr = 5'd3;
+    else begin
+      capture_addr = {1'b0, udp_word[3:0] - 4'd2};
+      capture      = l4_known && udp_word >= 6'd2 && udp_word < 6'd18;
+    end
   end
+
+  // The write is registered, to keep the input handshake off the RAM enables.
+  // It lands long before the end stage offers the frame.
+  always_ff @(posedge clk) begin
+    copy_write      <= !rst && take_next && capture;
+    copy_write_addr <= capture_addr;
+    copy_write_word <= aligned_word;
+  end
+
+  always_ff @(posedge clk) begin
+    if (copy_write && !copy_write_addr[0]) copy_even[copy_write_addr[4:1]] <= copy_write_word;
+    if (copy_write && copy_write_addr[0])  copy_odd[copy_write_addr[4:1]]  <= copy_write_word;
+  end
+
+  // block of eight bytes, the first in [63:56]
+  function automatic logic [31:0] byte_order(input logic [31:0] w);
+    return {w[7:0], w[15:8], w[23:16], w[31:24]};
+  endfunction
+
+  always_ff @(posedge clk) copy_block <= {byte_order(copy_even[copy_addr]), byte_order(copy_odd[copy_addr])};
 endmodule
 
 // The FCS and fingerprint units live in this file, so every file list that

@@ -11,6 +11,7 @@ module tb_parser #(
   logic in_valid, in_flush;
   logic [35:0] in_data;
   logic cw_ready, desc_ready, report_in_ready, neighbour_req_ready;
+  logic [3:0] copy_addr;
   logic [CELL_W-1:0] cw_cell;
 
   // outputs of each side, valid flags first
@@ -25,8 +26,9 @@ module tb_parser #(
     cell_write_t    cw;
     desc_t          desc;
     frame_end_t     frame_end;
-    report_in_t     report_in;
-    neighbour_req_t neighbour_req;
+    logic [7:0]     report_in_slot;
+    logic           neighbour_req_v6;
+    logic [63:0]    copy_block;
     parse_event_t   parse_event;
   } outputs_t;
 
@@ -35,16 +37,17 @@ module tb_parser #(
   cells_parser rtl (
     .*, .in_ready(rtl_out.in_ready), .cw_valid(rtl_out.cw_valid), .cw(rtl_out.cw),
     .desc_valid(rtl_out.desc_valid), .desc(rtl_out.desc), .frame_end_valid(rtl_out.frame_end_valid),
-    .frame_end(rtl_out.frame_end), .report_in_valid(rtl_out.report_in_valid), .report_in(rtl_out.report_in),
-    .neighbour_req_valid(rtl_out.neighbour_req_valid), .neighbour_req(rtl_out.neighbour_req),
+    .frame_end(rtl_out.frame_end), .report_in_valid(rtl_out.report_in_valid), .report_in_slot(rtl_out.report_in_slot),
+    .neighbour_req_valid(rtl_out.neighbour_req_valid), .neighbour_req_v6(rtl_out.neighbour_req_v6),
+    .copy_block(rtl_out.copy_block),
     .parse_event_valid(rtl_out.parse_event_valid), .parse_event(rtl_out.parse_event)
   );
   cells_parser_netlist netlist (
     .*, .in_ready(netlist_out.in_ready), .cw_valid(netlist_out.cw_valid), .cw(netlist_out.cw),
     .desc_valid(netlist_out.desc_valid), .desc(netlist_out.desc), .frame_end_valid(netlist_out.frame_end_valid),
     .frame_end(netlist_out.frame_end), .report_in_valid(netlist_out.report_in_valid),
-    .report_in(netlist_out.report_in), .neighbour_req_valid(netlist_out.neighbour_req_valid),
-    .neighbour_req(netlist_out.neighbour_req), .parse_event_valid(netlist_out.parse_event_valid),
+    .report_in_slot(netlist_out.report_in_slot), .neighbour_req_valid(netlist_out.neighbour_req_valid),
+    .neighbour_req_v6(netlist_out.neighbour_req_v6), .copy_block(netlist_out.copy_block), .parse_event_valid(netlist_out.parse_event_valid),
     .parse_event(netlist_out.parse_event)
   );
 
@@ -163,17 +166,22 @@ module tb_parser #(
     desc_ready = $urandom_range(3) != 0;
     report_in_ready = $urandom_range(3) != 0;
     neighbour_req_ready = $urandom_range(3) != 0;
+    copy_addr = 4'($urandom_range(9));
   end
 
-  // Each payload is compared only while its valid flag is set
+  // Each payload is compared only while its valid flag is set, and a copy block only when
+  // a report was offered in the cycle of its address, since other blocks may be stale.
+  bit report_held = 1'b0;
+
   function automatic outputs_t masked(input outputs_t value);
     outputs_t result;
     result = value;
+    if (!value.report_in_valid || !report_held) result.copy_block = '0;
     if (!value.cw_valid) result.cw = '0;
     if (!value.desc_valid) result.desc = '0;
     if (!value.frame_end_valid) result.frame_end = '0;
-    if (!value.report_in_valid) result.report_in = '0;
-    if (!value.neighbour_req_valid) result.neighbour_req = '0;
+    if (!value.report_in_valid) result.report_in_slot = '0;
+    if (!value.neighbour_req_valid) result.neighbour_req_v6 = '0;
     if (!value.parse_event_valid) result.parse_event = '0;
     return result;
   endfunction
@@ -202,6 +210,7 @@ module tb_parser #(
       descriptors += int'(rtl_out.desc_valid && desc_ready);
       reports += int'(rtl_out.report_in_valid && report_in_ready);
     end
+    report_held = !rst && rtl_out.report_in_valid;
   end
 
   task automatic finish();

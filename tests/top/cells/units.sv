@@ -203,8 +203,9 @@ module cells_parser
   input  logic cw_ready, input logic [CELL_W-1:0] cw_cell, output logic cw_valid, output cell_write_t cw,
   input  logic desc_ready, output logic desc_valid, output desc_t desc,
   output logic frame_end_valid, output frame_end_t frame_end,
-  input  logic report_in_ready, output logic report_in_valid, output report_in_t report_in,
-  input  logic neighbour_req_ready, output logic neighbour_req_valid, output neighbour_req_t neighbour_req,
+  input  logic report_in_ready, output logic report_in_valid, output logic [7:0] report_in_slot,
+  input  logic neighbour_req_ready, output logic neighbour_req_valid, output logic neighbour_req_v6,
+  input  logic [3:0] copy_addr, output logic [63:0] copy_block,
   output logic parse_event_valid, output parse_event_t parse_event
 );
   qlb_parser #(.PORT(2)) u_parser (.*);

@@ -45,7 +45,7 @@ module tb_host;
   logic [15:0]   event_pulse, records_in_use, table_entries;
 
   logic [5:0]     report_in_valid, report_in_ready;
-  report_in_t     report_in [6];
+  logic [7:0]     report_in_slot [6];
   logic           report_op_valid, report_op_ready;
   report_op_t     report_op;
   logic           report_result_valid, report_result_ready;
@@ -55,8 +55,9 @@ module tb_host;
   logic           obs_valid, obs_busy;
   logic [2:0]     obs_port;
 
-  logic [5:0]     neighbour_req_valid, neighbour_req_ready;
-  neighbour_req_t neighbour_req [6];
+  logic [5:0]     neighbour_req_valid, neighbour_req_ready, neighbour_req_v6;
+  logic [3:0]     copy_addr;
+  logic [63:0]    copy_block [6];
   logic           cw_valid, cw_ready, gen_valid, gen_ready;
   cell_write_t    cw;
   logic [8:0]     cw_cell;
@@ -78,14 +79,16 @@ module tb_host;
     .clock_loss(clock_loss), .rx_overflow(rx_overflow),
     .drop_valid(drop_valid), .drop_reason(drop_reason), .event_pulse(event_pulse),
     .records_in_use(records_in_use), .table_entries(table_entries),
-    .report_in_valid(report_in_valid), .report_in_ready(report_in_ready), .report_in(report_in),
+    .report_in_valid(report_in_valid), .report_in_ready(report_in_ready),
+    .report_in_slot(report_in_slot),
     .report_op_valid(report_op_valid), .report_op_ready(report_op_ready), .report_op(report_op),
     .report_result_valid(report_result_valid), .report_result_ready(report_result_ready),
     .report_result(report_result), .free_valid(free_valid), .free_ptr(free_ptr),
     .free_take(free_take), .obs_report_in_valid(obs_valid), .obs_report_in_port(obs_port),
     .obs_report_in_busy(obs_busy),
     .neighbour_req_valid(neighbour_req_valid), .neighbour_req_ready(neighbour_req_ready),
-    .neighbour_req(neighbour_req), .cw_valid(cw_valid), .cw_ready(cw_ready), .cw(cw),
+    .neighbour_req_v6(neighbour_req_v6), .copy_addr(copy_addr), .copy_block(copy_block),
+    .cw_valid(cw_valid), .cw_ready(cw_ready), .cw(cw),
     .cw_cell(cw_cell), .gen_valid(gen_valid), .gen_ready(gen_ready), .gen(gen)
   );
 
@@ -365,10 +368,16 @@ module tb_host;
   int obs_busy_count = 0;
 
   int longest_wait = 0;
+  int longest_offer = 0;
+  int offer_count [6] = '{0, 0, 0, 0, 0, 0};
 
   always @(posedge clk_core) begin
-    for (int p = 0; p < 6; p++)
+    for (int p = 0; p < 6; p++) begin
       if (int'(dut.u_report.wait_count[p]) > longest_wait) longest_wait = int'(dut.u_report.wait_count[p]);
+      if (!report_in_valid[p] || report_in_ready[p]) offer_count[p] = 0;
+      else offer_count[p]++;
+      if (offer_count[p] > longest_offer) longest_offer = offer_count[p];
+    end
     if (obs_valid && !obs_busy) obs_taken[obs_port]++;
     if (obs_valid && obs_busy) obs_busy_count++;
   end
@@ -409,17 +418,38 @@ module tb_host;
     end
   end
 
-  // The frame generator and the report unit share one copy of the parser outputs. A cycle in
-  // which the generator waits to copy while the report unit takes is a meeting, and the
-  // generator must still be waiting in the next cycle.
+  // The frame generator and the report unit share the copy port of the parsers. A cycle in
+  // which the generator waits to load while the report unit loads is a meeting. Every block
+  // that reaches a unit must be the next of its load, from a port that still offers it.
   int  copy_meets = 0;
   int  copy_collisions = 0;
-  bit  copy_met_last = 1'b0;
+  int  copy_blocks = 0;
+  int  copy_next_index [2] = '{0, 0};
+  int  copy_load_port [2];
 
   always @(posedge clk_core) begin
-    if (copy_met_last && dut.u_framegen.state != 4'd1) copy_collisions++;
-    copy_met_last = !rst_core && dut.u_framegen.state == 4'd1 && dut.copy_take;
-    if (copy_met_last) copy_meets++;
+    if (rst_core) begin
+      copy_next_index = '{0, 0};
+    end else begin
+      if (dut.u_framegen.state == 4'd1 && dut.copy_active && dut.copy_owner_report) copy_meets++;
+      if (dut.block_valid) begin
+        int owner;
+        int port;
+        logic [3:0] expected_index;
+        owner = dut.block_report ? 1 : 0;
+        port = -1;
+        for (int q = 0; q < 6; q++) if (dut.block_select[q]) port = q;
+        if (copy_next_index[owner] == 0) copy_load_port[owner] = port;
+        expected_index = owner == 1 || copy_next_index[owner] < 2 ? 4'(copy_next_index[owner])
+                                                                  : 4'(copy_next_index[owner] + 6);
+        if (port < 0 || port != copy_load_port[owner] || dut.block_index != expected_index ||
+            dut.block !== parser_block(port, expected_index) ||
+            !(owner == 1 ? report_in_valid[port] : neighbour_req_valid[port])) copy_collisions++;
+        copy_blocks++;
+        copy_next_index[owner]++;
+        if (copy_next_index[owner] == (owner == 1 ? 10 : 6)) copy_next_index[owner] = 0;
+      end
+    end
   end
 
   // table writes since the last core reset
@@ -474,31 +504,51 @@ module tb_host;
     return r;
   endfunction
 
-  // A parser drives its report and neighbour outputs from the same registers, and so does
-  // the testbench: the source address, the MAC and payload bytes 0 to 15 are shared.
+  // A parser keeps a report or request in the RAM behind its copy port, laid out as the
+  // frame put it there, and so does the testbench. Words that the host must not use hold
+  // filler, and an ARP request has only the last word of its target.
   logic [47:0]  parser_mac [6];
   logic [127:0] parser_ip [6];
   logic [15:0]  parser_udp [6];
   logic [511:0] parser_payload [6];
   logic         parser_v6 [6];
+  logic         parser_arp [6];
 
-  always_comb begin
-    for (int p = 0; p < 6; p++) begin
-      report_in[p].port          = 3'(p);
-      report_in[p].src_mac       = parser_mac[p];
-      report_in[p].src_ip        = parser_ip[p][31:0];
-      report_in[p].src_udp       = parser_udp[p];
-      report_in[p].payload       = parser_payload[p];
-      neighbour_req[p].port      = 3'(p);
-      neighbour_req[p].v6        = parser_v6[p];
-      neighbour_req[p].src_mac   = parser_mac[p];
-      neighbour_req[p].src_ip    = parser_ip[p];
-      neighbour_req[p].target_ip = parser_payload[p][511 -: 128];
+  function automatic logic [63:0] parser_block(input int p, input logic [3:0] index);
+    logic [31:0] filler;
+    logic [31:0] ip_word [2:5];
+    filler = 32'hA5C3_0000 | 32'(p << 8) | 32'(index);
+    if (parser_v6[p]) begin
+      ip_word = '{parser_ip[p][127:96], parser_ip[p][95:64], parser_ip[p][63:32], parser_ip[p][31:0]};
+    end else if (parser_arp[p]) begin
+      ip_word = '{parser_mac[p][47:16], {parser_mac[p][15:0], parser_ip[p][31:16]},
+                  {parser_ip[p][15:0], 16'h0000}, 32'h0000_0000};
+    end else begin
+      ip_word = '{32'h4011_0000, parser_ip[p][31:0], 32'h0A00_0001, filler};
     end
-  end
+    if (parser_arp[p] && index < 4'd2)
+      return index == 4'd0 ? {filler, filler} : {filler, parser_payload[p][415:384]};
+    case (index)
+      4'd8:    return {parser_mac[p], 16'h0800};
+      4'd9:    return {parser_udp[p], 16'h1D17, ip_word[3]};
+      4'd10:   return {ip_word[4], ip_word[5]};
+      4'd11:   return {ip_word[2], filler};
+      default: return index < 4'd8 ? parser_payload[p][511 - 64*index -: 64] : {filler, filler};
+    endcase
+  endfunction
+
+  always_comb
+    for (int p = 0; p < 6; p++) begin
+      report_in_slot[p]   = parser_payload[p][495:488];
+      neighbour_req_v6[p] = parser_v6[p];
+    end
+
+  always_ff @(posedge clk_core)
+    for (int p = 0; p < 6; p++) copy_block[p] <= parser_block(p, copy_addr);
 
   task automatic load_report(input report_t r);
     parser_v6[r.port]  = 1'b0;
+    parser_arp[r.port] = 1'b0;
     parser_mac[r.port] = r.mac;
     parser_ip[r.port]  = {96'h0000_0000_0000_0000_0000_FFFF, r.ip};
     parser_udp[r.port] = r.udp;
@@ -518,13 +568,16 @@ module tb_host;
   task automatic check_ack(input report_t r, input int status, input string what);
     frame_t f;
     bit got;
+    wait_frame(f, got);
+    check(got, {what, ": acknowledgement sent"});
+    if (got) check_ack_frame(f, r, status, what);
+  endtask
+
+  task automatic check_ack_frame(input frame_t f, input report_t r, input int status, input string what);
     logic [7:0] key [16];
     logic [7:0] msg [64];
     logic [63:0] tag;
     logic [7:0] expected [128];
-    wait_frame(f, got);
-    check(got, {what, ": acknowledgement sent"});
-    if (!got) return;
     for (int i = 0; i < 128; i++) expected[i] = 8'h00;
     for (int i = 0; i < 64; i++) msg[i] = 8'h00;
     for (int i = 0; i < 16; i++) key[i] = slot_key[r.bytes[2]][i];
@@ -576,6 +629,7 @@ module tb_host;
     @(negedge clk_core);
     neighbour_req_valid[port]        = 1'b1;
     parser_v6[port]                  = v6;
+    parser_arp[port]                 = !v6;
     parser_mac[port]                 = mac;
     parser_ip[port]                  = source;
     parser_payload[port][511 -: 128] = target;
@@ -583,6 +637,27 @@ module tb_host;
     @(negedge clk_core);
     neighbour_req_valid[port] = 1'b0;
   endtask
+
+  report_t six_reports [6][2];
+
+  task automatic report_request_report(input int port);
+    send_report(six_reports[port][0]);
+    send_neighbour(port, 1'b0, 48'h00_1B_21_00_00_10 + 48'(port),
+                   128'h0000_0000_0000_0000_0000_FFFF_0A00_0014 + 128'(port),
+                   128'h0000_0000_0000_0000_0000_FFFF_0A00_0005);
+    send_report(six_reports[port][1]);
+  endtask
+
+  event six_start;
+  int   six_finished = 0;
+
+  for (genvar q = 0; q < 6; q++) begin : g_six_ports
+    initial forever begin
+      @six_start;
+      report_request_report(q);
+      six_finished++;
+    end
+  end
 
   // ---------------------------------------------------------------- counter traffic
   int  expect_count [92];
@@ -1279,7 +1354,8 @@ module tb_host;
       for (int p = 1; p < 6; p++)
         check(acked[p] == rounds, $sformatf("port %0d: %0d of %0d reports acknowledged", p, acked[p], rounds));
       check(in_order, "acknowledgements of one port in sequence order");
-      $display("full rate: longest wait for a report %0d cycles", longest_wait);
+      $display("full rate: longest wait for a report %0d cycles, longest offer %0d cycles", longest_wait,
+               longest_offer);
     end
 
     // with the arbiter stalled, a fourth report finds both jobs busy and is dropped
@@ -1320,9 +1396,15 @@ module tb_host;
       do begin
         @(posedge clk_core);
         waited++;
-      end while (!report_in_ready[3] && waited < 20);
-      check(report_in_ready[3] && !obs_busy && waited <= 2,
+      end while (!dut.u_report.take && waited < 20);
+      check(dut.u_report.take && !obs_busy && waited <= 2,
             $sformatf("report offered from the first cycle after reset taken after %0d cycles", waited));
+      while (!report_in_ready[3] && waited < 40) begin
+        @(posedge clk_core);
+        waited++;
+      end
+      check(report_in_ready[3] && waited <= 12,
+            $sformatf("report offered from the first cycle after reset released after %0d cycles", waited));
     end
     @(negedge clk_core);
     report_in_valid[3] = 1'b0;
@@ -1388,7 +1470,7 @@ module tb_host;
 
     check(mdc == 2'b00 && mdio_oe == 2'b00, "MDIO stub");
 
-    // a neighbour request and a report in the same cycle meet at the shared copy
+    // a neighbour request and a report in the same cycle meet at the copy port
     write_ok(16'h0068, 32'd3);
     write_ok(16'h0069, 32'h0);
     write_ok(16'h006A, 32'h0);
@@ -1406,7 +1488,7 @@ module tb_host;
                        128'h0000_0000_0000_0000_0000_FFFF_0A00_0005);
         send_report(r);
       join
-      check(copy_meets > meets, "neighbour copy held off by a report take");
+      check(copy_meets > meets, "neighbour load held off by a report load");
       wait_frame(f, got);
       check(got, "ARP reply after meeting a report take");
       if (got) begin
@@ -1424,7 +1506,89 @@ module tb_host;
       end
       check_ack(r, 1, "repeat taken in the cycle of a neighbour copy");
     end
-    check(copy_collisions == 0, $sformatf("%0d cycles with both units copying", copy_collisions));
+    // Reports on all six ports at once, each followed by an ARP request and a second report.
+    // Each report has a slot of its own, so a busy drop leaves no gap behind it.
+    write_ok(16'h0068, 32'd3);
+    write_ok(16'h006F, 32'h0000_3F01);
+    write_ok(16'h0070, 32'h1);
+    for (int n = 0; n < 12; n++) begin
+      write_ok(16'h0050, 32'(50 + n));
+      write_ok(16'h0056, 32'h01 | 32'((n % 6) << 4));
+      write_ok(16'h0057, 32'h1);
+      write_ok(16'h0058, 32'(50 + n));
+      for (int i = 0; i < 16; i++) slot_key[50 + n][i] = 8'(i * 7 + n + 1);
+      for (int w = 0; w < 4; w++)
+        write_ok(16'h0059 + 16'(w), {slot_key[50+n][4*w+3], slot_key[50+n][4*w+2], slot_key[50+n][4*w+1],
+                                     slot_key[50+n][4*w]});
+      write_ok(16'h005D, 32'h1);
+    end
+    begin
+      int acks;
+      int replies;
+      int wrong_replies;
+      int waited;
+      int blocks_before;
+      int busy_before;
+      int busy;
+      blocks_before = copy_blocks;
+      busy_before = obs_busy_count;
+      for (int p = 0; p < 6; p++)
+        for (int k = 0; k < 2; k++) six_reports[p][k] = make_report(p, 4, 50 + 6*k + p, 32'd0, 60 + 2*p + k);
+      auto_result = 1'b1;
+      six_finished = 0;
+      -> six_start;
+      while (six_finished < 6) @(posedge clk_core);
+      waited = 0;
+      busy = obs_busy_count - busy_before;
+      while (frames.size() < 18 - busy && waited < 4000) begin
+        @(posedge clk_core);
+        waited++;
+      end
+      repeat (200) @(posedge clk_core);
+      auto_result = 1'b0;
+      acks = 0;
+      replies = 0;
+      wrong_replies = 0;
+      while (frames.size() != 0) begin
+        frame_t ff;
+        ff = frames.pop_front();
+        if (ff.bytes[12] == 8'h08 && ff.bytes[13] == 8'h06) begin
+          logic [7:0] expected [60];
+          logic [47:0] requester;
+          requester = 48'h00_1B_21_00_00_10 + 48'(ff.port);
+          for (int i = 0; i < 60; i++) expected[i] = 8'h00;
+          for (int i = 0; i < 6; i++) begin
+            expected[i]      = requester[47 - 8*i -: 8];
+            expected[6 + i]  = cfg.port_mac[ff.port][47 - 8*i -: 8];
+            expected[32 + i] = requester[47 - 8*i -: 8];
+          end
+          {expected[12], expected[13], expected[14], expected[15], expected[16], expected[17]} = 48'h0806_0001_0800;
+          {expected[18], expected[19], expected[20], expected[21]} = 32'h0604_0002;
+          {expected[22], expected[23], expected[24], expected[25], expected[26], expected[27]} = 48'h0200_5E00_0005;
+          {expected[28], expected[29], expected[30], expected[31]} = 32'h0A00_0005;
+          {expected[38], expected[39], expected[40], expected[41]} = 32'h0A00_0014 + 32'(ff.port);
+          replies++;
+          for (int i = 0; i < 60; i++) if (ff.bytes[i] !== expected[i]) begin
+            wrong_replies++;
+            break;
+          end
+        end else begin
+          int k;
+          k = ff.bytes[44] == 8'(56 + ff.port) ? 1 : 0;
+          acks++;
+          check_ack_frame(ff, six_reports[ff.port][k], 0, $sformatf("six ports, port %0d report %0d", ff.port, k));
+        end
+      end
+      check(acks == 12 - busy && busy <= 2 && replies == 6 && wrong_replies == 0,
+            $sformatf("six ports at once: %0d acknowledgements, %0d busy drops, %0d of 6 ARP replies, %0d wrong",
+                      acks, busy, replies, wrong_replies));
+      check(copy_blocks - blocks_before == (12 - busy) * 10 + 6 * 6,
+            $sformatf("six ports at once: %0d blocks copied", copy_blocks - blocks_before));
+      $display("six ports at once: %0d acknowledgements, %0d busy drops, %0d ARP replies", acks, busy, replies);
+    end
+
+    check(copy_collisions == 0 && copy_blocks > 0,
+          $sformatf("%0d of %0d copied blocks out of order or wrong", copy_collisions, copy_blocks));
 
     // two fingerprints in flight, the second from the other job register
     for (int k = 0; k < 8; k++) write_ok(16'h0038 + 16'(k), fp_words[k]);
@@ -1496,8 +1660,8 @@ module tb_host;
 
     check(rr_errors == 0 && rr_contended > 50, $sformatf("round robin: %0d picks, %0d contended, %0d wrong",
                                                          rr_checks, rr_contended, rr_errors));
-    $display("round robin: %0d picks, %0d contended; shared copy: %0d meetings", rr_checks, rr_contended,
-             copy_meets);
+    $display("round robin: %0d picks, %0d contended; copy port: %0d meetings, %0d blocks", rr_checks,
+             rr_contended, copy_meets, copy_blocks);
     check(quarter_errors == 0, $sformatf("%0d generated quarters out of order", quarter_errors));
 
     $display("%0d passed, %0d failed", passed, failed);

@@ -95,9 +95,10 @@ module tb_chain;
   logic           frame_end_valid;
   frame_end_t     frame_end;
   logic           report_in_valid;
-  report_in_t     report_in;
+  logic [7:0]     report_in_slot;
   logic           neighbour_req_valid;
-  neighbour_req_t neighbour_req;
+  logic           neighbour_req_v6;
+  logic [63:0]    copy_block;
   logic           parse_event_valid;
   parse_event_t   parse_event;
 
@@ -107,8 +108,9 @@ module tb_chain;
     .cw_valid(cw_valid), .cw_ready(cw_ready), .cw(cw), .cw_cell(cw_cell),
     .desc_valid(desc_valid), .desc_ready(1'b1), .desc(desc),
     .frame_end_valid(frame_end_valid), .frame_end(frame_end),
-    .report_in_valid(report_in_valid), .report_in_ready(1'b1), .report_in(report_in),
-    .neighbour_req_valid(neighbour_req_valid), .neighbour_req_ready(1'b1), .neighbour_req(neighbour_req),
+    .report_in_valid(report_in_valid), .report_in_ready(1'b1), .report_in_slot(report_in_slot),
+    .neighbour_req_valid(neighbour_req_valid), .neighbour_req_ready(1'b1), .neighbour_req_v6(neighbour_req_v6),
+    .copy_addr(4'd0), .copy_block(copy_block),
     .parse_event_valid(parse_event_valid), .parse_event(parse_event)
   );
 

@@ -206,11 +206,13 @@ module tb_parser;
   logic           frame_end_valid;
   frame_end_t     frame_end;
   logic           report_in_valid;
-  logic           report_in_ready = 1;
-  report_in_t     report_in;
+  logic           report_in_ready = 0;
+  logic [7:0]     report_in_slot;
   logic           neighbour_req_valid;
-  logic           neighbour_req_ready = 1;
-  neighbour_req_t neighbour_req;
+  logic           neighbour_req_ready = 0;
+  logic           neighbour_req_v6;
+  logic [3:0]     copy_addr = 0;
+  logic [63:0]    copy_block;
   logic           parse_event_valid;
   parse_event_t   parse_event;
 
@@ -220,8 +222,9 @@ module tb_parser;
     .cw_valid(cw_valid), .cw_ready(cw_ready), .cw(cw), .cw_cell(cw_cell),
     .desc_valid(desc_valid), .desc_ready(desc_ready), .desc(desc),
     .frame_end_valid(frame_end_valid), .frame_end(frame_end),
-    .report_in_valid(report_in_valid), .report_in_ready(report_in_ready), .report_in(report_in),
-    .neighbour_req_valid(neighbour_req_valid), .neighbour_req_ready(neighbour_req_ready), .neighbour_req(neighbour_req),
+    .report_in_valid(report_in_valid), .report_in_ready(report_in_ready), .report_in_slot(report_in_slot),
+    .neighbour_req_valid(neighbour_req_valid), .neighbour_req_ready(neighbour_req_ready),
+    .neighbour_req_v6(neighbour_req_v6), .copy_addr(copy_addr), .copy_block(copy_block),
     .parse_event_valid(parse_event_valid), .parse_event(parse_event)
   );
 
@@ -252,6 +255,80 @@ module tb_parser;
   parse_event_t events[$];
   bit order_error = 0;
 
+  // Host side of the copy port. A report or request is read a block a cycle in the order of
+  // the host, and with stalls read again after a random hold, which must give the same
+  // blocks, before it is taken. The record is assembled as the host assembles it.
+  int          read_list[$];
+  int          read_index = 0;
+  int          read_last = -1;
+  int          read_pass = 0;
+  int          read_hold = 0;
+  bit          reading = 0;
+  bit          read_report = 0;
+  logic [63:0] read_block [16];
+  int          read_errors = 0;
+
+  function automatic report_in_t read_report_record();
+    report_in_t r;
+    r.port = 3'd0;
+    for (int b = 0; b < 8; b++) r.payload[511 - 64*b -: 64] = read_block[b];
+    r.src_mac = read_block[8][63:16];
+    r.src_udp = read_block[9][63:48];
+    r.src_ip  = read_block[9][31:0];
+    return r;
+  endfunction
+
+  function automatic neighbour_req_t read_request_record();
+    neighbour_req_t n;
+    n.port    = 3'd0;
+    n.v6      = neighbour_req_v6;
+    n.src_mac = read_block[8][63:16];
+    if (n.v6) begin
+      n.target_ip = {read_block[0], read_block[1]};
+      n.src_ip    = {read_block[11][63:32], read_block[9][31:0], read_block[10]};
+    end else begin
+      n.target_ip = {80'd0, 16'hFFFF, read_block[1][31:0]};
+      n.src_ip    = {80'd0, 16'hFFFF, read_block[9][15:0], read_block[10][63:48]};
+    end
+    return n;
+  endfunction
+
+  task automatic copy_reader();
+    report_in_ready     = 0;
+    neighbour_req_ready = 0;
+    if (reading && read_last >= 0) begin
+      if (read_pass == 0)                         read_block[read_last] = copy_block;
+      else if (read_block[read_last] !== copy_block) read_errors++;
+    end
+    read_last = -1;
+    if (!reading && (report_in_valid || neighbour_req_valid) && $urandom_range(99) >= stall_percent) begin
+      reading     = 1;
+      read_report = report_in_valid;
+      read_index  = 0;
+      read_pass   = 0;
+      read_hold   = stall_percent == 0 ? 0 : $urandom_range(20);
+      if (read_report) read_list = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9};
+      else             read_list = '{0, 1, 8, 9, 10, 11};
+    end
+    if (reading) begin
+      if (read_index < read_list.size()) begin
+        copy_addr  = 4'(read_list[read_index]);
+        read_last  = read_list[read_index];
+        read_index++;
+      end else if (read_hold > 0) begin
+        read_hold--;
+      end else if (read_pass == 0 && stall_percent != 0) begin
+        read_pass  = 1;
+        read_index = 0;
+      end else begin
+        reading = 0;
+        if (read_report && report_in_slot !== read_block[0][47:40]) read_errors++;
+        if (read_report) report_in_ready = 1;
+        else             neighbour_req_ready = 1;
+      end
+    end
+  endtask
+
   always @(negedge clk) begin
     in_flush = 0;
     if (input_queue.size() != 0 && input_queue[0].flush) begin
@@ -264,8 +341,7 @@ module tb_parser;
     end
     cw_ready            = $urandom_range(99) >= stall_percent;
     desc_ready          = $urandom_range(99) >= stall_percent;
-    report_in_ready     = $urandom_range(99) >= stall_percent;
-    neighbour_req_ready = $urandom_range(99) >= stall_percent;
+    copy_reader();
     #1;
     if (in_valid && in_ready) begin
       if (debug) $display("%0t take %h", $time, in_data);
@@ -304,8 +380,8 @@ module tb_parser;
       if (descs.size() == 0) order_error = 1;
       frame_ends.push_back(frame_end);
     end
-    if (report_in_valid && report_in_ready) reports.push_back(report_in);
-    if (neighbour_req_valid && neighbour_req_ready) neighbours.push_back(neighbour_req);
+    if (report_in_valid && report_in_ready) reports.push_back(read_report_record());
+    if (neighbour_req_valid && neighbour_req_ready) neighbours.push_back(read_request_record());
     if (parse_event_valid) events.push_back(parse_event);
   end
 
@@ -953,6 +1029,55 @@ module tb_parser;
     // the shortest IPv6 QUIC frame, whose fingerprint has all 18 bytes to hash
     frame = {eth(PORT_MAC, CLIENT_MAC, 16'h86DD), ipv6(CLIENT_V6, CARD_V6, 17, udp(40001, 443, quic_short(dcid, 0)))};
     line_rate("line rate IPv6", frame, fp_v6(CLIENT_V6, 40001), dcid);
+
+    // Reports queued back to back behind each other, read with stalls and holds. The next
+    // frame waits at the input, so every report must still read as its own.
+    begin
+      localparam int REPORTS = 12;
+      bytes_t sent [REPORTS];
+      int seen;
+      int wrong;
+      set_port(1, 1);
+      stall_percent = 30;
+      events.delete();
+      reports.delete();
+      for (int n = 0; n < REPORTS; n++) begin
+        logic [47:0] source_mac;
+        source_mac = CLIENT_MAC + 48'(n << 8);
+        if (n % 3 == 1)
+          frame = {eth(PORT_MAC, source_mac, 16'h0800, 16'h0067),
+                   ipv4(CLIENT_V4 + 32'(n), CARD_V4, 17, udp(9000 + n, 7447, fill(64, 40 + n)), 6 + n % 10)};
+        else
+          frame = {eth(PORT_MAC, source_mac, 16'h0800), ipv4(CLIENT_V4 + 32'(n), CARD_V4, 17, udp(9000 + n, 7447, fill(64, 40 + n)))};
+        sent[n] = frame;
+        frame_words(input_queue, with_fcs(frame));
+      end
+      seen = 0;
+      for (int t = 0; t < 20000 && seen < REPORTS; t++) begin
+        @(posedge clk);
+        if (events.size() != 0) begin
+          parse_event_t ev;
+          ev = events.pop_front();
+          check(ev.outcome == PO_REPORT, $sformatf("queued reports: outcome %0d", ev.outcome));
+          seen++;
+        end
+      end
+      wrong = 0;
+      check(reports.size() == REPORTS, $sformatf("queued reports: %0d of %0d taken", reports.size(), REPORTS));
+      for (int n = 0; n < REPORTS && reports.size() != 0; n++) begin
+        report_in_t r;
+        logic [511:0] payload_bits;
+        int header;
+        r = reports.pop_front();
+        header = (n % 3 == 1 ? 18 : 14) + (n % 3 == 1 ? 4 * (6 + n % 10) : 20);
+        for (int k = 0; k < 64; k++) payload_bits[511 - 8*k -: 8] = sent[n][header + 8 + k];
+        if (r.payload != payload_bits || r.src_ip != CLIENT_V4 + 32'(n) || r.src_udp != 16'(9000 + n) ||
+            r.src_mac != CLIENT_MAC + 48'(n << 8)) wrong++;
+      end
+      check(wrong == 0 && read_errors == 0,
+            $sformatf("queued reports: %0d read wrong, %0d blocks changed while held", wrong, read_errors));
+      stall_percent = 0;
+    end
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "tb_parser failed");

@@ -254,3 +254,95 @@ the cell buffer (see the steering record), which adds a quarter select of
 about 290 LUT4. Out of context on seeds 1 and 2 the unit gives 106.68 and
 106.66 MHz against 104, from 110.51 and 111.93. The limiting paths are the
 SipHash round and the ICMPv6 checksum, not the cell path.
+
+# Copy port of the parsers
+
+The whole design did not route on the LFE5U-85F. After placement, router2 stalled at about
+70,000 overused wires, and its congestion map put the worst spot at the host unit, whose
+most congested nets were the one-hot selects of the shared copy (fanout about 700 each).
+The parsers sent the host a 611-bit report record and a 308-bit neighbour request each,
+and the host selected 708 bits of them six ways.
+
+Each parser now keeps its report or request in a 16 x 64 LUT RAM that the header stage
+fills as it aligns the words, and the host reads it a block a cycle through one read
+address shared by all six (Microarchitecture, Copy port). The host selects one 64-bit
+block six ways. A report is loaded in 10 blocks and a request in 6. The report unit takes
+a report into a job in the first address cycle, as it took it before, and its SipHash core
+runs while the load goes on, so a job is held no longer than before. The parser's ready
+now comes in the cycle the last block arrives, and the busy wait ends when the load starts.
+
+## Wires from the parsers
+
+Port bits of qlb_host driven by the parsers, report and neighbour interfaces. The parse
+events (132 bits) are unchanged. The host now also drives `copy_addr` (4 bits) to all six.
+
+| | per parser | six parsers |
+|---|---|---|
+| before: valids, `report_in_t`, `neighbour_req_t` | 1 + 611 + 1 + 308 = 921 | 5,526 (4,242 without constant and repeated fields) |
+| after: valids, slot, v6, block | 1 + 8 + 1 + 1 + 64 = 75 | 450 |
+
+## Size
+
+Hierarchical synthesis of the whole design (`make units`), LUT4 of each instance.
+
+| Instance | LUT4 before | LUT4 after | DPR16X4 before | DPR16X4 after | FF before | FF after |
+|---|---|---|---|---|---|---|
+| qlb_host, copy select and sequencer | 2,844 | 284 | 0 | 0 | 7 | 22 |
+| report unit | 3,312 | 3,336 | 105 | 105 | 3,209 | 3,211 |
+| frame generator | 1,532 | 1,669 | 46 | 46 | 1,159 | 1,157 |
+| host unit | 11,724 | 9,320 | 164 | 164 | 10,137 | 10,152 |
+| six parsers | 8,881 | 8,824 | 54 | 150 | 13,692 | 11,988 |
+| whole design | 60,751 | 58,340 | 903 | 999 | 48,982 | 47,293 |
+
+The frame generator grew by the ARP prefix and the two source address layouts it now
+assembles. The six parsers add 16 DPR16X4 each.
+
+## Out of context
+
+`SEED=1` and `SEED=2 tests/unit/host/ooc.sh` side by side, flow unchanged.
+
+| | before, seed 1 | before, seed 2 | after, seed 1 | after, seed 2 |
+|---|---|---|---|---|
+| clk_core (104 MHz) | 110.51 MHz, pass | 111.93 MHz, pass | 111.40 MHz, pass | 106.32 MHz, pass |
+| clk_mgmt (25 MHz) | 169.52 MHz | 161.92 MHz | 165.54 MHz | 179.12 MHz |
+| TRELLIS_COMB | 15,661 | same netlist | 13,306 | same netlist |
+| TRELLIS_FF | 10,103 | | 10,118 | |
+| TRELLIS_RAMW | 164 | | 164 | |
+| DP16KD | 8 | | 8 | |
+
+    seed 1: Info: Max frequency for clock 'clk_core': 111.40 MHz (PASS at 104.00 MHz)
+            Info: 3.63 ns logic, 5.35 ns routing    (SipHash round, block_v3 to v0)
+    seed 2: Info: Max frequency for clock 'clk_core': 106.32 MHz (PASS at 104.00 MHz)
+            Info: 3.89 ns logic, 5.52 ns routing    (SipHash round, block_v3 to v0)
+
+Both seeds are limited by the SipHash round, as before. Seed 2 is 5.6 MHz slower than
+before on the same path, which we take as placement spread, since no new logic sits on it.
+
+## Throughput
+
+In the full-rate test (five ports in phase, 60 reports each) the longest wait before a
+load started was 62 cycles, against 63 before and 72 for a busy drop, and no report was
+dropped. A report is now offered for at most 73 cycles, because its ready comes after the
+load. The port is busy 10 of every 16.25 cycles at this rate, which leaves room for a
+neighbour load (6 cycles) between two reports.
+
+## Checks
+
+`tests/unit/host/run.sh` passes with 141 checks in tb_siphash and 1,689 in tb_host. The
+testbench now models the copy RAM of each parser with the layout of the real frame, filler
+in the words the host must not use, and only the last word of an ARP target. A monitor
+checks every copied block against that model, its index against the load sequence and its
+port against the offering valid.
+
+The new directed check offers reports on all six ports at once, each port following its
+report with an ARP request and a second report as soon as it is released. Every
+acknowledgement and ARP reply is compared byte for byte, and the count of copied blocks
+must match. It saw one busy drop in this run, which the two jobs allow for six reports at
+once. With a planted fault (the request load reading block 9 where block 8 belongs) the run
+gave 1,683 passed and 6 failed, among them the ARP replies, the neighbour advertisement and
+the six-port check, and the monitor found 59 wrong blocks.
+
+## Not checked
+
+The full-size place and route was not run, so we do not know yet whether the design now
+routes. Hold time is not reported out of context, and seeds other than 1 and 2 were not run.

@@ -173,3 +173,56 @@ fingerprint fault caught, tb_chain and tb_crc), and so does the netlist
 compare of `tests/top/cells/run.sh parser`. The frame end message of a stored
 frame now leaves one or two cycles later (14 to 27 ns in top_smoke). Seed 3
 and grade 7 were not run.
+
+## Copy RAM for the host
+
+The report and neighbour outputs were 919 parallel bits, which the host selected six ways
+and which crowded the routing around the host in the full image. The parser now writes
+each aligned word into a 16 x 64 LUT RAM (even and odd words in two 16 x 32 RAMs), one
+cycle after the word is taken, and the host reads it a 64-bit block a cycle
+(Microarchitecture, Copy port). The write needs no data mux, since every stored field is a
+whole aligned word, and the MAC is taken as frame bytes 6 to 13. The payload registers
+past word 5 and the second MAC word are gone, because only the classifier reads the
+registers now. A payload word's RAM address comes from the UDP word counter, and a report
+is complete when payload word 15 is in, since the words arrive in order. The outputs are
+the registered block, the slot byte and the v6 flag.
+
+`tests/unit/parser/ooc.sh`, seeds 1 to 3 in sequence as the script runs them:
+
+| Run | Fmax clk (MHz) | LUT4 | TRELLIS_COMB | FF | TRELLIS_RAMW |
+|---|---|---|---|---|---|
+| before, seed 1 | 137.31 | 1,762 | 1,840 | 2,282 | 9 |
+| before, seed 2 | 120.44 | 1,762 | 1,840 | 2,282 | 9 |
+| before, seed 3 | 124.39 | 1,762 | 1,840 | 2,282 | 9 |
+| first version, seed 1 | 142.15 | 1,858 | 1,940 | 2,003 | 25 |
+| after, seed 1 | 123.26 | 1,813 | 1,899 | 1,998 | 25 |
+| after, seed 2 | 125.88 | 1,813 | 1,899 | 1,998 | 25 |
+| after, seed 3 | 128.19 | 1,813 | 1,899 | 1,998 | 25 |
+
+    Info:     Total LUT4s:      1813/83640     2%
+    Info: Max frequency for clock 'clk': 123.26 MHz (PASS at 104.00 MHz)
+    FAIL seed 1: 1813 LUT4s, limit 1800
+
+All three seeds meet 104 MHz, limited as before by the delay write pointer into the FCS
+unit (2.32 ns logic, 5.80 ns routing on seed 1). The LUT4 count fails the limit of 1,800
+by 13 on every seed. The 16 DPR16X4 of the RAM count 96 LUT4 in nextpnr (64 for storage
+and 32 for their write ports). The first version, with a one-hot to binary encoder for the
+payload address and a 16-input AND for a complete report, was 58 over. Two other rewrites
+of the capture logic (a 10-bit have vector, an OR of the capture cases) gave 1,898 and
+1,827, which shows again how much the count moves with the netlist. Hierarchical synthesis
+of the whole design shows the other side of it: the six parsers lost 57 LUT4 and 1,704
+flip-flops and gained 96 DPR16X4, while the host lost 2,404 LUT4. The limit stays, and the
+parser is over it until about 15 LUT4 are found elsewhere in it.
+
+## Checks of the copy RAM
+
+`tests/unit/parser/run.sh` passes: tb_parser with 1,699 checks, its planted fingerprint
+fault, tb_chain with 14 and tb_crc with 81. tb_parser now reads every report and request
+through the copy port in the order of the host, and with output stalls holds it a random
+0 to 20 cycles and reads it again before the ready, which must give the same blocks. A new
+case queues twelve reports back to back, a third of them with a VLAN tag and IPv4 options,
+so that each next frame waits at the input while the one before is read. With a planted
+fault (the even RAM read at the neighbouring block) the run gave 1,686 passed and 13
+failed, among them every report and request field check and the queued reports. The
+netlist check `tests/top/cells/run.sh parser` compares the copy block of the synthesized
+parser with the RTL while a report is offered, and passes.
