@@ -409,4 +409,17 @@ package qlb_pkg;
     logic [3:0]        sid_len;
   } key_write_t;
 
+  // First requester at or after port first, wrapping, as {found, port}
+  function automatic logic [PORT_W:0] port_round_robin(input logic [NUM_PORTS-1:0] request,
+                                                       input logic [PORT_W-1:0] first);
+    logic [NUM_PORTS-1:0] upper;
+    logic [NUM_PORTS-1:0] pool;
+    logic [PORT_W:0]      result;
+    for (int p = 0; p < NUM_PORTS; p++) upper[p] = request[p] && PORT_W'(p) >= first;
+    pool   = upper != '0 ? upper : request;
+    result = '0;
+    for (int p = NUM_PORTS - 1; p >= 0; p--) if (pool[p]) result = {1'b1, PORT_W'(p)};
+    return result;
+  endfunction
+
 endpackage

@@ -56,19 +56,6 @@ module qlb_host_framegen
   output logic                   event_na
 );
 
-  // First requester at or after port first, wrapping, as {found, port}
-  function automatic logic [PORT_W:0] round_robin(input logic [NUM_PORTS-1:0] request,
-                                                  input logic [PORT_W-1:0] first);
-    logic [NUM_PORTS-1:0] upper;
-    logic [NUM_PORTS-1:0] pool;
-    logic [PORT_W:0]      result;
-    for (int p = 0; p < NUM_PORTS; p++) upper[p] = request[p] && PORT_W'(p) >= first;
-    pool   = upper != '0 ? upper : request;
-    result = '0;
-    for (int p = NUM_PORTS - 1; p >= 0; p--) if (pool[p]) result = {1'b1, PORT_W'(p)};
-    return result;
-  endfunction
-
   // neighbour table
   logic [127:0]         nb_addr_mem [16];
   logic [47:0]          nb_mac_mem [16];
@@ -109,7 +96,7 @@ module qlb_host_framegen
   logic       req_found;
   logic [2:0] req_pick;
 
-  assign {req_found, req_pick} = round_robin(neighbour_req_valid, rr_next);
+  assign {req_found, req_pick} = port_round_robin(neighbour_req_valid, rr_next);
 
   assign copy_want = state == G_COPY;
   assign copy_port = req_port;

@@ -81,19 +81,6 @@ module qlb_host_report
     return payload[511 - 8*index -: 8];
   endfunction
 
-  // First requester at or after port first, wrapping, as {found, port}
-  function automatic logic [PORT_W:0] round_robin(input logic [NUM_PORTS-1:0] request,
-                                                  input logic [PORT_W-1:0] first);
-    logic [NUM_PORTS-1:0] upper;
-    logic [NUM_PORTS-1:0] pool;
-    logic [PORT_W:0]      result;
-    for (int p = 0; p < NUM_PORTS; p++) upper[p] = request[p] && PORT_W'(p) >= first;
-    pool   = upper != '0 ? upper : request;
-    result = '0;
-    for (int p = NUM_PORTS - 1; p >= 0; p--) if (pool[p]) result = {1'b1, PORT_W'(p)};
-    return result;
-  endfunction
-
   // SipHash message words, little-endian, word 7 is the tag
   function automatic logic [7:0][63:0] payload_words(input logic [511:0] payload);
     logic [7:0][63:0] words;
@@ -165,8 +152,8 @@ module qlb_host_report
     free_job   = !job[0].valid || !job[1].valid;
     free_index = job[0].valid;
     for (int p = 0; p < NUM_PORTS; p++) waited[p] = report_in_valid[p] && wait_count[p] == 7'(BUSY_WAIT);
-    {pick_found, pick}       = round_robin(report_in_valid, rr_next);
-    {drop_found, drop_pick}  = round_robin(waited, rr_next);
+    {pick_found, pick}       = port_round_robin(report_in_valid, rr_next);
+    {drop_found, drop_pick}  = port_round_robin(waited, rr_next);
     take        = sel_valid && !loading && !rst;
     release_now = loading && block_valid && block_index == 4'd9 && !rst;
     drop_busy   = busy_valid && !take && !rst && !decide_obs;
