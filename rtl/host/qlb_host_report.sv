@@ -400,7 +400,6 @@ module qlb_host_report
   logic         settle;
   logic [1:0]   settle_count;
   logic [31:0]  seq_q;
-  logic [31:0]  seq_reg;
   logic         bad_reg;
   logic         apply_reg;
   logic         repeat_reg;
@@ -453,7 +452,6 @@ module qlb_host_report
   assign cur_seq     = cur.payload[479:448];
   assign cur_bad     = cur_version != 8'd1 || cur_type == 8'd0 || cur_type > 8'd4 ||
                        slot_port[cur_slot] != cur.port || !job[check_job].tag_ok;
-  assign seq_behind  = seq_reg - cur_seq;
   assign in_window   = seq_behind != 32'h0 && seq_behind <= 32'd16 && (full_reg || seq_behind <= 32'(taken_reg));
   assign cur_apply   = apply_reg;
   assign cur_repeat  = repeat_reg;
@@ -738,7 +736,7 @@ module qlb_host_report
         end
         S_WAIT: begin
           check_state <= S_EVAL;
-          seq_reg     <= seq_q;
+          seq_behind  <= seq_q - cur_seq;
           taken_reg   <= seq_word[3:0];
           full_reg    <= full_q;
           status_reg  <= status_q;

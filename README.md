@@ -58,7 +58,7 @@ The figures below name the run record and the commit of each.
 | protocol models | report protocol 6.0 M states, table and record pipeline 25.1 M states, no error, each rule's mutant caught | `runs/murphi.md`, af9bd36 |
 | top-level testbench at the pins | all 32 CI cases pass against the model, including the five cases of the second plan review (`second_01` to `second_05`), `sequence_wrap`, `storm_with_traffic` and the counters of frames forwarded and then failed; four-state run clean after reset | `runs/top_tb.md`, 60beed9; `sequence_wrap` a756f9b; `storm_with_traffic` 8d3d60e; counters cbf84ad |
 | latency, minimum frame into an idle output | 1.97 us worst against 4 us; single mixed-size stream 2.33 us worst | top-level CI logs (`top_smoke`, `top_stream`), ea5f8ee |
-| out of context, grade 8, a third above each clock | lookup 122.6, parser 129.7/126.7, CID table 108.7/114.1/111.5, AES 105.9 (seed 1; seed 2 misses, see known issues) and 120.2/120.6 with the static placer of the full flow, record core 121.9, route 109.5/115.6, steer 113.4/116.2, host 106.7/106.7 MHz against 104; RX port 210.7/216.5/221.2, TX port 172.6/172.8/172.3, SRAM controller 184.2 MHz against 167 | `runs/*_ooc.md` |
+| out of context, grade 8, a third above each clock | lookup 122.6, parser 139.4/133.8/127.5, CID table 108.7/114.1/111.5, AES 105.9 (seed 1; seed 2 misses, see known issues) and 120.2/120.6 with the static placer of the full flow, record core 121.9, route 109.5/115.6, steer 113.4/116.2, host 107.6/112.2 MHz against 104; RX port 210.7/216.5/221.2, TX port 172.6/172.8/172.3, SRAM controller 184.2 MHz against 167 | `runs/*_ooc.md` |
 | line coverage of the top-level CI cases | 3,433 of 3,727 RTL lines, 92.1%, against 90% (`make -C tests/top coverage`) | `runs/top_tb.md`, 4fe83a8 |
 | pins | all 149 ports located with their I/O standard, RX clocks on PCLKT pins of their own side, oscillator on a PLL input; checked against the Trellis database | `runs/pins.md` |
 | SRAM registers in I/O cells | 58 of 58 in SIOLOGIC | `runs/sram_ooc.md`, d9f5c65 |

@@ -346,3 +346,20 @@ the six-port check, and the monitor found 59 wrong blocks.
 
 The full-size place and route was not run, so we do not know yet whether the design now
 routes. Hold time is not reported out of context, and seeds other than 1 and 2 were not run.
+
+# Sequence distance a state earlier
+
+With the copy port and the quarter cell writes together, seed 1 fell to
+80.65 MHz (seed 2 108.08 MHz). Its worst path ran from the check state
+through the job mux of the sequence number into the 32-bit subtraction and
+the window compares of the evaluate state, with 2.8 ns of routing across the
+unit. The distance is now registered in the wait state, from the sequence
+RAM output and the job's number, so the evaluate state only compares. The
+same report is checked, in the same states.
+
+| Run | clk_core seed 1 | seed 2 |
+|---|---|---|
+| copy port and quarter writes | 80.65 MHz, fail | 108.08 MHz |
+| distance registered in the wait state | 107.55 MHz | 112.20 MHz |
+
+The host unit test (1,831 passed) and the 32 top-level CI cases pass.
