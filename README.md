@@ -53,10 +53,10 @@ The figures below name the run record and the commit of each.
 
 | Item | Figure | Run, commit |
 |---|---|---|
-| CI (`bash .ci/run`, clean clone, empty HOME) | 19 passed, 0 failed in about 8.5 minutes: lint, model, pins, sign-off tools, seven unit testbenches, planted faults, top-level cases, whole-design synthesis and pack | `tests/checks.txt`, 60beed9 |
+| CI (`bash .ci/run`, clean clone, empty HOME) | 20 passed, 0 failed in about 13 minutes on a loaded machine: lint, model, pins, sign-off tools, seven unit testbenches, netlist checks of 14 small units, planted faults, top-level cases, whole-design synthesis and pack | `tests/checks.txt`, bc2eaf9 |
 | reference model vectors | AES-128 (FIPS 197 C.1), the QUIC-LB single-pass vector, SipHash-2-4 and CRC-32 match; 509 model checks pass | `runs/model_tests.md`, 09f02ab |
 | protocol models | report protocol 6.0 M states, table and record pipeline 25.1 M states, no error, each rule's mutant caught | `runs/murphi.md`, af9bd36 |
-| top-level testbench at the pins | all 32 CI cases pass against the model, including the five cases of the second plan review (`second_01` to `second_05`), `sequence_wrap`, `storm_with_traffic` and the counters of frames forwarded and then failed; four-state run clean after reset | `runs/top_tb.md`, 60beed9; `sequence_wrap` a756f9b; `storm_with_traffic` 8d3d60e; counters cbf84ad |
+| top-level testbench at the pins | all 32 CI cases pass against the model, including the five cases of the second plan review (`second_01` to `second_05`), `sequence_wrap`, `storm_with_traffic` and the counters of frames forwarded and then failed; four-state run clean after reset | `runs/top_tb.md`; CI at bc2eaf9 |
 | latency, minimum frame into an idle output | 1.97 us worst against 4 us; single mixed-size stream 2.33 us worst | top-level CI logs (`top_smoke`, `top_stream`), ea5f8ee |
 | out of context, grade 8, a third above each clock | lookup 122.6, parser 139.4/133.8/127.5, CID table 108.7/114.1/111.5, AES 105.9 (seed 1; seed 2 misses, see known issues) and 120.2/120.6 with the static placer of the full flow, record core 121.9, route 109.5/115.6, steer 113.4/116.2, host 107.6/112.2 MHz against 104; RX port 210.7/216.5/221.2, TX port 172.6/172.8/172.3, SRAM controller 184.2 MHz against 167 | `runs/*_ooc.md` |
 | line coverage of the top-level CI cases | 3,433 of 3,727 RTL lines, 92.1%, against 90% (`make -C tests/top coverage`) | `runs/top_tb.md`, 4fe83a8 |
@@ -65,20 +65,20 @@ The figures below name the run record and the commit of each.
 
 ### Cells per unit
 
-`make units` at 9741d73, hierarchical synthesis (the flat synthesis of the same commit gives 52,772 LUT4, 2,641 carry cells, 47,225 FF and 161 EBRs, because it optimizes across units):
+`make units` at 896acad, hierarchical synthesis (the flat synthesis of bc2eaf9 gives 47,788 LUT4, 2,656 carry cells, 43,330 FF and 161 EBRs, because it optimizes across units):
 
 | Unit | LUT4 | carry (CCU2C) | LUT RAM (DPR16X4) | FF | EBR | estimate LUTs | estimate RAMs |
 |---|---|---|---|---|---|---|---|
 | RGMII MAC with FIFOs, six | 3,169 | 558 | 0 | 3,690 | 12 | 12,000 | 12 |
-| header parser, six | 8,881 | 402 | 54 | 13,692 | 0 | 7,200 | 0 |
-| AES-128 decryptors, three | 5,592 | 0 | 96 | 1,293 | 32 | 9,000 | 3 |
-| CID table | 7,950 | 21 | 0 | 6,004 | 64 | 8,000 | 64 |
-| record manager, SRAM controller, path tracker, aging | 4,456 | 199 | 338 | 4,807 | 15 | 6,500 | 16 |
-| steering, route stage, output queues | 9,825 | 311 | 24 | 7,242 | 30 | 6,000 | 24 |
-| host registers, statistics, reports | 11,724 | 1,143 | 164 | 10,137 | 8 | 3,500 | 6 |
-| lookup arbiter (not in the estimate) | 2,052 | 10 | 227 | 1,693 | 0 | 0 | 0 |
+| header parser, six | 8,832 | 414 | 150 | 10,500 | 0 | 7,200 | 0 |
+| AES-128 decryptors, three | 5,577 | 0 | 96 | 1,293 | 32 | 9,000 | 3 |
+| CID table | 7,988 | 21 | 0 | 6,004 | 64 | 8,000 | 64 |
+| record manager, SRAM controller, path tracker, aging | 4,501 | 199 | 338 | 4,807 | 15 | 6,500 | 16 |
+| steering, route stage, output queues | 7,422 | 311 | 24 | 6,860 | 30 | 6,000 | 24 |
+| host registers, statistics, reports | 9,580 | 1,132 | 164 | 9,816 | 8 | 3,500 | 6 |
+| lookup arbiter (not in the estimate) | 2,054 | 10 | 227 | 1,693 | 0 | 0 | 0 |
 | top level, clocks and resets | 30 | 16 | 0 | 40 | 0 | 0 | 0 |
-| whole design | 53,679 | 2,660 | 903 | 48,598 | 161 | 52,000 | 125 |
+| whole design | 49,153 | 2,661 | 999 | 44,703 | 161 | 52,000 | 125 |
 
 ### Open
 
@@ -90,11 +90,12 @@ drain state have not been started.
 
 | Item | Best figure and cause |
 |---|---|
-| full-size place and route on grade 8 | not routed. The second run (9741d73, 52,772 LUT4, 77% of the logic cells) placed in 8 minutes; router1 left 146,083 of 309,479 arcs after 4,811 s, and router2 stalled at about 70,000 overused wires; `--no-tmdriv`, the heap placer and wide-LUT synthesis did no better. Clock estimates after placement: clk_core 36.0 MHz, clk_125 47.6 MHz. The congestion sits where the parsers meet the host and steering: the 708-bit report copy and the 512-bit cell write muxes and their selects; the next run narrows both paths (`runs/pnr_s8_second.md`; first run `runs/pnr_s8_first.md`, 4f0df2a) |
-| the whole design is 52,772 LUT4, 2,641 carry cells and 161 EBRs after synthesis, 77% of the logic cells at packing, against the customer's estimate of about 52,000 LUTs and 125 block RAMs | the S-boxes moved into 32 EBRs (LUT4 down by 6,800, EBR up by 32) and the host unit was cut by 2,900 LUT4; the host unit (11,717 LUT4 against 3,500), the parsers (8,875 against 7,200) and steering with the route stage (9,557 against 6,000) remain over their estimates (`make units`, `runs/aes_ooc.md`, `runs/host_ooc.md`) |
+| full-size place and route on grade 8 | not routed in three runs. The third (bc2eaf9, 47,788 LUT4, 72% of the logic cells) placed in 8 minutes; router2 was still converging at 27,561 overused wires after 7 iterations (the second run stalled at 70,375) and router1 left 186,659 of 287,959 arcs after 841 s when we stopped them. Clock estimates after placement: clk_core 43.4 MHz, clk_125 52.9 MHz. The congestion now sits at `rst_core` and the CID table's bypass network (`runs/pnr_s8_third.md`; second run `runs/pnr_s8_second.md`, 9741d73; first `runs/pnr_s8_first.md`, 4f0df2a) |
+| the whole design is 47,788 LUT4, 2,656 carry cells and 161 EBRs after synthesis (bc2eaf9), 72% of the logic cells at packing, against the customer's estimate of about 52,000 LUTs and 125 block RAMs | the LUT4 figure is within the estimate, but the S-box ROMs take 32 EBRs more than it; the host unit (9,580 LUT4 against 3,500), the parsers (8,832 against 7,200) and steering with the route stage (7,422 against 6,000) remain over their estimates (`make units` at 896acad) |
 | TX counters follow steering, not the wire | a frame that the TX MAC aborts on its own (underrun, clk_125 reset) counts as sent; a generated frame refused as queue full counts a queue-full drop and no TX frame, where the model counts it as sent; a bad frame refused as queue full within the few cycles between steering's frame end and the record manager's FCS take may count another reason than the model (no case hits it); `rx_length` saturates at 2,047 bytes (`runs/steer_ooc.md`) |
 | smoke test on the synthesized netlist | the cause of the earlier failure (129 passed, 7 failed) was the TX MAC state register, which yosys recoded one-hot into a power-up state with no bit set; with `fsm_encoding = "none"` a copy of the RTL gave 317 passed, 0 failed on its netlist, and the per-unit netlist check `tests/top/cells/run.sh` (in CI) passes; the full netlist run has not been repeated on the committed RTL (`runs/netlist_smoke.md`) |
 | latency under load | 31.4 us worst when six inputs load one uplink (`top_traffic`, ea5f8ee); the architecture's arithmetic shows the bound holds only with at most about 270 bytes queued ahead (`doc/architecture.rst`) |
+| parser out of context over its own LUT limit | 1,844 LUT4 against the 1,800 that `tests/unit/parser/ooc.sh` allows, on all three seeds, after the report copy port added its 16 DPR16X4 (counted as 96 LUT4); timing passes at 139.4/133.8/127.5 MHz (`runs/parser_ooc.md`) |
 | AES out of context with the default placer | seed 1 105.9 MHz, seed 2 102.8 MHz against 104; the round is EBR clock-to-out (4.3 ns) and two LUTs, and the default placer puts each engine's logic 10 to 30 columns from its EBRs; the static placer of the full flow gives 120.2/120.6 MHz (`runs/aes_ooc.md`) |
 | CID table margin on grade 7 | 97.8 MHz out of context against 104 (`runs/table_ooc.md`); the grade-7 restructuring of the AES round is not built |
 | netlist, hold and clock-crossing sign-off on a routed run | not run; the sign-off scripts exist and are tested on small designs (`runs/signoff_tools.md`) |

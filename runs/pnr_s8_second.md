@@ -49,14 +49,14 @@ heat map below, and none routed.
 
 | Run | Why | Arcs left (router1) or overused wires (router2) |
 |---|---|---|
-| committed command, router1 | the project flow | 309,479 at the start, 200,894 after 913 s, 164,350 after 2,724 s, 146,083 after 4,811 s |
-| `--no-tmdriv` | congestion, not timing, decides whether it routes, and wire-length-driven placement uses less wire | 179,615 after 939 s, 165,776 after 2,778 s |
+| committed command, router1 | the project flow | 309,479 at the start, 200,894 after 913 s, 164,350 after 2,724 s, 143,276 after 5,449 s, 132,683 after 8,238 s |
+| `--no-tmdriv` | congestion, not timing, decides whether it routes, and wire-length-driven placement uses less wire | 179,615 after 939 s, 166,921 after 2,747 s, 160,354 after 4,599 s |
 | `--placer heap` | the static placer was chosen on a smaller design | 274,551 after 1,021 s |
-| synthesis without `-nowidelut` | wide muxes would pack into the slice muxes (5,456 PFUMX, 170 L6MUX21, LUT4 count unchanged) | 201,013 after 910 s, 189,324 after 1,345 s |
+| synthesis without `-nowidelut` | wide muxes would pack into the slice muxes (5,456 PFUMX, 170 L6MUX21, LUT4 count unchanged) | 201,013 after 910 s, 163,517 after 2,722 s, 158,257 after 3,103 s |
 | `--router router2` | the first run's router2 | 123,664, 90,767, 76,709, 71,176, 70,375, 72,572, 76,288, 81,682 overused wires after iterations 1 to 8 |
 
-Router1 was removing about 9 arcs a second and slowing when we stopped it,
-so it would have needed more than four hours. Router2 stops improving after five iterations and
+Router1 was removing about 4 arcs a second and slowing when we stopped it
+after 8,238 s, so it would have needed many more hours. Router2 stops improving after five iterations and
 then gets worse, as in the first run.
 
 ## What limits it
