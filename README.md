@@ -60,6 +60,7 @@ The figures below name the run record and the commit of each.
 | latency, minimum frame into an idle output | 1.97 us worst against 4 us; single mixed-size stream 2.33 us worst | top-level CI logs (`top_smoke`, `top_stream`), ea5f8ee |
 | out of context, grade 8, a third above each clock | lookup 122.6, parser 139.4/133.8/127.5, CID table 108.7/114.1/111.5, AES 105.9 (seed 1; seed 2 misses, see known issues) and 120.2/120.6 with the static placer of the full flow, record core 121.9, route 109.5/115.6, steer 113.4/116.2, host 107.6/112.2 MHz against 104; RX port 210.7/216.5/221.2, TX port 172.6/172.8/172.3, SRAM controller 184.2 MHz against 167 | `runs/*_ooc.md` |
 | line coverage of the top-level CI cases | 3,433 of 3,727 RTL lines, 92.1%, against 90% (`make -C tests/top coverage`) | `runs/top_tb.md`, 4fe83a8 |
+| smoke test on the synthesized netlist | `top_smoke` on the netlist of the whole design: 317 passed, 0 failed (`tests/top/netlist.sh`), after the TX MAC state fix | `runs/netlist_smoke.md`, 4fe83a8 |
 | pins | all 149 ports located with their I/O standard, RX clocks on PCLKT pins of their own side, oscillator on a PLL input; checked against the Trellis database | `runs/pins.md` |
 | SRAM registers in I/O cells | 58 of 58 in SIOLOGIC | `runs/sram_ooc.md`, d9f5c65 |
 
@@ -93,7 +94,7 @@ drain state have not been started.
 | full-size place and route on grade 8 | not routed in three runs. The third (bc2eaf9, 47,788 LUT4, 72% of the logic cells) placed in 8 minutes; router2 was still converging at 27,561 overused wires after 7 iterations (the second run stalled at 70,375) and router1 left 186,659 of 287,959 arcs after 841 s when we stopped them. Clock estimates after placement: clk_core 43.4 MHz, clk_125 52.9 MHz. The congestion now sits at `rst_core` and the CID table's bypass network (`runs/pnr_s8_third.md`; second run `runs/pnr_s8_second.md`, 9741d73; first `runs/pnr_s8_first.md`, 4f0df2a) |
 | the whole design is 47,788 LUT4, 2,656 carry cells and 161 EBRs after synthesis (bc2eaf9), 72% of the logic cells at packing, against the customer's estimate of about 52,000 LUTs and 125 block RAMs | the LUT4 figure is within the estimate, but the S-box ROMs take 32 EBRs more than it; the host unit (9,580 LUT4 against 3,500), the parsers (8,832 against 7,200) and steering with the route stage (7,422 against 6,000) remain over their estimates (`make units` at 896acad) |
 | TX counters follow steering, not the wire | a frame that the TX MAC aborts on its own (underrun, clk_125 reset) counts as sent; a generated frame refused as queue full counts a queue-full drop and no TX frame, where the model counts it as sent; a bad frame refused as queue full within the few cycles between steering's frame end and the record manager's FCS take may count another reason than the model (no case hits it); `rx_length` saturates at 2,047 bytes (`runs/steer_ooc.md`) |
-| smoke test on the synthesized netlist | the cause of the earlier failure (129 passed, 7 failed) was the TX MAC state register, which yosys recoded one-hot into a power-up state with no bit set; with `fsm_encoding = "none"` a copy of the RTL gave 317 passed, 0 failed on its netlist, and the per-unit netlist check `tests/top/cells/run.sh` (in CI) passes; the full netlist run has not been repeated on the committed RTL (`runs/netlist_smoke.md`) |
+| smoke test on the synthesized netlist, current RTL | passed at 4fe83a8 (below); not repeated since the quarter cell writes and the report copy port (`runs/netlist_smoke.md`) |
 | latency under load | 31.4 us worst when six inputs load one uplink (`top_traffic`, ea5f8ee); the architecture's arithmetic shows the bound holds only with at most about 270 bytes queued ahead (`doc/architecture.rst`) |
 | parser out of context over its own LUT limit | 1,844 LUT4 against the 1,800 that `tests/unit/parser/ooc.sh` allows, on all three seeds, after the report copy port added its 16 DPR16X4 (counted as 96 LUT4); timing passes at 139.4/133.8/127.5 MHz (`runs/parser_ooc.md`) |
 | AES out of context with the default placer | seed 1 105.9 MHz, seed 2 102.8 MHz against 104; the round is EBR clock-to-out (4.3 ns) and two LUTs, and the default placer puts each engine's logic 10 to 30 columns from its EBRs; the static placer of the full flow gives 120.2/120.6 MHz (`runs/aes_ooc.md`) |

@@ -231,3 +231,20 @@ FCS:
 - Icarus was not tried, because the bench checks through DPI-C, which Icarus
   does not support.
 - No timing: the netlist runs with zero delays.
+
+## Netlist smoke run at 4fe83a8
+
+With the TX state fix, the S-box ROMs and the host cut committed, we ran the
+whole flow on a clean clone of 4fe83a8 (`tests/top/netlist.sh synth`, then
+`build` and `run` with `OUT` given as an absolute path).
+
+| Stage | Result | Time |
+|---|---|---|
+| synthesis | netlist written | 295 s |
+| bench build at -O0 | built | 457 s |
+| `top_smoke` on the netlist | 317 passed, 0 failed | 193 s |
+
+The AES ROMs give this netlist its first DP16KDs with initial contents, and
+the model reads them as the AES unit's gate-level run does. The quarter cell
+writes and the report copy port came later, and the run has not been
+repeated on them.
