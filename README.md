@@ -91,7 +91,7 @@ drain state have not been started.
 
 | Item | Best figure and cause |
 |---|---|
-| full-size place and route on grade 8 | not routed in three runs. The third (bc2eaf9, 47,788 LUT4, 72% of the logic cells) placed in 8 minutes; router2 was still converging at 27,561 overused wires after 7 iterations (the second run stalled at 70,375) and router1 left 186,659 of 287,959 arcs after 841 s when we stopped them. Clock estimates after placement: clk_core 43.4 MHz, clk_125 52.9 MHz. The congestion now sits at `rst_core` and the CID table's bypass network (`runs/pnr_s8_third.md`; second run `runs/pnr_s8_second.md`, 9741d73; first `runs/pnr_s8_first.md`, 4f0df2a) |
+| full-size place and route on grade 8 | not routed in three runs. The third (bc2eaf9, 47,788 LUT4, 72% of the logic cells) placed in 8 minutes; router2 came down to 27,079 overused wires after 9 iterations and was flattening out (the second run stalled at 70,375) and router1 left 186,659 of 287,959 arcs after 841 s when we stopped them. Clock estimates after placement: clk_core 43.4 MHz, clk_125 52.9 MHz. The congestion now sits at `rst_core` and the CID table's bypass network (`runs/pnr_s8_third.md`; second run `runs/pnr_s8_second.md`, 9741d73; first `runs/pnr_s8_first.md`, 4f0df2a) |
 | the whole design is 47,788 LUT4, 2,656 carry cells and 161 EBRs after synthesis (bc2eaf9), 72% of the logic cells at packing, against the customer's estimate of about 52,000 LUTs and 125 block RAMs | the LUT4 figure is within the estimate, but the S-box ROMs take 32 EBRs more than it; the host unit (9,580 LUT4 against 3,500), the parsers (8,832 against 7,200) and steering with the route stage (7,422 against 6,000) remain over their estimates (`make units` at 896acad) |
 | TX counters follow steering, not the wire | a frame that the TX MAC aborts on its own (underrun, clk_125 reset) counts as sent; a generated frame refused as queue full counts a queue-full drop and no TX frame, where the model counts it as sent; a bad frame refused as queue full within the few cycles between steering's frame end and the record manager's FCS take may count another reason than the model (no case hits it); `rx_length` saturates at 2,047 bytes (`runs/steer_ooc.md`) |
 | smoke test on the synthesized netlist, current RTL | passed at 4fe83a8 (below); not repeated since the quarter cell writes and the report copy port (`runs/netlist_smoke.md`) |

@@ -44,14 +44,15 @@ Info:         TRELLIS_RAMW:     945/  10455     9%
 | Run | Second run (9741d73) | Cell quarters only (5f83f45) | Both paths narrowed (bc2eaf9) |
 |---|---|---|---|
 | router2, overused wires after iterations 1 to 4 | 123,664, 90,767, 76,709, 71,176 | 110,412, 76,631, 59,234, 51,781 | 101,704, 65,901, 47,034, 37,030 |
-| router2, best | 70,375 (iteration 5), then rising | 48,323 (iteration 6), then rising | 27,561 (iteration 7), still falling by a few percent an iteration |
+| router2, best | 70,375 (iteration 5), then rising | 48,323 (iteration 6), then rising | 27,079 (iteration 9), falling by under 1% an iteration |
 | router1, arcs left | 200,894 after 913 s | 210,329 after 484 s | 186,659 after 841 s |
 
 Neither router had finished when we stopped them, so this run, too,
-gives no routed clock figure, no hold check and no bitstream. Router2 was
-still converging (32,080, 28,593 and 27,561 overused wires after iterations
-5 to 7), where in the second run it turned back up after iteration 5, but at
-that pace it would need many more iterations.
+gives no routed clock figure, no hold check and no bitstream. Router2 went on
+falling (32,080, 28,593, 27,561, 27,194 and 27,079 overused wires after
+iterations 5 to 9), where in the second run it turned back up after
+iteration 5, but by iteration 9 it gained under 1% an iteration, so it was
+flattening out far from a legal routing.
 
 ![placement](pnr_s8_third_placement.png)
 
