@@ -57,7 +57,7 @@ The figures below name the run record and the commit of each.
 | reference model vectors | AES-128 (FIPS 197 C.1), the QUIC-LB single-pass vector, SipHash-2-4 and CRC-32 match; 509 model checks pass | `runs/model_tests.md`, 09f02ab |
 | protocol models | report protocol 6.0 M states, table and record pipeline 25.1 M states, no error, each rule's mutant caught | `runs/murphi.md`, af9bd36 |
 | top-level testbench at the pins | all 32 CI cases pass against the model, including the five cases of the second plan review (`second_01` to `second_05`), `sequence_wrap`, `storm_with_traffic` and the counters of frames forwarded and then failed; four-state run clean after reset | `runs/top_tb.md`; CI at bc2eaf9 |
-| latency, minimum frame into an idle output | 1.97 us worst against 4 us; single mixed-size stream 2.33 us worst | top-level CI logs (`top_smoke`, `top_stream`), ea5f8ee |
+| latency, minimum frame into an idle output | 2.10 us worst against 4 us; single mixed-size stream 2.34 us worst, with the quarter cell writes (1.97 and 2.33 us before them) | `runs/top_tb.md`, 5f83f45; before, top-level CI logs at ea5f8ee |
 | out of context, grade 8, a third above each clock | lookup 122.6, parser 139.4/133.8/127.5, CID table 108.7/114.1/111.5, AES 105.9 (seed 1; seed 2 misses, see known issues) and 120.2/120.6 with the static placer of the full flow, record core 121.9, route 109.5/115.6, steer 113.4/116.2, host 107.6/112.2 MHz against 104; RX port 210.7/216.5/221.2, TX port 172.6/172.8/172.3, SRAM controller 184.2 MHz against 167 | `runs/*_ooc.md` |
 | line coverage of the top-level CI cases | 3,433 of 3,727 RTL lines, 92.1%, against 90% (`make -C tests/top coverage`) | `runs/top_tb.md`, 4fe83a8 |
 | smoke test on the synthesized netlist | `top_smoke` on the netlist of the whole design: 317 passed, 0 failed (`tests/top/netlist.sh`), after the TX MAC state fix | `runs/netlist_smoke.md`, 4fe83a8 |
@@ -83,8 +83,8 @@ The figures below name the run record and the commit of each.
 
 ### Open
 
-Everything in the known-issues list below. No release has been made: the
-full-size place and route has not met timing, and the grade-7 release and the
+Everything in the known-issues list below. No release has been made: no
+full-size place and route has routed yet, and the grade-7 release and the
 drain state have not been started.
 
 ## Known issues

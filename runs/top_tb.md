@@ -265,3 +265,19 @@ cases with coverage and counts 3,433 of 3,727 RTL lines, 92.1%. The lowest
 files are `qlb_aes_sbox.sv` (26%) and `qlb_aes_engine.sv` (49%), whose
 table-building functions run only at elaboration, then `qlb_tx_port.sv`
 (80%), `qlb_host_framegen.sv` (85%) and `qlb_host_regs.sv` (87%).
+
+## Latency with quarter cell writes (5f83f45)
+
+First preamble bit in to first preamble bit out, from the top-level CI logs
+before and after cells went to steering a quarter at a time.
+
+| Case | Before (min / mean / max, ns) | After (min / mean / max, ns) |
+|---|---|---|
+| `top_smoke`, minimum frames into an idle output | 1,680 / 1,866.7 / 1,960 | 1,696 / 1,922.7 / 2,096 |
+| `top_stream`, minimum frame into an idle output | 1,968 | 1,968 |
+| `top_stream`, mixed-size stream | 1,960 / 2,262.4 / 2,328 | 2,096 / 2,283.2 / 2,336 |
+
+The parser's part of the path is one or two core cycles longer. The larger
+step in the `top_smoke` maximum comes from the bench: it checks for quiet
+every 32 cycles, so one frame started a check later and its lookup grant
+waited about 100 ns longer.
