@@ -4,7 +4,8 @@
 // it needs, realigned by two bytes so that every IP, UDP and QUIC field sits at
 // a fixed lane. A classifier on those captures decides whether the frame is
 // consumed, dropped or stored, and the cell stage behind a sixteen-word delay
-// writes 64-byte cells once that decision is known. The end stage closes each
+// hands its 64-byte cells to steering a 16-byte quarter at a time once that
+// decision is known. The end stage closes each
 // frame in order: last cell, descriptor, frame end, report or neighbour
 // request, and the parse event. The host reads a report or request in 64-bit
 // blocks from a LUT RAM that the header stage fills beside its captures.
