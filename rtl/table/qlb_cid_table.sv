@@ -1,8 +1,9 @@
 // Storage for testbenches: gen_bank[b].u_bank.mem[bucket], way w of a bucket in bits [36w+35:36w]
 //
 // The table reads the key's bucket in all eight banks, merges in the writes
-// still in flight, decides the operation and writes the changed buckets back
-// from a register in the cycle after the decision. A request is registered
+// still in flight, decides the operation and writes the changed ways back from
+// a register in the cycle after the decision. A write is kept as one entry value
+// a bank and an enable for each half way, so the merges take it from there. A request is registered
 // (s0), takes the EBR data (fetch), compares its tag (s1), decides (s2) and
 // forms its response (s3, s4), so LATENCY is 7. A request that shares a bucket
 // with the insert or delete just issued waits one cycle in a holding register,
@@ -83,9 +84,9 @@ module qlb_cid_table
   // A request can arrive while the register is full only in the cycle in
   // which the held one leaves, because req_ready is the register's empty flag
   // and the arbiter samples it a cycle ahead.
-  logic       take, held, issue, conflict, writer0;
+  logic       take, held, issue, conflict, conflict_req, conflict_held, writer0;
   table_req_t held_req, next;
-  addr_set_t  next_addr;
+  addr_set_t  req_addr, held_addr, next_addr;
   logic       v0;
   table_req_t r0;
   addr_set_t  addr0;
@@ -93,15 +94,20 @@ module qlb_cid_table
   assign take      = req_valid && ready;
   assign req_ready = !held;
   assign next      = held ? held_req : req;
+  assign next_addr = held ? held_addr : req_addr;
 
+  // The held request keeps its bucket addresses, so that both compares run
+  // side by side and only their results pass the holding mux.
   always_comb begin
     for (int b = 0; b < NUM_BANKS; b++)
-      next_addr[b] = (next.op == TOP_LOOKUP || next.op == TOP_INSERT) ? bucket_of(next.key, b)
-                                                                     : next.loc.bucket;
-    conflict = 1'b0;
-    for (int b = 0; b < NUM_BANKS; b++)
-      if (next_addr[b] == addr0[b]) conflict = 1'b1;
-    conflict = conflict && writer0;
+      req_addr[b] = (req.op == TOP_LOOKUP || req.op == TOP_INSERT) ? bucket_of(req.key, b) : req.loc.bucket;
+    conflict_req  = 1'b0;
+    conflict_held = 1'b0;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      if (req_addr[b] == addr0[b])  conflict_req  = 1'b1;
+      if (held_addr[b] == addr0[b]) conflict_held = 1'b1;
+    end
+    conflict = (held ? conflict_held : conflict_req) && writer0;
   end
 
   assign issue = (held || take) && !conflict;
@@ -110,7 +116,10 @@ module qlb_cid_table
   always_ff @(posedge clk) begin
     if (rst) held <= 1'b0;
     else     held <= (held && !issue) || (take && (held || !issue));
-    if (!held || take) held_req <= req;
+    if (!held || take) begin
+      held_req  <= req;
+      held_addr <= req_addr;
+    end
   end
 
   // s0: request register
@@ -127,19 +136,26 @@ module qlb_cid_table
   end
 
   // stage registers after s0
+  //
+  // A write is kept per bank as its entry value and an enable for each half
+  // way, where enable 2k+1 is entry k's upper 18 bits.
+  localparam int HALVES = 2 * NUM_WAYS;
+
+  typedef logic [NUM_BANKS*HALVES-1:0]      write_set_t;
+  typedef entry_t [NUM_BANKS-1:0]           value_set_t;
+
   logic                         v1, v2, v3, v4;
   table_req_t                   r1;
   addr_set_t                    addr1, addr2, addr3;
   logic [TAG_W-1:0]             tag1, tag2;
   logic [PTR_W-1:0]             ptr1, ptr2;
   entry_t                       expected2;
-  logic [2:0]                   loc_bank2;
   logic                         is_lookup2, is_insert2, is_delete2, is_read2;
   logic [ENTRIES-1:0]           loc_onehot2, delete_sel1;
   logic [NUM_BANKS-1:0]         fwd_now1;
   view_t                        read_view, stored2;
-  view_t                        written, written_old, decided;
-  logic [NUM_BANKS-1:0]         bank_write, bank_write3;
+  write_set_t                   decided_write, written_write, old_write;
+  value_set_t                   decided_value, written_value, old_value;
   logic [ENTRIES-1:0]           stored_tag, stored_same;
   logic [NUM_BANKS-1:0][2:0]    stored_used;
 
@@ -151,9 +167,9 @@ module qlb_cid_table
       .clk     (clk),
       .rd_addr (addr0[b]),
       .rd_data (bank_rd[b]),
-      .wr_en   (sweeping || (v3 && bank_write3[b])),
+      .wr_en   (sweeping ? '1 : (v3 ? written_write[HALVES*b +: HALVES] : '0)),
       .wr_addr (sweeping ? sweep_addr : addr3[b]),
-      .wr_data (written[b*NUM_WAYS +: NUM_WAYS])
+      .wr_data ({NUM_WAYS{written_value[b]}})
     );
   end
 
@@ -179,11 +195,15 @@ module qlb_cid_table
       fwd_late[b] <= v3 && addr0[b] == addr3[b];
   end
 
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < NUM_BANKS; b++)
-      for (int w = 0; w < NUM_WAYS; w++)
-        fetched[b*NUM_WAYS+w] <= fwd_fetch[b] ? written[b*NUM_WAYS+w]
-                               : fwd_late[b] ? written_old[b*NUM_WAYS+w] : read_view[b*NUM_WAYS+w];
+  // the newest write of each half way, or the EBR data
+  for (genvar b = 0; b < NUM_BANKS; b++) begin : gen_fetch
+    for (genvar h = 0; h < HALVES; h++) begin : gen_half
+      always_ff @(posedge clk)
+        fetched[b*NUM_WAYS+h/2][18*(h%2) +: 18] <=
+            fwd_fetch[b] && written_write[HALVES*b+h] ? written_value[b][18*(h%2) +: 18]
+          : fwd_late[b] && old_write[HALVES*b+h]      ? old_value[b][18*(h%2) +: 18]
+          : read_view[b*NUM_WAYS+h/2][18*(h%2) +: 18];
+    end
   end
 
   // s1: merge the next write, compare against the merged buckets
@@ -207,7 +227,6 @@ module qlb_cid_table
     tag2        <= tag1;
     ptr2        <= ptr1;
     expected2   <= r1.expected;
-    loc_bank2   <= r1.loc.bank;
     is_lookup2  <= r1.op == TOP_LOOKUP;
     is_insert2  <= v1 && r1.op == TOP_INSERT;
     is_delete2  <= r1.op == TOP_DELETE_IF;
@@ -229,10 +248,15 @@ module qlb_cid_table
   assign delete_sel1 = (v1 && r1.op == TOP_DELETE_IF && r1.expected.valid)
                      ? ENTRIES'(1) << {r1.loc.bank, r1.loc.way} : '0;
 
+  for (genvar b = 0; b < NUM_BANKS; b++) begin : gen_merge
+    for (genvar h = 0; h < HALVES; h++) begin : gen_half
+      assign merged[b*NUM_WAYS+h/2][18*(h%2) +: 18] = fwd_now1[b] && written_write[HALVES*b+h]
+                                                    ? written_value[b][18*(h%2) +: 18]
+                                                    : fetched[b*NUM_WAYS+h/2][18*(h%2) +: 18];
+    end
+  end
+
   always_comb begin
-    for (int b = 0; b < NUM_BANKS; b++)
-      for (int w = 0; w < NUM_WAYS; w++)
-        merged[b*NUM_WAYS+w] = fwd_now1[b] ? written[b*NUM_WAYS+w] : fetched[b*NUM_WAYS+w];
     for (int k = 0; k < ENTRIES; k++) begin
       merged_tag[k]  = merged[k].tag == tag1;
       merged_same[k] = delete_sel1[k] && merged[k].valid && merged_tag[k] && merged[k].ptr == ptr1
@@ -257,16 +281,21 @@ module qlb_cid_table
   // s2: decide
   //
   // No operation on the same bucket decided in the cycle before, so the
-  // buckets and compares stored in s1 are already up to date.
-  logic [ENTRIES-1:0]   match, place, valid_bits;
-  logic [NUM_BANKS-1:0] fewest;
+  // buckets and compares stored in s1 are already up to date. An insert
+  // writes one way, or the upper halves of the ways it aliases, and a delete
+  // clears one way.
+  logic [ENTRIES-1:0]   match, place, valid_bits, aliased_bits, first2, way_sel;
+  logic [NUM_BANKS-1:0] fewest, bank_match, bank_sel;
   logic                 exists, delete_ok;
+  value_set_t           bank_entry;
 
   always_comb begin
     for (int k = 0; k < ENTRIES; k++) begin
-      valid_bits[k] = stored2[k].valid;
-      match[k]      = stored2[k].valid && stored_tag[k];
+      valid_bits[k]   = stored2[k].valid;
+      aliased_bits[k] = stored2[k].aliased;
+      match[k]        = stored2[k].valid && stored_tag[k];
     end
+    for (int b = 0; b < NUM_BANKS; b++) bank_match[b] = |match[b*NUM_WAYS +: NUM_WAYS];
     exists    = |match;
     delete_ok = |stored_same;
 
@@ -285,39 +314,57 @@ module qlb_cid_table
         place[b*NUM_WAYS+w] = is_insert2 && fewest[b] && !valid_bits[b*NUM_WAYS+w]
                             && &(valid_bits[b*NUM_WAYS +: NUM_WAYS] | (4'hf << w));
 
-    // new bucket values; exists gates the insert at the last level
+    // The value is kept per bank, gated by what may write the bank, so that
+    // each bank's merges and EBRs take it from a register of their own.
     for (int k = 0; k < ENTRIES; k++) begin
-      decided[k] = stored2[k];
-      if (place[k] && !exists) begin
-        decided[k] = {1'b1, 1'b0, tag2, ptr2};
-      end else if (delete_ok && loc_onehot2[k]) begin
-        decided[k] = '0;
-      end else if (is_insert2 && match[k]) begin
-        decided[k] = stored2[k] | {2'b01, 34'd0};
-      end
+      decided_write[2*k] = (place[k] && !exists) || (delete_ok && loc_onehot2[k]);
+      decided_write[2*k+1] = (place[k] && !exists) || (delete_ok && loc_onehot2[k])
+                                                 || (is_insert2 && match[k]);
     end
-
     for (int b = 0; b < NUM_BANKS; b++)
-      bank_write[b] = (is_insert2 && (exists ? |match[b*NUM_WAYS +: NUM_WAYS]
-                                             : |place[b*NUM_WAYS +: NUM_WAYS]))
-                    || (delete_ok && loc_bank2 == 3'(b));
+      decided_value[b] = (is_insert2 && (bank_match[b] || fewest[b])) ? {1'b1, bank_match[b], tag2, ptr2} : '0;
+
+    first2 = lowest(match);
   end
 
-  // s3 registers; written holds zeros through the sweep, which writes them
+  // The entry to report, the first match or the entry at the location, is
+  // chosen within each bank here and between the banks in s3, so that only
+  // one entry a bank leaves the bank's logic.
+  for (genvar b = 0; b < NUM_BANKS; b++) begin : gen_report
+    logic [NUM_WAYS-1:0] ways;
+
+    assign ways = match[b*NUM_WAYS +: NUM_WAYS];
+    assign way_sel[b*NUM_WAYS +: NUM_WAYS] = (is_delete2 || is_read2) ? loc_onehot2[b*NUM_WAYS +: NUM_WAYS]
+                                                                      : ways & (~ways + 1'b1);
+    assign bank_sel[b] = |way_sel[b*NUM_WAYS +: NUM_WAYS];
+
+    always_comb begin
+      bank_entry[b] = '0;
+      for (int w = 0; w < NUM_WAYS; w++)
+        if (way_sel[b*NUM_WAYS+w]) bank_entry[b] = bank_entry[b] | stored2[b*NUM_WAYS+w];
+    end
+  end
+
+  // s3 registers; the written value holds zeros through the sweep, which writes them
   logic               is_lookup3, is_insert3, is_delete3, is_read3;
-  logic               exists3, delete_ok3, full3, several3;
-  logic [ENTRIES-1:0] match3, place3, loc_onehot3;
-  entry_t             expected3;
+  logic               exists3, delete_ok3, full3, several3, alias_hit3;
+  logic [ENTRIES-1:0]   first3, place3, loc_onehot3;
+  logic [NUM_BANKS-1:0] bank_first3;
+  value_set_t           bank_entry3;
+  entry_t               expected3, inserted3, chosen3, entry3;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      v3      <= 1'b0;
-      written <= '0;
+      v3            <= 1'b0;
+      written_write <= '0;
+      written_value <= '0;
     end else begin
       v3 <= v2;
-      if (v2) written <= decided;
+      if (v2) begin
+        written_write <= decided_write;
+        written_value <= decided_value;
+      end
     end
-    bank_write3 <= bank_write;
     addr3       <= addr2;
     is_lookup3  <= is_lookup2;
     is_insert3  <= is_insert2;
@@ -325,33 +372,45 @@ module qlb_cid_table
     is_read3    <= is_read2;
     exists3     <= exists;
     several3    <= several(match);
+    alias_hit3  <= |(match & aliased_bits);
     delete_ok3  <= delete_ok;
     full3       <= ~|place;
-    match3      <= match;
+    first3      <= first2;
     place3      <= place;
     loc_onehot3 <= loc_onehot2;
     expected3   <= expected2;
+    bank_entry3 <= bank_entry;
+    bank_first3 <= bank_sel & (~bank_sel + 1'b1);
+    inserted3   <= {1'b1, 1'b0, tag2, ptr2};
   end
 
-  always_ff @(posedge clk) written_old <= written;
+  always_comb begin
+    chosen3 = '0;
+    for (int b = 0; b < NUM_BANKS; b++)
+      if (bank_first3[b]) chosen3 = chosen3 | bank_entry3[b];
+    if (is_insert3 && !exists3) entry3 = inserted3;
+    else                        entry3 = chosen3 | (is_insert3 ? {2'b01, 34'd0} : 36'd0);
+  end
+
+  always_ff @(posedge clk) begin
+    old_write <= written_write;
+    old_value <= written_value;
+  end
 
   // s3: outcome and the entry to report
-  logic [ENTRIES-1:0] first, pick, aliased3;
+  logic [ENTRIES-1:0] pick;
   table_resp_t        outcome;
 
   always_comb begin
-    for (int k = 0; k < ENTRIES; k++) aliased3[k] = written[k].aliased;
-    first = lowest(match3);
-
     if (is_delete3 || is_read3)         pick = loc_onehot3;
     else if (is_insert3 && !exists3)    pick = place3;
-    else                                pick = first;
+    else                                pick = first3;
 
     outcome = '0;
     if (is_lookup3) begin
-      if (match3 == '0)                                     outcome.hit = TR_MISS;
-      else if (several3 || (match3 & aliased3) != '0)       outcome.hit = TR_AMBIGUOUS;
-      else                                                  outcome.hit = TR_HIT;
+      if (!exists3)                        outcome.hit = TR_MISS;
+      else if (several3 || alias_hit3)     outcome.hit = TR_AMBIGUOUS;
+      else                                 outcome.hit = TR_HIT;
     end
     if (is_insert3) begin
       if (exists3)    outcome.write = TW_EXISTS;
@@ -364,10 +423,10 @@ module qlb_cid_table
     end
   end
 
-  // s4: the reported entry and location, from the buckets as s3 left them
+  // s4: the reported entry and location, as s3 left them
   logic [ENTRIES-1:0] pick4;
   logic               deleted4;
-  entry_t             expected4;
+  entry_t             expected4, entry4;
   table_resp_t        outcome4;
   addr_set_t          addr4;
   entry_t             picked;
@@ -380,14 +439,13 @@ module qlb_cid_table
     pick4     <= pick;
     deleted4  <= is_delete3 && delete_ok3;
     expected4 <= expected3;
+    entry4    <= entry3;
     outcome4  <= outcome;
     addr4     <= addr3;
   end
 
   always_comb begin
-    picked = '0;
-    for (int k = 0; k < ENTRIES; k++)
-      if (pick4[k]) picked = picked | written_old[k];
+    picked     = pick4 != '0 ? entry4 : '0;
     pick_index = encode(pick4);
     picked_loc = '0;
     if (pick4 != '0)

@@ -167,14 +167,15 @@ module cells_ram_4096x8_reset (
   assign rdata = 144'(data);
 endmodule
 
-// A bank of the CID table, whose collisions tb_ram leaves unchecked
+// A bank of the CID table, whose collisions tb_ram leaves unchecked; the byte
+// enables and their complement give each half way an enable of its own
 module cells_table_bank (
   input  logic clk_w, we, input logic [3:0] be, input logic [11:0] waddr, input logic [143:0] wdata,
   input  logic clk_r, re, input logic [11:0] raddr, output logic [143:0] rdata
 );
   qlb_table_bank u_bank (
     .clk(clk_w), .rd_addr(raddr[9:0]), .rd_data(rdata),
-    .wr_en(we), .wr_addr(waddr[9:0]), .wr_data(wdata)
+    .wr_en(we ? {be, ~be} : 8'd0), .wr_addr(waddr[9:0]), .wr_data(wdata)
   );
 endmodule
 

@@ -39,7 +39,8 @@ else
 fi
 
 # planted faults: no merge of one of the three writes the read missed, no bubble, no bubble behind a
-# delete, a bubble behind every operation, and a holding register that can be overrun
+# delete, a bubble behind every operation, a holding register that can be overrun, a collision merge
+# that takes every half way of the bank, and an alias write that also rewrites the lower half
 fault() {
   local name=$1 pattern=$2 replacement=$3
   local dir=$build/fault_$name
@@ -68,10 +69,12 @@ fault() {
 fault missed 'fwd_now1\[b\] <= v2 \&\& ' 'fwd_now1[b] <= 1'"'"'b0 \&\& '
 fault fetch 'fwd_fetch\[b\] <= v2 \&\& ' 'fwd_fetch[b] <= 1'"'"'b0 \&\& '
 fault late 'fwd_late\[b\] <= v3 \&\& ' 'fwd_late[b] <= 1'"'"'b0 \&\& '
-fault bubble 'conflict = conflict \&\& writer0;' 'conflict = 1'"'"'b0;'
+fault bubble 'conflict = (held ? conflict_held : conflict_req) \&\& writer0;' 'conflict = 1'"'"'b0;'
 fault delete 'issue \&\& (next.op == TOP_INSERT || next.op == TOP_DELETE_IF)' 'issue \&\& next.op == TOP_INSERT'
-fault eager 'conflict = conflict \&\& writer0;' 'conflict = conflict \&\& v0;'
+fault eager 'conflict_req) \&\& writer0;' 'conflict_req) \&\& v0;'
 fault overrun 'assign req_ready = !held;' 'assign req_ready = 1'"'"'b1;'
+fault halves ': fwd_late\[b\] \&\& old_write\[HALVES\*b+h\] ' ': fwd_late[b] '
+fault alias 'decided_write\[2\*k\] = (place\[k\] \&\& !exists) || (delete_ok \&\& loc_onehot2\[k\]);' 'decided_write[2*k] = (place[k] \&\& !exists) || (delete_ok \&\& loc_onehot2[k]) || (is_insert2 \&\& match[k]);'
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -1,5 +1,43 @@
 # CID table, out of context on grade 8
 
+## Writes kept per half way
+
+The full-size router2 heat map put the densest congestion over the table,
+where its bypass network forwarded whole buckets: the decided buckets
+(`written`, 1,152 bits) and their copy a cycle later (`written_old`, 1,152
+bits) fed the merges of every way. A decision changes at most one way of a
+bank (insert, delete) or the upper halves of the ways it aliases, so we now
+keep a write as one entry value a bank and an enable for each half way
+(44 bits a bank), and each 18-bit half of a way is its own EBR with its own
+write enable. The merges take the newest write that holds a half way, and
+the entry to report is chosen from the stored buckets, within each bank in
+s2 and between the banks in s3, so nothing after the decision carries whole
+buckets and only one entry a bank leaves the bank's logic. The value register is gated per
+bank so that every bank's merges and EBRs read a copy of their own. The
+held request also keeps its bucket addresses, so the conflict compares for
+a held and a new request run side by side.
+
+| Step (`-nowidelut`) | Fmax, seeds 1, 2, 3 (MHz) | LUT4 | FF | EBR |
+|---|---|---|---|---|
+| before (section below) | 108.7, 114.1, 111.5 | 8,009 | 6,004 | 64 |
+| writes per half way | 105.2, 98.6, 108.8 | 7,341 | 4,466 | 64 |
+| same, held addresses kept | 111.6, 111.6, 116.0 | 7,437 | 4,456 | 64 |
+| same, report entry chosen per bank | 109.3, 121.1, 114.7 | 7,726 | 4,750 | 64 |
+
+Each row was run with `tests/unit/table/ooc.sh NAME -nowidelut -- --seed N`. LUT4 is the TRELLIS_COMB count. Seed 2 of the second row ended in the
+conflict compare, from `held_req` through the holding mux, the bucket
+select and eight 10-bit compares into `held` (10.1 ns, 8.1 ns of it
+routing). The third row takes the holding mux out of that path. The last
+row spends 289 LUT4 and 294 flip-flops so that the report select, which the
+full-size heat map counted among the table's congested nets (`is_read2`,
+`stored2`), no longer gathers all 1,152 stored bits in one place.
+
+Two new planted faults in `tests/unit/table/run.sh` check the per-half
+merges: a collision merge that takes every half of the bank, and an alias
+write that also rewrites the lower half. Each fails the unit test, as do
+three more tried by hand on the second row's RTL (halves swapped in the fetch merge, the s1 merge
+without its half enable, the reported entry without its alias bit).
+
 ## One-bubble restructure
 
 The table now closes 104 MHz on grade 8 with 8,009 LUT4, against 96.8 MHz and
