@@ -3,7 +3,8 @@
 module qlb_async_fifo #(
   parameter int W     = 36,
   parameter int AW    = 9,
-  parameter int AFULL = 2      // w_afull when fewer than AFULL free entries
+  parameter int AFULL = 2,     // w_afull when fewer than AFULL free entries
+  parameter bit BLOCK = 0      // memory in EBRs even where LUT RAM would do
 ) (
   input  logic          wclk,
   input  logic          wrst,
@@ -19,8 +20,6 @@ module qlb_async_fifo #(
   output logic [W-1:0]  r_data
 );
   localparam int DEPTH = 1 << AW;
-
-  logic [W-1:0] mem [DEPTH];
 
   logic [AW:0] wbin, wgray, rgray_w, rbin_w;
   logic [AW:0] rbin, rgray_r, wgray_r, wbin_r;
@@ -45,9 +44,6 @@ module qlb_async_fifo #(
   assign w_ready = !wrst && ((wbin - rbin_w) < (AW+1)'(DEPTH));
   assign w_afull = wrst || ((wbin - rbin_w) > (AW+1)'(DEPTH - AFULL));
 
-  always_ff @(posedge wclk) begin
-    if (w_valid && w_ready) mem[wbin[AW-1:0]] <= w_data;
-  end
 
   always_ff @(posedge wclk) begin
     if (wrst) begin
@@ -75,8 +71,24 @@ module qlb_async_fifo #(
   assign out_free = !r_valid || r_ready;
   assign fetch    = !rrst && (rbin != wbin_r) && (!ram_valid || out_free);
 
-  always_ff @(posedge rclk) begin
-    if (fetch) ram_q <= mem[rbin[AW-1:0]];
+  // A shallow wide FIFO in LUT RAM takes six logic cells for every 64 bits,
+  // so the wide ones can be placed in EBRs.
+  if (BLOCK) begin : g_block
+    (* ram_style = "block" *) logic [W-1:0] mem [DEPTH];
+
+    always_ff @(posedge wclk)
+      if (w_valid && w_ready) mem[wbin[AW-1:0]] <= w_data;
+
+    always_ff @(posedge rclk)
+      if (fetch) ram_q <= mem[rbin[AW-1:0]];
+  end else begin : g_lut
+    logic [W-1:0] mem [DEPTH];
+
+    always_ff @(posedge wclk)
+      if (w_valid && w_ready) mem[wbin[AW-1:0]] <= w_data;
+
+    always_ff @(posedge rclk)
+      if (fetch) ram_q <= mem[rbin[AW-1:0]];
   end
 
   always_ff @(posedge rclk) begin

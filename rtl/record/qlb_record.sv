@@ -133,7 +133,7 @@ module qlb_record
   );
 
   // commands to clk_125
-  qlb_async_fifo #(.W(CMD_W), .AW(4)) u_cmd_fifo (
+  qlb_async_fifo #(.W(CMD_W), .AW(4), .BLOCK(1)) u_cmd_fifo (
     .wclk    (clk_core),
     .wrst    (core_rst),
     .w_valid (core_cmd_valid),
@@ -149,7 +149,7 @@ module qlb_record
 
   // Read data back to clk_core. The core never has more reads outstanding
   // than this FIFO holds, so the controller pushes without looking at w_ready.
-  qlb_async_fifo #(.W(RESP_W), .AW(4)) u_resp_fifo (
+  qlb_async_fifo #(.W(RESP_W), .AW(4), .BLOCK(1)) u_resp_fifo (
     .wclk    (clk_125),
     .wrst    (sram_rst),
     .w_valid (ctrl_resp_valid),
