@@ -36,8 +36,16 @@ even between two PLL outputs.
      - ``osc_25`` pin, not the PLL
      - QSPI slave, register bus, STATUS and RESET_CTRL
 
-All ten need a global network, and the device has 16 primary clocks. nextpnr may promote
-high-fanout resets to spare globals as well.
+All ten need a global network. The device has 16 primary clocks, but nextpnr
+gives only globals 0 to 7 to a clock that also reaches a pin other than a
+flip-flop, LUT RAM or IOLOGIC clock, and an EBR clock pin counts as such. The
+six PHY clocks, ``clk_core`` and ``clk_125`` all clock EBRs, which makes
+exactly eight. nextpnr routes the clocks that it promotes itself before any
+buffer that the RTL instantiates, so ``clk_mgmt`` and ``clk_125_90`` each
+pass a DCCA of their own in ``qlb_clock_reset`` and take globals 8 and 9.
+Without those buffers ``clk_125_90`` took global 0, and ``clk_125`` and
+``clk_core`` were left off the global network in every full-size run up to
+the third.
 
 PLL settings
 ------------

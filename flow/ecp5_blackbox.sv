@@ -40,6 +40,10 @@ module EHXPLLL #(
 endmodule
 
 (* blackbox *)
+module DCCA (input CLKI, input CE, output CLKO);
+endmodule
+
+(* blackbox *)
 module IDDRX1F (input D, input SCLK, input RST, output Q0, output Q1);
 endmodule
 

@@ -1,6 +1,6 @@
 // Clocks and resets of the card. One EHXPLLL on the 25 MHz oscillator makes
 // clk_125 (CLKOP, also the feedback), clk_core (CLKOS) and clk_125_90 (CLKOS2),
-// and clk_mgmt is the oscillator itself. The core and 125 MHz resets share one
+// and clk_mgmt is the oscillator itself, through a clock buffer. The core and 125 MHz resets share one
 // request (board reset, PLL unlock or either RESET_CTRL hold bit), because every
 // crossing between the two domains is a FIFO whose sides must reset together.
 // The management reset follows the board reset pin alone.
@@ -20,6 +20,7 @@ module qlb_clock_reset (
   output logic       pll_locked
 );
   logic lock;
+  logic pll_clkos2;
   logic unused_clkos3;
   logic unused_intlock;
   logic unused_refclk;
@@ -75,7 +76,7 @@ module qlb_clock_reset (
     .ENCLKOS3     (1'b0),
     .CLKOP        (clk_125),
     .CLKOS        (clk_core),
-    .CLKOS2       (clk_125_90),
+    .CLKOS2       (pll_clkos2),
     .CLKOS3       (unused_clkos3),
     .LOCK         (lock),
     .INTLOCK      (unused_intlock),
@@ -83,7 +84,25 @@ module qlb_clock_reset (
     .CLKINTFB     (unused_clkintfb)
   );
 
-  assign clk_mgmt = osc_25;
+  // Global buffers
+  // nextpnr gives only globals 0 to 7 to a clock that also reaches an EBR, and
+  // routes the clocks that it promotes itself before the buffers placed here.
+  // The PHY, core and 125 MHz clocks all clock EBRs, so clk_mgmt and clk_125_90
+  // (flip-flops, LUT RAM and IOLOGIC only) get buffers of their own, which
+  // leaves the eight fabric globals to the other eight clocks.
+  // An out-of-context run has no global network, so it leaves them out.
+`ifdef SYNTHESIS
+`ifndef OUT_OF_CONTEXT
+  DCCA u_mgmt_buffer  (.CLKI(osc_25),     .CE(1'b1), .CLKO(clk_mgmt));
+  DCCA u_shift_buffer (.CLKI(pll_clkos2), .CE(1'b1), .CLKO(clk_125_90));
+`else
+  assign clk_mgmt   = osc_25;
+  assign clk_125_90 = pll_clkos2;
+`endif
+`else
+  assign clk_mgmt   = osc_25;
+  assign clk_125_90 = pll_clkos2;
+`endif
 
   // Reset requests
   logic pll_request;

@@ -5,6 +5,11 @@
 /* verilator lint_off UNUSEDSIGNAL */
 /* verilator lint_off DECLFILENAME */
 
+// DCCA passes its clock while CE is high
+module DCCA (input CLKI, input CE, output CLKO);
+  assign CLKO = CE ? CLKI : 1'b0;
+endmodule
+
 // IDDRX1F takes D at a rising edge and at the falling edge after it, and
 // presents both on Q0 and Q1 at the next rising edge
 module IDDRX1F #(parameter string GSR = "ENABLED") (input D, input SCLK, input RST, output reg Q0, output reg Q1);

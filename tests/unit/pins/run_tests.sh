@@ -47,7 +47,7 @@ step "verilator run" bash -c "timeout 300 $out/sim/obj/tb_clock_reset | tee $out
   && grep -q ' 0 failed' $out/sim/verilator.log"
 
 # The module alone, out of context with the reference a third fast
-step "clock_reset synthesis" yosys -q -p "read_slang $bb $rtl --top qlb_clock_reset; \
+step "clock_reset synthesis" yosys -q -p "read_slang $bb $rtl --top qlb_clock_reset -D OUT_OF_CONTEXT; \
   synth_ecp5 -top qlb_clock_reset -json $out/clock_reset.json"
 step "clock_reset out of context" timeout 600 nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
   --out-of-context --json $out/clock_reset.json --sdc tests/unit/pins/clock_reset_ooc.sdc \
