@@ -124,12 +124,12 @@ module qlb_parser #(
   logic [31:0] ip_head;
   logic [31:0] ip_second;
   logic [7:0]  ipv4_protocol;
-  logic [31:0] src_word [4];     // source address, IPv4 and ARP as ::ffff:a.b.c.d
+  logic [31:0] src_word [4];     // source address, IPv4 as ::ffff:a.b.c.d
   logic [6:0]  l3_have;
   logic [31:0] udp_ports;
   logic [15:0] udp_length;
   logic [1:0]  l4_have;
-  logic [31:0] payload [6];
+  logic [31:0] payload [2];
   logic [15:0] payload_have;
   logic [15:0] payload_slot;     // one-hot, the payload word taken next
 
@@ -246,7 +246,7 @@ module qlb_parser #(
           if (ip_word == 4'd0) ip_head       <= aligned_word;
           if (ip_word == 4'd1) ip_second     <= aligned_word;
           if (ip_word == 4'd2) ipv4_protocol <= aligned_word[15:8];
-          if (ipv6_type ? ip_word == 4'd5 : ip_word == 4'd3) src_word[3] <= arp_type ? in_word : aligned_word;
+          if (ipv6_type ? ip_word == 4'd5 : ip_word == 4'd3) src_word[3] <= aligned_word;
 
           if (ip_word == 4'd0) begin
             udp_word <= ipv6_type ? 6'h37 : 6'd1 - 6'(aligned_word[3:0]);
@@ -260,7 +260,7 @@ module qlb_parser #(
             if (udp_word == 6'd1) udp_length <= be16(aligned_word, 0);
             if (udp_word < 6'd2) l4_have[udp_word[0]] <= 1'b1;
             for (int k = 0; k < 16; k++) if (payload_slot[k]) payload_have[k] <= 1'b1;
-            for (int k = 0; k < 6; k++) if (payload_slot[k]) payload[k] <= aligned_word;
+            for (int k = 0; k < 2; k++) if (payload_slot[k]) payload[k] <= aligned_word;
             payload_slot <= {payload_slot[14:0], udp_word == 6'd1};
           end
 
@@ -273,7 +273,7 @@ module qlb_parser #(
     end
   end
 
-  // IPv4 and ARP source addresses as ::ffff:a.b.c.d. The constant is loaded
+  // IPv4 source addresses as ::ffff:a.b.c.d. The constant is loaded
   // through the flip-flop reset, so these words need no LUT per bit.
   localparam logic [95:0] MAPPED = {32'h0000_0000, 32'h0000_0000, 32'hFFFF_0000};
 
@@ -342,9 +342,9 @@ module qlb_parser #(
   assign udp_dst_port = be16(udp_ports, 2);
 
   // payload bytes the classifier reads
-  logic [7:0] payload_byte [24];
+  logic [7:0] payload_byte [8];
 
-  for (genvar i = 0; i < 24; i++) begin : g_payload_byte
+  for (genvar i = 0; i < 8; i++) begin : g_payload_byte
     assign payload_byte[i] = lane(payload[i/4], i%4);
   end
 
@@ -582,6 +582,8 @@ module qlb_parser #(
 
   logic [63:0] fp;
   logic        fp_done;
+  logic        fp_hold;
+  logic        fp_zero;
 
   logic [4:0] fp_have;
 
@@ -590,7 +592,7 @@ module qlb_parser #(
   qlb_parser_fp #(.BITS(4)) u_fp (
     .clk(clk), .clear(rst || end_release), .key(cfg.fp_key),
     .ipv4(is_ipv4), .start(l4_known), .word_have(fp_have), .data({src_address, udp_src_port}),
-    .fp(fp), .done(fp_done)
+    .hold(fp_hold), .zero(fp_zero), .fp(fp), .done(fp_done)
   );
 
   //--------------------------------------------------------------------------
@@ -740,8 +742,6 @@ module qlb_parser #(
   logic   desc_load_end;
   logic   desc_end_bad;
   drop_e  desc_end_reason;
-  logic [135:0] dcid;
-  logic [16:0]  dcid_keep;
   logic [LEN_W-1:0] other_length;
   logic [15:0]  ip_frame_length;
 
@@ -766,21 +766,18 @@ module qlb_parser #(
     else other_length <= LEN_W'(ip_frame_length);
   end
 
-  always_comb begin
-    for (int k = 0; k < 17; k++) begin
-      dcid_keep[k]       = quic_class && (class_q == CLS_SHORT || 5'(k) < dcid_length_q);
-      dcid[135-8*k -: 8] = (class_q == CLS_SHORT ? payload_byte[1 + k] : payload_byte[6 + k]) & {8{dcid_keep[k]}};
-    end
-  end
-
   assign desc_load_early = in_frame && !ending && cells_written && class_known_q && !desc_loaded &&
                            (!quic_class || fp_done);
 
-  logic         desc_load;
-  desc_t        desc_fields;
-  logic [63:0]  desc_fp;
+  logic             desc_load;
+  class_e           desc_class;
+  drop_e            desc_reason;
+  logic [LEN_W-1:0] desc_length;
+  logic [4:0]       desc_dcid_len;
 
   assign desc_load = desc_load_early || desc_load_end;
+  assign fp_hold   = desc_load || desc_loaded;
+  assign fp_zero   = desc_load && !quic_class;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -799,34 +796,59 @@ module qlb_parser #(
 
   always_ff @(posedge clk) begin
     if (desc_load) begin
-      desc_fields.port     <= PORT_ID;
-      desc_fields.handle   <= handle;
-      desc_fields.dcid     <= dcid;
-      desc_fields.fp       <= '0;
-      desc_fields.dcid_len <= quic_class ? (class_q == CLS_SHORT ? 5'd17 : dcid_length_q) : 5'd0;
-      desc_fields.dst_mac  <= dst_mac;
+      desc_dcid_len <= quic_class ? (class_q == CLS_SHORT ? 5'd17 : dcid_length_q) : 5'd0;
       if (desc_load_end && desc_end_bad) begin
-        desc_fields.cls    <= CLS_DROP;
-        desc_fields.reason <= desc_end_reason;
-        desc_fields.length <= other_length;
+        desc_class  <= CLS_DROP;
+        desc_reason <= desc_end_reason;
+        desc_length <= other_length;
       end else begin
-        desc_fields.cls    <= class_q;
-        desc_fields.reason <= drop_e'(class_q == CLS_DROP ? class_reason_q : DR_NONE);
-        desc_fields.length <= quic_class ? LEN_W'(udp_length) : other_length;
+        desc_class  <= class_q;
+        desc_reason <= drop_e'(class_q == CLS_DROP ? class_reason_q : DR_NONE);
+        desc_length <= quic_class ? LEN_W'(udp_length) : other_length;
       end
     end
   end
 
-  // The fingerprint of other classes is cleared through the flip-flop reset,
-  // which saves a LUT on each bit.
-  always_ff @(posedge clk) begin
-    if (desc_load && !quic_class) desc_fp <= '0;
-    else if (desc_load)           desc_fp <= fp;
-  end
+  // DCID, captured in place
+  // A short header's DCID starts at payload byte 1 and a long header's at
+  // byte 6, so rotating the aligned word by one or two bytes puts DCID byte k
+  // in lane k mod 4 and each byte has a single source. In payload word 0 the
+  // header form is read from the word itself. Capture stops once the
+  // descriptor is loaded, and a class without a DCID clears it then.
+  logic         dcid_long;
+  logic [4:0]   dcid_limit;
+  logic [31:0]  dcid_word;
+  logic [16:0]  dcid_take;
+  logic [135:0] dcid;
+
+  assign dcid_long  = payload_slot[0] ? aligned_word[7] : payload_byte[0][7];
+  assign dcid_limit = payload_slot[1] ? aligned_word[12:8] : payload_byte[5][4:0];
+  assign dcid_word  = dcid_long ? {aligned_word[15:0], aligned_word[31:16]}
+                                : {aligned_word[7:0], aligned_word[31:8]};
 
   always_comb begin
-    desc    = desc_fields;
-    desc.fp = desc_fp;
+    for (int k = 0; k < 17; k++)
+      dcid_take[k] = take_next && l4_known && !desc_loaded &&
+                     (dcid_long ? payload_slot[(k + 6) / 4] && 5'(k) < dcid_limit : payload_slot[(k + 1) / 4]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (take_first || (desc_load && !quic_class)) dcid <= '0;
+    else for (int k = 0; k < 17; k++) if (dcid_take[k]) dcid[135-8*k -: 8] <= dcid_word[8*(k%4) +: 8];
+  end
+
+  // The MAC, handle, DCID and fingerprint stay put until the frame is
+  // released, which is after the arbiter took the descriptor.
+  always_comb begin
+    desc.port     = PORT_ID;
+    desc.handle   = handle;
+    desc.length   = desc_length;
+    desc.cls      = desc_class;
+    desc.reason   = desc_reason;
+    desc.dcid     = dcid;
+    desc.dcid_len = desc_dcid_len;
+    desc.fp       = fp;
+    desc.dst_mac  = dst_mac;
   end
 
   //--------------------------------------------------------------------------
@@ -842,7 +864,8 @@ module qlb_parser #(
   logic       frame_bad;
   logic [10:0] data_length;
   logic       udp_past_end;
-  logic [16:0] udp_end;          // end of the datagram plus the FCS
+  logic [11:0] udp_end;          // end of the datagram plus the FCS, below 2048 bytes of UDP length
+  logic        udp_long;
   logic [6:0]  header_bytes;
   logic       report_ok;
   logic       cells_class;
@@ -857,8 +880,9 @@ module qlb_parser #(
   drop_e integrity_now;
 
   always_ff @(posedge clk) begin
-    udp_end      <= 17'(header_bytes) + 17'(udp_length);
-    udp_past_end <= udp && (!l4_have[1] || udp_end[16] || below(16'(rx_bytes), udp_end[15:0]));
+    udp_end      <= 12'(header_bytes) + 12'(udp_length[10:0]);
+    udp_long     <= |udp_length[15:11];
+    udp_past_end <= udp && (!l4_have[1] || udp_long || udp_end[11] || below(16'(rx_bytes), 16'(udp_end[10:0])));
     report_ok    <= report_ok_now;
     integrity    <= integrity_now;
   end
@@ -1139,6 +1163,8 @@ module qlb_parser_fp #(
   input  logic         start,        // the input format is known
   input  logic [4:0]   word_have,    // input words captured, address then port
   input  logic [143:0] data,         // byte 0 in [143:136]
+  input  logic         hold,         // keep the fingerprint as it is
+  input  logic         zero,         // clear the fingerprint
   output logic [63:0]  fp,
   output logic         done
 );
@@ -1148,15 +1174,17 @@ module qlb_parser_fp #(
   localparam int KEYS    = PREFILL + CHUNKS;
   localparam int SKIP    = 80 / BITS;     // chunks of the zero bytes of a mapped IPv4 address
   localparam int PER_WORD = 32 / BITS;
+  localparam int WORDS    = (CHUNKS + PER_WORD - 1) / PER_WORD;
 
   // The selects are one-hot shift registers, because an AND-OR select packs
   // into fewer LUTs than a mux tree on a binary count.
   logic [KEYS-1:0]   key_select;
   logic [CHUNKS-1:0] data_select;
-  logic [CHUNKS-1:0] chunk_have;
+  logic [WORDS-1:0]  word_left;
   logic [WINDOW-1:0] window;
   logic [BITS-1:0]   chunk;
   logic              chunk_valid;
+  logic              chunk_last;
   logic [BITS-1:0]   key_chunk;
   logic [BITS-1:0]   data_chunk;
   logic              prefill;
@@ -1165,8 +1193,10 @@ module qlb_parser_fp #(
   logic              skip;
   logic [63:0]       sum;
 
-  for (genvar n = 0; n < CHUNKS; n++) begin : g_chunk_have
-    assign chunk_have[n] = word_have[n / PER_WORD];
+  // captured words with chunks still to hash
+  for (genvar w = 0; w < WORDS; w++) begin : g_word_left
+    localparam int SIZE = w == WORDS - 1 ? CHUNKS - PER_WORD * w : PER_WORD;
+    assign word_left[w] = word_have[w] && |data_select[PER_WORD*w +: SIZE];
   end
 
   always_comb begin
@@ -1181,8 +1211,7 @@ module qlb_parser_fp #(
   // The IPv4 type is known before the format is, so no chunk has been hashed
   // when the skip restarts the prefill.
   assign skip     = ipv4 && !skipped;
-  assign prefill  = skipped ? |key_select[SKIP +: PREFILL] : |key_select[PREFILL-1:0];
-  assign can_load = !prefill && start && |(data_select & chunk_have);
+  assign can_load = !prefill && start && |word_left;
 
   always_ff @(posedge clk) begin
     if (clear || skip) begin
@@ -1198,10 +1227,16 @@ module qlb_parser_fp #(
     end
   end
 
+  // prefill, until its last chunk is in the window
+  always_ff @(posedge clk) begin
+    if (clear || skip) prefill <= 1'b1;
+    else if (key_select[skipped ? SKIP + PREFILL - 1 : PREFILL - 1]) prefill <= 1'b0;
+  end
+
   always_ff @(posedge clk) begin
     if (clear) begin
-      fp          <= '0;
       chunk_valid <= 1'b0;
+      chunk_last  <= 1'b0;
       done        <= 1'b0;
       skipped     <= 1'b0;
     end else begin
@@ -1210,13 +1245,18 @@ module qlb_parser_fp #(
       if (prefill || chunk_valid) window <= {window[WINDOW-BITS-1:0], key_chunk};
 
       chunk_valid <= can_load;
+      chunk_last  <= can_load && data_select[CHUNKS-1];
       if (can_load) chunk <= data_chunk;
 
-      if (chunk_valid) begin
-        fp <= sum;
-        if (data_select == '0) done <= 1'b1;
-      end
+      if (chunk_valid && chunk_last) done <= 1'b1;
     end
+  end
+
+  // The descriptor reads the fingerprint in place. Other classes clear it
+  // through the flip-flop reset, which saves a LUT on each bit.
+  always_ff @(posedge clk) begin
+    if (clear || zero)             fp <= '0;
+    else if (chunk_valid && !hold) fp <= sum;
   end
 endmodule
 
