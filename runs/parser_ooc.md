@@ -226,3 +226,38 @@ fault (the even RAM read at the neighbouring block) the run gave 1,686 passed an
 failed, among them every report and request field check and the queued reports. The
 netlist check `tests/top/cells/run.sh parser` compares the copy block of the synthesized
 parser with the RTL while a report is offered, and passes.
+
+## Descriptor from the capture registers
+
+The descriptor port was a 281-bit register loaded from the captures, and the
+DCID was picked into it bit by bit (short header from payload bytes 1 to 17,
+long from bytes 6 to 22). The DCID bytes are now written into the descriptor
+as their payload words arrive, through one shared byte rotation, and the MAC,
+handle, DCID and fingerprint come straight from the registers that capture
+them. Those registers cannot change between the load and the release, because
+the header stage takes no word of the next frame before then. Only the class,
+reason, length and DCID length are loaded at the load. A dead ARP mux in front
+of the fingerprint, the 17-bit UDP end adder (now 12 bits and a flag) and three
+compares in the fingerprint unit (prefill, done and chunk ready, now flags) go
+too. The ports are unchanged.
+
+`tests/unit/parser/ooc.sh` at 282c0c5, against the same script at 72ad88a:
+
+| Run | Fmax clk, seeds 1, 2, 3 (MHz) | LUT4 | FF |
+|---|---|---|---|
+| before (72ad88a) | 139.39, 133.83, 127.49 | 1,844 | 1,750 |
+| after (282c0c5) | 131.54, 134.93, 150.74 | 1,681 | 1,491 |
+
+The parser is now under its own limit of 1,800 LUT4 on every seed. `make
+units` gives 8,056 LUT4, 396 carry cells and 8,946 FF for the six parsers,
+against 8,832, 414 and 10,500. `tests/unit/parser/run.sh` passes (1,758
+checks in tb_parser, its planted fault caught, 14 in tb_chain, 81 in tb_crc),
+as do `tests/top/cells/run.sh parser` and the top-level CI cases. Beside them
+a bench outside the tree ran the 72ad88a parser next to the new one on random
+frames with stalls, flushes, aborts, resets and a port disable, and compared
+every output on every cycle where its valid was high: no mismatch in up to
+30,000 frames a run. It is not committed, since it needs the old parser.
+
+The descriptor's MAC, handle, DCID and fingerprint now change between frames
+while `desc_valid` is low. Every current consumer takes them only with
+`desc_valid`.
