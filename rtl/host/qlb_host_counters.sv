@@ -44,12 +44,16 @@ module qlb_host_counters
     return 2;
   endfunction
 
+  // A counter is taken every 92 cycles, plus 4 for each register read in between, and reads
+  // come at most one a sweep because each needs its own QSPI transfer. So 96 cycles of the
+  // largest increment must fit: 7 bits for single events, 10 for ten drop sources, 8 for two
+  // event sources and 18 for frame lengths.
   function automatic int pend_width(input int index);
     if (index < DROP_BASE) begin
       if (index % 10 == 1 || index % 10 == 7) return 18;
-      return 8;
+      return 7;
     end
-    if (index < EVENT_BASE) return 11;
+    if (index < EVENT_BASE) return 10;
     return 8;
   endfunction
 

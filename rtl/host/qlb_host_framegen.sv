@@ -157,84 +157,104 @@ module qlb_host_framegen
     return ~(once[15:0] + 16'(once[16]));
   endfunction
 
-  // frame bytes, wire order
-  logic [7:0] frame [128];
+  // frame bytes of each kind, wire order
+  logic [7:0]  ack_frame [64];
+  logic [7:0]  arp_frame [64];
+  logic [7:0]  na_frame [96];
   logic [47:0] source_mac;
 
   // every generated frame leaves from the MAC of its own port
   assign source_mac = port_mac[kind == F_ACK ? ack_port : req_port];
 
   always_comb begin
-    for (int b = 0; b < 128; b++) frame[b] = 8'h00;
-    case (kind)
-      F_ACK: begin
-        for (int b = 0; b < 6; b++) begin
-          frame[b]     = ack_mac[47 - 8*b -: 8];
-          frame[6 + b] = source_mac[47 - 8*b -: 8];
-        end
-        frame[12] = 8'h08;
-        frame[14] = 8'h45;
-        frame[17] = 8'd44;
-        frame[20] = 8'h40;
-        frame[22] = 8'd64;
-        frame[23] = 8'd17;
-        frame[24] = checksum[15:8];
-        frame[25] = checksum[7:0];
-        for (int b = 0; b < 4; b++) begin
-          frame[26 + b] = card_ipv4[31 - 8*b -: 8];
-          frame[30 + b] = ack_ip[31 - 8*b -: 8];
-        end
-        frame[34] = report_port[15:8];
-        frame[35] = report_port[7:0];
-        frame[36] = ack_udp[15:8];
-        frame[37] = ack_udp[7:0];
-        frame[39] = 8'd24;
-        for (int b = 0; b < 16; b++) frame[42 + b] = ack_payload[127 - 8*b -: 8];
+    for (int b = 0; b < 64; b++) ack_frame[b] = 8'h00;
+    for (int b = 0; b < 6; b++) begin
+      ack_frame[b]     = ack_mac[47 - 8*b -: 8];
+      ack_frame[6 + b] = source_mac[47 - 8*b -: 8];
+    end
+    ack_frame[12] = 8'h08;
+    ack_frame[14] = 8'h45;
+    ack_frame[17] = 8'd44;
+    ack_frame[20] = 8'h40;
+    ack_frame[22] = 8'd64;
+    ack_frame[23] = 8'd17;
+    ack_frame[24] = checksum[15:8];
+    ack_frame[25] = checksum[7:0];
+    for (int b = 0; b < 4; b++) begin
+      ack_frame[26 + b] = card_ipv4[31 - 8*b -: 8];
+      ack_frame[30 + b] = ack_ip[31 - 8*b -: 8];
+    end
+    ack_frame[34] = report_port[15:8];
+    ack_frame[35] = report_port[7:0];
+    ack_frame[36] = ack_udp[15:8];
+    ack_frame[37] = ack_udp[7:0];
+    ack_frame[39] = 8'd24;
+    for (int b = 0; b < 16; b++) ack_frame[42 + b] = ack_payload[127 - 8*b -: 8];
+  end
+
+  always_comb begin
+    for (int b = 0; b < 64; b++) arp_frame[b] = 8'h00;
+    for (int b = 0; b < 6; b++) begin
+      arp_frame[b]      = req.src_mac[47 - 8*b -: 8];
+      arp_frame[6 + b]  = source_mac[47 - 8*b -: 8];
+      arp_frame[22 + b] = answer_mac[47 - 8*b -: 8];
+      arp_frame[32 + b] = req.src_mac[47 - 8*b -: 8];
+    end
+    arp_frame[12] = 8'h08;
+    arp_frame[13] = 8'h06;
+    arp_frame[15] = 8'h01;
+    arp_frame[16] = 8'h08;
+    arp_frame[18] = 8'd6;
+    arp_frame[19] = 8'd4;
+    arp_frame[21] = 8'd2;
+    for (int b = 0; b < 4; b++) begin
+      arp_frame[28 + b] = req.target_ip[31 - 8*b -: 8];
+      arp_frame[38 + b] = req.src_ip[31 - 8*b -: 8];
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < 96; b++) na_frame[b] = 8'h00;
+    for (int b = 0; b < 6; b++) begin
+      na_frame[b]      = req.src_mac[47 - 8*b -: 8];
+      na_frame[6 + b]  = source_mac[47 - 8*b -: 8];
+      na_frame[80 + b] = answer_mac[47 - 8*b -: 8];
+    end
+    na_frame[12] = 8'h86;
+    na_frame[13] = 8'hDD;
+    na_frame[14] = 8'h60;
+    na_frame[19] = 8'd32;
+    na_frame[20] = 8'd58;
+    na_frame[21] = 8'd255;
+    for (int b = 0; b < 16; b++) begin
+      na_frame[22 + b] = req.target_ip[127 - 8*b -: 8];
+      na_frame[38 + b] = req.src_ip[127 - 8*b -: 8];
+      na_frame[62 + b] = req.target_ip[127 - 8*b -: 8];
+    end
+    na_frame[54] = 8'd136;
+    na_frame[56] = checksum[15:8];
+    na_frame[57] = checksum[7:0];
+    na_frame[58] = 8'h60;
+    na_frame[78] = 8'd2;
+    na_frame[79] = 8'd1;
+  end
+
+  // Quarter data through a registered one-hot select of kind and quarter (acknowledgement
+  // quarters 0 to 3, ARP 4 to 7, advertisement 8 to 13), so that each data bit is an AND-OR
+  // of its few non-constant sources.
+  logic [13:0]  part;
+  logic [127:0] quarter_data;
+
+  always_comb begin
+    quarter_data = '0;
+    for (int q = 0; q < 4; q++)
+      for (int b = 0; b < 16; b++) begin
+        if (part[q])     quarter_data[8*b +: 8] |= ack_frame[16*q + b];
+        if (part[4 + q]) quarter_data[8*b +: 8] |= arp_frame[16*q + b];
       end
-      F_ARP: begin
-        for (int b = 0; b < 6; b++) begin
-          frame[b]      = req.src_mac[47 - 8*b -: 8];
-          frame[6 + b]  = source_mac[47 - 8*b -: 8];
-          frame[22 + b] = answer_mac[47 - 8*b -: 8];
-          frame[32 + b] = req.src_mac[47 - 8*b -: 8];
-        end
-        frame[12] = 8'h08;
-        frame[13] = 8'h06;
-        frame[15] = 8'h01;
-        frame[16] = 8'h08;
-        frame[18] = 8'd6;
-        frame[19] = 8'd4;
-        frame[21] = 8'd2;
-        for (int b = 0; b < 4; b++) begin
-          frame[28 + b] = req.target_ip[31 - 8*b -: 8];
-          frame[38 + b] = req.src_ip[31 - 8*b -: 8];
-        end
-      end
-      default: begin
-        for (int b = 0; b < 6; b++) begin
-          frame[b]      = req.src_mac[47 - 8*b -: 8];
-          frame[6 + b]  = source_mac[47 - 8*b -: 8];
-          frame[80 + b] = answer_mac[47 - 8*b -: 8];
-        end
-        frame[12] = 8'h86;
-        frame[13] = 8'hDD;
-        frame[14] = 8'h60;
-        frame[19] = 8'd32;
-        frame[20] = 8'd58;
-        frame[21] = 8'd255;
-        for (int b = 0; b < 16; b++) begin
-          frame[22 + b] = req.target_ip[127 - 8*b -: 8];
-          frame[38 + b] = req.src_ip[127 - 8*b -: 8];
-          frame[62 + b] = req.target_ip[127 - 8*b -: 8];
-        end
-        frame[54] = 8'd136;
-        frame[56] = checksum[15:8];
-        frame[57] = checksum[7:0];
-        frame[58] = 8'h60;
-        frame[78] = 8'd2;
-        frame[79] = 8'd1;
-      end
-    endcase
+    for (int q = 0; q < 6; q++)
+      for (int b = 0; b < 16; b++)
+        if (part[8 + q]) quarter_data[8*b +: 8] |= na_frame[16*q + b];
   end
 
   // An advertisement (86 bytes) takes six quarters, the other frames four.
@@ -263,6 +283,7 @@ module qlb_host_framegen
       sum_acc      <= '0;
       checksum     <= '0;
       quarter      <= '0;
+      part         <= '0;
       first_cell   <= '0;
       cw_valid     <= 1'b0;
       cw           <= '0;
@@ -355,6 +376,11 @@ module qlb_host_framegen
 
         G_BUILD: begin
           checksum <= fold(sum_acc);
+          case (kind)
+            F_ACK:   part <= 14'd1;
+            F_ARP:   part <= 14'd1 << 4;
+            default: part <= 14'd1 << 8;
+          endcase
           state <= G_WRITE;
         end
 
@@ -369,7 +395,8 @@ module qlb_host_framegen
               cw.first   <= !quarter[2];
               cw.last    <= quarter[1:0] == 2'd3 || quarter == quarters - 3'd1;
               cw.quarter <= quarter[1:0];
-              for (int b = 0; b < 16; b++) cw.data[8*b +: 8] <= frame[{quarter, 4'(b)}];
+              cw.data    <= quarter_data;
+              part       <= part << 1;
               quarter    <= quarter + 3'd1;
             end
           end

@@ -81,12 +81,11 @@ module qlb_host_report
     return payload[511 - 8*index -: 8];
   endfunction
 
-  // SipHash message words, little-endian, word 7 is the tag
-  function automatic logic [7:0][63:0] payload_words(input logic [511:0] payload);
-    logic [7:0][63:0] words;
-    for (int w = 0; w < 8; w++)
-      for (int b = 0; b < 8; b++) words[w][8*b +: 8] = payload[511 - 64*w - 8*b -: 8];
-    return words;
+  // the tag as a SipHash word, little-endian
+  function automatic logic [63:0] tag_word(input logic [511:0] payload);
+    logic [63:0] word;
+    for (int b = 0; b < 8; b++) word[8*b +: 8] = payload[63 - 8*b -: 8];
+    return word;
   endfunction
 
   // Statuses of decided reports, by slot and sequence number bits [3:0]. ST_REPEAT is never
@@ -209,20 +208,39 @@ module qlb_host_report
   logic [63:0]      core_tag [2];
   logic [1:0]       job_ready;
   logic [1:0]       core_start_last;
-  logic [7:0][63:0] job_words [2];
+
+  // Each job keeps blocks 0 to 7 in a LUT RAM as well, written as the blocks arrive. Its core
+  // reads its message words there, so the block select is a RAM read instead of a seven-way
+  // mux. Once the job is hashed, the check stage reads the CID and sibling blocks through the
+  // same port.
+  logic [2:0]  check_block;
+  logic        check_read_job;
+  logic [63:0] job_block [2];
 
   for (genvar c = 0; c < 2; c++) begin : g_core
-    assign job_words[c]  = payload_words(job[c].rpt.payload);
+    logic [63:0] message_mem [8];
+    logic [2:0]  message_index;
+
+    always_ff @(posedge clk)
+      if (loading && block_valid && load_index == 1'(c) && !block_index[3])
+        message_mem[block_index[2:0]] <= block;
+
+    always_comb begin
+      message_index = '0;
+      for (int w = 1; w < 8; w++) if (core_select[c][w]) message_index |= 3'(w);
+      if (job[c].hashed) message_index = check_block;
+    end
+
+    assign job_block[c] = message_mem[message_index];
+    for (genvar b = 0; b < 8; b++) begin : g_byte
+      assign core_block[c][8*b +: 8] = job_block[c][63 - 8*b -: 8];
+    end
+
     assign job_ready[c]  = !core_busy[c] && !core_done[c] && !core_start_last[c] && job[c].valid &&
                            job[c].key_step == 2'd2 && !job[c].hashed;
     assign core_start[c] = job_ready[c];
 
-    always_comb begin
-      core_block[c] = core_select[c][7] ? 64'h3800_0000_0000_0000 : 64'h0;
-      for (int w = 0; w < 7; w++) if (core_select[c][w]) core_block[c] |= job_words[c][w];
-    end
-
-    qlb_host_siphash #(.MAX_BLOCKS(8)) u_siphash (
+    qlb_host_siphash #(.MAX_BLOCKS(8), .WHOLE_WORDS(7)) u_siphash (
       .clk(clk), .rst(rst),
       .start(core_start[c]),
       .k0(job[c].k0), .k1(job[c].k1),
@@ -318,13 +336,13 @@ module qlb_host_report
   assign ack_launch = ack_state == A_IDLE && ack_found_q && !result_valid;
   assign hold_load  = result_valid && (!ack_valid || ack_ready);
 
-  qlb_host_siphash #(.MAX_BLOCKS(2)) u_ack_siphash (
+  qlb_host_siphash #(.MAX_BLOCKS(2), .WHOLE_WORDS(1)) u_ack_siphash (
     .clk(clk), .rst(rst),
     .start(ack_state == A_LAUNCH),
     .k0(ack_k0), .k1(ack_k1),
     .blocks(4'd2),
     .block_select(ack_select),
-    .block((ack_select[0] ? ack_word : 64'h0) | (ack_select[1] ? 64'h0800_0000_0000_0000 : 64'h0)),
+    .block(ack_word),
     .busy(ack_busy),
     .done(ack_done),
     .tag(ack_tag)
@@ -417,6 +435,24 @@ module qlb_host_report
 
   assign settle     = settle_count == 2'd0;
   assign decide_obs = check_state == S_DECIDE;
+
+  // The CID and sibling are read a block a cycle from the RAM of the job being checked, block 1
+  // in the cycle the check starts and block 5 in the decide cycle, straight into the operation
+  // register. It is not valid then, because a check starts only when the last operation is gone.
+  logic [63:0] check_data;
+
+  always_comb begin
+    case (check_state)
+      S_WAIT:   check_block = 3'd2;
+      S_EVAL:   check_block = 3'd3;
+      S_PREP:   check_block = 3'd4;
+      S_DECIDE: check_block = 3'd5;
+      default:  check_block = 3'd1;
+    endcase
+  end
+
+  assign check_read_job = check_state == S_IDLE ? oldest : check_job;
+  assign check_data     = job_block[check_read_job];
 
   // A report is observed when it is decided, because its outcome depends on the statuses
   // stored by then. A busy drop is observed only when no earlier report of its port waits in
@@ -677,7 +713,7 @@ module qlb_host_report
       for (int c = 0; c < 2; c++) begin
         if (core_done[c]) begin
           job[c].hashed <= 1'b1;
-          job[c].tag_ok <= core_tag[c] == job_words[c][7];
+          job[c].tag_ok <= core_tag[c] == tag_word(job[c].rpt.payload);
         end
       end
 
@@ -730,6 +766,15 @@ module qlb_host_report
       if (report_op_valid && report_op_ready) report_op_valid <= 1'b0;
 
       case (check_state)
+        S_IDLE:   if (can_check) report_op.cid[135:72] <= check_data;
+        S_WAIT:   report_op.cid[71:8] <= check_data;
+        S_EVAL:   {report_op.cid[7:0], report_op.sibling[135:80]} <= check_data;
+        S_PREP:   report_op.sibling[79:16] <= check_data;
+        S_DECIDE: report_op.sibling[15:0] <= check_data[63:48];
+        default:  ;
+      endcase
+
+      case (check_state)
         S_IDLE: if (can_check) begin
           check_state <= S_WAIT;
           check_job   <= oldest;
@@ -780,8 +825,6 @@ module qlb_host_report
             report_op_valid   <= 1'b1;
             report_op.tagid   <= alloc_tag;
             report_op.slot    <= cur_slot;
-            report_op.cid     <= cur.payload[447:312];
-            report_op.sibling <= cur.payload[311:176];
             report_op.fp      <= job[check_job].fp;
             report_op.ptr     <= free_ptr;
             case (cur_type)
@@ -818,7 +861,7 @@ module qlb_host_report
   // busy flag is implied by its state.
   /* verilator lint_off UNUSEDSIGNAL */
   logic unused;
-  assign unused = ^{fp_key[48:0], ack_busy, local_status[7:3]};
+  assign unused = ^{fp_key[48:0], ack_busy, ack_select, local_status[7:3]};
   /* verilator lint_on UNUSEDSIGNAL */
 
 endmodule

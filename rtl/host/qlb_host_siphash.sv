@@ -4,9 +4,11 @@
 // finalization takes four. Each block is registered twice, to be XORed into v3 before its
 // first round and into v0 as the result of its second round is stored, so no XOR follows an
 // adder. The registered one-hot block_select names the block needed in the next cycle, and
-// the tag is valid from the done pulse until the next start.
+// the tag is valid from the done pulse until the next start. With WHOLE_WORDS set, the message
+// is that many whole words and the core makes the final length block itself.
 module qlb_host_siphash #(
-  parameter int MAX_BLOCKS = 8
+  parameter int MAX_BLOCKS  = 8,
+  parameter int WHOLE_WORDS = 0
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -45,15 +47,31 @@ module qlb_host_siphash #(
   end
 
   // block copies, zero in every other round, and the finalization constant of v2
+  logic       block_due;
+  logic       length_due;
+  logic       word_due;
+  logic [7:0] top_byte;
+
+  assign block_due  = step_next[4:1] < next_count;
+  assign length_due = WHOLE_WORDS != 0 && step_next[4:1] == next_count - 4'd1;
+  assign word_due   = block_due && !length_due;
+  assign top_byte   = length_due ? 8'(8 * WHOLE_WORDS) : block[63:56];
+
+  // The low bytes of a length block are zero, so they only need the clear of the other rounds.
   always_ff @(posedge clk) begin
-    block_v3 <= step_next[4:1] < next_count && !step_next[0] ? block : '0;
-    block_v0 <= step_next[4:1] < next_count && step_next[0] ? block : '0;
-    fold_v2  <= step_next == {next_count, 1'b0} - 5'd1;
+    block_v3[55:0]  <= word_due && !step_next[0] ? block[55:0] : '0;
+    block_v0[55:0]  <= word_due && step_next[0] ? block[55:0] : '0;
+    block_v3[63:56] <= block_due && !step_next[0] ? top_byte : '0;
+    block_v0[63:56] <= block_due && step_next[0] ? top_byte : '0;
+    fold_v2         <= step_next == {next_count, 1'b0} - 5'd1;
   end
 
   // one SipRound with the block inputs folded in
   logic [63:0] in3;
   logic [63:0] a0, a2, b1, b3, c0, d0, d1, d2, d3;
+
+  // v2 + (v3 ^ block_v3) in one chain, which keeps a LUT per bit out of the round
+  qlb_host_add3 #(.W(64)) u_add_v2 (.a(v2), .b(v3), .c(block_v3), .sum(a2));
 
   always_comb begin
     in3 = v3 ^ block_v3;
@@ -61,7 +79,6 @@ module qlb_host_siphash #(
     a0 = v0 + v1;
     b1 = {v1[50:0], v1[63:51]} ^ a0;
     c0 = {a0[31:0], a0[63:32]};
-    a2 = v2 + in3;
     b3 = {in3[47:0], in3[63:48]} ^ a2;
     d0 = c0 + b3;
     d3 = {b3[42:0], b3[63:43]} ^ d0;

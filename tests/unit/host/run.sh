@@ -43,8 +43,32 @@ run_bench() {
   fi
 }
 
-run_bench tb_siphash rtl/host/qlb_host_siphash.sv tests/unit/host/tb_siphash.sv
+run_bench tb_siphash rtl/host/qlb_host_add3.sv rtl/host/qlb_host_siphash.sv tests/unit/host/tb_siphash.sv
 run_bench tb_host -f tests/unit/host/files.f tests/unit/host/tb_host.sv
+
+# The round adder instantiates carry cells under SYNTHESIS, so it is also run as a netlist
+# against the shipped cell models.
+cells=$(yosys-config --datdir 2>/dev/null)/ecp5
+gate=$out/add3_netlist
+mkdir -p "$gate"
+rm -f "$gate/qlb_host_add3.v"
+if [ ! -f "$cells/cells_sim.v" ]; then
+  echo "tb_add3 netlist: no cell models at $cells"
+  total_failed=$((total_failed + 1))
+elif ! TMPDIR=/tmp yosys -q -l "$gate/yosys.log" -p "read_slang rtl/host/qlb_host_add3.sv --top qlb_host_add3 -D SYNTHESIS
+       synth_ecp5 -nowidelut -top qlb_host_add3
+       tee -o $gate/stat.txt stat
+       write_verilog -noattr $gate/qlb_host_add3.v" > "$gate/yosys.out" 2>&1; then
+  echo "tb_add3 netlist: synthesis failed, see $gate/yosys.log"
+  total_failed=$((total_failed + 1))
+elif [ "$(awk '$2 == "CCU2C" { print $1 }' "$gate/stat.txt" | tail -1)" != 32 ] ||
+     awk '$2 == "LUT4" { found = 1 } END { exit !found }' "$gate/stat.txt"; then
+  echo "tb_add3 netlist: expected 32 CCU2C and no LUT4, see $gate/stat.txt"
+  total_failed=$((total_failed + 1))
+else
+  run_bench tb_add3 --timescale 1ps/1ps "+incdir+$cells" +define+NO_INCLUDES "$cells/cells_sim.v" \
+    "$gate/qlb_host_add3.v" tests/unit/host/tb_add3.sv
+fi
 
 echo "$total_passed passed, $total_failed failed"
 [ "$total_failed" -eq 0 ]

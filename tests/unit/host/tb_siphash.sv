@@ -19,6 +19,32 @@ module tb_siphash;
     .block_select(block_select), .block(block), .busy(busy), .done(done), .tag(tag)
   );
 
+  // cores that make the final length block themselves, as the report unit uses them
+  logic        words_start = 1'b0;
+  logic [7:0]  words_select;
+  logic [1:0]  ack_select;
+  logic [63:0] words_block, words_tag, ack_tag;
+  logic        words_busy, words_done, ack_busy, ack_done;
+
+  qlb_host_siphash #(.MAX_BLOCKS(8), .WHOLE_WORDS(7)) dut_words (
+    .clk(clk), .rst(rst), .start(words_start), .k0(k0), .k1(k1), .blocks(4'd8),
+    .block_select(words_select), .block(words_block), .busy(words_busy), .done(words_done),
+    .tag(words_tag)
+  );
+
+  qlb_host_siphash #(.MAX_BLOCKS(2), .WHOLE_WORDS(1)) dut_ack (
+    .clk(clk), .rst(rst), .start(words_start), .k0(k0), .k1(k1), .blocks(4'd2),
+    .block_select(ack_select), .block(words_block), .busy(ack_busy), .done(ack_done),
+    .tag(ack_tag)
+  );
+
+  // Both selects step together, so one block serves both. The length blocks get filler (word 7)
+  // or the next message word (word 1 for the one-word core), which the cores must ignore.
+  always_comb begin
+    words_block = 64'hdead_beef_dead_beef;
+    for (int b = 0; b < 7; b++) if (words_select[b]) words_block = words[b];
+  end
+
   int passed = 0;
   int failed = 0;
 
@@ -150,6 +176,17 @@ module tb_siphash;
       second = tag;
       check(first == reference(n) && second == reference(63), $sformatf("back-to-back start after n=%0d", n));
     end
+
+    // whole-word messages of 56 and 8 bytes with the length block made in the cores
+    for (int b = 0; b < 9; b++) words[b] = '0;
+    for (int i = 0; i < 56; i++) words[i / 8][8*(i % 8) +: 8] = message[i];
+    @(negedge clk);
+    words_start = 1'b1;
+    @(negedge clk);
+    words_start = 1'b0;
+    while (!words_done) @(negedge clk);
+    check(words_tag == reference(56), $sformatf("whole words n=56 %016x expected %016x", words_tag, reference(56)));
+    check(ack_tag == reference(8), $sformatf("whole words n=8 %016x expected %016x", ack_tag, reference(8)));
 
     // a wrong key must be seen to fail
     k0 = 64'h0706050403020101;
