@@ -363,3 +363,49 @@ same report is checked, in the same states.
 | distance registered in the wait state | 107.55 MHz | 112.20 MHz |
 
 The host unit test (1,831 passed) and the 32 top-level CI cases pass.
+
+# Message words from LUT RAM and one carry chain for v2 + (v3 ^ m)
+
+Each report job now also writes blocks 0 to 7 into a 16-deep LUT RAM as they
+arrive from the parser's copy port. Its SipHash core reads the message words
+there, through an address encoded from the core's one-hot block select, in
+place of the seven-way AND-OR of the job's words (about 650 LUT4). Once a job
+is hashed, the check stage reads blocks 1 to 5 from the same RAM, one a check
+state, straight into the CID and sibling of the report operation, so the
+272-bit job mux and the CID flip-flops go. The operation register is never
+valid during a check, and no cycle of the check changes. The cores make the
+final length block themselves (`WHOLE_WORDS`), and `v2 + (v3 ^ m)` is one
+carry chain of CCU2C cells with the XOR in their LUTs (`qlb_host_add3`),
+which Yosys does not find because it ties C low in its own adders. The frame
+generator picks each quarter from three fixed layouts through a registered
+one-hot, and the counters' pending registers are as wide as the 92-cycle
+sweep and one register read (96 cycles) need.
+
+`make units`, before (72ad88a) and after (ac9b615):
+
+| Instance | LUT4 | CCU2C | DPR16X4 | FF |
+|---|---|---|---|---|
+| qlb_host_report | 3,339 to 2,443 | 80 to 94 | 105 to 137 | 3,211 to 2,715 |
+| each report SipHash core | 547 to 495 | 131 to 131 | 0 | 404 |
+| qlb_host_framegen | 1,926 to 1,717 | 33 | 46 | 821 to 835 |
+| qlb_host_counters | 1,304 to 1,256 | 478 to 461 | 0 | 1,477 to 1,412 |
+| host unit | 9,580 to 8,270 | 1,132 to 1,129 | 164 to 196 | 9,816 to 9,269 |
+
+`SEED=n tests/unit/host/ooc.sh`:
+
+| Run | clk_core seed 1 | seed 2 | TRELLIS_COMB |
+|---|---|---|---|
+| before | 107.55 MHz | 112.20 MHz | 13,538 |
+| after | 111.51 MHz | 119.90 MHz | 12,439 |
+
+Both seeds still end in a SipHash round (the acknowledgement core's v3 to v3
+on seed 1, a report core's v2 to v0 on seed 2). `tests/unit/host/run.sh`
+passes with 5,838 checks, among them a new netlist check of the adder (it
+must synthesize to exactly 32 CCU2C and no LUT4, and match the cell models
+on 4,005 vectors) and two cores that make their own length block. Planted
+faults in copies were caught: no length block, a wrong CCU2C INIT, the adder
+left to Yosys, the check reading block 3 in the wait state, the RAM port
+given to the check in the core's start cycle, the advertisement starting at
+the wrong quarter and a pending width of 6. The netlist smoke test, which
+would be the first top-level run through the hand-instantiated CCU2C cells,
+was not run.
