@@ -202,22 +202,59 @@ package qlb_pkg;
     op_kind_e            kind;
     logic [TAGID_W-1:0]  tagid;
     logic [7:0]          slot;
-    logic [135:0]        cid;
+    logic [127:0]        cid;      // the CID without its first octet
     loc_t                loc;
     entry_t              expected;
     logic [PTR_W-1:0]    ptr;
   } followup_t;
 
+  // frame fields of a grant, the descriptor without its DCID and fingerprint
+  typedef struct packed {
+    logic [PORT_W-1:0] port;
+    logic [CELL_W-1:0] handle;
+    logic [LEN_W-1:0]  length;
+    class_e            cls;
+    drop_e             reason;
+    logic [47:0]       dst_mac;
+  } grant_desc_t;
+
+  // report fields of a grant
+  typedef struct packed {
+    logic [TAGID_W-1:0]  tagid;
+    logic [7:0]          slot;
+    logic [PTR_W-1:0]    ptr;
+  } grant_rpt_t;
+
   // granted operation, arbiter to table, decryptors and join
+  // A grant is either a frame or a report operation, so the two share the
+  // key and fingerprint fields, and the fields of the other kind are zero.
+  // The key is a frame's DCID (byte 0 in [135:128]), the sibling CID for
+  // OP_SIBLING_FIND, and the operation's CID for the other report kinds.
   typedef struct packed {
     source_e             src;
     op_kind_e            kind;
-    desc_t               desc;     // OP_FRAME
-    report_op_t          rpt;      // report kinds; follow-ups map onto it
+    grant_desc_t         desc;     // OP_FRAME
+    grant_rpt_t          rpt;      // report kinds and follow-ups
+    logic [135:0]        key;      // table key in [127:0]
+    logic [4:0]          dcid_len; // OP_FRAME
+    logic [127:0]        cid;      // report kinds and follow-ups
+    logic [63:0]         fp;
     loc_t                loc;      // DELETE_IF, READ
     entry_t              expected;
     logic                need_aes;
   } grant_t;
+
+  // grant as the join keeps it
+  typedef struct packed {
+    op_kind_e            kind;
+    grant_desc_t         desc;
+    grant_rpt_t          rpt;
+    logic [135:0]        key;
+    logic [4:0]          dcid_len;
+    logic [127:0]        cid;
+    logic [63:0]         fp;
+    loc_t                loc;
+  } join_op_t;
 
   // decrypted CID
   typedef struct packed {
@@ -226,16 +263,39 @@ package qlb_pkg;
     logic [3:0]    sid_len;
   } aes_resp_t;
 
+  // decrypted CID as the route stage reads it; the nonce is at least 4 bytes
+  typedef struct packed {
+    logic          valid;
+    logic [95:0]   sid;         // plaintext bytes 0 to 11, byte 0 in [95:88]
+    logic [3:0]    sid_len;
+  } aes_sid_t;
+
   // joined result, join to route
   typedef struct packed {
-    grant_t        g;
+    join_op_t      g;
     table_resp_t   t;
-    aes_resp_t     a;
+    aes_sid_t      a;
   } joined_t;
+
+  // operation past the route stage hash, as the record manager reads it
+  typedef struct packed {
+    op_kind_e            kind;
+    grant_desc_t         desc;
+    grant_rpt_t          rpt;
+    logic [71:0]         key;      // table key bits [127:56], the record's key words
+    logic [127:0]        cid;
+    logic [63:0]         fp;
+    loc_t                loc;
+  } route_op_t;
+
+  typedef struct packed {
+    route_op_t     g;
+    table_resp_t   t;
+  } routed_op_t;
 
   // route resolution, route to record manager
   typedef struct packed {
-    joined_t            j;
+    routed_op_t         j;
     logic               routable;     // decrypted to a live server with matching ID
     logic [7:0]         slot;         // decrypted server, or hashed choice for Initials
     logic               hashed;       // Initial or 0-RTT sent by the bucket table

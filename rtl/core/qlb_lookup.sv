@@ -146,30 +146,42 @@ module qlb_lookup
 
   // one-hot AND-OR selection, to keep the pick out of a priority chain
   always_comb begin
-    logic take_report, take_scan;
-    report_op_t as_report;
-    desc_t chosen;
-    logic  chosen_aes;
+    logic [NUM_PORTS-1:0] take_desc;
+    logic         take_report, take_scan;
+    logic [127:0] report_key;
+    grant_desc_t  chosen;
+    logic [135:0] chosen_key;
+    logic [4:0]   chosen_len;
+    logic [63:0]  chosen_fp;
+    logic         chosen_aes;
+    take_desc   = pick[NUM_PORTS-1:0] & {NUM_PORTS{!followup_valid}};
     take_report = !followup_valid && pick[REPORT];
     take_scan   = !followup_valid && pick[SCANNER];
     chosen      = '0;
+    chosen_key  = '0;
+    chosen_len  = '0;
+    chosen_fp   = '0;
     chosen_aes  = 1'b0;
     for (int p = 0; p < NUM_PORTS; p++) begin
-      chosen     = chosen | (desc[p] & {$bits(desc_t){pick[p]}});
-      chosen_aes = chosen_aes | (desc_needs_aes[p] && pick[p]);
+      chosen     = chosen | ({desc[p].port, desc[p].handle, desc[p].length, desc[p].cls,
+                              desc[p].reason, desc[p].dst_mac} & {$bits(grant_desc_t){take_desc[p]}});
+      chosen_key = chosen_key | (desc[p].dcid & {136{take_desc[p]}});
+      chosen_len = chosen_len | (desc[p].dcid_len & {5{take_desc[p]}});
+      chosen_fp  = chosen_fp | (desc[p].fp & {64{take_desc[p]}});
+      chosen_aes = chosen_aes | (desc_needs_aes[p] && take_desc[p]);
     end
+    report_key = report_op.kind == OP_SIBLING_FIND ? report_op.sibling[127:0] : report_op.cid[127:0];
 
     next_grant          = '0;
-    next_grant.desc     = followup_valid ? '0 : chosen;
-    next_grant.need_aes = !followup_valid && chosen_aes;
-    as_report       = '0;
-    as_report.kind  = followup.kind;
-    as_report.tagid = followup.tagid;
-    as_report.slot  = followup.slot;
-    as_report.cid   = followup.cid;
-    as_report.ptr   = followup.ptr;
-    next_grant.rpt      = (report_op & {$bits(report_op_t){take_report}})
-                        | (as_report & {$bits(report_op_t){followup_valid}});
+    next_grant.desc     = chosen;
+    next_grant.need_aes = chosen_aes;
+    next_grant.rpt      = ({report_op.tagid, report_op.slot, report_op.ptr} & {$bits(grant_rpt_t){take_report}})
+                        | ({followup.tagid, followup.slot, followup.ptr} & {$bits(grant_rpt_t){followup_valid}});
+    next_grant.key      = chosen_key | {8'h00, report_key & {128{take_report}}}
+                        | {8'h00, followup.cid & {128{followup_valid}}};
+    next_grant.dcid_len = chosen_len;
+    next_grant.cid      = (report_op.cid[127:0] & {128{take_report}}) | (followup.cid & {128{followup_valid}});
+    next_grant.fp       = chosen_fp | (report_op.fp & {64{take_report}});
     next_grant.loc      = (scan_loc & {$bits(loc_t){take_scan}}) | (followup.loc & {$bits(loc_t){followup_valid}});
     next_grant.expected = followup.expected & {$bits(entry_t){followup_valid}};
     if (followup_valid) begin
@@ -200,40 +212,28 @@ module qlb_lookup
   assign grant_fire  = grant_valid_q;
 
   // table request
+  // Only lookups and inserts read the key, so it goes to the table as granted.
   always_comb begin
-    table_req        = '0;
-    table_req.op     = TOP_READ;
-    table_req.loc    = grant.loc;
+    table_req          = '0;
+    table_req.op       = TOP_READ;
+    table_req.key      = grant.key[127:0];
+    table_req.loc      = grant.loc;
     table_req.expected = grant.expected;
-    table_req.ptr    = grant.rpt.ptr;
+    table_req.ptr      = grant.rpt.ptr;
     case (grant.kind)
-      OP_FRAME: begin
-        if (grant.need_aes) begin
-          table_req.op  = TOP_LOOKUP;
-          table_req.key = grant.desc.dcid[127:0];
-        end
-      end
-      OP_ISSUE_NEW, OP_SIBLING_ADD: begin
-        table_req.op  = TOP_INSERT;
-        table_req.key = grant.rpt.cid[127:0];
-      end
-      OP_SIBLING_FIND: begin
-        table_req.op  = TOP_LOOKUP;
-        table_req.key = grant.rpt.sibling[127:0];
-      end
-      OP_RETIRE_FIND, OP_ACTIVE_PATH: begin
-        table_req.op  = TOP_LOOKUP;
-        table_req.key = grant.rpt.cid[127:0];
-      end
-      OP_RETIRE_DEL, OP_SCAN_DEL: table_req.op = TOP_DELETE_IF;
-      default: table_req.op = TOP_READ;
+      OP_FRAME:                          if (grant.need_aes) table_req.op = TOP_LOOKUP;
+      OP_ISSUE_NEW, OP_SIBLING_ADD:      table_req.op = TOP_INSERT;
+      OP_SIBLING_FIND, OP_RETIRE_FIND,
+      OP_ACTIVE_PATH:                    table_req.op = TOP_LOOKUP;
+      OP_RETIRE_DEL, OP_SCAN_DEL:        table_req.op = TOP_DELETE_IF;
+      default:                           table_req.op = TOP_READ;
     endcase
   end
 
   assign table_req_valid   = grant_fire;
   assign aes_req_valid     = grant_fire && grant.need_aes;
-  assign aes_req_codepoint = grant.desc.dcid[135:133];
-  assign aes_req_ct        = grant.desc.dcid[127:0];
+  assign aes_req_codepoint = grant.key[135:133];
+  assign aes_req_ct        = grant.key[127:0];
 
   // A find pass may emit one follow-up, so it holds a place for it. The record
   // manager counts scanner entries itself from their handshake.
@@ -247,35 +247,58 @@ module qlb_lookup
   // decryptor results, which belong to the oldest grant still waiting for one
   localparam int AW = $clog2(JOIN_DEPTH);
 
-  grant_t                grant_mem [JOIN_DEPTH];
+  // grant fields read once the route stage takes the operation
+  typedef struct packed {
+    op_kind_e      kind;
+    grant_desc_t   desc;
+    grant_rpt_t    rpt;
+    logic [127:0]  cid;
+    logic [63:0]   fp;
+    loc_t          loc;
+  } held_t;
+
+  logic [140:0]          dcid_mem  [JOIN_DEPTH];
+  held_t                 grant_mem [JOIN_DEPTH];
   table_resp_t           table_mem [JOIN_DEPTH];
-  aes_resp_t             aes_mem   [JOIN_DEPTH];
+  aes_sid_t              aes_mem   [JOIN_DEPTH];
   logic [AW-1:0]         aes_owner [JOIN_DEPTH];
   logic [JOIN_DEPTH-1:0] table_done;
   logic [JOIN_DEPTH-1:0] aes_done;
   logic [JOIN_DEPTH-1:0] aes_wanted;
-  logic [AW-1:0]         grant_wr, table_wr, rd;
+  logic [AW-1:0]         grant_wr, table_wr, rd, out;
   logic [AW-1:0]         owner_wr, owner_rd;
   logic [AW-1:0]         aes_slot;
 
   assign aes_slot = aes_owner[owner_rd];
 
   always_ff @(posedge clk) begin
-    if (grant_fire) grant_mem[grant_wr] <= grant;
+    if (grant_fire) begin
+      dcid_mem[grant_wr]  <= {grant.key, grant.dcid_len};
+      grant_mem[grant_wr] <= '{kind: grant.kind, desc: grant.desc, rpt: grant.rpt, cid: grant.cid,
+                               fp: grant.fp, loc: grant.loc};
+    end
     if (grant_fire && grant.need_aes) aes_owner[owner_wr] <= grant_wr;
     if (table_resp_valid) table_mem[table_wr] <= table_resp;
-    if (aes_resp_valid) aes_mem[aes_slot] <= aes_resp;
+    if (aes_resp_valid) aes_mem[aes_slot] <= '{valid: aes_resp.valid, sid: aes_resp.pt[127:32],
+                                                sid_len: aes_resp.sid_len};
   end
 
+  // An entry moves to the joined register at rd and stays counted in
+  // in_flight until the route stage takes it, so its LUT RAM words at out
+  // still hold it while it waits.
   logic head_ready;
-  assign head_ready = in_flight != 0 && table_done[rd] && (aes_done[rd] || !aes_wanted[rd]);
-  assign join_pop   = head_ready && (!joined_valid || joined_ready);
+  logic joined_take;
+
+  assign head_ready  = in_flight != CW'(joined_valid) && table_done[rd] && (aes_done[rd] || !aes_wanted[rd]);
+  assign join_pop    = head_ready && (!joined_valid || joined_ready);
+  assign joined_take = joined_valid && joined_ready;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       grant_wr     <= '0;
       table_wr     <= '0;
       rd           <= '0;
+      out          <= '0;
       owner_wr     <= '0;
       owner_rd     <= '0;
       in_flight    <= '0;
@@ -299,18 +322,33 @@ module qlb_lookup
         aes_done[aes_slot] <= 1'b1;
         owner_rd           <= owner_rd + 1'b1;
       end
-      in_flight <= in_flight + CW'(grant_fire) - CW'(join_pop);
-      if (join_pop) rd <= rd + 1'b1;
+      in_flight <= in_flight + CW'(grant_fire) - CW'(joined_take);
+      if (join_pop) begin
+        rd  <= rd + 1'b1;
+        out <= rd;
+      end
       if (join_pop) joined_valid <= 1'b1;
       else if (joined_ready) joined_valid <= 1'b0;
     end
   end
 
+  // Only the DCID and its length sit in a register, because the route stage
+  // hashes them in the cycle that it takes the operation. Without a
+  // decryption the route stage reads no server ID byte once the valid flag
+  // and the length are zero, so only those two are cleared.
+  logic [140:0] joined_dcid;
+
   always_ff @(posedge clk) begin
-    if (join_pop) begin
-      joined.g <= grant_mem[rd];
-      joined.t <= table_mem[rd];
-      joined.a <= aes_wanted[rd] ? aes_mem[rd] : '0;
-    end
+    if (join_pop) joined_dcid <= dcid_mem[rd];
+  end
+
+  always_comb begin
+    joined.g         = '{kind: grant_mem[out].kind, desc: grant_mem[out].desc, rpt: grant_mem[out].rpt,
+                         key: joined_dcid[140:5], dcid_len: joined_dcid[4:0], cid: grant_mem[out].cid,
+                         fp: grant_mem[out].fp, loc: grant_mem[out].loc};
+    joined.t         = table_mem[out];
+    joined.a.sid     = aes_mem[out].sid;
+    joined.a.valid   = aes_wanted[out] && aes_mem[out].valid;
+    joined.a.sid_len = aes_wanted[out] ? aes_mem[out].sid_len : '0;
   end
 endmodule

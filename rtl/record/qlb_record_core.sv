@@ -92,7 +92,7 @@ module qlb_record_core
     drop_e               parse_reason;
     logic [TAGID_W-1:0]  tagid;
     logic [7:0]          rpt_slot;
-    logic [135:0]        cid;
+    logic [127:0]        cid;
     logic [71:0]         key;
     logic [PTR_W-1:0]    ptr;
     logic [LOC_W-1:0]    loc;
@@ -147,9 +147,9 @@ module qlb_record_core
     o.parse_reason = r.j.g.desc.reason;
     o.tagid    = r.j.g.rpt.tagid;
     o.rpt_slot = r.j.g.rpt.slot;
-    o.cid      = r.j.g.rpt.cid;
-    o.key      = (r.j.g.kind == OP_SIBLING_FIND) ? r.j.g.rpt.sibling[127:56] : r.j.g.rpt.cid[127:56];
-    o.fp       = (r.j.g.kind == OP_FRAME) ? r.j.g.desc.fp : r.j.g.rpt.fp;
+    o.cid      = r.j.g.cid;
+    o.key      = r.j.g.key;
+    o.fp       = r.j.g.fp;
     o.entry    = r.j.t.entry;
     o.twrite   = r.j.t.write;
     o.loc      = r.j.t.loc;

@@ -138,10 +138,16 @@ module qlb_route
 
   assign port_query_port = port_copy[port_query_slot];
 
+  // operation as stages H and A hold it, without the DCID that only the hash reads
+  typedef struct packed {
+    routed_op_t j;
+    aes_sid_t   a;
+  } stage_op_t;
+
   // stage H: DCID hash
   logic              h_valid;
   logic [1:0]        h_step;
-  joined_t           h_op;
+  stage_op_t         h_op;
   logic [79:0]       h_message;
   logic [39:0]       h_chunk;
   logic              h_running;
@@ -162,10 +168,10 @@ module qlb_route
 
   always_comb begin
     in_message = '0;
-    in_message[143:136] = {3'b000, joined.g.desc.dcid_len};
+    in_message[143:136] = {3'b000, joined.g.dcid_len};
     for (int i = 0; i < 17; i++)
-      if (5'(i) < joined.g.desc.dcid_len)
-        in_message[135 - 8*i -: 8] = joined.g.desc.dcid[135 - 8*i -: 8];
+      if (5'(i) < joined.g.dcid_len)
+        in_message[135 - 8*i -: 8] = joined.g.key[135 - 8*i -: 8];
 
     // One chunk circuit serves the accept cycle and the three steps after it.
     // The next chunk waits in a register to keep the step count off the CRC.
@@ -189,7 +195,11 @@ module qlb_route
       if (h_step == 2'd2) h_running <= 1'b0;
     end
     if (joined_valid && joined_ready) begin
-      h_op      <= joined;
+      h_op      <= '{j: '{g: '{kind: joined.g.kind, desc: joined.g.desc, rpt: joined.g.rpt,
+                                key: joined.g.key[127:56], cid: joined.g.cid, fp: joined.g.fp,
+                                loc: joined.g.loc},
+                         t: joined.t},
+                    a: joined.a};
       h_message <= in_message[79:0];
       h_chunk   <= in_message[119:80];
     end else if (h_running) begin
@@ -199,7 +209,7 @@ module qlb_route
   end
 
   // stage A registers
-  joined_t           a_op;
+  stage_op_t         a_op;
   logic [3:1][11:0]  a_hash;
   logic [7:0]        a_sid_slot;
   logic [7:0]        a_mac_index;
@@ -215,9 +225,9 @@ module qlb_route
     for (int k = 0; k < 4; k++) in_hash[k] = bucket_index(h_crc ^ CRC_OFFSET, cfg.hash_seed[k]);
     in_sid_slot = '0;
     for (int i = 1; i <= 12; i++)
-      if (h_op.a.sid_len == 4'(i)) in_sid_slot = h_op.a.pt[127 - 8*(i-1) -: 8];
+      if (h_op.a.sid_len == 4'(i)) in_sid_slot = h_op.a.sid[95 - 8*(i-1) -: 8];
     in_mac_index = '0;
-    for (int i = 0; i < 6; i++) in_mac_index = in_mac_index ^ h_op.g.desc.dst_mac[8*i +: 8];
+    for (int i = 0; i < 6; i++) in_mac_index = in_mac_index ^ h_op.j.g.desc.dst_mac[8*i +: 8];
   end
 
   always_ff @(posedge clk) begin
@@ -295,7 +305,7 @@ module qlb_route
   always_comb begin
     for (int i = 0; i < 12; i++)
       sid_byte_equal[i] = 4'(i) >= a_op.a.sid_len
-                          || sid_held[95 - 8*i -: 8] == a_op.a.pt[127 - 8*i -: 8];
+                          || sid_held[95 - 8*i -: 8] == a_op.a.sid[95 - 8*i -: 8];
     sid_equal = &sid_byte_equal;
     for (int g = 0; g < 16; g++) up_any[g] = |slot_up[16*g +: 16];
     after_groups = up_any & r_group_after;
@@ -388,7 +398,7 @@ module qlb_route
       b_first       <= r_inner_any ? {r_bucket[0][7:4], r_inner_index}
                                    : {r_pick_group, r_up_index[r_pick_group]};
       b_first_valid <= |r_up_any;
-      b_sid_slot    <= a_sid_slot;
+      b_sid_slot    <= a_op.a.valid ? a_sid_slot : 8'h00;
       b_mac_index   <= a_mac_index;
     end
   end
@@ -405,7 +415,7 @@ module qlb_route
     is_quic    = routed.j.g.desc.cls inside {CLS_SHORT, CLS_HANDSHAKE, CLS_INITIAL, CLS_ZERO_RTT};
     is_initial = routed.j.g.desc.cls inside {CLS_INITIAL, CLS_ZERO_RTT};
     c_hashed   = 1'b0;
-    c_slot     = routed.j.a.valid ? b_sid_slot : 8'h00;
+    c_slot     = b_sid_slot;
     c_reason   = DR_NONE;
     if (is_frame) begin
       if (routed.j.g.desc.cls == CLS_DROP) begin
@@ -445,7 +455,7 @@ module qlb_route
   // routed result
   always_ff @(posedge clk) begin
     if (a_done) begin
-      routed.j        <= a_op;
+      routed.j        <= a_op.j;
       routed.routable <= 1'b0;
       routed.slot     <= '0;
       routed.hashed   <= 1'b0;

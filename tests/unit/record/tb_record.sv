@@ -331,13 +331,13 @@ module tb_record;
     fno = grant_frame.pop_front();
     write_rec = 0; write_loc = 0; has_res = 0; has_fu = 0; mask = '0;
     res.tagid = r.j.g.rpt.tagid; res.status = ST_APPLIED;
-    fu = '0; fu.tagid = r.j.g.rpt.tagid; fu.slot = r.j.g.rpt.slot; fu.cid = r.j.g.rpt.cid;
+    fu = '0; fu.tagid = r.j.g.rpt.tagid; fu.slot = r.j.g.rpt.slot; fu.cid = r.j.g.cid;
     is_frame = r.j.g.kind == OP_FRAME;
     rec = r.j.t.entry.ptr;
-    key = r.j.g.rpt.cid[127:56];
+    key = r.j.g.cid[127:56];
     if (r.j.g.kind == OP_ISSUE_NEW || r.j.g.kind == OP_SIBLING_ADD ||
         r.j.g.kind == OP_RETIRE_DEL || r.j.g.kind == OP_SCAN_DEL) rec = r.j.g.rpt.ptr;
-    if (r.j.g.kind == OP_SIBLING_FIND) key = r.j.g.rpt.sibling[127:56];
+    if (r.j.g.kind == OP_SIBLING_FIND) key = r.j.g.key;
     v = view(rec);
     n = v;
     want_view.push_back(v);
@@ -355,14 +355,14 @@ module tb_record;
         if (d.forward && quic) begin
           if (cand && v.w0.valid && v.w0.slot == r.slot) begin
             want_events[0]++;
-            if (r.j.g.desc.fp == v.cur) begin
+            if (r.j.g.fp == v.cur) begin
               if (last != now) begin
                 n.w0.epoch = now; write_rec = 1; mask = 6'b000001;
               end
             end else begin
               cost = (int'(r.j.g.desc.length) + 15) / 16;
-              if (!(v.pend_valid && v.pend == r.j.g.desc.fp)) n.w5.pend_start = now;
-              n.pend_valid = 1; n.pend = r.j.g.desc.fp; n.w5.epoch = now;
+              if (!(v.pend_valid && v.pend == r.j.g.fp)) n.w5.pend_start = now;
+              n.pend_valid = 1; n.pend = r.j.g.fp; n.w5.epoch = now;
               if (int'(v.w5.tokens) >= cost) n.w5.tokens = v.w5.tokens - TOKEN_W'(cost);
               else begin
                 d.forward = 0; d.reason = DR_BUDGET; want_drops++;
@@ -382,7 +382,7 @@ module tb_record;
         has_res = 1;
         if (r.j.t.write == TW_DONE) begin
           n.w0.valid = 1; n.w0.slot = r.j.g.rpt.slot; n.w0.count = 1; n.w0.reserved = 0; n.w0.epoch = now;
-          n.cur = r.j.g.rpt.fp; n.pend_valid = 0; n.pend = 0;
+          n.cur = r.j.g.fp; n.pend_valid = 0; n.pend = 0;
           n.w5.pass = model_pass; n.w5.tokens = cfg.budget_full; n.w5.pend_start = 0; n.w5.epoch = now;
           write_rec = 1; mask = 6'b111111; write_loc = 1; want_in_use++;
         end else begin
@@ -407,8 +407,8 @@ module tb_record;
         end else if (r.j.g.kind == OP_RETIRE_FIND) begin
           has_fu = 1; fu.kind = OP_RETIRE_DEL; fu.loc = r.j.t.loc; fu.expected = r.j.t.entry; fu.ptr = rec;
         end else begin
-          n.cur = r.j.g.rpt.fp;
-          if (v.pend_valid && v.pend == r.j.g.rpt.fp) n.pend_valid = 0;
+          n.cur = r.j.g.fp;
+          if (v.pend_valid && v.pend == r.j.g.fp) n.pend_valid = 0;
           n.w5.tokens = cfg.budget_full;
           write_rec = 1; mask = 6'b101110; has_res = 1;
         end
@@ -462,8 +462,8 @@ module tb_record;
       end
     end
     if (write_loc) begin
-      image[{r.j.t.loc, 3'd6}] = r.j.g.rpt.cid[127:92];
-      image[{r.j.t.loc, 3'd7}] = r.j.g.rpt.cid[91:56];
+      image[{r.j.t.loc, 3'd6}] = r.j.g.cid[127:92];
+      image[{r.j.t.loc, 3'd7}] = r.j.g.cid[91:56];
       touched[{r.j.t.loc, 3'd6}] = 1;
       touched[{r.j.t.loc, 3'd7}] = 1;
     end
@@ -712,15 +712,13 @@ module tb_record;
       end else if (!have_held && followup_valid) begin
         // follow-ups first
         r = base_routed();
-        r.j.g.src = SRC_FOLLOWUP;
         r.j.g.kind = followup.kind;
-        r.j.g.rpt.kind = followup.kind;
         r.j.g.rpt.tagid = followup.tagid;
         r.j.g.rpt.slot = followup.slot;
-        r.j.g.rpt.cid = followup.cid;
+        r.j.g.cid = followup.cid;
+        r.j.g.key = followup.cid[127:56];
         r.j.g.rpt.ptr = followup.ptr;
         r.j.g.loc = followup.loc;
-        r.j.g.expected = followup.expected;
         if (want_followup.size() == 0) check(0, "unexpected follow-up");
         else check(want_followup.pop_front() == followup, $sformatf("follow-up %h", followup));
         if (followup.kind == OP_SIBLING_ADD) begin
@@ -736,7 +734,6 @@ module tb_record;
         fu_taking = 1;
       end else if (!have_held && scan_valid && !followup_reserve) begin
         r = base_routed();
-        r.j.g.src = SRC_SCANNER;
         r.j.g.kind = OP_SCAN;
         r.j.g.loc = scan_loc;
         r.j.t.loc = scan_loc;
@@ -749,24 +746,20 @@ module tb_record;
         s = scen_q[0];
         r = base_routed();
         r.j.g.kind = op_kind_e'(s.kind);
-        r.j.g.rpt.kind = op_kind_e'(s.kind);
         r.j.g.rpt.tagid = s.tagid;
         r.j.g.rpt.slot = s.slot;
-        r.j.g.rpt.cid = {8'h40, ct_of(s.cid)};
-        r.j.g.rpt.sibling = {8'h40, ct_of(s.sibling)};
-        r.j.g.rpt.fp = s.fp;
+        r.j.g.cid = ct_of(s.cid);
+        r.j.g.key = s.kind == OP_SIBLING_FIND ? ct_of(s.sibling) >> 56 : ct_of(s.cid) >> 56;
+        r.j.g.fp = s.fp;
         if (s.kind == OP_FRAME) begin
           if (cycle >= port_busy_until[s.port] && port_fe_outstanding[s.port] == 0) begin
             int fno;
             void'(scen_q.pop_front());
             fno = frames++;
-            r.j.g.src = SRC_PARSER;
             r.j.g.desc.port = s.port;
             r.j.g.desc.handle = handle_next;
             r.j.g.desc.length = s.length;
             r.j.g.desc.cls = class_e'(s.cls);
-            r.j.g.desc.fp = s.fp;
-            r.j.g.desc.dcid = {8'h40, ct_of(s.cid)};
             r.routable = s.routable;
             r.hashed = s.hashed;
             r.slot = s.slot;
@@ -784,7 +777,6 @@ module tb_record;
           // wait for a free record
         end else begin
           void'(scen_q.pop_front());
-          r.j.g.src = SRC_REPORT;
           case (s.kind)
             OP_ISSUE_NEW: begin
               if (s.use_ptr) begin

@@ -305,7 +305,6 @@
     begin
       routed_t r;
       r = base_routed();
-      r.j.g.src = SRC_PARSER;
       r.j.g.kind = OP_FRAME;
       r.j.g.desc.port = 3'd2;
       r.j.g.desc.handle = 9'd77;

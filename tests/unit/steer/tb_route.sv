@@ -66,7 +66,9 @@ module tb_route;
     logic [7:0] s;
     bit      routable;
     r = '0;
-    r.j = j;
+    r.j.g = '{kind: j.g.kind, desc: j.g.desc, rpt: j.g.rpt, key: j.g.key[127:56], cid: j.g.cid,
+              fp: j.g.fp, loc: j.g.loc};
+    r.j.t = j.t;
     if (j.g.kind != OP_FRAME) return r;
     case (j.g.desc.cls)
       CLS_DROP: r.reason = j.g.desc.reason;
@@ -89,15 +91,15 @@ module tb_route;
         s = 8'h00;
         routable = 1'b0;
         if (j.a.valid) begin
-          s = j.a.pt[127 - 8*(sid_len-1) -: 8];
+          s = j.a.sid[95 - 8*(sid_len-1) -: 8];
           routable = ref_state[s] == 2'd1 && ref_sid[s][95 -: 8*12] >> (8*(12-sid_len))
-                     == j.a.pt[127 -: 8*12] >> (8*(12-sid_len));
+                     == j.a.sid >> (8*(12-sid_len));
         end
         r.routable = routable;
         r.slot = s;
         if (!routable) begin
           if (j.g.desc.cls inside {CLS_INITIAL, CLS_ZERO_RTT}) begin
-            logic [31:0] c = dcid_hash_crc(j.g.desc.dcid, j.g.desc.dcid_len);
+            logic [31:0] c = dcid_hash_crc(j.g.key, j.g.dcid_len);
             logic [7:0]  start;
             bit          found = 1'b0;
             r.hashed = 1'b1;
@@ -175,22 +177,20 @@ module tb_route;
     int      len;
     j = '0;
     j.g.kind = OP_FRAME;
-    j.g.src = SRC_PARSER;
     j.g.desc.port = 3'($urandom_range(0, 5));
     j.g.desc.handle = 9'($urandom);
     j.g.desc.length = 11'($urandom_range(60, 1500));
-    for (int i = 0; i < 5; i++) j.g.desc.dcid[32*i +: 32] = $urandom;
-    j.g.desc.dcid = j.g.desc.dcid[135:0];
-    j.g.desc.dcid_len = 5'd17;
-    j.g.desc.fp = {$urandom, $urandom};
+    j.g.key = {8'($urandom), $urandom, $urandom, $urandom, $urandom};
+    j.g.dcid_len = 5'd17;
+    j.g.fp = {$urandom, $urandom};
     j.g.desc.dst_mac = random_mac();
-    j.g.rpt.cid = {$urandom, $urandom, $urandom, $urandom, 8'($urandom)};
+    j.g.cid = {$urandom, $urandom, $urandom, $urandom};
     j.t.hit = table_hit_e'($urandom_range(0, 2));
     j.t.entry = entry_t'({$urandom, 4'($urandom)});
     len = $urandom_range(5, 12);
     j.a.sid_len = 4'(len);
     j.a.valid = 1'b1;
-    j.a.pt = {$urandom, $urandom, $urandom, $urandom};
+    j.a.sid = {$urandom, $urandom, $urandom};
     case (mode)
       0, 1, 2, 3: begin
         // QUIC class, routable by the decrypted server ID when possible
@@ -199,12 +199,12 @@ module tb_route;
         if ($urandom_range(0, 3) != 0) begin
           logic [95:0] sid = ref_sid[slot];
           sid[95 - 8*(len-1) -: 8] = 8'(slot);
-          for (int i = 0; i < len; i++) j.a.pt[127 - 8*i -: 8] = sid[95 - 8*i -: 8];
-          if ($urandom_range(0, 5) == 0) j.a.pt[127 - 8*$urandom_range(0, len-2) -: 8] ^= 8'h10;
+          for (int i = 0; i < len; i++) j.a.sid[95 - 8*i -: 8] = sid[95 - 8*i -: 8];
+          if ($urandom_range(0, 5) == 0) j.a.sid[95 - 8*$urandom_range(0, len-2) -: 8] ^= 8'h10;
         end
         if ($urandom_range(0, 7) == 0) j.a.valid = 1'b0;
         if (mode >= 2 && $urandom_range(0, 3) == 0) begin
-          j.g.desc.dcid_len = 5'($urandom_range(0, 20));
+          j.g.dcid_len = 5'($urandom_range(0, 20));
           j.a.valid = 1'b0;
         end
       end
@@ -222,7 +222,6 @@ module tb_route;
       end
       default: begin
         j.g.kind = op_kind_e'($urandom_range(1, 8));
-        j.g.src = SRC_REPORT;
       end
     endcase
     return j;

@@ -1,0 +1,330 @@
+// Lookup arbiter and join against a model of its joined output
+module tb_lookup;
+  import qlb_pkg::*;
+
+  logic clk = 1'b0;
+  logic rst = 1'b1;
+  always #5 clk = ~clk;
+
+  logic [NUM_PORTS-1:0] desc_valid, desc_ready;
+  desc_t                desc [NUM_PORTS];
+  logic                 report_op_valid, report_op_ready;
+  report_op_t           report_op;
+  logic                 followup_valid, followup_ready;
+  followup_t            followup;
+  logic                 followup_reserve;
+  logic                 scan_valid, scan_ready;
+  loc_t                 scan_loc;
+  logic                 table_req_valid, table_resp_valid;
+  table_req_t           table_req;
+  table_resp_t          table_resp;
+  logic                 aes_req_ready, aes_req_valid, aes_resp_valid;
+  logic [2:0]           aes_req_codepoint;
+  logic [127:0]         aes_req_ct;
+  aes_resp_t            aes_resp;
+  logic                 joined_valid, joined_ready;
+  joined_t              joined;
+  logic                 obs_grant_valid;
+  grant_t               obs_grant;
+
+  qlb_lookup dut (
+    .clk, .rst, .desc_valid, .desc_ready, .desc, .report_op_valid, .report_op_ready, .report_op,
+    .followup_valid, .followup_ready, .followup, .followup_space(1'b1), .followup_reserve,
+    .scan_valid, .scan_ready, .scan_loc, .table_ready(1'b1), .table_req_ready(1'b1),
+    .table_req_valid, .table_req, .table_resp_valid, .table_resp, .aes_req_ready, .aes_req_valid,
+    .aes_req_codepoint, .aes_req_ct, .aes_resp_valid, .aes_resp, .joined_valid, .joined_ready,
+    .joined, .obs_grant_valid, .obs_grant
+  );
+
+  int passed = 0;
+  int failed = 0;
+
+  task automatic check(input bit ok, input string what);
+    if (ok) passed++;
+    else begin
+      failed++;
+      if (failed <= 10) $display("FAIL %s", what);
+    end
+  endtask
+
+  // random sources
+  function automatic desc_t random_desc();
+    desc_t d;
+    d.port     = 3'($urandom_range(0, 5));
+    d.handle   = 9'($urandom);
+    d.length   = 11'($urandom);
+    d.cls      = class_e'($urandom_range(0, 6));
+    d.reason   = drop_e'($urandom_range(0, 17));
+    d.dcid     = {8'($urandom), $urandom, $urandom, $urandom, $urandom};
+    d.dcid_len = $urandom_range(0, 1) == 1 ? 5'd17 : 5'($urandom_range(0, 20));
+    d.fp       = {$urandom, $urandom};
+    d.dst_mac  = {16'($urandom), $urandom};
+    return d;
+  endfunction
+
+  function automatic report_op_t random_report();
+    report_op_t r;
+    op_kind_e   kinds [4] = '{OP_ISSUE_NEW, OP_SIBLING_FIND, OP_RETIRE_FIND, OP_ACTIVE_PATH};
+    r.kind    = kinds[$urandom_range(0, 3)];
+    r.tagid   = 4'($urandom);
+    r.slot    = 8'($urandom);
+    r.cid     = {8'($urandom), $urandom, $urandom, $urandom, $urandom};
+    r.sibling = {8'($urandom), $urandom, $urandom, $urandom, $urandom};
+    r.fp      = {$urandom, $urandom};
+    r.ptr     = 15'($urandom);
+    return r;
+  endfunction
+
+  function automatic followup_t random_followup();
+    followup_t f;
+    f.kind     = $urandom_range(0, 1) == 1 ? OP_SIBLING_ADD : OP_RETIRE_DEL;
+    f.tagid    = 4'($urandom);
+    f.slot     = 8'($urandom);
+    f.cid      = {$urandom, $urandom, $urandom, $urandom};
+    f.loc      = loc_t'($urandom);
+    f.expected = entry_t'({$urandom, 4'($urandom)});
+    f.ptr      = 15'($urandom);
+    return f;
+  endfunction
+
+  // Each source keeps its offer until it is taken, as the real ones do.
+  int source_rate = 3;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      desc_valid      <= '0;
+      report_op_valid <= 1'b0;
+      followup_valid  <= 1'b0;
+      scan_valid      <= 1'b0;
+    end else begin
+      for (int p = 0; p < NUM_PORTS; p++)
+        if (!desc_valid[p] || desc_ready[p]) begin
+          desc_valid[p] <= $urandom_range(0, 9) < source_rate;
+          desc[p]       <= random_desc();
+        end
+      if (!report_op_valid || report_op_ready) begin
+        report_op_valid <= $urandom_range(0, 9) < source_rate;
+        report_op       <= random_report();
+      end
+      if (!followup_valid || followup_ready) begin
+        followup_valid <= $urandom_range(0, 19) < source_rate;
+        followup       <= random_followup();
+      end
+      if (!scan_valid || scan_ready) begin
+        scan_valid <= $urandom_range(0, 19) < source_rate;
+        scan_loc   <= loc_t'($urandom);
+      end
+    end
+  end
+
+  // table: a fixed function of the request, five cycles later, in order
+  function automatic table_resp_t table_answer(input table_req_t q);
+    table_resp_t t;
+    t.hit   = table_hit_e'(q.key[1:0] == 2'd3 ? 2'd0 : q.key[1:0]);
+    t.loc   = q.loc ^ loc_t'(q.key[14:0]);
+    t.entry = '{valid: q.key[20], aliased: q.key[21], tag: tag_of(q.key), ptr: q.ptr ^ q.expected.ptr};
+    t.write = table_write_e'(q.op);
+    return t;
+  endfunction
+
+  table_resp_t table_line [5];
+  logic [4:0]  table_line_valid;
+
+  always @(posedge clk) begin
+    if (rst) table_line_valid <= '0;
+    else     table_line_valid <= {table_line_valid[3:0], table_req_valid};
+    table_line[0] <= table_answer(table_req);
+    for (int i = 1; i < 5; i++) table_line[i] <= table_line[i-1];
+  end
+
+  assign table_resp_valid = table_line_valid[4];
+  assign table_resp       = table_line[4];
+
+  // decryptors: in order, after 12 to 30 cycles, never two answers in a cycle
+  function automatic aes_resp_t aes_answer(input logic [2:0] codepoint, input logic [127:0] ct);
+    aes_resp_t a;
+    a.valid   = ct[5] ^ codepoint[0];
+    a.pt      = ct ^ {4{32'h5a5a_c3c3}};
+    a.sid_len = 4'($urandom_range(1, 12));
+    return a;
+  endfunction
+
+  aes_resp_t aes_pending [$];
+  int        aes_due [$];
+  int        cycle = 0;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    aes_resp_valid <= 1'b0;
+    if (rst) begin
+      aes_pending.delete();
+      aes_due.delete();
+      aes_req_ready <= 1'b0;
+    end else begin
+      aes_req_ready <= $urandom_range(0, 3) != 0;
+      if (aes_req_valid) begin
+        int last;
+        last = aes_due.size() == 0 ? cycle : aes_due[$];
+        aes_pending.push_back(aes_answer(aes_req_codepoint, aes_req_ct));
+        aes_due.push_back((last > cycle ? last : cycle) + $urandom_range(12, 30));
+      end
+      if (aes_due.size() != 0 && aes_due[0] <= cycle) begin
+        aes_resp_valid <= 1'b1;
+        aes_resp       <= aes_pending.pop_front();
+        void'(aes_due.pop_front());
+      end
+    end
+  end
+
+  // grant: the operation taken in the cycle before, with the fields of other kinds zero
+  grant_t want_grant;
+  bit     took;
+
+  always @(posedge clk) begin
+    grant_t g;
+    bit     any;
+    g   = '0;
+    any = 0;
+    if (!rst && followup_valid && followup_ready) begin
+      g.src  = SRC_FOLLOWUP;
+      g.kind = followup.kind;
+      g.rpt  = '{tagid: followup.tagid, slot: followup.slot, ptr: followup.ptr};
+      g.key  = {8'h00, followup.cid};
+      g.cid  = followup.cid;
+      g.loc  = followup.loc;
+      g.expected = followup.expected;
+      any = 1;
+    end
+    for (int p = 0; p < NUM_PORTS; p++)
+      if (!rst && desc_valid[p] && desc_ready[p]) begin
+        check(!any, "one source taken a cycle");
+        g.src      = SRC_PARSER;
+        g.kind     = OP_FRAME;
+        g.desc     = '{port: desc[p].port, handle: desc[p].handle, length: desc[p].length, cls: desc[p].cls,
+                       reason: desc[p].reason, dst_mac: desc[p].dst_mac};
+        g.key      = desc[p].dcid;
+        g.dcid_len = desc[p].dcid_len;
+        g.fp       = desc[p].fp;
+        g.need_aes = desc[p].cls inside {CLS_SHORT, CLS_HANDSHAKE, CLS_INITIAL, CLS_ZERO_RTT}
+                     && desc[p].dcid_len == 5'd17;
+        any = 1;
+      end
+    if (!rst && report_op_valid && report_op_ready) begin
+      check(!any, "one source taken a cycle");
+      g.src  = SRC_REPORT;
+      g.kind = report_op.kind;
+      g.rpt  = '{tagid: report_op.tagid, slot: report_op.slot, ptr: report_op.ptr};
+      g.key  = {8'h00, report_op.kind == OP_SIBLING_FIND ? report_op.sibling[127:0] : report_op.cid[127:0]};
+      g.cid  = report_op.cid[127:0];
+      g.fp   = report_op.fp;
+      any = 1;
+    end
+    if (!rst && scan_valid && scan_ready) begin
+      check(!any, "one source taken a cycle");
+      g.src  = SRC_SCANNER;
+      g.kind = OP_SCAN;
+      g.loc  = scan_loc;
+      any = 1;
+    end
+    if (!rst && obs_grant_valid)
+      check(took && obs_grant == want_grant, $sformatf("grant %h, want %h", obs_grant, want_grant));
+    else if (!rst)
+      check(!took, "grant follows the cycle its source is taken");
+    took       <= any;
+    want_grant <= g;
+  end
+
+  // model: every grant with its table answer, decryptor answers matched in order
+  joined_t   want [$];
+  int        aes_index [$];
+  aes_resp_t aes_seen [$];
+  int        grants = 0;
+
+  always @(posedge clk) begin
+    if (!rst && obs_grant_valid) begin
+      joined_t j;
+      j.g = '{kind: obs_grant.kind, desc: obs_grant.desc, rpt: obs_grant.rpt, key: obs_grant.key,
+              dcid_len: obs_grant.dcid_len, cid: obs_grant.cid, fp: obs_grant.fp, loc: obs_grant.loc};
+      j.t = table_answer(table_req);
+      j.a = '0;
+      check(table_req_valid, "table request with every grant");
+      check(aes_req_valid == obs_grant.need_aes, "decryption request with a grant that needs one");
+      if (obs_grant.need_aes) aes_index.push_back(want.size() + grants);
+      want.push_back(j);
+    end
+    if (!rst && aes_resp_valid) aes_seen.push_back(aes_resp);
+  end
+
+  // join output: held for long stretches so that the FIFO fills
+  int taken = 0;
+  int full_cycles = 0;
+  int stall_left = 0;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      joined_ready <= 1'b0;
+      stall_left   <= 0;
+    end else begin
+      if (stall_left > 0) begin
+        stall_left   <= stall_left - 1;
+        joined_ready <= 1'b0;
+      end else if ($urandom_range(0, 199) == 0) begin
+        stall_left   <= $urandom_range(20, 200);
+        joined_ready <= 1'b0;
+      end else begin
+        joined_ready <= $urandom_range(0, 3) == 0;
+      end
+      if (dut.in_flight == 5'(16)) full_cycles++;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst && joined_valid && joined_ready) begin
+      joined_t w;
+      if (want.size() == 0) begin
+        check(0, "joined output with no grant outstanding");
+      end else begin
+        w = want.pop_front();
+        if (aes_index.size() != 0 && aes_index[0] == grants) begin
+          aes_resp_t a;
+          void'(aes_index.pop_front());
+          if (aes_seen.size() == 0) begin
+            check(0, $sformatf("operation %0d joined before its decryption", taken));
+          end else begin
+            a = aes_seen.pop_front();
+            w.a = '{valid: a.valid, sid: a.pt[127:32], sid_len: a.sid_len};
+          end
+        end
+        if (!w.a.valid && w.a.sid_len == '0) w.a.sid = joined.a.sid;
+        check(joined == w, $sformatf("operation %0d: joined %h, want %h", taken, joined, w));
+        grants++;
+        taken++;
+      end
+    end
+  end
+
+  initial begin
+    int limit;
+    repeat (5) @(posedge clk);
+    rst <= 1'b0;
+
+    // load changes every few thousand cycles, then everything drains
+    for (int phase = 0; phase < 12; phase++) begin
+      source_rate = (phase * 5) % 4;
+      repeat (4000) @(posedge clk);
+    end
+    source_rate = 0;
+    limit = 0;
+    while ((want.size() != 0 || dut.in_flight != '0) && limit < 20000) begin
+      @(posedge clk);
+      limit++;
+    end
+
+    check(taken > 3000, $sformatf("%0d operations joined", taken));
+    check(want.size() == 0, $sformatf("%0d grants never joined", want.size()));
+    check(full_cycles > 100, $sformatf("join FIFO full for %0d cycles", full_cycles));
+    $display("%0d operations joined, FIFO full for %0d cycles", taken, full_cycles);
+    $display("%0d passed, %0d failed", passed, failed);
+    $finish;
+  end
+endmodule
