@@ -96,7 +96,11 @@ module qlb_record_core
     logic [71:0]         key;
     logic [PTR_W-1:0]    ptr;
     logic [LOC_W-1:0]    loc;
-    entry_t              entry;
+    // The entry's pointer is ptr itself for the kinds that pass the entry on
+    // (RETIRE_FIND and SCAN), so the queue does not keep it twice.
+    logic                entry_valid;
+    logic                entry_aliased;
+    logic [TAG_W-1:0]    entry_tag;
     table_write_e        twrite;
     logic                read_rec;
     logic                read_loc;
@@ -150,7 +154,9 @@ module qlb_record_core
     o.cid      = r.j.g.cid;
     o.key      = r.j.g.key;
     o.fp       = r.j.g.fp;
-    o.entry    = r.j.t.entry;
+    o.entry_valid   = r.j.t.entry.valid;
+    o.entry_aliased = r.j.t.entry.aliased;
+    o.entry_tag     = r.j.t.entry.tag;
     o.twrite   = r.j.t.write;
     o.loc      = r.j.t.loc;
     o.ptr      = r.j.t.entry.ptr;
@@ -251,7 +257,8 @@ module qlb_record_core
   // port slots
   logic [1:0]             slot_state [NUM_PORTS];
   logic [PTR_W-1:0]       slot_index [NUM_PORTS];
-  logic [REC_W-1:0]       slot_value [8];
+  logic [REC_W-1:0]       slot_value [16];
+  logic [NUM_PORTS-1:0]   slot_bank;
   logic [5:0]             slot_mask  [NUM_PORTS];
   logic [NUM_PORTS-1:0]   slot_anc   [NUM_PORTS];
   logic [NUM_PORTS-1:0]   slot_good;
@@ -349,13 +356,20 @@ module qlb_record_core
   // reached the command port after an operation's reads and before its
   // sample: at most QUEUE_DEPTH - 1 decisions ahead of it, one entry each, and
   // one held frame update per port, 13 in all.
-  logic [RING_DEPTH-1:0] ring_rec_valid;
-  logic [RING_DEPTH-1:0] ring_loc_valid;
-  logic [PTR_W-1:0]      ring_rec_index [RING_DEPTH];
-  logic [LOC_W-1:0]      ring_loc_index [RING_DEPTH];
-  logic [REC_W-1:0]      ring_rec_mem   [RING_DEPTH];
-  logic [71:0]           ring_loc_mem   [RING_DEPTH];
-  logic [RING_AW-1:0]    ring_wr;
+  //
+  // Key words have a ring of their own with the same rules. Only decisions
+  // write them, so QUEUE_DEPTH - 1 live entries are enough.
+  localparam int LOC_RING_DEPTH = QUEUE_DEPTH;
+
+  logic [RING_DEPTH-1:0]     ring_rec_valid;
+  logic [PTR_W-1:0]          ring_rec_index [RING_DEPTH];
+  logic [REC_W-1:0]          ring_rec_mem   [RING_DEPTH];
+  logic [RING_AW-1:0]        ring_wr;
+  logic [LOC_RING_DEPTH-1:0] ring_loc_valid;
+  logic [LOC_W-1:0]          ring_loc_index [LOC_RING_DEPTH];
+  (* ram_style = "block", no_rw_check *)
+  logic [71:0]               ring_loc_mem   [LOC_RING_DEPTH];
+  logic [QUEUE_AW-1:0]       loc_wr;
 
   logic                  ring_put;
   logic                  ring_put_rec, ring_put_loc;
@@ -366,20 +380,27 @@ module qlb_record_core
 
   always_ff @(posedge clk) begin
     ring_rec_index[ring_wr] <= ring_put_rec_index;
-    ring_loc_index[ring_wr] <= ring_put_loc_index;
     ring_rec_mem[ring_wr]   <= ring_put_rec_value;
-    ring_loc_mem[ring_wr]   <= ring_put_loc_value;
+    ring_loc_index[loc_wr]  <= ring_put_loc_index;
+  end
+
+  always_ff @(posedge clk) begin
+    ring_loc_mem[loc_wr] <= ring_put_loc_value;
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       ring_rec_valid <= '0;
-      ring_loc_valid <= '0;
       ring_wr        <= '0;
+      ring_loc_valid <= '0;
+      loc_wr         <= '0;
     end else begin
       ring_rec_valid[ring_wr] <= ring_put_rec;
-      ring_loc_valid[ring_wr] <= ring_put_loc;
       if (ring_put) ring_wr <= ring_wr + 1'b1;
+      if (ring_put && ring_put_loc) begin
+        ring_loc_valid[loc_wr] <= 1'b1;
+        loc_wr                 <= loc_wr + 1'b1;
+      end
     end
   end
 
@@ -438,11 +459,13 @@ module qlb_record_core
   assign writer_block = dstate == D_SAMPLE || dstate == D_MERGE;
 
   // look-up, registered in the sample cycle
-  logic [RING_DEPTH-1:0] rec_match, loc_match;
+  logic [RING_DEPTH-1:0] rec_match;
+  logic [RING_DEPTH-1:0] loc_match;
   logic [NUM_PORTS-1:0]  slot_match;
   logic [NUM_PORTS-1:0]  slot_newest;
   logic                  rec_hit_ring, loc_hit_ring;
-  logic [RING_AW-1:0]    rec_pick, loc_pick;
+  logic [RING_AW-1:0]    rec_pick;
+  logic [QUEUE_AW-1:0]   loc_pick;
   logic [5:0]            anc_mask_now;
 
   // Newest match: the highest index below the write pointer, else the highest
@@ -478,7 +501,10 @@ module qlb_record_core
   always_comb begin
     for (int i = 0; i < RING_DEPTH; i++) begin
       rec_match[i] = ring_rec_valid[i] && i != int'(ring_wr) && ring_rec_index[i] == op.ptr;
-      loc_match[i] = ring_loc_valid[i] && i != int'(ring_wr) && ring_loc_index[i] == op.loc;
+    end
+    loc_match = '0;
+    for (int i = 0; i < LOC_RING_DEPTH; i++) begin
+      loc_match[i] = ring_loc_valid[i] && i != int'(loc_wr) && ring_loc_index[i] == op.loc;
     end
     for (int p = 0; p < NUM_PORTS; p++) begin
       slot_match[p] = op.uses_rec && slot_state[p] != SLOT_EMPTY && slot_index[p] == op.ptr;
@@ -494,6 +520,7 @@ module qlb_record_core
   end
 
   logic [2:0]           look_slot_port;
+  logic                 look_slot_bank;
   logic                 look_slot_hit;
   logic [NUM_PORTS-1:0] look_anc;
   logic [5:0]           look_anc_mask;
@@ -501,7 +528,7 @@ module qlb_record_core
   logic [2:0]           newest_port;
 
   assign rec_newest = newest(rec_match, ring_wr);
-  assign loc_newest = newest(loc_match, ring_wr);
+  assign loc_newest = newest(loc_match, RING_AW'(loc_wr));
 
   always_comb begin
     newest_port = '0;
@@ -513,36 +540,63 @@ module qlb_record_core
   always_ff @(posedge clk) begin
     if (dstate == D_SAMPLE) begin
       look_slot_port <= newest_port;
+      look_slot_bank <= slot_bank[newest_port];
       look_slot_hit  <= |slot_match;
       look_anc       <= slot_match;
       look_anc_mask  <= anc_mask_now;
       rec_hit_ring   <= rec_newest[RING_AW];
       rec_pick       <= rec_newest[RING_AW-1:0];
       loc_hit_ring   <= loc_newest[RING_AW];
-      loc_pick       <= loc_newest[RING_AW-1:0];
+      loc_pick       <= loc_newest[QUEUE_AW-1:0];
     end
   end
 
-  // Slot values sit in LUT RAM with one read port. The merge reads it while
-  // the writer is blocked, and the slot writer at any other time.
+  // Every record value that the decision writes goes into one LUT RAM as the
+  // decide cycle ends. A frame's update takes the spare entry of its port
+  // ({port, bank}, the one that the port's slot does not use) and becomes
+  // the slot by flipping the bank at the frame's exit. Any other write takes
+  // entry 15. The RAM has one read port. The merge reads it while the writer
+  // is blocked, the direct write in its emit cycles and the slot writer at
+  // any other time, so the command data needs no choice of its own.
+  localparam logic [3:0] DIRECT_ENTRY = 4'd15;
+
+  logic [3:0]       slot_read_entry;
   logic [REC_W-1:0] slot_read_value;
 
-  assign slot_read_value = slot_value[writer_block ? look_slot_port : slot_push_port];
+  always_comb begin
+    if (writer_block)   slot_read_entry = {look_slot_port, look_slot_bank};
+    else if (want_emit) slot_read_entry = DIRECT_ENTRY;
+    else                slot_read_entry = {slot_push_port, slot_bank[slot_push_port]};
+  end
+
+  assign slot_read_value = slot_value[slot_read_entry];
+
+  // The key ring's words sit in block RAM, read at the newest match as the
+  // merge ends, and the prepare cycle compares them. That ring moves only
+  // with the emit cycles' own writes and a match is never the entry under
+  // its pointer, so the read needs no bypass.
+  logic [71:0] ring_loc_read;
+
+  always_ff @(posedge clk) begin
+    ring_loc_read <= ring_loc_mem[loc_pick];
+  end
 
   // merge: slot, then ring, then SRAM
   record_t     cur_rec;
-  logic [71:0] cur_key;
 
   always_ff @(posedge clk) begin
     if (dstate == D_MERGE) begin
       if (look_slot_hit)     cur_rec <= slot_read_value;
       else if (rec_hit_ring) cur_rec <= ring_rec_mem[rec_pick];
       else                   cur_rec <= record_of(rec_read);
-      cur_key <= loc_hit_ring ? ring_loc_mem[loc_pick] : loc_read;
     end
   end
 
   // decision
+  entry_t op_entry;
+
+  assign op_entry = {op.entry_valid, op.entry_aliased, op.entry_tag, op.ptr};
+
   typedef struct packed {
     logic           has_decision;
     decision_t      decision;
@@ -551,7 +605,6 @@ module qlb_record_core
     logic           has_result;
     report_result_t result;
     logic           write_rec;
-    record_t        rec;
     logic [5:0]     mask;
     logic           write_loc;
     logic           release_rec;
@@ -565,6 +618,7 @@ module qlb_record_core
   } verdict_t;
 
   verdict_t verdict, emit;
+  record_t  decided_rec;
 
   // Comparisons of the merged record, registered in the prepare cycle so the
   // decision itself is only a few levels of selection.
@@ -597,7 +651,7 @@ module qlb_record_core
       tokens_left     <= cur_rec.w5.tokens - TOKEN_W'(op.cost);
       tokens_refilled <= cur_rec.w5.tokens >= cfg.refill_cap ? cur_rec.w5.tokens :
                          refilled > {1'b0, cfg.refill_cap} ? cfg.refill_cap : refilled[TOKEN_W-1:0];
-      key_ok          <= cur_key == op.key;
+      key_ok          <= (loc_hit_ring ? ring_loc_read : loc_read) == op.key;
       record_ok       <= cur_rec.w0.valid && cur_rec.w0.slot == op.rpt_slot;
       slot_ok         <= cur_rec.w0.valid && cur_rec.w0.slot == op.slot;
       count_full      <= cur_rec.w0.count == 4'd15;
@@ -724,7 +778,7 @@ module qlb_record_core
           v.has_followup      = 1'b1;
           v.followup.kind     = OP_RETIRE_DEL;
           v.followup.loc      = op.loc;
-          v.followup.expected = op.entry;
+          v.followup.expected = op_entry;
           v.followup.ptr      = op.ptr;
         end else begin
           r.cur           = op.fp;
@@ -772,7 +826,7 @@ module qlb_record_core
             v.followup.slot     = cur_rec.w0.slot;
             v.followup.cid      = '0;
             v.followup.loc      = op.loc;
-            v.followup.expected = op.entry;
+            v.followup.expected = op_entry;
             v.followup.ptr      = op.ptr;
           end else begin
             if (pend_stale) begin
@@ -802,7 +856,7 @@ module qlb_record_core
         v.mask[0]  = 1'b0;
       end
     end
-    v.rec = r;
+    decided_rec = r;
     verdict = v;
   end
 
@@ -824,7 +878,7 @@ module qlb_record_core
   // its mask picks.
   record_t          write_value;
 
-  assign write_value     = want_emit ? emit.rec : record_t'(slot_read_value);
+  assign write_value     = record_t'(slot_read_value);
 
   always_comb begin
     cmd.write = want_emit || want_slot;
@@ -852,30 +906,38 @@ module qlb_record_core
   // Follow-up queue. The arbiter pulses followup_reserve with every
   // SIBLING_FIND or RETIRE_FIND grant and grants those, or a scanner entry,
   // only while followup_space is high, so a follow-up always finds room.
+  // The queue sits in block RAM and the head is read at fu_head every cycle.
+  // After a pop the output drops for one cycle while the next head is read,
+  // which keeps the arbiter's handshake off the RAM address.
+  (* ram_style = "block", no_rw_check *)
   logic [$bits(followup_t)-1:0] fu_mem [FOLLOWUP_DEPTH];
   logic [FAW:0]   fu_count;
   logic [FAW-1:0] fu_head, fu_tail;
   logic           fu_push, fu_pop;
+  logic           fu_loaded;
   logic [FAW:0]   reserved;
 
   assign fu_push        = dstate == D_EMIT && emit.has_followup && !done_followup &&
                           fu_count != (FAW+1)'(FOLLOWUP_DEPTH);
-  assign followup_valid = fu_count != '0;
-  assign followup       = fu_mem[fu_head];
+  assign followup_valid = fu_loaded;
   assign fu_pop         = followup_valid && followup_ready;
   assign followup_space = ready && reserved < (FAW+1)'(FOLLOWUP_DEPTH);
 
   always_ff @(posedge clk) begin
     if (fu_push) fu_mem[fu_tail] <= emit.followup;
+    followup <= followup_t'(fu_mem[fu_head]);
   end
 
+  // the head read is good once its entry was written a cycle before
   always_ff @(posedge clk) begin
     if (rst) begin
-      fu_count <= '0;
-      fu_head  <= '0;
-      fu_tail  <= '0;
-      reserved <= '0;
+      fu_count  <= '0;
+      fu_head   <= '0;
+      fu_tail   <= '0;
+      fu_loaded <= 1'b0;
+      reserved  <= '0;
     end else begin
+      fu_loaded <= fu_count != '0 && !fu_pop;
       if (fu_push) fu_tail <= fu_tail + 1'b1;
       if (fu_pop)  fu_head <= fu_head + 1'b1;
       fu_count <= fu_count + (FAW+1)'(fu_push) - (FAW+1)'(fu_pop);
@@ -930,23 +992,16 @@ module qlb_record_core
   logic [CELL_W-1:0]    await_handle [NUM_PORTS];
   // A port can end two or three short frames while its first one still waits
   // in the queue, so frame ends that come before their decision are kept in
-  // a small FIFO per port, in frame order.
+  // a small FIFO per port, in frame order, each in a LUT RAM of its own.
   localparam int KNOWN = 4;
-  logic [CELL_W-1:0]    known_handle [NUM_PORTS*KNOWN];
-  logic                 known_good   [NUM_PORTS*KNOWN];
   logic [2:0]           known_count  [NUM_PORTS];
   logic [1:0]           known_head   [NUM_PORTS];
   logic [NUM_PORTS-1:0] known_valid;
   logic [CELL_W-1:0]    known_first  [NUM_PORTS];
   logic [NUM_PORTS-1:0] known_first_good;
 
-  always_comb begin
-    for (int p = 0; p < NUM_PORTS; p++) begin
-      known_valid[p]      = known_count[p] != '0;
-      known_first[p]      = known_handle[p*KNOWN + int'(known_head[p])];
-      known_first_good[p] = known_good[p*KNOWN + int'(known_head[p])];
-    end
-  end
+  logic [NUM_PORTS-1:0] known_push, known_pop;
+  logic [1:0]           known_tail   [NUM_PORTS];
   logic                 fe_hold;
 
   assign fe_hold = writer_block;
@@ -961,6 +1016,15 @@ module qlb_record_core
     assign arriving        = frame_end[p];
     assign fe_in_handle[p] = arriving.handle;
     assign fe_in_good[p]   = arriving.good;
+
+    (* ram_style = "distributed" *)
+    logic [CELL_W:0] known_mem [KNOWN];
+
+    always_ff @(posedge clk) begin
+      if (known_push[p]) known_mem[known_tail[p]] <= {fe_handle[p], fe_good[p]};
+    end
+
+    assign {known_first[p], known_first_good[p]} = known_mem[known_head[p]];
   end
 
   // The frame being emitted learns its FCS from the stored frame ends. The
@@ -996,6 +1060,19 @@ module qlb_record_core
     end
   end
 
+  // At its exit a frame takes the oldest stored end, its own or a stale one.
+  // Any other end that finds no frame waiting is stored.
+  always_comb begin
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      known_valid[p] = known_count[p] != '0;
+      known_pop[p]   = exit_frame && op.port == 3'(p) && known_valid[p];
+      known_push[p]  = !(exit_frame && op.port == 3'(p)) && fe_valid[p] && !fe_hold &&
+                       !(await_valid[p] && await_handle[p] == fe_handle[p]) &&
+                       known_count[p] != 3'(KNOWN);
+      known_tail[p]  = known_head[p] + known_count[p][1:0];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       fe_valid    <= '0;
@@ -1008,12 +1085,7 @@ module qlb_record_core
     end else begin
       for (int p = 0; p < NUM_PORTS; p++) begin
         logic fe_now;
-        logic known_push;
-        logic known_pop;
-        logic [1:0] known_tail;
-        fe_now     = fe_valid[p] && !fe_hold;
-        known_push = 1'b0;
-        known_pop  = 1'b0;
+        fe_now = fe_valid[p] && !fe_hold;
 
         // vacated slots leave every ancestor set
         for (int q = 0; q < NUM_PORTS; q++) begin
@@ -1022,8 +1094,6 @@ module qlb_record_core
         if (vacate[p]) slot_state[p] <= SLOT_EMPTY;
 
         if (exit_frame && op.port == 3'(p)) begin
-          // the oldest stored frame end is this frame's, or a stale one
-          known_pop = known_valid[p];
           if (!exit_known) begin
             await_valid[p]  <= 1'b1;
             await_handle[p] <= op.handle;
@@ -1038,19 +1108,11 @@ module qlb_record_core
           if (await_valid[p] && await_handle[p] == fe_handle[p]) begin
             await_valid[p] <= 1'b0;
             if (slot_state[p] == SLOT_PENDING && fe_good[p] && !vacate[p]) slot_state[p] <= SLOT_GOOD;
-          end else begin
-            known_push = 1'b1;
           end
         end
 
-        known_push = known_push && (known_count[p] != 3'(KNOWN) || known_pop);
-        known_tail = known_head[p] + known_count[p][1:0];
-        if (known_push) begin
-          known_handle[p*KNOWN + int'(known_tail)] <= fe_handle[p];
-          known_good[p*KNOWN + int'(known_tail)]   <= fe_good[p];
-        end
-        if (known_pop) known_head[p] <= known_head[p] + 2'd1;
-        known_count[p] <= known_count[p] + 3'(known_push) - 3'(known_pop);
+        if (known_pop[p]) known_head[p] <= known_head[p] + 2'd1;
+        known_count[p] <= known_count[p] + 3'(known_push[p]) - 3'(known_pop[p]);
 
         if (frame_end_valid[p]) begin
           fe_valid[p]  <= 1'b1;
@@ -1064,7 +1126,17 @@ module qlb_record_core
   end
 
   always_ff @(posedge clk) begin
-    if (exit_frame && emit.write_rec && (!exit_known || exit_good)) slot_value[op.port] <= emit.rec;
+    if (dstate == D_DECIDE && verdict.write_rec) begin
+      slot_value[op.kind == OP_FRAME ? {op.port, !slot_bank[op.port]} : DIRECT_ENTRY] <= decided_rec;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slot_bank <= '0;
+    end else if (exit_frame && emit.write_rec && (!exit_known || exit_good)) begin
+      slot_bank[op.port] <= !slot_bank[op.port];
+    end
   end
 
   // decision sequence

@@ -26,6 +26,7 @@ rest="rtl/record/qlb_record.sv tb/models/zbt_sram.sv tb/tb_sram_link.sv tests/un
 faults=(
   "reads_pass_due_write" 's/credit_ok \&\& !(|slot_good) \&\&/credit_ok \&\&/'
   "frame_end_no_hold"    's/assign fe_hold = writer_block;/assign fe_hold = 1'"'"'b0;/'
+  "update_over_slot"     's/{op.port, !slot_bank\[op.port\]}/{op.port, slot_bank[op.port]}/'
 )
 
 # A fault counts as caught only when the testbench ends with its summary line

@@ -144,3 +144,50 @@ decision.
 
 The operation rate was not measured. The seed runs used the plain command
 with `--seed` only.
+
+## Fewer logic cells
+
+The record manager's LUT RAMs took about 1,100 logic cells, because nextpnr
+counts a DPR16X4 as six (four RAM LUTs and the two of the RAMW slice that its
+write port blocks). Five changes cut them:
+
+1. The queue keeps a RETIRE_FIND or SCAN entry without its pointer, which is
+   always the operation's own, and rebuilds `expected` from `op.ptr`; an entry
+   goes from 447 to 432 bits and the queue from 13 EBRs to 12.
+2. The follow-up FIFO moves to EBRs (6), read every cycle at its head, with a
+   registered valid. A follow-up reaches the arbiter one cycle later, with a
+   one-cycle gap after each pop.
+3. Every decided record value goes into the slot RAM when the decide cycle
+   ends, two entries a port and one for other writes, so the 201-bit `emit`
+   record and the choice in front of the command data and the ring go.
+4. Frame ends that arrive before their decision (`known_*`) move from
+   flip-flops into a small LUT RAM a port (about 300 LUT4 saved).
+5. Key words get a ring of their own, 8 entries in EBRs, read at the
+   registered pick when the merge ends. Only decisions write key words, so
+   seven live entries cover the bound.
+
+`make units`, local to `qlb_record_core`, with logic cells counted as LUT4 +
+2 x CCU2C + 6 x DPR16X4:
+
+| Run | LUT4 | CCU2C | DPR16X4 | FF | EBR | logic cells |
+|---|---|---|---|---|---|---|
+| before (b000266) | 3,620 | 151 | 182 | 2,865 | 13 | 5,014 |
+| after | 3,043 | 151 | 129 | 2,213 | 20 | 4,119 |
+
+The recipe above with `--seed 1` and `--seed 2`:
+
+| Run | seed 1 | seed 2 | limiting path |
+|---|---|---|---|
+| before | 119.01 MHz | 108.11 MHz | free-pool bitmap EBR to its write data; `slot_push_port` to `slot_state` |
+| after | 114.51 MHz | 109.78 MHz | key-ring EBR output (4.26 ns) to `key_ok`, 8.7 and 9.1 ns |
+
+Reading the key ring one cycle earlier, from the combinational pick, gave
+98.8 MHz on seed 1, so the read waits for the registered pick. The record
+testbench passes (69,712 checks) with a third planted fault in
+`tests/unit/record/faults.sh` (a frame's update written over its port's live
+slot value, 2,164 checks failed), and so do the top-level CI cases. A fault
+that shows the follow-up before its RAM read is ready hung the record
+testbench instead of failing it within 7 minutes, so it was not added. The
+operation rate with the extra follow-up cycle was not measured, and the
+follow-up now comes straight from an EBR output (about 4.3 ns) into the
+arbiter's grant logic, a path only a routed full-size run times.
