@@ -6,12 +6,12 @@
 // its last quarter is in. A decision links its frame onto an output list, or
 // onto the drop list of its input, and one queue manager serializes every
 // link and pop. An output reads a cell once the following cell or the frame
-// end is known (cut-through), a quarter at a time, rewrites the MACs of the
-// first cell and frees each cell with its last read. The drop walker frees
-// dropped frames once their frame end is in. Steering also counts what it
-// forwards. Each output reports every frame it finishes, sent or aborted, and
-// a forwarded frame that ends bad counts its end reason once, at its link or
-// at its end, whichever comes later.
+// end is known (cut-through), a quarter at a time, and frees each cell with
+// its last read. The shared read path rewrites the MACs in the first quarter
+// of a frame. The drop walker frees dropped frames once their frame end is
+// in. Steering also counts what it forwards. Each output reports every frame
+// it finishes, sent or aborted, and a forwarded frame that ends bad counts its
+// end reason once, at its link or at its end, whichever comes later.
 module qlb_steer
   import qlb_pkg::*;
 (
@@ -66,9 +66,10 @@ module qlb_steer
     logic [47:0]       mac;
   } meta_t;
 
-  // A frame end carries its cell count, worked out before it is stored, and
-  // its length with the FCS, which is what the TX byte counter takes. A good
-  // frame was received whole, so that is its data length plus 4.
+  // A frame end carries its cell count, worked out on the end bus from the
+  // bytes written, and its length with the FCS, which is what the TX byte
+  // counter takes. A good frame was received whole, so that is its data
+  // length plus 4.
   typedef struct packed {
     logic              good;
     drop_e             reason;
@@ -77,21 +78,19 @@ module qlb_steer
   } end_t;
 
   function automatic logic [5:0] cells_of(input logic [LEN_W-1:0] length);
-    return length == '0 ? 6'd1 : 6'((12'(length) + 12'd63) >> 6);
+    return 6'(length[LEN_W-1:6]) + 6'(length[5:0] != '0 || length[LEN_W-1:6] == '0);
   endfunction
 
-  // first request after the last grant
-  function automatic logic [2:0] round_robin(input logic [6:0] request, input logic [2:0] last,
-                                             input int count);
+  // first request after the last grant, wrapping at 7
+  // The lowest request above the last grant wins, else the lowest request,
+  // else the last grant stays.
+  function automatic logic [2:0] round_robin(input logic [6:0] request, input logic [2:0] last);
     logic [2:0] pick;
-    logic [3:0] sum;
-    logic [2:0] index;
     pick = last;
-    for (int i = count; i >= 1; i--) begin
-      sum   = {1'b0, last} + 4'(i);
-      index = sum >= 4'(count) ? 3'(sum - 4'(count)) : 3'(sum);
-      if (request[index]) pick = index;
-    end
+    for (int i = 6; i >= 0; i--)
+      if (request[i]) pick = 3'(i);
+    for (int i = 6; i >= 0; i--)
+      if (request[i] && 3'(i) > last) pick = 3'(i);
     return pick;
   endfunction
 
@@ -172,7 +171,7 @@ module qlb_steer
     for (int w = 0; w < WRITERS; w++) cw_cell[w] = ahead[w];
   end
 
-  assign write_next = round_robin(write_eligible, write_last, WRITERS);
+  assign write_next = round_robin(write_eligible, write_last);
 
   assign free_pop  = write_done && fresh_next[CELL_W];
   assign free_load = free_stored != '0 && (!free_head_valid || free_pop);
@@ -219,6 +218,7 @@ module qlb_steer
   logic [5:0]          end_pending;
   logic [CELL_W-1:0]   end_held_handle [6];
   end_t                end_held [6];
+  logic [LEN_W-1:0]    end_held_written [6];
   logic [2:0]          end_sel;
   logic [5:0]          end_first;
   logic [5:0]          end_match;
@@ -247,6 +247,7 @@ module qlb_steer
     end_bus_port   <= end_sel;
     end_bus_handle <= end_held_handle[end_sel];
     end_bus_data   <= end_held[end_sel];
+    end_bus_data.cells <= cells_of(end_held_written[end_sel]);
   end
 
   always_ff @(posedge clk) begin
@@ -262,8 +263,8 @@ module qlb_steer
       if (frame_end_valid[p]) begin
         end_held_handle[p] <= frame_end[p].handle;
         end_held[p]        <= '{good: frame_end[p].good, reason: frame_end[p].reason,
-                                length: frame_end[p].rx_length,
-                                cells: cells_of(frame_end[p].length)};
+                                length: frame_end[p].rx_length, cells: '0};
+        end_held_written[p] <= frame_end[p].length;
       end
     end
   end
@@ -341,7 +342,7 @@ module qlb_steer
     if (qm_state == QM_POP || qm_state == QM_RESPOND) pop_serving[qm_target] = 1'b1;
     if (qm_state == QM_IDLE && pop_valid) pop_serving[pop_sel] = 1'b1;
     pop_candidates = pop_request & ~pop_serving;
-    pop_pick       = round_robin(pop_candidates, pop_last, 7);
+    pop_pick       = round_robin(pop_candidates, pop_last);
     pop_pick_list  = pop_pick == 3'(WALKER) ? walker_list : {1'b0, pop_pick};
     pick_head      = pop_pick == 3'(WALKER) ? walker_head : head[{1'b0, pop_pick}];
   end
@@ -571,12 +572,19 @@ module qlb_steer
   logic                read_done_free;
   logic [PART_W-1:0]   cell_read;
   logic [CELL_W-1:0]   read_next;
+  logic [6:0]          read_rewrite;
+  logic                read_issue_rewrite;
+  logic [2:0]          read_issue_sel;
+  logic                read_done_rewrite;
+  logic [2:0]          read_done_sel;
+  logic [47:0]         read_port_mac;
+  logic [127:0]        read_data;
 
   assign read_next = cell_read[PART_W-1 -: CELL_W];
 
   always_comb begin
     read_any   = |read_request;
-    read_sel   = round_robin(read_request, read_last, 7);
+    read_sel   = round_robin(read_request, read_last);
     read_grant = read_any ? 7'(1) << read_sel : '0;
     free_push  = read_issue && read_issue_free;
     free_cell  = read_issue_address[CELL_W+1:2];
@@ -586,7 +594,11 @@ module qlb_steer
     if (read_issue) cell_read <= cell_mem[read_issue_address];
     read_issue_address <= read_address[read_sel];
     read_issue_free    <= read_free[read_sel];
+    read_issue_rewrite <= read_rewrite[read_sel];
+    read_issue_sel     <= read_sel;
     read_done_free     <= read_issue_free;
+    read_done_rewrite  <= read_issue_rewrite;
+    read_done_sel      <= read_issue_sel;
     if (rst) begin
       read_last        <= 3'd6;
       read_issue       <= 1'b0;
@@ -597,6 +609,30 @@ module qlb_steer
       read_issue       <= read_any;
       read_issue_owner <= read_grant;
       read_done        <= read_issue_owner;
+    end
+  end
+
+  // MAC rewrite
+  // The first quarter of a forwarded frame gets its destination MAC and the
+  // output's own MAC here, once for all outputs, because only one read
+  // completes a cycle. The destination MAC of each output is kept in LUT RAM
+  // from its pop response until its next pop.
+  logic [47:0]         dest_mac_mem [8];
+  logic [47:0]         read_dest_mac;
+
+  always_ff @(posedge clk) begin
+    if (resp_valid) dest_mac_mem[resp_target] <= resp_meta.mac;
+  end
+
+  always_comb begin
+    read_dest_mac = dest_mac_mem[read_done_sel];
+    read_port_mac = read_done_sel < 3'(NUM_PORTS) ? cfg.port_mac[read_done_sel] : 48'd0;
+    read_data     = cell_read[127:0];
+    if (read_done_rewrite) begin
+      for (int i = 0; i < 6; i++) begin
+        read_data[8*i +: 8]     = read_dest_mac[47 - 8*i -: 8];
+        read_data[8*(i+6) +: 8] = read_port_mac[47 - 8*i -: 8];
+      end
     end
   end
 
@@ -694,6 +730,7 @@ module qlb_steer
   assign read_request[WALKER] = walk_state == W_READ;
   assign read_address[WALKER] = {walk_cell, 2'b11};
   assign read_free[WALKER]    = 1'b1;
+  assign read_rewrite[WALKER] = 1'b0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -733,7 +770,6 @@ module qlb_steer
     logic [CELL_W-1:0]   handle;
     logic [CELL_W-1:0]   cell_ptr;
     logic [PORT_W-1:0]   source;
-    logic [47:0]         mac;
     logic                known;
     /* verilator lint_off UNUSEDSIGNAL */
     end_t                frame;
@@ -742,8 +778,9 @@ module qlb_steer
     logic                started;
     logic                last;
     logic [127:0]        data;        // quarter word[3:2] of the cell
-    logic [4:0]          words;
+    logic [4:0]          word_last;
     logic [1:0]          tail_bytes;
+    logic                closing;
     logic [3:0]          word;
     logic [5:0]          total;
     logic [6:0]          rest;
@@ -761,10 +798,11 @@ module qlb_steer
       rest       = 7'(frame.length - 11'd4 - {count, 6'd0});
       complete   = known ? count < total
                          : source < 3'(WRITERS) && cur_count[source] > count + 6'd1;
-      final_word = last && 5'(word) == words - 5'd1;
+      final_word = last && 5'(word) == word_last;
+      closing    = known && count + 6'd1 == total;
       // The last cell of a frame is freed by the quarter with its last byte.
       cell_done  = state == O_DRAIN_READ || word[3:2] == 2'd3
-                   || (last && rest <= {word[3:2] + 3'd1, 4'd0});
+                   || (last && {1'b0, word[3:2]} >= word_last[4:2]);
       if (state == O_ABORT) tag = FW_ABORT;
       else if (!started) tag = FW_SOF;
       else if (final_word) tag = {2'b01, tail_bytes};
@@ -791,6 +829,7 @@ module qlb_steer
     assign read_request[p] = state == O_READ || state == O_DRAIN_READ;
     assign read_address[p] = {cell_ptr, state == O_DRAIN_READ ? 2'b11 : word[3:2]};
     assign read_free[p]    = cell_done;
+    assign read_rewrite[p] = word == '0 && count == '0 && source != 3'(GEN);
     assign tx_valid[p]     = state == O_EMIT || state == O_ABORT;
     assign tx_data[p]      = {tag, data[32*word[1:0] +: 32]};
 
@@ -804,7 +843,6 @@ module qlb_steer
             handle  <= resp_handle;
             cell_ptr    <= resp_handle;
             source  <= resp_meta.in_port;
-            mac     <= resp_meta.mac;
             count   <= '0;
             started <= 1'b0;
             state   <= O_CHECK;
@@ -813,22 +851,14 @@ module qlb_steer
             if (known && !frame.good) state <= started ? O_ABORT : O_DRAIN;
             else if (complete) state <= O_READ;
             else if (known) state <= O_IDLE;
-            last <= known && count == total - 6'd1;
+            last <= closing;
+            word_last <= !closing ? 5'd15 : rest == '0 ? 5'd0 : 5'(7'(rest - 7'd1) >> 2);
+            tail_bytes <= 2'(rest - 7'd1);
             word <= '0;
           end
           O_READ: if (read_grant[p]) state <= O_LOAD;
           O_LOAD: if (read_done[p]) begin
-            data <= cell_read[127:0];
-            if (word == '0) begin
-              if (count == '0 && source != 3'(GEN)) begin
-                for (int i = 0; i < 6; i++) begin
-                  data[8*i +: 8]       <= mac[47 - 8*i -: 8];
-                  data[8*(i+6) +: 8]   <= cfg.port_mac[p][47 - 8*i -: 8];
-                end
-              end
-              words <= last ? (rest == '0 ? 5'd1 : 5'((rest + 7'd3) >> 2)) : 5'd16;
-              tail_bytes <= 2'(rest - 7'd1);
-            end
+            data <= read_data;
             if (cell_done) begin
               cell_ptr <= read_next;
               count    <= count + 6'd1;
@@ -837,7 +867,7 @@ module qlb_steer
           end
           O_EMIT: if (tx_ready[p]) begin
             started <= 1'b1;
-            if (5'(word) == words - 5'd1) begin
+            if (5'(word) == word_last) begin
               if (!last) state <= O_CHECK;
               else if (!started) state <= O_ABORT;
               else state <= O_IDLE;
@@ -849,7 +879,7 @@ module qlb_steer
             end
           end
           O_ABORT: if (tx_ready[p]) state <= O_DRAIN;
-          O_DRAIN: state <= count >= total ? O_IDLE : O_DRAIN_READ;
+          O_DRAIN: state <= count < total ? O_DRAIN_READ : O_IDLE;
           O_DRAIN_READ: if (read_grant[p]) state <= O_DRAIN_LOAD;
           O_DRAIN_LOAD: if (read_done[p]) begin
             cell_ptr  <= read_next;

@@ -10,7 +10,7 @@ mutants=(
   "qlb_route.sv@else if (b_up\[3\])       c_slot = b_bucket\[3\];@else if (b_up[3])       c_slot = b_bucket[2];"
   "qlb_route.sv@{4'(i) > r_bucket\[0\]\[7:4\], 4'(i) > r_bucket\[0\]\[3:0\]}@2'b00"
   "qlb_route.sv@b_mac_valid <= mac_read\[51\];@b_mac_valid <= 1'b1;"
-  "qlb_steer.sv@cfg.port_mac\[p\]\[47 - 8\*i -: 8\]@cfg.port_mac[0][47 - 8*i -: 8]"
+  "qlb_steer.sv@? cfg.port_mac\[read_done_sel\] :@? cfg.port_mac[0] :"
   "qlb_steer.sv@cur_count\[source\] > count + 6'd1@cur_count[source] > count"
   "qlb_steer.sv@state <= started ? O_ABORT : O_DRAIN@state <= O_DRAIN"
   "qlb_steer.sv@out_cells\[p\] >= cfg.out_thresh@out_cells[p] > 10'd1000"

@@ -260,3 +260,32 @@ on a copy with a planted fault.
 `tests/unit/steer/run.sh` passes (86 checks) and `tests/unit/steer/mutants.sh`
 catches all 12 of its faults. Seeds 3 and 4, grade 7 and the full-size place
 and route were not run, so it is not yet known whether the design routes.
+
+## One MAC rewrite for all outputs
+
+Each of the six outputs had its own 96-bit MAC overlay and a 48-bit
+destination MAC register. Only one cell read completes a cycle, so the
+overlay now sits once on the shared read path, just before an output loads
+the quarter, with two flags carried down the read pipeline (first quarter of
+a forwarded frame, and the reader). The destination MACs live in an 8-entry
+LUT RAM written at each pop response, and the port MAC is read in the cycle
+the outputs used to read it, so every byte is the same. The three round
+robins became "lowest request above the last grant, else lowest request"
+(checked against the old function on all 128 request patterns and 7 last
+grants), `cells_of` runs once after the end-bus select as a 5-bit increment
+(checked on all 2,048 lengths), and the per-output word counts compare
+fewer bits.
+
+| Run (`make units`, `qlb_steer` local) | LUT4 | CCU2C | DPR16X4 | FF | EBR |
+|---|---|---|---|---|---|
+| before (b000266) | 4,758 | 295 | 8 | 2,890 | 21 |
+| after | 4,383 | 220 | 20 | 2,661 | 21 |
+
+`tests/unit/steer/ooc.sh qlb_steer`: seed 1 113.37 to 120.71 MHz, seed 2
+116.20 to 114.48 MHz, against 104. Seed 1 now ends in the end-bus select
+into `cells_of`, seed 2 in `write_sel` into `write_held_address`. The steer
+unit test (86 passed), its lint (3) and its planted faults (12 of 12
+caught; the port-MAC fault follows its line to the shared rewrite) pass, as
+do the top-level CI cases. What remains is mostly the 8:1 writer mux into
+`write_held_data` (about 627 LUT4) and about 400 LUT4 an output, which a
+shared output controller could cut.
