@@ -153,6 +153,9 @@ module qlb_host
   logic         seq_rd_start, seq_rd_done;
   logic [7:0]   seq_rd_slot;
   logic [31:0]  seq_rd_data;
+  logic         port_mac_wr_valid, port_mac_wr_high;
+  logic [PORT_W-1:0] port_mac_wr_port;
+  logic [31:0]  port_mac_wr_data;
   logic         nb_wr_valid, nb_wr_entry_valid;
   logic [3:0]   nb_wr_index;
   logic [127:0] nb_wr_addr;
@@ -177,6 +180,8 @@ module qlb_host
     .rpt_commit_key(rpt_commit_key), .rpt_commit_seq(rpt_commit_seq),
     .seq_rd_start(seq_rd_start), .seq_rd_slot(seq_rd_slot),
     .seq_rd_done(seq_rd_done), .seq_rd_data(seq_rd_data),
+    .port_mac_wr_valid(port_mac_wr_valid), .port_mac_wr_port(port_mac_wr_port),
+    .port_mac_wr_high(port_mac_wr_high), .port_mac_wr_data(port_mac_wr_data),
     .nb_wr_valid(nb_wr_valid), .nb_wr_index(nb_wr_index), .nb_wr_addr(nb_wr_addr),
     .nb_wr_mac(nb_wr_mac), .nb_wr_entry_valid(nb_wr_entry_valid), .nb_wr_ports(nb_wr_ports),
     .cnt_rd_start(cnt_rd_start), .cnt_rd_index(cnt_rd_index),
@@ -285,7 +290,9 @@ module qlb_host
   // frame generator
   qlb_host_framegen u_framegen (
     .clk(clk_core), .rst(rst_core),
-    .port_mac(cfg.port_mac), .report_port(cfg.report_port), .card_ipv4(cfg.card_ipv4),
+    .report_port(cfg.report_port), .card_ipv4(cfg.card_ipv4),
+    .port_mac_wr_valid(port_mac_wr_valid), .port_mac_wr_port(port_mac_wr_port),
+    .port_mac_wr_high(port_mac_wr_high), .port_mac_wr_data(port_mac_wr_data),
     .nb_wr_valid(nb_wr_valid), .nb_wr_index(nb_wr_index), .nb_wr_addr(nb_wr_addr),
     .nb_wr_mac(nb_wr_mac), .nb_wr_entry_valid(nb_wr_entry_valid), .nb_wr_ports(nb_wr_ports),
     .neighbour_req_valid(neighbour_req_valid), .neighbour_req_ready(neighbour_req_ready),

@@ -132,8 +132,11 @@ module qlb_host_counters
     for (int i = 0; i < COUNTERS; i++) swept |= token[i] ? pend[i] : '0;
   end
 
-  // RAM pipeline: read and take, register, add and write
-  logic [31:0]       mem [128];
+  // RAM pipeline: read and take, register, add and write. A read never meets the write of
+  // its own address, because a host read waits for an empty pipeline and the sweep reads a
+  // counter two cycles after writing the one before, so the read-during-write bypass is left
+  // out.
+  (* no_rw_check *) logic [31:0] mem [128];
   logic [6:0]        raddr;
   logic [31:0]       q;
   logic [31:0]       q_reg;

@@ -2,19 +2,22 @@
 //
 // One frame is built at a time from a request that is loaded from its parser's copy port and
 // still held at its source, written to the cell buffer a quarter cell at a time and then
-// linked to its output. A neighbour request
-// searches the 16-entry table one entry a cycle, and the ICMPv6 checksum is summed over
-// eight cycles. A request with no valid entry for its port is dropped and counted.
+// linked to its output. A neighbour request searches the 16-entry table one entry a cycle.
+// The addresses of the ICMPv6 checksum are summed as they load and the MAC in G_SUM. A
+// request with no valid entry for its port is dropped and counted.
 module qlb_host_framegen
   import qlb_pkg::*;
 (
   input  logic                   clk,
   input  logic                   rst,
-  input  logic [NUM_PORTS-1:0][47:0] port_mac,
   input  logic [15:0]            report_port,
   input  logic [31:0]            card_ipv4,
 
-  // neighbour table writes
+  // port MAC and neighbour table writes
+  input  logic                   port_mac_wr_valid,
+  input  logic [PORT_W-1:0]      port_mac_wr_port,
+  input  logic                   port_mac_wr_high,
+  input  logic [31:0]            port_mac_wr_data,
   input  logic                   nb_wr_valid,
   input  logic [3:0]             nb_wr_index,
   input  logic [127:0]           nb_wr_addr,
@@ -56,17 +59,49 @@ module qlb_host_framegen
   output logic                   event_na
 );
 
-  // neighbour table
-  logic [127:0]         nb_addr_mem [16];
-  logic [47:0]          nb_mac_mem [16];
-  logic [NUM_PORTS:0]   nb_flag_mem [16];
+  // Neighbour addresses and port MACs share four block RAM lanes. Rows 0 to 15 hold each
+  // entry's address and flags, and row 16 + p holds the MAC of port p (low word in lane 0,
+  // high half in lane 1). The two write streams come two cycles after their register writes,
+  // so they never meet. The MAC is read in G_BUILD and held through G_WRITE.
+  //
+  // A block RAM read of the row being written returns undefined data, so we drop that read
+  // and read the row again in the next cycle. The search then waits a cycle and G_BUILD
+  // repeats, and the read gets the new value.
+  logic [47:0]  nb_mac_mem [16];
+  logic [4:0]   ram_write_row;
+  logic [3:0]   ram_lane_write;
+  logic [134:0] ram_write_data;
+  logic [4:0]   ram_read_row;
+  logic         ram_read;
+  logic [134:0] ram_q;
+  logic         ram_collision;
 
   always_ff @(posedge clk) begin
-    if (nb_wr_valid) begin
-      nb_addr_mem[nb_wr_index] <= nb_wr_addr;
-      nb_mac_mem[nb_wr_index]  <= nb_wr_mac;
-      nb_flag_mem[nb_wr_index] <= {nb_wr_ports, nb_wr_entry_valid};
+    if (nb_wr_valid) nb_mac_mem[nb_wr_index] <= nb_wr_mac;
+  end
+
+  always_comb begin
+    ram_write_row  = {1'b0, nb_wr_index};
+    ram_lane_write = {4{nb_wr_valid}};
+    ram_write_data = {nb_wr_ports, nb_wr_entry_valid, nb_wr_addr};
+    if (port_mac_wr_valid) begin
+      ram_write_row  = {2'b10, port_mac_wr_port};
+      ram_lane_write = port_mac_wr_high ? 4'b0010 : 4'b0001;
+      ram_write_data[71:0] = {20'h0, port_mac_wr_data[15:0], 4'h0, port_mac_wr_data};
     end
+  end
+
+  for (genvar l = 0; l < 4; l++) begin : g_lane
+    localparam int W = l == 3 ? 27 : 36;
+    (* ram_style = "block", no_rw_check *) logic [W-1:0] mem [32];
+    logic [W-1:0] q;
+
+    always_ff @(posedge clk) begin
+      if (ram_lane_write[l]) mem[ram_write_row] <= ram_write_data[36*l +: W];
+      if (ram_read) q <= mem[ram_read_row];
+    end
+
+    assign ram_q[36*l +: W] = q;
   end
 
   typedef enum logic [3:0] {
@@ -81,7 +116,7 @@ module qlb_host_framegen
   logic [2:0]  rr_next;
   logic [3:0]  search_index;
   logic [47:0] answer_mac;
-  logic [7:0]  sum_select;   // one-hot, word 7 - k of each address in step k
+  logic [7:0]  sum_select;   // one-hot, MAC word k in step k
   logic [20:0] sum_acc;
   logic [15:0] checksum;
   logic [2:0]  quarter;
@@ -90,7 +125,34 @@ module qlb_host_framegen
 
   // The request is loaded from blocks 0 and 1 (the target) and 8 to 11 (the source MAC and
   // address), and released when its frame is written.
-  neighbour_req_t req;
+  typedef struct packed {
+    logic [PORT_W-1:0] port;
+    logic              v6;
+    logic [47:0]       src_mac;
+    logic [127:0]      src_ip;    // IPv4 as ::ffff:a.b.c.d
+  } request_t;
+
+  request_t req;
+
+  // Target address, kept apart from the request so that the zeros of an ARP target go
+  // through the flip-flop reset. An ARP request keeps its target in block 1 and gets the
+  // ::ffff: prefix here.
+  logic [127:0] target_ip;
+  logic         load_target_high, load_target_low;
+
+  assign load_target_high = state == G_LOAD && block_valid && block_index == 4'd0;
+  assign load_target_low  = state == G_LOAD && block_valid && block_index == 4'd1;
+
+  always_ff @(posedge clk) begin
+    if (rst || (load_target_high && !req.v6)) target_ip[127:64] <= '0;
+    else if (load_target_high)                target_ip[127:64] <= block;
+
+    if (rst || (load_target_low && !req.v6))  target_ip[63:48] <= '0;
+    else if (load_target_low)                 target_ip[63:48] <= block[63:48];
+
+    if (rst)                  target_ip[47:0] <= '0;
+    else if (load_target_low) target_ip[47:0] <= {req.v6 ? block[47:32] : 16'hFFFF, block[31:0]};
+  end
 
   // request selection
   logic       req_found;
@@ -111,6 +173,13 @@ module qlb_host_framegen
   logic               scanning;
   logic               unspecified_source;
 
+  assign ram_read      = state != G_WRITE;
+  assign ram_read_row  = state == G_BUILD ? {2'b10, kind == F_ACK ? ack_port : req_port}
+                                          : {1'b0, search_index};
+  assign ram_collision = ram_lane_write != '0 && ram_write_row == ram_read_row;
+  assign entry_addr    = ram_q[127:0];
+  assign entry_flags   = ram_q[134:128];
+
   assign unspecified_source = req.v6 && req.src_ip == '0;
 
   always_ff @(posedge clk) begin
@@ -120,33 +189,40 @@ module qlb_host_framegen
       match_hit   <= 1'b0;
       match_last  <= 1'b0;
     end else begin
-      entry_valid <= scanning;
+      entry_valid <= scanning && !ram_collision;
       entry_last  <= search_index == 4'd15;
-      match_hit   <= entry_valid && entry_flags[0] && entry_flags[1 + req.port] && entry_addr == req.target_ip;
+      match_hit   <= entry_valid && entry_flags[0] && entry_flags[1 + req.port] && entry_addr == target_ip;
       match_last  <= entry_valid && entry_last;
     end
-    entry_addr  <= nb_addr_mem[search_index];
     entry_mac   <= nb_mac_mem[search_index];
-    entry_flags <= nb_flag_mem[search_index];
     match_mac   <= entry_mac;
   end
 
-  // checksum words
-  logic [15:0] target_word, source_word, mac_word;
+  // The addresses of an advertisement are summed from the blocks as they load, the target
+  // twice, and the MAC is added in G_SUM. An ARP request sums words it never uses. The
+  // words of a block are registered first, with the ones that are not address words
+  // cleared.
+  logic [31:0] sum_high, sum_low;
+  logic        sum_double;
+  logic [17:0] block_sum;
+  logic [15:0] mac_word;
 
-  logic [7:0][15:0] target_words, source_words;
-  assign target_words = req.target_ip;
-  assign source_words = req.src_ip;
+  always_ff @(posedge clk) begin
+    if (rst || !(state == G_LOAD && block_valid && block_index inside {4'd0, 4'd1, 4'd10, 4'd11}))
+      sum_high <= '0;
+    else
+      sum_high <= block[63:32];
+    if (rst || !(state == G_LOAD && block_valid && block_index inside {4'd0, 4'd1, 4'd9, 4'd10}))
+      sum_low <= '0;
+    else
+      sum_low <= block[31:0];
+    sum_double <= block_index[3:1] == 3'd0;
+  end
+
+  assign block_sum = 18'(sum_high[31:16]) + 18'(sum_high[15:0]) + 18'(sum_low[31:16]) +
+                     18'(sum_low[15:0]);
 
   always_comb begin
-    target_word = '0;
-    source_word = '0;
-    for (int k = 0; k < 8; k++) begin
-      if (sum_select[k]) begin
-        target_word |= target_words[7 - k];
-        source_word |= source_words[7 - k];
-      end
-    end
     mac_word = '0;
     for (int k = 0; k < 3; k++) if (sum_select[k]) mac_word |= answer_mac[47 - 16*k -: 16];
   end
@@ -164,7 +240,7 @@ module qlb_host_framegen
   logic [47:0] source_mac;
 
   // every generated frame leaves from the MAC of its own port
-  assign source_mac = port_mac[kind == F_ACK ? ack_port : req_port];
+  assign source_mac = {ram_q[51:36], ram_q[31:0]};
 
   always_comb begin
     for (int b = 0; b < 64; b++) ack_frame[b] = 8'h00;
@@ -208,7 +284,7 @@ module qlb_host_framegen
     arp_frame[19] = 8'd4;
     arp_frame[21] = 8'd2;
     for (int b = 0; b < 4; b++) begin
-      arp_frame[28 + b] = req.target_ip[31 - 8*b -: 8];
+      arp_frame[28 + b] = target_ip[31 - 8*b -: 8];
       arp_frame[38 + b] = req.src_ip[31 - 8*b -: 8];
     end
   end
@@ -227,9 +303,9 @@ module qlb_host_framegen
     na_frame[20] = 8'd58;
     na_frame[21] = 8'd255;
     for (int b = 0; b < 16; b++) begin
-      na_frame[22 + b] = req.target_ip[127 - 8*b -: 8];
+      na_frame[22 + b] = target_ip[127 - 8*b -: 8];
       na_frame[38 + b] = req.src_ip[127 - 8*b -: 8];
-      na_frame[62 + b] = req.target_ip[127 - 8*b -: 8];
+      na_frame[62 + b] = target_ip[127 - 8*b -: 8];
     end
     na_frame[54] = 8'd136;
     na_frame[56] = checksum[15:8];
@@ -299,6 +375,9 @@ module qlb_host_framegen
       event_arp  <= 1'b0;
       event_na   <= 1'b0;
 
+      if (state == G_LOAD || state == G_SEARCH)
+        sum_acc <= sum_acc + (sum_double ? 21'({block_sum, 1'b0}) : 21'(block_sum));
+
       case (state)
         G_IDLE: begin
           quarter <= '0;
@@ -310,18 +389,17 @@ module qlb_host_framegen
             req.port <= req_pick;
             req.v6   <= neighbour_req_v6[req_pick];
             rr_next  <= req_pick == 3'(NUM_PORTS - 1) ? 3'd0 : req_pick + 3'd1;
+            sum_acc  <= 21'h0EA5B;
             state    <= G_COPY;
           end
         end
 
         G_COPY: if (copy_start) state <= G_LOAD;
 
-        // An ARP request keeps the sender address in IP header words 3 and 4, and its
-        // target gets the ::ffff: prefix here.
+        // An ARP request keeps the sender address in IP header words 3 and 4.
         G_LOAD: if (block_valid) begin
           case (block_index)
-            4'd0:  req.target_ip[127:64] <= req.v6 ? block : 64'h0;
-            4'd1:  req.target_ip[63:0]   <= req.v6 ? block : {32'h0000_FFFF, block[31:0]};
+            4'd0, 4'd1: ;
             4'd8:  req.src_mac           <= block[63:16];
             4'd9:  begin
               req.src_ip[95:64] <= block[31:0];
@@ -348,13 +426,14 @@ module qlb_host_framegen
         end
 
         G_SEARCH: begin
-          if (search_index == 4'd15) scanning <= 1'b0;
-          else search_index <= search_index + 4'd1;
+          if (!ram_collision) begin
+            if (search_index == 4'd15) scanning <= 1'b0;
+            else search_index <= search_index + 4'd1;
+          end
           if (match_hit) begin
             answer_mac <= match_mac;
             kind       <= req.v6 ? F_NA : F_ARP;
             sum_select <= 8'd1;
-            sum_acc    <= 21'h0EA5B;
             if (unspecified_source) begin
               drop_valid <= 1'b1;
               state      <= G_IDLE;
@@ -367,9 +446,9 @@ module qlb_host_framegen
           end
         end
 
-        // ICMPv6 checksum over the pseudo-header and message
+        // MAC words of the ICMPv6 checksum, in the first three of eight cycles
         G_SUM: begin
-          sum_acc   <= sum_acc + 21'({target_word, 1'b0}) + 21'(source_word) + 21'(mac_word);
+          sum_acc   <= sum_acc + 21'(mac_word);
           sum_select <= sum_select << 1;
           if (sum_select[7]) state <= G_BUILD;
         end
@@ -381,7 +460,7 @@ module qlb_host_framegen
             F_ARP:   part <= 14'd1 << 4;
             default: part <= 14'd1 << 8;
           endcase
-          state <= G_WRITE;
+          if (!ram_collision) state <= G_WRITE;
         end
 
         G_WRITE: begin

@@ -48,7 +48,11 @@ module qlb_host_regs
   input  logic                      seq_rd_done,
   input  logic [31:0]               seq_rd_data,
 
-  // neighbour table
+  // port MAC copy and neighbour table of the frame generator
+  output logic                      port_mac_wr_valid,
+  output logic [PORT_W-1:0]         port_mac_wr_port,
+  output logic                      port_mac_wr_high,
+  output logic [31:0]               port_mac_wr_data,
   output logic                      nb_wr_valid,
   output logic [3:0]                nb_wr_index,
   output logic [127:0]              nb_wr_addr,
@@ -181,14 +185,15 @@ module qlb_host_regs
   endfunction
 
   function automatic logic [31:0] field_mask(input logic [6:0] a);
-    if (a >= 7'h10 && a < 7'h16) return 32'h73;
-    if (a >= 7'h18 && a < 7'h26) return a[0] ? 32'hFFFF_FFFF : 32'h0000_FFFF;
-    if (a >= 7'h30 && a < 7'h34) return 32'hFFFF_FFFF;
-    if (a >= 7'h38 && a < 7'h40) return 32'hFFFF_FFFF;
-    if (a >= 7'h42 && a < 7'h46) return 32'hFFFF_FFFF;
-    if (a >= 7'h51 && a < 7'h54) return 32'hFFFF_FFFF;
-    if (a >= 7'h59 && a < 7'h5D) return 32'hFFFF_FFFF;
-    if (a >= 7'h69 && a < 7'h6D) return 32'hFFFF_FFFF;
+    if (a[6:3] == 4'h2 && a[2:1] != 2'b11) return 32'h73;
+    if (a[6:3] == 4'h3 || a[6:2] == 5'h08 || a[6:1] == 6'h12)
+      return a[0] ? 32'hFFFF_FFFF : 32'h0000_FFFF;
+    if (a[6:2] == 5'h0C) return 32'hFFFF_FFFF;
+    if (a[6:3] == 4'h7) return 32'hFFFF_FFFF;
+    if (a[6:1] == 6'h21 || a[6:1] == 6'h22) return 32'hFFFF_FFFF;
+    if (a[6:2] == 5'h14 && a[1:0] != 2'b00) return 32'hFFFF_FFFF;
+    if (a[6:2] == 5'h16 && a[1:0] != 2'b00 || a == 7'h5C) return 32'hFFFF_FFFF;
+    if (a[6:2] == 5'h1A && a[1:0] != 2'b00 || a == 7'h6C) return 32'hFFFF_FFFF;
     case (a)
       7'h26, 7'h55, 7'h62, 7'h6E: return 32'hFFFF_FFFF;
       7'h27:        return 32'h00FF_FFFF;
@@ -207,6 +212,15 @@ module qlb_host_regs
       7'h6F:        return 32'h3F01;
       default:      return 32'h0;
     endcase
+  endfunction
+
+  // Staging windows are decoded by equality, because a range compare becomes a carry chain.
+  function automatic logic [2:0] window(input logic [15:0] a, input logic [15:0] base,
+                                        input int count);
+    logic [2:0] hit;
+    hit = '0;
+    for (int i = 0; i < count; i++) if (a == base + 16'(i)) hit = {1'b1, 2'(i)};
+    return hit;
   endfunction
 
   // Writes are applied a cycle after they are taken, so that the address decode and the
@@ -248,12 +262,16 @@ module qlb_host_regs
   logic [12:0] sweep;
   logic        sweeping;
   logic        shadow_ready;
+  logic        sweep_server, sweep_mac;
 
   assign sweeping     = !sweep[12];
-  assign shadow_ready = sweep >= 13'd128;
+  assign shadow_ready = sweep[12:7] != '0;
+  assign sweep_server = sweep[12:8] == '0;
+  assign sweep_mac    = sweep[12:8] == 5'd1;
 
-  // read-back copy of the registers at 0x0000 to 0x007F
-  (* ram_style = "block" *) logic [31:0] shadow [128];
+  // Read-back copy of the registers at 0x0000 to 0x007F. Reads are taken only with no write
+  // in flight, so the read-during-write bypass is left out.
+  (* ram_style = "block", no_rw_check *) logic [31:0] shadow [128];
   logic [31:0] shadow_q;
   logic        shadow_write;
   logic [6:0]  shadow_addr;
@@ -371,7 +389,13 @@ module qlb_host_regs
 
   // writes
   logic [31:0] data;
-  assign data = wr_data;
+  logic [2:0]  key_window, sid_window, rpt_window, nb_window;
+
+  assign data       = wr_data;
+  assign key_window = window(wr_addr, 16'h0042, 4);
+  assign sid_window = window(wr_addr, 16'h0051, 3);
+  assign rpt_window = window(wr_addr, 16'h0059, 4);
+  assign nb_window  = window(wr_addr, 16'h0069, 4);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -410,11 +434,8 @@ module qlb_host_regs
       nb_ctrl       <= '0;
       card_ipv4     <= '0;
       srv_wr_valid  <= 1'b0;
-      srv_wr        <= '0;
       bkt_wr_valid  <= 1'b0;
-      bkt_wr        <= '0;
       mac_wr_valid  <= 1'b0;
-      mac_wr        <= '0;
       key_wr_valid  <= 1'b0;
       key_wr        <= '0;
       nb_wr_valid   <= 1'b0;
@@ -431,65 +452,32 @@ module qlb_host_regs
       key_wr_valid <= 1'b0;
       nb_wr_valid  <= 1'b0;
 
-      // Zeros go to the server table first and the MAC table after it, because the route
-      // stage holds only one MAC write that meets a server write.
-      if (sweeping) begin
-        sweep        <= sweep + 13'd1;
-        bkt_wr_valid <= 1'b1;
-        bkt_wr       <= '{index: sweep[11:0], slot: 8'h0};
-        if (sweep < 13'd256) begin
-          srv_wr_valid <= 1'b1;
-          srv_wr       <= '{index: sweep[7:0], default: '0};
-        end else if (sweep < 13'd512) begin
-          mac_wr_valid <= 1'b1;
-          mac_wr       <= '{index: sweep[7:0], default: '0};
-        end
-        if (sweep < 13'd16) nb_wr_valid <= 1'b1;
-      end
-
       if (rpt_commit_valid && rpt_commit_ready) rpt_commit_valid <= 1'b0;
       // a refusal comes with its done pulse, so done alone clears the flag
       if (key_wr_done || key_wr_refused) key_refused <= key_wr_refused;
 
       if (wr_valid) begin
-        if (wr_addr >= 16'h0010 && wr_addr < 16'h0016) port_cfg[wr_addr[2:0]] <= {data[6:4], 2'b00, data[1:0]};
-        if (wr_addr >= 16'h0018 && wr_addr < 16'h0024) begin
-          if (!wr_addr[0]) port_mac[3'((wr_addr - 16'h18) >> 1)][47:32] <= data[15:0];
-          else          port_mac[3'((wr_addr - 16'h18) >> 1)][31:0]  <= data;
+        for (int p = 0; p < NUM_PORTS; p++) begin
+          if (wr_addr == 16'h0010 + 16'(p)) port_cfg[p] <= {data[6:4], 2'b00, data[1:0]};
+          if (wr_addr == 16'h0018 + 16'(2*p)) port_mac[p][47:32] <= data[15:0];
+          if (wr_addr == 16'h0019 + 16'(2*p)) port_mac[p][31:0]  <= data;
         end
         if (wr_addr[15:2] == 14'h000C) hash_seed[wr_addr[1:0]] <= data;
         if (wr_addr[15:3] == 13'h0007) fp_key[wr_addr[2:0]] <= data;
-        if (wr_addr >= 16'h0042 && wr_addr < 16'h0046) key_word[2'(wr_addr - 16'h42)] <= data;
-        if (wr_addr >= 16'h0051 && wr_addr < 16'h0054) srv_sid[2'(wr_addr - 16'h51)] <= data;
-        if (wr_addr >= 16'h0059 && wr_addr < 16'h005D) rpt_key[2'(wr_addr - 16'h59)] <= data;
-        if (wr_addr >= 16'h0069 && wr_addr < 16'h006D) nb_addr[2'(wr_addr - 16'h69)] <= data;
+        if (key_window[2])  key_word[key_window[1:0]] <= data;
+        if (sid_window[2])  srv_sid[sid_window[1:0]]  <= data;
+        if (rpt_window[2])  rpt_key[rpt_window[1:0]]  <= data;
+        if (nb_window[2])   nb_addr[nb_window[1:0]]   <= data;
         if (wr_nb) nb_wr_valid <= 1'b1;
-        if (wr_bkt) begin
-          bkt_wr_valid <= 1'b1;
-          bkt_wr.index <= wr_addr[11:0];
-          bkt_wr.slot  <= data[7:0];
-        end
+        if (wr_bkt) bkt_wr_valid <= 1'b1;
         if (wr_key) begin
           key_wr_valid      <= 1'b1;
           key_wr.codepoint  <= key_index;
           key_wr.key        <= {key_word[0], key_word[1], key_word[2], key_word[3]};
           key_wr.sid_len    <= key_sid_len;
         end
-        if (wr_srv) begin
-          srv_wr_valid <= 1'b1;
-          srv_wr.index <= srv_index;
-          srv_wr.sid   <= {srv_sid[0], srv_sid[1], srv_sid[2]};
-          srv_wr.state <= srv_ctrl[1:0];
-          srv_wr.port  <= srv_ctrl[4:2];
-          srv_wr.mac   <= srv_mac;
-        end
-        if (wr_mac) begin
-          mac_wr_valid <= 1'b1;
-          mac_wr.index <= mac_index;
-          mac_wr.valid <= mac_hi[16];
-          mac_wr.port  <= mac_hi[19:17];
-          mac_wr.mac   <= {mac_hi[15:0], mac_lo};
-        end
+        if (wr_srv) srv_wr_valid <= 1'b1;
+        if (wr_mac) mac_wr_valid <= 1'b1;
         case (wr_addr)
           16'h0024: gw_mac[47:32]  <= data[15:0];
           16'h0025: gw_mac[31:0]   <= data;
@@ -534,10 +522,69 @@ module qlb_host_regs
           default: ;
         endcase
       end
+
+      // Zeros go to the server table first and the MAC table after it, because the route
+      // stage holds only one MAC write that meets a server write.
+      if (sweeping) begin
+        sweep        <= sweep + 13'd1;
+        bkt_wr_valid <= 1'b1;
+        if (sweep_server) srv_wr_valid <= 1'b1;
+        if (sweep_mac)    mac_wr_valid <= 1'b1;
+        if (sweep[12:4] == '0) nb_wr_valid <= 1'b1;
+      end
     end
   end
 
-  // neighbour entry from the staging window, or zeros from the sweep
+  // Port MAC writes for the frame generator's copy, or zeros from the sweep after the
+  // neighbour entries. They leave a cycle after the register write, as the neighbour
+  // writes do.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      port_mac_wr_valid <= 1'b0;
+      port_mac_wr_port  <= '0;
+      port_mac_wr_high  <= 1'b0;
+      port_mac_wr_data  <= '0;
+    end else if (sweep[12:4] == 9'd1) begin
+      port_mac_wr_valid <= 1'b1;
+      port_mac_wr_port  <= sweep[3:1];
+      port_mac_wr_high  <= sweep[0];
+      port_mac_wr_data  <= '0;
+    end else begin
+      port_mac_wr_valid <= 1'b0;
+      for (int p = 0; p < NUM_PORTS; p++)
+        if (wr_valid && wr_addr[15:1] == 15'h000C + 15'(p)) begin
+          port_mac_wr_valid <= 1'b1;
+          port_mac_wr_port  <= PORT_W'(p);
+        end
+      port_mac_wr_high <= !wr_addr[0];
+      port_mac_wr_data <= wr_data;
+    end
+  end
+
+  // Table entries from the staging windows, or zeros from the sweep. The zeros go through the
+  // flip-flop reset, which is safe because table writes wait for the sweep.
+  always_ff @(posedge clk) begin
+    if (rst || sweeping) bkt_wr <= '0;
+    else if (wr_valid && wr_bkt) bkt_wr <= '{index: wr_addr[11:0], slot: data[7:0]};
+    if (sweeping && !rst) bkt_wr.index <= sweep[11:0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || sweep_server) srv_wr <= '0;
+    else if (wr_valid && wr_srv)
+      srv_wr <= '{index: srv_index, sid: {srv_sid[0], srv_sid[1], srv_sid[2]},
+                  state: srv_ctrl[1:0], port: srv_ctrl[4:2], mac: srv_mac};
+    if (sweep_server && !rst) srv_wr.index <= sweep[7:0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || sweep_mac) mac_wr <= '0;
+    else if (wr_valid && wr_mac)
+      mac_wr <= '{index: mac_index, valid: mac_hi[16], port: mac_hi[19:17],
+                  mac: {mac_hi[15:0], mac_lo}};
+    if (sweep_mac && !rst) mac_wr.index <= sweep[7:0];
+  end
+
   always_ff @(posedge clk) begin
     if (sweeping) begin
       nb_wr_index       <= sweep[3:0];

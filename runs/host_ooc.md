@@ -409,3 +409,42 @@ given to the check in the core's start cycle, the advertisement starting at
 the wrong quarter and a pending width of 6. The netlist smoke test, which
 would be the first top-level run through the hand-instantiated CCU2C cells,
 was not run.
+
+# Register file, frame generator and counters
+
+The register file's range compares and subtractions (write decode, field
+masks, the sweep counter) became equality and bit tests, which takes it from
+127 carry cells to 12, and the zeros that the sweep writes into the server,
+MAC and bucket write ports now come from the flip-flop resets. The file was
+shown equivalent to the one before with `equiv_make` and `equiv_simple -seq
+2` (2,726 of 2,726 cells), leaving out the new port-MAC write outputs and the
+`no_rw_check` attribute; a mask fault planted in a copy left 32 cells
+unproven. The frame generator keeps its neighbour addresses and flags and a
+copy of the six port MACs in four EBRs, written from the register file's new
+port-MAC write outputs, so its six-way MAC mux goes; a read that meets a
+write of its row is thrown away and done again. The ICMPv6 checksum sums
+the addresses from the blocks as they load, in the same eight cycles. The
+counter RAM and the register shadow RAM are marked `no_rw_check`, because a
+read waits for an empty pipeline and the sweep never reads the address it
+writes.
+
+| Module (`make units`, local) | cells before | cells after | EBR |
+|---|---|---|---|
+| `qlb_host_framegen` | 2,052 | 1,641 | 0 to 4 |
+| `qlb_host_counters` | 2,191 | 2,143 | 1 |
+| `qlb_host_regs` | 1,052 | 576 | 3 |
+| `qlb_host` | 284 | 286 | 0 |
+
+Cells are LUT4 + 2 x CCU2C + 6 x DPR16X4. The host unit goes from 8,295 to
+7,756 LUT4 and from 8 to 12 EBRs. `tests/unit/host/ooc.sh`: 114.26 to 109.54
+MHz on seed 1 and 114.44 to 106.37 MHz on seed 2, both now limited by the
+neighbour EBR's clock-to-out (4.1 to 4.3 ns) into the 128-bit compare of the
+search. The host unit test (5,838 passed) and the top-level CI cases pass.
+The read-again path for a neighbour EBR collision is not exercised by any
+test, and the RTL model of that EBR does not return wrong data on a
+collision, so a fault in it would not show. The two `no_rw_check` uses rest
+on the argument above, not on a proof. A generated frame now takes its
+source MAC from the copy in the cycle before it is written, so a PORT_MAC
+write within about two cycles of it gives the old MAC. The interface's rule
+for a host write against operations in flight holds only if the write
+counts as applied when the copy is written; no test makes that race.
