@@ -293,10 +293,14 @@ nor cut to meet it.
      - 125
 
 The six RX and six TX FIFOs take one EBR each. The table's 64 EBRs are eight
-a bank in 512 x 36 mode, so one read returns a whole 144-bit bucket. The cell
+a bank in 1024 x 18 mode, one for each half of a way, so one read returns a
+whole 144-bit bucket and a write changes only the halves it names. The cell
 buffer takes 16 EBRs for 512 cells of 64 bytes, and the bucket table of 4,096
 server slots takes two. We expect each decryptor nearer 3,500 LUTs because of
 the backward key schedule, and the host unit larger by the second SipHash
 core and the frame generator. The report status store of :doc:`design_review`
-adds one EBR to the host unit. The S-box ROMs add 32 EBRs to the decryptors,
-so the design uses 161 of the 208 EBRs against the estimate of 125.
+adds one EBR to the host unit. The S-box ROMs add 32 EBRs to the decryptors.
+A LUT RAM takes six logic cells for every 64 bits in nextpnr, so the record
+manager's two clock-crossing FIFOs (17 EBRs), its follow-up FIFO and key ring
+(7 more) and the frame generator's neighbour table (4) moved into EBRs, and
+the design uses 189 of the 208 EBRs against the estimate of 125.

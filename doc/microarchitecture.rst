@@ -54,7 +54,7 @@ Units and files
    * - QSPI slave, register bridge, registers, counters
      - ``rtl/host/``
      - clk_mgmt, clk_core
-   * - report unit with two SipHash cores, frame generator
+   * - report unit with two report SipHash cores and one for acknowledgements, frame generator
      - ``rtl/host/``
      - clk_core
    * - top level, PLL, I/O cells
