@@ -53,33 +53,33 @@ The figures below name the run record and the commit of each.
 
 | Item | Figure | Run, commit |
 |---|---|---|
-| CI (`bash .ci/run`, clean clone, empty HOME) | 20 passed, 0 failed in about 13 minutes on a loaded machine: lint, model, pins, sign-off tools, seven unit testbenches, netlist checks of 14 small units, planted faults, top-level cases, whole-design synthesis and pack | `tests/checks.txt`, bc2eaf9 |
+| CI (`bash .ci/run`, clean clone, empty HOME) | 21 passed, 0 failed in 11 minutes 23 seconds: lint, model, pins, sign-off tools, eight unit testbenches (the lookup's is new), netlist checks of 14 small units, planted faults, top-level cases, whole-design synthesis and pack | `tests/checks.txt`, 48cf203 |
 | reference model vectors | AES-128 (FIPS 197 C.1), the QUIC-LB single-pass vector, SipHash-2-4 and CRC-32 match; 509 model checks pass | `runs/model_tests.md`, 09f02ab |
 | protocol models | report protocol 6.0 M states, table and record pipeline 25.1 M states, no error, each rule's mutant caught | `runs/murphi.md`, af9bd36 |
-| top-level testbench at the pins | all 32 CI cases pass against the model, including the five cases of the second plan review (`second_01` to `second_05`), `sequence_wrap`, `storm_with_traffic` and the counters of frames forwarded and then failed; four-state run clean after reset | `runs/top_tb.md`; CI at bc2eaf9 |
+| top-level testbench at the pins | all 32 CI cases pass against the model, including the five cases of the second plan review (`second_01` to `second_05`), `sequence_wrap`, `storm_with_traffic` and the counters of frames forwarded and then failed; four-state run clean after reset | `runs/top_tb.md`; CI at 48cf203 |
 | latency, minimum frame into an idle output | 2.10 us worst against 4 us; single mixed-size stream 2.34 us worst, with the quarter cell writes (1.97 and 2.33 us before them) | `runs/top_tb.md`, 5f83f45; before, top-level CI logs at ea5f8ee |
-| out of context, grade 8, a third above each clock | lookup 122.6, parser 139.4/133.8/127.5, CID table 108.7/114.1/111.5, AES 105.9 (seed 1; seed 2 misses, see known issues) and 120.2/120.6 with the static placer of the full flow, record core 121.9, route 109.5/115.6, steer 113.4/116.2, host 107.6/112.2 MHz against 104; RX port 210.7/216.5/221.2, TX port 172.6/172.8/172.3, SRAM controller 184.2 MHz against 167 | `runs/*_ooc.md` |
-| line coverage of the top-level CI cases | 3,433 of 3,727 RTL lines, 92.1%, against 90% (`make -C tests/top coverage`) | `runs/top_tb.md`, 4fe83a8 |
-| smoke test on the synthesized netlist | `top_smoke` on the netlist of the whole design: 317 passed, 0 failed (`tests/top/netlist.sh`), after the TX MAC state fix | `runs/netlist_smoke.md`, 4fe83a8 |
+| out of context, grade 8, a third above each clock | lookup 124.4/125.8 (b000266), parser 131.5/134.9/150.7 (282c0c5), CID table 109.3/121.1/114.7 (1742d26), AES 105.9 (seed 1; seed 2 misses, see known issues) and 120.2/120.6 with the static placer of the full flow, record core 114.5/109.8 (e7d970a), route 112.0/114.3 (b000266), steer 120.7/114.5 (3005a16), host 109.5/106.4 (6e2906c) MHz against 104; RX port 210.7/216.5/221.2, TX port 172.6/172.8/172.3, SRAM controller 184.2 MHz against 167 | `runs/*_ooc.md` |
+| line coverage of the top-level CI cases | 3,573 of 3,845 RTL lines, 92.9%, against 90% (`make -C tests/top coverage`) | b000266 (3,433 of 3,727 at 4fe83a8 in `runs/top_tb.md`) |
+| smoke test on the synthesized netlist | `top_smoke` on the netlist of the whole design: 317 passed, 0 failed (`tests/top/netlist.sh`), at 4fe83a8, bb99ba1, b000266 and 6e2906c | `runs/netlist_smoke.md` |
 | pins | all 149 ports located with their I/O standard, RX clocks on PCLKT pins of their own side, oscillator on a PLL input; checked against the Trellis database | `runs/pins.md` |
 | SRAM registers in I/O cells | 58 of 58 in SIOLOGIC | `runs/sram_ooc.md`, d9f5c65 |
 
 ### Cells per unit
 
-`make units` at 896acad, hierarchical synthesis (the flat synthesis of bc2eaf9 gives 47,788 LUT4, 2,656 carry cells, 43,330 FF and 161 EBRs, because it optimizes across units):
+`make units` at 6e2906c, hierarchical synthesis (the flat synthesis of the same commit gives 43,741 LUT4, 2,461 carry cells, 718 DPR16X4, 37,292 FF and 189 EBRs, because it optimizes across units). nextpnr counts a DPR16X4 as six logic cells and a carry cell as two.
 
 | Unit | LUT4 | carry (CCU2C) | LUT RAM (DPR16X4) | FF | EBR | estimate LUTs | estimate RAMs |
 |---|---|---|---|---|---|---|---|
-| RGMII MAC with FIFOs, six | 3,169 | 558 | 0 | 3,690 | 12 | 12,000 | 12 |
-| header parser, six | 8,832 | 414 | 150 | 10,500 | 0 | 7,200 | 0 |
-| AES-128 decryptors, three | 5,577 | 0 | 96 | 1,293 | 32 | 9,000 | 3 |
-| CID table | 7,988 | 21 | 0 | 6,004 | 64 | 8,000 | 64 |
-| record manager, SRAM controller, path tracker, aging | 4,501 | 199 | 338 | 4,807 | 15 | 6,500 | 16 |
-| steering, route stage, output queues | 7,422 | 311 | 24 | 6,860 | 30 | 6,000 | 24 |
-| host registers, statistics, reports | 9,580 | 1,132 | 164 | 9,816 | 8 | 3,500 | 6 |
-| lookup arbiter (not in the estimate) | 2,054 | 10 | 227 | 1,693 | 0 | 0 | 0 |
+| RGMII MAC with FIFOs, six | 3,157 | 558 | 0 | 3,690 | 12 | 12,000 | 12 |
+| header parser, six | 8,062 | 396 | 150 | 8,946 | 0 | 7,200 | 0 |
+| AES-128 decryptors, three | 5,535 | 0 | 96 | 1,293 | 32 | 9,000 | 3 |
+| CID table | 7,609 | 25 | 0 | 4,750 | 64 | 8,000 | 64 |
+| record manager, SRAM controller, path tracker, aging | 3,816 | 199 | 133 | 3,539 | 39 | 6,500 | 16 |
+| steering, route stage, output queues | 7,076 | 236 | 36 | 5,471 | 30 | 6,000 | 24 |
+| host registers, statistics, reports | 7,764 | 1,019 | 162 | 9,090 | 12 | 3,500 | 6 |
+| lookup arbiter (not in the estimate) | 1,920 | 10 | 157 | 733 | 0 | 0 | 0 |
 | top level, clocks and resets | 30 | 16 | 0 | 40 | 0 | 0 | 0 |
-| whole design | 49,153 | 2,661 | 999 | 44,703 | 161 | 52,000 | 125 |
+| whole design | 44,969 | 2,459 | 734 | 37,552 | 189 | 52,000 | 125 |
 
 ### Open
 
@@ -91,15 +91,17 @@ drain state have not been started.
 
 | Item | Best figure and cause |
 |---|---|
-| full-size place and route on grade 8 | not routed in three runs. The third (bc2eaf9, 47,788 LUT4, 72% of the logic cells) placed in 8 minutes; router2 came down to 27,079 overused wires after 9 iterations and was flattening out (the second run stalled at 70,375) and router1 left 186,659 of 287,959 arcs after 841 s when we stopped them. Clock estimates after placement: clk_core 43.4 MHz, clk_125 52.9 MHz. The congestion now sits at `rst_core` and the CID table's bypass network (`runs/pnr_s8_third.md`; second run `runs/pnr_s8_second.md`, 9741d73; first `runs/pnr_s8_first.md`, 4f0df2a) |
-| the whole design is 47,788 LUT4, 2,656 carry cells and 161 EBRs after synthesis (bc2eaf9), 72% of the logic cells at packing, against the customer's estimate of about 52,000 LUTs and 125 block RAMs | the LUT4 figure is within the estimate, but the S-box ROMs take 32 EBRs more than it; the host unit (9,580 LUT4 against 3,500), the parsers (8,832 against 7,200) and steering with the route stage (7,422 against 6,000) remain over their estimates (`make units` at 896acad) |
+| full-size place and route on grade 8 | not routed in four runs. The fourth (6e2906c, 43,741 LUT4, 65% of the logic cells) was placed on seven seeds: router2's best was 18,043 overused wires (seed 3 without timing-driven placement and routing) and every router2 run rose again after 8 to 14 iterations; router1, the project's router, came down to 6,411 of 258,365 arcs on seed 3 after 4,545 s, still falling slowly, when the runs were stopped (the third run's router1 stalled near 210,000). The best router2 figure of all, 8,985, came on b000266 (seed 2, `--no-tmdriv`). Until e1f7cf9, clk_125 and clk_core were left off the global network in every run; two DCCA buffers fix that. Clock estimates after placement: clk_core 48.1 MHz, clk_125 42.7 MHz. The heat map now puts the most overuse in the parsers, the host report unit and the configuration bus (`runs/pnr_s8_fourth.md`; third run `runs/pnr_s8_third.md`, bc2eaf9; second `runs/pnr_s8_second.md`, 9741d73; first `runs/pnr_s8_first.md`, 4f0df2a) |
+| the whole design is 43,741 LUT4, 2,461 carry cells, 718 DPR16X4 and 189 EBRs after synthesis (6e2906c), 65% of the logic cells at packing, against the customer's estimate of about 52,000 LUTs and 125 block RAMs | the LUT4 figure is within the estimate, but the EBRs are 64 over it: the S-box ROMs take 32, and 28 LUT RAMs of the record manager and the frame generator moved into EBRs because a DPR16X4 takes six logic cells; the host unit (7,764 LUT4 against 3,500), the parsers (8,062 against 7,200) and steering with the route stage (7,076 against 6,000) remain over their estimates (`make units` at 6e2906c) |
 | TX counters follow steering, not the wire | a frame that the TX MAC aborts on its own (underrun, clk_125 reset) counts as sent; a generated frame refused as queue full counts a queue-full drop and no TX frame, where the model counts it as sent; a bad frame refused as queue full within the few cycles between steering's frame end and the record manager's FCS take may count another reason than the model (no case hits it); `rx_length` saturates at 2,047 bytes (`runs/steer_ooc.md`) |
-| smoke test on the synthesized netlist, current RTL | passed at 4fe83a8 (below); not repeated since the quarter cell writes and the report copy port (`runs/netlist_smoke.md`) |
 | latency under load | 31.4 us worst when six inputs load one uplink (`top_traffic`, ea5f8ee); the architecture's arithmetic shows the bound holds only with at most about 270 bytes queued ahead (`doc/architecture.rst`) |
-| parser out of context over its own LUT limit | 1,844 LUT4 against the 1,800 that `tests/unit/parser/ooc.sh` allows, on all three seeds, after the report copy port added its 16 DPR16X4 (counted as 96 LUT4); timing passes at 139.4/133.8/127.5 MHz (`runs/parser_ooc.md`) |
 | AES out of context with the default placer | seed 1 105.9 MHz, seed 2 102.8 MHz against 104; the round is EBR clock-to-out (4.3 ns) and two LUTs, and the default placer puts each engine's logic 10 to 30 columns from its EBRs; the static placer of the full flow gives 120.2/120.6 MHz (`runs/aes_ooc.md`) |
-| CID table margin on grade 7 | 97.8 MHz out of context against 104 (`runs/table_ooc.md`); the grade-7 restructuring of the AES round is not built |
+| CID table margin on grade 7 | 97.8 MHz out of context against 104 before the per-half-way writes of 1742d26, not run on grade 7 since (`runs/table_ooc.md`); the grade-7 restructuring of the AES round is not built |
 | netlist, hold and clock-crossing sign-off on a routed run | not run; the sign-off scripts exist and are tested on small designs (`runs/signoff_tools.md`) |
+| clk_125 estimate after placement | 42.7 MHz at 6e2906c against 125, where every 125 MHz unit closes above 167 MHz out of context, so its worst paths run between units or to the I/O cells; no routed report names them yet (`runs/pnr_s8_fourth.md`) |
+| checks that a planted fault does not reach | the lookup's join slot freed early is caught only by `tests/unit/lookup` (the top-level cases never fill the join FIFO); a follow-up shown before its EBR read is ready hangs the record testbench instead of failing it; the frame generator's read-again after a neighbour EBR collision runs in no test, and the RTL model of that EBR returns no wrong data on a collision; the host register file's and counters' `no_rw_check` rest on an argument, not a proof |
+| PORT_MAC write against a generated frame | a frame generated within about two cycles after a PORT_MAC write takes the old MAC from the frame generator's copy, which meets the interface's rule for a host write against operations in flight only if the write counts as applied when the copy is written; no test makes that race (`runs/host_ooc.md`) |
+| record manager follow-up latency | a follow-up reaches the arbiter one cycle later than before e7d970a, with a one-cycle gap after each pop, and comes straight from an EBR output into the grant logic; the rate was not measured (`runs/record_ooc.md`) |
 | record manager throughput | at least 6 cycles an operation with a record (13 M a second), not measured under report storms on top of full-rate frames |
 | I/O timing budgets | every device, PHY, SRAM and board figure is assumed, because the data sheet is not on this machine (`doc/io_timing.rst`) |
 | MDIO | a stub that holds MDC low and releases MDIO |

@@ -248,3 +248,12 @@ The AES ROMs give this netlist its first DP16KDs with initial contents, and
 the model reads them as the AES unit's gate-level run does. The quarter cell
 writes and the report copy port came later, and the run has not been
 repeated on them.
+
+## Repeated after the area cuts
+
+`tests/top/netlist.sh all` on clean clones of bb99ba1, b000266 and 6e2906c
+gave 317 passed, 0 failed each time (synthesis 356 to 374 s, bench build 376
+to 396 s, `top_smoke` 170 to 178 s). These netlists are the first with the
+table's per-half-way EBR writes, the record manager's FIFOs and follow-up
+FIFO in EBRs, the DCCA clock buffers (with the DCCA model added to
+`tests/top/netlist_cells.sv`) and the host's hand-instantiated CCU2C adders.
