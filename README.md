@@ -36,7 +36,7 @@ The specification is in `doc/`: start with `doc/architecture.rst`, then
 | `make synth` | synth_ecp5 of the whole design, redone when its inputs' content changes |
 | `make units` | hierarchical synthesis and the cells of each unit against the customer's estimate, outside CI |
 | `make pack` | nextpnr-ecp5 pack-only for CABGA381 |
-| `make pnr SPEED=8 SEED=1` | full-size place and route, bitstream and placement picture, outside CI |
+| `make pnr SPEED=8` | full-size place and route on the committed seed (3), bitstream and placement picture, outside CI |
 | `make release SPEED=8` | four seeds side by side and the release summary, outside CI |
 | `make model` | the Murphi models, outside CI |
 | `make -C tests/top ci` | the top-level testbench cases of CI |
@@ -63,6 +63,7 @@ The figures below name the run record and the commit of each.
 | smoke test on the synthesized netlist | `top_smoke` on the netlist of the whole design: 317 passed, 0 failed (`tests/top/netlist.sh`), at 4fe83a8, bb99ba1, b000266 and 6e2906c | `runs/netlist_smoke.md` |
 | pins | all 149 ports located with their I/O standard, RX clocks on PCLKT pins of their own side, oscillator on a PLL input; checked against the Trellis database | `runs/pins.md` |
 | SRAM registers in I/O cells | 58 of 58 in SIOLOGIC | `runs/sram_ooc.md`, d9f5c65 |
+| full-size place and route, grade 8 | routed on the committed seed 3 (router1, 4,920 s), bitstream packs (1,713,086 bytes), 0 hold violations; the two failing clocks are in the known issues | `runs/pnr_s8_fourth.md`, 6e2906c |
 
 ### Cells per unit
 
@@ -83,22 +84,22 @@ The figures below name the run record and the commit of each.
 
 ### Open
 
-Everything in the known-issues list below. No release has been made: no
-full-size place and route has routed yet, and the grade-7 release and the
-drain state have not been started.
+Everything in the known-issues list below. No release has been made: the
+full-size design routes on grade 8 but misses clk_core and clk_125, and the
+grade-7 release and the drain state have not been started.
 
 ## Known issues
 
 | Item | Best figure and cause |
 |---|---|
-| full-size place and route on grade 8 | not routed in four runs. The fourth (6e2906c, 43,741 LUT4, 65% of the logic cells) was placed on seven seeds: router2's best was 18,043 overused wires (seed 3 without timing-driven placement and routing) and every router2 run rose again after 8 to 14 iterations; router1, the project's router, came down to 6,411 of 258,365 arcs on seed 3 after 4,545 s, still falling slowly, when the runs were stopped (the third run's router1 stalled near 210,000). The best router2 figure of all, 8,985, came on b000266 (seed 2, `--no-tmdriv`). Until e1f7cf9, clk_125 and clk_core were left off the global network in every run; two DCCA buffers fix that. Clock estimates after placement: clk_core 48.1 MHz, clk_125 42.7 MHz. The heat map now puts the most overuse in the parsers, the host report unit and the configuration bus (`runs/pnr_s8_fourth.md`; third run `runs/pnr_s8_third.md`, bc2eaf9; second `runs/pnr_s8_second.md`, 9741d73; first `runs/pnr_s8_first.md`, 4f0df2a) |
+| full-size place and route on grade 8, timing | routed on the committed seed 3 at 6e2906c (router1, 4,920 s; 65% of the logic cells) and the bitstream packs, but clk_core reaches 58.49 MHz against 78.125 and clk_125 70.21 MHz against 125; the six RX clocks (132.1 to 153.2 MHz) and clk_mgmt (154.6 MHz) meet theirs and nextpnr reports no hold violation. Both failing paths are routing: the decryptors' free signal through the lookup arbiter's pick into its grant (17.10 ns, 14.54 ns of routing) and the shared 125 MHz reset through a scattered TX port (14.24 ns, 13.13 ns routing). Router2 did not route any of seven seeds (best 18,043 overused wires), and seeds 1, 2 and 4 to 8 of router1 were stopped unfinished. Until e1f7cf9, clk_125 and clk_core were left off the global network in every run (`runs/pnr_s8_fourth.md`; earlier runs `runs/pnr_s8_third.md`, bc2eaf9; `runs/pnr_s8_second.md`, 9741d73; `runs/pnr_s8_first.md`, 4f0df2a) |
+| clock crossings on the routed run | `scripts/check_cdc.py`: 42 passed, 3 failed; every Gray, toggle and reset crossing is inside its bound, but the STATUS bits' and the register bridge's core-ready first stages are fed through LUTs, and a `clk_mgmt` to `clk_125` pair is in no row of the crossing list (`runs/pnr_s8_fourth.md`) |
 | the whole design is 43,741 LUT4, 2,461 carry cells, 718 DPR16X4 and 189 EBRs after synthesis (6e2906c), 65% of the logic cells at packing, against the customer's estimate of about 52,000 LUTs and 125 block RAMs | the LUT4 figure is within the estimate, but the EBRs are 64 over it: the S-box ROMs take 32, and 28 LUT RAMs of the record manager and the frame generator moved into EBRs because a DPR16X4 takes six logic cells; the host unit (7,764 LUT4 against 3,500), the parsers (8,062 against 7,200) and steering with the route stage (7,076 against 6,000) remain over their estimates (`make units` at 6e2906c) |
 | TX counters follow steering, not the wire | a frame that the TX MAC aborts on its own (underrun, clk_125 reset) counts as sent; a generated frame refused as queue full counts a queue-full drop and no TX frame, where the model counts it as sent; a bad frame refused as queue full within the few cycles between steering's frame end and the record manager's FCS take may count another reason than the model (no case hits it); `rx_length` saturates at 2,047 bytes (`runs/steer_ooc.md`) |
 | latency under load | 31.4 us worst when six inputs load one uplink (`top_traffic`, ea5f8ee); the architecture's arithmetic shows the bound holds only with at most about 270 bytes queued ahead (`doc/architecture.rst`) |
 | AES out of context with the default placer | seed 1 105.9 MHz, seed 2 102.8 MHz against 104; the round is EBR clock-to-out (4.3 ns) and two LUTs, and the default placer puts each engine's logic 10 to 30 columns from its EBRs; the static placer of the full flow gives 120.2/120.6 MHz (`runs/aes_ooc.md`) |
 | CID table margin on grade 7 | 97.8 MHz out of context against 104 before the per-half-way writes of 1742d26, not run on grade 7 since (`runs/table_ooc.md`); the grade-7 restructuring of the AES round is not built |
-| netlist, hold and clock-crossing sign-off on a routed run | not run; the sign-off scripts exist and are tested on small designs (`runs/signoff_tools.md`) |
-| clk_125 estimate after placement | 42.7 MHz at 6e2906c against 125, where every 125 MHz unit closes above 167 MHz out of context, so its worst paths run between units or to the I/O cells; no routed report names them yet (`runs/pnr_s8_fourth.md`) |
+| netlist and I/O register sign-off on a routed run, other seeds | not run on the routed full-size run; hold (0 violations) and the crossing check were read from it (`runs/pnr_s8_fourth.md`) |
 | checks that a planted fault does not reach | the lookup's join slot freed early is caught only by `tests/unit/lookup` (the top-level cases never fill the join FIFO); a follow-up shown before its EBR read is ready hangs the record testbench instead of failing it; the frame generator's read-again after a neighbour EBR collision runs in no test, and the RTL model of that EBR returns no wrong data on a collision; the host register file's and counters' `no_rw_check` rest on an argument, not a proof |
 | PORT_MAC write against a generated frame | a frame generated within about two cycles after a PORT_MAC write takes the old MAC from the frame generator's copy, which meets the interface's rule for a host write against operations in flight only if the write counts as applied when the copy is written; no test makes that race (`runs/host_ooc.md`) |
 | record manager follow-up latency | a follow-up reaches the arbiter one cycle later than before e7d970a, with a one-cycle gap after each pop, and comes straight from an EBR output into the grant logic; the rate was not measured (`runs/record_ooc.md`) |
