@@ -2,8 +2,9 @@
 //
 // The table reads the key's bucket in all eight banks, merges in the writes
 // still in flight, decides the operation and writes the changed ways back from
-// a register in the cycle after the decision. A write is kept as one entry value
-// a bank and an enable for each half way, so the merges take it from there. A request is registered
+// a register in the cycle after the decision. A write is kept as one entry
+// value a bank and an enable for each half way, and the merges take it from
+// there. A request is registered
 // (s0), takes the EBR data (fetch), compares its tag (s1), decides (s2) and
 // forms its response (s3, s4), so LATENCY is 7. A request that shares a bucket
 // with the insert or delete just issued waits one cycle in a holding register,

@@ -1,7 +1,8 @@
 // Clocks and resets of the card. One EHXPLLL on the 25 MHz oscillator makes
 // clk_125 (CLKOP, also the feedback), clk_core (CLKOS) and clk_125_90 (CLKOS2),
-// and clk_mgmt is the oscillator itself, through a clock buffer. The core and 125 MHz resets share one
-// request (board reset, PLL unlock or either RESET_CTRL hold bit), because every
+// and clk_mgmt is the oscillator itself, through a clock buffer. The core and
+// 125 MHz resets share one request (board reset, PLL unlock or either
+// RESET_CTRL hold bit), because every
 // crossing between the two domains is a FIFO whose sides must reset together.
 // The management reset follows the board reset pin alone.
 module qlb_clock_reset (
