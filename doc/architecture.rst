@@ -171,10 +171,12 @@ first bit out.
      - 60 ns
    * - output side and TX FIFO
      - 250 ns
+   * - registers at the unit boundaries, about 12 core cycles
+     - 154 ns
    * - total
-     - 1.82 us
+     - 1.97 us
 
-That leaves 2.18 us, which at 125 bytes/us is about 270 bytes already queued
+That leaves 2.03 us, which at 125 bytes/us is about 250 bytes already queued
 on the output ahead of the frame. Cut-through is what keeps frames from one
 input within the bound: a minimum frame that follows a 1,518-byte frame from
 the same input finds the output still sending that frame, but it was linked
@@ -184,13 +186,14 @@ and see about 13 us.
 
 Frames from other inputs that are already queued on the output cannot be
 overtaken, and no design removes that wait. Three minimum frames ahead
-(3 x 84 = 252 bytes, 2.0 us) keep the total at 3.8 us. The bound cannot hold
-under these loads, which are listed as a known issue:
+(3 x 84 = 252 bytes, 2.02 us) bring the total to 3.99 us, just inside the
+bound. The bound cannot hold under these loads, which are listed as a known
+issue:
 
 * One frame longer than about 250 bytes from another input queued ahead,
   for example a 1,518-byte frame, which alone takes 12.3 us on the wire.
 * Four or more minimum frames from other inputs arriving together for one
-  output, 4 x 0.672 us + 1.82 us = 4.5 us for the last one.
+  output, 4 x 0.672 us + 1.97 us = 4.7 us for the last one.
 * Any output receiving more than 125 M bytes/s, where the queue grows until
   its threshold drops frames.
 
@@ -241,6 +244,98 @@ SipRound a cycle manages 78.125 M / 20 = 3.9 M reports/s, short of the 4.8 M/s
 of five server ports, so the host unit has two cores. If the acknowledgements
 share them, a report costs 28 rounds and two cores give 5.6 M reports/s, a
 margin of 16%.
+
+Placement and unit boundaries
+-----------------------------
+
+The first full-size runs left every unit where the placer put it, and the
+two failing paths of clk_core and clk_125 were mostly wire across the die.
+The design is therefore built so that no path of one cycle has to cross
+more than one unit. Four rules carry this.
+
+Each unit has a region of the die next to its pins and its neighbours, set
+before placement by a script of nextpnr (:doc:`floorplan`). The SRAM
+controller and the record manager sit at the top beside the SRAM banks, RX
+and TX ports 0 to 2 with their parsers on the left and ports 3 to 5 with
+theirs on the right. The lookup arbiter, the CID table and the decryptors
+lie between the two port groups, steering and the output queues between the
+ports and the core, and the host unit near the QSPI pins on the left. The
+regions follow the EBR rows that the table's 64 EBRs and the S-box ROMs need.
+
+Every signal between two units leaves a flip-flop of the sending unit and
+drives flip-flops of the receiving unit, at most through one LUT that
+combines it with the receiver's own state (a write enable or a valid bit).
+A ready signal cannot cross a unit boundary that way, so flow control
+between units uses credits. The sender keeps a count, set to the receiver's
+buffer depth at reset, and sends only while it is above zero. The receiver
+writes each transfer into its buffer and returns a credit, registered, for
+every entry that it frees. The two halves are ``qlb_link_out`` and
+``qlb_link_in`` in ``rtl/common``. A transfer leaves the sender's register
+one cycle after it is taken and is readable from the receiver's buffer in
+the next cycle, and a credit takes two cycles back, so one credit carries a
+transfer every four cycles and a link needs four credits to carry one
+every cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Link
+     - Credits
+     - Rate carried
+     - Rate needed
+   * - parser p to lookup, descriptor
+     - 1
+     - 19.5 M/s
+     - 1.49 M/s
+   * - report unit to lookup, operation
+     - 1
+     - 19.5 M/s
+     - 5.6 M/s
+   * - record manager to lookup, follow-up and scanner entry
+     - 1 each
+     - 19.5 M/s
+     - under 5.6 M/s and 0.3 M/s
+   * - lookup to route stage, route stage to record manager, record manager to steering
+     - 2
+     - 39 M/s
+     - 8.93 M/s of frames and 5.6 M/s of reports
+   * - parser p or frame generator to steering, quarter cell
+     - 1
+     - 19.5 M quarters/s, 312 MB/s
+     - 125 MB/s
+
+Where the receiver's resource is not a buffer, the sender counts it in the
+same way. The lookup counts the decryptors that are free (three at reset,
+one less for every grant that needs one, one more for every result) and
+the places of the CID table's input (the request register and the holding
+register), and it counts the record manager's follow-up places, which
+replaces the follow-up space and reserve signals. The TX FIFOs and the RX
+FIFOs, whose other side runs on another clock, give a registered
+almost-full or not-empty flag with headroom for the cycles of the loop
+instead. Signals without flow control, such as frame ends, events and
+table writes, are simply registered on both sides.
+
+Configuration reaches the units over a narrow register bus, not as one wide
+bundle. The register file sends each accepted write of a configuration
+register as an address and a data word along a chain of nodes, one
+register stage a hop, and each unit keeps its own copy of the fields it
+uses beside its logic. A chain of 13 hops (host, six parsers, steering,
+route stage, lookup, decryptors, record manager and frame generator) applies
+a write in the last unit 14 core cycles, 180 ns, after the register file.
+:doc:`interface` gives the rule for a write against operations in flight.
+
+Each unit, and each TX port, takes its own copy of its domain's reset from
+the reset synchronizer through one register of its own, placed with it. All
+copies of one domain have the same number of stages, so every unit leaves
+reset in the same cycle and no link sees one end running while the other is
+still held. No reset, clock enable or other control net crosses the die
+within one cycle.
+
+The registers add cycles to the latency. A minimum frame crosses five links
+between its parser and its output (descriptor, join to route, route to
+record, decision to steering, steering to TX FIFO) at two cycles each, and
+the decryptor and table inputs add one each, about 12 cycles or 154 ns.
+The latency table below includes them.
 
 Resources
 ---------

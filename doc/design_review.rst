@@ -94,7 +94,7 @@ Plan review
      - high
      - Cut-through from the decision, an inverted FCS on a frame that fails,
        and record writes held for the FCS. The 4 us bound holds with up to
-       about 270 bytes queued ahead, and the loads where it cannot hold are
+       about 250 bytes queued ahead, and the loads where it cannot hold are
        a known issue.
      - ``review_08_cut_through.scn``
    * - 9

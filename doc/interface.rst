@@ -675,6 +675,10 @@ Ordering
      - the commit is refused
    * - a host write and operations in flight
      - order free for operations granted before the write is applied; later ones see it
+   * - a configuration write and frames in flight
+     - each unit applies the write at its own hop of the configuration bus (see Configuration writes); a frame that starts at the RX pins at least 1 us after the write's QSPI transaction ends sees the new value in every unit, and one that ended at the RX pins before the transaction began sees the old value in every unit
+   * - a PORT_MAC write and a generated frame
+     - a generated frame carries the MAC that the frame generator holds when it starts the frame; a reply to a request that ends at the RX pins at least 1 us after the write's QSPI transaction ends carries the new MAC, and one to a request that ended before the transaction began carries the old
    * - a report and a packet on one CID
      - grant order; a packet granted before the ISSUE's insert misses
 
@@ -683,6 +687,20 @@ Detailed rules
 
 These rules settle the cases that the sections above leave open. The
 reference model follows them, and the RTL must too.
+
+Configuration writes
+~~~~~~~~~~~~~~~~~~~~
+
+- The register file applies a write to a configuration register (ports,
+  MACs, UDP ports, timers, budgets, thresholds, hash seeds, fingerprint key,
+  key enables, card address) to its own copy at once and sends it along the
+  configuration bus, one register a hop. Each unit applies it when it reaches
+  the unit's node, at most 14 core cycles (180 ns) after the register file.
+- A unit uses one value for each use, the one its node holds in that cycle.
+  A frame in flight when the write arrives may therefore see the old value in
+  a unit that it has passed and the new value in the units ahead of it.
+- Reads return the register file's copy, so a read that follows a write
+  returns the new value even while the write travels along the bus.
 
 Parser
 ~~~~~~

@@ -9,9 +9,14 @@ Conventions
 -----------
 
 Every interface is valid and ready. Data is held while valid is high and ready
-is low, and a transfer happens on a cycle with both high. Each unit has one
-clock and an active-high reset synchronized to it (``rst_core``, ``rst_125``,
-``rst_rx[p]``, ``rst_mgmt``). Nothing is accepted while the unit is in reset.
+is low, and a transfer happens on a cycle with both high. Between two units
+the valid and ready pair becomes a credit link (``qlb_link_out`` in the
+sender, ``qlb_link_in`` in the receiver), so that every signal that crosses
+a unit boundary leaves a flip-flop and drives flip-flops, as the
+architecture's placement section describes. Each unit has one clock and an
+active-high reset synchronized to it (``rst_core``, ``rst_125``,
+``rst_rx[p]``, ``rst_mgmt``), taken through a register of its own. Nothing is
+accepted while the unit is in reset.
 Clock crossings go only through ``rtl/common`` (Gray-coded asynchronous FIFO,
 pulse and level synchronizers, reset synchronizer).
 
