@@ -442,6 +442,74 @@ package qlb_pkg;
     logic [31:0]                      card_ipv4;
   } cfg_t;
 
+  // Reset values of the configuration registers, as the register map gives them
+  localparam cfg_t CFG_RESET = '{
+    port_enable:   '0,
+    port_role:     '0,
+    uplink:        '0,
+    port_mac:      '0,
+    gw_mac:        '0,
+    quic_port:     16'd443,
+    report_port:   16'd7447,
+    epoch_cycles:  24'd8388608,
+    path_timeout:  EPOCH_W'(10),
+    idle_timeout:  EPOCH_W'(300),
+    budget_full:   TOKEN_W'(2048),
+    refill:        TOKEN_W'(64),
+    refill_cap:    TOKEN_W'(256),
+    scan_interval: 16'd256,
+    out_thresh:    10'd160,
+    global_thresh: 10'd480,
+    hash_seed:     '0,
+    fp_key:        '0,
+    key_enable:    '0,
+    card_ipv4:     '0
+  };
+
+  // one configuration register write, carried from node to node
+  typedef struct packed {
+    logic        valid;
+    logic [15:0] addr;
+    logic [31:0] data;
+  } cfg_bus_t;
+
+  // A configuration write applied to a unit's copy, with the register map's
+  // addresses and bit fields
+  function automatic cfg_t cfg_apply(input cfg_t cfg, input logic [15:0] addr,
+                                     input logic [31:0] data);
+    cfg_t next;
+    next = cfg;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      if (addr == 16'h0010 + 16'(p)) begin
+        next.port_enable[p] = data[0];
+        next.port_role[p]   = data[1];
+        next.uplink[p]      = data[6:4];
+      end
+      if (addr == 16'h0018 + 16'(2*p)) next.port_mac[p][47:32] = data[15:0];
+      if (addr == 16'h0019 + 16'(2*p)) next.port_mac[p][31:0]  = data;
+    end
+    if (addr[15:2] == 14'h000C) next.hash_seed[addr[1:0]] = data;
+    if (addr[15:3] == 13'h0007) next.fp_key[32*(7-int'(addr[2:0])) +: 32] = data;
+    case (addr)
+      16'h0024: next.gw_mac[47:32]  = data[15:0];
+      16'h0025: next.gw_mac[31:0]   = data;
+      16'h0026: {next.report_port, next.quic_port} = data;
+      16'h0027: next.epoch_cycles   = data[23:0];
+      16'h0028: next.path_timeout   = data[EPOCH_W-1:0];
+      16'h0029: next.idle_timeout   = data[EPOCH_W-1:0];
+      16'h002A: next.budget_full    = data[TOKEN_W-1:0];
+      16'h002B: next.refill         = data[TOKEN_W-1:0];
+      16'h002C: next.refill_cap     = data[TOKEN_W-1:0];
+      16'h002D: next.scan_interval  = data[15:0];
+      16'h002E: next.out_thresh     = data[9:0];
+      16'h002F: next.global_thresh  = data[9:0];
+      16'h0040: next.key_enable     = data[NUM_CODEPOINTS-1:0];
+      16'h0080: next.card_ipv4      = data;
+      default: ;
+    endcase
+    return next;
+  endfunction
+
   // table writes from the register file
   typedef struct packed {
     logic [7:0]        index;
