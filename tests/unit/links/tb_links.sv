@@ -1,0 +1,344 @@
+// Credit link pairs of 1, 2 and 4 credits against the placement rules of the architecture
+`timescale 1ns/1ps
+
+// One link pair with its own reset, driver and scoreboard. Inputs change 2 ns
+// after the rising edge and outputs are sampled at 1 ns and 9 ns, so an
+// output that follows an input within the cycle shows up as a difference.
+module link_check #(
+  parameter int CREDITS = 1
+) (
+  input logic clk
+);
+  localparam int W = 32;
+
+  logic         rst = 1'b1;
+  logic         in_valid = 1'b0;
+  logic         in_ready;
+  logic [W-1:0] in_data = '0;
+  logic         link_valid;
+  logic [W-1:0] link_data;
+  logic         link_credit;
+  logic         out_valid;
+  logic         out_ready = 1'b0;
+  logic [W-1:0] out_data;
+
+  qlb_link_out #(.W(W), .CREDITS(CREDITS)) sender (
+    .clk, .rst, .in_valid, .in_ready, .in_data, .link_valid, .link_data, .link_credit
+  );
+
+  qlb_link_in #(.W(W), .DEPTH(CREDITS)) receiver (
+    .clk, .rst, .link_valid, .link_data, .link_credit, .out_valid, .out_ready, .out_data
+  );
+
+  int passed = 0;
+  int failed = 0;
+  int reset_passed = 0;
+  int reset_failed = 0;
+  bit done = 0;
+
+  // checks of a phase are gathered, so a phase counts once
+  int errors[string];
+
+  task automatic note(input bit ok, input string name, input string what);
+    if (!errors.exists(name)) errors[name] = 0;
+    if (!ok) begin
+      if (errors[name] < 3) $display("FAIL credits %0d %s: %s at %0t", CREDITS, name, what, $time);
+      errors[name]++;
+    end
+  endtask
+
+  // the reset rule of the conventions is tallied apart, as its own case
+  task automatic close(input string name);
+    bit ok = errors.exists(name) && errors[name] == 0;
+    if (!errors.exists(name)) $display("FAIL credits %0d %s: never checked", CREDITS, name);
+    if (name == "no accept in reset") begin
+      reset_passed += int'(ok);
+      reset_failed += int'(!ok);
+    end else begin
+      passed += int'(ok);
+      failed += int'(!ok);
+    end
+    $display("credits %0d %-24s %0d errors", CREDITS, name, errors.exists(name) ? errors[name] : -1);
+  endtask
+
+  // scoreboard and models of both ends
+  logic [W-1:0] sent[$];
+  int           sequence_number = 0;
+  int           model_credits = CREDITS;
+  int           model_count = 0;
+  int           cycle = 0;
+  int           takes = 0;
+  int           pops = 0;
+  int           delivered = 0;
+  bit           last_take = 0;
+  logic [W-1:0] last_data;
+  bit           last_pop = 0;
+  bit           last_credit = 0;
+  bit           last_ready = 0;
+
+  // one clock cycle, inputs given for this cycle
+  task automatic step(input bit valid_next, input bit ready_next, input bit rst_next);
+    logic         early_in_ready, early_link_valid, early_link_credit, early_out_valid;
+    logic [W-1:0] early_link_data;
+    bit           take, pop;
+
+    @(posedge clk);
+    #1;
+    early_in_ready    = in_ready;
+    early_link_valid  = link_valid;
+    early_link_data   = link_data;
+    early_link_credit = link_credit;
+    early_out_valid   = out_valid;
+
+    #1;
+    rst       = rst_next;
+    in_valid  = valid_next;
+    in_data   = {16'(sequence_number), 16'($urandom)};
+    out_ready = ready_next;
+
+    #7;
+    cycle++;
+
+    // registered outputs hold through the cycle
+    note(in_ready === early_in_ready, "in_ready registered", "changed within the cycle");
+    note(link_valid === early_link_valid && (!link_valid || link_data === early_link_data),
+         "link outputs registered", "link_valid or link_data changed within the cycle");
+    note(link_credit === early_link_credit, "credit registered", "link_credit changed within the cycle");
+    note(out_valid === early_out_valid, "receiver valid registered", "out_valid changed within the cycle");
+
+    if (cycle > 1) begin
+      // transfer leaves the sender one cycle after it is taken
+      note(link_valid === last_take, "link timing", $sformatf("link_valid %b after take %b", link_valid, last_take));
+      if (last_take && link_valid)
+        note(link_data === last_data, "link timing", "link_data is not the data taken");
+
+      // credit comes back one cycle after the entry is read
+      note(link_credit === last_pop, "link timing", $sformatf("link_credit %b after pop %b", link_credit, last_pop));
+    end
+
+    if (!rst && cycle > 1) begin
+      // readiness only from the credit count, which updates on the edge
+      note(in_ready === (model_credits != 0), "in_ready from credits",
+           $sformatf("in_ready %b with %0d credits", in_ready, model_credits));
+      note(!(in_ready && !last_ready && link_credit && !last_credit), "in_ready from credits",
+           "in_ready rose with link_credit");
+
+      // buffer readable in the cycle after the transfer
+      note(out_valid === (model_count != 0), "receiver occupancy",
+           $sformatf("out_valid %b with %0d entries", out_valid, model_count));
+    end
+
+    if (rst) note(!in_ready, "no accept in reset", "in_ready high while rst is asserted");
+
+    take = in_valid && in_ready && !rst;
+    pop  = out_valid && out_ready && !rst;
+
+    if (take) begin
+      sent.push_back(in_data);
+      sequence_number++;
+      takes++;
+    end
+    if (pop) begin
+      pops++;
+      if (sent.size() == 0) note(0, "delivery", $sformatf("transfer %h that was never sent", out_data));
+      else begin
+        note(out_data === sent[0], "delivery", $sformatf("got %h, expected %h", out_data, sent[0]));
+        void'(sent.pop_front());
+        delivered++;
+      end
+    end
+
+    // models of the edge that ends this cycle
+    if (rst) begin
+      model_credits = CREDITS;
+      model_count   = 0;
+    end else begin
+      model_credits = model_credits - int'(take) + int'(link_credit);
+      model_count   = model_count + int'(link_valid) - int'(pop);
+    end
+
+    last_take   = take;
+    last_data   = in_data;
+    last_pop    = pop;
+    last_credit = link_credit;
+    last_ready  = in_ready;
+  endtask
+
+  // clear the scoreboard of transfers that a reset drops
+  task automatic reset_for(input int cycles, input bit valid_next);
+    repeat (cycles) step(valid_next, 1'b1, 1'b1);
+    sent.delete();
+  endtask
+
+  int start_takes, window, expected_rate, period;
+  int got;
+
+  // a planted bad use runs alone
+  initial if (!$test$plusargs("plant=")) run();
+
+  task automatic run();
+    period = (4 + CREDITS - 1) / CREDITS;
+
+    reset_for(3, 1'b0);
+
+    // random valid and ready
+    repeat (3000) step($urandom_range(0, 99) < 60, $urandom_range(0, 99) < 50, 1'b0);
+    repeat (3000) step($urandom_range(0, 99) < 90, $urandom_range(0, 99) < 20, 1'b0);
+    repeat (3000) step($urandom_range(0, 99) < 30, $urandom_range(0, 99) < 95, 1'b0);
+    repeat (20) step(1'b0, 1'b1, 1'b0);
+    note(sent.size() == 0, "delivery", $sformatf("%0d transfers never arrived", sent.size()));
+    note(delivered == sequence_number, "delivery", $sformatf("%0d sent, %0d delivered", sequence_number, delivered));
+    close("delivery");
+
+    // throughput, receiver always ready
+    repeat (40) step(1'b1, 1'b1, 1'b0);
+    start_takes = takes;
+    window = 400;
+    repeat (window) step(1'b1, 1'b1, 1'b0);
+    got = takes - start_takes;
+    expected_rate = window / period;
+    $display("credits %0d throughput: %0d transfers in %0d cycles, one every %0.2f cycles, expected one every %0d",
+             CREDITS, got, window, real'(window) / real'(got), period);
+    note(got == expected_rate, "throughput", $sformatf("%0d transfers in %0d cycles, expected %0d", got, window, expected_rate));
+    repeat (20) step(1'b0, 1'b1, 1'b0);
+    note(sent.size() == 0, "throughput", "transfers left over");
+    close("throughput");
+
+    // first transfer into an idle pair is readable two cycles after it is taken
+    step(1'b1, 1'b1, 1'b0);
+    note(last_take, "latency", "idle sender did not take");
+    step(1'b0, 1'b1, 1'b0);
+    note(!out_valid, "latency", "readable one cycle after the take");
+    step(1'b0, 1'b1, 1'b0);
+    note(out_valid === 1'b1 && last_pop, "latency", "not readable two cycles after the take");
+    repeat (10) step(1'b0, 1'b1, 1'b0);
+    close("latency");
+
+    // reset of both ends in mid-traffic, then a transfer in the first cycle out of reset
+    repeat (5) begin
+      repeat ($urandom_range(5, 200)) step($urandom_range(0, 99) < 80, $urandom_range(0, 99) < 40, 1'b0);
+      reset_for($urandom_range(1, 4), $urandom_range(0, 1));
+
+      // the receiver holds still, so exactly CREDITS transfers go
+      start_takes = takes;
+      step(1'b1, 1'b0, 1'b0);
+      note(!out_valid, "reset in traffic", "receiver not empty after reset");
+      note(last_take, "reset in traffic", "no transfer taken in the first cycle after reset");
+      repeat (CREDITS + 5) step(1'b1, 1'b0, 1'b0);
+      note(takes - start_takes == CREDITS, "reset in traffic",
+           $sformatf("%0d transfers taken after reset, expected %0d credits", takes - start_takes, CREDITS));
+      repeat (20) step(1'b0, 1'b1, 1'b0);
+      note(sent.size() == 0, "reset in traffic", "transfers after reset never arrived");
+    end
+    close("reset in traffic");
+
+    close("in_ready registered");
+    close("in_ready from credits");
+    close("link outputs registered");
+    close("credit registered");
+    close("receiver valid registered");
+    close("receiver occupancy");
+    close("link timing");
+    close("no accept in reset");
+    done = 1;
+  endtask
+endmodule
+
+// A planted bad use of one link half, which the half's own assertion must catch
+module link_plant (
+  input logic clk
+);
+  logic        rst = 1'b1;
+  logic        in_valid = 1'b0;
+  logic        in_ready;
+  logic [7:0]  in_data = 8'h5A;
+  logic        link_valid;
+  logic [7:0]  link_data;
+  logic        link_credit;
+  logic        out_valid;
+  logic [7:0]  out_data;
+  logic        stray_valid, stray_ready;
+  logic [7:0]  stray_data;
+  logic        stray_credit = 1'b0;
+
+  // two credits into a buffer of one entry
+  qlb_link_out #(.W(8), .CREDITS(2)) sender (
+    .clk, .rst, .in_valid, .in_ready, .in_data, .link_valid, .link_data, .link_credit
+  );
+
+  qlb_link_in #(.W(8), .DEPTH(1)) receiver (
+    .clk, .rst, .link_valid, .link_data, .link_credit, .out_valid, .out_ready(1'b0), .out_data
+  );
+
+  // a credit with no transfer outstanding
+  qlb_link_out #(.W(8), .CREDITS(1)) stray (
+    .clk, .rst, .in_valid(1'b0), .in_ready(stray_ready), .in_data(8'h00),
+    .link_valid(stray_valid), .link_data(stray_data), .link_credit(stray_credit)
+  );
+
+  string plant;
+
+  initial begin
+    if (!$value$plusargs("plant=%s", plant)) plant = "";
+    repeat (3) @(posedge clk);
+    #2 rst = 1'b0;
+    repeat (2) @(posedge clk);
+
+    if (plant == "depth") begin
+      #2 in_valid = 1'b1;
+      repeat (2) @(posedge clk);
+      #2 in_valid = 1'b0;
+      repeat (6) @(posedge clk);
+      $display("FAIL planted transfer into a full buffer was not caught");
+      $display("0 passed, 1 failed");
+      $finish;
+    end
+    if (plant == "credit") begin
+      #2 stray_credit = 1'b1;
+      @(posedge clk);
+      #2 stray_credit = 1'b0;
+      repeat (6) @(posedge clk);
+      $display("FAIL planted credit without a transfer was not caught");
+      $display("0 passed, 1 failed");
+      $finish;
+    end
+  end
+endmodule
+
+module tb_links;
+  logic clk = 1'b0;
+  always #5 clk = ~clk;
+
+  link_check #(.CREDITS(1)) one (.clk);
+  link_check #(.CREDITS(2)) two (.clk);
+  link_check #(.CREDITS(4)) four (.clk);
+  link_plant plant (.clk);
+
+  string planted;
+
+  initial begin
+    if ($value$plusargs("plant=%s", planted)) begin
+      #100000;
+      $display("FAIL plant %s ran out of time", planted);
+      $display("0 passed, 1 failed");
+      $finish;
+    end
+    wait (one.done && two.done && four.done);
+    #1;
+    $display("pair: %0d passed, %0d failed", one.passed + two.passed + four.passed,
+             one.failed + two.failed + four.failed);
+    $display("reset_accept: %0d passed, %0d failed", one.reset_passed + two.reset_passed + four.reset_passed,
+             one.reset_failed + two.reset_failed + four.reset_failed);
+    $display("%0d passed, %0d failed",
+             one.passed + two.passed + four.passed + one.reset_passed + two.reset_passed + four.reset_passed,
+             one.failed + two.failed + four.failed + one.reset_failed + two.reset_failed + four.reset_failed);
+    $finish;
+  end
+
+  initial begin
+    #20ms;
+    $display("FAIL tb_links timed out");
+    $display("0 passed, 1 failed");
+    $finish;
+  end
+endmodule
