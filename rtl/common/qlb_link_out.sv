@@ -21,7 +21,7 @@ module qlb_link_out #(
   logic [CW-1:0] credits;
   logic          take;
 
-  assign in_ready = credits != '0;
+  assign in_ready = credits != '0 && !rst;
   assign take     = in_valid && in_ready;
 
   always_ff @(posedge clk) begin

@@ -80,6 +80,7 @@ module link_check #(
   task automatic step(input bit valid_next, input bit ready_next, input bit rst_next);
     logic         early_in_ready, early_link_valid, early_link_credit, early_out_valid;
     logic [W-1:0] early_link_data;
+    logic         rst_before;
     bit           take, pop;
 
     @(posedge clk);
@@ -91,6 +92,7 @@ module link_check #(
     early_out_valid   = out_valid;
 
     #1;
+    rst_before = rst;
     rst       = rst_next;
     in_valid  = valid_next;
     in_data   = {16'(sequence_number), 16'($urandom)};
@@ -100,7 +102,9 @@ module link_check #(
     cycle++;
 
     // registered outputs hold through the cycle
-    note(in_ready === early_in_ready, "in_ready registered", "changed within the cycle");
+    // in_ready may follow rst, which in a unit is a register of its own
+    if (rst === rst_before)
+      note(in_ready === early_in_ready, "in_ready registered", "changed within the cycle");
     note(link_valid === early_link_valid && (!link_valid || link_data === early_link_data),
          "link outputs registered", "link_valid or link_data changed within the cycle");
     note(link_credit === early_link_credit, "credit registered", "link_credit changed within the cycle");
