@@ -250,7 +250,7 @@ Placement and unit boundaries
 
 The first full-size runs left every unit where the placer put it, and the
 two failing paths of clk_core and clk_125 were mostly wire across the die.
-The design is therefore built so that no path of one cycle has to cross
+The design is therefore built so that no path of one cycle has logic of
 more than one unit. Four rules carry this.
 
 Each unit has a region of the die next to its pins and its neighbours, set
@@ -265,15 +265,16 @@ regions follow the EBR rows that the table's 64 EBRs and the S-box ROMs need.
 Every signal between two units leaves a flip-flop of the sending unit and
 drives flip-flops of the receiving unit, at most through one LUT that
 combines it with the receiver's own state (a write enable or a valid bit).
-A ready signal cannot cross a unit boundary that way, so flow control
-between units uses credits. The sender keeps a count, set to the receiver's
-buffer depth at reset, and sends only while it is above zero. The receiver
-writes each transfer into its buffer and returns a credit, registered, for
-every entry that it frees. The two halves are ``qlb_link_out`` and
-``qlb_link_in`` in ``rtl/common``. A transfer leaves the sender's register
-one cycle after it is taken and is readable from the receiver's buffer in
-the next cycle, and a credit takes two cycles back, so one credit carries a
-transfer every four cycles and a link needs four credits to carry one
+A hop from register to register may be long, since a clk_core cycle covers
+a route across the whole die. A ready signal cannot cross a unit boundary
+that way, so flow control between units uses credits. The sender keeps a
+count, set to the receiver's buffer depth at reset, and sends only while it
+is above zero. The receiver writes each transfer into its buffer and returns
+a credit, registered, for every entry that it frees. The two halves are
+``qlb_link_out`` and ``qlb_link_in`` in ``rtl/common``. A transfer leaves
+the sender's register one cycle after it is taken and is readable from the
+receiver's buffer in the next cycle, and a credit takes two cycles back, so
+one credit carries a transfer every four cycles and four credits carry one
 every cycle.
 
 .. list-table::
@@ -295,6 +296,10 @@ every cycle.
      - 1 each
      - 19.5 M/s
      - under 5.6 M/s and 0.3 M/s
+   * - lookup to CID table, request
+     - 4
+     - 78.1 M/s
+     - one grant a cycle
    * - lookup to route stage, route stage to record manager, record manager to steering
      - 2
      - 39 M/s
@@ -303,39 +308,60 @@ every cycle.
      - 1
      - 19.5 M quarters/s, 312 MB/s
      - 125 MB/s
+   * - frame generator to steering, generated frame
+     - 1
+     - 19.5 M/s
+     - under 1 M/s
+   * - parser p to host, report slot and neighbour request
+     - 1 each
+     - 19.5 M/s
+     - 0.96 M/s
+   * - record manager to host, report result
+     - 1
+     - 19.5 M/s
+     - 5.6 M/s
+   * - record manager to host, free record pointer
+     - 2
+     - 39 M/s
+     - 4.8 M/s
 
-Where the receiver's resource is not a buffer, the sender counts it in the
-same way. The lookup counts the decryptors that are free (three at reset,
-one less for every grant that needs one, one more for every result) and
-the places of the CID table's input (the request register and the holding
-register), and it counts the record manager's follow-up places, which
-replaces the follow-up space and reserve signals. The TX FIFOs and the RX
-FIFOs, whose other side runs on another clock, give a registered
-almost-full or not-empty flag with headroom for the cycles of the loop
-instead. Signals without flow control, such as frame ends, events and
-table writes, are simply registered on both sides.
+The decryptors need no credit. Their timing is fixed, so the lookup keeps
+its own reservation of the engines, set at a grant and cleared in the cycle
+the engine is certain to be free, and the request reaches the decryptor's
+input register one cycle after the grant. The lookup also counts the record
+manager's follow-up places, which replaces the follow-up space and reserve
+signals. With four table credits and the local reservation the arbiter
+still grants one operation a cycle. The RX FIFO's read side belongs to its
+parser for this rule: the RX port and its parser share a region, and the
+parser reads the FIFO directly. The TX FIFOs give steering a registered
+almost-full flag with headroom for the cycles of its write loop. Signals
+without flow control, such as frame ends, events and table writes, are
+simply registered on both sides.
 
 Configuration reaches the units over a narrow register bus, not as one wide
 bundle. The register file sends each accepted write of a configuration
 register as an address and a data word along a chain of nodes, one
 register stage a hop, and each unit keeps its own copy of the fields it
-uses beside its logic. A chain of 13 hops (host, six parsers, steering,
-route stage, lookup, decryptors, record manager and frame generator) applies
-a write in the last unit 14 core cycles, 180 ns, after the register file.
-:doc:`interface` gives the rule for a write against operations in flight.
+uses beside its logic. The chain runs from the register file through the
+frame generator, parsers 0 to 2, steering, the route stage, the decryptors
+and the record manager to parsers 3 to 5. The lookup uses no configuration
+and has no node. :doc:`interface` gives the rule for a write against
+operations in flight.
 
-Each unit, and each TX port, takes its own copy of its domain's reset from
-the reset synchronizer through one register of its own, placed with it. All
-copies of one domain have the same number of stages, so every unit leaves
-reset in the same cycle and no link sees one end running while the other is
-still held. No reset, clock enable or other control net crosses the die
+Each domain's reset leaves its synchronizer through two registers before it
+reaches any user: one for each region of the floorplan, then one inside each
+unit and each TX port. All users of one domain see the same number of
+stages, so every unit leaves reset in the same cycle and no link sees one
+end running while the other is still held, and no reset net crosses the die
 within one cycle.
 
-The registers add cycles to the latency. A minimum frame crosses five links
-between its parser and its output (descriptor, join to route, route to
-record, decision to steering, steering to TX FIFO) at two cycles each, and
-the decryptor and table inputs add one each, about 12 cycles or 154 ns.
-The latency table below includes them.
+The registers add cycles to the latency. A minimum frame's descriptor
+crosses the link to the lookup (2 cycles), the table request link and the
+decryptor input register (2 cycles, side by side), the result registers back
+into the join (1), and the links from the lookup to the route stage, from
+the route stage to the record manager and from the record manager to
+steering (2 each), and steering's write into the TX FIFO gains one register
+(1). That is 12 cycles, 154 ns, which the latency table below includes.
 
 Resources
 ---------
@@ -399,3 +425,15 @@ A LUT RAM takes six logic cells for every 64 bits in nextpnr, so the record
 manager's two clock-crossing FIFOs (17 EBRs), its follow-up FIFO and key ring
 (7 more) and the frame generator's neighbour table (4) moved into EBRs, and
 the design uses 189 of the 208 EBRs against the estimate of 125.
+
+The unit boundaries cost mostly flip-flops. From the widths of the internal
+formats (cfg_t 942 bits, desc_t 284, joined_t 614, routed_t 510,
+cell_write_t 132, decision_t 69), the links take about 12,300 flip-flops
+(sender register and receiver buffer), of which the six descriptor links
+take 3,408, the join to the route stage 1,842, the route stage to the record
+manager 1,530 and the seven quarter-cell links about 1,850, and about 1,200
+LUT4 for the read selects of two-entry buffers. The configuration copies,
+trimmed to the fields each unit reads, take about 2,700 flip-flops (a parser
+keeps 338 bits, most of them the fingerprint key), and the chain itself 49
+a hop. The design before the change used 37,292 flip-flops, so it comes to
+about 53,000 of the device's 83,640, 63%, and about 45,000 LUT4.

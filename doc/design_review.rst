@@ -257,3 +257,107 @@ Protocol models
      - high
      - A find pass is granted only with a follow-up slot reserved for it.
      - ``table_pipeline`` model run, mutant ``tp_RESERVE``
+
+Placement change review
+-----------------------
+
+The change to registered unit boundaries, credit links, the configuration
+bus and per-unit reset copies was reviewed before its RTL by a reviewer who
+had no part in it, from the requirements and the changed architecture.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 29
+     - Six 17-byte-DCID descriptors arrive together. With two table places
+       returned over a four-cycle loop and a decryptor freed only when its
+       result is back, the sixth is granted 20 cycles later, and three
+       minimum frames queued ahead take a frame to 4.04 us.
+     - high
+     - The table request link has four credits, and the lookup reserves
+       the decryptors itself from their fixed timing, so one grant a cycle
+       holds again.
+     - ``tests/unit/lookup`` (grant rate), ``review_11_decrypt_burst.scn``
+   * - 30
+     - The architecture, the microarchitecture and the lookup still claim
+       one grant a cycle, and the decryptors' 19.5 M blocks/s, after the
+       credit loops cut both.
+     - medium
+     - As row 29; the link table lists the table request, report, result,
+       free pointer and generated-frame links.
+     - ``tests/unit/lookup``
+   * - 31
+     - A registered RX not-empty flag with four words of headroom leaves the
+       last three words of a frame on an idle port in the FIFO until the
+       next frame arrives.
+     - high
+     - The RX FIFO's read side belongs to its parser and is read directly
+       as before; the two share a region.
+     - ``top_traffic.scn``, ``review_05_clock_loss.scn``
+   * - 32
+     - A frame that ended before a PORT_MAC write began leaves 74 us later,
+       behind six long frames, with the new MAC, against the rule that it
+       sees the old value.
+     - medium
+     - The rule names each unit's point of use; the MAC rewrite is at
+       transmission, and a frame between the HI and LO writes is stated.
+     - ``cfg_write_race.scn``
+   * - 33
+     - A packet granted one cycle after a KEY_ENABLE write reaches the
+       decryptor before the write does, against the rule that operations
+       granted after a host write see it; frames in the window between the
+       two stated bounds had no outcome.
+     - medium
+     - The old rule covers table writes and commits only; configuration
+       writes have a point of use per unit, and the window is free.
+     - ``cfg_write_race.scn``
+   * - 34
+     - The configuration chain went from parser 2 on the left to parser 3 on
+       the right and from the record manager at the top back to the frame
+       generator, and gave the lookup a node it does not read.
+     - medium
+     - The chain runs from the register file through the frame generator,
+       the left parsers, the core units and the right parsers; the lookup
+       has no node.
+     - ``tests/unit/links`` (one cycle a hop), ``cfg_write_race.scn``
+   * - 35
+     - With the copy port registered on both sides, block w reaches the host
+       4 cycles after its address, but the SipHash core reads it at cycle
+       2w + 3, so every tag fails.
+     - medium
+     - The host's copy sequencing waits for the registered round trip.
+     - ``tests/unit/host``, ``storm_one_bucket.scn``
+   * - 36
+     - One register per unit leaves the path from the reset synchronizer to
+       each copy a single cycle across the die.
+     - low
+     - Two stages after the synchronizer, one per region and one per unit.
+     - routed run, clk_125 and clk_core paths
+   * - 37
+     - The ordering rules still name the follow-up space and reserve
+       signals, and the record pipeline model does not contain the new
+       credit stalls.
+     - low
+     - The rules follow the RTL; the model's follow-up rule counts places
+       as before, and the new stalls are listed where the model does not
+       contain them.
+     - README known issues
+   * - 38
+     - The change's flip-flop and LUT cost was not derived.
+     - low
+     - Derived in the architecture's Resources section.
+     - ``make units``
+   * - 39
+     - core_ready is a LUT over three units' signals in front of two
+       synchronizers, and a clk_mgmt to clk_125 pair has no row in the
+       crossing list.
+     - low
+     - The synchronizers take registers of the source domain; the pair is
+       listed or removed in :doc:`cdc`.
+     - ``check_cdc.py`` on the routed run

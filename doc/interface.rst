@@ -673,12 +673,12 @@ Ordering
      - sent in decision order; frames from one input keep their order, order between inputs is free
    * - a key commit and an enabled codepoint
      - the commit is refused
-   * - a host write and operations in flight
+   * - a table write, bucket write or key commit and operations in flight
      - order free for operations granted before the write is applied; later ones see it
    * - a configuration write and frames in flight
-     - each unit applies the write at its own hop of the configuration bus (see Configuration writes); a frame that starts at the RX pins at least 1 us after the write's QSPI transaction ends sees the new value in every unit, and one that ended at the RX pins before the transaction began sees the old value in every unit
-   * - a PORT_MAC write and a generated frame
-     - a generated frame carries the MAC that the frame generator holds when it starts the frame; a reply to a request that ends at the RX pins at least 1 us after the write's QSPI transaction ends carries the new MAC, and one to a request that ended before the transaction began carries the old
+     - each use takes the value of its own unit's copy at its point of use (see Configuration writes); a use at least 1 us after the write's QSPI transaction ends sees the new value, a use before the transaction begins sees the old, and in between the outcome is free for each use
+   * - a PORT_MAC write and a frame leaving the card
+     - steering rewrites the source MAC from its copy when the output reads the frame's first quarter, and the frame generator uses its copy when it starts a frame; a frame between the PORT_MAC_HI and PORT_MAC_LO writes carries the new high and the old low words
    * - a report and a packet on one CID
      - grant order; a packet granted before the ISSUE's insert misses
 
@@ -691,16 +691,48 @@ reference model follows them, and the RTL must too.
 Configuration writes
 ~~~~~~~~~~~~~~~~~~~~
 
-- The register file applies a write to a configuration register (ports,
-  MACs, UDP ports, timers, budgets, thresholds, hash seeds, fingerprint key,
-  key enables, card address) to its own copy at once and sends it along the
-  configuration bus, one register a hop. Each unit applies it when it reaches
-  the unit's node, at most 14 core cycles (180 ns) after the register file.
-- A unit uses one value for each use, the one its node holds in that cycle.
-  A frame in flight when the write arrives may therefore see the old value in
-  a unit that it has passed and the new value in the units ahead of it.
-- Reads return the register file's copy, so a read that follows a write
-  returns the new value even while the write travels along the bus.
+The register file applies a write to a configuration register (ports, MACs,
+UDP ports, timers, budgets, thresholds, hash seeds, fingerprint key, key
+enables, card address) to its own copy at once and sends it along the
+configuration bus, one register a hop. Each unit applies the write when it
+reaches the unit's node, within about 200 ns of the register file. Reads
+return the register file's copy, so a read that follows a write returns the
+new value even while the write travels along the bus.
+
+A frame in flight while a write travels may see the old value in one unit
+and the new value in another. Each unit uses its own copy at one point.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Fields
+     - Point of use
+   * - parser
+     - port enable and role, port MAC (destination check), QUIC and report UDP ports, fingerprint key
+     - the frame's first word from the RX FIFO, for the whole frame
+   * - route stage
+     - uplink, hash seeds, port enable, gateway MAC
+     - the frame's grant
+   * - decryptors
+     - key enables
+     - the decryption request
+   * - record manager
+     - epoch length, timeouts, budget, refill, refill cap, scan interval
+     - the decision or the scanner step
+   * - steering
+     - output and global thresholds
+     - the frame's link onto its output
+   * - steering
+     - port MAC (source rewrite)
+     - the output's read of the frame's first quarter
+   * - frame generator and report unit
+     - port MAC, report port, card address, fingerprint key
+     - the start of the generated frame or the report's check
+
+A testbench that checks frames against the model keeps traffic that a write
+affects off the card from the start of the write's QSPI transaction until
+1 us after its end, or accepts both outcomes for frames in that window.
 
 Parser
 ~~~~~~
