@@ -14,7 +14,7 @@ PRIMS      := flow/ecp5_blackbox.sv
 LPF        := constraints/qlb_top.lpf
 STAGE      := python3 scripts/stage.py
 
-.PHONY: all test lint files synth units pack pnr release model clean
+.PHONY: all test lint files synth units pack pnr release model fullrate clean
 
 all: test
 
@@ -76,6 +76,10 @@ release-seed-%:
 # Protocol models, outside CI
 model:
 	$(MAKE) -C formal/murphi check
+
+# Full-length rate runs at the pins, outside CI (LENGTH_US sets the traffic length)
+fullrate:
+	$(MAKE) -C tests/top fullrate
 
 # The CI check list
 test:

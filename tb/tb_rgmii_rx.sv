@@ -18,6 +18,7 @@ module tb_rgmii_rx #(
   localparam int FLAG_CLOCK_LOSS = 2;
   localparam int FLAG_STOP       = 4;
   localparam int FLAG_START      = 8;
+  localparam int FLAG_PAUSE      = 16;
 
   // Nibbles for the next rising and falling edge. The PHY delays its clock by
   // a quarter period (RGMII-ID), so data changes a quarter period before each
@@ -100,7 +101,9 @@ module tb_rgmii_rx #(
 
   always begin
     length = tb_rx_next(PORT, flags, gap);
-    if ((flags & FLAG_START) != 0) begin
+    if ((flags & FLAG_PAUSE) != 0) begin
+      #(gap * 8000);
+    end else if ((flags & FLAG_START) != 0) begin
       if (!clock_on) restart();
     end else if ((flags & FLAG_STOP) != 0) begin
       if (clock_on) begin

@@ -28,6 +28,7 @@ module tb_top;
   import "DPI-C" function void tb_obs_epoch(input int epoch);
   import "DPI-C" function void tb_obs_reset();
   import "DPI-C" function void tb_obs_flush();
+  import "DPI-C" function void tb_sram_cycle(input int kind);
 
   // runner actions, numbered as in tb/dpi/tb_dpi.cpp
   localparam int ACT_DONE      = 0;
@@ -120,6 +121,12 @@ module tb_top;
     .we_n (sram_we_n),
     .oe_n (sram_oe_n)
   );
+
+  // SRAM commands as the part samples them
+  always @(posedge u_link.clk_late) begin
+    if (u_link.ce_n_late === 1'b0) tb_sram_cycle(u_link.we_n_late === 1'b0 ? 2 : 1);
+    else tb_sram_cycle(0);
+  end
 
   // oscillator
   initial osc_25 = 1'b0;

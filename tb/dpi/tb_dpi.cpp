@@ -1,5 +1,6 @@
 // Scenario runner, event feed into the reference model, and output checking
 #include <algorithm>
+#include <climits>
 #include <cstdarg>
 #include <cstdint>
 #include <cstdio>
@@ -36,7 +37,7 @@ enum Action {
 
 enum ResetKind { RESET_CORE = 0, RESET_125 = 1, RESET_RX = 2, RESET_PIN = 3 };
 
-enum RxFlag { F_PHY = 1, F_CLOCK_LOSS = 2, F_STOP = 4, F_START = 8 };
+enum RxFlag { F_PHY = 1, F_CLOCK_LOSS = 2, F_STOP = 4, F_START = 8, F_PAUSE = 16 };
 
 constexpr uint32_t REG_SCAN_INTERVAL = 0x002D;
 constexpr uint32_t REG_RPT_INDEX = 0x0058;
@@ -80,6 +81,20 @@ struct Received {
 struct Pending {
     OutFrame frame;
     bool matched = false;
+};
+
+// a frame of a latency class, for the rate figures
+struct Measured {
+    int port = 0;
+    int64_t start_ps = 0;
+    int out_port = -1;
+    int64_t out_ps = -1;
+};
+
+// activity in one microsecond of simulated time
+struct Bin {
+    uint32_t reads = 0, writes = 0, turnarounds = 0, decisions = 0;
+    uint32_t grants[4] = {};
 };
 
 struct Stat {
@@ -134,6 +149,17 @@ struct Bench {
     int64_t reset_window_end_ps = -1;
     int64_t now_ps = 0;
     std::map<std::string, Stat> latency;
+    std::map<int, Measured> measured;
+    std::vector<Bin> bins;
+    int sram_last = 0, sram_idle = 0;
+    bool live = false;   // register writes without settling first
+
+    Bin& bin() {
+        size_t at = size_t(now_ps / 1000000);
+        if (bins.size() <= at) bins.resize(at + 1);
+        return bins[at];
+    }
+    void figures();
 
     void check(bool ok, const char* format, ...) __attribute__((format(printf, 3, 4)));
     void model_result(bool ok, const char* what);
@@ -196,9 +222,23 @@ void Bench::directive(const std::vector<std::string>& w, const std::string& wher
         *burst = true;
         return;
     }
+    if (w[0] == "live") {
+        live = true;
+        return;
+    }
     if (w[0] == "serial" || w[0] == "settle") {
-        if (w[0] == "serial") *burst = false;
+        if (w[0] == "serial") *burst = false, live = false;
         p.kind = ACT_SETTLE;
+    } else if (w[0] == "run" && w.size() >= 2) {
+        // core cycles pass while queued frames keep flowing
+        p.kind = ACT_WAIT;
+        p.a = int64_t(number(w[1]));
+    } else if (w[0] == "pause" && w.size() >= 3) {
+        // the port idles for this many byte times, with its clock running or not
+        p.kind = ACT_CONTROL;
+        p.port = int(number(w[1]));
+        p.item.flags = F_PAUSE;
+        p.item.gap = int(number(w[2]));
     } else if (w[0] == "latency" && w.size() >= 2) {
         p.kind = ACT_LATENCY;
         p.words = {w[1]};
@@ -236,7 +276,7 @@ void Bench::add_step(const Step& s, bool burst, const std::string& where) {
         p.kind = (backdoor_buckets && s.addr >= 0x1000 && s.addr < 0x2000) ? ACT_BUCKET : ACT_REG;
         p.a = s.addr;
         p.b = s.data;
-        if (p.kind == ACT_REG) plan.push_back(Plan{ACT_SETTLE, 0, 0, 0, 0, {}, {}, where});
+        if (p.kind == ACT_REG && !live) plan.push_back(Plan{ACT_SETTLE, 0, 0, 0, 0, {}, {}, where});
         break;
     case Step::Frame:
         p.kind = ACT_FRAME;
@@ -537,8 +577,19 @@ void Bench::match() {
             auto cls = frame_class.find(hit.frame.frame_id);
             if (start != rx_start_ps.end() && cls != frame_class.end())
                 latency[cls->second].add(double(got.first_ps - start->second) * 1e-3);
+            auto m = measured.find(hit.frame.frame_id);
+            if (m != measured.end()) {
+                m->second.out_port = got.port;
+                m->second.out_ps = got.first_ps;
+            }
         }
         unmatched.erase(unmatched.begin() + long(r));
+    }
+
+    // Matched entries only slow the search down on long runs
+    for (auto& list : pending) {
+        if (list.size() < 512) continue;
+        list.erase(std::remove_if(list.begin(), list.end(), [](const Pending& q) { return q.matched; }), list.end());
     }
 }
 
@@ -635,6 +686,72 @@ void Bench::expect(const Plan& p) {
     check(false, "%s: assertion %s reached the model-only path", at, w[0].c_str());
 }
 
+// Rates over the measured frames, from the first start of one to the last,
+// and SRAM and operation counts over the whole microseconds in that window
+void Bench::figures() {
+    if (measured.empty()) return;
+    int64_t first = INT64_MAX, last = 0;
+    int64_t in_first[NUM_PORTS], in_last[NUM_PORTS], out_first[NUM_PORTS], out_last[NUM_PORTS];
+    int in_count[NUM_PORTS] = {}, out_count[NUM_PORTS] = {};
+    double worst[NUM_PORTS] = {};
+    for (int p = 0; p < NUM_PORTS; p++) in_first[p] = out_first[p] = INT64_MAX, in_last[p] = out_last[p] = 0;
+    int forwarded = 0, dropped = 0, aborted = 0, open = 0;
+    std::map<int, int> reasons;
+    for (auto& [id, m] : measured) {
+        first = std::min(first, m.start_ps);
+        last = std::max(last, m.start_ps);
+        in_count[m.port]++;
+        in_first[m.port] = std::min(in_first[m.port], m.start_ps);
+        in_last[m.port] = std::max(in_last[m.port], m.start_ps);
+        if (m.out_port >= 0) {
+            out_count[m.out_port]++;
+            out_first[m.out_port] = std::min(out_first[m.out_port], m.out_ps);
+            out_last[m.out_port] = std::max(out_last[m.out_port], m.out_ps);
+            worst[m.port] = std::max(worst[m.port], double(m.out_ps - m.start_ps) * 1e-3);
+        }
+        const FrameFate& f = model.fates()[size_t(id)];
+        if (f.kind == FrameFate::Forwarded && !f.fcs_failed) forwarded++;
+        else if (f.kind == FrameFate::Forwarded) aborted++;
+        else if (f.kind == FrameFate::Dropped) dropped++, reasons[int(f.reason)]++;
+        else open++;
+    }
+    auto rate = [](int count, int64_t from, int64_t to) {
+        return count > 1 && to > from ? double(count - 1) / (double(to - from) * 1e-12) * 1e-6 : 0.0;
+    };
+    double in_total = 0, out_total = 0;
+    std::printf("figure window %.3f %.3f us\n", double(first) * 1e-6, double(last) * 1e-6);
+    for (int p = 0; p < NUM_PORTS; p++) {
+        double in = rate(in_count[p], in_first[p], in_last[p]), out = rate(out_count[p], out_first[p], out_last[p]);
+        in_total += in;
+        out_total += out;
+        std::printf("figure port %d in %d %.6f Mpps out %d %.6f Mpps worst %.1f ns\n", p, in_count[p], in, out_count[p],
+                    out, worst[p]);
+    }
+    std::printf("figure rate in %.6f out %.6f Mpps\n", in_total, out_total);
+    std::printf("figure fates %zu measured %d forwarded %d dropped %d aborted %d undecided\n", measured.size(), forwarded,
+                dropped, aborted, open);
+    for (auto& [reason, count] : reasons) std::printf("figure drop reason %d %d\n", reason, count);
+
+    Bin sum;
+    size_t from = size_t((first + 999999) / 1000000), to = size_t(last / 1000000);
+    for (size_t i = from; i < to && i < bins.size(); i++) {
+        sum.reads += bins[i].reads;
+        sum.writes += bins[i].writes;
+        sum.turnarounds += bins[i].turnarounds;
+        sum.decisions += bins[i].decisions;
+        for (int k = 0; k < 4; k++) sum.grants[k] += bins[i].grants[k];
+    }
+    double seconds = to > from ? double(to - from) * 1e-6 : 0;
+    double per = seconds > 0 ? 1e-6 / seconds : 0;
+    std::printf("figure sram %u reads %u writes %u turnarounds in %.0f us, words %.3f M/s, bus cycles %.3f M/s\n",
+                sum.reads, sum.writes, sum.turnarounds, seconds * 1e6, (sum.reads + sum.writes) * per,
+                (sum.reads + sum.writes + sum.turnarounds) * per);
+    std::printf("figure grants parser %.3f report %.3f followup %.3f scanner %.3f M/s, decisions %.3f M/s\n",
+                sum.grants[0] * per, sum.grants[1] * per, sum.grants[2] * per, sum.grants[3] * per, sum.decisions * per);
+    std::printf("figure model entries %d records %d\n", model.table_entries(), model.records_in_use());
+    std::printf("figure simulated %.3f us\n", double(now_ps) * 1e-6);
+}
+
 int Bench::finish() {
     for (int o = 0; o < NUM_PORTS; o++) {
         for (const Pending& q : pending[o]) {
@@ -662,6 +779,7 @@ int Bench::finish() {
                     s.sum / std::max(1, s.count), s.max);
         if (cls != "loaded") check(s.max <= 4000.0, "latency %s: %.1f ns is past the 4 us bound", cls.c_str(), s.max);
     }
+    figures();
     if (cut_short) std::printf("%d frames from failed inputs were cut short with an inverted FCS\n", cut_short);
     for (int o = 0; o < NUM_PORTS; o++)
         if (emitted[o] || received[o]) std::printf("output %d: %d expected, %d received\n", o, emitted[o], received[o]);
@@ -898,6 +1016,7 @@ int tb_rx_next(int port, int* flags, int* gap) {
     t.rx_current[port] = t.rx_queue[port].front();
     t.rx_queue[port].pop_front();
     *flags = t.rx_current[port].flags;
+    if (*flags & F_PAUSE) *gap = t.rx_current[port].gap;
     return int(t.rx_current[port].bytes.size());
 }
 
@@ -919,7 +1038,10 @@ void tb_rx_started(int port, long long now_ps) {
     t.model_result(id >= 0, "a received frame");
     t.rx_start_ps[id] = now_ps - 64000;   // first preamble bit
     if (!item.label.empty()) t.labels[item.label] = id;
-    if (!item.latency.empty()) t.frame_class[id] = item.latency;
+    if (!item.latency.empty()) {
+        t.frame_class[id] = item.latency;
+        t.measured[id] = Measured{port, now_ps - 64000, -1, -1};
+    }
 }
 
 // TX monitors
@@ -961,6 +1083,7 @@ void tb_obs_desc(int port, int cls, int reason) {
 
 void tb_obs_grant(int source, int port, int kind, int ptr) {
     Bench& t = *bench;
+    if (source >= 0 && source < 4) t.bin().grants[source]++;
     Ev e;
     e.kind = Ev::Grant;
     e.port = port;
@@ -972,6 +1095,7 @@ void tb_obs_grant(int source, int port, int kind, int ptr) {
 
 void tb_obs_decide() {
     Bench& t = *bench;
+    t.bin().decisions++;
     if (t.grants.empty()) return t.check(false, "the record manager decided with no grant outstanding");
     t.events.push_back(t.grants.front());
     t.grants.pop_front();
@@ -1048,5 +1172,23 @@ void tb_obs_reset() {
 }
 
 void tb_obs_flush() { bench->pull(); }
+
+// One SRAM clock at the part's pins: 0 no command, 1 read, 2 write. The
+// controller leaves one cycle free when a read follows a write, and that cycle
+// is counted as a turnaround.
+void tb_sram_cycle(int kind) {
+    if (!bench) return;
+    Bench& t = *bench;
+    Bin& b = t.bin();
+    if (kind == 0) {
+        t.sram_idle++;
+        return;
+    }
+    if (kind == 1) b.reads++;
+    else b.writes++;
+    if (kind == 1 && t.sram_last == 2 && t.sram_idle > 0) b.turnarounds++;
+    t.sram_last = kind;
+    t.sram_idle = 0;
+}
 
 }  // extern "C"

@@ -10,7 +10,7 @@ TB_SV  := $(ROOT)/tb/models/EHXPLLL.v $(ROOT)/tb/models/zbt_sram.sv \
           $(ROOT)/tb/tb_sram_link.sv $(ROOT)/tb/tb_top.sv
 TB_CPP := $(abspath $(ROOT)/tb/dpi/tb_dpi.cpp)
 
-.PHONY: all build ci smoke long fourstate lint clean snapshot cases coverage pins
+.PHONY: all build ci smoke long fourstate lint clean snapshot cases coverage pins fullrate
 
 all: ci
 
@@ -83,6 +83,14 @@ $(O)/gen_top_cases: gen_top_cases.cpp $(MODEL)
 cases: $(O)/gen_top_cases
 	$(O)/gen_top_cases $(ROOT)/tests/cases
 	$(O)/model/qlb_run $(ROOT)/tests/cases/top_*.scn
+
+# Full-rate runs outside CI, five at a time; their cases are generated into build/fullrate
+$(ROOT)/build/fullrate/gen_fullrate: gen_fullrate.cpp $(MODEL)
+	mkdir -p $(dir $@)
+	g++ -std=c++17 -O2 -Wall -Wextra -Werror -I$(ROOT)/model $< $(MODEL) -o $@
+
+fullrate: $(BIN) $(ROOT)/build/fullrate/gen_fullrate
+	./fullrate.sh
 
 ci: $(BIN)
 	./ci.sh
