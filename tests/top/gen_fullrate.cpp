@@ -170,15 +170,41 @@ void line_rate() {
         c.line("expect output " + std::to_string(p) + " " + std::to_string(frames_per_port + (p >= 3 ? per_slot : 0)));
 }
 
-// Every location filled by reports from all five slots at once, then six
-// client ports of packets from new paths on those entries
+// A hit must also decrypt to its record's slot, so the packets go to 256
+// records of real IDs. The chosen keys of fill_cid then take every way left:
+// the 32 keys of bucket index i can use bucket i in all eight banks, so
+// sending all 32768 fills the table whatever ways the real IDs took, and the
+// surplus is refused full.
 void sram_worst() {
     Case c("fullrate_sram", "full table, scanner running, six ports of minimum frames from new paths");
+    const int real_records = 256;
+    long total_frames = 6 * frames_per_port;
+    if (2 * (total_frames / real_records + 1) > 2048) {
+        std::printf("FAIL %ld frames exceed the budget of %d records at this length\n", total_frames, real_records);
+        std::exit(1);
+    }
+    std::vector<Bytes> real;
+    c.line("# 256 records of real IDs, an ISSUE_NEW and three ISSUE_SIBLING each, four slots in parallel");
+    c.line("#tb burst");
+    for (int r = 0; r < real_records; r++) {
+        int slot = 1 + r % 4;
+        Bytes first = T::cid(1, slot, 0x50000 + 4 * uint64_t(r));
+        real.push_back(first);
+        c.frame(T::server_port(slot), T::report(slot, 1, c.seq[slot]++, first, {}, 0x0a650000u + uint32_t(r), 5000));
+        for (int e = 1; e < 4; e++) {
+            Bytes cid = T::cid(1, slot, 0x50000 + 4 * uint64_t(r) + uint64_t(e));
+            real.push_back(cid);
+            c.frame(T::server_port(slot), T::report(slot, 2, c.seq[slot]++, cid, first, 0, 0));
+        }
+    }
+    c.line("#tb serial");
+    c.line("expect entries " + std::to_string(4 * real_records));
+
     const int records = NUM_RECORDS / 4;
     std::vector<int> slots = T::slots();
     std::vector<std::vector<int>> owned(slots.size());
     for (int r = 0; r < records; r++) owned[size_t(r) % slots.size()].push_back(r);
-    c.line("# 8,192 records of four entries each, ISSUE_NEW and three ISSUE_SIBLING, five slots in parallel");
+    c.line("# chosen keys for every way, five slots in parallel");
     c.line("#tb burst");
     size_t longest = owned[0].size();
     for (size_t k = 0; k < longest; k++) {
@@ -193,17 +219,15 @@ void sram_worst() {
     }
     c.line("#tb serial");
     c.line("expect entries " + std::to_string(NUM_RECORDS));
-    c.line("expect records " + std::to_string(records));
 
     c.line("# every port becomes a client port, so that all six carry packets that touch a record");
     for (int p = 2; p < 6; p++) c.reg(0x0010u + uint32_t(p), 0x01);
     c.line("#tb latency loaded");
     c.line("#tb burst");
-    uint32_t step = 7919;
     for (long n = 0; n < frames_per_port; n++) {
         for (int p = 0; p < 6; p++) {
-            uint32_t entry = uint32_t((uint64_t(n) * 6 + uint64_t(p)) * step % NUM_RECORDS);
-            c.frame(p, minimum_packet(p, fill_cid(int(entry)), CLIENT_BASE + 0x80 + uint32_t(p), uint16_t(7000 + n % 64)));
+            size_t id = size_t((uint64_t(n) * 6 + uint64_t(p)) * 7919 % real.size());
+            c.frame(p, minimum_packet(p, real[id], CLIENT_BASE + 0x80 + uint32_t(p), uint16_t(7000 + n % 64)));
         }
     }
     c.line("#tb serial");
