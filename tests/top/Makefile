@@ -80,8 +80,9 @@ coverage: $(COV_BIN)
 $(O)/gen_top_cases: gen_top_cases.cpp $(MODEL)
 	g++ -std=c++17 -O2 -Wall -Wextra -Werror -I$(ROOT)/model $< $(MODEL) -o $@
 
-cases: $(O)/gen_top_cases
+cases: $(O)/gen_top_cases $(ROOT)/build/fullrate/gen_fullrate
 	$(O)/gen_top_cases $(ROOT)/tests/cases
+	$(ROOT)/build/fullrate/gen_fullrate $(ROOT)/tests/cases 200 ci
 	$(O)/model/qlb_run $(ROOT)/tests/cases/top_*.scn
 
 # Full-rate runs outside CI, five at a time; their cases are generated into build/fullrate

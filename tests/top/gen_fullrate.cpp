@@ -152,8 +152,8 @@ void check_budget(int per_port) {
 }
 
 // six ports of minimum frames at line rate, outputs not oversubscribed
-void line_rate() {
-    Case c("fullrate_line", "six ports of minimum frames at line rate, current and new paths, no output oversubscribed");
+void line_rate(const std::string& name) {
+    Case c(name, "six ports of minimum frames at line rate, current and new paths, no output oversubscribed");
     three_by_three(c);
     const int per_slot = 16;
     std::vector<std::vector<Connection>> by_port;
@@ -401,7 +401,8 @@ int main(int argc, char** argv) {
     std::vector<std::string> runs(argv + 3, argv + argc);
     if (runs.empty()) runs = {"line", "sram", "storm", "keys", "clock"};
     for (const std::string& run : runs) {
-        if (run == "line") line_rate();
+        if (run == "line") line_rate("fullrate_line");
+        else if (run == "ci") line_rate("top_linerate");
         else if (run == "sram") sram_worst();
         else if (run == "storm") report_storm();
         else if (run == "keys") key_changeover();
