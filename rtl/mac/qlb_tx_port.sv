@@ -267,10 +267,13 @@ module qlb_tx_port (
         end
       end
 
+      // The gap leaves a byte early because TX_IDLE takes the twelfth byte
+      // time. With 13 idle bytes a minimum frame takes 85 byte times and a
+      // line-rate input slowly fills its output queue.
       TX_GAP: begin
         tx_en <= 1'b0;
         count <= count + 1'b1;
-        if (count == 4'(GAP_BYTES - 1)) state <= tx_state_e'((discard && !fifo_rrst) ? TX_DISCARD : TX_IDLE);
+        if (count == 4'(GAP_BYTES - 2)) state <= tx_state_e'((discard && !fifo_rrst) ? TX_DISCARD : TX_IDLE);
       end
 
       TX_DISCARD: begin
