@@ -748,6 +748,14 @@ void Bench::figures() {
                 (sum.reads + sum.writes + sum.turnarounds) * per);
     std::printf("figure grants parser %.3f report %.3f followup %.3f scanner %.3f M/s, decisions %.3f M/s\n",
                 sum.grants[0] * per, sum.grants[1] * per, sum.grants[2] * per, sum.grants[3] * per, sum.decisions * per);
+    static const char* ack_names[] = {"applied", "repeat", "unknown", "exists", "full", "ambiguous", "no_record",
+                                      "count_full"};
+    std::map<int, int> acks;
+    for (const FrameFate& f : model.fates())
+        if (f.kind == FrameFate::Report) acks[f.ack_status]++;
+    std::printf("figure acks");
+    for (auto& [status, count] : acks) std::printf(" %s %d", status >= 0 && status < 8 ? ack_names[status] : "none", count);
+    std::printf("\n");
     std::printf("figure model entries %d records %d\n", model.table_entries(), model.records_in_use());
     std::printf("figure simulated %.3f us\n", double(now_ps) * 1e-6);
 }

@@ -63,6 +63,10 @@ def parse(path):
                          r"decisions ([\d.]+) M/s$", line)
             if m:
                 run["grants"] = [float(g) for g in m.groups()]
+            m = re.match(r"^figure acks(.*)$", line)
+            if m:
+                words = m.group(1).split()
+                run["acks"] = {words[i]: int(words[i + 1]) for i in range(0, len(words) - 1, 2)}
             m = re.match(r"^figure model entries (\d+) records (\d+)$", line)
             if m:
                 run["entries"] = (int(m.group(1)), int(m.group(2)))
@@ -180,6 +184,10 @@ def judge_run(name, run, status, runs):
             judge.row("record manager decisions", f"{grants[4]:.3f} M/s", "", None)
             judge.row("table grants: parser, report, follow-up, scanner",
                       " / ".join(f"{g:.3f}" for g in grants[:4]) + " M/s", "", None)
+        acks = run.get("acks")
+        if acks:
+            judge.row("report outcomes, each ack checked against the model at the TX pins",
+                      ", ".join(f"{k} {v:,}" for k, v in acks.items()), "", None)
         worst = worst_latency(run, [0, 1])
         if worst is not None:
             judge.row("worst client latency", f"{worst:.0f} ns", f"<= {LATENCY_NS:.0f} ns", worst <= LATENCY_NS)

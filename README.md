@@ -40,6 +40,7 @@ The specification is in `doc/`: start with `doc/architecture.rst`, then
 | `make release SPEED=8` | four seeds side by side and the release summary, outside CI |
 | `make model` | the Murphi models, outside CI |
 | `make -C tests/top ci` | the top-level testbench cases of CI |
+| `make fullrate` | five runs at the pins of 10 ms of full-rate traffic each (`LENGTH_US` sets another length), checked against the model, with `build/fullrate/summary.md`, outside CI |
 
 `build/` holds every output and is not committed. The tools are the ones on
 this machine: yosys 0.69 with read_slang, nextpnr-ecp5 0.11, ecppack,

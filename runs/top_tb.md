@@ -78,6 +78,9 @@ does not know are comments starting with `#tb`, so every file still runs in
 | `#tb reset rx P` | RESET_CTRL bit 8+P set for 3 us, then cleared |
 | `#tb reset_via 125`, `#tb reset_via pin` | the next `reset core` goes through RESET_CTRL bit 1 or the `rst_n` pin |
 | `#tb read ADDR` | the register is read and compared with the model |
+| `#tb live` | register writes that follow do not settle first, until `serial` (for writes that no frame in flight depends on) |
+| `#tb run N` | N core cycles pass while queued frames keep flowing |
+| `#tb pause P N` | port P idles N byte times at that place in its queue, with its clock running or stopped |
 | `#tb settle` | waits until the card and the model are idle |
 | `#tb gap P N` | port P idles N byte times after each later frame |
 
