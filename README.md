@@ -61,6 +61,7 @@ The figures below name the run record and the commit of each.
 | latency, minimum frame into an idle output | 2.10 us worst against 4 us; single mixed-size stream 2.34 us worst, with the quarter cell writes (1.97 and 2.33 us before them) | `runs/top_tb.md`, 5f83f45; before, top-level CI logs at ea5f8ee |
 | out of context, grade 8, a third above each clock | lookup 124.4/125.8 (b000266), parser 131.5/134.9/150.7 (282c0c5), CID table 109.3/121.1/114.7 (1742d26), AES 105.9 (seed 1; seed 2 misses, see known issues) and 120.2/120.6 with the static placer of the full flow, record core 114.5/109.8 (e7d970a), route 112.0/114.3 (b000266), steer 120.7/114.5 (3005a16), host 109.5/106.4 (6e2906c) MHz against 104; RX port 210.7/216.5/221.2, TX port 172.6/172.8/172.3, SRAM controller 184.2 MHz against 167 | `runs/*_ooc.md` |
 | line coverage of the top-level CI cases | 3,573 of 3,845 RTL lines, 92.9%, against 90% (`make -C tests/top coverage`) | b000266 (3,433 of 3,727 at 4fe83a8 in `runs/top_tb.md`) |
+| full-rate runs at the pins (`make fullrate`, 10 ms each) | six ports of minimum frames at 8.9286 Mpps in and 8.9284 out, none dropped, worst latency 2.46 us against 4 us; SRAM worst case with a full table and the scanner 82.18 M words/s and 86.46 M bus cycles/s with turnarounds against 87.5 M; a report storm on one bucket over full-rate client traffic at 6.08 M record decisions/s with no client frame lost; a key changeover and a PHY clock stop under full-rate traffic with no frame lost on the other ports; every packet as the model says | `runs/fullrate.md`, 9c5b557 |
 | smoke test on the synthesized netlist | `top_smoke` on the netlist of the whole design: 317 passed, 0 failed (`tests/top/netlist.sh`), at 4fe83a8, bb99ba1, b000266 and 6e2906c | `runs/netlist_smoke.md` |
 | pins | all 149 ports located with their I/O standard, RX clocks on PCLKT pins of their own side, oscillator on a PLL input; checked against the Trellis database | `runs/pins.md` |
 | SRAM registers in I/O cells | 58 of 58 in SIOLOGIC | `runs/sram_ooc.md`, d9f5c65 |
@@ -104,6 +105,8 @@ grade-7 release and the drain state have not been started.
 | checks that a planted fault does not reach | the lookup's join slot freed early is caught only by `tests/unit/lookup` (the top-level cases never fill the join FIFO); a follow-up shown before its EBR read is ready hangs the record testbench instead of failing it; the frame generator's read-again after a neighbour EBR collision runs in no test, and the RTL model of that EBR returns no wrong data on a collision; the host register file's and counters' `no_rw_check` rest on an argument, not a proof |
 | PORT_MAC write against a generated frame | a frame generated within about two cycles after a PORT_MAC write takes the old MAC from the frame generator's copy, which meets the interface's rule for a host write against operations in flight only if the write counts as applied when the copy is written; no test makes that race (`runs/host_ooc.md`) |
 | record manager follow-up latency | a follow-up reaches the arbiter one cycle later than before e7d970a, with a one-cycle gap after each pop, and comes straight from an EBR output into the grant logic; the rate was not measured (`runs/record_ooc.md`) |
-| record manager throughput | at least 6 cycles an operation with a record (13 M a second), not measured under report storms on top of full-rate frames |
+| record manager throughput | 6.08 M decisions/s measured under a storm of 2 M reports/s over two client ports at line rate, with no client frame lost; a storm at the full report rate of the server ports was not run, because its acks oversubscribe the server outputs (`runs/fullrate.md`) |
+| SRAM margin at the worst case | 86.46 M bus cycles/s against 87.5 M (1.2%): the turnaround cycle before a read that follows a write adds 4.3 M/s to the 82.18 M record words/s, and the architecture's budget leaves it out (`runs/fullrate.md`) |
+| full-rate bench limits | the RX drivers' clock drift rounds to nothing, so no input runs faster than its output; the packets-out rate of runs much shorter than 10 ms falls below the floor from the latency spread alone (`runs/fullrate.md`) |
 | I/O timing budgets | every device, PHY, SRAM and board figure is assumed, because the data sheet is not on this machine (`doc/io_timing.rst`) |
 | MDIO | a stub that holds MDC low and releases MDIO |
