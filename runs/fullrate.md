@@ -142,6 +142,9 @@ RTL the 300 us run reached 5.9 us, so this case fails on the 13-byte gap.
 - The record and table operation counts come from the bench's probes, not
   from the card's counters over QSPI. The counters are compared with the
   model at the end of every run.
-- Only client port 1 loses its clock. The line rate is not shown with the
-  default port roles, and lint, synthesis and the netlist smoke test were not
-  run after the TX change.
+- Only client port 1 loses its clock, and the line rate is not shown with the
+  default port roles.
+- After the TX change `make lint` passes and the four-state run gives 48,619
+  passed, 0 failed. Its Icarus compile took 13 minutes with the machine at a
+  load of 13, past the 600 s limit of `tests/top/fourstate.sh`, so it was run
+  by hand the second time. Synthesis and the netlist smoke test were not run.
