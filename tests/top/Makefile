@@ -10,7 +10,7 @@ TB_SV  := $(ROOT)/tb/models/EHXPLLL.v $(ROOT)/tb/models/zbt_sram.sv \
           $(ROOT)/tb/tb_sram_link.sv $(ROOT)/tb/tb_top.sv
 TB_CPP := $(abspath $(ROOT)/tb/dpi/tb_dpi.cpp)
 
-.PHONY: all build ci smoke long fourstate lint clean snapshot cases coverage pins
+.PHONY: all build ci smoke long fourstate lint clean snapshot cases coverage pins fullrate
 
 all: ci
 
@@ -80,9 +80,18 @@ coverage: $(COV_BIN)
 $(O)/gen_top_cases: gen_top_cases.cpp $(MODEL)
 	g++ -std=c++17 -O2 -Wall -Wextra -Werror -I$(ROOT)/model $< $(MODEL) -o $@
 
-cases: $(O)/gen_top_cases
+cases: $(O)/gen_top_cases $(ROOT)/build/fullrate/gen_fullrate
 	$(O)/gen_top_cases $(ROOT)/tests/cases
+	$(ROOT)/build/fullrate/gen_fullrate $(ROOT)/tests/cases 200 ci
 	$(O)/model/qlb_run $(ROOT)/tests/cases/top_*.scn
+
+# Full-rate runs outside CI, five at a time; their cases are generated into build/fullrate
+$(ROOT)/build/fullrate/gen_fullrate: gen_fullrate.cpp $(MODEL)
+	mkdir -p $(dir $@)
+	g++ -std=c++17 -O2 -Wall -Wextra -Werror -I$(ROOT)/model $< $(MODEL) -o $@
+
+fullrate: $(BIN) $(ROOT)/build/fullrate/gen_fullrate
+	./fullrate.sh
 
 ci: $(BIN)
 	./ci.sh
