@@ -7,9 +7,9 @@ a primitive of ``rtl/common``. Multi-bit values cross as Gray codes through
 ``qlb_sync`` (the pointers of ``qlb_async_fifo`` and the TX word counts),
 single bits cross as levels or toggles through ``qlb_sync`` and
 ``qlb_pulse_sync``, resets are asserted through the asynchronous set of
-``qlb_reset_sync``, and the register bridge answer is a data word held stable
-while a toggle crosses. This page is the crossing list that the sign-off
-check ``scripts/check_cdc.py`` reads from a routed run.
+``qlb_reset_sync``, and the register bridge answer and the TX MAC reports are
+data words held stable while a toggle crosses. This page is the crossing list
+that the sign-off check ``scripts/check_cdc.py`` reads from a routed run.
 
 Bounds
 ------
@@ -148,6 +148,20 @@ stage of ``qlb_sync`` or ``qlb_reset_sync``.
      - ``clk_125``
      - ``g_port[*].u_tx.u_ends_sync.*``
      - 8.0 ns
+   * - TX report toggle
+     - 6
+     - toggle
+     - ``clk_125``
+     - ``clk_core``
+     - ``g_port[*].u_tx.u_report_sync.u_sync.*``
+     - 12.8 ns
+   * - TX report word
+     - 6
+     - held
+     - ``clk_125``
+     - ``clk_core``
+     - ``g_port[*].u_tx.event_word*``
+     - 12.8 ns
    * - SRAM command FIFO write pointer
      - 1
      - gray

@@ -246,6 +246,11 @@ moves, which we bound by one destination period.
      - ``clk_core``, ``clk_125``
      - Gray counts through ``qlb_sync``
      - 6.0 ns
+   * - TX report for the counters
+     - 6
+     - ``clk_125``, ``clk_core``
+     - toggle through ``qlb_pulse_sync``, word held
+     - 12.8 ns
    * - TX reset cross-coupling
      - 12
      - both ways

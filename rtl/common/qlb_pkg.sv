@@ -412,10 +412,10 @@ package qlb_pkg;
     logic [LEN_W-1:0]  length;
   } gen_link_t;
 
-  // frame done by an output, steering to counters
+  // frame put on the wire by a TX MAC, TX port to counters
   typedef struct packed {
     logic              aborted;
-    logic [LEN_W-1:0]  length;    // with FCS
+    logic [LEN_W-1:0]  length;    // after the SFD, padding and FCS included
   } tx_event_t;
 
   // configuration registers, register file to the core units

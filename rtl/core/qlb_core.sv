@@ -27,6 +27,8 @@ module qlb_core
   output logic [NUM_PORTS-1:0]  tx_valid,
   input  logic [NUM_PORTS-1:0]  tx_ready,
   output logic [35:0]           tx_data [NUM_PORTS],
+  input  logic [NUM_PORTS-1:0]  tx_event_valid,
+  input  tx_event_t             tx_event [NUM_PORTS],
 
   // register port and resets held from it
   input  logic                  qspi_sck,
@@ -304,8 +306,6 @@ module qlb_core
   logic [PORT_W-1:0] link_obs_in_port;
   logic            steer_drop_valid, end_drop_valid;
   drop_e           steer_drop_reason, end_drop_reason;
-  logic [NUM_PORTS-1:0] tx_event_valid;
-  tx_event_t       tx_event [NUM_PORTS];
   logic [CELL_W:0] free_cells;
 
   qlb_steer u_steer (
@@ -334,8 +334,6 @@ module qlb_core
     .drop_reason         (steer_drop_reason),
     .end_drop_valid      (end_drop_valid),
     .end_drop_reason     (end_drop_reason),
-    .tx_event_valid      (tx_event_valid),
-    .tx_event            (tx_event),
     .free_cells          (free_cells)
   );
 

@@ -3,7 +3,9 @@
 // starts a frame once the FIFO holds its end or at least 128 bytes of it, sends
 // preamble, data, padding to 60 bytes and the FCS, then keeps the 12-byte gap.
 // A frame that ends in FW_ABORT, runs dry or meets a reset is closed with the
-// inverted FCS, so the far end drops it.
+// inverted FCS, so the far end drops it. The MAC reports each frame it puts on
+// the wire, sent or aborted, with its length, and the report crosses to the
+// core clock for the TX counters.
 
 // Each side's reset also feeds a reset synchronizer into the other clock.
 /* verilator lint_off SYNCASYNCNET */
@@ -13,6 +15,8 @@ module qlb_tx_port (
   input  logic                in_valid,
   output logic                in_ready,
   input  logic [35:0]         in_data,
+  output logic                tx_event_valid,
+  output qlb_pkg::tx_event_t  tx_event,
 
   input  logic                clk_125,
   input  logic                clk_125_90,
@@ -152,6 +156,7 @@ module qlb_tx_port (
   logic [31:0] crc;
   logic [10:0] length;
   logic        bad;
+  logic        cut;
   logic        discard;
   logic [7:0]  tx_byte;
   logic        tx_en;
@@ -199,6 +204,7 @@ module qlb_tx_port (
         tx_en   <= 1'b0;
         tx_byte <= 8'h00;
         bad     <= 1'b0;
+        cut     <= 1'b0;
         discard <= 1'b0;
         if (pop && r_data[35:32] == FW_SOF && can_start) begin
           word    <= r_data;
@@ -216,6 +222,7 @@ module qlb_tx_port (
         length  <= '0;
         if (fifo_rrst) begin
           bad   <= 1'b1;
+          cut   <= 1'b1;
           state <= TX_PAD;
         end else if (count == 4'd7) begin
           state <= TX_DATA;
@@ -230,6 +237,7 @@ module qlb_tx_port (
         lane    <= lane + 1'b1;
         if (fifo_rrst) begin
           bad   <= 1'b1;
+          cut   <= 1'b1;
           state <= tx_state_e'(short ? TX_PAD : TX_FCS);
           count <= '0;
         end else if (word_done) begin
@@ -254,6 +262,7 @@ module qlb_tx_port (
         crc     <= crc_byte(crc, 8'h00);
         length  <= length + 1'b1;
         count   <= '0;
+        if (fifo_rrst) cut <= 1'b1;
         if (!short) state <= TX_FCS;
       end
 
@@ -261,6 +270,7 @@ module qlb_tx_port (
         tx_en   <= 1'b1;
         tx_byte <= bad ? crc[8*count[1:0] +: 8] : ~crc[8*count[1:0] +: 8];
         count   <= count + 1'b1;
+        if (fifo_rrst) cut <= 1'b1;
         if (count == 4'd3) begin
           state <= TX_GAP;
           count <= '0;
@@ -293,6 +303,44 @@ module qlb_tx_port (
       tx_en <= 1'b0;
     end
   end
+
+  // TX report
+  // A frame that a reset reaches anywhere before its last FCS byte is not
+  // reported. The same reset clears the counters, and a reset shorter than the
+  // closing of the frame would otherwise count it after the clear.
+  logic      report;
+  tx_event_t report_word;
+
+  always_ff @(posedge clk_125) begin
+    if (fifo_rrst) report <= 1'b0;
+    else report <= state == TX_FCS && count == 4'd3 && !cut;
+    if (state == TX_FCS && count == 4'd3) report_word <= '{aborted: bad, length: length + 11'd4};
+  end
+
+  // The word is held until the next report, at least 84 clk_125 cycles later,
+  // so the core reads it once the toggle has crossed.
+  logic report_core;
+
+  qlb_pulse_sync u_report_sync (
+    .src_clk  (clk_125),
+    .src_rst  (fifo_rrst),
+    .src_pulse(report),
+    .dst_clk  (clk),
+    .dst_rst  (fifo_wrst),
+    .dst_pulse(report_core)
+  );
+
+  logic      event_valid;
+  tx_event_t event_word;
+
+  always_ff @(posedge clk) begin
+    if (fifo_wrst) event_valid <= 1'b0;
+    else event_valid <= report_core;
+    if (report_core) event_word <= report_word;
+  end
+
+  assign tx_event_valid = event_valid;
+  assign tx_event       = event_word;
 
   // pins
 

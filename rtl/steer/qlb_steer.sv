@@ -9,9 +9,8 @@
 // end is known (cut-through), a quarter at a time, and frees each cell with
 // its last read. The shared read path rewrites the MACs in the first quarter
 // of a frame. The drop walker frees dropped frames once their frame end is
-// in. Steering also counts what it forwards. Each output reports every frame
-// it finishes, sent or aborted, and a forwarded frame that ends bad counts its
-// end reason once, at its link or at its end, whichever comes later.
+// in. A forwarded frame that ends bad counts its end reason once, at its link
+// or at its end, whichever comes later.
 module qlb_steer
   import qlb_pkg::*;
 (
@@ -50,8 +49,6 @@ module qlb_steer
   output drop_e                 drop_reason,
   output logic                  end_drop_valid,
   output drop_e                 end_drop_reason,
-  output logic [5:0]            tx_event_valid,
-  output tx_event_t             tx_event [6],
   output logic [CELL_W:0]       free_cells
 );
 
@@ -67,8 +64,8 @@ module qlb_steer
   } meta_t;
 
   // A frame end carries its cell count, worked out on the end bus from the
-  // bytes written, and its length with the FCS, which is what the TX byte
-  // counter takes. A good frame was received whole, so that is its data
+  // bytes written, and its length with the FCS, from which an output finds
+  // its last word. A good frame was received whole, so that is its data
   // length plus 4.
   typedef struct packed {
     logic              good;
@@ -788,10 +785,6 @@ module qlb_steer
     logic                cell_done;
     logic                final_word;
     logic [3:0]          tag;
-    logic                sent;
-    logic                aborted;
-    logic                event_valid;
-    tx_event_t           event_data;
 
     always_comb begin
       total      = frame.cells;
@@ -807,23 +800,7 @@ module qlb_steer
       else if (!started) tag = FW_SOF;
       else if (final_word) tag = {2'b01, tail_bytes};
       else tag = FW_MID;
-
-      // A frame known bad before its first word is dropped here unsent, and
-      // still counts as an aborted TX frame.
-      sent    = state == O_EMIT && tx_ready[p] && final_word && started;
-      aborted = (state == O_ABORT && tx_ready[p])
-                || (state == O_CHECK && known && !frame.good && !started);
     end
-
-    // TX counter event
-    always_ff @(posedge clk) begin
-      if (rst) event_valid <= 1'b0;
-      else event_valid <= sent || aborted;
-      event_data <= '{aborted: aborted, length: frame.length};
-    end
-
-    assign tx_event_valid[p] = event_valid;
-    assign tx_event[p]       = event_data;
 
     assign pop_request[p]  = state == O_POP && nonempty[p];
     assign read_request[p] = state == O_READ || state == O_DRAIN_READ;
@@ -848,6 +825,7 @@ module qlb_steer
             state   <= O_CHECK;
           end
           O_CHECK: begin
+            // a frame known bad before its first word never reaches the TX FIFO
             if (known && !frame.good) state <= started ? O_ABORT : O_DRAIN;
             else if (complete) state <= O_READ;
             else if (known) state <= O_IDLE;

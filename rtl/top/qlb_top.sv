@@ -63,6 +63,8 @@ module qlb_top
   logic [35:0]          rx_data [NUM_PORTS];
   logic [NUM_PORTS-1:0] tx_valid, tx_ready;
   logic [35:0]          tx_data [NUM_PORTS];
+  logic [NUM_PORTS-1:0] tx_event_valid;
+  tx_event_t            tx_event [NUM_PORTS];
 
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_port
     qlb_rx_port u_rx (
@@ -88,6 +90,8 @@ module qlb_top
       .in_valid       (tx_valid[p]),
       .in_ready       (tx_ready[p]),
       .in_data        (tx_data[p]),
+      .tx_event_valid (tx_event_valid[p]),
+      .tx_event       (tx_event[p]),
       .clk_125        (clk_125),
       .clk_125_90     (clk_125_90),
       .rst_125        (rst_125),
@@ -131,6 +135,8 @@ module qlb_top
     .tx_valid       (tx_valid),
     .tx_ready       (tx_ready),
     .tx_data        (tx_data),
+    .tx_event_valid (tx_event_valid),
+    .tx_event       (tx_event),
     .qspi_sck       (qspi_sck),
     .qspi_cs_n      (qspi_cs_n),
     .qspi_io_in     (qspi_io),

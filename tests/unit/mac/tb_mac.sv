@@ -215,10 +215,12 @@ module tb_mac;
   logic        txc;
   logic [3:0]  txd;
   logic        tx_ctl;
+  logic        tx_event_valid;
+  tx_event_t   tx_event;
 
   qlb_tx_port dut_tx (
     .clk(clk), .rst(rst), .in_valid(tx_in_valid), .in_ready(tx_in_ready), .in_data(tx_in_data),
-    .clk_125(clk_125), .clk_125_90(clk_125_90), .rst_125(tx_rst_125),
+    .tx_event_valid(tx_event_valid), .tx_event(tx_event), .clk_125(clk_125), .clk_125_90(clk_125_90), .rst_125(tx_rst_125),
     .rgmii_txc(txc), .rgmii_txd(txd), .rgmii_tx_ctl(tx_ctl)
   );
 
@@ -230,6 +232,9 @@ module tb_mac;
   int tx_gaps[$];
   int tx_gap = 100;
   bit tx_ctl_error = 0;
+  tx_event_t tx_reports[$];
+
+  always @(posedge clk) if (!rst && tx_event_valid) tx_reports.push_back(tx_event);
 
   always @(posedge txc) begin
     tx_low     <= txd;
@@ -293,6 +298,13 @@ module tb_mac;
     got = tx_frames.pop_front();
     check(got.size() >= 8 + 64, {what, ": frame shorter than 64 bytes"});
     if (got.size() < 8 + 64) return;
+    if (tx_reports.size() == 0) check(0, {what, ": no TX report"});
+    else begin
+      tx_event_t report;
+      report = tx_reports.pop_front();
+      check(report.aborted == expect_bad && int'(report.length) == got.size() - 8,
+            $sformatf("%s: TX report of %0d bytes, aborted %0d", what, report.length, report.aborted));
+    end
     for (int k = 0; k < 7; k++) check(got[k] == 8'h55, {what, ": preamble"});
     check(got[7] == 8'hD5, {what, ": SFD"});
     body_length = got.size() - 12;
@@ -586,6 +598,7 @@ module tb_mac;
               "clk_125 reset closes the frame with an inverted FCS");
       end
     end else check(0, "frame cut by the clk_125 reset was closed");
+    check(tx_reports.size() == 0, "frame cut by the clk_125 reset is not reported");
     make_frame(frame, 70, 8);
     tx_write(frame);
     wait_core(200);
@@ -618,12 +631,14 @@ module tb_mac;
               "core reset closes the frame with an inverted FCS");
       end
     end else check(0, "frame cut by the core reset was closed");
+    check(tx_reports.size() == 0, "frame cut by the core reset is not reported");
     wait_core(10);
     check(tx_in_ready, "TX FIFO accepts again after the core reset");
     make_frame(frame, 66, 10);
     tx_write(frame);
     wait_core(200);
     tx_frames.delete();
+    tx_reports.delete();
     make_frame(frame, 66, 11);
     tx_write(frame);
     wait_core(200);
@@ -638,6 +653,7 @@ module tb_mac;
     @(negedge clk);
     rst = 0;
     tx_frames.delete();
+    tx_reports.delete();
     make_frame(frame, 90, 12);
     tx_write(frame);
     wait_core(200);

@@ -24,8 +24,6 @@ module tb_steer;
   drop_e             drop_reason;
   logic              end_drop_valid;
   drop_e             end_drop_reason;
-  logic [5:0]        tx_event_valid;
-  tx_event_t         tx_event [6];
   logic [CELL_W:0]   free_cells;
 
   qlb_steer dut (.*);
@@ -76,12 +74,6 @@ module tb_steer;
   int    drops [32];
   int    drops_expected [32];
   int    drops_either;          // queue full or the end reason, by timing
-  int    tx_frames [6];
-  int    tx_bytes [6];
-  int    tx_aborts [6];
-  int    tx_frames_expected [6];
-  int    tx_bytes_expected [6];
-  int    tx_aborts_expected [6];
   int    queue_full_seen = 0;
   int    aborts_seen = 0;
   int    frames_seen [6];
@@ -273,44 +265,19 @@ module tb_steer;
           else drops_either++;
         end else if (f.forward) begin
           expected.push_back(f);
-          expect_tx(f);
           if (!f.good) drops_expected[f.end_reason]++;
         end
       end
     end
-    if (!rst && gen_valid && gen_ready) begin
-      expected.push_back(todo[first_for(todo, 6, 1'b0)]);
-      expect_tx(todo[first_for(todo, 6, 1'b0)]);
-    end
+    if (!rst && gen_valid && gen_ready) expected.push_back(todo[first_for(todo, 6, 1'b0)]);
     if (!rst && drop_valid) drops[drop_reason]++;
     if (!rst && end_drop_valid) drops[end_drop_reason]++;
-    for (int p = 0; p < 6; p++) begin
-      if (!rst && tx_event_valid[p]) begin
-        tx_frames[p]++;
-        tx_bytes[p] += int'(tx_event[p].length);
-        if (tx_event[p].aborted) tx_aborts[p]++;
-      end
-    end
   end
 
-  function automatic void expect_tx(input Frame f);
-    tx_frames_expected[f.out_port]++;
-    tx_bytes_expected[f.out_port] += f.length + 4;
-    if (!f.good) tx_aborts_expected[f.out_port]++;
-  endfunction
-
-  // TX events and drop reasons against the frames linked so far
+  // drop reasons against the frames linked so far
   function automatic bit counts_match(input string what);
     int bad = 0;
     int either = drops_either;
-    for (int p = 0; p < 6; p++)
-      if (tx_frames[p] != tx_frames_expected[p] || tx_bytes[p] != tx_bytes_expected[p]
-          || tx_aborts[p] != tx_aborts_expected[p]) begin
-        bad++;
-        $display("%s: port %0d TX events %0d frames %0d bytes %0d aborts, expected %0d %0d %0d",
-                 what, p, tx_frames[p], tx_bytes[p], tx_aborts[p], tx_frames_expected[p],
-                 tx_bytes_expected[p], tx_aborts_expected[p]);
-      end
     // A bad frame refused as queue full counts its end reason if its end was
     // in before the verdict, else queue full.
     foreach (drops[i]) begin
@@ -470,14 +437,6 @@ module tb_steer;
       drops_expected[i] = 0;
     end
     drops_either = 0;
-    for (int p = 0; p < 6; p++) begin
-      tx_frames[p] = 0;
-      tx_bytes[p] = 0;
-      tx_aborts[p] = 0;
-      tx_frames_expected[p] = 0;
-      tx_bytes_expected[p] = 0;
-      tx_aborts_expected[p] = 0;
-    end
     decision_valid = 1'b0;
     decision = '0;
     gen_valid = 1'b0;
@@ -561,9 +520,8 @@ module tb_steer;
       check(aborts_seen == count_before + 1, "bad FCS after linking: frame ended with an abort");
     end
 
-    // A forwarded frame that ends bad counts its end reason once and one
-    // aborted TX frame on its output, whether it was dropped before its first
-    // word or aborted after it.
+    // A forwarded frame that ends bad counts its end reason once, whether it
+    // was dropped before its first word or aborted after it.
     begin
       automatic Frame early = new_frame(0, 250, 1'b0, 1'b1, 1, 2, 0);
       automatic Frame late = new_frame(1, 400, 1'b0, 1'b1, 1, 0, 40);
@@ -571,9 +529,6 @@ module tb_steer;
       automatic int aborts_before = aborts_seen;
       automatic int fcs_before = drops[DR_FCS];
       automatic int loss_before = drops[DR_CLOCK_LOSS];
-      automatic int tx_before = tx_frames[1];
-      automatic int tx_aborts_before = tx_aborts[1];
-      automatic int tx_bytes_before = tx_bytes[1];
       early.end_reason = DR_FCS;
       late.end_reason = DR_CLOCK_LOSS;
 
@@ -583,11 +538,6 @@ module tb_steer;
       check(drops[DR_FCS] == fcs_before + 1 && drops[DR_CLOCK_LOSS] == loss_before,
             $sformatf("bad before its start: %0d FCS and %0d clock-loss drops, want 1 and 0",
                       drops[DR_FCS] - fcs_before, drops[DR_CLOCK_LOSS] - loss_before));
-      check(tx_frames[1] == tx_before + 1 && tx_aborts[1] == tx_aborts_before + 1
-            && tx_bytes[1] == tx_bytes_before + 254,
-            $sformatf("bad before its start: %0d TX frames, %0d aborts, %0d bytes",
-                      tx_frames[1] - tx_before, tx_aborts[1] - tx_aborts_before,
-                      tx_bytes[1] - tx_bytes_before));
 
       todo.push_back(late);
       wait_done("bad after its start", 4000);
@@ -596,11 +546,6 @@ module tb_steer;
       check(drops[DR_CLOCK_LOSS] == loss_before + 1 && drops[DR_FCS] == fcs_before + 1,
             $sformatf("bad after its start: %0d clock-loss and %0d FCS drops, want 1 and 1",
                       drops[DR_CLOCK_LOSS] - loss_before, drops[DR_FCS] - fcs_before));
-      check(tx_frames[1] == tx_before + 2 && tx_aborts[1] == tx_aborts_before + 2
-            && tx_bytes[1] == tx_bytes_before + 254 + 404,
-            $sformatf("bad after its start: %0d TX frames, %0d aborts, %0d bytes",
-                      tx_frames[1] - tx_before, tx_aborts[1] - tx_aborts_before,
-                      tx_bytes[1] - tx_bytes_before));
       check(counts_match("bad forwarded frames"), "bad forwarded frames: all counts as expected");
     end
 
@@ -700,7 +645,7 @@ module tb_steer;
     wait_done("random mix", 200000);
 
     $display("bad frames refused as queue full: %0d", drops_either);
-    check(counts_match("random mix"), "drop and TX events match the decisions, verdicts and frame ends");
+    check(counts_match("random mix"), "drop reasons match the decisions, verdicts and frame ends");
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1);
