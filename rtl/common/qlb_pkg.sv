@@ -394,7 +394,7 @@ package qlb_pkg;
     logic [PORT_W-1:0] port;
     parse_outcome_e    outcome;
     drop_e             reason;
-    logic [LEN_W-1:0]  length;    // bytes received with FCS, saturating at 2047
+    logic [15:0]       length;    // bytes received with FCS, saturating at 65,535
   } parse_event_t;
 
   // one quarter of a cell, parser or frame generator to cell buffer

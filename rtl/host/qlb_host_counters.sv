@@ -36,10 +36,11 @@ module qlb_host_counters
   localparam int DROP_BASE = 60;
   localparam int EVENT_BASE = 78;
   localparam int REASONS = 18;
-  localparam int PEND_W = 18;
+  localparam int PEND_W = 23;
 
   function automatic int inc_width(input int index);
-    if (index < DROP_BASE) return index % 10 == 1 || index % 10 == 7 ? LEN_W : 1;
+    if (index < DROP_BASE && index % 10 == 1) return 16;
+    if (index < DROP_BASE) return index % 10 == 7 ? LEN_W : 1;
     if (index < EVENT_BASE) return 4;
     return 2;
   endfunction
@@ -47,10 +48,11 @@ module qlb_host_counters
   // A counter is taken every 92 cycles, plus 4 for each register read in between, and reads
   // come at most one a sweep because each needs its own QSPI transfer. So 96 cycles of the
   // largest increment must fit: 7 bits for single events, 10 for ten drop sources, 8 for two
-  // event sources and 18 for frame lengths.
+  // event sources, 18 for TX lengths and 23 for RX lengths, which reach 65,535.
   function automatic int pend_width(input int index);
     if (index < DROP_BASE) begin
-      if (index % 10 == 1 || index % 10 == 7) return 18;
+      if (index % 10 == 1) return 23;
+      if (index % 10 == 7) return 18;
       return 7;
     end
     if (index < EVENT_BASE) return 10;

@@ -104,7 +104,7 @@ module qlb_parser #(
 
   logic        in_frame;
   logic [2:0]  head_word;        // word of the frame, saturating at 7
-  logic [10:0] rx_bytes;
+  logic [15:0] rx_bytes;
   logic [15:0] upper_half;
   logic        fcs_ok;
   logic        crc_busy;
@@ -198,7 +198,7 @@ module qlb_parser #(
         if (in_sof) begin
           in_frame    <= 1'b1;
           head_word   <= 3'd1;
-          rx_bytes    <= 11'd4;
+          rx_bytes    <= 16'd4;
           upper_half  <= in_word[31:16];
           mac_word    <= in_word;
           ip_word     <= '1;
@@ -216,8 +216,8 @@ module qlb_parser #(
           end_reason <= drop_e'(in_word[4:0]);
         end else begin
           if (head_word != 3'd7) head_word <= head_word + 3'd1;
-          if (below(16'(rx_bytes), 16'(2047 - 3))) rx_bytes <= rx_bytes + 11'(in_count);
-          else                                     rx_bytes <= 11'd2047;
+          if (below(rx_bytes, 16'(65535 - 3))) rx_bytes <= rx_bytes + 16'(in_count);
+          else                                 rx_bytes <= 16'hFFFF;
           upper_half <= in_word[31:16];
 
           // Ethernet header, the type behind at most one tag
@@ -872,7 +872,7 @@ module qlb_parser #(
   drop_e      event_reason;
 
   assign header_bytes = (vlan ? 7'd22 : 7'd18) + (is_ipv6 ? 7'd40 : {1'b0, ihl, 2'b00});
-  assign data_length  = rx_bytes - 11'd4;
+  assign data_length  = 11'(rx_bytes - 16'd4);
 
   // End checks are registered. The end stage reads them only after its
   // settling cycles.
@@ -893,8 +893,8 @@ module qlb_parser #(
 
   always_comb begin
     if (end_reason != DR_NONE)                                  integrity_now = end_reason;
-    else if (rx_bytes[10:6] == '0)                              integrity_now = DR_RUNT;
-    else if (!below(16'(rx_bytes), vlan ? 16'(MAX_FRAME + 5) : 16'(MAX_FRAME + 1)) || rx_bytes == 11'd2047)
+    else if (rx_bytes[15:6] == '0)                              integrity_now = DR_RUNT;
+    else if (!below(rx_bytes, vlan ? 16'(MAX_FRAME + 5) : 16'(MAX_FRAME + 1)))
                                                                 integrity_now = DR_TOO_LONG;
     else if (!fcs_ok)                                           integrity_now = DR_FCS;
     else if (udp_past_end)                                      integrity_now = DR_MALFORMED;
@@ -923,7 +923,7 @@ module qlb_parser #(
       parse_event.port    <= PORT_ID;
       parse_event.outcome <= PO_DROP;
       parse_event.reason  <= early_reason;
-      parse_event.length  <= early_length;
+      parse_event.length  <= 16'(early_length);
     end
 
     if (rst) begin
@@ -972,7 +972,7 @@ module qlb_parser #(
             frame_end.good      <= !frame_bad;
             frame_end.length    <= frame_bad ? {cells_count, 6'd0} : data_length;
             frame_end.reason    <= integrity;
-            frame_end.rx_length <= rx_bytes;
+            frame_end.rx_length <= below(rx_bytes, 16'd2047) ? 11'(rx_bytes) : 11'd2047;
           end
           end_state <= END_OUTPUT;
         end

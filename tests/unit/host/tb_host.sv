@@ -662,7 +662,7 @@ module tb_host;
   // ---------------------------------------------------------------- counter traffic
   int  expect_count [92];
   bit  traffic_on = 1'b0;
-  bit  runt_burst = 1'b0;
+  bit  long_burst = 1'b0;
   int  traffic_seed = 1;
 
   always @(posedge clk_core) begin
@@ -682,7 +682,7 @@ module tb_host;
           e.port    = 3'(p);
           e.outcome = roll < 2 ? PO_DROP : PO_DESC;
           e.reason  = roll == 0 ? DR_FCS : (roll == 1 ? DR_RUNT : DR_NONE);
-          e.length  = 11'(64 + p * 100 + roll * 7);
+          e.length  = 16'(roll == 4 ? 9018 + p : 64 + p * 100 + roll * 7);
           parse_event_valid[p] <= 1'b1;
           parse_event[p]       <= e;
           expect_count[p*10 + 0]++;
@@ -732,14 +732,14 @@ module tb_host;
       end
     end
 
-    // a runt on every port in every cycle
-    if (runt_burst && !rst_core) begin
+    // a frame of the longest counted length on every port in every cycle
+    if (long_burst && !rst_core) begin
       for (int p = 0; p < 6; p++) begin
         parse_event_valid[p]  <= 1'b1;
         parse_event[p].port    <= 3'(p);
         parse_event[p].outcome <= PO_DROP;
-        parse_event[p].reason  <= DR_RUNT;
-        parse_event[p].length  <= 11'(40 + p);
+        parse_event[p].reason  <= DR_TOO_LONG;
+        parse_event[p].length  <= 16'(65535 - p);
       end
     end
   end
@@ -1616,7 +1616,7 @@ module tb_host;
       end
     end
 
-    // back-to-back runts on all six ports, every increment counted
+    // back-to-back 65,535-byte frames on all six ports, every increment counted
     begin
       int start_count [19];
       int end_count [19];
@@ -1625,18 +1625,18 @@ module tb_host;
       for (int p = 0; p < 6; p++) begin
         index[3*p]     = p*10 + 0;
         index[3*p + 1] = p*10 + 1;
-        index[3*p + 2] = p*10 + 3;
+        index[3*p + 2] = p*10 + 4;
       end
-      index[18] = 60 + 2;
+      index[18] = 60 + 3;
       repeat (400) @(posedge clk_core);
       for (int i = 0; i < 19; i++) begin
         read_value(counter_address(index[i]), data);
         start_count[i] = int'(data);
       end
       @(negedge clk_core);
-      runt_burst = 1'b1;
+      long_burst = 1'b1;
       repeat (300) @(negedge clk_core);
-      runt_burst = 1'b0;
+      long_burst = 1'b0;
       repeat (400) @(posedge clk_core);
       for (int i = 0; i < 19; i++) begin
         read_value(counter_address(index[i]), data);
@@ -1644,18 +1644,18 @@ module tb_host;
       end
       exact = 1'b1;
       for (int p = 0; p < 6; p++) begin
-        if (end_count[3*p] - start_count[3*p] != 300 || end_count[3*p + 1] - start_count[3*p + 1] != 300 * (40 + p) ||
+        if (end_count[3*p] - start_count[3*p] != 300 || end_count[3*p + 1] - start_count[3*p + 1] != 300 * (65535 - p) ||
             end_count[3*p + 2] - start_count[3*p + 2] != 300) begin
           exact = 1'b0;
-          $display("  port %0d: %0d frames, %0d bytes, %0d runts", p, end_count[3*p] - start_count[3*p],
+          $display("  port %0d: %0d frames, %0d bytes, %0d too long", p, end_count[3*p] - start_count[3*p],
                    end_count[3*p + 1] - start_count[3*p + 1], end_count[3*p + 2] - start_count[3*p + 2]);
         end
       end
       if (end_count[18] - start_count[18] != 1800) begin
         exact = 1'b0;
-        $display("  %0d runt drops", end_count[18] - start_count[18]);
+        $display("  %0d too-long drops", end_count[18] - start_count[18]);
       end
-      check(exact, "runts on every port in every cycle for 300 cycles");
+      check(exact, "65,535-byte frames on every port in every cycle for 300 cycles");
     end
 
     check(rr_errors == 0 && rr_contended > 50, $sformatf("round robin: %0d picks, %0d contended, %0d wrong",
