@@ -188,6 +188,7 @@ void Model::reset_core() {
         end_queue_[p].clear();
         link_queue_[p].clear();
         report_queue_[p].clear();
+        gen_queue_[p].clear();
     }
     report_ops_.clear();
     followups_.clear();
@@ -681,7 +682,7 @@ int Model::rx_frame(int port, const Bytes& bytes, RxError error) {
 
     uint32_t base = REG_PORT_COUNT + 16 * port;
     count(base + PC_RX_FRAMES);
-    count(base + PC_RX_BYTES, uint32_t(bytes.size()));
+    count(base + PC_RX_BYTES, uint32_t(std::min<size_t>(bytes.size(), 65535)));
     switch (item.parsed.end_reason) {
     case DR_FCS: count(base + PC_FCS); break;
     case DR_RUNT: count(base + PC_RUNT); break;
@@ -769,11 +770,44 @@ bool Model::on_parse(int port, ParseOutcome outcome, Drop reason, FrameClass cls
 
 void Model::emit(int out_port, OutFrame frame) {
     append_fcs(frame.bytes);
+    if (!wire_reports_ && frame.frame_id < 0) count_tx(out_port, uint32_t(frame.bytes.size()));
+    expected_[out_port].push_back(frame);
+}
+
+void Model::count_tx(int out_port, uint32_t length) {
     uint32_t base = REG_PORT_COUNT + 16 * out_port;
     count(base + PC_TX_FRAMES);
-    count(base + PC_TX_BYTES, uint32_t(frame.bytes.size()));
-    if (frame.may_fail) count(base + PC_TX_ABORT);
-    expected_[out_port].push_back(frame);
+    count(base + PC_TX_BYTES, std::max<uint32_t>(length, 64));
+}
+
+void Model::emit_generated(int out_port, OutFrame frame) {
+    if (gen_links_) gen_queue_[out_port].push_back(frame);
+    else emit(out_port, frame);
+}
+
+// The oldest generated frame of that length for the port, because the frame
+// generator may take its requests in another order than they were decided.
+bool Model::on_gen_link(int out_port, int length, bool queue_full) {
+    if (!port_ok(out_port)) return fail("generated frame linked to port " + std::to_string(out_port));
+    auto& queue = gen_queue_[out_port];
+    auto it = std::find_if(queue.begin(), queue.end(),
+                           [&](const OutFrame& f) { return int(std::max<size_t>(f.bytes.size(), 60)) == length; });
+    if (it == queue.end())
+        return fail("generated frame of " + std::to_string(length) + " bytes linked to port " +
+                    std::to_string(out_port) + ", none pending");
+    OutFrame frame = *it;
+    queue.erase(it);
+    if (queue_full) drop_count(DR_QUEUE_FULL);
+    else emit(out_port, frame);
+    return true;
+}
+
+void Model::on_tx(int out_port, bool aborted, uint32_t length) {
+    if (!port_ok(out_port)) return;
+    uint32_t base = REG_PORT_COUNT + 16 * out_port;
+    count(base + PC_TX_FRAMES);
+    count(base + PC_TX_BYTES, length);
+    if (aborted) count(base + PC_TX_ABORT);
 }
 
 void Model::neighbour_reply(int port, int id) {
@@ -801,7 +835,7 @@ void Model::neighbour_reply(int port, int id) {
                               mapped_ipv4(p.src_ip));
         count(REG_EVENT_COUNT + EV_ARP_REPLY);
     }
-    emit(port, out);
+    emit_generated(port, out);
 }
 
 bool Model::on_grant(Source source, int port, OpKind kind, uint16_t ptr) {
@@ -964,6 +998,19 @@ bool Model::on_link(int in_port, bool queue_full) {
     }
     item.linked = true;
     if (item.ended && !item.good) item.out.may_fail = true;
+
+    // On its own, the model starts a frame of more than one cell at its link
+    // and sends it whole, and a frame of one cell once its end is known good.
+    // A frame that ended bad before its link never starts.
+    if (!wire_reports_) {
+        size_t data = item.out.bytes.size();
+        if (item.ended ? item.good : data > 64) {
+            count_tx(item.out_port, uint32_t(data + 4));
+            item.tx_started = true;
+        } else if (!item.ended) {
+            item.tx_deferred = true;
+        }
+    }
     emit(item.out_port, item.out);
     item.expected_index = expected_[item.out_port].size() - 1 + expected_popped_[item.out_port];
     if (item.ended) release(id);
@@ -987,6 +1034,8 @@ bool Model::on_frame_end(int port, bool good) {
 void Model::finish_frame(int id) {
     RxItem& item = items_[id];
     if (item.update >= 0) resolve_update(item.update_ptr, item.update, item.good);
+    if (item.tx_deferred && item.good) count_tx(item.out_port, uint32_t(item.out.bytes.size() + 4));
+    item.tx_deferred = false;
     if (item.out_port < 0 || item.link_done) release(id);
     if (item.good) return;
     Drop reason = item.parsed.end_reason == DR_NONE ? DR_FCS : item.parsed.end_reason;
@@ -1000,7 +1049,7 @@ void Model::finish_frame(int id) {
             size_t at = item.expected_index - expected_popped_[item.out_port];
             if (at < expected_[item.out_port].size()) {
                 OutFrame& out = expected_[item.out_port][at];
-                if (!out.may_fail) count(REG_PORT_COUNT + 16 * item.out_port + PC_TX_ABORT);
+                if (!out.may_fail && item.tx_started) count(REG_PORT_COUNT + 16 * item.out_port + PC_TX_ABORT);
                 out.may_fail = true;
             }
         }
@@ -1135,7 +1184,7 @@ void Model::send_ack(const ReportOp& op, AckStatus status, bool repeat) {
     OutFrame out;
     out.bytes = build_udp(s);
     out.in_port = GENERATED;
-    emit(op.port, out);
+    emit_generated(op.port, out);
 }
 
 // checks shared by RETIRE, ACTIVE_PATH and the sibling of ISSUE_SIBLING
@@ -1297,6 +1346,7 @@ bool Model::pending_parse(int port) const { return port_ok(port) && !rx_queue_[p
 bool Model::pending_frame_end(int port) const { return port_ok(port) && !end_queue_[port].empty(); }
 bool Model::pending_link(int port) const { return port_ok(port) && !link_queue_[port].empty(); }
 bool Model::pending_report(int port) const { return port_ok(port) && !report_queue_[port].empty(); }
+bool Model::pending_gen_link(int port) const { return port_ok(port) && !gen_queue_[port].empty(); }
 
 bool Model::pending_grant(Source source, int port, OpKind* kind) const {
     switch (source) {

@@ -178,6 +178,13 @@ public:
     bool on_link(int in_port, bool queue_full);
     bool on_report_in(int port, bool busy);
     void on_clock_loss(int port);        // the RX clock monitor saw the clock of port stop
+    bool on_gen_link(int out_port, int length, bool queue_full);   // length without FCS
+    void on_tx(int out_port, bool aborted, uint32_t length);       // a frame on the wire, length after the SFD
+
+    // Without these, the model puts every linked frame on the wire itself, and
+    // links every generated frame at once.
+    void set_wire_reports(bool on) { wire_reports_ = on; }
+    void set_gen_links(bool on) { gen_links_ = on; }
 
     // next item a source would offer, for standalone ordering and testbench checks
     bool pending_parse(int port) const;
@@ -185,6 +192,7 @@ public:
     bool pending_frame_end(int port) const;
     bool pending_link(int port) const;
     bool pending_report(int port) const;
+    bool pending_gen_link(int port) const;
     int free_record() const;             // lowest free pointer, -1 if none
     Location scan_location() const { return Location::unpack(scan_location_); }   // next OP_SCAN
     bool own_parse(int port, ParseOutcome* outcome, Drop* reason, FrameClass* cls) const;
@@ -247,6 +255,7 @@ private:
         OutFrame out;
         bool dropped = false;        // a drop reason has been counted
         bool decided = false, linked = false, link_done = false, ended = false, good = false;
+        bool tx_started = false, tx_deferred = false;   // the model's own wire, without wire reports
         size_t expected_index = 0;   // position among every frame queued on its output
     };
 
@@ -300,6 +309,8 @@ private:
     void restart_slot(int slot, uint32_t next);
     void scan_grant();
     void emit(int out_port, OutFrame frame);
+    void emit_generated(int out_port, OutFrame frame);
+    void count_tx(int out_port, uint32_t length);
     void reset_registers();
 
     // registers and host tables
@@ -343,6 +354,7 @@ private:
     std::array<std::deque<int>, NUM_PORTS> end_queue_;       // frames awaiting their end
     std::array<std::deque<int>, NUM_PORTS> link_queue_;      // forwarded, awaiting link
     std::array<std::deque<int>, NUM_PORTS> report_queue_;    // reports not yet taken
+    std::array<std::deque<OutFrame>, NUM_PORTS> gen_queue_;  // generated, not yet linked
     std::deque<ReportOp> report_ops_;
     std::deque<ReportOp> followups_;
     std::vector<RxItem> items_;
@@ -350,6 +362,8 @@ private:
     std::array<std::deque<OutFrame>, NUM_PORTS> expected_;
     std::array<size_t, NUM_PORTS> expected_popped_{};
     std::string error_;
+    bool wire_reports_ = false;
+    bool gen_links_ = false;
 };
 
 }  // namespace qlb

@@ -23,6 +23,7 @@ module tb_top;
   import "DPI-C" function void tb_obs_frame_end(input int port, input int good);
   import "DPI-C" function void tb_obs_parse(input int port, input int outcome, input int reason);
   import "DPI-C" function void tb_obs_link(input int port, input int full);
+  import "DPI-C" function void tb_obs_gen_link(input int port, input int length, input int full);
   import "DPI-C" function void tb_obs_report_in(input int port, input int busy);
   import "DPI-C" function void tb_obs_clock_loss(input int port);
   import "DPI-C" function void tb_obs_epoch(input int epoch);
@@ -200,6 +201,14 @@ module tb_top;
       // forwarded frames have a link verdict in the model
       if (dut.u_core.obs_link_valid && dut.u_core.u_steer.qm_decision.forward) begin
         tb_obs_link(int'(dut.u_core.obs_link_in_port), int'(dut.u_core.obs_link_queue_full));
+        any = 1'b1;
+      end
+
+      // A generated frame is linked, or refused, in the queue manager's one
+      // QM_GEN cycle
+      if (dut.u_core.u_steer.qm_state == dut.u_core.u_steer.QM_GEN) begin
+        tb_obs_gen_link(int'(dut.u_core.u_steer.qm_gen.out_port), int'(dut.u_core.u_steer.qm_gen.length),
+                        int'(!dut.u_core.u_steer.link_ok));
         any = 1'b1;
       end
 

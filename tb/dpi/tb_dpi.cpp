@@ -63,7 +63,7 @@ struct Plan {
 };
 
 struct Ev {
-    enum Kind { Parse, Grant, FrameEnd, Link, ReportIn, ClockLoss, Epoch } kind = Parse;
+    enum Kind { Parse, Grant, FrameEnd, Link, GenLink, ReportIn, ClockLoss, Epoch } kind = Parse;
     int port = 0, a = 0, b = 0, c = 0;
     bool has_desc = false;
     int desc_cls = 0, desc_reason = 0;
@@ -128,10 +128,12 @@ struct Bench {
     std::vector<std::pair<int, bool>> matched_frames;   // model frame id, good FCS
     int table_mismatches = 0, sram_mismatches = 0;
     int cut_short = 0;
+    int reset_cut = 0;
     int settle_failures = 0;
     int emitted[NUM_PORTS] = {};
     int received[NUM_PORTS] = {};
     int64_t reset_window_end_ps = -1;
+    int64_t reset_start_ps = -1;
     int64_t now_ps = 0;
     std::map<std::string, Stat> latency;
 
@@ -213,9 +215,10 @@ void Bench::directive(const std::vector<std::string>& w, const std::string& wher
         reset_via = w[1] == "125" ? RESET_125 : w[1] == "pin" ? RESET_PIN : RESET_CORE;
         return;
     } else if (w[0] == "read" && w.size() >= 2) {
-        // a register read whose value is compared with the model
+        // a register read whose value is compared with the model, and with a
+        // given value where one follows
         p.kind = ACT_EXPECT;
-        p.words = {"counter", w[1], "model"};
+        p.words = {"counter", w[1], w.size() >= 3 && w[2][0] != '#' ? w[2] : "model"};
     } else if (w[0] == "gap" && w.size() >= 3) {
         // idle bytes after every later frame of a port
         p.kind = ACT_CONTROL;
@@ -348,7 +351,8 @@ void Bench::load(const std::string& path) {
     for (uint32_t r = 1; r <= 17; r++) counters.push_back(REG_DROP_COUNT + r);
     for (uint32_t e = 0; e < 16; e++) counters.push_back(REG_EVENTS + e);
     for (uint32_t p = 0; p < NUM_PORTS; p++)
-        for (uint32_t k : {PC_RX_FRAMES, PC_FCS, PC_RUNT, PC_RX_OVERFLOW, PC_TX_FRAMES, PC_TX_ABORT, PC_CLOCK_LOSS})
+        for (uint32_t k : {PC_RX_FRAMES, PC_FCS, PC_RUNT, PC_RX_OVERFLOW, PC_TX_FRAMES, PC_TX_BYTES, PC_TX_ABORT,
+                           PC_CLOCK_LOSS})
             counters.push_back(REG_PORT_COUNT + 16 * p + k);
     for (uint32_t addr : counters) {
         Plan p;
@@ -376,6 +380,7 @@ bool Bench::ready(const Ev& e, int* need_port) {
         return true;
     case Ev::FrameEnd: return model.pending_frame_end(e.port);
     case Ev::Link: return model.pending_link(e.port);
+    case Ev::GenLink: return model.pending_gen_link(e.port);
     case Ev::ReportIn: return model.pending_report(e.port);
     default: return true;
     }
@@ -419,6 +424,10 @@ void Bench::feed(const Ev& e) {
     case Ev::Link:
         std::snprintf(what, sizeof what, "link of port %d queue full %d", e.port, e.a);
         model_result(model.on_link(e.port, e.a != 0), what);
+        break;
+    case Ev::GenLink:
+        std::snprintf(what, sizeof what, "generated frame of %d bytes linked to port %d queue full %d", e.a, e.port, e.b);
+        model_result(model.on_gen_link(e.port, e.a, e.b != 0), what);
         break;
     case Ev::ReportIn:
         std::snprintf(what, sizeof what, "report in on port %d busy %d", e.port, e.a);
@@ -573,7 +582,11 @@ bool Bench::quiet(int busy, std::string* why) {
             text << " undecided grants";
             break;
         }
-    if (!unmatched.empty()) text << " unmatched output";
+    for (const Received& r : unmatched)
+        if (!r.in_reset_window || fcs_good(r.bytes)) {
+            text << " unmatched output";
+            break;
+        }
     *why = text.str();
     return why->empty();
 }
@@ -663,6 +676,7 @@ int Bench::finish() {
         if (cls != "loaded") check(s.max <= 4000.0, "latency %s: %.1f ns is past the 4 us bound", cls.c_str(), s.max);
     }
     if (cut_short) std::printf("%d frames from failed inputs were cut short with an inverted FCS\n", cut_short);
+    if (reset_cut) std::printf("%d frames on the wire met a core reset and are not counted\n", reset_cut);
     for (int o = 0; o < NUM_PORTS; o++)
         if (emitted[o] || received[o]) std::printf("output %d: %d expected, %d received\n", o, emitted[o], received[o]);
     std::printf("%s: %d passed, %d failed\n", name.c_str(), passed, failed);
@@ -682,6 +696,8 @@ int tb_init(const char* scenario, int backdoor, int pins_only) {
     bench->name = scenario;
     bench->backdoor_buckets = backdoor != 0;
     bench->pins_only = pins_only != 0;
+    bench->model.set_wire_reports(true);
+    bench->model.set_gen_links(pins_only == 0);
     try {
         bench->load(scenario);
     } catch (const std::exception& error) {
@@ -931,6 +947,15 @@ void tb_tx_end(int port, int errors, long long first_ps) {
     Bytes bytes;
     bytes.swap(t.tx_bytes[port]);
     t.received[port]++;
+
+    // The TX counters take every frame on the wire but one that a core reset
+    // overlaps, which the MAC does not report
+    if (bytes.size() >= 8 && first_ps > t.reset_start_ps) {
+        Bytes frame(bytes.begin() + 8, bytes.end());
+        t.model.on_tx(port, !fcs_good(frame), uint32_t(frame.size()));
+    } else if (bytes.size() >= 8) {
+        t.reset_cut++;
+    }
     bool preamble = bytes.size() >= 8 && bytes[7] == 0xD5;
     for (size_t i = 0; i < 7 && i < bytes.size(); i++) preamble &= bytes[i] == 0x55;
     t.check(preamble, "port %d: frame without 7 preamble bytes and an SFD", port);
@@ -1008,6 +1033,15 @@ void tb_obs_link(int port, int full) {
     bench->events.push_back(e);
 }
 
+void tb_obs_gen_link(int port, int length, int full) {
+    Ev e;
+    e.kind = Ev::GenLink;
+    e.port = port;
+    e.a = length;
+    e.b = full;
+    bench->events.push_back(e);
+}
+
 void tb_obs_report_in(int port, int busy) {
     Ev e;
     e.kind = Ev::ReportIn;
@@ -1044,6 +1078,7 @@ void tb_obs_reset() {
         t.pending[p].swap(kept);
     }
     t.model.reset_core();
+    t.reset_start_ps = t.now_ps;
     t.reset_window_end_ps = t.now_ps + 30000000;
 }
 

@@ -80,7 +80,10 @@ coverage: $(COV_BIN)
 $(O)/gen_top_cases: gen_top_cases.cpp $(MODEL)
 	g++ -std=c++17 -O2 -Wall -Wextra -Werror -I$(ROOT)/model $< $(MODEL) -o $@
 
-cases: $(O)/gen_top_cases
+$(O)/model/qlb_run: $(MODEL)
+	$(MAKE) -C $(ROOT)/model O=$(abspath $(O))/model $(abspath $@)
+
+cases: $(O)/gen_top_cases $(O)/model/qlb_run
 	$(O)/gen_top_cases $(ROOT)/tests/cases
 	$(O)/model/qlb_run $(ROOT)/tests/cases/top_*.scn
 

@@ -77,7 +77,7 @@ does not know are comments starting with `#tb`, so every file still runs in
 | `#tb latency NAME` | later frames count toward latency figure NAME |
 | `#tb reset rx P` | RESET_CTRL bit 8+P set for 3 us, then cleared |
 | `#tb reset_via 125`, `#tb reset_via pin` | the next `reset core` goes through RESET_CTRL bit 1 or the `rst_n` pin |
-| `#tb read ADDR` | the register is read and compared with the model |
+| `#tb read ADDR [VALUE]` | the register is read and compared with the model, and with VALUE where given |
 | `#tb settle` | waits until the card and the model are idle |
 | `#tb gap P N` | port P idles N byte times after each later frame |
 
