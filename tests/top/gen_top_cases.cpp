@@ -234,6 +234,111 @@ void clock_loss() {
     c.write();
 }
 
+// TX counters count at the wire. A frame that fails while it waits behind a
+// long frame never starts, and one whose input clock stops runs the TX FIFO dry.
+// The standalone model starts every multi-cell frame at its link, so the TX
+// counts are checked by the testbench alone.
+void tx_underrun() {
+    Case c("top_tx_underrun", "a frame that fails its FCS before its output starts it, then one that runs the TX FIFO dry");
+    Bytes cid = T::cid(1, 2, 0x7a1);
+    std::string ack = c.issue(2, cid, CLIENT_A, 5000);
+    c.line("#tb burst");
+    std::string busy = c.frame(1, T::short_packet(1, cid, CLIENT_B, 6000, 1400), "keeps output 3 busy for 12 us");
+    std::string other = c.frame(0, T::short_packet(0, T::cid(1, 1, 0x7a2), CLIENT_A, 5000, 400), "routable miss to port 2");
+    Bytes bad = T::short_packet(0, cid, CLIENT_A, 5000, 240);
+    bad[bad.size() - 1] ^= 0x5a;
+    std::string waiting = c.frame(0, bad, "bad FCS, queued behind the busy frame and dropped before the TX FIFO");
+    c.line("#tb serial");
+    c.line("#tb burst");
+    Bytes cut = T::short_packet(1, cid, CLIENT_B, 6000, 800);
+    cut.resize(600);
+    std::string dry = c.frame(1, cut, "port 1 loses its clock after 600 bytes, the TX MAC of port 3 runs dry", "clock_loss");
+    c.line("clock_stop 1");
+    c.line("#tb serial");
+    c.line("wait 1000");
+    c.line("clock_start 1");
+    c.line("wait 2048");
+    std::string last = c.frame(0, T::short_packet(0, cid, CLIENT_A, 5000, 40), "a whole frame after them");
+    c.line("expect " + ack + " ack applied");
+    c.line("expect " + busy + " forward 3");
+    c.line("expect " + other + " forward 2");
+    c.line("expect " + waiting + " aborted");
+    c.line("expect " + dry + " aborted");
+    c.line("expect " + last + " forward 3");
+    c.line("expect counter 0x0881 1   # FCS drops");
+    c.line("#tb read 0x0836 4   # port 3 TX frames: acknowledgement, busy, dry and last frame");
+    c.line("#tb read 0x0838 1   # port 3 TX aborts, the dry frame");
+    c.line("#tb read 0x0837   # port 3 TX bytes as seen on the wire");
+    c.write();
+}
+
+// OUT_THRESH 0 makes every output full, so the acknowledgement is refused
+void tx_queue_full() {
+    Case c("top_tx_queue_full", "a generated frame and a forwarded frame refused as queue full, then both kinds sent");
+    Bytes first = T::cid(1, 1, 0x7b1), second = T::cid(1, 1, 0x7b2);
+    std::string ack = c.issue(1, first, CLIENT_A, 5000);
+    c.line("reg 0x002e 0   # OUT_THRESH");
+    c.frame(0, T::short_packet(0, first, CLIENT_A, 5000, 10), "refused as queue full");
+    std::string refused = c.issue(1, second, CLIENT_A, 5000);
+    c.line("reg 0x002e 160");
+    std::string sent = c.frame(0, T::short_packet(0, second, CLIENT_A, 5000, 10), "forwarded again");
+    c.line("expect " + ack + " ack applied");
+    c.line("expect " + refused + " ack applied");
+    c.line("expect " + sent + " forward 2");
+    c.line("expect entries 2");
+    c.line("#tb read 0x088b 2   # queue full drops: the frame and the acknowledgement");
+    c.line("#tb read 0x0826 2   # port 2 TX frames: first acknowledgement and last frame");
+    c.line("#tb read 0x0828 0   # port 2 TX aborts");
+    c.line("#tb read 0x08a9 2   # acknowledgements sent, the refused one included");
+    c.write();
+}
+
+// The reset is a testbench step, so it meets frames on the wire; the
+// standalone model never sees it
+void tx_reset() {
+    Case c("top_tx_reset", "clk_125 reset through RESET_CTRL while port 2 sends, then TX counters from zero");
+    Bytes cid = T::cid(1, 1, 0x7c1);
+    c.issue(1, cid, CLIENT_A, 5000);
+    c.line("#tb burst");
+    for (int i = 0; i < 4; i++) c.frame(0, T::short_packet(0, cid, CLIENT_A, 5000, 1000), "long frames to port 2");
+    c.line("#tb reset 125");
+    c.line("#tb serial");
+    c.line("include bring_up.inc");
+    Bytes after = T::short_packet(0, cid, CLIENT_A, 5000, 10);
+    std::string a = c.frame(0, after, "after the reset");
+    c.line("expect " + a + " forward 2");
+    c.line("#tb read 0x0826 1   # port 2 TX frames, only the frame after the reset");
+    c.line("#tb read 0x0827 " + std::to_string(after.size()) + "   # port 2 TX bytes");
+    c.line("#tb read 0x0828 0   # port 2 TX aborts");
+    c.write();
+}
+
+// Received lengths past 2,047 bytes, up to a 9,000-byte jumbo frame
+void long_frames() {
+    Case c("top_long_frames", "a legal 1,518-byte frame, then 3,000 and 9,018-byte frames counted whole as too long");
+    Bytes cid = T::cid(1, 1, 0x7d1);
+    c.issue(1, cid, CLIENT_A, 5000);
+    Bytes probe = T::short_packet(1, cid, CLIENT_B, 6000, 0);
+    int overhead = int(probe.size());
+    uint32_t bytes = 0;
+    std::vector<std::string> labels;
+    for (int size : {1518, 3000, 9018}) {
+        Bytes f = T::short_packet(1, cid, CLIENT_B, 6000, size - overhead);
+        bytes += uint32_t(f.size());
+        labels.push_back(c.frame(1, f, std::to_string(f.size()) + " bytes"));
+    }
+    c.line("expect " + labels[0] + " forward 2");
+    c.line("expect " + labels[1] + " aborted");
+    c.line("expect " + labels[2] + " aborted");
+    c.line("expect counter 0x0810 3   # port 1 RX frames");
+    c.line("expect counter 0x0811 " + std::to_string(bytes) + "   # port 1 RX bytes, every byte of each");
+    c.line("expect counter 0x0814 2   # port 1 too long");
+    c.line("expect counter 0x0883 2   # too-long drops");
+    c.line("expect counter 0x0826 4   # port 2 TX frames: acknowledgement and all three");
+    c.line("expect counter 0x0828 2   # port 2 TX aborts");
+    c.write();
+}
+
 }  // namespace
 
 int main(int argc, char** argv) {
@@ -254,6 +359,10 @@ int main(int argc, char** argv) {
     reset_domain("top_reset_125", "125", "clk_125 reset through RESET_CTRL in mid-traffic");
     reset_domain("top_reset_pin", "pin", "board reset pin in mid-traffic, which also resets the management domain");
     clock_loss();
-    std::printf("8 files written\n");
+    tx_underrun();
+    tx_queue_full();
+    tx_reset();
+    long_frames();
+    std::printf("12 files written\n");
     return 0;
 }
