@@ -768,15 +768,78 @@ Steering and counters
   port whatever the slot's state.
 - A frame steered to a disabled output port is dropped with reason 5.
 - Every frame counts at most one drop reason, the first one found. A frame
-  that was forwarded and then ends bad counts its end reason and one TX abort
-  on its output.
+  that was forwarded and then ends bad counts its end reason. It counts a TX
+  frame and a TX abort on its output only if that output had started it (see
+  Port counters below).
 - A frame dropped for queue full keeps its record update, which is written
   when its FCS passes.
-- The clock loss counter of a port counts every stop of its RX clock, inside
-  a frame or between frames.
-- RX and TX byte counters count every frame with its FCS. RX frames counts
-  every frame that reached the parser, dropped ones included, and TX frames
-  counts aborted frames too.
+
+Port counters
+~~~~~~~~~~~~~
+
+Each port counter counts at one point of the frame path. The RX counters
+count at the parser, when it reaches the end of a frame. The TX counters
+count at the TX MAC, which reports every frame whose preamble it has sent
+once the last FCS byte has left. The report crosses from clk_125 to the core
+clock, so a frame is counted a few core cycles after it ends on the wire.
+
+.. list-table::
+   :header-rows: 1
+
+   * - k
+     - Counter
+     - Counts
+   * - 0
+     - RX frames
+     - every frame that reached the parser, dropped ones included
+   * - 1
+     - RX bytes
+     - the length of each of those frames from the SFD on, FCS included, saturating at 65,535 bytes a frame
+   * - 2, 3, 4
+     - FCS errors, runts, too long
+     - frames that end with that reason (drop reasons 1, 2 and 3), also after their descriptor went out
+   * - 5
+     - RX overflow
+     - frames cut by a full RX FIFO
+   * - 6
+     - TX frames
+     - every frame the TX MAC has started on the wire, sent or aborted
+   * - 7
+     - TX bytes
+     - the bytes of each of those frames after the SFD, padding and FCS included, so at least 64
+   * - 8
+     - TX aborts
+     - those of them that left with an inverted FCS
+   * - 9
+     - clock losses
+     - every stop of the RX clock, inside a frame or between frames
+
+The TX MAC aborts a frame when steering ends it with ``FW_ABORT``, because
+its input ended bad after the output had started it, and when the TX FIFO runs
+dry in the middle of it (an underrun, for example behind an input whose RX
+clock stopped). An aborted frame counts the bytes that left, so a 1,518-byte
+frame aborted after 500 bytes of data adds 504 to TX bytes.
+
+Frames that never reach the TX FIFO are not TX frames. This takes in a frame
+refused as queue full (link above OUT_THRESH or GLOBAL_THRESH), a frame to a
+disabled output, and a forwarded frame whose input ended bad before its output
+started it, for example while it waited behind a long frame. Each counts only
+its drop reason.
+
+A generated frame (acknowledgement, ARP reply or neighbour advertisement)
+refused as queue full counts drop reason 11 once and no TX frame. Events 9 to
+11 count it all the same, because they count a generated frame when the frame
+generator hands it to steering.
+
+A frame that a core or clk_125 reset reaches before its last FCS byte has left
+is not counted on any counter. It leaves with an inverted FCS, or whole when
+the reset meets its padding or FCS. Both RESET_CTRL bits and the other reset
+sources reset the core and clk_125 together, so the counters are cleared by
+the same reset. Without this rule a reset shorter than the closing of the
+frame (at most 72 byte times) would count the frame after the clear.
+
+A frame longer than 65,535 bytes adds 65,535 to RX bytes. Every frame over
+1,518 bytes (1,522 with a tag) counts as too long, whatever its length.
 
 Path check and records
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -236,31 +236,23 @@ At five ports of 110-byte reports a report arrives every 16.25 cycles, and a
 report holds the port for 10 of them. A report's wait for a busy drop (72
 cycles) ends when its load starts.
 
-Counters from steering
-----------------------
+TX counters
+-----------
 
-The TX frame, byte and abort counters of a port count what steering forwards
-to it, not what its TX MAC puts on the wire. We count there because a frame
-that is known to be bad before it starts does not reach the TX MAC, and the
-specification still counts it as an aborted TX frame. Each output sends one
-``tx_event_t`` for every frame it finishes, so a port never has more than one
-event a cycle, which is what the host counters take.
+The TX frame, byte and abort counters of a port count what its TX MAC puts
+on the wire. The MAC reports a frame once its last FCS byte has left, with
+``aborted`` set when it sent the inverted FCS and ``length`` the bytes after
+the SFD (``length`` of the MAC plus 4). A frame that the core or clk_125 reset
+reached while it was on the wire is not reported, because the reset clears
+the counters too. A frame that steering drops unsent never reaches the MAC.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Output finishes a frame by
-     - ``aborted``
-     - ``length``
-   * - sending its last word
-     - 0
-     - ``rx_length`` of the frame end, or the generated length plus 4
-   * - ending it with ``FW_ABORT``
-     - 1
-     - ``rx_length`` of the frame end
-   * - dropping it before its first word
-     - 1
-     - ``rx_length`` of the frame end
+The report is a pulse in clk_125 that toggles ``qlb_pulse_sync`` into the
+core clock, and the core side takes the report word when the toggle arrives.
+The word is registered in clk_125 with the pulse and holds until the next
+report. Reports are at least one minimum frame apart (84 byte times, 672 ns),
+far more than the three core cycles that the toggle takes to cross, so one
+report a port is enough. The core side registers ``tx_event_valid`` and
+``tx_event``, which go to the host counters through ``qlb_core``.
 
 A forwarded frame that ends bad counts its end reason (``reason`` of its
 ``frame_end_t``) once, on whichever of its link and its frame end comes
@@ -269,9 +261,7 @@ of the link. The link then counts it on the steering drop output
 (``drop_valid``) a cycle after the verdict, and a frame refused as queue full
 counts its end reason in place of queue full. When the link came first, the
 end bus counts it on ``end_drop_valid``, which is drop input 2 of the host
-unit. Frames that the TX MAC closes itself with an inverted FCS (an underrun
-or a ``clk_125`` reset) are not counted as aborts, since steering has already
-counted them as sent.
+unit.
 
 Note that the model orders a frame end against the link verdict by
 ``obs_fcs_take``, which can fall a few cycles away from the end bus. A bad
@@ -302,8 +292,14 @@ make itself, because they depend on timing.
      - each frame's parser outcome: descriptor, consumed, or dropped with a reason
    * - ``obs_link_*``
      - each steering verdict: linked or queue full, two cycles after its decision
+   * - ``u_steer.qm_state``, ``qm_gen``, ``link_ok``
+     - each generated frame in the queue manager's ``QM_GEN`` cycle, with its output, its length and whether it was refused as queue full
    * - ``obs_report_in_*``
      - each report once the report unit has checked it, or refused it as busy at its input; a busy drop waits until no earlier report of its port is held
+
+The model's TX counters follow the frames that the bench's TX monitors see at
+the pins, with the inverted FCS as an abort. A frame that began before a core
+reset and ends after it is left out, as the MAC leaves it out.
 
 Ordering rules of the record manager
 ------------------------------------

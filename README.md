@@ -95,7 +95,8 @@ grade-7 release and the drain state have not been started.
 | full-size place and route on grade 8, timing | routed on the committed seed 3 at 6e2906c (router1, 4,920 s; 65% of the logic cells) and the bitstream packs, but clk_core reaches 58.49 MHz against 78.125 and clk_125 70.21 MHz against 125; the six RX clocks (132.1 to 153.2 MHz) and clk_mgmt (154.6 MHz) meet theirs and nextpnr reports no hold violation. Both failing paths are routing: the decryptors' free signal through the lookup arbiter's pick into its grant (17.10 ns, 14.54 ns of routing) and the shared 125 MHz reset through a scattered TX port (14.24 ns, 13.13 ns routing). Router2 did not route any of seven seeds (best 18,043 overused wires), and seeds 1, 2 and 4 to 8 of router1 were stopped unfinished. Until e1f7cf9, clk_125 and clk_core were left off the global network in every run (`runs/pnr_s8_fourth.md`; earlier runs `runs/pnr_s8_third.md`, bc2eaf9; `runs/pnr_s8_second.md`, 9741d73; `runs/pnr_s8_first.md`, 4f0df2a) |
 | clock crossings on the routed run | `scripts/check_cdc.py`: 42 passed, 3 failed; every Gray, toggle and reset crossing is inside its bound, but the STATUS bits' and the register bridge's core-ready first stages are fed through LUTs, and a `clk_mgmt` to `clk_125` pair is in no row of the crossing list (`runs/pnr_s8_fourth.md`) |
 | the whole design is 43,741 LUT4, 2,461 carry cells, 718 DPR16X4 and 189 EBRs after synthesis (6e2906c), 65% of the logic cells at packing, against the customer's estimate of about 52,000 LUTs and 125 block RAMs | the LUT4 figure is within the estimate, but the EBRs are 64 over it: the S-box ROMs take 32, and 28 LUT RAMs of the record manager and the frame generator moved into EBRs because a DPR16X4 takes six logic cells; the host unit (7,764 LUT4 against 3,500), the parsers (8,062 against 7,200) and steering with the route stage (7,076 against 6,000) remain over their estimates (`make units` at 6e2906c) |
-| TX counters follow steering, not the wire | a frame that the TX MAC aborts on its own (underrun, clk_125 reset) counts as sent; a generated frame refused as queue full counts a queue-full drop and no TX frame, where the model counts it as sent; a bad frame refused as queue full within the few cycles between steering's frame end and the record manager's FCS take may count another reason than the model (no case hits it); `rx_length` saturates at 2,047 bytes (`runs/steer_ooc.md`) |
+| drop reason of a bad frame refused as queue full near its end | within the few cycles between steering's frame end and the record manager's FCS take, such a frame may count queue full where the model counts its end reason, or the reverse (no case hits it) |
+| TX counters across a short reset | a frame that a core or clk_125 reset reaches on the wire is not counted; only the MAC unit test (`tests/unit/mac`, a 4-cycle clk_125 reset) shows this for a reset shorter than the frame's closing, because every top-level reset lasts 2 to 3 us |
 | latency under load | 31.4 us worst when six inputs load one uplink (`top_traffic`, ea5f8ee); the architecture's arithmetic shows the bound holds only with at most about 250 bytes queued ahead (`doc/architecture.rst`) |
 | AES out of context with the default placer | seed 1 105.9 MHz, seed 2 102.8 MHz against 104; the round is EBR clock-to-out (4.3 ns) and two LUTs, and the default placer puts each engine's logic 10 to 30 columns from its EBRs; the static placer of the full flow gives 120.2/120.6 MHz (`runs/aes_ooc.md`) |
 | CID table margin on grade 7 | 97.8 MHz out of context against 104 before the per-half-way writes of 1742d26, not run on grade 7 since (`runs/table_ooc.md`); the grade-7 restructuring of the AES round is not built |
