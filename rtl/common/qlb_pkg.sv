@@ -394,7 +394,7 @@ package qlb_pkg;
     logic [PORT_W-1:0] port;
     parse_outcome_e    outcome;
     drop_e             reason;
-    logic [LEN_W-1:0]  length;    // bytes received with FCS, saturating at 2047
+    logic [15:0]       length;    // bytes received with FCS, saturating at 65,535
   } parse_event_t;
 
   // one quarter of a cell, parser or frame generator to cell buffer
@@ -412,10 +412,10 @@ package qlb_pkg;
     logic [LEN_W-1:0]  length;
   } gen_link_t;
 
-  // frame done by an output, steering to counters
+  // frame put on the wire by a TX MAC, TX port to counters
   typedef struct packed {
     logic              aborted;
-    logic [LEN_W-1:0]  length;    // with FCS
+    logic [LEN_W-1:0]  length;    // after the SFD, padding and FCS included
   } tx_event_t;
 
   // configuration registers, register file to the core units
