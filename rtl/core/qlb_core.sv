@@ -39,6 +39,7 @@ module qlb_core
   output logic [1:0]            mdc,
   output logic [1:0]            mdio_out,
   output logic [1:0]            mdio_oe,
+  input  logic [1:0]            mdio_in,
 
   // SRAM
   output logic [SRAM_ADDR_W-1:0] sram_a,
@@ -368,6 +369,7 @@ module qlb_core
     .mdc                 (mdc),
     .mdio_out            (mdio_out),
     .mdio_oe             (mdio_oe),
+    .mdio_in             (mdio_in),
     .clk_core            (clk_core),
     .rst_core            (rst_core),
     .core_ready          (core_ready),

@@ -20,6 +20,7 @@ module qlb_host
   output logic [1:0]                   mdc,
   output logic [1:0]                   mdio_out,
   output logic [1:0]                   mdio_oe,
+  input  logic [1:0]                   mdio_in,
 
   // core domain
   input  logic                         clk_core,
@@ -107,12 +108,11 @@ module qlb_host
     else          irq_n <= core_ready_mgmt && pll_locked_mgmt;
   end
 
-  // MDIO is not driven yet: MDC stays low and MDIO is released.
-  assign mdc      = '0;
-  assign mdio_out = '0;
-  assign mdio_oe  = '0;
-
   logic        req_valid, req_write, req_accept;
+  logic        mdio_write_valid;
+  logic [1:0]  mdio_write_index;
+  logic [31:0] mdio_write_data;
+  logic [3:0][31:0] mdio_read;
   logic [15:0] req_addr;
   logic [31:0] req_data;
   logic        resp_valid, resp_ok;
@@ -123,10 +123,22 @@ module qlb_host
     .qspi_sck(qspi_sck), .qspi_cs_n(qspi_cs_n), .qspi_io_in(qspi_io_in),
     .qspi_io_out(qspi_io_out), .qspi_io_oe(qspi_io_oe),
     .status(status), .reset_ctrl(reset_ctrl),
+    .mdio_write_valid(mdio_write_valid), .mdio_write_index(mdio_write_index),
+    .mdio_write_data(mdio_write_data), .mdio_read(mdio_read),
     .req_valid(req_valid), .req_write(req_write), .req_addr(req_addr), .req_data(req_data),
     .req_accept(req_accept),
     .resp_valid(resp_valid), .resp_ok(resp_ok), .resp_data(resp_data)
   );
+
+  // MDIO masters, MDIO_CTRL and MDIO_STATUS of bus s at 4 + 2s and 5 + 2s
+  for (genvar s = 0; s < 2; s++) begin : g_mdio
+    qlb_mdio u_mdio (
+      .clk(clk_mgmt), .rst(rst_mgmt),
+      .ctrl_write(mdio_write_valid && mdio_write_index == 2'(2 * s)), .ctrl_data(mdio_write_data),
+      .ctrl_value(mdio_read[2*s]), .status_value(mdio_read[2*s+1]),
+      .mdc(mdc[s]), .mdio_out(mdio_out[s]), .mdio_oe(mdio_oe[s]), .mdio_in(mdio_in[s])
+    );
+  end
 
   logic        bus_valid, bus_write, bus_ready, bus_rvalid, bus_rok;
   logic [15:0] bus_addr;

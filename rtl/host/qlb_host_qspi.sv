@@ -2,7 +2,7 @@
 //
 // SCK, CS# and the data lines are synchronized and SCK is oversampled, so every step runs
 // on a detected rising SCK edge. The card moves to its next answer nibble after it has seen
-// the edge on which the master sampled the previous one. Addresses 0 to 3 are answered here
+// the edge on which the master sampled the previous one. Addresses 0 to 7 are answered here
 // and work while the core is in reset; every other access goes to the bridge.
 module qlb_host_qspi (
   input  logic        clk,
@@ -16,6 +16,10 @@ module qlb_host_qspi (
   // management registers
   input  logic [31:0] status,
   output logic [15:0] reset_ctrl,
+  output logic        mdio_write_valid,
+  output logic [1:0]  mdio_write_index,
+  output logic [31:0] mdio_write_data,
+  input  logic [3:0][31:0] mdio_read,
 
   // bridge requests
   output logic        req_valid,
@@ -64,16 +68,17 @@ module qlb_host_qspi (
   logic [31:0] scratch;
   logic        local_addr;
 
-  assign local_addr = address[15:2] == '0;
+  assign local_addr = address[15:3] == '0;
 
   // local read data
   logic [31:0] local_data;
   always_comb begin
-    case (address[1:0])
-      2'd0:    local_data = ID_VALUE;
-      2'd1:    local_data = status;
-      2'd2:    local_data = {16'h0, reset_ctrl};
-      default: local_data = scratch;
+    case (address[2:0])
+      3'd0:    local_data = ID_VALUE;
+      3'd1:    local_data = status;
+      3'd2:    local_data = {16'h0, reset_ctrl};
+      3'd3:    local_data = scratch;
+      default: local_data = mdio_read[address[1:0]];
     endcase
   end
 
@@ -95,6 +100,9 @@ module qlb_host_qspi (
       resp_word   <= '0;
       scratch     <= '0;
       reset_ctrl  <= '0;
+      mdio_write_valid <= 1'b0;
+      mdio_write_index <= '0;
+      mdio_write_data  <= '0;
       req_valid   <= 1'b0;
       req_write   <= 1'b0;
       req_addr    <= '0;
@@ -102,7 +110,8 @@ module qlb_host_qspi (
       qspi_io_oe  <= 1'b0;
       qspi_io_out <= '0;
     end else begin
-      req_valid <= 1'b0;
+      req_valid        <= 1'b0;
+      mdio_write_valid <= 1'b0;
 
       // bridge answer, taken only while a read of ours is open
       if (resp_valid && waiting) begin
@@ -128,8 +137,13 @@ module qlb_host_qspi (
           if (edges >= 6'd6 && edges < 6'd14) data <= data_next[27:0];
           if (edges == 6'd13) begin
             if (local_addr) begin
-              if (address[1:0] == 2'd2) reset_ctrl <= data_next[15:0] & 16'h3F03;
-              if (address[1:0] == 2'd3) scratch    <= data_next;
+              if (address[2:0] == 3'd2) reset_ctrl <= data_next[15:0] & 16'h3F03;
+              if (address[2:0] == 3'd3) scratch    <= data_next;
+              if (address[2]) begin
+                mdio_write_valid <= 1'b1;
+                mdio_write_index <= address[1:0];
+                mdio_write_data  <= data_next;
+              end
               answer[39:32] <= ANSWER_OK;
             end else begin
               req_valid <= 1'b1;
@@ -150,7 +164,7 @@ module qlb_host_qspi (
         // read: 2 command, 4 address, 16 wait, 2 status, 8 data nibbles
         if (command == CMD_READ) begin
           if (edges >= 6'd2 && edges < 6'd6) address <= address_next;
-          if (edges == 6'd5 && address_next[15:2] != '0) begin
+          if (edges == 6'd5 && address_next[15:3] != '0) begin
             req_valid <= 1'b1;
             req_write <= 1'b0;
             req_addr  <= address_next;

@@ -141,6 +141,7 @@ module qlb_top
     .mdc            (mdc),
     .mdio_out       (mdio_out),
     .mdio_oe        (mdio_oe),
+    .mdio_in        (mdio),
     .sram_a         (sram_a),
     .sram_dq        (sram_dq),
     .sram_clk       (sram_clk),
@@ -150,5 +151,5 @@ module qlb_top
   );
 
   logic unused;
-  assign unused = ^{reset_ctrl[15:14], reset_ctrl[7:2], mdio};
+  assign unused = ^{reset_ctrl[15:14], reset_ctrl[7:2]};
 endmodule

@@ -27,6 +27,7 @@ module tb_host;
   logic        pll_locked;
   logic [5:0]  rx_present, rx_running;
   logic [1:0]  mdc, mdio_out, mdio_oe;
+  logic [1:0]  mdio_in = 2'b11;
 
   cfg_t          cfg;
   logic          srv_wr_valid, bkt_wr_valid, mac_wr_valid, key_wr_valid;
@@ -69,6 +70,7 @@ module tb_host;
     .qspi_io_out(qspi_io_out), .qspi_io_oe(qspi_io_oe), .irq_n(irq_n),
     .reset_ctrl(reset_ctrl), .pll_locked(pll_locked), .rx_present(rx_present),
     .rx_running(rx_running), .mdc(mdc), .mdio_out(mdio_out), .mdio_oe(mdio_oe),
+    .mdio_in(mdio_in),
     .clk_core(clk_core), .rst_core(rst_core), .core_ready(core_ready),
     .cfg(cfg), .srv_wr_valid(srv_wr_valid), .srv_wr(srv_wr),
     .bkt_wr_valid(bkt_wr_valid), .bkt_wr(bkt_wr), .mac_wr_valid(mac_wr_valid), .mac_wr(mac_wr),
@@ -873,7 +875,7 @@ module tb_host;
     foreach (regs[i]) write_ok(regs[i].addr, 32'hA5C3_0F96 ^ 32'(regs[i].addr * 32'h01010101));
     foreach (regs[i]) read_expect(regs[i].addr, (32'hA5C3_0F96 ^ 32'(regs[i].addr * 32'h01010101)) & regs[i].mask,
                                   "read-back");
-    read_expect(16'h0004, 32'h0, "unlisted address");
+    read_expect(16'h0008, 32'h0, "unlisted address");
     read_expect(16'h0047, 32'h0, "write-only KEY_COMMIT");
     read_expect(16'h0048, 32'h0000_0005, "KEY_STATUS");
     read_expect(16'h08AE, 32'd1234, "records in use gauge");
@@ -1468,7 +1470,7 @@ module tb_host;
     read_expect(16'h0029, 32'd300, "read at 1.25 MHz SCK");
     half_period = 80;
 
-    check(mdc == 2'b00 && mdio_oe == 2'b00, "MDIO stub");
+    check(mdc == 2'b00 && mdio_oe == 2'b00, "MDIO idle");
 
     // a neighbour request and a report in the same cycle meet at the copy port
     write_ok(16'h0068, 32'd3);
