@@ -337,3 +337,9 @@ FIFO memory is not timed across the clocks by nextpnr (no path runs from the
 write clock through a LUT RAM or EBR to the read side), and the Gray pointers
 protect it. Paths from input pins and to output pins are left to
 :doc:`io_timing`. Hold is not part of this check.
+
+The MDIO data input passes one plain flip-flop in each master and is no
+crossing. The PHY launches its bits from MDC, which ``clk_mgmt`` makes, and
+the master uses the flop only in the cycle after the edge that raises MDC,
+when the line has been stable for the whole read budget of :doc:`io_timing`.
+The flop can go metastable in the cycles in between, when nothing reads it.

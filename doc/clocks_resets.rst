@@ -34,7 +34,7 @@ even between two PLL outputs.
    * - ``clk_mgmt``
      - 25 MHz
      - ``osc_25`` pin, not the PLL
-     - QSPI slave, register bus, STATUS and RESET_CTRL
+     - QSPI slave, register bus, STATUS, RESET_CTRL and the MDIO masters
 
 All ten need a global network. The device has 16 primary clocks, but nextpnr
 gives only globals 0 to 7 to a clock that also reaches a pin other than a
@@ -348,7 +348,7 @@ offered in the first cycle after the reset ends.
      - the MAC takes the next SFD, never the middle of a frame, and the parser sees a FIFO word only once one is written
    * - ``clk_core`` (RESET_CTRL bit 0)
      - core, clk_125 and every RX domain, as for bit 1
-     - frames in progress are lost, TX frames are cut short (the far end counts an FCS error), PHY resets go low, counters clear, the table sweep starts
+     - frames in progress are lost, TX frames are cut short (the far end counts an FCS error), PHY resets go low (the PHYs return to their register defaults), counters clear, the table sweep starts
      - the register bridge answers 0x5A (not ready) until the 1,024-cycle table sweep ends, and a refused write changes nothing
    * - ``clk_125`` (RESET_CTRL bit 1)
      - the same as bit 0
@@ -356,7 +356,7 @@ offered in the first cycle after the reset ends.
      - as for bit 0, and the first SRAM command is issued only after the core has left reset
    * - ``clk_mgmt`` (only with ``rst_n``)
      - the management domain, and through ``rst_n`` every other domain
-     - a QSPI transaction in progress is dropped, RESET_CTRL clears
+     - a QSPI transaction in progress is dropped, RESET_CTRL and the MDIO registers clear, an MDIO frame stops with MDC low and MDIO released
      - the slave takes a transaction whose CS# falls after the release, and the core is still in reset then, so it answers "not ready"
    * - PLL unlock
      - core, clk_125 and every RX domain

@@ -149,8 +149,8 @@ phase uses all four data lines, mode 0, most significant nibble first.
 
 The status byte is 0xA5 when the core accepted the write or returned the
 data, and 0x5A when the core is in reset or still sweeping the table ("not
-ready"). ID, STATUS, RESET_CTRL and SCRATCH (0x0000 to 0x0003) live in the
-management domain and answer 0xA5 even then. ``irq_n`` is low while the core
+ready"). ID, STATUS, RESET_CTRL, SCRATCH and the MDIO registers (0x0000 to
+0x0007) live in the management domain and answer 0xA5 even then. ``irq_n`` is low while the core
 is not ready or the PLL is unlocked. A refused write changes nothing. The card changes its output nibble
 after it has seen the rising SCK edge on which the master sampled the previous
 one, so the master samples each answer nibble on a rising edge. Writes are
@@ -185,6 +185,14 @@ staging window and a commit register, so each entry changes in one core cycle.
      - SCRATCH
      - RW
      - any value
+   * - 0x0004 + 2s
+     - MDIO_CTRL[s]
+     - RW, management domain
+     - MDIO bus s (0 left, 1 right): [15:0] write data, [20:16] register address, [25:21] PHY address, [26] read, [31] START when written, BUSY when read
+   * - 0x0005 + 2s
+     - MDIO_STATUS[s]
+     - RO, management domain
+     - [15:0] read data, [16] read data valid, [17] no answer, [18] refused, [31] BUSY
    * - 0x0010 + p
      - PORT_CFG[p]
      - RW
@@ -368,6 +376,64 @@ staging window and a commit register, so each entry changes in one core cycle.
 
 Reset values are in parentheses. Counters are 32 bits, count up, wrap, and are
 cleared by a core reset only.
+
+MDIO
+~~~~
+
+Each side has its own MDIO bus (``mdc[s]``, ``mdio[s]``) to its three PHYs,
+driven by a clause 22 master in the management domain. A write of
+MDIO_CTRL[s] with bit 31 set starts one frame with the PHY address, register
+address, operation and write data of that same write. The master sends 32
+preamble ones, ST (01), OP (01 write, 10 read), the PHY address, the register
+address, TA and 16 data bits, most significant bit first. On a write it
+drives TA as 10 and then the data. On a read it releases MDIO from the first
+TA bit to the end of the frame and samples the second TA bit and the data from
+the PHY. Every frame ends with one bit time in which MDIO is released and MDC
+stays low, so that a PHY that is still driving its last bit is off the line
+before the next frame.
+
+For example, to read register 1 of the PHY at address 2 on the right bus, the
+board controller writes 0x8441_0000 to 0x0006 (START, read, PHY address 2,
+register 1) and reads 0x0007 until bit 31 is clear. A value of 0x0001_796D
+then means that the PHY returned 0x796D.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - MDC
+     - ``clk_mgmt`` / 10, 2.5 MHz, 200 ns high and 200 ns low, running only during a frame and low otherwise
+   * - MDIO output
+     - changes on the ``clk_mgmt`` edge that lowers MDC, the first preamble bit 200 ns before the first rising edge
+   * - Read sampling
+     - on the ``clk_mgmt`` edge that raises MDC, 400 ns after the previous rising edge
+   * - BUSY
+     - set from the ``clk_mgmt`` cycle after the accepted write for 650 cycles (26 us), 64 bits of 400 ns and the released bit
+
+The rules below settle what happens around a frame.
+
+- BUSY reads the same in both registers of a bus. The write is applied before
+  the QSPI status byte of its transaction, so any later read sees BUSY set.
+- A write of MDIO_CTRL while BUSY is set is refused whole. The frame in flight,
+  the stored fields and the other status bits are unchanged, REFUSED (bit 18)
+  is set, and the QSPI status byte is still 0xA5. The board controller must
+  therefore poll BUSY before each start.
+- A write while idle stores the fields, and it starts a frame only with bit 31
+  set.
+- A start clears the read data, VALID, NO_ANSWER and REFUSED. When a read
+  frame ends, the read data takes the 16 sampled bits and VALID is set. The
+  data is valid only while VALID is set, and it stays until the next start.
+  After a write frame VALID stays clear and the read data is zero.
+- NO_ANSWER is set at the end of a read whose second TA bit was sampled high,
+  which means that no PHY answered. The line is pulled up on the board, so
+  such a read returns 0xFFFF.
+- The PHYs are held in reset with the core (``phy_rst_n``), so a frame sent
+  while the core is in reset gets no answer, and every core reset returns the
+  PHY registers to their defaults. The MDIO registers keep their values
+  through a core reset. The board reset clears them and stops a frame in
+  flight with MDC low and MDIO released.
+- MDIO_STATUS ignores writes. The two buses are independent.
 
 Frame handling
 --------------
@@ -673,6 +739,8 @@ Ordering
      - sent in decision order; frames from one input keep their order, order between inputs is free
    * - a key commit and an enabled codepoint
      - the commit is refused
+   * - an MDIO start and a frame in flight on the same bus
+     - the start is refused and sets REFUSED, and the frame in flight is unchanged
    * - a table write, bucket write or key commit and operations in flight
      - order free for operations granted before the write is applied; later ones see it
    * - a configuration write and frames in flight

@@ -329,5 +329,90 @@ register stage in the slave would use up the setup margin at 6.25 MHz, so
 two ``clk_mgmt`` edges from the first sample to the output register is a
 limit of the slave.
 
-MDIO runs at most at 2.5 MHz from the same clock and needs no budget beyond
-its register stages.
+MDIO
+----
+
+Each master runs on ``clk_mgmt`` (40 ns) and makes MDC itself as
+``clk_mgmt`` / 10, a 400 ns period with 200 ns high and 200 ns low, against
+the clause 22 minimums of 400 ns and 160 ns (IEEE 802.3, Clause 22.2.2.11).
+MDC, the MDIO output and its enable come straight from flip-flops, and the
+input passes one flip-flop before the master uses it. These flops sit in the
+fabric and not in the I/O cells, because the budget below has room for a
+fabric route, so the route is an assumed figure here. The PHY figures are the
+limits of IEEE 802.3, Clause 22.3.4, which every compliant PHY meets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value (ns)
+   * - Flip-flop to pad or pad to flip-flop, fabric route and clock-to-output included (assumed)
+     - 0.5 to 5.0
+   * - Fabric flip-flop setup, hold (assumed)
+     - 0.5, 0.5
+   * - Board trace, each way (assumed)
+     - 0.2 to 1.0
+   * - PHY setup and hold of MDIO at the rising MDC edge (clause 22)
+     - 10, 10
+   * - PHY read data after the rising MDC edge (clause 22)
+     - 0 to 300
+   * - Board pull-up and bus load (assumed)
+     - 1.5 kOhm, 50 pF
+
+With the LVCMOS25 buffers of the device table, the path from a master's flop
+to the PHY pin takes 2.436 to 7.766 ns at grade 8 (2.541 to 7.844 at grade 7),
+and the path from the PHY pin to the input flop 1.526 to 6.876 ns (1.557 to
+6.940).
+
+**Card to PHY.** MDIO changes on the ``clk_mgmt`` edge that lowers MDC, so
+both pins leave on one edge and the next rising MDC edge follows 200 ns later.
+The worst case pairs a slow MDIO path with a fast MDC path, which gives a
+setup margin of 200 + 2.436 - 7.766 - 10 = 184.7 ns, and the hold margin is
+the same because the next change again comes 200 ns after the rising edge.
+
+**PHY to card.** The master samples each read bit on the ``clk_mgmt`` edge
+that raises MDC for the next bit, 400 ns after the edge that raised it for
+this one. At grade 8 the bit reaches the input flop at most
+7.766 + 300 + 6.876 = 314.6 ns after the earlier edge, for a setup margin of
+400 - 314.6 - 0.5 = 84.9 ns. The PHY may change the bit as soon as it sees the
+sampling edge's own MDC rise, which reaches the input flop again after at
+least 2.436 + 0 + 1.526 = 3.96 ns, for a hold margin of 3.5 ns. Sampling one
+``clk_mgmt`` cycle later would turn that hold margin negative, and sampling a
+cycle earlier would leave the 300 ns PHY delay 44.9 ns of margin instead of
+84.9 ns.
+
+**Turnaround.** On a read the master releases MDIO on the edge that lowers MDC
+in the first TA bit, 200 ns before the PHY may start to drive, and it drives
+again no earlier than 640 ns after the last rising edge, when the PHY has
+released the line by 307.8 ns at the latest. A released line has to rise
+through the pull-up before the master samples the second TA bit 600 ns later,
+and with the assumed 75 ns time constant it reaches 90% in 173 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Grade 8 margin (ns)
+     - Grade 7 margin (ns)
+   * - MDIO setup at the PHY
+     - 184.7
+     - 184.7
+   * - MDIO hold at the PHY
+     - 184.7
+     - 184.7
+   * - Read data setup at the input flop
+     - 84.9
+     - 84.7
+   * - Read data hold at the input flop
+     - 3.5
+     - 3.6
+   * - Line free before the PHY drives TA
+     - 194.7
+     - 194.7
+   * - Line free before the next frame
+     - 334.7
+     - 334.7
+
+The read hold margin is the smallest. It stays positive with no fabric route
+at all, because the buffers and the board alone delay the round trip by
+1.736 + 0.2 + 0.826 + 0.2 = 2.96 ns against the assumed 0.5 ns hold.

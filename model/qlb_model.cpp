@@ -22,6 +22,7 @@ constexpr uint64_t MASK36 = (uint64_t(1) << 36) - 1;
 // register addresses
 enum : uint32_t {
     A_ID = 0x0000, A_STATUS = 0x0001, A_RESET_CTRL = 0x0002, A_SCRATCH = 0x0003,
+    A_MDIO_CTRL = REG_MDIO_CTRL, A_MDIO_STATUS = REG_MDIO_STATUS,
     A_PORT_CFG = 0x0010, A_PORT_MAC = 0x0018, A_GW_MAC_HI = 0x0024, A_GW_MAC_LO = 0x0025,
     A_UDP_PORTS = 0x0026, A_EPOCH_CYCLES = 0x0027, A_PATH_TIMEOUT = 0x0028,
     A_IDLE_TIMEOUT = 0x0029, A_BUDGET_FULL = 0x002A, A_REFILL = 0x002B, A_REFILL_CAP = 0x002C,
@@ -173,6 +174,9 @@ void Model::reset_registers() {
 
 void Model::reset_core() {
     reset_registers();
+    for (int bus = 0; bus < MDIO_BUSES; bus++)
+        for (int p = 0; p < MDIO_PHY_COUNT; p++)
+            for (int r = 0; r < 32; r++) mdio_[bus].phy[p][r] = mdio_reset_value(bus, MDIO_PHY_FIRST + p, r);
     counters_.clear();
     cycles_in_epoch_ = 0;
     epoch_ = 0;
@@ -198,8 +202,36 @@ uint32_t Model::reg(uint32_t addr) const {
     return it == regs_.end() ? 0 : it->second;
 }
 
+void Model::reset_management() {
+    for (MdioBus& m : mdio_) m.ctrl = m.status = 0;
+}
+
+// One clause 22 frame on a bus. A read of an address with no PHY finds the line pulled
+// high, so it returns 0xFFFF with the no-answer bit.
+void Model::mdio_frame(int bus) {
+    MdioBus& m = mdio_[bus];
+    bool read = (m.ctrl >> 26) & 1;
+    int phy = int((m.ctrl >> 21) & 31), reg = int((m.ctrl >> 16) & 31);
+    bool present = phy >= MDIO_PHY_FIRST && phy < MDIO_PHY_FIRST + MDIO_PHY_COUNT;
+    m.status = 0;
+    if (!read) {
+        if (present) m.phy[phy - MDIO_PHY_FIRST][reg] = uint16_t(m.ctrl);
+        return;
+    }
+    m.status = 1u << 16;
+    if (present) m.status |= m.phy[phy - MDIO_PHY_FIRST][reg];
+    else m.status |= 1u << 17 | 0xffff;
+}
+
 void Model::write_reg(uint32_t addr, uint32_t data) {
     uint32_t mask = register_mask(addr);
+    if (addr >= A_MDIO_CTRL && addr < A_MDIO_CTRL + 2 * MDIO_BUSES) {
+        if ((addr - A_MDIO_CTRL) & 1) return;
+        int bus = int(addr - A_MDIO_CTRL) / 2;
+        mdio_[bus].ctrl = data & 0x07ffffff;
+        if (data >> 31) mdio_frame(bus);
+        return;
+    }
     if (addr >= A_BUCKET && addr < A_BUCKET + 4096) {
         buckets_[addr - A_BUCKET] = uint8_t(data);
         return;
@@ -263,6 +295,10 @@ void Model::write_reg(uint32_t addr, uint32_t data) {
 }
 
 uint32_t Model::read_reg(uint32_t addr) const {
+    if (addr >= A_MDIO_CTRL && addr < A_MDIO_CTRL + 2 * MDIO_BUSES) {
+        const MdioBus& m = mdio_[(addr - A_MDIO_CTRL) / 2];
+        return ((addr - A_MDIO_CTRL) & 1) ? m.status : m.ctrl;
+    }
     if (addr >= A_BUCKET && addr < A_BUCKET + 4096) return buckets_[addr - A_BUCKET];
     if (addr == REG_EVENT_COUNT + EV_RECORDS) return uint32_t(records_in_use());
     if (addr == REG_EVENT_COUNT + EV_ENTRIES) return uint32_t(table_entries());

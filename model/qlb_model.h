@@ -53,7 +53,17 @@ constexpr int NUM_RECORDS = 32768;
 constexpr int SRAM_WORDS = 1 << 18;
 constexpr int GENERATED = 7;   // input port of frames from the frame generator
 
+// PHYs of the test board on each MDIO bus, at addresses MDIO_PHY_FIRST to MDIO_PHY_FIRST + 2.
+// Their registers start at {bus, PHY address, register address} and return to that
+// whenever the core is reset, because phy_rst_n follows the core reset.
+constexpr int MDIO_BUSES = 2;
+constexpr int MDIO_PHY_FIRST = 1;
+constexpr int MDIO_PHY_COUNT = 3;
+inline uint16_t mdio_reset_value(int bus, int phy, int reg) { return uint16_t(bus << 15 | phy << 8 | reg); }
+
 // register addresses used by tests
+constexpr uint32_t REG_MDIO_CTRL = 0x0004;    // + 2s
+constexpr uint32_t REG_MDIO_STATUS = 0x0005;  // + 2s
 constexpr uint32_t REG_PORT_COUNT = 0x0800;   // + 16p + k
 constexpr uint32_t REG_DROP_COUNT = 0x0880;   // + r
 constexpr uint32_t REG_EVENT_COUNT = 0x08A0;  // + e
@@ -166,6 +176,7 @@ public:
     void write_reg(uint32_t addr, uint32_t data);
     uint32_t read_reg(uint32_t addr) const;
     void reset_core();
+    void reset_management();             // board reset pin: the MDIO masters, ahead of the core reset it causes
     void advance(uint64_t cycles);       // core cycles elapsed, moves the epoch
     void set_epoch(uint16_t epoch);      // epoch as observed in the RTL
     uint16_t epoch() const { return epoch_; }
@@ -301,6 +312,7 @@ private:
     void scan_grant();
     void emit(int out_port, OutFrame frame);
     void reset_registers();
+    void mdio_frame(int bus);
 
     // registers and host tables
     std::map<uint32_t, uint32_t> regs_;
@@ -321,6 +333,14 @@ private:
     std::array<uint8_t, 4096> buckets_{};
     bool last_commit_refused_ = false;
     std::map<uint32_t, uint32_t> counters_;
+
+    // MDIO masters, which complete each frame at once, and the PHYs behind them
+    struct MdioBus {
+        uint32_t ctrl = 0;
+        uint32_t status = 0;
+        std::array<std::array<uint16_t, 32>, MDIO_PHY_COUNT> phy{};
+    };
+    std::array<MdioBus, MDIO_BUSES> mdio_{};
 
     // time
     uint64_t cycles_in_epoch_ = 0;

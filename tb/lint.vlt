@@ -10,5 +10,8 @@ lint_off -rule BLKSEQ -file "*tb/tb_*.sv"
 lint_off -rule ZERODLY -file "*tb/tb_rgmii_rx.sv"
 lint_off -rule ZERODLY -file "*tb/tb_top.sv"
 
+// The PHY model's read delay is set at run time, and the unit test also runs it at zero
+lint_off -rule ZERODLY -file "*tb/models/mdio_phy.sv"
+
 // The board model passes the data bus both ways through delays
 lint_off -rule UNOPTFLAT -file "*tb/tb_sram_link.sv"

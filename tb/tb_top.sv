@@ -42,6 +42,7 @@ module tb_top;
   localparam int ACT_PEEK      = 8;
   localparam int ACT_STATE     = 9;
   localparam int ACT_FAST_SCAN = 11;
+  localparam int ACT_MDIO_WAIT = 12;
 
   localparam logic [15:0] REG_STATUS     = 16'h0001;
   localparam logic [15:0] REG_RESET_CTRL = 16'h0002;
@@ -112,6 +113,16 @@ module tb_top;
   end
 
   tb_qspi u_qspi (.sck(qspi_sck), .cs_n(qspi_cs_n), .io(qspi_io));
+
+  // MDIO buses with the three PHYs of each side, which share a pull-up on the board
+  for (genvar s = 0; s < 2; s++) begin : g_mdio
+    pullup (mdio[s]);
+    mdio_phy #(.BUS(s), .FIRST(1), .COUNT(3), .READ_DELAY_PS(300000 - 150000 * s)) u_phy (
+      .rst_n (phy_rst_n[3*s]),
+      .mdc   (mdc[s]),
+      .mdio  (mdio[s])
+    );
+  end
 
   tb_sram_link u_link (
     .a    (sram_a),
@@ -408,6 +419,15 @@ module tb_top;
           end
         end
         ACT_PEEK: tb_peek_done(a, longint'(u_link.u_sram.mem[18'(a)]));
+        ACT_MDIO_WAIT: begin
+          // a frame takes 26 us and a read of the port about 6 us
+          limit = 0;
+          do begin
+            u_qspi.read(16'(a), status, value);
+            limit++;
+          end while ((status != 8'hA5 || value[31]) && limit < 20);
+          if (status != 8'hA5 || value[31]) tb_fail($sformatf("MDIO_STATUS 0x%04x still busy, 0x%08x", a, value));
+        end
         ACT_STATE: begin
 `ifndef NETLIST
           state_banks_done = 0;
@@ -422,6 +442,12 @@ module tb_top;
       endcase
     end
 
+    if (g_mdio[0].u_phy.frames != 0 || g_mdio[1].u_phy.frames != 0)
+      $display("MDIO frames seen by the PHYs: %0d on bus 0, %0d on bus 1", g_mdio[0].u_phy.frames,
+               g_mdio[1].u_phy.frames);
+    if (g_mdio[0].u_phy.errors != 0 || g_mdio[1].u_phy.errors != 0)
+      tb_fail($sformatf("the PHY models saw %0d and %0d MDIO errors", g_mdio[0].u_phy.errors, g_mdio[1].u_phy.errors));
+    if (g_mdio[0].u_phy.aborted != 0 || g_mdio[1].u_phy.aborted != 0) tb_fail("an MDIO frame was cut short");
     failures = tb_finish();
     $finish;
   end
@@ -445,5 +471,5 @@ module tb_top;
   end
 
   logic unused;
-  assign unused = ^{phy_rst_n, mdc, mdio, irq_n, failures, c, b[63:32]};
+  assign unused = ^{phy_rst_n, irq_n, failures, c, b[63:32]};
 endmodule

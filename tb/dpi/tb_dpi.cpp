@@ -29,7 +29,7 @@ namespace {
 // actions for the SV runner, numbered as in tb_top.sv
 enum Action {
     ACT_DONE = 0, ACT_REG = 1, ACT_READ = 2, ACT_WAIT = 3, ACT_SETTLE = 4, ACT_RESET = 5,
-    ACT_BUCKET = 6, ACT_SCAN = 7, ACT_PEEK = 8, ACT_STATE = 9, ACT_FAST_SCAN = 11,
+    ACT_BUCKET = 6, ACT_SCAN = 7, ACT_PEEK = 8, ACT_STATE = 9, ACT_FAST_SCAN = 11, ACT_MDIO_WAIT = 12,
     // handled here, never returned
     ACT_FRAME = 100, ACT_CONTROL = 101, ACT_EXPECT = 102, ACT_LATENCY = 103, ACT_SCAN_PASS = 104,
     ACT_FAIL = 105
@@ -277,6 +277,14 @@ void Bench::add_step(const Step& s, bool burst, const std::string& where) {
         p.a = s.addr;
         p.b = s.data;
         if (p.kind == ACT_REG && !live) plan.push_back(Plan{ACT_SETTLE, 0, 0, 0, 0, {}, {}, where});
+
+        // a write that starts an MDIO frame returns once MDIO_STATUS shows it done
+        if (s.addr >= REG_MDIO_CTRL && s.addr < REG_MDIO_CTRL + 2 * MDIO_BUSES && !((s.addr - REG_MDIO_CTRL) & 1) &&
+            (s.data >> 31)) {
+            plan.push_back(p);
+            p.kind = ACT_MDIO_WAIT;
+            p.a = s.addr + 1;
+        }
         break;
     case Step::Frame:
         p.kind = ACT_FRAME;
@@ -888,6 +896,11 @@ int tb_next_step(long long* a, long long* b, long long* c) {
         case ACT_SCAN:
             *a = int64_t(t.scan_decided) + p.a;
             return ACT_SCAN;
+        case ACT_RESET:
+            if (p.a == RESET_PIN) t.model.reset_management();
+            *a = p.a;
+            *b = p.b;
+            return ACT_RESET;
         default:
             *a = p.a;
             *b = p.b;

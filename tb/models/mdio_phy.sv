@@ -1,4 +1,5 @@
-// Clause 22 PHY management interface at the pins, answering PHY addresses FIRST to FIRST + COUNT - 1
+// Clause 22 PHY management interface at the pins, answering PHY addresses FIRST to FIRST + COUNT - 1.
+// While rst_n is low the registers hold their reset values and MDIO is ignored.
 `timescale 1ps / 1ps
 module mdio_phy #(
   parameter int     BUS           = 0,
@@ -6,6 +7,7 @@ module mdio_phy #(
   parameter int     COUNT         = 3,
   parameter longint READ_DELAY_PS = 300000
 ) (
+  input  wire rst_n,
   input  wire mdc,
   inout  wire mdio
 );
@@ -97,7 +99,9 @@ module mdio_phy #(
     phy          = word[8:4];
     register     = {word[3:0], sample};
 
-    if (sample !== 1'b0 && sample !== 1'b1) begin
+    if (rst_n !== 1'b1) begin
+      next_on = 1'b0;
+    end else if (sample !== 1'b0 && sample !== 1'b1) begin
       error($sformatf("MDIO is %b at a rising MDC edge (frame bit %0d)", sample, in_frame ? position : ones));
     end else if (!in_frame) begin
       if (sample) begin
@@ -162,6 +166,16 @@ module mdio_phy #(
       phy_change_ps = longint'($realtime);
       drive_on      = next_on;
       drive_value   = next_value;
+    end
+  end
+
+  always @(rst_n) begin
+    if (rst_n !== 1'b1) begin
+      clear();
+      in_frame  = 1'b0;
+      ones      = 0;
+      answering = 1'b0;
+      drive_on  = 1'b0;
     end
   end
 

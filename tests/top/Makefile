@@ -5,7 +5,7 @@ MODEL  := $(O)/model/libqlbmodel.a
 BIN    := $(O)/obj/Vtb_top
 export TMPDIR := /tmp
 
-TB_SV  := $(ROOT)/tb/models/EHXPLLL.v $(ROOT)/tb/models/zbt_sram.sv \
+TB_SV  := $(ROOT)/tb/models/EHXPLLL.v $(ROOT)/tb/models/zbt_sram.sv $(ROOT)/tb/models/mdio_phy.sv \
           $(ROOT)/tb/tb_rgmii_rx.sv $(ROOT)/tb/tb_rgmii_tx.sv $(ROOT)/tb/tb_qspi.sv \
           $(ROOT)/tb/tb_sram_link.sv $(ROOT)/tb/tb_top.sv
 TB_CPP := $(abspath $(ROOT)/tb/dpi/tb_dpi.cpp)

@@ -6,6 +6,7 @@
 #include <vector>
 
 #include "frames.h"
+#include "qlb_model.h"
 #include "topology.h"
 
 using namespace qlb;
@@ -234,6 +235,72 @@ void clock_loss() {
     c.write();
 }
 
+// MDIO_CTRL with START, and the MDIO_STATUS that the frame leaves
+std::string hex32(uint32_t value) {
+    char text[16];
+    std::snprintf(text, sizeof text, "0x%08x", value);
+    return text;
+}
+
+std::string address(uint32_t value) {
+    char text[16];
+    std::snprintf(text, sizeof text, "0x%04x", value);
+    return text;
+}
+
+uint32_t mdio_command(bool read, int phy, int reg, uint16_t data) {
+    return 1u << 31 | uint32_t(read) << 26 | uint32_t(phy) << 21 | uint32_t(reg) << 16 | (read ? 0 : data);
+}
+
+void mdio_write(Case& c, int bus, int phy, int reg, uint16_t data) {
+    c.line("reg " + address(REG_MDIO_CTRL + 2 * uint32_t(bus)) + " " + hex32(mdio_command(false, phy, reg, data)) +
+           "   # bus " + std::to_string(bus) + ": write PHY " + std::to_string(phy) + " register " +
+           std::to_string(reg));
+    c.line("expect counter " + address(REG_MDIO_STATUS + 2 * uint32_t(bus)) + " 0");
+}
+
+void mdio_read(Case& c, int bus, int phy, int reg, uint16_t value) {
+    bool present = phy >= MDIO_PHY_FIRST && phy < MDIO_PHY_FIRST + MDIO_PHY_COUNT;
+    uint32_t status = 1u << 16 | (present ? value : 1u << 17 | 0xffff);
+    c.line("reg " + address(REG_MDIO_CTRL + 2 * uint32_t(bus)) + " " + hex32(mdio_command(true, phy, reg, 0)) +
+           "   # bus " + std::to_string(bus) + ": read PHY " + std::to_string(phy) + " register " +
+           std::to_string(reg));
+    c.line("expect counter " + address(REG_MDIO_STATUS + 2 * uint32_t(bus)) + " " + hex32(status));
+}
+
+// PHY registers on both buses over QSPI, around a frame and a core reset, which also resets the PHYs
+void mdio() {
+    Case c("top_mdio", "MDIO writes and reads on both buses, an absent PHY, and the PHYs reset with the core",
+           "top_bring_up.inc");
+    mdio_read(c, 0, 1, 0, mdio_reset_value(0, 1, 0));
+    mdio_read(c, 1, 3, 31, mdio_reset_value(1, 3, 31));
+    mdio_write(c, 0, 1, 4, 0x0de1);
+    mdio_write(c, 1, 2, 9, 0x0300);
+    mdio_read(c, 0, 1, 4, 0x0de1);
+    mdio_read(c, 1, 2, 9, 0x0300);
+    mdio_read(c, 0, 2, 9, mdio_reset_value(0, 2, 9));
+    c.line("expect counter " + address(REG_MDIO_CTRL) + " " + hex32(mdio_command(true, 2, 9, 0) & 0x7fffffff) +
+           "   # fields of the last frame");
+    mdio_read(c, 1, 0, 1, 0);
+    mdio_read(c, 0, 5, 2, 0);
+    for (int reg = 16; reg < 20; reg++) mdio_write(c, 1, 1, reg, uint16_t(0x5a5a ^ (0x1111 * reg)));
+    for (int reg = 16; reg < 20; reg++) mdio_read(c, 1, 1, reg, uint16_t(0x5a5a ^ (0x1111 * reg)));
+
+    Bytes cid = T::cid(1, 2, 0x77);
+    std::string report = c.issue(2, cid, CLIENT_A, 5000);
+    mdio_write(c, 0, 3, 0, 0x9140);
+    std::string a = c.frame(0, T::short_packet(0, cid, CLIENT_A, 5000, 10), "short header to slot 2 between frames");
+    mdio_read(c, 0, 3, 0, 0x9140);
+    c.line("expect " + report + " ack applied");
+    c.line("expect " + a + " forward 3");
+
+    c.line("reset core");
+    c.line("expect counter " + address(REG_MDIO_STATUS) + " " + hex32(1u << 16 | 0x9140) + "   # kept through a core reset");
+    mdio_read(c, 0, 1, 4, mdio_reset_value(0, 1, 4));
+    mdio_read(c, 1, 2, 9, mdio_reset_value(1, 2, 9));
+    c.write();
+}
+
 }  // namespace
 
 int main(int argc, char** argv) {
@@ -254,6 +321,7 @@ int main(int argc, char** argv) {
     reset_domain("top_reset_125", "125", "clk_125 reset through RESET_CTRL in mid-traffic");
     reset_domain("top_reset_pin", "pin", "board reset pin in mid-traffic, which also resets the management domain");
     clock_loss();
-    std::printf("8 files written\n");
+    mdio();
+    std::printf("9 files written\n");
     return 0;
 }

@@ -6,6 +6,7 @@ rtl/common/qlb_async_fifo.sv
 rtl/host/qlb_host_add3.sv
 rtl/host/qlb_host_siphash.sv
 rtl/host/qlb_host_qspi.sv
+rtl/host/qlb_mdio.sv
 rtl/host/qlb_host_bridge.sv
 rtl/host/qlb_host_regs.sv
 rtl/host/qlb_host_counters.sv

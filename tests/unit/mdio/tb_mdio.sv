@@ -37,7 +37,7 @@ module tb_mdio;
   pullup (mdio_line);
   assign #(IN_PS) mdio_in = mdio_line;
 
-  mdio_phy #(.BUS(0), .FIRST(1), .COUNT(3)) phy (.mdc(mdc_line), .mdio(mdio_line));
+  mdio_phy #(.BUS(0), .FIRST(1), .COUNT(3)) phy (.rst_n(1'b1), .mdc(mdc_line), .mdio(mdio_line));
 
   // results
   int passed = 0;

@@ -35,6 +35,15 @@ ISSUE_SIBLING. Key i has every bank's bucket index i / 32 and tag i % 32, so
 32 keys fill one bucket in each bank and 32,768 fill the table. These keys are
 chosen ciphertexts and do not decrypt to a server.
 
+A `reg` write to MDIO_CTRL (0x0004 or 0x0006) with bit 31 set starts an MDIO
+frame. The model completes it at once, and the testbench ends the step only
+when MDIO_STATUS shows BUSY clear, so an `expect counter` on MDIO_STATUS that
+follows sees the frame's result. The model also holds the PHYs of the test
+board, which answer addresses 1 to 3 on each bus. Their registers start at
+{bus, PHY address, register address} (bus in bit 15, PHY address in bits 12:8)
+and return to that on every core reset, because `phy_rst_n` follows it. A read
+of any other address returns 0xFFFF with the no-answer bit.
+
 ## Assertions
 
 | Assertion | Holds when |
