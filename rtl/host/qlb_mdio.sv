@@ -48,35 +48,41 @@ module qlb_mdio #(
   assign ctrl_value   = {busy, 4'h0, read_op, phy_addr, reg_addr, write_data};
   assign status_value = {busy, 12'h0, refused, no_answer, read_valid, read_data};
 
-  // frame of the write, first bit in bit 63
   /* verilator lint_off UNUSEDSIGNAL */
   logic unused;
   assign unused = ^ctrl_data[30:27];
   /* verilator lint_on UNUSEDSIGNAL */
 
-  logic        start;
-  logic        start_read;
-  logic [63:0] start_frame;
-  logic [63:0] start_drive;
-
-  assign start      = ctrl_write && !busy && ctrl_data[31];
-  assign start_read = ctrl_data[26];
-
-  always_comb begin
-    start_frame = {32'hFFFF_FFFF, 2'b01, start_read ? 2'b10 : 2'b01, ctrl_data[25:21], ctrl_data[20:16],
-                   start_read ? 18'h0 : {2'b10, ctrl_data[15:0]}};
-    start_drive = start_read ? {{46{1'b1}}, 18'h0} : '1;
-  end
+  logic start;
+  assign start = ctrl_write && !busy && ctrl_data[31];
 
   // sequencer
   logic [PHASE_W-1:0] phase;
   logic [6:0]         bit_index;
-  logic [62:0]        frame;
-  logic [62:0]        drive;
+  logic [6:0]         next_index;
   logic [15:0]        shift_in;
   logic               ta_high;
   logic               mdio_in_q;
   logic               bit_end;
+  logic               next_bit;
+  logic               next_drive;
+
+  // Each bit is selected from the stored fields, which writes cannot change during a frame
+  assign next_index = bit_index + 7'd1;
+
+  always_comb begin
+    next_bit = 1'b0;
+    if (next_index < 7'd32) next_bit = 1'b1;
+    else if (next_index == 7'd32) next_bit = 1'b0;
+    else if (next_index == 7'd33) next_bit = 1'b1;
+    else if (next_index == 7'd34) next_bit = read_op;
+    else if (next_index == 7'd35) next_bit = !read_op;
+    else if (next_index <= 7'd40) next_bit = phy_addr[3'(7'd40 - next_index)];
+    else if (next_index <= 7'd45) next_bit = reg_addr[3'(7'd45 - next_index)];
+    else if (next_index == 7'd46) next_bit = !read_op;
+    else if (next_index >= BIT_DATA && next_index <= BIT_END) next_bit = write_data[4'(BIT_END - next_index)];
+    next_drive = next_index < 7'd46 || (!read_op && next_index <= BIT_END);
+  end
 
   assign bit_end = phase == PHASE_LAST;
 
@@ -95,8 +101,6 @@ module qlb_mdio #(
       busy       <= 1'b0;
       phase      <= '0;
       bit_index  <= '0;
-      frame      <= '0;
-      drive      <= '0;
       shift_in   <= '0;
       ta_high    <= 1'b0;
       mdc        <= 1'b0;
@@ -121,10 +125,8 @@ module qlb_mdio #(
         refused    <= 1'b0;
         phase      <= '0;
         bit_index  <= '0;
-        frame      <= start_frame[62:0];
-        drive      <= start_drive[62:0];
-        mdio_out   <= start_frame[63];
-        mdio_oe    <= start_drive[63];
+        mdio_out   <= 1'b1;
+        mdio_oe    <= 1'b1;
       end else if (busy) begin
         phase <= bit_end ? '0 : phase + 1'b1;
 
@@ -140,11 +142,9 @@ module qlb_mdio #(
 
         // next bit
         if (bit_end) begin
-          bit_index <= bit_index + 7'd1;
-          frame     <= {frame[61:0], 1'b0};
-          drive     <= {drive[61:0], 1'b0};
-          mdio_out  <= frame[62];
-          mdio_oe   <= drive[62];
+          bit_index <= next_index;
+          mdio_out  <= next_bit;
+          mdio_oe   <= next_drive;
           if (bit_index == BIT_END && read_op) begin
             read_data  <= shift_in;
             read_valid <= 1'b1;
