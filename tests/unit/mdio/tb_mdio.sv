@@ -179,6 +179,11 @@ module tb_mdio;
       mdio_read(3, 17, pattern, 1'b1, $sformatf("read with %0d ns PHY delay", delay_ns));
       mdio_read(3, 17, pattern, 1'b1, $sformatf("second read with %0d ns PHY delay", delay_ns));
     end
+
+    // A PHY later than clause 22 allows still reads right with the board delays of this
+    // bench, which holds the sample point to the rising MDC edge and not a cycle before
+    phy.read_delay_ps = 370000;
+    mdio_read(3, 17, pattern, 1'b1, "read with 370 ns PHY delay");
     phy.read_delay_ps = 300000;
 
     // every register of one PHY, alternating bit patterns
