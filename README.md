@@ -109,4 +109,4 @@ grade-7 release and the drain state have not been started.
 | SRAM margin at the worst case | 86.46 M bus cycles/s against 87.5 M (1.2%): the turnaround cycle before a read that follows a write adds 4.3 M/s to the 82.18 M record words/s, and the architecture's budget leaves it out (`runs/fullrate.md`) |
 | full-rate bench limits | the RX drivers' clock drift rounds to nothing, so no input runs faster than its output; the packets-out rate of runs much shorter than 10 ms falls below the floor from the latency spread alone (`runs/fullrate.md`) |
 | I/O timing budgets | every device, PHY, SRAM and board figure is assumed, because the data sheet is not on this machine (`doc/io_timing.rst`) |
-| MDIO | the two clause 22 masters pass `tests/unit/mdio` and `top_mdio`, and the whole design synthesizes with them (inventory and pin checks pass), but it has not been packed or placed with them yet; their pin flops are in the fabric, not the I/O cells, and the read hold margin of 3.5 ns rests on assumed route and board figures (`doc/io_timing.rst`) |
+| MDIO | the two clause 22 masters pass `tests/unit/mdio` and `top_mdio`, and the whole design synthesizes and packs with them (inventory and pin checks pass), but it has not been placed with them yet; their pin flops are in the fabric, not the I/O cells, and the read hold margin of 3.5 ns rests on assumed route and board figures (`doc/io_timing.rst`) |
