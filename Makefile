@@ -49,18 +49,21 @@ pack: synth
 # Full-size place and route of one seed, with bitstream and placement picture
 PNR := $(BUILD)/pnr/s$(SPEED)_seed$(SEED)
 
+FLOORPLAN  := flow/floorplan.py
+
 PNR_CMD = nextpnr-ecp5 $(DEVICE) --json $(BUILD)/synth/qlb_top.json --lpf $(LPF) --seed $(SEED) \
-  --placer static --report $(PNR)/report.json --detailed-timing-report --write $(PNR)/placed.json \
-  --textcfg $(PNR)/qlb_top.config --log $(PNR)/nextpnr.log
+  --placer static --pre-place $(FLOORPLAN) --report $(PNR)/report.json --detailed-timing-report \
+  --write $(PNR)/placed.json --textcfg $(PNR)/qlb_top.config --log $(PNR)/nextpnr.log
 
 # nextpnr exits 1 when a clock misses its target; a run that routed is still
 # packed, and scripts/pnr_summary.py gives the timing verdict
 pnr: synth
 	mkdir -p $(PNR)
 	echo '$(PNR_CMD)' > $(PNR)/command.txt
-	$(STAGE) $(PNR)/pnr.stamp --inputs $(BUILD)/synth/qlb_top.json $(LPF) \
+	$(STAGE) $(PNR)/pnr.stamp --inputs $(BUILD)/synth/qlb_top.json $(LPF) $(FLOORPLAN) \
 	  --outputs $(PNR)/report.json $(PNR)/placed.json -- $(PNR_CMD) \
 	  || grep -q '^Info: Routing complete' $(PNR)/nextpnr.log
+	set -o pipefail; python3 scripts/check_floorplan.py $(PNR)/placed.json | tee $(PNR)/floorplan.txt
 	ecppack --compress $(PNR)/qlb_top.config $(PNR)/qlb_top.bit
 	python3 scripts/placement_png.py $(PNR)/placed.json $(PNR)/placement.png
 
