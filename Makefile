@@ -52,7 +52,7 @@ PNR := $(BUILD)/pnr/s$(SPEED)_seed$(SEED)
 FLOORPLAN  := flow/floorplan.py
 
 PNR_CMD = nextpnr-ecp5 $(DEVICE) --json $(BUILD)/synth/qlb_top.json --lpf $(LPF) --seed $(SEED) \
-  --placer static --pre-place $(FLOORPLAN) --report $(PNR)/report.json --detailed-timing-report \
+  --placer heap --pre-place $(FLOORPLAN) --report $(PNR)/report.json --detailed-timing-report \
   --write $(PNR)/placed.json --textcfg $(PNR)/qlb_top.config --log $(PNR)/nextpnr.log
 
 # nextpnr exits 1 when a clock misses its target; a run that routed is still

@@ -74,14 +74,14 @@ def assign(cells, links):
     """Give every fabric cell of a unit the FLOORPLAN row of that unit.
 
     cells maps a cell name to its type and links holds the (sink, driver)
-    pairs that nextpnr packs into one cluster. A cluster that takes cells
-    from two units goes wholly to the unit that owns most of its flip-flops,
-    then most of its cells, because the placers cannot legalise a cluster
-    split over two regions (heap stops with an error and static never
-    finishes its legalisation). A LUT is named after the net it drives, so
-    the LUT in front of a unit's input register often carries the sender's
-    name. Returns the row of each constrained cell and the count of cells
-    matched by name.
+    pairs that nextpnr packs into one cluster. A cluster whose cells belong
+    to two regions is left unconstrained, because the placers cannot
+    legalise a cluster split over two regions (heap stops with an error and
+    static never finishes its legalisation). Such clusters sit on unit
+    boundaries, mostly a LUT named after the sender's net in front of the
+    receiver's input register, or a LUT RAM read straight into another
+    unit's flip-flops. Returns the row of each constrained cell and the
+    count of cells matched by name.
     """
     parent = {name: name for name, kind in cells.items() if kind in FABRIC}
 
@@ -102,18 +102,16 @@ def assign(cells, links):
     matched = [0] * len(FLOORPLAN)
     rows = {}
     for members in groups.values():
-        votes = {}
+        owners = set()
         for name in members:
             row = row_of(name)
             if row is not None:
                 matched[row] += 1
-                held = cells[name] == "TRELLIS_FF"
-                count, flops = votes.get(row, (0, 0))
-                votes[row] = (count + 1, flops + held)
-        if votes:
-            winner = min(votes, key=lambda row: (-votes[row][1], -votes[row][0], row))
+                owners.add(FLOORPLAN[row][1])
+        if len(owners) == 1:
+            row = next(row_of(name) for name in members if row_of(name) is not None)
             for name in members:
-                rows[name] = winner
+                rows[name] = row
     return rows, matched
 
 
