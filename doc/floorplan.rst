@@ -1,0 +1,177 @@
+Floorplan
+=========
+
+Every unit of the full-size design has a rectangular region of the die,
+which nextpnr reads before placement from ``flow/floorplan.py``
+(``--pre-place``). The script holds one table of instance prefixes and
+regions, and it constrains every fabric cell whose flattened name starts
+with a prefix (``u_core.u_table.``, ``g_port[3].``) to that prefix's region.
+Pins, I/O registers, the PLL and the clock buffers are left alone because
+the pins already fix them. Only the unit instance names are used, so the
+table keeps working while the hierarchy inside a unit changes. The script
+stops nextpnr with an error when a prefix matches no cell, so a renamed unit
+is noticed at once.
+
+Coordinates are nextpnr tiles, with column 2 at the left edge, row 2 at the
+top and both corners inside the region. The fabric of the LFE5U-85F covers
+columns 2 to 124 and rows 2 to 93. The chip database puts the EBRs in rows
+22, 46, 70 and 82 (52 each, in columns 4 to 120) and the DSPs in rows 10, 34
+and 58, so a region gets EBRs only from the EBR rows that it spans.
+
+Regions
+-------
+
+The capacities are the sites of the region as the chip database lists them
+(8 LUTs and 8 flip-flops a tile). The needs are the cells that the script
+constrained on the ``make synth`` netlist of 64fbaa7, after packing (a carry
+cell and each LUT of a LUT RAM count as LUTs).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Prefixes
+     - Region (x0, y0, x1, y1)
+     - LUTs, need of capacity
+     - FFs, need of capacity
+     - EBRs, need of capacity
+   * - record manager, SRAM controller
+     - ``u_core.u_record.``
+     - 14, 2, 111, 22
+     - 5,081 of 14,896
+     - 3,356 of 14,896
+     - 39 of 43
+   * - RX and TX ports 0 to 2
+     - ``g_port[0].`` to ``g_port[2].``
+     - 2, 2, 13, 93
+     - 2,576 of 8,160
+     - 1,828 of 8,160
+     - 6 of 20
+   * - RX and TX ports 3 to 5
+     - ``g_port[3].`` to ``g_port[5].``
+     - 112, 2, 124, 93
+     - 2,550 of 8,840
+     - 1,824 of 8,840
+     - 6 of 16
+   * - parsers 0 to 2
+     - ``u_core.g_parser[0].`` to ``[2].``
+     - 14, 23, 51, 45
+     - 5,084 of 6,688
+     - 4,466 of 6,688
+     - 0 of 0
+   * - lookup arbiter
+     - ``u_core.u_lookup.``
+     - 52, 23, 73, 45
+     - 2,292 of 3,872
+     - 720 of 3,872
+     - 0 of 0
+   * - parsers 3 to 5
+     - ``u_core.g_parser[3].`` to ``[5].``
+     - 74, 23, 111, 45
+     - 5,312 of 6,688
+     - 4,473 of 6,688
+     - 0 of 0
+   * - decryptors
+     - ``u_core.u_aes.``
+     - 14, 46, 111, 57
+     - 5,641 of 8,624
+     - 1,261 of 8,624
+     - 32 of 43
+   * - CID table
+     - ``u_core.u_table.``
+     - 26, 59, 100, 82
+     - 7,660 of 13,200
+     - 4,750 of 13,200
+     - 64 of 66
+   * - host
+     - ``u_core.u_host.``
+     - 2, 46, 45, 93
+     - 10,869 of 15,488
+     - 8,916 of 15,488
+     - 12 of 57
+   * - steering, route stage, output queues
+     - ``u_core.u_steer.``, ``u_core.u_route.``
+     - 70, 46, 124, 93
+     - 7,152 of 19,360
+     - 4,911 of 19,360
+     - 30 of 69
+
+How the regions were chosen
+---------------------------
+
+The EBRs decide the shape. The design uses 189 of the 208 EBRs, so only 19
+may lie in regions that do not need them, and a unit with many EBRs must
+span a long stretch of an EBR row. The record manager's 39 EBRs take most of
+row 22, which is why its region is a wide band along the top, under the SRAM
+pins of banks 0 and 1 (they run from column 6 to column 121). The
+decryptors' 32 EBRs take most of row 46 in a band under the parsers, and the
+CID table takes rows 70 and 82 between columns 26 and 100.
+
+The RGMII pins of each side run from die row 14 to row 89, so the two port
+regions are tall strips along the left edge (banks 6 and 7) and the right
+edge (banks 2 and 3). The parsers sit beside them in the band between EBR
+rows 22 and 46, which contains no EBR row, and the lookup arbiter sits
+between the two parser groups, above the decryptors and the table that it
+feeds. The host has the QSPI pins, ``rst_n``, ``irq_n`` and the first MDIO
+pair in the lower left corner (rows 83 to 92), so its region takes the lower
+left of the die. Steering and the output queues take the lower right,
+between the core and the TX ports.
+
+The host needs 10,869 LUTs but only 12 EBRs, and no rectangle of that size
+in the lower half avoids the EBR rows. The host and steering regions
+therefore overlap the decryptors, the table and the port strips, and the
+EBRs in the overlaps can go to either unit. Because of the overlaps, the
+script checks every set of regions, not only each region. For each cell
+type, the cells of the set must not outnumber the sites in the union of the
+set's regions. This is Hall's condition, so a legal assignment of cells to
+sites exists exactly when no set falls short, and the script stops nextpnr
+when one does. The tightest set on 64fbaa7 is the EBRs of the right port
+strip, the decryptors, the table and steering, 132 cells for 135 sites.
+
+Clusters on unit boundaries
+---------------------------
+
+nextpnr packs a LUT with the flip-flop that it feeds, the cells of a carry
+chain, and a LUT RAM with its write port into one cluster, and neither
+placer can legalise a cluster whose cells are held to two regions. Heap
+stops with "Unable to find legal placement" and static never finishes its
+legalisation. The script rebuilds the clusters from these connections and
+leaves a cluster free when its cells name two regions. On 64fbaa7 this frees
+258 clusters (1,385 cells). They sit on unit boundaries: a LUT named after
+the sender's net in front of the receiver's input register (134), and a LUT
+RAM of the lookup arbiter read straight into steering's flip-flops (120).
+Cells whose names carry no unit prefix (about 1,900 LUTs that yosys names
+``$abc$...``) are constrained only when they share a cluster with a unit's
+cells.
+
+Checking a placement
+--------------------
+
+``scripts/check_floorplan.py`` reads the placed or routed JSON, rebuilds
+the same clusters from the same table, and fails when a prefix matches no
+cell or a constrained cell lies outside its region. It prints a line a
+region with the constrained cells, how many lie outside, and the LUTs, FFs
+and EBRs of every unit placed in the rectangle against its sites. It reads
+the sites from the chip database through nextpnr in a process of its own.
+``make pnr`` runs it after nextpnr and keeps its output in ``floorplan.txt``
+beside the run. On the placement of 64fbaa7 without the floorplan it fails,
+with 65,506 of 91,506 constrained cells outside their regions.
+
+Placer support
+--------------
+
+None of the placers of nextpnr 0.11 placed the full design with these
+regions in our runs (run record "Placement with and without the floorplan").
+A small test design of two units with one EBR each placed inside its
+regions with both static and heap, once the clusters were kept whole. On the
+full design the static placer did not converge. Its overlap stayed at 33%
+of the LUTs after 1,431 iterations, where the same run without regions was
+at 10% after 534 iterations and legalised. Heap never finished its first
+strict legalisation, in over ten minutes, where each of its iterations
+takes about 35 s without regions. Its legaliser samples around the cell's
+spread position with a window of at most half the region and rejects
+samples outside the region instead of moving them in, so a cell that the
+spreader pushed out of a large region is seldom put back. The annealing
+placer (``--placer sa``) stopped in its initial placement at 68,500 of
+92,991 cells. ``make pnr`` passes the floorplan to heap, so it will not
+place until a placer legalises these regions or the regions change.

@@ -1,0 +1,99 @@
+# Placement with and without the floorplan
+
+The aim was to compare placement-only runs of the full design with and
+without `flow/floorplan.py` and then to route the floorplanned placement on
+seed 3. No placer of nextpnr 0.11 placed the design inside the regions, so
+the comparison has only its two baselines and the full route was not run.
+
+All runs use the `make synth` netlist of 64fbaa7 (the same RTL as c052480),
+`--85k --package CABGA381 --speed 8 --seed 3 --threads 1`, the committed
+LPF, and `--no-route`, which stops after placement and prints the placer's
+timing estimate. The floorplan runs add `--pre-place flow/floorplan.py`.
+
+```
+nextpnr-ecp5 --85k --package CABGA381 --speed 8 --threads 1 --json build/synth/qlb_top.json \
+  --lpf constraints/qlb_top.lpf --seed 3 --placer static --no-route \
+  [--pre-place flow/floorplan.py] --report report.json --write placed.json --log nextpnr.log
+```
+
+## Figures
+
+| Placer | Floorplan | Result | Time | Final wirelength (annealer) | clk_core (MHz) | clk_125 (MHz) | rgmii_rxc (MHz) |
+|---|---|---|---|---|---|---|---|
+| static | no | placed | 1,194 s (annealer 652 s) | 565,977 | 45.00 | 44.80 | 144.38 to 177.87 |
+| heap | no | placed | 1,180 s (heap 462 s, annealer 677 s) | 747,282 | 46.59 | 53.92 | 88.76 to 153.59 |
+| static | yes | stopped after 1,457 s, not converged | | | | | |
+| heap | yes | stopped after about 640 s in its first legalisation | | | | | |
+| sa | yes | initial placement stalled at 68,500 of 92,991 cells | | | | | |
+
+The targets are 78.125 MHz for clk_core and 125 MHz for clk_125 and the RX
+clocks. clk_mgmt was 149.3 and 161.3 MHz against 25 in the two placed runs.
+
+## What happened
+
+The first floorplan on a two-unit test design showed that a region-blind
+cluster breaks both placers. A LUT of one unit and the flip-flop of the
+other, packed together, made heap stop with "Unable to find legal placement"
+and left static in its final legalisation until a 300 s timeout. With the
+clusters kept whole, both placers put every constrained cell of the test
+design inside its region (heap in 4 s, static in 27 s).
+
+On the full design the static placer spread the cells but never legalised:
+
+```
+Info:    system potential: 67986.750000 hpwl: 1541399.875000
+Info: overlap: COMB=32.8%, FF=9.9%, RAM=0.0%, MUL=0.0%
+```
+
+Without the floorplan the same placer reached 10.0% overlap at iteration 534
+and legalised (HPWL 644,192 after legalisation).
+
+Heap stopped first with no legal place for a LUT RAM cell of the lookup
+arbiter:
+
+```
+ERROR: Unable to find legal placement for cell 'u_core.u_lookup.aes_mem.0.0$DPRAM_COMB0'
+of type 'TRELLIS_COMB' after 13786380 attempts
+```
+
+That LUT RAM is read straight into steering's flip-flops, and the script had
+given the whole group to steering. The script now leaves such clusters free
+(258 clusters, 1,385 cells). The next heap run then printed no iteration of
+its main placer in over ten minutes, where each iteration takes about 35 s
+without the floorplan:
+
+```
+Info:     at initial placer iter 3, wirelen = 333476
+Info: Running main analytical placer, max placement attempts per cell = 13786379.
+```
+
+Heap's strict legaliser searches around the cell's spread position, with a
+window of at most half the region, and rejects a sample outside the region
+rather than moving it in. The spreader ignores the regions, so most cells
+start outside their region and are seldom put back. We read this from the
+source of nextpnr and did not trace it in the run. The annealing placer
+with the floorplan stopped logging at `initial placement placed
+68500/92991 cells` and was stopped.
+
+## The check
+
+`scripts/check_floorplan.py` fails on both baseline placements, as it must
+on a design placed without the floorplan:
+
+```
+record        (14, 2, 111, 22)    cells   8605 outside 1366  LUT 9685/14896 65%  FF 6909/14896 46%  EBR 43/43 100%
+host          (2, 46, 45, 93)     cells  19959 outside 17641  LUT 10326/15488 67%  FF 4420/15488 29%  EBR 50/57 88%
+FAIL u_core.u_record.u_core.done_decision_..._CCU2C_CIN$CCU2_COMB1 at X90/Y63 is outside record (14, 2, 111, 22)
+check_floorplan: FAIL, 91506 constrained cells in 10 regions
+```
+
+65,506 of the 91,506 constrained cells lie outside their regions after
+static and 73,362 after heap. The check has not yet passed on a full-size
+placement, because no such placement exists.
+
+## Not done
+
+No floorplanned placement, no full route with the floorplan, and so no heat
+map, worst paths or region adjustment from reports. `make pnr` itself was
+not run end to end. The run above used the same command as the target with
+`--threads 1` added.
