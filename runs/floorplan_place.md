@@ -75,6 +75,14 @@ source of nextpnr and did not trace it in the run. The annealing placer
 with the floorplan stopped logging at `initial placement placed
 68500/92991 cells` and was stopped.
 
+To see whether heap copes with a small constrained set, one more run held
+only the 189 EBRs to their regions (an experiment, not the committed
+floorplan). Heap then ran normally, but slower, and finished in 936 s
+against 462 s without regions. Its annealing refinement was still at
+iteration 5 (wirelength 869,679, against 794,124 at the same iteration
+without regions) when it was stopped after about 1,400 s, so it gave no
+timing estimate.
+
 ## The check
 
 `scripts/check_floorplan.py` fails on both baseline placements, as it must
@@ -94,6 +102,8 @@ placement, because no such placement exists.
 ## Not done
 
 No floorplanned placement, no full route with the floorplan, and so no heat
-map, worst paths or region adjustment from reports. `make pnr` itself was
+map, worst paths or region adjustment from reports. The annealing placer
+with the full floorplan and routing on (seed 3) was left running, stalled in
+its initial placement. `make pnr` itself was
 not run end to end. The run above used the same command as the target with
 `--threads 1` added.
