@@ -1,11 +1,12 @@
 # Unit regions of the full-size design, run by nextpnr-ecp5 --pre-place
 import itertools
+import os
 import re
 
 # Tile coordinates (x0, y0, x1, y1), both corners inside, row 2 at the top.
 # Fabric columns are 2 to 124 and rows 2 to 93. The EBR rows are 22, 46, 70
 # and 82, so a region's EBR sites depend only on which of those rows it spans.
-REGIONS = {
+UNIT_REGIONS = {
     "record": (14, 2, 111, 22),
     "port_left": (2, 2, 13, 93),
     "port_right": (112, 2, 124, 93),
@@ -18,7 +19,7 @@ REGIONS = {
     "steer": (70, 46, 124, 93),
 }
 
-FLOORPLAN = [
+UNIT_FLOORPLAN = [
     ("u_core.u_record.", "record"),
     ("g_port[0].", "port_left"),
     ("g_port[1].", "port_left"),
@@ -40,9 +41,66 @@ FLOORPLAN = [
     ("u_core.u_route.", "steer"),
 ]
 
+# The centre must span nearly all of EBR rows 46, 70 and 82 for its 126
+# EBRs, so it overlaps both side regions there.
+COARSE_REGIONS = {
+    "top": (14, 2, 111, 22),
+    "left": (2, 2, 47, 93),
+    "right": (104, 2, 124, 93),
+    "centre": (14, 23, 111, 93),
+}
+
+COARSE_FLOORPLAN = [
+    ("u_core.u_record.", "top"),
+    ("g_port[0].", "left"),
+    ("g_port[1].", "left"),
+    ("g_port[2].", "left"),
+    ("u_core.g_parser[0].", "left"),
+    ("u_core.g_parser[1].", "left"),
+    ("u_core.g_parser[2].", "left"),
+    ("u_core.u_host.", "left"),
+    ("g_port[3].", "right"),
+    ("g_port[4].", "right"),
+    ("g_port[5].", "right"),
+    ("u_core.g_parser[3].", "right"),
+    ("u_core.g_parser[4].", "right"),
+    ("u_core.g_parser[5].", "right"),
+    ("u_core.u_lookup.", "centre"),
+    ("u_core.u_aes.", "centre"),
+    ("u_core.u_table.", "centre"),
+    ("u_core.u_steer.", "centre"),
+    ("u_core.u_route.", "centre"),
+]
+
 # Pins, their I/O registers, the PLL and the clock buffers stay where the
 # pins put them, so only fabric cells are constrained.
-FABRIC = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D")
+ALL_FABRIC = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D")
+
+# Each plan is regions, prefix table and the cell types it constrains. The
+# anchor plans hold only block RAMs to their unit and leave the logic free.
+PLANS = {
+    "units": (UNIT_REGIONS, UNIT_FLOORPLAN, ALL_FABRIC),
+    "coarse": (COARSE_REGIONS, COARSE_FLOORPLAN, ALL_FABRIC),
+    "anchors": (UNIT_REGIONS, [row for row in UNIT_FLOORPLAN if "parser" not in row[0] and "lookup" not in row[0]],
+                ("DP16KD",)),
+    "anchors_fifo": (UNIT_REGIONS, [row for row in UNIT_FLOORPLAN if row[0].startswith(("g_port", "u_core.u_table.",
+                                                                                      "u_core.u_record."))],
+                     ("DP16KD",)),
+}
+DEFAULT_PLAN = "units"
+REGIONS, FLOORPLAN, FABRIC = {}, [], ()
+
+
+def select(plan):
+    global REGIONS, FLOORPLAN, FABRIC
+    if plan not in PLANS:
+        raise RuntimeError(f"unknown floorplan {plan!r}, expected one of " + " ".join(PLANS))
+    regions, FLOORPLAN, FABRIC = PLANS[plan]
+    REGIONS = {name: corners for name, corners in regions.items() if any(row[1] == name for row in FLOORPLAN)}
+    return plan
+
+
+select(os.environ.get("QLB_FLOORPLAN", DEFAULT_PLAN))
 
 # Sink ports that nextpnr packs into one cluster with their driver: a LUT
 # and its flip-flop, a carry chain, a wide multiplexer, a LUT RAM and its

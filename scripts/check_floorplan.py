@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
 """Check a placed design against the unit regions of flow/floorplan.py.
 
-usage: check_floorplan.py PLACED.json
+usage: check_floorplan.py PLACED.json [PLAN]
+
+PLAN defaults to $QLB_FLOORPLAN, then to the plan that make pnr uses.
 """
 import json
 import os
@@ -77,8 +79,14 @@ def read_design(path):
 
 
 def main():
-    if len(sys.argv) != 2:
+    if len(sys.argv) not in (2, 3):
         raise SystemExit(__doc__)
+    if len(sys.argv) == 3:
+        try:
+            floorplan.select(sys.argv[2])
+        except RuntimeError as error:
+            raise SystemExit(f"FAIL {error}")
+    plan = sys.argv[2] if len(sys.argv) == 3 else os.environ.get("QLB_FLOORPLAN", floorplan.DEFAULT_PLAN)
     cells, places, links = read_design(sys.argv[1])
     fabric = [name for name, kind in cells.items() if kind in floorplan.FABRIC]
     if not fabric or any(name not in places for name in fabric):
@@ -103,6 +111,8 @@ def main():
                 placed[cells[name]] = placed.get(cells[name], 0) + 1
         use = []
         for kind, label in SHOWN.items():
+            if kind not in floorplan.FABRIC:
+                continue
             sites = masks[region].get(kind, 0).bit_count()
             count = placed.get(kind, 0)
             use.append(f"{label} {count}/{sites} {100 * count / sites:.0f}%" if sites else f"{label} {count}/0")
@@ -114,8 +124,9 @@ def main():
 
     for line in failures:
         print("FAIL " + line)
-    print(f"check_floorplan: {'FAIL' if failures else 'PASS'}, {len(rows)} constrained cells in "
-          f"{len(floorplan.REGIONS)} regions")
+    kinds = " ".join(SHOWN.get(kind, kind) for kind in floorplan.FABRIC)
+    print(f"check_floorplan: {'FAIL' if failures else 'PASS'}, plan {plan}, {len(rows)} constrained cells "
+          f"({kinds}) in {len(floorplan.REGIONS)} regions")
     return 1 if failures else 0
 
 
