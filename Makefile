@@ -49,7 +49,9 @@ pack: synth
 # Full-size place and route of one seed, with bitstream and placement picture
 PNR := $(BUILD)/pnr/s$(SPEED)_seed$(SEED)
 
+# The plan is DEFAULT_PLAN in the floorplan script, so a plan change reruns the stage
 FLOORPLAN  := flow/floorplan.py
+unexport QLB_FLOORPLAN
 
 PNR_CMD = nextpnr-ecp5 $(DEVICE) --json $(BUILD)/synth/qlb_top.json --lpf $(LPF) --seed $(SEED) \
   --placer heap --pre-place $(FLOORPLAN) --report $(PNR)/report.json --detailed-timing-report \
@@ -63,9 +65,9 @@ pnr: synth
 	$(STAGE) $(PNR)/pnr.stamp --inputs $(BUILD)/synth/qlb_top.json $(LPF) $(FLOORPLAN) \
 	  --outputs $(PNR)/report.json $(PNR)/placed.json -- $(PNR_CMD) \
 	  || grep -q '^Info: Routing complete' $(PNR)/nextpnr.log
-	set -o pipefail; python3 scripts/check_floorplan.py $(PNR)/placed.json | tee $(PNR)/floorplan.txt
 	ecppack --compress $(PNR)/qlb_top.config $(PNR)/qlb_top.bit
 	python3 scripts/placement_png.py $(PNR)/placed.json $(PNR)/placement.png
+	set -o pipefail; python3 scripts/check_floorplan.py $(PNR)/placed.json | tee $(PNR)/floorplan.txt
 
 # Release runs: the committed seed and three others side by side, all four reported
 release: synth

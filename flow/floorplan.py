@@ -87,7 +87,7 @@ PLANS = {
                                                                                       "u_core.u_record."))],
                      ("DP16KD",)),
 }
-DEFAULT_PLAN = "units"
+DEFAULT_PLAN = "coarse"
 REGIONS, FLOORPLAN, FABRIC = {}, [], ()
 
 
