@@ -107,3 +107,62 @@ with the full floorplan and routing on (seed 3) was left running, stalled in
 its initial placement. `make pnr` itself was
 not run end to end. The run above used the same command as the target with
 `--threads 1` added.
+
+## Second and third attempts
+
+Two lighter floorplans were placed on the same netlist and command, each
+with `QLB_FLOORPLAN` set to its plan. The coarse plan has four regions (top
+for the record manager, left for ports 0 to 2 with their parsers and the
+host, right for ports 3 to 5 with theirs, centre for lookup, table,
+decryptors, steering and the route stage), each at most 59% of its LUTs.
+The centre must span nearly all of EBR rows 46, 70 and 82 for its 126 EBRs,
+so it overlaps both side regions. The anchor plans hold only block RAMs:
+all 189 to their unit's region (`anchors`), or only the 115 of the ports,
+the table and the record manager (`anchors_fifo`).
+
+| Run | Placed | Time | Wirelength | clk_core | clk_125 | Slowest RX | Check, cells outside |
+|---|---|---|---|---|---|---|---|
+| static, no floorplan, seed 3 | yes | 1,194 s | 565,977 | 45.00 | 44.80 | 144.38 | all types, 65,506 of 91,506 |
+| static, no floorplan, seed 1 | yes | 1,075 s | 542,934 | 48.14 | 42.67 | 127.40 | not run |
+| heap, no floorplan, seed 3 | yes | 1,180 s | 747,282 | 46.59 | 53.92 | 88.76 | all types, 73,362 |
+| coarse, static, seed 3 | yes | 1,205 s | 736,143 | 42.95 | 56.01 | 124.38 | all types, 420 of 92,616 |
+| coarse, static, seed 1 | yes | 1,303 s | 743,243 | 39.45 | 57.61 | 138.97 | not run |
+| coarse, heap, seed 3 | yes | 1,402 s | 804,878 | 43.10 | 58.72 | 125.61 | all types, 220 of 92,616 |
+| coarse, heap, seed 1 | stopped in refinement at 2,400 s | | | | | | |
+| anchors, static, seed 3 | yes | 1,040 s | 618,631 | 38.61 | 55.79 | 85.93 | EBRs only, 8 of 189 |
+| anchors_fifo, static, seed 3 | no, refinement stalled at iteration 5, stopped at 2,700 s | | | | | | |
+
+Frequencies are the placer's estimates in MHz. Both coarse runs legalised
+at once (heap's analytical part took 677 s), so the overfull per-unit
+regions were the cause of the first failures. No run beats the baseline on
+clk_core. The two static baselines differ by 3.1 MHz on clk_core, and the
+coarse runs are 2 to 9 MHz below them, while clk_125 gains 12 to 16 MHz.
+The anchors lose 6 MHz of clk_core and put three RX clocks below 125 MHz.
+
+`make pnr` now uses the coarse plan with heap, because it gives the best
+clk_125 estimate, passes every RX clock and keeps the units on the sides
+that the architecture gives them. Its clk_core estimate is 1.9 MHz below
+the static baseline of the same seed, which is inside the seed spread but
+not an improvement.
+
+No placer keeps every constrained cell inside its region, so the check
+fails on every run above:
+
+```
+left          (2, 2, 47, 93)      cells  34020 outside  111  LUT 22477/31280 72%  FF 17380/31280 56%  EBR 75/80 94%
+FAIL u_core.u_host.u_regs.mac_wr_valid_LUT4_C_1_Z_LUT4_D_Z_LUT4_Z_C_LUT4_Z at X48/Y73 is outside left (2, 2, 47, 93)
+FAIL u_core.u_table.gen_bank[0].u_bank.mem.0.6 at X13/Y82 is outside centre (14, 23, 111, 93)
+check_floorplan: FAIL, plan coarse, 92616 constrained cells (LUT FF TRELLIS_RAMW EBR MULT18X18D) in 4 regions
+```
+
+The leaks come from the annealing refinement. Its single-cell swap tests
+the region of the moved cell but not that of the cell it displaces, which
+lands on the old site wherever that is (read in the source of nextpnr, not
+traced). Most leaked cells sit one column past a region edge, but some
+EBRs move far (an S-box ROM of the decryptors at X4/Y46). The check runs
+last in `make pnr`, after the bitstream and picture, so the run keeps its
+outputs and still fails.
+
+Not done: no routed run with either plan, no repair of leaked cells, the
+seed 1 heap run and the `anchors_fifo` run did not finish, and the check
+was not run on the seed 1 placements.
