@@ -160,8 +160,8 @@ with 65,506 of 91,506 constrained cells outside their regions.
 Placer support
 --------------
 
-None of the placers of nextpnr 0.11 placed the full design with these
-regions in our runs (run record "Placement with and without the floorplan").
+None of the placers of nextpnr 0.11 placed the full design with the
+per-unit regions above (plan ``units``) in our runs (run record "Placement with and without the floorplan").
 A small test design of two units with one EBR each placed inside its
 regions with both static and heap, once the clusters were kept whole. On the
 full design the static placer did not converge. Its overlap stayed at 33%
@@ -173,5 +173,74 @@ spread position with a window of at most half the region and rejects
 samples outside the region instead of moving them in, so a cell that the
 spreader pushed out of a large region is seldom put back. The annealing
 placer (``--placer sa``) stopped in its initial placement at 68,500 of
-92,991 cells. ``make pnr`` passes the floorplan to heap, so it will not
-place until a placer legalises these regions or the regions change.
+92,991 cells.
+
+Coarse regions
+--------------
+
+``make pnr`` uses the plan ``coarse``, which the script names as its
+default (``QLB_FLOORPLAN`` selects another plan for an experiment, and the
+Makefile clears it). It has four regions, each filled to at most 59% of its
+LUTs so that the placers can legalise it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Units
+     - Region (x0, y0, x1, y1)
+     - LUTs
+     - FFs
+     - EBRs
+   * - top
+     - record manager, SRAM controller
+     - 14, 2, 111, 22
+     - 5,081 of 14,896
+     - 3,356 of 14,896
+     - 39 of 43
+   * - left
+     - ports 0 to 2, parsers 0 to 2, host
+     - 2, 2, 47, 93
+     - 18,542 of 31,280
+     - 15,223 of 31,280
+     - 18 of 80
+   * - right
+     - ports 3 to 5, parsers 3 to 5
+     - 104, 2, 124, 93
+     - 7,862 of 14,280
+     - 6,297 of 14,280
+     - 6 of 32
+   * - centre
+     - lookup, table, decryptors, steering, route stage
+     - 14, 23, 111, 93
+     - 23,232 of 51,744
+     - 12,120 of 51,744
+     - 126 of 129
+
+The centre needs 126 of the 156 EBRs in rows 46, 70 and 82, so it must
+span nearly their whole width and overlaps both side regions. The design
+fills 67% of the die, so regions at 60% cannot avoid overlapping anyway.
+
+Two anchor plans were also tried. They hold only block RAMs to the
+per-unit regions and leave every other cell free: ``anchors`` holds all
+189, and ``anchors_fifo`` only the 115 of the ports, the table and the
+record manager. For these plans the check covers only the EBRs.
+
+On seed 3 the coarse plan placed with heap in 1,402 s and gave estimates of
+43.10 MHz for clk_core and 58.72 MHz for clk_125, against 45.00 and 44.80
+for the static placer without a floorplan. Static with the coarse plan gave
+42.95 and 56.01, and ``anchors`` with static gave 38.61 and 55.79 and put
+three RX clocks below 125 MHz. ``anchors_fifo`` stalled in its refinement.
+So no plan beats the unconstrained placement on clk_core. We keep
+``coarse`` with heap because it gains about 14 MHz on clk_125, meets every
+RX clock, and keeps the units where the architecture puts them, while its
+clk_core loss is within the 3.1 MHz that two seeds of the baseline differ
+by. The figures are in the run record "Placement with and without the
+floorplan".
+
+The annealing refinement of both placers lets some constrained cells out
+of their regions, because a swap checks the region of the moved cell but
+not of the cell that it displaces. On seed 3 heap left 220 of 92,616 cells
+outside, mostly one column past a region edge, so the check fails.
+``make pnr`` runs the check last, after the bitstream and placement
+picture, and fails on it.

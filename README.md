@@ -36,7 +36,7 @@ The specification is in `doc/`: start with `doc/architecture.rst`, then
 | `make synth` | synth_ecp5 of the whole design, redone when its inputs' content changes |
 | `make units` | hierarchical synthesis and the cells of each unit against the customer's estimate, outside CI |
 | `make pack` | nextpnr-ecp5 pack-only for CABGA381 |
-| `make pnr SPEED=8` | full-size place and route on the committed seed (3) with the floorplan, the floorplan check, bitstream and placement picture, outside CI |
+| `make pnr SPEED=8` | full-size place and route on the committed seed (3) with the coarse floorplan on heap, bitstream, placement picture and then the floorplan check, outside CI |
 | `make release SPEED=8` | four seeds side by side and the release summary, outside CI |
 | `make model` | the Murphi models, outside CI |
 | `make -C tests/top ci` | the top-level testbench cases of CI |
@@ -93,7 +93,7 @@ grade-7 release and the drain state have not been started.
 | Item | Best figure and cause |
 |---|---|
 | full-size place and route on grade 8, timing | routed on the committed seed 3 at 6e2906c (router1, 4,920 s; 65% of the logic cells) and the bitstream packs, but clk_core reaches 58.49 MHz against 78.125 and clk_125 70.21 MHz against 125; the six RX clocks (132.1 to 153.2 MHz) and clk_mgmt (154.6 MHz) meet theirs and nextpnr reports no hold violation. Both failing paths are routing: the decryptors' free signal through the lookup arbiter's pick into its grant (17.10 ns, 14.54 ns of routing) and the shared 125 MHz reset through a scattered TX port (14.24 ns, 13.13 ns routing). Router2 did not route any of seven seeds (best 18,043 overused wires), and seeds 1, 2 and 4 to 8 of router1 were stopped unfinished. Until e1f7cf9, clk_125 and clk_core were left off the global network in every run (`runs/pnr_s8_fourth.md`; earlier runs `runs/pnr_s8_third.md`, bc2eaf9; `runs/pnr_s8_second.md`, 9741d73; `runs/pnr_s8_first.md`, 4f0df2a) |
-| floorplan not placed | `make pnr` passes `flow/floorplan.py` to the heap placer, but no placer of nextpnr 0.11 placed the full design inside the regions at 64fbaa7: static did not converge (overlap 33% after 1,431 iterations), heap did not finish its first strict legalisation in over ten minutes, and the annealing placer stopped in its initial placement at 68,500 of 92,991 cells; `make pnr` does not place until this is solved (`runs/floorplan_place.md`, `doc/floorplan.rst`) |
+| floorplan check fails | `make pnr` places with heap and the coarse plan of `flow/floorplan.py` (four regions, at most 59% full), which places in 1,402 s, but the annealing refinement leaves 220 of 92,616 constrained cells outside their regions, so `scripts/check_floorplan.py` fails. Its clk_core estimate (43.10 MHz) is below the unconstrained static placement (45.00 and 48.14 MHz on two seeds), and its clk_125 estimate (58.72 MHz) is above it (44.80). The per-unit regions placed with no placer, and the block-RAM anchors lost clk_core and three RX clocks (`runs/floorplan_place.md`, `doc/floorplan.rst`) |
 | clock crossings on the routed run | `scripts/check_cdc.py`: 42 passed, 3 failed; every Gray, toggle and reset crossing is inside its bound, but the STATUS bits' and the register bridge's core-ready first stages are fed through LUTs, and a `clk_mgmt` to `clk_125` pair is in no row of the crossing list (`runs/pnr_s8_fourth.md`) |
 | the whole design is 43,741 LUT4, 2,461 carry cells, 718 DPR16X4 and 189 EBRs after synthesis (6e2906c), 65% of the logic cells at packing, against the customer's estimate of about 52,000 LUTs and 125 block RAMs | the LUT4 figure is within the estimate, but the EBRs are 64 over it: the S-box ROMs take 32, and 28 LUT RAMs of the record manager and the frame generator moved into EBRs because a DPR16X4 takes six logic cells; the host unit (7,764 LUT4 against 3,500), the parsers (8,062 against 7,200) and steering with the route stage (7,076 against 6,000) remain over their estimates (`make units` at 6e2906c) |
 | TX counters follow steering, not the wire | a frame that the TX MAC aborts on its own (underrun, clk_125 reset) counts as sent; a generated frame refused as queue full counts a queue-full drop and no TX frame, where the model counts it as sent; a bad frame refused as queue full within the few cycles between steering's frame end and the record manager's FCS take may count another reason than the model (no case hits it); `rx_length` saturates at 2,047 bytes (`runs/steer_ooc.md`) |
