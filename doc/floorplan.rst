@@ -232,7 +232,7 @@ for the static placer without a floorplan. Static with the coarse plan gave
 42.95 and 56.01, and ``anchors`` with static gave 38.61 and 55.79 and put
 three RX clocks below 125 MHz. ``anchors_fifo`` stalled in its refinement.
 So no plan beats the unconstrained placement on clk_core. We keep
-``coarse`` with heap because it gains about 14 MHz on clk_125, meets every
+``coarse`` with heap because it gains 11 to 14 MHz on clk_125 over the seed-3 baseline, meets every
 RX clock, and keeps the units where the architecture puts them, while its
 clk_core loss is within the 3.1 MHz that two seeds of the baseline differ
 by. The figures are in the run record "Placement with and without the

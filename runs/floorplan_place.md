@@ -136,7 +136,7 @@ Frequencies are the placer's estimates in MHz. Both coarse runs legalised
 at once (heap's analytical part took 677 s), so the overfull per-unit
 regions were the cause of the first failures. No run beats the baseline on
 clk_core. The two static baselines differ by 3.1 MHz on clk_core, and the
-coarse runs are 2 to 9 MHz below them, while clk_125 gains 12 to 16 MHz.
+coarse runs are 1.9 to 8.7 MHz below them, while clk_125 gains 11.2 to 13.9 MHz over the seed-3 baseline.
 The anchors lose 6 MHz of clk_core and put three RX clocks below 125 MHz.
 
 `make pnr` now uses the coarse plan with heap, because it gives the best
