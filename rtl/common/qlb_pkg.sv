@@ -442,29 +442,26 @@ package qlb_pkg;
     logic [31:0]                      card_ipv4;
   } cfg_t;
 
-  // Reset values of the configuration registers, as the register map gives them
-  localparam cfg_t CFG_RESET = '{
-    port_enable:   '0,
-    port_role:     '0,
-    uplink:        '0,
-    port_mac:      '0,
-    gw_mac:        '0,
-    quic_port:     16'd443,
-    report_port:   16'd7447,
-    epoch_cycles:  24'd8388608,
-    path_timeout:  EPOCH_W'(10),
-    idle_timeout:  EPOCH_W'(300),
-    budget_full:   TOKEN_W'(2048),
-    refill:        TOKEN_W'(64),
-    refill_cap:    TOKEN_W'(256),
-    scan_interval: 16'd256,
-    out_thresh:    10'd160,
-    global_thresh: 10'd480,
-    hash_seed:     '0,
-    fp_key:        '0,
-    key_enable:    '0,
-    card_ipv4:     '0
-  };
+  // Reset values of the configuration registers, as the register map gives them.
+  // A function, not a named assignment pattern, so that Icarus parses it.
+  function automatic cfg_t cfg_reset();
+    cfg_t value;
+    value               = '0;
+    value.quic_port     = 16'd443;
+    value.report_port   = 16'd7447;
+    value.epoch_cycles  = 24'd8388608;
+    value.path_timeout  = EPOCH_W'(10);
+    value.idle_timeout  = EPOCH_W'(300);
+    value.budget_full   = TOKEN_W'(2048);
+    value.refill        = TOKEN_W'(64);
+    value.refill_cap    = TOKEN_W'(256);
+    value.scan_interval = 16'd256;
+    value.out_thresh    = 10'd160;
+    value.global_thresh = 10'd480;
+    return value;
+  endfunction
+
+  localparam cfg_t CFG_RESET = cfg_reset();
 
   // one configuration register write, carried from node to node
   typedef struct packed {
@@ -477,19 +474,38 @@ package qlb_pkg;
   // addresses and bit fields
   function automatic cfg_t cfg_apply(input cfg_t cfg, input logic [15:0] addr,
                                      input logic [31:0] data);
-    cfg_t next;
-    next = cfg;
+    cfg_t                             next;
+    logic [NUM_PORTS-1:0]             enable, role;
+    logic [NUM_PORTS-1:0][PORT_W-1:0] uplink;
+    logic [NUM_PORTS*48-1:0]          mac;
+    logic [3:0][31:0]                 seed;
+    logic [255:0]                     key;
+
+    // the indexed fields go through locals, which Icarus can index
+    next   = cfg;
+    enable = cfg.port_enable;
+    role   = cfg.port_role;
+    uplink = cfg.uplink;
+    mac    = cfg.port_mac;
+    seed   = cfg.hash_seed;
+    key    = cfg.fp_key;
     for (int p = 0; p < NUM_PORTS; p++) begin
       if (addr == 16'h0010 + 16'(p)) begin
-        next.port_enable[p] = data[0];
-        next.port_role[p]   = data[1];
-        next.uplink[p]      = data[6:4];
+        enable[p] = data[0];
+        role[p]   = data[1];
+        uplink[p] = data[6:4];
       end
-      if (addr == 16'h0018 + 16'(2*p)) next.port_mac[p][47:32] = data[15:0];
-      if (addr == 16'h0019 + 16'(2*p)) next.port_mac[p][31:0]  = data;
+      if (addr == 16'h0018 + 16'(2*p)) mac[48*p+32 +: 16] = data[15:0];
+      if (addr == 16'h0019 + 16'(2*p)) mac[48*p +: 32]    = data;
     end
-    if (addr[15:2] == 14'h000C) next.hash_seed[addr[1:0]] = data;
-    if (addr[15:3] == 13'h0007) next.fp_key[32*(7-int'(addr[2:0])) +: 32] = data;
+    if (addr[15:2] == 14'h000C) seed[addr[1:0]] = data;
+    if (addr[15:3] == 13'h0007) key[32*(7-int'(addr[2:0])) +: 32] = data;
+    next.port_enable = enable;
+    next.port_role   = role;
+    next.uplink      = uplink;
+    next.port_mac    = mac;
+    next.hash_seed   = seed;
+    next.fp_key      = key;
     case (addr)
       16'h0024: next.gw_mac[47:32]  = data[15:0];
       16'h0025: next.gw_mac[31:0]   = data;
