@@ -13,11 +13,11 @@ module tb_tx_port #(
   logic [5:0]  pins_rtl, pins_netlist;
 
   cells_tx_port rtl (
-    .*, .in_ready(in_ready_rtl),
+    .*, .in_ready(in_ready_rtl), .tx_event_valid(), .tx_event(),
     .rgmii_txc(pins_rtl[5]), .rgmii_tx_ctl(pins_rtl[4]), .rgmii_txd(pins_rtl[3:0])
   );
   cells_tx_port_netlist netlist (
-    .*, .in_ready(in_ready_netlist),
+    .*, .in_ready(in_ready_netlist), .tx_event_valid(), .tx_event(),
     .rgmii_txc(pins_netlist[5]), .rgmii_tx_ctl(pins_netlist[4]), .rgmii_txd(pins_netlist[3:0])
   );
 

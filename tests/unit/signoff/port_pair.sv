@@ -33,6 +33,10 @@ module port_pair (
 
   logic        rx_valid, rx_ready, flush, present, in_reset, clock_loss, overflow;
   logic [35:0] rx_data;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic                tx_event_valid;
+  qlb_pkg::tx_event_t  tx_event;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   for (genvar p = 0; p < 1; p++) begin : g_port
     qlb_rx_port u_rx (
@@ -46,7 +50,7 @@ module port_pair (
       .clk(clk_core), .rst(rst_core),
       .in_valid(rx_valid), .in_ready(rx_ready), .in_data(rx_data),
       .clk_125, .clk_125_90(clk_125), .rst_125,
-      .rgmii_txc, .rgmii_txd, .rgmii_tx_ctl
+      .rgmii_txc, .rgmii_txd, .rgmii_tx_ctl, .tx_event_valid, .tx_event
     );
   end
 
