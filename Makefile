@@ -46,15 +46,17 @@ pack: synth
 	nextpnr-ecp5 $(DEVICE) --json $(BUILD)/synth/qlb_top.json --lpf $(LPF) --pack-only \
 	  --log $(BUILD)/synth/pack.log
 
-# Full-size place and route of one seed, with bitstream and placement picture
-PNR := $(BUILD)/pnr/s$(SPEED)_seed$(SEED)
-
-# The plan is DEFAULT_PLAN in the floorplan script, so a plan change reruns the stage
+# Full-size place and route of one seed, with bitstream and placement picture.
+# PLAN names a plan of the floorplan script, which then constrains placement
+# on the heap placer; without it the static placer places freely.
+PLAN       ?=
+PLACER     ?= $(if $(PLAN),heap,static)
+PNR        := $(BUILD)/pnr/s$(SPEED)_seed$(SEED)$(if $(PLAN),_$(PLAN))
 FLOORPLAN  := flow/floorplan.py
-unexport QLB_FLOORPLAN
+export QLB_FLOORPLAN := $(PLAN)
 
 PNR_CMD = nextpnr-ecp5 $(DEVICE) --json $(BUILD)/synth/qlb_top.json --lpf $(LPF) --seed $(SEED) \
-  --placer heap --pre-place $(FLOORPLAN) --report $(PNR)/report.json --detailed-timing-report \
+  --placer $(PLACER) $(if $(PLAN),--pre-place $(FLOORPLAN)) --report $(PNR)/report.json --detailed-timing-report \
   --write $(PNR)/placed.json --textcfg $(PNR)/qlb_top.config --log $(PNR)/nextpnr.log
 
 # nextpnr exits 1 when a clock misses its target; a run that routed is still
@@ -67,7 +69,7 @@ pnr: synth
 	  || grep -q '^Info: Routing complete' $(PNR)/nextpnr.log
 	ecppack --compress $(PNR)/qlb_top.config $(PNR)/qlb_top.bit
 	python3 scripts/placement_png.py $(PNR)/placed.json $(PNR)/placement.png
-	set -o pipefail; python3 scripts/check_floorplan.py $(PNR)/placed.json | tee $(PNR)/floorplan.txt
+	$(if $(PLAN),set -o pipefail; python3 scripts/check_floorplan.py $(PNR)/placed.json | tee $(PNR)/floorplan.txt)
 
 # Release runs: the committed seed and three others side by side, all four reported
 release: synth

@@ -375,7 +375,8 @@ staging window and a commit register, so each entry changes in one core cycle.
      - [7:0] server slot of hash bucket i, i = 0 to 4,095
 
 Reset values are in parentheses. Counters are 32 bits, count up, wrap, and are
-cleared by a core reset only.
+cleared by a core reset only. An event reaches its counter within 100 clk_core
+cycles (1.3 us), so a read shows every event counted before that.
 
 MDIO
 ~~~~

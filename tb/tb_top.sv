@@ -174,7 +174,8 @@ module tb_top;
     any = 1'b0;
     tb_time($time);
 
-    if (dut.rst_core) begin
+    // the units see a reset through their own copies, two cycles after the synchronizer
+    if (dut.u_core.rst_host) begin
       if (started && !in_reset) tb_obs_reset();
       in_reset   = 1'b1;
       last_epoch = '0;
@@ -189,8 +190,8 @@ module tb_top;
       end
 
       for (int p = 0; p < NUM_PORTS; p++) begin
-        if (dut.u_core.desc_valid[p] && dut.u_core.desc_ready[p])
-          tb_obs_desc(p, int'(dut.u_core.desc[p].cls), int'(dut.u_core.desc[p].reason));
+        if (dut.u_core.parser_desc_valid[p] && dut.u_core.parser_desc_ready[p])
+          tb_obs_desc(p, int'(dut.u_core.parser_desc[p].cls), int'(dut.u_core.parser_desc[p].reason));
       end
 
       if (dut.u_core.obs_grant_valid) begin

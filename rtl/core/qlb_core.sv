@@ -1,14 +1,18 @@
 // Core of the card: six parsers, the lookup arbiter with the CID table and the
 // decryptors, the route stage, the record manager with the SRAM, steering with
-// the cell buffer, and the host unit. The RX and TX ports sit outside, at the
-// top level, and meet the core at their FIFOs.
+// the cell buffer, and the host unit. Every signal between two units leaves a
+// register of one and enters a register of the other, and flow control between
+// units runs on credit links, so no path of one cycle spans two units.
 module qlb_core
   import qlb_pkg::*;
 (
   input  logic                  clk_core,
-  input  logic                  rst_core,
+  input  logic                  rst_core_left,
+  input  logic                  rst_core_right,
+  input  logic                  rst_core_centre,
+  input  logic                  rst_core_top,
   input  logic                  clk_125,
-  input  logic                  rst_125,
+  input  logic                  rst_125_top,
   input  logic                  clk_mgmt,
   input  logic                  rst_mgmt,
   input  logic                  pll_locked,
@@ -51,54 +55,232 @@ module qlb_core
   output logic                  sram_we_n,
   output logic                  sram_oe_n
 );
+  localparam int CELL_LINK_W = $bits(cell_write_t);
+
+  // Unit resets
+  // Each unit takes its own copy of its region's reset, so every user of
+  // clk_core sees the synchronizer through the same two registers.
+  logic [NUM_PORTS-1:0] rst_parser;
+  logic rst_lookup, rst_table, rst_aes, rst_route, rst_steer, rst_record, rst_host;
+  logic rst_record_125;
+
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_parser_reset
+    qlb_reset_copy u_copy (.clk(clk_core), .d(p < 3 ? rst_core_left : rst_core_right), .q(rst_parser[p]));
+  end
+
+  qlb_reset_copy u_rst_lookup (.clk(clk_core), .d(rst_core_centre), .q(rst_lookup));
+  qlb_reset_copy u_rst_table  (.clk(clk_core), .d(rst_core_centre), .q(rst_table));
+  qlb_reset_copy u_rst_aes    (.clk(clk_core), .d(rst_core_centre), .q(rst_aes));
+  qlb_reset_copy u_rst_route  (.clk(clk_core), .d(rst_core_centre), .q(rst_route));
+  qlb_reset_copy u_rst_steer  (.clk(clk_core), .d(rst_core_centre), .q(rst_steer));
+  qlb_reset_copy u_rst_record (.clk(clk_core), .d(rst_core_top),    .q(rst_record));
+  qlb_reset_copy u_rst_host   (.clk(clk_core), .d(rst_core_left),   .q(rst_host));
+  qlb_reset_copy u_rst_sram   (.clk(clk_125),  .d(rst_125_top),     .q(rst_record_125));
+
   cfg_t cfg;
 
   // parsers
-  logic [6:0]           cw_valid, cw_ready;
-  cell_write_t          cw [7];
-  logic [CELL_W-1:0]    cw_cell [7];
-
-  logic [NUM_PORTS-1:0] desc_valid, desc_ready;
-  desc_t                desc [NUM_PORTS];
-  logic [NUM_PORTS-1:0] frame_end_valid;
-  frame_end_t           frame_end [NUM_PORTS];
-  logic [NUM_PORTS-1:0] report_in_valid, report_in_ready;
-  logic [7:0]           report_in_slot [NUM_PORTS];
-  logic [NUM_PORTS-1:0] neighbour_req_valid, neighbour_req_ready, neighbour_req_v6;
-  logic [3:0]           copy_addr;
-  logic [63:0]          copy_block [NUM_PORTS];
-  logic [NUM_PORTS-1:0] parse_event_valid;
-  parse_event_t         parse_event [NUM_PORTS];
+  logic [NUM_PORTS-1:0] parser_cw_valid, parser_cw_ready;
+  cell_write_t          parser_cw [NUM_PORTS];
+  logic [CELL_W-1:0]    parser_cw_cell [NUM_PORTS];
+  logic [NUM_PORTS-1:0] parser_desc_valid, parser_desc_ready;
+  desc_t                parser_desc [NUM_PORTS];
+  logic [NUM_PORTS-1:0] parser_end_valid;
+  frame_end_t           parser_end [NUM_PORTS];
+  logic [NUM_PORTS-1:0] parser_report_valid, parser_report_ready;
+  logic [7:0]           parser_report_slot [NUM_PORTS];
+  logic [NUM_PORTS-1:0] parser_neighbour_valid, parser_neighbour_ready, parser_neighbour_v6;
+  logic [3:0]           parser_copy_addr [NUM_PORTS];
+  logic [63:0]          parser_copy_block [NUM_PORTS];
+  logic [NUM_PORTS-1:0] parser_event_valid;
+  parse_event_t         parser_event [NUM_PORTS];
 
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_parser
     qlb_parser #(.PORT(p)) u_parser (
       .clk                 (clk_core),
-      .rst                 (rst_core),
+      .rst                 (rst_parser[p]),
       .cfg                 (cfg),
       .in_valid            (rx_valid[p]),
       .in_ready            (rx_ready[p]),
       .in_data             (rx_data[p]),
       .in_flush            (rx_flush[p]),
-      .cw_valid            (cw_valid[p]),
-      .cw_ready            (cw_ready[p]),
-      .cw                  (cw[p]),
-      .cw_cell             (cw_cell[p]),
-      .desc_valid          (desc_valid[p]),
-      .desc_ready          (desc_ready[p]),
-      .desc                (desc[p]),
-      .frame_end_valid     (frame_end_valid[p]),
-      .frame_end           (frame_end[p]),
-      .report_in_valid     (report_in_valid[p]),
-      .report_in_ready     (report_in_ready[p]),
-      .report_in_slot      (report_in_slot[p]),
-      .neighbour_req_valid (neighbour_req_valid[p]),
-      .neighbour_req_ready (neighbour_req_ready[p]),
-      .neighbour_req_v6    (neighbour_req_v6[p]),
-      .copy_addr           (copy_addr),
-      .copy_block          (copy_block[p]),
-      .parse_event_valid   (parse_event_valid[p]),
-      .parse_event         (parse_event[p])
+      .cw_valid            (parser_cw_valid[p]),
+      .cw_ready            (parser_cw_ready[p]),
+      .cw                  (parser_cw[p]),
+      .cw_cell             (parser_cw_cell[p]),
+      .desc_valid          (parser_desc_valid[p]),
+      .desc_ready          (parser_desc_ready[p]),
+      .desc                (parser_desc[p]),
+      .frame_end_valid     (parser_end_valid[p]),
+      .frame_end           (parser_end[p]),
+      .report_in_valid     (parser_report_valid[p]),
+      .report_in_ready     (parser_report_ready[p]),
+      .report_in_slot      (parser_report_slot[p]),
+      .neighbour_req_valid (parser_neighbour_valid[p]),
+      .neighbour_req_ready (parser_neighbour_ready[p]),
+      .neighbour_req_v6    (parser_neighbour_v6[p]),
+      .copy_addr           (parser_copy_addr[p]),
+      .copy_block          (parser_copy_block[p]),
+      .parse_event_valid   (parser_event_valid[p]),
+      .parse_event         (parser_event[p])
     );
+  end
+
+  // Quarter-cell links into steering
+  // Writers 0 to 5 are the parsers and 6 is the frame generator. A writer's
+  // frame end, or the generated frame's link request, travels behind its last
+  // quarter on the same link. One credit keeps a writer's first quarter of a
+  // frame behind the write of its previous frame's last one, so the cell
+  // number that steering shows the writer is already the new frame's.
+  localparam int WRITERS = NUM_PORTS + 1;
+
+  logic [WRITERS-1:0]   cw_valid, cw_ready;
+  cell_write_t          cw [WRITERS];
+  logic [CELL_W-1:0]    cw_cell [WRITERS];
+  logic [CELL_W-1:0]    cw_cell_seen [WRITERS];
+  logic [NUM_PORTS-1:0] steer_end_taken, steer_end_valid;
+  frame_end_t           steer_end_word [NUM_PORTS];
+  frame_end_t           steer_end [NUM_PORTS];
+  logic                 host_cw_valid, host_cw_ready;
+  cell_write_t          host_cw;
+  logic                 host_gen_valid, host_gen_ready;
+  gen_link_t            host_gen;
+  logic                 gen_valid, gen_ready;
+  gen_link_t            gen;
+
+  for (genvar w = 0; w < WRITERS; w++) begin : g_cell_link
+    localparam int END_W = w < NUM_PORTS ? $bits(frame_end_t) : $bits(gen_link_t);
+    localparam int W     = 1 + (CELL_LINK_W > END_W ? CELL_LINK_W : END_W);
+
+    logic                   link_valid, link_credit;
+    logic [W-1:0]           link_data;
+    logic                   send_cell_valid, send_cell_ready, send_end_valid, send_end_ready;
+    cell_write_t            send_cell, take_cell;
+    logic [END_W-1:0]       send_end, take_end;
+    logic                   take_end_valid, take_end_ready;
+    logic                   rst_send;
+
+    if (w < NUM_PORTS) begin : g_from_parser
+      assign rst_send            = rst_parser[w];
+      assign send_cell_valid     = parser_cw_valid[w];
+      assign send_cell           = parser_cw[w];
+      assign parser_cw_ready[w]  = send_cell_ready;
+      assign parser_cw_cell[w]   = cw_cell_seen[w];
+      assign send_end_valid      = parser_end_valid[w];
+      assign send_end            = parser_end[w];
+      assign take_end_ready      = 1'b1;
+      assign steer_end_taken[w]  = take_end_valid;
+
+      // a parser offers each end once and never waits for it
+      /* verilator lint_off UNUSEDSIGNAL */
+      logic unused_end_ready;
+      assign unused_end_ready = send_end_ready;
+      /* verilator lint_on UNUSEDSIGNAL */
+      assign steer_end_word[w]   = take_end;
+    end else begin : g_from_host
+      assign rst_send        = rst_host;
+      assign send_cell_valid = host_cw_valid;
+      assign send_cell       = host_cw;
+      assign host_cw_ready   = send_cell_ready;
+      assign send_end_valid  = host_gen_valid;
+      assign send_end        = host_gen;
+      assign host_gen_ready  = send_end_ready;
+      assign gen_valid       = take_end_valid;
+      assign gen             = take_end;
+      assign take_end_ready  = gen_ready;
+    end
+
+    // the cell number seen by the writer, registered on its side
+    always_ff @(posedge clk_core) cw_cell_seen[w] <= cw_cell[w];
+
+    qlb_cell_link_out #(.CELL_W(CELL_LINK_W), .END_W(END_W), .CREDITS(1)) u_out (
+      .clk         (clk_core),
+      .rst         (rst_send),
+      .cell_valid  (send_cell_valid),
+      .cell_ready  (send_cell_ready),
+      .cell_data   (send_cell),
+      .end_valid   (send_end_valid),
+      .end_ready   (send_end_ready),
+      .end_data    (send_end),
+      .link_valid  (link_valid),
+      .link_data   (link_data),
+      .link_credit (link_credit)
+    );
+
+    qlb_cell_link_in #(.CELL_W(CELL_LINK_W), .END_W(END_W), .DEPTH(1)) u_in (
+      .clk         (clk_core),
+      .rst         (rst_steer),
+      .link_valid  (link_valid),
+      .link_data   (link_data),
+      .link_credit (link_credit),
+      .cell_valid  (cw_valid[w]),
+      .cell_ready  (cw_ready[w]),
+      .cell_data   (take_cell),
+      .end_valid   (take_end_valid),
+      .end_ready   (take_end_ready),
+      .end_data    (take_end)
+    );
+
+    assign cw[w] = take_cell;
+
+`ifndef SYNTHESIS
+    // The writer keeps the cell number it saw when it handed over the last
+    // quarter of its first cell, and steering must write that quarter there.
+    logic [CELL_W-1:0] seen_handle [4];
+    logic [1:0]        seen_wr, seen_rd;
+
+    always_ff @(posedge clk_core) begin
+      if (rst_send) begin
+        seen_wr <= '0;
+      end else if (send_cell_valid && send_cell_ready && send_cell.first && send_cell.last) begin
+        seen_handle[seen_wr] <= cw_cell_seen[w];
+        seen_wr              <= seen_wr + 1'b1;
+      end
+      if (rst_steer) begin
+        seen_rd <= '0;
+      end else if (cw_valid[w] && cw_ready[w] && cw[w].first && cw[w].last) begin
+        if (seen_handle[seen_rd] != cw_cell[w])
+          $error("%m: writer %0d saw cell %0d, steering writes cell %0d", w, seen_handle[seen_rd], cw_cell[w]);
+        seen_rd <= seen_rd + 1'b1;
+      end
+    end
+`endif
+  end
+
+  // A frame end leaves the link as it arrives and reaches steering registered
+  always_ff @(posedge clk_core) begin
+    if (rst_steer) steer_end_valid <= '0;
+    else steer_end_valid <= steer_end_taken;
+    steer_end <= steer_end_word;
+  end
+
+  // Descriptor links into the lookup
+  logic [NUM_PORTS-1:0] desc_valid, desc_ready;
+  desc_t                desc [NUM_PORTS];
+
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_desc_link
+    logic                     link_valid, link_credit;
+    logic [$bits(desc_t)-1:0] link_data;
+
+    qlb_link_out #(.W($bits(desc_t)), .CREDITS(1)) u_out (
+      .clk(clk_core), .rst(rst_parser[p]),
+      .in_valid(parser_desc_valid[p]), .in_ready(parser_desc_ready[p]), .in_data(parser_desc[p]),
+      .link_valid(link_valid), .link_data(link_data), .link_credit(link_credit));
+
+    qlb_link_in #(.W($bits(desc_t)), .DEPTH(1)) u_in (
+      .clk(clk_core), .rst(rst_lookup),
+      .link_valid(link_valid), .link_data(link_data), .link_credit(link_credit),
+      .out_valid(desc_valid[p]), .out_ready(desc_ready[p]), .out_data(desc[p]));
+  end
+
+  // Frame ends into the record manager
+  logic [NUM_PORTS-1:0] frame_end_valid;
+  frame_end_t           frame_end [NUM_PORTS];
+
+  always_ff @(posedge clk_core) begin
+    if (rst_record) frame_end_valid <= '0;
+    else frame_end_valid <= parser_end_valid;
+    frame_end <= parser_end;
   end
 
   // lookup arbiter and join
@@ -115,14 +297,14 @@ module qlb_core
   logic [2:0]   aes_req_codepoint;
   logic [127:0] aes_req_ct;
   aes_resp_t    aes_resp;
-  logic         joined_valid, joined_ready;
-  joined_t      joined;
+  logic         lookup_joined_valid, lookup_joined_ready;
+  joined_t      lookup_joined;
   logic         obs_grant_valid;
   grant_t       obs_grant;
 
   qlb_lookup u_lookup (
     .clk               (clk_core),
-    .rst               (rst_core),
+    .rst               (rst_lookup),
     .desc_valid        (desc_valid),
     .desc_ready        (desc_ready),
     .desc              (desc),
@@ -149,16 +331,16 @@ module qlb_core
     .aes_req_ct        (aes_req_ct),
     .aes_resp_valid    (aes_resp_valid),
     .aes_resp          (aes_resp),
-    .joined_valid      (joined_valid),
-    .joined_ready      (joined_ready),
-    .joined            (joined),
+    .joined_valid      (lookup_joined_valid),
+    .joined_ready      (lookup_joined_ready),
+    .joined            (lookup_joined),
     .obs_grant_valid   (obs_grant_valid),
     .obs_grant         (obs_grant)
   );
 
   qlb_cid_table u_table (
     .clk        (clk_core),
-    .rst        (rst_core),
+    .rst        (rst_table),
     .ready      (table_ready),
     .req_ready  (table_req_ready),
     .req_valid  (table_req_valid),
@@ -168,13 +350,31 @@ module qlb_core
   );
 
   // decryptors
-  logic                      key_wr_valid, key_wr_done, key_wr_refused;
-  key_write_t                key_wr;
-  logic [NUM_CODEPOINTS-1:0] key_ready;
+  logic                      host_key_wr_valid, key_wr_valid;
+  key_write_t                host_key_wr, key_wr;
+  logic                      key_wr_done, key_wr_refused, host_key_wr_done, host_key_wr_refused;
+  logic [NUM_CODEPOINTS-1:0] key_ready, host_key_ready;
+
+  always_ff @(posedge clk_core) begin
+    if (rst_aes) key_wr_valid <= 1'b0;
+    else key_wr_valid <= host_key_wr_valid;
+    key_wr <= host_key_wr;
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (rst_host) begin
+      host_key_wr_done    <= 1'b0;
+      host_key_wr_refused <= 1'b0;
+    end else begin
+      host_key_wr_done    <= key_wr_done;
+      host_key_wr_refused <= key_wr_refused;
+    end
+    host_key_ready <= key_ready;
+  end
 
   qlb_aes_bank u_aes (
     .clk            (clk_core),
-    .rst            (rst_core),
+    .rst            (rst_aes),
     .key_wr_valid   (key_wr_valid),
     .key_wr         (key_wr),
     .key_wr_done    (key_wr_done),
@@ -189,9 +389,32 @@ module qlb_core
     .resp           (aes_resp)
   );
 
+  // Lookup to route stage
+  logic    joined_valid, joined_ready;
+  joined_t joined;
+
+  begin : g_joined_link
+    logic                       link_valid, link_credit;
+    logic [$bits(joined_t)-1:0] link_data;
+
+    qlb_link_out #(.W($bits(joined_t)), .CREDITS(2)) u_out (
+      .clk(clk_core), .rst(rst_lookup),
+      .in_valid(lookup_joined_valid), .in_ready(lookup_joined_ready), .in_data(lookup_joined),
+      .link_valid(link_valid), .link_data(link_data), .link_credit(link_credit));
+
+    qlb_link_in #(.W($bits(joined_t)), .DEPTH(2)) u_in (
+      .clk(clk_core), .rst(rst_route),
+      .link_valid(link_valid), .link_data(link_data), .link_credit(link_credit),
+      .out_valid(joined_valid), .out_ready(joined_ready), .out_data(joined));
+  end
+
   // route stage
-  logic            routed_valid, routed_ready;
-  routed_t         routed;
+  logic            route_routed_valid, route_routed_ready;
+  routed_t         route_routed;
+  logic            host_srv_wr_valid, host_bkt_wr_valid, host_mac_wr_valid;
+  server_write_t   host_srv_wr;
+  bucket_write_t   host_bkt_wr;
+  mac_write_t      host_mac_wr;
   logic            srv_wr_valid, bkt_wr_valid, mac_wr_valid;
   server_write_t   srv_wr;
   bucket_write_t   bkt_wr;
@@ -200,15 +423,30 @@ module qlb_core
   logic [7:0]      port_query_slot;
   logic [PORT_W-1:0] port_query_port;
 
+  always_ff @(posedge clk_core) begin
+    if (rst_route) begin
+      srv_wr_valid <= 1'b0;
+      bkt_wr_valid <= 1'b0;
+      mac_wr_valid <= 1'b0;
+    end else begin
+      srv_wr_valid <= host_srv_wr_valid;
+      bkt_wr_valid <= host_bkt_wr_valid;
+      mac_wr_valid <= host_mac_wr_valid;
+    end
+    srv_wr <= host_srv_wr;
+    bkt_wr <= host_bkt_wr;
+    mac_wr <= host_mac_wr;
+  end
+
   qlb_route u_route (
     .clk             (clk_core),
-    .rst             (rst_core),
+    .rst             (rst_route),
     .joined_valid    (joined_valid),
     .joined_ready    (joined_ready),
     .joined          (joined),
-    .routed_valid    (routed_valid),
-    .routed_ready    (routed_ready),
-    .routed          (routed),
+    .routed_valid    (route_routed_valid),
+    .routed_ready    (route_routed_ready),
+    .routed          (route_routed),
     .cfg             (cfg),
     .srv_wr_valid    (srv_wr_valid),
     .srv_wr          (srv_wr),
@@ -223,16 +461,53 @@ module qlb_core
 
   assign port_query_slot = '0;
 
+  // table entries in use, counted from the inserts and deletes that took effect
+  logic [15:0] table_entries, host_table_entries;
+
+  always_ff @(posedge clk_core) begin
+    if (rst_route) table_entries <= '0;
+    else if (joined_valid && joined_ready && joined.t.write == TW_DONE) begin
+      case (joined.g.kind)
+        OP_ISSUE_NEW, OP_SIBLING_ADD: table_entries <= table_entries + 1'b1;
+        OP_RETIRE_DEL, OP_SCAN_DEL:   table_entries <= table_entries - 1'b1;
+        default: ;
+      endcase
+    end
+  end
+
+  // Route stage to record manager
+  logic    routed_valid, routed_ready;
+  routed_t routed;
+
+  begin : g_routed_link
+    logic                       link_valid, link_credit;
+    logic [$bits(routed_t)-1:0] link_data;
+
+    qlb_link_out #(.W($bits(routed_t)), .CREDITS(2)) u_out (
+      .clk(clk_core), .rst(rst_route),
+      .in_valid(route_routed_valid), .in_ready(route_routed_ready), .in_data(route_routed),
+      .link_valid(link_valid), .link_data(link_data), .link_credit(link_credit));
+
+    qlb_link_in #(.W($bits(routed_t)), .DEPTH(2)) u_in (
+      .clk(clk_core), .rst(rst_record),
+      .link_valid(link_valid), .link_data(link_data), .link_credit(link_credit),
+      .out_valid(routed_valid), .out_ready(routed_ready), .out_data(routed));
+  end
+
   // record manager and SRAM
   logic           record_ready, record_idle;
   logic [EPOCH_W-1:0] epoch;
   logic           scan_pass;
-  logic           decision_valid, decision_ready;
-  decision_t      decision;
-  logic           report_result_valid, report_result_ready;
-  report_result_t report_result;
-  logic           free_valid, free_take;
-  logic [PTR_W-1:0] free_ptr;
+  logic           record_decision_valid, record_decision_ready;
+  decision_t      record_decision;
+  logic           record_followup_valid, record_followup_ready;
+  followup_t      record_followup;
+  logic           record_scan_valid, record_scan_ready;
+  loc_t           record_scan_loc;
+  logic           record_result_valid, record_result_ready;
+  report_result_t record_result;
+  logic           record_free_valid, record_free_take;
+  logic [PTR_W-1:0] record_free_ptr;
   logic [15:0]    event_pulse, records_in_use;
   logic           record_drop_valid;
   drop_e          record_drop_reason;
@@ -241,9 +516,9 @@ module qlb_core
 
   qlb_record u_record (
     .clk_core            (clk_core),
-    .rst_core            (rst_core),
+    .rst_core            (rst_record),
     .clk_125             (clk_125),
-    .rst_125             (rst_125),
+    .rst_125             (rst_record_125),
     .sram_a              (sram_a),
     .sram_dq             (sram_dq),
     .sram_clk            (sram_clk),
@@ -259,23 +534,23 @@ module qlb_core
     .routed              (routed),
     .frame_end_valid     (frame_end_valid),
     .frame_end           (frame_end),
-    .decision_valid      (decision_valid),
-    .decision_ready      (decision_ready),
-    .decision            (decision),
-    .followup_valid      (followup_valid),
-    .followup_ready      (followup_ready),
-    .followup            (followup),
+    .decision_valid      (record_decision_valid),
+    .decision_ready      (record_decision_ready),
+    .decision            (record_decision),
+    .followup_valid      (record_followup_valid),
+    .followup_ready      (record_followup_ready),
+    .followup            (record_followup),
     .followup_space      (followup_space),
     .followup_reserve    (followup_reserve),
-    .report_result_valid (report_result_valid),
-    .report_result_ready (report_result_ready),
-    .report_result       (report_result),
-    .free_valid          (free_valid),
-    .free_ptr            (free_ptr),
-    .free_take           (free_take),
-    .scan_valid          (scan_valid),
-    .scan_ready          (scan_ready),
-    .scan_loc            (scan_loc),
+    .report_result_valid (record_result_valid),
+    .report_result_ready (record_result_ready),
+    .report_result       (record_result),
+    .free_valid          (record_free_valid),
+    .free_ptr            (record_free_ptr),
+    .free_take           (record_free_take),
+    .scan_valid          (record_scan_valid),
+    .scan_ready          (record_scan_ready),
+    .scan_loc            (record_scan_loc),
     .event_pulse         (event_pulse),
     .records_in_use      (records_in_use),
     .drop_valid          (record_drop_valid),
@@ -286,23 +561,93 @@ module qlb_core
     .dbg_slot_push       (obs_slot_push)
   );
 
-  // table entries in use, counted from the inserts and deletes that took effect
-  logic [15:0] table_entries;
+  // Record manager to lookup: follow-ups and scanner entries
+  begin : g_followup_link
+    logic                         link_valid, link_credit;
+    logic [$bits(followup_t)-1:0] link_data;
 
-  always_ff @(posedge clk_core) begin
-    if (rst_core) table_entries <= '0;
-    else if (joined_valid && joined_ready && joined.t.write == TW_DONE) begin
-      case (joined.g.kind)
-        OP_ISSUE_NEW, OP_SIBLING_ADD: table_entries <= table_entries + 1'b1;
-        OP_RETIRE_DEL, OP_SCAN_DEL:   table_entries <= table_entries - 1'b1;
-        default: ;
-      endcase
-    end
+    qlb_link_out #(.W($bits(followup_t)), .CREDITS(1)) u_out (
+      .clk(clk_core), .rst(rst_record),
+      .in_valid(record_followup_valid), .in_ready(record_followup_ready), .in_data(record_followup),
+      .link_valid(link_valid), .link_data(link_data), .link_credit(link_credit));
+
+    qlb_link_in #(.W($bits(followup_t)), .DEPTH(1)) u_in (
+      .clk(clk_core), .rst(rst_lookup),
+      .link_valid(link_valid), .link_data(link_data), .link_credit(link_credit),
+      .out_valid(followup_valid), .out_ready(followup_ready), .out_data(followup));
+  end
+
+  begin : g_scan_link
+    logic                    link_valid, link_credit;
+    logic [$bits(loc_t)-1:0] link_data;
+
+    qlb_link_out #(.W($bits(loc_t)), .CREDITS(1)) u_out (
+      .clk(clk_core), .rst(rst_record),
+      .in_valid(record_scan_valid), .in_ready(record_scan_ready), .in_data(record_scan_loc),
+      .link_valid(link_valid), .link_data(link_data), .link_credit(link_credit));
+
+    qlb_link_in #(.W($bits(loc_t)), .DEPTH(1)) u_in (
+      .clk(clk_core), .rst(rst_lookup),
+      .link_valid(link_valid), .link_data(link_data), .link_credit(link_credit),
+      .out_valid(scan_valid), .out_ready(scan_ready), .out_data(scan_loc));
+  end
+
+  // Record manager to steering: decisions
+  logic      decision_valid, decision_ready;
+  decision_t decision;
+
+  begin : g_decision_link
+    logic                         link_valid, link_credit;
+    logic [$bits(decision_t)-1:0] link_data;
+
+    qlb_link_out #(.W($bits(decision_t)), .CREDITS(2)) u_out (
+      .clk(clk_core), .rst(rst_record),
+      .in_valid(record_decision_valid), .in_ready(record_decision_ready), .in_data(record_decision),
+      .link_valid(link_valid), .link_data(link_data), .link_credit(link_credit));
+
+    qlb_link_in #(.W($bits(decision_t)), .DEPTH(2)) u_in (
+      .clk(clk_core), .rst(rst_steer),
+      .link_valid(link_valid), .link_data(link_data), .link_credit(link_credit),
+      .out_valid(decision_valid), .out_ready(decision_ready), .out_data(decision));
+  end
+
+  // Record manager to host: report results and free record pointers
+  logic           report_result_valid, report_result_ready;
+  report_result_t report_result;
+  logic           free_valid, free_take;
+  logic [PTR_W-1:0] free_ptr;
+
+  begin : g_result_link
+    logic                              link_valid, link_credit;
+    logic [$bits(report_result_t)-1:0] link_data;
+
+    qlb_link_out #(.W($bits(report_result_t)), .CREDITS(1)) u_out (
+      .clk(clk_core), .rst(rst_record),
+      .in_valid(record_result_valid), .in_ready(record_result_ready), .in_data(record_result),
+      .link_valid(link_valid), .link_data(link_data), .link_credit(link_credit));
+
+    qlb_link_in #(.W($bits(report_result_t)), .DEPTH(1)) u_in (
+      .clk(clk_core), .rst(rst_host),
+      .link_valid(link_valid), .link_data(link_data), .link_credit(link_credit),
+      .out_valid(report_result_valid), .out_ready(report_result_ready), .out_data(report_result));
+  end
+
+  begin : g_free_link
+    logic             link_valid, link_credit;
+    logic [PTR_W-1:0] link_data;
+
+    qlb_link_out #(.W(PTR_W), .CREDITS(2)) u_out (
+      .clk(clk_core), .rst(rst_record),
+      .in_valid(record_free_valid), .in_ready(record_free_take), .in_data(record_free_ptr),
+      .link_valid(link_valid), .link_data(link_data), .link_credit(link_credit));
+
+    qlb_link_in #(.W(PTR_W), .DEPTH(2)) u_in (
+      .clk(clk_core), .rst(rst_host),
+      .link_valid(link_valid), .link_data(link_data), .link_credit(link_credit),
+      .out_valid(free_valid), .out_ready(free_take), .out_data(free_ptr));
   end
 
   // steering
-  logic            gen_valid, gen_ready;
-  gen_link_t       gen;
   logic            link_obs_valid, link_obs_queue_full;
   logic [PORT_W-1:0] link_obs_in_port;
   logic            steer_drop_valid, end_drop_valid;
@@ -311,14 +656,14 @@ module qlb_core
 
   qlb_steer u_steer (
     .clk                 (clk_core),
-    .rst                 (rst_core),
+    .rst                 (rst_steer),
     .cfg                 (cfg),
     .cw_valid            (cw_valid),
     .cw_ready            (cw_ready),
     .cw                  (cw),
     .cw_cell             (cw_cell),
-    .frame_end_valid     (frame_end_valid),
-    .frame_end           (frame_end),
+    .frame_end_valid     (steer_end_valid),
+    .frame_end           (steer_end),
     .decision_valid      (decision_valid),
     .decision_ready      (decision_ready),
     .decision            (decision),
@@ -338,18 +683,109 @@ module qlb_core
     .free_cells          (free_cells)
   );
 
+  // Parsers to host: report slots and neighbour requests
+  logic [NUM_PORTS-1:0] report_in_valid, report_in_ready;
+  logic [7:0]           report_in_slot [NUM_PORTS];
+  logic [NUM_PORTS-1:0] neighbour_req_valid, neighbour_req_ready, neighbour_req_v6;
+
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_host_link
+    logic       report_link_valid, report_link_credit;
+    logic [7:0] report_link_data;
+    logic       neighbour_link_valid, neighbour_link_credit, neighbour_link_data;
+
+    qlb_link_out #(.W(8), .CREDITS(1)) u_report_out (
+      .clk(clk_core), .rst(rst_parser[p]),
+      .in_valid(parser_report_valid[p]), .in_ready(parser_report_ready[p]), .in_data(parser_report_slot[p]),
+      .link_valid(report_link_valid), .link_data(report_link_data), .link_credit(report_link_credit));
+
+    qlb_link_in #(.W(8), .DEPTH(1)) u_report_in (
+      .clk(clk_core), .rst(rst_host),
+      .link_valid(report_link_valid), .link_data(report_link_data), .link_credit(report_link_credit),
+      .out_valid(report_in_valid[p]), .out_ready(report_in_ready[p]), .out_data(report_in_slot[p]));
+
+    qlb_link_out #(.W(1), .CREDITS(1)) u_neighbour_out (
+      .clk(clk_core), .rst(rst_parser[p]),
+      .in_valid(parser_neighbour_valid[p]), .in_ready(parser_neighbour_ready[p]),
+      .in_data(parser_neighbour_v6[p]),
+      .link_valid(neighbour_link_valid), .link_data(neighbour_link_data), .link_credit(neighbour_link_credit));
+
+    qlb_link_in #(.W(1), .DEPTH(1)) u_neighbour_in (
+      .clk(clk_core), .rst(rst_host),
+      .link_valid(neighbour_link_valid), .link_data(neighbour_link_data), .link_credit(neighbour_link_credit),
+      .out_valid(neighbour_req_valid[p]), .out_ready(neighbour_req_ready[p]), .out_data(neighbour_req_v6[p]));
+  end
+
+  // Host to lookup: report operations
+  logic       host_op_valid, host_op_ready;
+  report_op_t host_op;
+
+  begin : g_report_op_link
+    logic                          link_valid, link_credit;
+    logic [$bits(report_op_t)-1:0] link_data;
+
+    qlb_link_out #(.W($bits(report_op_t)), .CREDITS(1)) u_out (
+      .clk(clk_core), .rst(rst_host),
+      .in_valid(host_op_valid), .in_ready(host_op_ready), .in_data(host_op),
+      .link_valid(link_valid), .link_data(link_data), .link_credit(link_credit));
+
+    qlb_link_in #(.W($bits(report_op_t)), .DEPTH(1)) u_in (
+      .clk(clk_core), .rst(rst_lookup),
+      .link_valid(link_valid), .link_data(link_data), .link_credit(link_credit),
+      .out_valid(report_op_valid), .out_ready(report_op_ready), .out_data(report_op));
+  end
+
+  // Copy port
+  logic [3:0]  copy_addr;
+  logic [63:0] copy_block [NUM_PORTS];
+
+  always_comb begin
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      parser_copy_addr[p] = copy_addr;
+      copy_block[p]       = parser_copy_block[p];
+    end
+  end
+
+  // Events and levels into the host, registered on its side
+  logic [NUM_PORTS-1:0] parse_event_valid;
+  parse_event_t         parse_event [NUM_PORTS];
+  logic [NUM_PORTS-1:0] host_tx_event_valid, host_clock_loss, host_rx_overflow;
+  tx_event_t            host_tx_event [NUM_PORTS];
+  logic [2:0]           drop_valid;
+  drop_e                drop_reason [3];
+  logic [15:0]          host_event_pulse, host_records_in_use;
+  logic                 core_ready;
+
+  always_ff @(posedge clk_core) begin
+    if (rst_host) begin
+      parse_event_valid   <= '0;
+      host_tx_event_valid <= '0;
+      host_clock_loss     <= '0;
+      host_rx_overflow    <= '0;
+      drop_valid          <= '0;
+      host_event_pulse    <= '0;
+    end else begin
+      parse_event_valid   <= parser_event_valid;
+      host_tx_event_valid <= tx_event_valid;
+      host_clock_loss     <= rx_clock_loss;
+      host_rx_overflow    <= rx_overflow;
+      drop_valid          <= {end_drop_valid, 1'b0, steer_drop_valid};
+      host_event_pulse    <= event_pulse;
+    end
+    parse_event         <= parser_event;
+    host_tx_event       <= tx_event;
+    drop_reason[0]      <= steer_drop_reason;
+    drop_reason[1]      <= record_drop_reason;
+    drop_reason[2]      <= end_drop_reason;
+    host_records_in_use <= records_in_use;
+    host_table_entries  <= table_entries;
+  end
+
+  // The register bridge's synchronizer takes this register directly
+  always_ff @(posedge clk_core) core_ready <= !rst_host && table_ready && record_ready;
+
   // host unit
-  logic       core_ready;
   logic       obs_report_in_valid, obs_report_in_busy;
   logic [PORT_W-1:0] obs_report_in_port;
-  logic [2:0] drop_valid;
-  drop_e      drop_reason [3];
-
-  assign core_ready     = !rst_core && table_ready && record_ready;
-  assign drop_valid     = {end_drop_valid, 1'b0, steer_drop_valid};
-  assign drop_reason[0] = steer_drop_reason;
-  assign drop_reason[1] = record_drop_reason;
-  assign drop_reason[2] = end_drop_reason;
 
   qlb_host #(.DROP_INPUTS(3)) u_host (
     .clk_mgmt            (clk_mgmt),
@@ -369,37 +805,37 @@ module qlb_core
     .mdio_oe             (mdio_oe),
     .mdio_in             (mdio_in),
     .clk_core            (clk_core),
-    .rst_core            (rst_core),
+    .rst_core            (rst_host),
     .core_ready          (core_ready),
     .cfg                 (cfg),
-    .srv_wr_valid        (srv_wr_valid),
-    .srv_wr              (srv_wr),
-    .bkt_wr_valid        (bkt_wr_valid),
-    .bkt_wr              (bkt_wr),
-    .mac_wr_valid        (mac_wr_valid),
-    .mac_wr              (mac_wr),
-    .key_wr_valid        (key_wr_valid),
-    .key_wr              (key_wr),
-    .key_wr_done         (key_wr_done),
-    .key_wr_refused      (key_wr_refused),
-    .key_ready           (key_ready),
+    .srv_wr_valid        (host_srv_wr_valid),
+    .srv_wr              (host_srv_wr),
+    .bkt_wr_valid        (host_bkt_wr_valid),
+    .bkt_wr              (host_bkt_wr),
+    .mac_wr_valid        (host_mac_wr_valid),
+    .mac_wr              (host_mac_wr),
+    .key_wr_valid        (host_key_wr_valid),
+    .key_wr              (host_key_wr),
+    .key_wr_done         (host_key_wr_done),
+    .key_wr_refused      (host_key_wr_refused),
+    .key_ready           (host_key_ready),
     .parse_event_valid   (parse_event_valid),
     .parse_event         (parse_event),
-    .tx_event_valid      (tx_event_valid),
-    .tx_event            (tx_event),
-    .clock_loss          (rx_clock_loss),
-    .rx_overflow         (rx_overflow),
+    .tx_event_valid      (host_tx_event_valid),
+    .tx_event            (host_tx_event),
+    .clock_loss          (host_clock_loss),
+    .rx_overflow         (host_rx_overflow),
     .drop_valid          (drop_valid),
     .drop_reason         (drop_reason),
-    .event_pulse         (event_pulse),
-    .records_in_use      (records_in_use),
-    .table_entries       (table_entries),
+    .event_pulse         (host_event_pulse),
+    .records_in_use      (host_records_in_use),
+    .table_entries       (host_table_entries),
     .report_in_valid     (report_in_valid),
     .report_in_ready     (report_in_ready),
     .report_in_slot      (report_in_slot),
-    .report_op_valid     (report_op_valid),
-    .report_op_ready     (report_op_ready),
-    .report_op           (report_op),
+    .report_op_valid     (host_op_valid),
+    .report_op_ready     (host_op_ready),
+    .report_op           (host_op),
     .report_result_valid (report_result_valid),
     .report_result_ready (report_result_ready),
     .report_result       (report_result),
@@ -414,13 +850,13 @@ module qlb_core
     .neighbour_req_v6    (neighbour_req_v6),
     .copy_addr           (copy_addr),
     .copy_block          (copy_block),
-    .cw_valid            (cw_valid[6]),
-    .cw_ready            (cw_ready[6]),
-    .cw                  (cw[6]),
-    .cw_cell             (cw_cell[6]),
-    .gen_valid           (gen_valid),
-    .gen_ready           (gen_ready),
-    .gen                 (gen)
+    .cw_valid            (host_cw_valid),
+    .cw_ready            (host_cw_ready),
+    .cw                  (host_cw),
+    .cw_cell             (cw_cell_seen[NUM_PORTS]),
+    .gen_valid           (host_gen_valid),
+    .gen_ready           (host_gen_ready),
+    .gen                 (host_gen)
   );
 
   // observed transfers for the top-level testbench
@@ -434,13 +870,13 @@ module qlb_core
 
   always_comb begin
     for (int p = 0; p < NUM_PORTS; p++) begin
-      obs_parse_valid[p] = parse_event_valid[p];
-      obs_parse[p]       = parse_event[p];
-      obs_frame_end[p]   = frame_end[p];
+      obs_parse_valid[p] = parser_event_valid[p];
+      obs_parse[p]       = parser_event[p];
+      obs_frame_end[p]   = parser_end[p];
     end
   end
 
-  assign obs_frame_end_valid = frame_end_valid;
+  assign obs_frame_end_valid = parser_end_valid;
   assign obs_link_valid      = link_obs_valid;
   assign obs_link_in_port    = link_obs_in_port;
   assign obs_link_queue_full = link_obs_queue_full;

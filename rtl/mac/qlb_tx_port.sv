@@ -220,13 +220,12 @@ module qlb_tx_port (
         lane    <= '0;
         crc     <= '1;
         length  <= '0;
+        // a reset during the preamble still lets the SFD out first
         if (fifo_rrst) begin
-          bad   <= 1'b1;
-          cut   <= 1'b1;
-          state <= TX_PAD;
-        end else if (count == 4'd7) begin
-          state <= TX_DATA;
+          bad <= 1'b1;
+          cut <= 1'b1;
         end
+        if (count == 4'd7) state <= tx_state_e'((fifo_rrst || cut) ? TX_PAD : TX_DATA);
       end
 
       TX_DATA: begin

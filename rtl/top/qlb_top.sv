@@ -46,13 +46,28 @@ module qlb_top
     .pll_locked (pll_locked)
   );
 
+  // Reset regions
+  // Each reset leaves its synchronizer through one register for each region
+  // of the floorplan and then one in each unit, so no reset net crosses the
+  // die within one cycle and every user leaves reset in the same cycle.
+  logic rst_core_left, rst_core_right, rst_core_centre, rst_core_top;
+  logic rst_125_left, rst_125_right, rst_125_top;
+
+  qlb_reset_copy u_rst_core_left   (.clk(clk_core), .d(rst_core), .q(rst_core_left));
+  qlb_reset_copy u_rst_core_right  (.clk(clk_core), .d(rst_core), .q(rst_core_right));
+  qlb_reset_copy u_rst_core_centre (.clk(clk_core), .d(rst_core), .q(rst_core_centre));
+  qlb_reset_copy u_rst_core_top    (.clk(clk_core), .d(rst_core), .q(rst_core_top));
+  qlb_reset_copy u_rst_125_left    (.clk(clk_125),  .d(rst_125),  .q(rst_125_left));
+  qlb_reset_copy u_rst_125_right   (.clk(clk_125),  .d(rst_125),  .q(rst_125_right));
+  qlb_reset_copy u_rst_125_top     (.clk(clk_125),  .d(rst_125),  .q(rst_125_top));
+
   // RX domains are held while the core is in reset, which clk_125 resets share,
   // or from RESET_CTRL
   logic [NUM_PORTS-1:0] rx_hold;
 
   qlb_sync #(.W(NUM_PORTS), .INIT('1)) u_rx_hold_sync (
     .clk (clk_core),
-    .rst (rst_core),
+    .rst (rst_core_centre),
     .d   (reset_ctrl[8 +: NUM_PORTS]),
     .q   (rx_hold)
   );
@@ -67,12 +82,18 @@ module qlb_top
   tx_event_t            tx_event [NUM_PORTS];
 
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_port
+    logic rst_rx, rst_tx, rst_tx_125;
+
+    qlb_reset_copy u_rst_rx     (.clk(clk_core), .d(p < 3 ? rst_core_left : rst_core_right), .q(rst_rx));
+    qlb_reset_copy u_rst_tx     (.clk(clk_core), .d(p < 3 ? rst_core_left : rst_core_right), .q(rst_tx));
+    qlb_reset_copy u_rst_tx_125 (.clk(clk_125),  .d(p < 3 ? rst_125_left : rst_125_right),   .q(rst_tx_125));
+
     qlb_rx_port u_rx (
       .rgmii_rxc    (rgmii_rxc[p]),
       .rgmii_rxd    (rgmii_rxd[4*p +: 4]),
       .rgmii_rx_ctl (rgmii_rx_ctl[p]),
       .clk          (clk_core),
-      .rst          (rst_core),
+      .rst          (rst_rx),
       .rx_hold      (rx_hold[p]),
       .out_valid    (rx_valid[p]),
       .out_ready    (rx_ready[p]),
@@ -86,7 +107,7 @@ module qlb_top
 
     qlb_tx_port u_tx (
       .clk            (clk_core),
-      .rst            (rst_core),
+      .rst            (rst_tx),
       .in_valid       (tx_valid[p]),
       .in_ready       (tx_ready[p]),
       .in_data        (tx_data[p]),
@@ -94,7 +115,7 @@ module qlb_top
       .tx_event       (tx_event[p]),
       .clk_125        (clk_125),
       .clk_125_90     (clk_125_90),
-      .rst_125        (rst_125),
+      .rst_125        (rst_tx_125),
       .rgmii_txc      (rgmii_txc[p]),
       .rgmii_txd      (rgmii_txd[4*p +: 4]),
       .rgmii_tx_ctl   (rgmii_tx_ctl[p])
@@ -102,7 +123,7 @@ module qlb_top
   end
 
   // PHY resets follow the core reset
-  always_ff @(posedge clk_core) phy_rst_n <= {NUM_PORTS{!rst_core}};
+  always_ff @(posedge clk_core) phy_rst_n <= {{3{!rst_core_right}}, {3{!rst_core_left}}};
 
   // register port and MDIO buffers
   logic [3:0] qspi_io_out;
@@ -118,9 +139,12 @@ module qlb_top
   // core
   qlb_core u_core (
     .clk_core       (clk_core),
-    .rst_core       (rst_core),
+    .rst_core_left  (rst_core_left),
+    .rst_core_right (rst_core_right),
+    .rst_core_centre(rst_core_centre),
+    .rst_core_top   (rst_core_top),
     .clk_125        (clk_125),
-    .rst_125        (rst_125),
+    .rst_125_top    (rst_125_top),
     .clk_mgmt       (clk_mgmt),
     .rst_mgmt       (rst_mgmt),
     .pll_locked     (pll_locked),

@@ -257,6 +257,7 @@ void Bench::directive(const std::vector<std::string>& w, const std::string& wher
     } else if (w[0] == "read" && w.size() >= 2) {
         // a register read whose value is compared with the model, and with a
         // given value where one follows
+        plan.push_back(Plan{ACT_WAIT, 128, 0, 0, 0, {}, {}, where});
         p.kind = ACT_EXPECT;
         p.words = {"counter", w[1], w.size() >= 3 && w[2][0] != '#' ? w[2] : "model"};
     } else if (w[0] == "gap" && w.size() >= 3) {
@@ -360,6 +361,8 @@ void Bench::add_step(const Step& s, bool burst, const std::string& where) {
     }
     case Step::Expect:
         plan.push_back(Plan{ACT_SETTLE, 0, 0, 0, 0, {}, {}, where});
+        // a counter takes its pending events once a sweep of 92 cycles
+        if (!s.words.empty() && s.words[0] == "counter") plan.push_back(Plan{ACT_WAIT, 128, 0, 0, 0, {}, {}, where});
         p.kind = ACT_EXPECT;
         p.words = s.words;
         break;
