@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Build and run the credit link and configuration bus testbenches, one result line a case
+# Build and run the credit link, cell link, reset copy and configuration bus testbenches, one result line a case
 set -u
 cd "$(dirname "$0")/../../.."
 export TMPDIR=/tmp
@@ -34,6 +34,7 @@ tally() {
 }
 
 links_src=tests/unit/links/tb_links.sv
+cell_src=tests/unit/links/tb_cell_links.sv
 cfg_src=tests/unit/links/tb_cfg_chain.sv
 
 # Link pairs
@@ -89,6 +90,68 @@ if build tb_links $rtl/common/qlb_link_out.sv $rtl/common/qlb_link_in.sv $links_
   done
 else
   result links_pair 0 $links_src 0 1
+fi
+
+# Cell links with frame ends, and the reset copy
+cell_cases="delivery:cell_links_delivery frame_order:cell_links_order outstanding:cell_links_outstanding
+            end_taken:cell_links_end_taken rate:cell_links_rate reset_copy:reset_copy"
+
+if build tb_cell_links $rtl/common/qlb_link_out.sv $rtl/common/qlb_link_in.sv $rtl/common/qlb_cell_link_out.sv \
+     $rtl/common/qlb_cell_link_in.sv $rtl/common/qlb_reset_copy.sv $cell_src; then
+  start=$SECONDS
+  timeout 300 $out/tb_cell_links/Vtb_cell_links > $out/tb_cell_links.log 2>&1
+  status=$?
+  took=$((SECONDS - start))
+  grep -E "^FAIL|rate: [0-9]+ transfers" $out/tb_cell_links.log | head -20
+  total=$(tally $out/tb_cell_links.log "")
+  errors=$(grep -c "%Error" $out/tb_cell_links.log)
+  for pair in $cell_cases; do
+    check=${pair%%:*}
+    name=${pair#*:}
+    counts=$(tally $out/tb_cell_links.log "${check//_/ }: ")
+    if [ -z "$counts" ] || [ -z "$total" ]; then
+      echo "FAIL tb_cell_links printed no $check result (exit $status)"
+      result $name $took $cell_src 0 1
+    elif [ $errors -ne 0 ]; then
+      echo "FAIL tb_cell_links raised $errors errors"
+      result $name $took $cell_src 0 1
+    else
+      set -- $counts
+      result $name $took $cell_src $1 $2
+    fi
+  done
+  [ $errors -ne 0 ] && grep "%Error" $out/tb_cell_links.log | head -5
+  [ -z "$total" ] && tail -5 $out/tb_cell_links.log
+
+  # Each planted fault must make the check it targets fail. The halves' own
+  # assertions may fire as well, so the run goes on past them.
+  for plant in drop kind credit slow end reset; do
+    case $plant in
+      drop)   check="delivery" ;;
+      kind)   check="frame order" ;;
+      credit) check="outstanding" ;;
+      slow)   check="rate" ;;
+      end)    check="end taken" ;;
+      reset)  check="reset copy" ;;
+    esac
+    start=$SECONDS
+    timeout 300 $out/tb_cell_links/Vtb_cell_links +plant=$plant +verilator+error+limit+1000000 \
+      > $out/tb_cell_links_$plant.log 2>&1
+    status=$?
+    took=$((SECONDS - start))
+    counts=$(tally $out/tb_cell_links_$plant.log "$check: ")
+    total=$(tally $out/tb_cell_links_$plant.log "")
+    if [ -n "$counts" ] && [ -n "$total" ] && [ "${counts#* }" -gt 0 ]; then
+      grep -m 1 "^FAIL.*$check" $out/tb_cell_links_$plant.log
+      result cell_links_plant_$plant $took $cell_src 1 0
+    else
+      tail -3 $out/tb_cell_links_$plant.log
+      echo "FAIL planted $plant: $check did not fail (${counts:-no result}, exit $status)"
+      result cell_links_plant_$plant $took $cell_src 0 1
+    fi
+  done
+else
+  for pair in $cell_cases; do result ${pair#*:} 0 $cell_src 0 1; done
 fi
 
 # Configuration bus chain
