@@ -116,6 +116,15 @@ module cell_link_check #(
 
   typedef enum {S_GAP, S_CELLS, S_END_WAIT, S_END} sender_state_e;
 
+  // chances in percent, delays in cycles
+  typedef struct {
+    int offer;
+    int cell_ready;
+    int end_ready;
+    int delay;
+    int max_cells;
+  } mode_t;
+
   typedef struct {
     bit          is_end;
     int          frame;
@@ -126,12 +135,6 @@ module cell_link_check #(
   int            wait_cycles = 0;
   int            frame = 0;
   int            cells_left = 0;
-  int            cell_offer = 60;
-  int            end_delay = 3;
-  int            gap_delay = 3;
-  int            max_cells = 6;
-  int            cell_ready_chance = 50;
-  int            end_ready_chance = 50;
   bit            extra_end = 0;
   bit            offer_cell = 0;
   bit            offer_end = 0;
@@ -166,13 +169,13 @@ module cell_link_check #(
     return {8'(frame_number), (END_W-8)'($urandom)};
   endfunction
 
-  task automatic drive(input bit starting);
+  task automatic drive(input mode_t mode, input bit starting);
     case (state)
       S_GAP:
         if (wait_cycles > 0 || !starting) wait_cycles -= int'(wait_cycles > 0);
         else begin
           state      = S_CELLS;
-          cells_left = $urandom_range(1, max_cells);
+          cells_left = $urandom_range(1, mode.max_cells);
           frame_cells[frame] = cells_left;
         end
       S_END_WAIT:
@@ -185,7 +188,7 @@ module cell_link_check #(
       default: ;
     endcase
 
-    if (state == S_CELLS && !offer_cell && $urandom_range(0, 99) < cell_offer) begin
+    if (state == S_CELLS && !offer_cell && $urandom_range(0, 99) < mode.offer) begin
       offer_cell      = 1'b1;
       offer_cell_data = cell_word(frame);
     end
@@ -231,19 +234,19 @@ module cell_link_check #(
   endtask
 
   // one clock cycle with the given chances of offer and ready
-  task automatic step(input bit rst_next, input bit measuring = 1'b0, input bit starting = 1'b1);
+  task automatic step(input mode_t mode, input bit rst_next = 1'b0, input bit measuring = 1'b0, input bit starting = 1'b1);
     bit cell_take, end_take, cell_pop, end_pop;
 
     @(posedge clk);
     #2;
     rst = rst_next;
-    if (!rst) drive(starting);
+    if (!rst) drive(mode, starting);
     send_cell_valid = offer_cell;
     send_cell       = offer_cell_data;
     send_end_valid  = offer_end;
     send_end        = offer_end_data;
-    take_cell_ready = $urandom_range(0, 99) < cell_ready_chance;
-    take_end_ready  = $urandom_range(0, 99) < end_ready_chance;
+    take_cell_ready = $urandom_range(0, 99) < mode.cell_ready;
+    take_end_ready  = $urandom_range(0, 99) < mode.end_ready;
 
     #7;
     cycle++;
@@ -266,14 +269,14 @@ module cell_link_check #(
       cells_left--;
       if (cells_left == 0) begin
         state       = S_END_WAIT;
-        wait_cycles = $urandom_range(0, end_delay);
+        wait_cycles = $urandom_range(0, mode.delay);
       end
     end
     if (end_take && state == S_END) begin
       sent.push_back('{is_end: 1'b1, frame: frame, data: 64'(send_end)});
       frame++;
       state       = S_GAP;
-      wait_cycles = $urandom_range(0, gap_delay);
+      wait_cycles = $urandom_range(0, mode.delay);
     end
     if (state != S_END) offer_end = 1'b0;
 
@@ -299,44 +302,26 @@ module cell_link_check #(
     credits_before = credits_back;
   endtask
 
-  task automatic settings(input int offer, input int cell_ready, input int end_ready, input int delay);
-    cell_offer        = offer;
-    cell_ready_chance = cell_ready;
-    end_ready_chance  = end_ready;
-    end_delay         = delay;
-    gap_delay         = delay;
-  endtask
-
   bit done = 0;
 
   initial run();
 
   task automatic run();
-    repeat (3) step(1'b1);
+    repeat (3) step('{50, 50, 50, 3, 6}, 1'b1);
 
     // random offers and ready
-    settings(60, 50, 50, 3);
-    repeat (4000) step(1'b0);
-    settings(95, 20, 80, 1);
-    repeat (4000) step(1'b0);
-    settings(30, 95, 10, 4);
-    repeat (4000) step(1'b0);
-    settings(90, 90, 90, 0);
-    max_cells = 2;
-    repeat (4000) step(1'b0);
+    repeat (4000) step('{60, 50, 50, 3, 6});
+    repeat (4000) step('{95, 20, 80, 1, 6});
+    repeat (4000) step('{30, 95, 10, 4, 6});
+    repeat (4000) step('{90, 90, 90, 0, 2});
 
     // long frames, end ready only now and then
-    settings(80, 70, 5, 2);
-    max_cells = 40;
-    repeat (4000) step(1'b0);
-
-    max_cells = 6;
+    repeat (4000) step('{80, 70, 5, 2, 40});
 
     // Rate with a receiver that is always ready. Every cycle the sender
     // offers a cell, or the end from the cycle after the frame's last cell.
-    settings(100, 100, 100, 0);
-    repeat (40) step(1'b0);
-    repeat (400) step(1'b0, 1'b1);
+    repeat (40) step('{100, 100, 100, 0, 6});
+    repeat (400) step('{100, 100, 100, 0, 6}, 1'b0, 1'b1);
     $display("credits %0d cell %0d end %0d rate: %0d transfers (%0d cells, %0d ends) in 400 cycles, one every %0.2f cycles, longest gap %0d",
              CREDITS, CELL_W, END_W, deliveries, cells_delivered, ends_delivered,
              deliveries == 0 ? 0.0 : 400.0 / real'(deliveries), longest_gap);
@@ -344,7 +329,7 @@ module cell_link_check #(
          $sformatf("%0d transfers in 400 cycles, longest gap %0d, needed one every 5 cycles", deliveries, longest_gap));
 
     // finish the open frame, then nothing is left
-    repeat (400) step(1'b0, 1'b0, 1'b0);
+    repeat (400) step('{100, 100, 100, 0, 6}, 1'b0, 1'b0, 1'b0);
     note(sent.size() == 0, DELIVERY, $sformatf("%0d transfers never arrived", sent.size()));
     note(frame_cells.size() == 0, ORDER, $sformatf("%0d frames never ended at the receiver", frame_cells.size()));
     note(rx_frame == frame, DELIVERY, $sformatf("%0d frames sent, %0d ended at the receiver", frame, rx_frame));
