@@ -1,7 +1,8 @@
 // Sending half of a quarter-cell link that also carries the end of the
 // sender's frame, so the end reaches steering behind the frame's last write.
-// The sender offers the end only after its last write was taken; the end
-// waits in a register for a credit and holds back the next frame's writes.
+// The sender offers the end only after its last write was taken, and never
+// in the cycle of a write; the end waits in a register for a credit and holds
+// back the next frame's writes.
 module qlb_cell_link_out #(
   parameter int CELL_W  = 1,
   parameter int END_W   = 1,
