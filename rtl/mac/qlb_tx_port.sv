@@ -1,20 +1,22 @@
 // RGMII transmit port: TX FIFO and TX MAC.
-// The output side writes FIFO words on the core clock. The MAC on clk_125
-// starts a frame once the FIFO holds its end or at least 128 bytes of it, sends
-// preamble, data, padding to 60 bytes and the FCS, then keeps the 12-byte gap.
-// A frame that ends in FW_ABORT, runs dry or meets a reset is closed with the
-// inverted FCS, so the far end drops it. The MAC reports each frame it puts on
-// the wire, sent or aborted, with its length, and the report crosses to the
-// core clock for the TX counters.
+// The output side writes FIFO words on the core clock and stops on in_afull.
+// The MAC on clk_125 starts a frame once the FIFO holds its end or at least
+// 128 bytes of it, sends preamble, data, padding to 60 bytes and the FCS, then
+// keeps the 12-byte gap. A frame that ends in FW_ABORT, runs dry or meets a
+// reset is closed with the inverted FCS, so the far end drops it. The MAC
+// reports each frame it puts on the wire, and the report crosses to the core
+// clock for the TX counters.
 
-// Each side's reset also feeds a reset synchronizer into the other clock.
+// The 125 MHz reset also feeds a reset synchronizer into the core clock.
 /* verilator lint_off SYNCASYNCNET */
-module qlb_tx_port (
+module qlb_tx_port #(
+  parameter int AFULL = 5
+) (
   input  logic                clk,
   input  logic                rst,
   input  logic                in_valid,
-  output logic                in_ready,
   input  logic [35:0]         in_data,
+  output logic                in_afull,
   output logic                tx_event_valid,
   output qlb_pkg::tx_event_t  tx_event,
 
@@ -49,33 +51,29 @@ module qlb_tx_port (
     return fw_is_eof(tag) || tag == FW_ABORT;
   endfunction
 
-  // resets, both FIFO sides together
+  // resets
+  // Every clk_125 register takes rst_125 as it comes, so the reset reaches
+  // the port's flops from one nearby register with no LUT in front. The core
+  // side of the FIFO follows rst_125 through a synchronizer. A core reset
+  // always comes with rst_125 because both share one request.
+  logic wrst;
 
-  logic rst_125_core;
-  logic rst_core_125;
-  logic fifo_wrst;
-  logic fifo_rrst;
-
-  qlb_reset_sync u_rst_125_core (.clk(clk), .rst_in(rst_125), .rst_out(rst_125_core));
-  qlb_reset_sync u_rst_core_125 (.clk(clk_125), .rst_in(rst), .rst_out(rst_core_125));
-
-  assign fifo_wrst = rst || rst_125_core;
-  assign fifo_rrst = rst_125 || rst_core_125;
+  qlb_reset_sync u_rst_125_core (.clk(clk), .rst_in(rst_125), .rst_out(wrst));
 
   // write side, with word and frame-end counts for the start rule
 
-  logic       w_ready;
+  logic       in_ready;
   logic       w_take;
+  logic       fifo_afull;
   logic [9:0] words_in;
   logic [9:0] ends_in;
   logic [9:0] words_in_gray;
   logic [9:0] ends_in_gray;
 
-  assign in_ready = w_ready && !fifo_wrst;
-  assign w_take   = in_valid && in_ready;
+  assign w_take = in_valid && in_ready;
 
   always_ff @(posedge clk) begin
-    if (fifo_wrst) begin
+    if (wrst) begin
       words_in      <= '0;
       ends_in       <= '0;
       words_in_gray <= '0;
@@ -90,27 +88,55 @@ module qlb_tx_port (
     end
   end
 
+  // The writer sees in_afull through this register and one more in the
+  // wiring, and registers it again before it decides a word. Its word then
+  // leaves a register and passes one more before the FIFO write, so the flag
+  // it reads in cycle c has missed the words decided in cycles c-5 to c. Six
+  // words must still fit when the flag is low, which it is with more than
+  // AFULL = 5 words free.
+  always_ff @(posedge clk) begin
+    if (rst) in_afull <= 1'b1;
+    else     in_afull <= fifo_afull;
+  end
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (in_valid && !wrst && !in_ready) $error("%m: write into a full TX FIFO");
+`endif
+
   logic        r_valid;
   logic        r_ready;
   logic [35:0] r_data;
 
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic        w_afull_unused;
-  /* verilator lint_on UNUSEDSIGNAL */
-
-  qlb_async_fifo #(.W(36), .AW(9)) u_fifo (
+  // The FIFO raises w_afull with fewer than its AFULL free, one above ours.
+  qlb_async_fifo #(.W(36), .AW(9), .AFULL(AFULL + 1)) u_fifo (
     .wclk   (clk),
-    .wrst   (fifo_wrst),
-    .w_valid(in_valid && !fifo_wrst),
-    .w_ready(w_ready),
+    .wrst   (wrst),
+    .w_valid(in_valid),
+    .w_ready(in_ready),
     .w_data (in_data),
-    .w_afull(w_afull_unused),
+    .w_afull(fifo_afull),
     .rclk   (clk_125),
-    .rrst   (fifo_rrst),
+    .rrst   (rst_125),
     .r_valid(r_valid),
     .r_ready(r_ready),
     .r_data (r_data)
   );
+
+  // MAC word register
+  // The FIFO's output register only feeds this one, so it can sit beside the
+  // EBR, whose read takes over 4 ns of the 8 ns cycle.
+  logic        word_valid;
+  logic [35:0] word_data;
+  logic        pop;
+
+  assign r_ready = !word_valid || pop;
+
+  always_ff @(posedge clk_125) begin
+    if (rst_125)      word_valid <= 1'b0;
+    else if (r_ready) word_valid <= r_valid;
+    if (r_ready) word_data <= r_data;
+  end
 
   // read side counts
 
@@ -122,8 +148,8 @@ module qlb_tx_port (
   logic       frame_held;
   logic       can_start;
 
-  qlb_sync #(.W(10)) u_words_sync (.clk(clk_125), .rst(fifo_rrst), .d(words_in_gray), .q(words_in_sync));
-  qlb_sync #(.W(10)) u_ends_sync  (.clk(clk_125), .rst(fifo_rrst), .d(ends_in_gray),  .q(ends_in_sync));
+  qlb_sync #(.W(10)) u_words_sync (.clk(clk_125), .rst(rst_125), .d(words_in_gray), .q(words_in_sync));
+  qlb_sync #(.W(10)) u_ends_sync  (.clk(clk_125), .rst(rst_125), .d(ends_in_gray),  .q(ends_in_sync));
 
   // The start rule is registered two cycles late. The MAC reaches idle only
   // through the gap, so the rule is fresh again by then.
@@ -134,12 +160,12 @@ module qlb_tx_port (
   always_ff @(posedge clk_125) begin
     words_in_bin <= gray_to_bin(words_in_sync);
     ends_in_bin  <= gray_to_bin(ends_in_sync);
-    start_rule   <= !fifo_rrst && (frame_held || words_ahead >= 10'(START_WORDS));
+    start_rule   <= !rst_125 && (frame_held || words_ahead >= 10'(START_WORDS));
   end
 
   assign words_ahead = words_in_bin - words_out;
   assign frame_held  = ends_in_bin != ends_out;
-  assign can_start   = r_valid && start_rule;
+  assign can_start   = word_valid && start_rule;
 
   // transmit state
 
@@ -161,7 +187,6 @@ module qlb_tx_port (
   logic [7:0]  tx_byte;
   logic        tx_en;
 
-  logic        pop;
   logic        word_done;
   logic [1:0]  last_lane;
   logic        short;
@@ -172,9 +197,9 @@ module qlb_tx_port (
 
   always_comb begin
     pop = 1'b0;
-    if (!fifo_rrst && r_valid) begin
+    if (!rst_125 && word_valid) begin
       case (state)
-        TX_IDLE:    pop = can_start || r_data[35:32] != FW_SOF;
+        TX_IDLE:    pop = can_start || word_data[35:32] != FW_SOF;
         TX_DATA:    pop = word_done && !fw_is_eof(word[35:32]);
         TX_DISCARD: pop = 1'b1;
         default:    pop = 1'b0;
@@ -182,16 +207,14 @@ module qlb_tx_port (
     end
   end
 
-  assign r_ready = pop;
-
   always_ff @(posedge clk_125) begin
-    if (fifo_rrst || (r_valid && pop)) begin
-      if (fifo_rrst) begin
+    if (rst_125 || pop) begin
+      if (rst_125) begin
         words_out <= '0;
         ends_out  <= '0;
       end else begin
         words_out <= words_out + 1'b1;
-        if (is_end(r_data[35:32])) ends_out <= ends_out + 1'b1;
+        if (is_end(word_data[35:32])) ends_out <= ends_out + 1'b1;
       end
     end
   end
@@ -206,8 +229,8 @@ module qlb_tx_port (
         bad     <= 1'b0;
         cut     <= 1'b0;
         discard <= 1'b0;
-        if (pop && r_data[35:32] == FW_SOF && can_start) begin
-          word    <= r_data;
+        if (pop && word_data[35:32] == FW_SOF && can_start) begin
+          word    <= word_data;
           state   <= TX_PREAMBLE;
           count   <= '0;
         end
@@ -220,7 +243,7 @@ module qlb_tx_port (
         lane    <= '0;
         crc     <= '1;
         length  <= '0;
-        if (fifo_rrst) begin
+        if (rst_125) begin
           bad   <= 1'b1;
           cut   <= 1'b1;
           state <= TX_PAD;
@@ -235,7 +258,7 @@ module qlb_tx_port (
         crc     <= crc_byte(crc, word[8*lane +: 8]);
         length  <= length + 1'b1;
         lane    <= lane + 1'b1;
-        if (fifo_rrst) begin
+        if (rst_125) begin
           bad   <= 1'b1;
           cut   <= 1'b1;
           state <= tx_state_e'(short ? TX_PAD : TX_FCS);
@@ -244,12 +267,12 @@ module qlb_tx_port (
           if (fw_is_eof(word[35:32])) begin
             state <= tx_state_e'(short ? TX_PAD : TX_FCS);
             count <= '0;
-          end else if (r_valid && r_data[35:32] != FW_ABORT) begin
-            word <= r_data;
+          end else if (word_valid && word_data[35:32] != FW_ABORT) begin
+            word <= word_data;
             lane <= '0;
           end else begin
             bad     <= 1'b1;
-            discard <= !r_valid;
+            discard <= !word_valid;
             state   <= tx_state_e'(short ? TX_PAD : TX_FCS);
             count   <= '0;
           end
@@ -262,7 +285,7 @@ module qlb_tx_port (
         crc     <= crc_byte(crc, 8'h00);
         length  <= length + 1'b1;
         count   <= '0;
-        if (fifo_rrst) cut <= 1'b1;
+        if (rst_125) cut <= 1'b1;
         if (!short) state <= TX_FCS;
       end
 
@@ -270,7 +293,7 @@ module qlb_tx_port (
         tx_en   <= 1'b1;
         tx_byte <= bad ? crc[8*count[1:0] +: 8] : ~crc[8*count[1:0] +: 8];
         count   <= count + 1'b1;
-        if (fifo_rrst) cut <= 1'b1;
+        if (rst_125) cut <= 1'b1;
         if (count == 4'd3) begin
           state <= TX_GAP;
           count <= '0;
@@ -283,13 +306,13 @@ module qlb_tx_port (
       TX_GAP: begin
         tx_en <= 1'b0;
         count <= count + 1'b1;
-        if (count == 4'(GAP_BYTES - 2)) state <= tx_state_e'((discard && !fifo_rrst) ? TX_DISCARD : TX_IDLE);
+        if (count == 4'(GAP_BYTES - 2)) state <= tx_state_e'((discard && !rst_125) ? TX_DISCARD : TX_IDLE);
       end
 
       TX_DISCARD: begin
         tx_en   <= 1'b0;
         count   <= '0;
-        if (fifo_rrst || (r_valid && is_end(r_data[35:32]))) begin
+        if (rst_125 || (word_valid && is_end(word_data[35:32]))) begin
           discard <= 1'b0;
           state   <= TX_GAP;
         end
@@ -315,9 +338,12 @@ module qlb_tx_port (
   tx_event_t report_word;
 
   always_ff @(posedge clk_125) begin
-    if (fifo_rrst) report <= 1'b0;
+    if (rst_125) report <= 1'b0;
     else report <= state == TX_FCS && count == 4'd3 && !cut;
-    if (state == TX_FCS && count == 4'd3) report_word <= '{aborted: bad, length: length + 11'd4};
+    if (state == TX_FCS && count == 4'd3) begin
+      report_word.aborted <= bad;
+      report_word.length  <= length + 11'd4;
+    end
   end
 
   // The word is held until the next report, at least 84 clk_125 cycles later,
@@ -326,10 +352,10 @@ module qlb_tx_port (
 
   qlb_pulse_sync u_report_sync (
     .src_clk  (clk_125),
-    .src_rst  (fifo_rrst),
+    .src_rst  (rst_125),
     .src_pulse(report),
     .dst_clk  (clk),
-    .dst_rst  (fifo_wrst),
+    .dst_rst  (wrst),
     .dst_pulse(report_core)
   );
 
@@ -337,7 +363,7 @@ module qlb_tx_port (
   tx_event_t event_word;
 
   always_ff @(posedge clk) begin
-    if (fifo_wrst) event_valid <= 1'b0;
+    if (wrst) event_valid <= 1'b0;
     else event_valid <= report_core;
     if (report_core) event_word <= report_word;
   end

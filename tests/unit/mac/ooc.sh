@@ -1,5 +1,5 @@
 #!/bin/sh
-# Out-of-context runs of qlb_rx_port and qlb_tx_port, grade 8, every clock at 167 MHz, seeds 1 to 3
+# Out-of-context runs of qlb_rx_port and qlb_tx_port (or the units named), grade 8, every clock at 167 MHz, seeds 1 to 3
 cd "$(dirname "$0")/../../.." || exit 1
 out=build/mac/ooc
 mkdir -p $out
@@ -17,7 +17,7 @@ STUB
 
 common="rtl/common/qlb_pkg.sv rtl/common/qlb_sync.sv rtl/common/qlb_reset_sync.sv rtl/common/qlb_pulse_sync.sv rtl/common/qlb_async_fifo.sv $out/ddr_stub.sv"
 status=0
-for unit in qlb_rx_port qlb_tx_port; do
+for unit in ${*:-qlb_rx_port qlb_tx_port}; do
   TMPDIR=/tmp yosys -q -l $out/$unit.yosys.log -p "read_slang $common rtl/mac/$unit.sv --top $unit; synth_ecp5 -top $unit -json $out/$unit.json" || exit 1
   for seed in 1 2 3; do
     nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --freq 167 --seed $seed \

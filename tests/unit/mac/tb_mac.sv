@@ -210,7 +210,7 @@ module tb_mac;
 
   logic        tx_rst_125 = 1;
   logic        tx_in_valid = 0;
-  logic        tx_in_ready;
+  logic        tx_in_afull;
   logic [35:0] tx_in_data = 0;
   logic        txc;
   logic [3:0]  txd;
@@ -219,7 +219,7 @@ module tb_mac;
   tx_event_t   tx_event;
 
   qlb_tx_port dut_tx (
-    .clk(clk), .rst(rst), .in_valid(tx_in_valid), .in_ready(tx_in_ready), .in_data(tx_in_data),
+    .clk(clk), .rst(rst), .in_valid(tx_in_valid), .in_data(tx_in_data), .in_afull(tx_in_afull),
     .tx_event_valid(tx_event_valid), .tx_event(tx_event), .clk_125(clk_125), .clk_125_90(clk_125_90), .rst_125(tx_rst_125),
     .rgmii_txc(txc), .rgmii_txd(txd), .rgmii_tx_ctl(tx_ctl)
   );
@@ -256,6 +256,30 @@ module tb_mac;
     end
   end
 
+  // The writer sees the flag as steering does, through the wiring register
+  // and its own, and its word passes its output register and the wiring
+  // register. A write that meets a full FIFO outside its reset is counted.
+  logic [35:0] tx_queue[$];
+  logic        tx_afull_wire = 1, tx_afull_seen = 1;
+  logic        tx_stage_valid = 0;
+  logic [35:0] tx_stage_data = 0;
+  int          tx_overflows = 0;
+  int          tx_afull_cycles = 0;
+
+  always @(posedge clk) begin
+    tx_afull_wire  <= tx_in_afull;
+    tx_afull_seen  <= tx_afull_wire;
+    tx_stage_valid <= 1'b0;
+    if (!rst && !tx_afull_seen && tx_queue.size() != 0) begin
+      tx_stage_valid <= 1'b1;
+      tx_stage_data  <= tx_queue.pop_front();
+    end
+    tx_in_valid <= tx_stage_valid;
+    tx_in_data  <= tx_stage_data;
+    if (tx_in_valid && !dut_tx.in_ready && !dut_tx.wrst) tx_overflows++;
+    if (!rst && tx_in_afull) tx_afull_cycles++;
+  end
+
   task automatic tx_write(input byte unsigned data[$], input bit abort = 0, input int spacing = 0);
     int n;
     n = data.size();
@@ -269,20 +293,26 @@ module tb_mac;
       else if (left <= 4) w[35:32] = {2'b01, 2'(left - 1)};
       else               w[35:32] = FW_MID;
       if (abort && left <= 4) w[35:32] = FW_ABORT;
-      // drive on the falling edge, the word moves on the next rising edge
-      @(negedge clk);
-      tx_in_valid = 1;
-      tx_in_data  = w;
-      while (!tx_in_ready) @(negedge clk);
-      @(posedge clk);
+      tx_queue.push_back(w);
       if (spacing != 0) begin
-        @(negedge clk);
-        tx_in_valid = 0;
+        while (tx_queue.size() != 0) @(negedge clk);
         repeat (spacing - 1) @(negedge clk);
       end
     end
-    @(negedge clk);
-    tx_in_valid = 0;
+    while (tx_queue.size() != 0) @(negedge clk);
+    repeat (3) @(negedge clk);
+  endtask
+
+  // A core reset always comes with the 125 MHz one, because both share one
+  // request, and each is released on its own clock.
+  task automatic tx_reset(input int cycles);
+    rst = 1;
+    tx_rst_125 = 1;
+    wait_core(cycles);
+    @(posedge clk_125);
+    tx_rst_125 = 0;
+    @(posedge clk);
+    rst = 0;
   endtask
 
   // check one transmitted frame: preamble, data, padding and FCS
@@ -614,9 +644,7 @@ module tb_mac;
       begin
         wait (tx_bytes.size() > 100);
         @(posedge clk);
-        rst = 1;
-        wait_core(4);
-        rst = 0;
+        tx_reset(4);
       end
     join
     wait_core(300);
@@ -633,7 +661,7 @@ module tb_mac;
     end else check(0, "frame cut by the core reset was closed");
     check(tx_reports.size() == 0, "frame cut by the core reset is not reported");
     wait_core(10);
-    check(tx_in_ready, "TX FIFO accepts again after the core reset");
+    check(!tx_in_afull, "TX FIFO accepts again after the core reset");
     make_frame(frame, 66, 10);
     tx_write(frame);
     wait_core(200);
@@ -647,17 +675,41 @@ module tb_mac;
     // a write from the first cycle after a core reset
     @(negedge clk);
     rst = 1;
+    tx_rst_125 = 1;
+    wait_core(2);
     #1;
-    check(!tx_in_ready, "TX FIFO not ready during a core reset");
-    wait_core(4);
-    @(negedge clk);
-    rst = 0;
+    check(tx_in_afull && !dut_tx.in_ready, "TX FIFO full and not ready during a core reset");
+    wait_core(2);
+    @(posedge clk_125);
+    tx_rst_125 = 0;
     tx_frames.delete();
     tx_reports.delete();
     make_frame(frame, 90, 12);
-    tx_write(frame);
+    fork
+      tx_write(frame);
+      begin
+        @(negedge clk);
+        rst = 0;
+      end
+    join
     wait_core(200);
     tx_check(frame, 0, "TX frame written from the first cycle after a core reset");
+
+    // back-to-back long frames fill the FIFO, and the flag holds the writer
+    tx_frames.delete();
+    tx_afull_cycles = 0;
+    for (int n = 0; n < 4; n++) begin
+      make_frame(frame, 1500, 70 + n);
+      tx_write(frame);
+    end
+    wait_core(4500);
+    for (int n = 0; n < 4; n++) begin
+      make_frame(frame, 1500, 70 + n);
+      tx_check(frame, 0, $sformatf("TX burst frame %0d", n));
+    end
+
+    check(tx_overflows == 0, $sformatf("no word written into a full TX FIFO (%0d)", tx_overflows));
+    check(tx_afull_cycles > 0, $sformatf("TX almost-full raised by the burst (%0d cycles)", tx_afull_cycles));
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "tb_mac failed");
