@@ -10,7 +10,8 @@
 // its last read. The shared read path rewrites the MACs in the first quarter
 // of a frame. The drop walker frees dropped frames once their frame end is
 // in. A forwarded frame that ends bad counts its end reason once, at its link
-// or at its end, whichever comes later.
+// or at its end, whichever comes later. An output writes its TX FIFO through a
+// register and stops on the FIFO's registered almost-full flag.
 module qlb_steer
   import qlb_pkg::*;
 (
@@ -39,7 +40,7 @@ module qlb_steer
   input  gen_link_t             gen,
 
   output logic [5:0]            tx_valid,
-  input  logic [5:0]            tx_ready,
+  input  logic [5:0]            tx_afull,
   output logic [35:0]           tx_data [6],
 
   output logic                  link_obs_valid,
@@ -224,13 +225,21 @@ module qlb_steer
   logic [CELL_W-1:0]   end_bus_handle;
   end_t                end_bus_data;
 
+  // An end waits while its writer still offers a quarter of the frame, which
+  // the credit link can hold back past the end. Cells are counted and written
+  // before the end closes the frame.
+  logic [5:0]          end_wait;
+  logic [5:0]          end_ready;
+
   // The end bus is registered after the selection. An end that names no open
   // frame of its port is dropped there. The port cannot start its next frame
   // before the bus has cleared cur_open, so the check is still true a cycle
   // later. Ends of one port are at least a minimum frame apart, so the lowest
   // pending port goes first.
   always_comb begin
-    end_first = end_pending & (~end_pending + 6'd1);
+    for (int p = 0; p < NUM_PORTS; p++) end_wait[p] = cw_valid[p] && !(cw[p].first && cur_open[p]);
+    end_ready = end_pending & ~end_wait;
+    end_first = end_ready & (~end_ready + 6'd1);
     end_sel   = '0;
     for (int p = 0; p < NUM_PORTS; p++) begin
       end_match[p] = cur_open[p] && cur_handle[p] == end_held_handle[p];
@@ -358,7 +367,29 @@ module qlb_steer
     walker_head <= head[walker_list];
   end
 
-  assign decision_ready = !rst && qm_state == QM_IDLE && !(pop_turn && pop_valid);
+  // decision ready, registered from the next queue manager state
+  logic qm_idle_next;
+  logic pop_turn_next;
+
+  always_comb begin
+    qm_idle_next  = 1'b1;
+    pop_turn_next = pop_turn;
+    case (qm_state)
+      QM_IDLE: begin
+        qm_idle_next = !link_start && !pop_start;
+        if (link_start)     pop_turn_next = 1'b1;
+        else if (pop_start) pop_turn_next = 1'b0;
+      end
+      QM_POP:  qm_idle_next = 1'b0;
+      default: qm_idle_next = 1'b1;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) decision_ready <= 1'b0;
+    else     decision_ready <= qm_idle_next && !(pop_turn_next && |pop_candidates);
+  end
+
   assign gen_ready      = decision_ready && !decision_valid;
   assign link_start     = decision_ready && (decision_valid || gen_valid);
   assign pop_start      = !rst && qm_state == QM_IDLE && !link_start && pop_valid
@@ -698,7 +729,18 @@ module qlb_steer
     global_full <= in_use >= (CELL_W+1)'(cfg.global_thresh);
   end
 
-  assign free_cells = (CELL_W+1)'(NUM_CELLS) - in_use;
+  always_ff @(posedge clk) begin
+    if (rst) free_cells <= (CELL_W+1)'(NUM_CELLS - WRITERS);
+    else     free_cells <= (CELL_W+1)'(NUM_CELLS) - in_use;
+  end
+
+  // TX FIFO flags, registered on arrival
+  logic [5:0] tx_full;
+
+  always_ff @(posedge clk) begin
+    if (rst) tx_full <= '1;
+    else     tx_full <= tx_afull;
+  end
 
   // drop walker
   // The walker waits a cycle in W_PREP, so walker_head follows its new list
@@ -807,8 +849,12 @@ module qlb_steer
     assign read_address[p] = {cell_ptr, state == O_DRAIN_READ ? 2'b11 : word[3:2]};
     assign read_free[p]    = cell_done;
     assign read_rewrite[p] = word == '0 && count == '0 && source != 3'(GEN);
-    assign tx_valid[p]     = state == O_EMIT || state == O_ABORT;
-    assign tx_data[p]      = {tag, data[32*word[1:0] +: 32]};
+
+    always_ff @(posedge clk) begin
+      if (rst) tx_valid[p] <= 1'b0;
+      else     tx_valid[p] <= (state == O_EMIT || state == O_ABORT) && !tx_full[p];
+      tx_data[p] <= {tag, data[32*word[1:0] +: 32]};
+    end
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -843,7 +889,7 @@ module qlb_steer
             end
             state <= O_EMIT;
           end
-          O_EMIT: if (tx_ready[p]) begin
+          O_EMIT: if (!tx_full[p]) begin
             started <= 1'b1;
             if (5'(word) == word_last) begin
               if (!last) state <= O_CHECK;
@@ -856,7 +902,7 @@ module qlb_steer
               word <= word + 4'd1;
             end
           end
-          O_ABORT: if (tx_ready[p]) state <= O_DRAIN;
+          O_ABORT: if (!tx_full[p]) state <= O_DRAIN;
           O_DRAIN: state <= count < total ? O_DRAIN_READ : O_IDLE;
           O_DRAIN_READ: if (read_grant[p]) state <= O_DRAIN_LOAD;
           O_DRAIN_LOAD: if (read_done[p]) begin

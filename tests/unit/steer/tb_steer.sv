@@ -16,7 +16,7 @@ module tb_steer;
   decision_t         decision;
   logic              gen_valid, gen_ready;
   gen_link_t         gen;
-  logic [5:0]        tx_valid, tx_ready;
+  logic [5:0]        tx_valid, tx_afull;
   logic [35:0]       tx_data [6];
   logic              link_obs_valid, link_obs_queue_full;
   logic [PORT_W-1:0] link_obs_in_port;
@@ -80,7 +80,9 @@ module tb_steer;
   int    first_sof_cycle [6];
   int    mismatches = 0;
   bit    busy [7];
-  int    ready_mode [6];        // 0 stalled, 1 two words in five, 2 always
+  int    ready_mode [6];        // drain of the TX FIFO: 0 stalled, 1 two words in five, 2 seven in eight
+  int    overflows = 0;
+  int    afull_cycles = 0;
 
   function automatic Frame new_frame(input int in_port, input int length, input bit good,
                                      input bit forward, input int out_port, input int late,
@@ -301,25 +303,52 @@ module tb_steer;
     bit      in_frame = 1'b0;
     int      phase = 0;
 
-    // Mode 1 is a 64-word TX FIFO that drains two words in five cycles.
-    int level = 0;
+    // A 64-word TX FIFO with random drain stalls. Its flag is registered as
+    // the TX port's in_afull and passes one wiring register, and each word
+    // passes one wiring register before the write.
+    localparam int DEPTH = 64;
+    localparam int AFULL = 5;
+
+    // The stalls come from a sink's own LFSR, so the frames drawn from the
+    // shared random stream stay the same.
+    logic [15:0] stall_lfsr = 16'hACE1 + 16'(p);
+    int          level = 0;
+    logic        port_afull = 1'b1;
+    logic        wire_afull = 1'b1;
+    logic        write_valid = 1'b0;
+    logic [35:0] write_data;
+
+    assign tx_afull[p] = wire_afull;
 
     always @(posedge clk) begin
-      automatic int next = level + (tx_valid[p] && tx_ready[p] ? 1 : 0);
+      automatic int next = level;
+      automatic bit drain;
+      write_valid <= !rst && tx_valid[p];
+      write_data  <= tx_data[p];
+      if (write_valid) begin
+        if (level >= DEPTH) begin
+          overflows++;
+          $display("FAIL port %0d: word written into a full TX FIFO", p);
+        end else next++;
+      end
       phase <= phase == 4 ? 0 : phase + 1;
-      if ((phase == 1 || phase == 3) && next > 0) next--;
-      level <= next;
       case (ready_mode[p])
-        0: tx_ready[p] <= 1'b0;
-        1: tx_ready[p] <= next < 63;
-        default: tx_ready[p] <= 1'b1;
+        0: drain = 1'b0;
+        1: drain = phase == 1 || phase == 3;
+        default: drain = stall_lfsr[2:0] != '0;
       endcase
+      if (drain && next > 0) next--;
+      stall_lfsr <= {stall_lfsr[14:0], stall_lfsr[15] ^ stall_lfsr[13] ^ stall_lfsr[12] ^ stall_lfsr[10]};
+      level      <= next;
+      port_afull <= rst || DEPTH - level <= AFULL;
+      wire_afull <= port_afull;
+      if (!rst && port_afull) afull_cycles++;
     end
 
     always @(posedge clk) begin
-      if (!rst && tx_valid[p] && tx_ready[p]) begin
-        automatic logic [3:0] tag = tx_data[p][35:32];
-        automatic logic [31:0] word = tx_data[p][31:0];
+      if (!rst && write_valid && level < DEPTH) begin
+        automatic logic [3:0] tag = write_data[35:32];
+        automatic logic [31:0] word = write_data[31:0];
         if (tag == FW_SOF) begin
           if (in_frame) begin
             mismatches++;
@@ -407,6 +436,7 @@ module tb_steer;
     expected.delete();
     check(cycle - start < limit, $sformatf("%s: finished within %0d cycles", what, limit));
     check(mismatches == 0, $sformatf("%s: %0d mismatches", what, mismatches));
+    check(overflows == 0, $sformatf("%s: %0d words written into a full TX FIFO", what, overflows));
     check(free_cells == 10'(NUM_CELLS - 7), $sformatf("%s: %0d cells free after drain", what,
           free_cells));
     mismatches = 0;
@@ -645,6 +675,7 @@ module tb_steer;
     wait_done("random mix", 200000);
 
     $display("bad frames refused as queue full: %0d", drops_either);
+    check(afull_cycles > 0, $sformatf("TX almost-full flags raised in %0d port cycles", afull_cycles));
     check(counts_match("random mix"), "drop reasons match the decisions, verdicts and frame ends");
 
     $display("%0d passed, %0d failed", passed, failed);
