@@ -71,14 +71,18 @@ module qlb_parser #(
     return less;
   endfunction
 
-  // configuration of this port
-  logic        port_enable;
-  logic        port_server;
-  logic [47:0] port_mac;
-
-  assign port_enable = cfg.port_enable[PORT];
-  assign port_server = cfg.port_role[PORT];
-  assign port_mac    = cfg.port_mac[PORT];
+  // configuration of this port, taken with the frame's first word
+  // A write can reach the parser's copy at any cycle, so every field that
+  // decides the frame's handling is held for the whole frame.
+  logic         port_enable;
+  logic         port_server;
+  logic [47:0]  port_mac;
+  logic [15:0]  report_port;
+  logic [15:0]  quic_port;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [255:0] fp_key;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic         fp_restart;
 
   // frame state shared by the stages
   logic ending;          // header stage saw the frame's end and waits for the end stage
@@ -148,6 +152,18 @@ module qlb_parser #(
   assign take       = in_valid && in_ready;
   assign take_first = take && !in_frame && in_sof;
   assign take_next  = take && in_frame && !in_abort;
+
+  always_ff @(posedge clk) begin
+    if (take_first) begin
+      port_enable <= cfg.port_enable[PORT];
+      port_server <= cfg.port_role[PORT];
+      port_mac    <= cfg.port_mac[PORT];
+      report_port <= cfg.report_port;
+      quic_port   <= cfg.quic_port;
+      fp_key      <= cfg.fp_key;
+    end
+    fp_restart <= take_first;
+  end
 
   qlb_parser_crc u_crc (
     .clk(clk), .init(rst || end_release),
@@ -429,8 +445,8 @@ module qlb_parser #(
                          lane(ip_second, 0) == 8'd6 && lane(ip_second, 1) == 8'd4 && be16(ip_second, 2) == 16'd1;
     late_ns_ok        <= lane(udp_ports, 0) == 8'd135;
     late_next_icmp6   <= ipv6_next == 8'd58;
-    late_report_dport <= udp_dst_port == cfg.report_port;
-    late_quic_dport   <= udp_dst_port == cfg.quic_port;
+    late_report_dport <= udp_dst_port == report_port;
+    late_quic_dport   <= udp_dst_port == quic_port;
     late_udp_bad      <= below(udp_length, 16'd8);
     late_udp_short    <= below(udp_length, 16'd8 + 16'd18);
     late_long_short   <= below(udp_length, 16'd8 + 16'd6 + 16'(payload_byte[5][4:0]));
@@ -589,8 +605,10 @@ module qlb_parser #(
 
   assign fp_have = {l4_have[0], is_ipv6 ? l3_have[5:2] : {l3_have[3], 3'b111}};
 
+  // The fingerprint starts again one cycle after the first word, on the key
+  // taken with it. Its prefill from the release on used the key of that time.
   qlb_parser_fp #(.BITS(4)) u_fp (
-    .clk(clk), .clear(rst || end_release), .key(cfg.fp_key),
+    .clk(clk), .clear(rst || end_release || fp_restart), .key(fp_key),
     .ipv4(is_ipv4), .start(l4_known), .word_have(fp_have), .data({src_address, udp_src_port}),
     .hold(fp_hold), .zero(fp_zero), .fp(fp), .done(fp_done)
   );
@@ -927,8 +945,10 @@ module qlb_parser #(
     end
 
     if (rst) begin
-      end_state   <= END_IDLE;
-      final_write <= 1'b0;
+      end_state           <= END_IDLE;
+      final_write         <= 1'b0;
+      report_in_valid     <= 1'b0;
+      neighbour_req_valid <= 1'b0;
     end else begin
       case (end_state)
         END_IDLE: begin
@@ -965,6 +985,9 @@ module qlb_parser #(
         end
 
         END_FRAME: begin
+          report_in_valid     <= do_report;
+          neighbour_req_valid <= do_neighbour;
+          neighbour_req_v6    <= !arp_q;
           if (do_frame_end) begin
             frame_end_valid     <= 1'b1;
             frame_end.port      <= PORT_ID;
@@ -978,7 +1001,10 @@ module qlb_parser #(
         end
 
         END_OUTPUT: begin
-          if ((!do_report || report_in_ready) && (!do_neighbour || neighbour_req_ready)) end_state <= END_EVENT;
+          if (report_in_ready)     report_in_valid     <= 1'b0;
+          if (neighbour_req_ready) neighbour_req_valid <= 1'b0;
+          if ((!report_in_valid || report_in_ready) && (!neighbour_req_valid || neighbour_req_ready))
+            end_state <= END_EVENT;
         end
 
         END_EVENT: begin
@@ -999,12 +1025,9 @@ module qlb_parser #(
   end
 
   //--------------------------------------------------------------------------
-  // report and neighbour outputs, held by the end stage
+  // report slot, held by the end stage
 
-  assign report_in_valid     = end_state == END_OUTPUT && do_report;
-  assign report_in_slot      = payload_byte[2];
-  assign neighbour_req_valid = end_state == END_OUTPUT && do_neighbour;
-  assign neighbour_req_v6    = !arp_q;
+  assign report_in_slot = payload_byte[2];
 
   //--------------------------------------------------------------------------
   // copy RAM

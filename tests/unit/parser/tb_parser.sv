@@ -813,6 +813,39 @@ module tb_parser;
         run_case(expect_drop($sformatf("bad FCS, %0d bytes", frame.size()), frame, DR_FCS), with_fcs(frame, 1));
       end
 
+      // A configuration write after the frame's first word leaves that frame
+      // as the configuration at its start decided it. The port is disabled
+      // and turned into a server port, its MAC, UDP ports and fingerprint key
+      // change, and the frame is still a short header with the old key.
+      frame = pad60({eth(PORT_MAC, CLIENT_MAC, 16'h0800), ipv4(CLIENT_V4, CARD_V4, 17, udp(50124, 443, quic_short(dcid, 30)))});
+      fork
+        run_case(expect_quic("configuration write inside a frame", frame, CLS_SHORT, 8 + 48, dcid,
+                             fp_v4(CLIENT_V4, 50124)), with_fcs(frame));
+        begin
+          wait (dut.in_frame);
+          @(negedge clk);
+          cfg.port_enable[0] = 1'b0;
+          cfg.port_role[0]   = 1'b1;
+          cfg.port_mac[0]    = OTHER_MAC;
+          cfg.quic_port      = 16'd444;
+          cfg.report_port    = 16'd443;
+          cfg.fp_key         = ~FP_KEY;
+          wait (!dut.in_frame);
+          @(negedge clk);
+          cfg.port_enable[0] = 1'b1;
+          cfg.port_role[0]   = 1'b0;
+          cfg.port_mac[0]    = PORT_MAC;
+          cfg.quic_port      = 16'd443;
+          cfg.report_port    = 16'd7447;
+          cfg.fp_key         = FP_KEY;
+        end
+      join
+
+      // a write between frames applies to the next one
+      cfg.quic_port = 16'd444;
+      run_case(expect_desc("QUIC port changed before the frame", frame, CLS_OTHER, 14 + 20 + 8 + 48), with_fcs(frame));
+      cfg.quic_port = 16'd443;
+
       // client port, other traffic
       frame = pad60({eth(PORT_MAC, CLIENT_MAC, 16'h0800), ipv4(CLIENT_V4, CARD_V4, 17, udp(3000, 53, fill(40, 3)))});
       run_case(expect_desc("UDP to another port", frame, CLS_OTHER, 14 + 20 + 8 + 40), with_fcs(frame));
