@@ -1,5 +1,5 @@
 #!/bin/sh
-# RGMII MAC testbench in Verilator; a planted fault must make it fail
+# RGMII MAC testbench in Verilator, where a planted fault must fail, and the four-state run
 cd "$(dirname "$0")/../../.." || exit 1
 out=build/mac/tb
 mkdir -p $out
@@ -29,6 +29,14 @@ if [ $? -ne 0 ] && ! grep -q " passed, 0 failed" $out/plant.log; then
   passed=$((passed + 1))
 else
   echo "FAIL planted FCS fault was not caught"
+  failed=$((failed + 1))
+fi
+
+# four-state Icarus run: no unknown control output after reset
+if sh tests/unit/mac/fourstate.sh; then
+  passed=$((passed + 1))
+else
+  echo "FAIL four-state run"
   failed=$((failed + 1))
 fi
 

@@ -47,13 +47,16 @@ module tb_fourstate;
   );
 
   // TX port with nothing to send
-  logic      tx_ready;
-  logic      txc;
+  logic       tx_afull;
+  logic       tx_event_valid;
+  tx_event_t  tx_event;
+  logic       txc;
   logic [3:0] txd;
-  logic      tx_ctl;
+  logic       tx_ctl;
 
   qlb_tx_port u_tx (
-    .clk(clk), .rst(rst), .in_valid(1'b0), .in_ready(tx_ready), .in_data(36'd0),
+    .clk(clk), .rst(rst), .in_valid(1'b0), .in_data(36'd0), .in_afull(tx_afull),
+    .tx_event_valid(tx_event_valid), .tx_event(tx_event),
     .clk_125(clk_125), .clk_125_90(clk_125_90), .rst_125(rst_125),
     .rgmii_txc(txc), .rgmii_txd(txd), .rgmii_tx_ctl(tx_ctl)
   );
@@ -67,9 +70,10 @@ module tb_fourstate;
   logic           frame_end_valid;
   frame_end_t     frame_end;
   logic           report_in_valid;
-  report_in_t     report_in;
+  logic [7:0]     report_in_slot;
   logic           neighbour_req_valid;
-  neighbour_req_t neighbour_req;
+  logic           neighbour_req_v6;
+  logic [63:0]    copy_block;
   logic           parse_event_valid;
   parse_event_t   parse_event;
 
@@ -79,8 +83,9 @@ module tb_fourstate;
     .cw_valid(cw_valid), .cw_ready(1'b1), .cw(cw), .cw_cell(9'd0),
     .desc_valid(desc_valid), .desc_ready(1'b1), .desc(desc),
     .frame_end_valid(frame_end_valid), .frame_end(frame_end),
-    .report_in_valid(report_in_valid), .report_in_ready(1'b1), .report_in(report_in),
-    .neighbour_req_valid(neighbour_req_valid), .neighbour_req_ready(1'b1), .neighbour_req(neighbour_req),
+    .report_in_valid(report_in_valid), .report_in_ready(1'b1), .report_in_slot(report_in_slot),
+    .neighbour_req_valid(neighbour_req_valid), .neighbour_req_ready(1'b1), .neighbour_req_v6(neighbour_req_v6),
+    .copy_addr(4'd0), .copy_block(copy_block),
     .parse_event_valid(parse_event_valid), .parse_event(parse_event)
   );
 
@@ -88,7 +93,7 @@ module tb_fourstate;
     // a reduction XOR is unknown when any bit is
     check((^{rx_valid, rx_flush, rx_present, rx_in_reset, rx_clock_loss, rx_overflow}) !== 1'bx,
           {when, ": RX port controls known"});
-    check((^{tx_ready, txd, tx_ctl, txc}) !== 1'bx, {when, ": TX port outputs known"});
+    check((^{tx_afull, tx_event_valid, txd, tx_ctl, txc}) !== 1'bx, {when, ": TX port outputs known"});
     check((^{parser_ready, cw_valid, desc_valid, frame_end_valid, report_in_valid,
              neighbour_req_valid, parse_event_valid}) !== 1'bx, {when, ": parser controls known"});
   endtask
@@ -98,7 +103,7 @@ module tb_fourstate;
     cfg.port_enable = 6'b111111;
     repeat (10) @(posedge clk);
     #1;
-    check(!rx_valid && !tx_ready && !parser_ready, "nothing accepted or offered during reset");
+    check(!rx_valid && tx_afull && !parser_ready, "nothing accepted or offered during reset");
     rst = 0;
     rst_125 = 0;
     repeat (8) @(posedge clk);
@@ -108,7 +113,7 @@ module tb_fourstate;
     #1;
     check_known("after the RX reset window");
     check(!rx_in_reset && rx_present, "RX domain running");
-    check(!tx_ctl, "TX idle");
+    check(!tx_ctl && !tx_afull, "TX idle and accepting");
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "tb_fourstate failed");
