@@ -9,15 +9,17 @@ module tb_tx_port #(
   logic        clk, rst, clk_125, clk_125_90, rst_125;
   logic        in_valid;
   logic [35:0] in_data;
-  logic        in_ready_rtl, in_ready_netlist;
+  logic        in_afull_rtl, in_afull_netlist;
+  logic        event_valid_rtl, event_valid_netlist;
+  tx_event_t   event_rtl, event_netlist;
   logic [5:0]  pins_rtl, pins_netlist;
 
   cells_tx_port rtl (
-    .*, .in_ready(in_ready_rtl), .tx_event_valid(), .tx_event(),
+    .*, .in_afull(in_afull_rtl), .tx_event_valid(event_valid_rtl), .tx_event(event_rtl),
     .rgmii_txc(pins_rtl[5]), .rgmii_tx_ctl(pins_rtl[4]), .rgmii_txd(pins_rtl[3:0])
   );
   cells_tx_port_netlist netlist (
-    .*, .in_ready(in_ready_netlist), .tx_event_valid(), .tx_event(),
+    .*, .in_afull(in_afull_netlist), .tx_event_valid(event_valid_netlist), .tx_event(event_netlist),
     .rgmii_txc(pins_netlist[5]), .rgmii_tx_ctl(pins_netlist[4]), .rgmii_txd(pins_netlist[3:0])
   );
 
@@ -40,25 +42,33 @@ module tb_tx_port #(
   end
 
   // frames of 1 to 200 bytes, some ending in an abort
+  // The writer sees the flag two registers late, as steering does, and its
+  // words pass two registers to the port.
   int sent;
+  logic [35:0] queue [$];
+  logic        afull_wire = 1'b1, afull_seen = 1'b1;
+  logic        stage_valid = 1'b0;
+  logic [35:0] stage_data;
+  int          events_seen = 0;
+
+  always @(posedge clk) begin
+    afull_wire  <= in_afull_rtl;
+    afull_seen  <= afull_wire;
+    stage_valid <= 1'b0;
+    if (!rst && !afull_seen && queue.size() != 0 && $urandom_range(1) == 0) begin
+      stage_valid <= 1'b1;
+      stage_data  <= queue.pop_front();
+    end
+    in_valid <= stage_valid;
+    in_data  <= stage_data;
+  end
 
   task automatic offer(input logic [35:0] word);
-    in_data = word;
-    in_valid = 1'b1;
-    #1;
-    while (!in_ready_rtl) begin
-      @(negedge clk);
-      #1;
-    end
-    @(negedge clk);
-    in_valid = 1'b0;
-    repeat ($urandom_range(1)) @(negedge clk);
+    queue.push_back(word);
   endtask
 
   initial begin
     int length, words;
-    in_valid = 1'b0;
-    in_data = '0;
     sent = 0;
     #1000000;
     @(negedge clk);
@@ -73,7 +83,8 @@ module tb_tx_port #(
       sent++;
       repeat ($urandom_range(30)) @(negedge clk);
     end
-    #5000000;
+    wait (queue.size() == 0);
+    #20000000;
     finish();
   end
 
@@ -109,17 +120,22 @@ module tb_tx_port #(
   always @(negedge clk) begin
     #3000;
     if (!rst) begin
-      compare("in_ready", 64'(in_ready_rtl), 64'(in_ready_netlist));
+      compare("in_afull", 64'(in_afull_rtl), 64'(in_afull_netlist));
+      compare("tx_event_valid", 64'(event_valid_rtl), 64'(event_valid_netlist));
+      if (event_valid_rtl) begin
+        events_seen++;
+        compare("tx_event", 64'(event_rtl), 64'(event_netlist));
+      end
     end
   end
 
   task automatic finish();
-    if (failures == 0 && starts > FRAMES / 2)
-      $display("PASS %0d values compared, %0d frames offered, %0d sent, %0d bytes on the wire", checks, sent, starts,
-               bytes_on_wire);
+    if (failures == 0 && starts > FRAMES / 2 && events_seen > FRAMES / 2)
+      $display("PASS %0d values compared, %0d frames offered, %0d sent, %0d reported, %0d bytes on the wire", checks,
+               sent, starts, events_seen, bytes_on_wire);
     else
-      $display("FAIL %0d of %0d values differ, %0d frames offered, %0d sent, %0d bytes on the wire", failures, checks,
-               sent, starts, bytes_on_wire);
+      $display("FAIL %0d of %0d values differ, %0d frames offered, %0d sent, %0d reported, %0d bytes on the wire",
+               failures, checks, sent, starts, events_seen, bytes_on_wire);
     $finish;
   endtask
 endmodule
