@@ -169,14 +169,14 @@ first bit out.
      - 500 ns
    * - decision and linking
      - 60 ns
-   * - output side and TX FIFO
-     - 250 ns
-   * - registers at the unit boundaries, about 12 core cycles
-     - 154 ns
+   * - output side and TX FIFO, with the TX MAC's word register
+     - 258 ns
+   * - registers at the unit boundaries, 13 core cycles
+     - 166 ns
    * - total
-     - 1.97 us
+     - 1.99 us
 
-That leaves 2.03 us, which at 125 bytes/us is about 250 bytes already queued
+That leaves 2.01 us, which at 125 bytes/us is about 250 bytes already queued
 on the output ahead of the frame. Cut-through is what keeps frames from one
 input within the bound: a minimum frame that follows a 1,518-byte frame from
 the same input finds the output still sending that frame, but it was linked
@@ -185,15 +185,16 @@ and forward it would wait for the whole long frame after its own reception
 and see about 13 us.
 
 Frames from other inputs that are already queued on the output cannot be
-overtaken, and no design removes that wait. Three minimum frames ahead
-(3 x 84 = 252 bytes, 2.02 us) bring the total to 3.99 us, just inside the
-bound. The bound cannot hold under these loads, which are listed as a known
-issue:
+overtaken, and no design removes that wait. Two minimum frames ahead
+(2 x 84 = 168 bytes, 1.34 us) bring the total to 3.33 us. Three
+(252 bytes, 2.02 us) bring it to 4.01 us, 6 ns over the bound, since the
+registered TX write and the TX MAC's word register added 20 ns. The bound
+cannot hold under these loads, which are listed as a known issue:
 
 * One frame longer than about 250 bytes from another input queued ahead,
   for example a 1,518-byte frame, which alone takes 12.3 us on the wire.
-* Four or more minimum frames from other inputs arriving together for one
-  output, 4 x 0.672 us + 1.97 us = 4.7 us for the last one.
+* Three or more minimum frames from other inputs arriving together for one
+  output, 3 x 0.672 us + 1.99 us = 4.01 us for the last one.
 * Any output receiving more than 125 M bytes/s, where the queue grows until
   its threshold drops frames.
 
@@ -334,7 +335,11 @@ signals. With four table credits and the local reservation the arbiter
 still grants one operation a cycle. The RX FIFO's read side belongs to its
 parser for this rule: the RX port and its parser share a region, and the
 parser reads the FIFO directly. The TX FIFOs give steering a registered
-almost-full flag with headroom for the cycles of its write loop. Signals
+almost-full flag instead of a ready. A flag that steering reads in cycle c
+has missed the words it decided in cycles c-5 to c (its own input and output
+registers, two wiring registers and the TX port's flag register), so the flag
+is raised with 5 words free or fewer and six words still fit. The TX FIFO
+holds 512 words, so the headroom costs nothing. Signals
 without flow control, such as frame ends, events and table writes, are
 simply registered on both sides.
 
@@ -360,8 +365,9 @@ crosses the link to the lookup (2 cycles), the table request link and the
 decryptor input register (2 cycles, side by side), the result registers back
 into the join (1), and the links from the lookup to the route stage, from
 the route stage to the record manager and from the record manager to
-steering (2 each), and steering's write into the TX FIFO gains one register
-(1). That is 12 cycles, 154 ns, which the latency table below includes.
+steering (2 each), and steering's write into the TX FIFO leaves a register
+and passes one more in the wiring (2). That is 13 cycles, 166 ns, which the
+latency table above includes.
 
 Resources
 ---------

@@ -86,7 +86,12 @@ Data path
    and, for a bad frame, its end reason. Reports go to the report
    unit and neighbour requests to the frame generator as soon as their FCS
    passes. Those never reach the cell buffer. The host reads them through
-   the copy port of the parser (see Copy port).
+   the copy port of the parser (see Copy port). The parser takes the
+   configuration fields it uses (port enable, role and MAC, the QUIC and
+   report UDP ports, the fingerprint key) with the frame's first word and
+   keeps them until the frame is released, so a configuration write in the
+   middle of a frame never changes its class, route or fingerprint. The
+   fingerprint starts again on the key taken with that word.
 3. The arbiter grants one operation a cycle. Follow-ups come first, then the
    six parsers, the report unit and the scanner in round robin. A grant that
    needs a decryption (a 17-byte DCID) waits for a free engine. The pick is
@@ -168,6 +173,12 @@ quarters, six for an advertisement) is shorter than the request's own time
 on the wire would allow. All writers together therefore need at most 0.6
 quarters a cycle.
 
+A quarter can wait in the credit link's buffer in front of steering while the
+parser's frame end, a plain registered signal, arrives beside it. Steering
+therefore holds a frame end back while its writer still offers a quarter of
+that frame (any quarter but the first cell's of the next frame), so the end
+never closes a frame before its last cell is counted and written.
+
 The parser sends a full quarter as soon as the word after it is in. Two
 quarters wait. The one that completes the first cell waits for the class,
 so a frame that is not stored never writes a cell, and the last quarter of
@@ -235,6 +246,58 @@ happens only after ``report_in_ready`` or ``neighbour_req_ready``.
 At five ports of 110-byte reports a report arrives every 16.25 cycles, and a
 report holds the port for 10 of them. A report's wait for a busy drop (72
 cycles) ends when its load starts.
+
+TX FIFO writes
+--------------
+
+Steering writes each TX FIFO without a ready. The TX port sends back a
+registered almost-full flag, and each output of steering registers the flag
+on arrival and decides a word only while it is low. The word leaves a
+register of steering and passes one register of the wiring before the FIFO
+write.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal of ``qlb_tx_port``
+     - Direction
+     - Meaning
+   * - ``in_valid``, ``in_data``
+     - in, ``clk``
+     - a FIFO word, written in every cycle with ``in_valid`` high
+   * - ``in_afull``
+     - out, ``clk``
+     - registered, high while at most ``AFULL`` words (5) are free, and in reset
+   * - ``tx_event_valid``, ``tx_event``
+     - out, ``clk``
+     - a frame that the MAC put on the wire (see TX counters)
+
+The headroom follows from the loop. A word that steering decides in cycle d
+is written at the end of cycle d + 2, and the write pointer shows it in
+d + 3. The flag is registered from the pointer (d + 4), passes the wiring
+register (d + 5) and steering's own (d + 6). The flag that steering reads in
+cycle c therefore misses the words of cycles c-5 to c, at most six, and a low
+flag means at least six words free. A writer at one word a cycle needs
+exactly ``AFULL`` = 5, which the MAC test shows by overflowing with 4.
+Steering writes at most four words in any six cycles, because an output
+reloads its quarter after four words, so it has two words to spare. The
+write pointer sees reads through the synchronizer late, which only leaves
+more room. The FIFO's own ready stays inside the TX port, where a write that
+meets a full FIFO outside reset stops the simulation with an error. A word
+that arrives while the FIFO's write side is in reset is dropped, and the MAC
+discards the rest of its frame because it does not start with ``FW_SOF``.
+
+The MAC takes FIFO words through a register of its own, so the FIFO's output
+register has a single load and sits beside the EBR, whose read takes over
+4 ns of the 8 ns clk_125 cycle.
+
+Every clk_125 register of the TX port resets on ``rst_125`` as it arrives,
+with no gate in front, so that the one registered copy the port receives
+drives all of them. The core side of the FIFO, its word counts and the
+report toggle's receiver reset through a synchronizer of ``rst_125``. A core
+reset needs no path of its own into the port, because the core and 125 MHz
+resets share one request and every core reset comes with a 125 MHz one.
+``rst`` only sets ``in_afull``.
 
 TX counters
 -----------

@@ -63,3 +63,40 @@ same `tests/unit/mac/ooc.sh` at commit ea5f8ee:
 | qlb_tx_port, clk_125 (MHz) | 172.62 | 172.77 | 172.27 |
 
 Every seed now passes 167 MHz.
+
+## TX port: almost-full flag, one reset, word register
+
+The last full-size run failed clk_125 on the reset of a TX port, an OR of
+`rst_125` and the core reset's synchronizer fanning out over a port spread
+across the die. Every clk_125 register of the port now takes `rst_125` as it
+comes, and the core side follows it through its synchronizer. Steering no
+longer reads the FIFO's ready, so the port sends a registered `in_afull`
+(at most 5 words free) instead. Out of context the TX port still missed
+167 MHz on seed 3, on the FIFO's EBR read:
+
+```
+clk-to-q  4.26  u_fifo.g_lut.mem.0.0.DOB16
+routing   1.83  u_fifo.ram_q[34] (33,22) -> (33,4), into u_fifo.r_data
+```
+
+The FIFO's output register was placed 18 rows from the EBR, next to the MAC
+that reads it. The MAC now reads the FIFO through a word register of its own,
+so the FIFO's output register has one load and can sit beside the EBR. The
+FIFO itself is unchanged.
+
+`tests/unit/mac/ooc.sh qlb_tx_port`, every clock at 167 MHz:
+
+| Run | clk_125, seeds 1, 2, 3 (MHz) | clk, seeds 1, 2, 3 (MHz) | LUT4 | FF |
+|---|---|---|---|---|
+| before (1bcd4d1) | 174.13, 175.50, 164.26 | 197.78, 198.53, 196.89 | 549 | 394 |
+| after (7a36e34) | 181.85, 179.99, 178.32 | 222.32, 220.90, 223.91 | 576 | 429 |
+
+```
+Info: Max frequency for clock 'clk_125': 178.32 MHz (PASS at 167.00 MHz)
+clk-to-q words_out[5] -> start_rule, 5.61 ns, the start rule's word count compare
+```
+
+Every seed now passes 167 MHz on clk_125, and the core side passes 167 MHz,
+above its 104 MHz target. The EBR read no longer limits. The word register adds
+one clk_125 cycle (8 ns) to a frame's latency. The RX port was not run again,
+and neither were grade 7 and the RGMII pin timing.

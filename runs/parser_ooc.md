@@ -261,3 +261,35 @@ every output on every cycle where its valid was high: no mismatch in up to
 The descriptor's MAC, handle, DCID and fingerprint now change between frames
 while `desc_valid` is low. Every current consumer takes them only with
 `desc_valid`.
+
+## Configuration held for the frame
+
+A configuration write could reach the parser's copy in the middle of a frame
+and change the port enable, role, MAC, UDP ports or fingerprint key that the
+classifier and the fingerprint were still reading. The parser now takes those
+fields with the frame's first word (294 flip-flops with a clock enable, of
+which 212 are the key bits that the fingerprint reads) and restarts the
+fingerprint a cycle later on that key. `report_in_valid`,
+`neighbour_req_valid` and `neighbour_req_v6` were gates on the end
+state and now leave flip-flops. The ports are unchanged.
+
+`tests/unit/parser/ooc.sh` on both trees, grade 8, 104 MHz:
+
+| Run | Fmax clk, seeds 1, 2, 3 (MHz) | LUT4 | FF |
+|---|---|---|---|
+| before (1bcd4d1) | 135.28, 123.05, 129.70 | 1,695 | 1,501 |
+| after (666a504) | 141.06, 123.03, 134.03 | 1,687 | 1,799 |
+
+```
+Info: Max frequency for clock 'clk': 141.06 MHz (PASS at 104.00 MHz)
+Info: Max frequency for clock 'clk': 123.03 MHz (PASS at 104.00 MHz)
+Info: Max frequency for clock 'clk': 134.03 MHz (PASS at 104.00 MHz)
+```
+
+The worst path of seed 2 is unchanged in kind, the delay line pointer into
+the cell stage's word store. The six parsers gain about 1,800 flip-flops,
+which the architecture's flip-flop estimate did not include.
+`tests/unit/parser/run.sh` passes with a new case that rewrites every held
+field inside a frame, and the previous parser fails that case (outcome 3
+where a descriptor was due, in both passes). Grade 7 and the whole-design
+flow were not run.

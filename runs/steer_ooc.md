@@ -289,3 +289,31 @@ caught; the port-MAC fault follows its line to the shared rewrite) pass, as
 do the top-level CI cases. What remains is mostly the 8:1 writer mux into
 `write_held_data` (about 627 LUT4) and about 400 LUT4 an output, which a
 shared output controller could cut.
+
+## Almost-full flags and registered outputs
+
+Steering read each TX FIFO's ready in the cycle it wrote, across the die.
+It now registers the TX ports' `tx_afull` flags on arrival, and every output
+writes its FIFO through a registered `tx_valid` and `tx_data`.
+`decision_ready` is registered from the queue manager's next state and
+`free_cells` from the occupancy. A frame end also waits while its writer
+still offers a quarter of that frame.
+
+`tests/unit/steer/ooc.sh qlb_steer`, grade 8, 104 MHz:
+
+| Run | Seed 1 | Seed 2 | LUT4 | FF |
+|---|---|---|---|---|
+| before (1bcd4d1) | 100.99 MHz | 96.86 MHz | 5,087 | 2,547 |
+| after (0d75424) | 111.38 MHz | 104.64 MHz | 5,012 | 2,780 |
+
+```
+before  ERROR: Max frequency for clock 'clk': 100.99 MHz (FAIL at 104.00 MHz)
+after   Info: Max frequency for clock 'clk': 111.38 MHz (PASS at 104.00 MHz)
+after   Info: Max frequency for clock 'clk': 104.64 MHz (PASS at 104.00 MHz)
+after   clk-to-q qm_decision -> write_any -> grow_valid -> cur_count, 9.56 ns, 7.72 ns of it routing
+```
+
+Both seeds failed at 1bcd4d1, so the figures of the area cut above no longer
+held for that commit. Seed 2 now passes with 0.06 ns to spare, on the path
+from the held decision through the write grant into the writer's cell count.
+Grade 7, seed 3 and the inputs of the module were not timed.
