@@ -58,6 +58,7 @@ module tb_steer;
     int         cell_gap;
     int         quarter_gap;
     bit         full_tail;       // the last cell is written with all four quarters
+    bit         end_early;       // the frame end comes while the last quarter waits
     int         quarters;
     int         first_quarter_cycle;
     int         last_cell_cycle;
@@ -84,6 +85,8 @@ module tb_steer;
   int    overflows = 0;
   int    afull_cycles = 0;
 
+  bit early_ends = 1'b0;
+
   function automatic Frame new_frame(input int in_port, input int length, input bit good,
                                      input bit forward, input int out_port, input int late,
                                      input int gap);
@@ -103,6 +106,7 @@ module tb_steer;
     f.cell_gap = gap;
     f.quarter_gap = 0;
     f.full_tail = $urandom_range(0, 3) == 0;
+    f.end_early = early_ends && in_port < 6 && f.id % 2 == 0;
     return f;
   endfunction
 
@@ -154,8 +158,20 @@ module tb_steer;
           repeat (f.quarter_gap) @(posedge clk);
           #1;
         end
-        write_quarter(w, '{first: c == 0, last: q == quarters - 1, quarter: 2'(q), data: data},
-                      cell_index);
+        // A credit link can hold the last quarter back while the frame end,
+        // a plain registered signal, arrives.
+        if (f.end_early && c == cells - 1 && q == quarters - 1) begin
+          fork
+            write_quarter(w, '{first: c == 0, last: 1'b1, quarter: 2'(q), data: data}, cell_index);
+            begin
+              @(negedge clk);
+              #2 send_end(w, f, cells, c == 0 ? int'(cw_cell[w]) : f.handle);
+            end
+          join
+        end else begin
+          write_quarter(w, '{first: c == 0, last: q == quarters - 1, quarter: 2'(q), data: data},
+                        cell_index);
+        end
         if (f.quarters == 0) f.first_quarter_cycle = cycle;
         f.quarters++;
       end
@@ -167,17 +183,21 @@ module tb_steer;
     end
     cw_valid[w] = 1'b0;
     f.last_cell_cycle = cycle;
-    if (w < 6) begin
+    if (w < 6 && !f.end_early) begin
       @(negedge clk);
-      frame_end_valid[w] = 1'b1;
-      // As from the parser, a bad frame gives its length in whole cells.
-      frame_end[w] = '{reason: f.end_reason, rx_length: 11'(f.length + 4), port: 3'(w),
-                       handle: 9'(f.handle), good: f.good,
-                       length: f.good ? 11'(f.length) : 11'(64 * cells)};
-      @(posedge clk);
-      #1 frame_end_valid[w] = 1'b0;
-      f.ended = 1'b1;
+      send_end(w, f, cells, f.handle);
     end
+  endtask
+
+  // As from the parser, a bad frame gives its length in whole cells.
+  task automatic send_end(input int w, input Frame f, input int cells, input int handle);
+    frame_end_valid[w] = 1'b1;
+    frame_end[w] = '{reason: f.end_reason, rx_length: 11'(f.length + 4), port: 3'(w),
+                     handle: 9'(handle), good: f.good,
+                     length: f.good ? 11'(f.length) : 11'(64 * cells)};
+    @(posedge clk);
+    #1 frame_end_valid[w] = 1'b0;
+    f.ended = 1'b1;
   endtask
 
   for (genvar w = 0; w < 7; w++) begin : g_writer
@@ -663,7 +683,8 @@ module tb_steer;
                                     $urandom_range(0, 5), i % 2, 12));
     wait_done("dropped and bad frames", 30000);
 
-    // random mix
+    // random mix, half the frame ends while the last quarter still waits
+    early_ends = 1'b1;
     for (int p = 0; p < 6; p++) ready_mode[p] = $urandom_range(1, 2);
     for (int w = 0; w < 6; w++)
       for (int i = 0; i < 25; i++)
@@ -673,6 +694,13 @@ module tb_steer;
     for (int i = 0; i < 6; i++) todo.push_back(new_frame(6, $urandom_range(60, 200), 1'b1,
                                                             1'b1, i, 0, 0));
     wait_done("random mix", 200000);
+
+    // single-cell frames whose end comes while their only cell waits
+    for (int w = 0; w < 6; w++)
+      for (int i = 0; i < 20; i++)
+        todo.push_back(new_frame(w, $urandom_range(60, 64), 1'b1, 1'b1, $urandom_range(0, 5),
+                                    $urandom_range(0, 1), 0));
+    wait_done("single-cell frames, early ends", 40000);
 
     $display("bad frames refused as queue full: %0d", drops_either);
     check(afull_cycles > 0, $sformatf("TX almost-full flags raised in %0d port cycles", afull_cycles));
