@@ -268,6 +268,9 @@ write.
    * - ``in_afull``
      - out, ``clk``
      - registered, high while at most ``AFULL`` words (5) are free, and in reset
+   * - ``in_ready``
+     - out, ``clk``
+     - the FIFO's own ready, for testbenches and checks, never for flow control
    * - ``tx_event_valid``, ``tx_event``
      - out, ``clk``
      - a frame that the MAC put on the wire (see TX counters)
@@ -282,8 +285,8 @@ exactly ``AFULL`` = 5, which the MAC test shows by overflowing with 4.
 Steering writes at most four words in any six cycles, because an output
 reloads its quarter after four words, so it has two words to spare. The
 write pointer sees reads through the synchronizer late, which only leaves
-more room. The FIFO's own ready stays inside the TX port, where a write that
-meets a full FIFO outside reset stops the simulation with an error. A word
+more room. A write that meets a full FIFO outside reset stops the simulation
+with an error inside the TX port. A word
 that arrives while the FIFO's write side is in reset is dropped, and the MAC
 discards the rest of its frame because it does not start with ``FW_SOF``.
 

@@ -17,6 +17,7 @@ module qlb_tx_port #(
   input  logic                in_valid,
   input  logic [35:0]         in_data,
   output logic                in_afull,
+  output logic                in_ready,
   output logic                tx_event_valid,
   output qlb_pkg::tx_event_t  tx_event,
 
@@ -62,7 +63,6 @@ module qlb_tx_port #(
 
   // write side, with word and frame-end counts for the start rule
 
-  logic       in_ready;
   logic       w_take;
   logic       fifo_afull;
   logic [9:0] words_in;
@@ -99,6 +99,7 @@ module qlb_tx_port #(
     else     in_afull <= fifo_afull;
   end
 
+  // in_ready is the FIFO's own ready, for checks only. No writer may wait on it.
 `ifndef SYNTHESIS
   always @(posedge clk)
     if (in_valid && !wrst && !in_ready) $error("%m: write into a full TX FIFO");

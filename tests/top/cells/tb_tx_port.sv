@@ -10,16 +10,17 @@ module tb_tx_port #(
   logic        in_valid;
   logic [35:0] in_data;
   logic        in_afull_rtl, in_afull_netlist;
+  logic        in_ready_rtl, in_ready_netlist;
   logic        event_valid_rtl, event_valid_netlist;
   tx_event_t   event_rtl, event_netlist;
   logic [5:0]  pins_rtl, pins_netlist;
 
   cells_tx_port rtl (
-    .*, .in_afull(in_afull_rtl), .tx_event_valid(event_valid_rtl), .tx_event(event_rtl),
+    .*, .in_afull(in_afull_rtl), .in_ready(in_ready_rtl), .tx_event_valid(event_valid_rtl), .tx_event(event_rtl),
     .rgmii_txc(pins_rtl[5]), .rgmii_tx_ctl(pins_rtl[4]), .rgmii_txd(pins_rtl[3:0])
   );
   cells_tx_port_netlist netlist (
-    .*, .in_afull(in_afull_netlist), .tx_event_valid(event_valid_netlist), .tx_event(event_netlist),
+    .*, .in_afull(in_afull_netlist), .in_ready(in_ready_netlist), .tx_event_valid(event_valid_netlist), .tx_event(event_netlist),
     .rgmii_txc(pins_netlist[5]), .rgmii_tx_ctl(pins_netlist[4]), .rgmii_txd(pins_netlist[3:0])
   );
 
@@ -121,6 +122,7 @@ module tb_tx_port #(
     #3000;
     if (!rst) begin
       compare("in_afull", 64'(in_afull_rtl), 64'(in_afull_netlist));
+      compare("in_ready", 64'(in_ready_rtl), 64'(in_ready_netlist));
       compare("tx_event_valid", 64'(event_valid_rtl), 64'(event_valid_netlist));
       if (event_valid_rtl) begin
         events_seen++;

@@ -215,7 +215,7 @@ endmodule
 module cells_tx_port
   import qlb_pkg::*;
 (
-  input  logic clk, rst, in_valid, input logic [35:0] in_data, output logic in_afull,
+  input  logic clk, rst, in_valid, input logic [35:0] in_data, output logic in_afull, in_ready,
   input  logic clk_125, clk_125_90, rst_125,
   output logic rgmii_txc, output logic [3:0] rgmii_txd, output logic rgmii_tx_ctl,
   output logic tx_event_valid, output tx_event_t tx_event

@@ -48,6 +48,7 @@ module tb_fourstate;
 
   // TX port with nothing to send
   logic       tx_afull;
+  logic       tx_ready;
   logic       tx_event_valid;
   tx_event_t  tx_event;
   logic       txc;
@@ -55,7 +56,7 @@ module tb_fourstate;
   logic       tx_ctl;
 
   qlb_tx_port u_tx (
-    .clk(clk), .rst(rst), .in_valid(1'b0), .in_data(36'd0), .in_afull(tx_afull),
+    .clk(clk), .rst(rst), .in_valid(1'b0), .in_data(36'd0), .in_afull(tx_afull), .in_ready(tx_ready),
     .tx_event_valid(tx_event_valid), .tx_event(tx_event),
     .clk_125(clk_125), .clk_125_90(clk_125_90), .rst_125(rst_125),
     .rgmii_txc(txc), .rgmii_txd(txd), .rgmii_tx_ctl(tx_ctl)
@@ -93,7 +94,7 @@ module tb_fourstate;
     // a reduction XOR is unknown when any bit is
     check((^{rx_valid, rx_flush, rx_present, rx_in_reset, rx_clock_loss, rx_overflow}) !== 1'bx,
           {when, ": RX port controls known"});
-    check((^{tx_afull, tx_event_valid, txd, tx_ctl, txc}) !== 1'bx, {when, ": TX port outputs known"});
+    check((^{tx_afull, tx_ready, tx_event_valid, txd, tx_ctl, txc}) !== 1'bx, {when, ": TX port outputs known"});
     check((^{parser_ready, cw_valid, desc_valid, frame_end_valid, report_in_valid,
              neighbour_req_valid, parse_event_valid}) !== 1'bx, {when, ": parser controls known"});
   endtask
@@ -103,7 +104,7 @@ module tb_fourstate;
     cfg.port_enable = 6'b111111;
     repeat (10) @(posedge clk);
     #1;
-    check(!rx_valid && tx_afull && !parser_ready, "nothing accepted or offered during reset");
+    check(!rx_valid && tx_afull && !tx_ready && !parser_ready, "nothing accepted or offered during reset");
     rst = 0;
     rst_125 = 0;
     repeat (8) @(posedge clk);

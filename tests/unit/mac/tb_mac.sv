@@ -219,7 +219,7 @@ module tb_mac;
   tx_event_t   tx_event;
 
   qlb_tx_port dut_tx (
-    .clk(clk), .rst(rst), .in_valid(tx_in_valid), .in_data(tx_in_data), .in_afull(tx_in_afull),
+    .clk(clk), .rst(rst), .in_valid(tx_in_valid), .in_data(tx_in_data), .in_afull(tx_in_afull), .in_ready(),
     .tx_event_valid(tx_event_valid), .tx_event(tx_event), .clk_125(clk_125), .clk_125_90(clk_125_90), .rst_125(tx_rst_125),
     .rgmii_txc(txc), .rgmii_txd(txd), .rgmii_tx_ctl(tx_ctl)
   );
