@@ -31,7 +31,7 @@ module port_pair (
 
   assign rx_hold = hold_core | rst_125;
 
-  logic        rx_valid, rx_ready, flush, present, in_reset, clock_loss, overflow;
+  logic        rx_valid, rx_ready, flush, present, in_reset, clock_loss, overflow, tx_afull;
   logic [35:0] rx_data;
   /* verilator lint_off UNUSEDSIGNAL */
   logic                tx_event_valid;
@@ -48,13 +48,13 @@ module port_pair (
 
     qlb_tx_port u_tx (
       .clk(clk_core), .rst(rst_core),
-      .in_valid(rx_valid), .in_ready(rx_ready), .in_data(rx_data),
+      .in_valid(rx_valid), .in_ready(rx_ready), .in_data(rx_data), .in_afull(tx_afull),
       .clk_125, .clk_125_90(clk_125), .rst_125,
       .rgmii_txc, .rgmii_txd, .rgmii_tx_ctl, .tx_event_valid, .tx_event
     );
   end
 
   always_ff @(posedge clk_core) begin
-    status <= ^{flush, present, in_reset, clock_loss, overflow};
+    status <= ^{flush, present, in_reset, clock_loss, overflow, tx_afull};
   end
 endmodule

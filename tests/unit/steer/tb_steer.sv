@@ -16,7 +16,7 @@ module tb_steer;
   decision_t         decision;
   logic              gen_valid, gen_ready;
   gen_link_t         gen;
-  logic [5:0]        tx_valid, tx_ready;
+  logic [5:0]        tx_valid, tx_afull;
   logic [35:0]       tx_data [6];
   logic              link_obs_valid, link_obs_queue_full;
   logic [PORT_W-1:0] link_obs_in_port;
@@ -58,6 +58,7 @@ module tb_steer;
     int         cell_gap;
     int         quarter_gap;
     bit         full_tail;       // the last cell is written with all four quarters
+    bit         end_early;       // the frame end comes while the last quarter waits
     int         quarters;
     int         first_quarter_cycle;
     int         last_cell_cycle;
@@ -80,7 +81,11 @@ module tb_steer;
   int    first_sof_cycle [6];
   int    mismatches = 0;
   bit    busy [7];
-  int    ready_mode [6];        // 0 stalled, 1 two words in five, 2 always
+  int    ready_mode [6];        // drain of the TX FIFO: 0 stalled, 1 two words in five, 2 seven in eight
+  int    overflows = 0;
+  int    afull_cycles = 0;
+
+  bit early_ends = 1'b0;
 
   function automatic Frame new_frame(input int in_port, input int length, input bit good,
                                      input bit forward, input int out_port, input int late,
@@ -101,6 +106,7 @@ module tb_steer;
     f.cell_gap = gap;
     f.quarter_gap = 0;
     f.full_tail = $urandom_range(0, 3) == 0;
+    f.end_early = early_ends && in_port < 6 && f.id % 2 == 0;
     return f;
   endfunction
 
@@ -152,8 +158,20 @@ module tb_steer;
           repeat (f.quarter_gap) @(posedge clk);
           #1;
         end
-        write_quarter(w, '{first: c == 0, last: q == quarters - 1, quarter: 2'(q), data: data},
-                      cell_index);
+        // A credit link can hold the last quarter back while the frame end,
+        // a plain registered signal, arrives.
+        if (f.end_early && c == cells - 1 && q == quarters - 1) begin
+          fork
+            write_quarter(w, '{first: c == 0, last: 1'b1, quarter: 2'(q), data: data}, cell_index);
+            begin
+              @(negedge clk);
+              #2 send_end(w, f, cells, c == 0 ? int'(cw_cell[w]) : f.handle);
+            end
+          join
+        end else begin
+          write_quarter(w, '{first: c == 0, last: q == quarters - 1, quarter: 2'(q), data: data},
+                        cell_index);
+        end
         if (f.quarters == 0) f.first_quarter_cycle = cycle;
         f.quarters++;
       end
@@ -165,17 +183,21 @@ module tb_steer;
     end
     cw_valid[w] = 1'b0;
     f.last_cell_cycle = cycle;
-    if (w < 6) begin
+    if (w < 6 && !f.end_early) begin
       @(negedge clk);
-      frame_end_valid[w] = 1'b1;
-      // As from the parser, a bad frame gives its length in whole cells.
-      frame_end[w] = '{reason: f.end_reason, rx_length: 11'(f.length + 4), port: 3'(w),
-                       handle: 9'(f.handle), good: f.good,
-                       length: f.good ? 11'(f.length) : 11'(64 * cells)};
-      @(posedge clk);
-      #1 frame_end_valid[w] = 1'b0;
-      f.ended = 1'b1;
+      send_end(w, f, cells, f.handle);
     end
+  endtask
+
+  // As from the parser, a bad frame gives its length in whole cells.
+  task automatic send_end(input int w, input Frame f, input int cells, input int handle);
+    frame_end_valid[w] = 1'b1;
+    frame_end[w] = '{reason: f.end_reason, rx_length: 11'(f.length + 4), port: 3'(w),
+                     handle: 9'(handle), good: f.good,
+                     length: f.good ? 11'(f.length) : 11'(64 * cells)};
+    @(posedge clk);
+    #1 frame_end_valid[w] = 1'b0;
+    f.ended = 1'b1;
   endtask
 
   for (genvar w = 0; w < 7; w++) begin : g_writer
@@ -301,25 +323,52 @@ module tb_steer;
     bit      in_frame = 1'b0;
     int      phase = 0;
 
-    // Mode 1 is a 64-word TX FIFO that drains two words in five cycles.
-    int level = 0;
+    // A 64-word TX FIFO with random drain stalls. Its flag is registered as
+    // the TX port's in_afull and passes one wiring register, and each word
+    // passes one wiring register before the write.
+    localparam int DEPTH = 64;
+    localparam int AFULL = 5;
+
+    // The stalls come from a sink's own LFSR, so the frames drawn from the
+    // shared random stream stay the same.
+    logic [15:0] stall_lfsr = 16'hACE1 + 16'(p);
+    int          level = 0;
+    logic        port_afull = 1'b1;
+    logic        wire_afull = 1'b1;
+    logic        write_valid = 1'b0;
+    logic [35:0] write_data;
+
+    assign tx_afull[p] = wire_afull;
 
     always @(posedge clk) begin
-      automatic int next = level + (tx_valid[p] && tx_ready[p] ? 1 : 0);
+      automatic int next = level;
+      automatic bit drain;
+      write_valid <= !rst && tx_valid[p];
+      write_data  <= tx_data[p];
+      if (write_valid) begin
+        if (level >= DEPTH) begin
+          overflows++;
+          $display("FAIL port %0d: word written into a full TX FIFO", p);
+        end else next++;
+      end
       phase <= phase == 4 ? 0 : phase + 1;
-      if ((phase == 1 || phase == 3) && next > 0) next--;
-      level <= next;
       case (ready_mode[p])
-        0: tx_ready[p] <= 1'b0;
-        1: tx_ready[p] <= next < 63;
-        default: tx_ready[p] <= 1'b1;
+        0: drain = 1'b0;
+        1: drain = phase == 1 || phase == 3;
+        default: drain = stall_lfsr[2:0] != '0;
       endcase
+      if (drain && next > 0) next--;
+      stall_lfsr <= {stall_lfsr[14:0], stall_lfsr[15] ^ stall_lfsr[13] ^ stall_lfsr[12] ^ stall_lfsr[10]};
+      level      <= next;
+      port_afull <= rst || DEPTH - level <= AFULL;
+      wire_afull <= port_afull;
+      if (!rst && port_afull) afull_cycles++;
     end
 
     always @(posedge clk) begin
-      if (!rst && tx_valid[p] && tx_ready[p]) begin
-        automatic logic [3:0] tag = tx_data[p][35:32];
-        automatic logic [31:0] word = tx_data[p][31:0];
+      if (!rst && write_valid && level < DEPTH) begin
+        automatic logic [3:0] tag = write_data[35:32];
+        automatic logic [31:0] word = write_data[31:0];
         if (tag == FW_SOF) begin
           if (in_frame) begin
             mismatches++;
@@ -407,6 +456,7 @@ module tb_steer;
     expected.delete();
     check(cycle - start < limit, $sformatf("%s: finished within %0d cycles", what, limit));
     check(mismatches == 0, $sformatf("%s: %0d mismatches", what, mismatches));
+    check(overflows == 0, $sformatf("%s: %0d words written into a full TX FIFO", what, overflows));
     check(free_cells == 10'(NUM_CELLS - 7), $sformatf("%s: %0d cells free after drain", what,
           free_cells));
     mismatches = 0;
@@ -633,7 +683,8 @@ module tb_steer;
                                     $urandom_range(0, 5), i % 2, 12));
     wait_done("dropped and bad frames", 30000);
 
-    // random mix
+    // random mix, half the frame ends while the last quarter still waits
+    early_ends = 1'b1;
     for (int p = 0; p < 6; p++) ready_mode[p] = $urandom_range(1, 2);
     for (int w = 0; w < 6; w++)
       for (int i = 0; i < 25; i++)
@@ -644,7 +695,15 @@ module tb_steer;
                                                             1'b1, i, 0, 0));
     wait_done("random mix", 200000);
 
+    // single-cell frames whose end comes while their only cell waits
+    for (int w = 0; w < 6; w++)
+      for (int i = 0; i < 20; i++)
+        todo.push_back(new_frame(w, $urandom_range(60, 64), 1'b1, 1'b1, $urandom_range(0, 5),
+                                    $urandom_range(0, 1), 0));
+    wait_done("single-cell frames, early ends", 40000);
+
     $display("bad frames refused as queue full: %0d", drops_either);
+    check(afull_cycles > 0, $sformatf("TX almost-full flags raised in %0d port cycles", afull_cycles));
     check(counts_match("random mix"), "drop reasons match the decisions, verdicts and frame ends");
 
     $display("%0d passed, %0d failed", passed, failed);
