@@ -2,7 +2,8 @@
 module qlb_host
   import qlb_pkg::*;
 #(
-  parameter int DROP_INPUTS = 3
+  parameter int DROP_INPUTS = 3,
+  parameter int COPY_DELAY  = 4    // cycles from a copy address to its block at the host, plus one
 ) (
   // management domain
   input  logic                         clk_mgmt,
@@ -16,7 +17,7 @@ module qlb_host
   output logic [15:0]                  reset_ctrl,
   input  logic                         pll_locked,
   input  logic [NUM_PORTS-1:0]         rx_present,
-  input  logic [NUM_PORTS-1:0]         rx_running,
+  input  logic [NUM_PORTS-1:0]         rx_in_reset,
   output logic [1:0]                   mdc,
   output logic [1:0]                   mdio_out,
   output logic [1:0]                   mdio_oe,
@@ -28,7 +29,7 @@ module qlb_host
   input  logic                         core_ready,
 
   // configuration and table writes
-  output cfg_t                         cfg,
+  output cfg_bus_t                     cfg_bus,
   output logic                         srv_wr_valid,
   output server_write_t                srv_wr,
   output logic                         bkt_wr_valid,
@@ -89,23 +90,29 @@ module qlb_host
 );
 
   // management side: status, QSPI slave, bridge
-  logic                 pll_locked_mgmt;
-  logic [NUM_PORTS-1:0] rx_present_mgmt;
-  logic [NUM_PORTS-1:0] rx_running_mgmt;
+  logic [NUM_PORTS-1:0] rx_present_core, rx_in_reset_core;
+  logic [NUM_PORTS-1:0] rx_present_mgmt, rx_in_reset_mgmt;
   logic                 core_ready_mgmt;
   logic [31:0]          status;
 
-  qlb_sync #(.W(1 + 2*NUM_PORTS)) u_status_sync (
+  // The RX status bits are registered in clk_core here, so the synchronizer never sees the
+  // gates that make them in the ports. The PLL lock comes already synchronized to clk_mgmt.
+  always_ff @(posedge clk_core) begin
+    rx_present_core  <= rx_present;
+    rx_in_reset_core <= rx_in_reset;
+  end
+
+  qlb_sync #(.W(2*NUM_PORTS), .INIT({{NUM_PORTS{1'b0}}, {NUM_PORTS{1'b1}}})) u_status_sync (
     .clk(clk_mgmt), .rst(rst_mgmt),
-    .d({pll_locked, rx_present, rx_running}),
-    .q({pll_locked_mgmt, rx_present_mgmt, rx_running_mgmt})
+    .d({rx_present_core, rx_in_reset_core}),
+    .q({rx_present_mgmt, rx_in_reset_mgmt})
   );
 
-  assign status = {10'h0, rx_running_mgmt, 2'b00, rx_present_mgmt, 6'h00, pll_locked_mgmt, core_ready_mgmt};
+  assign status = {10'h0, ~rx_in_reset_mgmt, 2'b00, rx_present_mgmt, 6'h00, pll_locked, core_ready_mgmt};
 
   always_ff @(posedge clk_mgmt) begin
     if (rst_mgmt) irq_n <= 1'b1;
-    else          irq_n <= core_ready_mgmt && pll_locked_mgmt;
+    else          irq_n <= core_ready_mgmt && pll_locked;
   end
 
   logic        req_valid, req_write, req_accept;
@@ -165,9 +172,8 @@ module qlb_host
   logic         seq_rd_start, seq_rd_done;
   logic [7:0]   seq_rd_slot;
   logic [31:0]  seq_rd_data;
-  logic         port_mac_wr_valid, port_mac_wr_high;
-  logic [PORT_W-1:0] port_mac_wr_port;
-  logic [31:0]  port_mac_wr_data;
+  cfg_bus_t     regs_bus, report_bus;
+  cfg_t         report_cfg, framegen_cfg;
   logic         nb_wr_valid, nb_wr_entry_valid;
   logic [3:0]   nb_wr_index;
   logic [127:0] nb_wr_addr;
@@ -181,7 +187,7 @@ module qlb_host
     .clk(clk_core), .rst(rst_core), .core_ready(core_ready),
     .bus_valid(bus_valid), .bus_write(bus_write), .bus_addr(bus_addr), .bus_wdata(bus_wdata),
     .bus_ready(bus_ready), .bus_rvalid(bus_rvalid), .bus_rok(bus_rok), .bus_rdata(bus_rdata),
-    .cfg(cfg),
+    .cfg_bus(regs_bus),
     .srv_wr_valid(srv_wr_valid), .srv_wr(srv_wr),
     .bkt_wr_valid(bkt_wr_valid), .bkt_wr(bkt_wr),
     .mac_wr_valid(mac_wr_valid), .mac_wr(mac_wr),
@@ -192,13 +198,21 @@ module qlb_host
     .rpt_commit_key(rpt_commit_key), .rpt_commit_seq(rpt_commit_seq),
     .seq_rd_start(seq_rd_start), .seq_rd_slot(seq_rd_slot),
     .seq_rd_done(seq_rd_done), .seq_rd_data(seq_rd_data),
-    .port_mac_wr_valid(port_mac_wr_valid), .port_mac_wr_port(port_mac_wr_port),
-    .port_mac_wr_high(port_mac_wr_high), .port_mac_wr_data(port_mac_wr_data),
     .nb_wr_valid(nb_wr_valid), .nb_wr_index(nb_wr_index), .nb_wr_addr(nb_wr_addr),
     .nb_wr_mac(nb_wr_mac), .nb_wr_entry_valid(nb_wr_entry_valid), .nb_wr_ports(nb_wr_ports),
     .cnt_rd_start(cnt_rd_start), .cnt_rd_index(cnt_rd_index),
     .cnt_rd_done(cnt_rd_done), .cnt_rd_data(cnt_rd_data),
     .records_in_use(records_in_use), .table_entries(table_entries)
+  );
+
+  // Configuration chain: register file, report unit, frame generator, then out to the
+  // parsers. Each node keeps the copy that its unit reads.
+  qlb_cfg_node u_report_cfg (
+    .clk(clk_core), .rst(rst_core), .bus_in(regs_bus), .bus_out(report_bus), .cfg(report_cfg)
+  );
+
+  qlb_cfg_node u_framegen_cfg (
+    .clk(clk_core), .rst(rst_core), .bus_in(report_bus), .bus_out(cfg_bus), .cfg(framegen_cfg)
   );
 
   // report unit
@@ -214,10 +228,11 @@ module qlb_host
 
   // Copy port. Each parser keeps its report or neighbour request in a LUT RAM, and one
   // read address, driven to all six, reads it a 64-bit block a cycle. A report is blocks 0
-  // to 9 and a request blocks 0, 1 and 8 to 11. The parser registers the block, so it
-  // arrives a cycle after its address. A load is granted in the last address cycle of the
-  // one before, and when both units wait, the one that did not have the last load goes
-  // first.
+  // to 9 and a request blocks 0, 1 and 8 to 11. The address and the block are registered
+  // on the way out and back, so a block is at our input COPY_DELAY - 1 cycles after its
+  // address, and the load's port, owner and index follow it down a pipeline of that length.
+  // A load is granted in the last address cycle of the one before, and when both units
+  // wait, the one that did not have the last load goes first.
   logic                 copy_report_next;
   logic [PORT_W-1:0]    copy_report_port;
   logic                 copy_report_allowed;
@@ -261,12 +276,31 @@ module qlb_host
   logic [NUM_PORTS-1:0] block_select;
   logic [63:0]          block;
 
+  logic [COPY_DELAY-2:0]                    pipe_valid;
+  logic [COPY_DELAY-2:0]                    pipe_report;
+  logic [COPY_DELAY-2:0][3:0]               pipe_index;
+  logic [COPY_DELAY-2:0][NUM_PORTS-1:0]     pipe_select;
+
   always_ff @(posedge clk_core) begin
-    block_valid  <= copy_active && !rst_core;
-    block_report <= copy_owner_report;
-    block_index  <= copy_addr;
-    for (int p = 0; p < NUM_PORTS; p++) block_select[p] <= copy_port == PORT_W'(p);
+    for (int d = 0; d < COPY_DELAY - 1; d++) begin
+      if (d == 0) begin
+        pipe_valid[0]  <= copy_active && !rst_core;
+        pipe_report[0] <= copy_owner_report;
+        pipe_index[0]  <= copy_addr;
+        for (int p = 0; p < NUM_PORTS; p++) pipe_select[0][p] <= copy_port == PORT_W'(p);
+      end else begin
+        pipe_valid[d]  <= pipe_valid[d-1] && !rst_core;
+        pipe_report[d] <= pipe_report[d-1];
+        pipe_index[d]  <= pipe_index[d-1];
+        pipe_select[d] <= pipe_select[d-1];
+      end
+    end
   end
+
+  assign block_valid  = pipe_valid[COPY_DELAY-2];
+  assign block_report = pipe_report[COPY_DELAY-2];
+  assign block_index  = pipe_index[COPY_DELAY-2];
+  assign block_select = pipe_select[COPY_DELAY-2];
 
   always_comb begin
     block = '0;
@@ -275,7 +309,7 @@ module qlb_host
 
   qlb_host_report u_report (
     .clk(clk_core), .rst(rst_core),
-    .fp_key(cfg.fp_key),
+    .fp_key(report_cfg.fp_key),
     .report_in_valid(report_in_valid), .report_in_ready(report_in_ready),
     .report_in_slot(report_in_slot),
     .copy_allowed(copy_report_allowed), .copy_next(copy_report_next),
@@ -302,9 +336,8 @@ module qlb_host
   // frame generator
   qlb_host_framegen u_framegen (
     .clk(clk_core), .rst(rst_core),
-    .report_port(cfg.report_port), .card_ipv4(cfg.card_ipv4),
-    .port_mac_wr_valid(port_mac_wr_valid), .port_mac_wr_port(port_mac_wr_port),
-    .port_mac_wr_high(port_mac_wr_high), .port_mac_wr_data(port_mac_wr_data),
+    .report_port(framegen_cfg.report_port), .card_ipv4(framegen_cfg.card_ipv4),
+    .port_mac(framegen_cfg.port_mac),
     .nb_wr_valid(nb_wr_valid), .nb_wr_index(nb_wr_index), .nb_wr_addr(nb_wr_addr),
     .nb_wr_mac(nb_wr_mac), .nb_wr_entry_valid(nb_wr_entry_valid), .nb_wr_ports(nb_wr_ports),
     .neighbour_req_valid(neighbour_req_valid), .neighbour_req_ready(neighbour_req_ready),
@@ -345,10 +378,11 @@ module qlb_host
     .rd_done(cnt_rd_done), .rd_data(cnt_rd_data)
   );
 
-  // EVENT_COUNT 14 and 15 are the gauges, read directly
+  // EVENT_COUNT 14 and 15 are the gauges, read directly, and each node copy is trimmed to
+  // the fields its unit reads
   /* verilator lint_off UNUSEDSIGNAL */
   logic unused;
-  assign unused = ^{event_pulse[15:14], srv_wr.sid, srv_wr.state, srv_wr.mac};
+  assign unused = ^{event_pulse[15:14], srv_wr.sid, srv_wr.state, srv_wr.mac, report_cfg, framegen_cfg};
   /* verilator lint_on UNUSEDSIGNAL */
 
 endmodule

@@ -44,9 +44,14 @@ module qlb_host_bridge (
   assign fifo_wrst = rst_mgmt || core_reset_mgmt;
   assign fifo_rrst = rst_core || mgmt_reset_core;
 
-  // core readiness seen from the management side
+  // Core readiness seen from the management side, registered first so that the
+  // synchronizer takes a clk_core flop and no gate
   logic ready_core;
-  assign ready_core = core_ready && !rst_core;
+
+  always_ff @(posedge clk_core) begin
+    if (rst_core) ready_core <= 1'b0;
+    else          ready_core <= core_ready;
+  end
   qlb_sync u_ready_sync (.clk(clk_mgmt), .rst(rst_mgmt), .d(ready_core), .q(core_ready_mgmt));
 
   // request FIFO

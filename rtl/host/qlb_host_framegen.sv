@@ -13,11 +13,9 @@ module qlb_host_framegen
   input  logic [15:0]            report_port,
   input  logic [31:0]            card_ipv4,
 
-  // port MAC and neighbour table writes
-  input  logic                   port_mac_wr_valid,
-  input  logic [PORT_W-1:0]      port_mac_wr_port,
-  input  logic                   port_mac_wr_high,
-  input  logic [31:0]            port_mac_wr_data,
+  input  logic [NUM_PORTS-1:0][47:0] port_mac,
+
+  // neighbour table writes
   input  logic                   nb_wr_valid,
   input  logic [3:0]             nb_wr_index,
   input  logic [127:0]           nb_wr_addr,
@@ -59,20 +57,13 @@ module qlb_host_framegen
   output logic                   event_na
 );
 
-  // Neighbour addresses and port MACs share four block RAM lanes. Rows 0 to 15 hold each
-  // entry's address and flags, and row 16 + p holds the MAC of port p (low word in lane 0,
-  // high half in lane 1). The two write streams come two cycles after their register writes,
-  // so they never meet. The MAC is read in G_BUILD and held through G_WRITE.
+  // Neighbour addresses and flags are kept in four block RAM lanes, one entry a row.
   //
   // A block RAM read of the row being written returns undefined data, so we drop that read
-  // and read the row again in the next cycle. The search then waits a cycle and G_BUILD
-  // repeats, and the read gets the new value.
+  // and read the row again in the next cycle. The search then waits a cycle.
   logic [47:0]  nb_mac_mem [16];
-  logic [4:0]   ram_write_row;
-  logic [3:0]   ram_lane_write;
   logic [134:0] ram_write_data;
-  logic [4:0]   ram_read_row;
-  logic         ram_read;
+  logic [3:0]   ram_read_row;
   logic [134:0] ram_q;
   logic         ram_collision;
 
@@ -80,25 +71,16 @@ module qlb_host_framegen
     if (nb_wr_valid) nb_mac_mem[nb_wr_index] <= nb_wr_mac;
   end
 
-  always_comb begin
-    ram_write_row  = {1'b0, nb_wr_index};
-    ram_lane_write = {4{nb_wr_valid}};
-    ram_write_data = {nb_wr_ports, nb_wr_entry_valid, nb_wr_addr};
-    if (port_mac_wr_valid) begin
-      ram_write_row  = {2'b10, port_mac_wr_port};
-      ram_lane_write = port_mac_wr_high ? 4'b0010 : 4'b0001;
-      ram_write_data[71:0] = {20'h0, port_mac_wr_data[15:0], 4'h0, port_mac_wr_data};
-    end
-  end
+  assign ram_write_data = {nb_wr_ports, nb_wr_entry_valid, nb_wr_addr};
 
   for (genvar l = 0; l < 4; l++) begin : g_lane
     localparam int W = l == 3 ? 27 : 36;
-    (* ram_style = "block", no_rw_check *) logic [W-1:0] mem [32];
+    (* ram_style = "block", no_rw_check *) logic [W-1:0] mem [16];
     logic [W-1:0] q;
 
     always_ff @(posedge clk) begin
-      if (ram_lane_write[l]) mem[ram_write_row] <= ram_write_data[36*l +: W];
-      if (ram_read) q <= mem[ram_read_row];
+      if (nb_wr_valid) mem[nb_wr_index] <= ram_write_data[36*l +: W];
+      q <= mem[ram_read_row];
     end
 
     assign ram_q[36*l +: W] = q;
@@ -173,10 +155,8 @@ module qlb_host_framegen
   logic               scanning;
   logic               unspecified_source;
 
-  assign ram_read      = state != G_WRITE;
-  assign ram_read_row  = state == G_BUILD ? {2'b10, kind == F_ACK ? ack_port : req_port}
-                                          : {1'b0, search_index};
-  assign ram_collision = ram_lane_write != '0 && ram_write_row == ram_read_row;
+  assign ram_read_row  = search_index;
+  assign ram_collision = nb_wr_valid && nb_wr_index == ram_read_row;
   assign entry_addr    = ram_q[127:0];
   assign entry_flags   = ram_q[134:128];
 
@@ -239,8 +219,19 @@ module qlb_host_framegen
   logic [7:0]  na_frame [96];
   logic [47:0] source_mac;
 
-  // every generated frame leaves from the MAC of its own port
-  assign source_mac = {ram_q[51:36], ram_q[31:0]};
+  // Every generated frame leaves from the MAC of its own port, taken from our copy of the
+  // configuration in G_BUILD and held through G_WRITE.
+  logic [PORT_W-1:0] frame_port;
+  logic [47:0]       frame_mac;
+
+  assign frame_port = kind == F_ACK ? ack_port : req_port;
+
+  always_comb begin
+    frame_mac = '0;
+    for (int p = 0; p < NUM_PORTS; p++) if (frame_port == PORT_W'(p)) frame_mac = port_mac[p];
+  end
+
+  always_ff @(posedge clk) if (state == G_BUILD) source_mac <= frame_mac;
 
   always_comb begin
     for (int b = 0; b < 64; b++) ack_frame[b] = 8'h00;
@@ -460,7 +451,7 @@ module qlb_host_framegen
             F_ARP:   part <= 14'd1 << 4;
             default: part <= 14'd1 << 8;
           endcase
-          if (!ram_collision) state <= G_WRITE;
+          state <= G_WRITE;
         end
 
         G_WRITE: begin

@@ -1,10 +1,11 @@
 // Core-side register file, staging windows and commit strobes
 //
 // Bridge requests are taken one at a time in FIFO order. Writes apply in one cycle, except
-// RPT_COMMIT and RPT_SEQ, which wait for the report unit, and later writes wait behind them.
-// Reads come from a block RAM copy of the stored registers rather than from a mux over them.
-// After a core reset a sweep writes the reset values into that copy and zeros into the
-// server, MAC, neighbour and bucket tables, and table writes wait until it is done.
+// RPT_COMMIT and RPT_SEQ, which wait for the report unit, and KEY_COMMIT, which waits for the
+// decryptors. A configuration write leaves on the configuration bus and is kept here only in
+// the block RAM copy that reads come from. After a core reset a sweep writes the reset values
+// into that copy and zeros into the server, MAC, neighbour and bucket tables, and table
+// writes wait until it is done.
 module qlb_host_regs
   import qlb_pkg::*;
 (
@@ -23,7 +24,7 @@ module qlb_host_regs
   output logic [31:0]               bus_rdata,
 
   // configuration and table writes
-  output cfg_t                      cfg,
+  output cfg_bus_t                  cfg_bus,
   output logic                      srv_wr_valid,
   output server_write_t             srv_wr,
   output logic                      bkt_wr_valid,
@@ -48,11 +49,7 @@ module qlb_host_regs
   input  logic                      seq_rd_done,
   input  logic [31:0]               seq_rd_data,
 
-  // port MAC copy and neighbour table of the frame generator
-  output logic                      port_mac_wr_valid,
-  output logic [PORT_W-1:0]         port_mac_wr_port,
-  output logic                      port_mac_wr_high,
-  output logic [31:0]               port_mac_wr_data,
+  // neighbour table of the frame generator
   output logic                      nb_wr_valid,
   output logic [3:0]                nb_wr_index,
   output logic [127:0]              nb_wr_addr,
@@ -69,23 +66,7 @@ module qlb_host_regs
   input  logic [15:0]               table_entries
 );
 
-  // stored registers
-  logic [NUM_PORTS-1:0][6:0]  port_cfg;
-  logic [NUM_PORTS-1:0][47:0] port_mac;
-  logic [47:0]  gw_mac;
-  logic [31:0]  udp_ports;
-  logic [23:0]  epoch_cycles;
-  logic [10:0]  path_timeout;
-  logic [10:0]  idle_timeout;
-  logic [12:0]  budget_full;
-  logic [12:0]  refill;
-  logic [12:0]  refill_cap;
-  logic [15:0]  scan_interval;
-  logic [9:0]   out_thresh;
-  logic [9:0]   global_thresh;
-  logic [3:0][31:0] hash_seed;
-  logic [7:0][31:0] fp_key;
-  logic [6:0]   key_enable;
+  // staging registers
   logic [2:0]   key_index;
   logic [3:0][31:0] key_word;
   logic [3:0]   key_sid_len;
@@ -104,33 +85,6 @@ module qlb_host_regs
   logic [47:0]  nb_mac;
   logic [6:0]   nb_ctrl;
   logic [31:0]  card_ipv4;
-
-  // configuration out
-  always_comb begin
-    for (int p = 0; p < NUM_PORTS; p++) begin
-      cfg.port_enable[p] = port_cfg[p][0];
-      cfg.port_role[p]   = port_cfg[p][1];
-      cfg.uplink[p]      = port_cfg[p][6:4];
-      cfg.port_mac[p]    = port_mac[p];
-    end
-    cfg.gw_mac        = gw_mac;
-    cfg.quic_port     = udp_ports[15:0];
-    cfg.report_port   = udp_ports[31:16];
-    cfg.epoch_cycles  = epoch_cycles;
-    cfg.path_timeout  = path_timeout;
-    cfg.idle_timeout  = idle_timeout;
-    cfg.budget_full   = budget_full;
-    cfg.refill        = refill;
-    cfg.refill_cap    = refill_cap;
-    cfg.scan_interval = scan_interval;
-    cfg.out_thresh    = out_thresh;
-    cfg.global_thresh = global_thresh;
-    cfg.hash_seed     = hash_seed;
-    cfg.fp_key        = {fp_key[0], fp_key[1], fp_key[2], fp_key[3],
-                         fp_key[4], fp_key[5], fp_key[6], fp_key[7]};
-    cfg.key_enable    = key_enable & key_ready;
-    cfg.card_ipv4     = card_ipv4;
-  end
 
   // address classes
   logic [15:0] addr;
@@ -230,9 +184,15 @@ module qlb_host_regs
   logic        take_write;
   logic        wr_valid;
   logic        wr_commit;
-  logic        wr_srv, wr_mac, wr_key, wr_nb, wr_bkt;
+  logic        wr_srv, wr_mac, wr_key, wr_nb, wr_bkt, wr_cfg;
   logic [15:0] wr_addr;
   logic [31:0] wr_data;
+
+  // registers that the configuration bus carries
+  function automatic logic config_register(input logic [15:0] a);
+    return (a[15:3] == 13'h0002 && a[2:1] != 2'b11) || a[15:3] == 13'h0003 || a[15:4] == 12'h002 ||
+           a[15:2] == 14'h000C || a[15:3] == 13'h0007 || a == 16'h0040 || a == 16'h0080;
+  endfunction
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -243,6 +203,7 @@ module qlb_host_regs
       wr_key    <= 1'b0;
       wr_nb     <= 1'b0;
       wr_bkt    <= 1'b0;
+      wr_cfg    <= 1'b0;
     end else begin
       wr_valid  <= take_write;
       wr_commit <= take_write && (bus_addr == 16'h005D || bus_addr == 16'h005E);
@@ -251,12 +212,43 @@ module qlb_host_regs
       wr_key    <= take_write && bus_addr == 16'h0047;
       wr_nb     <= take_write && bus_addr == 16'h0070;
       wr_bkt    <= take_write && bus_addr[15:12] == 4'h1;
+      wr_cfg    <= take_write && config_register(bus_addr);
     end
     if (take_write) begin
       wr_addr <= bus_addr;
       wr_data <= bus_wdata;
     end
   end
+
+  // configuration bus, one transfer for each accepted write
+  always_ff @(posedge clk) begin
+    if (rst) cfg_bus.valid <= 1'b0;
+    else     cfg_bus.valid <= wr_valid && wr_cfg;
+    cfg_bus.addr <= wr_addr;
+    cfg_bus.data <= wr_data;
+  end
+
+  // A key commit holds off every later request until the decryptors answer, and two cycles
+  // more, because KEY_STATUS reads key_ready, which may arrive a little after the answer.
+  logic       key_pending;
+  logic [1:0] key_settle;
+  logic       key_busy;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      key_pending <= 1'b0;
+      key_settle  <= '0;
+    end else begin
+      if (key_settle != '0) key_settle <= key_settle - 2'd1;
+      if (wr_valid && wr_key) key_pending <= 1'b1;
+      else if (key_wr_done || key_wr_refused) begin
+        key_pending <= 1'b0;
+        key_settle  <= 2'd2;
+      end
+    end
+  end
+
+  assign key_busy = key_pending || key_settle != '0 || wr_key;
 
   // reset sweep
   logic [12:0] sweep;
@@ -321,7 +313,8 @@ module qlb_host_regs
   // writes that reach a table wait for the sweep
   assign table_write = bus_addr[15:12] == 4'h1 || bus_addr == 16'h0057 || bus_addr == 16'h0063 ||
                        bus_addr == 16'h0070;
-  assign take_write  = bus_valid && bus_write && state == R_IDLE && !rpt_commit_valid && !wr_commit && shadow_ready &&
+  assign take_write  = bus_valid && bus_write && state == R_IDLE && !rpt_commit_valid && !wr_commit && !key_busy &&
+                       shadow_ready &&
                        !(sweeping && table_write);
   assign answer_now = bus_valid && !bus_write && state == R_IDLE && !core_ready;
 
@@ -361,7 +354,7 @@ module qlb_host_regs
       cnt_rd_start <= 1'b0;
       seq_rd_start <= 1'b0;
       case (state)
-        R_IDLE: if (bus_valid && !bus_write && core_ready && shadow_ready && !wr_valid) begin
+        R_IDLE: if (bus_valid && !bus_write && core_ready && shadow_ready && !wr_valid && !key_busy) begin
           state <= R_BLOCK;
           if (is_bucket) state <= R_RAM;
           if (is_counter) begin
@@ -399,22 +392,6 @@ module qlb_host_regs
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      port_cfg      <= '0;
-      port_mac      <= '0;
-      gw_mac        <= '0;
-      udp_ports     <= {16'd7447, 16'd443};
-      epoch_cycles  <= 24'd8388608;
-      path_timeout  <= 11'd10;
-      idle_timeout  <= 11'd300;
-      budget_full   <= 13'd2048;
-      refill        <= 13'd64;
-      refill_cap    <= 13'd256;
-      scan_interval <= 16'd256;
-      out_thresh    <= 10'd160;
-      global_thresh <= 10'd480;
-      hash_seed     <= '0;
-      fp_key        <= '0;
-      key_enable    <= '0;
       key_index     <= '0;
       key_word      <= '0;
       key_sid_len   <= '0;
@@ -457,13 +434,6 @@ module qlb_host_regs
       if (key_wr_done || key_wr_refused) key_refused <= key_wr_refused;
 
       if (wr_valid) begin
-        for (int p = 0; p < NUM_PORTS; p++) begin
-          if (wr_addr == 16'h0010 + 16'(p)) port_cfg[p] <= {data[6:4], 2'b00, data[1:0]};
-          if (wr_addr == 16'h0018 + 16'(2*p)) port_mac[p][47:32] <= data[15:0];
-          if (wr_addr == 16'h0019 + 16'(2*p)) port_mac[p][31:0]  <= data;
-        end
-        if (wr_addr[15:2] == 14'h000C) hash_seed[wr_addr[1:0]] <= data;
-        if (wr_addr[15:3] == 13'h0007) fp_key[wr_addr[2:0]] <= data;
         if (key_window[2])  key_word[key_window[1:0]] <= data;
         if (sid_window[2])  srv_sid[sid_window[1:0]]  <= data;
         if (rpt_window[2])  rpt_key[rpt_window[1:0]]  <= data;
@@ -479,19 +449,6 @@ module qlb_host_regs
         if (wr_srv) srv_wr_valid <= 1'b1;
         if (wr_mac) mac_wr_valid <= 1'b1;
         case (wr_addr)
-          16'h0024: gw_mac[47:32]  <= data[15:0];
-          16'h0025: gw_mac[31:0]   <= data;
-          16'h0026: udp_ports      <= data;
-          16'h0027: epoch_cycles   <= data[23:0];
-          16'h0028: path_timeout   <= data[10:0];
-          16'h0029: idle_timeout   <= data[10:0];
-          16'h002A: budget_full    <= data[12:0];
-          16'h002B: refill         <= data[12:0];
-          16'h002C: refill_cap     <= data[12:0];
-          16'h002D: scan_interval  <= data[15:0];
-          16'h002E: out_thresh     <= data[9:0];
-          16'h002F: global_thresh  <= data[9:0];
-          16'h0040: key_enable     <= data[6:0];
           16'h0041: key_index      <= data[2:0];
           16'h0046: key_sid_len    <= data[3:0];
           16'h0050: srv_index      <= data[7:0];
@@ -532,32 +489,6 @@ module qlb_host_regs
         if (sweep_mac)    mac_wr_valid <= 1'b1;
         if (sweep[12:4] == '0) nb_wr_valid <= 1'b1;
       end
-    end
-  end
-
-  // Port MAC writes for the frame generator's copy, or zeros from the sweep after the
-  // neighbour entries. They leave a cycle after the register write, as the neighbour
-  // writes do.
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      port_mac_wr_valid <= 1'b0;
-      port_mac_wr_port  <= '0;
-      port_mac_wr_high  <= 1'b0;
-      port_mac_wr_data  <= '0;
-    end else if (sweep[12:4] == 9'd1) begin
-      port_mac_wr_valid <= 1'b1;
-      port_mac_wr_port  <= sweep[3:1];
-      port_mac_wr_high  <= sweep[0];
-      port_mac_wr_data  <= '0;
-    end else begin
-      port_mac_wr_valid <= 1'b0;
-      for (int p = 0; p < NUM_PORTS; p++)
-        if (wr_valid && wr_addr[15:1] == 15'h000C + 15'(p)) begin
-          port_mac_wr_valid <= 1'b1;
-          port_mac_wr_port  <= PORT_W'(p);
-        end
-      port_mac_wr_high <= !wr_addr[0];
-      port_mac_wr_data <= wr_data;
     end
   end
 

@@ -109,6 +109,7 @@ module qlb_host_report
   // jobs
   typedef struct packed {
     logic        valid;
+    logic        head_loaded;  // block 0 is in
     logic        path_loaded;  // blocks 0 to 5 are in
     report_in_t  rpt;
     logic [1:0]  key_step;     // 0 half 0 due, 1 half 1 due, 2 key complete
@@ -236,8 +237,11 @@ module qlb_host_report
       assign core_block[c][8*b +: 8] = job_block[c][63 - 8*b -: 8];
     end
 
+    // The core reads block w at least 2w cycles after its start and block w is written w
+    // cycles after block 0, so a start once block 0 is in keeps the core behind the load,
+    // whatever the copy delay.
     assign job_ready[c]  = !core_busy[c] && !core_done[c] && !core_start_last[c] && job[c].valid &&
-                           job[c].key_step == 2'd2 && !job[c].hashed;
+                           job[c].key_step == 2'd2 && job[c].head_loaded && !job[c].hashed;
     assign core_start[c] = job_ready[c];
 
     qlb_host_siphash #(.MAX_BLOCKS(8), .WHOLE_WORDS(7)) u_siphash (
@@ -273,29 +277,19 @@ module qlb_host_report
   frame_ctx_t frame_ctx [TAGS];
 
   logic [TAGS-1:0] tag_used;
-  logic [TAGS-1:0] tag_done;
-  logic [TAGS-1:0] tag_hashing;
   logic [2:0]      tag_status [TAGS];
   logic [11:0]     tag_entry [TAGS];     // status RAM address of the report
 
   logic               tag_free_found;
   logic [TAGID_W-1:0] tag_free;
-  logic               ack_found;
-  logic [TAGID_W-1:0] ack_pick;
 
   always_comb begin
     tag_free_found = 1'b0;
     tag_free       = '0;
-    ack_found      = 1'b0;
-    ack_pick       = '0;
     for (int t = TAGS - 1; t >= 0; t--) begin
       if (!tag_used[t]) begin
         tag_free_found = 1'b1;
         tag_free       = TAGID_W'(t);
-      end
-      if (tag_done[t] && !tag_hashing[t]) begin
-        ack_found = 1'b1;
-        ack_pick  = TAGID_W'(t);
       end
     end
   end
@@ -318,17 +312,19 @@ module qlb_host_report
   logic               ack_launch;
   logic               hold_load;
 
-  // The pick is registered, to keep the priority encoder off the context RAM address. It is a
-  // cycle old at a launch, which is safe because a done tag stays done until its
-  // acknowledgement is out, and no launch follows within a cycle of the last one.
+  // Finished reports queue up by tag in the order they finish, so the oldest finished report
+  // is acknowledged first. A result is never taken in the decide cycle, so at most one report
+  // finishes a cycle. The head is registered to keep the queue read off the context RAM
+  // address. It is a cycle old at a launch, which is safe because no launch follows within a
+  // cycle of the last one.
+  logic [TAGID_W-1:0] finished [TAGS];
+  logic [TAGID_W-1:0] finish_write, finish_read;
+  logic [TAGID_W:0]   finish_count;
+  logic               finish_push;
+  logic [TAGID_W-1:0] finish_tag;
   logic               ack_found_q;
   logic [TAGID_W-1:0] ack_pick_q;
 
-  always_ff @(posedge clk) begin
-    if (rst) ack_found_q <= 1'b0;
-    else     ack_found_q <= ack_found;
-    ack_pick_q <= ack_pick;
-  end
 
   assign ack_ctx    = hash_ctx[ack_pick_q];
   assign ack_msg    = {ack_ctx.seq[7:0], ack_ctx.seq[15:8], ack_ctx.seq[23:16], ack_ctx.seq[31:24],
@@ -510,6 +506,26 @@ module qlb_host_report
   assign seq_q = seq_word[35:4];
 
   assign local_done   = check_state == S_DECIDE && local_reg;
+
+  // finish queue
+  assign finish_push = result_take || local_done;
+  assign finish_tag  = local_done ? alloc_tag : report_result.tagid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      finish_write <= '0;
+      finish_read  <= '0;
+      finish_count <= '0;
+      ack_found_q  <= 1'b0;
+    end else begin
+      if (finish_push) finish_write <= finish_write + 1'b1;
+      if (ack_launch)  finish_read  <= finish_read + 1'b1;
+      finish_count <= finish_count + (TAGID_W+1)'(finish_push) - (TAGID_W+1)'(ack_launch);
+      ack_found_q  <= finish_count != '0;
+    end
+    if (finish_push) finished[finish_write] <= finish_tag;
+    ack_pick_q <= finished[finish_read];
+  end
   always_comb begin
     local_status = ST_NO_RECORD;
     if (cur_repeat) local_status = status_reg == 3'(ST_APPLIED) ? ST_REPEAT : ack_status_e'(8'(status_reg));
@@ -518,7 +534,8 @@ module qlb_host_report
   // Results are not taken in the decide cycle, so a local completion never meets one.
   assign report_result_ready = !rst && check_state != S_DECIDE;
   assign result_take         = report_result_valid && report_result_ready && tag_used[report_result.tagid];
-  assign free_take = report_op_valid && report_op_ready && report_op.kind == OP_ISSUE_NEW;
+  logic issue_taken;
+  assign issue_taken = report_op_valid && report_op_ready && report_op.kind == OP_ISSUE_NEW;
 
   assign commit_ready_now = !clearing && check_state == S_IDLE && !can_check && commit_state == K_IDLE;
   assign commit_ready     = commit_state == K_DONE;
@@ -571,6 +588,7 @@ module qlb_host_report
     if (rst) begin
       for (int j = 0; j < 2; j++) begin
         job[j].valid       <= 1'b0;
+        job[j].head_loaded <= 1'b0;
         job[j].path_loaded <= 1'b0;
         job[j].key_step    <= '0;
         job[j].hashed      <= 1'b0;
@@ -594,8 +612,6 @@ module qlb_host_report
       rr_next          <= '0;
       for (int p = 0; p < NUM_PORTS; p++) wait_count[p] <= '0;
       tag_used         <= '0;
-      tag_done         <= '0;
-      tag_hashing      <= '0;
       fp_busy          <= 1'b0;
       fp_job           <= 1'b0;
       check_state      <= S_IDLE;
@@ -614,6 +630,7 @@ module qlb_host_report
       drop_reg         <= 1'b0;
       check_job        <= 1'b0;
       settle_count     <= '0;
+      free_take        <= 1'b0;
       seq_host_pending <= 1'b0;
       seq_rd_done      <= 1'b0;
       clear_index      <= '0;
@@ -665,6 +682,7 @@ module qlb_host_report
         loading    <= 1'b1;
         load_index <= free_index;
         job[free_index].valid       <= 1'b1;
+        job[free_index].head_loaded <= 1'b0;
         job[free_index].path_loaded <= 1'b0;
         job[free_index].rpt.port    <= sel_port;
         job[free_index].key_step    <= 2'd0;
@@ -677,6 +695,7 @@ module qlb_host_report
       if (loading && block_valid) begin
         for (int b = 0; b < 8; b++)
           if (block_index == 4'(b)) job[load_index].rpt.payload[511 - 64*b -: 64] <= block;
+        if (block_index == 4'd0) job[load_index].head_loaded <= 1'b1;
         if (block_index == 4'd5) job[load_index].path_loaded <= 1'b1;
         if (block_index == 4'd8) job[load_index].rpt.src_mac <= block[63:16];
         if (block_index == 4'd9) begin
@@ -724,7 +743,6 @@ module qlb_host_report
           ack_word             <= ack_msg;
           ack_k0               <= ack_ctx.k0;
           ack_k1               <= ack_ctx.k1;
-          tag_hashing[ack_pick_q] <= 1'b1;
         end
         A_LAUNCH: ack_state <= A_HASH;
         A_HASH: if (ack_done) begin
@@ -749,20 +767,18 @@ module qlb_host_report
         end
         result_valid          <= 1'b0;
         tag_used[ack_tagid]    <= 1'b0;
-        tag_done[ack_tagid]    <= 1'b0;
-        tag_hashing[ack_tagid] <= 1'b0;
       end
 
       // results from the record manager
       if (result_take) begin
-        tag_done[report_result.tagid]   <= 1'b1;
         event_applied <= report_result.status == ST_APPLIED;
         event_refused <= report_result.status != ST_APPLIED && report_result.status != ST_REPEAT;
       end
 
       // check stage
       if (settle_count != 2'd0) settle_count <= settle_count - 2'd1;
-      if (free_take) settle_count <= 2'd2;
+      if (issue_taken) settle_count <= 2'd3;
+      free_take <= issue_taken;
       if (report_op_valid && report_op_ready) report_op_valid <= 1'b0;
 
       case (check_state)
@@ -817,7 +833,6 @@ module qlb_host_report
           end
           if (accept) tag_used[alloc_tag] <= 1'b1;
           if (local_done) begin
-            tag_done[alloc_tag]   <= 1'b1;
             event_repeated       <= cur_repeat;
             event_refused        <= !cur_repeat;
           end

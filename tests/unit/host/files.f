@@ -3,6 +3,7 @@ rtl/common/qlb_sync.sv
 rtl/common/qlb_reset_sync.sv
 rtl/common/qlb_pulse_sync.sv
 rtl/common/qlb_async_fifo.sv
+rtl/common/qlb_cfg_node.sv
 rtl/host/qlb_host_add3.sv
 rtl/host/qlb_host_siphash.sv
 rtl/host/qlb_host_qspi.sv

@@ -15,10 +15,12 @@ if ! command -v verilator > /dev/null; then
   exit 1
 fi
 
+# run_bench NAME TOP ARGS...
 run_bench() {
   local name=$1
-  shift
-  if ! verilator $flags --top-module "$name" -Mdir "$out/$name" "$@" -o "$name" > "$out/$name.build.log" 2>&1; then
+  local top=$2
+  shift 2
+  if ! verilator $flags --top-module "$top" -Mdir "$out/$name" "$@" -o "$name" > "$out/$name.build.log" 2>&1; then
     echo "$name: build failed, see $out/$name.build.log"
     total_failed=$((total_failed + 1))
     return
@@ -43,8 +45,11 @@ run_bench() {
   fi
 }
 
-run_bench tb_siphash rtl/host/qlb_host_add3.sv rtl/host/qlb_host_siphash.sv tests/unit/host/tb_siphash.sv
-run_bench tb_host -f tests/unit/host/files.f tests/unit/host/tb_host.sv
+run_bench tb_siphash tb_siphash rtl/host/qlb_host_add3.sv rtl/host/qlb_host_siphash.sv tests/unit/host/tb_siphash.sv
+run_bench tb_host tb_host -f tests/unit/host/files.f tests/unit/host/tb_host.sv
+
+# the same bench with two more registers on the copy port's round trip
+run_bench tb_host_copy6 tb_host -GCOPY_DELAY=6 -f tests/unit/host/files.f tests/unit/host/tb_host.sv
 
 # The round adder instantiates carry cells under SYNTHESIS, so it is also run as a netlist
 # against the shipped cell models.
@@ -66,7 +71,7 @@ elif [ "$(awk '$2 == "CCU2C" { print $1 }' "$gate/stat.txt" | tail -1)" != 32 ] 
   echo "tb_add3 netlist: expected 32 CCU2C and no LUT4, see $gate/stat.txt"
   total_failed=$((total_failed + 1))
 else
-  run_bench tb_add3 --timescale 1ps/1ps "+incdir+$cells" +define+NO_INCLUDES "$cells/cells_sim.v" \
+  run_bench tb_add3 tb_add3 --timescale 1ps/1ps "+incdir+$cells" +define+NO_INCLUDES "$cells/cells_sim.v" \
     "$gate/qlb_host_add3.v" tests/unit/host/tb_add3.sv
 fi
 

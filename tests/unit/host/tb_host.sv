@@ -1,6 +1,8 @@
 // Host unit testbench: QSPI master, report and record manager models, cell buffer model
 `timescale 1ns/1ps
-module tb_host;
+module tb_host #(
+  parameter int COPY_DELAY = 4
+);
   import qlb_pkg::*;
 
   // clocks and resets
@@ -25,10 +27,11 @@ module tb_host;
   logic        qspi_io_oe, irq_n;
   logic [15:0] reset_ctrl;
   logic        pll_locked;
-  logic [5:0]  rx_present, rx_running;
+  logic [5:0]  rx_present, rx_in_reset;
   logic [1:0]  mdc, mdio_out, mdio_oe;
   logic [1:0]  mdio_in = 2'b11;
 
+  cfg_bus_t      cfg_bus;
   cfg_t          cfg;
   logic          srv_wr_valid, bkt_wr_valid, mac_wr_valid, key_wr_valid;
   server_write_t srv_wr;
@@ -64,15 +67,15 @@ module tb_host;
   logic [8:0]     cw_cell;
   gen_link_t      gen;
 
-  qlb_host dut (
+  qlb_host #(.COPY_DELAY(COPY_DELAY)) dut (
     .clk_mgmt(clk_mgmt), .rst_mgmt(rst_mgmt),
     .qspi_sck(qspi_sck), .qspi_cs_n(qspi_cs_n), .qspi_io_in(qspi_io_in),
     .qspi_io_out(qspi_io_out), .qspi_io_oe(qspi_io_oe), .irq_n(irq_n),
     .reset_ctrl(reset_ctrl), .pll_locked(pll_locked), .rx_present(rx_present),
-    .rx_running(rx_running), .mdc(mdc), .mdio_out(mdio_out), .mdio_oe(mdio_oe),
+    .rx_in_reset(rx_in_reset), .mdc(mdc), .mdio_out(mdio_out), .mdio_oe(mdio_oe),
     .mdio_in(mdio_in),
     .clk_core(clk_core), .rst_core(rst_core), .core_ready(core_ready),
-    .cfg(cfg), .srv_wr_valid(srv_wr_valid), .srv_wr(srv_wr),
+    .cfg_bus(cfg_bus), .srv_wr_valid(srv_wr_valid), .srv_wr(srv_wr),
     .bkt_wr_valid(bkt_wr_valid), .bkt_wr(bkt_wr), .mac_wr_valid(mac_wr_valid), .mac_wr(mac_wr),
     .key_wr_valid(key_wr_valid), .key_wr(key_wr), .key_wr_done(key_wr_done),
     .key_wr_refused(key_wr_refused), .key_ready(key_ready),
@@ -106,6 +109,40 @@ module tb_host;
     end
   endtask
 
+  // ---------------------------------------------------------------- configuration chain
+  // The testbench is the next node of the chain. It applies every transfer to its own copy,
+  // and each accepted write of a configuration register must leave as exactly one transfer
+  // with its address and data, in the order written.
+  function automatic bit config_address(input logic [15:0] a);
+    return (a >= 16'h0010 && a <= 16'h0015) || (a >= 16'h0018 && a <= 16'h0033) ||
+           (a >= 16'h0038 && a <= 16'h0040) || a == 16'h0080;
+  endfunction
+
+  logic [15:0] cfg_expect_addr [$];
+  logic [31:0] cfg_expect_data [$];
+  int          cfg_transfers = 0;
+  int          cfg_wrong = 0;
+
+  always @(posedge clk_core) begin
+    if (rst_core) cfg <= CFG_RESET;
+    else if (cfg_bus.valid) cfg <= cfg_apply(cfg, cfg_bus.addr, cfg_bus.data);
+    if (!rst_core && cfg_bus.valid) begin
+      cfg_transfers++;
+      if (cfg_expect_addr.size() == 0) begin
+        cfg_wrong++;
+        $display("configuration transfer %04x %08x with no write", cfg_bus.addr, cfg_bus.data);
+      end else begin
+        if (cfg_bus.addr != cfg_expect_addr[0] || cfg_bus.data != cfg_expect_data[0]) begin
+          cfg_wrong++;
+          $display("configuration transfer %04x %08x, expected %04x %08x", cfg_bus.addr, cfg_bus.data,
+                   cfg_expect_addr[0], cfg_expect_data[0]);
+        end
+        void'(cfg_expect_addr.pop_front());
+        void'(cfg_expect_data.pop_front());
+      end
+    end
+  end
+
   // ---------------------------------------------------------------- QSPI master
   int half_period = 80;
 
@@ -137,6 +174,10 @@ module tb_host;
     logic [55:0] words;
     bit          all_driven;
     words = {8'h02, addr, data};
+    if (config_address(addr)) begin
+      cfg_expect_addr.push_back(addr);
+      cfg_expect_data.push_back(data);
+    end
     qspi_begin();
     for (int i = 13; i >= 0; i--) nibble(words[4*i +: 4], in, driven);
     for (int i = 0; i < 2; i++) nibble(4'h0, in, driven);
@@ -147,6 +188,10 @@ module tb_host;
       all_driven &= driven;
     end
     qspi_end();
+    if (config_address(addr) && status != 8'hA5) begin
+      void'(cfg_expect_addr.pop_back());
+      void'(cfg_expect_data.pop_back());
+    end
     check(all_driven, "write answer driven");
   endtask
 
@@ -262,6 +307,7 @@ module tb_host;
   int         cell_counter = 5;
   int         last_cell_written;
   int         cw_stall = 0;
+  bit         hold_cells = 1'b0;
 
   typedef struct {
     int         port;
@@ -304,7 +350,7 @@ module tb_host;
 
   always @(posedge clk_core) begin
     cw_stall  <= (cw_stall + 1) % 5;
-    cw_ready  <= cw_stall != 2;
+    cw_ready  <= cw_stall != 2 && !hold_cells;
     gen_ready <= cw_stall != 4;
   end
 
@@ -545,8 +591,18 @@ module tb_host;
       neighbour_req_v6[p] = parser_v6[p];
     end
 
+  // The parser registers its block, and the wiring adds a register on the address at the
+  // parser and one on the block at the host, so a block reaches the host COPY_DELAY - 1
+  // cycles after its address.
+  logic [63:0] block_pipe [6][COPY_DELAY-1];
+
   always_ff @(posedge clk_core)
-    for (int p = 0; p < 6; p++) copy_block[p] <= parser_block(p, copy_addr);
+    for (int p = 0; p < 6; p++) begin
+      block_pipe[p][0] <= parser_block(p, copy_addr);
+      for (int d = 1; d < COPY_DELAY - 1; d++) block_pipe[p][d] <= block_pipe[p][d-1];
+    end
+
+  always_comb for (int p = 0; p < 6; p++) copy_block[p] = block_pipe[p][COPY_DELAY-2];
 
   task automatic load_report(input report_t r);
     parser_v6[r.port]  = 1'b0;
@@ -769,6 +825,10 @@ module tb_host;
     regs.push_back(r);
   endtask
 
+  function automatic logic [31:0] written_value(input logic [15:0] addr);
+    return 32'hA5C3_0F96 ^ 32'(addr * 32'h01010101);
+  endfunction
+
   // ---------------------------------------------------------------- tests
   initial begin
     logic [7:0]  status;
@@ -786,7 +846,7 @@ module tb_host;
     core_ready = 1'b0;
     pll_locked = 1'b0;
     rx_present = 6'b000101;
-    rx_running = 6'b000001;
+    rx_in_reset = 6'b111110;
     key_wr_done = 1'b0;
     key_wr_refused = 1'b0;
     key_ready = 7'b0000101;
@@ -880,9 +940,43 @@ module tb_host;
     read_expect(16'h0048, 32'h0000_0005, "KEY_STATUS");
     read_expect(16'h08AE, 32'd1234, "records in use gauge");
     read_expect(16'h08AF, 32'd4321, "table entries gauge");
-    check(cfg.key_enable == (7'((32'hA5C3_0F96 ^ 32'h40404040)) & 7'h05), "key_enable gated by key_ready");
-    check(cfg.fp_key[255:224] == (32'hA5C3_0F96 ^ 32'(16'h0038 * 32'h01010101)), "FP_KEY[0] in the top word");
-    check(cfg.epoch_cycles == 24'(32'hA5C3_0F96 ^ 32'(16'h0027 * 32'h01010101)), "cfg epoch_cycles");
+    // The copy built from the bus must equal the configuration that the register file used to
+    // drive from its stored registers, field by field from the values written, except that
+    // key enables are no longer masked with key_ready, which the decryptors do themselves.
+    begin
+      cfg_t legacy;
+      legacy = CFG_RESET;
+      for (int p = 0; p < 6; p++) begin
+        logic [31:0] v, hi, lo;
+        v  = written_value(16'h0010 + 16'(p));
+        hi = written_value(16'h0018 + 16'(2*p));
+        lo = written_value(16'h0019 + 16'(2*p));
+        legacy.port_enable[p] = v[0];
+        legacy.port_role[p]   = v[1];
+        legacy.uplink[p]      = v[6:4];
+        legacy.port_mac[p]    = {hi[15:0], lo};
+      end
+      legacy.gw_mac        = {written_value(16'h0024) & 32'hFFFF, written_value(16'h0025)};
+      {legacy.report_port, legacy.quic_port} = written_value(16'h0026);
+      legacy.epoch_cycles  = 24'(written_value(16'h0027));
+      legacy.path_timeout  = 11'(written_value(16'h0028));
+      legacy.idle_timeout  = 11'(written_value(16'h0029));
+      legacy.budget_full   = 13'(written_value(16'h002A));
+      legacy.refill        = 13'(written_value(16'h002B));
+      legacy.refill_cap    = 13'(written_value(16'h002C));
+      legacy.scan_interval = 16'(written_value(16'h002D));
+      legacy.out_thresh    = 10'(written_value(16'h002E));
+      legacy.global_thresh = 10'(written_value(16'h002F));
+      for (int k = 0; k < 4; k++) legacy.hash_seed[k] = written_value(16'h0030 + 16'(k));
+      for (int k = 0; k < 8; k++) legacy.fp_key[255 - 32*k -: 32] = written_value(16'h0038 + 16'(k));
+      legacy.key_enable    = 7'(written_value(16'h0040));
+      legacy.card_ipv4     = written_value(16'h0080);
+      check(cfg == legacy, "configuration copy from the bus equals the registers written");
+      check(cfg.fp_key[255:224] == written_value(16'h0038), "FP_KEY[0] in the top word");
+    end
+    check(cfg_wrong == 0 && cfg_expect_addr.size() == 0 && cfg_transfers == 44,
+          $sformatf("%0d configuration transfers for 44 writes, %0d wrong, %0d missing", cfg_transfers,
+                    cfg_wrong, cfg_expect_addr.size()));
 
     // table writes and their commits
     write_ok(16'h0050, 32'h0000_005F);
@@ -923,14 +1017,19 @@ module tb_host;
         @(posedge clk_core iff key_wr_valid);
         check(key_wr.codepoint == 3'd2 && key_wr.key == 128'h00112233_44556677_8899AABB_CCDDEEFF &&
               key_wr.sid_len == 4'd8, "KEY_COMMIT fields");
-        @(negedge clk_core);
+        // The answer comes long after the QSPI transaction, so the read below must wait for it.
+        repeat (250) @(negedge clk_core);
+        key_wr_done    = 1'b1;
         key_wr_refused = 1'b1;
         @(negedge clk_core);
+        key_wr_done    = 1'b0;
         key_wr_refused = 1'b0;
       end
-      write_ok(16'h0047, 32'h1);
+      begin
+        write_ok(16'h0047, 32'h1);
+        read_expect(16'h0048, 32'h0000_0105, "KEY_STATUS read before a late refusal arrives");
+      end
     join
-    read_expect(16'h0048, 32'h0000_0105, "KEY_STATUS after a refused commit");
     for (int i = 0; i < 4; i++) begin
       logic [11:0] index;
       index = 12'(i * 1111 + 7);
@@ -989,7 +1088,8 @@ module tb_host;
         for (int i = 0; i < 17; i++) cid[135 - 8*i -: 8] = r.bytes[8 + i];
         check(op.cid == cid, "ISSUE_NEW CID");
       end
-      check(free_takes == 1, "record pointer taken on grant");
+      repeat (2) @(posedge clk_core);
+      check(free_takes == 1, "record pointer taken once, a cycle after the grant");
       send_result(op.tagid, ST_APPLIED);
       check_ack(r, 0, "ISSUE_NEW applied");
     end
@@ -1405,7 +1505,7 @@ module tb_host;
         @(posedge clk_core);
         waited++;
       end
-      check(report_in_ready[3] && waited <= 12,
+      check(report_in_ready[3] && waited <= 10 + COPY_DELAY,
             $sformatf("report offered from the first cycle after reset released after %0d cycles", waited));
     end
     @(negedge clk_core);
@@ -1659,6 +1759,85 @@ module tb_host;
       end
       check(exact, "65,535-byte frames on every port in every cycle for 300 cycles");
     end
+
+    // Acknowledgements leave in the order their reports finish. Report O takes tag 1 while
+    // A holds tag 0, A is then acknowledged, and the newer N takes tag 0. With the frame
+    // generator held, F1 waits in the generator and F2 holds the acknowledgement core, and
+    // O and then N finish behind them. A pick by lowest tag would send N before O.
+    begin
+      report_t     a, o, n, f1, f2;
+      report_op_t  op_a, op_o, op_n, op_f1, op_f2;
+      bit          got_a, got_o, got_n, got_f1, got_f2;
+      logic [31:0] order [$];
+      int          waited;
+
+      write_ok(16'h0012, 32'h3);
+      write_ok(16'h0050, 32'd60);
+      write_ok(16'h0056, 32'h01 | 32'(2 << 4));
+      write_ok(16'h0057, 32'h1);
+      write_ok(16'h0058, 32'd60);
+      for (int i = 0; i < 16; i++) slot_key[60][i] = 8'(i * 5 + 1);
+      for (int w = 0; w < 4; w++)
+        write_ok(16'h0059 + 16'(w), {slot_key[60][4*w+3], slot_key[60][4*w+2], slot_key[60][4*w+1],
+                                     slot_key[60][4*w]});
+      write_ok(16'h005D, 32'h1);
+      auto_result = 1'b0;
+      a  = make_report(2, 4, 60, 32'd0, 11);
+      o  = make_report(2, 4, 60, 32'd1, 12);
+      n  = make_report(2, 4, 60, 32'd2, 13);
+      f1 = make_report(2, 4, 60, 32'd3, 14);
+      f2 = make_report(2, 4, 60, 32'd4, 15);
+
+      send_report(a);
+      wait_op(op_a, got_a);
+      send_report(o);
+      wait_op(op_o, got_o);
+      send_result(op_a.tagid, ST_APPLIED);
+      waited = 0;
+      while (frames.size() == 0 && waited < 2000) begin
+        @(posedge clk_core);
+        waited++;
+      end
+      if (frames.size() != 0) begin
+        frame_t ff;
+        ff = frames.pop_front();
+        order.push_back({ff.bytes[46], ff.bytes[47], ff.bytes[48], ff.bytes[49]});
+      end
+      send_report(n);
+      wait_op(op_n, got_n);
+      hold_cells = 1'b1;
+      send_report(f1);
+      wait_op(op_f1, got_f1);
+      send_result(op_f1.tagid, ST_APPLIED);
+      repeat (60) @(posedge clk_core);
+      send_report(f2);
+      wait_op(op_f2, got_f2);
+      send_result(op_f2.tagid, ST_APPLIED);
+      repeat (60) @(posedge clk_core);
+      send_result(op_o.tagid, ST_APPLIED);
+      repeat (5) @(posedge clk_core);
+      send_result(op_n.tagid, ST_APPLIED);
+      repeat (20) @(posedge clk_core);
+      check(got_a && got_o && got_n && got_f1 && got_f2 && op_o.tagid > op_n.tagid,
+            $sformatf("tag inversion set up: O has tag %0d, N tag %0d", op_o.tagid, op_n.tagid));
+      hold_cells = 1'b0;
+      waited = 0;
+      while (order.size() < 5 && waited < 4000) begin
+        @(posedge clk_core);
+        waited++;
+        if (frames.size() != 0) begin
+          frame_t ff;
+          ff = frames.pop_front();
+          order.push_back({ff.bytes[46], ff.bytes[47], ff.bytes[48], ff.bytes[49]});
+        end
+      end
+      check(order.size() == 5 && order[0] == 0 && order[1] == 3 && order[2] == 4 && order[3] == 1 &&
+            order[4] == 2, $sformatf("acknowledgements in finishing order: %p", order));
+    end
+
+    check(cfg_wrong == 0 && cfg_expect_addr.size() == 0,
+          $sformatf("%0d configuration transfers, %0d wrong, %0d missing", cfg_transfers, cfg_wrong,
+                    cfg_expect_addr.size()));
 
     check(rr_errors == 0 && rr_contended > 50, $sformatf("round robin: %0d picks, %0d contended, %0d wrong",
                                                          rr_checks, rr_contended, rr_errors));
