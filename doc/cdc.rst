@@ -254,7 +254,7 @@ stage of ``qlb_sync`` or ``qlb_reset_sync``.
      - ``u_core.u_host.u_bridge.u_mgmt_reset_core.*``
      - none
    * - STATUS bits
-     - 13
+     - 12
      - level
      - ``clk_core``
      - ``clk_mgmt``
@@ -270,14 +270,14 @@ stage of ``qlb_sync`` or ``qlb_reset_sync``.
    * - Core reset request
      - 1
      - reset
-     - pin, PLL, ``clk_mgmt``
+     - pin, PLL, ``clk_mgmt`` (RESET_CTRL bits 0 and 1)
      - ``clk_core``
      - ``u_clocks.u_sync_core.*``
      - none
    * - 125 MHz reset request
      - 1
      - reset
-     - pin, PLL, ``clk_mgmt``
+     - pin, PLL, ``clk_mgmt`` (RESET_CTRL bits 0 and 1)
      - ``clk_125``
      - ``u_clocks.u_sync_125.*``
      - none
@@ -302,6 +302,23 @@ stage of ``qlb_sync`` or ``qlb_reset_sync``.
      - ``clk_mgmt``
      - ``u_core.u_host.u_qspi.u_pin_sync.*``
      - none
+
+The host unit registers the RX clock-present and RX-in-reset bits in
+``clk_core`` before its STATUS synchronizer, and the register bridge does the
+same with core ready, so each of these first stages takes a ``clk_core`` flop
+whatever gate made the bit in its own unit. STATUS shows the RX domain as
+running by inverting the in-reset bit after the synchronizer. The PLL lock
+arrives already synchronized to ``clk_mgmt`` and is used as it is.
+
+The only path from ``clk_mgmt`` to ``clk_125`` is the reset request. RESET_CTRL
+bits 0 and 1 are flops of the QSPI slave in ``clk_mgmt``, and the clock and
+reset module ORs them with the board reset and the PLL lock into the
+asynchronous set of ``u_clocks.u_sync_125`` and ``u_clocks.u_sync_core``.
+nextpnr times that set (the LSR pin) against the capturing clock, which gives
+the ``clk_mgmt`` to ``clk_125`` pair in the log. It is a reset crossing with no
+bound, and the two reset request rows above list it. The release is taken by
+the synchronizer chain on its own clock, so the arrival time of the set does
+not matter.
 
 The six TX ports and the record manager each synchronize the same two resets
 on the same clocks, and synthesis merges these identical chains into one pair
@@ -347,6 +364,18 @@ check then walks back through the logic cells of the routed netlist to find
 the source flops and their clocks. Where that walk meets a block RAM or a cell
 it does not know, the source is reported as unknown, and the sink then fails
 the register rule.
+
+The reset request gate is such a sink. Its LSR pin has arrivals from
+``clk_mgmt`` (RESET_CTRL) and from the pin and the PLL, and the walk stops at
+the PLL's lock output (an ``EHXPLLL``, which it does not know). The endpoint is
+then recorded with an unknown launch, is accepted as a reset stage, and does not
+count for the ``clk_mgmt`` to ``clk_125`` pair, so the log's pair check fails
+although the crossing is listed. A placed run of the clock and reset module
+alone, with one ``clk_mgmt`` flop on the hold input, shows exactly this (the
+pair check reports both ``clk_mgmt`` to ``clk_125`` and ``clk_mgmt`` to
+``clk_core``; in the whole design the second is found through the bridge).
+The walk needs to treat the PLL outputs as asynchronous sources for the pair
+check to pass.
 FIFO memory is not timed across the clocks by nextpnr (no path runs from the
 write clock through a LUT RAM or EBR to the read side), and the Gray pointers
 protect it. Paths from input pins and to output pins are left to

@@ -762,10 +762,20 @@ Configuration writes
 The register file applies a write to a configuration register (ports, MACs,
 UDP ports, timers, budgets, thresholds, hash seeds, fingerprint key, key
 enables, card address) to its own copy at once and sends it along the
-configuration bus, one register a hop. Each unit applies the write when it
-reaches the unit's node, within about 200 ns of the register file. Reads
-return the register file's copy, so a read that follows a write returns the
-new value even while the write travels along the bus.
+configuration bus, one register a hop. Every accepted write leaves the
+register file as exactly one transfer with the address and the 32-bit data
+as written, in the order of the writes. Each unit applies the write when it
+reaches the unit's node, within about 200 ns of the register file. Inside
+the host the report unit's node comes first and the frame generator's
+second, and the parsers' chain starts behind it. Reads return the register
+file's copy, so a read that follows a write returns the new value even while
+the write travels along the bus.
+
+KEY_ENABLE travels as written. The decryptors use a codepoint only while its
+bit is set and its round key is ready, and they refuse a KEY_COMMIT whenever
+the codepoint's bit is set, ready or not. A KEY_COMMIT holds off every later
+register access until the decryptors have answered it, so a KEY_STATUS read
+that follows it shows its result.
 
 A frame in flight while a write travels may see the old value in one unit
 and the new value in another. Each unit uses its own copy at one point.
@@ -794,9 +804,12 @@ and the new value in another. Each unit uses its own copy at one point.
    * - steering
      - port MAC (source rewrite)
      - the output's read of the frame's first quarter
-   * - frame generator and report unit
-     - port MAC, report port, card address, fingerprint key
-     - the start of the generated frame or the report's check
+   * - frame generator
+     - port MAC, report port, card address
+     - the start of the generated frame, for the whole frame
+   * - report unit
+     - fingerprint key
+     - the start of the report's fingerprint, once its path is loaded
 
 A testbench that checks frames against the model keeps traffic that a write
 affects off the card from the start of the write's QSPI transaction until

@@ -181,10 +181,15 @@ A parser does not send its report or neighbour request as a record. The
 header stage writes every word it aligns into a 16-entry, 64-bit LUT RAM (two
 16 x 32 RAMs for even and odd words), one cycle after it takes the word, and
 the host reads the RAM a block of eight bytes at a time. The host drives one
-read address, ``copy_addr``, to all six parsers. Each parser registers its
-block (``copy_block``, the first byte in [63:56]), so a block arrives in the
-cycle after its address, and the host selects the block of the port it is
-loading. Two fields go beside the port: ``report_in_slot`` (payload byte 2),
+read address, ``copy_addr``, to all six parsers. The address leaves a host
+register, the wiring registers it again at each parser, each parser registers
+its block (``copy_block``, the first byte in [63:56]), and the wiring
+registers the block once more at the host. Block w therefore reaches the host
+three cycles after the cycle in which ``copy_addr`` holds w. The host's
+parameter ``COPY_DELAY`` is that figure plus one (4 with this wiring, 2 for a
+parser wired straight to the host). The load's port, owner and block index
+follow the address down a pipeline of ``COPY_DELAY`` - 1 registers, and the
+host selects the block of the port it is loading. Two fields go beside the port: ``report_in_slot`` (payload byte 2),
 so that the key fetch can start before block 0 is in, and
 ``neighbour_req_v6``.
 
@@ -222,19 +227,49 @@ one block a cycle. Only one load runs at a time. A load is granted in the last
 address cycle of the one before, so its first address follows directly, and
 when both units wait, the unit that did not have the last load goes first.
 Either unit therefore waits at most one load of the other. The report unit
-picks a port one cycle ahead, as before, takes the report into a free job in the first address cycle (cycle 0) and fetches the
-key there. Its SipHash core starts in cycle 3 and reads block w in cycle
-2w + 3 or later, while block w is in by cycle w + 2. The fingerprint starts
-once block 5 is in. The parser's ``report_in_ready`` comes in the cycle that
-block 9 arrives, and a request is released by the frame generator as before.
+picks a port one cycle ahead, takes the report into a free job in the first
+address cycle (cycle 0) and fetches the key there. Block w is in the job's
+message RAM by cycle w + ``COPY_DELAY`` (w + 4). The job's SipHash core
+starts once its key is in (cycle 3) and block 0 is in (cycle 4), and it
+reads block w in cycle 2w + 4 or later, so it never overtakes the load,
+whatever the delay. The fingerprint starts once block 5 is in. The parser's
+``report_in_ready`` comes in the cycle that block 9 arrives (cycle 12), and
+a request is released by the frame generator as before.
 
 The RAM stays valid while the host reads, because the header stage takes no
 word of the next frame before the end stage releases the current one, and that
 happens only after ``report_in_ready`` or ``neighbour_req_ready``.
 
-At five ports of 110-byte reports a report arrives every 16.25 cycles, and a
-report holds the port for 10 of them. A report's wait for a busy drop (72
-cycles) ends when its load starts.
+At five ports of 110-byte reports a report arrives every 16.25 cycles. A
+report holds the copy port for 10 address cycles, but the report unit picks
+its next report only once block 9 has arrived, so it loads at most one report
+every 14 cycles. A report's wait for a busy drop (72 cycles) ends when its
+load starts. In the unit testbench at this rate (five ports in phase) the
+longest wait was 64 cycles, 62 before the registered round trip, and 70 with
+``COPY_DELAY`` 6.
+
+Host interfaces
+---------------
+
+The host's outputs to other units leave registers: the configuration bus
+(``cfg_bus``), the server, bucket, MAC and key writes, ``copy_addr``, the
+report operation, the quarter cells and generated frames, and ``free_take``.
+``free_take`` comes in the cycle after the ISSUE_NEW operation is taken, and
+the report unit reads ``free_valid`` and ``free_ptr`` again no sooner than
+five cycles after it. A key commit waits for ``key_wr_done`` or
+``key_wr_refused``, however late, and two cycles more for ``key_ready``.
+Counter events, gauges, results and free pointers are taken whenever they
+arrive, so the registers that the wiring adds on them change no count.
+
+Acknowledgements leave in the order their reports finish. A report finishes
+when its result is taken, or at its decision when it needs no table
+operation (a repeat or an ISSUE_NEW without a free record). Results are never
+taken in a decision cycle, so at most one report finishes a cycle, and the
+finished tag IDs wait in a 16-entry queue for the acknowledgement core.
+
+The STATUS bits that come from the RX ports (clock present, domain in reset)
+and core ready are registered in ``clk_core`` inside the host before their
+synchronizers, as :doc:`cdc` describes.
 
 TX counters
 -----------

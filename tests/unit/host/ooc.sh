@@ -11,7 +11,7 @@ yosys -q -l "$out/yosys.log" -p "read_slang -f tests/unit/host/files.f --top qlb
 
 cat > "$out/clocks.py" <<'PY'
 ctx.addClock("clk_core", 104)
-ctx.addClock("clk_mgmt", 25)
+ctx.addClock("clk_mgmt", 33.33)
 PY
 
 nextpnr-ecp5 --out-of-context --85k --package CABGA381 --speed 8 --seed "${SEED:-1}" \
