@@ -145,11 +145,15 @@ module qlb_host_framegen
   assign copy_want = state == G_COPY;
   assign copy_port = req_port;
 
-  // table search, read and compare each registered
+  // Table search, with the read, the four word compares and their AND each registered,
+  // because the block RAM's clock-to-out leaves no room for a 128-bit compare behind it.
   logic [127:0]       entry_addr;
   logic [47:0]        entry_mac;
   logic [NUM_PORTS:0] entry_flags;
   logic               entry_valid, entry_last;
+  logic               part_valid, part_last;
+  logic [3:0]         part_equal;
+  logic [47:0]        part_mac;
   logic               match_hit, match_last;
   logic [47:0]        match_mac;
   logic               scanning;
@@ -166,16 +170,22 @@ module qlb_host_framegen
     if (rst || state != G_SEARCH) begin
       entry_valid <= 1'b0;
       entry_last  <= 1'b0;
+      part_valid  <= 1'b0;
+      part_last   <= 1'b0;
       match_hit   <= 1'b0;
       match_last  <= 1'b0;
     end else begin
       entry_valid <= scanning && !ram_collision;
       entry_last  <= search_index == 4'd15;
-      match_hit   <= entry_valid && entry_flags[0] && entry_flags[1 + req.port] && entry_addr == target_ip;
-      match_last  <= entry_valid && entry_last;
+      part_valid  <= entry_valid && entry_flags[0] && entry_flags[1 + req.port];
+      part_last   <= entry_valid && entry_last;
+      match_hit   <= part_valid && part_equal == 4'hF;
+      match_last  <= part_last;
     end
+    for (int k = 0; k < 4; k++) part_equal[k] <= entry_addr[32*k +: 32] == target_ip[32*k +: 32];
     entry_mac   <= nb_mac_mem[search_index];
-    match_mac   <= entry_mac;
+    part_mac    <= entry_mac;
+    match_mac   <= part_mac;
   end
 
   // The addresses of an advertisement are summed from the blocks as they load, the target
@@ -220,7 +230,19 @@ module qlb_host_framegen
   logic [47:0] source_mac;
 
   // Every generated frame leaves from the MAC of its own port, taken from our copy of the
-  // configuration in G_BUILD and held through G_WRITE.
+  // configuration in G_BUILD and held through G_WRITE. The card address and report port of
+  // an acknowledgement are held from G_ACK_SUM, so a configuration write that arrives while
+  // the frame is written cannot split it or its checksum.
+  logic [31:0] frame_ip;
+  logic [15:0] frame_udp;
+
+  always_ff @(posedge clk) begin
+    if (state == G_ACK_SUM) begin
+      frame_ip  <= card_ipv4;
+      frame_udp <= report_port;
+    end
+  end
+
   logic [PORT_W-1:0] frame_port;
   logic [47:0]       frame_mac;
 
@@ -248,11 +270,11 @@ module qlb_host_framegen
     ack_frame[24] = checksum[15:8];
     ack_frame[25] = checksum[7:0];
     for (int b = 0; b < 4; b++) begin
-      ack_frame[26 + b] = card_ipv4[31 - 8*b -: 8];
+      ack_frame[26 + b] = frame_ip[31 - 8*b -: 8];
       ack_frame[30 + b] = ack_ip[31 - 8*b -: 8];
     end
-    ack_frame[34] = report_port[15:8];
-    ack_frame[35] = report_port[7:0];
+    ack_frame[34] = frame_udp[15:8];
+    ack_frame[35] = frame_udp[7:0];
     ack_frame[36] = ack_udp[15:8];
     ack_frame[37] = ack_udp[7:0];
     ack_frame[39] = 8'd24;
