@@ -448,3 +448,93 @@ source MAC from the copy in the cycle before it is written, so a PORT_MAC
 write within about two cycles of it gives the old MAC. The interface's rule
 for a host write against operations in flight holds only if the write
 counts as applied when the copy is written; no test makes that race.
+
+# Configuration bus, registered copy port and crossings
+
+The register file no longer drives the 942-bit `cfg` bundle. Every accepted write of a
+configuration register leaves it once, registered, on `cfg_bus`, and the register file
+keeps configuration only in its read-back RAM (and CARD_IPV4, which lies outside that RAM).
+The report unit and the frame generator keep their own copies through `qlb_cfg_node`, in
+that order, and the frame generator's node drives the host's `cfg_bus` output. The port
+MACs moved from the frame generator's neighbour block RAM into its node copy, which took
+away the port-MAC write stream and the read collision in G_BUILD. The copy port now waits
+for the registered round trip (`COPY_DELAY`, 4), a report core starts only once block 0
+is in, acknowledgements leave in finishing order, `free_take` and the STATUS and
+core-ready synchronizer inputs are registers, and a key commit holds off later requests
+until the decryptors answer.
+
+The first placement of the new code missed 104 MHz on seed 1 by 0.12 ns. Its worst path,
+as before the change, ran from the neighbour block RAM's clock-to-out (4.26 ns) through the
+128-bit address compare into `match_hit`. The four word compares are now registered before
+their AND, which adds a cycle to each neighbour search and nothing else.
+
+`SEED=n tests/unit/host/ooc.sh`, with clk_mgmt now constrained at 33.33 MHz, a third above
+its rate. The before columns are the same flow on the host at 1bcd4d1.
+
+| | before, seed 1 | before, seed 2 | bus (d5beea9), seed 1 | seed 2 | compare split (61b3d9a), seed 1 | seed 2 |
+|---|---|---|---|---|---|---|
+| clk_core (104 MHz) | 100.41 MHz, fail | 100.66 MHz, fail | 102.71 MHz, fail | 104.42 MHz, pass | 117.63 MHz, pass | 111.98 MHz, pass |
+| clk_mgmt (33.33 MHz) | 154.99 MHz | 143.55 MHz | 144.63 MHz | 151.86 MHz | 147.97 MHz | 155.88 MHz |
+| TRELLIS_COMB | 11,767 | same netlist | 11,780 | same netlist | 11,774 | same netlist |
+| TRELLIS_FF | 9,313 | | 9,127 | | 9,229 | |
+| TRELLIS_RAMW | 162 | | 163 | | 163 | |
+| DP16KD | 12 | | 12 | | 12 | |
+
+    before, seed 1: ERROR: Max frequency for clock 'clk_core': 100.41 MHz (FAIL at 104.00 MHz)
+    bus, seed 1:    ERROR: Max frequency for clock 'clk_core': 102.71 MHz (FAIL at 104.00 MHz)
+                    clk-to-q  4.26  4.26 Source u_framegen.g_lane[0].mem.0.0.DOB7
+                    setup     0.00  9.74 Source u_framegen.match_hit_TRELLIS_FF_Q.DI
+    compare split:  Info: Max frequency for clock 'clk_core': 117.63 MHz (PASS at 104.00 MHz)   seed 1
+                    Info: Max frequency for clock 'clk_core': 111.98 MHz (PASS at 104.00 MHz)   seed 2
+                    clk-to-q  0.40  0.40 Source u_report.rr_next_TRELLIS_FF_Q_1.Q
+                    setup     0.29  8.93 Source u_report.wait_count[3]_TRELLIS_FF_Q.LSR
+                    2.62 ns logic, 6.31 ns routing
+
+Both seeds now pass, limited by the report unit's busy-wait counters (the round-robin
+pointer into the wait counters' clear), with the neighbour compare off the list. The
+flip-flops fell by 84 although two node copies came in: the register file lost about 900
+bits of stored configuration, and the nodes keep only what their units read (the
+fingerprint key bits 255 to 49, the six port MACs, the report port and the card address,
+and 49 bits of bus register each). The acknowledgement's held card address and report
+port and the compare registers add about 100 back.
+
+## Checks
+
+`tests/unit/host/run.sh` runs tb_host twice, with the default `COPY_DELAY` of 4 and with 6,
+and both pass (1,713 checks each, 7,574 with tb_siphash and tb_add3). The bench plays the
+rest of the configuration chain, applies every transfer to its own copy with `cfg_apply`,
+and compares that copy field by field with the configuration the old register file would
+have driven from the same writes. It checks that every accepted configuration write leaves
+as exactly one transfer with its address and data, in order, and that no other transfer
+appears. Its parsers register the copy address and block as the wiring does. A key commit
+whose answer comes 250 cycles late must still be followed by a KEY_STATUS read that shows
+it, and a directed case sets up two finished reports whose tags are in the opposite order
+of their finishing, which a pick by lowest tag sends out of sequence.
+`tests/unit/mdio/run.sh` passes unchanged (447).
+
+Each new check was seen to fail on a copy of the design with a fault planted:
+
+| Planted fault | Result |
+|---|---|
+| acknowledgement queue read from its newest entry | 2 failed, among them the finishing order |
+| CARD_IPV4 left off the configuration bus | 3 failed: copy against the old configuration, transfer count |
+| block valid one cycle before its data | time-out, counted as failed |
+| key commit holds nothing off | KEY_STATUS read before the late refusal fails |
+| SipHash start not held for block 0 | 55 failed, every report tag wrong |
+
+In the full-rate case (five ports in phase) the longest wait before a load is now 64
+cycles (70 with `COPY_DELAY` 6), against 62 before and 72 for a busy drop, and no report
+was dropped. The report unit takes its next report only when block 9 of the last one has
+arrived, so it loads one report every 14 cycles at most, against one every 16.25 at this
+rate.
+
+## Not checked
+
+The whole design was not synthesized or routed with these changes, because the wiring
+in `qlb_core` still uses the old ports, so `scripts/check_cdc.py` was not run on a routed
+netlist. The `clk_mgmt` to `clk_125` pair was traced on a placed run of `qlb_clock_reset`
+alone, with one `clk_mgmt` flop on its hold input, where the check reports the pair for
+the reason given in the crossing list. Hold time is not reported out of context, and seeds
+other than 1 and 2 were not run. The bench's parsers do not model the credit links that the
+wiring puts on the report, neighbour request, result and free-pointer interfaces; the
+existing ready patterns and the late key answer are what stand for them.
