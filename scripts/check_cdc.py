@@ -161,7 +161,8 @@ class Fanin:
         if kind in REGISTER_TYPES:
             clock = cell["connections"].get("CLK", [None])[0]
             return {self.clock_name(clock)} if clock is not None else None
-        if kind == "TRELLIS_IO":
+        # a pin and the PLL's lock output change with no clock of the fabric
+        if kind == "TRELLIS_IO" or kind == "EHXPLLL":
             return {"<async>"}
         if kind not in ("TRELLIS_COMB", "CCU2C"):
             return None

@@ -683,35 +683,21 @@ module qlb_core
     .free_cells          (free_cells)
   );
 
-  // Parsers to host: report slots and neighbour requests
+  // Parsers to host: report slots and neighbour requests, answered when taken
   logic [NUM_PORTS-1:0] report_in_valid, report_in_ready;
   logic [7:0]           report_in_slot [NUM_PORTS];
   logic [NUM_PORTS-1:0] neighbour_req_valid, neighbour_req_ready, neighbour_req_v6;
 
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_host_link
-    logic       report_link_valid, report_link_credit;
-    logic [7:0] report_link_data;
-    logic       neighbour_link_valid, neighbour_link_credit, neighbour_link_data;
-
-    qlb_link_out #(.W(8), .CREDITS(1)) u_report_out (
-      .clk(clk_core), .rst(rst_parser[p]),
+    qlb_hold_link #(.W(8)) u_report (
+      .clk(clk_core), .rst_send(rst_parser[p]), .rst_receive(rst_host),
       .in_valid(parser_report_valid[p]), .in_ready(parser_report_ready[p]), .in_data(parser_report_slot[p]),
-      .link_valid(report_link_valid), .link_data(report_link_data), .link_credit(report_link_credit));
-
-    qlb_link_in #(.W(8), .DEPTH(1)) u_report_in (
-      .clk(clk_core), .rst(rst_host),
-      .link_valid(report_link_valid), .link_data(report_link_data), .link_credit(report_link_credit),
       .out_valid(report_in_valid[p]), .out_ready(report_in_ready[p]), .out_data(report_in_slot[p]));
 
-    qlb_link_out #(.W(1), .CREDITS(1)) u_neighbour_out (
-      .clk(clk_core), .rst(rst_parser[p]),
+    qlb_hold_link #(.W(1)) u_neighbour (
+      .clk(clk_core), .rst_send(rst_parser[p]), .rst_receive(rst_host),
       .in_valid(parser_neighbour_valid[p]), .in_ready(parser_neighbour_ready[p]),
       .in_data(parser_neighbour_v6[p]),
-      .link_valid(neighbour_link_valid), .link_data(neighbour_link_data), .link_credit(neighbour_link_credit));
-
-    qlb_link_in #(.W(1), .DEPTH(1)) u_neighbour_in (
-      .clk(clk_core), .rst(rst_host),
-      .link_valid(neighbour_link_valid), .link_data(neighbour_link_data), .link_credit(neighbour_link_credit),
       .out_valid(neighbour_req_valid[p]), .out_ready(neighbour_req_ready[p]), .out_data(neighbour_req_v6[p]));
   end
 
