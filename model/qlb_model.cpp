@@ -1308,6 +1308,13 @@ bool Model::report_grant(ReportOp& op, uint16_t ptr) {
     }
 }
 
+// a delete of the same entry by the other requester, decided but not yet applied
+bool Model::queued_delete(OpKind kind, const ReportOp& op) const {
+    for (const ReportOp& other : followups_)
+        if (other.kind == kind && other.loc.pack() == op.loc.pack() && other.expected == op.expected) return true;
+    return false;
+}
+
 void Model::followup_grant(const ReportOp& op) {
     Location loc;
     switch (op.kind) {
@@ -1324,6 +1331,7 @@ void Model::followup_grant(const ReportOp& op) {
         return;
     }
     case OpKind::RetireDel:
+        if (queued_delete(OpKind::ScanDel, op)) retire_scan_windows_++;
         if (!delete_if(op.loc, op.expected)) {
             send_ack(op, ST_UNKNOWN);
             return;
@@ -1332,7 +1340,13 @@ void Model::followup_grant(const ReportOp& op) {
         send_ack(op, ST_APPLIED);
         return;
     case OpKind::ScanDel:
+        if (queued_delete(OpKind::RetireDel, op)) retire_scan_windows_++;
         if (!delete_if(op.loc, op.expected)) return;
+        for (const ReportOp& add : followups_)
+            if (add.kind == OpKind::SiblingAdd && add.ptr == op.ptr) {
+                sibling_scan_windows_++;
+                break;
+            }
         count(REG_EVENT_COUNT + EV_SCAN_DELETE);
         if (newest(op.ptr).valid) free_or_decrement(op.ptr);
         return;

@@ -235,6 +235,12 @@ public:
     const std::string& last_error() const { return error_; }
     void clear_error() { error_.clear(); }
 
+    // Decisions that fell inside the windows of the pipeline model's counterexamples: a
+    // scanner delete of a record whose SIBLING_ADD is still queued, and a RETIRE_DEL and a
+    // SCAN_DEL of one entry queued together
+    int sibling_scan_windows() const { return sibling_scan_windows_; }
+    int retire_scan_windows() const { return retire_scan_windows_; }
+
     // steering functions, also used by tests
     uint64_t fingerprint(const uint8_t address[16], uint16_t port) const;
     int hash_slot(const uint8_t* dcid, int dcid_len) const;   // -1 no server
@@ -315,6 +321,7 @@ private:
     void report_take(int port, int id);
     bool report_grant(ReportOp& op, uint16_t ptr);
     void followup_grant(const ReportOp& op);
+    bool queued_delete(OpKind kind, const ReportOp& op) const;
     AckStatus find_existing(const ReportOp& op, const Bytes& cid, Location* loc, Entry* entry);
     void send_ack(const ReportOp& op, AckStatus status, bool repeat = false);
     void restart_slot(int slot, uint32_t next);
@@ -367,6 +374,8 @@ private:
     // scanner
     uint16_t scan_location_ = 0;
     bool scan_pass_ = false;
+    int sibling_scan_windows_ = 0;
+    int retire_scan_windows_ = 0;
 
     // queues between units
     std::array<std::deque<int>, NUM_PORTS> rx_queue_;        // frames not yet parsed

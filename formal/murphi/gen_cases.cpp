@@ -5,6 +5,7 @@
 #include <vector>
 
 #include "frames.h"
+#include "scenario.h"
 #include "toeplitz.h"
 #include "topology.h"
 
@@ -177,6 +178,84 @@ Case written_then_discarded() {
     return c;
 }
 
+// The scanner race cases stop the scanner before bring-up, so that it waits a few
+// locations past 0, and start it again with the reports. Record k's first CID sits
+// alone in bank 0 at location 4 (RACE_BUCKET + k), which the scanner reaches every
+// 4 x SCAN_STEP cycles, while the reports on one port come every 81 cycles. Each
+// pair is thus a few cycles further out of step than the one before, and some pair
+// falls in the window whatever the exact latencies of the card.
+const int RACE_PAIRS = 24;
+const int RACE_BUCKET = 2;
+const int SCAN_STEP = 21;
+
+std::string reg_line(uint32_t address, uint32_t data) {
+    char text[64];
+    std::snprintf(text, sizeof text, "reg 0x%04x 0x%08x", address, data);
+    return text;
+}
+
+Bytes race_cid(int pair, int member) { return fill_cid(32 * (RACE_BUCKET + pair) + member); }
+
+// records of slot 2 whose CIDs are idle from the next epoch on
+void race_setup(Case& c, int members, uint32_t* seq) {
+    c.lines.insert(c.lines.end() - 1, "# scanner stopped near location 0 for the whole set-up");
+    c.lines.insert(c.lines.end() - 1, reg_line(0x002d, 0));
+    c.step(reg_line(0x0027, 2000));   // EPOCH_CYCLES
+    c.step(reg_line(0x0029, 0));      // IDLE_TIMEOUT
+    c.step("#tb burst");
+    for (int k = 0; k < RACE_PAIRS; k++) {
+        c.frame(3, T::report(2, 1, (*seq)++, race_cid(k, 0), {}, CLIENT_A, uint16_t(5000 + k)), "ISSUE_NEW of record " + std::to_string(k));
+        for (int m = 1; m < members; m++)
+            c.frame(3, T::report(2, 2, (*seq)++, race_cid(k, m), race_cid(k, 0), 0, 0), "ISSUE_SIBLING, second CID of record " + std::to_string(k));
+    }
+    c.step("#tb serial");
+    c.note("every record is idle once the epoch has moved on");
+    c.step("wait 6000");
+}
+
+// the scanner runs at SCAN_STEP again while the reports stream in, and stops after the last record
+void race_run(Case& c, const std::vector<Bytes>& reports) {
+    c.step(reg_line(0x002d, SCAN_STEP));
+    c.step("#tb burst");
+    for (size_t k = 0; k < reports.size(); k++) c.frame(3, reports[k], "report on record " + std::to_string(k));
+    c.step("#tb serial");
+    c.step("scan " + std::to_string(4 * (RACE_BUCKET + RACE_PAIRS)));
+    c.step(reg_line(0x002d, 0));
+}
+
+// M4: the scanner deletes the sibling between SIBLING_FIND and SIBLING_ADD
+Case sibling_scan() {
+    Case c("murphi_sibling_scan", "scanner deletes of the sibling CID between SIBLING_FIND and SIBLING_ADD",
+           "table_pipeline.m with COUNT_AT_FIND cleared");
+    uint32_t seq = 0;
+    race_setup(c, 1, &seq);
+    std::vector<Bytes> reports;
+    for (int k = 0; k < RACE_PAIRS; k++) reports.push_back(T::report(2, 2, seq++, race_cid(k, 2), race_cid(k, 0), 0, 0));
+    race_run(c, reports);
+    c.note("a record keeps the new CID whichever way a pair fell; which pairs raced depends on the card's");
+    c.note("latencies, so the table and SRAM are checked against the model fed in the card's grant order");
+    c.step("#tb window sibling_scan");
+    c.expect("seq 2 " + std::to_string(seq));
+    return c;
+}
+
+// M5: the scanner and a RETIRE delete one CID in the same window
+Case retire_scan() {
+    Case c("murphi_retire_scan", "scanner and RETIRE deleting one CID of a two-CID record in the same window",
+           "table_pipeline.m with COUNT_ON_DONE cleared");
+    uint32_t seq = 0;
+    race_setup(c, 2, &seq);
+    std::vector<Bytes> reports;
+    for (int k = 0; k < RACE_PAIRS; k++) reports.push_back(T::report(2, 3, seq++, race_cid(k, 0), {}, 0, 0));
+    race_run(c, reports);
+    c.note("the second delete of a raced pair finds the entry gone and counts nothing, so every record");
+    c.note("still holds its other CID; the model follows the card's grant order");
+    c.step("#tb window retire_scan");
+    c.expect("seq 2 " + std::to_string(seq));
+    c.expect("records " + std::to_string(RACE_PAIRS));
+    return c;
+}
+
 }  // namespace
 
 int main(int argc, char** argv) {
@@ -185,7 +264,7 @@ int main(int argc, char** argv) {
         return 1;
     }
     std::vector<Case> cases = {refused_repeat(), resend_in_flight(), commit_same_key(), late_fcs_superseded(),
-                               written_then_discarded()};
+                               written_then_discarded(), sibling_scan(), retire_scan()};
     for (auto& c : cases) c.write(argv[1]);
     std::printf("%zu passed, 0 failed\n", cases.size());
     return 0;

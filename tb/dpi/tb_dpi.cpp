@@ -66,6 +66,7 @@ struct Plan {
 struct Ev {
     enum Kind { Parse, Grant, FrameEnd, Link, GenLink, ReportIn, ClockLoss, Epoch } kind = Parse;
     int port = 0, a = 0, b = 0, c = 0;
+    int64_t at_ps = 0;
     bool has_desc = false;
     int desc_cls = 0, desc_reason = 0;
 };
@@ -135,6 +136,9 @@ struct Bench {
     bool desc_since_parse[NUM_PORTS] = {};
     int desc_cls[NUM_PORTS] = {}, desc_reason[NUM_PORTS] = {};
     uint64_t scan_decided = 0;
+    std::deque<Ev> recent_grants;   // in decision order, for the race windows
+    int windows_seen[2] = {};
+    int join_peak = 0;
 
     // TX side
     Bytes tx_bytes[NUM_PORTS];
@@ -175,6 +179,7 @@ struct Bench {
     void match();
     bool quiet(int busy, std::string* why);
     void expect(const Plan& p);
+    void note_windows(const Ev& e);
     int64_t record_of(const std::string& label);
     int finish();
 };
@@ -241,6 +246,17 @@ void Bench::directive(const std::vector<std::string>& w, const std::string& wher
         p.port = int(number(w[1]));
         p.item.flags = F_PAUSE;
         p.item.gap = int(number(w[2]));
+    } else if (w[0] == "window" && w.size() >= 2) {
+        // the case must have made this race in the card at least once
+        if (w[1] != "sibling_scan" && w[1] != "retire_scan")
+            throw std::runtime_error(where + ": unknown race window " + w[1]);
+        p.kind = ACT_EXPECT;
+        p.words = {"window", w[1]};
+        plan.push_back(Plan{ACT_SETTLE, 0, 0, 0, 0, {}, {}, where});
+    } else if (w[0] == "join_peak" && w.size() >= 2) {
+        // the join must have held this many grants at once by here
+        p.kind = ACT_EXPECT;
+        p.words = {"join_peak", w[1]};
     } else if (w[0] == "latency" && w.size() >= 2) {
         p.kind = ACT_LATENCY;
         p.words = {w[1]};
@@ -438,8 +454,8 @@ void Bench::feed(const Ev& e) {
     char what[160];
     static bool trace = std::getenv("TB_TRACE") != nullptr;
     if (trace)
-        std::printf("trace %.3f us: event %d port %d %d %d %d desc %d\n", double(now_ps) * 1e-6, int(e.kind), e.port, e.a,
-                    e.b, e.c, int(e.has_desc));
+        std::printf("trace %.3f us: event %d port %d %d %d %d desc %d granted in cycle %lld\n", double(now_ps) * 1e-6,
+                    int(e.kind), e.port, e.a, e.b, e.c, int(e.has_desc), static_cast<long long>(e.at_ps / 12800));
     switch (e.kind) {
     case Ev::Parse: {
         ParseOutcome outcome = ParseOutcome(e.a);
@@ -462,7 +478,10 @@ void Bench::feed(const Ev& e) {
     case Ev::Grant: {
         if (e.a == int(Source::Scanner)) scan_decided++;
         std::snprintf(what, sizeof what, "grant source %d port %d kind %d ptr %d", e.a, e.port, e.b, e.c);
+        Ev noted = e;
+        if (e.a == int(Source::Scanner)) noted.c = model.scan_location().pack();
         model_result(model.on_grant(Source(e.a), e.port, OpKind(e.b), uint16_t(e.c)), what);
+        note_windows(noted);
         break;
     }
     case Ev::FrameEnd:
@@ -483,6 +502,27 @@ void Bench::feed(const Ev& e) {
         break;
     case Ev::ClockLoss: model.on_clock_loss(e.port); break;
     case Ev::Epoch: model.set_epoch(uint16_t(e.a)); break;
+    }
+}
+
+// Prints the grants of the last 200 cycles before a decision that closed a
+// race window, with their clk_core cycles, so that a run shows where it fell
+void Bench::note_windows(const Ev& e) {
+    static const char* kinds[] = {"FRAME", "ISSUE_NEW", "SIBLING_FIND", "SIBLING_ADD", "RETIRE_FIND",
+                                  "RETIRE_DEL", "ACTIVE_PATH", "SCAN", "SCAN_DEL"};
+    recent_grants.push_back(e);
+    if (recent_grants.size() > 24) recent_grants.pop_front();
+    int now[2] = {model.sibling_scan_windows(), model.retire_scan_windows()};
+    for (int w = 0; w < 2; w++) {
+        if (now[w] == windows_seen[w]) continue;
+        windows_seen[w] = now[w];
+        std::printf("window %s %d closed by %s ptr %d:\n", w ? "retire_scan" : "sibling_scan", now[w],
+                    kinds[e.b % 9], e.c);
+        for (const Ev& g : recent_grants) {
+            if (g.a == int(Source::Parser) || g.at_ps < e.at_ps - 200 * 12800) continue;
+            std::printf("  cycle %lld  %-12s %s %d\n", static_cast<long long>(g.at_ps / 12800), kinds[g.b % 9],
+                        g.a == int(Source::Scanner) ? "location" : "ptr", g.c);
+        }
     }
 }
 
@@ -696,6 +736,18 @@ void Bench::expect(const Plan& p) {
         } else {
             check(false, "%s: unknown frame assertion %s", at, what.c_str());
         }
+        return;
+    }
+    if (w[0] == "join_peak") {
+        std::printf("join peak: %d grants in flight\n", join_peak);
+        check(join_peak >= int(number(w[1])), "%s: the join held at most %d grants, not %s", at, join_peak,
+              w[1].c_str());
+        return;
+    }
+    if (w[0] == "window") {
+        int count = w[1] == "sibling_scan" ? model.sibling_scan_windows() : model.retire_scan_windows();
+        std::printf("window %s: %d hit\n", w[1].c_str(), count);
+        check(count > 0, "%s: no decision fell in the %s window", at, w[1].c_str());
         return;
     }
     if (w[0] == "output") {
@@ -1136,6 +1188,7 @@ void tb_obs_grant(int source, int port, int kind, int ptr) {
     e.a = source;
     e.b = kind;
     e.c = ptr;
+    e.at_ps = t.now_ps;
     t.grants.push_back(e);
 }
 
@@ -1228,6 +1281,8 @@ void tb_obs_reset() {
 }
 
 void tb_obs_flush() { bench->pull(); }
+
+void tb_obs_join_peak(int in_flight) { bench->join_peak = in_flight; }
 
 // One SRAM clock at the part's pins: 0 no command, 1 read, 2 write. The
 // controller leaves one cycle free when a read follows a write, and that cycle
