@@ -2,12 +2,23 @@
 """Summarize nextpnr-ecp5 runs: utilization, each clock against its target, hold, worst paths.
 
 usage: pnr_summary.py RUN_DIR [RUN_DIR...]   (each holding report.json and nextpnr.log)
-Exits non-zero when a report or a log section is missing, or a clock misses its target.
+Exits non-zero when a report or a log section is missing, a clock misses its target, or hold fails.
 """
 import json
 import os
 import re
 import sys
+
+# nextpnr-ecp5 0.11 checks hold in its timing analysis after routing, on every
+# register-to-register path of one clock and between related clocks. The end
+# points with a hold time from the device database are the slice flip-flop
+# inputs (DI, M, CE, LSR), the LUT RAM write ports and the DP16KD inputs, and
+# IOLOGIC inputs count with 0 ns. Paths from and to pins are not timed, because
+# the LPF gives no input or output delays, and clock-domain crossings between
+# unrelated clocks are not checked either. The log prints a count and an error
+# for each violation, and no line at all when there are none, so a clean result
+# is read only from a log that holds the post-route timing report.
+HOLD_VIOLATIONS = re.compile(r"(\d+) Hold/min time violations")
 
 RESOURCES = [("TRELLIS_COMB", "LUT4 (comb)"), ("TRELLIS_FF", "FF"), ("DP16KD", "EBR"),
              ("MULT18X18D", "DSP 18x18"), ("TRELLIS_IO", "I/O"), ("TRELLIS_RAMW", "LUT RAM"),
@@ -44,6 +55,15 @@ def summarize(run):
     hold = re.findall(r"^.*hold.*$", log, re.MULTILINE | re.IGNORECASE)
     lines += ["", "Hold lines of the log:" if hold else "The log has no hold line."]
     lines += ["    " + h.strip() for h in hold[-6:]]
+    violations = HOLD_VIOLATIONS.findall(log)
+    routed = log.rfind("Routing complete.")
+    timed = log.rfind("Max frequency for clock")
+    if violations:
+        met = False
+        lines.append(f"FAIL hold: {violations[-1]} violations")
+    elif routed < 0 or timed < routed or "Program finished normally." not in log:
+        met = False
+        lines.append("FAIL hold: the log has no post-route timing report")
 
     lines += ["", "| From | To | Delay ns | Start cell | End cell |", "|---|---|---|---|---|"]
     for path in report["critical_paths"][:8]:
