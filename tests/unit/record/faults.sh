@@ -27,6 +27,7 @@ faults=(
   "reads_pass_due_write" 's/credit_ok \&\& !(|slot_good) \&\&/credit_ok \&\&/'
   "frame_end_no_hold"    's/assign fe_hold = writer_block;/assign fe_hold = 1'"'"'b0;/'
   "update_over_slot"     's/{op.port, !slot_bank\[op.port\]}/{op.port, slot_bank[op.port]}/'
+  "followup_before_read" 's/assign followup_valid = fu_loaded;/assign followup_valid = fu_count != '"'"'0;/'
 )
 
 # A fault counts as caught only when the testbench ends with its summary line

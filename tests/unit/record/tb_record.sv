@@ -924,6 +924,22 @@ module tb_record;
   // ----------------------------------------------------------------
   `include "tb_record_scenarios.svh"
 
+  // A unit that stops deciding with work in flight would run every later
+  // scenario into its wait limits, for far longer than the run's time limit,
+  // so the run ends here. A clean run's longest busy gap is about 1,000 cycles.
+  localparam int STALL_LIMIT = 20_000;
+  int stalled = 0;
+
+  always @(posedge clk_core) begin
+    if (rst_core || idle || dbg_capture) begin
+      stalled = 0;
+    end else if (++stalled == STALL_LIMIT) begin
+      $display("FAIL [%0d] no decision for %0d cycles while the unit is busy", cycle, STALL_LIMIT);
+      $display("%0d passed, %0d failed", passed, failed + 1);
+      $fatal(1, "stalled");
+    end
+  end
+
   initial begin
     #80_000_000;
     $display("FAIL time-out at cycle %0d", cycle);
