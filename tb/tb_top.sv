@@ -29,6 +29,7 @@ module tb_top;
   import "DPI-C" function void tb_obs_epoch(input int epoch);
   import "DPI-C" function void tb_obs_reset();
   import "DPI-C" function void tb_obs_flush();
+  import "DPI-C" function void tb_obs_join_peak(input int in_flight);
   import "DPI-C" function void tb_sram_cycle(input int kind);
 
   // runner actions, numbered as in tb/dpi/tb_dpi.cpp
@@ -162,11 +163,21 @@ module tb_top;
   // observed transfers, fed to the model in clk_core order
   logic        started, in_reset;
   logic [10:0] last_epoch;
+  int          join_peak;
 
   initial begin
     started     = 1'b0;
     in_reset    = 1'b1;
     last_epoch  = '0;
+    join_peak   = 0;
+  end
+
+  // the most grants the join has held at once, for cases that must fill it
+  always @(posedge dut.clk_core) begin
+    if (int'(dut.u_core.u_lookup.in_flight) > join_peak) begin
+      join_peak = int'(dut.u_core.u_lookup.in_flight);
+      tb_obs_join_peak(join_peak);
+    end
   end
 
   always @(posedge dut.clk_core) begin

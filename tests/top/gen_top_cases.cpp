@@ -408,6 +408,35 @@ void mdio() {
 
 }  // namespace
 
+// Bursts that fill the join FIFO: minimum frames with 17-byte DCIDs on both client ports,
+// each a table hit that reads its record, while every server port sends reports
+void join_full() {
+    Case c("top_join_full", "the join FIFO full: decrypted minimum frames on the client ports beside report bursts");
+    std::vector<Bytes> cids;
+    for (int slot : {1, 2, 3, 4}) {
+        cids.push_back(T::cid(1, slot, 0x300 + uint64_t(slot)));
+        c.issue(slot, cids.back(), CLIENT_A, 5000);
+    }
+    c.line("#tb burst");
+    for (int round = 0; round < 24; round++) {
+        for (int port : {0, 1}) {
+            uint32_t client = round % 3 == 2 ? CLIENT_B : CLIENT_A;
+            c.frame(port, T::short_packet(port, cids[size_t((round + port) % 4)], client, 5000, 10), "decrypted hit");
+        }
+        if (round % 3 == 0) {
+            for (int slot : {1, 2, 3, 4}) {
+                Bytes cid = T::cid(1, slot, 0x400 + uint64_t(16 * slot + round));
+                c.issue(slot, cid, CLIENT_A, uint16_t(6000 + round));
+            }
+        }
+    }
+    c.line("#tb serial");
+    c.line("#tb join_peak 16");
+    c.line("expect entries 36");
+    c.line("expect records 36");
+    c.write();
+}
+
 int main(int argc, char** argv) {
     if (argc < 2) {
         std::printf("usage: gen_top_cases DIR\n0 passed, 1 failed\n");
@@ -431,6 +460,7 @@ int main(int argc, char** argv) {
     tx_reset();
     long_frames();
     mdio();
-    std::printf("13 files written\n");
+    join_full();
+    std::printf("14 files written\n");
     return 0;
 }
