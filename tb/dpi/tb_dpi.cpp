@@ -32,7 +32,7 @@ enum Action {
     ACT_BUCKET = 6, ACT_SCAN = 7, ACT_PEEK = 8, ACT_STATE = 9, ACT_FAST_SCAN = 11, ACT_MDIO_WAIT = 12,
     // handled here, never returned
     ACT_FRAME = 100, ACT_CONTROL = 101, ACT_EXPECT = 102, ACT_LATENCY = 103, ACT_SCAN_PASS = 104,
-    ACT_FAIL = 105
+    ACT_FAIL = 105, ACT_MAC_WINDOW = 106
 };
 
 enum ResetKind { RESET_CORE = 0, RESET_125 = 1, RESET_RX = 2, RESET_PIN = 3 };
@@ -43,6 +43,7 @@ constexpr uint32_t REG_SCAN_INTERVAL = 0x002D;
 constexpr uint32_t REG_RPT_INDEX = 0x0058;
 constexpr uint32_t REG_RPT_SEQ = 0x005E;
 constexpr uint32_t REG_EVENTS = 0x08A0;
+constexpr uint32_t REG_PORT_MAC = 0x0018;   // + 2p, high word first
 constexpr int64_t WAIT_LIMIT = 3000000;   // core cycles a single wait may take in simulation
 
 struct RxItem {
@@ -64,7 +65,7 @@ struct Plan {
 };
 
 struct Ev {
-    enum Kind { Parse, Grant, FrameEnd, Link, GenLink, ReportIn, ClockLoss, Epoch } kind = Parse;
+    enum Kind { Parse, Grant, FrameEnd, Link, GenLink, ReportIn, ClockLoss, Epoch, RegWrite } kind = Parse;
     int port = 0, a = 0, b = 0, c = 0;
     int64_t at_ps = 0;
     bool has_desc = false;
@@ -82,6 +83,7 @@ struct Received {
 struct Pending {
     OutFrame frame;
     bool matched = false;
+    std::vector<uint64_t> source_macs;   // source MACs it may also carry, from a PORT_MAC write in flight
 };
 
 // a frame of a latency class, for the rate figures
@@ -139,6 +141,8 @@ struct Bench {
     std::deque<Ev> recent_grants;   // in decision order, for the race windows
     int windows_seen[2] = {};
     int join_peak = 0;
+    bool mac_window[NUM_PORTS] = {};
+    uint32_t mac_before[NUM_PORTS][2] = {};
 
     // TX side
     Bytes tx_bytes[NUM_PORTS];
@@ -253,6 +257,12 @@ void Bench::directive(const std::vector<std::string>& w, const std::string& wher
         p.kind = ACT_EXPECT;
         p.words = {"window", w[1]};
         plan.push_back(Plan{ACT_SETTLE, 0, 0, 0, 0, {}, {}, where});
+    } else if ((w[0] == "free_mac" || w[0] == "fixed_mac") && w.size() >= 2) {
+        // Between the two, a frame that leaves PORT may carry the port's old MAC, the new
+        // high word with the old low word, or the new MAC, because the write is in flight
+        p.kind = ACT_MAC_WINDOW;
+        p.port = int(number(w[1]));
+        p.a = w[0] == "free_mac";
     } else if (w[0] == "join_peak" && w.size() >= 2) {
         // the join must have held this many grants at once by here
         p.kind = ACT_EXPECT;
@@ -502,6 +512,10 @@ void Bench::feed(const Ev& e) {
         break;
     case Ev::ClockLoss: model.on_clock_loss(e.port); break;
     case Ev::Epoch: model.set_epoch(uint16_t(e.a)); break;
+    case Ev::RegWrite:
+        model.write_reg(uint32_t(e.a), uint32_t(e.b));
+        if (uint32_t(e.a) == REG_SCAN_INTERVAL) scan_interval = uint32_t(e.b) & 0xffff;
+        break;
     }
 }
 
@@ -559,7 +573,14 @@ void Bench::collect_expected() {
     for (int o = 0; o < NUM_PORTS; o++) {
         OutFrame f;
         while (model.pop_expected(o, &f)) {
-            pending[o].push_back(Pending{f, false});
+            Pending q{f, false, {}};
+            if (mac_window[o]) {
+                uint32_t hi = model.read_reg(REG_PORT_MAC + 2 * uint32_t(o)) & 0xffff;
+                uint32_t lo = model.read_reg(REG_PORT_MAC + 2 * uint32_t(o) + 1);
+                q.source_macs = {uint64_t(mac_before[o][0] & 0xffff) << 32 | mac_before[o][1],
+                                 uint64_t(hi) << 32 | mac_before[o][1], uint64_t(hi) << 32 | lo};
+            }
+            pending[o].push_back(q);
             emitted[o]++;
         }
     }
@@ -570,6 +591,17 @@ bool same_data(const Bytes& a, const Bytes& b) {
     return std::equal(a.begin(), a.end() - 4, b.begin());
 }
 
+// the same frame apart from a source MAC of the given set
+bool same_but_source(const Pending& q, const Bytes& got) {
+    const Bytes& want = q.frame.bytes;
+    if (q.source_macs.empty() || want.size() != got.size() || want.size() < 16) return false;
+    if (!std::equal(want.begin(), want.begin() + 6, got.begin()) || !std::equal(want.begin() + 12, want.end() - 4, got.begin() + 12))
+        return false;
+    uint64_t source = 0;
+    for (int i = 6; i < 12; i++) source = source << 8 | got[size_t(i)];
+    return std::find(q.source_macs.begin(), q.source_macs.end(), source) != q.source_macs.end();
+}
+
 // Order is free between inputs, kept within one input, and generated frames match as a set
 void Bench::match() {
     for (size_t r = 0; r < unmatched.size();) {
@@ -577,7 +609,8 @@ void Bench::match() {
         std::vector<Pending>& list = pending[got.port];
         int found = -1;
         for (size_t i = 0; i < list.size() && found < 0; i++) {
-            if (list[i].matched || !same_data(list[i].frame.bytes, got.bytes)) continue;
+            if (list[i].matched || (!same_data(list[i].frame.bytes, got.bytes) && !same_but_source(list[i], got.bytes)))
+                continue;
             bool blocked = false;
             if (list[i].frame.in_port != GENERATED) {
                 for (size_t j = 0; j < i && !blocked; j++) {
@@ -621,7 +654,12 @@ void Bench::match() {
         }
         Pending& hit = list[size_t(found)];
         hit.matched = true;
-        const Bytes& want = hit.frame.bytes;
+        Bytes want = hit.frame.bytes;
+        if (!same_data(want, got.bytes)) {
+            // a source MAC of the free set: the FCS is judged on what was sent
+            want.assign(got.bytes.begin(), got.bytes.end() - 4);
+            append_fcs(want);
+        }
         bool good = std::equal(want.end() - 4, want.end(), got.bytes.end() - 4);
         bool inverted = true;
         for (int k = 0; k < 4; k++) inverted &= uint8_t(~want[want.size() - 4 + k]) == got.bytes[got.bytes.size() - 4 + k];
@@ -842,9 +880,16 @@ int Bench::finish() {
                   q.frame.bytes.size(), q.frame.in_port, q.frame.frame_id);
         }
     }
-    for (const Received& r : unmatched)
+    for (const Received& r : unmatched) {
         check(r.in_reset_window && !fcs_good(r.bytes), "port %d: frame of %zu bytes matches no expected frame (%s FCS)",
               r.port, r.bytes.size(), fcs_good(r.bytes) ? "good" : "bad");
+        if (!std::getenv("TB_TRACE")) continue;
+        for (const Pending& q : pending[r.port]) {
+            if (q.matched || q.frame.bytes.size() != r.bytes.size()) continue;
+            for (size_t i = 0; i < r.bytes.size(); i++)
+                if (r.bytes[i] != q.frame.bytes[i]) std::printf("  byte %zu: sent %02x, model %02x\n", i, r.bytes[i], q.frame.bytes[i]);
+        }
+    }
     for (auto& m : matched_frames) {
         bool failed_in = model.fates()[m.first].fcs_failed;
         check(!(m.second && failed_in), "frame %d ended bad at its input but left with a good FCS", m.first);
@@ -912,6 +957,12 @@ int tb_next_step(long long* a, long long* b, long long* c) {
         }
         case ACT_CONTROL:
             t.rx_queue[p.port].push_back(p.item);
+            continue;
+        case ACT_MAC_WINDOW:
+            t.pull();
+            t.mac_window[p.port] = p.a != 0;
+            t.mac_before[p.port][0] = t.model.read_reg(REG_PORT_MAC + 2 * uint32_t(p.port));
+            t.mac_before[p.port][1] = t.model.read_reg(REG_PORT_MAC + 2 * uint32_t(p.port) + 1);
             continue;
         case ACT_LATENCY:
             t.latency_class = p.words[0] == "none" ? "" : p.words[0];
@@ -985,9 +1036,15 @@ void tb_reg_done(int addr, int data, int status, int tries) {
     Bench& t = *bench;
     t.check(status == 0xA5, "%s: write of 0x%08x to 0x%04x answered 0x%02x after %d tries", tb_step_where(),
             unsigned(data), unsigned(addr), unsigned(status), tries);
+    // The write joins the observed events, so that an operation the card saw before it, but
+    // whose event still waits for its parse event, is decided with the old value
     if (status == 0xA5) {
-        t.model.write_reg(uint32_t(addr), uint32_t(data));
-        if (uint32_t(addr) == REG_SCAN_INTERVAL) t.scan_interval = uint32_t(data) & 0xffff;
+        Ev e;
+        e.kind = Ev::RegWrite;
+        e.a = addr;
+        e.b = data;
+        t.events.push_back(e);
+        t.pull();
     }
 }
 

@@ -437,6 +437,77 @@ void join_full() {
     c.write();
 }
 
+std::string reg_line(uint32_t address, uint32_t data) {
+    char text[64];
+    std::snprintf(text, sizeof text, "reg 0x%04x 0x%08x", address, data);
+    return text;
+}
+
+// the frame sent to another destination MAC
+Bytes readdressed(Bytes frame, uint64_t mac) {
+    frame.resize(frame.size() - 4);
+    for (int i = 0; i < 6; i++) frame[size_t(i)] = uint8_t(mac >> (40 - 8 * i));
+    append_fcs(frame);
+    return frame;
+}
+
+// Configuration writes against frames in flight. Where the interface names the outcome (a use
+// before the write's transaction, a frame between PORT_MAC_HI and PORT_MAC_LO, a use long
+// after) it is checked. The acknowledgement generated while PORT_MAC_HI travels may carry
+// either MAC, which the bench accepts between "free_mac" and "fixed_mac".
+void cfg_write_race() {
+    Case c("cfg_write_race", "configuration writes racing frames in flight");
+    Bytes cid = T::cid(1, 1, 0x501);
+    std::string issue = c.issue(1, cid, CLIENT_A, 5000);
+    c.line("expect " + issue + " ack applied");
+
+    c.line("# PORT_MAC_HI of port 2 written while the acknowledgement of a report is being generated");
+    c.line("#tb burst");
+    c.line("#tb live");
+    std::string racing = c.active(1, cid, CLIENT_A, 5000);
+    c.line("#tb run 100");
+    c.line("#tb free_mac 2");
+    c.line(reg_line(0x001c, 0x0000beef));
+    c.line("#tb serial");
+    c.line("#tb fixed_mac 2");
+    c.line("expect " + racing + " ack applied");
+    c.line("# an acknowledgement between the two writes carries the new high and the old low word");
+    std::string between = c.frame(2, readdressed(T::report(1, 4, c.seq[1]++, cid, {}, CLIENT_A, 5000), 0xbeef00000012ULL),
+                                  "ACTIVE_PATH slot 1 to the port's new MAC");
+    c.line("expect " + between + " ack applied");
+    c.line(reg_line(0x001d, 0x00c0ffee));
+    std::string after = c.frame(2, readdressed(T::report(1, 4, c.seq[1]++, cid, {}, CLIENT_A, 5000), 0xbeef00c0ffeeULL),
+                                "ACTIVE_PATH slot 1 to the port's whole new MAC");
+    c.line("expect " + after + " ack applied");
+
+    c.line("# KEY_ENABLE drops codepoint 1 after a long packet's decryption request, before its end");
+    c.line("#tb burst");
+    c.line("#tb live");
+    std::string long_packet = c.frame(0, T::short_packet(0, cid, CLIENT_A, 5000, 1400), "1,454 bytes on codepoint 1");
+    c.line("#tb run 150");
+    c.line(reg_line(0x0040, 0x00000004));
+    c.line("#tb serial");
+    c.line("expect " + long_packet + " forward 2");
+    std::string disabled = c.frame(0, T::short_packet(0, cid, CLIENT_A, 5000, 10), "after the write");
+    c.line("expect " + disabled + " drop unroutable");
+    c.line(reg_line(0x0040, 0x00000006));
+
+    c.line("# port 1 disabled while a long frame is on its way in, whose first word came before the write");
+    c.line("#tb burst");
+    c.line("#tb live");
+    std::string mid = c.frame(1, T::short_packet(1, cid, CLIENT_A, 5000, 1400), "1,454 bytes from port 1");
+    c.line("#tb run 200");
+    c.line(reg_line(0x0011, 0x00000000));
+    c.line("#tb serial");
+    c.line("expect " + mid + " forward 2");
+    std::string refused = c.frame(1, T::short_packet(1, cid, CLIENT_A, 5000, 10), "on the disabled port");
+    c.line("expect " + refused + " drop port_disabled");
+    c.line(reg_line(0x0011, 0x00000001));
+    std::string again = c.frame(1, T::short_packet(1, cid, CLIENT_A, 5000, 10), "enabled again");
+    c.line("expect " + again + " forward 2");
+    c.write();
+}
+
 int main(int argc, char** argv) {
     if (argc < 2) {
         std::printf("usage: gen_top_cases DIR\n0 passed, 1 failed\n");
@@ -461,6 +532,7 @@ int main(int argc, char** argv) {
     long_frames();
     mdio();
     join_full();
-    std::printf("14 files written\n");
+    cfg_write_race();
+    std::printf("15 files written\n");
     return 0;
 }
