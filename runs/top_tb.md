@@ -284,3 +284,65 @@ The parser's part of the path is one or two core cycles longer. The larger
 step in the `top_smoke` maximum comes from the bench: it checks for quiet
 every 32 cycles, so one frame started a check later and its lookup grant
 waited about 100 ns longer.
+
+## Scanner races, join peak and configuration writes (verif branch)
+
+Two Murphi counterexamples of the pipeline model had no scenario, the scanner
+deleting a sibling between SIBLING_FIND and SIBLING_ADD (M4) and the scanner
+and a RETIRE deleting one CID in the same window (M5). `murphi_sibling_scan`
+and `murphi_retire_scan` stop the scanner before bring-up, place 24 idle
+records of slot 2 one bucket apart in bank 0, and start the scanner at 21
+cycles an entry as the reports stream in on port 3. The scanner then reaches
+record k every 88 cycles while the reports come every 81, so each pair falls
+about 7 cycles later in its window than the one before. The model counts a
+window when a SCAN_DEL is decided while the SIBLING_ADD of its record is
+queued, or while a RETIRE_DEL of the same entry is, and `#tb window` fails the
+case when none was hit. The bench prints the grants around each window.
+
+    window sibling_scan 1 closed by SCAN_DEL ptr 6:
+      cycle 44931  SCAN         location 32
+      cycle 44969  SIBLING_FIND ptr 24
+      cycle 44976  SCAN_DEL     ptr 6
+    window retire_scan 1 closed by SCAN_DEL ptr 6:
+      cycle 46817  SCAN         location 32
+      cycle 46857  RETIRE_FIND  ptr 24
+      cycle 46862  SCAN_DEL     ptr 6
+
+(The pointer of a find grant is the free pointer the arbiter carries, not the
+record's.) With the records one bucket later no pair hit, and the window check
+failed both cases. Each case was then run on a copy of the record core with its
+rule taken out.
+
+| Case | Windows hit | Correct RTL | Count taken at SIBLING_ADD | Count taken before TW_DONE |
+|---|---|---|---|---|
+| murphi_sibling_scan | 6 of 24 | 543 passed, 0 failed | 6 SRAM words differ, records in use 12 of 18 | passes |
+| murphi_retire_scan | 13 of 24 | 666 passed, 0 failed | passes | records in use 11 of 24 |
+
+`top_join_full` sends 48 decrypted minimum frames on both client ports beside
+report bursts on the four server ports, and `#tb join_peak 16` checks the join
+occupancy. The join held at most 3 grants, because the decryptors pace the
+decrypted grants and nothing behind the route stage stalls for long, so the
+case stays a listed miss. A copy with the join slot counted free at its pop
+instead of at the route stage's take was caught, but by `top_traffic` as well
+("the record manager decided with no grant outstanding" from 67.9 us), so it
+is not the fault that only the lookup unit test catches.
+
+`cfg_write_race` writes PORT_MAC_HI of port 2 while an acknowledgement from
+port 2 is being generated and accepts the old MAC, the new high word with the
+old low word, or the new MAC for it. It checks the named outcomes: an
+acknowledgement between the HI and LO writes, a long packet whose decryption
+request came before a KEY_ENABLE write (forwarded), a packet after it (dropped
+as unroutable), and a long frame whose first word came before its port was
+disabled (forwarded). The first run failed on the KEY_ENABLE packet because
+the bench applied a write to the model at the end of its QSPI transaction,
+ahead of the packet's grant, which waited in the event queue for its parse
+event. Register writes now join the event queue. The case still fails on the
+port enable write, and is listed. The frame from the disabled port left port 2
+with its last four payload bytes zeroed under a good FCS.
+
+    byte 1456: sent 00, model 2d
+    ...
+    byte 1460: sent 3e, model 15
+
+Not run: the neighbour EBR collision test, because the EBR is inferred inside
+`rtl/host/qlb_host_framegen.sv` and its collision mode needs an RTL change.
