@@ -4,26 +4,26 @@
 // still in flight, decides the operation and writes the changed ways back from
 // a register in the cycle after the decision. A write is kept as one entry
 // value a bank and an enable for each half way, and the merges take it from
-// there. A request is registered
-// (s0), takes the EBR data (fetch), compares its tag (s1), decides (s2) and
-// forms its response (s3, s4), so LATENCY is 7. A request that shares a bucket
-// with the insert or delete just issued waits one cycle in a holding register,
-// so no decision ever needs the one made in the cycle before it. Such a request
-// answers after 8 cycles, or 9 when the one ahead of it waited too. req_ready
-// low means that no request may come in the next cycle.
+// there. Requests arrive over a credit link into a four-entry buffer. A
+// request leaves the buffer (issue), is registered (s0), takes the EBR data
+// (fetch), compares its tag (s1), decides (s2) and forms its response (s3,
+// s4), so LATENCY from the link transfer into an empty buffer is 8. A request
+// that shares a bucket with the insert or delete just issued waits one cycle
+// in a holding register, so no decision ever needs the one made in the cycle
+// before it.
 module qlb_cid_table
   import qlb_pkg::*;
 (
   input  logic        clk,
   input  logic        rst,
-  output logic        ready,
-  output logic        req_ready,
+  output logic        up,
   input  logic        req_valid,
   input  table_req_t  req,
+  output logic        req_credit,
   output logic        resp_valid,
   output table_resp_t resp
 );
-  localparam int LATENCY = 7;
+  localparam int LATENCY = 8;
   localparam int ENTRIES = NUM_BANKS * NUM_WAYS;
 
   typedef logic [NUM_BANKS-1:0][9:0] addr_set_t;
@@ -68,23 +68,19 @@ module qlb_cid_table
     if (rst) begin
       sweeping   <= 1'b1;
       sweep_addr <= '0;
-      ready      <= 1'b0;
+      up         <= 1'b0;
     end else if (sweeping) begin
       sweep_addr <= sweep_addr + 1'b1;
       if (&sweep_addr) begin
         sweeping <= 1'b0;
-        ready    <= 1'b1;
+        up       <= 1'b1;
       end
     end
   end
 
-  // issue
-  //
-  // A request that meets a writer in s0 on the same bucket of any bank waits
-  // in the holding register and leaves it in the next cycle, behind a bubble.
-  // A request can arrive while the register is full only in the cycle in
-  // which the held one leaves, because req_ready is the register's empty flag
-  // and the arbiter samples it a cycle ahead.
+  // request buffer
+  logic       buffer_valid;
+  table_req_t buffer_req;
   logic       take, held, issue, conflict, conflict_req, conflict_held, writer0;
   table_req_t held_req, next;
   addr_set_t  req_addr, held_addr, next_addr;
@@ -92,16 +88,33 @@ module qlb_cid_table
   table_req_t r0;
   addr_set_t  addr0;
 
-  assign take      = req_valid && ready;
-  assign req_ready = !held;
-  assign next      = held ? held_req : req;
+  qlb_link_in #(.W($bits(table_req_t)), .DEPTH(4)) u_buffer (
+    .clk         (clk),
+    .rst         (rst),
+    .link_valid  (req_valid),
+    .link_data   (req),
+    .link_credit (req_credit),
+    .out_valid   (buffer_valid),
+    .out_ready   (take),
+    .out_data    (buffer_req)
+  );
+
+  // issue
+  //
+  // A request that meets a writer in s0 on the same bucket of any bank waits
+  // in the holding register and leaves it in the next cycle, behind a bubble.
+  // While one is held, the buffer head moves into the register only in the
+  // cycle the held one leaves, and then waits there a cycle itself.
+  assign take      = buffer_valid && up && !(held && conflict_held && writer0);
+  assign next      = held ? held_req : buffer_req;
   assign next_addr = held ? held_addr : req_addr;
 
   // The held request keeps its bucket addresses, so that both compares run
   // side by side and only their results pass the holding mux.
   always_comb begin
     for (int b = 0; b < NUM_BANKS; b++)
-      req_addr[b] = (req.op == TOP_LOOKUP || req.op == TOP_INSERT) ? bucket_of(req.key, b) : req.loc.bucket;
+      req_addr[b] = (buffer_req.op == TOP_LOOKUP || buffer_req.op == TOP_INSERT) ? bucket_of(buffer_req.key, b)
+                                                                                  : buffer_req.loc.bucket;
     conflict_req  = 1'b0;
     conflict_held = 1'b0;
     for (int b = 0; b < NUM_BANKS; b++) begin
@@ -113,12 +126,11 @@ module qlb_cid_table
 
   assign issue = (held || take) && !conflict;
 
-  // a request that arrives while one is held always finds it leaving
   always_ff @(posedge clk) begin
     if (rst) held <= 1'b0;
     else     held <= (held && !issue) || (take && (held || !issue));
     if (!held || take) begin
-      held_req  <= req;
+      held_req  <= buffer_req;
       held_addr <= req_addr;
     end
   end

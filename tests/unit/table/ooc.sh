@@ -12,7 +12,7 @@ mkdir -p "$out"
 export TMPDIR=/tmp
 cd "$root"
 
-yosys -q -l "$out/yosys.log" -p "read_slang rtl/common/qlb_pkg.sv rtl/table/qlb_table_bank.sv rtl/table/qlb_cid_table.sv --top qlb_cid_table -D SYNTHESIS; synth_ecp5 ${synth_opts[*]} -top qlb_cid_table -json $out/table.json"
+yosys -q -l "$out/yosys.log" -p "read_slang rtl/common/qlb_pkg.sv rtl/common/qlb_link_in.sv rtl/table/qlb_table_bank.sv rtl/table/qlb_cid_table.sv --top qlb_cid_table -D SYNTHESIS; synth_ecp5 ${synth_opts[*]} -top qlb_cid_table -json $out/table.json"
 
 nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --freq 104 --threads 4 \
   --json "$out/table.json" --report "$out/report.json" --log "$out/nextpnr.log" "$@" > /dev/null 2>&1 || true

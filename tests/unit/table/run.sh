@@ -6,7 +6,7 @@ build=$root/build/table/test
 mkdir -p "$build"
 export TMPDIR=/tmp
 
-rtl=(rtl/common/qlb_pkg.sv rtl/table/qlb_table_bank.sv rtl/table/qlb_cid_table.sv)
+rtl=(rtl/common/qlb_pkg.sv rtl/common/qlb_link_in.sv rtl/table/qlb_table_bank.sv rtl/table/qlb_cid_table.sv)
 
 build_test() {
   local dir=$1; shift
@@ -28,7 +28,7 @@ fi
 
 # four-state run in Icarus
 mkdir -p "$build/icarus"
-if iverilog -g2012 -o "$build/icarus/tb_table_4state.vvp" rtl/common/qlb_pkg.sv rtl/table/qlb_table_bank.sv rtl/table/qlb_cid_table.sv tests/unit/table/tb_table_4state.sv > "$build/icarus/build.log" 2>&1 &&
+if iverilog -g2012 -o "$build/icarus/tb_table_4state.vvp" rtl/common/qlb_pkg.sv rtl/common/qlb_link_in.sv rtl/table/qlb_table_bank.sv rtl/table/qlb_cid_table.sv tests/unit/table/tb_table_4state.sv > "$build/icarus/build.log" 2>&1 &&
    timeout 300 vvp -n "$build/icarus/tb_table_4state.vvp" > "$build/icarus/run.log" 2>&1 &&
    grep -Eq '^[0-9]+ passed, 0 failed' "$build/icarus/run.log"; then
   echo "pass: four-state run ($(grep -E '^[0-9]+ passed' "$build/icarus/run.log"))"
@@ -51,7 +51,7 @@ fault() {
     failed=$((failed + 1))
     return
   fi
-  if ! build_test "$dir/obj" "$root/rtl/common/qlb_pkg.sv" "$root/rtl/table/qlb_table_bank.sv" "$dir/qlb_cid_table.sv"; then
+  if ! build_test "$dir/obj" "$root/rtl/common/qlb_pkg.sv" "$root/rtl/common/qlb_link_in.sv" "$root/rtl/table/qlb_table_bank.sv" "$dir/qlb_cid_table.sv"; then
     echo "FAIL: fault $name did not build"
     failed=$((failed + 1))
     return
@@ -72,7 +72,7 @@ fault late 'fwd_late\[b\] <= v3 \&\& ' 'fwd_late[b] <= 1'"'"'b0 \&\& '
 fault bubble 'conflict = (held ? conflict_held : conflict_req) \&\& writer0;' 'conflict = 1'"'"'b0;'
 fault delete 'issue \&\& (next.op == TOP_INSERT || next.op == TOP_DELETE_IF)' 'issue \&\& next.op == TOP_INSERT'
 fault eager 'conflict_req) \&\& writer0;' 'conflict_req) \&\& v0;'
-fault overrun 'assign req_ready = !held;' 'assign req_ready = 1'"'"'b1;'
+fault overrun 'assign take      = buffer_valid \&\& up \&\& !(held \&\& conflict_held \&\& writer0);' 'assign take      = buffer_valid \&\& up;'
 fault halves ': fwd_late\[b\] \&\& old_write\[HALVES\*b+h\] ' ': fwd_late[b] '
 fault alias 'decided_write\[2\*k\] = (place\[k\] \&\& !exists) || (delete_ok \&\& loc_onehot2\[k\]);' 'decided_write[2*k] = (place[k] \&\& !exists) || (delete_ok \&\& loc_onehot2[k]) || (is_insert2 \&\& match[k]);'
 

@@ -4,9 +4,9 @@ module tb_table
 (
   input  logic         clk,
   input  logic         rst,
-  output logic         ready,
-  output logic         req_ready,
+  output logic         up,
   input  logic         req_valid,
+  output logic         req_credit,
   input  logic [1:0]   req_op,
   input  logic [127:0] req_key,
   input  logic [14:0]  req_ptr,
@@ -34,10 +34,10 @@ module tb_table
   qlb_cid_table dut (
     .clk        (clk),
     .rst        (rst),
-    .ready      (ready),
-    .req_ready  (req_ready),
+    .up         (up),
     .req_valid  (req_valid),
     .req        (req),
+    .req_credit (req_credit),
     .resp_valid (resp_valid),
     .resp       (resp)
   );

@@ -4,8 +4,8 @@ module tb_table_4state;
 
   logic        clk = 1'b0;
   logic        rst = 1'b1;
-  logic        ready;
-  logic        req_ready;
+  logic        up;
+  logic        req_credit;
   logic        req_valid = 1'b0;
   table_req_t  req;
   logic        resp_valid;
@@ -42,12 +42,12 @@ module tb_table_4state;
     req.ptr = 15'h1234;
     repeat (3) @(negedge clk);
     rst = 1'b0;
-    check((^{ready, req_ready, resp_valid}) !== 1'bx, "control outputs known after reset");
-    while (ready !== 1'b1 && low < 2000) begin
+    check((^{up, req_credit, resp_valid}) !== 1'bx, "control outputs known after reset");
+    while (up !== 1'b1 && low < 2000) begin
       @(negedge clk);
       low++;
     end
-    check(low == 1024, "ready after the 1024-cycle sweep");
+    check(low == 1024, "up after the 1024-cycle sweep");
 
     operate(TOP_INSERT);
     check(resp.write === TW_DONE && resp.entry.valid === 1'b1, "insert done");
@@ -59,7 +59,7 @@ module tb_table_4state;
     check(resp.write === TW_DONE, "delete done");
     operate(TOP_LOOKUP);
     check(resp.hit === TR_MISS, "lookup misses after the delete");
-    check((^{ready, req_ready, resp_valid, resp}) !== 1'bx, "outputs known after traffic");
+    check((^{up, req_credit, resp_valid, resp}) !== 1'bx, "outputs known after traffic");
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end

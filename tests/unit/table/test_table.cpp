@@ -1,7 +1,9 @@
-// CID table testbench: random operations against a behavioural table
+// CID table testbench: random operations against a behavioural table. The bench
+// sends as the lookup does, with four credits that come back after a random delay.
 #include "Vtb_table.h"
 #include "verilated.h"
 
+#include <algorithm>
 #include <cinttypes>
 #include <cstdio>
 #include <cstdlib>
@@ -158,11 +160,13 @@ struct Counters {
   uint64_t ops = 0, hits = 0, misses = 0, ambiguous = 0, inserted = 0, exists = 0, full = 0;
   uint64_t deleted = 0, delete_refused = 0, reads = 0;
   uint64_t near[4] = {0, 0, 0, 0};  // same bucket as the operation 1, 2 or 3 grants earlier
-  uint64_t waited[3] = {0, 0, 0};   // responses 0, 1 or 2 cycles after LATENCY
+  uint64_t waited[13] = {};          // responses 0 to 12 cycles after LATENCY
 };
 
-// a request waits at most two cycles, one behind its own bubble and one behind the one ahead
-constexpr unsigned MAX_WAIT = 2;
+// A request waits one cycle behind its own bubble and one behind the one ahead,
+// plus two cycles for each of at most three requests ahead of it in the buffer.
+constexpr unsigned MAX_WAIT = 12;
+constexpr int CREDITS = 4;
 
 class Bench {
  public:
@@ -189,7 +193,11 @@ class Bench {
   Counters count;
   uint64_t cycle = 0;
   unsigned latency;
-  bool permit = false;  // req_ready of the cycle before
+  int credits = CREDITS;
+  unsigned credit_delay_max = 0;    // extra cycles a credit may take back
+  std::deque<uint64_t> credit_due;  // cycles at which returned credits count
+  uint64_t credit_stalls = 0;       // cycles with a request and no credit
+  int credit_errors = 0;
   std::vector<unsigned> waits;  // cycles beyond LATENCY, one per response in order
   int mismatches = 0;
   int protocol_errors = 0;
@@ -350,25 +358,34 @@ class Bench {
     }
   }
 
-  // one clock cycle; returns true if the request was accepted. Like the
-  // arbiter, the bench offers a request only after a cycle with req_ready.
+  // one clock cycle; returns true if the request was sent. Like the lookup,
+  // the bench sends only with a credit and once the table is up.
   bool step(bool valid, const Request &r, bool reset = false) {
     check_output();
-    bool allowed = permit;
-    permit = top->req_ready;
-    valid = valid && allowed;
-    bool accepted = valid && top->ready && !reset;
+    bool accepted = valid && credits > 0 && top->up && !reset;
+    if (valid && credits == 0 && top->up && !reset) credit_stalls++;
+    if (top->req_credit && !reset)
+      credit_due.push_back(cycle + (credit_delay_max ? rand_below(credit_delay_max + 1) : 0));
     top->rst = reset;
-    top->req_valid = valid;
+    top->req_valid = accepted;
     set_request(r);
     top->clk = 0;
     top->eval();
     top->clk = 1;
     top->eval();
+    if (accepted) credits--;
+    std::sort(credit_due.begin(), credit_due.end());
+    while (!credit_due.empty() && credit_due.front() <= cycle) {
+      credit_due.pop_front();
+      if (++credits > CREDITS && credit_errors++ < 5)
+        std::printf("cycle %" PRIu64 ": credit returned beyond %d\n", cycle, CREDITS);
+    }
     if (reset) {
       pending.clear();
       recent.clear();
       model.clear();
+      credits = CREDITS;
+      credit_due.clear();
     }
     if (accepted) {
       Response resp = model.apply(r);
@@ -391,13 +408,14 @@ class Bench {
 
   void drain() {
     for (unsigned i = 0; i <= latency + MAX_WAIT + 1; i++) step(false, Request());
+    for (unsigned i = 0; i < 2 * credit_delay_max + 2; i++) step(false, Request());
   }
 
-  // cycles from reset release until ready, with requests offered throughout
+  // cycles from reset release until up, with requests offered throughout
   int reset_and_sweep(int reset_cycles, bool offer) {
     for (int i = 0; i < reset_cycles; i++) step(offer, random_request(true), true);
     int low = 0;
-    while (!top->ready && low < 5000) {
+    while (!top->up && low < 5000) {
       step(offer, random_request(true));
       low++;
     }
@@ -411,7 +429,7 @@ class Bench {
   // requests on consecutive cycles, each made just before it is offered;
   // returns the cycles each one waited beyond LATENCY
   std::vector<unsigned> burst(int n, const std::function<Request(int)> &make) {
-    while (!(permit && top->ready)) step(false, Request());
+    while (!(credits == CREDITS && credit_due.empty() && top->up)) step(false, Request());
     size_t first = waits.size() + pending.size();
     for (int i = 0; i < n; i++) {
       Request r = make(i);
@@ -419,6 +437,7 @@ class Bench {
       }
     }
     drain();
+    while (credits != CREDITS) step(false, Request());
     std::vector<unsigned> result;
     for (size_t i = first; i < waits.size(); i++) result.push_back(waits[i]);
     return result;
@@ -478,8 +497,8 @@ int main(int argc, char **argv) {
 
   // reset sweep, with requests offered while not ready
   int low = bench.reset_and_sweep(4, true);
-  check(low == 1024, "ready low for 1024 cycles after reset (" + std::to_string(low) + ")");
-  check(bench.first_taken && bench.count.ops == 1, "request taken in the first ready cycle, none before");
+  check(low == 1024, "up low for 1024 cycles after reset (" + std::to_string(low) + ")");
+  check(bench.first_taken && bench.count.ops == 1, "request sent in the first cycle with up, none before");
   bench.drain();
   check(bench.mismatches == 0 && bench.protocol_errors == 0, "first request after reset");
 
@@ -549,7 +568,36 @@ int main(int argc, char **argv) {
           "34 inserts on the same eight buckets fill them and refuse the last two");
   }
 
+  // four credits carry a request every cycle when each comes straight back
+  {
+    int errors_before = bench.mismatches + bench.protocol_errors;
+    uint64_t stalls_before = bench.credit_stalls;
+    std::vector<unsigned> w = bench.burst(400, [&](int) {
+      Request r;
+      r.op = LOOKUP;
+      r.key = bench.wide_key();
+      return r;
+    });
+    bool zero = std::all_of(w.begin(), w.end(), [](unsigned x) { return x == 0; });
+    check(bench.mismatches + bench.protocol_errors == errors_before && w.size() == 400 && zero &&
+              bench.credit_stalls == stalls_before,
+          "400 lookups back to back on four credits, none waits (" +
+              std::to_string(bench.credit_stalls - stalls_before) + " credit stalls)");
+    bench.credit_delay_max = 3;
+    uint64_t start = bench.cycle;
+    w = bench.burst(400, [&](int) {
+      Request r;
+      r.op = LOOKUP;
+      r.key = bench.wide_key();
+      return r;
+    });
+    std::printf("400 lookups with credits up to 3 cycles late: %" PRIu64 " cycles\n", bench.cycle - start);
+    check(bench.mismatches + bench.protocol_errors == errors_before && w.size() == 400,
+          "400 lookups with credits returned up to 3 cycles late");
+  }
+
   // collisions in two buckets a bank
+  bench.credit_delay_max = 1;
   bench.set_hot(2, 40);
   bench.traffic(60000, true, 10);
   bench.drain();
@@ -557,12 +605,14 @@ int main(int argc, char **argv) {
   check(bench.memory_differences() == 0, "bank memories equal the model");
 
   // every operation on one bucket a bank
+  bench.credit_delay_max = 0;
   bench.set_hot(1, 12);
   bench.traffic(30000, true, 5);
   bench.drain();
   check(bench.mismatches == 0 && bench.protocol_errors == 0, "hot traffic, one bucket a bank");
 
   // spread keys, with idle gaps
+  bench.credit_delay_max = 3;
   bench.traffic(60000, false, 40);
   bench.drain();
   check(bench.mismatches == 0 && bench.protocol_errors == 0, "spread traffic with gaps");
@@ -584,8 +634,8 @@ int main(int argc, char **argv) {
   bench.set_hot(2, 40);
   bench.traffic(5000, true, 0);
   low = bench.reset_and_sweep(3, true);
-  check(low == 1024, "ready low for 1024 cycles after a reset in traffic (" + std::to_string(low) + ")");
-  check(bench.first_taken, "request taken in the first ready cycle after that reset");
+  check(low == 1024, "up low for 1024 cycles after a reset in traffic (" + std::to_string(low) + ")");
+  check(bench.first_taken, "request sent in the first cycle with up after that reset");
   bench.drain();
   check(bench.mismatches == 0 && bench.protocol_errors == 0, "no stale response after reset");
   check(stored > 1000 && bench.memory_differences() == 0,
@@ -607,9 +657,11 @@ int main(int argc, char **argv) {
   check(c.inserted > 1000 && c.exists > 1000 && c.full > 1000, "insert outcomes covered");
   check(c.deleted > 1000 && c.delete_refused > 1000, "delete outcomes covered");
   check(c.near[1] > 10000 && c.near[2] > 10000 && c.near[3] > 10000, "same-bucket operations at distance 1 to 3");
-  std::printf("responses after LATENCY + 0, 1, 2: %" PRIu64 ", %" PRIu64 ", %" PRIu64 "\n", c.waited[0],
-              c.waited[1], c.waited[2]);
+  std::printf("responses after LATENCY + 0 to 12:");
+  for (uint64_t n : c.waited) std::printf(" %" PRIu64, n);
+  std::printf("\n");
   check(c.waited[1] > 10000 && c.waited[2] > 1000 && c.waited[0] > c.waited[1], "bubbles and the wait behind one");
+  check(bench.credit_errors == 0, "no credit returned beyond four");
 
   std::printf("%d passed, %d failed\n", passed, failed);
   return failed ? 1 : 0;
