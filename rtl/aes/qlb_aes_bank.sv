@@ -1,7 +1,8 @@
 // Three AES-128 decryptors with per-codepoint key slots. A request is
-// registered, then started on the lowest engine that is free, and its result
-// leaves exactly LATENCY cycles after it was accepted, so responses keep
-// request order. A key commit expands the key forwards over ten cycles and
+// registered at the input, then started on the lowest engine that is free, and
+// its result leaves exactly LATENCY cycles after it arrived, so responses keep
+// request order. The sender reserves the engines from this fixed timing, so
+// there is no ready. A key commit expands the key forwards over ten cycles and
 // writes the final round key into every engine before the slot reports ready.
 module qlb_aes_bank
   import qlb_pkg::*;
@@ -17,14 +18,13 @@ module qlb_aes_bank
   output logic [NUM_CODEPOINTS-1:0] key_ready,
 
   input  logic                      req_valid,
-  output logic                      req_ready,
   input  logic [2:0]                req_codepoint,
   input  logic [127:0]              req_ct,
 
   output logic                      resp_valid,
   output aes_resp_t                 resp
 );
-  localparam int LATENCY = 12;
+  localparam int LATENCY = 13;
   localparam int ENGINES = AES_ENGINES;
 
   // key expansion
@@ -134,28 +134,45 @@ module qlb_aes_bank
     end
   end
 
-  // request register and engine choice, a start for the lowest free engine
+  // input register
+  logic         in_valid;
+  logic [2:0]   in_codepoint;
+  logic [127:0] in_ct;
+
+  always_ff @(posedge clk) begin
+    if (rst) in_valid <= 1'b0;
+    else     in_valid <= req_valid;
+    in_codepoint <= req_codepoint;
+    in_ct        <= req_ct;
+  end
+
+  // engine choice, a start for the lowest free engine
   logic [ENGINES-1:0] free_next, start, done;
   logic [ENGINES-1:0][127:0] done_pt;
   logic [127:0]       held_ct;
   logic               usable;
   logic [3:0]         usable_len;
 
-  assign req_ready = !rst && |free_next;
-
   always_comb begin
     usable     = 1'b0;
     usable_len = '0;
-    if (req_codepoint != 3'd7) begin
-      usable_len = sid_len[req_codepoint];
-      usable     = key_enable[req_codepoint] && key_ready[req_codepoint]
+    if (in_codepoint != 3'd7) begin
+      usable_len = sid_len[in_codepoint];
+      usable     = key_enable[in_codepoint] && key_ready[in_codepoint]
                 && usable_len >= 4'd5 && usable_len <= 4'd12;
     end
   end
 
-  // result flag and length travel beside the block
-  logic [LATENCY-1:0]      pipe_valid, pipe_usable;
-  logic [LATENCY-1:0][3:0] pipe_len;
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && in_valid && free_next == '0)
+      $error("%m: request with no engine free");
+`endif
+
+  // result flag and length travel beside the block, from the input register on
+  localparam int STAGES = LATENCY - 1;
+  logic [STAGES-1:0]      pipe_valid, pipe_usable;
+  logic [STAGES-1:0][3:0] pipe_len;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -163,12 +180,12 @@ module qlb_aes_bank
       pipe_valid  <= '0;
       pipe_usable <= '0;
     end else begin
-      start       <= (req_valid && req_ready) ? free_next & ~(free_next - 1'b1) : '0;
-      pipe_valid  <= {pipe_valid[LATENCY-2:0], req_valid && req_ready};
-      pipe_usable <= {pipe_usable[LATENCY-2:0], usable};
+      start       <= in_valid ? free_next & ~(free_next - 1'b1) : '0;
+      pipe_valid  <= {pipe_valid[STAGES-2:0], in_valid};
+      pipe_usable <= {pipe_usable[STAGES-2:0], usable};
     end
-    held_ct        <= req_ct;
-    pipe_len       <= {pipe_len[LATENCY-2:0], usable_len};
+    held_ct        <= in_ct;
+    pipe_len       <= {pipe_len[STAGES-2:0], usable_len};
   end
 
   for (genvar e = 0; e < ENGINES; e++) begin : gen_engine
@@ -178,7 +195,7 @@ module qlb_aes_bank
       .key_wr_en        (write_slot),
       .key_wr_codepoint (commit_codepoint),
       .key_wr_last      (expanded),
-      .read_codepoint   (req_codepoint),
+      .read_codepoint   (in_codepoint),
       .start            (start[e]),
       .start_ct         (held_ct),
       .free_next        (free_next[e]),
@@ -193,14 +210,14 @@ module qlb_aes_bank
   always_comb begin
     plaintext = '0;
     for (int e = 0; e < ENGINES; e++)
-      if (done[e] && pipe_usable[LATENCY-2]) plaintext = plaintext | done_pt[e];
+      if (done[e] && pipe_usable[STAGES-2]) plaintext = plaintext | done_pt[e];
   end
 
   always_ff @(posedge clk) begin
     if (rst) resp_valid <= 1'b0;
-    else     resp_valid <= pipe_valid[LATENCY-2];
-    resp.valid   <= pipe_usable[LATENCY-2];
+    else     resp_valid <= pipe_valid[STAGES-2];
+    resp.valid   <= pipe_usable[STAGES-2];
     resp.pt      <= plaintext;
-    resp.sid_len <= pipe_len[LATENCY-2];
+    resp.sid_len <= pipe_len[STAGES-2];
   end
 endmodule

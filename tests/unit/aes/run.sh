@@ -76,6 +76,23 @@ else
   failed=$((failed + 1))
 fi
 
+# requests beyond the three engines must stop the run with the bank's own error
+mkdir -p "$build/overrun"
+if [ -x "$build/ok/Vtb_aes" ]; then
+  timeout 120 "$build/ok/Vtb_aes" 1 overrun > "$build/overrun/run.log" 2>&1
+  if grep -q "request with no engine free" "$build/overrun/run.log" &&
+     ! grep -q "went unreported" "$build/overrun/run.log"; then
+    echo "pass: request with every engine busy is reported"
+    passed=$((passed + 1))
+  else
+    echo "FAIL: request with every engine busy is not reported"
+    failed=$((failed + 1))
+  fi
+else
+  echo "FAIL: overrun run, no testbench binary"
+  failed=$((failed + 1))
+fi
+
 # planted faults: a wrong round constant, an engine reused one cycle early, a
 # commit allowed while enabled, the key S-box address of a start taken from
 # the previous cycle's key, and that address switched over only to an idle engine

@@ -13,7 +13,6 @@ module tb_aes
   input  logic [6:0]   key_enable,
   output logic [6:0]   key_ready,
   input  logic         req_valid,
-  output logic         req_ready,
   input  logic [2:0]   req_codepoint,
   input  logic [127:0] req_ct,
   output logic         resp_valid,
@@ -39,7 +38,6 @@ module tb_aes
     .key_enable     (key_enable),
     .key_ready      (key_ready),
     .req_valid      (req_valid),
-    .req_ready      (req_ready),
     .req_codepoint  (req_codepoint),
     .req_ct         (req_ct),
     .resp_valid     (resp_valid),
@@ -51,7 +49,7 @@ module tb_aes
   assign resp_sid_len = resp.sid_len;
 `ifdef NETLIST
   // the netlist keeps no parameters
-  assign latency      = 32'd12;
+  assign latency      = 32'd13;
 `else
   assign latency      = dut.LATENCY;
 `endif

@@ -10,7 +10,6 @@ module tb_aes_4state;
   logic [6:0] key_enable = '0;
   logic [6:0] key_ready;
   logic       req_valid = 1'b0;
-  logic       req_ready;
   logic [2:0] req_codepoint = 3'd2;
   logic [127:0] req_ct = 128'h69c4e0d86a7b0430d8cdb78070b4c55a;
   logic       resp_valid;
@@ -38,7 +37,7 @@ module tb_aes_4state;
     repeat (3) @(posedge clk);
     #1 rst = 1'b0;
     @(negedge clk);
-    check((^{key_wr_done, key_wr_refused, key_ready, req_ready, resp_valid, resp.valid}) !== 1'bx,
+    check((^{key_wr_done, key_wr_refused, key_ready, resp_valid, resp.valid}) !== 1'bx,
           "control outputs known after reset");
 
     key_wr_valid = 1'b1;
@@ -55,7 +54,7 @@ module tb_aes_4state;
     check(resp.valid === 1'b1 && resp.pt === 128'h00112233445566778899aabbccddeeff && resp.sid_len === 4'd8,
           "FIPS 197 C.1 decrypts");
     repeat (3) @(negedge clk);
-    check((^{key_wr_done, key_wr_refused, key_ready, req_ready, resp_valid, resp.valid}) !== 1'bx,
+    check((^{key_wr_done, key_wr_refused, key_ready, resp_valid, resp.valid}) !== 1'bx,
           "control outputs known after traffic");
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

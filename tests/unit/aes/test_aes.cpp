@@ -1,4 +1,5 @@
-// AES bank testbench: FIPS 197 example, random blocks against an encryptor, key slots
+// AES bank testbench: FIPS 197 example, random blocks against an encryptor, key slots.
+// The bench sends as the lookup does, from its own reservation of the three engines.
 #include "Vtb_aes.h"
 #include "verilated.h"
 
@@ -137,6 +138,8 @@ class Bench {
   int errors = 0;
   uint64_t responses = 0, good_responses = 0;
   int done_pulses = 0, refused_pulses = 0;
+  int reserved[3] = {0, 0, 0};
+  bool overrun = false;  // send without a reservation, which the bank must report
 
   Bench(uint64_t seed) : rng(seed) {
     top->clk = 0;
@@ -199,37 +202,67 @@ class Bench {
     if (ok) good_responses++;
   }
 
-  // one cycle; a request is offered when codepoint >= 0
+  // an engine is reserved for the nine cycles after its request
+  bool engine_free() const { return reserved[0] == 0 || reserved[1] == 0 || reserved[2] == 0; }
+
+  // The bank reads the enables and key slots in the cycle after the request,
+  // from its input register, so the outcome is settled then.
+  bool unsettled = false;
+  Expect sent{};
+  Block sent_pt{};
+
+  void settle() {
+    if (!unsettled) return;
+    unsettled = false;
+    int codepoint = int(sent.codepoint);
+    const Slot *s = codepoint < 7 ? &slot[codepoint] : nullptr;
+    sent.ok = s && ((enable >> codepoint) & 1) && s->ready && s->sid_len >= 5 && s->sid_len <= 12;
+    if (sent.ok) {
+      sent.pt = sent_pt;
+      sent.sid_len = s->sid_len;
+    }
+    pending.push_back(sent);
+  }
+
+  // one cycle; a request is sent when codepoint >= 0 and an engine is free
   bool step(int codepoint = -1, const Block &pt = Block{}, bool reset = false) {
     check_output();
     top->rst = reset;
     top->key_enable = enable;
+    if (reset) unsettled = false;
+    settle();
     bool offer = codepoint >= 0;
-    bool accepted = offer && top->req_ready && !reset;
+    bool accepted = offer && (engine_free() || overrun) && !reset;
     Expect e{cycle, false, Block{}, 0, unsigned(codepoint)};
     if (offer) {
       const Slot *s = codepoint < 7 ? &slot[codepoint] : nullptr;
-      e.ok = s && ((enable >> codepoint) & 1) && s->ready && s->sid_len >= 5 && s->sid_len <= 12;
       Block ct = s ? aes.encrypt(s->key, pt) : pt;
-      if (e.ok) {
-        e.pt = pt;
-        e.sid_len = s->sid_len;
-      }
       put_block(top->req_ct, ct);
       top->req_codepoint = codepoint;
     }
-    top->req_valid = offer;
+    top->req_valid = accepted;
     top->clk = 0;
     top->eval();
-    accepted = offer && top->req_ready && !reset;
     top->clk = 1;
     top->eval();
     top->key_wr_valid = 0;
+    for (int &r : reserved)
+      if (r) r--;
     if (reset) {
       pending.clear();
       for (auto &s : slot) s.ready = false;
+      for (int &r : reserved) r = 0;
     }
-    if (accepted) pending.push_back(e);
+    if (accepted) {
+      unsettled = true;
+      sent = e;
+      sent_pt = pt;
+      for (int &r : reserved)
+        if (r == 0) {
+          r = 9;
+          break;
+        }
+    }
     cycle++;
     return accepted;
   }
@@ -295,16 +328,27 @@ int main(int argc, char **argv) {
   Block fips_pt = from_hex("00112233445566778899aabbccddeeff");
   Block fips_ct = from_hex("69c4e0d86a7b0430d8cdb78070b4c55a");
   check(bench.aes.encrypt(fips_key, fips_pt) == fips_ct, "testbench encryptor gives the FIPS 197 C.1 ciphertext");
-  check(bench.latency == 12, "results leave 12 cycles after acceptance (LATENCY " + std::to_string(bench.latency) + ")");
+  check(bench.latency == 13, "results leave 13 cycles after the request (LATENCY " + std::to_string(bench.latency) + ")");
+
+  // A request sent with every engine busy must stop the simulation.
+  if (argc > 2 && std::string(argv[2]) == "overrun") {
+    bench.overrun = true;
+    for (int i = 0; i < 8; i++) bench.step(0, bench.random_block(), true);
+    bench.traffic(40, 0);
+    bench.drain();
+    check(false, "request with every engine busy went unreported");
+    std::printf("%d passed, %d failed\n", passed, failed);
+    return 1;
+  }
 
   // reset
   bool ready_in_reset = false;
   for (int i = 0; i < 4; i++) {
     bench.step(0, Block{}, true);
-    ready_in_reset |= bench.top->req_ready;
+    ready_in_reset |= bench.top->key_ready != 0 || bench.top->resp_valid;
   }
   check(!ready_in_reset && bench.top->key_ready == 0, "nothing ready during reset");
-  check(bench.step(0, bench.random_block()), "request taken in the first cycle after reset");
+  check(bench.step(0, bench.random_block()), "request sent in the first cycle after reset");
   bench.drain();
   check(bench.clean() && bench.responses == 1, "block of a slot without a key answers not valid");
 
@@ -379,7 +423,7 @@ int main(int argc, char **argv) {
     bench.top->key_wr_codepoint = 1;
     put_block(bench.top->key_wr_key, key);
     bench.top->key_wr_sid_len = 10;
-    bench.slot[1].ready = false;
+    bench.slot[1] = {key, 10, false};
     bench.step();
     bench.enable = 0x0a;
     bool ready_seen = false;
