@@ -2,11 +2,15 @@
 // One operation is granted a cycle: follow-ups first, then the six parsers, the
 // report unit and the scanner in round robin. Every grant goes to the CID table
 // and to a join FIFO, and to a decryptor when its DCID is 17 bytes long. The join
-// pairs the table and decryptor results with their grant, in grant order.
+// pairs the table and decryptor results with their grant, in grant order. The
+// table is reached over a credit link, and the decryptors and the record
+// manager's follow-up places are counted here, so no ready crosses into the pick.
 module qlb_lookup
   import qlb_pkg::*;
 #(
-  parameter int JOIN_DEPTH = 16
+  parameter int JOIN_DEPTH     = 16,
+  parameter int TABLE_CREDITS  = 4,
+  parameter int FOLLOWUP_DEPTH = 4
 ) (
   input  logic               clk,
   input  logic               rst,
@@ -21,12 +25,11 @@ module qlb_lookup
   output logic               report_op_ready,
   input  report_op_t         report_op,
 
-  // record manager follow-ups, and the credit that keeps them from deadlocking
+  // record manager follow-ups, and the places of its follow-up queue coming back
   input  logic               followup_valid,
   output logic               followup_ready,
   input  followup_t          followup,
-  input  logic               followup_space,
-  output logic               followup_reserve,
+  input  logic               followup_return,
 
   // aging scanner
   input  logic               scan_valid,
@@ -34,15 +37,14 @@ module qlb_lookup
   input  loc_t               scan_loc,
 
   // CID table
-  input  logic               table_ready,
-  input  logic               table_req_ready,
+  input  logic               table_up,
+  input  logic               table_credit,
   output logic               table_req_valid,
   output table_req_t         table_req,
   input  logic               table_resp_valid,
   input  table_resp_t        table_resp,
 
   // decryptors
-  input  logic               aes_req_ready,
   output logic               aes_req_valid,
   output logic [2:0]         aes_req_codepoint,
   output logic [127:0]       aes_req_ct,
@@ -62,6 +64,8 @@ module qlb_lookup
   localparam int REPORT  = NUM_PORTS;
   localparam int SCANNER = NUM_PORTS + 1;
   localparam int CW      = $clog2(JOIN_DEPTH + 1);
+  localparam int TW      = $clog2(TABLE_CREDITS + 1);
+  localparam int FW      = $clog2(FOLLOWUP_DEPTH + 1);
 
   function automatic logic quic_class(input class_e c);
     return c == CLS_SHORT || c == CLS_HANDSHAKE || c == CLS_INITIAL || c == CLS_ZERO_RTT;
@@ -77,9 +81,14 @@ module qlb_lookup
   logic          join_pop;
   logic          room;
   logic          grant_valid_q;
-  logic          aes_claimed;
 
   assign room = (in_flight + CW'(grant_valid_q)) < CW'(JOIN_DEPTH);
+
+  // flags of the credit, engine and place counts below, registered
+  logic table_up_q;
+  logic credit_free;
+  logic engine_free;
+  logic place_free;
 
   // request conditions
   logic [NUM_REQ-1:0] request;
@@ -88,10 +97,10 @@ module qlb_lookup
   always_comb begin
     for (int p = 0; p < NUM_PORTS; p++) begin
       desc_needs_aes[p] = quic_class(desc[p].cls) && desc[p].dcid_len == 5'd17;
-      request[p] = desc_valid[p] && (!desc_needs_aes[p] || (aes_req_ready && !aes_claimed));
+      request[p] = desc_valid[p] && (!desc_needs_aes[p] || engine_free);
     end
-    request[REPORT]  = report_op_valid && (!report_emits_followup(report_op.kind) || followup_space);
-    request[SCANNER] = scan_valid && followup_space;
+    request[REPORT]  = report_op_valid && (!report_emits_followup(report_op.kind) || place_free);
+    request[SCANNER] = scan_valid && place_free;
   end
 
   // round robin, from the requests after the last grant first
@@ -117,16 +126,19 @@ module qlb_lookup
   end
 
   // The pick is registered before it reaches the table, the decryptors and the
-  // join, so an engine seen free by one pick is not offered to the next one.
+  // join. Every count it needs is in a register by then.
   logic accept;
   logic take_followup;
   logic pick_fire;
+  logic aes_take;
+  logic place_take;
 
-  // table_req_ready high in the pick cycle allows a request in the next one,
-  // which is when the registered grant reaches the table
-  assign accept        = table_ready && table_req_ready && room && !rst;
+  assign accept        = table_up_q && credit_free && room && !rst;
   assign take_followup = accept && followup_valid;
   assign pick_fire     = accept && (followup_valid || (|request));
+  assign aes_take      = accept && !followup_valid && |(pick[NUM_PORTS-1:0] & desc_needs_aes);
+  assign place_take    = accept && !followup_valid &&
+                         ((pick[REPORT] && report_emits_followup(report_op.kind)) || pick[SCANNER]);
 
   always_comb begin
     for (int p = 0; p < NUM_PORTS; p++) desc_ready[p] = accept && !followup_valid && pick[p];
@@ -139,6 +151,86 @@ module qlb_lookup
     if (rst) after_last <= '0;
     else if (pick_fire && !followup_valid) after_last <= ~((pick - 1'b1) | pick);
   end
+
+  // table credits
+  logic [TW-1:0] table_credits, table_credits_next;
+
+  assign table_credits_next = table_credits - TW'(pick_fire) + TW'(table_credit);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      table_up_q    <= 1'b0;
+      table_credits <= TW'(TABLE_CREDITS);
+      credit_free   <= 1'b1;
+    end else begin
+      table_up_q    <= table_up;
+      table_credits <= table_credits_next;
+      credit_free   <= table_credits_next != '0;
+    end
+  end
+
+  // decryptor reservations
+  // An engine takes a new block every ten cycles, and every request reaches
+  // the bank a fixed time after its pick, so a reservation covers the nine
+  // cycles after its pick. With at most three decryption picks in any ten
+  // cycles the bank always has a free engine, whatever fixed delay the wiring
+  // adds, although it may start another engine than the one reserved here.
+  logic [AES_ENGINES-1:0][3:0] reserved;
+  logic [AES_ENGINES-1:0]      reserve_busy, reserve_set;
+
+  always_comb begin
+    logic found;
+    found = 1'b0;
+    for (int e = 0; e < AES_ENGINES; e++) begin
+      reserve_busy[e] = reserved[e] != '0;
+      reserve_set[e]  = aes_take && !reserve_busy[e] && !found;
+      found           = found || !reserve_busy[e];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reserved    <= '0;
+      engine_free <= 1'b1;
+    end else begin
+      for (int e = 0; e < AES_ENGINES; e++) begin
+        if (reserve_set[e])       reserved[e] <= 4'd9;
+        else if (reserve_busy[e]) reserved[e] <= reserved[e] - 1'b1;
+      end
+      engine_free <= 1'b0;
+      for (int e = 0; e < AES_ENGINES; e++)
+        if (reserve_set[e] ? 1'b0 : reserved[e] <= 4'd1) engine_free <= 1'b1;
+    end
+  end
+
+  // follow-up places
+  // A find pass or a scanner entry takes a place at its pick, and the record
+  // manager returns it when the follow-up leaves its queue or the operation
+  // ends without one.
+  logic [FW-1:0] places, places_next;
+
+  assign places_next = places - FW'(place_take) + FW'(followup_return);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      places     <= FW'(FOLLOWUP_DEPTH);
+      place_free <= 1'b1;
+    end else begin
+      places     <= places_next;
+      place_free <= places_next != '0;
+    end
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (!rst && followup_return && !place_take && places == FW'(FOLLOWUP_DEPTH))
+      $error("%m: follow-up place returned beyond %0d", FOLLOWUP_DEPTH);
+    if (!rst && place_take && places == '0)
+      $error("%m: follow-up place taken with none left");
+    if (!rst && table_credit && !pick_fire && table_credits == TW'(TABLE_CREDITS))
+      $error("%m: table credit returned beyond %0d", TABLE_CREDITS);
+  end
+`endif
 
   // grant word
   grant_t next_grant;
@@ -199,46 +291,49 @@ module qlb_lookup
     end
   end
 
+  // The table operation is decoded before the grant register, so that the
+  // table request is register bits only.
+  table_op_e next_op, table_op;
+
+  always_comb begin
+    case (next_grant.kind)
+      OP_FRAME:                          next_op = next_grant.need_aes ? TOP_LOOKUP : TOP_READ;
+      OP_ISSUE_NEW, OP_SIBLING_ADD:      next_op = TOP_INSERT;
+      OP_SIBLING_FIND, OP_RETIRE_FIND,
+      OP_ACTIVE_PATH:                    next_op = TOP_LOOKUP;
+      OP_RETIRE_DEL, OP_SCAN_DEL:        next_op = TOP_DELETE_IF;
+      default:                           next_op = TOP_READ;
+    endcase
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       grant_valid_q <= 1'b0;
+      aes_req_valid <= 1'b0;
     end else begin
       grant_valid_q <= pick_fire;
+      aes_req_valid <= aes_take;
     end
-    grant <= next_grant;
+    grant    <= next_grant;
+    table_op <= next_op;
   end
 
-  assign aes_claimed = grant_valid_q && grant.need_aes;
-  assign grant_fire  = grant_valid_q;
+  assign grant_fire = grant_valid_q;
 
   // table request
   // Only lookups and inserts read the key, so it goes to the table as granted.
   always_comb begin
     table_req          = '0;
-    table_req.op       = TOP_READ;
+    table_req.op       = table_op;
     table_req.key      = grant.key[127:0];
     table_req.loc      = grant.loc;
     table_req.expected = grant.expected;
     table_req.ptr      = grant.rpt.ptr;
-    case (grant.kind)
-      OP_FRAME:                          if (grant.need_aes) table_req.op = TOP_LOOKUP;
-      OP_ISSUE_NEW, OP_SIBLING_ADD:      table_req.op = TOP_INSERT;
-      OP_SIBLING_FIND, OP_RETIRE_FIND,
-      OP_ACTIVE_PATH:                    table_req.op = TOP_LOOKUP;
-      OP_RETIRE_DEL, OP_SCAN_DEL:        table_req.op = TOP_DELETE_IF;
-      default:                           table_req.op = TOP_READ;
-    endcase
   end
 
   assign table_req_valid   = grant_fire;
-  assign aes_req_valid     = grant_fire && grant.need_aes;
   assign aes_req_codepoint = grant.key[135:133];
   assign aes_req_ct        = grant.key[127:0];
-
-  // A find pass may emit one follow-up, so it holds a place for it. The record
-  // manager counts scanner entries itself from their handshake.
-  assign followup_reserve = pick_fire && !followup_valid && pick[REPORT] &&
-                            report_emits_followup(report_op.kind);
 
   assign obs_grant_valid = grant_fire;
   assign obs_grant       = grant;

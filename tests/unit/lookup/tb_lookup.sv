@@ -1,4 +1,6 @@
-// Lookup arbiter and join against a model of its joined output
+// Lookup arbiter and join against a model of its joined output. The bench plays
+// the table behind a four-entry credit link, the decryptors and the record
+// manager's follow-up places, each with a fixed extra delay that changes by phase.
 module tb_lookup;
   import qlb_pkg::*;
 
@@ -12,13 +14,14 @@ module tb_lookup;
   report_op_t           report_op;
   logic                 followup_valid, followup_ready;
   followup_t            followup;
-  logic                 followup_reserve;
+  logic                 followup_return;
   logic                 scan_valid, scan_ready;
   loc_t                 scan_loc;
+  logic                 table_up, table_credit;
   logic                 table_req_valid, table_resp_valid;
   table_req_t           table_req;
   table_resp_t          table_resp;
-  logic                 aes_req_ready, aes_req_valid, aes_resp_valid;
+  logic                 aes_req_valid, aes_resp_valid;
   logic [2:0]           aes_req_codepoint;
   logic [127:0]         aes_req_ct;
   aes_resp_t            aes_resp;
@@ -29,9 +32,9 @@ module tb_lookup;
 
   qlb_lookup dut (
     .clk, .rst, .desc_valid, .desc_ready, .desc, .report_op_valid, .report_op_ready, .report_op,
-    .followup_valid, .followup_ready, .followup, .followup_space(1'b1), .followup_reserve,
-    .scan_valid, .scan_ready, .scan_loc, .table_ready(1'b1), .table_req_ready(1'b1),
-    .table_req_valid, .table_req, .table_resp_valid, .table_resp, .aes_req_ready, .aes_req_valid,
+    .followup_valid, .followup_ready, .followup, .followup_return,
+    .scan_valid, .scan_ready, .scan_loc, .table_up, .table_credit,
+    .table_req_valid, .table_req, .table_resp_valid, .table_resp, .aes_req_valid,
     .aes_req_codepoint, .aes_req_ct, .aes_resp_valid, .aes_resp, .joined_valid, .joined_ready,
     .joined, .obs_grant_valid, .obs_grant
   );
@@ -88,10 +91,44 @@ module tb_lookup;
   endfunction
 
   // Each source keeps its offer until it is taken, as the real ones do.
+  // Directed phases: 1 keeps six short-DCID descriptors waiting, 2 offers
+  // six 17-byte-DCID descriptors once behind a stream of report operations,
+  // 3 offers nothing.
   int source_rate = 3;
+  int directed = 0;
+  bit burst_load = 0;
+  bit joined_hold = 1;
+  bit aes_fixed = 0;
 
   always @(posedge clk) begin
-    if (rst) begin
+    if (directed == 1) begin
+      for (int p = 0; p < NUM_PORTS; p++)
+        if (!desc_valid[p] || desc_ready[p]) begin
+          desc_valid[p] <= 1'b1;
+          desc[p]       <= directed_desc(p, 0);
+        end
+      report_op_valid <= 1'b0;
+      followup_valid  <= 1'b0;
+      scan_valid      <= 1'b0;
+    end else if (directed == 2) begin
+      if (burst_load) begin
+        burst_load = 0;
+        for (int p = 0; p < NUM_PORTS; p++) desc[p] <= directed_desc(p, 1);
+        desc_valid      <= '1;
+        report_op       <= plain_report();
+        report_op_valid <= 1'b1;
+      end else begin
+        for (int p = 0; p < NUM_PORTS; p++) if (desc_ready[p]) desc_valid[p] <= 1'b0;
+        if (report_op_ready) report_op <= plain_report();
+      end
+      followup_valid <= 1'b0;
+      scan_valid     <= 1'b0;
+    end else if (directed == 3) begin
+      desc_valid      <= '0;
+      report_op_valid <= 1'b0;
+      followup_valid  <= 1'b0;
+      scan_valid      <= 1'b0;
+    end else if (rst) begin
       desc_valid      <= '0;
       report_op_valid <= 1'b0;
       followup_valid  <= 1'b0;
@@ -127,20 +164,60 @@ module tb_lookup;
     return t;
   endfunction
 
-  table_resp_t table_line [5];
-  logic [4:0]  table_line_valid;
+  // Table: a buffer of four behind the link, read when the bench allows, a
+  // credit back one cycle after each read plus the phase's extra delay, and
+  // each answer 7 to 10 cycles after its read, in order.
+  int          credit_delay = 0;
+  int          table_read_rate = 10;     // reads allowed in that many of 10 cycles
+  table_resp_t table_buffer [$];
+  table_resp_t table_out [$];
+  int          table_out_due [$];
+  int          credit_due [$];
+  int          table_overflows = 0;
+  int          table_requests = 0;
+  logic        table_up_next;
 
   always @(posedge clk) begin
-    if (rst) table_line_valid <= '0;
-    else     table_line_valid <= {table_line_valid[3:0], table_req_valid};
-    table_line[0] <= table_answer(table_req);
-    for (int i = 1; i < 5; i++) table_line[i] <= table_line[i-1];
+    table_resp_valid <= 1'b0;
+    table_credit     <= 1'b0;
+    if (rst) begin
+      table_buffer.delete();
+      table_out.delete();
+      table_out_due.delete();
+      credit_due.delete();
+    end else begin
+      if (table_req_valid) begin
+        table_requests++;
+        if (!table_up) check(0, "table request before the table is up");
+        table_buffer.push_back(table_answer(table_req));
+        if (table_buffer.size() > 4) begin
+          table_overflows++;
+          check(0, "table request into a full buffer");
+        end
+      end
+      if (table_buffer.size() != 0 && $urandom_range(0, 9) < table_read_rate) begin
+        int last;
+        last = table_out_due.size() == 0 ? cycle : table_out_due[$];
+        table_out.push_back(table_buffer.pop_front());
+        table_out_due.push_back((last >= cycle + 7 ? last + 1 : cycle + 7) + $urandom_range(0, 3) * (table_read_rate < 10));
+        credit_due.push_back(cycle + 1 + credit_delay);
+      end
+      if (credit_due.size() != 0 && credit_due[0] <= cycle) begin
+        table_credit <= 1'b1;
+        void'(credit_due.pop_front());
+      end
+      if (table_out_due.size() != 0 && table_out_due[0] <= cycle) begin
+        table_resp_valid <= 1'b1;
+        table_resp       <= table_out.pop_front();
+        void'(table_out_due.pop_front());
+      end
+    end
   end
 
-  assign table_resp_valid = table_line_valid[4];
-  assign table_resp       = table_line[4];
+  always @(posedge clk) table_up <= table_up_next;
 
-  // decryptors: in order, after 12 to 30 cycles, never two answers in a cycle
+  // decryptors: in order, after 13 to 30 cycles, never two answers in a cycle,
+  // and never more than three requests in any ten cycles
   function automatic aes_resp_t aes_answer(input logic [2:0] codepoint, input logic [127:0] ct);
     aes_resp_t a;
     a.valid   = ct[5] ^ codepoint[0];
@@ -151,6 +228,7 @@ module tb_lookup;
 
   aes_resp_t aes_pending [$];
   int        aes_due [$];
+  int        aes_sent [$];
   int        cycle = 0;
 
   always @(posedge clk) begin
@@ -159,20 +237,56 @@ module tb_lookup;
     if (rst) begin
       aes_pending.delete();
       aes_due.delete();
-      aes_req_ready <= 1'b0;
+      aes_sent.delete();
     end else begin
-      aes_req_ready <= $urandom_range(0, 3) != 0;
       if (aes_req_valid) begin
         int last;
+        while (aes_sent.size() != 0 && aes_sent[0] <= cycle - 10) void'(aes_sent.pop_front());
+        check(aes_sent.size() < 3, $sformatf("decryption request with %0d others in the last ten cycles",
+                                             aes_sent.size()));
+        aes_sent.push_back(cycle);
         last = aes_due.size() == 0 ? cycle : aes_due[$];
         aes_pending.push_back(aes_answer(aes_req_codepoint, aes_req_ct));
-        aes_due.push_back((last > cycle ? last : cycle) + $urandom_range(12, 30));
+        aes_due.push_back((last > cycle ? last : cycle) + (aes_fixed ? 13 : $urandom_range(13, 30)));
       end
       if (aes_due.size() != 0 && aes_due[0] <= cycle) begin
         aes_resp_valid <= 1'b1;
         aes_resp       <= aes_pending.pop_front();
         void'(aes_due.pop_front());
       end
+    end
+  end
+
+  // Follow-up places: every find pass and scanner entry holds one of four
+  // until the record manager gives it back, 3 to 60 cycles after its grant
+  // plus the phase's extra delay, one a cycle.
+  localparam int PLACES = 4;
+  int place_delay = 0;
+  int places_held = 0;
+  int place_due [$];
+  int place_peak = 0;
+  int dut_places_bad = 0;
+
+  always @(posedge clk) begin
+    followup_return <= 1'b0;
+    if (rst) begin
+      places_held = 0;
+      place_due.delete();
+    end else begin
+      if (obs_grant_valid && (obs_grant.src == SRC_SCANNER ||
+          (obs_grant.src == SRC_REPORT && obs_grant.kind inside {OP_SIBLING_FIND, OP_RETIRE_FIND}))) begin
+        places_held++;
+        if (places_held > place_peak) place_peak = places_held;
+        check(places_held <= PLACES, $sformatf("%0d follow-up places held", places_held));
+        place_due.push_back(cycle + place_delay + $urandom_range(3, 60));
+        place_due.sort();
+      end
+      if (place_due.size() != 0 && place_due[0] <= cycle) begin
+        void'(place_due.pop_front());
+        followup_return <= 1'b1;
+        places_held--;
+      end
+      if (dut.places > 3'(PLACES)) dut_places_bad++;
     end
   end
 
@@ -265,7 +379,9 @@ module tb_lookup;
       joined_ready <= 1'b0;
       stall_left   <= 0;
     end else begin
-      if (stall_left > 0) begin
+      if (!joined_hold) begin
+        joined_ready <= 1'b1;
+      end else if (stall_left > 0) begin
         stall_left   <= stall_left - 1;
         joined_ready <= 1'b0;
       end else if ($urandom_range(0, 199) == 0) begin
@@ -303,14 +419,120 @@ module tb_lookup;
     end
   end
 
+  // grants counted for the rate checks
+  int grant_count = 0;
+  always @(posedge clk) if (!rst && obs_grant_valid) grant_count++;
+
+  task automatic idle_sources();
+    directed = 3;
+    repeat (2) @(posedge clk);
+  endtask
+
+  // a descriptor that needs a decryption, or none
+  function automatic desc_t directed_desc(input int p, input bit aes);
+    desc_t d;
+    d = random_desc();
+    d.port     = 3'(p);
+    d.cls      = CLS_SHORT;
+    d.dcid_len = aes ? 5'd17 : 5'd8;
+    return d;
+  endfunction
+
+  function automatic report_op_t plain_report();
+    report_op_t r;
+    r = random_report();
+    r.kind = OP_ACTIVE_PATH;
+    return r;
+  endfunction
+
+  // waits until every grant is joined and every credit and place is back
+  task automatic settle();
+    int limit;
+    limit = 0;
+    while ((want.size() != 0 || dut.in_flight != '0 || credit_due.size() != 0 || table_buffer.size() != 0 ||
+            place_due.size() != 0) && limit < 20000) begin
+      @(posedge clk);
+      limit++;
+    end
+    repeat (4) @(posedge clk);
+  endtask
+
+  // Four credits carry a grant every cycle when the table reads every cycle
+  // and its credits come straight back.
+  task automatic credit_rate(input int delay, output int grants, output int cycles);
+    int first;
+    credit_delay    = delay;
+    table_read_rate = 10;
+    idle_sources();
+    settle();
+    joined_hold = 0;
+    directed    = 1;
+    repeat (20) @(posedge clk);
+    first = grant_count;
+    repeat (400) @(posedge clk);
+    grants = grant_count - first;
+    cycles = 400;
+    idle_sources();
+    settle();
+    joined_hold = 1;
+  endtask
+
+  // Design review row 29: six 17-byte-DCID descriptors arrive together behind
+  // a stream of report operations. The arbiter must grant in every cycle, the
+  // first three decryptions at once and the next three as the engines come free.
+  task automatic decrypt_burst(output int busy_cycles, output int gaps, output int aes_at [6]);
+    int n, start;
+    credit_delay    = 0;
+    table_read_rate = 10;
+    idle_sources();
+    settle();
+    joined_hold = 0;
+    aes_fixed   = 1;
+    burst_load  = 1;
+    directed    = 2;
+    n = 0;
+    gaps = 0;
+    busy_cycles = 0;
+    start = -1;
+    for (int i = 0; i < 60 && n < 6; i++) begin
+      @(posedge clk);
+      if (obs_grant_valid && start < 0) start = cycle;
+      if (start >= 0) begin
+        busy_cycles++;
+        if (!obs_grant_valid) gaps++;
+        if (obs_grant_valid && obs_grant.need_aes) begin
+          aes_at[n] = cycle - start;
+          n++;
+        end
+      end
+    end
+    if (n < 6) check(0, $sformatf("only %0d of six decryptions granted", n));
+    idle_sources();
+    settle();
+    aes_fixed   = 0;
+    joined_hold = 1;
+  endtask
+
   initial begin
     int limit;
+    int grants, cycles, busy, gaps;
+    int aes_at [6];
+    table_up_next = 1'b0;
     repeat (5) @(posedge clk);
     rst <= 1'b0;
 
-    // load changes every few thousand cycles, then everything drains
+    // nothing is granted until the table is up
+    repeat (30) @(posedge clk);
+    check(table_requests == 0, "no grant while the table is not up");
+    table_up_next = 1'b1;
+
+    // load changes every few thousand cycles, and so do the extra delays of
+    // the credit and place returns and the table's read rate
     for (int phase = 0; phase < 12; phase++) begin
-      source_rate = (phase * 5) % 4;
+      source_rate     = (phase * 5) % 4;
+      credit_delay    = phase % 3;
+      place_delay     = (phase / 3) % 3;
+      table_read_rate = 4 + 2 * (phase % 4);
       repeat (4000) @(posedge clk);
     end
     source_rate = 0;
@@ -324,6 +546,24 @@ module tb_lookup;
     check(want.size() == 0, $sformatf("%0d grants never joined", want.size()));
     check(full_cycles > 100, $sformatf("join FIFO full for %0d cycles", full_cycles));
     $display("%0d operations joined, FIFO full for %0d cycles", taken, full_cycles);
+
+    credit_rate(0, grants, cycles);
+    check(grants >= cycles - 2, $sformatf("four table credits: %0d grants in %0d cycles", grants, cycles));
+    $display("table credits straight back: %0d grants in %0d cycles", grants, cycles);
+    credit_rate(1, grants, cycles);
+    $display("table credits one register late: %0d grants in %0d cycles", grants, cycles);
+
+    decrypt_burst(busy, gaps, aes_at);
+    $display("six decryptions granted at cycles %0d %0d %0d %0d %0d %0d, %0d cycles without a grant",
+             aes_at[0], aes_at[1], aes_at[2], aes_at[3], aes_at[4], aes_at[5], gaps);
+    check(gaps == 0, $sformatf("a grant in every cycle of the decryption burst (%0d without)", gaps));
+    check(aes_at[1] == aes_at[0] + 1 && aes_at[2] == aes_at[0] + 2 && aes_at[3] == aes_at[0] + 10 &&
+          aes_at[4] == aes_at[0] + 11 && aes_at[5] == aes_at[0] + 12,
+          "decryptions granted as soon as an engine is free");
+
+    check(place_peak == PLACES, $sformatf("follow-up places all in use at times (peak %0d)", place_peak));
+    check(dut_places_bad == 0, $sformatf("place count above %0d in %0d cycles", PLACES, dut_places_bad));
+    check(table_overflows == 0, "table buffer never overrun");
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end
