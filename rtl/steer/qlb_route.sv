@@ -6,7 +6,8 @@
 // bucket-table copies, two reads a cycle) and starts the slot search. Stage B
 // picks the slot, reads its port and MAC, or the MAC table entry, and holds
 // the result until the record manager takes it. Every stage takes four
-// cycles, so a new operation can enter every four cycles.
+// cycles, so a new operation can enter every four cycles. Server and MAC
+// writes and port queries from the host are registered before any logic.
 module qlb_route
   import qlb_pkg::*;
 (
@@ -102,19 +103,34 @@ module qlb_route
   // server and MAC writes
   // A MAC table write that meets a server write waits one cycle, because both
   // use the write port of the MAC memory.
-  logic       mac_pending;
-  mac_write_t mac_held;
-  logic       mac_take;
-  mac_write_t mac_next;
-
-  assign mac_next = mac_pending ? mac_held : mac_wr;
-  assign mac_take = (mac_pending || mac_wr_valid) && !srv_wr_valid;
+  logic          srv_valid, mac_valid;
+  server_write_t srv;
+  mac_write_t    mac;
+  logic          mac_pending;
+  mac_write_t    mac_held;
+  logic          mac_take;
+  mac_write_t    mac_next;
 
   always_ff @(posedge clk) begin
-    if (srv_wr_valid) begin
-      sid_mem[srv_wr.index]            <= srv_wr.sid;
-      port_copy[srv_wr.index]          <= srv_wr.port;
-      mac_mem[{1'b0, srv_wr.index}]    <= {1'b1, srv_wr.port, srv_wr.mac};
+    if (rst) begin
+      srv_valid <= 1'b0;
+      mac_valid <= 1'b0;
+    end else begin
+      srv_valid <= srv_wr_valid;
+      mac_valid <= mac_wr_valid;
+    end
+    srv <= srv_wr;
+    mac <= mac_wr;
+  end
+
+  assign mac_next = mac_pending ? mac_held : mac;
+  assign mac_take = (mac_pending || mac_valid) && !srv_valid;
+
+  always_ff @(posedge clk) begin
+    if (srv_valid) begin
+      sid_mem[srv.index]               <= srv.sid;
+      port_copy[srv.index]             <= srv.port;
+      mac_mem[{1'b0, srv.index}]       <= {1'b1, srv.port, srv.mac};
     end else if (mac_take) begin
       mac_mem[{1'b1, mac_next.index}]  <= {mac_next.valid, mac_next.port, mac_next.mac};
     end
@@ -129,14 +145,20 @@ module qlb_route
       slot_up     <= '0;
       mac_pending <= 1'b0;
     end else begin
-      if (srv_wr_valid) slot_up[srv_wr.index] <= srv_wr.state == 2'd1;
-      if (mac_take) mac_pending <= mac_pending && mac_wr_valid;
-      else if (mac_wr_valid) mac_pending <= 1'b1;
+      if (srv_valid) slot_up[srv.index] <= srv.state == 2'd1;
+      if (mac_take) mac_pending <= mac_pending && mac_valid;
+      else if (mac_valid) mac_pending <= 1'b1;
     end
-    if (mac_wr_valid && (mac_pending || !mac_take)) mac_held <= mac_wr;
+    if (mac_valid && (mac_pending || !mac_take)) mac_held <= mac;
   end
 
-  assign port_query_port = port_copy[port_query_slot];
+  // port query, answered two cycles after its slot
+  logic [7:0] query_slot;
+
+  always_ff @(posedge clk) begin
+    query_slot      <= port_query_slot;
+    port_query_port <= port_copy[query_slot];
+  end
 
   // operation as stages H and A hold it, without the DCID that only the hash reads
   typedef struct packed {
@@ -367,22 +389,25 @@ module qlb_route
   logic [5:0]        b_mac_byte_equal;
   logic              b_enabled;
 
-  assign b_free       = b_state == B_EMPTY || (routed_valid && routed_ready);
-  assign routed_valid = b_state == B_FINAL && b_ready;
+  assign b_free = b_state == B_EMPTY || (routed_valid && routed_ready);
 
+  // routed_valid is its own register, set with b_ready, because it leaves the unit
   always_ff @(posedge clk) begin
     if (rst) begin
-      b_state <= B_EMPTY;
-      b_ready <= 1'b0;
+      b_state      <= B_EMPTY;
+      b_ready      <= 1'b0;
+      routed_valid <= 1'b0;
     end else if (a_done) begin
-      b_state <= B_CHOOSE;
-      b_ready <= 1'b0;
+      b_state      <= B_CHOOSE;
+      b_ready      <= 1'b0;
+      routed_valid <= 1'b0;
     end else begin
       case (b_state)
         B_CHOOSE: b_state <= B_FLAGS;
         B_FLAGS:  b_state <= B_FINAL;
         B_FINAL: begin
-          b_ready <= 1'b1;
+          b_ready      <= 1'b1;
+          routed_valid <= !(routed_valid && routed_ready);
           if (routed_valid && routed_ready) b_state <= B_EMPTY;
         end
         default: ;

@@ -361,6 +361,7 @@ module tb_route;
       automatic int bad = 0;
       for (int s = 0; s < 256; s++) begin
         port_query_slot = 8'(s);
+        repeat (2) @(posedge clk);
         #1;
         if (port_query_port !== ref_port[s]) bad++;
       end
