@@ -96,7 +96,6 @@ module qlb_free_pool
   end
 
   assign word_full     = &word_q;
-  assign ready         = state != P_SWEEP;
   assign release_ready = state == P_IDLE;
 
   always_comb begin
@@ -135,6 +134,12 @@ module qlb_free_pool
       end
       default: ;
     endcase
+  end
+
+  // ready is a register of its own, because it leaves the unit
+  always_ff @(posedge clk) begin
+    if (rst)                                                ready <= 1'b0;
+    else if (state == P_SWEEP && sweep == WAW'(WORDS - 1)) ready <= 1'b1;
   end
 
   always_ff @(posedge clk) begin

@@ -44,8 +44,7 @@ module qlb_record_core
   output logic                  followup_valid,
   input  logic                  followup_ready,
   output followup_t             followup,
-  output logic                  followup_space,
-  input  logic                  followup_reserve,
+  output logic                  followup_return,
 
   output logic                  report_result_valid,
   input  logic                  report_result_ready,
@@ -903,46 +902,61 @@ module qlb_record_core
   assign release_valid       = dstate == D_EMIT && emit.release_rec && !done_release;
   assign release_ptr         = emit.release_index;
 
-  // Follow-up queue. The arbiter pulses followup_reserve with every
-  // SIBLING_FIND or RETIRE_FIND grant and grants those, or a scanner entry,
-  // only while followup_space is high, so a follow-up always finds room.
-  // The queue sits in block RAM and the head is read at fu_head every cycle.
-  // After a pop the output drops for one cycle while the next head is read,
-  // which keeps the arbiter's handshake off the RAM address.
+  // Follow-up queue. The lookup takes one of FOLLOWUP_DEPTH places for every
+  // SIBLING_FIND, RETIRE_FIND and scanner entry it grants, and grants them
+  // only while it holds a place, so a follow-up always finds room. The queue
+  // sits in block RAM, and its head is copied into the followup register
+  // before it leaves the unit, because the RAM output is too slow to cross
+  // the die.
   (* ram_style = "block", no_rw_check *)
   logic [$bits(followup_t)-1:0] fu_mem [FOLLOWUP_DEPTH];
+  logic [$bits(followup_t)-1:0] fu_read;
   logic [FAW:0]   fu_count;
   logic [FAW-1:0] fu_head, fu_tail;
   logic           fu_push, fu_pop;
-  logic           fu_loaded;
-  logic [FAW:0]   reserved;
+  logic           fu_fetch;
 
-  assign fu_push        = dstate == D_EMIT && emit.has_followup && !done_followup &&
-                          fu_count != (FAW+1)'(FOLLOWUP_DEPTH);
-  assign followup_valid = fu_loaded;
-  assign fu_pop         = followup_valid && followup_ready;
-  assign followup_space = ready && reserved < (FAW+1)'(FOLLOWUP_DEPTH);
+  assign fu_push = dstate == D_EMIT && emit.has_followup && !done_followup &&
+                   fu_count != (FAW+1)'(FOLLOWUP_DEPTH);
+  assign fu_pop  = followup_valid && followup_ready;
 
   always_ff @(posedge clk) begin
     if (fu_push) fu_mem[fu_tail] <= emit.followup;
-    followup <= followup_t'(fu_mem[fu_head]);
+    fu_read <= fu_mem[fu_head];
+    if (fu_fetch) followup <= followup_t'(fu_read);
   end
 
-  // the head read is good once its entry was written a cycle before
+  // fu_fetch marks the cycle in which fu_read holds the head
   always_ff @(posedge clk) begin
     if (rst) begin
-      fu_count  <= '0;
-      fu_head   <= '0;
-      fu_tail   <= '0;
-      fu_loaded <= 1'b0;
-      reserved  <= '0;
+      fu_count       <= '0;
+      fu_head        <= '0;
+      fu_tail        <= '0;
+      fu_fetch       <= 1'b0;
+      followup_valid <= 1'b0;
     end else begin
-      fu_loaded <= fu_count != '0 && !fu_pop;
-      if (fu_push) fu_tail <= fu_tail + 1'b1;
-      if (fu_pop)  fu_head <= fu_head + 1'b1;
-      fu_count <= fu_count + (FAW+1)'(fu_push) - (FAW+1)'(fu_pop);
-      reserved <= reserved + (FAW+1)'(followup_reserve) + (FAW+1)'(scan_valid && scan_ready)
-                  - (FAW+1)'(fu_pop) - (FAW+1)'(emit_exit && emit.credit_back);
+      fu_fetch <= (!followup_valid || fu_pop) && !fu_fetch && fu_count != '0;
+      if (fu_fetch)    followup_valid <= 1'b1;
+      else if (fu_pop) followup_valid <= 1'b0;
+      if (fu_push)  fu_tail <= fu_tail + 1'b1;
+      if (fu_fetch) fu_head <= fu_head + 1'b1;
+      fu_count <= fu_count + (FAW+1)'(fu_push) - (FAW+1)'(fu_fetch);
+    end
+  end
+
+  // Places go back one a cycle. A follow-up that leaves and an operation that
+  // ends without one can meet in a cycle, so the second waits in owed.
+  logic [FAW+1:0] owed, owed_sum;
+
+  assign owed_sum = owed + (FAW+2)'(fu_pop) + (FAW+2)'(emit_exit && emit.credit_back);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      owed            <= '0;
+      followup_return <= 1'b0;
+    end else begin
+      owed            <= owed_sum - (FAW+2)'(owed_sum != '0);
+      followup_return <= owed_sum != '0;
     end
   end
 
@@ -1226,7 +1240,7 @@ module qlb_record_core
   logic        scan_due;
   loc_t        scan_next;
 
-  assign scan_valid = ready && scan_due && followup_space && cfg.scan_interval != '0;
+  assign scan_valid = ready && scan_due && cfg.scan_interval != '0;
   assign scan_loc   = scan_next;
 
   always_ff @(posedge clk) begin
@@ -1256,5 +1270,5 @@ module qlb_record_core
   end
 
   assign idle = ready && q_head == q_tail && dstate == D_COLLECT && !(|slot_good) &&
-                reads_out == '0 && fu_count == '0;
+                reads_out == '0 && fu_count == '0 && !fu_fetch && !followup_valid && owed == '0;
 endmodule

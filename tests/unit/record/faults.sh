@@ -27,6 +27,7 @@ faults=(
   "reads_pass_due_write" 's/credit_ok \&\& !(|slot_good) \&\&/credit_ok \&\&/'
   "frame_end_no_hold"    's/assign fe_hold = writer_block;/assign fe_hold = 1'"'"'b0;/'
   "update_over_slot"     's/{op.port, !slot_bank\[op.port\]}/{op.port, slot_bank[op.port]}/'
+  "place_returned_twice" 's/owed + (FAW+2).(fu_pop)/owed + (FAW+2)'"'"'(fu_pop) * 2/'
 )
 
 # A fault counts as caught only when the testbench ends with its summary line

@@ -26,7 +26,7 @@ module tb_record;
   frame_end_t frame_end [NUM_PORTS];
   logic decision_valid, decision_ready;
   decision_t decision;
-  logic followup_valid, followup_ready, followup_space, followup_reserve;
+  logic followup_valid, followup_ready, followup_return;
   followup_t followup;
   logic report_result_valid, report_result_ready;
   report_result_t report_result;
@@ -603,7 +603,7 @@ module tb_record;
 
   // no unknown control output once out of reset
   logic [25:0] controls;
-  assign controls = {routed_ready, decision_valid, followup_valid, followup_space, report_result_valid,
+  assign controls = {routed_ready, decision_valid, followup_valid, followup_return, report_result_valid,
                      free_valid, scan_valid, event_pulse, drop_valid, ready, idle};
 
   always @(posedge clk_core) begin
@@ -625,6 +625,13 @@ module tb_record;
   bit   fu_taking = 0;
   bit   scan_taking = 0;
   logic [PTR_W-1:0] hoard [$];
+
+  // follow-up places, counted as the lookup counts them; a returned place
+  // counts after a random delay of up to three cycles
+  localparam int PLACES = 4;
+  int places = PLACES;
+  int place_due [8];
+  int place_low = PLACES;
 
   function automatic routed_t base_routed();
     routed_t r;
@@ -696,15 +703,20 @@ module tb_record;
   endtask
 
   always @(posedge clk_core) begin
-    followup_reserve <= 1'b0;
     scan_ready       <= 1'b0;
     followup_ready   <= 1'b0;
     if (rst_core) begin
       have_held = 0;
       routed_valid <= 1'b0;
+      places = PLACES;
+      for (int i = 0; i < 8; i++) place_due[i] = 0;
     end else begin
       routed_t r;
       scen_t s;
+      if (followup_return) place_due[(cycle + $urandom_range(0, 3)) % 8]++;
+      places += place_due[cycle % 8];
+      place_due[cycle % 8] = 0;
+      check(places <= PLACES, $sformatf("follow-up places %0d, above %0d", places, PLACES));
       if (routed_valid && routed_ready) have_held = 0;
       if (fu_taking || scan_taking) begin
         fu_taking = 0;
@@ -732,13 +744,14 @@ module tb_record;
         grant(r, -1);
         followup_ready <= 1'b1;
         fu_taking = 1;
-      end else if (!have_held && scan_valid && !followup_reserve) begin
+      end else if (!have_held && scan_valid && places > 0) begin
         r = base_routed();
         r.j.g.kind = OP_SCAN;
         r.j.g.loc = scan_loc;
         r.j.t.loc = scan_loc;
         if (loc_cid[scan_loc] >= 0) r.j.t.entry = entry_of(loc_cid[scan_loc]);
         scans_granted++;
+        places--;
         grant(r, -1);
         scan_ready <= 1'b1;
         scan_taking = 1;
@@ -771,8 +784,8 @@ module tb_record;
             handle_next = handle_next + 9'd7;
             grant(r, fno);
           end
-        end else if ((s.kind == OP_SIBLING_FIND || s.kind == OP_RETIRE_FIND) && !followup_space) begin
-          // wait for follow-up space
+        end else if ((s.kind == OP_SIBLING_FIND || s.kind == OP_RETIRE_FIND) && places == 0) begin
+          // wait for a follow-up place
         end else if (s.kind == OP_ISSUE_NEW && !s.use_ptr && (!free_valid || free_take)) begin
           // wait for a free record
         end else begin
@@ -792,17 +805,18 @@ module tb_record;
             OP_SIBLING_FIND: begin
               table_lookup(s.sibling, r);
               add_force[s.tagid] = s.force_write;
-              followup_reserve <= 1'b1;
+              places--;
             end
             OP_RETIRE_FIND: begin
               table_lookup(s.cid, r);
-              followup_reserve <= 1'b1;
+              places--;
             end
             default: table_lookup(s.cid, r);
           endcase
           grant(r, -1);
         end
       end
+      if (places < place_low) place_low = places;
       routed_valid <= have_held;
       routed <= held;
     end
@@ -856,6 +870,7 @@ module tb_record;
     end
     repeat (40) @(posedge clk_core);
     check(n < limit, "unit never went idle");
+    check(places == PLACES, $sformatf("%0d of %0d follow-up places back once idle", places, PLACES));
   endtask
 
   function automatic int fe_pending();

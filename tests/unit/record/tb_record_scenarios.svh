@@ -59,7 +59,6 @@
     routed_valid        = 1'b0;
     routed              = '0;
     followup_ready      = 1'b0;
-    followup_reserve    = 1'b0;
     scan_ready          = 1'b0;
     for (int p = 0; p < NUM_PORTS; p++) frame_end[p] = '0;
     model_reset();
