@@ -171,12 +171,12 @@ first bit out.
      - 60 ns
    * - output side and TX FIFO
      - 250 ns
-   * - registers at the unit boundaries, about 12 core cycles
-     - 154 ns
+   * - registers at the unit boundaries, 11 core cycles
+     - 141 ns
    * - total
-     - 1.97 us
+     - 1.96 us
 
-That leaves 2.03 us, which at 125 bytes/us is about 250 bytes already queued
+That leaves 2.04 us, which at 125 bytes/us is about 250 bytes already queued
 on the output ahead of the frame. Cut-through is what keeps frames from one
 input within the bound: a minimum frame that follows a 1,518-byte frame from
 the same input finds the output still sending that frame, but it was linked
@@ -186,14 +186,14 @@ and see about 13 us.
 
 Frames from other inputs that are already queued on the output cannot be
 overtaken, and no design removes that wait. Three minimum frames ahead
-(3 x 84 = 252 bytes, 2.02 us) bring the total to 3.99 us, just inside the
+(3 x 84 = 252 bytes, 2.02 us) bring the total to 3.98 us, just inside the
 bound. The bound cannot hold under these loads, which are listed as a known
 issue:
 
 * One frame longer than about 250 bytes from another input queued ahead,
   for example a 1,518-byte frame, which alone takes 12.3 us on the wire.
 * Four or more minimum frames from other inputs arriving together for one
-  output, 4 x 0.672 us + 1.97 us = 4.7 us for the last one.
+  output, 4 x 0.672 us + 1.96 us = 4.6 us for the last one.
 * Any output receiving more than 125 M bytes/s, where the queue grows until
   its threshold drops frames.
 
@@ -298,7 +298,7 @@ every cycle.
      - under 5.6 M/s and 0.3 M/s
    * - lookup to CID table, request
      - 4
-     - 78.1 M/s
+     - 78.1 M/s, 62.5 M/s with the credit one register late
      - one grant a cycle
    * - lookup to route stage, route stage to record manager, record manager to steering
      - 2
@@ -325,13 +325,33 @@ every cycle.
      - 39 M/s
      - 4.8 M/s
 
+The lookup's grant register is the sending register of the table link, so
+the lookup keeps the credit count itself and the table's buffer is a
+``qlb_link_in`` of four entries. A pick in cycle t is in the grant
+register in t + 1 and can issue from the buffer in t + 2, and its credit
+comes back in t + 3 and can be spent on the pick in t + 4, so four credits
+keep one grant a cycle. A
+register on the credit in the wiring makes the loop five cycles and the
+rate four grants in five.
+
 The decryptors need no credit. Their timing is fixed, so the lookup keeps
 its own reservation of the engines, set at a grant and cleared in the cycle
 the engine is certain to be free, and the request reaches the decryptor's
-input register one cycle after the grant. The lookup also counts the record
-manager's follow-up places, which replaces the follow-up space and reserve
-signals. With four table credits and the local reservation the arbiter
-still grants one operation a cycle. The RX FIFO's read side belongs to its
+input register one cycle after the grant. An engine takes a block every ten
+cycles, so a reservation lasts the nine cycles after its pick. The lookup
+allows at most three decryptions in any ten cycles, and the bank, which
+starts the lowest free engine, then always finds one free, whatever fixed
+delay lies between the two. Six 17-byte DCIDs arriving together are granted
+in cycles t, t + 1, t + 2, t + 10, t + 11 and t + 12, and other requests
+take the cycles between.
+
+The lookup also counts the record manager's follow-up places, which
+replaces the follow-up space and reserve signals. It holds FOLLOWUP_DEPTH
+places (4) at reset, takes one at the pick of a SIBLING_FIND, a
+RETIRE_FIND or a scanner entry, and gets one back with each
+``followup_return`` pulse. The record manager sends that pulse when a
+follow-up leaves its queue, or when a find pass or scanner entry ends
+without one, so a decision never meets a full follow-up queue. The RX FIFO's read side belongs to its
 parser for this rule: the RX port and its parser share a region, and the
 parser reads the FIFO directly. The TX FIFOs give steering a registered
 almost-full flag with headroom for the cycles of its write loop. Signals
@@ -356,12 +376,14 @@ end running while the other is still held, and no reset net crosses the die
 within one cycle.
 
 The registers add cycles to the latency. A minimum frame's descriptor
-crosses the link to the lookup (2 cycles), the table request link and the
-decryptor input register (2 cycles, side by side), the result registers back
-into the join (1), and the links from the lookup to the route stage, from
-the route stage to the record manager and from the record manager to
+crosses the link to the lookup (2 cycles), the table's request buffer and
+the decryptor input register (1 cycle, side by side), the result registers
+back into the join (1), and the links from the lookup to the route stage,
+from the route stage to the record manager and from the record manager to
 steering (2 each), and steering's write into the TX FIFO gains one register
-(1). That is 12 cycles, 154 ns, which the latency table below includes.
+(1). That is 11 cycles, 141 ns, which the latency table above includes. A
+decryption now answers 14 cycles after its grant and a table request 9
+cycles after it, against 13 and 8 before.
 
 Resources
 ---------

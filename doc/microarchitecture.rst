@@ -89,11 +89,12 @@ Data path
    the copy port of the parser (see Copy port).
 3. The arbiter grants one operation a cycle. Follow-ups come first, then the
    six parsers, the report unit and the scanner in round robin. A grant that
-   needs a decryption (a 17-byte DCID) waits for a free engine. The pick is
-   registered, and the table's ``req_ready`` in the pick cycle allows its
-   request in the next. Every grant
+   needs a decryption (a 17-byte DCID) waits for an engine that the lookup
+   has not reserved, and a find pass or scanner entry waits for a follow-up
+   place. The pick is registered, and it needs a table credit. Every grant
    is a ``grant_t`` and goes to the table and the join FIFO, and to a
-   decryptor when ``need_aes`` is set. The join pairs results in grant order.
+   decryptor when ``need_aes`` is set. The join pairs results in grant order
+   (see Lookup, table and decryptor handshakes).
 4. The route stage resolves the decrypted server, the hash choice for
    Initials, the server port and MAC, or a route-stage drop (``routed_t``).
 5. The record manager decides in grant order. It reads the record (one SRAM
@@ -115,6 +116,60 @@ so frame ends never wait on the cell buffer. OUT_THRESH counts the cells an
 output holds (linked and not yet read). A generated frame that finds its
 output over the threshold is dropped as queue full, and an output port number
 of 6 or 7 is a disabled port.
+
+Lookup, table and decryptor handshakes
+--------------------------------------
+
+The lookup reads no ready from the table, the decryptors or the record
+manager. It counts what each can take in registers of its own, so the pick
+depends only on its requesters' link buffers and its own state.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Port
+     - Meaning
+   * - table
+     - ``up``
+     - registered, the clearing sweep (1,024 cycles after reset) is over; the lookup registers it once more and grants nothing before
+   * - table
+     - ``req_valid``, ``req``
+     - a transfer from the lookup's grant register into the table's four-entry buffer
+   * - table
+     - ``req_credit``
+     - registered pulse, one for each buffer entry the table issues; the lookup starts with 4 credits
+   * - decryptors
+     - ``req_valid``, ``req_codepoint``, ``req_ct``
+     - registered in the bank's input register, without a ready; a request when no engine is free is a simulation error
+   * - record manager
+     - ``followup_return``
+     - registered pulse, one follow-up place back; the lookup starts with FOLLOWUP_DEPTH (4) places
+
+A table request issues from the buffer one cycle after its transfer, unless
+it shares a bucket with the insert or delete issued just before it, and
+answers 8 cycles after the transfer (LATENCY) when it did not wait. It waits
+one cycle behind its own bubble, one behind a request held ahead of it, and
+behind the requests ahead of it in the buffer. Answers keep request order.
+The table's unit test allows a wait of 12 cycles, sees at most 7 under
+traffic on one or two buckets a bank, and returns credits up to 3 cycles
+late.
+
+The decryptor bank starts the lowest free engine in the cycle after a
+request reaches its input register and answers exactly 13 cycles after the
+request (LATENCY), in request order. An engine takes a new block every ten
+cycles. The lookup reserves one of three engines at each decryption pick for
+the nine cycles after it, so no ten consecutive cycles see more than three
+requests. Key enables and key slots are read from the input register, one
+cycle after the request.
+
+The record manager gives a place back when a follow-up leaves its
+follow-up queue, and when a SIBLING_FIND, RETIRE_FIND or scanner entry
+ends without a follow-up. Two returns in one cycle leave one pulse a cycle.
+Follow-ups leave the queue's block RAM through a register, so
+``followup_valid`` and ``followup`` are register outputs, and the queue
+sends at most one follow-up every two cycles. The scanner offers an entry
+whenever one is due, and the lookup's place count holds its grant.
 
 Cell writes
 -----------
@@ -325,5 +380,5 @@ checks these rules, and each one fails the model when it is switched off
      - A delete that finds another entry must change no record.
    * - DELETE_IF compares the whole entry, alias bit included.
      - A re-inserted look-alike is never deleted. An entry aliased between find and delete is refused and left to the scanner.
-   * - A find pass or a scanner entry is granted only with a follow-up place reserved (``followup_reserve``, ``followup_space``).
+   * - A find pass or a scanner entry is granted only with a follow-up place, which the lookup counts and ``followup_return`` gives back.
      - A decision never meets a full follow-up queue, for which there is no stall.

@@ -107,22 +107,16 @@ module qlb_lookup
   logic [NUM_REQ-1:0] after_last;
   logic [NUM_REQ-1:0] pick;
 
-  function automatic logic [NUM_REQ-1:0] lowest(input logic [NUM_REQ-1:0] bits);
-    logic [NUM_REQ-1:0] one;
-    logic               found;
-    one   = '0;
-    found = 1'b0;
-    for (int i = 0; i < NUM_REQ; i++) begin
-      one[i] = bits[i] && !found;
-      found  = found || bits[i];
-    end
-    return one;
-  endfunction
-
+  // The priority is written out for each requester, two OR trees deep, so
+  // that no carry or ripple chain sits between the requests and the grant mux.
   always_comb begin
     logic [NUM_REQ-1:0] later;
-    later = request & after_last;
-    pick  = |later ? lowest(later) : lowest(request);
+    logic               any_later;
+    later     = request & after_last;
+    any_later = |later;
+    for (int i = 0; i < NUM_REQ; i++)
+      pick[i] = request[i] && (after_last[i] ? !(|(later & NUM_REQ'((1 << i) - 1)))
+                                             : !any_later && !(|(request & NUM_REQ'((1 << i) - 1))));
   end
 
   // The pick is registered before it reaches the table, the decryptors and the
@@ -152,54 +146,70 @@ module qlb_lookup
     else if (pick_fire && !followup_valid) after_last <= ~((pick - 1'b1) | pick);
   end
 
+  // Each count below takes a pick into account a cycle late, from a
+  // register, so that no pick feeds back into the flags of the next one. Two
+  // flags say whether one or two are left before that pick, and the
+  // registered pick chooses between them.
+
   // table credits
   logic [TW-1:0] table_credits, table_credits_next;
+  logic          credit_one, credit_two;
 
-  assign table_credits_next = table_credits - TW'(pick_fire) + TW'(table_credit);
+  assign table_credits_next = table_credits - TW'(grant_valid_q) + TW'(table_credit);
+  assign credit_free        = grant_valid_q ? credit_two : credit_one;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       table_up_q    <= 1'b0;
       table_credits <= TW'(TABLE_CREDITS);
-      credit_free   <= 1'b1;
+      credit_one    <= 1'b1;
+      credit_two    <= 1'b1;
     end else begin
       table_up_q    <= table_up;
       table_credits <= table_credits_next;
-      credit_free   <= table_credits_next != '0;
+      credit_one    <= table_credits_next >= TW'(1);
+      credit_two    <= table_credits_next >= TW'(2);
     end
   end
 
   // decryptor reservations
   // An engine takes a new block every ten cycles, and every request reaches
   // the bank a fixed time after its pick, so a reservation covers the nine
-  // cycles after its pick. With at most three decryption picks in any ten
-  // cycles the bank always has a free engine, whatever fixed delay the wiring
-  // adds, although it may start another engine than the one reserved here.
+  // cycles after its pick, eight of them after the grant that sets it. With
+  // at most three decryption picks in any ten cycles the bank always has a
+  // free engine, whatever fixed delay the wiring adds, although it may start
+  // another engine than the one reserved here.
   logic [AES_ENGINES-1:0][3:0] reserved;
   logic [AES_ENGINES-1:0]      reserve_busy, reserve_set;
+  logic [1:0]                  engines_left;
+  logic                        engine_one, engine_two;
 
   always_comb begin
     logic found;
-    found = 1'b0;
+    found        = 1'b0;
+    engines_left = '0;
     for (int e = 0; e < AES_ENGINES; e++) begin
       reserve_busy[e] = reserved[e] != '0;
-      reserve_set[e]  = aes_take && !reserve_busy[e] && !found;
+      reserve_set[e]  = aes_req_valid && !reserve_busy[e] && !found;
       found           = found || !reserve_busy[e];
+      engines_left    = engines_left + 2'(!reserve_set[e] && reserved[e] <= 4'd1);
     end
   end
 
+  assign engine_free = aes_req_valid ? engine_two : engine_one;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      reserved    <= '0;
-      engine_free <= 1'b1;
+      reserved   <= '0;
+      engine_one <= 1'b1;
+      engine_two <= 1'b1;
     end else begin
       for (int e = 0; e < AES_ENGINES; e++) begin
-        if (reserve_set[e])       reserved[e] <= 4'd9;
+        if (reserve_set[e])       reserved[e] <= 4'd8;
         else if (reserve_busy[e]) reserved[e] <= reserved[e] - 1'b1;
       end
-      engine_free <= 1'b0;
-      for (int e = 0; e < AES_ENGINES; e++)
-        if (reserve_set[e] ? 1'b0 : reserved[e] <= 4'd1) engine_free <= 1'b1;
+      engine_one <= engines_left >= 2'd1;
+      engine_two <= engines_left >= 2'd2;
     end
   end
 
@@ -208,26 +218,32 @@ module qlb_lookup
   // manager returns it when the follow-up leaves its queue or the operation
   // ends without one.
   logic [FW-1:0] places, places_next;
+  logic          place_grant, place_one, place_two;
 
-  assign places_next = places - FW'(place_take) + FW'(followup_return);
+  assign places_next = places - FW'(place_grant) + FW'(followup_return);
+  assign place_free  = place_grant ? place_two : place_one;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      places     <= FW'(FOLLOWUP_DEPTH);
-      place_free <= 1'b1;
+      places      <= FW'(FOLLOWUP_DEPTH);
+      place_grant <= 1'b0;
+      place_one   <= 1'b1;
+      place_two   <= 1'b1;
     end else begin
-      places     <= places_next;
-      place_free <= places_next != '0;
+      places      <= places_next;
+      place_grant <= place_take;
+      place_one   <= places_next >= FW'(1);
+      place_two   <= places_next >= FW'(2);
     end
   end
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk) begin
-    if (!rst && followup_return && !place_take && places == FW'(FOLLOWUP_DEPTH))
+    if (!rst && followup_return && !place_grant && places == FW'(FOLLOWUP_DEPTH))
       $error("%m: follow-up place returned beyond %0d", FOLLOWUP_DEPTH);
-    if (!rst && place_take && places == '0)
+    if (!rst && place_take && !place_free)
       $error("%m: follow-up place taken with none left");
-    if (!rst && table_credit && !pick_fire && table_credits == TW'(TABLE_CREDITS))
+    if (!rst && table_credit && !grant_valid_q && table_credits == TW'(TABLE_CREDITS))
       $error("%m: table credit returned beyond %0d", TABLE_CREDITS);
   end
 `endif

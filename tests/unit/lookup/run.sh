@@ -68,7 +68,7 @@ fault() {
   fi
 }
 
-fault reserve "reserved\[e\] <= 4'd9;" "reserved[e] <= 4'd8;"
+fault reserve "reserved\\[e\\] <= 4'd8;" "reserved[e] <= 4'd7;"
 fault scan_place ' || pick\[SCANNER\]);' ');'
 fault credit 'table_credits <= TW.(TABLE_CREDITS);' 'table_credits <= TW'"'"'(TABLE_CREDITS + 1);'
 fault up 'table_up_q    <= table_up;' 'table_up_q    <= 1'"'"'b1;'
