@@ -90,17 +90,17 @@ module qlb_lookup
   logic engine_free;
   logic place_free;
 
-  // request conditions
+  // request conditions; a follow-up masks them all, so the pick is zero then
   logic [NUM_REQ-1:0] request;
   logic [NUM_PORTS-1:0] desc_needs_aes;
 
   always_comb begin
     for (int p = 0; p < NUM_PORTS; p++) begin
       desc_needs_aes[p] = quic_class(desc[p].cls) && desc[p].dcid_len == 5'd17;
-      request[p] = desc_valid[p] && (!desc_needs_aes[p] || engine_free);
+      request[p] = !followup_valid && desc_valid[p] && (!desc_needs_aes[p] || engine_free);
     end
-    request[REPORT]  = report_op_valid && (!report_emits_followup(report_op.kind) || place_free);
-    request[SCANNER] = scan_valid && place_free;
+    request[REPORT]  = !followup_valid && report_op_valid && (!report_emits_followup(report_op.kind) || place_free);
+    request[SCANNER] = !followup_valid && scan_valid && place_free;
   end
 
   // round robin, from the requests after the last grant first
@@ -130,20 +130,21 @@ module qlb_lookup
   assign accept        = table_up_q && credit_free && room && !rst;
   assign take_followup = accept && followup_valid;
   assign pick_fire     = accept && (followup_valid || (|request));
-  assign aes_take      = accept && !followup_valid && |(pick[NUM_PORTS-1:0] & desc_needs_aes);
-  assign place_take    = accept && !followup_valid &&
+  assign aes_take      = accept && |(pick[NUM_PORTS-1:0] & desc_needs_aes);
+  assign place_take    = accept &&
                          ((pick[REPORT] && report_emits_followup(report_op.kind)) || pick[SCANNER]);
 
   always_comb begin
-    for (int p = 0; p < NUM_PORTS; p++) desc_ready[p] = accept && !followup_valid && pick[p];
-    report_op_ready = accept && !followup_valid && pick[REPORT];
-    scan_ready      = accept && !followup_valid && pick[SCANNER];
+    for (int p = 0; p < NUM_PORTS; p++) desc_ready[p] = accept && pick[p];
+    report_op_ready = accept && pick[REPORT];
+    scan_ready      = accept && pick[SCANNER];
     followup_ready  = take_followup;
   end
 
   always_ff @(posedge clk) begin
     if (rst) after_last <= '0;
-    else if (pick_fire && !followup_valid) after_last <= ~((pick - 1'b1) | pick);
+    else if (pick_fire && !followup_valid)
+      for (int i = 0; i < NUM_REQ; i++) after_last[i] <= |(pick & NUM_REQ'((1 << i) - 1));
   end
 
   // Each count below takes a pick into account a cycle late, from a
@@ -262,9 +263,9 @@ module qlb_lookup
     logic [4:0]   chosen_len;
     logic [63:0]  chosen_fp;
     logic         chosen_aes;
-    take_desc   = pick[NUM_PORTS-1:0] & {NUM_PORTS{!followup_valid}};
-    take_report = !followup_valid && pick[REPORT];
-    take_scan   = !followup_valid && pick[SCANNER];
+    take_desc   = pick[NUM_PORTS-1:0];
+    take_report = pick[REPORT];
+    take_scan   = pick[SCANNER];
     chosen      = '0;
     chosen_key  = '0;
     chosen_len  = '0;
