@@ -218,3 +218,30 @@ levels shorter.
 A first attempt indexed a constant for the 4-input functions. Yosys turned it
 into a ROM and pulled the state register into it (8,333 FFs), so the LUT4s were
 instances too.
+
+## Input register in place of req_ready
+
+`req_ready` was the OR of the engines' `free_next`, and in the full-size run
+it went from the bank through the lookup's pick into its grant (17.1 ns).
+The bank now has no ready. A request is registered at the bank's input, the
+engine choice and the key slot read move one cycle later, and `LATENCY` is
+13 from the request. The lookup reserves the engines from this fixed
+timing, and a request that finds no engine free stops the simulation with
+an error (`tests/unit/aes/run.sh` sends without a reservation once to see
+it).
+
+| Build, seed 1 | default placer (MHz) | `--placer static` (MHz) | LUT4 | FF | EBR |
+|---|---|---|---|---|---|
+| before (from the table above) | 105.9 | 120.2 | 5,801 | 1,293 | 32 |
+| input register | 101.4 | 120.0 | 5,814 | 1,425 | 32 |
+
+```
+ERROR: Max frequency for clock 'clk': 101.35 MHz (FAIL at 104.00 MHz)
+Info: Max frequency for clock 'clk': 119.98 MHz (PASS at 104.00 MHz)
+```
+
+The input register costs 132 flip-flops. The default placer's run ends in
+the round loop of engine 2, from an S-box EBR through two LUTs to the next
+EBR address (9.87 ns, 5.07 ns of it routing), the placement limit described
+above, and not in the new register. The before row was not run again with
+this yosys, and seed 2 was not run.

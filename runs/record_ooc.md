@@ -191,3 +191,32 @@ testbench instead of failing it within 7 minutes, so it was not added. The
 operation rate with the extra follow-up cycle was not measured, and the
 follow-up now comes straight from an EBR output (about 4.3 ns) into the
 arbiter's grant logic, a path only a routed full-size run times.
+
+## Follow-up places returned, follow-up from a register
+
+The lookup now counts the follow-up places itself, so `followup_space` and
+`followup_reserve` are gone. The core sends `followup_return`, one
+registered pulse for each place that comes back (a follow-up leaving the
+queue, or a find pass or scanner entry that ends without one), and keeps a
+small count when two come back in one cycle. The follow-up leaves the
+queue's EBR through a register of its own, so the EBR output no longer
+drives another unit, and the free pool's `ready` is a register. The
+scanner no longer waits for a space signal.
+
+The recipe above with `--seed 1`, both rows run now:
+
+| Run | seed 1 | LUT4 | FF | EBR | limiting path |
+|---|---|---|---|---|---|
+| before | 114.51 MHz | 4,844 | 2,292 | 22 | key-ring EBR output to `key_ok` |
+| after | 118.02 MHz | 4,853 | 2,509 | 22 | ring location EBR output to `key_ok`, 8.47 ns |
+
+```
+Info: Max frequency for clock 'clk': 114.51 MHz (PASS at 104.00 MHz)
+Info: Max frequency for clock 'clk': 118.02 MHz (PASS at 104.00 MHz)
+```
+
+LUT4 is the TRELLIS_COMB count. The follow-up register and the place count
+add 217 flip-flops. The limiting path is unchanged logic and moved by
+placement alone. The record testbench plays the lookup's place count, with
+returns up to three cycles late, and a planted fault that returns a place
+twice at each follow-up fails it. Seed 2 was not run.

@@ -289,3 +289,32 @@ caught; the port-MAC fault follows its line to the shared rewrite) pass, as
 do the top-level CI cases. What remains is mostly the 8:1 writer mux into
 `write_held_data` (about 627 LUT4) and about 400 LUT4 an output, which a
 shared output controller could cut.
+
+## Route stage boundary registers
+
+The route stage's `routed_valid` was the AND of `b_state` and `b_ready`,
+and the server and MAC table writes went through the MAC write-port mux
+and the 256-way `slot_up` decode before any register. Both broke the rule
+that a signal between units leaves a flip-flop and meets at most one LUT
+of the receiver's state. `routed_valid` is now a register, set with
+`b_ready` and cleared by its handshake. `srv_wr`, `mac_wr` and their valids
+are registered at the input, which delays a table write by one cycle, and
+the port query is registered on the way in and out (two cycles). The
+bucket writes go straight into the LUT RAM write ports and are left as
+they were. Everything the stage takes from the join comes out of its own
+link buffer, and `slot_up` was already a register.
+
+| Run | Fmax, seed 1 | LUT4 | FF | EBR | LUT RAM |
+|---|---|---|---|---|---|
+| after | 110.50 MHz | 3,192 | 3,041 | 9 | 16 |
+
+```
+qlb_route  Info: Max frequency for clock 'clk': 110.50 MHz (PASS at 104.00 MHz)
+```
+
+LUT4 and FF are the totals before packing, as in the table above. The
+limiting path is inside stage B (`mac_read` to `b_mac_byte_equal`, 9.05 ns)
+and does not touch the new registers. The before figure was not run again
+with this version of the route stage, and only seed 1 was run. The route
+testbench now waits two cycles for a port query, and its other checks pass
+unchanged.
