@@ -37,8 +37,18 @@ module qlb_cid_table
     return index;
   endfunction
 
+  // Each bit is cleared by an OR of the bits below it rather than by an
+  // increment, which yosys maps to a carry chain across the table's logic.
   function automatic logic [ENTRIES-1:0] lowest(input logic [ENTRIES-1:0] bits);
-    return bits & (~bits + 1'b1);
+    logic [ENTRIES-1:0] one;
+    for (int k = 0; k < ENTRIES; k++) one[k] = bits[k] && !(|(bits & ((ENTRIES'(1) << k) - 1'b1)));
+    return one;
+  endfunction
+
+  function automatic logic [NUM_BANKS-1:0] lowest_bank(input logic [NUM_BANKS-1:0] bits);
+    logic [NUM_BANKS-1:0] one;
+    for (int k = 0; k < NUM_BANKS; k++) one[k] = bits[k] && !(|(bits & NUM_BANKS'((1 << k) - 1)));
+    return one;
   endfunction
 
   function automatic logic two_of_four(input logic [3:0] bits);
@@ -348,7 +358,8 @@ module qlb_cid_table
 
     assign ways = match[b*NUM_WAYS +: NUM_WAYS];
     assign way_sel[b*NUM_WAYS +: NUM_WAYS] = (is_delete2 || is_read2) ? loc_onehot2[b*NUM_WAYS +: NUM_WAYS]
-                                                                      : ways & (~ways + 1'b1);
+                                                                      : {ways[3] && !(|ways[2:0]), ways[2] && !(|ways[1:0]),
+                                                                         ways[1] && !ways[0], ways[0]};
     assign bank_sel[b] = |way_sel[b*NUM_WAYS +: NUM_WAYS];
 
     always_comb begin
@@ -393,7 +404,7 @@ module qlb_cid_table
     loc_onehot3 <= loc_onehot2;
     expected3   <= expected2;
     bank_entry3 <= bank_entry;
-    bank_first3 <= bank_sel & (~bank_sel + 1'b1);
+    bank_first3 <= lowest_bank(bank_sel);
     inserted3   <= {1'b1, 1'b0, tag2, ptr2};
   end
 

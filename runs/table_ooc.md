@@ -232,3 +232,41 @@ slower (84.4 MHz against 89.5 at the same step).
 
 Hold time was not reported by these runs. The table was not timed inside the
 top level. A run with `--router router2` did not finish in the time given.
+
+## Request buffer behind a credit link
+
+The table's `ready` and `req_ready` went combinationally into the lookup's
+pick. The table now has a four-entry `qlb_link_in` in front of the issue
+logic, returns a registered `req_credit` for every entry it issues, and
+reports `up` from a register at the end of the clearing sweep. The buffer
+head goes into the holding register only when nothing is held or the held
+request leaves in that cycle, so the holding register is never overrun
+(the planted fault `overrun` now drops that condition). `LATENCY` is 8 from
+the link transfer.
+
+The buffer alone lost 5 to 15 MHz, all three seeds in the unchanged report
+select of s2 and s3: the first matching way (`lowest`, a 32-bit increment)
+and the first bank (`bank_sel & (~bank_sel + 1)`) each became a CCU2C carry
+chain, with the new logic placed between them. Both now clear a bit by an
+OR of the bits below it.
+
+| Step (`-nowidelut`) | Fmax, seeds 1, 2, 3 (MHz) | LUT4 | FF | EBR | LUT RAM cells |
+|---|---|---|---|---|---|
+| before (last row above, seed 1 run again now) | 109.3, 121.1, 114.7 | 7,726 | 4,750 | 64 | 0 |
+| request buffer | 104.3, 103.5, 99.9 | 7,886 | 4,760 | 64 | 43 |
+| same, lowest way and bank without carry chains | 114.4, 112.3 | 7,912 | 4,760 | 64 | 43 |
+
+```
+Info: Max frequency for clock 'clk': 109.29 MHz (PASS at 104.00 MHz)
+Info: Max frequency for clock 'clk': 104.29 MHz (PASS at 104.00 MHz)
+Info: Max frequency for clock 'clk': 114.38 MHz (PASS at 104.00 MHz)
+```
+
+Seed 1 of the last row ends in the new issue path, from `held_addr`
+through the held conflict compare and the buffer pop into the clock enable
+of `held_req` (8.74 ns, 6.91 ns of it routing), and seed 2 in an EBR output
+into the fetch merge. Synthesis puts the buffer's 196-bit entries in LUT
+RAM. The unit test sends as the lookup does, with four credits returned
+after a random delay of up to three cycles. It adds 400 back-to-back
+lookups on four credits with no credit stall, and keeps every earlier
+check, now timed from the link transfer.
