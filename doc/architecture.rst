@@ -330,9 +330,8 @@ the lookup keeps the credit count itself and the table's buffer is a
 ``qlb_link_in`` of four entries. A pick in cycle t is in the grant
 register in t + 1 and can issue from the buffer in t + 2, and its credit
 comes back in t + 3 and can be spent on the pick in t + 4, so four credits
-keep one grant a cycle. A
-register on the credit in the wiring makes the loop five cycles and the
-rate four grants in five.
+keep one grant a cycle. A register on the credit in the wiring makes the
+loop five cycles and the rate four grants in five.
 
 The decryptors need no credit. Their timing is fixed, so the lookup keeps
 its own reservation of the engines, set at a grant and cleared in the cycle
@@ -351,12 +350,13 @@ places (4) at reset, takes one at the pick of a SIBLING_FIND, a
 RETIRE_FIND or a scanner entry, and gets one back with each
 ``followup_return`` pulse. The record manager sends that pulse when a
 follow-up leaves its queue, or when a find pass or scanner entry ends
-without one, so a decision never meets a full follow-up queue. The RX FIFO's read side belongs to its
-parser for this rule: the RX port and its parser share a region, and the
-parser reads the FIFO directly. The TX FIFOs give steering a registered
-almost-full flag with headroom for the cycles of its write loop. Signals
-without flow control, such as frame ends, events and table writes, are
-simply registered on both sides.
+without one, so a decision never meets a full follow-up queue.
+
+The RX FIFO's read side belongs to its parser for this rule: the RX port
+and its parser share a region, and the parser reads the FIFO directly. The
+TX FIFOs give steering a registered almost-full flag with headroom for the
+cycles of its write loop. Signals without flow control, such as frame ends,
+events and table writes, are simply registered on both sides.
 
 Configuration reaches the units over a narrow register bus, not as one wide
 bundle. The register file sends each accepted write of a configuration
@@ -382,8 +382,8 @@ back into the join (1), and the links from the lookup to the route stage,
 from the route stage to the record manager and from the record manager to
 steering (2 each), and steering's write into the TX FIFO gains one register
 (1). That is 11 cycles, 141 ns, which the latency table above includes. A
-decryption now answers 14 cycles after its grant and a table request 9
-cycles after it, against 13 and 8 before.
+decryption now answers 13 cycles after its grant and a table request 8
+cycles after it, against 12 and 7 before.
 
 Resources
 ---------
