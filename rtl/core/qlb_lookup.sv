@@ -120,7 +120,7 @@ module qlb_lookup
   end
 
   // The pick is registered before it reaches the table, the decryptors and the
-  // join. Every count it needs is in a register by then.
+  // join.
   logic accept;
   logic take_followup;
   logic pick_fire;
