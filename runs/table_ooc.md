@@ -254,7 +254,7 @@ OR of the bits below it.
 |---|---|---|---|---|---|
 | before (last row above, seed 1 run again now) | 109.3, 121.1, 114.7 | 7,726 | 4,750 | 64 | 0 |
 | request buffer | 104.3, 103.5, 99.9 | 7,886 | 4,760 | 64 | 43 |
-| same, lowest way and bank without carry chains | 114.4, 112.3 | 7,912 | 4,760 | 64 | 43 |
+| same, lowest way and bank without carry chains | 114.4, 112.3, 111.0 | 7,912 | 4,760 | 64 | 43 |
 
 ```
 Info: Max frequency for clock 'clk': 109.29 MHz (PASS at 104.00 MHz)
