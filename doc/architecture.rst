@@ -171,12 +171,12 @@ first bit out.
      - 60 ns
    * - output side and TX FIFO, with the TX MAC's word register
      - 258 ns
-   * - registers at the unit boundaries, 13 core cycles
-     - 166 ns
+   * - registers at the unit boundaries, 12 core cycles
+     - 154 ns
    * - total
-     - 1.99 us
+     - 1.98 us
 
-That leaves 2.01 us, which at 125 bytes/us is about 250 bytes already queued
+That leaves 2.02 us, which at 125 bytes/us is about 250 bytes already queued
 on the output ahead of the frame. Cut-through is what keeps frames from one
 input within the bound: a minimum frame that follows a 1,518-byte frame from
 the same input finds the output still sending that frame, but it was linked
@@ -186,15 +186,15 @@ and see about 13 us.
 
 Frames from other inputs that are already queued on the output cannot be
 overtaken, and no design removes that wait. Two minimum frames ahead
-(2 x 84 = 168 bytes, 1.34 us) bring the total to 3.33 us. Three
-(252 bytes, 2.02 us) bring it to 4.01 us, 6 ns over the bound, since the
+(2 x 84 = 168 bytes, 1.34 us) bring the total to 3.32 us. Three
+(252 bytes, 2.02 us) bring it to 4.00 us, at the bound, because the
 registered TX write and the TX MAC's word register added 20 ns. The bound
 cannot hold under these loads, which are listed as a known issue:
 
 * One frame longer than about 250 bytes from another input queued ahead,
   for example a 1,518-byte frame, which alone takes 12.3 us on the wire.
 * Three or more minimum frames from other inputs arriving together for one
-  output, 3 x 0.672 us + 1.99 us = 4.01 us for the last one.
+  output, 3 x 0.672 us + 1.98 us = 4.00 us for the last one.
 * Any output receiving more than 125 M bytes/s, where the queue grows until
   its threshold drops frames.
 
@@ -299,7 +299,7 @@ every cycle.
      - under 5.6 M/s and 0.3 M/s
    * - lookup to CID table, request
      - 4
-     - 78.1 M/s
+     - 78.1 M/s, 62.5 M/s with the credit one register late
      - one grant a cycle
    * - lookup to route stage, route stage to record manager, record manager to steering
      - 2
@@ -326,22 +326,42 @@ every cycle.
      - 39 M/s
      - 4.8 M/s
 
+The lookup's grant register is the sending register of the table link, so
+the lookup keeps the credit count itself and the table's buffer is a
+``qlb_link_in`` of four entries. A pick in cycle t is in the grant
+register in t + 1 and can issue from the buffer in t + 2, and its credit
+comes back in t + 3 and can be spent on the pick in t + 4, so four credits
+keep one grant a cycle. A register on the credit in the wiring makes the
+loop five cycles and the rate four grants in five.
+
 The decryptors need no credit. Their timing is fixed, so the lookup keeps
 its own reservation of the engines, set at a grant and cleared in the cycle
 the engine is certain to be free, and the request reaches the decryptor's
-input register one cycle after the grant. The lookup also counts the record
-manager's follow-up places, which replaces the follow-up space and reserve
-signals. With four table credits and the local reservation the arbiter
-still grants one operation a cycle. The RX FIFO's read side belongs to its
-parser for this rule: the RX port and its parser share a region, and the
-parser reads the FIFO directly. The TX FIFOs give steering a registered
-almost-full flag instead of a ready. A flag that steering reads in cycle c
-has missed the words it decided in cycles c-5 to c (its own input and output
-registers, two wiring registers and the TX port's flag register), so the flag
-is raised with 5 words free or fewer and six words still fit. The TX FIFO
-holds 512 words, so the headroom costs nothing. Signals
-without flow control, such as frame ends, events and table writes, are
-simply registered on both sides.
+input register one cycle after the grant. An engine takes a block every ten
+cycles, so a reservation lasts the nine cycles after its pick. The lookup
+allows at most three decryptions in any ten cycles, and the bank, which
+starts the lowest free engine, then always finds one free, whatever fixed
+delay lies between the two. Six 17-byte DCIDs arriving together are granted
+in cycles t, t + 1, t + 2, t + 10, t + 11 and t + 12, and other requests
+take the cycles between.
+
+The lookup also counts the record manager's follow-up places, which
+replaces the follow-up space and reserve signals. It holds FOLLOWUP_DEPTH
+places (4) at reset, takes one at the pick of a SIBLING_FIND, a
+RETIRE_FIND or a scanner entry, and gets one back with each
+``followup_return`` pulse. The record manager sends that pulse when a
+follow-up leaves its queue, or when a find pass or scanner entry ends
+without one, so a decision never meets a full follow-up queue.
+
+The RX FIFO's read side belongs to its parser for this rule: the RX port
+and its parser share a region, and the parser reads the FIFO directly. The
+TX FIFOs give steering a registered almost-full flag instead of a ready. A
+flag that steering reads in cycle c has missed the words it decided in
+cycles c-5 to c (its own input and output registers, two wiring registers
+and the TX port's flag register), so the flag is raised with 5 words free
+or fewer and six words still fit. The TX FIFO holds 512 words, so the
+headroom costs nothing. Signals without flow control, such as frame ends,
+events and table writes, are simply registered on both sides.
 
 Configuration reaches the units over a narrow register bus, not as one wide
 bundle. The register file sends each accepted write of a configuration
@@ -361,13 +381,15 @@ end running while the other is still held, and no reset net crosses the die
 within one cycle.
 
 The registers add cycles to the latency. A minimum frame's descriptor
-crosses the link to the lookup (2 cycles), the table request link and the
-decryptor input register (2 cycles, side by side), the result registers back
-into the join (1), and the links from the lookup to the route stage, from
-the route stage to the record manager and from the record manager to
+crosses the link to the lookup (2 cycles), the table's request buffer and
+the decryptor input register (1 cycle, side by side), the result registers
+back into the join (1), and the links from the lookup to the route stage,
+from the route stage to the record manager and from the record manager to
 steering (2 each), and steering's write into the TX FIFO leaves a register
-and passes one more in the wiring (2). That is 13 cycles, 166 ns, which the
-latency table above includes.
+and passes one more in the wiring (2). That is 12 cycles, 154 ns, which the
+latency table above includes. A
+decryption now answers 13 cycles after its grant and a table request 8
+cycles after it, against 12 and 7 before.
 
 Resources
 ---------

@@ -29,7 +29,7 @@ module qlb_core
 
   // TX FIFOs
   output logic [NUM_PORTS-1:0]  tx_valid,
-  input  logic [NUM_PORTS-1:0]  tx_ready,
+  input  logic [NUM_PORTS-1:0]  tx_afull,
   output logic [35:0]           tx_data [NUM_PORTS],
   input  logic [NUM_PORTS-1:0]  tx_event_valid,
   input  tx_event_t             tx_event [NUM_PORTS],
@@ -77,7 +77,42 @@ module qlb_core
   qlb_reset_copy u_rst_host   (.clk(clk_core), .d(rst_core_left),   .q(rst_host));
   qlb_reset_copy u_rst_sram   (.clk(clk_125),  .d(rst_125_top),     .q(rst_record_125));
 
-  cfg_t cfg;
+  // Configuration chain
+  // Each unit keeps the fields it reads in its own copy, written one register
+  // hop after the unit before it: register file, parsers 0 to 2, steering,
+  // route stage, decryptors, record manager, parsers 3 to 5.
+  cfg_bus_t cfg_bus_host;
+  cfg_bus_t cfg_bus_parser [NUM_PORTS];
+  cfg_bus_t cfg_bus_steer, cfg_bus_route, cfg_bus_aes, cfg_bus_record;
+  // each unit reads only some fields of its copy, and synthesis drops the rest
+  /* verilator lint_off UNUSEDSIGNAL */
+  cfg_t     cfg_parser [NUM_PORTS];
+  cfg_t     cfg_steer, cfg_route, cfg_aes, cfg_record;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_parser_cfg
+    cfg_bus_t bus_in;
+
+    if (p == 0) begin : g_first
+      assign bus_in = cfg_bus_host;
+    end else if (p == 3) begin : g_right
+      assign bus_in = cfg_bus_record;
+    end else begin : g_next
+      assign bus_in = cfg_bus_parser[p-1];
+    end
+
+    qlb_cfg_node u_node (
+      .clk(clk_core), .rst(rst_parser[p]), .bus_in(bus_in), .bus_out(cfg_bus_parser[p]), .cfg(cfg_parser[p]));
+  end
+
+  qlb_cfg_node u_cfg_steer (
+    .clk(clk_core), .rst(rst_steer), .bus_in(cfg_bus_parser[2]), .bus_out(cfg_bus_steer), .cfg(cfg_steer));
+  qlb_cfg_node u_cfg_route (
+    .clk(clk_core), .rst(rst_route), .bus_in(cfg_bus_steer), .bus_out(cfg_bus_route), .cfg(cfg_route));
+  qlb_cfg_node u_cfg_aes (
+    .clk(clk_core), .rst(rst_aes), .bus_in(cfg_bus_route), .bus_out(cfg_bus_aes), .cfg(cfg_aes));
+  qlb_cfg_node u_cfg_record (
+    .clk(clk_core), .rst(rst_record), .bus_in(cfg_bus_aes), .bus_out(cfg_bus_record), .cfg(cfg_record));
 
   // parsers
   logic [NUM_PORTS-1:0] parser_cw_valid, parser_cw_ready;
@@ -99,7 +134,7 @@ module qlb_core
     qlb_parser #(.PORT(p)) u_parser (
       .clk                 (clk_core),
       .rst                 (rst_parser[p]),
-      .cfg                 (cfg),
+      .cfg                 (cfg_parser[p]),
       .in_valid            (rx_valid[p]),
       .in_ready            (rx_ready[p]),
       .in_data             (rx_data[p]),
@@ -286,14 +321,14 @@ module qlb_core
   // lookup arbiter and join
   logic         report_op_valid, report_op_ready;
   report_op_t   report_op;
-  logic         followup_valid, followup_ready, followup_space, followup_reserve;
+  logic         followup_valid, followup_ready, followup_return;
   followup_t    followup;
   logic         scan_valid, scan_ready;
   loc_t         scan_loc;
-  logic         table_ready, table_req_ready, table_req_valid, table_resp_valid;
+  logic         table_up, table_credit, table_req_valid, table_resp_valid;
   table_req_t   table_req;
   table_resp_t  table_resp;
-  logic         aes_req_ready, aes_req_valid, aes_resp_valid;
+  logic         aes_req_valid, aes_resp_valid;
   logic [2:0]   aes_req_codepoint;
   logic [127:0] aes_req_ct;
   aes_resp_t    aes_resp;
@@ -314,18 +349,16 @@ module qlb_core
     .followup_valid    (followup_valid),
     .followup_ready    (followup_ready),
     .followup          (followup),
-    .followup_space    (followup_space),
-    .followup_reserve  (followup_reserve),
+    .followup_return   (followup_return),
     .scan_valid        (scan_valid),
     .scan_ready        (scan_ready),
     .scan_loc          (scan_loc),
-    .table_ready       (table_ready),
-    .table_req_ready   (table_req_ready),
+    .table_up          (table_up),
+    .table_credit      (table_credit),
     .table_req_valid   (table_req_valid),
     .table_req         (table_req),
     .table_resp_valid  (table_resp_valid),
     .table_resp        (table_resp),
-    .aes_req_ready     (aes_req_ready),
     .aes_req_valid     (aes_req_valid),
     .aes_req_codepoint (aes_req_codepoint),
     .aes_req_ct        (aes_req_ct),
@@ -341,8 +374,8 @@ module qlb_core
   qlb_cid_table u_table (
     .clk        (clk_core),
     .rst        (rst_table),
-    .ready      (table_ready),
-    .req_ready  (table_req_ready),
+    .up         (table_up),
+    .req_credit (table_credit),
     .req_valid  (table_req_valid),
     .req        (table_req),
     .resp_valid (table_resp_valid),
@@ -379,10 +412,9 @@ module qlb_core
     .key_wr         (key_wr),
     .key_wr_done    (key_wr_done),
     .key_wr_refused (key_wr_refused),
-    .key_enable     (cfg.key_enable),
+    .key_enable     (cfg_aes.key_enable),
     .key_ready      (key_ready),
     .req_valid      (aes_req_valid),
-    .req_ready      (aes_req_ready),
     .req_codepoint  (aes_req_codepoint),
     .req_ct         (aes_req_ct),
     .resp_valid     (aes_resp_valid),
@@ -447,7 +479,7 @@ module qlb_core
     .routed_valid    (route_routed_valid),
     .routed_ready    (route_routed_ready),
     .routed          (route_routed),
-    .cfg             (cfg),
+    .cfg             (cfg_route),
     .srv_wr_valid    (srv_wr_valid),
     .srv_wr          (srv_wr),
     .bkt_wr_valid    (bkt_wr_valid),
@@ -525,7 +557,7 @@ module qlb_core
     .sram_ce_n           (sram_ce_n),
     .sram_we_n           (sram_we_n),
     .sram_oe_n           (sram_oe_n),
-    .cfg                 (cfg),
+    .cfg                 (cfg_record),
     .epoch               (epoch),
     .scan_pass           (scan_pass),
     .ready               (record_ready),
@@ -540,8 +572,7 @@ module qlb_core
     .followup_valid      (record_followup_valid),
     .followup_ready      (record_followup_ready),
     .followup            (record_followup),
-    .followup_space      (followup_space),
-    .followup_reserve    (followup_reserve),
+    .followup_return     (followup_return),
     .report_result_valid (record_result_valid),
     .report_result_ready (record_result_ready),
     .report_result       (record_result),
@@ -647,6 +678,22 @@ module qlb_core
       .out_valid(free_valid), .out_ready(free_take), .out_data(free_ptr));
   end
 
+  // Steering and the TX FIFOs: the almost-full flags and the writes pass one
+  // more register each, which the flags' headroom covers
+  logic [NUM_PORTS-1:0] steer_tx_valid, steer_tx_afull;
+  logic [35:0]          steer_tx_data [NUM_PORTS];
+
+  always_ff @(posedge clk_core) begin
+    if (rst_steer) begin
+      steer_tx_afull <= '1;
+      tx_valid       <= '0;
+    end else begin
+      steer_tx_afull <= tx_afull;
+      tx_valid       <= steer_tx_valid;
+    end
+    tx_data <= steer_tx_data;
+  end
+
   // steering
   logic            link_obs_valid, link_obs_queue_full;
   logic [PORT_W-1:0] link_obs_in_port;
@@ -657,7 +704,7 @@ module qlb_core
   qlb_steer u_steer (
     .clk                 (clk_core),
     .rst                 (rst_steer),
-    .cfg                 (cfg),
+    .cfg                 (cfg_steer),
     .cw_valid            (cw_valid),
     .cw_ready            (cw_ready),
     .cw                  (cw),
@@ -670,9 +717,9 @@ module qlb_core
     .gen_valid           (gen_valid),
     .gen_ready           (gen_ready),
     .gen                 (gen),
-    .tx_valid            (tx_valid),
-    .tx_ready            (tx_ready),
-    .tx_data             (tx_data),
+    .tx_valid            (steer_tx_valid),
+    .tx_afull            (steer_tx_afull),
+    .tx_data             (steer_tx_data),
     .link_obs_valid      (link_obs_valid),
     .link_obs_in_port    (link_obs_in_port),
     .link_obs_queue_full (link_obs_queue_full),
@@ -720,14 +767,14 @@ module qlb_core
       .out_valid(report_op_valid), .out_ready(report_op_ready), .out_data(report_op));
   end
 
-  // Copy port
+  // Copy port: the address is registered at each parser and the block at the host
   logic [3:0]  copy_addr;
   logic [63:0] copy_block [NUM_PORTS];
 
-  always_comb begin
+  always_ff @(posedge clk_core) begin
     for (int p = 0; p < NUM_PORTS; p++) begin
-      parser_copy_addr[p] = copy_addr;
-      copy_block[p]       = parser_copy_block[p];
+      parser_copy_addr[p] <= copy_addr;
+      copy_block[p]       <= parser_copy_block[p];
     end
   end
 
@@ -767,7 +814,7 @@ module qlb_core
   end
 
   // The register bridge's synchronizer takes this register directly
-  always_ff @(posedge clk_core) core_ready <= !rst_host && table_ready && record_ready;
+  always_ff @(posedge clk_core) core_ready <= !rst_host && table_up && record_ready;
 
   // host unit
   logic       obs_report_in_valid, obs_report_in_busy;
@@ -785,7 +832,7 @@ module qlb_core
     .reset_ctrl          (reset_ctrl),
     .pll_locked          (pll_locked),
     .rx_present          (rx_present),
-    .rx_running          (~rx_in_reset),
+    .rx_in_reset         (rx_in_reset),
     .mdc                 (mdc),
     .mdio_out            (mdio_out),
     .mdio_oe             (mdio_oe),
@@ -793,7 +840,7 @@ module qlb_core
     .clk_core            (clk_core),
     .rst_core            (rst_host),
     .core_ready          (core_ready),
-    .cfg                 (cfg),
+    .cfg_bus             (cfg_bus_host),
     .srv_wr_valid        (host_srv_wr_valid),
     .srv_wr              (host_srv_wr),
     .bkt_wr_valid        (host_bkt_wr_valid),
@@ -870,7 +917,7 @@ module qlb_core
   /* verilator lint_on UNUSEDSIGNAL */
 
   logic unused;
-  assign unused = ^{slot_up, port_query_port, record_idle, epoch, scan_pass, free_cells,
+  assign unused = ^{cfg_bus_parser[NUM_PORTS-1], slot_up, port_query_port, record_idle, epoch, scan_pass, free_cells,
                     record_drop_valid, obs_grant_valid, obs_grant, obs_report_in_valid,
                     obs_report_in_port, obs_report_in_busy, obs_decide_valid, obs_fcs_take,
                     obs_slot_push};

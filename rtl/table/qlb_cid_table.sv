@@ -4,26 +4,26 @@
 // still in flight, decides the operation and writes the changed ways back from
 // a register in the cycle after the decision. A write is kept as one entry
 // value a bank and an enable for each half way, and the merges take it from
-// there. A request is registered
-// (s0), takes the EBR data (fetch), compares its tag (s1), decides (s2) and
-// forms its response (s3, s4), so LATENCY is 7. A request that shares a bucket
-// with the insert or delete just issued waits one cycle in a holding register,
-// so no decision ever needs the one made in the cycle before it. Such a request
-// answers after 8 cycles, or 9 when the one ahead of it waited too. req_ready
-// low means that no request may come in the next cycle.
+// there. Requests arrive over a credit link into a four-entry buffer. A
+// request leaves the buffer (issue), is registered (s0), takes the EBR data
+// (fetch), compares its tag (s1), decides (s2) and forms its response (s3,
+// s4), so LATENCY from the link transfer into an empty buffer is 8. A request
+// that shares a bucket with the insert or delete just issued waits one cycle
+// in a holding register, so no decision ever needs the one made in the cycle
+// before it.
 module qlb_cid_table
   import qlb_pkg::*;
 (
   input  logic        clk,
   input  logic        rst,
-  output logic        ready,
-  output logic        req_ready,
+  output logic        up,
   input  logic        req_valid,
   input  table_req_t  req,
+  output logic        req_credit,
   output logic        resp_valid,
   output table_resp_t resp
 );
-  localparam int LATENCY = 7;
+  localparam int LATENCY = 8;
   localparam int ENTRIES = NUM_BANKS * NUM_WAYS;
 
   typedef logic [NUM_BANKS-1:0][9:0] addr_set_t;
@@ -37,8 +37,18 @@ module qlb_cid_table
     return index;
   endfunction
 
+  // Each bit is cleared by an OR of the bits below it rather than by an
+  // increment, which yosys maps to a carry chain across the table's logic.
   function automatic logic [ENTRIES-1:0] lowest(input logic [ENTRIES-1:0] bits);
-    return bits & (~bits + 1'b1);
+    logic [ENTRIES-1:0] one;
+    for (int k = 0; k < ENTRIES; k++) one[k] = bits[k] && !(|(bits & ((ENTRIES'(1) << k) - 1'b1)));
+    return one;
+  endfunction
+
+  function automatic logic [NUM_BANKS-1:0] lowest_bank(input logic [NUM_BANKS-1:0] bits);
+    logic [NUM_BANKS-1:0] one;
+    for (int k = 0; k < NUM_BANKS; k++) one[k] = bits[k] && !(|(bits & NUM_BANKS'((1 << k) - 1)));
+    return one;
   endfunction
 
   function automatic logic two_of_four(input logic [3:0] bits);
@@ -68,23 +78,19 @@ module qlb_cid_table
     if (rst) begin
       sweeping   <= 1'b1;
       sweep_addr <= '0;
-      ready      <= 1'b0;
+      up         <= 1'b0;
     end else if (sweeping) begin
       sweep_addr <= sweep_addr + 1'b1;
       if (&sweep_addr) begin
         sweeping <= 1'b0;
-        ready    <= 1'b1;
+        up       <= 1'b1;
       end
     end
   end
 
-  // issue
-  //
-  // A request that meets a writer in s0 on the same bucket of any bank waits
-  // in the holding register and leaves it in the next cycle, behind a bubble.
-  // A request can arrive while the register is full only in the cycle in
-  // which the held one leaves, because req_ready is the register's empty flag
-  // and the arbiter samples it a cycle ahead.
+  // request buffer
+  logic       buffer_valid;
+  table_req_t buffer_req;
   logic       take, held, issue, conflict, conflict_req, conflict_held, writer0;
   table_req_t held_req, next;
   addr_set_t  req_addr, held_addr, next_addr;
@@ -92,16 +98,33 @@ module qlb_cid_table
   table_req_t r0;
   addr_set_t  addr0;
 
-  assign take      = req_valid && ready;
-  assign req_ready = !held;
-  assign next      = held ? held_req : req;
+  qlb_link_in #(.W($bits(table_req_t)), .DEPTH(4)) u_buffer (
+    .clk         (clk),
+    .rst         (rst),
+    .link_valid  (req_valid),
+    .link_data   (req),
+    .link_credit (req_credit),
+    .out_valid   (buffer_valid),
+    .out_ready   (take),
+    .out_data    (buffer_req)
+  );
+
+  // issue
+  //
+  // A request that meets a writer in s0 on the same bucket of any bank waits
+  // in the holding register and leaves it in the next cycle, behind a bubble.
+  // While one is held, the buffer head moves into the register only in the
+  // cycle the held one leaves, and then waits there a cycle itself.
+  assign take      = buffer_valid && up && !(held && conflict_held && writer0);
+  assign next      = held ? held_req : buffer_req;
   assign next_addr = held ? held_addr : req_addr;
 
   // The held request keeps its bucket addresses, so that both compares run
   // side by side and only their results pass the holding mux.
   always_comb begin
     for (int b = 0; b < NUM_BANKS; b++)
-      req_addr[b] = (req.op == TOP_LOOKUP || req.op == TOP_INSERT) ? bucket_of(req.key, b) : req.loc.bucket;
+      req_addr[b] = (buffer_req.op == TOP_LOOKUP || buffer_req.op == TOP_INSERT) ? bucket_of(buffer_req.key, b)
+                                                                                  : buffer_req.loc.bucket;
     conflict_req  = 1'b0;
     conflict_held = 1'b0;
     for (int b = 0; b < NUM_BANKS; b++) begin
@@ -113,12 +136,11 @@ module qlb_cid_table
 
   assign issue = (held || take) && !conflict;
 
-  // a request that arrives while one is held always finds it leaving
   always_ff @(posedge clk) begin
     if (rst) held <= 1'b0;
     else     held <= (held && !issue) || (take && (held || !issue));
     if (!held || take) begin
-      held_req  <= req;
+      held_req  <= buffer_req;
       held_addr <= req_addr;
     end
   end
@@ -336,7 +358,8 @@ module qlb_cid_table
 
     assign ways = match[b*NUM_WAYS +: NUM_WAYS];
     assign way_sel[b*NUM_WAYS +: NUM_WAYS] = (is_delete2 || is_read2) ? loc_onehot2[b*NUM_WAYS +: NUM_WAYS]
-                                                                      : ways & (~ways + 1'b1);
+                                                                      : {ways[3] && !(|ways[2:0]), ways[2] && !(|ways[1:0]),
+                                                                         ways[1] && !ways[0], ways[0]};
     assign bank_sel[b] = |way_sel[b*NUM_WAYS +: NUM_WAYS];
 
     always_comb begin
@@ -381,7 +404,7 @@ module qlb_cid_table
     loc_onehot3 <= loc_onehot2;
     expected3   <= expected2;
     bank_entry3 <= bank_entry;
-    bank_first3 <= bank_sel & (~bank_sel + 1'b1);
+    bank_first3 <= lowest_bank(bank_sel);
     inserted3   <= {1'b1, 1'b0, tag2, ptr2};
   end
 

@@ -76,7 +76,7 @@ module qlb_top
   logic [NUM_PORTS-1:0] rx_valid, rx_ready, rx_flush, rx_present, rx_in_reset;
   logic [NUM_PORTS-1:0] rx_clock_loss, rx_overflow;
   logic [35:0]          rx_data [NUM_PORTS];
-  logic [NUM_PORTS-1:0] tx_valid, tx_ready;
+  logic [NUM_PORTS-1:0] tx_valid, tx_afull, tx_in_ready;
   logic [35:0]          tx_data [NUM_PORTS];
   logic [NUM_PORTS-1:0] tx_event_valid;
   tx_event_t            tx_event [NUM_PORTS];
@@ -109,7 +109,8 @@ module qlb_top
       .clk            (clk_core),
       .rst            (rst_tx),
       .in_valid       (tx_valid[p]),
-      .in_ready       (tx_ready[p]),
+      .in_afull       (tx_afull[p]),
+      .in_ready       (tx_in_ready[p]),
       .in_data        (tx_data[p]),
       .tx_event_valid (tx_event_valid[p]),
       .tx_event       (tx_event[p]),
@@ -157,7 +158,7 @@ module qlb_top
     .rx_clock_loss  (rx_clock_loss),
     .rx_overflow    (rx_overflow),
     .tx_valid       (tx_valid),
-    .tx_ready       (tx_ready),
+    .tx_afull       (tx_afull),
     .tx_data        (tx_data),
     .tx_event_valid (tx_event_valid),
     .tx_event       (tx_event),
@@ -181,5 +182,5 @@ module qlb_top
   );
 
   logic unused;
-  assign unused = ^{reset_ctrl[15:14], reset_ctrl[7:2]};
+  assign unused = ^{reset_ctrl[15:14], reset_ctrl[7:2], tx_in_ready};
 endmodule
