@@ -313,9 +313,9 @@ every cycle.
      - 1
      - 19.5 M/s
      - under 1 M/s
-   * - parser p to host, report slot and neighbour request
-     - 1 each
-     - 19.5 M/s
+   * - parser p to host, report slot and neighbour request (held, answered at the take)
+     - none
+     - 13 M/s
      - 0.96 M/s
    * - record manager to host, report result
      - 1
@@ -352,6 +352,12 @@ RETIRE_FIND or a scanner entry, and gets one back with each
 ``followup_return`` pulse. The record manager sends that pulse when a
 follow-up leaves its queue, or when a find pass or scanner entry ends
 without one, so a decision never meets a full follow-up queue.
+
+A parser keeps a frame's header copy for the host until its report slot or
+neighbour request is answered, so these two go without credits. The parser
+holds the request, it reaches the host through a register on each side, and
+the answer returns the same way when the host takes it (``qlb_hold_link``),
+one request every six cycles at most.
 
 The RX FIFO's read side belongs to its parser for this rule: the RX port
 and its parser share a region, and the parser reads the FIFO directly. The
