@@ -164,9 +164,11 @@ module qlb_aes_bank
   end
 
 `ifndef SYNTHESIS
+  // synthesis translate_off
   always_ff @(posedge clk)
     if (!rst && in_valid && free_next == '0)
       $error("%m: request with no engine free");
+  // synthesis translate_on
 `endif
 
   // result flag and length travel beside the block, from the input register on

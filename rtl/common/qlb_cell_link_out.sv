@@ -54,7 +54,9 @@ module qlb_cell_link_out #(
   );
 
 `ifndef SYNTHESIS
+  // synthesis translate_off
   always_ff @(posedge clk)
     if (!rst && end_valid && end_held) $error("%m: frame end offered while one is waiting");
+  // synthesis translate_on
 `endif
 endmodule

@@ -48,8 +48,10 @@ module qlb_link_in #(
   always_ff @(posedge clk) if (link_valid) entry[DEPTH > 1 ? wr_ptr : '0] <= link_data;
 
 `ifndef SYNTHESIS
+  // synthesis translate_off
   always_ff @(posedge clk)
     if (!rst && link_valid && count == (AW+1)'(DEPTH) && !pop)
       $error("%m: transfer into a full buffer of %0d", DEPTH);
+  // synthesis translate_on
 `endif
 endmodule

@@ -37,8 +37,10 @@ module qlb_link_out #(
   always_ff @(posedge clk) if (take) link_data <= in_data;
 
 `ifndef SYNTHESIS
+  // synthesis translate_off
   always_ff @(posedge clk)
     if (!rst && link_credit && credits == CW'(CREDITS) && !take)
       $error("%m: credit returned beyond %0d", CREDITS);
+  // synthesis translate_on
 `endif
 endmodule

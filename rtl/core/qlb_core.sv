@@ -259,6 +259,7 @@ module qlb_core
     assign cw[w] = take_cell;
 
 `ifndef SYNTHESIS
+    // synthesis translate_off
     // The writer keeps the cell number it saw when it handed over the last
     // quarter of its first cell, and steering must write that quarter there.
     logic [CELL_W-1:0] seen_handle [4];
@@ -279,6 +280,7 @@ module qlb_core
         seen_rd <= seen_rd + 1'b1;
       end
     end
+    // synthesis translate_on
 `endif
   end
 

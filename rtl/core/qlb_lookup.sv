@@ -239,6 +239,7 @@ module qlb_lookup
   end
 
 `ifndef SYNTHESIS
+  // synthesis translate_off
   always_ff @(posedge clk) begin
     if (!rst && followup_return && !place_grant && places == FW'(FOLLOWUP_DEPTH))
       $error("%m: follow-up place returned beyond %0d", FOLLOWUP_DEPTH);
@@ -247,6 +248,7 @@ module qlb_lookup
     if (!rst && table_credit && !grant_valid_q && table_credits == TW'(TABLE_CREDITS))
       $error("%m: table credit returned beyond %0d", TABLE_CREDITS);
   end
+  // synthesis translate_on
 `endif
 
   // grant word

@@ -101,8 +101,10 @@ module qlb_tx_port #(
 
   // in_ready is the FIFO's own ready, for checks only. No writer may wait on it.
 `ifndef SYNTHESIS
+  // synthesis translate_off
   always @(posedge clk)
     if (in_valid && !wrst && !in_ready) $error("%m: write into a full TX FIFO");
+  // synthesis translate_on
 `endif
 
   logic        r_valid;
