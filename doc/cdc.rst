@@ -197,12 +197,12 @@ stage of ``qlb_sync`` or ``qlb_reset_sync``.
      - ``clk_core``
      - ``u_core.u_record.u_core_rst.*``, ``g_port[*].u_tx.u_rst_125_core.*``
      - none
-   * - TX port and record reset, core into the 125 MHz side
-     - 7
+   * - record reset, core into the 125 MHz side
+     - 1
      - reset
      - ``clk_core``
      - ``clk_125``
-     - ``u_core.u_record.u_sram_rst.*``, ``g_port[*].u_tx.u_rst_core_125.*``
+     - ``u_core.u_record.u_sram_rst.*``
      - none
    * - Register bridge request FIFO write pointer
      - 1

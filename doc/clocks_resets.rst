@@ -185,12 +185,23 @@ bits feeding the asynchronous set of the synchronizers. Each input is glitch
 free on its own, and a glitch of the OR can only shorten an assertion that
 another input is still holding, which the three-flop release absorbs.
 
+Reset tree
+----------
+
 ``rst_125`` reaches the TX MACs on both long sides and the SRAM controller on
-the top. In the I/O ring its route from the synchronizer to the far side was
-5.8 ns, so every clk_125 unit registers the reset once more near its own
-logic (``keep``, so that synthesis does not merge the copies) before using it
-synchronously. ``rst_core`` is treated the same way where it leaves its own
-region.
+the top, and ``rst_core`` reaches every unit of the die. Each leaves its
+synchronizer through two registers (``qlb_reset_copy``) before any user: one
+for each region of the floorplan (``rst_core_left``, ``_right``, ``_centre``
+and ``_top``, ``rst_125_left``, ``_right`` and ``_top``), then one inside each
+unit, each RX and TX port and the SRAM controller. Every user of one domain
+therefore sees the synchronizer through the same two stages and leaves reset
+in the same cycle, so no credit link has one end running while the other is
+held. Each stage is a ``TRELLIS_FF`` instance in synthesis, because yosys
+merges flip-flops with the same input even under ``keep``.
+
+A TX port's clk_125 registers take its own copy of ``rst_125`` alone. Its
+core side resets from a synchronizer of that copy, which is enough because
+every core reset comes with a clk_125 reset from the shared request.
 
 Clock crossings
 ---------------

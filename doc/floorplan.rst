@@ -178,9 +178,10 @@ placer (``--placer sa``) stopped in its initial placement at 68,500 of
 Coarse regions
 --------------
 
-``make pnr`` uses the plan ``coarse``, which the script names as its
-default (``QLB_FLOORPLAN`` selects another plan for an experiment, and the
-Makefile clears it). It has four regions, each filled to at most 59% of its
+``make pnr PLAN=coarse`` uses this plan, which the script names as its
+default. Plain ``make pnr`` now places with the static placer and no
+regions, because no placer kept the design inside them (below), and the
+registered unit boundaries leave no path of one cycle across two units. It has four regions, each filled to at most 59% of its
 LUTs so that the placers can legalise it.
 
 .. list-table::
@@ -242,5 +243,5 @@ The annealing refinement of both placers lets some constrained cells out
 of their regions, because a swap checks the region of the moved cell but
 not of the cell that it displaces. On seed 3 heap left 220 of 92,616 cells
 outside, mostly one column past a region edge, so the check fails.
-``make pnr`` runs the check last, after the bitstream and placement
-picture, and fails on it.
+``make pnr PLAN=coarse`` runs the check last, after the bitstream and
+placement picture, and fails on it.

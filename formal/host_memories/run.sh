@@ -86,7 +86,7 @@ result $? "counter RAM: no read meets a write to its address"
 
 # the same proofs on copies without the guard must find a counterexample
 prove regs_fault qlb_host_regs rtl/host/qlb_host_regs.sv formal/host_memories/regs_props.svh \
-  's/        R_IDLE: if (bus_valid \&\& !bus_write \&\& core_ready \&\& shadow_ready \&\& !wr_valid) begin/        R_IDLE: if (bus_valid \&\& !bus_write \&\& core_ready \&\& shadow_ready) begin/'
+  's/        R_IDLE: if (bus_valid \&\& !bus_write \&\& core_ready \&\& shadow_ready \&\& !wr_valid \&\& !key_busy) begin/        R_IDLE: if (bus_valid \&\& !bus_write \&\& core_ready \&\& shadow_ready \&\& !key_busy) begin/'
 [ $? -eq 1 ]
 result $? "register copy without the write-in-flight guard fails"
 prove counters_fault qlb_host_counters rtl/host/qlb_host_counters.sv formal/host_memories/counters_props.svh \

@@ -119,12 +119,12 @@ expect release_allow_fail fail "\| 5 \| .*command.txt: --timing-allow-fail; plac
   release $seeds $out/allow/s8_seed5
 expect release_three_seeds fail "FAIL only 3 seeds given" release $out/release/s8_seed1 $out/release/s8_seed2 $out/release/s8_seed3
 
-expect release_hold_violation fail "\| 1 \| yes \| yes \| .* \| [0-9]+ hold violations \|" \
+expect release_hold_violation fail "\| 1 \| yes \| (yes|no) \| .* \| [0-9]+ hold violations \|" \
   release $out/hold/s8_seed1 $out/release/s8_seed2 $out/release/s8_seed3 $out/release/s8_seed4
 
 rm -rf $out/cut_seed1 && cp -r $out/release/s8_seed1 $out/cut_seed1
 head -100 $out/release/s8_seed1/nextpnr.log > $out/cut_seed1/nextpnr.log
-expect release_log_cut_short fail "\| 1 \| yes \| yes \| .* \| no hold figure in the log" \
+expect release_log_cut_short fail "\| 1 \| yes \| (yes|no) \| .* \| no hold figure in the log" \
   release $out/cut_seed1 $out/release/s8_seed2 $out/release/s8_seed3 $out/release/s8_seed4
 
 sed 's/--seed \$(SEED)/--seed $(SEED) --timing-allow-fail/' Makefile > $out/Makefile.allow

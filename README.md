@@ -36,7 +36,7 @@ The specification is in `doc/`: start with `doc/architecture.rst`, then
 | `make synth` | synth_ecp5 of the whole design, redone when its inputs' content changes |
 | `make units` | hierarchical synthesis and the cells of each unit against the customer's estimate, outside CI |
 | `make pack` | nextpnr-ecp5 pack-only for CABGA381 |
-| `make pnr SPEED=8` | full-size place and route on the committed seed (3) with the coarse floorplan on heap, bitstream, placement picture and then the floorplan check, outside CI |
+| `make pnr SPEED=8` | full-size place and route on the committed seed (3) with the static placer, bitstream and placement picture, outside CI; `PLAN=coarse` places with heap inside the regions of `flow/floorplan.py` and runs the floorplan check |
 | `make release SPEED=8` | four seeds side by side and the release summary, outside CI |
 | `make model` | the Murphi models, outside CI |
 | `make -C tests/top ci` | the top-level testbench cases of CI |
@@ -57,15 +57,13 @@ The figures below name the run record and the commit of each.
 | CI (`bash .ci/run`, clean clone, empty HOME) | 21 passed, 0 failed in 11 minutes 23 seconds: lint, model, pins, sign-off tools, eight unit testbenches (the lookup's is new), netlist checks of 14 small units, planted faults, top-level cases, whole-design synthesis and pack | `tests/checks.txt`, 48cf203 |
 | reference model vectors | AES-128 (FIPS 197 C.1), the QUIC-LB single-pass vector, SipHash-2-4 and CRC-32 match; 509 model checks pass | `runs/model_tests.md`, 09f02ab |
 | protocol models | report protocol 6.0 M states, table and record pipeline 25.1 M states, no error, each rule's mutant caught | `runs/murphi.md`, af9bd36 |
-| top-level testbench at the pins | all 32 CI cases pass against the model, including the five cases of the second plan review (`second_01` to `second_05`), `sequence_wrap`, `storm_with_traffic` and the counters of frames forwarded and then failed; four-state run clean after reset | `runs/top_tb.md`; CI at 48cf203 |
-| latency, minimum frame into an idle output | 2.10 us worst against 4 us; single mixed-size stream 2.34 us worst, with the quarter cell writes (1.97 and 2.33 us before them) | `runs/top_tb.md`, 5f83f45; before, top-level CI logs at ea5f8ee |
-| out of context, grade 8, a third above each clock | lookup 124.4/125.8 (b000266), parser 131.5/134.9/150.7 (282c0c5), CID table 109.3/121.1/114.7 (1742d26), AES 105.9 (seed 1; seed 2 misses, see known issues) and 120.2/120.6 with the static placer of the full flow, record core 114.5/109.8 (e7d970a), route 112.0/114.3 (b000266), steer 120.7/114.5 (3005a16), host 109.5/106.4 (6e2906c) MHz against 104; RX port 210.7/216.5/221.2, TX port 172.6/172.8/172.3, SRAM controller 184.2 MHz against 167 | `runs/*_ooc.md` |
-| line coverage of the top-level CI cases | 3,573 of 3,845 RTL lines, 92.9%, against 90% (`make -C tests/top coverage`) | b000266 (3,433 of 3,727 at 4fe83a8 in `runs/top_tb.md`) |
-| full-rate runs at the pins (`make fullrate`, 10 ms each) | six ports of minimum frames at 8.9286 Mpps in and 8.9284 out, none dropped, worst latency 2.46 us against 4 us; SRAM worst case with a full table and the scanner 82.18 M words/s and 86.46 M bus cycles/s with turnarounds against 87.5 M; a report storm on one bucket over full-rate client traffic at 6.08 M record decisions/s with no client frame lost; a key changeover and a PHY clock stop under full-rate traffic with no frame lost on the other ports; every packet as the model says | `runs/fullrate.md`, 9c5b557 |
-| smoke test on the synthesized netlist | `top_smoke` on the netlist of the whole design: 317 passed, 0 failed (`tests/top/netlist.sh`), at 4fe83a8, bb99ba1, b000266 and 6e2906c | `runs/netlist_smoke.md` |
+| top-level testbench at the pins | on the registered-boundary RTL, 41 of the 42 CI cases pass against the model (30,050 checks), including the two scanner races of the pipeline model (`murphi_sibling_scan`, `murphi_retire_scan`, each with a check that its race window was hit) and the configuration-write races (`cfg_write_race`); `top_join_full` is a listed miss (see known issues) | `tests/top/ci.list`; top-level CI at 3722f54 |
+| latency, minimum frame | 2.10 us worst into an idle output (`top_smoke`), 2.42 us worst in a mixed-size stream and 2.41 us at line rate on six ports (`top_linerate`), against 4 us, with the registered unit boundaries | top-level CI at 3722f54 |
+| out of context, grade 8, a third above each clock, after the boundary change | lookup 119.3 and 106.8 (seed 2 misses, see known issues), CID table 114.4/112.3/111.0, record core 118.0, route 110.5, steer 111.4/104.6, parser 141.1/123.0/134.0, host 117.6/112.0 MHz against 104; AES 120.0 with the static placer (the default placer misses, see known issues); TX port 181.9/180.0/178.3 MHz against 167; RX port 210.7/216.5/221.2 and SRAM controller 184.2 MHz against 167 from before the change (units not changed) | `runs/lookup_ooc.md`, `table_ooc.md`, `aes_ooc.md`, `record_ooc.md`, `steer_ooc.md`, `parser_ooc.md`, `mac_ooc.md`, `host_ooc.md`; branch commits b3ca839, de3e814, cecc7a5, 0d75424, 666a504, 7a36e34, 61b3d9a |
+| line coverage of the top-level CI cases | 3,573 of 3,845 RTL lines, 92.9%, against 90% (`make -C tests/top coverage`), on the RTL before the boundary change; not measured since | b000266 |
+| smoke test on the synthesized netlist | `top_smoke` on the netlist of the whole design: 317 passed, 0 failed (`tests/top/netlist.sh`), at 4fe83a8, bb99ba1, b000266 and 6e2906c, all before the boundary change; not run since | `runs/netlist_smoke.md` |
 | pins | all 149 ports located with their I/O standard, RX clocks on PCLKT pins of their own side, oscillator on a PLL input; checked against the Trellis database | `runs/pins.md` |
 | SRAM registers in I/O cells | 58 of 58 in SIOLOGIC | `runs/sram_ooc.md`, d9f5c65 |
-| full-size place and route, grade 8 | routed on the committed seed 3 (router1, 4,920 s), bitstream packs (1,713,086 bytes), 0 hold violations; the two failing clocks are in the known issues | `runs/pnr_s8_fourth.md`, 6e2906c |
 
 ### Cells per unit
 
@@ -87,28 +85,36 @@ The figures below name the run record and the commit of each.
 ### Open
 
 Everything in the known-issues list below. No release has been made: the
-full-size design routes on grade 8 but misses clk_core and clk_125, and the
-grade-7 release and the drain state have not been started.
+registered-boundary design places on grade 8 but its placer estimates miss
+clk_core, clk_125 and some RX clocks, no seed of it has finished routing, and
+the grade-7 release and the drain state have not been started.
 
 ## Known issues
 
 | Item | Best figure and cause |
 |---|---|
-| full-size place and route on grade 8, timing | routed on the committed seed 3 at 6e2906c (router1, 4,920 s; 65% of the logic cells) and the bitstream packs, but clk_core reaches 58.49 MHz against 78.125 and clk_125 70.21 MHz against 125; the six RX clocks (132.1 to 153.2 MHz) and clk_mgmt (154.6 MHz) meet theirs and nextpnr reports no hold violation. Both failing paths are routing: the decryptors' free signal through the lookup arbiter's pick into its grant (17.10 ns, 14.54 ns of routing) and the shared 125 MHz reset through a scattered TX port (14.24 ns, 13.13 ns routing). Router2 did not route any of seven seeds (best 18,043 overused wires), and seeds 1, 2 and 4 to 8 of router1 were stopped unfinished. Until e1f7cf9, clk_125 and clk_core were left off the global network in every run (`runs/pnr_s8_fourth.md`; earlier runs `runs/pnr_s8_third.md`, bc2eaf9; `runs/pnr_s8_second.md`, 9741d73; `runs/pnr_s8_first.md`, 4f0df2a) |
-| floorplan check fails | `make pnr` places with heap and the coarse plan of `flow/floorplan.py` (four regions, at most 59% full), which places in 1,402 s, but the annealing refinement leaves 220 of 92,616 constrained cells outside their regions, so `scripts/check_floorplan.py` fails. Its clk_core estimate (43.10 MHz) is below the unconstrained static placement (45.00 and 48.14 MHz on two seeds), and its clk_125 estimate (58.72 MHz) is above it (44.80). The per-unit regions placed with no placer, and the block-RAM anchors lost clk_core and three RX clocks (`runs/floorplan_place.md`, `doc/floorplan.rst`) |
-| clock crossings on the routed run | `scripts/check_cdc.py`: 42 passed, 3 failed; every Gray, toggle and reset crossing is inside its bound, but the STATUS bits' and the register bridge's core-ready first stages are fed through LUTs, and a `clk_mgmt` to `clk_125` pair is in no row of the crossing list (`runs/pnr_s8_fourth.md`) |
-| the whole design is 43,741 LUT4, 2,461 carry cells, 718 DPR16X4 and 189 EBRs after synthesis (6e2906c), 65% of the logic cells at packing, against the customer's estimate of about 52,000 LUTs and 125 block RAMs | the LUT4 figure is within the estimate, but the EBRs are 64 over it: the S-box ROMs take 32, and 28 LUT RAMs of the record manager and the frame generator moved into EBRs because a DPR16X4 takes six logic cells; the host unit (7,764 LUT4 against 3,500), the parsers (8,062 against 7,200) and steering with the route stage (7,076 against 6,000) remain over their estimates (`make units` at 6e2906c) |
+| full-size place and route on grade 8, timing | With the registered unit boundaries (netlist of 7436ad7, static placer, four seeds), the placer estimates clk_core at 43.0 to 48.5 MHz against 78.125 and clk_125 at 62.9 to 78.5 MHz against 125, and two or three of the six RX clocks miss 125 MHz on every seed; no seed had finished routing at the landing, so there is no routed figure, critical path, hold figure, placement picture or bitstream of this RTL (`runs/pnr_s8_fifth.md`). The last routed run, on the RTL before the change, reached 58.49 and 70.21 MHz on seed 3 (router1, 4,920 s; `runs/pnr_s8_fourth.md`, 6e2906c), with both failing paths mostly routing across the die. `make release` started its four seeds one after another instead of side by side; the cause was not found |
+| floorplan | Not used: `make pnr` places with the static placer and no regions, and `make pnr PLAN=coarse` (heap with `flow/floorplan.py`) is kept for the next attempt. Three attempts on the RTL before the boundary change failed (`runs/floorplan_place.md`): the static placer with regions did not converge, heap with regions stalled in legalisation or, with the coarse plan, left 220 of 92,616 constrained cells outside their regions, and the annealing placer stalled. The design now relies on every unit boundary being register to register, so that a path of one cycle never holds logic of two units wherever they are placed |
+| clock crossings on the routed run | Not run on the boundary RTL (no routed run). The STATUS bits' and the register bridge's synchronizers now take clk_core registers directly, and `scripts/check_cdc.py` starts a fan-in walk at the PLL's lock output, which places the RESET_CTRL to reset-request pair in its row; the last routed run (6e2906c) gave 42 passed, 3 failed before these changes (`runs/pnr_s8_fourth.md`) |
+| the whole design is 45,868 LUT4, 2,594 carry cells, 1,055 DPR16X4, 53,076 flip-flops and 189 EBRs after synthesis (7436ad7), 71% of the logic cells and 63% of the flip-flops at packing, against the customer's estimate of about 52,000 LUTs and 125 block RAMs | the LUT4 figure is within the estimate and the flip-flops match the architecture's estimate of about 53,000 for the boundary change; the EBRs are 64 over the estimate (32 for the S-box ROMs, 28 LUT RAMs of the record manager and the frame generator moved into EBRs). The per-unit table above is from before the change; `make units` was not rerun |
 | drop reason of a bad frame refused as queue full near its end | within the few cycles between steering's frame end and the record manager's FCS take, such a frame may count queue full where the model counts its end reason, or the reverse (no case hits it) |
 | TX counters across a short reset | a frame that a core or clk_125 reset reaches on the wire is not counted; only the MAC unit test (`tests/unit/mac`, a 4-cycle clk_125 reset) shows this for a reset shorter than the frame's closing, because every top-level reset lasts 2 to 3 us |
-| latency under load | 31.4 us worst when six inputs load one uplink (`top_traffic`, ea5f8ee); the architecture's arithmetic shows the bound holds only with at most about 250 bytes queued ahead (`doc/architecture.rst`) |
-| AES out of context with the default placer | seed 1 105.9 MHz, seed 2 102.8 MHz against 104; the round is EBR clock-to-out (4.3 ns) and two LUTs, and the default placer puts each engine's logic 10 to 30 columns from its EBRs; the static placer of the full flow gives 120.2/120.6 MHz (`runs/aes_ooc.md`) |
+| latency under load | 31.3 us worst when six inputs load one uplink (`top_traffic`, 3722f54). The architecture's arithmetic gives 1.98 us for a minimum frame into an idle output, so the bound holds with at most about 250 bytes queued ahead; three minimum frames from other inputs arriving together for one output reach 4.00 us, at the bound, since the registered TX write and the TX MAC's word register added 20 ns (`doc/architecture.rst`) |
+| AES out of context with the default placer | 101.4 MHz on seed 1 against 104 after the registered request input (seed 2 not run), 120.0 MHz with the static placer of the full flow; the round is EBR clock-to-out and two LUTs, and the default placer puts each engine's logic far from its EBRs (`runs/aes_ooc.md`) |
 | CID table margin on grade 7 | 97.8 MHz out of context against 104 before the per-half-way writes of 1742d26, not run on grade 7 since (`runs/table_ooc.md`); the grade-7 restructuring of the AES round is not built |
 | netlist and I/O register sign-off on a routed run, other seeds | not run on the routed full-size run; hold (0 violations) and the crossing check were read from it (`runs/pnr_s8_fourth.md`) |
-| checks that a planted fault does not reach | the lookup's join slot freed early is caught only by `tests/unit/lookup` (the top-level cases never fill the join FIFO); a follow-up shown before its EBR read is ready hangs the record testbench instead of failing it; the frame generator's read-again after a neighbour EBR collision runs in no test, and the RTL model of that EBR returns no wrong data on a collision; the host register file's and counters' `no_rw_check` rest on an argument, not a proof |
-| PORT_MAC write against a generated frame | a frame generated within about two cycles after a PORT_MAC write takes the old MAC from the frame generator's copy, which meets the interface's rule for a host write against operations in flight only if the write counts as applied when the copy is written; no test makes that race (`runs/host_ooc.md`) |
-| record manager follow-up latency | a follow-up reaches the arbiter one cycle later than before e7d970a, with a one-cycle gap after each pop, and comes straight from an EBR output into the grant logic; the rate was not measured (`runs/record_ooc.md`) |
+| checks that a planted fault does not reach | The lookup's join slot freed early: `top_join_full` (listed miss) sends bursts of decrypted minimum frames with report bursts, but the join peaks at 3 of its 16 grants, because the decryptors pace decrypted grants and nothing behind the route stage stalls for long, so the fault is still caught only by `tests/unit/lookup`. The frame generator's read-again after a neighbour EBR collision runs in no test: the EBR is inferred inside `rtl/host/qlb_host_framegen.sv`, and its simulation returns no wrong data on a collision. A follow-up shown before its read now fails the record testbench through a stall time-out, and the host RAMs' `no_rw_check` is proven with sby (`formal/host_memories`) |
+| record manager follow-up rate | follow-ups leave a register after the EBR, at most one every two cycles; the rate under a report storm was not measured on the boundary RTL |
 | record manager throughput | 6.08 M decisions/s measured under a storm of 2 M reports/s over two client ports at line rate, with no client frame lost; a storm at the full report rate of the server ports was not run, because its acks oversubscribe the server outputs (`runs/fullrate.md`) |
 | SRAM margin at the worst case | 86.46 M bus cycles/s against 87.5 M (1.2%): the turnaround cycle before a read that follows a write adds 4.3 M/s to the 82.18 M record words/s, and the architecture's budget leaves it out (`runs/fullrate.md`) |
 | full-rate bench limits | the RX drivers' clock drift rounds to nothing, so no input runs faster than its output; the packets-out rate of runs much shorter than 10 ms falls below the floor from the latency spread alone (`runs/fullrate.md`) |
 | I/O timing budgets | every device, PHY, SRAM and board figure is assumed, because the data sheet is not on this machine (`doc/io_timing.rst`) |
 | MDIO | the two clause 22 masters pass `tests/unit/mdio` and `top_mdio`, and the whole design synthesizes and packs with them (inventory and pin checks pass), but it has not been placed with them yet; their pin flops are in the fabric, not the I/O cells, and the read hold margin of 3.5 ns rests on assumed route and board figures (`doc/io_timing.rst`) |
+| lookup out of context | 119.3 MHz on the default seed and 106.8 on seed 1, but 103.9 MHz on seed 2 against 104, on the fan-out of the pick into about 280 grant bits (`runs/lookup_ooc.md`) |
+| full-rate runs on the boundary RTL | `make fullrate` was last run at 9c5b557, before the boundary change: six ports of minimum frames at 8.9286 Mpps in and 8.9284 out, none dropped, worst latency 2.46 us; SRAM worst case 82.18 M words/s and 86.46 M bus cycles/s against 87.5 M; a report storm on one bucket at 6.08 M decisions/s with no client frame lost; a key changeover and a PHY clock stop with no frame lost (`runs/fullrate.md`). Not rerun on the current RTL |
+| table and record pipeline model | the Murphi model still has the follow-up space and reserve signals and does not contain the credit stalls of the lookup; the RTL's follow-up rule counts places as before (design review row 37) |
+| first cell of a frame through the cell link | a parser and the frame generator take their frame's first cell number from steering's registered `cw_cell` when they hand over the first cell's last quarter. This is right only because one credit keeps that hand-over behind the write of the previous frame's last quarter; a simulation check in `qlb_core` compares the two on every frame |
+| report and neighbour request rate | a parser's report slot or neighbour request is held until the host takes it and answered over two registers, at most one every six cycles (13 M/s against 0.96 M/s needed); the report unit takes a new report at most every 14 cycles, 8 cycles short of the busy limit at the full report rate |
+| free record pointer at a burst of ISSUE_NEW | the host checks for a free record 5 cycles after its last take; if the free-pointer link buffer is empty then, the report gets "no record"; how often depends on the link's timing and was not measured |
+| key commit without an answer | a KEY_COMMIT holds later register accesses until the decryptors answer; if they never do, register access stays blocked until a core reset |
+| parser flip-flops | holding the configuration for a whole frame adds about 1,800 flip-flops over the six parsers, which the architecture's estimate does not include |
