@@ -20,10 +20,10 @@ rm -f "$out/qlb_top_rtl.v" "$out/fourstate"
 timeout 600 yosys -q -l "$out/yosys.log" -p "read_slang flow/ecp5_blackbox.sv -f build/synth/files.f --top qlb_top \
   --empty-blackboxes --no-synthesis-define; hierarchy -top qlb_top; proc; setattr -set keep 1 w:obs_*valid; \
   bwmuxmap; opt_clean; write_verilog -noattr $out/qlb_top_rtl.v" || fail "yosys could not elaborate the RTL"
-# Icarus needs 10 to 15 minutes for the elaborated design when the other checks load the machine
-timeout 1500 iverilog -g2012 -o "$out/fourstate" -s tb_fourstate "$out/qlb_top_rtl.v" tb/models/EHXPLLL.v tb/models/zbt_sram.sv \
+# Icarus needs over 20 minutes for the elaborated design with the unit boundary registers when the other checks load the machine
+timeout 3600 iverilog -g2012 -o "$out/fourstate" -s tb_fourstate "$out/qlb_top_rtl.v" tb/models/EHXPLLL.v tb/models/zbt_sram.sv \
   tb/tb_qspi.sv tb/tb_sram_link.sv tb/tb_fourstate.sv > "$out/iverilog.log" 2>&1 || { cat "$out/iverilog.log"; fail "iverilog"; }
-timeout 900 vvp -n "$out/fourstate" > "$out/vvp.log" 2>&1
+timeout 1800 vvp -n "$out/fourstate" > "$out/vvp.log" 2>&1
 status=$?
 grep -v '^FATAL\|^       Time' "$out/vvp.log"
 line=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$out/vvp.log" | tail -n 1)
