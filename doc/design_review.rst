@@ -361,3 +361,51 @@ had no part in it, from the requirements and the changed architecture.
      - The synchronizers take registers of the source domain; the pair is
        listed or removed in :doc:`cdc`.
      - ``check_cdc.py`` on the routed run
+
+Faults found while building the change
+--------------------------------------
+
+These came up in the RTL of the change, from its tests or from reading the
+new handshakes, and are fixed as the table says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 40
+     - A frame end, which has no flow control, overtakes the last quarter
+       of its frame that still waits in steering's link buffer, and the end
+       closes the frame before its last cell is written.
+     - high
+     - The end travels on the writer's quarter-cell link behind its last
+       quarter (``qlb_cell_link_out``), and steering also holds an end
+       while its writer still offers a quarter of that frame.
+     - ``tests/unit/links``, ``tests/unit/steer``, every top-level case
+   * - 41
+     - A credit link frees a parser when the host's link buffer takes its
+       report slot, so the next frame can overwrite the header copy that
+       the host has not read yet.
+     - high
+     - Report slots and neighbour requests are held until the host takes
+       them and answered over registers (``qlb_hold_link``).
+     - ``storm_one_bucket.scn``, ``review_12_report_burst.scn``
+   * - 42
+     - A writer takes its frame's first cell number from steering's
+       registered ``cw_cell``; with more than one credit the number can
+       still be the previous frame's.
+     - medium
+     - The quarter-cell links keep one credit, and a simulation check in
+       the core compares the writer's number with steering's write.
+     - every top-level case
+   * - 43
+     - A clk_125 reset that meets the first preamble byte, two cycles later
+       than before because of the reset copies, sends a frame without its
+       SFD.
+     - low
+     - The MAC finishes the preamble and SFD before it pads the cut frame.
+     - ``top_tx_reset.scn``
