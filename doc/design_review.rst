@@ -393,7 +393,8 @@ new handshakes, and are fixed as the table says.
      - high
      - Report slots and neighbour requests are held until the host takes
        them and answered over registers (``qlb_hold_link``).
-     - ``storm_one_bucket.scn``, ``review_12_report_burst.scn``
+     - none: every top-level case also passed with credit links here, so
+       no case makes the race
    * - 42
      - A writer takes its frame's first cell number from steering's
        registered ``cw_cell``; with more than one credit the number can
@@ -401,7 +402,7 @@ new handshakes, and are fixed as the table says.
      - medium
      - The quarter-cell links keep one credit, and a simulation check in
        the core compares the writer's number with steering's write.
-     - every top-level case
+     - the simulation check, run in every top-level case
    * - 43
      - A clk_125 reset that meets the first preamble byte, two cycles later
        than before because of the reset copies, sends a frame without its
