@@ -54,10 +54,10 @@ The figures below name the run record and the commit of each.
 
 | Item | Figure | Run, commit |
 |---|---|---|
-| CI (`bash .ci/run`, clean clone, empty HOME) | 21 passed, 0 failed in 11 minutes 23 seconds: lint, model, pins, sign-off tools, eight unit testbenches (the lookup's is new), netlist checks of 14 small units, planted faults, top-level cases, whole-design synthesis and pack | `tests/checks.txt`, 48cf203 |
+| CI (`bash .ci/run`, clean clone, empty HOME) | 25 passed, 0 failed in about 47 minutes, with four place-and-route runs loading the machine: lint, model, pins, sign-off tools, ten unit testbenches, the host RAM proofs, netlist checks of 14 small units, planted faults, nextpnr log checks, top-level cases (41 of 42 pass, `top_join_full` listed), the four-state run (48,619 passed, 0 failed; Icarus compile over 20 minutes), whole-design synthesis and pack | `tests/checks.txt`, 2fd71bc |
 | reference model vectors | AES-128 (FIPS 197 C.1), the QUIC-LB single-pass vector, SipHash-2-4 and CRC-32 match; 509 model checks pass | `runs/model_tests.md`, 09f02ab |
 | protocol models | report protocol 6.0 M states, table and record pipeline 25.1 M states, no error, each rule's mutant caught | `runs/murphi.md`, af9bd36 |
-| top-level testbench at the pins | on the registered-boundary RTL, 41 of the 42 CI cases pass against the model (30,050 checks), including the two scanner races of the pipeline model (`murphi_sibling_scan`, `murphi_retire_scan`, each with a check that its race window was hit) and the configuration-write races (`cfg_write_race`); `top_join_full` is a listed miss (see known issues) | `tests/top/ci.list`; top-level CI at 3722f54 |
+| top-level testbench at the pins | on the registered-boundary RTL, 41 of the 42 CI cases pass against the model (30,050 checks), including the two scanner races of the pipeline model (`murphi_sibling_scan`, `murphi_retire_scan`, each with a check that its race window was hit) and the configuration-write races (`cfg_write_race`); `top_join_full` is a listed miss (see known issues) | `tests/top/ci.list`; top-level CI at 3722f54 and 2fd71bc |
 | latency, minimum frame | 2.10 us worst into an idle output (`top_smoke`), 2.42 us worst in a mixed-size stream and 2.41 us at line rate on six ports (`top_linerate`), against 4 us, with the registered unit boundaries | top-level CI at 3722f54 |
 | out of context, grade 8, a third above each clock, after the boundary change | lookup 119.3 and 106.8 (seed 2 misses, see known issues), CID table 114.4/112.3/111.0, record core 118.0, route 110.5, steer 111.4/104.6, parser 141.1/123.0/134.0, host 117.6/112.0 MHz against 104; AES 120.0 with the static placer (the default placer misses, see known issues); TX port 181.9/180.0/178.3 MHz against 167; RX port 210.7/216.5/221.2 and SRAM controller 184.2 MHz against 167 from before the change (units not changed) | `runs/lookup_ooc.md`, `table_ooc.md`, `aes_ooc.md`, `record_ooc.md`, `steer_ooc.md`, `parser_ooc.md`, `mac_ooc.md`, `host_ooc.md`; branch commits b3ca839, de3e814, cecc7a5, 0d75424, 666a504, 7a36e34, 61b3d9a |
 | line coverage of the top-level CI cases | 3,573 of 3,845 RTL lines, 92.9%, against 90% (`make -C tests/top coverage`), on the RTL before the boundary change; not measured since | b000266 |
@@ -118,3 +118,4 @@ the grade-7 release and the drain state have not been started.
 | free record pointer at a burst of ISSUE_NEW | the host checks for a free record 5 cycles after its last take; if the free-pointer link buffer is empty then, the report gets "no record"; how often depends on the link's timing and was not measured |
 | key commit without an answer | a KEY_COMMIT holds later register accesses until the decryptors answer; if they never do, register access stays blocked until a core reset |
 | parser flip-flops | holding the configuration for a whole frame adds about 1,800 flip-flops over the six parsers, which the architecture's estimate does not include |
+| CI duration | about 47 minutes against the aim of twenty, with four place-and-route runs beside it: the four-state Icarus compile of the elaborated RTL takes over 20 minutes since the boundary registers and configuration copies, and the top-level check waits for it (2,286 s) |

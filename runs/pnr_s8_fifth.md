@@ -37,12 +37,18 @@ and clk_125 at 68.43 MHz on seed 3. It was stopped in routing.
 
 ## Routing
 
-Every seed was still in router1 when this record was written, with these
-arcs left of 301,900:
+Every seed was still in router1 when this record was written (23:45), with
+these arcs left of about 301,900, and the runs ended with the session:
 
 | Seed | Router time | Arcs left |
 |---|---|---|
-| ROUTE_TABLE |
+| 3 | 6,755 s | 110,760 |
+| 1 | 6,210 s | 85,746 |
+| 2 | 5,720 s | 161,689 |
+| 4 | 5,189 s | 139,661 |
+
+Seed 1 was the fastest, at about 9,000 arcs every 1,000 s over its last
+hour, which would have needed about 9,500 s more.
 
 The run before the change needed 4,920 s for the whole route of seed 3. No
 seed has a routed timing report yet, so there is no critical path, hold
