@@ -81,6 +81,15 @@ module qlb_host_framegen
     always_ff @(posedge clk) begin
       if (nb_wr_valid) mem[nb_wr_index] <= ram_write_data[36*l +: W];
       q <= mem[ram_read_row];
+`ifndef SYNTHESIS
+      // synthesis translate_off
+`ifdef QLB_EBR_COLLISION
+      // The model returns the inverse of the stored word on a collision, so that a test
+      // sees any use of the read that the EBR leaves undefined.
+      if (nb_wr_valid && nb_wr_index == ram_read_row) q <= ~mem[ram_read_row];
+`endif
+      // synthesis translate_on
+`endif
     end
 
     assign ram_q[36*l +: W] = q;
