@@ -14,7 +14,7 @@ PRIMS      := flow/ecp5_blackbox.sv
 LPF        := constraints/qlb_top.lpf
 STAGE      := python3 scripts/stage.py
 
-.PHONY: all test lint files synth units pack pnr release model fullrate clean
+.PHONY: all test lint files synth units pack pnr pnr-run release model fullrate clean
 
 all: test
 
@@ -48,37 +48,47 @@ pack: synth
 
 # Full-size place and route of one seed, with bitstream and placement picture.
 # PLAN names a plan of the floorplan script, which then constrains placement
-# on the heap placer; without it the static placer places freely.
+# on the heap placer; without it the static placer places freely. ROUTER
+# names nextpnr's router. Before routing, flow/dump_placement.py writes the
+# placement and its predicted arc delays, from which scripts/place_paths.py
+# lists the longest paths while the router still runs.
 PLAN       ?=
+ROUTER     ?= router1
 PLACER     ?= $(if $(PLAN),heap,static)
-PNR        := $(BUILD)/pnr/s$(SPEED)_seed$(SEED)$(if $(PLAN),_$(PLAN))
+PNR        := $(BUILD)/pnr/s$(SPEED)_seed$(SEED)$(if $(PLAN),_$(PLAN))$(if $(filter-out router1,$(ROUTER)),_$(ROUTER))
 FLOORPLAN  := flow/floorplan.py
+DUMP       := flow/dump_placement.py
 export QLB_FLOORPLAN := $(PLAN)
 
 PNR_CMD = nextpnr-ecp5 $(DEVICE) --json $(BUILD)/synth/qlb_top.json --lpf $(LPF) --seed $(SEED) \
-  --placer $(PLACER) $(if $(PLAN),--pre-place $(FLOORPLAN)) --report $(PNR)/report.json --detailed-timing-report \
+  --placer $(PLACER) $(if $(PLAN),--pre-place $(FLOORPLAN)) --pre-route $(DUMP) --router $(ROUTER) \
+  --report $(PNR)/report.json --detailed-timing-report \
   --write $(PNR)/placed.json --textcfg $(PNR)/qlb_top.config --log $(PNR)/nextpnr.log
 
 # nextpnr exits 1 when a clock misses its target; a run that routed is still
 # packed, and scripts/pnr_summary.py gives the timing verdict
 pnr: synth
+	$(MAKE) pnr-run
+
+pnr-run:
 	mkdir -p $(PNR)
 	echo '$(PNR_CMD)' > $(PNR)/command.txt
-	$(STAGE) $(PNR)/pnr.stamp --inputs $(BUILD)/synth/qlb_top.json $(LPF) $(FLOORPLAN) \
+	QLB_PLACE_DUMP=$(PNR)/place_dump.json $(STAGE) $(PNR)/pnr.stamp \
+	  --inputs $(BUILD)/synth/qlb_top.json $(LPF) $(FLOORPLAN) $(DUMP) \
 	  --outputs $(PNR)/report.json $(PNR)/placed.json -- $(PNR_CMD) \
 	  || grep -q '^Info: Routing complete' $(PNR)/nextpnr.log
 	ecppack --compress $(PNR)/qlb_top.config $(PNR)/qlb_top.bit
 	python3 scripts/placement_png.py $(PNR)/placed.json $(PNR)/placement.png
 	$(if $(PLAN),set -o pipefail; python3 scripts/check_floorplan.py $(PNR)/placed.json | tee $(PNR)/floorplan.txt)
 
-# Release runs: the committed seed and three others side by side, all four reported
+# Release runs: synthesis once, then the committed seed and three others as
+# four background jobs (nextpnr uses one core), all four reported
 release: synth
-	$(MAKE) -j4 $(addprefix release-seed-,$(SEEDS))
+	pids=; for s in $(SEEDS); do \
+	  $(MAKE) pnr-run SEED=$$s > $(BUILD)/pnr_s$(SPEED)_seed$$s.log 2>&1 & pids="$$pids $$!"; \
+	done; for p in $$pids; do wait $$p || true; done
 	python3 scripts/release_report.py $(addprefix $(BUILD)/pnr/s$(SPEED)_seed,$(SEEDS)) \
 	  --committed $(SEED) --out $(BUILD)/pnr/release_s$(SPEED).md
-
-release-seed-%:
-	-$(MAKE) pnr SEED=$*
 
 # Protocol models, outside CI
 model:
