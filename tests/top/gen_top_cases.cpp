@@ -442,7 +442,7 @@ Bytes placed_cid(int first, int rest, int tag) {
 // entry to delete. The 128 idle keys go to bank 0 from location 0, because bucket 1000 of
 // every other bank is filled first.
 void join_full() {
-    Case c("top_join_full", "the join FIFO as full as traffic can make it: minimum frames on six ports while the scanner deletes",
+    Case c("top_join_full", "the join FIFO as full as traffic can make it, with minimum frames on six ports while the scanner deletes idle entries",
            "bring_up.inc", "reg 0x002d 0x00000000   # SCAN_INTERVAL, scanner held near location 0");
     std::vector<Bytes> cids;
     for (int slot : {1, 2, 3, 4}) {
