@@ -48,20 +48,22 @@ pack: synth
 
 # Full-size place and route of one seed, with bitstream and placement picture.
 # PLAN names a plan of the floorplan script, which then constrains placement
-# on the heap placer; without it the static placer places freely. ROUTER
+# on the heap placer; without it the static placer places the logic freely
+# around the EBR sites that flow/ebr_plan.py gives each unit. ROUTER
 # names nextpnr's router. Before routing, flow/dump_placement.py writes the
 # placement and its predicted arc delays, from which scripts/place_paths.py
 # lists the longest paths while the router still runs.
 PLAN       ?=
 ROUTER     ?= router1
 PLACER     ?= $(if $(PLAN),heap,static)
-PNR        := $(BUILD)/pnr/s$(SPEED)_seed$(SEED)$(if $(PLAN),_$(PLAN))$(if $(filter-out router1,$(ROUTER)),_$(ROUTER))
-FLOORPLAN  := flow/floorplan.py
+RUN        ?= s$(SPEED)_seed$(SEED)$(if $(PLAN),_$(PLAN))$(if $(filter-out router1,$(ROUTER)),_$(ROUTER))
+PNR        := $(BUILD)/pnr/$(RUN)
+FLOORPLAN  := $(if $(PLAN),flow/floorplan.py,flow/ebr_plan.py)
 DUMP       := flow/dump_placement.py
 export QLB_FLOORPLAN := $(PLAN)
 
 PNR_CMD = nextpnr-ecp5 $(DEVICE) --json $(BUILD)/synth/qlb_top.json --lpf $(LPF) --seed $(SEED) \
-  --placer $(PLACER) $(if $(PLAN),--pre-place $(FLOORPLAN)) --pre-route $(DUMP) --router $(ROUTER) \
+  --placer $(PLACER) --pre-place $(FLOORPLAN) --pre-route $(DUMP) --router $(ROUTER) \
   --report $(PNR)/report.json --detailed-timing-report \
   --write $(PNR)/placed.json --textcfg $(PNR)/qlb_top.config --log $(PNR)/nextpnr.log
 

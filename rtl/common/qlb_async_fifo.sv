@@ -35,10 +35,29 @@ module qlb_async_fifo #(
 
   qlb_sync #(.W(AW+1)) u_rsync (.clk(wclk), .rst(wrst), .d(rgray_r), .q(rgray_w));
 
-  // the converted pointers are registered once more, which only delays them
+  // The read pointer is converted over two cycles, upper half first, because
+  // the whole design's synthesis builds the conversion as one chain of LUTs
+  // through every bit. A later read pointer only holds w_ready and w_afull
+  // one cycle longer.
+  localparam int SPLIT = (AW + 1) / 2;
+
+  logic [AW:0]      rgray_w_bin, rgray_lo_bin;
+  logic [AW:SPLIT]  rbin_hi;
+  logic [SPLIT-1:0] rgray_lo;
+
+  assign rgray_w_bin  = gray2bin(rgray_w);
+  assign rgray_lo_bin = gray2bin({{(AW - SPLIT){1'b0}}, rbin_hi[SPLIT], rgray_lo});
+
   always_ff @(posedge wclk) begin
-    if (wrst) rbin_w <= '0;
-    else      rbin_w <= gray2bin(rgray_w);
+    if (wrst) begin
+      rbin_hi  <= '0;
+      rgray_lo <= '0;
+      rbin_w   <= '0;
+    end else begin
+      rbin_hi  <= rgray_w_bin[AW:SPLIT];
+      rgray_lo <= rgray_w[SPLIT-1:0];
+      rbin_w   <= {rbin_hi, rgray_lo_bin[SPLIT-1:0]};
+    end
   end
 
   assign w_ready = !wrst && ((wbin - rbin_w) < (AW+1)'(DEPTH));
