@@ -41,12 +41,15 @@ module qlb_async_fifo #(
   // one cycle longer.
   localparam int SPLIT = (AW + 1) / 2;
 
-  logic [AW:0]      rgray_w_bin, rgray_lo_bin;
-  logic [AW:SPLIT]  rbin_hi;
-  logic [SPLIT-1:0] rgray_lo;
+  logic [AW:SPLIT]  rbin_hi, rbin_hi_next;
+  logic [SPLIT-1:0] rgray_lo, rbin_lo_next;
 
-  assign rgray_w_bin  = gray2bin(rgray_w);
-  assign rgray_lo_bin = gray2bin({{(AW - SPLIT){1'b0}}, rbin_hi[SPLIT], rgray_lo});
+  always_comb begin
+    rbin_hi_next[AW] = rgray_w[AW];
+    for (int i = AW - 1; i >= SPLIT; i--) rbin_hi_next[i] = rbin_hi_next[i+1] ^ rgray_w[i];
+    rbin_lo_next[SPLIT-1] = rbin_hi[SPLIT] ^ rgray_lo[SPLIT-1];
+    for (int i = SPLIT - 2; i >= 0; i--) rbin_lo_next[i] = rbin_lo_next[i+1] ^ rgray_lo[i];
+  end
 
   always_ff @(posedge wclk) begin
     if (wrst) begin
@@ -54,9 +57,9 @@ module qlb_async_fifo #(
       rgray_lo <= '0;
       rbin_w   <= '0;
     end else begin
-      rbin_hi  <= rgray_w_bin[AW:SPLIT];
+      rbin_hi  <= rbin_hi_next;
       rgray_lo <= rgray_w[SPLIT-1:0];
-      rbin_w   <= {rbin_hi, rgray_lo_bin[SPLIT-1:0]};
+      rbin_w   <= {rbin_hi, rbin_lo_next};
     end
   end
 
