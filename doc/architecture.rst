@@ -272,7 +272,8 @@ that way, so flow control between units uses credits. The sender keeps a
 count, set to the receiver's buffer depth at reset, and sends only while it
 is above zero. The receiver writes each transfer into its buffer and returns
 a credit, registered, for every entry that it frees. The two halves are
-``qlb_link_out`` and ``qlb_link_in`` in ``rtl/common``. A transfer leaves
+``qlb_link_out`` and ``qlb_link_in`` in ``rtl/common``, which ``qlb_link``
+joins with the sender's and the receiver's resets. A transfer leaves
 the sender's register one cycle after it is taken and is readable from the
 receiver's buffer in the next cycle, and a credit takes two cycles back, so
 one credit carries a transfer every four cycles and four credits carry one

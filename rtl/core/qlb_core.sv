@@ -296,17 +296,9 @@ module qlb_core
   desc_t                desc [NUM_PORTS];
 
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_desc_link
-    logic                     link_valid, link_credit;
-    logic [$bits(desc_t)-1:0] link_data;
-
-    qlb_link_out #(.W($bits(desc_t)), .CREDITS(1)) u_out (
-      .clk(clk_core), .rst(rst_parser[p]),
+    qlb_link #(.W($bits(desc_t)), .CREDITS(1)) u_link (
+      .clk(clk_core), .rst_send(rst_parser[p]), .rst_receive(rst_lookup),
       .in_valid(parser_desc_valid[p]), .in_ready(parser_desc_ready[p]), .in_data(parser_desc[p]),
-      .link_valid(link_valid), .link_data(link_data), .link_credit(link_credit));
-
-    qlb_link_in #(.W($bits(desc_t)), .DEPTH(1)) u_in (
-      .clk(clk_core), .rst(rst_lookup),
-      .link_valid(link_valid), .link_data(link_data), .link_credit(link_credit),
       .out_valid(desc_valid[p]), .out_ready(desc_ready[p]), .out_data(desc[p]));
   end
 
@@ -427,20 +419,10 @@ module qlb_core
   logic    joined_valid, joined_ready;
   joined_t joined;
 
-  begin : g_joined_link
-    logic                       link_valid, link_credit;
-    logic [$bits(joined_t)-1:0] link_data;
-
-    qlb_link_out #(.W($bits(joined_t)), .CREDITS(2)) u_out (
-      .clk(clk_core), .rst(rst_lookup),
-      .in_valid(lookup_joined_valid), .in_ready(lookup_joined_ready), .in_data(lookup_joined),
-      .link_valid(link_valid), .link_data(link_data), .link_credit(link_credit));
-
-    qlb_link_in #(.W($bits(joined_t)), .DEPTH(2)) u_in (
-      .clk(clk_core), .rst(rst_route),
-      .link_valid(link_valid), .link_data(link_data), .link_credit(link_credit),
-      .out_valid(joined_valid), .out_ready(joined_ready), .out_data(joined));
-  end
+  qlb_link #(.W($bits(joined_t)), .CREDITS(2)) u_joined_link (
+    .clk(clk_core), .rst_send(rst_lookup), .rst_receive(rst_route),
+    .in_valid(lookup_joined_valid), .in_ready(lookup_joined_ready), .in_data(lookup_joined),
+    .out_valid(joined_valid), .out_ready(joined_ready), .out_data(joined));
 
   // route stage
   logic            route_routed_valid, route_routed_ready;
@@ -513,20 +495,10 @@ module qlb_core
   logic    routed_valid, routed_ready;
   routed_t routed;
 
-  begin : g_routed_link
-    logic                       link_valid, link_credit;
-    logic [$bits(routed_t)-1:0] link_data;
-
-    qlb_link_out #(.W($bits(routed_t)), .CREDITS(2)) u_out (
-      .clk(clk_core), .rst(rst_route),
-      .in_valid(route_routed_valid), .in_ready(route_routed_ready), .in_data(route_routed),
-      .link_valid(link_valid), .link_data(link_data), .link_credit(link_credit));
-
-    qlb_link_in #(.W($bits(routed_t)), .DEPTH(2)) u_in (
-      .clk(clk_core), .rst(rst_record),
-      .link_valid(link_valid), .link_data(link_data), .link_credit(link_credit),
-      .out_valid(routed_valid), .out_ready(routed_ready), .out_data(routed));
-  end
+  qlb_link #(.W($bits(routed_t)), .CREDITS(2)) u_routed_link (
+    .clk(clk_core), .rst_send(rst_route), .rst_receive(rst_record),
+    .in_valid(route_routed_valid), .in_ready(route_routed_ready), .in_data(route_routed),
+    .out_valid(routed_valid), .out_ready(routed_ready), .out_data(routed));
 
   // record manager and SRAM
   logic           record_ready, record_idle;
@@ -595,54 +567,24 @@ module qlb_core
   );
 
   // Record manager to lookup: follow-ups and scanner entries
-  begin : g_followup_link
-    logic                         link_valid, link_credit;
-    logic [$bits(followup_t)-1:0] link_data;
+  qlb_link #(.W($bits(followup_t)), .CREDITS(1)) u_followup_link (
+    .clk(clk_core), .rst_send(rst_record), .rst_receive(rst_lookup),
+    .in_valid(record_followup_valid), .in_ready(record_followup_ready), .in_data(record_followup),
+    .out_valid(followup_valid), .out_ready(followup_ready), .out_data(followup));
 
-    qlb_link_out #(.W($bits(followup_t)), .CREDITS(1)) u_out (
-      .clk(clk_core), .rst(rst_record),
-      .in_valid(record_followup_valid), .in_ready(record_followup_ready), .in_data(record_followup),
-      .link_valid(link_valid), .link_data(link_data), .link_credit(link_credit));
-
-    qlb_link_in #(.W($bits(followup_t)), .DEPTH(1)) u_in (
-      .clk(clk_core), .rst(rst_lookup),
-      .link_valid(link_valid), .link_data(link_data), .link_credit(link_credit),
-      .out_valid(followup_valid), .out_ready(followup_ready), .out_data(followup));
-  end
-
-  begin : g_scan_link
-    logic                    link_valid, link_credit;
-    logic [$bits(loc_t)-1:0] link_data;
-
-    qlb_link_out #(.W($bits(loc_t)), .CREDITS(1)) u_out (
-      .clk(clk_core), .rst(rst_record),
-      .in_valid(record_scan_valid), .in_ready(record_scan_ready), .in_data(record_scan_loc),
-      .link_valid(link_valid), .link_data(link_data), .link_credit(link_credit));
-
-    qlb_link_in #(.W($bits(loc_t)), .DEPTH(1)) u_in (
-      .clk(clk_core), .rst(rst_lookup),
-      .link_valid(link_valid), .link_data(link_data), .link_credit(link_credit),
-      .out_valid(scan_valid), .out_ready(scan_ready), .out_data(scan_loc));
-  end
+  qlb_link #(.W($bits(loc_t)), .CREDITS(1)) u_scan_link (
+    .clk(clk_core), .rst_send(rst_record), .rst_receive(rst_lookup),
+    .in_valid(record_scan_valid), .in_ready(record_scan_ready), .in_data(record_scan_loc),
+    .out_valid(scan_valid), .out_ready(scan_ready), .out_data(scan_loc));
 
   // Record manager to steering: decisions
   logic      decision_valid, decision_ready;
   decision_t decision;
 
-  begin : g_decision_link
-    logic                         link_valid, link_credit;
-    logic [$bits(decision_t)-1:0] link_data;
-
-    qlb_link_out #(.W($bits(decision_t)), .CREDITS(2)) u_out (
-      .clk(clk_core), .rst(rst_record),
-      .in_valid(record_decision_valid), .in_ready(record_decision_ready), .in_data(record_decision),
-      .link_valid(link_valid), .link_data(link_data), .link_credit(link_credit));
-
-    qlb_link_in #(.W($bits(decision_t)), .DEPTH(2)) u_in (
-      .clk(clk_core), .rst(rst_steer),
-      .link_valid(link_valid), .link_data(link_data), .link_credit(link_credit),
-      .out_valid(decision_valid), .out_ready(decision_ready), .out_data(decision));
-  end
+  qlb_link #(.W($bits(decision_t)), .CREDITS(2)) u_decision_link (
+    .clk(clk_core), .rst_send(rst_record), .rst_receive(rst_steer),
+    .in_valid(record_decision_valid), .in_ready(record_decision_ready), .in_data(record_decision),
+    .out_valid(decision_valid), .out_ready(decision_ready), .out_data(decision));
 
   // Record manager to host: report results and free record pointers
   logic           report_result_valid, report_result_ready;
@@ -650,35 +592,15 @@ module qlb_core
   logic           free_valid, free_take;
   logic [PTR_W-1:0] free_ptr;
 
-  begin : g_result_link
-    logic                              link_valid, link_credit;
-    logic [$bits(report_result_t)-1:0] link_data;
+  qlb_link #(.W($bits(report_result_t)), .CREDITS(1)) u_result_link (
+    .clk(clk_core), .rst_send(rst_record), .rst_receive(rst_host),
+    .in_valid(record_result_valid), .in_ready(record_result_ready), .in_data(record_result),
+    .out_valid(report_result_valid), .out_ready(report_result_ready), .out_data(report_result));
 
-    qlb_link_out #(.W($bits(report_result_t)), .CREDITS(1)) u_out (
-      .clk(clk_core), .rst(rst_record),
-      .in_valid(record_result_valid), .in_ready(record_result_ready), .in_data(record_result),
-      .link_valid(link_valid), .link_data(link_data), .link_credit(link_credit));
-
-    qlb_link_in #(.W($bits(report_result_t)), .DEPTH(1)) u_in (
-      .clk(clk_core), .rst(rst_host),
-      .link_valid(link_valid), .link_data(link_data), .link_credit(link_credit),
-      .out_valid(report_result_valid), .out_ready(report_result_ready), .out_data(report_result));
-  end
-
-  begin : g_free_link
-    logic             link_valid, link_credit;
-    logic [PTR_W-1:0] link_data;
-
-    qlb_link_out #(.W(PTR_W), .CREDITS(2)) u_out (
-      .clk(clk_core), .rst(rst_record),
-      .in_valid(record_free_valid), .in_ready(record_free_take), .in_data(record_free_ptr),
-      .link_valid(link_valid), .link_data(link_data), .link_credit(link_credit));
-
-    qlb_link_in #(.W(PTR_W), .DEPTH(2)) u_in (
-      .clk(clk_core), .rst(rst_host),
-      .link_valid(link_valid), .link_data(link_data), .link_credit(link_credit),
-      .out_valid(free_valid), .out_ready(free_take), .out_data(free_ptr));
-  end
+  qlb_link #(.W(PTR_W), .CREDITS(2)) u_free_link (
+    .clk(clk_core), .rst_send(rst_record), .rst_receive(rst_host),
+    .in_valid(record_free_valid), .in_ready(record_free_take), .in_data(record_free_ptr),
+    .out_valid(free_valid), .out_ready(free_take), .out_data(free_ptr));
 
   // Steering and the TX FIFOs: the almost-full flags and the writes pass one
   // more register each, which the flags' headroom covers
@@ -754,20 +676,10 @@ module qlb_core
   logic       host_op_valid, host_op_ready;
   report_op_t host_op;
 
-  begin : g_report_op_link
-    logic                          link_valid, link_credit;
-    logic [$bits(report_op_t)-1:0] link_data;
-
-    qlb_link_out #(.W($bits(report_op_t)), .CREDITS(1)) u_out (
-      .clk(clk_core), .rst(rst_host),
-      .in_valid(host_op_valid), .in_ready(host_op_ready), .in_data(host_op),
-      .link_valid(link_valid), .link_data(link_data), .link_credit(link_credit));
-
-    qlb_link_in #(.W($bits(report_op_t)), .DEPTH(1)) u_in (
-      .clk(clk_core), .rst(rst_lookup),
-      .link_valid(link_valid), .link_data(link_data), .link_credit(link_credit),
-      .out_valid(report_op_valid), .out_ready(report_op_ready), .out_data(report_op));
-  end
+  qlb_link #(.W($bits(report_op_t)), .CREDITS(1)) u_report_op_link (
+    .clk(clk_core), .rst_send(rst_host), .rst_receive(rst_lookup),
+    .in_valid(host_op_valid), .in_ready(host_op_ready), .in_data(host_op),
+    .out_valid(report_op_valid), .out_ready(report_op_ready), .out_data(report_op));
 
   // Copy port: the address is registered at each parser and the block at the host
   logic [3:0]  copy_addr;
