@@ -2,6 +2,9 @@
 """Draw a small PNG of a placed design: one pixel block a tile, coloured by the unit of its cells.
 
 usage: placement_png.py PLACED.json OUT.png
+
+PLACED.json is nextpnr's --write output or the placement that
+flow/dump_placement.py writes before routing.
 """
 import json
 import re
@@ -47,16 +50,20 @@ def main():
         raise SystemExit(__doc__)
     with open(sys.argv[1]) as handle:
         design = json.load(handle)
+    placed = []
+    if "modules" in design:
+        for module in design["modules"].values():
+            for name, cell in module.get("cells", {}).items():
+                bel = cell.get("attributes", {}).get("NEXTPNR_BEL", "")
+                match = re.match(r"X(\d+)/Y(\d+)/", bel)
+                if match:
+                    placed.append((name, int(match.group(1)), int(match.group(2))))
+    else:
+        placed = [(name, cell[0], cell[1]) for name, cell in design.get("cells", {}).items()]
     tiles = {}
-    for module in design["modules"].values():
-        for name, cell in module.get("cells", {}).items():
-            bel = cell.get("attributes", {}).get("NEXTPNR_BEL", "")
-            match = re.match(r"X(\d+)/Y(\d+)/", bel)
-            if not match:
-                continue
-            x, y = int(match.group(1)), int(match.group(2))
-            tiles.setdefault((x, y), {}).setdefault(unit_of(name), 0)
-            tiles[(x, y)][unit_of(name)] += 1
+    for name, x, y in placed:
+        tiles.setdefault((x, y), {}).setdefault(unit_of(name), 0)
+        tiles[(x, y)][unit_of(name)] += 1
     if not tiles:
         raise SystemExit("no placed cells found")
     width = max(x for x, _ in tiles) + 1

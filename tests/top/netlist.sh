@@ -74,7 +74,7 @@ build() {
     (cd "$root" && verilator --binary --timing -j 4 --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style \
         -Wno-MULTIDRIVEN -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-PINMISSING -DNETLIST \
         -O2 --x-assign unique --x-initial unique \
-        -f "$out/netlist.f" tb/models/EHXPLLL.v tb/models/zbt_sram.sv \
+        -f "$out/netlist.f" tb/models/EHXPLLL.v tb/models/zbt_sram.sv tb/models/mdio_phy.sv \
         tb/tb_rgmii_rx.sv tb/tb_rgmii_tx.sv tb/tb_qspi.sv tb/tb_sram_link.sv tb/tb_top.sv \
         "$root/tb/dpi/tb_dpi.cpp" \
         --top-module tb_top -Mdir "$out/obj" \
