@@ -171,12 +171,12 @@ first bit out.
      - 60 ns
    * - output side and TX FIFO, with the TX MAC's word register
      - 258 ns
-   * - registers at the unit boundaries, 12 core cycles
-     - 154 ns
+   * - registers at the unit boundaries, 14 core cycles
+     - 179 ns
    * - total
-     - 1.98 us
+     - 2.00 us
 
-That leaves 2.02 us, which at 125 bytes/us is about 250 bytes already queued
+That leaves 2.00 us, which at 125 bytes/us is about 250 bytes already queued
 on the output ahead of the frame. Cut-through is what keeps frames from one
 input within the bound: a minimum frame that follows a 1,518-byte frame from
 the same input finds the output still sending that frame, but it was linked
@@ -186,15 +186,16 @@ and see about 13 us.
 
 Frames from other inputs that are already queued on the output cannot be
 overtaken, and no design removes that wait. Two minimum frames ahead
-(2 x 84 = 168 bytes, 1.34 us) bring the total to 3.32 us. Three
-(252 bytes, 2.02 us) bring it to 4.00 us, at the bound, because the
-registered TX write and the TX MAC's word register added 20 ns. The bound
-cannot hold under these loads, which are listed as a known issue:
+(2 x 84 = 168 bytes, 1.34 us) bring the total to 3.34 us. Three
+(252 bytes, 2.02 us) bring it to 4.02 us, just over the bound, because the
+registered TX write, the TX MAC's word register and the link from the RX
+port to the parser added 46 ns. The bound cannot hold under these loads,
+which are listed as a known issue:
 
 * One frame longer than about 250 bytes from another input queued ahead,
   for example a 1,518-byte frame, which alone takes 12.3 us on the wire.
 * Three or more minimum frames from other inputs arriving together for one
-  output, 3 x 0.672 us + 1.98 us = 4.00 us for the last one.
+  output, 3 x 0.672 us + 2.00 us = 4.02 us for the last one.
 * Any output receiving more than 125 M bytes/s, where the queue grows until
   its threshold drops frames.
 
@@ -286,6 +287,10 @@ every cycle.
      - Credits
      - Rate carried
      - Rate needed
+   * - RX port p to parser p, words and the flush behind them
+     - 3
+     - 58.6 M words/s
+     - 31.3 M words/s
    * - parser p to lookup, descriptor
      - 1
      - 19.5 M/s
@@ -387,13 +392,14 @@ stages, so every unit leaves reset in the same cycle and no link sees one
 end running while the other is still held, and no reset net crosses the die
 within one cycle.
 
-The registers add cycles to the latency. A minimum frame's descriptor
-crosses the link to the lookup (2 cycles), the table's request buffer and
+The registers add cycles to the latency. A frame's words cross the link
+from the RX port to the parser (2 cycles), its descriptor crosses the link
+to the lookup (2 cycles), the table's request buffer and
 the decryptor input register (1 cycle, side by side), the result registers
 back into the join (1), and the links from the lookup to the route stage,
 from the route stage to the record manager and from the record manager to
 steering (2 each), and steering's write into the TX FIFO leaves a register
-and passes one more in the wiring (2). That is 12 cycles, 154 ns, which the
+and passes one more in the wiring (2). That is 14 cycles, 179 ns, which the
 latency table above includes. A
 decryption now answers 13 cycles after its grant and a table request 8
 cycles after it, against 12 and 7 before.

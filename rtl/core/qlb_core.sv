@@ -114,6 +114,40 @@ module qlb_core
   qlb_cfg_node u_cfg_record (
     .clk(clk_core), .rst(rst_record), .bus_in(cfg_bus_aes), .bus_out(cfg_bus_record), .cfg(cfg_record));
 
+  // RX ports to parsers
+  // A port's words and its flush share one credit link, so that the flush
+  // reaches the parser behind every word taken before it. The port sends no
+  // word once it has flushed, and a flush that finds no credit waits for one.
+  localparam int RX_CREDITS = 3;
+
+  logic [NUM_PORTS-1:0] parser_in_valid, parser_in_ready, parser_in_flush;
+  logic [35:0]          parser_in_data [NUM_PORTS];
+
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_rx_link
+    logic        flush_wait, flush_send;
+    logic        send_valid, send_ready, receive_valid, receive_ready;
+    logic [36:0] receive_data;
+
+    assign flush_send = rx_flush[p] || flush_wait;
+    assign send_valid = flush_send || rx_valid[p];
+    assign rx_ready[p] = send_ready && !flush_send;
+
+    always_ff @(posedge clk_core) begin
+      if (rst_parser[p]) flush_wait <= 1'b0;
+      else flush_wait <= flush_send && !send_ready;
+    end
+
+    qlb_link #(.W(37), .CREDITS(RX_CREDITS)) u_link (
+      .clk(clk_core), .rst_send(rst_parser[p]), .rst_receive(rst_parser[p]),
+      .in_valid(send_valid), .in_ready(send_ready), .in_data({flush_send, rx_data[p]}),
+      .out_valid(receive_valid), .out_ready(receive_ready), .out_data(receive_data));
+
+    assign parser_in_valid[p] = receive_valid && !receive_data[36];
+    assign parser_in_flush[p] = receive_valid && receive_data[36];
+    assign parser_in_data[p]  = receive_data[35:0];
+    assign receive_ready      = receive_data[36] || parser_in_ready[p];
+  end
+
   // parsers
   logic [NUM_PORTS-1:0] parser_cw_valid, parser_cw_ready;
   cell_write_t          parser_cw [NUM_PORTS];
@@ -135,10 +169,10 @@ module qlb_core
       .clk                 (clk_core),
       .rst                 (rst_parser[p]),
       .cfg                 (cfg_parser[p]),
-      .in_valid            (rx_valid[p]),
-      .in_ready            (rx_ready[p]),
-      .in_data             (rx_data[p]),
-      .in_flush            (rx_flush[p]),
+      .in_valid            (parser_in_valid[p]),
+      .in_ready            (parser_in_ready[p]),
+      .in_data             (parser_in_data[p]),
+      .in_flush            (parser_in_flush[p]),
       .cw_valid            (parser_cw_valid[p]),
       .cw_ready            (parser_cw_ready[p]),
       .cw                  (parser_cw[p]),
