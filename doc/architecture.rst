@@ -305,14 +305,14 @@ every cycle.
      - 2
      - 39 M/s
      - 8.93 M/s of frames and 5.6 M/s of reports
-   * - parser p or frame generator to steering, quarter cell
+   * - parser p to steering, quarter cell and frame end
      - 1
      - 19.5 M quarters/s, 312 MB/s
      - 125 MB/s
-   * - frame generator to steering, generated frame
-     - 1
-     - 19.5 M/s
-     - under 1 M/s
+   * - frame generator to steering, quarter cell and generated frame
+     - 4
+     - 78.1 M/s
+     - 24 M/s
    * - parser p to host, report slot and neighbour request (held, answered at the take)
      - none
      - 13 M/s
@@ -352,6 +352,16 @@ RETIRE_FIND or a scanner entry, and gets one back with each
 ``followup_return`` pulse. The record manager sends that pulse when a
 follow-up leaves its queue, or when a find pass or scanner entry ends
 without one, so a decision never meets a full follow-up queue.
+
+The frame generator acknowledges every report, so at five server ports of
+reports it writes 4.8 M frames/s. An acknowledgement is four quarters and
+its link request behind them on the same link, 24 M transfers/s. With one
+credit the generator sent a transfer every four cycles and took 24 cycles
+for an acknowledgement, 3.3 M/s. The report unit's 16 tag IDs then stayed
+in use, it stopped taking reports, and four server ports of reports filled
+their RX FIFOs. With four credits the generator hands over a quarter a
+cycle and an acknowledgement takes about 10 cycles, so the acknowledgement
+core (about 12 cycles) sets the rate at 6.5 M/s.
 
 A parser keeps a frame's header copy for the host until its report slot or
 neighbour request is answered, so these two go without credits. The parser

@@ -226,7 +226,10 @@ the end of a frame is covered by the 20 bytes of preamble and gap. A report
 or neighbour request writes no cells, and the frame generated for it (four
 quarters, six for an advertisement) is shorter than the request's own time
 on the wire would allow. All writers together therefore need at most 0.6
-quarters a cycle.
+quarters a cycle. The frame generator alone writes the frames of all ports,
+though, and at five server ports of reports it hands over 24 M transfers a
+second, a quarter every 3.3 cycles. Its link therefore has four credits,
+where a parser's has one.
 
 A quarter can wait in the credit link's buffer in front of steering while the
 parser's frame end, a plain registered signal, arrives beside it. Steering

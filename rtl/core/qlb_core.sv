@@ -164,10 +164,15 @@ module qlb_core
   // Quarter-cell links into steering
   // Writers 0 to 5 are the parsers and 6 is the frame generator. A writer's
   // frame end, or the generated frame's link request, travels behind its last
-  // quarter on the same link. One credit keeps a writer's first quarter of a
-  // frame behind the write of its previous frame's last one, so the cell
-  // number that steering shows the writer is already the new frame's.
-  localparam int WRITERS = NUM_PORTS + 1;
+  // quarter on the same link. A writer takes its frame's cell number when it
+  // hands over the last quarter of the first cell, and that number must
+  // already be the new frame's. The parsers keep one credit, which ensures
+  // it. The frame generator acknowledges every report and needs four credits
+  // to keep up with five server ports (one carried 3.3 M frames/s). Its first
+  // cell always ends with the frame's fourth transfer, and with four credits
+  // the previous frame's link request has left the buffer by then.
+  localparam int WRITERS     = NUM_PORTS + 1;
+  localparam int GEN_CREDITS = 4;
 
   logic [WRITERS-1:0]   cw_valid, cw_ready;
   cell_write_t          cw [WRITERS];
@@ -186,6 +191,7 @@ module qlb_core
   for (genvar w = 0; w < WRITERS; w++) begin : g_cell_link
     localparam int END_W = w < NUM_PORTS ? $bits(frame_end_t) : $bits(gen_link_t);
     localparam int W     = 1 + (CELL_LINK_W > END_W ? CELL_LINK_W : END_W);
+    localparam int CREDITS = w < NUM_PORTS ? 1 : GEN_CREDITS;
 
     logic                   link_valid, link_credit;
     logic [W-1:0]           link_data;
@@ -228,7 +234,7 @@ module qlb_core
     // the cell number seen by the writer, registered on its side
     always_ff @(posedge clk_core) cw_cell_seen[w] <= cw_cell[w];
 
-    qlb_cell_link_out #(.CELL_W(CELL_LINK_W), .END_W(END_W), .CREDITS(1)) u_out (
+    qlb_cell_link_out #(.CELL_W(CELL_LINK_W), .END_W(END_W), .CREDITS(CREDITS)) u_out (
       .clk         (clk_core),
       .rst         (rst_send),
       .cell_valid  (send_cell_valid),
@@ -242,7 +248,7 @@ module qlb_core
       .link_credit (link_credit)
     );
 
-    qlb_cell_link_in #(.CELL_W(CELL_LINK_W), .END_W(END_W), .DEPTH(1)) u_in (
+    qlb_cell_link_in #(.CELL_W(CELL_LINK_W), .END_W(END_W), .DEPTH(CREDITS)) u_in (
       .clk         (clk_core),
       .rst         (rst_steer),
       .link_valid  (link_valid),

@@ -85,7 +85,7 @@ $(O)/model/qlb_run: $(MODEL)
 
 cases: $(O)/gen_top_cases $(ROOT)/build/fullrate/gen_fullrate $(O)/model/qlb_run
 	$(O)/gen_top_cases $(ROOT)/tests/cases
-	$(ROOT)/build/fullrate/gen_fullrate $(ROOT)/tests/cases 200 ci
+	$(ROOT)/build/fullrate/gen_fullrate $(ROOT)/tests/cases 200 ci burst
 	$(O)/model/qlb_run $(ROOT)/tests/cases/top_*.scn
 
 # Full-rate runs outside CI, five at a time; their cases are generated into build/fullrate

@@ -170,6 +170,43 @@ void line_rate(const std::string& name) {
         c.line("expect output " + std::to_string(p) + " " + std::to_string(frames_per_port + (p >= 3 ? per_slot : 0)));
 }
 
+// Records of real IDs, an ISSUE_NEW and three ISSUE_SIBLING each, issued
+// back to back at line rate on server ports 2 to 5. Every report is
+// acknowledged, so the acknowledgements run at four ports' report rate.
+std::vector<Bytes> issue_burst(Case& c, int records) {
+    std::vector<Bytes> real;
+    c.line("# " + std::to_string(records) +
+           " records of real IDs, an ISSUE_NEW and three ISSUE_SIBLING each, four slots in parallel");
+    c.line("#tb burst");
+    for (int r = 0; r < records; r++) {
+        int slot = 1 + r % 4;
+        Bytes first = T::cid(1, slot, 0x50000 + 4 * uint64_t(r));
+        real.push_back(first);
+        c.frame(T::server_port(slot), T::report(slot, 1, c.seq[slot]++, first, {}, 0x0a650000u + uint32_t(r), 5000));
+        for (int e = 1; e < 4; e++) {
+            Bytes cid = T::cid(1, slot, 0x50000 + 4 * uint64_t(r) + uint64_t(e));
+            real.push_back(cid);
+            c.frame(T::server_port(slot), T::report(slot, 2, c.seq[slot]++, cid, first, 0, 0));
+        }
+    }
+    c.line("#tb serial");
+    c.line("expect entries " + std::to_string(4 * records));
+    return real;
+}
+
+// The burst alone, long enough that an acknowledgement path slower than the
+// reports fills the RX FIFOs. A frame that meets a full FIFO is counted as
+// an overflow, so every server port must count none.
+void burst(const std::string& name, int records) {
+    Case c(name, "ISSUE_NEW and ISSUE_SIBLING reports at line rate on four server ports");
+    issue_burst(c, records);
+    for (int p = 2; p < 6; p++) {
+        char text[80];
+        std::snprintf(text, sizeof text, "expect counter 0x%04x 0   # port %d RX overflows", 0x0805 + 16 * p, p);
+        c.line(text);
+    }
+}
+
 // A hit must also decrypt to its record's slot, so the packets go to 256
 // records of real IDs. The chosen keys of fill_cid then take every way left:
 // the 32 keys of bucket index i can use bucket i in all eight banks, so
@@ -183,22 +220,7 @@ void sram_worst() {
         std::printf("FAIL %ld frames exceed the budget of %d records at this length\n", total_frames, real_records);
         std::exit(1);
     }
-    std::vector<Bytes> real;
-    c.line("# 256 records of real IDs, an ISSUE_NEW and three ISSUE_SIBLING each, four slots in parallel");
-    c.line("#tb burst");
-    for (int r = 0; r < real_records; r++) {
-        int slot = 1 + r % 4;
-        Bytes first = T::cid(1, slot, 0x50000 + 4 * uint64_t(r));
-        real.push_back(first);
-        c.frame(T::server_port(slot), T::report(slot, 1, c.seq[slot]++, first, {}, 0x0a650000u + uint32_t(r), 5000));
-        for (int e = 1; e < 4; e++) {
-            Bytes cid = T::cid(1, slot, 0x50000 + 4 * uint64_t(r) + uint64_t(e));
-            real.push_back(cid);
-            c.frame(T::server_port(slot), T::report(slot, 2, c.seq[slot]++, cid, first, 0, 0));
-        }
-    }
-    c.line("#tb serial");
-    c.line("expect entries " + std::to_string(4 * real_records));
+    std::vector<Bytes> real = issue_burst(c, real_records);
 
     const int records = NUM_RECORDS / 4;
     std::vector<int> slots = T::slots();
@@ -403,6 +425,7 @@ int main(int argc, char** argv) {
     for (const std::string& run : runs) {
         if (run == "line") line_rate("fullrate_line");
         else if (run == "ci") line_rate("top_linerate");
+        else if (run == "burst") burst("top_issue_burst", 192);
         else if (run == "sram") sram_worst();
         else if (run == "storm") report_storm();
         else if (run == "keys") key_changeover();
