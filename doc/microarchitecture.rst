@@ -302,12 +302,28 @@ message RAM by cycle w + ``COPY_DELAY`` (w + 4). The job's SipHash core
 starts once its key is in (cycle 3) and block 0 is in (cycle 4), and it
 reads block w in cycle 2w + 4 or later, so it never overtakes the load,
 whatever the delay. The fingerprint starts once block 5 is in. The parser's
-``report_in_ready`` comes in the cycle that block 9 arrives (cycle 12), and
-a request is released by the frame generator as before.
+``report_in_ready`` comes in cycle 10, in which the parser reads block 9
+into its block register. The block passes that register and the host's on
+its way back, so it arrives two cycles later whatever delay the wiring adds,
+and the answer can never overtake the read. A request is released by the
+frame generator as before.
 
 The RAM stays valid while the host reads, because the header stage takes no
 word of the next frame before the end stage releases the current one, and that
 happens only after ``report_in_ready`` or ``neighbour_req_ready``.
+
+That wait sets the rate of back-to-back reports on one port. The parser
+takes a word every two cycles, because its FCS check takes 16 bits a cycle,
+so a 110-byte report occupies it for 58 cycles, and the frame takes 81.25
+cycles on the wire. The end stage then adds 20 cycles: 3 settling cycles,
+one to raise the request, 2 for the request to reach the host, one for its
+pick, 10 into the load for the answer, 2 for the answer to come back and one
+to release the frame. A frame that wrote no cell skips the descriptor and
+frame end steps, and the parse event and release go out with the answer.
+That makes 78 cycles a report, 3.25 under the wire time. With those two
+steps, a separate event step and the answer at block 9's arrival, a report
+took 83 cycles, and a port of back-to-back reports gained about one RX FIFO
+word a report until the FIFO overflowed.
 
 At five ports of 110-byte reports a report arrives every 16.25 cycles. A
 report holds the copy port for 10 address cycles, but the report unit picks

@@ -297,6 +297,13 @@ module qlb_host
     end
   end
 
+  // The block passes the parser's register and ours on its way back, so the parser has
+  // read it two cycles before it arrives. The report's parser is answered then.
+  logic copy_report_read;
+
+  assign copy_report_read = pipe_valid[COPY_DELAY-4] && pipe_report[COPY_DELAY-4] &&
+                            pipe_index[COPY_DELAY-4] == 4'd9;
+
   assign block_valid  = pipe_valid[COPY_DELAY-2];
   assign block_report = pipe_report[COPY_DELAY-2];
   assign block_index  = pipe_index[COPY_DELAY-2];
@@ -313,7 +320,7 @@ module qlb_host
     .report_in_valid(report_in_valid), .report_in_ready(report_in_ready),
     .report_in_slot(report_in_slot),
     .copy_allowed(copy_report_allowed), .copy_next(copy_report_next),
-    .copy_next_port(copy_report_port),
+    .copy_next_port(copy_report_port), .copy_read_last(copy_report_read),
     .block_valid(block_valid && block_report), .block_index(block_index), .block(block),
     .obs_valid(obs_report_in_valid), .obs_port(obs_report_in_port), .obs_busy(obs_report_in_busy),
     .report_op_valid(report_op_valid), .report_op_ready(report_op_ready), .report_op(report_op),

@@ -23,6 +23,7 @@ module qlb_host_report
   input  logic                      copy_allowed,       // a load may start in the next cycle
   output logic                      copy_next,          // and starts, from copy_next_port
   output logic [PORT_W-1:0]         copy_next_port,
+  input  logic                      copy_read_last,     // the parser reads block 9 of the load
   input  logic                      block_valid,
   input  logic [3:0]                block_index,
   input  logic [63:0]               block,
@@ -158,7 +159,7 @@ module qlb_host_report
     release_now = loading && block_valid && block_index == 4'd9 && !rst;
     drop_busy   = busy_valid && !take && !rst && !decide_obs;
     report_in_ready = '0;
-    if (release_now) report_in_ready[sel_port]  = 1'b1;
+    if (copy_read_last && loading && !rst) report_in_ready[sel_port] = 1'b1;
     if (drop_busy)   report_in_ready[busy_port] = 1'b1;
   end
 

@@ -873,7 +873,7 @@ module qlb_parser #(
   // end stage
 
   typedef enum logic [2:0] {
-    END_IDLE, END_SETTLE, END_CELL, END_DESC, END_FRAME, END_OUTPUT, END_EVENT
+    END_IDLE, END_SETTLE, END_CELL, END_DESC, END_FRAME, END_OUTPUT
   } end_state_e;
 
   end_state_e end_state;
@@ -963,6 +963,16 @@ module qlb_parser #(
             do_report    <= route_q == ROUTE_REPORT && !frame_bad && report_ok;
             do_neighbour <= route_q == ROUTE_NEIGHBOUR && !frame_bad;
             end_state    <= END_CELL;
+
+            // A frame that wrote no cell has no descriptor or end to wait
+            // for. Skipping their steps keeps back-to-back reports within
+            // their time on the wire.
+            if (!cells_written && !cw_valid && !(cells_class && !frame_bad && cell_words != '0)) begin
+              do_desc      <= 1'b0;
+              do_frame_end <= 1'b0;
+              end_state    <= END_FRAME;
+            end
+
             if (frame_bad)                                         event_reason <= integrity;
             else if (route_q == ROUTE_REPORT && !report_ok)        event_reason <= DR_REPORT_BAD;
             else if (route_q == ROUTE_DROP)                        event_reason <= route_reason_q;
@@ -1000,23 +1010,21 @@ module qlb_parser #(
           end_state <= END_OUTPUT;
         end
 
+        // the parse event and the release go with the last answer
         END_OUTPUT: begin
           if (report_in_ready)     report_in_valid     <= 1'b0;
           if (neighbour_req_ready) neighbour_req_valid <= 1'b0;
-          if ((!report_in_valid || report_in_ready) && (!neighbour_req_valid || neighbour_req_ready))
-            end_state <= END_EVENT;
-        end
-
-        END_EVENT: begin
-          parse_event_valid   <= 1'b1;
-          parse_event.port    <= PORT_ID;
-          parse_event.outcome <= parse_outcome_e'(desc_loaded  ? PO_DESC :
-                                                  do_report    ? PO_REPORT :
-                                                  do_neighbour ? PO_NEIGHBOUR : PO_DROP);
-          parse_event.reason  <= event_reason;
-          parse_event.length  <= rx_bytes;
-          end_release         <= 1'b1;
-          end_state           <= END_IDLE;
+          if ((!report_in_valid || report_in_ready) && (!neighbour_req_valid || neighbour_req_ready)) begin
+            parse_event_valid   <= 1'b1;
+            parse_event.port    <= PORT_ID;
+            parse_event.outcome <= parse_outcome_e'(desc_loaded  ? PO_DESC :
+                                                    do_report    ? PO_REPORT :
+                                                    do_neighbour ? PO_NEIGHBOUR : PO_DROP);
+            parse_event.reason  <= event_reason;
+            parse_event.length  <= rx_bytes;
+            end_release         <= 1'b1;
+            end_state           <= END_IDLE;
+          end
         end
 
         default: end_state <= END_IDLE;

@@ -491,8 +491,8 @@ module tb_host #(
         expected_index = owner == 1 || copy_next_index[owner] < 2 ? 4'(copy_next_index[owner])
                                                                   : 4'(copy_next_index[owner] + 6);
         if (port < 0 || port != copy_load_port[owner] || dut.block_index != expected_index ||
-            dut.block !== parser_block(port, expected_index) ||
-            !(owner == 1 ? report_in_valid[port] : neighbour_req_valid[port])) copy_collisions++;
+            read_addr_pipe[COPY_DELAY-3] != expected_index || dut.block !== copy_block[port] ||
+            !read_offer_pipe[owner][COPY_DELAY-3][port]) copy_collisions++;
         copy_blocks++;
         copy_next_index[owner]++;
         if (copy_next_index[owner] == (owner == 1 ? 10 : 6)) copy_next_index[owner] = 0;
@@ -591,18 +591,58 @@ module tb_host #(
       neighbour_req_v6[p] = parser_v6[p];
     end
 
-  // The parser registers its block, and the wiring adds a register on the address at the
-  // parser and one on the block at the host, so a block reaches the host COPY_DELAY - 1
-  // cycles after its address.
-  logic [63:0] block_pipe [6][COPY_DELAY-1];
+  // The wiring adds a register on the address at the parser, the parser registers its block,
+  // and the wiring adds one on the block at the host, so a block reaches the host
+  // COPY_DELAY - 1 cycles after its address. The address read and the ports that offered
+  // a report or request in the read cycle follow the block, for the copy check.
+  logic [3:0]  parser_copy_addr;
+  logic        parser_copy_active, parser_copy_report;
+  logic [2:0]  parser_copy_port;
+  logic [63:0] block_pipe [6][COPY_DELAY-2];
+  logic [3:0]  read_addr_pipe [COPY_DELAY-2];
+  logic [5:0]  read_offer_pipe [2][COPY_DELAY-2];
 
-  always_ff @(posedge clk_core)
+  always_ff @(posedge clk_core) begin
+    parser_copy_addr   <= copy_addr;
+    parser_copy_active <= dut.copy_active && !rst_core;
+    parser_copy_report <= dut.copy_owner_report;
+    parser_copy_port   <= dut.copy_port;
     for (int p = 0; p < 6; p++) begin
-      block_pipe[p][0] <= parser_block(p, copy_addr);
-      for (int d = 1; d < COPY_DELAY - 1; d++) block_pipe[p][d] <= block_pipe[p][d-1];
+      block_pipe[p][0] <= parser_block(p, parser_copy_addr);
+      for (int d = 1; d < COPY_DELAY - 2; d++) block_pipe[p][d] <= block_pipe[p][d-1];
     end
+    read_addr_pipe[0]     <= parser_copy_addr;
+    read_offer_pipe[0][0] <= neighbour_req_valid;
+    read_offer_pipe[1][0] <= report_in_valid;
+    for (int d = 1; d < COPY_DELAY - 2; d++) begin
+      read_addr_pipe[d]     <= read_addr_pipe[d-1];
+      read_offer_pipe[0][d] <= read_offer_pipe[0][d-1];
+      read_offer_pipe[1][d] <= read_offer_pipe[1][d-1];
+    end
+  end
 
-  always_comb for (int p = 0; p < 6; p++) copy_block[p] = block_pipe[p][COPY_DELAY-2];
+  always_comb for (int p = 0; p < 6; p++) copy_block[p] = block_pipe[p][COPY_DELAY-3];
+
+  // A report's parser may be answered once it has read block 9 of the load, not before.
+  int  early_answers = 0;
+  int  answers = 0;
+  logic [5:0] last_read;
+
+  always @(posedge clk_core) begin
+    if (rst_core) begin
+      last_read = '0;
+    end else begin
+      if (dut.copy_report_next) last_read[dut.copy_report_port] = 1'b0;
+      if (parser_copy_active && parser_copy_report && parser_copy_addr == 4'd9)
+        last_read[parser_copy_port] = 1'b1;
+      for (int p = 0; p < 6; p++) begin
+        if (report_in_ready[p] && !(dut.u_report.drop_busy && dut.u_report.busy_port == 3'(p))) begin
+          answers++;
+          if (!last_read[p]) early_answers++;
+        end
+      end
+    end
+  end
 
   task automatic load_report(input report_t r);
     parser_v6[r.port]  = 1'b0;
@@ -1691,6 +1731,8 @@ module tb_host #(
 
     check(copy_collisions == 0 && copy_blocks > 0,
           $sformatf("%0d of %0d copied blocks out of order or wrong", copy_collisions, copy_blocks));
+    check(early_answers == 0 && answers > 0,
+          $sformatf("%0d of %0d reports answered before their parser read block 9", early_answers, answers));
 
     // two fingerprints in flight, the second from the other job register
     for (int k = 0; k < 8; k++) write_ok(16'h0038 + 16'(k), fp_words[k]);
