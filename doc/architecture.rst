@@ -313,7 +313,7 @@ every cycle.
      - 4
      - 78.1 M/s
      - 24 M/s
-   * - parser p to host, report slot and neighbour request (held, answered at the take)
+   * - parser p to host, report slot and neighbour request (held, answered once its copy is read)
      - none
      - 13 M/s
      - 0.96 M/s
@@ -367,7 +367,11 @@ A parser keeps a frame's header copy for the host until its report slot or
 neighbour request is answered, so these two go without credits. The parser
 holds the request, it reaches the host through a register on each side, and
 the answer returns the same way when the host takes it (``qlb_hold_link``),
-one request every six cycles at most.
+one request every six cycles at most. A report is answered in the cycle in
+which its parser reads the last block of the copy, and the parser takes
+no word of the next frame before that. A port of back-to-back reports
+therefore costs the parser 78 cycles a report against 81.25 on the wire
+(:doc:`microarchitecture`, Copy port).
 
 The RX FIFO's read side belongs to its parser for this rule: the RX port
 and its parser share a region, and the parser reads the FIFO directly. The

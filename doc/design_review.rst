@@ -410,3 +410,25 @@ new handshakes, and are fixed as the table says.
      - low
      - The MAC finishes the preamble and SFD before it pads the cut frame.
      - ``top_tx_reset.scn``
+   * - 44
+     - Four server ports send ISSUE_NEW and ISSUE_SIBLING reports at line
+       rate (the full-rate SRAM run). The frame generator's one-credit link
+       takes 24 cycles an acknowledgement, 3.3 M/s against 3.85 M/s of
+       reports, so the report unit's 16 tag IDs stay in use and the RX
+       FIFOs overflow. A frame dropped at its first word leaves no parse
+       event, and the run stops as a hang after 539 of 1,024 reports.
+     - high
+     - The frame generator's quarter-cell link has four credits, so the
+       acknowledgement core sets the rate at about 6.5 M/s.
+     - ``top_issue_burst.scn``, the full-rate SRAM run
+   * - 45
+     - One server port sends reports back to back at line rate. The hold
+       link's round trip made the parser's end stage 83 cycles a report
+       against 81.25 on the wire, and the RX FIFO overflows after about 500
+       reports.
+     - high
+     - A frame that wrote no cell skips the descriptor and frame end
+       steps, the parse event goes out with the answer, and the host
+       answers when the parser reads block 9, 78 cycles in all.
+     - ``top_issue_burst.scn``, the full-rate SRAM run, the host
+       testbench's check that no answer comes before that read

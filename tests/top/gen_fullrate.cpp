@@ -171,35 +171,37 @@ void line_rate(const std::string& name) {
 }
 
 // Records of real IDs, an ISSUE_NEW and three ISSUE_SIBLING each, issued
-// back to back at line rate on server ports 2 to 5. Every report is
-// acknowledged, so the acknowledgements run at four ports' report rate.
-std::vector<Bytes> issue_burst(Case& c, int records) {
+// back to back at line rate on the server ports of the given slots. Every
+// report is acknowledged, so the acknowledgements run at the reports' rate.
+std::vector<Bytes> issue_burst(Case& c, int records, const std::vector<int>& slots, uint64_t base, int entries) {
     std::vector<Bytes> real;
-    c.line("# " + std::to_string(records) +
-           " records of real IDs, an ISSUE_NEW and three ISSUE_SIBLING each, four slots in parallel");
+    c.line("# " + std::to_string(records) + " records of real IDs, an ISSUE_NEW and three ISSUE_SIBLING each, " +
+           std::to_string(slots.size()) + (slots.size() == 1 ? " slot" : " slots in parallel"));
     c.line("#tb burst");
     for (int r = 0; r < records; r++) {
-        int slot = 1 + r % 4;
-        Bytes first = T::cid(1, slot, 0x50000 + 4 * uint64_t(r));
+        int slot = slots[size_t(r) % slots.size()];
+        Bytes first = T::cid(1, slot, base + 4 * uint64_t(r));
         real.push_back(first);
         c.frame(T::server_port(slot), T::report(slot, 1, c.seq[slot]++, first, {}, 0x0a650000u + uint32_t(r), 5000));
         for (int e = 1; e < 4; e++) {
-            Bytes cid = T::cid(1, slot, 0x50000 + 4 * uint64_t(r) + uint64_t(e));
+            Bytes cid = T::cid(1, slot, base + 4 * uint64_t(r) + uint64_t(e));
             real.push_back(cid);
             c.frame(T::server_port(slot), T::report(slot, 2, c.seq[slot]++, cid, first, 0, 0));
         }
     }
     c.line("#tb serial");
-    c.line("expect entries " + std::to_string(4 * records));
+    c.line("expect entries " + std::to_string(entries + 4 * records));
     return real;
 }
 
-// The burst alone, long enough that an acknowledgement path slower than the
-// reports fills the RX FIFOs. A frame that meets a full FIFO is counted as
-// an overflow, so every server port must count none.
-void burst(const std::string& name, int records) {
-    Case c(name, "ISSUE_NEW and ISSUE_SIBLING reports at line rate on four server ports");
-    issue_burst(c, records);
+// Long enough bursts that an acknowledgement path slower than four ports of
+// reports, or a parser slower than one port of them, fills the RX FIFOs. A
+// frame that meets a full FIFO is counted as an overflow, so every server
+// port must count none.
+void burst(const std::string& name, int records, int single) {
+    Case c(name, "ISSUE_NEW and ISSUE_SIBLING reports at line rate on four server ports, then on one");
+    issue_burst(c, records, {1, 2, 3, 4}, 0x50000, 0);
+    issue_burst(c, single, {1}, 0x60000, 4 * records);
     for (int p = 2; p < 6; p++) {
         char text[80];
         std::snprintf(text, sizeof text, "expect counter 0x%04x 0   # port %d RX overflows", 0x0805 + 16 * p, p);
@@ -220,7 +222,7 @@ void sram_worst() {
         std::printf("FAIL %ld frames exceed the budget of %d records at this length\n", total_frames, real_records);
         std::exit(1);
     }
-    std::vector<Bytes> real = issue_burst(c, real_records);
+    std::vector<Bytes> real = issue_burst(c, real_records, {1, 2, 3, 4}, 0x50000, 0);
 
     const int records = NUM_RECORDS / 4;
     std::vector<int> slots = T::slots();
@@ -425,7 +427,7 @@ int main(int argc, char** argv) {
     for (const std::string& run : runs) {
         if (run == "line") line_rate("fullrate_line");
         else if (run == "ci") line_rate("top_linerate");
-        else if (run == "burst") burst("top_issue_burst", 192);
+        else if (run == "burst") burst("top_issue_burst", 192, 250);
         else if (run == "sram") sram_worst();
         else if (run == "storm") report_storm();
         else if (run == "keys") key_changeover();
