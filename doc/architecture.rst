@@ -379,8 +379,12 @@ no word of the next frame before that. A port of back-to-back reports
 therefore costs the parser 78 cycles a report against 81.25 on the wire
 (:doc:`microarchitecture`, Copy port).
 
-The RX FIFO's read side belongs to its parser for this rule: the RX port
-and its parser share a region, and the parser reads the FIFO directly. The
+The RX FIFO's read side was first taken as part of its parser, which read
+the FIFO directly. The placer does not keep a parser beside its port, and
+the placed paths ran from the FIFO through the parser's ready and back, so
+the words now cross a link of three credits. The port's flush goes on the
+same link as a marked entry behind the port's last words, which keeps the
+order in which the parser sees them. The
 TX FIFOs give steering a registered almost-full flag instead of a ready. A
 flag that steering reads in cycle c has missed the words it decided in
 cycles c-5 to c (its own input and output registers, two wiring registers
