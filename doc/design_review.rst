@@ -432,3 +432,25 @@ new handshakes, and are fixed as the table says.
        answers when the parser reads block 9, 78 cycles in all.
      - ``top_issue_burst.scn``, the full-rate SRAM run, the host
        testbench's check that no answer comes before that read
+   * - 46
+     - The RX port's FIFO and its parser are two units placed apart, but
+       the parser read the FIFO directly, so the parser's ready reached
+       the FIFO's fetch and the FIFO's valid the parser's captures within
+       one cycle. On the placed design that path crossed the die (20 to
+       23 ns against 12.8).
+     - high
+     - A credit link of three entries between each port and its parser,
+       with the flush carried as a marked entry behind the words. It adds
+       2 core cycles to the latency.
+     - ``top_reset_rx.scn``, ``top_clock.scn``,
+       ``review_05_clock_loss.scn`` (a frame cut by a lost RX clock), the
+       placed paths in the run record "Full-size placements with EBR
+       sites"
+   * - 47
+     - The whole design's synthesis builds each async FIFO's Gray to
+       binary conversion of the read pointer as a chain of nine LUTs, the
+       worst path of the RX clocks on the placed design.
+     - medium
+     - The write side converts the pointer in two registered halves, at
+       most five LUTs deep, and w_ready and w_afull see it one cycle later.
+     - ``tests/unit/mac``, ``tests/unit/record``, every top-level case
