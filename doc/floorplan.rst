@@ -1,9 +1,49 @@
 Floorplan
 =========
 
-Every unit of the full-size design has a rectangular region of the die,
-which nextpnr reads before placement from ``flow/floorplan.py``
-(``--pre-place``). The script holds one table of instance prefixes and
+``make pnr`` places the full-size design with the static placer around EBR
+sites that ``flow/ebr_plan.py`` fixes before placement (``--pre-place``),
+and leaves every other cell free. The LFE5U-85F has its 208 EBRs in tile
+rows 22, 46, 70 and 82, 52 a row in columns 4 to 120, and the design uses
+189. Without the plan the placer spread each unit's EBRs over three or four
+rows (the decryptors' from column 4 to 114, the table's over three rows)
+and pulled the unit's logic after them. The plan gives every unit a run of
+neighbouring sites:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - From the left
+   * - 22
+     - TX FIFOs of ports 0 and 1, route stage (9), record manager (39), TX
+       FIFOs of ports 4 and 3
+   * - 46
+     - RX FIFOs of ports 0 to 2, 7 free, decryptors (engine 0, the two key
+       expansion ROMs, engines 1 and 2), 7 free, RX FIFOs of ports 3 to 5
+   * - 70
+     - CID table (52)
+   * - 82
+     - TX FIFO of port 2, host (12), CID table (12), steering (21), 5 free,
+       TX FIFO of port 5
+
+The record manager and the route stage sit under the SRAM pins, each TX
+FIFO at the row end nearest its port's pins and the RX FIFOs at the ends of
+row 46, beside the RX clock pins (rows 44 to 47), and the host in the lower
+left with the QSPI pins. On seed 3 the plan cut the wirelength from 803,765
+to 680,969 and raised clk_125 and the RX clocks on every seed, but it does
+not keep a unit without EBRs, such as a parser, next to its port (run record
+"Full-size placements with EBR sites"). ``QLB_EBR_PLAN=steer_mid`` selects a
+second plan with steering in the middle of row 46 and the decryptors split
+between rows 46 and 82. It gave about 6 MHz more on clk_core and 18 to 26
+MHz less on clk_125 on two seeds, so it is not the default.
+
+Unit regions
+------------
+
+Every unit of the full-size design can also have a rectangular region of
+the die, which nextpnr reads before placement from ``flow/floorplan.py``
+(``make pnr PLAN=...``). The script holds one table of instance prefixes and
 regions, and it constrains every fabric cell whose flattened name starts
 with a prefix (``u_core.u_table.``, ``g_port[3].``) to that prefix's region.
 Pins, I/O registers, the PLL and the clock buffers are left alone because
@@ -179,9 +219,10 @@ Coarse regions
 --------------
 
 ``make pnr PLAN=coarse`` uses this plan, which the script names as its
-default. Plain ``make pnr`` now places with the static placer and no
-regions, because no placer kept the design inside them (below), and the
-registered unit boundaries leave no path of one cycle across two units. It has four regions, each filled to at most 59% of its
+default. Plain ``make pnr`` places with the static placer and the EBR sites
+above instead, because no placer kept the design inside these regions
+(below), and the registered unit boundaries leave no path of one cycle
+across two units. It has four regions, each filled to at most 59% of its
 LUTs so that the placers can legalise it.
 
 .. list-table::
