@@ -72,6 +72,16 @@ COARSE_FLOORPLAN = [
     ("u_core.u_route.", "centre"),
 ]
 
+# Only the parsers and ports of each side, with the EBR sites of
+# flow/ebr_plan.py holding the rest of the design in place. The EBRs are
+# left to that script.
+SIDE_REGIONS = {
+    "left": (2, 2, 47, 93),
+    "right": (80, 2, 124, 93),
+}
+
+SIDE_FLOORPLAN = [row for row in COARSE_FLOORPLAN if row[0].startswith(("g_port", "u_core.g_parser"))]
+
 # Pins, their I/O registers, the PLL and the clock buffers stay where the
 # pins put them, so only fabric cells are constrained.
 ALL_FABRIC = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D")
@@ -81,6 +91,7 @@ ALL_FABRIC = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18
 PLANS = {
     "units": (UNIT_REGIONS, UNIT_FLOORPLAN, ALL_FABRIC),
     "coarse": (COARSE_REGIONS, COARSE_FLOORPLAN, ALL_FABRIC),
+    "sides": (SIDE_REGIONS, SIDE_FLOORPLAN, ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")),
     "anchors": (UNIT_REGIONS, [row for row in UNIT_FLOORPLAN if "parser" not in row[0] and "lookup" not in row[0]],
                 ("DP16KD",)),
     "anchors_fifo": (UNIT_REGIONS, [row for row in UNIT_FLOORPLAN if row[0].startswith(("g_port", "u_core.u_table.",

@@ -52,6 +52,39 @@ latency line       89280 frames  min  1960.0 ns  mean  2320.2 ns  max  2464.0 ns
 build/fullrate/cases/fullrate_line.scn: 625492 passed, 0 failed
 ```
 
+## Runs on the registered-boundary RTL
+
+We ran the five again at 896819d, the first RTL with credit links between
+the units, and the SRAM worst case failed. Its first phase, 1,024 ISSUE_NEW
+and ISSUE_SIBLING reports from four server ports at once, stopped after
+about 540 acknowledgements with "the card did not settle: parse2 parse3
+parse4 parse5". It was not a deadlock. The frame generator's quarter-cell
+link had one credit, so an acknowledgement took 24 cycles (3.3 M/s against
+3.85 M reports/s), the report unit's 16 tags stayed in use, the parsers
+stopped reading, and the RX FIFOs of ports 2 to 5 overflowed. A frame lost
+at its first word leaves no parse event, which the bench sees only as a
+port that never settles. A parser also took 83 cycles a report against
+81.25 on the wire when one port sends reports back to back. The frame
+generator's link now has four credits, and the parser's report loop is 78
+cycles (design review rows 44 and 45, case `top_issue_burst.scn`).
+
+Then all five pass at 828b64f, a clean tree, which also has the link from
+each RX port to its parser (2 more core cycles a frame):
+
+| Run | Figure | Target | Result |
+|---|---|---|---|
+| line rate | 8.9286 Mpps in, 8.9286 Mpps out, 89,280 of 89,280 forwarded | 6 x 1.488 Mpps, no drop | pass |
+| line rate | worst latency 2,432 ns | 4 us | pass |
+| SRAM worst case | 82.17 M record words/s (553,776 reads, 267,765 writes in 9,998 us), 32,768 entries, scanner 0.304 M entries/s | | figure |
+| SRAM worst case | 85.33 M bus cycles/s with 31,603 turnarounds | 87.5 M/s | pass |
+| report storm | 6.08 M record manager decisions/s; grants 2.976 parser, 2.000 report, 0.800 follow-up, 0.304 scanner M/s | | figure |
+| report storm | 29,760 of 29,760 client frames forwarded, worst client latency 2,912 ns; acks applied 16,032, unknown 2,000, full 2,000, each as the model says | no loss | pass |
+| key changeover | 89,280 of 89,280 forwarded, 8.9286 Mpps in, 8.9285 out | no loss | pass |
+| clock stop | other ports 14,880 in and out each, worst latency 2,432 ns as in the line-rate run | unchanged | pass |
+| clock stop | port 1: 11,904 of 11,905 frames out after the restart, the one cut by the stop dropped; table and SRAM equal to the model | resumes, no reset | pass |
+
+The runs took 113 to 282 s of wall time each, five side by side.
+
 ## TX gap of 13 bytes
 
 The first full-length run, on the RTL of 64fbaa7, failed the line-rate, key
