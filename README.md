@@ -60,7 +60,8 @@ The figures below name the run record and the commit of each.
 | top-level testbench at the pins | on the registered-boundary RTL, 41 of the 42 CI cases pass against the model (30,050 checks), including the two scanner races of the pipeline model (`murphi_sibling_scan`, `murphi_retire_scan`, each with a check that its race window was hit) and the configuration-write races (`cfg_write_race`); `top_join_full` is a listed miss (see known issues) | `tests/top/ci.list`; top-level CI at 3722f54 and 2fd71bc |
 | latency, minimum frame | 2.10 us worst into an idle output (`top_smoke`), 2.42 us worst in a mixed-size stream and 2.41 us at line rate on six ports (`top_linerate`), against 4 us, with the registered unit boundaries | top-level CI at 3722f54 |
 | out of context, grade 8, a third above each clock, after the boundary change | lookup 119.3 and 106.8 (seed 2 misses, see known issues), CID table 114.4/112.3/111.0, record core 118.0, route 110.5, steer 111.4/104.6, parser 141.1/123.0/134.0, host 117.6/112.0 MHz against 104; AES 120.0 with the static placer (the default placer misses, see known issues); TX port 181.9/180.0/178.3 MHz against 167; RX port 210.7/216.5/221.2 and SRAM controller 184.2 MHz against 167 from before the change (units not changed) | `runs/lookup_ooc.md`, `table_ooc.md`, `aes_ooc.md`, `record_ooc.md`, `steer_ooc.md`, `parser_ooc.md`, `mac_ooc.md`, `host_ooc.md`; branch commits b3ca839, de3e814, cecc7a5, 0d75424, 666a504, 7a36e34, 61b3d9a |
-| line coverage of the top-level CI cases | 3,573 of 3,845 RTL lines, 92.9%, against 90% (`make -C tests/top coverage`), on the RTL before the boundary change; not measured since | b000266 |
+| full-length runs at the pins, 10 ms each (`make fullrate`) | six ports of minimum frames at 8.9286 Mpps in and out, none dropped, worst latency 2.43 us against 4 us; SRAM worst case (full table, scanner running) 82.17 M record words/s and 85.33 M bus cycles/s against 87.5 M; report storm on one bucket at 6.08 M decisions/s with no client frame lost; key changeover and a PHY clock stop with no frame lost and the other ports unchanged. The SRAM case failed at 896819d (the report-burst hang, fixed since) | `runs/fullrate.md`, 828b64f |
+| line coverage of the top-level CI cases | 4,015 of 4,249 RTL lines, 94.5%, against 90% (`make -C tests/top coverage`) | 828b64f |
 | smoke test on the synthesized netlist | `top_smoke` on the netlist of the whole design: 317 passed, 0 failed (`tests/top/netlist.sh`), at 4fe83a8, bb99ba1, b000266 and 6e2906c, all before the boundary change; not run since | `runs/netlist_smoke.md` |
 | pins | all 149 ports located with their I/O standard, RX clocks on PCLKT pins of their own side, oscillator on a PLL input; checked against the Trellis database | `runs/pins.md` |
 | SRAM registers in I/O cells | 58 of 58 in SIOLOGIC | `runs/sram_ooc.md`, d9f5c65 |
@@ -93,28 +94,27 @@ the grade-7 release and the drain state have not been started.
 
 | Item | Best figure and cause |
 |---|---|
-| full-size place and route on grade 8, timing | With the registered unit boundaries (netlist of 7436ad7, static placer, four seeds), the placer estimates clk_core at 43.0 to 48.5 MHz against 78.125 and clk_125 at 62.9 to 78.5 MHz against 125, and two or three of the six RX clocks miss 125 MHz on every seed; no seed had finished routing at the landing, so there is no routed figure, critical path, hold figure, placement picture or bitstream of this RTL (`runs/pnr_s8_fifth.md`). The last routed run, on the RTL before the change, reached 58.49 and 70.21 MHz on seed 3 (router1, 4,920 s; `runs/pnr_s8_fourth.md`, 6e2906c), with both failing paths mostly routing across the die. `make release` started its four seeds one after another instead of side by side; the cause was not found |
-| floorplan | Not used: `make pnr` places with the static placer and no regions, and `make pnr PLAN=coarse` (heap with `flow/floorplan.py`) is kept for the next attempt. Three attempts on the RTL before the boundary change failed (`runs/floorplan_place.md`): the static placer with regions did not converge, heap with regions stalled in legalisation or, with the coarse plan, left 220 of 92,616 constrained cells outside their regions, and the annealing placer stalled. The design now relies on every unit boundary being register to register, so that a path of one cycle never holds logic of two units wherever they are placed |
-| clock crossings on the routed run | Not run on the boundary RTL (no routed run). The STATUS bits' and the register bridge's synchronizers now take clk_core registers directly, and `scripts/check_cdc.py` starts a fan-in walk at the PLL's lock output, which places the RESET_CTRL to reset-request pair in its row; the last routed run (6e2906c) gave 42 passed, 3 failed before these changes (`runs/pnr_s8_fourth.md`) |
-| the whole design is 45,868 LUT4, 2,594 carry cells, 1,055 DPR16X4, 53,076 flip-flops and 189 EBRs after synthesis (7436ad7), 71% of the logic cells and 63% of the flip-flops at packing, against the customer's estimate of about 52,000 LUTs and 125 block RAMs | the LUT4 figure is within the estimate and the flip-flops match the architecture's estimate of about 53,000 for the boundary change; the EBRs are 64 over the estimate (32 for the S-box ROMs, 28 LUT RAMs of the record manager and the frame generator moved into EBRs). The per-unit table above is from before the change; `make units` was not rerun |
+| full-size place and route on grade 8, timing | No routed run of the registered-boundary RTL exists: router1 needs more than a working session on it (seed 1 of 7436ad7 had 72,524 of 301,935 arcs left after 9,556 s and had slowed to 3.4 arcs a second; router2 diverged), against 4,920 s for the RTL before the change, which has 16,000 fewer flip-flops. On the landing RTL (828b64f, EBR plan, four seeds) the placer estimates clk_core at 44.2 to 46.5 MHz against 78.125, clk_125 at 79.2 to 91.3 MHz against 125, and two or three RX clocks per seed at 101 to 121 MHz against 125. The placed paths show the cause: the record manager, the parsers and the route stage are each spread over 40 or more rows, and their worst paths run from a reset copy through four to six LUTs of control logic inside the unit (`runs/pnr_s8_sixth.md`). The last routed figures are 58.49 and 70.21 MHz on the RTL before the change (`runs/pnr_s8_fourth.md`, 6e2906c). `make release` now starts its seeds as background jobs; it was not run |
+| floorplan | `make pnr` fixes every unit's EBRs to a run of neighbouring sites (`flow/ebr_plan.py`) and leaves the logic free; this cut the wirelength by about 12% and lifted clk_125 by 13 to 15 MHz on seeds 3 and 1, but does not keep units without EBRs, such as the parsers, together (`doc/floorplan.rst`). Region plans have now failed four times: three attempts on the RTL before the boundary change (`runs/floorplan_place.md`), and regions for only the parsers and ports of each side, whose static placement stalled in its strict legalisation on two seeds (`runs/pnr_s8_sixth.md`) |
+| clock crossings and I/O registers on the routed run | Not run on the boundary RTL, because no routed run exists. The STATUS bits' and the register bridge's synchronizers take clk_core registers directly, and `scripts/check_cdc.py` starts a fan-in walk at the PLL's lock output; the last routed run (6e2906c) gave 42 passed, 3 failed before these changes (`runs/pnr_s8_fourth.md`) |
+| the whole design is 45,657 LUT4, 2,598 carry cells, 1,149 DPR16X4, 53,381 flip-flops and 189 EBRs after synthesis (828b64f) against the customer's estimate of about 52,000 LUTs and 125 block RAMs | the LUT4 figure is within the estimate and the flip-flops match the architecture's estimate of about 53,000 for the boundary change; the EBRs are 64 over the estimate (32 for the S-box ROMs, 28 LUT RAMs of the record manager and the frame generator moved into EBRs). The flip-flops are 16,000 more than before the boundary change (credit link buffers, configuration copies), which is the likely cause of the routes' length. The per-unit table above is from before the change; `make units` was not rerun |
 | drop reason of a bad frame refused as queue full near its end | within the few cycles between steering's frame end and the record manager's FCS take, such a frame may count queue full where the model counts its end reason, or the reverse (no case hits it) |
 | TX counters across a short reset | a frame that a core or clk_125 reset reaches on the wire is not counted; only the MAC unit test (`tests/unit/mac`, a 4-cycle clk_125 reset) shows this for a reset shorter than the frame's closing, because every top-level reset lasts 2 to 3 us |
-| latency under load | 31.3 us worst when six inputs load one uplink (`top_traffic`, 3722f54). The architecture's arithmetic gives 1.98 us for a minimum frame into an idle output, so the bound holds with at most about 250 bytes queued ahead; three minimum frames from other inputs arriving together for one output reach 4.00 us, at the bound, since the registered TX write and the TX MAC's word register added 20 ns (`doc/architecture.rst`) |
+| latency under load | 31.3 us worst when six inputs load one uplink (`top_traffic`, 3722f54). The architecture's arithmetic gives 2.00 us for a minimum frame into an idle output, so the bound holds with at most about 250 bytes queued ahead; three minimum frames from other inputs arriving together for one output reach 4.02 us, just over the bound, since the registered TX write, the TX MAC's word register and the link from each RX port to its parser added 46 ns (`doc/architecture.rst`) |
 | AES out of context with the default placer | 101.4 MHz on seed 1 against 104 after the registered request input (seed 2 not run), 120.0 MHz with the static placer of the full flow; the round is EBR clock-to-out and two LUTs, and the default placer puts each engine's logic far from its EBRs (`runs/aes_ooc.md`) |
 | CID table margin on grade 7 | 97.8 MHz out of context against 104 before the per-half-way writes of 1742d26, not run on grade 7 since (`runs/table_ooc.md`); the grade-7 restructuring of the AES round is not built |
 | netlist and I/O register sign-off on a routed run, other seeds | not run on the routed full-size run; hold (0 violations) and the crossing check were read from it (`runs/pnr_s8_fourth.md`) |
-| checks that a planted fault does not reach | The lookup's join slot freed early: `top_join_full` (listed miss) sends bursts of decrypted minimum frames with report bursts, but the join peaks at 3 of its 16 grants, because the decryptors pace decrypted grants and nothing behind the route stage stalls for long, so the fault is still caught only by `tests/unit/lookup`. The frame generator's read-again after a neighbour EBR collision runs in no test: the EBR is inferred inside `rtl/host/qlb_host_framegen.sv`, and its simulation returns no wrong data on a collision. A follow-up shown before its read now fails the record testbench through a stall time-out, and the host RAMs' `no_rw_check` is proven with sby (`formal/host_memories`) |
+| checks that a planted fault does not reach | The lookup's join slot freed early: `top_join_full` (listed miss) now runs six ports of minimum frames while the scanner deletes idle entries, which held the join at 11 of its 16 grants on the RTL before the report-loop change (@@JOIN@@), because minimum frames leave about 30% of the record manager's decision cycles free and the scanner's four follow-up places take the rest. A slot freed at its pop instead of its take fails every top-level case, but the forms that free a slot one grant early need a full join and are caught only by `tests/unit/lookup` (the planted-fault table has no row for them). The frame generator's read-again after a neighbour EBR collision is now run by `tests/unit/framegen` against a simulation model of the EBR that returns the inverted word on a collision (planted fault m9 caught; the host unit test misses it). A follow-up shown before its read fails the record testbench through a stall time-out, and the host RAMs' `no_rw_check` is proven with sby (`formal/host_memories`) |
 | record manager follow-up rate | follow-ups leave a register after the EBR, at most one every two cycles; the rate under a report storm was not measured on the boundary RTL |
 | record manager throughput | 6.08 M decisions/s measured under a storm of 2 M reports/s over two client ports at line rate, with no client frame lost; a storm at the full report rate of the server ports was not run, because its acks oversubscribe the server outputs (`runs/fullrate.md`) |
-| SRAM margin at the worst case | 86.46 M bus cycles/s against 87.5 M (1.2%): the turnaround cycle before a read that follows a write adds 4.3 M/s to the 82.18 M record words/s, and the architecture's budget leaves it out (`runs/fullrate.md`) |
+| SRAM margin at the worst case | 85.33 M bus cycles/s against 87.5 M (2.5%) at 828b64f: the turnaround cycle before a read that follows a write adds 3.2 M/s to the 82.17 M record words/s, and the architecture's budget leaves it out (`runs/fullrate.md`) |
 | full-rate bench limits | the RX drivers' clock drift rounds to nothing, so no input runs faster than its output; the packets-out rate of runs much shorter than 10 ms falls below the floor from the latency spread alone (`runs/fullrate.md`) |
 | I/O timing budgets | every device, PHY, SRAM and board figure is assumed, because the data sheet is not on this machine (`doc/io_timing.rst`) |
-| MDIO | the two clause 22 masters pass `tests/unit/mdio` and `top_mdio`, and the whole design synthesizes and packs with them (inventory and pin checks pass), but it has not been placed with them yet; their pin flops are in the fabric, not the I/O cells, and the read hold margin of 3.5 ns rests on assumed route and board figures (`doc/io_timing.rst`) |
+| MDIO | the two clause 22 masters pass `tests/unit/mdio` and `top_mdio`, and the whole design synthesizes and packs with them (inventory and pin checks pass), and places with them (`runs/pnr_s8_sixth.md`, no routed run); their pin flops are in the fabric, not the I/O cells, and the read hold margin of 3.5 ns rests on assumed route and board figures (`doc/io_timing.rst`) |
 | lookup out of context | 119.3 MHz on the default seed and 106.8 on seed 1, but 103.9 MHz on seed 2 against 104, on the fan-out of the pick into about 280 grant bits (`runs/lookup_ooc.md`) |
-| full-rate runs on the boundary RTL | `make fullrate` was last run at 9c5b557, before the boundary change: six ports of minimum frames at 8.9286 Mpps in and 8.9284 out, none dropped, worst latency 2.46 us; SRAM worst case 82.18 M words/s and 86.46 M bus cycles/s against 87.5 M; a report storm on one bucket at 6.08 M decisions/s with no client frame lost; a key changeover and a PHY clock stop with no frame lost (`runs/fullrate.md`). Not rerun on the current RTL |
 | table and record pipeline model | the Murphi model still has the follow-up space and reserve signals and does not contain the credit stalls of the lookup; the RTL's follow-up rule counts places as before (design review row 37) |
-| first cell of a frame through the cell link | a parser and the frame generator take their frame's first cell number from steering's registered `cw_cell` when they hand over the first cell's last quarter. This is right only because one credit keeps that hand-over behind the write of the previous frame's last quarter; a simulation check in `qlb_core` compares the two on every frame |
-| report and neighbour request rate | a parser's report slot or neighbour request is held until the host takes it and answered over two registers, at most one every six cycles (13 M/s against 0.96 M/s needed); the report unit takes a new report at most every 14 cycles, 8 cycles short of the busy limit at the full report rate |
+| first cell of a frame through the cell link | a parser and the frame generator take their frame's first cell number from steering's registered `cw_cell` when they hand over the first cell's last quarter. For a parser this is right only because one credit keeps that hand-over behind the write of the previous frame's last quarter. The frame generator's link now has four credits, and it relies on a generated frame's first cell always ending with its fourth transfer, by which time the previous frame's link request has left the buffer; a simulation check in `qlb_core` compares the two on every frame |
+| report and neighbour request rate | a parser's report slot or neighbour request is held until the host takes it and answered over two registers, at most one every six cycles (13 M/s against 0.96 M/s needed); the report unit takes a new report at most every 14 cycles, 8 cycles short of the busy limit at the full report rate. A port of back-to-back reports costs its parser 78 cycles a report against 81.25 on the wire (4% margin), and the frame generator's acknowledgements run at about 6.5 M/s (derived from the RTL, not measured); five server ports sending at once were not run, because the full-rate SRAM case puts two slots on one port. An RX FIFO overflow shows in the bench only as a port that does not settle (design review rows 44 and 45) |
 | free record pointer at a burst of ISSUE_NEW | the host checks for a free record 5 cycles after its last take; if the free-pointer link buffer is empty then, the report gets "no record"; how often depends on the link's timing and was not measured |
 | key commit without an answer | a KEY_COMMIT holds later register accesses until the decryptors answer; if they never do, register access stays blocked until a core reset |
 | parser flip-flops | holding the configuration for a whole frame adds about 1,800 flip-flops over the six parsers, which the architecture's estimate does not include |

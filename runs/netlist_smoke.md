@@ -257,3 +257,20 @@ to 396 s, `top_smoke` 170 to 178 s). These netlists are the first with the
 table's per-half-way EBR writes, the record manager's FIFOs and follow-up
 FIFO in EBRs, the DCCA clock buffers (with the DCCA model added to
 `tests/top/netlist_cells.sv`) and the host's hand-instantiated CCU2C adders.
+
+## On the registered-boundary RTL
+
+The first attempt on the boundary RTL (896819d) did not build: the netlist
+bench's file list lacked the MDIO PHY model that `tb_top` has named since
+the MDIO masters were added, and Verilator stopped on 20 references to
+`mdio_phy` (226d921 adds it). `tests/top/netlist.sh all` on a clean
+checkout of 828b64f then passed:
+
+| Stage | Result | Time |
+|---|---|---|
+| synthesis | 45,657 LUT4, 2,598 CCU2C, 53,381 TRELLIS_FF | 828 s |
+| bench build at -O0 | built | 1,000 s |
+| `top_smoke` on the netlist | 329 passed, 0 failed | 603 s |
+
+The stages ran beside four place-and-route runs and the CI, which is why
+they took two to three times as long as before.
