@@ -62,7 +62,7 @@ The figures below name the run record and the commit of each.
 | out of context, grade 8, a third above each clock, after the boundary change | lookup 119.3 and 106.8 (seed 2 misses, see known issues), CID table 114.4/112.3/111.0, record core 118.0, route 110.5, steer 111.4/104.6, parser 141.1/123.0/134.0, host 117.6/112.0 MHz against 104; AES 120.0 with the static placer (the default placer misses, see known issues); TX port 181.9/180.0/178.3 MHz against 167; RX port 210.7/216.5/221.2 and SRAM controller 184.2 MHz against 167 from before the change (units not changed) | `runs/lookup_ooc.md`, `table_ooc.md`, `aes_ooc.md`, `record_ooc.md`, `steer_ooc.md`, `parser_ooc.md`, `mac_ooc.md`, `host_ooc.md`; branch commits b3ca839, de3e814, cecc7a5, 0d75424, 666a504, 7a36e34, 61b3d9a |
 | full-length runs at the pins, 10 ms each (`make fullrate`) | six ports of minimum frames at 8.9286 Mpps in and out, none dropped, worst latency 2.43 us against 4 us; SRAM worst case (full table, scanner running) 82.17 M record words/s and 85.33 M bus cycles/s against 87.5 M; report storm on one bucket at 6.08 M decisions/s with no client frame lost; key changeover and a PHY clock stop with no frame lost and the other ports unchanged. The SRAM case failed at 896819d (the report-burst hang, fixed since) | `runs/fullrate.md`, 828b64f |
 | line coverage of the top-level CI cases | 4,015 of 4,249 RTL lines, 94.5%, against 90% (`make -C tests/top coverage`) | 828b64f |
-| smoke test on the synthesized netlist | `top_smoke` on the netlist of the whole design: 317 passed, 0 failed (`tests/top/netlist.sh`), at 4fe83a8, bb99ba1, b000266 and 6e2906c, all before the boundary change; not run since | `runs/netlist_smoke.md` |
+| smoke test on the synthesized netlist | `top_smoke` on the netlist of the whole design: 329 passed, 0 failed (`tests/top/netlist.sh all`, clean checkout) on the registered-boundary RTL, after the bench got the MDIO PHY model it lacked; 317 passed at four commits before the boundary change | `runs/netlist_smoke.md`, 828b64f |
 | pins | all 149 ports located with their I/O standard, RX clocks on PCLKT pins of their own side, oscillator on a PLL input; checked against the Trellis database | `runs/pins.md` |
 | SRAM registers in I/O cells | 58 of 58 in SIOLOGIC | `runs/sram_ooc.md`, d9f5c65 |
 
