@@ -213,7 +213,11 @@ spread position with a window of at most half the region and rejects
 samples outside the region instead of moving them in, so a cell that the
 spreader pushed out of a large region is seldom put back. The annealing
 placer (``--placer sa``) stopped in its initial placement at 68,500 of
-92,991 cells.
+92,991 cells. On the boundary RTL, plan ``sides`` held only the parsers and
+ports of each side to the left and right thirds of the die (columns 2 to 47
+and 80 to 124, fabric cells only) together with the EBR sites, and the
+static placer stayed in its strict legalisation for over 30 minutes on
+seeds 3 and 1 (run record "Full-size placements with EBR sites").
 
 Coarse regions
 --------------
