@@ -216,7 +216,7 @@ placer (``--placer sa``) stopped in its initial placement at 68,500 of
 92,991 cells. On the boundary RTL, plan ``sides`` held only the parsers and
 ports of each side to the left and right thirds of the die (columns 2 to 47
 and 80 to 124, fabric cells only) together with the EBR sites, and the
-static placer stayed in its strict legalisation for over 30 minutes on
+static placer stayed in its strict legalisation for over 40 minutes on
 seeds 3 and 1 (run record "Full-size placements with EBR sites").
 
 Coarse regions

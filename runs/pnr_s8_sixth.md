@@ -122,7 +122,7 @@ A fourth floorplan attempt held only the parsers and ports to the left and
 right thirds of the die (`QLB_FLOORPLAN=sides`, regions 2..47 and 80..124,
 fabric cells only, with the EBR plan) on seeds 3 and 1 of 828b64f. The
 static placer reached 10% overlap and then stayed in its strict
-legalisation of 81,540 cells for over 30 minutes on both seeds, as the
+legalisation of 81,540 cells for over 40 minutes on both seeds, when they were stopped, as the
 per-unit regions did in the run record "Placement with and without the
 floorplan", so it gave no estimate.
 
