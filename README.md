@@ -36,8 +36,8 @@ The specification is in `doc/`: start with `doc/architecture.rst`, then
 | `make synth` | synth_ecp5 of the whole design, redone when its inputs' content changes |
 | `make units` | hierarchical synthesis and the cells of each unit against the customer's estimate, outside CI |
 | `make pack` | nextpnr-ecp5 pack-only for CABGA381 |
-| `make pnr SPEED=8` | full-size place and route on the committed seed (3) with the static placer, bitstream and placement picture, outside CI; `PLAN=coarse` places with heap inside the regions of `flow/floorplan.py` and runs the floorplan check |
-| `make release SPEED=8` | four seeds side by side and the release summary, outside CI |
+| `make pnr SPEED=8` | full-size place and route on the committed seed (3) with the static placer around the EBR sites of `flow/ebr_plan.py`, bitstream and placement picture, outside CI; before routing, `flow/dump_placement.py` writes `place_dump.json`, from which `scripts/place_paths.py` lists the longest placed paths; `RUN` names the run's folder, `PLAN=coarse` places with heap inside the regions of `flow/floorplan.py` and runs the floorplan check |
+| `make release SPEED=8` | synthesis, then the four seeds as background jobs and the release summary, outside CI |
 | `make model` | the Murphi models, outside CI |
 | `make -C tests/top ci` | the top-level testbench cases of CI |
 | `make fullrate` | five runs at the pins of 10 ms of full-rate traffic each (`LENGTH_US` sets another length), checked against the model, with `build/fullrate/summary.md`, outside CI |
