@@ -54,11 +54,11 @@ The figures below name the run record and the commit of each.
 
 | Item | Figure | Run, commit |
 |---|---|---|
-| CI (`bash .ci/run`, clean clone, empty HOME) | 25 passed, 0 failed in about 47 minutes, with four place-and-route runs loading the machine: lint, model, pins, sign-off tools, ten unit testbenches, the host RAM proofs, netlist checks of 14 small units, planted faults, nextpnr log checks, top-level cases (41 of 42 pass, `top_join_full` listed), the four-state run (48,619 passed, 0 failed; Icarus compile over 20 minutes), whole-design synthesis and pack | `tests/checks.txt`, 2fd71bc |
+| CI (`bash .ci/run`, clean clone, empty HOME) | 26 passed, 0 failed in about 51 minutes, with four place-and-route runs loading the machine: lint, model, pins, sign-off tools, eleven unit testbenches (with the frame generator's EBR collision test), the host RAM proofs, netlist checks of 14 small units, planted faults, nextpnr log checks, top-level cases (42 of 43 pass, `top_join_full` listed), the four-state run (48,619 passed, 0 failed), whole-design synthesis and pack | `tests/checks.txt`, a220c7d |
 | reference model vectors | AES-128 (FIPS 197 C.1), the QUIC-LB single-pass vector, SipHash-2-4 and CRC-32 match; 509 model checks pass | `runs/model_tests.md`, 09f02ab |
 | protocol models | report protocol 6.0 M states, table and record pipeline 25.1 M states, no error, each rule's mutant caught | `runs/murphi.md`, af9bd36 |
-| top-level testbench at the pins | on the registered-boundary RTL, 41 of the 42 CI cases pass against the model (30,050 checks), including the two scanner races of the pipeline model (`murphi_sibling_scan`, `murphi_retire_scan`, each with a check that its race window was hit) and the configuration-write races (`cfg_write_race`); `top_join_full` is a listed miss (see known issues) | `tests/top/ci.list`; top-level CI at 3722f54 and 2fd71bc |
-| latency, minimum frame | 2.10 us worst into an idle output (`top_smoke`), 2.42 us worst in a mixed-size stream and 2.41 us at line rate on six ports (`top_linerate`), against 4 us, with the registered unit boundaries | top-level CI at 3722f54 |
+| top-level testbench at the pins | 42 of the 43 CI cases pass against the model (41,194 checks), including the report burst of four server ports and one port of back-to-back reports (`top_issue_burst`), the two scanner races of the pipeline model (`murphi_sibling_scan`, `murphi_retire_scan`, each with a check that its race window was hit) and the configuration-write races (`cfg_write_race`); `top_join_full` is a listed miss (see known issues) | `tests/top/ci.list`; top-level CI at a220c7d |
+| latency, minimum frame | 2.14 us worst into an idle output (`top_smoke`), 2.43 us worst in a mixed-size stream (`top_stream`) and at line rate on six ports (`top_linerate`), 2.43 us over 10 ms of line rate on six ports (`make fullrate`), against 4 us, with the registered unit boundaries and the RX port to parser link | top-level CI at a220c7d; `runs/fullrate.md`, 828b64f |
 | out of context, grade 8, a third above each clock, after the boundary change | lookup 119.3 and 106.8 (seed 2 misses, see known issues), CID table 114.4/112.3/111.0, record core 118.0, route 110.5, steer 111.4/104.6, parser 141.1/123.0/134.0, host 117.6/112.0 MHz against 104; AES 120.0 with the static placer (the default placer misses, see known issues); TX port 181.9/180.0/178.3 MHz against 167; RX port 210.7/216.5/221.2 and SRAM controller 184.2 MHz against 167 from before the change (units not changed) | `runs/lookup_ooc.md`, `table_ooc.md`, `aes_ooc.md`, `record_ooc.md`, `steer_ooc.md`, `parser_ooc.md`, `mac_ooc.md`, `host_ooc.md`; branch commits b3ca839, de3e814, cecc7a5, 0d75424, 666a504, 7a36e34, 61b3d9a |
 | full-length runs at the pins, 10 ms each (`make fullrate`) | six ports of minimum frames at 8.9286 Mpps in and out, none dropped, worst latency 2.43 us against 4 us; SRAM worst case (full table, scanner running) 82.17 M record words/s and 85.33 M bus cycles/s against 87.5 M; report storm on one bucket at 6.08 M decisions/s with no client frame lost; key changeover and a PHY clock stop with no frame lost and the other ports unchanged. The SRAM case failed at 896819d (the report-burst hang, fixed since) | `runs/fullrate.md`, 828b64f |
 | line coverage of the top-level CI cases | 4,015 of 4,249 RTL lines, 94.5%, against 90% (`make -C tests/top coverage`) | 828b64f |
@@ -104,7 +104,7 @@ the grade-7 release and the drain state have not been started.
 | AES out of context with the default placer | 101.4 MHz on seed 1 against 104 after the registered request input (seed 2 not run), 120.0 MHz with the static placer of the full flow; the round is EBR clock-to-out and two LUTs, and the default placer puts each engine's logic far from its EBRs (`runs/aes_ooc.md`) |
 | CID table margin on grade 7 | 97.8 MHz out of context against 104 before the per-half-way writes of 1742d26, not run on grade 7 since (`runs/table_ooc.md`); the grade-7 restructuring of the AES round is not built |
 | netlist and I/O register sign-off on a routed run, other seeds | not run on the routed full-size run; hold (0 violations) and the crossing check were read from it (`runs/pnr_s8_fourth.md`) |
-| checks that a planted fault does not reach | The lookup's join slot freed early: `top_join_full` (listed miss) now runs six ports of minimum frames while the scanner deletes idle entries, which held the join at 11 of its 16 grants on the RTL before the report-loop change (@@JOIN@@), because minimum frames leave about 30% of the record manager's decision cycles free and the scanner's four follow-up places take the rest. A slot freed at its pop instead of its take fails every top-level case, but the forms that free a slot one grant early need a full join and are caught only by `tests/unit/lookup` (the planted-fault table has no row for them). The frame generator's read-again after a neighbour EBR collision is now run by `tests/unit/framegen` against a simulation model of the EBR that returns the inverted word on a collision (planted fault m9 caught; the host unit test misses it). A follow-up shown before its read fails the record testbench through a stall time-out, and the host RAMs' `no_rw_check` is proven with sby (`formal/host_memories`) |
+| checks that a planted fault does not reach | The lookup's join slot freed early: `top_join_full` (listed miss) now runs six ports of minimum frames while the scanner deletes idle entries, which holds the join at 11 of its 16 grants (top-level CI at a220c7d), because minimum frames leave about 30% of the record manager's decision cycles free and the scanner's four follow-up places take the rest. A slot freed at its pop instead of its take fails every top-level case, but the forms that free a slot one grant early need a full join and are caught only by `tests/unit/lookup` (the planted-fault table has no row for them). The frame generator's read-again after a neighbour EBR collision is now run by `tests/unit/framegen` against a simulation model of the EBR that returns the inverted word on a collision (planted fault m9 caught; the host unit test misses it). A follow-up shown before its read fails the record testbench through a stall time-out, and the host RAMs' `no_rw_check` is proven with sby (`formal/host_memories`) |
 | record manager follow-up rate | follow-ups leave a register after the EBR, at most one every two cycles; the rate under a report storm was not measured on the boundary RTL |
 | record manager throughput | 6.08 M decisions/s measured under a storm of 2 M reports/s over two client ports at line rate, with no client frame lost; a storm at the full report rate of the server ports was not run, because its acks oversubscribe the server outputs (`runs/fullrate.md`) |
 | SRAM margin at the worst case | 85.33 M bus cycles/s against 87.5 M (2.5%) at 828b64f: the turnaround cycle before a read that follows a write adds 3.2 M/s to the 82.17 M record words/s, and the architecture's budget leaves it out (`runs/fullrate.md`) |
@@ -118,4 +118,4 @@ the grade-7 release and the drain state have not been started.
 | free record pointer at a burst of ISSUE_NEW | the host checks for a free record 5 cycles after its last take; if the free-pointer link buffer is empty then, the report gets "no record"; how often depends on the link's timing and was not measured |
 | key commit without an answer | a KEY_COMMIT holds later register accesses until the decryptors answer; if they never do, register access stays blocked until a core reset |
 | parser flip-flops | holding the configuration for a whole frame adds about 1,800 flip-flops over the six parsers, which the architecture's estimate does not include |
-| CI duration | about 47 minutes against the aim of twenty, with four place-and-route runs beside it: the four-state Icarus compile of the elaborated RTL takes over 20 minutes since the boundary registers and configuration copies, and the top-level check waits for it (2,286 s) |
+| CI duration | about 51 minutes against the aim of twenty, with four place-and-route runs beside it: the four-state Icarus compile of the elaborated RTL takes over 20 minutes since the boundary registers and configuration copies, and the top-level check waits for it (2,449 s) |
