@@ -87,8 +87,10 @@ The figures below name the run record and the commit of each.
 
 Everything in the known-issues list below. No release has been made: the
 registered-boundary design places on grade 8 but its placer estimates miss
-clk_core, clk_125 and some RX clocks, no seed of it has finished routing, and
-the grade-7 release and the drain state have not been started.
+clk_core (44 to 47 MHz against 78.125), clk_125 (79 to 91 against 125) and
+two or three RX clocks a seed, no seed of it finishes routing within a
+working session, and the grade-7 release and the drain state have not been
+started.
 
 ## Known issues
 
@@ -100,7 +102,7 @@ the grade-7 release and the drain state have not been started.
 | the whole design is 45,657 LUT4, 2,598 carry cells, 1,149 DPR16X4, 53,381 flip-flops and 189 EBRs after synthesis (828b64f) against the customer's estimate of about 52,000 LUTs and 125 block RAMs | the LUT4 figure is within the estimate and the flip-flops match the architecture's estimate of about 53,000 for the boundary change; the EBRs are 64 over the estimate (32 for the S-box ROMs, 28 LUT RAMs of the record manager and the frame generator moved into EBRs). The flip-flops are 16,000 more than before the boundary change (credit link buffers, configuration copies), which is the likely cause of the routes' length. The per-unit table above is from before the change; `make units` was not rerun |
 | drop reason of a bad frame refused as queue full near its end | within the few cycles between steering's frame end and the record manager's FCS take, such a frame may count queue full where the model counts its end reason, or the reverse (no case hits it) |
 | TX counters across a short reset | a frame that a core or clk_125 reset reaches on the wire is not counted; only the MAC unit test (`tests/unit/mac`, a 4-cycle clk_125 reset) shows this for a reset shorter than the frame's closing, because every top-level reset lasts 2 to 3 us |
-| latency under load | 31.3 us worst when six inputs load one uplink (`top_traffic`, 3722f54). The architecture's arithmetic gives 2.00 us for a minimum frame into an idle output, so the bound holds with at most about 250 bytes queued ahead; three minimum frames from other inputs arriving together for one output reach 4.02 us, just over the bound, since the registered TX write, the TX MAC's word register and the link from each RX port to its parser added 46 ns (`doc/architecture.rst`) |
+| latency under load | 31.3 us worst when six inputs load one uplink (`top_traffic`, a220c7d). The architecture's arithmetic gives 2.00 us for a minimum frame into an idle output, so the bound holds with at most about 250 bytes queued ahead; three minimum frames from other inputs arriving together for one output reach 4.02 us, just over the bound, since the registered TX write, the TX MAC's word register and the link from each RX port to its parser added 46 ns (`doc/architecture.rst`) |
 | AES out of context with the default placer | 101.4 MHz on seed 1 against 104 after the registered request input (seed 2 not run), 120.0 MHz with the static placer of the full flow; the round is EBR clock-to-out and two LUTs, and the default placer puts each engine's logic far from its EBRs (`runs/aes_ooc.md`) |
 | CID table margin on grade 7 | 97.8 MHz out of context against 104 before the per-half-way writes of 1742d26, not run on grade 7 since (`runs/table_ooc.md`); the grade-7 restructuring of the AES round is not built |
 | netlist and I/O register sign-off on a routed run, other seeds | not run on the routed full-size run; hold (0 violations) and the crossing check were read from it (`runs/pnr_s8_fourth.md`) |
