@@ -133,8 +133,10 @@ Router1 on seeds 3 and 1 of 7436ad7 (no EBR plan) was stopped after
 had slowed from 9 to 3.4 arcs a second, so it would have needed about six
 more hours. Router2 on seed 3 did not converge: its overused wires rose
 from 56,453 at iteration 6 to 73,740 at iteration 10, and it was stopped.
-The four seeds of 828b64f were still early in router1 at the landing
-(seed 3: 250,532 arcs left after 230 s). The run before the boundary
+The EBR plan routes faster: after about 2,900 s the four seeds of 828b64f
+had 81,563 to 93,925 arcs left (seed 3: 89,435 at 2,923 s), where the seeds
+of 7436ad7 without the plan had 123,912 (seed 3, 2,953 s) and 121,228
+(seed 1, 2,863 s). The run before the boundary
 change routed seed 3 in 4,920 s; the landing netlist has 45,657 LUT4,
 2,598 carry cells, 1,149 DPR16X4 and 53,381 flip-flops against 43,741,
 2,461, 718 and 37,292, and its routes take longer than a working
