@@ -136,7 +136,9 @@ from 56,453 at iteration 6 to 73,740 at iteration 10, and it was stopped.
 The EBR plan routes faster: after about 2,900 s the four seeds of 828b64f
 had 81,563 to 93,925 arcs left (seed 3: 89,435 at 2,923 s), where the seeds
 of 7436ad7 without the plan had 123,912 (seed 3, 2,953 s) and 121,228
-(seed 1, 2,863 s). The run before the boundary
+(seed 1, 2,863 s). At the last reading before the landing, after 4,400 to
+4,770 s, the four had 64,014 to 72,657 arcs left, at 5 to 11 arcs a second,
+so none would have finished within the session. The run before the boundary
 change routed seed 3 in 4,920 s; the landing netlist has 45,657 LUT4,
 2,598 carry cells, 1,149 DPR16X4 and 53,381 flip-flops against 43,741,
 2,461, 718 and 37,292, and its routes take longer than a working
