@@ -115,37 +115,34 @@ module qlb_core
     .clk(clk_core), .rst(rst_record), .bus_in(cfg_bus_aes), .bus_out(cfg_bus_record), .cfg(cfg_record));
 
   // RX ports to parsers
-  // A port's words and its flush share one credit link, so that the flush
-  // reaches the parser behind every word taken before it. The port sends no
-  // word once it has flushed, and a flush that finds no credit waits for one.
+  // A port's words and its flush share one link, the flush as the end of the
+  // quarter-cell links, so that it reaches the parser behind every word taken
+  // before it. The port sends no word once it has flushed.
   localparam int RX_CREDITS = 3;
 
   logic [NUM_PORTS-1:0] parser_in_valid, parser_in_ready, parser_in_flush;
   logic [35:0]          parser_in_data [NUM_PORTS];
 
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_rx_link
-    logic        flush_wait, flush_send;
-    logic        send_valid, send_ready, receive_valid, receive_ready;
-    logic [36:0] receive_data;
+    logic        link_valid, link_credit;
+    logic [36:0] link_data;
 
-    assign flush_send = rx_flush[p] || flush_wait;
-    assign send_valid = flush_send || rx_valid[p];
-    assign rx_ready[p] = send_ready && !flush_send;
+    // a port flushes at most once before it runs again, 1,024 cycles later
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic flush_ready, flush_word;
+    /* verilator lint_on UNUSEDSIGNAL */
 
-    always_ff @(posedge clk_core) begin
-      if (rst_parser[p]) flush_wait <= 1'b0;
-      else flush_wait <= flush_send && !send_ready;
-    end
+    qlb_cell_link_out #(.CELL_W(36), .END_W(1), .CREDITS(RX_CREDITS)) u_out (
+      .clk(clk_core), .rst(rst_parser[p]),
+      .cell_valid(rx_valid[p]), .cell_ready(rx_ready[p]), .cell_data(rx_data[p]),
+      .end_valid(rx_flush[p]), .end_ready(flush_ready), .end_data(1'b0),
+      .link_valid(link_valid), .link_data(link_data), .link_credit(link_credit));
 
-    qlb_link #(.W(37), .CREDITS(RX_CREDITS)) u_link (
-      .clk(clk_core), .rst_send(rst_parser[p]), .rst_receive(rst_parser[p]),
-      .in_valid(send_valid), .in_ready(send_ready), .in_data({flush_send, rx_data[p]}),
-      .out_valid(receive_valid), .out_ready(receive_ready), .out_data(receive_data));
-
-    assign parser_in_valid[p] = receive_valid && !receive_data[36];
-    assign parser_in_flush[p] = receive_valid && receive_data[36];
-    assign parser_in_data[p]  = receive_data[35:0];
-    assign receive_ready      = receive_data[36] || parser_in_ready[p];
+    qlb_cell_link_in #(.CELL_W(36), .END_W(1), .DEPTH(RX_CREDITS)) u_in (
+      .clk(clk_core), .rst(rst_parser[p]),
+      .link_valid(link_valid), .link_data(link_data), .link_credit(link_credit),
+      .cell_valid(parser_in_valid[p]), .cell_ready(parser_in_ready[p]), .cell_data(parser_in_data[p]),
+      .end_valid(parser_in_flush[p]), .end_ready(1'b1), .end_data(flush_word));
   end
 
   // parsers
