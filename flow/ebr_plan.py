@@ -52,7 +52,6 @@ def natural(name):
     return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
 
 
-
 sites = {}
 for bel in ctx.getBels():
     if str(ctx.getBelType(bel)) == "DP16KD":

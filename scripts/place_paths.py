@@ -72,7 +72,7 @@ def main():
             return clock_of.get((cell, side.group(1)), "(none)") if side else "(none)"
         return clock_of.get(cell, "(io)")
 
-    # forward arrival times through combinational cells, in topological order
+    # arrival times through combinational cells, each output worked out once
     inputs_of = collections.defaultdict(list)
     for (ucell, uport), srcs in fanin.items():
         inputs_of[ucell].append(uport)
@@ -105,16 +105,13 @@ def main():
                 continue
             cell_delay = CARRY if (port == "FCO" and iport == "FCI") else COMB_F
             for net, dcell, dport, delay in fanin[(cell, iport)]:
-                t, _, clk = in_arrival(dcell, dport)
+                t, _, clk = out_arrival(dcell, dport)
                 total = t + delay + cell_delay
                 if total > best[0]:
                     best = (total, (cell, iport, net, dcell, dport, delay), clk)
         state[key] = "done"
         memo[key] = best
         return best
-
-    def in_arrival(dcell, dport):
-        return out_arrival(dcell, dport)
 
     sys.setrecursionlimit(200000)
     endpoints = collections.defaultdict(list)   # clock -> [(time, cell, port, net, dcell, dport, delay)]
