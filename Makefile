@@ -49,8 +49,10 @@ pack: synth
 # Full-size place and route of one seed, with bitstream and placement picture.
 # PLAN names a plan of the floorplan script, which then constrains placement
 # on the heap placer; without it the static placer places the logic freely
-# around the EBR sites that flow/ebr_plan.py gives each unit. ROUTER
-# names nextpnr's router. Before routing, flow/dump_placement.py writes the
+# around the EBR sites that flow/ebr_plan.py gives each unit, after its
+# plan EBR_PLAN (rows or steer_mid). ROUTER names nextpnr's router. The
+# plans go into the stage's command, so a run folder placed under one plan
+# is redone under another. Before routing, flow/dump_placement.py writes the
 # placement and its predicted arc delays, from which scripts/place_paths.py
 # lists the longest paths while the router still runs.
 PLAN       ?=
@@ -60,7 +62,7 @@ RUN        ?= s$(SPEED)_seed$(SEED)$(if $(PLAN),_$(PLAN))$(if $(filter-out route
 PNR        := $(BUILD)/pnr/$(RUN)
 FLOORPLAN  := $(if $(PLAN),flow/floorplan.py,flow/ebr_plan.py)
 DUMP       := flow/dump_placement.py
-export QLB_FLOORPLAN := $(PLAN)
+EBR_PLAN   ?= rows
 
 PNR_CMD = nextpnr-ecp5 $(DEVICE) --json $(BUILD)/synth/qlb_top.json --lpf $(LPF) --seed $(SEED) \
   --placer $(PLACER) --pre-place $(FLOORPLAN) --pre-route $(DUMP) --router $(ROUTER) \
@@ -75,9 +77,10 @@ pnr: synth
 pnr-run:
 	mkdir -p $(PNR)
 	echo '$(PNR_CMD)' > $(PNR)/command.txt
-	QLB_PLACE_DUMP=$(PNR)/place_dump.json $(STAGE) $(PNR)/pnr.stamp \
+	$(STAGE) $(PNR)/pnr.stamp \
 	  --inputs $(BUILD)/synth/qlb_top.json $(LPF) $(FLOORPLAN) $(DUMP) \
-	  --outputs $(PNR)/report.json $(PNR)/placed.json -- $(PNR_CMD) \
+	  --outputs $(PNR)/report.json $(PNR)/placed.json -- \
+	  env QLB_FLOORPLAN=$(PLAN) QLB_EBR_PLAN=$(EBR_PLAN) QLB_PLACE_DUMP=$(PNR)/place_dump.json $(PNR_CMD) \
 	  || grep -q '^Info: Routing complete' $(PNR)/nextpnr.log
 	ecppack --compress $(PNR)/qlb_top.config $(PNR)/qlb_top.bit
 	python3 scripts/placement_png.py $(PNR)/placed.json $(PNR)/placement.png

@@ -9,6 +9,15 @@ import subprocess
 import sys
 
 
+def tool_of(command):
+    words = list(command)
+    if words and words[0].split("/")[-1] == "env":
+        words = words[1:]
+        while words and "=" in words[0]:
+            words = words[1:]
+    return words[0].split("/")[-1] if words else ""
+
+
 def digest(paths, command):
     sha = hashlib.sha256(" ".join(command).encode())
     for path in sorted(set(paths)):
@@ -16,7 +25,7 @@ def digest(paths, command):
         with open(path, "rb") as handle:
             sha.update(handle.read())
     for tool in ("yosys -V", "nextpnr-ecp5 --version"):
-        if command and command[0].split("/")[-1] == tool.split()[0]:
+        if tool_of(command) == tool.split()[0]:
             sha.update(subprocess.run(tool, shell=True, capture_output=True, text=True).stdout.encode())
     return sha.hexdigest()
 
