@@ -100,3 +100,46 @@ Every seed now passes 167 MHz on clk_125, and the core side passes 167 MHz,
 above its 104 MHz target. The EBR read no longer limits. The word register adds
 one clk_125 cycle (8 ns) to a frame's latency. The RX port was not run again,
 and neither were grade 7 and the RGMII pin timing.
+
+## Read pointer converted in two halves
+
+0d1f0f3 and 9e2d0dd convert the FIFO's synchronized read pointer over two
+write-clock cycles, upper half first, because the whole-design synthesis built
+the conversion as one chain of LUTs through every bit. The TX port has also
+changed since its last run. It brings `in_ready` out as a port, and a reset
+during the preamble now lets the SFD out before the pad. The RX port file
+itself is as it was at ea5f8ee. Both ports were timed at b9bad44 with
+`tests/unit/mac/ooc.sh` as it stands. The before rows are the same flow run
+now on the files of ea5f8ee (RX) and 7a36e34 (TX), and they give the recorded
+figures exactly.
+
+| Unit, run | RX clock or clk_125, seeds 1, 2, 3 (MHz) | clk, seeds 1, 2, 3 (MHz) | LUT4 | FF |
+|---|---|---|---|---|
+| qlb_rx_port, before (ea5f8ee) | 210.66, 216.50, 221.19 | 197.01, 198.02, 177.37 | 239 | 264 |
+| qlb_rx_port, after (b9bad44) | 211.91, 213.58, 214.73 | 195.24, 195.69, 195.69 | 231 | 274 |
+| qlb_tx_port, before (7a36e34) | 181.85, 179.99, 178.32 | 222.32, 220.90, 223.91 | 576 | 429 |
+| qlb_tx_port, after (b9bad44) | 178.06, 182.22, 173.94 | 195.24, 212.59, 179.82 | 561 | 439 |
+
+```
+Info: Max frequency for clock 'clk_125': 173.94 MHz (PASS at 167.00 MHz)      TX seed 3
+clk-to-q  4.26  4.26 Source u_fifo.g_lut.mem.0.0.DOB16
+setup     0.00  5.75 Source u_fifo.r_data_TRELLIS_FF_Q_13.M
+4.26 ns logic, 1.49 ns routing
+Info: Max frequency for clock     'clk': 179.82 MHz (PASS at 167.00 MHz)      TX seed 3
+clk-to-q  0.40  0.40 Source u_fifo.rbin_w_TRELLIS_FF_Q_8.Q
+setup     0.00  5.56 Source ends_in_TRELLIS_FF_Q_3.CE
+1.82 ns logic, 3.74 ns routing
+```
+
+Every clock of both ports passes 167 MHz on every seed. On the RX port the RX
+clock is limited, as before, by the MAC's `word_bytes` into the LSR input of
+the word or write-data register, and clk by the FIFO's EBR read into `r_data`. On the TX port clk_125 is once
+more limited on every seed by the FIFO's EBR read, whose clock-to-out of
+4.26 ns leaves 1.73 ns of routing at 167 MHz. Seed 3 uses 1.49 ns of it, so
+this is the path to watch in the full image. The read side of the FIFO did not
+change, so we take the move from the start rule of the 7a36e34 runs for
+placement.
+TX clk now ends in the new `rbin_w` register through the pointer difference
+and `w_ready` into the clock enable of the frame end count (5.56 ns). That
+domain needs only 104 MHz in the design. Grade 7 and the RGMII pin timing were
+not run.

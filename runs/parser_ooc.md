@@ -293,3 +293,35 @@ which the architecture's flip-flop estimate did not include.
 field inside a frame, and the previous parser fails that case (outcome 3
 where a descriptor was due, in both passes). Grade 7 and the whole-design
 flow were not run.
+
+## Shorter loop for back-to-back reports
+
+368c06d takes a frame that wrote no cell straight from the settle step to the
+frame step, and sends the parse event and the release with the last answer
+instead of a cycle later. We timed the parser again at b9bad44, whose parser
+RTL is that of 368c06d, with `tests/unit/parser/ooc.sh` as it stands. The
+before row is the same script run now on the files of 666a504, and it gives
+the recorded figures to the hundredth.
+
+| Run | Fmax clk, seeds 1, 2, 3 (MHz) | LUT4 | FF |
+|---|---|---|---|
+| before (666a504) | 141.06, 123.03, 134.03 | 1,687 | 1,799 |
+| after (b9bad44) | 125.82, 117.12, 114.44 | 1,698 | 1,798 |
+
+```
+Info: Max frequency for clock 'clk': 125.82 MHz (PASS at 104.00 MHz)
+Info: Max frequency for clock 'clk': 117.12 MHz (PASS at 104.00 MHz)
+Info: Max frequency for clock 'clk': 114.44 MHz (PASS at 104.00 MHz)
+clk-to-q  0.40  0.40 Source delay_rd_TRELLIS_FF_Q_2.Q
+setup     0.29  8.74 Source ip_word_TRELLIS_FF_Q_3.LSR
+2.26 ns logic, 6.48 ns routing      (seed 3)
+```
+
+Every seed passes 104 MHz, and the LUT4 count stays under the limit of 1,800.
+All three seeds end where the before runs did, in the delay line pointers
+through the input handshake into the LSR input of a capture register (`head_word`,
+`dcid`, `ip_word`). The logic on that path is 2.26 ns against 2.13 to 2.32 ns
+before, and the routing is 0.7 to 1.3 ns longer, so we take the loss of 6 to
+20 MHz for a different placement of a slightly different netlist. No path
+of the new end-stage logic is among the worst. Grade 7 and the whole-design
+flow were not run.

@@ -70,3 +70,33 @@ later. The testbench passes with the model's clock to output at 1.0 and
 of 4.5 ns. Whether edge k + 3 holds on the board with the ODDR and trace
 delays, or edge k + 4 with a DELAYG on DQ is needed, is for the interface
 budget. Nothing here was checked against board delays.
+
+## Address cleared between commands
+
+Since the run above, the address register clears whenever no word is issued
+(9a22e4e, d9f5c65), so the pins never show the command FIFO's unknown output.
+We timed the controller again at b9bad44 with the same commands, on the
+default seed and on `--seed 2`. The before row is the same flow run now on the
+files of d5479ff. Its default seed gives the recorded 184.20 MHz.
+
+| Run | Fmax clk, default seed (MHz) | seed 2 (MHz) | LUT4 (yosys) | TRELLIS_COMB | FF |
+|---|---|---|---|---|---|
+| before (d5479ff) | 184.20 | 192.34 | 526 | 540 | 505 |
+| after (b9bad44) | 185.25 | 179.21 | 705 | 719 | 505 |
+
+```
+Info: Max frequency for clock 'clk': 185.25 MHz (PASS at 167.00 MHz)
+Info: Max frequency for clock 'clk': 179.21 MHz (PASS at 167.00 MHz)
+clk-to-q  0.40  0.40 Source started_TRELLIS_FF_Q.Q
+setup     0.00  5.58 Source data_stage1_TRELLIS_FF_Q_2.M
+1.90 ns logic, 3.68 ns routing      (seed 2)
+```
+
+Both seeds pass 167 MHz. The limit is still the `started`/`remaining` word
+select through the write data mux into the first data stage (5.40 and
+5.58 ns). The controller grew by 179 LUT4. Only 21 of them come from the
+clear. We synthesized a copy of the current file with the old one-line
+address assignment put back in a block of its own, and it took 684 LUT4,
+so the other 158 come from moving the assignment out of the data stage block
+and not from any change of logic. The I/O packing run (last at d9f5c65) and
+grade 7 were not run.
