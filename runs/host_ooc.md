@@ -538,3 +538,41 @@ the reason given in the crossing list. Hold time is not reported out of context,
 other than 1 and 2 were not run. The bench's parsers do not model the credit links that the
 wiring puts on the report, neighbour request, result and free-pointer interfaces; the
 existing ready patterns and the late key answer are what stand for them.
+
+# Report answered at the block-9 read
+
+368c06d makes the report unit answer a parser's `report_in_ready` when the
+copy port reads block 9 of the report, two cycles before that block arrives,
+instead of when it arrives. The bridge's FIFO now converts its read pointer in
+two halves (0d1f0f3, 9e2d0dd). The frame generator's change since 61b3d9a is a
+collision model under `ifndef SYNTHESIS`, so it is not in the netlist, and its
+four-credit cell link sits in the core wiring, outside this unit. We timed the
+host at b9bad44 with `SEED=n tests/unit/host/ooc.sh`. The before columns are
+the recorded runs at 61b3d9a and were not run again.
+
+| | before (61b3d9a), seed 1 | seed 2 | after (b9bad44), seed 1 | seed 2 |
+|---|---|---|---|---|
+| clk_core (104 MHz) | 117.63 MHz | 111.98 MHz | 113.24 MHz | 112.92 MHz |
+| clk_mgmt (33.33 MHz) | 147.97 MHz | 155.88 MHz | 151.33 MHz | 155.30 MHz |
+| TRELLIS_COMB | 11,774 | same netlist | 11,800 | same netlist |
+| TRELLIS_FF | 9,229 | | 9,234 | |
+| TRELLIS_RAMW | 163 | | 163 | |
+| DP16KD | 12 | | 12 | |
+
+```
+Info: Max frequency for clock 'clk_core': 113.24 MHz (PASS at 104.00 MHz)   seed 1
+Info: Max frequency for clock 'clk_core': 112.92 MHz (PASS at 104.00 MHz)   seed 2
+clk-to-q  4.26  4.26 Source u_framegen.g_lane[1].mem.0.0.DOB16
+setup     0.00  8.83 Source u_framegen.part_equal_TRELLIS_FF_Q_1.M
+5.18 ns logic, 3.65 ns routing      (seed 1)
+```
+
+Both seeds pass. Both now end in the frame generator, from a neighbour EBR's
+clock-to-out (4.10 to 4.26 ns) through five or six LUT and PFUMX levels of a
+word compare into `part_equal`, the first register of the split neighbour
+compare (8.83 and 8.86 ns). That logic did not change, and the report unit's wait counters that
+limited the 61b3d9a runs are no longer the worst path, so we take the new
+order for placement. The path has about 0.75 ns of slack at 104 MHz. If it
+limits the full image, the word compare can be split once more or the EBR
+output register used, at a cycle of search latency either way. Seeds other
+than 1 and 2, grade 7 and hold time were not run.
