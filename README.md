@@ -59,7 +59,7 @@ The figures below name the run record and the commit of each.
 | protocol models | report protocol 6.0 M states, table and record pipeline 25.1 M states, no error, each rule's mutant caught | `runs/murphi.md`, af9bd36 |
 | top-level testbench at the pins | 42 of the 43 CI cases pass against the model (41,194 checks), including the report burst of four server ports and one port of back-to-back reports (`top_issue_burst`), the two scanner races of the pipeline model (`murphi_sibling_scan`, `murphi_retire_scan`, each with a check that its race window was hit) and the configuration-write races (`cfg_write_race`); `top_join_full` is a listed miss (see known issues) | `tests/top/ci.list`; top-level CI at a220c7d |
 | latency, minimum frame | 2.14 us worst into an idle output (`top_smoke`), 2.43 us worst in a mixed-size stream (`top_stream`) and at line rate on six ports (`top_linerate`), 2.43 us over 10 ms of line rate on six ports (`make fullrate`), against 4 us, with the registered unit boundaries and the RX port to parser link | top-level CI at a220c7d; `runs/fullrate.md`, 828b64f |
-| out of context, grade 8, a third above each clock, after the boundary change | lookup 119.3 and 106.8 (seed 2 misses, see known issues), CID table 114.4/112.3/111.0, record core 118.0, route 110.5, steer 111.4/104.6, parser 141.1/123.0/134.0, host 117.6/112.0 MHz against 104; AES 120.0 with the static placer (the default placer misses, see known issues); TX port 181.9/180.0/178.3 MHz against 167; RX port 210.7/216.5/221.2 and SRAM controller 184.2 MHz against 167 from before the change (units not changed) | `runs/lookup_ooc.md`, `table_ooc.md`, `aes_ooc.md`, `record_ooc.md`, `steer_ooc.md`, `parser_ooc.md`, `mac_ooc.md`, `host_ooc.md`; branch commits b3ca839, de3e814, cecc7a5, 0d75424, 666a504, 7a36e34, 61b3d9a |
+| out of context, grade 8, a third above each clock, on the current RTL | lookup 119.3 and 106.8 (seed 2 misses, see known issues), CID table 114.4/112.3/111.0, record core 118.0, route 110.5, steer 111.4/104.6, parser 125.8/117.1/114.4, host 113.2/112.9 MHz against 104, and AES 120.0 with the static placer (the default placer misses, see known issues). TX port 178.1/182.2/173.9 on clk_125, RX port 211.9/213.6/214.7 on the RX clock and SRAM controller 185.3/179.2 MHz against 167. The parser, host, both ports and the SRAM controller were timed again at b9bad44. The other units have not changed for synthesis since their runs (the lookup's netlist at b9bad44 is the same cell for cell) | `runs/lookup_ooc.md`, `table_ooc.md`, `aes_ooc.md`, `record_ooc.md`, `steer_ooc.md`, `parser_ooc.md`, `mac_ooc.md`, `host_ooc.md`, `sram_ooc.md`; commits b3ca839, de3e814, cecc7a5, 0d75424 and b9bad44 |
 | full-length runs at the pins, 10 ms each (`make fullrate`) | six ports of minimum frames at 8.9286 Mpps in and out, none dropped, worst latency 2.43 us against 4 us; SRAM worst case (full table, scanner running) 82.17 M record words/s and 85.33 M bus cycles/s against 87.5 M; report storm on one bucket at 6.08 M decisions/s with no client frame lost; key changeover and a PHY clock stop with no frame lost and the other ports unchanged. The SRAM case failed at 896819d (the report-burst hang, fixed since) | `runs/fullrate.md`, 828b64f |
 | line coverage of the top-level CI cases | 4,015 of 4,249 RTL lines, 94.5%, against 90% (`make -C tests/top coverage`) | 828b64f |
 | smoke test on the synthesized netlist | `top_smoke` on the netlist of the whole design: 329 passed, 0 failed (`tests/top/netlist.sh all`, clean checkout) on the registered-boundary RTL, after the bench got the MDIO PHY model it lacked; 317 passed at four commits before the boundary change | `runs/netlist_smoke.md`, 828b64f |
