@@ -133,12 +133,13 @@ setup     0.00  5.56 Source ends_in_TRELLIS_FF_Q_3.CE
 
 Every clock of both ports passes 167 MHz on every seed. On the RX port the RX
 clock is limited, as before, by the MAC's `word_bytes` into the LSR input of
-the word or write-data register, and clk by the FIFO's EBR read into `r_data`. On the TX port clk_125 is once
-more limited on every seed by the FIFO's EBR read, whose clock-to-out of
-4.26 ns leaves 1.73 ns of routing at 167 MHz. Seed 3 uses 1.49 ns of it, so
-this is the path to watch in the full image. The read side of the FIFO did not
-change, so we take the move from the start rule of the 7a36e34 runs for
-placement.
+the word or write-data register, and clk by the FIFO's EBR read into `r_data`.
+On the TX port clk_125 is once more limited on every seed by the FIFO's EBR
+read, whose clock-to-out of 4.26 ns leaves 1.73 ns of routing at 167 MHz.
+Seed 3 uses 1.49 ns of it, so this is the path to watch in the full image. The
+read side of the FIFO did not change, so we take the move from the start rule
+of the 7a36e34 runs for placement.
+
 TX clk now ends in the new `rbin_w` register through the pointer difference
 and `w_ready` into the clock enable of the frame end count (5.56 ns). That
 domain needs only 104 MHz in the design. Grade 7 and the RGMII pin timing were
