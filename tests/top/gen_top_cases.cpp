@@ -436,13 +436,16 @@ Bytes placed_cid(int first, int rest, int tag) {
     return cid;
 }
 
-// The join only fills while the record manager is saturated. Minimum frames on all six ports
-// take about 70% of its decision cycles, and the aging scanner at SCAN_INTERVAL 1 takes the
-// rest through its four follow-up places, most of all where every location holds an idle
-// entry to delete. The 128 idle keys go to bank 0 from location 0, because bucket 1000 of
-// every other bank is filled first.
+// The join only fills while the record manager is saturated. At the wire rate minimum frames on
+// six ports take about 70% of its decision cycles, and the aging scanner, held by its four
+// follow-up places, then keeps the join at 11. So every port first sends six ARP requests for
+// the card. The frame generator answers one every 24 cycles, so the parsers wait on them and
+// the minimum frames behind pile up in the RX FIFOs (about 10 a port). The parsers then run
+// through that backlog at one frame every 48 cycles instead of 52.5, which leaves the scanner
+// too little to keep the join below 16. The 128 idle keys go to bank 0 from location 0,
+// because bucket 1000 of every other bank is filled first.
 void join_full() {
-    Case c("top_join_full", "the join FIFO as full as traffic can make it, with minimum frames on six ports while the scanner deletes idle entries",
+    Case c("top_join_full", "the join FIFO full, with minimum frames queued behind ARP requests on six ports while the scanner deletes idle entries",
            "bring_up.inc", "reg 0x002d 0x00000000   # SCAN_INTERVAL, scanner held near location 0");
     std::vector<Bytes> cids;
     for (int slot : {1, 2, 3, 4}) {
@@ -465,9 +468,12 @@ void join_full() {
 
     c.line("#tb burst");
     c.line("#tb live");
+    for (int port = 0; port < 6; port++)
+        for (int i = 0; i < 6; i++)
+            c.frame(port, T::arp_request(port, T::gateway_mac(), 0x0a0000fe, T::CARD_IP), "router asks for the card");
     c.line(reg_line(0x002d, 1) + "   # SCAN_INTERVAL");
     std::vector<std::string> last;
-    for (int round = 0; round < 40; round++) {
+    for (int round = 0; round < 60; round++) {
         last.clear();
         for (int port = 0; port < 6; port++) {
             int slot = (round + port) % 4 + 1;
