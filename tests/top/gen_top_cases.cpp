@@ -439,11 +439,11 @@ Bytes placed_cid(int first, int rest, int tag) {
 // The join only fills while the record manager is saturated. At the wire rate minimum frames on
 // six ports take about 70% of its decision cycles, and the aging scanner, held by its four
 // follow-up places, then keeps the join at 11. So every port first sends six ARP requests for
-// the card. The frame generator answers one every 24 cycles, so the parsers wait on them and
-// the minimum frames behind pile up in the RX FIFOs (about 10 a port). The parsers then run
-// through that backlog at one frame every 48 cycles instead of 52.5, which leaves the scanner
-// too little to keep the join below 16. The 128 idle keys go to bank 0 from location 0,
-// because bucket 1000 of every other bank is filled first.
+// the card. The frame generator answers one every 24 cycles and each parser holds its request
+// until then, so the minimum frames behind wait in the RX FIFOs. The parsers then work through
+// that backlog at a frame every 48 cycles instead of 52.5, which leaves the scanner too little
+// to keep the join below 16. The 128 idle keys go to bank 0 from location 0, because bucket
+// 1000 of every other bank is filled first.
 void join_full() {
     Case c("top_join_full", "the join FIFO full, with minimum frames queued behind ARP requests on six ports while the scanner deletes idle entries",
            "bring_up.inc", "reg 0x002d 0x00000000   # SCAN_INTERVAL, scanner held near location 0");
