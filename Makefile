@@ -14,7 +14,7 @@ PRIMS      := flow/ecp5_blackbox.sv
 LPF        := constraints/qlb_top.lpf
 STAGE      := python3 scripts/stage.py
 
-.PHONY: all test lint files synth units pack pnr pnr-run release model fullrate clean
+.PHONY: all test lint files synth units pack pnr pnr-run release signoff model fullrate clean
 
 all: test
 
@@ -94,6 +94,24 @@ release: synth
 	done; for p in $$pids; do wait $$p || true; done
 	python3 scripts/release_report.py $(addprefix $(BUILD)/pnr/s$(SPEED)_seed,$(SEEDS)) \
 	  --committed $(SEED) --out $(BUILD)/pnr/release_s$(SPEED).md
+
+# Release sign-off, outside CI: the Icarus four-state run, then line coverage
+# of the top-level CI cases, beside top_smoke on the synthesized netlist, with
+# a log each in build/signoff. The first two take turns because both rewrite
+# build/synth/files.f; the netlist run synthesizes its own copy of the RTL.
+# Every run is reported, and any one failing fails the target.
+signoff:
+	mkdir -p $(BUILD)/signoff
+	bash tests/top/netlist.sh all > $(BUILD)/signoff/netlist.log 2>&1 & netlist=$$!; \
+	status=0; \
+	$(MAKE) -C tests/top fourstate > $(BUILD)/signoff/fourstate.log 2>&1 || status=1; \
+	$(MAKE) -C tests/top coverage > $(BUILD)/signoff/coverage.log 2>&1 || status=1; \
+	wait $$netlist || status=1; \
+	for run in fourstate coverage netlist; do \
+	  line=$$(grep -E '^[0-9]+ passed, [0-9]+ failed' $(BUILD)/signoff/$$run.log | tail -n 1); \
+	  echo "$$run: $${line:-no tally, see $(BUILD)/signoff/$$run.log}"; \
+	done; \
+	exit $$status
 
 # Protocol models, outside CI
 model:

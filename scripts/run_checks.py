@@ -4,6 +4,7 @@ import argparse
 import concurrent.futures
 import os
 import shutil
+import signal
 import subprocess
 import sys
 import time
@@ -39,23 +40,44 @@ def load_extra():
 
 
 def run_one(name, command, limit, log_dir):
+    """Run one check in its own process group; return its status, wall time and CPU time."""
     start = time.time()
     log_path = os.path.join(log_dir, f"{name}.log")
     with open(log_path, "w") as log:
-        try:
-            result = subprocess.run(command, shell=True, cwd=ROOT, stdout=log,
-                                    stderr=subprocess.STDOUT, timeout=limit,
-                                    executable=shutil.which("bash"))
-            status = "pass" if result.returncode == 0 else f"FAIL (exit {result.returncode})"
-        except subprocess.TimeoutExpired:
-            status = f"FAIL (time-out after {limit} s)"
-    return status, time.time() - start
+        process = subprocess.Popen(command, shell=True, cwd=ROOT, stdout=log,
+                                   stderr=subprocess.STDOUT, executable=shutil.which("bash"),
+                                   start_new_session=True)
+        timed_out = False
+        while True:
+            pid, wait_status, usage = os.wait4(process.pid, os.WNOHANG)
+            if pid:
+                break
+            if time.time() - start > limit:
+                # The whole group goes, so that no simulator of a timed-out check loads the machine
+                timed_out = True
+                os.killpg(process.pid, signal.SIGKILL)
+                pid, wait_status, usage = os.wait4(process.pid, 0)
+                break
+            time.sleep(0.5)
+        process.returncode = os.waitstatus_to_exitcode(wait_status)
+    if timed_out:
+        status = f"FAIL (time-out after {limit} s)"
+    elif process.returncode == 0:
+        status = "pass"
+    else:
+        status = f"FAIL (exit {process.returncode})"
+    return status, time.time() - start, usage.ru_utime + usage.ru_stime
+
+
+def report(name, result):
+    status, wall, cpu = result
+    print(f"{name:28s} {status:28s} {wall:7.1f} s  cpu {cpu:7.1f} s", flush=True)
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--only", nargs="*", help="run only these checks")
-    parser.add_argument("--jobs", type=int, default=6, help="checks run side by side")
+    parser.add_argument("--jobs", type=int, default=10, help="checks run side by side")
     args = parser.parse_args()
 
     checks = CHECKS + load_extra()
@@ -67,30 +89,37 @@ def main():
 
     log_dir = os.path.join(ROOT, "build", "checks")
     os.makedirs(log_dir, exist_ok=True)
+    begin = time.time()
 
-    # A check named 'a<b' starts after b has passed; the built-in checks run first, alone.
+    # The built-in checks run first, alone, because the checks behind them
+    # call 'make files' side by side once build/synth/files.f is there.
+    # Then the checks start in the order of tests/checks.txt, and one named
+    # 'a<b' starts after b has passed.
     results = {}
     for name, command, limit in CHECKS:
         if any(c[0] == name for c in checks):
             results[name] = run_one(name, command, limit, log_dir)
-            print(f"{name:28s} {results[name][0]:28s} {results[name][1]:7.1f} s", flush=True)
+            report(name, results[name])
     waiting = [c for c in checks if c[0] not in results]
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
         running = {}
         while waiting or running:
             for check in list(waiting):
+                if len(running) >= args.jobs:
+                    break
                 name, command, limit = check
                 base, _, after = name.partition("<")
                 if after and after not in results:
                     if after not in [c[0].split("<")[0] for c in waiting] + \
                             [n for n in running.values()]:
-                        results[base] = ("FAIL (not run: " + after + " not run)", 0.0)
+                        results[base] = ("FAIL (not run: " + after + " not run)", 0.0, 0.0)
+                        report(base, results[base])
                         waiting.remove(check)
                     continue
                 waiting.remove(check)
                 if after and results[after][0] != "pass":
-                    results[base] = (f"FAIL (not run: {after} failed)", 0.0)
-                    print(f"{base:28s} {results[base][0]:28s} {0.0:7.1f} s", flush=True)
+                    results[base] = (f"FAIL (not run: {after} failed)", 0.0, 0.0)
+                    report(base, results[base])
                     continue
                 running[pool.submit(run_one, base, command, limit, log_dir)] = base
             if not running:
@@ -99,9 +128,9 @@ def main():
             for future in done:
                 base = running.pop(future)
                 results[base] = future.result()
-                print(f"{base:28s} {results[base][0]:28s} {results[base][1]:7.1f} s", flush=True)
+                report(base, results[base])
 
-    failed = [name for name, (status, _) in results.items() if status != "pass"]
+    failed = [name for name, (status, _, _) in results.items() if status != "pass"]
     for name in failed:
         log_path = os.path.join(log_dir, f"{name}.log")
         if os.path.exists(log_path):
@@ -109,6 +138,8 @@ def main():
                 tail = log.readlines()[-20:]
             print(f"--- {name}")
             sys.stdout.write("".join("    | " + line for line in tail))
+    cpu = sum(result[2] for result in results.values())
+    print(f"wall {time.time() - begin:.0f} s, cpu {cpu:.0f} s over {len(results)} checks, {args.jobs} side by side")
     passed = len(results) - len(failed)
     print(f"{passed} passed, {len(failed)} failed")
     return 1 if failed else 0

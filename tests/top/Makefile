@@ -15,7 +15,7 @@ TB_CPP := $(abspath $(ROOT)/tb/dpi/tb_dpi.cpp)
 all: ci
 
 $(MODEL): $(wildcard $(ROOT)/model/*.cpp $(ROOT)/model/*.h)
-	$(MAKE) -C $(ROOT)/model O=$(abspath $(O))/model $(abspath $(MODEL))
+	$(MAKE) -C $(ROOT)/model -j 8 O=$(abspath $(O))/model $(abspath $(MODEL))
 
 # FILES can name a frozen copy of the RTL (make snapshot) while units change under us
 FILES  ?= build/synth/files.f
@@ -97,7 +97,7 @@ fullrate: $(BIN) $(ROOT)/build/fullrate/gen_fullrate
 	./fullrate.sh
 
 ci: $(BIN)
-	./ci.sh
+	./run.sh ci.list
 
 smoke: $(BIN)
 	./run.sh smoke.list

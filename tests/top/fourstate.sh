@@ -28,4 +28,4 @@ status=$?
 grep -v '^FATAL\|^       Time' "$out/vvp.log"
 line=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$out/vvp.log" | tail -n 1)
 [ -n "$line" ] || fail "the four-state run printed no tally (exit $status)"
-[ "$status" -eq 0 ]
+[ "${line#*, }" = "0 failed" ] && [ "$status" -eq 0 ]

@@ -37,9 +37,11 @@ run_one() {
     echo "$status $((SECONDS - start))" > "$logs/$name.status"
 }
 
+# Cases with the longest time limit start first, so that no slow case is left to run alone at the end
+order=$(awk '$1 != "" && $1 !~ /^#/' "$list" | sort -s -k2,2nr)
 running=0
 while read -r file limit args; do
-    case "$file" in ''|'#'*) continue ;; esac
+    [ -n "$file" ] || continue
     # shellcheck disable=SC2086
     run_one "$file" "$limit" $args &
     running=$((running + 1))
@@ -47,7 +49,7 @@ while read -r file limit args; do
         wait -n
         running=$((running - 1))
     fi
-done < "$list"
+done <<< "$order"
 wait
 
 while read -r file limit args; do
