@@ -39,14 +39,20 @@ def load_extra():
     return extra
 
 
-def run_one(name, command, limit, log_dir):
+def run_one(name, command, limit, log_dir, niceness=0):
     """Run one check in its own process group; return its status, wall time and CPU time."""
     start = time.time()
     log_path = os.path.join(log_dir, f"{name}.log")
+    argv = [shutil.which("bash"), "-c", command]
+    if niceness:
+        argv = ["nice", "-n", str(niceness)] + argv
     with open(log_path, "w") as log:
-        process = subprocess.Popen(command, shell=True, cwd=ROOT, stdout=log,
-                                   stderr=subprocess.STDOUT, executable=shutil.which("bash"),
-                                   start_new_session=True)
+        try:
+            process = subprocess.Popen(argv, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT,
+                                       start_new_session=True)
+        except OSError as error:
+            log.write(f"cannot start: {error}\n")
+            return f"FAIL (cannot start: {error.strerror})", time.time() - start, 0.0
         timed_out = False
         while True:
             pid, wait_status, usage = os.wait4(process.pid, os.WNOHANG)
@@ -91,16 +97,22 @@ def main():
     os.makedirs(log_dir, exist_ok=True)
     begin = time.time()
 
-    # The built-in checks run first, alone, because the checks behind them
-    # call 'make files' side by side once build/synth/files.f is there.
-    # Then the checks start in the order of tests/checks.txt, and one named
-    # 'a<b' starts after b has passed.
+    # The tools check runs first, alone. Then the checks start in the order of
+    # the list, lint first and then tests/checks.txt, and one named 'a<b'
+    # starts after b has passed. Starts are a second apart, because lint,
+    # synth and top_ci each begin with 'make files', whose write, compare and
+    # move of build/synth/files.f fails when two of them overlap. A check that
+    # others wait for, and those that wait, keep the normal priority and every
+    # other check runs at nice 5, so that the chain keeps its core while the
+    # builds beside it ask for more.
+    waited = {name.partition("<")[2] for name, _, _ in checks if "<" in name}
     results = {}
-    for name, command, limit in CHECKS:
+    for name, command, limit in CHECKS[:1]:
         if any(c[0] == name for c in checks):
             results[name] = run_one(name, command, limit, log_dir)
             report(name, results[name])
     waiting = [c for c in checks if c[0] not in results]
+    last_start = 0.0
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
         running = {}
         while waiting or running:
@@ -121,7 +133,10 @@ def main():
                     results[base] = (f"FAIL (not run: {after} failed)", 0.0, 0.0)
                     report(base, results[base])
                     continue
-                running[pool.submit(run_one, base, command, limit, log_dir)] = base
+                niceness = 0 if after or base in waited else 5
+                time.sleep(max(0.0, last_start + 1.0 - time.time()))
+                last_start = time.time()
+                running[pool.submit(run_one, base, command, limit, log_dir, niceness)] = base
             if not running:
                 continue
             done, _ = concurrent.futures.wait(running, return_when=concurrent.futures.FIRST_COMPLETED)
