@@ -31,7 +31,7 @@ The specification is in `doc/`: start with `doc/architecture.rst`, then
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI check list, the test command that `.ci/run` calls |
+| `make test` | the CI check list, the test command that `.ci/run` calls. The checks of `tests/checks.txt` run ten at a time in the order listed, the longest first. The four-state run, line coverage and the netlist smoke test are not in CI (see `make signoff`) |
 | `make lint` | Verilator and yosys read_slang on the whole design |
 | `make synth` | synth_ecp5 of the whole design, redone when its inputs' content changes |
 | `make units` | hierarchical synthesis and the cells of each unit against the customer's estimate, outside CI |
@@ -39,7 +39,8 @@ The specification is in `doc/`: start with `doc/architecture.rst`, then
 | `make pnr SPEED=8` | full-size place and route on the committed seed (3) with the static placer around the EBR sites of `flow/ebr_plan.py`, bitstream and placement picture, outside CI; before routing, `flow/dump_placement.py` writes `place_dump.json`, from which `scripts/place_paths.py` lists the longest placed paths; `RUN` names the run's folder, `PLAN=coarse` places with heap inside the regions of `flow/floorplan.py` and runs the floorplan check |
 | `make release SPEED=8` | synthesis, then the four seeds as background jobs and the release summary, outside CI |
 | `make model` | the Murphi models, outside CI |
-| `make -C tests/top ci` | the top-level testbench cases of CI |
+| `make -C tests/top ci` | the top-level testbench cases of CI, twelve at a time (`JOBS`), those with the longest time limit first |
+| `make signoff` | the release runs of the testbench, outside CI: the Icarus four-state run (`make -C tests/top fourstate`, about 40 minutes, most of it the Icarus compile) and then line coverage of the CI cases (`make -C tests/top coverage`), beside `top_smoke` on the synthesized netlist (`tests/top/netlist.sh all`). Each run writes its log to `build/signoff`, and the target fails if any of them fails |
 | `make fullrate` | five runs at the pins of 10 ms of full-rate traffic each (`LENGTH_US` sets another length), checked against the model, with `build/fullrate/summary.md`, outside CI |
 
 `build/` holds every output and is not committed. The tools are the ones on
