@@ -55,7 +55,7 @@ The figures below name the run record and the commit of each.
 
 | Item | Figure | Run, commit |
 |---|---|---|
-| CI (`bash .ci/run`, clean clone, empty HOME) | 26 passed, 0 failed in about 51 minutes, with four place-and-route runs loading the machine: lint, model, pins, sign-off tools, eleven unit testbenches (with the frame generator's EBR collision test), the host RAM proofs, netlist checks of 14 small units, planted faults, nextpnr log checks, top-level cases (42 of 43 pass, `top_join_full` listed), the four-state run (48,619 passed, 0 failed), whole-design synthesis and pack. 75b6fb4 then changed the RX port to parser link to use the quarter-cell link halves (the flush now waits one register, as a frame end does); on it the Verilator top-level list (41,194 passed, 1 failed, `top_join_full` listed), the full-rate line and clock runs and the link and parser unit tests gave the same results, and the full CI with the four-state run was not repeated | `tests/checks.txt`, a220c7d |
+| CI (`bash .ci/run`, clean clone, empty HOME) | 27 passed, 0 failed in 908 s (15 minutes), with six to eight place-and-route runs of other work on the machine (1-minute load average up to 62 on 15 cores). The checks are lint, model, pins, sign-off tools, eleven unit testbenches (with the frame generator's EBR collision test), the host RAM proofs, netlist checks of 14 small units, planted faults (the AES row beside the others), nextpnr log checks, the top-level cases (42 of 43 pass, `top_join_full` listed), whole-design synthesis and pack. Synthesis (883 s) and pack (19 s) are the longest chain, and the 27 checks took 7,589 CPU seconds in all. CI no longer runs the four-state Icarus run, which `make signoff` runs with line coverage and the netlist smoke test. On the same RTL the four-state run gave 48,619 passed, 0 failed in 38 minutes under load, 36 of them the Icarus compile, and with `irq_n` left unknown after reset it failed (2,315 failed) | `tests/checks.txt`, 2de32df |
 | reference model vectors | AES-128 (FIPS 197 C.1), the QUIC-LB single-pass vector, SipHash-2-4 and CRC-32 match; 509 model checks pass | `runs/model_tests.md`, 09f02ab |
 | protocol models | report protocol 6.0 M states, table and record pipeline 25.1 M states, no error, each rule's mutant caught | `runs/murphi.md`, af9bd36 |
 | top-level testbench at the pins | 42 of the 43 CI cases pass against the model (41,194 checks), including the report burst of four server ports and one port of back-to-back reports (`top_issue_burst`), the two scanner races of the pipeline model (`murphi_sibling_scan`, `murphi_retire_scan`, each with a check that its race window was hit) and the configuration-write races (`cfg_write_race`); `top_join_full` is a listed miss (see known issues) | `tests/top/ci.list`; top-level CI at a220c7d |
