@@ -31,7 +31,7 @@ The specification is in `doc/`: start with `doc/architecture.rst`, then
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI check list, the test command that `.ci/run` calls |
+| `make test` | the CI check list, the test command that `.ci/run` calls. The checks of `tests/checks.txt` run ten at a time in the order listed, the longest first. The four-state run, line coverage and the netlist smoke test are not in CI (see `make signoff`) |
 | `make lint` | Verilator and yosys read_slang on the whole design |
 | `make synth` | synth_ecp5 of the whole design, redone when its inputs' content changes |
 | `make units` | hierarchical synthesis and the cells of each unit against the customer's estimate, outside CI |
@@ -39,7 +39,8 @@ The specification is in `doc/`: start with `doc/architecture.rst`, then
 | `make pnr SPEED=8` | full-size place and route on the committed seed (3) with the static placer around the EBR sites of `flow/ebr_plan.py`, bitstream and placement picture, outside CI; before routing, `flow/dump_placement.py` writes `place_dump.json`, from which `scripts/place_paths.py` lists the longest placed paths; `RUN` names the run's folder, `PLAN=coarse` places with heap inside the regions of `flow/floorplan.py` and runs the floorplan check |
 | `make release SPEED=8` | synthesis, then the four seeds as background jobs and the release summary, outside CI |
 | `make model` | the Murphi models, outside CI |
-| `make -C tests/top ci` | the top-level testbench cases of CI |
+| `make -C tests/top ci` | the top-level testbench cases of CI, twelve at a time (`JOBS`), those with the longest time limit first |
+| `make signoff` | the release runs of the testbench, outside CI: the Icarus four-state run (`make -C tests/top fourstate`, about 40 minutes, most of it the Icarus compile) and then line coverage of the CI cases (`make -C tests/top coverage`), beside `top_smoke` on the synthesized netlist (`tests/top/netlist.sh all`). Each run writes its log to `build/signoff`, and the target fails if any of them fails |
 | `make fullrate` | five runs at the pins of 10 ms of full-rate traffic each (`LENGTH_US` sets another length), checked against the model, with `build/fullrate/summary.md`, outside CI |
 
 `build/` holds every output and is not committed. The tools are the ones on
@@ -54,7 +55,7 @@ The figures below name the run record and the commit of each.
 
 | Item | Figure | Run, commit |
 |---|---|---|
-| CI (`bash .ci/run`, clean clone, empty HOME) | 26 passed, 0 failed in about 51 minutes, with four place-and-route runs loading the machine: lint, model, pins, sign-off tools, eleven unit testbenches (with the frame generator's EBR collision test), the host RAM proofs, netlist checks of 14 small units, planted faults, nextpnr log checks, top-level cases (42 of 43 pass, `top_join_full` listed), the four-state run (48,619 passed, 0 failed), whole-design synthesis and pack. 75b6fb4 then changed the RX port to parser link to use the quarter-cell link halves (the flush now waits one register, as a frame end does); on it the Verilator top-level list (41,194 passed, 1 failed, `top_join_full` listed), the full-rate line and clock runs and the link and parser unit tests gave the same results, and the full CI with the four-state run was not repeated | `tests/checks.txt`, a220c7d |
+| CI (`bash .ci/run`, clean clone, empty HOME) | 27 passed, 0 failed in 908 s (15 minutes), with six to eight place-and-route runs of other work on the machine (1-minute load average up to 62 on 15 cores). The checks are lint, model, pins, sign-off tools, eleven unit testbenches (with the frame generator's EBR collision test), the host RAM proofs, netlist checks of 14 small units, planted faults (the AES row beside the others), nextpnr log checks, the top-level cases (42 of 43 pass, `top_join_full` listed), whole-design synthesis and pack. Synthesis (883 s) and pack (19 s) are the longest chain, and the 27 checks took 7,589 CPU seconds in all. CI no longer runs the four-state Icarus run, which `make signoff` runs with line coverage and the netlist smoke test. On the same RTL the four-state run gave 48,619 passed, 0 failed in 38 minutes under load, 36 of them the Icarus compile, and with `irq_n` left unknown after reset it failed (2,315 failed) | `tests/checks.txt`, 2de32df |
 | reference model vectors | AES-128 (FIPS 197 C.1), the QUIC-LB single-pass vector, SipHash-2-4 and CRC-32 match; 509 model checks pass | `runs/model_tests.md`, 09f02ab |
 | protocol models | report protocol 6.0 M states, table and record pipeline 25.1 M states, no error, each rule's mutant caught | `runs/murphi.md`, af9bd36 |
 | top-level testbench at the pins | 42 of the 43 CI cases pass against the model (41,194 checks), including the report burst of four server ports and one port of back-to-back reports (`top_issue_burst`), the two scanner races of the pipeline model (`murphi_sibling_scan`, `murphi_retire_scan`, each with a check that its race window was hit) and the configuration-write races (`cfg_write_race`); `top_join_full` is a listed miss (see known issues) | `tests/top/ci.list`; top-level CI at a220c7d |
