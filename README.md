@@ -121,4 +121,4 @@ started.
 | free record pointer at a burst of ISSUE_NEW | the host checks for a free record 5 cycles after its last take; if the free-pointer link buffer is empty then, the report gets "no record"; how often depends on the link's timing and was not measured |
 | key commit without an answer | a KEY_COMMIT holds later register accesses until the decryptors answer; if they never do, register access stays blocked until a core reset |
 | parser flip-flops | holding the configuration for a whole frame adds about 1,800 flip-flops over the six parsers, which the architecture's estimate does not include |
-| CI duration | about 51 minutes against the aim of twenty, with four place-and-route runs beside it: the four-state Icarus compile of the elaborated RTL takes over 20 minutes since the boundary registers and configuration copies, and the top-level check waits for it (2,449 s) |
+| CI duration | 908 s on a clean clone of 2de32df under six to eight place-and-route runs, within the aim of twenty minutes, because the four-state Icarus run (about 38 minutes, most of it the Icarus compile of the elaborated RTL) moved to `make signoff` and ten checks now run side by side, the longest first. Whole-design synthesis, single-threaded at about 880 s, is now the floor. The unit tests have time limits of about three times their time alone, because they run at a lower priority than synthesis and beside other work |
