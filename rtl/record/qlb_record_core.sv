@@ -1139,6 +1139,21 @@ module qlb_record_core
     end
   end
 
+`ifndef SYNTHESIS
+  // synthesis translate_off
+  // An end that is neither awaited nor stored is lost, and its frame's
+  // record update would then never be written.
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      if (!rst && fe_valid[p] && !fe_hold && !known_push[p] &&
+          !(await_valid[p] && await_handle[p] == fe_handle[p]))
+        $error("%m: frame end of port %0d, handle %0d, dropped with %0d of %0d ends stored",
+               p, fe_handle[p], known_count[p], KNOWN);
+    end
+  end
+  // synthesis translate_on
+`endif
+
   always_ff @(posedge clk) begin
     if (dstate == D_DECIDE && verdict.write_rec) begin
       slot_value[op.kind == OP_FRAME ? {op.port, !slot_bank[op.port]} : DIRECT_ENTRY] <= decided_rec;
