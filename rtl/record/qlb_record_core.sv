@@ -1004,18 +1004,21 @@ module qlb_record_core
   logic [NUM_PORTS-1:0] fe_good;
   logic [NUM_PORTS-1:0] await_valid;
   logic [CELL_W-1:0]    await_handle [NUM_PORTS];
-  // A port can end two or three short frames while its first one still waits
-  // in the queue, so frame ends that come before their decision are kept in
-  // a small FIFO per port, in frame order, each in a LUT RAM of its own.
-  localparam int KNOWN = 4;
-  logic [2:0]           known_count  [NUM_PORTS];
-  logic [1:0]           known_head   [NUM_PORTS];
+  // Frame ends that come before their decision are kept in a FIFO per port,
+  // in frame order, each in a LUT RAM of its own. A port can have 32 frames
+  // that have ended and not left the decision: one whose descriptor waits in
+  // its one-credit link, and 31 operations between the lookup's pick and our
+  // exit (join 16, two links of 2, three route stages, our queue of 8).
+  localparam int KNOWN = 32;
+  localparam int KW    = $clog2(KNOWN);
+  logic [KW:0]          known_count  [NUM_PORTS];
+  logic [KW-1:0]        known_head   [NUM_PORTS];
   logic [NUM_PORTS-1:0] known_valid;
   logic [CELL_W-1:0]    known_first  [NUM_PORTS];
   logic [NUM_PORTS-1:0] known_first_good;
 
   logic [NUM_PORTS-1:0] known_push, known_pop;
-  logic [1:0]           known_tail   [NUM_PORTS];
+  logic [KW-1:0]        known_tail   [NUM_PORTS];
   logic                 fe_hold;
 
   assign fe_hold = writer_block;
@@ -1082,8 +1085,8 @@ module qlb_record_core
       known_pop[p]   = exit_frame && op.port == 3'(p) && known_valid[p];
       known_push[p]  = !(exit_frame && op.port == 3'(p)) && fe_valid[p] && !fe_hold &&
                        !(await_valid[p] && await_handle[p] == fe_handle[p]) &&
-                       known_count[p] != 3'(KNOWN);
-      known_tail[p]  = known_head[p] + known_count[p][1:0];
+                       known_count[p] != (KW+1)'(KNOWN);
+      known_tail[p]  = known_head[p] + known_count[p][KW-1:0];
     end
   end
 
@@ -1125,8 +1128,8 @@ module qlb_record_core
           end
         end
 
-        if (known_pop[p]) known_head[p] <= known_head[p] + 2'd1;
-        known_count[p] <= known_count[p] + 3'(known_push[p]) - 3'(known_pop[p]);
+        if (known_pop[p]) known_head[p] <= known_head[p] + 1'b1;
+        known_count[p] <= known_count[p] + (KW+1)'(known_push[p]) - (KW+1)'(known_pop[p]);
 
         if (frame_end_valid[p]) begin
           fe_valid[p]  <= 1'b1;
