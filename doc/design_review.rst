@@ -454,3 +454,16 @@ new handshakes, and are fixed as the table says.
      - The write side converts the pointer in two registered halves, at
        most five LUTs deep, and w_ready and w_afull see it one cycle later.
      - ``tests/unit/mac``, ``tests/unit/record``, every top-level case
+   * - 48
+     - Six ports of minimum frames queued behind ARP requests, with the
+       scanner deleting idle entries, fill the record manager's store of
+       early frame ends to its 4 entries on every port. A fifth end would
+       be dropped without a message and its frame's record update never
+       written. With each record decision one cycle longer the case drops
+       six ends and four SRAM words differ from the model.
+     - medium
+     - The store holds 32 ends a port, the frames of one port that can
+       have ended before their decision (one in the descriptor link, 31
+       between the lookup's pick and the exit), and a simulation check
+       stops on a dropped end.
+     - ``top_join_full.scn`` and the check, run in every top-level case

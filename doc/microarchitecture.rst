@@ -476,6 +476,70 @@ The model's TX counters follow the frames that the bench's TX monitors see at
 the pins, with the inverted FCS as an abort. A frame that began before a core
 reset and ends after it is left out, as the MAC leaves it out.
 
+Frame ends in the record manager
+--------------------------------
+
+A frame's record update is written only once its FCS is known, and the FCS
+comes with the parser's ``frame_end_t``. The parser sends the end as soon as
+it has checked the frame, which for a short frame is long before the frame's
+decision, so the record manager keeps early ends in a FIFO per port, in
+frame order (``known_count``, ``known_push`` and ``known_pop`` in
+``qlb_record_core``). A frame takes the oldest entry when it leaves the
+decision. A frame that leaves before its end has arrived is marked as
+awaited, and its end is then taken on arrival and never stored.
+
+The FIFO holds KNOWN = 32 entries a port, which is the number of frames of
+one port that can have ended without leaving the decision. We count the
+places that such a frame can occupy:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - Frames
+     - Limit
+   * - descriptor link from the parser to the lookup
+     - 1
+     - one credit, and the parser sends a frame end only after the link has taken its descriptor
+   * - grant register and join FIFO
+     - 16
+     - the lookup picks only while fewer than JOIN_DEPTH grants are in flight
+   * - link from the lookup to the route stage
+     - 2
+     - two credits
+   * - route stages H, A and B
+     - 3
+     - one operation a stage
+   * - link from the route stage to the record manager
+     - 2
+     - two credits
+   * - record manager queue, the decision included
+     - 8
+     - QUEUE_DEPTH
+   * - total
+     - 32
+     -
+
+The count holds for any ready pattern of steering, the host and the SRAM,
+which can hold decisions back while the parsers go on. Steering does not
+limit it further, because its 512 cells hold far more minimum frames and a
+writer waits only for its previous frame end, not for a decision.
+
+At the present rates the store never comes near 32, but it does reach 4,
+its earlier size. A port's ends of back-to-back minimum QUIC frames come 48
+cycles apart (46 at the least in our runs), and a decision with a record read takes 6
+cycles, so a frame with 30 operations ahead of it leaves about 186 cycles
+after its grant. A fifth stored end needs more than 4 x 46 = 184 cycles from
+the oldest end to its exit, so the old size had no margin. In
+``top_join_full.scn`` the longest wait was 179 cycles and the store held 4
+ends on every port. A test copy whose record decisions took one cycle more
+dropped six ends in that case and finished with four SRAM words that
+differed from the model. The same copy with 32 entries passed.
+
+Note that a 32-entry FIFO takes two LUT RAMs of 16 words where four entries
+took one, which is three more DPR16X4 a port. A simulation check in the
+record manager stops the run if a frame end is neither awaited nor stored.
+
 Ordering rules of the record manager
 ------------------------------------
 
