@@ -527,16 +527,15 @@ writer waits only for its previous frame end, not for a decision. A change
 of JOIN_DEPTH, QUEUE_DEPTH or any of these credits must resize KNOWN.
 
 At the present rates the earlier store of 4 entries filled but did not
-overflow. A port's ends
-of back-to-back minimum QUIC frames come 48 cycles apart (46 at the least in
-our runs), and a decision with a record read takes 6 cycles, so a frame
-with 30 operations ahead of it leaves about 186 cycles after its grant. A
-fifth stored end needs more than 4 x 46 = 184 cycles from the oldest end to
-its exit, so those 4 entries had no margin. In ``top_join_full.scn`` the
-longest wait was 179 cycles and the store held 4 ends on every port. A test
-copy whose record decisions took one cycle more dropped six ends in that
-case and finished with four SRAM words that differed from the model. The
-same copy with 32 entries passed.
+overflow. A port's ends of back-to-back minimum QUIC frames come 48 cycles
+apart (46 at the least in our runs), and a decision with a record read takes
+6 cycles, so a frame with 30 operations ahead of it leaves about 186 cycles
+after its grant. A fifth stored end needs more than 4 x 46 = 184 cycles from
+the oldest end to its exit, so those 4 entries had no margin. In
+``top_join_full.scn`` the longest wait was 179 cycles and the store held 4
+ends on every port. A test copy whose record decisions took one cycle more
+dropped six ends in that case and finished with four SRAM words that
+differed from the model. The same copy with 32 entries passed.
 
 Note that 32 entries take two LUT RAMs of 16 words a port where 4 took one,
 three more DPR16X4 a port. A simulation check in the record manager stops
