@@ -107,7 +107,7 @@ started.
 | AES out of context with the default placer | 101.4 MHz on seed 1 against 104 after the registered request input (seed 2 not run), 120.0 MHz with the static placer of the full flow; the round is EBR clock-to-out and two LUTs, and the default placer puts each engine's logic far from its EBRs (`runs/aes_ooc.md`) |
 | CID table margin on grade 7 | 97.8 MHz out of context against 104 before the per-half-way writes of 1742d26, not run on grade 7 since (`runs/table_ooc.md`); the grade-7 restructuring of the AES round is not built |
 | netlist and I/O register sign-off on a routed run, other seeds | not run on the routed full-size run; hold (0 violations) and the crossing check were read from it (`runs/pnr_s8_fourth.md`) |
-| checks that a planted fault does not reach | The lookup's join slot freed early is now reached at the top level. `top_join_full` queues the minimum frames of all six ports behind six ARP requests each, so the parsers work through an RX FIFO backlog faster than the wire while the scanner deletes idle entries, and the join holds 16 of its 16 grants for about 500 cycles. Both forms that free a slot one grant early (room compared with `<=`, or without the grant in the register) then fail it with 157 failed checks, and the case as it was before, at 11 grants, missed both. A slot freed at its pop fails every top-level case. The planted-fault table still has no row for the join slot. In this case the record manager's store of frame ends that arrive before their decision fills all four entries of a port. From the RTL a fifth end would be dropped, and no case reaches that. The frame generator's read-again after a neighbour EBR collision is now run by `tests/unit/framegen` against a simulation model of the EBR that returns the inverted word on a collision (planted fault m9 caught; the host unit test misses it). A follow-up shown before its read fails the record testbench through a stall time-out, and the host RAMs' `no_rw_check` is proven with sby (`formal/host_memories`) |
+| checks that a planted fault does not reach | The lookup's join slot freed early is now reached at the top level. `top_join_full` queues the minimum frames of all six ports behind six ARP requests each, so the parsers work through an RX FIFO backlog faster than the wire while the scanner deletes idle entries, and the join holds 16 of its 16 grants for about 500 cycles. Both forms that free a slot one grant early (room compared with `<=`, or without the grant in the register) then fail it with 157 failed checks, and the case as it was before, at 11 grants, missed both. A slot freed at its pop fails every top-level case. The planted-fault table still has no row for the join slot. In this case the record manager's store of frame ends that arrive before their decision reached all four entries of a port, with no margin at the present rates, so the store now has 32 entries, the most frames of one port that can have ended before their decision, and a simulation check stops any run that would drop an end (it fires on a copy whose decisions take one cycle longer; no case at the pins fills more than 4). The frame generator's read-again after a neighbour EBR collision is now run by `tests/unit/framegen` against a simulation model of the EBR that returns the inverted word on a collision (planted fault m9 caught; the host unit test misses it). A follow-up shown before its read fails the record testbench through a stall time-out, and the host RAMs' `no_rw_check` is proven with sby (`formal/host_memories`) |
 | record manager follow-up rate | follow-ups leave a register after the EBR, at most one every two cycles; the rate under a report storm was not measured on the boundary RTL |
 | record manager throughput | 6.08 M decisions/s measured under a storm of 2 M reports/s over two client ports at line rate, with no client frame lost; a storm at the full report rate of the server ports was not run, because its acks oversubscribe the server outputs (`runs/fullrate.md`) |
 | SRAM margin at the worst case | 85.33 M bus cycles/s against 87.5 M (2.5%) at 828b64f: the turnaround cycle before a read that follows a write adds 3.2 M/s to the 82.17 M record words/s, and the architecture's budget leaves it out (`runs/fullrate.md`) |

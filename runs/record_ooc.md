@@ -220,3 +220,18 @@ add 217 flip-flops. The limiting path is unchanged logic and moved by
 placement alone. The record testbench plays the lookup's place count, with
 returns up to three cycles late, and a planted fault that returns a place
 twice at each follow-up fails it. Seed 2 was not run.
+
+## Frame-end store of 32
+
+The store of frame ends that arrive before their decision grew from 4 to 32
+entries per port, the most frames of one port that can have ended while not
+yet decided (the microarchitecture document, record manager, frame-end
+store). The recipe above with `--seed 1`:
+
+| Run | seed 1 | LUT4 | FF | LUT RAM cells | limiting path |
+|---|---|---|---|---|---|
+| store of 4 | 118.02 MHz | 4,753 | 2,509 | 532 | key-ring EBR output to `key_ok` |
+| store of 32 | 113.70 MHz | 5,010 | 2,545 | 604 | key-ring EBR output to `key_ok` |
+
+Both pass at 104 MHz and limit on the same path, which the store's read does
+not reach. Seed 2 was not run.
