@@ -75,11 +75,14 @@ RECEIVING = re.compile(r"\.u_in\.|credit|_receive|\.taken")
 # Plans: which flip-flops are anchored. "links" binds the free flip-flops of
 # the links and the reset copies. "sample" adds every 8th free flip-flop of
 # each unit on an even grid over its area, and "ports" every 2nd of the
-# ports only, whose TX side has no link to hold it by its pins.
+# ports only, whose TX side has no link to hold it by its pins. "packed"
+# puts the port anchors four a tile around the middle of the port's pins
+# instead of on a grid over the span of its pins.
 PLANS = {
     "links": {"links": True, "sample": 0, "ports": 0},
     "sample": {"links": True, "sample": 8, "ports": 8},
     "ports": {"links": True, "sample": 0, "ports": 2},
+    "packed": {"links": True, "sample": 0, "ports": 2, "packed": True},
 }
 PLAN_NAME = os.environ.get("QLB_ANCHOR_PLAN", "sample")
 ANCHOR_PLAN = PLANS[PLAN_NAME]
@@ -100,6 +103,7 @@ for p in range(6):
             raise SystemExit(f"anchor_plan: no placed pin of {unit}")
         x0, x1 = SIDE_COLUMNS["left" if p < 3 else "right"]
         AREAS[unit] = (x0, max(2, min(port_rows[unit]) - 3), x1, min(93, max(port_rows[unit]) + 3))
+        port_rows[unit].sort()
 
 
 def unit_of(name):
@@ -217,6 +221,12 @@ for unit, names in sorted(members.items()):
     if every:
         x0, y0, x1, y1 = AREAS[unit]
         chosen = names[every // 2::every]
+        if ANCHOR_PLAN.get("packed") and unit.startswith("port"):
+            start = ((x0 + x1) // 2, port_rows[unit][len(port_rows[unit]) // 2])
+            for name in chosen:
+                if not bind(name, AREAS[unit], start, 4):
+                    missed.append(name)
+            continue
         width, height = x1 - x0 + 1, y1 - y0 + 1
         columns = max(1, round((len(chosen) * width / height) ** 0.5))
         rows = max(1, -(-len(chosen) // columns))
