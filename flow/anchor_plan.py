@@ -77,12 +77,15 @@ RECEIVING = re.compile(r"\.u_in\.|credit|_receive|\.taken")
 # each unit on an even grid over its area, and "ports" every 2nd of the
 # ports only, whose TX side has no link to hold it by its pins. "packed"
 # puts the port anchors four a tile around the middle of the port's pins
-# instead of on a grid over the span of its pins.
+# instead of on a grid over the span of its pins. "centred" also puts the
+# receiving halves of the links at the middle of the receiver, so that a
+# unit with many inputs (steering, lookup) keeps its input logic together.
 PLANS = {
     "links": {"links": True, "sample": 0, "ports": 0},
     "sample": {"links": True, "sample": 8, "ports": 8},
     "ports": {"links": True, "sample": 0, "ports": 2},
     "packed": {"links": True, "sample": 0, "ports": 2, "packed": True},
+    "centred": {"links": True, "sample": 0, "ports": 2, "packed": True, "centred": True},
 }
 PLAN_NAME = os.environ.get("QLB_ANCHOR_PLAN", "sample")
 ANCHOR_PLAN = PLANS[PLAN_NAME]
@@ -204,6 +207,8 @@ if ANCHOR_PLAN["links"]:
     for link, sender, receiver in LINKS:
         for side, other in ((sender, receiver), (receiver, sender)):
             start = toward(AREAS[side], centre(AREAS[other]))
+            if ANCHOR_PLAN.get("centred") and side == receiver:
+                start = centre(AREAS[side])
             for name in edges.get(side, []):
                 if re.match(link, name) and name not in anchors:
                     if (RECEIVING.search(name) is not None) == (side == receiver):
