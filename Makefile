@@ -54,13 +54,17 @@ pack: synth
 # plans go into the stage's command, so a run folder placed under one plan
 # is redone under another. Before routing, flow/dump_placement.py writes the
 # placement and its predicted arc delays, from which scripts/place_paths.py
-# lists the longest paths while the router still runs.
+# lists the longest paths while the router still runs. ANCHOR names a plan
+# of flow/anchor_plan.py, which after the EBR sites binds flip-flops of the
+# unit links and ports inside each unit's area for the static placer, and
+# lists them in anchors.json beside the run.
 PLAN       ?=
+ANCHOR     ?=
 ROUTER     ?= router1
 PLACER     ?= $(if $(PLAN),heap,static)
-RUN        ?= s$(SPEED)_seed$(SEED)$(if $(PLAN),_$(PLAN))$(if $(filter-out router1,$(ROUTER)),_$(ROUTER))
+RUN        ?= s$(SPEED)_seed$(SEED)$(if $(PLAN),_$(PLAN))$(if $(ANCHOR),_anchor_$(ANCHOR))$(if $(filter-out router1,$(ROUTER)),_$(ROUTER))
 PNR        := $(BUILD)/pnr/$(RUN)
-FLOORPLAN  := $(if $(PLAN),flow/floorplan.py,flow/ebr_plan.py)
+FLOORPLAN  := $(if $(PLAN),flow/floorplan.py,$(if $(ANCHOR),flow/anchor_plan.py,flow/ebr_plan.py))
 DUMP       := flow/dump_placement.py
 EBR_PLAN   ?= rows
 
@@ -78,9 +82,10 @@ pnr-run:
 	mkdir -p $(PNR)
 	echo '$(PNR_CMD)' > $(PNR)/command.txt
 	$(STAGE) $(PNR)/pnr.stamp \
-	  --inputs $(BUILD)/synth/qlb_top.json $(LPF) $(FLOORPLAN) $(DUMP) \
+	  --inputs $(BUILD)/synth/qlb_top.json $(LPF) $(FLOORPLAN) $(if $(ANCHOR),flow/ebr_plan.py) $(DUMP) \
 	  --outputs $(PNR)/report.json $(PNR)/placed.json -- \
-	  env QLB_FLOORPLAN=$(PLAN) QLB_EBR_PLAN=$(EBR_PLAN) QLB_PLACE_DUMP=$(PNR)/place_dump.json $(PNR_CMD) \
+	  env QLB_FLOORPLAN=$(PLAN) QLB_EBR_PLAN=$(EBR_PLAN) QLB_PLACE_DUMP=$(PNR)/place_dump.json \
+	  $(if $(ANCHOR),QLB_ANCHOR_PLAN=$(ANCHOR) QLB_ANCHOR_LIST=$(PNR)/anchors.json) $(PNR_CMD) \
 	  || grep -q '^Info: Routing complete' $(PNR)/nextpnr.log
 	ecppack --compress $(PNR)/qlb_top.config $(PNR)/qlb_top.bit
 	python3 scripts/placement_png.py $(PNR)/placed.json $(PNR)/placement.png

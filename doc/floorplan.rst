@@ -290,3 +290,70 @@ not of the cell that it displaces. On seed 3 heap left 220 of 92,616 cells
 outside, mostly one column past a region edge, so the check fails.
 ``make pnr PLAN=coarse`` runs the check last, after the bitstream and
 placement picture, and fails on it.
+
+Fabric anchors
+--------------
+
+``make pnr ANCHOR=packed`` places with the static placer as plain ``make
+pnr`` does, but ``flow/anchor_plan.py`` runs before placement instead of
+``flow/ebr_plan.py``. It places the EBRs by the same plan and then binds
+8,386 flip-flops of the fabric to sites inside their units' areas, which
+follow the architecture's floorplan around the EBR rows. A bound cell is
+fixed for the placer but still pulls the cells of its nets, so each unit
+is drawn towards its anchors without a region that the placer would have
+to legalise against.
+
+Two groups of flip-flops are anchored. Both halves of every unit link are
+bound on the side of their own unit that faces the other unit, and each
+reset copy at the middle of its unit. A unit's logic is then no longer
+pulled across the die by the free link registers of its neighbours, and
+the long hop falls between two fixed registers, where the architecture
+allows it. Every second flip-flop of each port's RX and TX side is also
+bound, four a tile, in a small block at the middle of the port's RGMII
+pins, because the TX side has no link to hold it there. Only flip-flops
+that no LUT or carry drives are anchored, which keeps every packed
+cluster whole, and the script writes the anchors with their tiles to
+``anchors.json`` in the run folder. ``QLB_ANCHOR_PLAN`` also selects
+``links`` (links only), ``ports`` (ports on a grid over their pins),
+``sample`` and ``centred``, which the run record "Full-size placements
+with fabric anchors" compares.
+
+On the ``make synth`` netlist of b9bad44 the plan gave these placer
+estimates in MHz, against the EBR sites alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Flow
+     - clk_core (78.125)
+     - clk_125 (125)
+     - RX clocks below 125
+   * - 3
+     - EBR sites
+     - 48.03
+     - 90.76
+     - 1 (107.48)
+   * - 3
+     - ``ANCHOR=packed``
+     - 57.04
+     - 97.34
+     - 4 (102.29)
+   * - 1
+     - EBR sites
+     - 42.69
+     - 92.32
+     - 2 (98.91)
+   * - 1
+     - ``ANCHOR=packed``
+     - 61.40
+     - 92.50
+     - 2 (123.33)
+
+The worst clk_core paths are still inside units but shorter (19.06 ns on
+seed 3 against 22.34), and the TX carry chains, which the free placement
+left about 90 tiles from their ports, sit beside their pins. The figures
+are estimates before routing, and no anchored placement has been routed.
+The anchors make the wirelength 18 to 20% larger, because the fixed link
+halves are far apart, so routing time may grow. The host, which has only
+its link anchors, still spans most of the lower half of the die.

@@ -87,7 +87,7 @@ PLANS = {
     "packed": {"links": True, "sample": 0, "ports": 2, "packed": True},
     "centred": {"links": True, "sample": 0, "ports": 2, "packed": True, "centred": True},
 }
-PLAN_NAME = os.environ.get("QLB_ANCHOR_PLAN", "sample")
+PLAN_NAME = os.environ.get("QLB_ANCHOR_PLAN", "packed")
 ANCHOR_PLAN = PLANS[PLAN_NAME]
 
 # Each port's RX and TX side: the columns of its side of the die and the
