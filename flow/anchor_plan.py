@@ -1,15 +1,9 @@
 # Fabric anchors of the full-size design, run by nextpnr-ecp5 --pre-place
-#
-# Regions do not work with nextpnr 0.11 (doc "Floorplan"), but a cell that is
-# bound before placement stays fixed and still pulls on its nets. So after the
-# EBR sites of flow/ebr_plan.py we bind some flip-flops of every unit inside
-# the unit's area, and the rest of the unit follows its own nets there.
-# QLB_ANCHOR_PLAN names the plan and QLB_ANCHOR_LIST, when set, names a file
-# that receives every anchor with its tile.
 import json
 import os
 import re
 
+# EBR sites by the same plan
 exec(compile(open("flow/ebr_plan.py").read(), "flow/ebr_plan.py", "exec"))
 
 # Unit areas (x0, y0, x1, y1), tiles, both corners inside, row 2 at the top.
@@ -176,6 +170,10 @@ def spiral(area, start):
                     yield x, y
 
 
+# A cell bound before placement is fixed for the static placer but still
+# pulls on its nets, so the rest of a unit follows its anchors without a
+# region that the placer would have to legalise against.
+#
 # Bind a cell at the first tile from start, within the area, where a
 # flip-flop site is free and the slice stays legal with its clock, LSR and
 # CE; at most per_tile anchors share one tile.
@@ -252,6 +250,7 @@ print("anchor_plan: " + ", ".join(f"{unit} {count}" for unit, count in sorted(co
 if missed:
     print(f"anchor_plan: first without a site {missed[0]}")
 
+# anchors and their sites, for checking the placement
 if os.environ.get("QLB_ANCHOR_LIST"):
     with open(os.environ["QLB_ANCHOR_LIST"], "w") as f:
         json.dump(anchors, f)
