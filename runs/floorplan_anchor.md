@@ -59,6 +59,7 @@ fixed link halves make long hops between units.
 | `packed` | 3 | 936,431 | 57.04 | 97.34 | 4 (102.29) |
 | `packed` | 1 | 919,496 | 61.40 | 92.50 | 2 (123.33) |
 | `centred` | 3 | 921,674 | 65.51 | 95.61 | 3 (107.69) |
+| `centred` | 1 | 937,175 | 64.60 | 89.26 | 3 (111.41) |
 
 ## What the runs showed
 
@@ -100,14 +101,17 @@ Up to `packed`, steering's seven cell-link inputs were anchored along its
 border, each facing its parser, and its arbitration logic stretched
 between them (19.03 ns on `ports` seed 3, from `g_cell_link[1].u_in` at
 X63Y84 through the end-valid chain at X104Y74). `centred` puts every receiving half at the
-receiver's middle, which gave the best clk_core of seed 3.
+receiver's middle, which gave the best clk_core of both seeds (65.51 and
+64.60 MHz) but 3.1 MHz less clk_125 than the baseline on seed 1.
 
 ## Outcome
 
 `packed` raises clk_core on both seeds (57.04 and 61.40 against 48.03
 and 42.69) and keeps clk_125 at or above the baseline (97.34 and 92.50
 against 90.76 and 92.32). It is in the Makefile as `make pnr ANCHOR=packed`,
-and the default flow is unchanged. No plan meets clk_core, and every plan
+and the default flow is unchanged. `centred` gains 4 to 8 MHz more
+clk_core but is not level on clk_125, so it stays a plan of the script
+only. No plan meets clk_core, and every plan
 leaves two to four RX clocks below 125 MHz. The host (20,087 cells) has
 only its link anchors and still spreads from x 12 to x 95.
 
