@@ -100,8 +100,8 @@ chain of nine LUTs (`g_port[4].u_tx.ends_in_bin`, 11.76 ns), not wire.
 Up to `packed`, steering's seven cell-link inputs were anchored along its
 border, each facing its parser, and its arbitration logic stretched
 between them (19.03 ns on `ports` seed 3, from `g_cell_link[1].u_in` at
-X63Y84 through the end-valid chain at X104Y74). `centred` puts every receiving half at the
-receiver's middle, which gave the best clk_core of both seeds (65.51 and
+X63Y84 through the end-valid chain at X104Y74). `centred` puts every
+receiving half at the receiver's middle, which gave the best clk_core of both seeds (65.51 and
 64.60 MHz) but 3.1 MHz less clk_125 than the baseline on seed 1.
 
 ## Outcome
@@ -109,7 +109,7 @@ receiver's middle, which gave the best clk_core of both seeds (65.51 and
 `packed` raises clk_core on both seeds (57.04 and 61.40 against 48.03
 and 42.69) and keeps clk_125 at or above the baseline (97.34 and 92.50
 against 90.76 and 92.32). It is in the Makefile as `make pnr ANCHOR=packed`,
-and the default flow is unchanged. `centred` gains 4 to 8 MHz more
+and the default flow is unchanged. `centred` gains 3 to 8 MHz more
 clk_core but is not level on clk_125, so it stays a plan of the script
 only. No plan meets clk_core, and every plan
 leaves two to four RX clocks below 125 MHz. The host (20,087 cells) has
