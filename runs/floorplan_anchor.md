@@ -112,7 +112,7 @@ against 90.76 and 92.32). It is in the Makefile as `make pnr ANCHOR=packed`,
 and the default flow is unchanged. `centred` gains 3 to 8 MHz more
 clk_core but is not level on clk_125, so it stays a plan of the script
 only. No plan meets clk_core, and every plan
-leaves two to four RX clocks below 125 MHz. The host (20,087 cells) has
+leaves two to six RX clocks below 125 MHz. The host (20,087 cells) has
 only its link anchors and still spreads from x 12 to x 95.
 
 ## Not run
