@@ -61,9 +61,9 @@ The figures below name the run record and the commit of each.
 | top-level testbench at the pins | 42 of the 43 CI cases pass against the model (41,194 checks), including the report burst of four server ports and one port of back-to-back reports (`top_issue_burst`), the two scanner races of the pipeline model (`murphi_sibling_scan`, `murphi_retire_scan`, each with a check that its race window was hit) and the configuration-write races (`cfg_write_race`); `top_join_full` is a listed miss (see known issues) | `tests/top/ci.list`; top-level CI at a220c7d |
 | latency, minimum frame | 2.14 us worst into an idle output (`top_smoke`), 2.43 us worst in a mixed-size stream (`top_stream`) and at line rate on six ports (`top_linerate`), 2.43 us over 10 ms of line rate on six ports (`make fullrate`), against 4 us, with the registered unit boundaries and the RX port to parser link | top-level CI at a220c7d; `runs/fullrate.md`, 828b64f |
 | out of context, grade 8, a third above each clock, on the current RTL | lookup 119.3 and 106.8 (seed 2 misses, see known issues), CID table 114.4/112.3/111.0, record core 118.0, route 110.5, steer 111.4/104.6, parser 125.8/117.1/114.4, host 113.2/112.9 MHz against 104, and AES 120.0 with the static placer (the default placer misses, see known issues). TX port 178.1/182.2/173.9 on clk_125, RX port 211.9/213.6/214.7 on the RX clock and SRAM controller 185.3/179.2 MHz against 167. The parser, host, both ports and the SRAM controller were timed again at b9bad44. The other units have not changed for synthesis since their runs (the lookup's netlist at b9bad44 is the same cell for cell) | `runs/lookup_ooc.md`, `table_ooc.md`, `aes_ooc.md`, `record_ooc.md`, `steer_ooc.md`, `parser_ooc.md`, `mac_ooc.md`, `host_ooc.md`, `sram_ooc.md`; commits b3ca839, de3e814, cecc7a5, 0d75424 and b9bad44 |
-| full-length runs at the pins, 10 ms each (`make fullrate`) | six ports of minimum frames at 8.9286 Mpps in and out, none dropped, worst latency 2.43 us against 4 us; SRAM worst case (full table, scanner running) 82.17 M record words/s and 85.33 M bus cycles/s against 87.5 M; report storm on one bucket at 6.08 M decisions/s with no client frame lost; key changeover and a PHY clock stop with no frame lost and the other ports unchanged. The SRAM case failed at 896819d (the report-burst hang, fixed since) | `runs/fullrate.md`, 828b64f |
-| line coverage of the top-level CI cases | 4,015 of 4,249 RTL lines, 94.5%, against 90% (`make -C tests/top coverage`) | 828b64f |
-| smoke test on the synthesized netlist | `top_smoke` on the netlist of the whole design: 329 passed, 0 failed (`tests/top/netlist.sh all`, clean checkout) on the registered-boundary RTL, after the bench got the MDIO PHY model it lacked; 317 passed at four commits before the boundary change | `runs/netlist_smoke.md`, 828b64f |
+| full-length runs at the pins, 10 ms each (`make fullrate`) | six ports of minimum frames at 8.9286 Mpps in and out, none dropped, worst latency 2.43 us against 4 us; SRAM worst case (full table, scanner running) 82.17 M record words/s and 85.33 M bus cycles/s against 87.5 M; report storm on one bucket with no client frame lost; key changeover and a PHY clock stop with no frame lost and the other ports unchanged. Run again from the clean checkout of the release attempt with the same figures; not rerun after the frame-end store of 32 | `runs/fullrate.md`, 828b64f; `runs/pnr_s8_seventh.md`, b9bad44 |
+| line coverage of the top-level CI cases | 4,012 of 4,246 RTL lines, 94.5%, against 90% (`make -C tests/top coverage`, part of `make signoff`) | `runs/pnr_s8_seventh.md`, b9bad44 |
+| smoke test on the synthesized netlist | `top_smoke` on the netlist of the whole design: 329 passed, 0 failed (`tests/top/netlist.sh all`, clean checkout, part of `make signoff`) | `runs/netlist_smoke.md`, 828b64f; `runs/pnr_s8_seventh.md`, b9bad44 |
 | pins | all 149 ports located with their I/O standard, RX clocks on PCLKT pins of their own side, oscillator on a PLL input; checked against the Trellis database | `runs/pins.md` |
 | SRAM registers in I/O cells | 58 of 58 in SIOLOGIC | `runs/sram_ooc.md`, d9f5c65 |
 
@@ -87,18 +87,19 @@ The figures below name the run record and the commit of each.
 ### Open
 
 Everything in the known-issues list below. No release has been made: the
-registered-boundary design places on grade 8 but its placer estimates miss
-clk_core (44 to 47 MHz against 78.125), clk_125 (79 to 91 against 125) and
-two or three RX clocks a seed, no seed of it finishes routing within a
-working session, and the grade-7 release and the drain state have not been
-started.
+release run of b9bad44 passed its same-commit checks (full-rate runs,
+coverage, netlist smoke test, four-state run) but none of its four seeds
+finished routing within the working session, and their placer estimates
+miss clk_core (42.7 to 48.0 MHz against 78.125), clk_125 (90.6 to 92.3
+against 125) and one to four RX clocks a seed. The grade-7 release and the
+drain state have not been started.
 
 ## Known issues
 
 | Item | Best figure and cause |
 |---|---|
-| full-size place and route on grade 8, timing | No routed run of the registered-boundary RTL exists: router1 needs more than a working session on it (seed 1 of 7436ad7 had 72,524 of 301,935 arcs left after 9,556 s and had slowed to 3.4 arcs a second; router2 diverged), against 4,920 s for the RTL before the change, which has 16,000 fewer flip-flops. On the landing RTL (828b64f, EBR plan, four seeds) the placer estimates clk_core at 44.2 to 46.5 MHz against 78.125, clk_125 at 79.2 to 91.3 MHz against 125, and two or three RX clocks per seed at 101 to 121 MHz against 125. The placed paths show the cause: the record manager, the parsers and the route stage are each spread over 40 or more rows, and their worst paths run from a reset copy through four to six LUTs of control logic inside the unit (`runs/pnr_s8_sixth.md`). The last routed figures are 58.49 and 70.21 MHz on the RTL before the change (`runs/pnr_s8_fourth.md`, 6e2906c). `make release` now starts its seeds as background jobs; it was not run |
-| floorplan | `make pnr` fixes every unit's EBRs to a run of neighbouring sites (`flow/ebr_plan.py`) and leaves the logic free; this cut the wirelength by about 12% and lifted clk_125 by 13 to 15 MHz on seeds 3 and 1, but does not keep units without EBRs, such as the parsers, together (`doc/floorplan.rst`). Region plans have now failed four times: three attempts on the RTL before the boundary change (`runs/floorplan_place.md`), and regions for only the parsers and ports of each side, whose static placement stalled in its strict legalisation on two seeds (`runs/pnr_s8_sixth.md`) |
+| full-size place and route on grade 8, timing | No routed run of the registered-boundary RTL exists. `make release SPEED=8` from a clean checkout of b9bad44 ran its four seeds for about 4.4 hours of router1, which left 31,542 to 35,740 of 305,923 arcs at the landing, falling at about 3.8 a second (`runs/pnr_s8_seventh.md`). The placer estimates of those seeds are clk_core 42.7 to 48.0 MHz against 78.125, clk_125 90.6 to 92.3 against 125, and one to four RX clocks per seed below 125. The router2 heat map puts the overuse on the host's report unit, the decryptors, the parsers and the table, in one band where the parsers sit over the decryptors' EBR row, and the placed paths run inside units spread over 40 to 100 tiles. The design packs into 71% of the logic cells and 63% of the flip-flops; the RTL before the boundary change (65% and 44%) routed in 4,920 s. The last routed figures are 58.49 and 70.21 MHz on that RTL (`runs/pnr_s8_fourth.md`, 6e2906c) |
+| floorplan | `make pnr` fixes every unit's EBRs to a run of neighbouring sites (`flow/ebr_plan.py`) and leaves the logic free; this cut the wirelength by about 12% and lifted clk_125 by 13 to 15 MHz on seeds 3 and 1, but does not keep units without EBRs, such as the parsers, together (`doc/floorplan.rst`). Region plans have now failed four times: three attempts on the RTL before the boundary change (`runs/floorplan_place.md`), and regions for only the parsers and ports of each side, whose static placement stalled in its strict legalisation on two seeds (`runs/pnr_s8_sixth.md`). A fifth attempt anchors flip-flops of each unit's links and ports to sites in the unit's area before placement, so the static placer draws each unit there by its own nets (`flow/anchor_plan.py`, `make pnr ANCHOR=packed`, opt-in). On placements of b9bad44 it lifts the clk_core estimate from 48.03 to 57.04 MHz (seed 3) and from 42.69 to 61.40 MHz (seed 1) with clk_125 at 97.34 and 92.50, but still leaves two to four RX clocks below 125 MHz, raises the wirelength by 18 to 20%, and was not routed (`runs/floorplan_anchor.md`) |
 | clock crossings and I/O registers on the routed run | Not run on the boundary RTL, because no routed run exists. The STATUS bits' and the register bridge's synchronizers take clk_core registers directly, and `scripts/check_cdc.py` starts a fan-in walk at the PLL's lock output; the last routed run (6e2906c) gave 42 passed, 3 failed before these changes (`runs/pnr_s8_fourth.md`) |
 | the whole design is 45,657 LUT4, 2,598 carry cells, 1,149 DPR16X4, 53,381 flip-flops and 189 EBRs after synthesis (828b64f) against the customer's estimate of about 52,000 LUTs and 125 block RAMs | the LUT4 figure is within the estimate and the flip-flops match the architecture's estimate of about 53,000 for the boundary change; the EBRs are 64 over the estimate (32 for the S-box ROMs, 28 LUT RAMs of the record manager and the frame generator moved into EBRs). The flip-flops are 16,000 more than before the boundary change (credit link buffers, configuration copies), which is the likely cause of the routes' length. The per-unit table above is from before the change; `make units` was not rerun |
 | drop reason of a bad frame refused as queue full near its end | within the few cycles between steering's frame end and the record manager's FCS take, such a frame may count queue full where the model counts its end reason, or the reverse (no case hits it) |
