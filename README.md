@@ -55,10 +55,10 @@ The figures below name the run record and the commit of each.
 
 | Item | Figure | Run, commit |
 |---|---|---|
-| CI (`bash .ci/run`, clean clone, empty HOME) | 27 passed, 0 failed in 908 s (15 minutes), with six to eight place-and-route runs of other work on the machine (1-minute load average up to 62 on 15 cores). The checks are lint, model, pins, sign-off tools, eleven unit testbenches (with the frame generator's EBR collision test), the host RAM proofs, netlist checks of 14 small units, planted faults (the AES row beside the others), nextpnr log checks, the top-level cases (42 of 43 pass, `top_join_full` listed), whole-design synthesis and pack. Synthesis (883 s) and pack (19 s) are the longest chain, and the 27 checks took 7,589 CPU seconds in all. CI no longer runs the four-state Icarus run, which `make signoff` runs with line coverage and the netlist smoke test. On the same RTL the four-state run gave 48,619 passed, 0 failed in 38 minutes under load, 36 of them the Icarus compile, and with `irq_n` left unknown after reset it failed (2,315 failed) | `tests/checks.txt`, 2de32df |
+| CI (`bash .ci/run`, clean clone, empty HOME) | 27 passed, 0 failed in 898 s, with four place-and-route runs on the machine: lint, model, pins, sign-off tools, eleven unit testbenches (with the frame generator's EBR collision test), the host RAM proofs, netlist checks of 14 small units, planted faults (two checks), nextpnr log checks, all 43 top-level cases (42,215 checks, no listed miss), whole-design synthesis and pack. The four-state run is under `make signoff` since 2de32df (48,619 passed, 0 failed at b9bad44 and on the frame-end change) | `tests/checks.txt`, d480e6e |
 | reference model vectors | AES-128 (FIPS 197 C.1), the QUIC-LB single-pass vector, SipHash-2-4 and CRC-32 match; 509 model checks pass | `runs/model_tests.md`, 09f02ab |
 | protocol models | report protocol 6.0 M states, table and record pipeline 25.1 M states, no error, each rule's mutant caught | `runs/murphi.md`, af9bd36 |
-| top-level testbench at the pins | 42 of the 43 CI cases pass against the model (41,194 checks), including the report burst of four server ports and one port of back-to-back reports (`top_issue_burst`), the two scanner races of the pipeline model (`murphi_sibling_scan`, `murphi_retire_scan`, each with a check that its race window was hit) and the configuration-write races (`cfg_write_race`); `top_join_full` is a listed miss (see known issues) | `tests/top/ci.list`; top-level CI at a220c7d |
+| top-level testbench at the pins | all 43 CI cases pass against the model (42,215 checks), including the report burst (`top_issue_burst`), the two scanner races of the pipeline model (`murphi_sibling_scan`, `murphi_retire_scan`), the configuration-write races (`cfg_write_race`) and `top_join_full`, which fills the lookup's join to 16 of 16 | `tests/top/ci.list`; CI at d480e6e |
 | latency, minimum frame | 2.14 us worst into an idle output (`top_smoke`), 2.43 us worst in a mixed-size stream (`top_stream`) and at line rate on six ports (`top_linerate`), 2.43 us over 10 ms of line rate on six ports (`make fullrate`), against 4 us, with the registered unit boundaries and the RX port to parser link | top-level CI at a220c7d; `runs/fullrate.md`, 828b64f |
 | out of context, grade 8, a third above each clock, on the current RTL | lookup 119.3 and 106.8 (seed 2 misses, see known issues), CID table 114.4/112.3/111.0, record core 118.0, route 110.5, steer 111.4/104.6, parser 125.8/117.1/114.4, host 113.2/112.9 MHz against 104, and AES 120.0 with the static placer (the default placer misses, see known issues). TX port 178.1/182.2/173.9 on clk_125, RX port 211.9/213.6/214.7 on the RX clock and SRAM controller 185.3/179.2 MHz against 167. The parser, host, both ports and the SRAM controller were timed again at b9bad44. The other units have not changed for synthesis since their runs (the lookup's netlist at b9bad44 is the same cell for cell) | `runs/lookup_ooc.md`, `table_ooc.md`, `aes_ooc.md`, `record_ooc.md`, `steer_ooc.md`, `parser_ooc.md`, `mac_ooc.md`, `host_ooc.md`, `sram_ooc.md`; commits b3ca839, de3e814, cecc7a5, 0d75424 and b9bad44 |
 | full-length runs at the pins, 10 ms each (`make fullrate`) | six ports of minimum frames at 8.9286 Mpps in and out, none dropped, worst latency 2.43 us against 4 us; SRAM worst case (full table, scanner running) 82.17 M record words/s and 85.33 M bus cycles/s against 87.5 M; report storm on one bucket with no client frame lost; key changeover and a PHY clock stop with no frame lost and the other ports unchanged. Run again from the clean checkout of the release attempt with the same figures; not rerun after the frame-end store of 32 | `runs/fullrate.md`, 828b64f; `runs/pnr_s8_seventh.md`, b9bad44 |
