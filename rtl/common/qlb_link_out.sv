@@ -34,7 +34,9 @@ module qlb_link_out #(
     end
   end
 
-  always_ff @(posedge clk) if (take) link_data <= in_data;
+  // The data register loads every cycle, because the receiver reads it only
+  // with link_valid. A load enable would be one net of W loads per link.
+  always_ff @(posedge clk) link_data <= in_data;
 
 `ifndef SYNTHESIS
   // synthesis translate_off

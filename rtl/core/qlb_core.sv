@@ -69,12 +69,12 @@ module qlb_core
   end
 
   qlb_reset_copy u_rst_lookup (.clk(clk_core), .d(rst_core_centre), .q(rst_lookup));
-  qlb_reset_copy u_rst_table  (.clk(clk_core), .d(rst_core_centre), .q(rst_table));
+  qlb_reset_copy #(.GLOBAL(1'b1)) u_rst_table  (.clk(clk_core), .d(rst_core_centre), .q(rst_table));
   qlb_reset_copy u_rst_aes    (.clk(clk_core), .d(rst_core_centre), .q(rst_aes));
-  qlb_reset_copy u_rst_route  (.clk(clk_core), .d(rst_core_centre), .q(rst_route));
-  qlb_reset_copy u_rst_steer  (.clk(clk_core), .d(rst_core_centre), .q(rst_steer));
+  qlb_reset_copy #(.GLOBAL(1'b1)) u_rst_route  (.clk(clk_core), .d(rst_core_centre), .q(rst_route));
+  qlb_reset_copy #(.GLOBAL(1'b1)) u_rst_steer  (.clk(clk_core), .d(rst_core_centre), .q(rst_steer));
   qlb_reset_copy u_rst_record (.clk(clk_core), .d(rst_core_top),    .q(rst_record));
-  qlb_reset_copy u_rst_host   (.clk(clk_core), .d(rst_core_left),   .q(rst_host));
+  qlb_reset_copy #(.GLOBAL(1'b1)) u_rst_host   (.clk(clk_core), .d(rst_core_left),   .q(rst_host));
   qlb_reset_copy u_rst_sram   (.clk(clk_125),  .d(rst_125_top),     .q(rst_record_125));
 
   // Configuration chain
