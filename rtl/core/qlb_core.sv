@@ -64,8 +64,14 @@ module qlb_core
   logic rst_lookup, rst_table, rst_aes, rst_route, rst_steer, rst_record, rst_host;
   logic rst_record_125;
 
+  // The three parsers of one side share one copy on a global network
+  logic rst_parsers_left, rst_parsers_right;
+
+  qlb_reset_copy #(.GLOBAL(1'b1)) u_rst_parsers_left  (.clk(clk_core), .d(rst_core_left),  .q(rst_parsers_left));
+  qlb_reset_copy #(.GLOBAL(1'b1)) u_rst_parsers_right (.clk(clk_core), .d(rst_core_right), .q(rst_parsers_right));
+
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_parser_reset
-    qlb_reset_copy u_copy (.clk(clk_core), .d(p < 3 ? rst_core_left : rst_core_right), .q(rst_parser[p]));
+    assign rst_parser[p] = p < 3 ? rst_parsers_left : rst_parsers_right;
   end
 
   qlb_reset_copy u_rst_lookup (.clk(clk_core), .d(rst_core_centre), .q(rst_lookup));
