@@ -193,7 +193,8 @@ the top, and ``rst_core`` reaches every unit of the die. Each leaves its
 synchronizer through two registers (``qlb_reset_copy``) before any user: one
 for each region of the floorplan (``rst_core_left``, ``_right``, ``_centre``
 and ``_top``, ``rst_125_left``, ``_right`` and ``_top``), then one inside each
-unit, each RX and TX port and the SRAM controller. Every user of one domain
+unit (one for the three parsers of a side), each RX and TX port and the SRAM
+controller. Every user of one domain
 therefore sees the synchronizer through the same two stages and leaves reset
 in the same cycle, so no credit link has one end running while the other is
 held. Each stage is a ``TRELLIS_FF`` instance in synthesis, because yosys

@@ -55,15 +55,15 @@ The figures below name the run record and the commit of each.
 
 | Item | Figure | Run, commit |
 |---|---|---|
-| CI (`bash .ci/run`, clean clone, empty HOME) | 27 passed, 0 failed in 898 s, with four place-and-route runs on the machine: lint, model, pins, sign-off tools, eleven unit testbenches (with the frame generator's EBR collision test), the host RAM proofs, netlist checks of 14 small units, planted faults (two checks), nextpnr log checks, all 43 top-level cases (42,215 checks, no listed miss), whole-design synthesis and pack. The four-state run is under `make signoff` since 2de32df (48,619 passed, 0 failed at b9bad44 and on the frame-end change) | `tests/checks.txt`, d480e6e |
+| CI (`bash .ci/run`, clean clone, empty HOME) | 27 passed, 0 failed in 863 s, with place-and-route runs and the full-length runs on the machine: lint, model, pins, sign-off tools, eleven unit testbenches (with the frame generator's EBR collision test), the host RAM proofs, netlist checks of 14 small units, planted faults (two checks), nextpnr log checks, all 43 top-level cases (42,215 checks, no listed miss), whole-design synthesis and pack. The four-state run is under `make signoff` since 2de32df (48,619 passed, 0 failed at 3a626bb) | `tests/checks.txt`, 3ec9310 |
 | reference model vectors | AES-128 (FIPS 197 C.1), the QUIC-LB single-pass vector, SipHash-2-4 and CRC-32 match; 509 model checks pass | `runs/model_tests.md`, 09f02ab |
 | protocol models | report protocol 6.0 M states, table and record pipeline 25.1 M states, no error, each rule's mutant caught | `runs/murphi.md`, af9bd36 |
-| top-level testbench at the pins | all 43 CI cases pass against the model (42,215 checks), including the report burst (`top_issue_burst`), the two scanner races of the pipeline model (`murphi_sibling_scan`, `murphi_retire_scan`), the configuration-write races (`cfg_write_race`) and `top_join_full`, which fills the lookup's join to 16 of 16 | `tests/top/ci.list`; CI at d480e6e |
+| top-level testbench at the pins | all 43 CI cases pass against the model (42,215 checks), including the report burst (`top_issue_burst`), the two scanner races of the pipeline model (`murphi_sibling_scan`, `murphi_retire_scan`), the configuration-write races (`cfg_write_race`) and `top_join_full`, which fills the lookup's join to 16 of 16 | `tests/top/ci.list`; CI at 3ec9310 |
 | latency, minimum frame | 2.14 us worst into an idle output (`top_smoke`), 2.43 us worst in a mixed-size stream (`top_stream`) and at line rate on six ports (`top_linerate`), 2.43 us over 10 ms of line rate on six ports (`make fullrate`), against 4 us, with the registered unit boundaries and the RX port to parser link | top-level CI at a220c7d; `runs/fullrate.md`, 828b64f |
 | out of context, grade 8, a third above each clock, on the current RTL | lookup 119.3 and 106.8 (seed 2 misses, see known issues), CID table 114.4/112.3/111.0, record core 118.0, route 110.5, steer 111.4/104.6, parser 125.8/117.1/114.4, host 113.2/112.9 MHz against 104, and AES 120.0 with the static placer (the default placer misses, see known issues). TX port 178.1/182.2/173.9 on clk_125, RX port 211.9/213.6/214.7 on the RX clock and SRAM controller 185.3/179.2 MHz against 167. The parser, host, both ports and the SRAM controller were timed again at b9bad44. The other units have not changed for synthesis since their runs (the lookup's netlist at b9bad44 is the same cell for cell) | `runs/lookup_ooc.md`, `table_ooc.md`, `aes_ooc.md`, `record_ooc.md`, `steer_ooc.md`, `parser_ooc.md`, `mac_ooc.md`, `host_ooc.md`, `sram_ooc.md`; commits b3ca839, de3e814, cecc7a5, 0d75424 and b9bad44 |
-| full-length runs at the pins, 10 ms each (`make fullrate`) | six ports of minimum frames at 8.9286 Mpps in and out, none dropped, worst latency 2.43 us against 4 us; SRAM worst case (full table, scanner running) 82.17 M record words/s and 85.33 M bus cycles/s against 87.5 M; report storm on one bucket with no client frame lost; key changeover and a PHY clock stop with no frame lost and the other ports unchanged. Run again from the clean checkout of the release attempt with the same figures; not rerun after the frame-end store of 32 | `runs/fullrate.md`, 828b64f; `runs/pnr_s8_seventh.md`, b9bad44 |
-| line coverage of the top-level CI cases | 4,012 of 4,246 RTL lines, 94.5%, against 90% (`make -C tests/top coverage`, part of `make signoff`) | `runs/pnr_s8_seventh.md`, b9bad44 |
-| smoke test on the synthesized netlist | `top_smoke` on the netlist of the whole design: 329 passed, 0 failed (`tests/top/netlist.sh all`, clean checkout, part of `make signoff`) | `runs/netlist_smoke.md`, 828b64f; `runs/pnr_s8_seventh.md`, b9bad44 |
+| full-length runs at the pins, 10 ms each (`make fullrate`) | six ports of minimum frames at 8.9286 Mpps in and out, none dropped, worst latency 2.43 us against 4 us; SRAM worst case (full table, scanner running) 82.17 M record words/s and 85.33 M bus cycles/s against 87.5 M; report storm on one bucket with no client frame lost; key changeover and a PHY clock stop with no frame lost and the other ports unchanged. Run again from clean checkouts of b9bad44, 3ae39d0 (the frame-end store of 32), 3a626bb and 3ec9310 (the global reset copies) with the same figures, 5 passed, 0 failed each | `runs/fullrate.md`, 828b64f; `runs/pnr_s8_seventh.md`, b9bad44; `runs/pnr_s8_eighth.md`, 3ae39d0, 3a626bb, 3ec9310 |
+| line coverage of the top-level CI cases | 4,015 of 4,249 RTL lines, 94.5%, against 90% (`make -C tests/top coverage`, part of `make signoff`), at 3ae39d0 and again at 3a626bb | `runs/pnr_s8_eighth.md`, 3a626bb |
+| smoke test on the synthesized netlist | `top_smoke` on the netlist of the whole design: 329 passed, 0 failed (`tests/top/netlist.sh all`, clean checkout, part of `make signoff`), also at 3ae39d0 and 3a626bb | `runs/netlist_smoke.md`, 828b64f; `runs/pnr_s8_eighth.md`, 3a626bb |
 | pins | all 149 ports located with their I/O standard, RX clocks on PCLKT pins of their own side, oscillator on a PLL input; checked against the Trellis database | `runs/pins.md` |
 | SRAM registers in I/O cells | 58 of 58 in SIOLOGIC | `runs/sram_ooc.md`, d9f5c65 |
 
@@ -86,22 +86,23 @@ The figures below name the run record and the commit of each.
 
 ### Open
 
-Everything in the known-issues list below. No release has been made: the
-release run of b9bad44 passed its same-commit checks (full-rate runs,
-coverage, netlist smoke test, four-state run) but none of its four seeds
-finished routing within the working session, and their placer estimates
-miss clk_core (42.7 to 48.0 MHz against 78.125), clk_125 (90.6 to 92.3
-against 125) and one to four RX clocks a seed. The grade-7 release and the
+Everything in the known-issues list below. No release has been made: no
+seed of the registered-boundary RTL has finished routing. The release run of
+b9bad44 stalled in router1 at about 30,600 arcs, and the global reset copies
+of 3a626bb and 3ec9310 cut the routers' figures by 8 to 25% without getting a
+route through within a working session (`runs/pnr_s8_eighth.md`). The placer
+estimates miss clk_core (48.2 to 49.8 MHz against 78.125), clk_125 (74.8 to
+89.6 against 125) and one to three RX clocks a seed. The grade-7 release and the
 drain state have not been started.
 
 ## Known issues
 
 | Item | Best figure and cause |
 |---|---|
-| full-size place and route on grade 8, timing | No routed run of the registered-boundary RTL exists. `make release SPEED=8` from a clean checkout of b9bad44 ran its four seeds for about 4.4 hours of router1, which left 31,542 to 35,740 of 305,923 arcs at the landing, falling at about 3.8 a second (`runs/pnr_s8_seventh.md`). The placer estimates of those seeds are clk_core 42.7 to 48.0 MHz against 78.125, clk_125 90.6 to 92.3 against 125, and one to four RX clocks per seed below 125. The router2 heat map puts the overuse on the host's report unit, the decryptors, the parsers and the table, in one band where the parsers sit over the decryptors' EBR row, and the placed paths run inside units spread over 40 to 100 tiles. The design packs into 71% of the logic cells and 63% of the flip-flops; the RTL before the boundary change (65% and 44%) routed in 4,920 s. The last routed figures are 58.49 and 70.21 MHz on that RTL (`runs/pnr_s8_fourth.md`, 6e2906c) |
+| full-size place and route on grade 8, timing | No routed run of the registered-boundary RTL exists. On 3a626bb and 3ec9310 the largest reset copies drive the six spare global networks and the link data registers load without an enable, which took about 12,000 high-fanout loads off the general routing: router2's best fell from 42,544 to 32,926 overused wires on seed 3, and router1 had 17 to 25% fewer arcs left at 700k iterations, but seed 3 of 3a626bb still had 41,285 arcs left after 869k iterations and 7,270 s. Router2's alternate weights, other synthesis options, the `steer_mid` EBR plan and `--no-tmdriv` did no better or cost a third of the clk_core estimate (`runs/pnr_s8_eighth.md`). Before that, `make release SPEED=8` from a clean checkout of b9bad44 ran its four seeds for about 4.4 hours of router1, which left 31,542 to 35,740 of 305,923 arcs at the landing, falling at about 3.8 a second (`runs/pnr_s8_seventh.md`). The placer estimates of those seeds are clk_core 42.7 to 48.0 MHz against 78.125, clk_125 90.6 to 92.3 against 125, and one to four RX clocks per seed below 125. The router2 heat map puts the overuse on the host's report unit, the decryptors, the parsers and the table, in one band where the parsers sit over the decryptors' EBR row, and the placed paths run inside units spread over 40 to 100 tiles. The design packs into 71% of the logic cells and 63% of the flip-flops; the RTL before the boundary change (65% and 44%) routed in 4,920 s. The last routed figures are 58.49 and 70.21 MHz on that RTL (`runs/pnr_s8_fourth.md`, 6e2906c) |
 | floorplan | `make pnr` fixes every unit's EBRs to a run of neighbouring sites (`flow/ebr_plan.py`) and leaves the logic free; this cut the wirelength by about 12% and lifted clk_125 by 13 to 15 MHz on seeds 3 and 1, but does not keep units without EBRs, such as the parsers, together (`doc/floorplan.rst`). Region plans have now failed four times: three attempts on the RTL before the boundary change (`runs/floorplan_place.md`), and regions for only the parsers and ports of each side, whose static placement stalled in its strict legalisation on two seeds (`runs/pnr_s8_sixth.md`). A fifth attempt anchors flip-flops of each unit's links and ports to sites in the unit's area before placement, so the static placer draws each unit there by its own nets (`flow/anchor_plan.py`, `make pnr ANCHOR=packed`, opt-in). On placements of b9bad44 it lifts the clk_core estimate from 48.03 to 57.04 MHz (seed 3) and from 42.69 to 61.40 MHz (seed 1) with clk_125 at 97.34 and 92.50, but still leaves two to four RX clocks below 125 MHz, raises the wirelength by 18 to 20%, and was not routed (`runs/floorplan_anchor.md`) |
 | clock crossings and I/O registers on the routed run | Not run on the boundary RTL, because no routed run exists. The STATUS bits' and the register bridge's synchronizers take clk_core registers directly, and `scripts/check_cdc.py` starts a fan-in walk at the PLL's lock output; the last routed run (6e2906c) gave 42 passed, 3 failed before these changes (`runs/pnr_s8_fourth.md`) |
-| the whole design is 45,657 LUT4, 2,598 carry cells, 1,149 DPR16X4, 53,381 flip-flops and 189 EBRs after synthesis (828b64f) against the customer's estimate of about 52,000 LUTs and 125 block RAMs | the LUT4 figure is within the estimate and the flip-flops match the architecture's estimate of about 53,000 for the boundary change; the EBRs are 64 over the estimate (32 for the S-box ROMs, 28 LUT RAMs of the record manager and the frame generator moved into EBRs). The flip-flops are 16,000 more than before the boundary change (credit link buffers, configuration copies), which is the likely cause of the routes' length. The per-unit table above is from before the change. `make units` now stops in `scripts/unit_utilization.py`, which maps the `qlb_link` halves, configuration nodes and reset copies of `qlb_core` to no unit; in the hierarchical synthesis of b9bad44 those instances hold about 17,800 flip-flops |
+| the whole design is 45,725 LUT4, 2,647 carry cells, 1,167 DPR16X4, 53,413 flip-flops and 189 EBRs after synthesis (3ec9310) against the customer's estimate of about 52,000 LUTs and 125 block RAMs | the LUT4 figure is within the estimate and the flip-flops match the architecture's estimate of about 53,000 for the boundary change; the EBRs are 64 over the estimate (32 for the S-box ROMs, 28 LUT RAMs of the record manager and the frame generator moved into EBRs). The flip-flops are 16,000 more than before the boundary change (credit link buffers, configuration copies), which is the likely cause of the routes' length. The router2 heat map puts 11.9% of the overuse on the AES engines and about 6% on the descriptor path from the parsers to the lookup, which holds each descriptor in three registers. The per-unit table above is from before the change. `make units` now stops in `scripts/unit_utilization.py`, which maps the `qlb_link` halves, configuration nodes and reset copies of `qlb_core` to no unit; in the hierarchical synthesis of b9bad44 those instances hold about 17,800 flip-flops |
 | drop reason of a bad frame refused as queue full near its end | within the few cycles between steering's frame end and the record manager's FCS take, such a frame may count queue full where the model counts its end reason, or the reverse (no case hits it) |
 | TX counters across a short reset | a frame that a core or clk_125 reset reaches on the wire is not counted; only the MAC unit test (`tests/unit/mac`, a 4-cycle clk_125 reset) shows this for a reset shorter than the frame's closing, because every top-level reset lasts 2 to 3 us |
 | latency under load | 31.3 us worst when six inputs load one uplink (`top_traffic`, a220c7d). The architecture's arithmetic gives 2.00 us for a minimum frame into an idle output, so the bound holds with at most about 250 bytes queued ahead; three minimum frames from other inputs arriving together for one output reach 4.02 us, just over the bound, since the registered TX write, the TX MAC's word register and the link from each RX port to its parser added 46 ns (`doc/architecture.rst`) |
@@ -122,4 +123,4 @@ drain state have not been started.
 | free record pointer at a burst of ISSUE_NEW | the host checks for a free record 5 cycles after its last take; if the free-pointer link buffer is empty then, the report gets "no record"; how often depends on the link's timing and was not measured |
 | key commit without an answer | a KEY_COMMIT holds later register accesses until the decryptors answer; if they never do, register access stays blocked until a core reset |
 | parser flip-flops | holding the configuration for a whole frame adds about 1,800 flip-flops over the six parsers, which the architecture's estimate does not include |
-| CI duration | 908 s on a clean clone of 2de32df under six to eight place-and-route runs, within the aim of twenty minutes, because the four-state Icarus run (about 38 minutes, most of it the Icarus compile of the elaborated RTL) moved to `make signoff` and ten checks now run side by side, the longest first. Whole-design synthesis, single-threaded at about 880 s, is now the floor. The unit tests have time limits of about three times their time alone, because they run at a lower priority than synthesis and beside other work |
+| CI duration | 863 s on a clean clone of 3ec9310 beside place-and-route and full-length runs (908 s at 2de32df under six to eight place-and-route runs), within the aim of twenty minutes, because the four-state Icarus run (about 38 minutes, most of it the Icarus compile of the elaborated RTL) moved to `make signoff` and ten checks now run side by side, the longest first. Whole-design synthesis, single-threaded at about 880 s, is now the floor. The unit tests have time limits of about three times their time alone, because they run at a lower priority than synthesis and beside other work |
