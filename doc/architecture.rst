@@ -408,10 +408,7 @@ reaches any user: one for each region of the floorplan, then one inside each
 unit and each TX port. All users of one domain see the same number of
 stages, so every unit leaves reset in the same cycle and no link sees one
 end running while the other is still held, and no reset net crosses the die
-on the general routing within one cycle. The copies of the host, the CID
-table, steering and the route stage, and one copy for the three parsers of
-each side, reach their flip-flops over the six primary clock networks that
-the clocks leave free (:doc:`clocks_resets`).
+within one cycle.
 
 The registers add cycles to the latency. A frame's words cross the link
 from the RX port to the parser (2 cycles), its descriptor crosses the link

@@ -193,23 +193,11 @@ the top, and ``rst_core`` reaches every unit of the die. Each leaves its
 synchronizer through two registers (``qlb_reset_copy``) before any user: one
 for each region of the floorplan (``rst_core_left``, ``_right``, ``_centre``
 and ``_top``, ``rst_125_left``, ``_right`` and ``_top``), then one inside each
-unit (one for the three parsers of a side), each RX and TX port and the SRAM
-controller. Every user of one domain
+unit, each RX and TX port and the SRAM controller. Every user of one domain
 therefore sees the synchronizer through the same two stages and leaves reset
 in the same cycle, so no credit link has one end running while the other is
 held. Each stage is a ``TRELLIS_FF`` instance in synthesis, because yosys
 merges flip-flops with the same input even under ``keep``.
-
-The copies of the four largest units (host, CID table, steering and route
-stage, about 5,900 flip-flops between them) and one shared copy for the three
-parsers of each side (about 1,100 flip-flops each) drive a primary clock
-network each through a DCCA, because a net of thousands of loads on the
-general routing crowds every tile it crosses and is costly for the router to
-rip up. Ten of the sixteen networks carry clocks, so these six use the rest.
-The copy register stays in front of the buffer, so these units still leave
-reset in the same cycle as the others. The global network adds about 1.4 ns
-from the buffer to a flip-flop (a placed test of one buffer), well inside a
-clk_core period.
 
 A TX port's clk_125 registers take its own copy of ``rst_125`` alone. Its
 core side resets from a synchronizer of that copy, which is enough because

@@ -41,7 +41,7 @@ UNITS = {
     "steer": [r"u_core\.u_steer\.", r"u_core\.u_rst_steer\.", r"u_core\.u_cfg_steer\."],
 }
 for p in range(6):
-    UNITS[f"parser{p}"] = [rf"u_core\.g_parser\[{p}\]\.", rf"u_core\.u_rst_parsers_{'left' if p < 3 else 'right'}\.",
+    UNITS[f"parser{p}"] = [rf"u_core\.g_parser\[{p}\]\.", rf"u_core\.g_parser_reset\[{p}\]\.",
                            rf"u_core\.g_parser_cfg\[{p}\]\."]
     UNITS[f"port{p}_rx"] = [rf"g_port\[{p}\]\.u_rx\.", rf"g_port\[{p}\]\.u_rst_rx\."]
     UNITS[f"port{p}_tx"] = [rf"g_port\[{p}\]\.u_tx\.", rf"g_port\[{p}\]\.u_rst_tx"]

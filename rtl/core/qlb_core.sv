@@ -64,23 +64,17 @@ module qlb_core
   logic rst_lookup, rst_table, rst_aes, rst_route, rst_steer, rst_record, rst_host;
   logic rst_record_125;
 
-  // The three parsers of one side share one copy on a global network
-  logic rst_parsers_left, rst_parsers_right;
-
-  qlb_reset_copy #(.GLOBAL(1'b1)) u_rst_parsers_left  (.clk(clk_core), .d(rst_core_left),  .q(rst_parsers_left));
-  qlb_reset_copy #(.GLOBAL(1'b1)) u_rst_parsers_right (.clk(clk_core), .d(rst_core_right), .q(rst_parsers_right));
-
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_parser_reset
-    assign rst_parser[p] = p < 3 ? rst_parsers_left : rst_parsers_right;
+    qlb_reset_copy u_copy (.clk(clk_core), .d(p < 3 ? rst_core_left : rst_core_right), .q(rst_parser[p]));
   end
 
   qlb_reset_copy u_rst_lookup (.clk(clk_core), .d(rst_core_centre), .q(rst_lookup));
-  qlb_reset_copy #(.GLOBAL(1'b1)) u_rst_table  (.clk(clk_core), .d(rst_core_centre), .q(rst_table));
+  qlb_reset_copy u_rst_table  (.clk(clk_core), .d(rst_core_centre), .q(rst_table));
   qlb_reset_copy u_rst_aes    (.clk(clk_core), .d(rst_core_centre), .q(rst_aes));
-  qlb_reset_copy #(.GLOBAL(1'b1)) u_rst_route  (.clk(clk_core), .d(rst_core_centre), .q(rst_route));
-  qlb_reset_copy #(.GLOBAL(1'b1)) u_rst_steer  (.clk(clk_core), .d(rst_core_centre), .q(rst_steer));
+  qlb_reset_copy u_rst_route  (.clk(clk_core), .d(rst_core_centre), .q(rst_route));
+  qlb_reset_copy u_rst_steer  (.clk(clk_core), .d(rst_core_centre), .q(rst_steer));
   qlb_reset_copy u_rst_record (.clk(clk_core), .d(rst_core_top),    .q(rst_record));
-  qlb_reset_copy #(.GLOBAL(1'b1)) u_rst_host   (.clk(clk_core), .d(rst_core_left),   .q(rst_host));
+  qlb_reset_copy u_rst_host   (.clk(clk_core), .d(rst_core_left),   .q(rst_host));
   qlb_reset_copy u_rst_sram   (.clk(clk_125),  .d(rst_125_top),     .q(rst_record_125));
 
   // Configuration chain
