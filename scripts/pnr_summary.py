@@ -2,7 +2,8 @@
 """Summarize nextpnr-ecp5 runs: utilization, each clock against its target, hold, worst paths.
 
 usage: pnr_summary.py RUN_DIR [RUN_DIR...]   (each holding report.json and nextpnr.log)
-Exits non-zero when a report or a log section is missing, a clock misses its target, or hold fails.
+Exits non-zero when a report or a log section is missing, a clock misses its target, hold fails,
+or a net promoted to a global network was not routed on one.
 """
 import json
 import os
@@ -19,6 +20,12 @@ import sys
 # for each violation, and no line at all when there are none, so a clean result
 # is read only from a log that holds the post-route timing report.
 HOLD_VIOLATIONS = re.compile(r"(\d+) Hold/min time violations")
+
+# A promoted net with loads other than clock inputs was left out of "Routing
+# globals" without a message when the clocks held networks 0 to 7, and
+# neither router then routed it, so every promoted net must appear there.
+PROMOTED = re.compile(r"^Info:\s+promoting clock net (\S+) to global network", re.MULTILINE)
+ROUTED_GLOBAL = re.compile(r"^Info:\s+routing clock net (?:\$glbnet\$)?(\S+) using global \d+", re.MULTILINE)
 
 RESOURCES = [("TRELLIS_COMB", "LUT4 (comb)"), ("TRELLIS_FF", "FF"), ("DP16KD", "EBR"),
              ("MULT18X18D", "DSP 18x18"), ("TRELLIS_IO", "I/O"), ("TRELLIS_RAMW", "LUT RAM"),
@@ -64,6 +71,12 @@ def summarize(run):
     elif routed < 0 or timed < routed or "Program finished normally." not in log:
         met = False
         lines.append("FAIL hold: the log has no post-route timing report")
+
+    unrouted = sorted(set(PROMOTED.findall(log)) - set(ROUTED_GLOBAL.findall(log)))
+    if unrouted:
+        met = False
+        lines.append(f"FAIL globals: {len(unrouted)} promoted nets not routed on a global network, "
+                     f"first {unrouted[0]}")
 
     lines += ["", "| From | To | Delay ns | Start cell | End cell |", "|---|---|---|---|---|"]
     for path in report["critical_paths"][:8]:

@@ -1,5 +1,6 @@
 #!/bin/bash
-# The sign-off scripts on a clean log, a log with hold violations and a log without its timing report
+# The sign-off scripts on a clean log, a log with hold violations, a log without its timing report
+# and a log with a promoted net that no global network carries
 cd "$(dirname "$0")/../../.."
 logs=tests/cases/pnr_logs
 passed=0
@@ -27,6 +28,8 @@ expect "pnr_summary accepts the clean log" 0 "| yes |" python3 scripts/pnr_summa
 expect "pnr_summary fails on hold violations" 1 "FAIL hold: 2 violations" python3 scripts/pnr_summary.py $logs/hold/s8_seed1
 expect "pnr_summary fails without a timing report" 1 "FAIL hold: the log has no post-route timing report" \
   python3 scripts/pnr_summary.py $logs/untimed/s8_seed1
+expect "pnr_summary fails on a promoted net left off the globals" 1 "FAIL globals: 1 promoted nets not routed" \
+  python3 scripts/pnr_summary.py $logs/unrouted_global/s8_seed1
 
 # The release report fails these single folders in any case (one seed, no placed netlist), so its
 # seed row must give the hold result

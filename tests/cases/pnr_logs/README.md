@@ -3,6 +3,10 @@
 The logs come from one nextpnr-ecp5 0.11 run of an eight-bit accumulator on the
 LFE5U-85F, grade 8, at 104 MHz (`good`). The `hold` copy has two hold violations
 inserted where nextpnr prints them, after the last critical path report, and
-the `untimed` copy ends at the router with no timing report after it. `check.sh`
-requires `pnr_summary.py` and `release_report.py` to accept the first and to
-fail on the other two for the right reason.
+the `untimed` copy ends at the router with no timing report after it. The
+`unrouted_global` copy promotes one more net (`rst_copy`) than it routes on
+a global network, as nextpnr printed for reset nets with flip-flop and LUT
+loads when the clocks already held networks 0 to 7. `check.sh` requires
+`pnr_summary.py` to accept the first and to fail on the other three, and
+`release_report.py` to accept the first and fail on `hold` and `untimed`,
+each for the right reason.
