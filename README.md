@@ -88,21 +88,21 @@ The figures below name the run record and the commit of each.
 
 Everything in the known-issues list below. No release has been made: no
 seed of the registered-boundary RTL has finished routing. The release run of
-b9bad44 stalled in router1 at about 30,600 arcs, and the global reset copies
-of 3a626bb and 3ec9310 cut the routers' figures by 8 to 25% without getting a
-route through within a working session (`runs/pnr_s8_eighth.md`). The placer
-estimates miss clk_core (48.2 to 49.8 MHz against 78.125), clk_125 (74.8 to
-89.6 against 125) and one to three RX clocks a seed. The grade-7 release and the
+b9bad44 stalled in router1 at about 30,600 arcs, and the runs of 3a626bb and
+3ec9310, which seemed to route better, had left their reset nets unrouted
+(`runs/pnr_s8_eighth.md`). The placer estimates miss clk_core (42.7 to 49.8
+MHz against 78.125), clk_125 (74.8 to 92.3 against 125) and one to four RX
+clocks a seed. The grade-7 release and the
 drain state have not been started.
 
 ## Known issues
 
 | Item | Best figure and cause |
 |---|---|
-| full-size place and route on grade 8, timing | No routed run of the registered-boundary RTL exists. On 3a626bb and 3ec9310 the largest reset copies drive the six spare global networks and the link data registers load without an enable, which took about 12,000 high-fanout loads off the general routing: router2's best fell from 42,544 to 32,926 overused wires on seed 3, and router1 had 17 to 25% fewer arcs left at 700k iterations, but seed 3 of 3a626bb still had 41,285 arcs left after 869k iterations and 7,270 s. Router2's alternate weights, other synthesis options, the `steer_mid` EBR plan and `--no-tmdriv` did no better or cost a third of the clk_core estimate (`runs/pnr_s8_eighth.md`). Before that, `make release SPEED=8` from a clean checkout of b9bad44 ran its four seeds for about 4.4 hours of router1, which left 31,542 to 35,740 of 305,923 arcs at the landing, falling at about 3.8 a second (`runs/pnr_s8_seventh.md`). The placer estimates of those seeds are clk_core 42.7 to 48.0 MHz against 78.125, clk_125 90.6 to 92.3 against 125, and one to four RX clocks per seed below 125. The router2 heat map puts the overuse on the host's report unit, the decryptors, the parsers and the table, in one band where the parsers sit over the decryptors' EBR row, and the placed paths run inside units spread over 40 to 100 tiles. The design packs into 71% of the logic cells and 63% of the flip-flops; the RTL before the boundary change (65% and 44%) routed in 4,920 s. The last routed figures are 58.49 and 70.21 MHz on that RTL (`runs/pnr_s8_fourth.md`, 6e2906c) |
+| full-size place and route on grade 8, timing | No routed run of the registered-boundary RTL exists. Router2's alternate weights stalled at 37,791 overused wires on b9bad44, and `-abc9`, `-abc2` and `-noabc9` gave the same cells. 3a626bb and 3ec9310 put the largest reset copies behind DCCAs to carry them on the six spare global networks, and the routers' figures fell by 8 to 25%, but nextpnr had routed none of those reset nets, because a net with loads other than clock inputs only goes on networks 0 to 7, which the clocks took. The DCCA copies are out again, and `scripts/pnr_summary.py` now fails such a run. The link data registers now load without an enable, whose effect alone was not measured (`runs/pnr_s8_eighth.md`). Before that, `make release SPEED=8` from a clean checkout of b9bad44 ran its four seeds for about 4.4 hours of router1, which left 31,542 to 35,740 of 305,923 arcs at the landing, falling at about 3.8 a second (`runs/pnr_s8_seventh.md`). The placer estimates of those seeds are clk_core 42.7 to 48.0 MHz against 78.125, clk_125 90.6 to 92.3 against 125, and one to four RX clocks per seed below 125. The router2 heat map puts the overuse on the host's report unit, the decryptors, the parsers and the table, in one band where the parsers sit over the decryptors' EBR row, and the placed paths run inside units spread over 40 to 100 tiles. The design packs into 71% of the logic cells and 63% of the flip-flops; the RTL before the boundary change (65% and 44%) routed in 4,920 s. The last routed figures are 58.49 and 70.21 MHz on that RTL (`runs/pnr_s8_fourth.md`, 6e2906c) |
 | floorplan | `make pnr` fixes every unit's EBRs to a run of neighbouring sites (`flow/ebr_plan.py`) and leaves the logic free; this cut the wirelength by about 12% and lifted clk_125 by 13 to 15 MHz on seeds 3 and 1, but does not keep units without EBRs, such as the parsers, together (`doc/floorplan.rst`). Region plans have now failed four times: three attempts on the RTL before the boundary change (`runs/floorplan_place.md`), and regions for only the parsers and ports of each side, whose static placement stalled in its strict legalisation on two seeds (`runs/pnr_s8_sixth.md`). A fifth attempt anchors flip-flops of each unit's links and ports to sites in the unit's area before placement, so the static placer draws each unit there by its own nets (`flow/anchor_plan.py`, `make pnr ANCHOR=packed`, opt-in). On placements of b9bad44 it lifts the clk_core estimate from 48.03 to 57.04 MHz (seed 3) and from 42.69 to 61.40 MHz (seed 1) with clk_125 at 97.34 and 92.50, but still leaves two to four RX clocks below 125 MHz, raises the wirelength by 18 to 20%, and was not routed (`runs/floorplan_anchor.md`) |
 | clock crossings and I/O registers on the routed run | Not run on the boundary RTL, because no routed run exists. The STATUS bits' and the register bridge's synchronizers take clk_core registers directly, and `scripts/check_cdc.py` starts a fan-in walk at the PLL's lock output; the last routed run (6e2906c) gave 42 passed, 3 failed before these changes (`runs/pnr_s8_fourth.md`) |
-| the whole design is 45,725 LUT4, 2,647 carry cells, 1,167 DPR16X4, 53,413 flip-flops and 189 EBRs after synthesis (3ec9310) against the customer's estimate of about 52,000 LUTs and 125 block RAMs | the LUT4 figure is within the estimate and the flip-flops match the architecture's estimate of about 53,000 for the boundary change; the EBRs are 64 over the estimate (32 for the S-box ROMs, 28 LUT RAMs of the record manager and the frame generator moved into EBRs). The flip-flops are 16,000 more than before the boundary change (credit link buffers, configuration copies), which is the likely cause of the routes' length. The router2 heat map puts 11.9% of the overuse on the AES engines and about 6% on the descriptor path from the parsers to the lookup, which holds each descriptor in three registers. The per-unit table above is from before the change. `make units` now stops in `scripts/unit_utilization.py`, which maps the `qlb_link` halves, configuration nodes and reset copies of `qlb_core` to no unit; in the hierarchical synthesis of b9bad44 those instances hold about 17,800 flip-flops |
+| the whole design is 45,721 LUT4, 2,651 carry cells, 1,167 DPR16X4, 53,417 flip-flops and 189 EBRs after synthesis (3ae39d0) against the customer's estimate of about 52,000 LUTs and 125 block RAMs | the LUT4 figure is within the estimate and the flip-flops match the architecture's estimate of about 53,000 for the boundary change; the EBRs are 64 over the estimate (32 for the S-box ROMs, 28 LUT RAMs of the record manager and the frame generator moved into EBRs). The flip-flops are 16,000 more than before the boundary change (credit link buffers, configuration copies), which is the likely cause of the routes' length. The router2 heat map puts 11.9% of the overuse on the AES engines and about 6% on the descriptor path from the parsers to the lookup, which holds each descriptor in three registers. The per-unit table above is from before the change. `make units` now stops in `scripts/unit_utilization.py`, which maps the `qlb_link` halves, configuration nodes and reset copies of `qlb_core` to no unit; in the hierarchical synthesis of b9bad44 those instances hold about 17,800 flip-flops |
 | drop reason of a bad frame refused as queue full near its end | within the few cycles between steering's frame end and the record manager's FCS take, such a frame may count queue full where the model counts its end reason, or the reverse (no case hits it) |
 | TX counters across a short reset | a frame that a core or clk_125 reset reaches on the wire is not counted; only the MAC unit test (`tests/unit/mac`, a 4-cycle clk_125 reset) shows this for a reset shorter than the frame's closing, because every top-level reset lasts 2 to 3 us |
 | latency under load | 31.3 us worst when six inputs load one uplink (`top_traffic`, a220c7d). The architecture's arithmetic gives 2.00 us for a minimum frame into an idle output, so the bound holds with at most about 250 bytes queued ahead; three minimum frames from other inputs arriving together for one output reach 4.02 us, just over the bound, since the registered TX write, the TX MAC's word register and the link from each RX port to its parser added 46 ns (`doc/architecture.rst`) |

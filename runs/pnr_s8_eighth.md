@@ -20,31 +20,40 @@ at), after which it rises again in every run.
 | b9bad44 | `--router2-alt-weights` | 37,791 (18), seed 1 similar, falling under 1% an iteration when stopped at 19 | |
 | 3ae39d0 | synthesis with `-abc9`, `-abc2` or `-noabc9` | same cell counts as the committed flow (45,721 LUT4) | |
 | 3ae39d0 | synthesis without `-nowidelut` | 46,277 LUT4, 4,169 PFUMX, 88 L6MUX21, not placed | |
-| 3a626bb | four largest reset copies on global networks, link data registers without enable | 34,353 (7) | 81,809 and 79,974 / 53,418 and 53,783 (seeds 3 and 1) |
-| 3a626bb | the same, EBR plan `steer_mid` | 34,654 (7) | |
-| 3a626bb | the same, `--no-tmdriv` | 38,426 (9) | seed 2: 68,424 at 482k |
-| 3ec9310 | parser copies, one a side, on the last two global networks | 32,926 (7) | not run |
+| 3a626bb | four largest reset copies through DCCAs, link data registers without enable | 34,353 (7), not valid | 81,809 and 79,974 / 53,418 and 53,783 (seeds 3 and 1), not valid |
+| 3a626bb | the same, EBR plan `steer_mid` | 34,654 (7), not valid | |
+| 3a626bb | the same, `--no-tmdriv` | 38,426 (9), not valid | seed 2: 68,424 at 482k, not valid |
+| 3ec9310 | parser copies, one a side, through DCCAs too | 32,926 (7), not valid | not run |
 
-The change that helped is the one that took high-fanout nets off the general
-routing. In the netlist of 3ae39d0, 212 nets of 100 loads or more drove
-102,484 of the 346,651 loads, half of them clocks on the global networks, the
-rest resets and clock enables: the host's reset copy alone reached 2,935
-loads, the table's 1,623, and every credit link's sending half enabled its
-data register from one `take` net of up to 614 loads. Now the host, table,
-steering and route stage copies and one parser copy a side each drive a
-primary clock network through a DCCA (all sixteen networks are in use), and
-the link data registers load every cycle, because the receiver reads them
-only with `link_valid`. That took about 12,000 loads off the general routing
-and cut the arcs to route from 305,923 to 300,676. Router2 came 19% lower
-with the four unit copies and 23% lower with the parser copies too. Router1
-had 8 to 17% fewer arcs left at 500k iterations and 17 to 25% fewer at 700k,
-and 42,286 and 42,303 left at 800k after about 6,300 s, which is still not
-enough for either router to finish within a working session.
+In the netlist of 3ae39d0, 212 nets of 100 loads or more drove 102,484 of
+the 346,651 loads, half of them clocks on the global networks and the rest
+resets and clock enables: the host's reset copy alone reached 2,935 loads,
+the table's 1,623, and every credit link's sending half enabled its data
+register from one `take` net of up to 614 loads. So 3a626bb put the host,
+table, steering and route stage copies behind a DCCA each, to carry them on
+spare primary clock networks, and let the link data registers load every
+cycle, because the receiver reads them only with `link_valid`. 3ec9310 did
+the same for one parser copy a side. The routers' figures fell (table
+above), and the arcs to route fell from 305,923 to 300,676.
+
+Those figures are not valid. nextpnr promoted all six reset nets but routed
+only the ten clocks on global networks ("Routing globals" lists networks 0 to
+9, all clocks), and neither router routes a net it has marked global, so the
+reset nets were simply left out, about 8,000 loads. Each of them drives
+flip-flop resets and LUT inputs, and from the log and a small test of ten
+clocks and one such net, nextpnr carries a net with loads other than clock
+inputs only on networks 0 to 7, which the eight clocks it buffers itself took
+first. Nothing in the log says so, and the run still reports "Routing
+complete.". The DCCA copies are taken out again, the link registers stay,
+and `scripts/pnr_summary.py` now fails a run in which a promoted net has no
+"routing clock net" line (`tests/cases/pnr_logs/unrouted_global`, which it
+fails; the log of 3ec9310 gives six such nets). The effect of the link
+registers alone was not measured.
 
 Timing-driven placement and routing off (`--no-tmdriv`) gave router1 about
-22% fewer arcs left at 400k iterations (81,016 against 101,525 to 105,306),
-but the placer's clk_core estimate fell from 48.6-49.8 to 33.98 MHz, so it is
-not in the flow.
+22% fewer arcs left at 400k iterations than the other runs of 3a626bb, on the
+same flawed netlist, and its placer estimate of clk_core fell from 48.6-49.8
+to 33.98 MHz.
 
 ## Checks of the changed RTL
 
@@ -59,7 +68,9 @@ not in the flow.
 Every full-length run gave the figures of `runs/fullrate.md`: 8.9286 Mpps in
 and out with a worst minimum-frame latency of 2,432 ns, and 82.17 M record
 words and 85.33 M bus cycles a second in the SRAM worst case. 3ae39d0 is the
-first commit with the record manager's frame-end store of 32.
+first commit with the record manager's frame-end store of 32. The simulated
+RTL of 3a626bb and of the landing commit differ only in the comment of the
+reset copy, because the DCCA stood under `SYNTHESIS`.
 
 ## Placer estimates
 
@@ -70,7 +81,8 @@ first commit with the record manager's frame-end store of 32.
 | 3a626bb, seed 2, `--no-tmdriv` | 33.98 | 66.48 | 6 (82.81) | 671,427 |
 | 3ec9310, seed 3 | 48.18 | 89.57 | 2 (99.02) | 682,351 |
 
-The design still packs into 71% of the logic cells (60,089) and 63% of the
+These placements are sound, since the reset nets were placed like any
+other; only their routing was missing. The design still packs into 71% of the logic cells (60,089) and 63% of the
 flip-flops; the static placer's target is 70%, so it inserts no spacers and
 packs every region solid.
 
@@ -93,8 +105,7 @@ registers on its way to the lookup, and 53,000 flip-flops share slices with
 ## Not run
 
 No route finished, so there is no routed clock figure, hold figure, crossing
-check, I/O register check or bitstream. Seed 1 of 3a626bb and the
-`--no-tmdriv` run were stopped after 804k and 515k iterations to free the
-machine for the checks above, and seed 3 had 41,285 arcs left after 869k
-iterations and 7,270 s, falling about 1,000 every 70k iterations. Router1
-was not run on 3ec9310.
+check, I/O register check or bitstream. All runs of 3a626bb and
+3ec9310 were stopped once the missing reset nets were found. No run of the
+landing netlist, which has the link registers without the DCCA copies, was
+placed or routed.
