@@ -55,10 +55,10 @@ The figures below name the run record and the commit of each.
 
 | Item | Figure | Run, commit |
 |---|---|---|
-| CI (`bash .ci/run`, clean clone, empty HOME) | 27 passed, 0 failed in 863 s, with place-and-route runs and the full-length runs on the machine: lint, model, pins, sign-off tools, eleven unit testbenches (with the frame generator's EBR collision test), the host RAM proofs, netlist checks of 14 small units, planted faults (two checks), nextpnr log checks, all 43 top-level cases (42,215 checks, no listed miss), whole-design synthesis and pack. The four-state run is under `make signoff` since 2de32df (48,619 passed, 0 failed at 3a626bb) | `tests/checks.txt`, 3ec9310 |
+| CI (`bash .ci/run`, clean clone, empty HOME) | 27 passed, 0 failed in 1,004 s, beside the sign-off runs: lint, model, pins, sign-off tools, eleven unit testbenches (with the frame generator's EBR collision test), the host RAM proofs, netlist checks of 14 small units, planted faults (two checks), nextpnr log checks, all 43 top-level cases (42,215 checks, no listed miss), whole-design synthesis and pack. The four-state run is under `make signoff` since 2de32df (48,619 passed, 0 failed at 3a626bb) | `tests/checks.txt`, 0de7df2 |
 | reference model vectors | AES-128 (FIPS 197 C.1), the QUIC-LB single-pass vector, SipHash-2-4 and CRC-32 match; 509 model checks pass | `runs/model_tests.md`, 09f02ab |
 | protocol models | report protocol 6.0 M states, table and record pipeline 25.1 M states, no error, each rule's mutant caught | `runs/murphi.md`, af9bd36 |
-| top-level testbench at the pins | all 43 CI cases pass against the model (42,215 checks), including the report burst (`top_issue_burst`), the two scanner races of the pipeline model (`murphi_sibling_scan`, `murphi_retire_scan`), the configuration-write races (`cfg_write_race`) and `top_join_full`, which fills the lookup's join to 16 of 16 | `tests/top/ci.list`; CI at 3ec9310 |
+| top-level testbench at the pins | all 43 CI cases pass against the model (42,215 checks), including the report burst (`top_issue_burst`), the two scanner races of the pipeline model (`murphi_sibling_scan`, `murphi_retire_scan`), the configuration-write races (`cfg_write_race`) and `top_join_full`, which fills the lookup's join to 16 of 16 | `tests/top/ci.list`; CI at 0de7df2 |
 | latency, minimum frame | 2.14 us worst into an idle output (`top_smoke`), 2.43 us worst in a mixed-size stream (`top_stream`) and at line rate on six ports (`top_linerate`), 2.43 us over 10 ms of line rate on six ports (`make fullrate`), against 4 us, with the registered unit boundaries and the RX port to parser link | top-level CI at a220c7d; `runs/fullrate.md`, 828b64f |
 | out of context, grade 8, a third above each clock, on the current RTL | lookup 119.3 and 106.8 (seed 2 misses, see known issues), CID table 114.4/112.3/111.0, record core 118.0, route 110.5, steer 111.4/104.6, parser 125.8/117.1/114.4, host 113.2/112.9 MHz against 104, and AES 120.0 with the static placer (the default placer misses, see known issues). TX port 178.1/182.2/173.9 on clk_125, RX port 211.9/213.6/214.7 on the RX clock and SRAM controller 185.3/179.2 MHz against 167. The parser, host, both ports and the SRAM controller were timed again at b9bad44. The other units have not changed for synthesis since their runs (the lookup's netlist at b9bad44 is the same cell for cell) | `runs/lookup_ooc.md`, `table_ooc.md`, `aes_ooc.md`, `record_ooc.md`, `steer_ooc.md`, `parser_ooc.md`, `mac_ooc.md`, `host_ooc.md`, `sram_ooc.md`; commits b3ca839, de3e814, cecc7a5, 0d75424 and b9bad44 |
 | full-length runs at the pins, 10 ms each (`make fullrate`) | six ports of minimum frames at 8.9286 Mpps in and out, none dropped, worst latency 2.43 us against 4 us; SRAM worst case (full table, scanner running) 82.17 M record words/s and 85.33 M bus cycles/s against 87.5 M; report storm on one bucket with no client frame lost; key changeover and a PHY clock stop with no frame lost and the other ports unchanged. Run again from clean checkouts of b9bad44, 3ae39d0 (the frame-end store of 32), 3a626bb and 3ec9310 (the global reset copies) with the same figures, 5 passed, 0 failed each | `runs/fullrate.md`, 828b64f; `runs/pnr_s8_seventh.md`, b9bad44; `runs/pnr_s8_eighth.md`, 3ae39d0, 3a626bb, 3ec9310 |
@@ -123,4 +123,4 @@ drain state have not been started.
 | free record pointer at a burst of ISSUE_NEW | the host checks for a free record 5 cycles after its last take; if the free-pointer link buffer is empty then, the report gets "no record"; how often depends on the link's timing and was not measured |
 | key commit without an answer | a KEY_COMMIT holds later register accesses until the decryptors answer; if they never do, register access stays blocked until a core reset |
 | parser flip-flops | holding the configuration for a whole frame adds about 1,800 flip-flops over the six parsers, which the architecture's estimate does not include |
-| CI duration | 863 s on a clean clone of 3ec9310 beside place-and-route and full-length runs (908 s at 2de32df under six to eight place-and-route runs), within the aim of twenty minutes, because the four-state Icarus run (about 38 minutes, most of it the Icarus compile of the elaborated RTL) moved to `make signoff` and ten checks now run side by side, the longest first. Whole-design synthesis, single-threaded at about 880 s, is now the floor. The unit tests have time limits of about three times their time alone, because they run at a lower priority than synthesis and beside other work |
+| CI duration | 1,004 s on a clean clone of 0de7df2 beside the sign-off runs, 863 s at 3ec9310 (908 s at 2de32df under six to eight place-and-route runs), within the aim of twenty minutes, because the four-state Icarus run (about 38 minutes, most of it the Icarus compile of the elaborated RTL) moved to `make signoff` and ten checks now run side by side, the longest first. Whole-design synthesis, single-threaded at about 880 s, is now the floor. The unit tests have time limits of about three times their time alone, because they run at a lower priority than synthesis and beside other work |

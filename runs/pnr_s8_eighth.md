@@ -68,9 +68,9 @@ to 33.98 MHz.
 Every full-length run gave the figures of `runs/fullrate.md`: 8.9286 Mpps in
 and out with a worst minimum-frame latency of 2,432 ns, and 82.17 M record
 words and 85.33 M bus cycles a second in the SRAM worst case. 3ae39d0 is the
-first commit with the record manager's frame-end store of 32. The simulated
-RTL of 3a626bb and of the landing commit differ only in the comment of the
-reset copy, because the DCCA stood under `SYNTHESIS`.
+first commit with the record manager's frame-end store of 32. For simulation
+3a626bb is the same RTL as the commits after it, because its DCCA stood
+under `SYNTHESIS` and its `GLOBAL` parameter changed nothing else.
 
 ## Placer estimates
 
