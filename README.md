@@ -63,7 +63,7 @@ The figures below name the run record and the commit of each.
 | out of context, grade 8, a third above each clock, on the current RTL | lookup 119.3 and 106.8 (seed 2 misses, see known issues), CID table 114.4/112.3/111.0, record core 118.0, route 110.5, steer 111.4/104.6, parser 125.8/117.1/114.4, host 113.2/112.9 MHz against 104, and AES 120.0 with the static placer (the default placer misses, see known issues). TX port 178.1/182.2/173.9 on clk_125, RX port 211.9/213.6/214.7 on the RX clock and SRAM controller 185.3/179.2 MHz against 167. The parser, host, both ports and the SRAM controller were timed again at b9bad44. The other units have not changed for synthesis since their runs (the lookup's netlist at b9bad44 is the same cell for cell) | `runs/lookup_ooc.md`, `table_ooc.md`, `aes_ooc.md`, `record_ooc.md`, `steer_ooc.md`, `parser_ooc.md`, `mac_ooc.md`, `host_ooc.md`, `sram_ooc.md`; commits b3ca839, de3e814, cecc7a5, 0d75424 and b9bad44 |
 | full-length runs at the pins, 10 ms each (`make fullrate`) | six ports of minimum frames at 8.9286 Mpps in and out, none dropped, worst latency 2.43 us against 4 us; SRAM worst case (full table, scanner running) 82.17 M record words/s and 85.33 M bus cycles/s against 87.5 M; report storm on one bucket with no client frame lost; key changeover and a PHY clock stop with no frame lost and the other ports unchanged. Run again from clean checkouts of b9bad44, 3ae39d0 (the frame-end store of 32), 3a626bb and 3ec9310 (the global reset copies) with the same figures, 5 passed, 0 failed each | `runs/fullrate.md`, 828b64f; `runs/pnr_s8_seventh.md`, b9bad44; `runs/pnr_s8_eighth.md`, 3ae39d0, 3a626bb, 3ec9310 |
 | line coverage of the top-level CI cases | 4,015 of 4,249 RTL lines, 94.5%, against 90% (`make -C tests/top coverage`, part of `make signoff`), at 3ae39d0 and again at 3a626bb | `runs/pnr_s8_eighth.md`, 3a626bb |
-| smoke test on the synthesized netlist | `top_smoke` on the netlist of the whole design: 329 passed, 0 failed (`tests/top/netlist.sh all`, clean checkout, part of `make signoff`), also at 3ae39d0 and 3a626bb | `runs/netlist_smoke.md`, 828b64f; `runs/pnr_s8_eighth.md`, 3a626bb |
+| smoke test on the synthesized netlist | `top_smoke` on the netlist of the whole design: 329 passed, 0 failed (`tests/top/netlist.sh all`, clean checkout, part of `make signoff`), also at 3ae39d0, 3a626bb and 0de7df2 | `runs/netlist_smoke.md`, 828b64f; `runs/pnr_s8_eighth.md`, 3a626bb |
 | pins | all 149 ports located with their I/O standard, RX clocks on PCLKT pins of their own side, oscillator on a PLL input; checked against the Trellis database | `runs/pins.md` |
 | SRAM registers in I/O cells | 58 of 58 in SIOLOGIC | `runs/sram_ooc.md`, d9f5c65 |
 

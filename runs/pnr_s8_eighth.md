@@ -61,7 +61,7 @@ to 33.98 MHz.
 |---|---|---|---|
 | `make fullrate`, 10 ms a run | 5 passed, 0 failed | 5 passed, 0 failed | 5 passed, 0 failed |
 | line coverage of the CI cases | 4,015 of 4,249 lines, 94.5% | 4,015 of 4,249 lines, 94.5% | not run |
-| `top_smoke` on the synthesized netlist | 329 passed, 0 failed | 329 passed, 0 failed | not run |
+| `top_smoke` on the synthesized netlist | 329 passed, 0 failed | 329 passed, 0 failed | not run, but 329 passed, 0 failed at 0de7df2 |
 | four-state Icarus run | 48,619 passed, 0 failed | 48,619 passed, 0 failed | not run |
 | CI on a clean clone, empty HOME | | 27 passed, 0 failed in 919 s | 27 passed, 0 failed in 863 s |
 
