@@ -278,7 +278,10 @@ joins with the sender's and the receiver's resets. A transfer leaves
 the sender's register one cycle after it is taken and is readable from the
 receiver's buffer in the next cycle, and a credit takes two cycles back, so
 one credit carries a transfer every four cycles and four credits carry one
-every cycle.
+every cycle. A link of one credit keeps no buffer of its own at the
+receiver: the sender's data register loads only on a transfer and cannot
+load again until the credit is back, so the receiver reads the transfer in
+place and the link costs one register of its width instead of two.
 
 .. list-table::
    :header-rows: 1

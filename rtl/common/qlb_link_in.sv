@@ -1,6 +1,7 @@
 // Receiving half of a credit link. Every transfer is written into a buffer of
 // DEPTH entries, and a credit goes back, registered, when an entry is read.
-// DEPTH must equal the sender's CREDITS.
+// DEPTH must equal the sender's CREDITS. With one entry the sender's data
+// register holds the transfer until its credit returns, so it is read in place.
 module qlb_link_in #(
   parameter int W     = 1,
   parameter int DEPTH = 1
@@ -18,14 +19,22 @@ module qlb_link_in #(
 );
   localparam int AW = DEPTH > 1 ? $clog2(DEPTH) : 1;
 
-  logic [W-1:0]  entry [DEPTH];
   logic [AW-1:0] wr_ptr, rd_ptr;
   logic [AW:0]   count;
   logic          pop;
 
   assign out_valid = count != '0;
-  assign out_data  = entry[DEPTH > 1 ? rd_ptr : '0];
   assign pop       = out_valid && out_ready;
+
+  if (DEPTH == 1) begin : g_in_place
+    assign out_data = link_data;
+  end else begin : g_buffer
+    logic [W-1:0] entry [DEPTH];
+
+    assign out_data = entry[rd_ptr];
+
+    always_ff @(posedge clk) if (link_valid) entry[wr_ptr] <= link_data;
+  end
 
   function automatic logic [AW-1:0] next(input logic [AW-1:0] ptr);
     return ptr == AW'(DEPTH - 1) ? '0 : ptr + 1'b1;
@@ -44,8 +53,6 @@ module qlb_link_in #(
       link_credit <= pop;
     end
   end
-
-  always_ff @(posedge clk) if (link_valid) entry[DEPTH > 1 ? wr_ptr : '0] <= link_data;
 
 `ifndef SYNTHESIS
   // synthesis translate_off

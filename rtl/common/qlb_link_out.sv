@@ -34,9 +34,16 @@ module qlb_link_out #(
     end
   end
 
-  // The data register loads every cycle, because the receiver reads it only
-  // with link_valid. A load enable would be one net of W loads per link.
-  always_ff @(posedge clk) link_data <= in_data;
+  // With more than one credit the data register loads every cycle, because
+  // the receiver copies it only with link_valid, and a load enable would be one
+  // net of W loads. With one credit it loads only on a transfer and is the
+  // receiver's buffer as well: no transfer can follow before the receiver has
+  // freed its entry and the credit has come back.
+  if (CREDITS == 1) begin : g_held
+    always_ff @(posedge clk) if (take) link_data <= in_data;
+  end else begin : g_copied
+    always_ff @(posedge clk) link_data <= in_data;
+  end
 
 `ifndef SYNTHESIS
   // synthesis translate_off
