@@ -32,6 +32,23 @@ RESOURCES = [("TRELLIS_COMB", "LUT4 (comb)"), ("TRELLIS_FF", "FF"), ("DP16KD", "
              ("EHXPLLL", "PLL"), ("DCCA", "global clock")]
 
 
+def hold_violations(log):
+    """The count of hold violations, or None when the log holds no post-route timing report."""
+    violations = HOLD_VIOLATIONS.findall(log)
+    if violations:
+        return int(violations[-1])
+    routed = log.rfind("Routing complete.")
+    timed = log.rfind("Max frequency for clock")
+    if routed < 0 or timed < routed or "Program finished normally." not in log:
+        return None
+    return 0
+
+
+def unrouted_globals(log):
+    """Nets promoted to a global network that no "routing clock net" line names."""
+    return sorted(set(PROMOTED.findall(log)) - set(ROUTED_GLOBAL.findall(log)))
+
+
 def summarize(run):
     report_path = os.path.join(run, "report.json")
     log_path = os.path.join(run, "nextpnr.log")
@@ -62,17 +79,15 @@ def summarize(run):
     hold = re.findall(r"^.*hold.*$", log, re.MULTILINE | re.IGNORECASE)
     lines += ["", "Hold lines of the log:" if hold else "The log has no hold line."]
     lines += ["    " + h.strip() for h in hold[-6:]]
-    violations = HOLD_VIOLATIONS.findall(log)
-    routed = log.rfind("Routing complete.")
-    timed = log.rfind("Max frequency for clock")
-    if violations:
-        met = False
-        lines.append(f"FAIL hold: {violations[-1]} violations")
-    elif routed < 0 or timed < routed or "Program finished normally." not in log:
+    violations = hold_violations(log)
+    if violations is None:
         met = False
         lines.append("FAIL hold: the log has no post-route timing report")
+    elif violations:
+        met = False
+        lines.append(f"FAIL hold: {violations} violations")
 
-    unrouted = sorted(set(PROMOTED.findall(log)) - set(ROUTED_GLOBAL.findall(log)))
+    unrouted = unrouted_globals(log)
     if unrouted:
         met = False
         lines.append(f"FAIL globals: {len(unrouted)} promoted nets not routed on a global network, "

@@ -10,10 +10,11 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 SCRIPTS = ROOT / "scripts"
+sys.path.insert(0, str(SCRIPTS))
+from pnr_summary import hold_violations, unrouted_globals  # noqa: E402
 
 FORBIDDEN_OPTION = re.compile(r"--[\w-]*allow[-_](fail|unconstrained)")
 UNCONSTRAINED_IO = re.compile(r"is unconstrained in LPF and will be automatically placed")
-HOLD_VIOLATIONS = re.compile(r"(\d+) Hold/min time violations")
 
 
 def run(command, limit):
@@ -32,22 +33,16 @@ def last_line(text):
     return lines[-1].strip() if lines else "no output"
 
 
-def hold_result(log_text):
-    """Whether hold is met, and what the log said about it.
-
-    nextpnr-ecp5 0.11 checks hold after routing but prints it only as a
-    count of violations, with an error for each, and never a slack when
-    there are none. We read no such line as zero violations only when the
-    log holds the post-route timing report and a normal finish.
-    """
-    violations = HOLD_VIOLATIONS.findall(log_text)
-    if violations:
-        return False, f"{violations[-1]} hold violations"
-    routed = log_text.rfind("Routing complete.")
-    timed = log_text.rfind("Max frequency for clock")
-    if routed < 0 or timed < routed or "Program finished normally." not in log_text:
-        return False, "no hold figure in the log (no post-route timing report)"
-    return True, "0 hold violations"
+def log_result(log_text):
+    """Hold and global-network verdicts of a log, each with its text."""
+    violations = hold_violations(log_text)
+    if violations is None:
+        hold = (False, "no hold figure in the log (no post-route timing report)")
+    else:
+        hold = (violations == 0, f"{violations} hold violations")
+    unrouted = unrouted_globals(log_text)
+    globals_text = f"{len(unrouted)} promoted nets not routed, first {unrouted[0]}" if unrouted else "all routed"
+    return hold, (not unrouted, globals_text)
 
 
 def forbidden_options(run_dir):
@@ -116,29 +111,33 @@ def main():
 
     # every seed, clocks and hold
     seeds_met = {}
-    lines += ["| Seed | Committed | Every clock met | Worst clock, MHz achieved of target | Hold | Options |",
-              "|---|---|---|---|---|---|"]
+    lines += ["| Seed | Committed | Every clock met | Worst clock, MHz achieved of target | Hold | Global nets | Options |",
+              "|---|---|---|---|---|---|---|"]
     for seed, run_dir in sorted(runs.items()):
         code, output = run([sys.executable, str(SCRIPTS / "pnr_summary.py"), str(run_dir)], 600)
-        clocks_met = code == 0
+        clocks_met = False
         worst = "no report"
         report_path = run_dir / "report.json"
         if report_path.is_file():
             fmax = json.loads(report_path.read_text()).get("fmax", {})
             if fmax:
+                clocks_met = all(item["achieved"] >= item["constraint"] for item in fmax.values())
                 clock, item = min(fmax.items(), key=lambda c: c[1]["achieved"] / c[1]["constraint"])
                 worst = f"{clock.replace('$glbnet$', '')} {item['achieved']:.1f} of {item['constraint']:.1f}"
             else:
-                clocks_met = False
                 worst = "no fmax section"
         log_path = run_dir / "nextpnr.log"
-        hold_ok, hold_text = hold_result(log_path.read_text()) if log_path.is_file() else (False, "no log")
+        if log_path.is_file():
+            (hold_ok, hold_text), (globals_ok, globals_text) = log_result(log_path.read_text())
+        else:
+            (hold_ok, hold_text), (globals_ok, globals_text) = (False, "no log"), (False, "no log")
         options = forbidden_options(run_dir)
-        seeds_met[seed] = clocks_met and hold_ok and not options
+        seeds_met[seed] = code == 0 and clocks_met and hold_ok and globals_ok and not options
         lines.append(f"| {seed} | {'yes' if seed == args.committed else ''} | {'yes' if clocks_met else 'no'} | "
-                     f"{worst} | {hold_text} | {'; '.join(options) or 'none'} |")
-        if not clocks_met:
-            lines.append(f"|   | pnr_summary | {last_line(output)[:80]} | | | |")
+                     f"{worst} | {hold_text} | {globals_text} | {'; '.join(options) or 'none'} |")
+        if code != 0:
+            faults = [line for line in output.splitlines() if line.startswith("FAIL")]
+            lines.append(f"|   | pnr_summary | {'; '.join(faults) or last_line(output)[:80]} | | | | |")
     lines.append("")
     met_list = ", ".join(str(seed) for seed, met in sorted(seeds_met.items()) if met) or "none"
     checks.append(("committed seed and one other meet every clock with hold",

@@ -35,10 +35,13 @@ expect "pnr_summary fails on a promoted net left off the globals" 1 "FAIL global
 # seed row must give the hold result
 expect "release_report reads no hold violation" 1 "| 0 hold violations |" \
   python3 scripts/release_report.py $logs/good/s8_seed1 --netlist build/none.json
-expect "release_report fails on hold violations" 1 "| no | clk\$TRELLIS_IO_IN 416.8 of 104.0 | 2 hold violations |" \
+expect "release_report fails on hold violations" 1 "| yes | clk\$TRELLIS_IO_IN 416.8 of 104.0 | 2 hold violations |" \
   python3 scripts/release_report.py $logs/hold/s8_seed1 --netlist build/none.json
 expect "release_report fails without a timing report" 1 "| no hold figure in the log (no post-route timing report) |" \
   python3 scripts/release_report.py $logs/untimed/s8_seed1 --netlist build/none.json
+
+expect "release_report names a promoted net left off the globals" 1 "| yes | clk\$TRELLIS_IO_IN 416.8 of 104.0 | 0 hold violations | 1 promoted nets not routed, first rst_copy |" \
+  python3 scripts/release_report.py $logs/unrouted_global/s8_seed1 --netlist build/none.json
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

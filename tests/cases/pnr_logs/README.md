@@ -8,5 +8,7 @@ the `untimed` copy ends at the router with no timing report after it. The
 a global network, as nextpnr printed for reset nets with flip-flop and LUT
 loads when the clocks already held networks 0 to 7. `check.sh` requires
 `pnr_summary.py` to accept the first and to fail on the other three, and
-`release_report.py` to accept the first and fail on `hold` and `untimed`,
-each for the right reason.
+`release_report.py` to give the first seed row no fault and to name the
+fault of each of the other three in its own column, each for the right
+reason. The `hold` and `unrouted_global` rows still show every clock as met,
+since their fault is not a clock's.
