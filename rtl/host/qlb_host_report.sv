@@ -296,20 +296,18 @@ module qlb_host_report
   end
 
   // Acknowledgements get a third core, because sharing the report cores would leave those
-  // only 5% above the full report rate. The key and message are registered for one cycle
-  // before the start, to keep the context RAM out of the core's load path.
+  // only 5% above the full report rate. The core and the acknowledgement read the key and
+  // message from the context RAM at ack_tagid, which holds still until the acknowledgement
+  // is loaded, so they need no copy.
   typedef enum logic [1:0] {A_IDLE, A_LAUNCH, A_HASH} ack_state_e;
   ack_state_e         ack_state;
   hash_ctx_t          ack_ctx;
   logic [63:0]        ack_msg;
-  logic [63:0]        ack_k0, ack_k1;
-  logic [63:0]        ack_word;
   logic [TAGID_W-1:0] ack_tagid;
   logic [1:0]         ack_select;
   logic               ack_busy, ack_done;
   logic [63:0]        ack_tag;
   logic               result_valid;
-  logic [63:0]        result_tag;
   logic               ack_launch;
   logic               hold_load;
 
@@ -327,19 +325,19 @@ module qlb_host_report
   logic [TAGID_W-1:0] ack_pick_q;
 
 
-  assign ack_ctx    = hash_ctx[ack_pick_q];
+  assign ack_ctx    = hash_ctx[ack_tagid];
   assign ack_msg    = {ack_ctx.seq[7:0], ack_ctx.seq[15:8], ack_ctx.seq[23:16], ack_ctx.seq[31:24],
-                       5'h0, tag_status[ack_pick_q], ack_ctx.slot, 8'h80 | ack_ctx.kind, 8'h01};
+                       5'h0, tag_status[ack_tagid], ack_ctx.slot, 8'h80 | ack_ctx.kind, 8'h01};
   assign ack_launch = ack_state == A_IDLE && ack_found_q && !result_valid;
   assign hold_load  = result_valid && (!ack_valid || ack_ready);
 
   qlb_host_siphash #(.MAX_BLOCKS(2), .WHOLE_WORDS(1)) u_ack_siphash (
     .clk(clk), .rst(rst),
     .start(ack_state == A_LAUNCH),
-    .k0(ack_k0), .k1(ack_k1),
+    .k0(ack_ctx.k0), .k1(ack_ctx.k1),
     .blocks(4'd2),
     .block_select(ack_select),
-    .block(ack_word),
+    .block(ack_msg),
     .busy(ack_busy),
     .done(ack_done),
     .tag(ack_tag)
@@ -739,17 +737,13 @@ module qlb_host_report
 
       case (ack_state)
         A_IDLE: if (ack_launch) begin
-          ack_state            <= A_LAUNCH;
-          ack_tagid            <= ack_pick_q;
-          ack_word             <= ack_msg;
-          ack_k0               <= ack_ctx.k0;
-          ack_k1               <= ack_ctx.k1;
+          ack_state <= A_LAUNCH;
+          ack_tagid <= ack_pick_q;
         end
         A_LAUNCH: ack_state <= A_HASH;
         A_HASH: if (ack_done) begin
           ack_state    <= A_IDLE;
           result_valid <= 1'b1;
-          result_tag   <= ack_tag;
         end
         default: ack_state <= A_IDLE;
       endcase
@@ -763,8 +757,8 @@ module qlb_host_report
         ack_ip      <= hold_ctx.ip;
         ack_udp     <= hold_ctx.udp;
         for (int b = 0; b < 8; b++) begin
-          ack_payload[127 - 8*b -: 8] <= ack_word[8*b +: 8];
-          ack_payload[63 - 8*b -: 8]  <= result_tag[8*b +: 8];
+          ack_payload[127 - 8*b -: 8] <= ack_msg[8*b +: 8];
+          ack_payload[63 - 8*b -: 8]  <= ack_tag[8*b +: 8];
         end
         result_valid          <= 1'b0;
         tag_used[ack_tagid]    <= 1'b0;
