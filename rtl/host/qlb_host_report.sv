@@ -78,15 +78,8 @@ module qlb_host_report
   localparam int BUSY_WAIT = 72;
   localparam int TAGS = 1 << TAGID_W;
 
-  function automatic logic [7:0] payload_byte(input logic [511:0] payload, input int index);
-    return payload[511 - 8*index -: 8];
-  endfunction
-
-  // the tag as a SipHash word, little-endian
-  function automatic logic [63:0] tag_word(input logic [511:0] payload);
-    logic [63:0] word;
-    for (int b = 0; b < 8; b++) word[8*b +: 8] = payload[63 - 8*b -: 8];
-    return word;
+  function automatic logic [7:0] head_byte(input logic [63:0] head, input int index);
+    return head[63 - 8*index -: 8];
   endfunction
 
   // Statuses of decided reports, by slot and sequence number bits [3:0]. ST_REPEAT is never
@@ -107,12 +100,17 @@ module qlb_host_report
     else if (srv_wr_valid) slot_port[srv_wr_index] <= srv_wr_port;
   end
 
-  // jobs
+  // Jobs keep block 0 and the frame fields in registers. The other blocks are read from the
+  // job's message RAM and the shared path RAM.
   typedef struct packed {
-    logic        valid;
-    logic        head_loaded;  // block 0 is in
-    logic        path_loaded;  // blocks 0 to 5 are in
-    report_in_t  rpt;
+    logic              valid;
+    logic              head_loaded;  // block 0 is in
+    logic              path_loaded;  // blocks 0 to 5 are in
+    logic [63:0]       head;
+    logic [PORT_W-1:0] port;
+    logic [47:0]       src_mac;
+    logic [31:0]       src_ip;
+    logic [15:0]       src_udp;
     logic [1:0]  key_step;     // 0 half 0 due, 1 half 1 due, 2 key complete
     logic [63:0] k0;
     logic [63:0] k1;
@@ -213,8 +211,8 @@ module qlb_host_report
 
   // Each job keeps blocks 0 to 7 in a LUT RAM as well, written as the blocks arrive. Its core
   // reads its message words there, so the block select is a RAM read instead of a seven-way
-  // mux. Once the job is hashed, the check stage reads the CID and sibling blocks through the
-  // same port.
+  // mux. The port reads the received tag (block 7) in the done cycle, and once the job is
+  // hashed, the check stage reads the CID and sibling blocks through it.
   logic [2:0]  check_block;
   logic        check_read_job;
   logic [63:0] job_block [2];
@@ -230,6 +228,7 @@ module qlb_host_report
     always_comb begin
       message_index = '0;
       for (int w = 1; w < 8; w++) if (core_select[c][w]) message_index |= 3'(w);
+      if (core_done[c])  message_index = 3'd7;
       if (job[c].hashed) message_index = check_block;
     end
 
@@ -343,48 +342,66 @@ module qlb_host_report
     .tag(ack_tag)
   );
 
-  // Fingerprint engine, 12 path bits a cycle. The path is read from the job register a chunk
-  // ahead, through a registered one-hot select of job and chunk.
+  // Fingerprint engine, 12 path bits a cycle. The path is payload bits [311:168], in blocks
+  // 3 to 5, and chunk k is read from the path RAM in step k, so it is in fp_chunk for step
+  // k + 1. Chunk 4 straddles blocks 3 and 4, so the low byte of block 3 is held for it.
   localparam int FP_BITS   = 12;
   localparam int FP_CHUNKS = 144 / FP_BITS;
 
-  logic                      fp_busy;
-  logic                      fp_start;
-  logic                      fp_job;
-  logic [3:0]                fp_step;
-  logic [1:0][FP_CHUNKS-1:0] fp_select;
-  logic [FP_BITS-1:0]        fp_chunk;
-  logic [FP_BITS-1:0]        fp_chunk_next;
-  logic [206:0]              fp_window;
-  logic [63:0]               fp_acc;
-  logic [63:0]               fp_next;
-  logic                      fp_candidate_found;
-  logic                      fp_candidate;
+  logic               fp_busy;
+  logic               fp_start;
+  logic               fp_job;
+  logic [3:0]         fp_step;
+  logic [2:0]         fp_block;
+  logic [7:0]         fp_hold;
+  logic [FP_BITS-1:0] fp_chunk;
+  logic [FP_BITS-1:0] fp_chunk_next;
+  logic [206:0]       fp_window;
+  logic [63:0]        fp_acc;
+  logic [63:0]        fp_next;
+  logic               fp_candidate_found;
+  logic               fp_candidate;
 
   assign fp_start = !fp_busy && fp_candidate_found;
 
+  // path RAM, blocks of both jobs by job and block
+  logic [63:0] path_mem [16];
+  logic [63:0] path_word;
+
+  always_ff @(posedge clk)
+    if (loading && block_valid && !block_index[3]) path_mem[{load_index, block_index[2:0]}] <= block;
+
+  assign path_word = path_mem[{fp_job, fp_block}];
+
   always_comb begin
-    fp_chunk_next = '0;
-    for (int j = 0; j < 2; j++)
-      for (int k = 0; k < FP_CHUNKS; k++)
-        if (fp_select[j][k]) fp_chunk_next |= job[j].rpt.payload[311 - FP_BITS*k -: FP_BITS];
+    case (fp_step)
+      4'd0, 4'd1, 4'd2, 4'd3: fp_chunk_next = path_word[55 - FP_BITS*fp_step[1:0] -: FP_BITS];
+      4'd4:                   fp_chunk_next = {fp_hold, path_word[63:60]};
+      4'd5:                   fp_chunk_next = path_word[59:48];
+      4'd6:                   fp_chunk_next = path_word[47:36];
+      4'd7:                   fp_chunk_next = path_word[35:24];
+      4'd8:                   fp_chunk_next = path_word[23:12];
+      4'd9:                   fp_chunk_next = path_word[11:0];
+      4'd10:                  fp_chunk_next = path_word[63:52];
+      default:                fp_chunk_next = path_word[51:40];
+    endcase
   end
 
   // The datapath follows fp_busy alone, so that the start decision reaches none of its wide
-  // enables. While idle, the window holds the key and the select points at chunk 0 of the
-  // candidate. Step 0 loads that chunk and clears the accumulator.
+  // enables. While idle, the window holds the key. Step 0 reads chunk 0 and clears the
+  // accumulator.
   always_ff @(posedge clk) begin
     fp_chunk <= fp_chunk_next;
+    if (fp_step == 4'd3) fp_hold <= path_word[7:0];
     if (!fp_busy) begin
       fp_step   <= '0;
+      fp_block  <= 3'd3;
       fp_acc    <= '0;
       fp_window <= fp_key[255:49];
-      fp_select <= '0;
-      if (fp_candidate_found) fp_select[fp_candidate] <= FP_CHUNKS'(1);
     end else begin
       fp_step   <= fp_step + 4'd1;
       fp_acc    <= fp_step == 4'd0 ? 64'h0 : fp_next;
-      fp_select <= {fp_select[1] << 1, fp_select[0] << 1};
+      if (fp_step == 4'd3 || fp_step == 4'd9) fp_block <= fp_block + 3'd1;
       if (fp_step != 4'd0) fp_window <= {fp_window[206-FP_BITS:0], FP_BITS'(0)};
     end
   end
@@ -452,9 +469,9 @@ module qlb_host_report
   // A report is observed when it is decided, because its outcome depends on the statuses
   // stored by then. A busy drop is observed only when no earlier report of its port waits in
   // a job, so the reports of one port are observed in order.
-  assign busy_clear      = job[0].rpt.port != drop_pick && job[1].rpt.port != drop_pick;
+  assign busy_clear      = job[0].port != drop_pick && job[1].port != drop_pick;
   assign obs_valid       = decide_obs || drop_busy;
-  assign obs_port        = decide_obs ? job[check_job].rpt.port : busy_port;
+  assign obs_port        = decide_obs ? job[check_job].port : busy_port;
   assign obs_busy        = drop_busy;
   assign drop_busy_valid = drop_busy;
 
@@ -466,7 +483,7 @@ module qlb_host_report
   assign seq_host_read = seq_host_pending;
 
   // fields of the report being decided, the sequence RAM output and the checks registered
-  report_in_t  cur;
+  logic [63:0] cur_head;
   logic [7:0]  cur_version, cur_type, cur_slot;
   logic [31:0] cur_seq;
   logic        cur_bad;
@@ -476,25 +493,25 @@ module qlb_host_report
   logic        local_done;
   ack_status_e local_status;
 
-  assign cur         = job[check_job].rpt;
-  assign cur_version = payload_byte(cur.payload, 0);
-  assign cur_type    = payload_byte(cur.payload, 1);
-  assign cur_slot    = payload_byte(cur.payload, 2);
-  assign cur_seq     = cur.payload[479:448];
+  assign cur_head    = job[check_job].head;
+  assign cur_version = head_byte(cur_head, 0);
+  assign cur_type    = head_byte(cur_head, 1);
+  assign cur_slot    = head_byte(cur_head, 2);
+  assign cur_seq     = cur_head[31:0];
   assign cur_bad     = cur_version != 8'd1 || cur_type == 8'd0 || cur_type > 8'd4 ||
-                       slot_port[cur_slot] != cur.port || !job[check_job].tag_ok;
+                       slot_port[cur_slot] != job[check_job].port || !job[check_job].tag_ok;
   assign in_window   = seq_behind != 32'h0 && seq_behind <= 32'd16 && (full_reg || seq_behind <= 32'(taken_reg));
   assign cur_apply   = apply_reg;
   assign cur_repeat  = repeat_reg;
 
-  assign seq_raddr     = seq_host_read ? seq_rd_slot : job[oldest].rpt.payload[495:488];
+  assign seq_raddr     = seq_host_read ? seq_rd_slot : head_byte(job[oldest].head, 2);
 
   logic [35:0] seq_word;
   logic        full_q;
   logic [2:0]  status_q;
   logic [11:0] status_raddr;
 
-  assign status_raddr = {job[oldest].rpt.payload[495:488], job[oldest].rpt.payload[451:448]};
+  assign status_raddr = {head_byte(job[oldest].head, 2), job[oldest].head[3:0]};
 
   always_ff @(posedge clk) begin
     seq_word <= seq_mem[seq_raddr];
@@ -575,7 +592,8 @@ module qlb_host_report
     if (accept) begin
       hash_ctx[alloc_tag]  <= '{k0: job[check_job].k0, k1: job[check_job].k1, slot: cur_slot,
                                kind: cur_type, seq: cur_seq};
-      frame_ctx[alloc_tag] <= '{port: cur.port, mac: cur.src_mac, ip: cur.src_ip, udp: cur.src_udp};
+      frame_ctx[alloc_tag] <= '{port: job[check_job].port, mac: job[check_job].src_mac,
+                                ip: job[check_job].src_ip, udp: job[check_job].src_udp};
       tag_entry[alloc_tag] <= {cur_slot, cur_seq[3:0]};
     end
   end
@@ -683,7 +701,7 @@ module qlb_host_report
         job[free_index].valid       <= 1'b1;
         job[free_index].head_loaded <= 1'b0;
         job[free_index].path_loaded <= 1'b0;
-        job[free_index].rpt.port    <= sel_port;
+        job[free_index].port        <= sel_port;
         job[free_index].key_step    <= 2'd0;
         job[free_index].hashed      <= 1'b0;
         job[free_index].fp_done     <= 1'b0;
@@ -692,14 +710,15 @@ module qlb_host_report
         else                        oldest <= free_index;
       end
       if (loading && block_valid) begin
-        for (int b = 0; b < 8; b++)
-          if (block_index == 4'(b)) job[load_index].rpt.payload[511 - 64*b -: 64] <= block;
-        if (block_index == 4'd0) job[load_index].head_loaded <= 1'b1;
+        if (block_index == 4'd0) begin
+          job[load_index].head        <= block;
+          job[load_index].head_loaded <= 1'b1;
+        end
         if (block_index == 4'd5) job[load_index].path_loaded <= 1'b1;
-        if (block_index == 4'd8) job[load_index].rpt.src_mac <= block[63:16];
+        if (block_index == 4'd8) job[load_index].src_mac <= block[63:16];
         if (block_index == 4'd9) begin
-          job[load_index].rpt.src_udp <= block[63:48];
-          job[load_index].rpt.src_ip  <= block[31:0];
+          job[load_index].src_udp <= block[63:48];
+          job[load_index].src_ip  <= block[31:0];
         end
       end
       if (release_now) begin
@@ -731,7 +750,7 @@ module qlb_host_report
       for (int c = 0; c < 2; c++) begin
         if (core_done[c]) begin
           job[c].hashed <= 1'b1;
-          job[c].tag_ok <= core_tag[c] == tag_word(job[c].rpt.payload);
+          job[c].tag_ok <= core_tag[c] == core_block[c];
         end
       end
 
