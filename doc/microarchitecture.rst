@@ -301,7 +301,11 @@ address cycle (cycle 0) and fetches the key there. Block w is in the job's
 message RAM by cycle w + ``COPY_DELAY`` (w + 4). The job's SipHash core
 starts once its key is in (cycle 3) and block 0 is in (cycle 4), and it
 reads block w in cycle 2w + 4 or later, so it never overtakes the load,
-whatever the delay. The fingerprint starts once block 5 is in. The parser's
+whatever the delay. A job keeps only block 0 and the frame fields of blocks 8
+and 9 in registers. The core compares the received tag as it reads block 7
+in its done cycle, and the check stage reads the CID and sibling from the
+same RAM. The fingerprint starts once block 5 is in and reads blocks 3 to 5
+from a path RAM that holds the blocks of both jobs. The parser's
 ``report_in_ready`` comes in cycle 10, in which the parser reads block 9
 into its block register. The block passes that register and the host's on
 its way back, so it arrives two cycles later whatever delay the wiring adds,
@@ -350,7 +354,11 @@ Acknowledgements leave in the order their reports finish. A report finishes
 when its result is taken, or at its decision when it needs no table
 operation (a repeat or an ISSUE_NEW without a free record). Results are never
 taken in a decision cycle, so at most one report finishes a cycle, and the
-finished tag IDs wait in a 16-entry queue for the acknowledgement core.
+finished tag IDs wait in a 16-entry queue for the acknowledgement core. The
+core reads its key and message from the tag's context entry, and the
+acknowledgement is loaded with that message and the core's tag. Neither is
+copied, because the entry and the tag stay unchanged until the
+acknowledgement is loaded.
 
 The STATUS bits that come from the RX ports (clock present, domain in reset)
 and core ready are registered in ``clk_core`` inside the host before their
