@@ -76,7 +76,8 @@ module qlb_parser #(
   // decides the frame's handling is held for the whole frame.
   logic         port_enable;
   logic         port_server;
-  logic [47:0]  port_mac;
+  logic         port_mac_high;   // the first word matched PORT_MAC bits 47 to 16
+  logic [15:0]  port_mac_low;
   logic [15:0]  report_port;
   logic [15:0]  quic_port;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -109,7 +110,6 @@ module qlb_parser #(
   logic        in_frame;
   logic [2:0]  head_word;        // word of the frame, saturating at 7
   logic [15:0] rx_bytes;
-  logic [15:0] upper_half;
   logic        fcs_ok;
   logic        crc_busy;
   logic        flush_pending;
@@ -155,20 +155,26 @@ module qlb_parser #(
 
   always_ff @(posedge clk) begin
     if (take_first) begin
-      port_enable <= cfg.port_enable[PORT];
-      port_server <= cfg.port_role[PORT];
-      port_mac    <= cfg.port_mac[PORT];
-      report_port <= cfg.report_port;
-      quic_port   <= cfg.quic_port;
-      fp_key      <= cfg.fp_key;
+      port_enable   <= cfg.port_enable[PORT];
+      port_server   <= cfg.port_role[PORT];
+      port_mac_high <= {lane(in_word, 0), lane(in_word, 1), lane(in_word, 2), lane(in_word, 3)}
+                       == cfg.port_mac[PORT][47:16];
+      port_mac_low  <= cfg.port_mac[PORT][15:0];
+      report_port   <= cfg.report_port;
+      quic_port     <= cfg.quic_port;
+      fp_key        <= cfg.fp_key;
     end
     fp_restart <= take_first;
   end
 
+  // The FCS check keeps the upper half of the last word, which is also the
+  // low half of the next aligned word.
+  logic [15:0] upper_half;
+
   qlb_parser_crc u_crc (
     .clk(clk), .init(rst || end_release),
     .update(take_first || take_next), .word(in_word), .count(in_count),
-    .busy(crc_busy), .ok(fcs_ok)
+    .busy(crc_busy), .upper(upper_half), .ok(fcs_ok)
   );
 
   // Word positions relative to the IP header (ip_word) and the UDP header
@@ -215,7 +221,6 @@ module qlb_parser #(
           in_frame    <= 1'b1;
           head_word   <= 3'd1;
           rx_bytes    <= 16'd4;
-          upper_half  <= in_word[31:16];
           mac_word    <= in_word;
           ip_word     <= '1;
           udp_word    <= '1;
@@ -234,7 +239,6 @@ module qlb_parser #(
           if (head_word != 3'd7) head_word <= head_word + 3'd1;
           if (below(rx_bytes, 16'(65535 - 3))) rx_bytes <= rx_bytes + 16'(in_count);
           else                                 rx_bytes <= 16'hFFFF;
-          upper_half <= in_word[31:16];
 
           // Ethernet header, the type behind at most one tag
           if (head_word == 3'd1) mac_low <= in_word[15:0];
@@ -317,7 +321,7 @@ module qlb_parser #(
                        mac_low[7:0], mac_low[15:8]};
   assign eth_have   = type_have && (!vlan || inner_have);
   assign unicast    = !mac_word[0];
-  assign to_port    = dst_mac == port_mac;
+  assign to_port    = port_mac_high && dst_mac[15:0] == port_mac_low;
 
   logic        is_arp;
   logic        is_ipv4;
@@ -1103,6 +1107,7 @@ module qlb_parser_crc (
   input  logic [31:0] word,
   input  logic [2:0]  count,
   output logic        busy,       // the upper half of the last word is still to come
+  output logic [15:0] upper,      // that upper half, bytes past the frame end cleared
   output logic        ok
 );
   function automatic logic [31:0] crc_bits(input logic [31:0] crc, input logic [31:0] data, input int bytes);
@@ -1136,7 +1141,6 @@ module qlb_parser_crc (
   localparam logic [31:0] RESIDUE_ODD = crc_bits(RESIDUE, '0, 1);
 
   logic [31:0] crc;
-  logic [15:0] upper;
   logic        upper_left;
   logic        odd;
   logic [15:0] data;
