@@ -395,7 +395,6 @@ module qlb_parser #(
   drop_e  class_reason;
   logic   arp_request;
   logic   ns_request;
-  logic [4:0] dcid_length;
 
   logic   route_known_q;
   route_e route_q;
@@ -405,7 +404,6 @@ module qlb_parser #(
   class_e class_q;
   drop_e  class_reason_q;
   logic   arp_q;
-  logic [4:0] dcid_length_q;
 
   // Classifier inputs, registered. Each have flag is delayed with them, so a
   // decoded field is used only once it was computed from captured data.
@@ -470,7 +468,6 @@ module qlb_parser #(
     class_reason = DR_NONE;
     arp_request  = 1'b0;
     ns_request   = 1'b0;
-    dcid_length  = 5'd17;
     wait_more    = 1'b0;
 
     // neighbour requests, any role and any destination
@@ -567,7 +564,6 @@ module qlb_parser #(
           class_reason = DR_MALFORMED;
         end else begin
           // long header up to the end of its DCID
-          dcid_length = payload_byte[5][4:0];
           class_known = 1'b1;
           case (payload_byte[0][5:4])
             2'd0:    class_found = CLS_INITIAL;
@@ -593,7 +589,6 @@ module qlb_parser #(
       class_q        <= class_found;
       class_reason_q <= class_reason;
       arp_q          <= arp_request;
-      dcid_length_q  <= dcid_length;
     end
   end
 
@@ -765,7 +760,9 @@ module qlb_parser #(
   logic   desc_end_bad;
   drop_e  desc_end_reason;
   logic [LEN_W-1:0] other_length;
-  logic [15:0]  ip_frame_length;
+  logic [15:0]  ip_frame_sum;
+  logic [10:0]  ip_frame_length;
+  logic         ip_frame_long;    // 2,048 bytes or more
 
   assign quic_class = class_q == CLS_SHORT || class_q == CLS_HANDSHAKE ||
                       class_q == CLS_INITIAL || class_q == CLS_ZERO_RTT;
@@ -775,16 +772,19 @@ module qlb_parser #(
 
   assign ip_offset = (is_ipv6 ? 6'd40 : 6'd0) + (vlan ? 6'd18 : 6'd14);
 
+  assign ip_frame_sum = (is_ipv6 ? ipv6_payload : ip_total) + 16'(ip_offset);
+
   always_ff @(posedge clk) begin
-    ip_frame_length <= (is_ipv6 ? ipv6_payload : ip_total) + 16'(ip_offset);
+    ip_frame_length <= ip_frame_sum[10:0];
+    ip_frame_long   <= ip_frame_sum[15:11] != '0;
     ip_known        <= is_ipv6 || (is_ipv4 && ipv4_ok);
   end
 
   // registered, like the classifier it goes with
   always_ff @(posedge clk) begin
     if (!ip_known) other_length <= '0;
-    else if (below(ip_frame_length, 16'(MIN_FRAME))) other_length <= LEN_W'(MIN_FRAME);
-    else if (!below(ip_frame_length, 16'(MAX_FRAME + 1))) other_length <= '0;
+    else if (!ip_frame_long && below(16'(ip_frame_length), 16'(MIN_FRAME))) other_length <= LEN_W'(MIN_FRAME);
+    else if (ip_frame_long || !below(16'(ip_frame_length), 16'(MAX_FRAME + 1))) other_length <= '0;
     else other_length <= LEN_W'(ip_frame_length);
   end
 
@@ -818,7 +818,7 @@ module qlb_parser #(
 
   always_ff @(posedge clk) begin
     if (desc_load) begin
-      desc_dcid_len <= quic_class ? (class_q == CLS_SHORT ? 5'd17 : dcid_length_q) : 5'd0;
+      desc_dcid_len <= quic_class ? (class_q == CLS_SHORT ? 5'd17 : payload_byte[5][4:0]) : 5'd0;
       if (desc_load_end && desc_end_bad) begin
         desc_class  <= CLS_DROP;
         desc_reason <= desc_end_reason;
@@ -893,6 +893,13 @@ module qlb_parser #(
   logic       cells_class;
   drop_e      event_reason;
 
+  logic             end_good;
+  logic [10:0]      end_length;
+  logic [10:0]      end_rx_length;
+  parse_outcome_e   event_outcome;
+  drop_e            event_drop;
+  logic [15:0]      event_length;
+
   assign header_bytes = (vlan ? 7'd22 : 7'd18) + (is_ipv6 ? 7'd40 : {1'b0, ihl, 2'b00});
   assign data_length  = 11'(rx_bytes - 16'd4);
 
@@ -941,11 +948,10 @@ module qlb_parser #(
     final_write       <= final_write && !(quarter_move && quarter_last);
 
     if (early_event) begin
-      parse_event_valid  <= 1'b1;
-      parse_event.port    <= PORT_ID;
-      parse_event.outcome <= PO_DROP;
-      parse_event.reason  <= early_reason;
-      parse_event.length  <= 16'(early_length);
+      parse_event_valid <= 1'b1;
+      event_outcome     <= PO_DROP;
+      event_drop        <= early_reason;
+      event_length      <= 16'(early_length);
     end
 
     if (rst) begin
@@ -1003,13 +1009,10 @@ module qlb_parser #(
           neighbour_req_valid <= do_neighbour;
           neighbour_req_v6    <= !arp_q;
           if (do_frame_end) begin
-            frame_end_valid     <= 1'b1;
-            frame_end.port      <= PORT_ID;
-            frame_end.handle    <= handle;
-            frame_end.good      <= !frame_bad;
-            frame_end.length    <= frame_bad ? {cells_count, 6'd0} : data_length;
-            frame_end.reason    <= integrity;
-            frame_end.rx_length <= below(rx_bytes, 16'd2047) ? 11'(rx_bytes) : 11'd2047;
+            frame_end_valid <= 1'b1;
+            end_good        <= !frame_bad;
+            end_length      <= frame_bad ? {cells_count, 6'd0} : data_length;
+            end_rx_length   <= below(rx_bytes, 16'd2047) ? 11'(rx_bytes) : 11'd2047;
           end
           end_state <= END_OUTPUT;
         end
@@ -1020,12 +1023,11 @@ module qlb_parser #(
           if (neighbour_req_ready) neighbour_req_valid <= 1'b0;
           if ((!report_in_valid || report_in_ready) && (!neighbour_req_valid || neighbour_req_ready)) begin
             parse_event_valid   <= 1'b1;
-            parse_event.port    <= PORT_ID;
-            parse_event.outcome <= parse_outcome_e'(desc_loaded  ? PO_DESC :
+            event_outcome       <= parse_outcome_e'(desc_loaded  ? PO_DESC :
                                                     do_report    ? PO_REPORT :
                                                     do_neighbour ? PO_NEIGHBOUR : PO_DROP);
-            parse_event.reason  <= event_reason;
-            parse_event.length  <= rx_bytes;
+            event_drop          <= event_reason;
+            event_length        <= rx_bytes;
             end_release         <= 1'b1;
             end_state           <= END_IDLE;
           end
@@ -1034,6 +1036,22 @@ module qlb_parser #(
         default: end_state <= END_IDLE;
       endcase
     end
+  end
+
+  // The handle and the integrity reason hold from the end stage until the
+  // release, so the frame end reads them in place.
+  always_comb begin
+    frame_end.port      = PORT_ID;
+    frame_end.handle    = handle;
+    frame_end.good      = end_good;
+    frame_end.length    = end_length;
+    frame_end.reason    = integrity;
+    frame_end.rx_length = end_rx_length;
+
+    parse_event.port    = PORT_ID;
+    parse_event.outcome = event_outcome;
+    parse_event.reason  = event_drop;
+    parse_event.length  = event_length;
   end
 
   //--------------------------------------------------------------------------
