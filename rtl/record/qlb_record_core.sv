@@ -596,18 +596,22 @@ module qlb_record_core
 
   assign op_entry = {op.entry_valid, op.entry_aliased, op.entry_tag, op.ptr};
 
+  // The verdict keeps only what the decision works out. Fields that the
+  // outputs pass on unchanged are read from op, which holds still until the
+  // exit.
   typedef struct packed {
     logic           has_decision;
-    decision_t      decision;
+    logic           forward;
+    drop_e          reason;
     logic           has_followup;
-    followup_t      followup;
+    op_kind_e       followup_kind;
+    logic           followup_scan;
     logic           has_result;
-    report_result_t result;
+    ack_status_e    status;
     logic           write_rec;
     logic [5:0]     mask;
     logic           write_loc;
     logic           release_rec;
-    logic [PTR_W-1:0] release_index;
     logic           in_use_up;
     logic           in_use_down;
     logic [15:0]    events;
@@ -667,24 +671,15 @@ module qlb_record_core
     initial_class = op.cls == CLS_INITIAL || op.cls == CLS_ZERO_RTT;
     quic          = initial_class || op.cls == CLS_SHORT || op.cls == CLS_HANDSHAKE;
 
-    v.decision.in_port  = op.port;
-    v.decision.handle   = op.handle;
-    v.decision.out_port = op.out_port;
-    v.decision.out_mac  = op.out_mac;
-    v.decision.reason   = op.reason;
-    if (op.cls == CLS_DROP && op.reason == DR_NONE) v.decision.reason = op.parse_reason;
-    v.decision.forward  = v.decision.reason == DR_NONE && op.cls != CLS_DROP;
-    v.result.tagid      = op.tagid;
-    v.result.status     = ST_APPLIED;
-    v.followup.tagid    = op.tagid;
-    v.followup.slot     = op.rpt_slot;
-    v.followup.cid      = op.cid;
-    v.release_index     = op.ptr;
+    v.reason  = op.reason;
+    if (op.cls == CLS_DROP && op.reason == DR_NONE) v.reason = op.parse_reason;
+    v.forward = v.reason == DR_NONE && op.cls != CLS_DROP;
+    v.status  = ST_APPLIED;
 
     case (op.kind)
       OP_FRAME: begin
         v.has_decision = 1'b1;
-        if (v.decision.forward && quic) begin
+        if (v.forward && quic) begin
           if (op.read_rec && slot_ok) begin
             v.events[0] = 1'b1;
             if (on_current) begin
@@ -701,8 +696,8 @@ module qlb_record_core
               if (tokens_ok) begin
                 r.w5.tokens = tokens_left;
               end else begin
-                v.decision.forward = 1'b0;
-                v.decision.reason  = DR_BUDGET;
+                v.forward = 1'b0;
+                v.reason  = DR_BUDGET;
                 v.budget_drop      = 1'b1;
               end
               v.write_rec = 1'b1;
@@ -744,11 +739,11 @@ module qlb_record_core
             v.in_use_up     = 1'b1;
           end
           TW_EXISTS: begin
-            v.result.status = ST_EXISTS;
+            v.status = ST_EXISTS;
             v.release_rec   = 1'b1;
           end
           default: begin
-            v.result.status = ST_FULL;
+            v.status = ST_FULL;
             v.release_rec   = 1'b1;
           end
         endcase
@@ -757,28 +752,24 @@ module qlb_record_core
       OP_SIBLING_FIND, OP_RETIRE_FIND, OP_ACTIVE_PATH: begin
         if (op.hit == TR_AMBIGUOUS) begin
           v.has_result    = 1'b1;
-          v.result.status = ST_AMBIGUOUS;
+          v.status = ST_AMBIGUOUS;
         end else if (op.hit != TR_HIT || !key_ok || !record_ok) begin
           v.has_result    = 1'b1;
-          v.result.status = ST_UNKNOWN;
+          v.status = ST_UNKNOWN;
         end else if (op.kind == OP_SIBLING_FIND) begin
           if (count_full) begin
             v.has_result    = 1'b1;
-            v.result.status = ST_COUNT_FULL;
+            v.status = ST_COUNT_FULL;
           end else begin
             r.w0.count           = cur_rec.w0.count + 4'd1;
             v.write_rec          = 1'b1;
             v.mask               = 6'b000001;
             v.has_followup       = 1'b1;
-            v.followup.kind      = OP_SIBLING_ADD;
-            v.followup.ptr       = op.ptr;
+            v.followup_kind      = OP_SIBLING_ADD;
           end
         end else if (op.kind == OP_RETIRE_FIND) begin
           v.has_followup      = 1'b1;
-          v.followup.kind     = OP_RETIRE_DEL;
-          v.followup.loc      = op.loc;
-          v.followup.expected = op_entry;
-          v.followup.ptr      = op.ptr;
+          v.followup_kind     = OP_RETIRE_DEL;
         end else begin
           r.cur           = op.fp;
           if (on_pending) r.pend_valid = 1'b0;
@@ -806,10 +797,10 @@ module qlb_record_core
           v.events[12] = op.kind == OP_SCAN_DEL;
         end
         if (op.kind == OP_SIBLING_ADD) begin
-          if (op.twrite == TW_EXISTS)      v.result.status = ST_EXISTS;
-          else if (op.twrite != TW_DONE)   v.result.status = ST_FULL;
+          if (op.twrite == TW_EXISTS)      v.status = ST_EXISTS;
+          else if (op.twrite != TW_DONE)   v.status = ST_FULL;
         end else if (op.twrite != TW_DONE) begin
-          v.result.status = ST_UNKNOWN;
+          v.status = ST_UNKNOWN;
         end
       end
 
@@ -820,13 +811,8 @@ module qlb_record_core
           if (idle_long) begin
             v.has_followup      = 1'b1;
             v.credit_back       = 1'b0;
-            v.followup.kind     = OP_SCAN_DEL;
-            v.followup.tagid    = '0;
-            v.followup.slot     = cur_rec.w0.slot;
-            v.followup.cid      = '0;
-            v.followup.loc      = op.loc;
-            v.followup.expected = op_entry;
-            v.followup.ptr      = op.ptr;
+            v.followup_kind     = OP_SCAN_DEL;
+            v.followup_scan     = 1'b1;
           end else begin
             if (pend_stale) begin
               r.pend_valid = 1'b0;
@@ -896,11 +882,35 @@ module qlb_record_core
 
 
   assign decision_valid      = dstate == D_EMIT && emit.has_decision && !done_decision;
-  assign decision            = emit.decision;
   assign report_result_valid = dstate == D_EMIT && emit.has_result && !done_result;
-  assign report_result       = emit.result;
   assign release_valid       = dstate == D_EMIT && emit.release_rec && !done_release;
-  assign release_ptr         = emit.release_index;
+  assign release_ptr         = op.ptr;
+
+  always_comb begin
+    decision          = '0;
+    decision.in_port  = op.port;
+    decision.handle   = op.handle;
+    decision.forward  = emit.forward;
+    decision.out_port = op.out_port;
+    decision.out_mac  = op.out_mac;
+    decision.reason   = emit.reason;
+    report_result.tagid  = op.tagid;
+    report_result.status = emit.status;
+  end
+
+  // A scanner's follow-up carries the record's slot and no tag or CID
+  followup_t fu_write;
+
+  always_comb begin
+    fu_write          = '0;
+    fu_write.kind     = emit.followup_kind;
+    fu_write.tagid    = op.tagid;
+    fu_write.slot     = emit.followup_scan ? cur_rec.w0.slot : op.rpt_slot;
+    fu_write.cid      = op.cid;
+    fu_write.loc      = op.loc;
+    fu_write.expected = op_entry;
+    fu_write.ptr      = op.ptr;
+  end
 
   // Follow-up queue. The lookup takes one of FOLLOWUP_DEPTH places for every
   // SIBLING_FIND, RETIRE_FIND and scanner entry it grants, and grants them
@@ -920,10 +930,27 @@ module qlb_record_core
                    fu_count != (FAW+1)'(FOLLOWUP_DEPTH);
   assign fu_pop  = followup_valid && followup_ready;
 
+  // The queue keeps the operation's fields as they are, and the fields that
+  // a kind does not use are cleared on the way out. The clears become the
+  // register's synchronous resets instead of a multiplexer a bit.
+  followup_t fu_head_value;
+
+  always_comb begin
+    fu_head_value = followup_t'(fu_read);
+    if (fu_head_value.kind == OP_SCAN_DEL) begin
+      fu_head_value.tagid = '0;
+      fu_head_value.cid   = '0;
+    end
+    if (fu_head_value.kind == OP_SIBLING_ADD) begin
+      fu_head_value.loc      = '0;
+      fu_head_value.expected = '0;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (fu_push) fu_mem[fu_tail] <= emit.followup;
+    if (fu_push) fu_mem[fu_tail] <= fu_write;
     fu_read <= fu_mem[fu_head];
-    if (fu_fetch) followup <= followup_t'(fu_read);
+    if (fu_fetch) followup <= fu_head_value;
   end
 
   // fu_fetch marks the cycle in which fu_read holds the head
