@@ -409,7 +409,6 @@ module qlb_record_core
   op_t       op;
   /* verilator lint_on UNUSEDSIGNAL */
   logic      have_rec, have_loc;
-  logic [6*W-1:0] rec_read;
   logic [71:0]    loc_read;
   logic      head_ready;
   logic      pop_loc, pop_rec;
@@ -439,7 +438,13 @@ module qlb_record_core
   assign pop_rec    = dstate == D_COLLECT && head_ready && head_read_rec && !have_rec && resp_valid &&
                       !(head_read_loc && !have_loc);
   assign resp_pop   = pop_loc || pop_rec;
-  assign resp_ready = resp_pop;
+
+  // The record words stay at the head of the response FIFO until the merge
+  // has read them, so we keep no copy of them. The read credit still comes
+  // back at pop_rec. The FIFO holds 16 responses, so the one left at its
+  // head and READ_CREDITS in flight still fit.
+  assign resp_ready = pop_loc || (dstate == D_MERGE && have_rec);
+
   assign collected  = head_ready &&
                       (!head_read_loc || have_loc || pop_loc) &&
                       (!head_read_rec || have_rec || pop_rec) &&
@@ -587,7 +592,7 @@ module qlb_record_core
     if (dstate == D_MERGE) begin
       if (look_slot_hit)     cur_rec <= slot_read_value;
       else if (rec_hit_ring) cur_rec <= ring_rec_mem[rec_pick];
-      else                   cur_rec <= record_of(rec_read);
+      else                   cur_rec <= record_of(resp_data[6*W-1:0]);
     end
   end
 
@@ -1227,10 +1232,7 @@ module qlb_record_core
         loc_read <= {resp_data[6*W +: W], resp_data[7*W +: W]};
         have_loc <= 1'b1;
       end
-      if (pop_rec) begin
-        rec_read <= resp_data[6*W-1:0];
-        have_rec <= 1'b1;
-      end
+      if (pop_rec) have_rec <= 1'b1;
 
       case (dstate)
         D_COLLECT: begin
