@@ -106,7 +106,112 @@ module qlb_record_core
     logic                uses_rec;
   } op_t;
 
-  localparam int OP_W = $bits(op_t);
+  // The queue keeps an operation in two parts. The control part is copied
+  // into op_control at collection. The wide part is read only from the sample
+  // cycle on, so it is used straight from the output of its block RAM.
+  typedef struct packed {
+    logic [127:0]       cid;
+    logic [71:0]        key;
+    logic [63:0]        fp;
+    logic [47:0]        out_mac;
+    logic [PORT_W-1:0]  out_port;
+    logic [TAGID_W-1:0] tagid;
+    drop_e              parse_reason;
+  } op_wide_t;
+
+  typedef struct packed {
+    op_kind_e            kind;
+    logic [PORT_W-1:0]   port;
+    logic [CELL_W-1:0]   handle;
+    logic [7:0]          cost;
+    class_e              cls;
+    table_hit_e          hit;
+    logic                routable;
+    logic [7:0]          slot;
+    logic                hashed;
+    drop_e               reason;
+    logic [7:0]          rpt_slot;
+    logic [PTR_W-1:0]    ptr;
+    logic [LOC_W-1:0]    loc;
+    logic                entry_valid;
+    logic                entry_aliased;
+    logic [TAG_W-1:0]    entry_tag;
+    table_write_e        twrite;
+    logic                read_rec;
+    logic                read_loc;
+    logic                uses_rec;
+  } op_control_t;
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic op_wide_t wide_of(input op_t o);
+    op_wide_t w;
+    w.cid          = o.cid;
+    w.key          = o.key;
+    w.fp           = o.fp;
+    w.out_mac      = o.out_mac;
+    w.out_port     = o.out_port;
+    w.tagid        = o.tagid;
+    w.parse_reason = o.parse_reason;
+    return w;
+  endfunction
+
+  function automatic op_control_t control_of(input op_t o);
+    op_control_t c;
+    c.kind          = o.kind;
+    c.port          = o.port;
+    c.handle        = o.handle;
+    c.cost          = o.cost;
+    c.cls           = o.cls;
+    c.hit           = o.hit;
+    c.routable      = o.routable;
+    c.slot          = o.slot;
+    c.hashed        = o.hashed;
+    c.reason        = o.reason;
+    c.rpt_slot      = o.rpt_slot;
+    c.ptr           = o.ptr;
+    c.loc           = o.loc;
+    c.entry_valid   = o.entry_valid;
+    c.entry_aliased = o.entry_aliased;
+    c.entry_tag     = o.entry_tag;
+    c.twrite        = o.twrite;
+    c.read_rec      = o.read_rec;
+    c.read_loc      = o.read_loc;
+    c.uses_rec      = o.uses_rec;
+    return c;
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  function automatic op_t op_join(input op_control_t c, input op_wide_t w);
+    op_t o;
+    o.kind          = c.kind;
+    o.port          = c.port;
+    o.handle        = c.handle;
+    o.cost          = c.cost;
+    o.cls           = c.cls;
+    o.fp            = w.fp;
+    o.hit           = c.hit;
+    o.routable      = c.routable;
+    o.slot          = c.slot;
+    o.hashed        = c.hashed;
+    o.out_port      = w.out_port;
+    o.out_mac       = w.out_mac;
+    o.reason        = c.reason;
+    o.parse_reason  = w.parse_reason;
+    o.tagid         = w.tagid;
+    o.rpt_slot      = c.rpt_slot;
+    o.cid           = w.cid;
+    o.key           = w.key;
+    o.ptr           = c.ptr;
+    o.loc           = c.loc;
+    o.entry_valid   = c.entry_valid;
+    o.entry_aliased = c.entry_aliased;
+    o.entry_tag     = c.entry_tag;
+    o.twrite        = c.twrite;
+    o.read_rec      = c.read_rec;
+    o.read_loc      = c.read_loc;
+    o.uses_rec      = c.uses_rec;
+    return o;
+  endfunction
 
   typedef enum logic [1:0] {SLOT_EMPTY, SLOT_PENDING, SLOT_GOOD} slot_state_e;
   typedef enum logic [2:0] {D_COLLECT, D_MERGE, D_DECIDE, D_EMIT, D_SAMPLE, D_PREP} dstate_e;
@@ -234,7 +339,9 @@ module qlb_record_core
   // LUTs. A head read of the entry written in the same cycle is never used
   // (head_loaded), so the RAM needs no collision bypass.
   (* ram_style = "block", no_rw_check *)
-  logic [OP_W-1:0]       queue_mem [QUEUE_DEPTH];
+  op_control_t           queue_mem [QUEUE_DEPTH];
+  (* ram_style = "block", no_rw_check *)
+  op_wide_t              wide_mem  [QUEUE_DEPTH];
   logic [1+1+PTR_W+LOC_W-1:0] issue_mem [QUEUE_DEPTH];
   logic [1:0]            reads_mem [QUEUE_DEPTH];
   logic [QUEUE_AW:0]     q_tail, q_issue, q_head;
@@ -247,7 +354,8 @@ module qlb_record_core
     if (accept) begin
       op_t o;
       o = op_of(routed);
-      queue_mem[q_tail[QUEUE_AW-1:0]] <= o;
+      queue_mem[q_tail[QUEUE_AW-1:0]] <= control_of(o);
+      wide_mem[q_tail[QUEUE_AW-1:0]]  <= wide_of(o);
       issue_mem[q_tail[QUEUE_AW-1:0]] <= {o.read_loc, o.read_rec, o.loc, o.ptr};
       reads_mem[q_tail[QUEUE_AW-1:0]] <= {o.read_loc, o.read_rec};
     end
@@ -419,7 +527,7 @@ module qlb_record_core
   // emitted. head_loaded says that the entry had been written when it was
   // read. Its read flags come from a small LUT RAM of their own, because the
   // block RAM output is too slow for the response handshake.
-  op_t        head_op;
+  op_control_t head_op;
   logic       head_read_loc, head_read_rec;
   logic       head_loaded;
   logic [QUEUE_AW:0] head_addr;
@@ -451,10 +559,18 @@ module qlb_record_core
                       !(head_read_loc && head_read_rec && !have_loc);
 
   // The head is copied on every collect cycle, so the copy holds it when the
-  // sample cycle starts.
+  // sample cycle starts. The wide part is read at q_head, which stays put
+  // from the collect cycle to the exit. Its entry was written at least two
+  // cycles before the capture, because head_loaded was set for it.
+  op_control_t op_control;
+  op_wide_t    op_wide;
+
   always_ff @(posedge clk) begin
-    if (dstate == D_COLLECT) op <= head_op;
+    if (dstate == D_COLLECT) op_control <= head_op;
+    op_wide <= wide_mem[q_head[QUEUE_AW-1:0]];
   end
+
+  assign op = op_join(op_control, op_wide);
 
   // The sample cycle looks up slots and ring for the decision, so slot
   // writes and frame ends wait through it and through the merge that reads
