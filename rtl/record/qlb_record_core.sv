@@ -560,8 +560,9 @@ module qlb_record_core
 
   // The head is copied on every collect cycle, so the copy holds it when the
   // sample cycle starts. The wide part is read at q_head, which stays put
-  // from the collect cycle to the exit. Its entry was written at least two
-  // cycles before the capture, because head_loaded was set for it.
+  // from the collect cycle to the exit. Its entry was written before the
+  // cycle that read head_op (head_loaded), so the read in the capture cycle
+  // sees it.
   op_control_t op_control;
   op_wide_t    op_wide;
 
