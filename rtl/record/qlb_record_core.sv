@@ -88,7 +88,6 @@ module qlb_record_core
     logic [PORT_W-1:0]   out_port;
     logic [47:0]         out_mac;
     drop_e               reason;
-    drop_e               parse_reason;
     logic [TAGID_W-1:0]  tagid;
     logic [7:0]          rpt_slot;
     logic [127:0]        cid;
@@ -116,7 +115,6 @@ module qlb_record_core
     logic [47:0]        out_mac;
     logic [PORT_W-1:0]  out_port;
     logic [TAGID_W-1:0] tagid;
-    drop_e              parse_reason;
   } op_wide_t;
 
   typedef struct packed {
@@ -151,7 +149,6 @@ module qlb_record_core
     w.out_mac      = o.out_mac;
     w.out_port     = o.out_port;
     w.tagid        = o.tagid;
-    w.parse_reason = o.parse_reason;
     return w;
   endfunction
 
@@ -196,7 +193,6 @@ module qlb_record_core
     o.out_port      = w.out_port;
     o.out_mac       = w.out_mac;
     o.reason        = c.reason;
-    o.parse_reason  = w.parse_reason;
     o.tagid         = w.tagid;
     o.rpt_slot      = c.rpt_slot;
     o.cid           = w.cid;
@@ -251,8 +247,8 @@ module qlb_record_core
     o.hashed   = r.hashed;
     o.out_port = r.out_port;
     o.out_mac  = r.out_mac;
-    o.reason       = r.reason;
-    o.parse_reason = r.j.g.desc.reason;
+    o.reason   = r.reason;
+    if (r.j.g.desc.cls == CLS_DROP && r.reason == DR_NONE) o.reason = r.j.g.desc.reason;
     o.tagid    = r.j.g.rpt.tagid;
     o.rpt_slot = r.j.g.rpt.slot;
     o.cid      = r.j.g.cid;
@@ -794,7 +790,6 @@ module qlb_record_core
     quic          = initial_class || op.cls == CLS_SHORT || op.cls == CLS_HANDSHAKE;
 
     v.reason  = op.reason;
-    if (op.cls == CLS_DROP && op.reason == DR_NONE) v.reason = op.parse_reason;
     v.forward = v.reason == DR_NONE && op.cls != CLS_DROP;
     v.status  = ST_APPLIED;
 
