@@ -235,3 +235,58 @@ store). The recipe above with `--seed 1`:
 
 Both pass at 104 MHz and limit on the same path, which the store's read does
 not reach. Seed 2 was not run.
+
+## Fewer flip-flops
+
+The whole design did not route, and the record core held 2,541 flip-flops,
+most of them copies. The operation register `op` copied the whole queue
+entry at collection, the verdict register `emit` copied op fields again
+(decision MAC and port, the follow-up's CID and location), and `rec_read`
+held the record words that the response FIFO had just given up. Three
+changes remove those copies and keep every port's cycle behaviour.
+
+1. `emit` keeps only what the decision works out (forward, reason, status,
+   follow-up kind). The decision, result, release pointer and follow-up
+   take the rest from op, which holds still until the exit. The fields that
+   a follow-up kind leaves zero are cleared at the follow-up register, where
+   the clears become synchronous resets.
+2. The record response stays at the head of the response FIFO until the
+   merge reads it. The read credit still comes back at collection, and the
+   FIFO's 16 entries hold the one left at its head beside READ_CREDITS (14)
+   in flight.
+3. The queue is split into a control part of 108 bits, which is copied at
+   collection as before, and a wide part of 319 bits (CID, key words,
+   fingerprint, output MAC and port, report tag), which is read at `q_head`
+   and used from its EBR output. Nothing reads the wide part before the
+   sample cycle. The parse reason first went into the wide part and set the
+   limiting path (EBR output through the reason choice to the slot RAM
+   write enable, 90.4 MHz on seed 1), so the route and parse reasons are
+   now merged at accept and the queue keeps one reason.
+
+`qlb_record_core` in the whole design (`make synth`, then
+`bucket.py build/synth/qlb_top.json 3`):
+
+| Run | FF | LUT4 | CCU2C | DPR16X4 | EBR |
+|---|---|---|---|---|---|
+| before (df75a77) | 2,541 | 3,147 | 225 | 151 | 22 |
+| emit and rec_read copies gone | 2,053 | 3,025 | 225 | 151 | 22 |
+| queue split, wide part from its EBR | 1,729 | 3,016 | 225 | 151 | 22 |
+| one reason in the queue | 1,729 | 2,873 | 225 | 151 | 22 |
+
+The whole design goes from 53,417 to 52,605 flip-flops and from
+45,744 to 45,307 LUT4, with carry cells, LUT RAMs and EBRs unchanged
+(2,648, 1,167 and 189). The other 163 LUT4 come off units whose files did
+not change, and we did not trace them.
+
+The out-of-context recipe above with `--seed 1` passes at 104 MHz and limits
+on the same path as before, the key-ring EBR output to `key_ok`:
+
+```
+Info: Max frequency for clock 'clk': 107.15 MHz (PASS at 104.00 MHz)
+Info:      Total DFFs:      1733/83640     2%
+```
+
+The earlier figure of 113.70 MHz is from the frame-end store change and was
+not run again at df75a77. Seed 2 was not run. The record testbench (371,941
+checks, the five planted faults caught) and the 43 top-level CI cases pass.
+The routed full design was not run.
