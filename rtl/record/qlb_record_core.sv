@@ -88,7 +88,6 @@ module qlb_record_core
     logic [PORT_W-1:0]   out_port;
     logic [47:0]         out_mac;
     drop_e               reason;
-    drop_e               parse_reason;
     logic [TAGID_W-1:0]  tagid;
     logic [7:0]          rpt_slot;
     logic [127:0]        cid;
@@ -106,7 +105,109 @@ module qlb_record_core
     logic                uses_rec;
   } op_t;
 
-  localparam int OP_W = $bits(op_t);
+  // The queue keeps an operation in two parts. The control part is copied
+  // into op_control at collection. The wide part is read only from the sample
+  // cycle on, so it is used straight from the output of its block RAM.
+  typedef struct packed {
+    logic [127:0]       cid;
+    logic [71:0]        key;
+    logic [63:0]        fp;
+    logic [47:0]        out_mac;
+    logic [PORT_W-1:0]  out_port;
+    logic [TAGID_W-1:0] tagid;
+  } op_wide_t;
+
+  typedef struct packed {
+    op_kind_e            kind;
+    logic [PORT_W-1:0]   port;
+    logic [CELL_W-1:0]   handle;
+    logic [7:0]          cost;
+    class_e              cls;
+    table_hit_e          hit;
+    logic                routable;
+    logic [7:0]          slot;
+    logic                hashed;
+    drop_e               reason;
+    logic [7:0]          rpt_slot;
+    logic [PTR_W-1:0]    ptr;
+    logic [LOC_W-1:0]    loc;
+    logic                entry_valid;
+    logic                entry_aliased;
+    logic [TAG_W-1:0]    entry_tag;
+    table_write_e        twrite;
+    logic                read_rec;
+    logic                read_loc;
+    logic                uses_rec;
+  } op_control_t;
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic op_wide_t wide_of(input op_t o);
+    op_wide_t w;
+    w.cid          = o.cid;
+    w.key          = o.key;
+    w.fp           = o.fp;
+    w.out_mac      = o.out_mac;
+    w.out_port     = o.out_port;
+    w.tagid        = o.tagid;
+    return w;
+  endfunction
+
+  function automatic op_control_t control_of(input op_t o);
+    op_control_t c;
+    c.kind          = o.kind;
+    c.port          = o.port;
+    c.handle        = o.handle;
+    c.cost          = o.cost;
+    c.cls           = o.cls;
+    c.hit           = o.hit;
+    c.routable      = o.routable;
+    c.slot          = o.slot;
+    c.hashed        = o.hashed;
+    c.reason        = o.reason;
+    c.rpt_slot      = o.rpt_slot;
+    c.ptr           = o.ptr;
+    c.loc           = o.loc;
+    c.entry_valid   = o.entry_valid;
+    c.entry_aliased = o.entry_aliased;
+    c.entry_tag     = o.entry_tag;
+    c.twrite        = o.twrite;
+    c.read_rec      = o.read_rec;
+    c.read_loc      = o.read_loc;
+    c.uses_rec      = o.uses_rec;
+    return c;
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  function automatic op_t op_join(input op_control_t c, input op_wide_t w);
+    op_t o;
+    o.kind          = c.kind;
+    o.port          = c.port;
+    o.handle        = c.handle;
+    o.cost          = c.cost;
+    o.cls           = c.cls;
+    o.fp            = w.fp;
+    o.hit           = c.hit;
+    o.routable      = c.routable;
+    o.slot          = c.slot;
+    o.hashed        = c.hashed;
+    o.out_port      = w.out_port;
+    o.out_mac       = w.out_mac;
+    o.reason        = c.reason;
+    o.tagid         = w.tagid;
+    o.rpt_slot      = c.rpt_slot;
+    o.cid           = w.cid;
+    o.key           = w.key;
+    o.ptr           = c.ptr;
+    o.loc           = c.loc;
+    o.entry_valid   = c.entry_valid;
+    o.entry_aliased = c.entry_aliased;
+    o.entry_tag     = c.entry_tag;
+    o.twrite        = c.twrite;
+    o.read_rec      = c.read_rec;
+    o.read_loc      = c.read_loc;
+    o.uses_rec      = c.uses_rec;
+    return o;
+  endfunction
 
   typedef enum logic [1:0] {SLOT_EMPTY, SLOT_PENDING, SLOT_GOOD} slot_state_e;
   typedef enum logic [2:0] {D_COLLECT, D_MERGE, D_DECIDE, D_EMIT, D_SAMPLE, D_PREP} dstate_e;
@@ -146,8 +247,8 @@ module qlb_record_core
     o.hashed   = r.hashed;
     o.out_port = r.out_port;
     o.out_mac  = r.out_mac;
-    o.reason       = r.reason;
-    o.parse_reason = r.j.g.desc.reason;
+    o.reason   = r.reason;
+    if (r.j.g.desc.cls == CLS_DROP && r.reason == DR_NONE) o.reason = r.j.g.desc.reason;
     o.tagid    = r.j.g.rpt.tagid;
     o.rpt_slot = r.j.g.rpt.slot;
     o.cid      = r.j.g.cid;
@@ -234,7 +335,9 @@ module qlb_record_core
   // LUTs. A head read of the entry written in the same cycle is never used
   // (head_loaded), so the RAM needs no collision bypass.
   (* ram_style = "block", no_rw_check *)
-  logic [OP_W-1:0]       queue_mem [QUEUE_DEPTH];
+  op_control_t           queue_mem [QUEUE_DEPTH];
+  (* ram_style = "block", no_rw_check *)
+  op_wide_t              wide_mem  [QUEUE_DEPTH];
   logic [1+1+PTR_W+LOC_W-1:0] issue_mem [QUEUE_DEPTH];
   logic [1:0]            reads_mem [QUEUE_DEPTH];
   logic [QUEUE_AW:0]     q_tail, q_issue, q_head;
@@ -247,7 +350,8 @@ module qlb_record_core
     if (accept) begin
       op_t o;
       o = op_of(routed);
-      queue_mem[q_tail[QUEUE_AW-1:0]] <= o;
+      queue_mem[q_tail[QUEUE_AW-1:0]] <= control_of(o);
+      wide_mem[q_tail[QUEUE_AW-1:0]]  <= wide_of(o);
       issue_mem[q_tail[QUEUE_AW-1:0]] <= {o.read_loc, o.read_rec, o.loc, o.ptr};
       reads_mem[q_tail[QUEUE_AW-1:0]] <= {o.read_loc, o.read_rec};
     end
@@ -409,7 +513,6 @@ module qlb_record_core
   op_t       op;
   /* verilator lint_on UNUSEDSIGNAL */
   logic      have_rec, have_loc;
-  logic [6*W-1:0] rec_read;
   logic [71:0]    loc_read;
   logic      head_ready;
   logic      pop_loc, pop_rec;
@@ -420,7 +523,7 @@ module qlb_record_core
   // emitted. head_loaded says that the entry had been written when it was
   // read. Its read flags come from a small LUT RAM of their own, because the
   // block RAM output is too slow for the response handshake.
-  op_t        head_op;
+  op_control_t head_op;
   logic       head_read_loc, head_read_rec;
   logic       head_loaded;
   logic [QUEUE_AW:0] head_addr;
@@ -439,17 +542,32 @@ module qlb_record_core
   assign pop_rec    = dstate == D_COLLECT && head_ready && head_read_rec && !have_rec && resp_valid &&
                       !(head_read_loc && !have_loc);
   assign resp_pop   = pop_loc || pop_rec;
-  assign resp_ready = resp_pop;
+
+  // The record words stay at the head of the response FIFO until the merge
+  // has read them, so we keep no copy of them. The read credit still comes
+  // back at pop_rec. The FIFO holds 16 responses, so the one left at its
+  // head and READ_CREDITS in flight still fit.
+  assign resp_ready = pop_loc || (dstate == D_MERGE && have_rec);
+
   assign collected  = head_ready &&
                       (!head_read_loc || have_loc || pop_loc) &&
                       (!head_read_rec || have_rec || pop_rec) &&
                       !(head_read_loc && head_read_rec && !have_loc);
 
   // The head is copied on every collect cycle, so the copy holds it when the
-  // sample cycle starts.
+  // sample cycle starts. The wide part is read at q_head, which stays put
+  // from the collect cycle to the exit. Its entry was written before the
+  // cycle that read head_op (head_loaded), so the read in the capture cycle
+  // sees it.
+  op_control_t op_control;
+  op_wide_t    op_wide;
+
   always_ff @(posedge clk) begin
-    if (dstate == D_COLLECT) op <= head_op;
+    if (dstate == D_COLLECT) op_control <= head_op;
+    op_wide <= wide_mem[q_head[QUEUE_AW-1:0]];
   end
+
+  assign op = op_join(op_control, op_wide);
 
   // The sample cycle looks up slots and ring for the decision, so slot
   // writes and frame ends wait through it and through the merge that reads
@@ -587,7 +705,7 @@ module qlb_record_core
     if (dstate == D_MERGE) begin
       if (look_slot_hit)     cur_rec <= slot_read_value;
       else if (rec_hit_ring) cur_rec <= ring_rec_mem[rec_pick];
-      else                   cur_rec <= record_of(rec_read);
+      else                   cur_rec <= record_of(resp_data[6*W-1:0]);
     end
   end
 
@@ -596,18 +714,22 @@ module qlb_record_core
 
   assign op_entry = {op.entry_valid, op.entry_aliased, op.entry_tag, op.ptr};
 
+  // The verdict keeps only what the decision works out. Fields that the
+  // outputs pass on unchanged are read from op, which holds still until the
+  // exit.
   typedef struct packed {
     logic           has_decision;
-    decision_t      decision;
+    logic           forward;
+    drop_e          reason;
     logic           has_followup;
-    followup_t      followup;
+    op_kind_e       followup_kind;
+    logic           followup_scan;
     logic           has_result;
-    report_result_t result;
+    ack_status_e    status;
     logic           write_rec;
     logic [5:0]     mask;
     logic           write_loc;
     logic           release_rec;
-    logic [PTR_W-1:0] release_index;
     logic           in_use_up;
     logic           in_use_down;
     logic [15:0]    events;
@@ -667,24 +789,14 @@ module qlb_record_core
     initial_class = op.cls == CLS_INITIAL || op.cls == CLS_ZERO_RTT;
     quic          = initial_class || op.cls == CLS_SHORT || op.cls == CLS_HANDSHAKE;
 
-    v.decision.in_port  = op.port;
-    v.decision.handle   = op.handle;
-    v.decision.out_port = op.out_port;
-    v.decision.out_mac  = op.out_mac;
-    v.decision.reason   = op.reason;
-    if (op.cls == CLS_DROP && op.reason == DR_NONE) v.decision.reason = op.parse_reason;
-    v.decision.forward  = v.decision.reason == DR_NONE && op.cls != CLS_DROP;
-    v.result.tagid      = op.tagid;
-    v.result.status     = ST_APPLIED;
-    v.followup.tagid    = op.tagid;
-    v.followup.slot     = op.rpt_slot;
-    v.followup.cid      = op.cid;
-    v.release_index     = op.ptr;
+    v.reason  = op.reason;
+    v.forward = v.reason == DR_NONE && op.cls != CLS_DROP;
+    v.status  = ST_APPLIED;
 
     case (op.kind)
       OP_FRAME: begin
         v.has_decision = 1'b1;
-        if (v.decision.forward && quic) begin
+        if (v.forward && quic) begin
           if (op.read_rec && slot_ok) begin
             v.events[0] = 1'b1;
             if (on_current) begin
@@ -701,8 +813,8 @@ module qlb_record_core
               if (tokens_ok) begin
                 r.w5.tokens = tokens_left;
               end else begin
-                v.decision.forward = 1'b0;
-                v.decision.reason  = DR_BUDGET;
+                v.forward = 1'b0;
+                v.reason  = DR_BUDGET;
                 v.budget_drop      = 1'b1;
               end
               v.write_rec = 1'b1;
@@ -744,11 +856,11 @@ module qlb_record_core
             v.in_use_up     = 1'b1;
           end
           TW_EXISTS: begin
-            v.result.status = ST_EXISTS;
+            v.status = ST_EXISTS;
             v.release_rec   = 1'b1;
           end
           default: begin
-            v.result.status = ST_FULL;
+            v.status = ST_FULL;
             v.release_rec   = 1'b1;
           end
         endcase
@@ -757,28 +869,24 @@ module qlb_record_core
       OP_SIBLING_FIND, OP_RETIRE_FIND, OP_ACTIVE_PATH: begin
         if (op.hit == TR_AMBIGUOUS) begin
           v.has_result    = 1'b1;
-          v.result.status = ST_AMBIGUOUS;
+          v.status = ST_AMBIGUOUS;
         end else if (op.hit != TR_HIT || !key_ok || !record_ok) begin
           v.has_result    = 1'b1;
-          v.result.status = ST_UNKNOWN;
+          v.status = ST_UNKNOWN;
         end else if (op.kind == OP_SIBLING_FIND) begin
           if (count_full) begin
             v.has_result    = 1'b1;
-            v.result.status = ST_COUNT_FULL;
+            v.status = ST_COUNT_FULL;
           end else begin
             r.w0.count           = cur_rec.w0.count + 4'd1;
             v.write_rec          = 1'b1;
             v.mask               = 6'b000001;
             v.has_followup       = 1'b1;
-            v.followup.kind      = OP_SIBLING_ADD;
-            v.followup.ptr       = op.ptr;
+            v.followup_kind      = OP_SIBLING_ADD;
           end
         end else if (op.kind == OP_RETIRE_FIND) begin
           v.has_followup      = 1'b1;
-          v.followup.kind     = OP_RETIRE_DEL;
-          v.followup.loc      = op.loc;
-          v.followup.expected = op_entry;
-          v.followup.ptr      = op.ptr;
+          v.followup_kind     = OP_RETIRE_DEL;
         end else begin
           r.cur           = op.fp;
           if (on_pending) r.pend_valid = 1'b0;
@@ -806,10 +914,10 @@ module qlb_record_core
           v.events[12] = op.kind == OP_SCAN_DEL;
         end
         if (op.kind == OP_SIBLING_ADD) begin
-          if (op.twrite == TW_EXISTS)      v.result.status = ST_EXISTS;
-          else if (op.twrite != TW_DONE)   v.result.status = ST_FULL;
+          if (op.twrite == TW_EXISTS)      v.status = ST_EXISTS;
+          else if (op.twrite != TW_DONE)   v.status = ST_FULL;
         end else if (op.twrite != TW_DONE) begin
-          v.result.status = ST_UNKNOWN;
+          v.status = ST_UNKNOWN;
         end
       end
 
@@ -820,13 +928,8 @@ module qlb_record_core
           if (idle_long) begin
             v.has_followup      = 1'b1;
             v.credit_back       = 1'b0;
-            v.followup.kind     = OP_SCAN_DEL;
-            v.followup.tagid    = '0;
-            v.followup.slot     = cur_rec.w0.slot;
-            v.followup.cid      = '0;
-            v.followup.loc      = op.loc;
-            v.followup.expected = op_entry;
-            v.followup.ptr      = op.ptr;
+            v.followup_kind     = OP_SCAN_DEL;
+            v.followup_scan     = 1'b1;
           end else begin
             if (pend_stale) begin
               r.pend_valid = 1'b0;
@@ -896,11 +999,35 @@ module qlb_record_core
 
 
   assign decision_valid      = dstate == D_EMIT && emit.has_decision && !done_decision;
-  assign decision            = emit.decision;
   assign report_result_valid = dstate == D_EMIT && emit.has_result && !done_result;
-  assign report_result       = emit.result;
   assign release_valid       = dstate == D_EMIT && emit.release_rec && !done_release;
-  assign release_ptr         = emit.release_index;
+  assign release_ptr         = op.ptr;
+
+  always_comb begin
+    decision          = '0;
+    decision.in_port  = op.port;
+    decision.handle   = op.handle;
+    decision.forward  = emit.forward;
+    decision.out_port = op.out_port;
+    decision.out_mac  = op.out_mac;
+    decision.reason   = emit.reason;
+    report_result.tagid  = op.tagid;
+    report_result.status = emit.status;
+  end
+
+  // A scanner's follow-up carries the record's slot and no tag or CID
+  followup_t fu_write;
+
+  always_comb begin
+    fu_write          = '0;
+    fu_write.kind     = emit.followup_kind;
+    fu_write.tagid    = op.tagid;
+    fu_write.slot     = emit.followup_scan ? cur_rec.w0.slot : op.rpt_slot;
+    fu_write.cid      = op.cid;
+    fu_write.loc      = op.loc;
+    fu_write.expected = op_entry;
+    fu_write.ptr      = op.ptr;
+  end
 
   // Follow-up queue. The lookup takes one of FOLLOWUP_DEPTH places for every
   // SIBLING_FIND, RETIRE_FIND and scanner entry it grants, and grants them
@@ -920,10 +1047,27 @@ module qlb_record_core
                    fu_count != (FAW+1)'(FOLLOWUP_DEPTH);
   assign fu_pop  = followup_valid && followup_ready;
 
+  // The queue keeps the operation's fields as they are, and the fields that
+  // a kind does not use are cleared on the way out. The clears become the
+  // register's synchronous resets instead of a multiplexer a bit.
+  followup_t fu_head_value;
+
+  always_comb begin
+    fu_head_value = followup_t'(fu_read);
+    if (fu_head_value.kind == OP_SCAN_DEL) begin
+      fu_head_value.tagid = '0;
+      fu_head_value.cid   = '0;
+    end
+    if (fu_head_value.kind == OP_SIBLING_ADD) begin
+      fu_head_value.loc      = '0;
+      fu_head_value.expected = '0;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (fu_push) fu_mem[fu_tail] <= emit.followup;
+    if (fu_push) fu_mem[fu_tail] <= fu_write;
     fu_read <= fu_mem[fu_head];
-    if (fu_fetch) followup <= followup_t'(fu_read);
+    if (fu_fetch) followup <= fu_head_value;
   end
 
   // fu_fetch marks the cycle in which fu_read holds the head
@@ -1200,10 +1344,7 @@ module qlb_record_core
         loc_read <= {resp_data[6*W +: W], resp_data[7*W +: W]};
         have_loc <= 1'b1;
       end
-      if (pop_rec) begin
-        rec_read <= resp_data[6*W-1:0];
-        have_rec <= 1'b1;
-      end
+      if (pop_rec) have_rec <= 1'b1;
 
       case (dstate)
         D_COLLECT: begin
