@@ -496,3 +496,12 @@ trimmed to the fields each unit reads, take about 2,700 flip-flops (a parser
 keeps 338 bits, most of them the fingerprint key), and the chain itself 49
 a hop. The design before the change used 37,292 flip-flops, so it comes to
 about 53,000 of the device's 83,640, 63%, and about 45,000 LUT4.
+
+The route stage first carried the whole joined operation through its three
+stages and its output register. The join now sends it only the 307 bits it
+reads, and the 444 bits that only the record manager reads go on a link of
+their own from the join to the record manager, where the link buffer holds
+them until the route result arrives. A LUT RAM of 16 words costs the same
+for two entries as for seven, so the longer buffer is free, and the route
+stage keeps one copy of the fields it reads in each stage instead of the
+whole operation.

@@ -101,7 +101,18 @@ Data path
    decryptor when ``need_aes`` is set. The join pairs results in grant order
    (see Lookup, table and decryptor handshakes).
 4. The route stage resolves the decrypted server, the hash choice for
-   Initials, the server port and MAC, or a route-stage drop (``routed_t``).
+   Initials, the server port and MAC, or a route-stage drop
+   (``route_result_t``). The join sends it only the fields that its stages
+   read (``route_request_t``, 307 bits). The rest of the operation
+   (``routed_op_t``, the table result among it) goes from the join straight
+   to the record manager on a link of seven credits and waits there in the
+   link buffer. The record manager takes the two heads together as one
+   ``routed_t``, so its input is the same as if the route stage had carried
+   the whole operation. Seven credits are the two of the joined link, the
+   three route stages and the two of the routed link, so the passed fields
+   never hold the join back and both links take every operation in the same
+   cycle. The passed fields always arrive first, because the route stage
+   takes at least 12 cycles.
 5. The record manager decides in grant order. It reads the record (one SRAM
    command for words 0 to 5, plus one for words 6 and 7 of a report), takes
    the newest value of that record from its on-chip history of earlier
@@ -512,7 +523,7 @@ places that such a frame can occupy:
      - one operation a stage
    * - link from the route stage to the record manager
      - 2
-     - two credits
+     - two credits, the passed fields of the same operations beside them
    * - record manager queue, the decision included
      - 8
      - QUEUE_DEPTH

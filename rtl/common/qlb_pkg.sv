@@ -277,7 +277,20 @@ package qlb_pkg;
     aes_sid_t      a;
   } joined_t;
 
-  // operation past the route stage hash, as the record manager reads it
+  // joined fields that the route stage reads, join to route
+  typedef struct packed {
+    op_kind_e            kind;
+    table_write_e        write;    // only for the count of table entries
+    logic [PORT_W-1:0]   port;
+    class_e              cls;
+    drop_e               reason;
+    logic [47:0]         dst_mac;
+    logic [135:0]        key;      // DCID for the hash, byte 0 in [135:128]
+    logic [4:0]          dcid_len;
+    aes_sid_t            a;
+  } route_request_t;
+
+  // joined fields that pass the route stage, join to record manager
   typedef struct packed {
     op_kind_e            kind;
     grant_desc_t         desc;
@@ -293,7 +306,17 @@ package qlb_pkg;
     table_resp_t   t;
   } routed_op_t;
 
-  // route resolution, route to record manager
+  // route resolution, route to record manager beside the passed fields
+  typedef struct packed {
+    logic               routable;
+    logic [7:0]         slot;
+    logic               hashed;
+    logic [PORT_W-1:0]  out_port;
+    logic [47:0]        out_mac;
+    drop_e              reason;
+  } route_result_t;
+
+  // operation as the record manager takes it
   typedef struct packed {
     routed_op_t         j;
     logic               routable;     // decrypted to a live server with matching ID

@@ -452,18 +452,46 @@ module qlb_core
     .resp           (aes_resp)
   );
 
-  // Lookup to route stage
-  logic    joined_valid, joined_ready;
-  joined_t joined;
+  // Lookup to route stage and record manager
+  // The join sends the fields that the route stage reads to it, and the rest
+  // straight to the record manager, where they wait for the route result.
+  // Each side transfers only with the other's credit, so both take every
+  // operation in the same cycle.
+  logic           joined_valid, joined_ready;
+  route_request_t lookup_request, joined;
+  logic           request_ready, passed_ready_in;
+  logic           passed_valid, passed_ready;
+  routed_op_t     lookup_passed, passed;
 
-  qlb_link #(.W($bits(joined_t)), .CREDITS(2)) u_joined_link (
+  assign lookup_request = '{kind: lookup_joined.g.kind, write: lookup_joined.t.write,
+                            port: lookup_joined.g.desc.port, cls: lookup_joined.g.desc.cls,
+                            reason: lookup_joined.g.desc.reason,
+                            dst_mac: lookup_joined.g.desc.dst_mac, key: lookup_joined.g.key,
+                            dcid_len: lookup_joined.g.dcid_len, a: lookup_joined.a};
+  assign lookup_passed  = '{g: '{kind: lookup_joined.g.kind, desc: lookup_joined.g.desc,
+                                 rpt: lookup_joined.g.rpt, key: lookup_joined.g.key[127:56],
+                                 cid: lookup_joined.g.cid, fp: lookup_joined.g.fp,
+                                 loc: lookup_joined.g.loc},
+                            t: lookup_joined.t};
+  assign lookup_joined_ready = request_ready && passed_ready_in;
+
+  qlb_link #(.W($bits(route_request_t)), .CREDITS(2)) u_joined_link (
     .clk(clk_core), .rst_send(rst_lookup), .rst_receive(rst_route),
-    .in_valid(lookup_joined_valid), .in_ready(lookup_joined_ready), .in_data(lookup_joined),
+    .in_valid(lookup_joined_valid && passed_ready_in), .in_ready(request_ready),
+    .in_data(lookup_request),
     .out_valid(joined_valid), .out_ready(joined_ready), .out_data(joined));
+
+  // Seven credits cover the two of the joined link, the three route stages
+  // and the two of the routed link, so this side never holds the join back.
+  qlb_link #(.W($bits(routed_op_t)), .CREDITS(7)) u_passed_link (
+    .clk(clk_core), .rst_send(rst_lookup), .rst_receive(rst_record),
+    .in_valid(lookup_joined_valid && request_ready), .in_ready(passed_ready_in),
+    .in_data(lookup_passed),
+    .out_valid(passed_valid), .out_ready(passed_ready), .out_data(passed));
 
   // route stage
   logic            route_routed_valid, route_routed_ready;
-  routed_t         route_routed;
+  route_result_t   route_routed;
   logic            host_srv_wr_valid, host_bkt_wr_valid, host_mac_wr_valid;
   server_write_t   host_srv_wr;
   bucket_write_t   host_bkt_wr;
@@ -519,8 +547,8 @@ module qlb_core
 
   always_ff @(posedge clk_core) begin
     if (rst_route) table_entries <= '0;
-    else if (joined_valid && joined_ready && joined.t.write == TW_DONE) begin
-      case (joined.g.kind)
+    else if (joined_valid && joined_ready && joined.write == TW_DONE) begin
+      case (joined.kind)
         OP_ISSUE_NEW, OP_SIBLING_ADD: table_entries <= table_entries + 1'b1;
         OP_RETIRE_DEL, OP_SCAN_DEL:   table_entries <= table_entries - 1'b1;
         default: ;
@@ -529,13 +557,24 @@ module qlb_core
   end
 
   // Route stage to record manager
-  logic    routed_valid, routed_ready;
-  routed_t routed;
+  // The passed fields of an operation arrive long before its result, and
+  // both buffers give up their heads together.
+  logic          routed_valid, routed_ready;
+  logic          result_valid, result_ready;
+  route_result_t result;
+  routed_t       routed;
 
-  qlb_link #(.W($bits(routed_t)), .CREDITS(2)) u_routed_link (
+  qlb_link #(.W($bits(route_result_t)), .CREDITS(2)) u_routed_link (
     .clk(clk_core), .rst_send(rst_route), .rst_receive(rst_record),
     .in_valid(route_routed_valid), .in_ready(route_routed_ready), .in_data(route_routed),
-    .out_valid(routed_valid), .out_ready(routed_ready), .out_data(routed));
+    .out_valid(result_valid), .out_ready(result_ready), .out_data(result));
+
+  assign routed_valid = result_valid && passed_valid;
+  assign result_ready = routed_ready && passed_valid;
+  assign passed_ready = routed_ready && result_valid;
+  assign routed       = '{j: passed, routable: result.routable, slot: result.slot,
+                          hashed: result.hashed, out_port: result.out_port,
+                          out_mac: result.out_mac, reason: result.reason};
 
   // record manager and SRAM
   logic           record_ready, record_idle;

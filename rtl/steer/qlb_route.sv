@@ -6,8 +6,10 @@
 // bucket-table copies, two reads a cycle) and starts the slot search. Stage B
 // picks the slot, reads its port and MAC, or the MAC table entry, and holds
 // the result until the record manager takes it. Every stage takes four
-// cycles, so a new operation can enter every four cycles. Server and MAC
-// writes and port queries from the host are registered before any logic.
+// cycles, so a new operation can enter every four cycles. Only the fields
+// that the stages read come in, because the rest of the operation goes from
+// the join to the record manager on a link of its own. Server and MAC writes
+// and port queries from the host are registered before any logic.
 module qlb_route
   import qlb_pkg::*;
 (
@@ -16,11 +18,14 @@ module qlb_route
 
   input  logic                  joined_valid,
   output logic                  joined_ready,
-  input  joined_t               joined,
+  // the table write result is counted outside the unit
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  route_request_t        joined,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   output logic                  routed_valid,
   input  logic                  routed_ready,
-  output routed_t               routed,
+  output route_result_t         routed,
 
   /* verilator lint_off UNUSEDSIGNAL */
   input  cfg_t                  cfg,
@@ -160,10 +165,18 @@ module qlb_route
     port_query_port <= port_copy[query_slot];
   end
 
-  // operation as stages H and A hold it, without the DCID that only the hash reads
+  // operation as the stages hold it, without the DCID that only the hash reads
   typedef struct packed {
-    routed_op_t j;
-    aes_sid_t   a;
+    logic              frame;
+    class_e            cls;
+    drop_e             reason;
+    logic [PORT_W-1:0] port;
+    logic [47:0]       dst_mac;
+  } stage_desc_t;
+
+  typedef struct packed {
+    stage_desc_t d;
+    aes_sid_t    a;
   } stage_op_t;
 
   // stage H: DCID hash
@@ -190,10 +203,10 @@ module qlb_route
 
   always_comb begin
     in_message = '0;
-    in_message[143:136] = {3'b000, joined.g.dcid_len};
+    in_message[143:136] = {3'b000, joined.dcid_len};
     for (int i = 0; i < 17; i++)
-      if (5'(i) < joined.g.dcid_len)
-        in_message[135 - 8*i -: 8] = joined.g.key[135 - 8*i -: 8];
+      if (5'(i) < joined.dcid_len)
+        in_message[135 - 8*i -: 8] = joined.key[135 - 8*i -: 8];
 
     // One chunk circuit serves the accept cycle and the three steps after it.
     // The next chunk waits in a register to keep the step count off the CRC.
@@ -217,11 +230,9 @@ module qlb_route
       if (h_step == 2'd2) h_running <= 1'b0;
     end
     if (joined_valid && joined_ready) begin
-      h_op      <= '{j: '{g: '{kind: joined.g.kind, desc: joined.g.desc, rpt: joined.g.rpt,
-                                key: joined.g.key[127:56], cid: joined.g.cid, fp: joined.g.fp,
-                                loc: joined.g.loc},
-                         t: joined.t},
-                    a: joined.a};
+      h_op      <= '{d: '{frame: joined.kind == OP_FRAME, cls: joined.cls, reason: joined.reason,
+                          port: joined.port, dst_mac: joined.dst_mac},
+                     a: joined.a};
       h_message <= in_message[79:0];
       h_chunk   <= in_message[119:80];
     end else if (h_running) begin
@@ -249,7 +260,7 @@ module qlb_route
     for (int i = 1; i <= 12; i++)
       if (h_op.a.sid_len == 4'(i)) in_sid_slot = h_op.a.sid[95 - 8*(i-1) -: 8];
     in_mac_index = '0;
-    for (int i = 0; i < 6; i++) in_mac_index = in_mac_index ^ h_op.j.g.desc.dst_mac[8*i +: 8];
+    for (int i = 0; i < 6; i++) in_mac_index = in_mac_index ^ h_op.d.dst_mac[8*i +: 8];
   end
 
   always_ff @(posedge clk) begin
@@ -388,6 +399,7 @@ module qlb_route
   logic              b_mac_valid;
   logic [5:0]        b_mac_byte_equal;
   logic              b_enabled;
+  stage_desc_t       b_op;
 
   assign b_free = b_state == B_EMPTY || (routed_valid && routed_ready);
 
@@ -425,6 +437,7 @@ module qlb_route
       b_first_valid <= |r_up_any;
       b_sid_slot    <= a_op.a.valid ? a_sid_slot : 8'h00;
       b_mac_index   <= a_mac_index;
+      b_op          <= a_op.d;
     end
   end
 
@@ -436,15 +449,15 @@ module qlb_route
   logic [8:0] c_address;
 
   always_comb begin
-    is_frame   = routed.j.g.kind == OP_FRAME;
-    is_quic    = routed.j.g.desc.cls inside {CLS_SHORT, CLS_HANDSHAKE, CLS_INITIAL, CLS_ZERO_RTT};
-    is_initial = routed.j.g.desc.cls inside {CLS_INITIAL, CLS_ZERO_RTT};
+    is_frame   = b_op.frame;
+    is_quic    = b_op.cls inside {CLS_SHORT, CLS_HANDSHAKE, CLS_INITIAL, CLS_ZERO_RTT};
+    is_initial = b_op.cls inside {CLS_INITIAL, CLS_ZERO_RTT};
     c_hashed   = 1'b0;
     c_slot     = b_sid_slot;
     c_reason   = DR_NONE;
     if (is_frame) begin
-      if (routed.j.g.desc.cls == CLS_DROP) begin
-        c_reason = routed.j.g.desc.reason;
+      if (b_op.cls == CLS_DROP) begin
+        c_reason = b_op.reason;
       end else if (is_quic && !b_routable) begin
         if (is_initial) begin
           c_hashed = 1'b1;
@@ -459,7 +472,7 @@ module qlb_route
         end
       end
     end
-    c_address = routed.j.g.desc.cls == CLS_OTHER ? {1'b1, b_mac_index} : {1'b0, c_slot};
+    c_address = b_op.cls == CLS_OTHER ? {1'b1, b_mac_index} : {1'b0, c_slot};
   end
 
   always_ff @(posedge clk) begin
@@ -472,7 +485,7 @@ module qlb_route
   logic [7:0]        enable_all;
 
   always_comb begin
-    check_port = routed.j.g.desc.cls == CLS_SERVER ? uplink_of(routed.j.g.desc.port)
+    check_port = b_op.cls == CLS_SERVER ? uplink_of(b_op.port)
                                                    : mac_read[50:48];
     enable_all = {2'b00, cfg.port_enable};
   end
@@ -480,7 +493,6 @@ module qlb_route
   // routed result
   always_ff @(posedge clk) begin
     if (a_done) begin
-      routed.j        <= a_op.j;
       routed.routable <= 1'b0;
       routed.slot     <= '0;
       routed.hashed   <= 1'b0;
@@ -495,9 +507,9 @@ module qlb_route
     end else if (b_state == B_FLAGS && is_frame) begin
       b_mac_valid <= mac_read[51];
       for (int i = 0; i < 6; i++)
-        b_mac_byte_equal[i] <= mac_read[8*i +: 8] == routed.j.g.desc.dst_mac[8*i +: 8];
+        b_mac_byte_equal[i] <= mac_read[8*i +: 8] == b_op.dst_mac[8*i +: 8];
       b_enabled <= enable_all[check_port];
-      case (routed.j.g.desc.cls)
+      case (b_op.cls)
         CLS_SHORT, CLS_HANDSHAKE, CLS_INITIAL, CLS_ZERO_RTT: begin
           routed.out_port <= mac_read[50:48];
           routed.out_mac  <= mac_read[47:0];
@@ -508,12 +520,12 @@ module qlb_route
         end
         CLS_OTHER: begin
           routed.out_port <= mac_read[50:48];
-          routed.out_mac  <= routed.j.g.desc.dst_mac;
+          routed.out_mac  <= b_op.dst_mac;
         end
         default: ;
       endcase
     end else if (b_state == B_FINAL && !b_ready && is_frame) begin
-      case (routed.j.g.desc.cls)
+      case (b_op.cls)
         CLS_SHORT, CLS_HANDSHAKE, CLS_INITIAL, CLS_ZERO_RTT, CLS_SERVER:
           if (routed.reason == DR_NONE && !b_enabled) routed.reason <= DR_PORT_DISABLED;
         CLS_OTHER:

@@ -7,9 +7,9 @@ module tb_route;
   always #5 clk = ~clk;
 
   logic                 joined_valid, joined_ready;
-  joined_t              joined;
+  route_request_t       joined;
   logic                 routed_valid, routed_ready;
-  routed_t              routed;
+  route_result_t        routed;
   cfg_t                 cfg;
   logic                 srv_wr_valid, bkt_wr_valid, mac_wr_valid;
   server_write_t        srv_wr;
@@ -227,6 +227,18 @@ module tb_route;
     return j;
   endfunction
 
+  // The join sends the unit only these fields of an operation.
+  function automatic route_request_t request_of(input joined_t j);
+    return '{kind: j.g.kind, write: j.t.write, port: j.g.desc.port, cls: j.g.desc.cls,
+             reason: j.g.desc.reason, dst_mac: j.g.desc.dst_mac, key: j.g.key,
+             dcid_len: j.g.dcid_len, a: j.a};
+  endfunction
+
+  function automatic route_result_t result_of(input routed_t r);
+    return '{routable: r.routable, slot: r.slot, hashed: r.hashed, out_port: r.out_port,
+             out_mac: r.out_mac, reason: r.reason};
+  endfunction
+
   // traffic
   joined_t sent [$];
   int      received;
@@ -239,18 +251,20 @@ module tb_route;
     cycle <= cycle + 1;
     if (!rst && joined_valid && joined_ready) accept_cycles.push_back(cycle);
     if (!rst && routed_valid && routed_ready) begin
-      routed_t expected;
+      route_result_t expected;
+      joined_t       op;
       if (sent.size() == 0) begin
         mismatches++;
         $display("FAIL routed result with nothing outstanding");
       end else begin
-        expected = reference(sent.pop_front());
+        op = sent.pop_front();
+        expected = result_of(reference(op));
         received++;
         if (routed !== expected) begin
           mismatches++;
           if (mismatches <= 5)
             $display("FAIL op %0d cls %0d: got routable %0d slot %0d hashed %0d port %0d mac %h reason %0d, want %0d %0d %0d %0d %h %0d",
-                     received, routed.j.g.desc.cls, routed.routable, routed.slot, routed.hashed,
+                     received, op.g.desc.cls, routed.routable, routed.slot, routed.hashed,
                      routed.out_port, routed.out_mac, routed.reason, expected.routable,
                      expected.slot, expected.hashed, expected.out_port, expected.out_mac,
                      expected.reason);
@@ -265,7 +279,7 @@ module tb_route;
   task automatic send(input joined_t j, input int gap);
     @(negedge clk);
     joined_valid = 1'b1;
-    joined = j;
+    joined = request_of(j);
     sent.push_back(j);
     while (!joined_ready) @(negedge clk);
     @(posedge clk);
