@@ -8,8 +8,8 @@
 // the result until the record manager takes it. Every stage takes four
 // cycles, so a new operation can enter every four cycles. Only the fields
 // that the stages read come in, because the rest of the operation goes from
-// the join to the record manager on a link of its own. Server and MAC writes
-// and port queries from the host are registered before any logic.
+// the join to the record manager on a link of its own. Port queries from the
+// host are registered before any logic.
 module qlb_route
   import qlb_pkg::*;
 (
@@ -106,8 +106,9 @@ module qlb_route
   end
 
   // server and MAC writes
-  // A MAC table write that meets a server write waits one cycle, because both
-  // use the write port of the MAC memory.
+  // The core registers both on this unit's reset, so they need no register
+  // of their own here. A MAC table write that meets a server write waits one cycle,
+  // because both use the write port of the MAC memory.
   logic          srv_valid, mac_valid;
   server_write_t srv;
   mac_write_t    mac;
@@ -116,17 +117,10 @@ module qlb_route
   logic          mac_take;
   mac_write_t    mac_next;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      srv_valid <= 1'b0;
-      mac_valid <= 1'b0;
-    end else begin
-      srv_valid <= srv_wr_valid;
-      mac_valid <= mac_wr_valid;
-    end
-    srv <= srv_wr;
-    mac <= mac_wr;
-  end
+  assign srv_valid = srv_wr_valid && !rst;
+  assign mac_valid = mac_wr_valid && !rst;
+  assign srv       = srv_wr;
+  assign mac       = mac_wr;
 
   assign mac_next = mac_pending ? mac_held : mac;
   assign mac_take = (mac_pending || mac_valid) && !srv_valid;
