@@ -107,8 +107,8 @@ module qlb_route
 
   // server and MAC writes
   // The core registers both on this unit's reset, so they need no register
-  // of their own here. A MAC table write that meets a server write waits one cycle,
-  // because both use the write port of the MAC memory.
+  // of their own here. A MAC table write that meets a server write waits one
+  // cycle, because both use the write port of the MAC memory.
   logic          srv_valid, mac_valid;
   server_write_t srv;
   mac_write_t    mac;
