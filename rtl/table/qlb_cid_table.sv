@@ -10,7 +10,8 @@
 // s4), so LATENCY from the link transfer into an empty buffer is 8. A request
 // that shares a bucket with the insert or delete just issued waits one cycle
 // in a holding register, so no decision ever needs the one made in the cycle
-// before it.
+// before it. Past the buffer a request keeps only the fields its operation
+// reads, and past s1 the buckets keep no tags.
 module qlb_cid_table
   import qlb_pkg::*;
 (
@@ -28,6 +29,36 @@ module qlb_cid_table
 
   typedef logic [NUM_BANKS-1:0][9:0] addr_set_t;
   typedef entry_t [ENTRIES-1:0] view_t;
+
+  // request past the buffer, tag and pointer taken from expected for a delete
+  typedef struct packed {
+    table_op_e        op;
+    logic [TAG_W-1:0] tag;
+    logic [PTR_W-1:0] ptr;
+    logic             valid;
+    logic             aliased;
+    logic [2:0]       bank;
+    logic [1:0]       way;
+  } stage_req_t;
+
+  // entry without its tag
+  typedef struct packed {
+    logic             valid;
+    logic             aliased;
+    logic [PTR_W-1:0] ptr;
+  } untagged_t;
+
+  function automatic stage_req_t narrow(input table_req_t full);
+    stage_req_t part;
+    part.op      = full.op;
+    part.tag     = full.op == TOP_DELETE_IF ? full.expected.tag : tag_of(full.key);
+    part.ptr     = full.op == TOP_DELETE_IF ? full.expected.ptr : full.ptr;
+    part.valid   = full.expected.valid;
+    part.aliased = full.expected.aliased;
+    part.bank    = full.loc.bank;
+    part.way     = full.loc.way;
+    return part;
+  endfunction
 
   function automatic logic [4:0] encode(input logic [ENTRIES-1:0] onehot);
     logic [4:0] index;
@@ -92,10 +123,10 @@ module qlb_cid_table
   logic       buffer_valid;
   table_req_t buffer_req;
   logic       take, held, issue, conflict, conflict_req, conflict_held, writer0;
-  table_req_t held_req, next;
+  stage_req_t held_req, next;
   addr_set_t  req_addr, held_addr, next_addr;
   logic       v0;
-  table_req_t r0;
+  stage_req_t r0;
   addr_set_t  addr0;
 
   qlb_link_in #(.W($bits(table_req_t)), .DEPTH(4)) u_buffer (
@@ -116,7 +147,7 @@ module qlb_cid_table
   // While one is held, the buffer head moves into the register only in the
   // cycle the held one leaves, and then waits there a cycle itself.
   assign take      = buffer_valid && up && !(held && conflict_held && writer0);
-  assign next      = held ? held_req : buffer_req;
+  assign next      = held ? held_req : narrow(buffer_req);
   assign next_addr = held ? held_addr : req_addr;
 
   // The held request keeps its bucket addresses, so that both compares run
@@ -140,7 +171,7 @@ module qlb_cid_table
     if (rst) held <= 1'b0;
     else     held <= (held && !issue) || (take && (held || !issue));
     if (!held || take) begin
-      held_req  <= buffer_req;
+      held_req  <= narrow(buffer_req);
       held_addr <= req_addr;
     end
   end
@@ -168,18 +199,19 @@ module qlb_cid_table
   typedef entry_t [NUM_BANKS-1:0]           value_set_t;
 
   logic                         v1, v2, v3, v4;
-  table_req_t                   r1;
+  stage_req_t                   r1;
   addr_set_t                    addr1, addr2, addr3;
-  logic [TAG_W-1:0]             tag1, tag2;
-  logic [PTR_W-1:0]             ptr1, ptr2;
-  entry_t                       expected2;
+  logic [TAG_W-1:0]             tag2;
+  logic [PTR_W-1:0]             ptr2;
   logic                         is_lookup2, is_insert2, is_delete2, is_read2;
-  logic [ENTRIES-1:0]           loc_onehot2, delete_sel1;
+  logic [ENTRIES-1:0]           loc_onehot1, loc_onehot2, delete_sel1;
   logic [NUM_BANKS-1:0]         fwd_now1;
-  view_t                        read_view, stored2;
+  view_t                        read_view;
+  untagged_t [ENTRIES-1:0]      stored2;
   write_set_t                   decided_write, written_write, old_write;
   value_set_t                   decided_value, written_value, old_value;
   logic [ENTRIES-1:0]           stored_tag, stored_same;
+  logic [TAG_W-1:0]             loc_tag;
   logic [NUM_BANKS-1:0][2:0]    stored_used;
 
   // banks
@@ -202,7 +234,7 @@ module qlb_cid_table
   // not yet written. Nothing else follows the EBR output in this cycle,
   // because its clock-to-out is 4.3 ns.
   logic                 vf;
-  table_req_t           rf;
+  stage_req_t           rf;
   addr_set_t            addrf;
   logic [NUM_BANKS-1:0] fwd_fetch, fwd_late;
   view_t                fetched;
@@ -239,25 +271,22 @@ module qlb_cid_table
       fwd_now1[b] <= v2 && addrf[b] == addr2[b];
   end
 
-  // a delete compares its expected entry where other operations compare their key
-  assign tag1 = r1.op == TOP_DELETE_IF ? r1.expected.tag : tag_of(r1.key);
-  assign ptr1 = r1.op == TOP_DELETE_IF ? r1.expected.ptr : r1.ptr;
-
+  // A read or delete carries on the tag at its location, which it reports,
+  // and the other operations their own tag.
   always_ff @(posedge clk) begin
     if (rst) v2 <= 1'b0;
     else     v2 <= v1;
     addr2       <= addr1;
-    tag2        <= tag1;
-    ptr2        <= ptr1;
-    expected2   <= r1.expected;
+    tag2        <= (r1.op == TOP_DELETE_IF || r1.op == TOP_READ) ? loc_tag : r1.tag;
+    ptr2        <= r1.ptr;
     is_lookup2  <= r1.op == TOP_LOOKUP;
     is_insert2  <= v1 && r1.op == TOP_INSERT;
     is_delete2  <= r1.op == TOP_DELETE_IF;
     is_read2    <= r1.op == TOP_READ;
-    loc_onehot2 <= ENTRIES'(1) << {r1.loc.bank, r1.loc.way};
+    loc_onehot2 <= loc_onehot1;
   end
 
-  function automatic logic [2:0] count_valid(input view_t entries, input int bank);
+  function automatic logic [2:0] count_valid(input untagged_t [ENTRIES-1:0] entries, input int bank);
     logic [2:0] count;
     count = '0;
     for (int w = 0; w < NUM_WAYS; w++) count = count + 3'(entries[bank*NUM_WAYS+w].valid);
@@ -265,26 +294,49 @@ module qlb_cid_table
   endfunction
 
   // a delete compares the whole entry, and only at its location
-  view_t              merged;
-  logic [ENTRIES-1:0] merged_tag, merged_same;
+  untagged_t [ENTRIES-1:0] merged;
+  logic [ENTRIES-1:0]     fetched_tag, merged_tag, merged_same;
+  logic [NUM_BANKS-1:0]   written_tag;
+  logic [TAG_W-1:0]       loc_fetched;
+  logic [HALVES-1:0]      loc_write;
+  logic [TAG_W-1:0]       loc_written;
 
-  assign delete_sel1 = (v1 && r1.op == TOP_DELETE_IF && r1.expected.valid)
-                     ? ENTRIES'(1) << {r1.loc.bank, r1.loc.way} : '0;
+  assign loc_onehot1 = ENTRIES'(1) << {r1.bank, r1.way};
+  assign delete_sel1 = (v1 && r1.op == TOP_DELETE_IF && r1.valid) ? loc_onehot1 : '0;
 
-  for (genvar b = 0; b < NUM_BANKS; b++) begin : gen_merge
-    for (genvar h = 0; h < HALVES; h++) begin : gen_half
-      assign merged[b*NUM_WAYS+h/2][18*(h%2) +: 18] = fwd_now1[b] && written_write[HALVES*b+h]
-                                                    ? written_value[b][18*(h%2) +: 18]
-                                                    : fetched[b*NUM_WAYS+h/2][18*(h%2) +: 18];
+  // the valid and alias bits sit in the upper half of a way, the pointer in the lower
+  for (genvar k = 0; k < ENTRIES; k++) begin : gen_merge
+    logic lower, upper;
+
+    assign lower = fwd_now1[k/NUM_WAYS] && written_write[2*k];
+    assign upper = fwd_now1[k/NUM_WAYS] && written_write[2*k+1];
+    assign merged[k].valid   = upper ? written_value[k/NUM_WAYS].valid   : fetched[k].valid;
+    assign merged[k].aliased = upper ? written_value[k/NUM_WAYS].aliased : fetched[k].aliased;
+    assign merged[k].ptr     = lower ? written_value[k/NUM_WAYS].ptr     : fetched[k].ptr;
+  end
+
+  // The tags are compared on the fetched buckets and on each bank's written
+  // value, and the write chooses between the results. A write of the upper
+  // half alone only sets the alias bit of an entry with the same tag, so the
+  // lower half enable stands for the tag.
+  always_comb begin
+    for (int k = 0; k < ENTRIES; k++) fetched_tag[k] = fetched[k].tag == r1.tag;
+    for (int b = 0; b < NUM_BANKS; b++) written_tag[b] = written_value[b].tag == r1.tag;
+    for (int k = 0; k < ENTRIES; k++) begin
+      merged_tag[k]  = fwd_now1[k/NUM_WAYS] && written_write[2*k] ? written_tag[k/NUM_WAYS] : fetched_tag[k];
+      merged_same[k] = delete_sel1[k] && merged[k].valid && merged_tag[k] && merged[k].ptr == r1.ptr
+                    && merged[k].aliased == r1.aliased;
     end
   end
 
+  // tag at the location
   always_comb begin
-    for (int k = 0; k < ENTRIES; k++) begin
-      merged_tag[k]  = merged[k].tag == tag1;
-      merged_same[k] = delete_sel1[k] && merged[k].valid && merged_tag[k] && merged[k].ptr == ptr1
-                    && merged[k].aliased == r1.expected.aliased;
-    end
+    loc_fetched = '0;
+    for (int k = 0; k < ENTRIES; k++)
+      if (loc_onehot1[k]) loc_fetched = loc_fetched | fetched[k].tag;
+    loc_write   = written_write[HALVES*r1.bank +: HALVES];
+    loc_written = written_value[r1.bank].tag;
+    loc_tag     = fwd_now1[r1.bank] && loc_write[2*r1.way] ? loc_written : loc_fetched;
   end
 
   always_ff @(posedge clk) begin
@@ -310,7 +362,7 @@ module qlb_cid_table
   logic [ENTRIES-1:0]   match, place, valid_bits, aliased_bits, first2, way_sel;
   logic [NUM_BANKS-1:0] fewest, bank_match, bank_sel;
   logic                 exists, delete_ok;
-  value_set_t           bank_entry;
+  untagged_t [NUM_BANKS-1:0] bank_entry;
 
   always_comb begin
     for (int k = 0; k < ENTRIES; k++) begin
@@ -374,8 +426,11 @@ module qlb_cid_table
   logic               exists3, delete_ok3, full3, several3, alias_hit3;
   logic [ENTRIES-1:0]   first3, place3, loc_onehot3;
   logic [NUM_BANKS-1:0] bank_first3;
-  value_set_t           bank_entry3;
-  entry_t               expected3, inserted3, chosen3, entry3;
+  untagged_t [NUM_BANKS-1:0] bank_entry3;
+  untagged_t            chosen3;
+  logic [TAG_W-1:0]     tag3;
+  logic [PTR_W-1:0]     ptr3;
+  entry_t               entry3;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -402,18 +457,20 @@ module qlb_cid_table
     first3      <= first2;
     place3      <= place;
     loc_onehot3 <= loc_onehot2;
-    expected3   <= expected2;
     bank_entry3 <= bank_entry;
     bank_first3 <= lowest_bank(bank_sel);
-    inserted3   <= {1'b1, 1'b0, tag2, ptr2};
+    tag3        <= tag2;
+    ptr3        <= ptr2;
   end
 
+  // A delete that succeeds reports its expected entry, which is exactly the
+  // entry found at its location.
   always_comb begin
     chosen3 = '0;
     for (int b = 0; b < NUM_BANKS; b++)
       if (bank_first3[b]) chosen3 = chosen3 | bank_entry3[b];
-    if (is_insert3 && !exists3) entry3 = inserted3;
-    else                        entry3 = chosen3 | (is_insert3 ? {2'b01, 34'd0} : 36'd0);
+    if (is_insert3 && !exists3) entry3 = {1'b1, 1'b0, tag3, ptr3};
+    else                        entry3 = {chosen3.valid, chosen3.aliased || is_insert3, tag3, chosen3.ptr};
   end
 
   always_ff @(posedge clk) begin
@@ -423,6 +480,8 @@ module qlb_cid_table
 
   // s3: outcome and the entry to report
   logic [ENTRIES-1:0] pick;
+  logic [4:0]         pick_index;
+  loc_t               picked_loc;
   table_resp_t        outcome;
 
   always_comb begin
@@ -445,42 +504,31 @@ module qlb_cid_table
       if (delete_ok3) outcome.write = TW_DONE;
       else            outcome.write = TW_REFUSED;
     end
+
+    pick_index = encode(pick);
+    picked_loc = '0;
+    if (pick != '0)
+      picked_loc = {pick_index[4:2], addr3[pick_index[4:2]], pick_index[1:0]};
   end
 
   // s4: the reported entry and location, as s3 left them
-  logic [ENTRIES-1:0] pick4;
-  logic               deleted4;
-  entry_t             expected4, entry4;
-  table_resp_t        outcome4;
-  addr_set_t          addr4;
-  entry_t             picked;
-  logic [4:0]         pick_index;
-  loc_t               picked_loc;
+  entry_t      entry4;
+  loc_t        loc4;
+  table_resp_t outcome4;
 
   always_ff @(posedge clk) begin
     if (rst) v4 <= 1'b0;
     else     v4 <= v3;
-    pick4     <= pick;
-    deleted4  <= is_delete3 && delete_ok3;
-    expected4 <= expected3;
-    entry4    <= entry3;
-    outcome4  <= outcome;
-    addr4     <= addr3;
-  end
-
-  always_comb begin
-    picked     = pick4 != '0 ? entry4 : '0;
-    pick_index = encode(pick4);
-    picked_loc = '0;
-    if (pick4 != '0)
-      picked_loc = {pick_index[4:2], addr4[pick_index[4:2]], pick_index[1:0]};
+    entry4   <= pick != '0 ? entry3 : '0;
+    loc4     <= picked_loc;
+    outcome4 <= outcome;
   end
 
   always_ff @(posedge clk) begin
     if (rst) resp_valid <= 1'b0;
     else     resp_valid <= v4;
     resp       <= outcome4;
-    resp.loc   <= picked_loc;
-    resp.entry <= deleted4 ? expected4 : picked;
+    resp.loc   <= loc4;
+    resp.entry <= entry4;
   end
 endmodule
