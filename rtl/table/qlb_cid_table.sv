@@ -359,7 +359,7 @@ module qlb_cid_table
   // buckets and compares stored in s1 are already up to date. An insert
   // writes one way, or the upper halves of the ways it aliases, and a delete
   // clears one way.
-  logic [ENTRIES-1:0]   match, place, valid_bits, aliased_bits, first2, way_sel;
+  logic [ENTRIES-1:0]   match, place, valid_bits, aliased_bits, way_sel, pick;
   logic [NUM_BANKS-1:0] fewest, bank_match, bank_sel;
   logic                 exists, delete_ok;
   untagged_t [NUM_BANKS-1:0] bank_entry;
@@ -399,7 +399,10 @@ module qlb_cid_table
     for (int b = 0; b < NUM_BANKS; b++)
       decided_value[b] = (is_insert2 && (bank_match[b] || fewest[b])) ? {1'b1, bank_match[b], tag2, ptr2} : '0;
 
-    first2 = lowest(match);
+    // entry to report
+    if (is_delete2 || is_read2)   pick = loc_onehot2;
+    else if (is_insert2 && !exists) pick = place;
+    else                          pick = lowest(match);
   end
 
   // The entry to report, the first match or the entry at the location, is
@@ -422,9 +425,9 @@ module qlb_cid_table
   end
 
   // s3 registers; the written value holds zeros through the sweep, which writes them
-  logic               is_lookup3, is_insert3, is_delete3, is_read3;
+  logic               is_lookup3, is_insert3, is_delete3;
   logic               exists3, delete_ok3, full3, several3, alias_hit3;
-  logic [ENTRIES-1:0]   first3, place3, loc_onehot3;
+  logic [ENTRIES-1:0]   pick3;
   logic [NUM_BANKS-1:0] bank_first3;
   untagged_t [NUM_BANKS-1:0] bank_entry3;
   untagged_t            chosen3;
@@ -448,15 +451,12 @@ module qlb_cid_table
     is_lookup3  <= is_lookup2;
     is_insert3  <= is_insert2;
     is_delete3  <= is_delete2;
-    is_read3    <= is_read2;
     exists3     <= exists;
     several3    <= several(match);
     alias_hit3  <= |(match & aliased_bits);
     delete_ok3  <= delete_ok;
     full3       <= ~|place;
-    first3      <= first2;
-    place3      <= place;
-    loc_onehot3 <= loc_onehot2;
+    pick3       <= pick;
     bank_entry3 <= bank_entry;
     bank_first3 <= lowest_bank(bank_sel);
     tag3        <= tag2;
@@ -479,16 +479,11 @@ module qlb_cid_table
   end
 
   // s3: outcome and the entry to report
-  logic [ENTRIES-1:0] pick;
   logic [4:0]         pick_index;
   loc_t               picked_loc;
   table_resp_t        outcome;
 
   always_comb begin
-    if (is_delete3 || is_read3)         pick = loc_onehot3;
-    else if (is_insert3 && !exists3)    pick = place3;
-    else                                pick = first3;
-
     outcome = '0;
     if (is_lookup3) begin
       if (!exists3)                        outcome.hit = TR_MISS;
@@ -505,9 +500,9 @@ module qlb_cid_table
       else            outcome.write = TW_REFUSED;
     end
 
-    pick_index = encode(pick);
+    pick_index = encode(pick3);
     picked_loc = '0;
-    if (pick != '0)
+    if (pick3 != '0)
       picked_loc = {pick_index[4:2], addr3[pick_index[4:2]], pick_index[1:0]};
   end
 
@@ -519,7 +514,7 @@ module qlb_cid_table
   always_ff @(posedge clk) begin
     if (rst) v4 <= 1'b0;
     else     v4 <= v3;
-    entry4   <= pick != '0 ? entry3 : '0;
+    entry4   <= pick3 != '0 ? entry3 : '0;
     loc4     <= picked_loc;
     outcome4 <= outcome;
   end
