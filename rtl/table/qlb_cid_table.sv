@@ -295,8 +295,8 @@ module qlb_cid_table
 
   // a delete compares the whole entry, and only at its location
   untagged_t [ENTRIES-1:0] merged;
-  logic [ENTRIES-1:0]     fetched_tag, merged_tag, merged_same;
-  logic [NUM_BANKS-1:0]   written_tag;
+  logic [ENTRIES-1:0]     fetched_tag, merged_tag, merged_same, lower_written, stored_lower;
+  logic [NUM_BANKS-1:0]   written_tag, written_ptr;
   logic [TAG_W-1:0]       loc_fetched;
   logic [HALVES-1:0]      loc_write;
   logic [TAG_W-1:0]       loc_written;
@@ -304,15 +304,17 @@ module qlb_cid_table
   assign loc_onehot1 = ENTRIES'(1) << {r1.bank, r1.way};
   assign delete_sel1 = (v1 && r1.op == TOP_DELETE_IF && r1.valid) ? loc_onehot1 : '0;
 
-  // the valid and alias bits sit in the upper half of a way, the pointer in the lower
+  // The valid and alias bits sit in the upper half of a way. The pointers
+  // are stored as fetched, and the report takes the write they missed in s2,
+  // after the way is chosen, from old_value.
   for (genvar k = 0; k < ENTRIES; k++) begin : gen_merge
-    logic lower, upper;
+    logic upper;
 
-    assign lower = fwd_now1[k/NUM_WAYS] && written_write[2*k];
-    assign upper = fwd_now1[k/NUM_WAYS] && written_write[2*k+1];
+    assign upper             = fwd_now1[k/NUM_WAYS] && written_write[2*k+1];
+    assign lower_written[k]  = fwd_now1[k/NUM_WAYS] && written_write[2*k];
     assign merged[k].valid   = upper ? written_value[k/NUM_WAYS].valid   : fetched[k].valid;
     assign merged[k].aliased = upper ? written_value[k/NUM_WAYS].aliased : fetched[k].aliased;
-    assign merged[k].ptr     = lower ? written_value[k/NUM_WAYS].ptr     : fetched[k].ptr;
+    assign merged[k].ptr     = fetched[k].ptr;
   end
 
   // The tags are compared on the fetched buckets and on each bank's written
@@ -321,15 +323,19 @@ module qlb_cid_table
   // lower half enable stands for the tag.
   always_comb begin
     for (int k = 0; k < ENTRIES; k++) fetched_tag[k] = fetched[k].tag == r1.tag;
-    for (int b = 0; b < NUM_BANKS; b++) written_tag[b] = written_value[b].tag == r1.tag;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      written_tag[b] = written_value[b].tag == r1.tag;
+      written_ptr[b] = written_value[b].ptr == r1.ptr;
+    end
     for (int k = 0; k < ENTRIES; k++) begin
-      merged_tag[k]  = fwd_now1[k/NUM_WAYS] && written_write[2*k] ? written_tag[k/NUM_WAYS] : fetched_tag[k];
-      merged_same[k] = delete_sel1[k] && merged[k].valid && merged_tag[k] && merged[k].ptr == r1.ptr
+      merged_tag[k]  = lower_written[k] ? written_tag[k/NUM_WAYS] : fetched_tag[k];
+      merged_same[k] = delete_sel1[k] && merged[k].valid && merged_tag[k]
+                    && (lower_written[k] ? written_ptr[k/NUM_WAYS] : fetched[k].ptr == r1.ptr)
                     && merged[k].aliased == r1.aliased;
     end
   end
 
-  // tag at the location
+  // tag at the location, the lower half enable again standing for the tag
   always_comb begin
     loc_fetched = '0;
     for (int k = 0; k < ENTRIES; k++)
@@ -341,14 +347,16 @@ module qlb_cid_table
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      stored2     <= '0;
-      stored_used <= '0;
-      stored_tag  <= '0;
-      stored_same <= '0;
+      stored2      <= '0;
+      stored_used  <= '0;
+      stored_tag   <= '0;
+      stored_same  <= '0;
+      stored_lower <= '0;
     end else if (v1) begin
-      stored2     <= merged;
-      stored_tag  <= merged_tag;
-      stored_same <= merged_same;
+      stored2      <= merged;
+      stored_tag   <= merged_tag;
+      stored_same  <= merged_same;
+      stored_lower <= lower_written;
       for (int b = 0; b < NUM_BANKS; b++) stored_used[b] <= count_valid(merged, b);
     end
   end
@@ -421,6 +429,8 @@ module qlb_cid_table
       bank_entry[b] = '0;
       for (int w = 0; w < NUM_WAYS; w++)
         if (way_sel[b*NUM_WAYS+w]) bank_entry[b] = bank_entry[b] | stored2[b*NUM_WAYS+w];
+      if (|(way_sel[b*NUM_WAYS +: NUM_WAYS] & stored_lower[b*NUM_WAYS +: NUM_WAYS]))
+        bank_entry[b].ptr = old_value[b].ptr;
     end
   end
 
