@@ -1,5 +1,52 @@
 # CID table, out of context on grade 8
 
+## Fields carried only where they are read
+
+The table held 4,750 flip-flops in the whole-design synthesis, most of them
+stage copies of values that a later stage never reads. Past the request
+buffer a request now keeps only its operation, one tag, one pointer, the
+expected valid and alias bits and the bank and way of its location (43 bits
+instead of 77), where a delete takes the tag and pointer from its expected
+entry. The s1 stage keeps no tags. It compares the fetched tags and each
+bank's written tag against the request and lets the write choose between
+the results, and a read or delete picks the tag at its location there and
+carries it on with the pointer. So `stored2` and the per-bank report entries
+lose their tags. A delete that succeeds reports the entry found at its
+location, which equals its expected entry bit for bit, so `expected2` to
+`expected4` are gone. The pick is registered in s2 in place of its three
+sources, and the reported location is formed in s3, which removes `addr4`.
+The write that s1 merged into all 32 pointers is now taken once a bank
+after the way is chosen, from `old_value`, which holds it in s2.
+
+| Step (`make synth`) | Table FF | Table LUT4 | Design FF | Design LUT4 |
+|---|---|---|---|---|
+| before (df75a77) | 4,750 | 7,470 | 53,417 | 45,744 |
+| narrow requests, no tags past s1, location from s3 | 3,648 | 7,066 | 52,315 | 45,259 |
+| same, pick registered in s2, pointer merged after the way is chosen | 3,615 | 6,741 | 52,282 | 45,080 |
+
+Carry cells (2,648 before, 2,649 after), DPR16X4 (1,167) and EBRs (189)
+stayed as they were. The table counts are those of the `u_core.u_table`
+instance in `build/synth/qlb_top.json`.
+
+| Run (`ooc.sh NAME -nowidelut -- --seed N`) | Fmax (MHz) | LUT4 | FF | EBR |
+|---|---|---|---|---|
+| before, seeds 1, 2, 3 (section below) | 114.4, 112.3, 111.0 | 7,912 | 4,760 | 64 |
+| after, seeds 1, 2, 3 | 110.2, 115.1, 122.0 | 7,242 | 3,625 | 64 |
+
+```
+Info: Max frequency for clock 'clk': 110.16 MHz (PASS at 104.00 MHz)
+Info:           TRELLIS_FF:    3625/  83640     4%
+Info:         TRELLIS_COMB:    7242/  83640     8%
+```
+
+Seed 1 ends in an EBR output into the fetch merge (4.26 ns clock-to-out,
+9.08 ns in all) and seed 2 in the issue path from `addr0` into the clock
+enable of `held_req` (8.69 ns). This change left both paths as they were.
+Hold time was not reported, and the table was not timed inside the top
+level. The unit test, its four-state run and its nine planted faults pass,
+as do `make lint` and the 43 top-level CI cases. The port timing is
+unchanged, so LATENCY stays 8.
+
 ## Writes kept per half way
 
 The full-size router2 heat map put the densest congestion over the table,
