@@ -178,4 +178,15 @@ module qlb_record
 
   // SRAM clock, clk_125 inverted
   qlb_ddr_out u_sram_clk (.clk(clk_125), .d_rise(1'b0), .d_fall(1'b1), .pin(sram_clk));
+
+`ifndef SYNTHESIS
+  // synthesis translate_off
+  // The core holds the words of one read at the FIFO head after returning its
+  // credit, so 14 credits and the head entry must fit in the 16 entries even
+  // as the write side sees them through the pointer synchronizer.
+  always_ff @(posedge clk_125)
+    if (!sram_rst && ctrl_resp_valid && !resp_w_ready)
+      $error("%m: read response pushed into a full response FIFO");
+  // synthesis translate_on
+`endif
 endmodule
