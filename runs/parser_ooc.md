@@ -325,3 +325,34 @@ before, and the routing is 0.7 to 1.3 ns longer, so we take the loss of 6 to
 20 MHz for a different placement of a slightly different netlist. No path
 of the new end-stage logic is among the worst. Grade 7 and the whole-design
 flow were not run.
+
+## Timing at d56926e
+
+87a56b5 takes the aligned word's low half from the FCS check and keeps only the
+low 16 bits of PORT_MAC, and 2b02cdb drops the registers that repeated others
+in the descriptor, frame end and parse event. We timed the parser at d56926e
+with `tests/unit/parser/ooc.sh` as it stands, seeds 1 to 3 in sequence. The
+before row is the recorded run at b9bad44 and was not run again.
+
+| Run | Fmax clk, seeds 1, 2, 3 (MHz) | LUT4 | FF |
+|---|---|---|---|
+| before (b9bad44) | 125.82, 117.12, 114.44 | 1,698 | 1,798 |
+| after (d56926e) | 124.19, 118.06, 132.38 | 1,706 | 1,725 |
+
+```
+Info:     Total LUT4s:      1706/83640     2%
+Info:      Total DFFs:      1725/83640     2%
+Info: Max frequency for clock 'clk': 124.19 MHz (PASS at 104.00 MHz)
+Info: Max frequency for clock 'clk': 118.06 MHz (PASS at 104.00 MHz)
+Info: Max frequency for clock 'clk': 132.38 MHz (PASS at 104.00 MHz)
+clk-to-q  0.40  0.40 Source delay_rd_TRELLIS_FF_Q_1.Q
+setup     0.29  8.47 Source u_crc.upper_left_TRELLIS_FF_Q.LSR
+2.44 ns logic, 6.03 ns routing      (seed 2)
+```
+
+Every seed passes 104 MHz, and the LUT4 count stays under the limit of 1,800.
+All three seeds end where the runs at b9bad44 did, in a delay line pointer
+(`delay_rd` on seeds 1 and 2, `delay_wr` on seed 3) through the input handshake
+into the LSR input of a capture register (`rx_bytes`, `u_crc.upper_left`,
+`ip_word`), 7.55 to 8.47 ns. The change took 73 flip-flops out and added 8
+LUT4. Grade 7, hold time and the whole-design flow were not run.
