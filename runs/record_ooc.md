@@ -290,3 +290,38 @@ The earlier figure of 113.70 MHz is from the frame-end store change and was
 not run again at df75a77. Seed 2 was not run. The record testbench (371,941
 checks, the five planted faults caught) and the 43 top-level CI cases pass.
 The routed full design was not run.
+
+## Seeds 2 and 3 at d56926e
+
+The record core did not change between da28a41 and d56926e, and only new
+types came into the package, so we ran the recipe above at d56926e with
+`--seed 2` and `--seed 3`, and with `--seed 1` to check that the netlist is the
+one timed in the section above. Seed 1 gives 107.15 MHz again, to the
+hundredth.
+
+```
+nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json build/record/ooc.json --out-of-context --freq 104 --seed N
+```
+
+| Run | seed 1 | seed 2 | seed 3 | LUT4 | FF | EBR |
+|---|---|---|---|---|---|---|
+| before | 107.15 MHz (da28a41) | 109.78 MHz (e7d970a) | not run | | | |
+| after (d56926e) | 107.15 MHz | 106.34 MHz | 112.01 MHz | 4,961 | 1,733 | 22 |
+
+```
+Info: Max frequency for clock 'clk': 106.34 MHz (PASS at 104.00 MHz)
+Info: Max frequency for clock 'clk': 112.01 MHz (PASS at 104.00 MHz)
+clk-to-q  4.10  4.10 Source wide_mem.0.5.DOA0
+setup     0.00  9.40 Source key_ok_TRELLIS_FF_Q.DI
+5.00 ns logic, 4.41 ns routing      (seed 2)
+```
+
+LUT4 is the TRELLIS_COMB count. All three seeds pass and end in `key_ok`.
+Seeds 1 and 3 start at the ring location EBR (`ring_loc_mem`, 4.26 ns
+clock-to-out, 9.33 and 8.93 ns in all), as the earlier runs did. Seed 2 starts
+at the wide part of the queue (`wide_mem`, 4.10 ns), which holds `op.key` since
+the queue was split, and goes through the 72-bit key compare (9.40 ns). The
+compare now has an EBR output on both sides, so the 0.2 ns of slack that seed 2
+keeps depends on where the two RAMs are placed. The seed 2 figure of e7d970a is
+from an older core and was not run again. Grade 7, hold time and the routed
+full design were not run.
