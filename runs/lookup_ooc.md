@@ -65,3 +65,35 @@ grant mux across two 1.55 ns routes and three LUTs of AND-OR select
 what remains is mostly that fan-out. The requesters' valids and descriptor
 fields come from link buffers in the full design and are input ports here,
 as before.
+
+## At d56926e
+
+The links in front of the lookup now read a one-credit buffer in place
+(6f7abae). Those buffers sit in `qlb_core`, so the recipe above, which builds
+`qlb_lookup` alone, does not contain them, and the requesters' valids and
+fields stay input ports. Since b3ca839 the lookup itself changed only in a
+comment and a translate_off around its simulation checks, and the netlist has
+the same cell counts in Yosys `stat` as the one built from b3ca839. We ran the
+recipe at d56926e with no seed, `--seed 1` and `--seed 2`.
+
+| Run | Fmax, no seed | seed 1 | seed 2 | LUT4 | FF | LUT RAM cells |
+|---|---|---|---|---|---|---|
+| before (b3ca839) | 119.3 MHz | 106.8 MHz | 103.9 MHz, fail | 2,928 | 761 | 157 |
+| after (d56926e) | 119.27 MHz | 106.80 MHz | 103.94 MHz, fail | 2,928 | 761 | 157 |
+
+```
+Info: Max frequency for clock 'clk': 119.27 MHz (PASS at 104.00 MHz)
+Info: Max frequency for clock 'clk': 106.80 MHz (PASS at 104.00 MHz)
+ERROR: Max frequency for clock 'clk': 103.94 MHz (FAIL at 104.00 MHz)
+clk-to-q  0.40  0.40 Source engine_one_TRELLIS_FF_Q.Q
+setup     0.00  9.62 Source grant_TRELLIS_FF_Q_102.DI
+2.19 ns logic, 7.43 ns routing      (seed 2)
+```
+
+The figures repeat the runs at b3ca839 to the hundredth. Seed 2 still misses
+by 0.06 ns on the path described above, from `engine_one` through the pick
+into the grant mux, with its two 1.55 ns routes in the pick's fan-out. The
+other two seeds end in the grant register as well, from `engine_two` (8.38 ns,
+no seed) and from `aes_req_valid` (9.36 ns, seed 1). So this run says nothing
+about the new links, which only a run of the core or of the full design
+times.
