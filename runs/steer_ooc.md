@@ -346,3 +346,33 @@ and does not touch the new registers. The before figure was not run again
 with this version of the route stage, and only seed 1 was run. The route
 testbench now waits two cycles for a port query, and its other checks pass
 unchanged.
+
+## Route stage at d56926e
+
+The route stage now takes only the fields it reads from the join
+(`route_request_t`), and the fields that pass it go from the join to the
+record manager (43b0a53). The server and MAC table writes come from the
+core's registers instead of being registered again at the input (f9855f3).
+We ran `tests/unit/steer/ooc.sh qlb_route 1` and `qlb_route 2` at d56926e.
+The before row is the run recorded in the section above and was not run
+again.
+
+| Run | Fmax, seed 1 | seed 2 | LUT4 | FF | EBR | LUT RAM |
+|---|---|---|---|---|---|---|
+| before | 110.50 MHz | not run | 3,192 | 3,041 | 9 | 16 |
+| after (d56926e) | 112.20 MHz | 116.29 MHz | 3,265 | 1,670 | 9 | 16 |
+
+```
+qlb_route  Info: Max frequency for clock 'clk': 112.20 MHz (PASS at 104.00 MHz)
+qlb_route  Info: Max frequency for clock 'clk': 116.29 MHz (PASS at 104.00 MHz)
+qlb_route  Info:     Total LUT4s:      3265/83640     3%
+qlb_route  Info:      Total DFFs:      1670/83640     1%
+```
+
+LUT4 and FF are the totals before packing, as above. Both seeds pass. Seed 1
+ends in stage A, from `a_step` through the server state select
+(`slot_up[lookup_slot]`) into `b_up` (8.91 ns, 6.73 ns of it routing). Seed 2
+ends on the path that limited the run above, from the MAC table EBR
+(`mac_mem`, 4.10 ns clock-to-out) into `b_mac_byte_equal` (8.60 ns). The stage lost 1,371
+flip-flops, mostly the joined fields it used to carry, and gained 73 LUT4,
+which we did not trace. Grade 7, hold time and the full design were not run.
