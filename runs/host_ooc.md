@@ -576,3 +576,55 @@ order for placement. The path has about 0.75 ns of slack at 104 MHz. If it
 limits the full image, the word compare can be split once more or the EBR
 output register used, at a cycle of search latency either way. Seeds other
 than 1 and 2, grade 7 and hold time were not run.
+
+# Timing at d56926e
+
+Since b9bad44 the report unit feeds the acknowledgement core from its context
+RAM entry (42012bd), keeps only block 0 and the frame fields in the job
+registers and reads the fingerprint's path words from a LUT RAM (3575762), and
+registers the sequence gap as five bits and a far flag (10d58c3). We timed the
+host at d56926e with `SEED=n tests/unit/host/ooc.sh build/host/ooc_seedn`,
+seeds 1 and 2 side by side. The before columns are the recorded runs at
+b9bad44 and were not run again.
+
+| | before (b9bad44), seed 1 | seed 2 | after (d56926e), seed 1 | seed 2 |
+|---|---|---|---|---|
+| clk_core (104 MHz) | 113.24 MHz | 112.92 MHz | 101.90 MHz, fail | 98.00 MHz, fail |
+| clk_mgmt (33.33 MHz) | 151.33 MHz | 155.30 MHz | 160.46 MHz | 159.77 MHz |
+| TRELLIS_COMB | 11,800 | same netlist | 11,797 | same netlist |
+| TRELLIS_FF | 9,234 | | 8,541 | |
+| TRELLIS_RAMW | 163 | | 179 | |
+| DP16KD | 12 | | 12 | |
+
+```
+ERROR: Max frequency for clock 'clk_core': 101.90 MHz (FAIL at 104.00 MHz)   seed 1
+ERROR: Max frequency for clock 'clk_core': 98.00 MHz (FAIL at 104.00 MHz)    seed 2
+clk-to-q  4.10  4.10 Source u_report.seq_mem.0.0.DOA5
+setup     0.00  9.81 Source u_report.seq_far_TRELLIS_FF_Q.DI
+6.31 ns logic, 3.51 ns routing      (seed 1)
+```
+
+Both seeds miss 104 MHz, by 0.19 ns and 0.59 ns, on the same path. It starts
+at the sequence RAM (`u_report.seq_mem`, 4.10 ns clock-to-out), runs through
+the 32-bit subtraction `seq_gap` on its carry chain and then three LUTs that
+test bits 31 to 5 for zero, and ends at `seq_far` (9.81 and 10.20 ns). 10d58c3
+put that zero test into the wait state. Before it, the difference went
+straight from the carry chain into the 32-bit `seq_behind` register, and the
+window compares of the evaluate state made the test.
+
+To see whether undoing 10d58c3 would be enough, we also ran the same flow on
+d56926e with only that commit reversed in a copy of `qlb_host_report.sv`. It
+misses as well, with other paths:
+
+| Run (10d58c3 reversed) | clk_core | TRELLIS_COMB | TRELLIS_FF | Worst path |
+|---|---|---|---|---|
+| seed 1 | 102.12 MHz, fail | 11,962 | 8,567 | `fp_step` through a MULT18X18D and the path word select into `fp_chunk` (9.79 ns) |
+| seed 2 | 101.07 MHz, fail | | | `rr_next` through the copy port select into the LSR of `wait_count` (9.89 ns) |
+
+Seed 1 of that run shows a hazard that is also in the d56926e netlist. The
+fingerprint's chunk select `path_word[55 - FP_BITS*fp_step[1:0] -: FP_BITS]`,
+added in 3575762, has its index product mapped by Yosys to the unit's one
+MULT18X18D, which alone takes 3.07 ns of the path. Seed 2 ends in the busy-wait
+counters that limited the runs at 61b3d9a. So the host no longer has the margin
+it had at b9bad44 even without the far flag. The RTL was left as it is.
+Seeds other than 1 and 2, grade 7, hold time and the top level were not run.
