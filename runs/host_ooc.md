@@ -623,7 +623,7 @@ misses as well, with other paths:
 
 Seed 1 of that run shows a hazard that is also in the d56926e netlist. The
 fingerprint's chunk select `path_word[55 - FP_BITS*fp_step[1:0] -: FP_BITS]`,
-added in 3575762, has its index product mapped by Yosys to the unit's one
+added in 3575762, has its index product mapped by Yosys to the netlist's only
 MULT18X18D, which alone takes 3.07 ns of the path. Seed 2 ends in the busy-wait
 counters that limited the runs at 61b3d9a. So the host no longer has the margin
 it had at b9bad44 even without the far flag. The RTL was left as it is.
