@@ -1,5 +1,34 @@
 # CID table, out of context on grade 8
 
+## At d56926e
+
+The section below was run on the table's own branch, which did not yet have
+6f7abae. That commit changes `qlb_link_in`, which the table's request buffer
+is. For four entries the buffer logic is the same, but Yosys maps the merged
+source to 66 fewer LUT4 (6,902 against 6,968 in `stat`, all other cells
+equal), so we timed the table again at d56926e with
+`tests/unit/table/ooc.sh NAME -nowidelut -- --seed N` on seeds 1 to 3.
+
+| Run (`-nowidelut`) | Fmax, seeds 1, 2, 3 (MHz) | LUT4 | FF | EBR |
+|---|---|---|---|---|
+| before (228ebea, section below) | 110.2, 115.1, 122.0 | 7,242 | 3,625 | 64 |
+| after (d56926e) | 114.51, 116.54, 115.10 | 7,176 | 3,625 | 64 |
+
+```
+Info: Max frequency for clock 'clk': 114.51 MHz (PASS at 104.00 MHz)
+Info: Max frequency for clock 'clk': 116.54 MHz (PASS at 104.00 MHz)
+Info: Max frequency for clock 'clk': 115.10 MHz (PASS at 104.00 MHz)
+clk-to-q  4.26  4.26 Source gen_bank[4].u_bank.mem.0.0.DOB17
+setup     0.00  8.73 Source fetched_TRELLIS_FF_Q_563.DI
+4.62 ns logic, 4.11 ns routing      (seed 1)
+```
+
+LUT4 is the TRELLIS_COMB count. Every seed passes, and all three end in the
+same place, from a bank EBR output (4.26 ns clock-to-out) through the fetch
+merge into `fetched` (8.58 to 8.73 ns). The issue path into `held_req`, which
+limited seed 2 before, is not the worst on any seed. Hold time, grade 7 and
+the top level were not run.
+
 ## Fields carried only where they are read
 
 The table held 4,750 flip-flops in the whole-design synthesis, most of them
