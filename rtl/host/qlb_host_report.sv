@@ -487,9 +487,7 @@ module qlb_host_report
   logic [7:0]  cur_version, cur_type, cur_slot;
   logic [31:0] cur_seq;
   logic        cur_bad;
-  logic [31:0] seq_gap;
-  logic [4:0]  seq_behind;     // low bits of the gap, which counts only when seq_far is clear
-  logic        seq_far;
+  logic [31:0] seq_behind;
   logic        in_window;
   logic        cur_apply, cur_repeat;
   logic        local_done;
@@ -502,9 +500,7 @@ module qlb_host_report
   assign cur_seq     = cur_head[31:0];
   assign cur_bad     = cur_version != 8'd1 || cur_type == 8'd0 || cur_type > 8'd4 ||
                        slot_port[cur_slot] != job[check_job].port || !job[check_job].tag_ok;
-  assign seq_gap     = seq_q - cur_seq;
-  assign in_window   = !seq_far && seq_behind != 5'd0 && seq_behind <= 5'd16 &&
-                       (full_reg || seq_behind <= 5'(taken_reg));
+  assign in_window   = seq_behind != 32'h0 && seq_behind <= 32'd16 && (full_reg || seq_behind <= 32'(taken_reg));
   assign cur_apply   = apply_reg;
   assign cur_repeat  = repeat_reg;
 
@@ -815,8 +811,7 @@ module qlb_host_report
         end
         S_WAIT: begin
           check_state <= S_EVAL;
-          seq_behind  <= seq_gap[4:0];
-          seq_far     <= seq_gap[31:5] != '0;
+          seq_behind  <= seq_q - cur_seq;
           taken_reg   <= seq_word[3:0];
           full_reg    <= full_q;
           status_reg  <= status_q;
@@ -824,7 +819,7 @@ module qlb_host_report
         end
         S_EVAL: begin
           check_state <= S_PREP;
-          apply_reg   <= !bad_reg && !seq_far && seq_behind == 5'd0;
+          apply_reg   <= !bad_reg && seq_behind == 32'h0;
           repeat_reg  <= !bad_reg && in_window && status_reg != IN_FLIGHT;
           wait_reg    <= !bad_reg && in_window && status_reg == IN_FLIGHT;
           no_record_reg <= cur_type == 8'd1 && !free_valid;
