@@ -102,7 +102,15 @@ module qlb_steer
   logic [PART_W-1:0]   cell_mem [4*NUM_CELLS];
   meta_t               meta_mem [NUM_CELLS];
   logic [CELL_W-1:0]   next_frame_mem [NUM_CELLS];
+
+  // The end memory can be read in the cycle that the end bus writes the same
+  // frame, and we drop the collision logic there too. Such a read is never
+  // used, because a pop takes that end from the bus and a link to the
+  // writer's current frame takes it from the closed registers. The free list
+  // never reads the entry it writes, because it reads only stored entries.
+  (* no_rw_check *)
   end_t                end_mem [NUM_CELLS];
+  (* no_rw_check *)
   logic [CELL_W-1:0]   free_mem [NUM_CELLS];
 
   // queue manager state, also read by the write arbiter
