@@ -64,8 +64,8 @@ module qlb_steer
     logic [47:0]       mac;
   } meta_t;
 
-  // A frame end carries its cell count, worked out on the end bus from the
-  // bytes written, and its length with the FCS, from which an output finds
+  // A frame end carries its cell count, taken on the end bus from its
+  // writer's count, and its length with the FCS, from which an output finds
   // its last word. A good frame was received whole, so that is its data
   // length plus 4.
   typedef struct packed {
@@ -224,7 +224,6 @@ module qlb_steer
   logic [5:0]          end_pending;
   logic [CELL_W-1:0]   end_held_handle [6];
   end_t                end_held [6];
-  logic [LEN_W-1:0]    end_held_written [6];
   logic [2:0]          end_sel;
   logic [5:0]          end_first;
   logic [5:0]          end_match;
@@ -235,7 +234,8 @@ module qlb_steer
 
   // An end waits while its writer still offers a quarter of the frame, which
   // the credit link can hold back past the end. Cells are counted and written
-  // before the end closes the frame.
+  // before the end closes the frame, so cur_count then holds the cells that
+  // the end's written length gives.
   logic [5:0]          end_wait;
   logic [5:0]          end_ready;
 
@@ -261,7 +261,7 @@ module qlb_steer
     end_bus_port   <= end_sel;
     end_bus_handle <= end_held_handle[end_sel];
     end_bus_data   <= end_held[end_sel];
-    end_bus_data.cells <= cells_of(end_held_written[end_sel]);
+    end_bus_data.cells <= cur_count[end_sel];
   end
 
   always_ff @(posedge clk) begin
@@ -278,7 +278,6 @@ module qlb_steer
         end_held_handle[p] <= frame_end[p].handle;
         end_held[p]        <= '{good: frame_end[p].good, reason: frame_end[p].reason,
                                 length: frame_end[p].rx_length, cells: '0};
-        end_held_written[p] <= frame_end[p].length;
       end
     end
   end
