@@ -100,14 +100,16 @@ module qlb_steer
   // collision logic.
   (* no_rw_check *)
   logic [PART_W-1:0]   cell_mem [4*NUM_CELLS];
-  meta_t               meta_mem [NUM_CELLS];
   logic [CELL_W-1:0]   next_frame_mem [NUM_CELLS];
 
   // The end memory can be read in the cycle that the end bus writes the same
   // frame, and we drop the collision logic there too. Such a read is never
   // used, because a pop takes that end from the bus and a link to the
-  // writer's current frame takes it from the closed registers. The free list
+  // writer's current frame takes it from the closed registers. The meta
+  // memory is written in a link cycle, whose read no pop uses. The free list
   // never reads the entry it writes, because it reads only stored entries.
+  (* no_rw_check *)
+  meta_t               meta_mem [NUM_CELLS];
   (* no_rw_check *)
   end_t                end_mem [NUM_CELLS];
   (* no_rw_check *)
@@ -117,7 +119,12 @@ module qlb_steer
   typedef enum logic [2:0] {QM_IDLE, QM_DECISION, QM_GEN, QM_POP, QM_RESPOND} qm_state_e;
 
   qm_state_e           qm_state;
+
+  // The MAC of a decision is written to the meta memory as it is taken, so
+  // its bits here have no load and synthesis drops them.
+  /* verilator lint_off UNUSEDSIGNAL */
   decision_t           qm_decision;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // writer state
   logic [CELL_W-1:0]   ahead [WRITERS];
@@ -452,6 +459,29 @@ module qlb_steer
     link_tail      = link_ok ? tail[link_out_list] : tail[link_drop_list];
   end
 
+  // frame meta
+  // A decision writes its meta in the cycle it is taken, so the queue manager
+  // need not hold its MAC. A generated frame is written in its QM_GEN cycle
+  // and keeps its length with the FCS and its cell count in the MAC field.
+  logic                meta_write;
+  logic [CELL_W-1:0]   meta_address;
+  meta_t               meta_data;
+
+  always_comb begin
+    meta_write = qm_state == QM_GEN || (link_start && decision_valid);
+    if (qm_state == QM_GEN) begin
+      meta_address = qm_gen.handle;
+      meta_data    = '{in_port: 3'(GEN), mac: 48'({qm_gen.length + 11'd4, link_cells})};
+    end else begin
+      meta_address = decision.handle;
+      meta_data    = '{in_port: decision.in_port, mac: decision.out_mac};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (meta_write) meta_mem[meta_address] <= meta_data;
+  end
+
   // pop response
   logic                resp_valid;
   logic [2:0]          resp_target;
@@ -460,10 +490,13 @@ module qlb_steer
   logic                resp_known;
   end_t                resp_end;
 
-  // A pop registers the memory outputs before it answers. Ends seen on the
-  // bus from the read cycle on are captured, and the output watches the bus
-  // itself from the answer on.
-  meta_t               pop_meta;
+  // A pop registers the end and next-cell reads, the writer and the end of a
+  // generated frame before it answers. The MAC goes from the meta memory
+  // straight to the rewrite RAM, because the memory output holds until the
+  // next idle cycle. Ends seen on the bus from the read cycle on are
+  // captured, and the output watches the bus itself from the answer on.
+  logic [PORT_W-1:0]   pop_in_port;
+  logic [LEN_W+5:0]    pop_gen_end;
   end_t                pop_end;
   logic [CELL_W-1:0]   pop_next;
   logic [CELL_W-1:0]   pop_handle;
@@ -472,12 +505,12 @@ module qlb_steer
     resp_valid  = qm_state == QM_RESPOND;
     resp_target = qm_target;
     resp_handle = pop_handle;
-    resp_meta   = pop_meta;
-    resp_known  = pop_meta.in_port >= 3'(GEN) || !cur_open[pop_meta.in_port]
-                  || cur_handle[pop_meta.in_port] != resp_handle || qm_captured;
-    if (pop_meta.in_port == 3'(GEN))
-      resp_end = '{good: 1'b1, reason: DR_NONE, length: pop_meta.mac[2*LEN_W-1:LEN_W],
-                   cells: cells_of(pop_meta.mac[LEN_W-1:0])};
+    resp_meta   = '{in_port: pop_in_port, mac: meta_read.mac};
+    resp_known  = pop_in_port >= 3'(GEN) || !cur_open[pop_in_port]
+                  || cur_handle[pop_in_port] != resp_handle || qm_captured;
+    if (pop_in_port == 3'(GEN))
+      resp_end = '{good: 1'b1, reason: DR_NONE, length: pop_gen_end[LEN_W+5:6],
+                   cells: pop_gen_end[5:0]};
     else if (qm_captured) resp_end = qm_capture;
     else resp_end = pop_end;
   end
@@ -511,12 +544,6 @@ module qlb_steer
             nonempty[link_list] <= 1'b1;
           end
           tail[link_list]       <= link_handle;
-          // A generated frame keeps its length in the MAC field, with and
-          // without the FCS.
-          meta_mem[link_handle] <= '{in_port: link_writer,
-                                     mac: qm_state == QM_GEN
-                                          ? 48'({qm_gen.length + 11'd4, qm_gen.length})
-                                          : qm_decision.out_mac};
           link_obs_valid      <= qm_state == QM_DECISION;
           link_obs_in_port    <= qm_decision.in_port;
           link_obs_queue_full <= qm_decision.forward && qm_decision.out_port < 3'(NUM_PORTS)
@@ -547,7 +574,8 @@ module qlb_steer
       qm_capture  <= end_bus_data;
     end
     if (qm_state == QM_POP) begin
-      pop_meta <= meta_read;
+      pop_in_port <= meta_read.in_port;
+      pop_gen_end <= meta_read.mac[LEN_W+5:0];
       pop_end  <= end_read;
       pop_next <= next_frame_read;
       if (end_bus_valid && end_bus_handle == pop_handle) begin
