@@ -851,7 +851,8 @@ module qlb_steer
     logic [5:0]          count;       // cells read so far
     logic                started;
     logic                last;
-    logic [127:0]        data;        // quarter word[3:2] of the cell
+    logic [95:0]         data;        // words 1 to 3 of quarter word[3:2]
+    logic [31:0]         word_data;
     logic [4:0]          word_last;
     logic [1:0]          tail_bytes;
     logic                closing;
@@ -879,6 +880,17 @@ module qlb_steer
       else tag = FW_MID;
     end
 
+    // Word 0 of a quarter goes into tx_data as it is read, and the register
+    // holds it until the word is sent, so only words 1 to 3 are kept.
+    always_comb begin
+      case (word[1:0])
+        2'd0:    word_data = read_data[31:0];
+        2'd1:    word_data = data[31:0];
+        2'd2:    word_data = data[63:32];
+        default: word_data = data[95:64];
+      endcase
+    end
+
     assign pop_request[p]  = state == O_POP && nonempty[p];
     assign read_request[p] = state == O_READ || state == O_DRAIN_READ;
     assign read_address[p] = {cell_ptr, state == O_DRAIN_READ ? 2'b11 : word[3:2]};
@@ -888,7 +900,7 @@ module qlb_steer
     always_ff @(posedge clk) begin
       if (rst) tx_valid[p] <= 1'b0;
       else     tx_valid[p] <= (state == O_EMIT || state == O_ABORT) && !tx_full[p];
-      tx_data[p] <= {tag, data[32*word[1:0] +: 32]};
+      if (state == O_LOAD || state == O_ABORT || word[1:0] != 2'd0) tx_data[p] <= {tag, word_data};
     end
 
     always_ff @(posedge clk) begin
@@ -917,7 +929,7 @@ module qlb_steer
           end
           O_READ: if (read_grant[p]) state <= O_LOAD;
           O_LOAD: if (read_done[p]) begin
-            data <= read_data;
+            data <= read_data[127:32];
             if (cell_done) begin
               cell_ptr <= read_next;
               count    <= count + 6'd1;
