@@ -700,6 +700,24 @@ module qlb_steer
   end
 
   // writer state and occupancy
+  // A freed cell comes off the link's cell count, or off the counter as all
+  // ones, and a cell that grows a frame goes in as the carry. Each counter
+  // then takes a single adder.
+  logic [9:0]           out_change [NUM_PORTS];
+  logic [NUM_PORTS-1:0] out_grow;
+  logic [9:0]           add_cells_less;
+
+  always_comb begin
+    add_cells_less = 10'(add_cells) - 10'd1;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      if (add_valid && add_port == 3'(p))
+        out_change[p] = read_done[p] && read_done_free ? add_cells_less : 10'(add_cells);
+      else
+        out_change[p] = read_done[p] && read_done_free ? 10'h3ff : 10'd0;
+      out_grow[p] = grow_valid && grow_port == 3'(p);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int w = 0; w < WRITERS; w++) begin
@@ -731,12 +749,7 @@ module qlb_steer
       end
 
       in_use <= in_use + (CELL_W+1)'(write_done) - (CELL_W+1)'(free_push);
-      for (int p = 0; p < NUM_PORTS; p++) begin
-        out_cells[p] <= out_cells[p]
-          + (add_valid && add_port == 3'(p) ? 10'(add_cells) : 10'd0)
-          + (grow_valid && grow_port == 3'(p) ? 10'd1 : 10'd0)
-          - (read_done[p] && read_done_free ? 10'd1 : 10'd0);
-      end
+      for (int p = 0; p < NUM_PORTS; p++) out_cells[p] <= out_cells[p] + out_change[p] + 10'(out_grow[p]);
     end
   end
 
