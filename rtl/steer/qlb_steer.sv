@@ -871,7 +871,7 @@ module qlb_steer
     logic                closing;
     logic [3:0]          word;
     logic [5:0]          total;
-    logic [6:0]          rest;
+    logic [6:0]          rest_less;
     logic                complete;
     logic                cell_done;
     logic                final_word;
@@ -879,7 +879,9 @@ module qlb_steer
 
     always_comb begin
       total      = frame.cells;
-      rest       = 7'(frame.length - 11'd4 - {count, 6'd0});
+      // Bytes from this cell to the frame end, less one, modulo 128. Taking
+      // 64 x count off flips only bit 6 there.
+      rest_less  = 7'(frame.length - 11'd5) ^ {count[0], 6'd0};
       complete   = known ? count < total
                          : source < 3'(WRITERS) && cur_count[source] > count + 6'd1;
       final_word = last && 5'(word) == word_last;
@@ -936,8 +938,8 @@ module qlb_steer
             else if (complete) state <= O_READ;
             else if (known) state <= O_IDLE;
             last <= closing;
-            word_last <= !closing ? 5'd15 : rest == '0 ? 5'd0 : 5'(7'(rest - 7'd1) >> 2);
-            tail_bytes <= 2'(rest - 7'd1);
+            word_last <= !closing ? 5'd15 : rest_less == 7'h7f ? 5'd0 : rest_less[6:2];
+            tail_bytes <= rest_less[1:0];
             word <= '0;
           end
           O_READ: if (read_grant[p]) state <= O_LOAD;
