@@ -434,6 +434,7 @@ module qlb_steer
   logic                link_nonempty;
   logic [CELL_W-1:0]   link_tail;
   logic                verdict_valid;
+  logic                verdict_current;
   logic                verdict_drop;
   logic                verdict_forward;
   drop_e               verdict_reason;
@@ -549,6 +550,7 @@ module qlb_steer
           link_obs_queue_full <= qm_decision.forward && qm_decision.out_port < 3'(NUM_PORTS)
                                  && link_full;
           verdict_valid       <= 1'b1;
+          verdict_current     <= link_current;
           verdict_drop        <= !link_ok;
           verdict_forward     <= qm_state == QM_DECISION && qm_decision.forward
                                  && link_port < 3'(NUM_PORTS);
@@ -587,19 +589,18 @@ module qlb_steer
 
   // link drops
   // A verdict is counted a cycle after its link, from the writer state of that
-  // cycle. The writer cannot open its next frame in the link cycle, so its
-  // handle and open flag still describe the linked frame, and an end on the
-  // bus in the link cycle has already closed it. A forwarded frame whose end
+  // cycle. The writer cannot open its next frame in the link cycle, so the
+  // frame is still current if it was at the link, its open flag still
+  // describes it, and an end on the bus in the link cycle has already closed
+  // it. A forwarded frame whose end
   // came first counts its end reason, in place of queue full if it was
   // refused.
-  logic  verdict_current;
   logic  verdict_ended;
   logic  verdict_good;
   drop_e verdict_end_reason;
   logic  verdict_bad_end;
 
   always_comb begin
-    verdict_current    = cur_handle[qm_decision.in_port] == qm_decision.handle;
     verdict_ended      = !verdict_current || !cur_open[qm_decision.in_port];
     verdict_good       = verdict_current ? closed_good[qm_decision.in_port] : end_read.good;
     verdict_end_reason = verdict_current ? closed_reason[qm_decision.in_port] : end_read.reason;
