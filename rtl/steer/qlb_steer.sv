@@ -334,6 +334,7 @@ module qlb_steer
 
   logic [6:0]          pop_request;
   logic [3:0]          walker_list;
+  logic [PORT_W-1:0]   walker_writer;
   logic                pop_start;
   logic [6:0]          pop_candidates;
   logic [2:0]          pop_pick;
@@ -357,6 +358,15 @@ module qlb_steer
   logic [CELL_W-1:0]   pick_head;
   logic [CELL_W-1:0]   walker_head;
 
+  // The walker names its drop list by writer, so its head comes through a
+  // 7:1 mux and list numbers 13 to 15 keep no head registers.
+  logic [CELL_W-1:0]   drop_head [WRITERS];
+
+  always_comb begin
+    for (int w = 0; w < WRITERS; w++) drop_head[w] = head[NUM_PORTS + w];
+    walker_list = 4'(NUM_PORTS) + 4'(walker_writer);
+  end
+
   always_comb begin
     pop_serving = '0;
     if (qm_state == QM_POP || qm_state == QM_RESPOND) pop_serving[qm_target] = 1'b1;
@@ -378,7 +388,7 @@ module qlb_steer
     pop_sel  <= pop_pick;
     pop_list <= pop_pick_list;
     pop_head <= pick_head;
-    walker_head <= head[walker_list];
+    walker_head <= drop_head[walker_writer];
   end
 
   // decision ready, registered from the next queue manager state
@@ -799,17 +809,17 @@ module qlb_steer
   walk_state_e         walk_state;
   logic [CELL_W-1:0]   walk_cell;
   logic [5:0]          walk_left;
-  logic [3:0]          walk_pick;
+  logic [PORT_W-1:0]   walk_pick;
   logic                walk_found;
 
   always_comb begin
     walk_found = 1'b0;
-    walk_pick  = 4'(NUM_PORTS);
+    walk_pick  = '0;
     for (int w = WRITERS - 1; w >= 0; w--) begin
       if (nonempty[NUM_PORTS + w]
           && !(cur_open[w] && cur_handle[w] == head[NUM_PORTS + w])) begin
         walk_found = 1'b1;
-        walk_pick  = 4'(NUM_PORTS + w);
+        walk_pick  = 3'(w);
       end
     end
   end
@@ -822,12 +832,12 @@ module qlb_steer
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      walk_state  <= W_IDLE;
-      walker_list <= 4'(NUM_PORTS);
+      walk_state    <= W_IDLE;
+      walker_writer <= '0;
     end else begin
       case (walk_state)
         W_IDLE: if (walk_found) begin
-          walker_list <= walk_pick;
+          walker_writer <= walk_pick;
           walk_state  <= W_PREP;
         end
         W_PREP: walk_state <= W_POP;
