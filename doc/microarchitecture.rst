@@ -246,7 +246,10 @@ A quarter can wait in the credit link's buffer in front of steering while the
 parser's frame end, a plain registered signal, arrives beside it. Steering
 therefore holds a frame end back while its writer still offers a quarter of
 that frame (any quarter but the first cell's of the next frame), so the end
-never closes a frame before its last cell is counted and written.
+never closes a frame before its last cell is counted and written. The end
+bus takes the frame's cell count from the writer's count at that point,
+which equals max(1, ceil(``length`` / 64)) of the ``frame_end_t``, and does
+not read ``length`` itself.
 
 The parser sends a full quarter as soon as the word after it is in. Two
 quarters wait. The one that completes the first cell waits for the class,
@@ -382,7 +385,10 @@ Steering writes each TX FIFO without a ready. The TX port sends back a
 registered almost-full flag, and each output of steering registers the flag
 on arrival and decides a word only while it is low. The word leaves a
 register of steering and passes one register of the wiring before the FIFO
-write.
+write. Word 0 of each quarter is loaded into that register when the quarter
+is read, and the register holds it until the word is sent. ``tx_data`` is
+therefore defined only with ``tx_valid``, and the data bits of an
+``FW_ABORT`` word are not defined.
 
 .. list-table::
    :header-rows: 1
