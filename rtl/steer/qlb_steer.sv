@@ -166,12 +166,13 @@ module qlb_steer
   logic                write_end;
   cell_write_t         write_source [8];
 
+  logic [WRITERS-1:0]  write_linking;
+
   always_comb begin
     // The writer of a frame being linked waits that cycle, so the link sees a
     // settled cell count.
     for (int w = 0; w < WRITERS; w++)
-      write_eligible[w] = cw_valid[w] && !(cw[w].first && cur_open[w])
-                          && !(qm_state == QM_DECISION && qm_decision.in_port == 3'(w));
+      write_eligible[w] = cw_valid[w] && !(cw[w].first && cur_open[w]) && !write_linking[w];
     write_any   = !rst && write_granted && write_eligible[write_sel] && alloc_valid;
 
     // The writer mux is padded to eight inputs, so it maps onto a plain 8:1 tree.
@@ -416,6 +417,13 @@ module qlb_steer
 
   assign gen_ready      = decision_ready && !decision_valid;
   assign link_start     = decision_ready && (decision_valid || gen_valid);
+
+  // The writer of a decision is decoded as the decision is taken, which keeps
+  // the decision register off the write grant path in the link cycle.
+  always_ff @(posedge clk) begin
+    if (rst) write_linking <= '0;
+    else     write_linking <= link_start && decision_valid ? 7'(1) << decision.in_port : '0;
+  end
   assign pop_start      = !rst && qm_state == QM_IDLE && !link_start && pop_valid
                           && pop_request[pop_sel];
 
