@@ -346,3 +346,91 @@ and does not touch the new registers. The before figure was not run again
 with this version of the route stage, and only seed 1 was run. The route
 testbench now waits two cycles for a port query, and its other checks pass
 unchanged.
+
+## Registers that copied what was already held
+
+In the whole-design synthesis at d56926e steering held 2,765 flip-flops,
+3,567 LUT4, 209 carry cells, 20 DPR16X4 and 21 EBRs. The whole design does
+not route and its logic cells are the tighter resource, so we removed
+registers that only repeated a memory output or another register, and
+arithmetic that the six outputs each did the long way. No port of steering
+changes its cycle behaviour, so the latency arithmetic of the architecture
+stays as it is.
+
+- Yosys had built read-write collision logic for the end memory and the
+  free list (77 flip-flops). Both now carry `no_rw_check`. An end read that
+  meets the end bus write of its own frame is never used, because a pop
+  captures that end from the bus and a link to the writer's current frame
+  takes it from `closed_good` and `closed_reason`. The free list reads only
+  entries it has stored. The meta memory has the mark too, because it is now
+  written in the link cycle, whose read no pop uses.
+- The end bus takes a frame's cell count from `cur_count`. The end waits
+  until every cell of its frame is counted, so the count is the one that the
+  written length gives. A copy of the RTL with a simulation check on every
+  end showed no difference in the unit test or the 43 top-level cases. The
+  six held lengths go, and yosys drops the length bits of the core's end
+  registers as well, since steering no longer reads them (66 flip-flops
+  outside the unit).
+- A decision writes its meta in the cycle it is taken, so `qm_decision`
+  keeps no MAC (48 bits). A pop registers only the writer and the end of a
+  generated frame, whose cell count now sits beside its length in the MAC
+  field. The MAC goes from the meta memory output, which holds until the next
+  idle cycle, straight into the rewrite RAM.
+- An output keeps words 1 to 3 of its quarter (96 of 128 bits). Word 0 goes
+  into `tx_data` as the quarter is read and waits there until it is sent, so
+  `tx_data` holds between words and an abort word carries other data bits.
+  The TX MAC ignores both.
+- Each occupancy counter takes one adder, the last word of a frame comes
+  from one subtraction, the verdict takes `link_current` from a register,
+  and the drop walker names its list by writer. The last cuts its head mux
+  from 16 inputs to 7 and drops the heads of lists 13 to 15.
+- The writer of the decision being linked is decoded into `write_linking`
+  as the decision is taken, which took the decision register off the write
+  grant path after seed 2 had missed 104 MHz by 0.1 ns.
+
+| Version (`make synth`) | Steering FF | LUT4 | Carry | Design FF | Design LUT4 | Design carry |
+|---|---|---|---|---|---|---|
+| before (d56926e) | 2,765 | 3,567 | 209 | 45,542 | 44,897 | 2,612 |
+| collision logic, end count, meta, output quarter, counters (b6fbe9c) | 2,348 | 3,354 | 175 | 45,059 | 44,611 | 2,584 |
+| drop walker by writer (4880869) | 2,320 | 3,193 | 178 | 45,031 | 44,563 | 2,585 |
+| linking writer decoded ahead (3a3c7fe) | 2,327 | 3,364 | 181 | 45,038 | 44,476 | 2,586 |
+
+The steering counts take every cell under `u_core.u_steer` in
+`build/synth/qlb_top.json`, the outputs and memories included. DPR16X4
+(20 in steering, 1,106 in the design) and EBRs (21 and 189) did not change,
+and `u_cfg_steer` keeps its 357 flip-flops. The number of LUT4 that ABC
+names after steering varies more than a small change would explain. The
+seven-bit decode of the last row adds 171 to steering while the design loses
+87, so the design totals are the better measure. Counted as LUT4 plus two a carry and
+six a DPR16X4, the design goes from 56,757 to 56,284 logic cells and
+steering from 4,105 to 3,846.
+
+| Run (`ooc.sh qlb_steer N`) | Seed 1 | Seed 2 | Seed 3 | LUT4 | FF |
+|---|---|---|---|---|---|
+| before (d56926e) | 111.38 MHz | 104.64 MHz | 111.09 MHz | 5,012 | 2,780 |
+| 4880869 | 114.22 MHz | 103.33 MHz | 114.05 MHz | 4,813 | 2,335 |
+| 3a3c7fe | 107.90 MHz | 108.06 MHz | 116.05 MHz | 5,281 | 2,342 |
+
+```
+3a3c7fe seed 1  Info: Max frequency for clock 'clk': 107.90 MHz (PASS at 104.00 MHz)
+3a3c7fe seed 2  Info: Max frequency for clock 'clk': 108.06 MHz (PASS at 104.00 MHz)
+3a3c7fe seed 3  Info: Max frequency for clock 'clk': 116.05 MHz (PASS at 104.00 MHz)
+4880869 seed 2  ERROR: Max frequency for clock 'clk': 103.33 MHz (FAIL at 104.00 MHz)
+```
+
+The before figures come from the same commands on the d56926e copy of
+`qlb_steer.sv`. All three seeds of 3a3c7fe end in the write grant into a
+writer's cell count (`write_sel` or `cur_open` to `cur_count`, 9.27 ns on
+seed 1 with 7.49 ns of routing), the path that already limited seed 2
+before. We also tried a one-hot writer mux (9 LUT4 fewer, 7 flip-flops more
+out of context), per-index writes that leave out the padded eighth writer
+entry and heads 13 to 15 (27 flip-flops fewer for 23 to 49 LUT4 more), and
+`link_current` compared on the decision fields (17 LUT4 more), and dropped
+all three. Holding the port MACs in a LUT RAM would save most of the 288
+MAC flip-flops of `u_cfg_steer` and the 48-bit 6:1 mux, but steering would
+then need the configuration bus as a port.
+
+The unit test, `make lint`, the 43 top-level CI cases and the twelve planted
+faults of `tests/unit/steer/mutants.sh` pass, with rows 10 and 11 re-anchored
+after the TX event moved to the TX MAC. The whole design was not placed or
+routed, and grade 7, hold time and the module inputs were not timed.
