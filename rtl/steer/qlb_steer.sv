@@ -64,8 +64,8 @@ module qlb_steer
     logic [47:0]       mac;
   } meta_t;
 
-  // A frame end carries its cell count, worked out on the end bus from the
-  // bytes written, and its length with the FCS, from which an output finds
+  // A frame end carries its cell count, taken on the end bus from its
+  // writer's count, and its length with the FCS, from which an output finds
   // its last word. A good frame was received whole, so that is its data
   // length plus 4.
   typedef struct packed {
@@ -100,16 +100,31 @@ module qlb_steer
   // collision logic.
   (* no_rw_check *)
   logic [PART_W-1:0]   cell_mem [4*NUM_CELLS];
-  meta_t               meta_mem [NUM_CELLS];
   logic [CELL_W-1:0]   next_frame_mem [NUM_CELLS];
+
+  // The end memory can be read in the cycle that the end bus writes the same
+  // frame, and we drop the collision logic there too. Such a read is never
+  // used, because a pop takes that end from the bus and a link to the
+  // writer's current frame takes it from the closed registers. The meta
+  // memory is written in a link cycle, whose read no pop uses. The free list
+  // never reads the entry it writes, because it reads only stored entries.
+  (* no_rw_check *)
+  meta_t               meta_mem [NUM_CELLS];
+  (* no_rw_check *)
   end_t                end_mem [NUM_CELLS];
+  (* no_rw_check *)
   logic [CELL_W-1:0]   free_mem [NUM_CELLS];
 
   // queue manager state, also read by the write arbiter
   typedef enum logic [2:0] {QM_IDLE, QM_DECISION, QM_GEN, QM_POP, QM_RESPOND} qm_state_e;
 
   qm_state_e           qm_state;
+
+  // The MAC of a decision is written to the meta memory as it is taken, so
+  // its bits here have no load and synthesis drops them.
+  /* verilator lint_off UNUSEDSIGNAL */
   decision_t           qm_decision;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // writer state
   logic [CELL_W-1:0]   ahead [WRITERS];
@@ -151,12 +166,13 @@ module qlb_steer
   logic                write_end;
   cell_write_t         write_source [8];
 
+  logic [WRITERS-1:0]  write_linking;
+
   always_comb begin
     // The writer of a frame being linked waits that cycle, so the link sees a
     // settled cell count.
     for (int w = 0; w < WRITERS; w++)
-      write_eligible[w] = cw_valid[w] && !(cw[w].first && cur_open[w])
-                          && !(qm_state == QM_DECISION && qm_decision.in_port == 3'(w));
+      write_eligible[w] = cw_valid[w] && !(cw[w].first && cur_open[w]) && !write_linking[w];
     write_any   = !rst && write_granted && write_eligible[write_sel] && alloc_valid;
 
     // The writer mux is padded to eight inputs, so it maps onto a plain 8:1 tree.
@@ -216,7 +232,6 @@ module qlb_steer
   logic [5:0]          end_pending;
   logic [CELL_W-1:0]   end_held_handle [6];
   end_t                end_held [6];
-  logic [LEN_W-1:0]    end_held_written [6];
   logic [2:0]          end_sel;
   logic [5:0]          end_first;
   logic [5:0]          end_match;
@@ -227,7 +242,8 @@ module qlb_steer
 
   // An end waits while its writer still offers a quarter of the frame, which
   // the credit link can hold back past the end. Cells are counted and written
-  // before the end closes the frame.
+  // before the end closes the frame, so cur_count then holds the cells that
+  // the end's written length gives.
   logic [5:0]          end_wait;
   logic [5:0]          end_ready;
 
@@ -253,7 +269,7 @@ module qlb_steer
     end_bus_port   <= end_sel;
     end_bus_handle <= end_held_handle[end_sel];
     end_bus_data   <= end_held[end_sel];
-    end_bus_data.cells <= cells_of(end_held_written[end_sel]);
+    end_bus_data.cells <= cur_count[end_sel];
   end
 
   always_ff @(posedge clk) begin
@@ -270,7 +286,6 @@ module qlb_steer
         end_held_handle[p] <= frame_end[p].handle;
         end_held[p]        <= '{good: frame_end[p].good, reason: frame_end[p].reason,
                                 length: frame_end[p].rx_length, cells: '0};
-        end_held_written[p] <= frame_end[p].length;
       end
     end
   end
@@ -320,6 +335,7 @@ module qlb_steer
 
   logic [6:0]          pop_request;
   logic [3:0]          walker_list;
+  logic [PORT_W-1:0]   walker_writer;
   logic                pop_start;
   logic [6:0]          pop_candidates;
   logic [2:0]          pop_pick;
@@ -343,6 +359,15 @@ module qlb_steer
   logic [CELL_W-1:0]   pick_head;
   logic [CELL_W-1:0]   walker_head;
 
+  // The walker names its drop list by writer, so its head comes through a
+  // 7:1 mux and list numbers 13 to 15 keep no head registers.
+  logic [CELL_W-1:0]   drop_head [WRITERS];
+
+  always_comb begin
+    for (int w = 0; w < WRITERS; w++) drop_head[w] = head[NUM_PORTS + w];
+    walker_list = 4'(NUM_PORTS) + 4'(walker_writer);
+  end
+
   always_comb begin
     pop_serving = '0;
     if (qm_state == QM_POP || qm_state == QM_RESPOND) pop_serving[qm_target] = 1'b1;
@@ -364,7 +389,7 @@ module qlb_steer
     pop_sel  <= pop_pick;
     pop_list <= pop_pick_list;
     pop_head <= pick_head;
-    walker_head <= head[walker_list];
+    walker_head <= drop_head[walker_writer];
   end
 
   // decision ready, registered from the next queue manager state
@@ -392,6 +417,13 @@ module qlb_steer
 
   assign gen_ready      = decision_ready && !decision_valid;
   assign link_start     = decision_ready && (decision_valid || gen_valid);
+
+  // The writer of a decision is decoded as the decision is taken, which keeps
+  // the decision register off the write grant path in the link cycle.
+  always_ff @(posedge clk) begin
+    if (rst) write_linking <= '0;
+    else     write_linking <= link_start && decision_valid ? 7'(1) << decision.in_port : '0;
+  end
   assign pop_start      = !rst && qm_state == QM_IDLE && !link_start && pop_valid
                           && pop_request[pop_sel];
 
@@ -420,6 +452,7 @@ module qlb_steer
   logic                link_nonempty;
   logic [CELL_W-1:0]   link_tail;
   logic                verdict_valid;
+  logic                verdict_current;
   logic                verdict_drop;
   logic                verdict_forward;
   drop_e               verdict_reason;
@@ -445,6 +478,29 @@ module qlb_steer
     link_tail      = link_ok ? tail[link_out_list] : tail[link_drop_list];
   end
 
+  // frame meta
+  // A decision writes its meta in the cycle it is taken, so the queue manager
+  // need not hold its MAC. A generated frame is written in its QM_GEN cycle
+  // and keeps its length with the FCS and its cell count in the MAC field.
+  logic                meta_write;
+  logic [CELL_W-1:0]   meta_address;
+  meta_t               meta_data;
+
+  always_comb begin
+    meta_write = qm_state == QM_GEN || (link_start && decision_valid);
+    if (qm_state == QM_GEN) begin
+      meta_address = qm_gen.handle;
+      meta_data    = '{in_port: 3'(GEN), mac: 48'({qm_gen.length + 11'd4, link_cells})};
+    end else begin
+      meta_address = decision.handle;
+      meta_data    = '{in_port: decision.in_port, mac: decision.out_mac};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (meta_write) meta_mem[meta_address] <= meta_data;
+  end
+
   // pop response
   logic                resp_valid;
   logic [2:0]          resp_target;
@@ -453,10 +509,13 @@ module qlb_steer
   logic                resp_known;
   end_t                resp_end;
 
-  // A pop registers the memory outputs before it answers. Ends seen on the
-  // bus from the read cycle on are captured, and the output watches the bus
-  // itself from the answer on.
-  meta_t               pop_meta;
+  // A pop registers the end and next-cell reads, the writer and the end of a
+  // generated frame before it answers. The MAC goes from the meta memory
+  // straight to the rewrite RAM, because the memory output holds until the
+  // next idle cycle. Ends seen on the bus from the read cycle on are
+  // captured, and the output watches the bus itself from the answer on.
+  logic [PORT_W-1:0]   pop_in_port;
+  logic [LEN_W+5:0]    pop_gen_end;
   end_t                pop_end;
   logic [CELL_W-1:0]   pop_next;
   logic [CELL_W-1:0]   pop_handle;
@@ -465,12 +524,12 @@ module qlb_steer
     resp_valid  = qm_state == QM_RESPOND;
     resp_target = qm_target;
     resp_handle = pop_handle;
-    resp_meta   = pop_meta;
-    resp_known  = pop_meta.in_port >= 3'(GEN) || !cur_open[pop_meta.in_port]
-                  || cur_handle[pop_meta.in_port] != resp_handle || qm_captured;
-    if (pop_meta.in_port == 3'(GEN))
-      resp_end = '{good: 1'b1, reason: DR_NONE, length: pop_meta.mac[2*LEN_W-1:LEN_W],
-                   cells: cells_of(pop_meta.mac[LEN_W-1:0])};
+    resp_meta   = '{in_port: pop_in_port, mac: meta_read.mac};
+    resp_known  = pop_in_port >= 3'(GEN) || !cur_open[pop_in_port]
+                  || cur_handle[pop_in_port] != resp_handle || qm_captured;
+    if (pop_in_port == 3'(GEN))
+      resp_end = '{good: 1'b1, reason: DR_NONE, length: pop_gen_end[LEN_W+5:6],
+                   cells: pop_gen_end[5:0]};
     else if (qm_captured) resp_end = qm_capture;
     else resp_end = pop_end;
   end
@@ -504,17 +563,12 @@ module qlb_steer
             nonempty[link_list] <= 1'b1;
           end
           tail[link_list]       <= link_handle;
-          // A generated frame keeps its length in the MAC field, with and
-          // without the FCS.
-          meta_mem[link_handle] <= '{in_port: link_writer,
-                                     mac: qm_state == QM_GEN
-                                          ? 48'({qm_gen.length + 11'd4, qm_gen.length})
-                                          : qm_decision.out_mac};
           link_obs_valid      <= qm_state == QM_DECISION;
           link_obs_in_port    <= qm_decision.in_port;
           link_obs_queue_full <= qm_decision.forward && qm_decision.out_port < 3'(NUM_PORTS)
                                  && link_full;
           verdict_valid       <= 1'b1;
+          verdict_current     <= link_current;
           verdict_drop        <= !link_ok;
           verdict_forward     <= qm_state == QM_DECISION && qm_decision.forward
                                  && link_port < 3'(NUM_PORTS);
@@ -540,7 +594,8 @@ module qlb_steer
       qm_capture  <= end_bus_data;
     end
     if (qm_state == QM_POP) begin
-      pop_meta <= meta_read;
+      pop_in_port <= meta_read.in_port;
+      pop_gen_end <= meta_read.mac[LEN_W+5:0];
       pop_end  <= end_read;
       pop_next <= next_frame_read;
       if (end_bus_valid && end_bus_handle == pop_handle) begin
@@ -552,19 +607,18 @@ module qlb_steer
 
   // link drops
   // A verdict is counted a cycle after its link, from the writer state of that
-  // cycle. The writer cannot open its next frame in the link cycle, so its
-  // handle and open flag still describe the linked frame, and an end on the
-  // bus in the link cycle has already closed it. A forwarded frame whose end
+  // cycle. The writer cannot open its next frame in the link cycle, so the
+  // frame is still current if it was at the link, its open flag still
+  // describes it, and an end on the bus in the link cycle has already closed
+  // it. A forwarded frame whose end
   // came first counts its end reason, in place of queue full if it was
   // refused.
-  logic  verdict_current;
   logic  verdict_ended;
   logic  verdict_good;
   drop_e verdict_end_reason;
   logic  verdict_bad_end;
 
   always_comb begin
-    verdict_current    = cur_handle[qm_decision.in_port] == qm_decision.handle;
     verdict_ended      = !verdict_current || !cur_open[qm_decision.in_port];
     verdict_good       = verdict_current ? closed_good[qm_decision.in_port] : end_read.good;
     verdict_end_reason = verdict_current ? closed_reason[qm_decision.in_port] : end_read.reason;
@@ -665,6 +719,24 @@ module qlb_steer
   end
 
   // writer state and occupancy
+  // A freed cell comes off the link's cell count, or off the counter as all
+  // ones, and a cell that grows a frame goes in as the carry. Each counter
+  // then takes a single adder.
+  logic [9:0]           out_change [NUM_PORTS];
+  logic [NUM_PORTS-1:0] out_grow;
+  logic [9:0]           add_cells_less;
+
+  always_comb begin
+    add_cells_less = 10'(add_cells) - 10'd1;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      if (add_valid && add_port == 3'(p))
+        out_change[p] = read_done[p] && read_done_free ? add_cells_less : 10'(add_cells);
+      else
+        out_change[p] = read_done[p] && read_done_free ? 10'h3ff : 10'd0;
+      out_grow[p] = grow_valid && grow_port == 3'(p);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int w = 0; w < WRITERS; w++) begin
@@ -696,12 +768,7 @@ module qlb_steer
       end
 
       in_use <= in_use + (CELL_W+1)'(write_done) - (CELL_W+1)'(free_push);
-      for (int p = 0; p < NUM_PORTS; p++) begin
-        out_cells[p] <= out_cells[p]
-          + (add_valid && add_port == 3'(p) ? 10'(add_cells) : 10'd0)
-          + (grow_valid && grow_port == 3'(p) ? 10'd1 : 10'd0)
-          - (read_done[p] && read_done_free ? 10'd1 : 10'd0);
-      end
+      for (int p = 0; p < NUM_PORTS; p++) out_cells[p] <= out_cells[p] + out_change[p] + 10'(out_grow[p]);
     end
   end
 
@@ -750,17 +817,17 @@ module qlb_steer
   walk_state_e         walk_state;
   logic [CELL_W-1:0]   walk_cell;
   logic [5:0]          walk_left;
-  logic [3:0]          walk_pick;
+  logic [PORT_W-1:0]   walk_pick;
   logic                walk_found;
 
   always_comb begin
     walk_found = 1'b0;
-    walk_pick  = 4'(NUM_PORTS);
+    walk_pick  = '0;
     for (int w = WRITERS - 1; w >= 0; w--) begin
       if (nonempty[NUM_PORTS + w]
           && !(cur_open[w] && cur_handle[w] == head[NUM_PORTS + w])) begin
         walk_found = 1'b1;
-        walk_pick  = 4'(NUM_PORTS + w);
+        walk_pick  = 3'(w);
       end
     end
   end
@@ -773,12 +840,12 @@ module qlb_steer
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      walk_state  <= W_IDLE;
-      walker_list <= 4'(NUM_PORTS);
+      walk_state    <= W_IDLE;
+      walker_writer <= '0;
     end else begin
       case (walk_state)
         W_IDLE: if (walk_found) begin
-          walker_list <= walk_pick;
+          walker_writer <= walk_pick;
           walk_state  <= W_PREP;
         end
         W_PREP: walk_state <= W_POP;
@@ -816,13 +883,14 @@ module qlb_steer
     logic [5:0]          count;       // cells read so far
     logic                started;
     logic                last;
-    logic [127:0]        data;        // quarter word[3:2] of the cell
+    logic [95:0]         data;        // words 1 to 3 of quarter word[3:2]
+    logic [31:0]         word_data;
     logic [4:0]          word_last;
     logic [1:0]          tail_bytes;
     logic                closing;
     logic [3:0]          word;
     logic [5:0]          total;
-    logic [6:0]          rest;
+    logic [6:0]          rest_less;
     logic                complete;
     logic                cell_done;
     logic                final_word;
@@ -830,7 +898,9 @@ module qlb_steer
 
     always_comb begin
       total      = frame.cells;
-      rest       = 7'(frame.length - 11'd4 - {count, 6'd0});
+      // Bytes from this cell to the frame end, less one, modulo 128. Taking
+      // 64 x count off flips only bit 6 there.
+      rest_less  = 7'(frame.length - 11'd5) ^ {count[0], 6'd0};
       complete   = known ? count < total
                          : source < 3'(WRITERS) && cur_count[source] > count + 6'd1;
       final_word = last && 5'(word) == word_last;
@@ -844,6 +914,17 @@ module qlb_steer
       else tag = FW_MID;
     end
 
+    // Word 0 of a quarter goes into tx_data as it is read, and the register
+    // holds it until the word is sent, so only words 1 to 3 are kept.
+    always_comb begin
+      case (word[1:0])
+        2'd0:    word_data = read_data[31:0];
+        2'd1:    word_data = data[31:0];
+        2'd2:    word_data = data[63:32];
+        default: word_data = data[95:64];
+      endcase
+    end
+
     assign pop_request[p]  = state == O_POP && nonempty[p];
     assign read_request[p] = state == O_READ || state == O_DRAIN_READ;
     assign read_address[p] = {cell_ptr, state == O_DRAIN_READ ? 2'b11 : word[3:2]};
@@ -853,7 +934,7 @@ module qlb_steer
     always_ff @(posedge clk) begin
       if (rst) tx_valid[p] <= 1'b0;
       else     tx_valid[p] <= (state == O_EMIT || state == O_ABORT) && !tx_full[p];
-      tx_data[p] <= {tag, data[32*word[1:0] +: 32]};
+      if (state == O_LOAD || state == O_ABORT || word[1:0] != 2'd0) tx_data[p] <= {tag, word_data};
     end
 
     always_ff @(posedge clk) begin
@@ -876,13 +957,13 @@ module qlb_steer
             else if (complete) state <= O_READ;
             else if (known) state <= O_IDLE;
             last <= closing;
-            word_last <= !closing ? 5'd15 : rest == '0 ? 5'd0 : 5'(7'(rest - 7'd1) >> 2);
-            tail_bytes <= 2'(rest - 7'd1);
+            word_last <= !closing ? 5'd15 : rest_less == 7'h7f ? 5'd0 : rest_less[6:2];
+            tail_bytes <= rest_less[1:0];
             word <= '0;
           end
           O_READ: if (read_grant[p]) state <= O_LOAD;
           O_LOAD: if (read_done[p]) begin
-            data <= read_data;
+            data <= read_data[127:32];
             if (cell_done) begin
               cell_ptr <= read_next;
               count    <= count + 6'd1;
