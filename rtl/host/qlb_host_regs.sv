@@ -66,24 +66,19 @@ module qlb_host_regs
   input  logic [15:0]               table_entries
 );
 
-  // staging registers
-  logic [2:0]   key_index;
-  logic [3:0][31:0] key_word;
-  logic [3:0]   key_sid_len;
+  // Staging registers. The key, report key and neighbour entry are staged in the output
+  // registers themselves, because their consumers read them only while the valid is high
+  // and no write is taken until the commit has been accepted.
   logic         key_refused;
   logic [7:0]   srv_index;
   logic [2:0][31:0] srv_sid;
   logic [47:0]  srv_mac;
   logic [4:0]   srv_ctrl;
   logic [7:0]   rpt_index;
-  logic [3:0][31:0] rpt_key;
   logic [7:0]   mac_index;
   logic [19:0]  mac_hi;
   logic [31:0]  mac_lo;
   logic [3:0]   nb_index;
-  logic [3:0][31:0] nb_addr;
-  logic [47:0]  nb_mac;
-  logic [6:0]   nb_ctrl;
   logic [31:0]  card_ipv4;
 
   // address classes
@@ -348,7 +343,6 @@ module qlb_host_regs
       cnt_rd_start <= 1'b0;
       cnt_rd_index <= '0;
       seq_rd_start <= 1'b0;
-      seq_rd_slot  <= '0;
       read_data    <= '0;
     end else begin
       cnt_rd_start <= 1'b0;
@@ -365,7 +359,6 @@ module qlb_host_regs
           if (is_seq) begin
             state        <= R_WAIT;
             seq_rd_start <= 1'b1;
-            seq_rd_slot  <= rpt_index;
           end
         end
         R_BLOCK: begin
@@ -380,6 +373,12 @@ module qlb_host_regs
     end
   end
 
+  // RPT_INDEX, and RPT_SEQ in the held write data, cannot change while a commit or a sequence
+  // read is outstanding, so the report unit reads them in place.
+  assign rpt_commit_slot = rpt_index;
+  assign rpt_commit_seq  = wr_data;
+  assign seq_rd_slot     = rpt_index;
+
   // writes
   logic [31:0] data;
   logic [2:0]  key_window, sid_window, rpt_window, nb_window;
@@ -392,23 +391,16 @@ module qlb_host_regs
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      key_index     <= '0;
-      key_word      <= '0;
-      key_sid_len   <= '0;
       key_refused   <= 1'b0;
       srv_index     <= '0;
       srv_sid       <= '0;
       srv_mac       <= '0;
       srv_ctrl      <= '0;
       rpt_index     <= '0;
-      rpt_key       <= '0;
       mac_index     <= '0;
       mac_hi        <= '0;
       mac_lo        <= '0;
       nb_index      <= '0;
-      nb_addr       <= '0;
-      nb_mac        <= '0;
-      nb_ctrl       <= '0;
       card_ipv4     <= '0;
       srv_wr_valid  <= 1'b0;
       bkt_wr_valid  <= 1'b0;
@@ -416,11 +408,13 @@ module qlb_host_regs
       key_wr_valid  <= 1'b0;
       key_wr        <= '0;
       nb_wr_valid   <= 1'b0;
+      nb_wr_addr    <= '0;
+      nb_wr_mac     <= '0;
+      nb_wr_entry_valid <= 1'b0;
+      nb_wr_ports   <= '0;
       rpt_commit_valid <= 1'b0;
-      rpt_commit_slot  <= '0;
       rpt_commit_key_write <= 1'b0;
       rpt_commit_key   <= '0;
-      rpt_commit_seq   <= '0;
       sweep            <= '0;
     end else begin
       srv_wr_valid <= 1'b0;
@@ -434,23 +428,20 @@ module qlb_host_regs
       if (key_wr_done || key_wr_refused) key_refused <= key_wr_refused;
 
       if (wr_valid) begin
-        if (key_window[2])  key_word[key_window[1:0]] <= data;
-        if (sid_window[2])  srv_sid[sid_window[1:0]]  <= data;
-        if (rpt_window[2])  rpt_key[rpt_window[1:0]]  <= data;
-        if (nb_window[2])   nb_addr[nb_window[1:0]]   <= data;
-        if (wr_nb) nb_wr_valid <= 1'b1;
-        if (wr_bkt) bkt_wr_valid <= 1'b1;
-        if (wr_key) begin
-          key_wr_valid      <= 1'b1;
-          key_wr.codepoint  <= key_index;
-          key_wr.key        <= {key_word[0], key_word[1], key_word[2], key_word[3]};
-          key_wr.sid_len    <= key_sid_len;
+        if (sid_window[2]) srv_sid[sid_window[1:0]] <= data;
+        for (int w = 0; w < 4; w++) begin
+          if (key_window == {1'b1, 2'(w)}) key_wr.key[127 - 32*w -: 32]     <= data;
+          if (rpt_window == {1'b1, 2'(w)}) rpt_commit_key[32*w +: 32]       <= data;
+          if (nb_window == {1'b1, 2'(w)})  nb_wr_addr[127 - 32*w -: 32]     <= data;
         end
+        if (wr_nb)  nb_wr_valid  <= 1'b1;
+        if (wr_bkt) bkt_wr_valid <= 1'b1;
+        if (wr_key) key_wr_valid <= 1'b1;
         if (wr_srv) srv_wr_valid <= 1'b1;
         if (wr_mac) mac_wr_valid <= 1'b1;
         case (wr_addr)
-          16'h0041: key_index      <= data[2:0];
-          16'h0046: key_sid_len    <= data[3:0];
+          16'h0041: key_wr.codepoint <= data[2:0];
+          16'h0046: key_wr.sid_len   <= data[3:0];
           16'h0050: srv_index      <= data[7:0];
           16'h0054: srv_mac[47:32] <= data[15:0];
           16'h0055: srv_mac[31:0]  <= data;
@@ -458,23 +449,22 @@ module qlb_host_regs
           16'h0058: rpt_index      <= data[7:0];
           16'h005D: begin
             rpt_commit_valid     <= 1'b1;
-            rpt_commit_slot      <= rpt_index;
             rpt_commit_key_write <= 1'b1;
-            rpt_commit_key       <= rpt_key;
           end
           16'h005E: begin
             rpt_commit_valid     <= 1'b1;
-            rpt_commit_slot      <= rpt_index;
             rpt_commit_key_write <= 1'b0;
-            rpt_commit_seq       <= data;
           end
           16'h0060: mac_index      <= data[7:0];
           16'h0061: mac_hi         <= {data[22:20], data[16:0]};
           16'h0062: mac_lo         <= data;
           16'h0068: nb_index       <= data[3:0];
-          16'h006D: nb_mac[47:32]  <= data[15:0];
-          16'h006E: nb_mac[31:0]   <= data;
-          16'h006F: nb_ctrl        <= {data[13:8], data[0]};
+          16'h006D: nb_wr_mac[47:32] <= data[15:0];
+          16'h006E: nb_wr_mac[31:0]  <= data;
+          16'h006F: begin
+            nb_wr_entry_valid <= data[0];
+            nb_wr_ports       <= data[13:8];
+          end
           16'h0080: card_ipv4      <= data;
           default: ;
         endcase
@@ -516,20 +506,10 @@ module qlb_host_regs
     if (sweep_mac && !rst) mac_wr.index <= sweep[7:0];
   end
 
+  // The neighbour sweep needs no zeros of its own, because it ends before any write is taken.
   always_ff @(posedge clk) begin
-    if (sweeping) begin
-      nb_wr_index       <= sweep[3:0];
-      nb_wr_addr        <= '0;
-      nb_wr_mac         <= '0;
-      nb_wr_entry_valid <= 1'b0;
-      nb_wr_ports       <= '0;
-    end else if (wr_nb) begin
-      nb_wr_index       <= nb_index;
-      nb_wr_addr        <= {nb_addr[0], nb_addr[1], nb_addr[2], nb_addr[3]};
-      nb_wr_mac         <= nb_mac;
-      nb_wr_entry_valid <= nb_ctrl[0];
-      nb_wr_ports       <= nb_ctrl[6:1];
-    end
+    if (sweeping)   nb_wr_index <= sweep[3:0];
+    else if (wr_nb) nb_wr_index <= nb_index;
   end
 
 endmodule
