@@ -206,7 +206,8 @@ module qlb_host
   );
 
   // Configuration chain: register file, report unit, frame generator, then out to the
-  // parsers. Each node keeps the copy that its unit reads.
+  // parsers. Each node keeps the copy that its unit reads. The frame generator keeps the
+  // port MACs itself in LUT RAM, written from the bus that leaves its node.
   qlb_cfg_node u_report_cfg (
     .clk(clk_core), .rst(rst_core), .bus_in(regs_bus), .bus_out(report_bus), .cfg(report_cfg)
   );
@@ -344,7 +345,7 @@ module qlb_host
   qlb_host_framegen u_framegen (
     .clk(clk_core), .rst(rst_core),
     .report_port(framegen_cfg.report_port), .card_ipv4(framegen_cfg.card_ipv4),
-    .port_mac(framegen_cfg.port_mac),
+    .cfg_bus(cfg_bus),
     .nb_wr_valid(nb_wr_valid), .nb_wr_index(nb_wr_index), .nb_wr_addr(nb_wr_addr),
     .nb_wr_mac(nb_wr_mac), .nb_wr_entry_valid(nb_wr_entry_valid), .nb_wr_ports(nb_wr_ports),
     .neighbour_req_valid(neighbour_req_valid), .neighbour_req_ready(neighbour_req_ready),

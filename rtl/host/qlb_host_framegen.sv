@@ -12,8 +12,7 @@ module qlb_host_framegen
   input  logic                   rst,
   input  logic [15:0]            report_port,
   input  logic [31:0]            card_ipv4,
-
-  input  logic [NUM_PORTS-1:0][47:0] port_mac,
+  input  cfg_bus_t               cfg_bus,
 
   // neighbour table writes
   input  logic                   nb_wr_valid,
@@ -106,7 +105,6 @@ module qlb_host_framegen
   logic [2:0]  req_port;
   logic [2:0]  rr_next;
   logic [3:0]  search_index;
-  logic [47:0] answer_mac;
   logic [7:0]  sum_select;   // one-hot, MAC word k in step k
   logic [20:0] sum_acc;
   logic [15:0] checksum;
@@ -156,8 +154,13 @@ module qlb_host_framegen
 
   // Table search, with the read, the four word compares and their AND each registered,
   // because the block RAM's clock-to-out leaves no room for a 128-bit compare behind it.
+  //
+  // The MAC of a row is read from the LUT RAM a cycle after its block RAM read. The only
+  // write that lands in between is one that collides with that read, and a collided read
+  // never matches, so the MAC always belongs to the addresses compared. The matching MAC
+  // is then held in match_mac until the next search.
   logic [127:0]       entry_addr;
-  logic [47:0]        entry_mac;
+  logic [3:0]         entry_row;
   logic [NUM_PORTS:0] entry_flags;
   logic               entry_valid, entry_last;
   logic               part_valid, part_last;
@@ -192,16 +195,16 @@ module qlb_host_framegen
       match_last  <= part_last;
     end
     for (int k = 0; k < 4; k++) part_equal[k] <= entry_addr[32*k +: 32] == target_ip[32*k +: 32];
-    entry_mac   <= nb_mac_mem[search_index];
-    part_mac    <= entry_mac;
-    match_mac   <= part_mac;
+    entry_row <= search_index;
+    part_mac  <= nb_mac_mem[entry_row];
+    if (state == G_SEARCH && !match_hit) match_mac <= part_mac;
   end
 
   // The addresses of an advertisement are summed from the blocks as they load, the target
-  // twice, and the MAC is added in G_SUM. An ARP request sums words it never uses. The
-  // words of a block are registered first, with the ones that are not address words
-  // cleared.
-  logic [31:0] sum_high, sum_low;
+  // twice, and the MAC is added in G_SUM. An ARP request sums words it never uses. The two
+  // 16-bit words of each half of a block are added and registered first, with the halves
+  // that are not address words cleared.
+  logic [16:0] sum_high, sum_low;
   logic        sum_double;
   logic [17:0] block_sum;
   logic [15:0] mac_word;
@@ -210,20 +213,19 @@ module qlb_host_framegen
     if (rst || !(state == G_LOAD && block_valid && block_index inside {4'd0, 4'd1, 4'd10, 4'd11}))
       sum_high <= '0;
     else
-      sum_high <= block[63:32];
+      sum_high <= 17'(block[63:48]) + 17'(block[47:32]);
     if (rst || !(state == G_LOAD && block_valid && block_index inside {4'd0, 4'd1, 4'd9, 4'd10}))
       sum_low <= '0;
     else
-      sum_low <= block[31:0];
+      sum_low <= 17'(block[31:16]) + 17'(block[15:0]);
     sum_double <= block_index[3:1] == 3'd0;
   end
 
-  assign block_sum = 18'(sum_high[31:16]) + 18'(sum_high[15:0]) + 18'(sum_low[31:16]) +
-                     18'(sum_low[15:0]);
+  assign block_sum = 18'(sum_high) + 18'(sum_low);
 
   always_comb begin
     mac_word = '0;
-    for (int k = 0; k < 3; k++) if (sum_select[k]) mac_word |= answer_mac[47 - 16*k -: 16];
+    for (int k = 0; k < 3; k++) if (sum_select[k]) mac_word |= match_mac[47 - 16*k -: 16];
   end
 
   function automatic logic [15:0] fold(input logic [20:0] total);
@@ -236,12 +238,10 @@ module qlb_host_framegen
   logic [7:0]  ack_frame [64];
   logic [7:0]  arp_frame [64];
   logic [7:0]  na_frame [96];
-  logic [47:0] source_mac;
 
-  // Every generated frame leaves from the MAC of its own port, taken from our copy of the
-  // configuration in G_BUILD and held through G_WRITE. The card address and report port of
-  // an acknowledgement are held from G_ACK_SUM, so a configuration write that arrives while
-  // the frame is written cannot split it or its checksum.
+  // The card address and report port of an acknowledgement are held from G_ACK_SUM, so a
+  // configuration write that arrives while the frame is written cannot split it or its
+  // checksum.
   logic [31:0] frame_ip;
   logic [15:0] frame_udp;
 
@@ -252,23 +252,60 @@ module qlb_host_framegen
     end
   end
 
+  // Every generated frame leaves from the MAC of its own port, which only quarter 0 carries.
+  // The port MACs are kept in LUT RAM and written from the bus that leaves our node, a cycle
+  // after the node applies the write. Quarter 0 is always taken in the cycle after G_BUILD,
+  // so it gets the MAC that the node's copy held in G_BUILD.
+  //
+  // PORT_MAC_HI and PORT_MAC_LO of port p are at 0x18 + 2p and 0x19 + 2p, and address bits
+  // [4:1] give each port a row of its own (12 to 15, 0 and 1). A half that has not been
+  // written since reset reads as zero, the reset value.
+  logic [15:0]          mac_high_mem [16];
+  logic [31:0]          mac_low_mem [16];
+  logic [NUM_PORTS-1:0] mac_high_set, mac_low_set;
+  logic [NUM_PORTS-1:0] mac_high_write, mac_low_write;
+
+  always_comb begin
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      mac_high_write[p] = cfg_bus.valid && cfg_bus.addr == 16'h0018 + 16'(2*p);
+      mac_low_write[p]  = cfg_bus.valid && cfg_bus.addr == 16'h0019 + 16'(2*p);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (mac_high_write != '0) mac_high_mem[cfg_bus.addr[4:1]] <= cfg_bus.data[15:0];
+    if (mac_low_write != '0)  mac_low_mem[cfg_bus.addr[4:1]]  <= cfg_bus.data;
+    if (rst) begin
+      mac_high_set <= '0;
+      mac_low_set  <= '0;
+    end else begin
+      mac_high_set <= mac_high_set | mac_high_write;
+      mac_low_set  <= mac_low_set | mac_low_write;
+    end
+  end
+
   logic [PORT_W-1:0] frame_port;
+  logic [3:0]        mac_row;
+  logic              mac_high_ok, mac_low_ok;
   logic [47:0]       frame_mac;
 
   assign frame_port = kind == F_ACK ? ack_port : req_port;
+  assign mac_row    = 4'(frame_port) + 4'd12;
 
   always_comb begin
-    frame_mac = '0;
-    for (int p = 0; p < NUM_PORTS; p++) if (frame_port == PORT_W'(p)) frame_mac = port_mac[p];
+    mac_high_ok = 1'b0;
+    mac_low_ok  = 1'b0;
+    for (int p = 0; p < NUM_PORTS; p++)
+      if (frame_port == PORT_W'(p)) {mac_high_ok, mac_low_ok} = {mac_high_set[p], mac_low_set[p]};
   end
 
-  always_ff @(posedge clk) if (state == G_BUILD) source_mac <= frame_mac;
+  assign frame_mac = {mac_high_ok ? mac_high_mem[mac_row] : 16'h0, mac_low_ok ? mac_low_mem[mac_row] : 32'h0};
 
   always_comb begin
     for (int b = 0; b < 64; b++) ack_frame[b] = 8'h00;
     for (int b = 0; b < 6; b++) begin
       ack_frame[b]     = ack_mac[47 - 8*b -: 8];
-      ack_frame[6 + b] = source_mac[47 - 8*b -: 8];
+      ack_frame[6 + b] = frame_mac[47 - 8*b -: 8];
     end
     ack_frame[12] = 8'h08;
     ack_frame[14] = 8'h45;
@@ -294,8 +331,8 @@ module qlb_host_framegen
     for (int b = 0; b < 64; b++) arp_frame[b] = 8'h00;
     for (int b = 0; b < 6; b++) begin
       arp_frame[b]      = req.src_mac[47 - 8*b -: 8];
-      arp_frame[6 + b]  = source_mac[47 - 8*b -: 8];
-      arp_frame[22 + b] = answer_mac[47 - 8*b -: 8];
+      arp_frame[6 + b]  = frame_mac[47 - 8*b -: 8];
+      arp_frame[22 + b] = match_mac[47 - 8*b -: 8];
       arp_frame[32 + b] = req.src_mac[47 - 8*b -: 8];
     end
     arp_frame[12] = 8'h08;
@@ -315,8 +352,8 @@ module qlb_host_framegen
     for (int b = 0; b < 96; b++) na_frame[b] = 8'h00;
     for (int b = 0; b < 6; b++) begin
       na_frame[b]      = req.src_mac[47 - 8*b -: 8];
-      na_frame[6 + b]  = source_mac[47 - 8*b -: 8];
-      na_frame[80 + b] = answer_mac[47 - 8*b -: 8];
+      na_frame[6 + b]  = frame_mac[47 - 8*b -: 8];
+      na_frame[80 + b] = match_mac[47 - 8*b -: 8];
     end
     na_frame[12] = 8'h86;
     na_frame[13] = 8'hDD;
@@ -376,7 +413,6 @@ module qlb_host_framegen
       rr_next      <= '0;
       search_index <= '0;
       scanning     <= 1'b0;
-      answer_mac   <= '0;
       sum_select   <= '0;
       sum_acc      <= '0;
       checksum     <= '0;
@@ -453,7 +489,6 @@ module qlb_host_framegen
             else search_index <= search_index + 4'd1;
           end
           if (match_hit) begin
-            answer_mac <= match_mac;
             kind       <= req.v6 ? F_NA : F_ARP;
             sum_select <= 8'd1;
             if (unspecified_source) begin

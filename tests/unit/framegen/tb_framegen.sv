@@ -15,6 +15,7 @@ module tb_framegen;
 
   // frame generator ports
   logic [NUM_PORTS-1:0][47:0] port_mac;
+  cfg_bus_t             cfg_bus = '0;
   logic                 nb_wr_valid = 1'b0;
   logic [3:0]           nb_wr_index = '0;
   logic [127:0]         nb_wr_addr = '0;
@@ -41,7 +42,7 @@ module tb_framegen;
   logic                 drop_valid, event_ack, event_arp, event_na;
 
   qlb_host_framegen dut (
-    .clk(clk), .rst(rst), .report_port(16'd4433), .card_ipv4(32'h0A00_0001), .port_mac(port_mac),
+    .clk(clk), .rst(rst), .report_port(16'd4433), .card_ipv4(32'h0A00_0001), .cfg_bus(cfg_bus),
     .nb_wr_valid(nb_wr_valid), .nb_wr_index(nb_wr_index), .nb_wr_addr(nb_wr_addr),
     .nb_wr_mac(nb_wr_mac), .nb_wr_entry_valid(nb_wr_entry_valid), .nb_wr_ports(nb_wr_ports),
     .neighbour_req_valid(neighbour_req_valid), .neighbour_req_ready(neighbour_req_ready),
@@ -498,6 +499,15 @@ module tb_framegen;
 
     repeat (4) @(negedge clk);
     rst = 1'b0;
+
+    // port MACs over the configuration bus, PORT_MAC_HI and PORT_MAC_LO of each port
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      cfg_bus = '{valid: 1'b1, addr: 16'h0018 + 16'(2*p), data: {16'h0, port_mac[p][47:32]}};
+      @(negedge clk);
+      cfg_bus = '{valid: 1'b1, addr: 16'h0019 + 16'(2*p), data: port_mac[p][31:0]};
+      @(negedge clk);
+    end
+    cfg_bus = '0;
     repeat (2) @(negedge clk);
 
     for (int n = 0; n < requests; n++) run_request(n);
