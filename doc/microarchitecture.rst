@@ -361,6 +361,28 @@ five cycles after it. A key commit waits for ``key_wr_done`` or
 Counter events, gauges, results and free pointers are taken whenever they
 arrive, so the registers that the wiring adds on them change no count.
 
+The register file stages the key (``key_wr``), the report key
+(``rpt_commit_key``) and the neighbour entry (``nb_wr_*``) in the output
+registers that carry them. Their readers take them only while the valid is
+high, and the register file takes no other write until the commit has been
+accepted, so a separate staging copy would never differ from the output at
+a transfer. The commit's slot and sequence number are read in place from
+RPT_INDEX and the held write data for the same reason. The server and MAC
+entries keep a staging copy beside their output register, because staging
+writes are taken from cycle 128 of the reset sweep while the sweep still
+sends zeros to those tables through the output register.
+
+The frame generator keeps the six port MACs in LUT RAM instead of its node.
+The RAM is written from the bus that leaves the node, a cycle after the node
+would apply the write, and read for quarter 0 of a frame, which is always
+taken in the cycle after ``G_BUILD``. A frame therefore carries the MAC that
+the node's copy held in ``G_BUILD``, and a half that has not been written
+since reset reads as zero. The table search reads a row's MAC from its LUT
+RAM one cycle after the EBR read of the row's addresses. The only write that
+can land in between collides with the EBR read, and a collided read never
+matches, so the MAC of a match always belongs to the addresses compared. The
+matching MAC stays in ``match_mac`` until the next search.
+
 Acknowledgements leave in the order their reports finish. A report finishes
 when its result is taken, or at its decision when it needs no table
 operation (a repeat or an ISSUE_NEW without a free record). Results are never

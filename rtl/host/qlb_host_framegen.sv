@@ -257,13 +257,14 @@ module qlb_host_framegen
   // after the node applies the write. Quarter 0 is always taken in the cycle after G_BUILD,
   // so it gets the MAC that the node's copy held in G_BUILD.
   //
-  // PORT_MAC_HI and PORT_MAC_LO of port p are at 0x18 + 2p and 0x19 + 2p, and address bits
-  // [4:1] give each port a row of its own (12 to 15, 0 and 1). A half that has not been
-  // written since reset reads as zero, the reset value.
+  // PORT_MAC_HI and PORT_MAC_LO of port p are at 0x18 + 2p and 0x19 + 2p, so address bits
+  // [4:1] plus 4 give row p. A half that has not been written since reset reads as zero,
+  // the reset value.
   logic [15:0]          mac_high_mem [16];
   logic [31:0]          mac_low_mem [16];
   logic [NUM_PORTS-1:0] mac_high_set, mac_low_set;
   logic [NUM_PORTS-1:0] mac_high_write, mac_low_write;
+  logic [3:0]           mac_write_row;
 
   always_comb begin
     for (int p = 0; p < NUM_PORTS; p++) begin
@@ -272,9 +273,11 @@ module qlb_host_framegen
     end
   end
 
+  assign mac_write_row = cfg_bus.addr[4:1] + 4'd4;
+
   always_ff @(posedge clk) begin
-    if (mac_high_write != '0) mac_high_mem[cfg_bus.addr[4:1]] <= cfg_bus.data[15:0];
-    if (mac_low_write != '0)  mac_low_mem[cfg_bus.addr[4:1]]  <= cfg_bus.data;
+    if (mac_high_write != '0) mac_high_mem[mac_write_row] <= cfg_bus.data[15:0];
+    if (mac_low_write != '0)  mac_low_mem[mac_write_row]  <= cfg_bus.data;
     if (rst) begin
       mac_high_set <= '0;
       mac_low_set  <= '0;
@@ -285,12 +288,10 @@ module qlb_host_framegen
   end
 
   logic [PORT_W-1:0] frame_port;
-  logic [3:0]        mac_row;
   logic              mac_high_ok, mac_low_ok;
   logic [47:0]       frame_mac;
 
   assign frame_port = kind == F_ACK ? ack_port : req_port;
-  assign mac_row    = 4'(frame_port) + 4'd12;
 
   always_comb begin
     mac_high_ok = 1'b0;
@@ -299,7 +300,8 @@ module qlb_host_framegen
       if (frame_port == PORT_W'(p)) {mac_high_ok, mac_low_ok} = {mac_high_set[p], mac_low_set[p]};
   end
 
-  assign frame_mac = {mac_high_ok ? mac_high_mem[mac_row] : 16'h0, mac_low_ok ? mac_low_mem[mac_row] : 32'h0};
+  assign frame_mac = {mac_high_ok ? mac_high_mem[4'(frame_port)] : 16'h0,
+                      mac_low_ok  ? mac_low_mem[4'(frame_port)]  : 32'h0};
 
   always_comb begin
     for (int b = 0; b < 64; b++) ack_frame[b] = 8'h00;
