@@ -576,3 +576,95 @@ order for placement. The path has about 0.75 ns of slack at 104 MHz. If it
 limits the full image, the word compare can be split once more or the EBR
 output register used, at a cycle of search latency either way. Seeds other
 than 1 and 2, grade 7 and hold time were not run.
+
+# Staged entries in their output registers and the port MACs in LUT RAM
+
+The whole design packs into 71.6% of the logic cells and does not route, so we cut
+flip-flops and logic in the register file and the frame generator. The register file
+kept a staging copy of the key, the report key and the neighbour entry beside the output
+register that carries each of them, and copied the report slot and sequence number
+again at the commit. The frame generator's node kept all six port MACs (288 bits), of
+which a frame reads one, and the frame generator held that one again in `source_mac`.
+The neighbour search carried each row's MAC through three registers and kept the match
+once more in `answer_mac`.
+
+The key, report key and neighbour entry are now staged in their output registers, and
+the report commit and the sequence read take the slot and sequence number in place.
+Their readers use them only while the valid is high, and no write is taken until the
+commit is accepted. The port MACs moved into two LUT RAMs of the frame generator, which
+are written from the bus that leaves its node and read for quarter 0, so a frame still
+gets the MAC that the node's copy held in `G_BUILD`. The search reads a row's MAC a cycle
+after its block RAM read and keeps the match in `match_mac`, and the two words of each
+block half are added before the checksum registers. Microarchitecture, Host interfaces,
+gives the reasons these keep every value the same.
+
+| `make synth` | FF | LUT4 | CCU2C | DPR16X4 | EBR |
+|---|---|---|---|---|---|
+| whole design, before (d56926e) | 45,542 | 44,897 | 2,612 | 1,106 | 189 |
+| whole design, after (8f46317) | 44,602 | 44,455 | 2,620 | 1,118 | 189 |
+| `u_core.u_host`, before | 8,495 | 7,638 | 1,059 | 179 | 12 |
+| `u_core.u_host`, after | 7,554 | 7,389 | 1,069 | 191 | 12 |
+
+The flip-flops of `u_regs` went from 1,629 to 1,134, of `u_framegen` from 914 to 756 and
+of `u_framegen_cfg` from 385 to 97 (`bucket.py build/synth/qlb_top.json 3`). The LUT4 and
+carry cells of the flattened netlist move between the host's instances with their names
+(some of the frame generator's adders are counted under `u_report`), so we also
+synthesized each module alone with `synth_ecp5 -nowidelut`:
+
+| Module alone | FF | LUT4 | CCU2C | DPR16X4 |
+|---|---|---|---|---|
+| qlb_host_regs, before | 1,647 | 481 | 12 | 0 |
+| qlb_host_regs, after | 1,153 | 476 | 12 | 0 |
+| qlb_host_framegen, before | 915 | 1,517 | 53 | 12 |
+| qlb_host_framegen, after | 757 | 1,311 | 71 | 24 |
+
+In logic cells (LUT4, two a carry cell, about six a DPR16X4) the host went from about
+10,830 to 10,670. The 18 new carry cells are the two adders in front of the checksum
+registers, and the 12 new DPR16X4 hold the port MACs. The whole design lost 442 LUT4, of
+which about 190 outside the host, where nothing changed, so we read that part as the
+spread of the LUT mapping.
+
+## Out of context
+
+`SEED=n tests/unit/host/ooc.sh`, flow unchanged. Before is d56926e.
+
+| | before, seed 1 | before, seed 2 | after, seed 1 | after, seed 2 |
+|---|---|---|---|---|
+| clk_core (104 MHz) | 101.90 MHz, fail | 98.00 MHz, fail | 97.97 MHz, fail | 98.43 MHz, fail |
+| TRELLIS_COMB | 11,797 | same netlist | 11,684 | same netlist |
+| TRELLIS_FF | 8,541 | | 7,601 | |
+| TRELLIS_RAMW | 179 | | 191 | |
+
+    before, seed 1: ERROR: Max frequency for clock 'clk_core': 101.90 MHz (FAIL at 104.00 MHz)
+                    Info: 6.31 ns logic, 3.51 ns routing
+    before, seed 2: ERROR: Max frequency for clock 'clk_core': 98.00 MHz (FAIL at 104.00 MHz)
+                    Info: 6.31 ns logic, 3.90 ns routing
+    after, seed 1:  ERROR: Max frequency for clock 'clk_core': 97.97 MHz (FAIL at 104.00 MHz)
+                    Info: 5.78 ns logic, 4.43 ns routing
+    after, seed 2:  ERROR: Max frequency for clock 'clk_core': 98.43 MHz (FAIL at 104.00 MHz)
+                    Info: 5.91 ns logic, 4.25 ns routing
+
+Every run, before and after, ends on the same path of the report unit, from the sequence
+RAM output through the sequence distance into `seq_far`, which this change does not
+touch. A run at 3a25661, before the MAC RAM was indexed by port, gave 93.42 MHz on seed 1
+on the same path.
+
+## Checks
+
+`make lint`, `tests/unit/host/run.sh` (7,576 passed), `tests/unit/framegen/run.sh`
+(6,012 passed), `formal/host_memories/run.sh` (4 passed), planted fault m9 (caught by
+unit_framegen), `make -C tests/top ci JOBS=3` (43 cases, 42,215 passed) and the
+four-state run `tests/top/fourstate.sh` (48,619 passed) pass at 8f46317. The frame
+generator's bench now writes the port MACs over the configuration bus.
+
+## Not done and not checked
+
+The server and MAC entries keep their staging copies (157 and 60 flip-flops). Staging
+writes are taken from cycle 128 of the reset sweep, while the sweep still sends zeros
+through those output registers until cycle 511. In the whole design the bridge takes no
+request before core ready, which waits for the 1,024-cycle table sweep, but the host alone
+does not rely on that. No case changes the MAC of a matching neighbour row between its
+block RAM read and the match, or writes a port MAC at the edge after `G_BUILD`, so the
+equality of those values with the old copies is argued in Microarchitecture, not tested.
+The full-size place and route was not run, hold time is not reported out of context,
+and seeds 3 and 4 were not run.
