@@ -606,7 +606,7 @@ gives the reasons these keep every value the same.
 | `u_core.u_host`, after | 7,554 | 7,389 | 1,069 | 191 | 12 |
 
 The flip-flops of `u_regs` went from 1,629 to 1,134, of `u_framegen` from 914 to 756 and
-of `u_framegen_cfg` from 385 to 97 (`bucket.py build/synth/qlb_top.json 3`). The LUT4 and
+of `u_framegen_cfg` from 385 to 97, counted by instance path in the netlist. The LUT4 and
 carry cells of the flattened netlist move between the host's instances with their names
 (some of the frame generator's adders are counted under `u_report`), so we also
 synthesized each module alone with `synth_ecp5 -nowidelut`:
