@@ -375,7 +375,10 @@ module qlb_host_report
 
   always_comb begin
     case (fp_step)
-      4'd0, 4'd1, 4'd2, 4'd3: fp_chunk_next = path_word[55 - FP_BITS*fp_step[1:0] -: FP_BITS];
+      4'd0:                   fp_chunk_next = path_word[55:44];
+      4'd1:                   fp_chunk_next = path_word[43:32];
+      4'd2:                   fp_chunk_next = path_word[31:20];
+      4'd3:                   fp_chunk_next = path_word[19:8];
       4'd4:                   fp_chunk_next = {fp_hold, path_word[63:60]};
       4'd5:                   fp_chunk_next = path_word[59:48];
       4'd6:                   fp_chunk_next = path_word[47:36];
