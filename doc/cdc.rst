@@ -99,13 +99,6 @@ stage of ``qlb_sync`` or ``qlb_reset_sync``.
      - ``clk_core``
      - ``g_port[*].u_rx.u_overflow.u_sync.*``
      - 12.8 ns
-   * - RX hold
-     - 6
-     - level
-     - ``clk_125``
-     - ``clk_core``
-     - ``g_port[*].u_rx.u_hold_sync.*``
-     - 12.8 ns
    * - RX domain reset
      - 6
      - reset

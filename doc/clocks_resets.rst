@@ -237,11 +237,6 @@ moves, which we bound by one destination period.
      - ``rx_clk[p]``, ``clk_core``
      - ``qlb_pulse_sync``
      - 12.8 ns
-   * - RX hold level
-     - 6
-     - ``clk_core`` and ``clk_125``, ``clk_core``
-     - ``qlb_sync`` (``u_hold_sync``)
-     - 12.8 ns
    * - RX domain reset
      - 6
      - ``clk_core``, ``rx_clk[p]``

@@ -210,7 +210,17 @@ module qlb_rx_port (
   logic [8:0] edges;
   logic       steady;
 
-  qlb_sync #(.W(1), .INIT(1'b1)) u_hold_sync (.clk(clk), .rst(rst), .d(rx_hold), .q(hold_sync));
+  // The top level synchronizes rx_hold to clk already, so these two stages are
+  // plain registers that keep its timing, not a crossing.
+  logic [1:0] hold_delay;
+
+  always_ff @(posedge clk) begin
+    if (rst) hold_delay <= 2'b11;
+    else     hold_delay <= {hold_delay[0], rx_hold};
+  end
+
+  assign hold_sync = hold_delay[1];
+
   qlb_sync u_toggle_sync (.clk(clk), .rst(rst), .d(rx_divider[2]), .q(toggle_sync));
 
   assign toggle_edge = toggle_sync ^ toggle_last;
