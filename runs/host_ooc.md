@@ -720,3 +720,36 @@ block RAM read and the match, or writes a port MAC at the edge after `G_BUILD`, 
 equality of those values with the old copies is argued in Microarchitecture, not tested.
 The full-size place and route was not run, hold time is not reported out of context,
 and seeds 3 and 4 were not run.
+
+## The sequence gap restored and the chunk select without a product
+
+The host missed 104 MHz on both seeds at d56926e and after the register cuts
+above. Two changes of the report unit caused it. The five-bit sequence gap
+with a far flag moved a 27-bit zero test behind the sequence RAM and the
+32-bit subtraction, and the first fingerprint chunks were selected with a bit
+offset computed as a product of the step, which yosys mapped onto the
+design's only MULT18X18D (3.07 ns). The gap is back to 32 bits (a revert
+of that change, 26 flip-flops more) and the four chunks are picked with a
+case. We ran `SEED=1` and `SEED=2 tests/unit/host/ooc.sh` on the merged
+RTL with both fixes and the register cuts above.
+
+| Run | Seed 1 | Seed 2 |
+|---|---|---|
+| d56926e | 101.90 MHz, fail | 98.00 MHz, fail |
+| register cuts, before the fixes | 97.97 MHz, fail | 98.43 MHz, fail |
+| gap restored, case select | 104.82 MHz, pass | not finished |
+| the same with the register cuts | 112.42 MHz, pass | 112.96 MHz, pass |
+
+```
+seed 1  Info: Max frequency for clock 'clk_core': 112.42 MHz (PASS at 104.00 MHz)
+seed 2  Info: Max frequency for clock 'clk_core': 112.96 MHz (PASS at 104.00 MHz)
+        Info:           TRELLIS_FF:    7627/  83640     9%
+        Info:         TRELLIS_COMB:   11647/  83640    13%
+```
+
+The third row is the report unit's fixes without the register and frame
+generator cuts. Seed 1 then ends on a SipHash core's adder; seed 2 was
+stopped unfinished. With everything merged, seed 1 ends in a job register
+into `full_q` (8.90 ns) and seed 2 in a SipHash core's block select into a
+job register (8.85 ns). `tests/unit/host/run.sh` gives 7,576 passed, 0
+failed on the fixed report unit. Seeds 3 and 4 and hold time were not run.
