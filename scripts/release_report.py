@@ -136,7 +136,9 @@ def main():
         lines.append(f"| {seed} | {'yes' if seed == args.committed else ''} | {'yes' if clocks_met else 'no'} | "
                      f"{worst} | {hold_text} | {globals_text} | {'; '.join(options) or 'none'} |")
         if code != 0:
-            faults = [line for line in output.splitlines() if line.startswith("FAIL")]
+            faults = [line for line in output.splitlines() if line.startswith(("FAIL", "missing"))]
+            if not clocks_met and report_path.is_file():
+                faults.insert(0, "a clock misses its target")
             lines.append(f"|   | pnr_summary | {'; '.join(faults) or last_line(output)[:80]} | | | | |")
     lines.append("")
     met_list = ", ".join(str(seed) for seed, met in sorted(seeds_met.items()) if met) or "none"
