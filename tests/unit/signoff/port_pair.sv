@@ -23,13 +23,10 @@ module port_pair (
   qlb_reset_sync u_sync_core (.clk(clk_core), .rst_in(!rst_n), .rst_out(rst_core));
   qlb_reset_sync u_sync_125  (.clk(clk_125),  .rst_in(!rst_n), .rst_out(rst_125));
 
-  // RX hold as the top level makes it
-  logic hold_core;
+  // RX hold as the top level makes it, a clk_core register
   logic rx_hold;
 
-  always_ff @(posedge clk_core) hold_core <= hold_pin;
-
-  assign rx_hold = hold_core | rst_125;
+  always_ff @(posedge clk_core) rx_hold <= hold_pin;
 
   logic        rx_valid, rx_ready, flush, present, in_reset, clock_loss, overflow, tx_afull;
   logic [35:0] rx_data;
