@@ -61,7 +61,7 @@ The figures below name the run record and the commit of each.
 | top-level testbench at the pins | all 43 CI cases pass against the model (42,215 checks), including the report burst (`top_issue_burst`), the two scanner races of the pipeline model (`murphi_sibling_scan`, `murphi_retire_scan`), the configuration-write races (`cfg_write_race`) and `top_join_full`, which fills the lookup's join to 16 of 16 | `tests/top/ci.list`; CI at 0de7df2 |
 | latency, minimum frame | 2.14 us worst into an idle output (`top_smoke`), 2.43 us worst in a mixed-size stream (`top_stream`) and at line rate on six ports (`top_linerate`), 2.43 us over 10 ms of line rate on six ports (`make fullrate`), against 4 us, with the registered unit boundaries and the RX port to parser link | top-level CI at a220c7d; `runs/fullrate.md`, 828b64f |
 | out of context, grade 8, a third above each clock, on the current RTL | lookup 119.3 and 106.8 (seed 2 misses, see known issues), CID table 114.5/116.5/115.1, record core 107.2/106.3/112.0, route 112.2/116.3, steering 107.9/108.1/116.1, parser 124.2/118.1/132.4, host 112.4/113.0 MHz against 104, and AES 120.0 with the static placer (the default placer misses, see known issues). TX port 178.1/182.2/173.9 on clk_125, RX port 211.9/213.6/214.7 on the RX clock and SRAM controller 185.3/179.2 MHz against 167. The lookup, CID table, record core, route stage and parser were timed at d56926e, steering and the host (after the report unit's fixes) at 6fcfc07, and both ports and the SRAM controller at b9bad44. The other units have not changed for synthesis since their runs (the lookup's netlist at d56926e has the cells of b3ca839) | `runs/lookup_ooc.md`, `table_ooc.md`, `aes_ooc.md`, `record_ooc.md`, `steer_ooc.md`, `parser_ooc.md`, `mac_ooc.md`, `host_ooc.md`, `sram_ooc.md`; commits b3ca839, de3e814, cecc7a5, 0d75424, b9bad44, 228ebea, d56926e and 6fcfc07 |
-| full-length runs at the pins, 10 ms each (`make fullrate`) | six ports of minimum frames at 8.9286 Mpps in and out, none dropped, worst latency 2.43 us against 4 us; SRAM worst case (full table, scanner running) 82.17 M record words/s and 85.33 M bus cycles/s against 87.5 M; report storm on one bucket with no client frame lost; key changeover and a PHY clock stop with no frame lost and the other ports unchanged. Run again from clean checkouts of b9bad44, 3ae39d0 (the frame-end store of 32), 3a626bb and 3ec9310 (the global reset copies) with the same figures, 5 passed, 0 failed each | `runs/fullrate.md`, 828b64f; `runs/pnr_s8_seventh.md`, b9bad44; `runs/pnr_s8_eighth.md`, 3ae39d0, 3a626bb, 3ec9310 |
+| full-length runs at the pins, 10 ms each (`make fullrate`) | six ports of minimum frames at 8.9286 Mpps in and out, none dropped, worst latency 2.43 us against 4 us; SRAM worst case (full table, scanner running) 82.17 M record words/s and 85.33 M bus cycles/s against 87.5 M; report storm on one bucket with no client frame lost; key changeover and a PHY clock stop with no frame lost and the other ports unchanged. Run again from clean checkouts of b9bad44, 3ae39d0 (the frame-end store of 32), 3a626bb and 3ec9310 (the global reset copies), and at f75031f and from a clean checkout of 6fcfc07 (the flip-flop cuts), with the same figures, 5 passed, 0 failed each | `runs/fullrate.md`, 828b64f; `runs/pnr_s8_seventh.md`, b9bad44; `runs/pnr_s8_eighth.md`, 3ae39d0, 3a626bb, 3ec9310; `runs/pnr_s8_ninth.md`, f75031f, 6fcfc07 |
 | line coverage of the top-level CI cases | 4,112 of 4,345 RTL lines, 94.6%, against 90% (`make -C tests/top coverage`, part of `make signoff`) | `runs/pnr_s8_ninth.md`, 6fcfc07 |
 | smoke test on the synthesized netlist | `top_smoke` on the netlist of the whole design: 329 passed, 0 failed (`tests/top/netlist.sh all`, clean checkout, part of `make signoff`), also at 3ae39d0, 3a626bb, 0de7df2 and 6fcfc07 | `runs/netlist_smoke.md`, 828b64f; `runs/pnr_s8_ninth.md`, 6fcfc07 |
 | pins | all 149 ports located with their I/O standard, RX clocks on PCLKT pins of their own side, oscillator on a PLL input; checked against the Trellis database | `runs/pins.md` |

@@ -137,6 +137,7 @@ for the second; its run on 6fcfc07 did not start (below).
 | Check | Commit | Figure |
 |---|---|---|
 | `make fullrate`, 10 ms a run | f75031f (the RTL of d56926e with the response FIFO check) | 5 passed, 0 failed: 8.9286 Mpps in and out, worst minimum-frame latency 2,432 ns, SRAM 82.17 M record words/s and 85.33 M bus cycles/s |
+| `make fullrate`, 10 ms a run, clean checkout | 6fcfc07 | 5 passed, 0 failed, the same figures |
 | four-state Icarus run (`make signoff`) | 6fcfc07 | 48,619 passed, 0 failed |
 | line coverage of the CI cases (`make signoff`) | 6fcfc07 | 4,112 of 4,345 lines, 94.6% |
 | `top_smoke` on the synthesized netlist (`make signoff`) | 6fcfc07 | 329 passed, 0 failed |
@@ -154,9 +155,8 @@ the 16 entries leave a wide margin at the rates of that case.
   randomisation, seed 1 placed and routed normally, so the seeds were run
   again with `setarch -R`. Neither those runs nor seeds 3 and 4 of that
   netlist had finished when this record was written.
-- No run of d56926e was repeated from a clean checkout with `make fullrate`;
-  the full-rate runs, sign-off runs and CI figures of these commits are in
-  the README.
+- `make fullrate` ran on the working tree of f75031f, whose RTL is that of
+  d56926e with one simulation check, not on a clean checkout of d56926e.
 - Grade 7 was not run.
 
 ![placement](pnr_s8_ninth_placement.png)
