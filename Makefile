@@ -18,11 +18,12 @@ STAGE      := python3 scripts/stage.py
 
 all: test
 
+# The list is written under a name of this shell's own, because lint, synthesis
+# and the testbench may make it at the same time
 files:
 	mkdir -p $(BUILD)/synth
-	printf '%s\n' $(RTL) > $(BUILD)/synth/files.f.new
-	cmp -s $(BUILD)/synth/files.f.new $(BUILD)/synth/files.f || mv $(BUILD)/synth/files.f.new $(BUILD)/synth/files.f
-	rm -f $(BUILD)/synth/files.f.new
+	list=$(BUILD)/synth/files.f.$$$$; printf '%s\n' $(RTL) > $$list; \
+	cmp -s $$list $(BUILD)/synth/files.f && rm -f $$list || mv $$list $(BUILD)/synth/files.f
 
 # Lint
 lint: files
