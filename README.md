@@ -55,7 +55,7 @@ The figures below name the run record and the commit of each.
 
 | Item | Figure | Run, commit |
 |---|---|---|
-| CI (`bash .ci/run`, clean clone, empty HOME) | 27 passed, 0 failed, `make test` in 385 s of wall time, beside the sign-off runs: lint, model, pins, sign-off tools, eleven unit testbenches (with the frame generator's EBR collision test), the host RAM proofs, netlist checks of 14 small units, planted faults (two checks), nextpnr log checks, all 43 top-level cases (42,215 checks, no listed miss), whole-design synthesis and pack. The four-state run is under `make signoff` since 2de32df (48,619 passed, 0 failed at 3a626bb) | `tests/checks.txt`, f4077d5 |
+| CI (`bash .ci/run`, clean clone, empty HOME) | 27 passed, 0 failed, `make test` in 368 s of wall time, beside the sign-off runs: lint, model, pins, sign-off tools, eleven unit testbenches (with the frame generator's EBR collision test), the host RAM proofs, netlist checks of 14 small units, planted faults (two checks), nextpnr log checks, all 43 top-level cases (42,215 checks, no listed miss), whole-design synthesis and pack. The four-state run is under `make signoff` since 2de32df (48,619 passed, 0 failed at 3a626bb) | `tests/checks.txt`, db9b251 |
 | reference model vectors | AES-128 (FIPS 197 C.1), the QUIC-LB single-pass vector, SipHash-2-4 and CRC-32 match; 509 model checks pass | `runs/model_tests.md`, 09f02ab |
 | protocol models | report protocol 6.0 M states, table and record pipeline 25.1 M states, no error, each rule's mutant caught | `runs/murphi.md`, af9bd36 |
 | top-level testbench at the pins | all 43 CI cases pass against the model (42,215 checks), including the report burst (`top_issue_burst`), the two scanner races of the pipeline model (`murphi_sibling_scan`, `murphi_retire_scan`), the configuration-write races (`cfg_write_race`) and `top_join_full`, which fills the lookup's join to 16 of 16 | `tests/top/ci.list`; CI at 0de7df2 |
@@ -128,4 +128,4 @@ have not been started.
 | free record pointer at a burst of ISSUE_NEW | the host checks for a free record 5 cycles after its last take; if the free-pointer link buffer is empty then, the report gets "no record"; how often depends on the link's timing and was not measured |
 | key commit without an answer | a KEY_COMMIT holds later register accesses until the decryptors answer; if they never do, register access stays blocked until a core reset |
 | parser flip-flops | holding the configuration for a whole frame adds about 1,800 flip-flops over the six parsers, which the architecture's estimate does not include |
-| CI duration | `make test` in 385 s of wall time on a clean clone of f4077d5 beside four place-and-route runs, 1,004 s on a clean clone of 0de7df2 beside the sign-off runs, 863 s at 3ec9310 (908 s at 2de32df under six to eight place-and-route runs), within the aim of twenty minutes, because the four-state Icarus run (about 38 minutes, most of it the Icarus compile of the elaborated RTL) moved to `make signoff` and ten checks now run side by side, the longest first. Whole-design synthesis, single-threaded at about 880 s, is now the floor. The unit tests have time limits of about three times their time alone, because they run at a lower priority than synthesis and beside other work |
+| CI duration | `make test` in 368 s of wall time on a clean clone of db9b251 beside four place-and-route runs, 1,004 s on a clean clone of 0de7df2 beside the sign-off runs, 863 s at 3ec9310 (908 s at 2de32df under six to eight place-and-route runs), within the aim of twenty minutes, because the four-state Icarus run (about 38 minutes, most of it the Icarus compile of the elaborated RTL) moved to `make signoff` and ten checks now run side by side, the longest first. Whole-design synthesis, single-threaded at about 880 s, is now the floor. The unit tests have time limits of about three times their time alone, because they run at a lower priority than synthesis and beside other work |
