@@ -99,7 +99,7 @@ have not been started.
 
 | Item | Best figure and cause |
 |---|---|
-| full-size place and route on grade 8, timing | Every seed of d56926e routes, but none meets clk_core or clk_125. Best routed figures: clk_core 70.23 MHz against 78.125 (seed 2; seeds 3, 1 and 4 give 67.40, 66.05 and 69.30), clk_125 116.44 MHz against 125 (110.30 to 114.68 on the others); every RX clock and clk_mgmt meet, hold has no violation (`runs/pnr_s8_ninth.md`). The netlist routes since flip-flops that only copied another register were cut, 53,417 to 45,542, which took router1 from a stall at about 30,000 arcs to a finish in 5,058 to 5,936 s. Three seeds end clk_core on the record core's reset copy, which reaches `q_head`'s enable through the decision link's `in_ready` and crosses the die three times (14.4 to 15.1 ns, 13 ns of it routing); the fourth ends in a parser's input handshake. clk_125 ends in a TX port on every seed. The cause in both is placement: the static placer legalises from about 10% overlap at 70% density, which adds 24 to 32% to the wirelength and leaves 30 to 37% of four parsers' cells, and 24% of the record core's, more than 40 tiles from the rest of their unit. Seeds of 6fcfc07 (44,124 flip-flops) were still routing at the landing |
+| full-size place and route on grade 8, timing | Every seed of d56926e routes, but none meets clk_core or clk_125. Best routed figures: clk_core 70.23 MHz against 78.125 (seed 2; seeds 3, 1 and 4 give 67.40, 66.05 and 69.30), clk_125 116.44 MHz against 125 (110.30 to 114.68 on the others); every RX clock and clk_mgmt meet, hold has no violation (`runs/pnr_s8_ninth.md`). The netlist routes since flip-flops that only copied another register were cut, 53,417 to 45,542, which took router1 from a stall at about 30,000 arcs to a finish in 5,058 to 5,936 s. Three seeds end clk_core on the record core's reset copy, which reaches `q_head`'s enable through the decision link's `in_ready` and crosses the die three times (14.4 to 15.1 ns, 13 ns of it routing); the fourth ends in a parser's input handshake. clk_125 ends in a TX port on every seed. The cause in both is placement: the static placer legalises from about 10% overlap at 70% density, which adds 24 to 32% to the wirelength and leaves 30 to 37% of four parsers' cells, and 24% of the record core's, more than 40 tiles from the rest of their unit. Seeds 3 and 4 of 6fcfc07 (44,124 flip-flops) routed in 4,182 and 4,257 s with hold met, at 70.23 and 73.61 MHz on clk_core and 115.35 and 121.26 MHz on clk_125, the best figures so far; seeds 1 and 2 of that netlist were still routing at the landing |
 | floorplan | `make pnr` fixes every unit's EBRs to a run of neighbouring sites (`flow/ebr_plan.py`) and leaves the logic free; this cut the wirelength by about 12% and lifted clk_125 by 13 to 15 MHz on seeds 3 and 1, but does not keep units without EBRs, such as the parsers, together (`doc/floorplan.rst`). Region plans have now failed four times: three attempts on the RTL before the boundary change (`runs/floorplan_place.md`), and regions for only the parsers and ports of each side, whose static placement stalled in its strict legalisation on two seeds (`runs/pnr_s8_sixth.md`). A fifth attempt anchors flip-flops of each unit's links and ports to sites in the unit's area before placement, so the static placer draws each unit there by its own nets (`flow/anchor_plan.py`, `make pnr ANCHOR=packed`, opt-in). On placements of b9bad44 it lifts the clk_core estimate from 48.03 to 57.04 MHz (seed 3) and from 42.69 to 61.40 MHz (seed 1) with clk_125 at 97.34 and 92.50, but still leaves two to four RX clocks below 125 MHz, raises the wirelength by 18 to 20%, and was not routed (`runs/floorplan_anchor.md`) |
 | clock crossings and I/O registers on the routed run | pass on the committed seed of d56926e: 47 passed, 0 failed and 196 passed, 0 failed (`runs/pnr_s8_ninth.md`). The first routed run (6f7abae) failed one row, because the list named a second, same-clock hold synchronizer in the RX port as a crossing from clk_125; those stages are plain registers now and the row is gone. The check was run on the committed seed only |
 | the whole design is 44,631 LUT4, 2,625 carry cells, 1,118 DPR16X4, 44,124 flip-flops and 189 EBRs after synthesis (6fcfc07) against the customer's estimate of about 52,000 LUTs and 125 block RAMs | the LUT4 figure is within the estimate; the EBRs are 64 over it (32 for the S-box ROMs, 28 LUT RAMs of the record manager and the frame generator moved into EBRs). nextpnr packs the design into 58,679 logic cells (70%) and 43,995 flip-flops (52%). The flat LUT4 count moves by a few hundred between netlists of equal logic. The per-unit table above is from before the boundary change, and `make units` stops in `scripts/unit_utilization.py`, which maps the `qlb_link` halves, configuration nodes and reset copies of `qlb_core` to no unit |

@@ -76,6 +76,8 @@ nextpnr's after routing, in MHz:
 | 2 | 70.23 | 116.44 | 129.27 to 167.34 | 118.16 | 0 violations | 5,058 s |
 | 4 | 69.30 | 114.68 | 135.85 to 150.53 | 124.72 | 0 violations | 5,936 s |
 | 6f7abae, seed 3 | 68.77 | 116.62 | 128.45 to 160.64 | 115.58 | 0 violations | 7,766 s |
+| 6fcfc07, seed 3 | 70.23 | 115.35 | 128.22 to 151.13 | 136.76 | 0 violations | 4,182 s |
+| 6fcfc07, seed 4 | 73.61 | 121.26 | 130.14 to 159.21 | 127.91 | 0 violations | 4,257 s |
 
 ```
 | committed seed and one other meet every clock with hold | FAIL | seeds met: none |
@@ -153,8 +155,11 @@ the 16 entries leave a wide margin at the rates of that case.
   constants" on the 6fcfc07 netlist for seeds 1 and 2 and for seed 3 with
   the anchor plan, twice each. Under gdb, which turns off address space
   randomisation, seed 1 placed and routed normally, so the seeds were run
-  again with `setarch -R`. Neither those runs nor seeds 3 and 4 of that
-  netlist had finished when this record was written.
+  again with `setarch -R`. Those two were still in router1 (about 45,000
+  arcs left at 630k iterations) when this record was written. Seeds 3 and 4
+  of 6fcfc07, from a clean clone with `make release`, routed in 987k and
+  997k iterations (table above); the crossing and I/O checks were not run
+  on them.
 - `make fullrate` ran on the working tree of f75031f, whose RTL is that of
   d56926e with one simulation check, not on a clean checkout of d56926e.
 - Grade 7 was not run.
