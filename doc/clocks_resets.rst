@@ -193,7 +193,12 @@ the top, and ``rst_core`` reaches every unit of the die. Each leaves its
 synchronizer through two registers (``qlb_reset_copy``) before any user: one
 for each region of the floorplan (``rst_core_left``, ``_right``, ``_centre``
 and ``_top``, ``rst_125_left``, ``_right`` and ``_top``), then one inside each
-unit, each RX and TX port and the SRAM controller. Every user of one domain
+unit, each RX and TX port and the SRAM controller. The sending half of each
+credit link between units takes a second-stage copy of its own, with the
+same input as its unit's copy: its ``in_ready`` holds the reset term, and a
+copy that drives only that half is placed beside the handshake, where the
+unit's copy, which drives every flip-flop of the unit, lies at the unit's
+middle. Every user of one domain
 therefore sees the synchronizer through the same two stages and leaves reset
 in the same cycle, so no credit link has one end running while the other is
 held. Each stage is a ``TRELLIS_FF`` instance in synthesis, because yosys

@@ -77,6 +77,31 @@ module qlb_core
   qlb_reset_copy u_rst_host   (.clk(clk_core), .d(rst_core_left),   .q(rst_host));
   qlb_reset_copy u_rst_sram   (.clk(clk_125),  .d(rst_125_top),     .q(rst_record_125));
 
+  // The sending half of every link takes a reset copy of its own, with the
+  // same input as its unit's copy and so the same value in every cycle. Its
+  // in_ready holds the reset term, and a copy that drives only that half is
+  // placed beside it, where the unit's copy, which drives every flip-flop of
+  // the unit, is not.
+  logic [NUM_PORTS-1:0] rst_rx_link, rst_desc_link;
+  logic rst_joined_link, rst_passed_link, rst_routed_link;
+  logic rst_followup_link, rst_scan_link, rst_decision_link, rst_result_link, rst_free_link;
+  logic rst_report_op_link;
+
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_link_reset
+    qlb_reset_copy u_rx   (.clk(clk_core), .d(p < 3 ? rst_core_left : rst_core_right), .q(rst_rx_link[p]));
+    qlb_reset_copy u_desc (.clk(clk_core), .d(p < 3 ? rst_core_left : rst_core_right), .q(rst_desc_link[p]));
+  end
+
+  qlb_reset_copy u_rst_joined_link   (.clk(clk_core), .d(rst_core_centre), .q(rst_joined_link));
+  qlb_reset_copy u_rst_passed_link   (.clk(clk_core), .d(rst_core_centre), .q(rst_passed_link));
+  qlb_reset_copy u_rst_routed_link   (.clk(clk_core), .d(rst_core_centre), .q(rst_routed_link));
+  qlb_reset_copy u_rst_followup_link (.clk(clk_core), .d(rst_core_top),    .q(rst_followup_link));
+  qlb_reset_copy u_rst_scan_link     (.clk(clk_core), .d(rst_core_top),    .q(rst_scan_link));
+  qlb_reset_copy u_rst_decision_link (.clk(clk_core), .d(rst_core_top),    .q(rst_decision_link));
+  qlb_reset_copy u_rst_result_link   (.clk(clk_core), .d(rst_core_top),    .q(rst_result_link));
+  qlb_reset_copy u_rst_free_link     (.clk(clk_core), .d(rst_core_top),    .q(rst_free_link));
+  qlb_reset_copy u_rst_report_op_link(.clk(clk_core), .d(rst_core_left),   .q(rst_report_op_link));
+
   // Configuration chain
   // Each unit keeps the fields it reads in its own copy, written one register
   // hop after the unit before it: register file, parsers 0 to 2, steering,
@@ -133,7 +158,7 @@ module qlb_core
     /* verilator lint_on UNUSEDSIGNAL */
 
     qlb_cell_link_out #(.CELL_W(36), .END_W(1), .CREDITS(RX_CREDITS)) u_out (
-      .clk(clk_core), .rst(rst_parser[p]),
+      .clk(clk_core), .rst(rst_rx_link[p]),
       .cell_valid(rx_valid[p]), .cell_ready(rx_ready[p]), .cell_data(rx_data[p]),
       .end_valid(rx_flush[p]), .end_ready(flush_ready), .end_data(1'b0),
       .link_valid(link_valid), .link_data(link_data), .link_credit(link_credit));
@@ -232,8 +257,11 @@ module qlb_core
     logic                   take_end_valid, take_end_ready;
     logic                   rst_send;
 
+    // the link's own reset copy, as the writer's unit copy
+    qlb_reset_copy u_rst_send (.clk(clk_core), .d(w < 3 || w == NUM_PORTS ? rst_core_left : rst_core_right),
+                               .q(rst_send));
+
     if (w < NUM_PORTS) begin : g_from_parser
-      assign rst_send            = rst_parser[w];
       assign send_cell_valid     = parser_cw_valid[w];
       assign send_cell           = parser_cw[w];
       assign parser_cw_ready[w]  = send_cell_ready;
@@ -250,7 +278,6 @@ module qlb_core
       /* verilator lint_on UNUSEDSIGNAL */
       assign steer_end_word[w]   = take_end;
     end else begin : g_from_host
-      assign rst_send        = rst_host;
       assign send_cell_valid = host_cw_valid;
       assign send_cell       = host_cw;
       assign host_cw_ready   = send_cell_ready;
@@ -334,7 +361,7 @@ module qlb_core
 
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_desc_link
     qlb_link #(.W($bits(desc_t)), .CREDITS(1)) u_link (
-      .clk(clk_core), .rst_send(rst_parser[p]), .rst_receive(rst_lookup),
+      .clk(clk_core), .rst_send(rst_desc_link[p]), .rst_receive(rst_lookup),
       .in_valid(parser_desc_valid[p]), .in_ready(parser_desc_ready[p]), .in_data(parser_desc[p]),
       .out_valid(desc_valid[p]), .out_ready(desc_ready[p]), .out_data(desc[p]));
   end
@@ -476,7 +503,7 @@ module qlb_core
   assign lookup_joined_ready = request_ready && passed_ready_in;
 
   qlb_link #(.W($bits(route_request_t)), .CREDITS(2)) u_joined_link (
-    .clk(clk_core), .rst_send(rst_lookup), .rst_receive(rst_route),
+    .clk(clk_core), .rst_send(rst_joined_link), .rst_receive(rst_route),
     .in_valid(lookup_joined_valid && passed_ready_in), .in_ready(request_ready),
     .in_data(lookup_request),
     .out_valid(joined_valid), .out_ready(joined_ready), .out_data(joined));
@@ -484,7 +511,7 @@ module qlb_core
   // Seven credits cover the two of the joined link, the three route stages
   // and the two of the routed link, so this side never holds the join back.
   qlb_link #(.W($bits(routed_op_t)), .CREDITS(7)) u_passed_link (
-    .clk(clk_core), .rst_send(rst_lookup), .rst_receive(rst_record),
+    .clk(clk_core), .rst_send(rst_passed_link), .rst_receive(rst_record),
     .in_valid(lookup_joined_valid && request_ready), .in_ready(passed_ready_in),
     .in_data(lookup_passed),
     .out_valid(passed_valid), .out_ready(passed_ready), .out_data(passed));
@@ -565,7 +592,7 @@ module qlb_core
   routed_t       routed;
 
   qlb_link #(.W($bits(route_result_t)), .CREDITS(2)) u_routed_link (
-    .clk(clk_core), .rst_send(rst_route), .rst_receive(rst_record),
+    .clk(clk_core), .rst_send(rst_routed_link), .rst_receive(rst_record),
     .in_valid(route_routed_valid), .in_ready(route_routed_ready), .in_data(route_routed),
     .out_valid(result_valid), .out_ready(result_ready), .out_data(result));
 
@@ -644,12 +671,12 @@ module qlb_core
 
   // Record manager to lookup: follow-ups and scanner entries
   qlb_link #(.W($bits(followup_t)), .CREDITS(1)) u_followup_link (
-    .clk(clk_core), .rst_send(rst_record), .rst_receive(rst_lookup),
+    .clk(clk_core), .rst_send(rst_followup_link), .rst_receive(rst_lookup),
     .in_valid(record_followup_valid), .in_ready(record_followup_ready), .in_data(record_followup),
     .out_valid(followup_valid), .out_ready(followup_ready), .out_data(followup));
 
   qlb_link #(.W($bits(loc_t)), .CREDITS(1)) u_scan_link (
-    .clk(clk_core), .rst_send(rst_record), .rst_receive(rst_lookup),
+    .clk(clk_core), .rst_send(rst_scan_link), .rst_receive(rst_lookup),
     .in_valid(record_scan_valid), .in_ready(record_scan_ready), .in_data(record_scan_loc),
     .out_valid(scan_valid), .out_ready(scan_ready), .out_data(scan_loc));
 
@@ -658,7 +685,7 @@ module qlb_core
   decision_t decision;
 
   qlb_link #(.W($bits(decision_t)), .CREDITS(2)) u_decision_link (
-    .clk(clk_core), .rst_send(rst_record), .rst_receive(rst_steer),
+    .clk(clk_core), .rst_send(rst_decision_link), .rst_receive(rst_steer),
     .in_valid(record_decision_valid), .in_ready(record_decision_ready), .in_data(record_decision),
     .out_valid(decision_valid), .out_ready(decision_ready), .out_data(decision));
 
@@ -669,12 +696,12 @@ module qlb_core
   logic [PTR_W-1:0] free_ptr;
 
   qlb_link #(.W($bits(report_result_t)), .CREDITS(1)) u_result_link (
-    .clk(clk_core), .rst_send(rst_record), .rst_receive(rst_host),
+    .clk(clk_core), .rst_send(rst_result_link), .rst_receive(rst_host),
     .in_valid(record_result_valid), .in_ready(record_result_ready), .in_data(record_result),
     .out_valid(report_result_valid), .out_ready(report_result_ready), .out_data(report_result));
 
   qlb_link #(.W(PTR_W), .CREDITS(2)) u_free_link (
-    .clk(clk_core), .rst_send(rst_record), .rst_receive(rst_host),
+    .clk(clk_core), .rst_send(rst_free_link), .rst_receive(rst_host),
     .in_valid(record_free_valid), .in_ready(record_free_take), .in_data(record_free_ptr),
     .out_valid(free_valid), .out_ready(free_take), .out_data(free_ptr));
 
@@ -753,7 +780,7 @@ module qlb_core
   report_op_t host_op;
 
   qlb_link #(.W($bits(report_op_t)), .CREDITS(1)) u_report_op_link (
-    .clk(clk_core), .rst_send(rst_host), .rst_receive(rst_lookup),
+    .clk(clk_core), .rst_send(rst_report_op_link), .rst_receive(rst_lookup),
     .in_valid(host_op_valid), .in_ready(host_op_ready), .in_data(host_op),
     .out_valid(report_op_valid), .out_ready(report_op_ready), .out_data(report_op));
 

@@ -625,9 +625,40 @@ module qlb_parser #(
   logic        delay_pop;
   logic [35:0] delay_head;
 
-  assign delay_full  = delay_wr[4] != delay_rd[4] && delay_wr[3:0] == delay_rd[3:0];
-  assign delay_empty = delay_wr == delay_rd;
-  assign delay_head  = delay_mem[delay_rd[3:0]];
+  // Full and empty are registers of their own, from the count after this
+  // cycle's push and pop, because both start handshakes: full the input's
+  // ready, empty the cell stage's pop.
+  logic [4:0]  delay_count;
+  logic [4:0]  delay_count_next;
+
+  assign delay_count_next = delay_count + 5'(delay_push && !delay_full) - 5'(delay_pop);
+  assign delay_head       = delay_mem[delay_rd[3:0]];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      delay_count <= '0;
+      delay_full  <= 1'b0;
+      delay_empty <= 1'b1;
+    end else begin
+      delay_count <= delay_count_next;
+      delay_full  <= delay_count_next == 5'd16;
+      delay_empty <= delay_count_next == 5'd0;
+    end
+  end
+
+`ifndef SYNTHESIS
+  // synthesis translate_off
+  logic delay_was_reset = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) delay_was_reset <= 1'b1;
+    if (!rst && delay_was_reset &&
+        (delay_full  != (delay_wr[4] != delay_rd[4] && delay_wr[3:0] == delay_rd[3:0]) ||
+         delay_empty != (delay_wr == delay_rd)))
+      $error("%m: delay flags differ from the pointers");
+  end
+  // synthesis translate_on
+`endif
 
   always_ff @(posedge clk) begin
     if (delay_push && !delay_full) delay_mem[delay_wr[3:0]] <= delay_in;

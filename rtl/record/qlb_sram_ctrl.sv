@@ -54,14 +54,28 @@ module qlb_sram_ctrl
     end
   end
 
-  // lowest pending word, one-hot, and an AND-OR select of its data
+  // lowest pending word, one-hot, and an AND-OR select of its data. Both
+  // are written without a subtraction, because a carry chain here lies on
+  // the path from the pending mask to the command FIFO's read enable.
   always_comb begin
-    first     = pending & ~(pending - 8'd1);
+    for (int w = 0; w < 8; w++) first[w] = pending[w] && !(|(pending & 8'((1 << w) - 1)));
     word_data = '0;
     for (int w = 0; w < 8; w++) word_data |= {W{first[w]}} & cmd_word[w];
   end
 
-  assign last_word  = (pending & ~first) == 8'd0;
+  // The word is the last one when at most one bit of pending is set.
+  logic [1:0] half_any, half_many;
+
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      half_any[h]  = |pending[4*h +: 4];
+      half_many[h] = 1'b0;
+      for (int i = 0; i < 4; i++)
+        for (int j = i + 1; j < 4; j++) half_many[h] |= pending[4*h + i] && pending[4*h + j];
+    end
+  end
+
+  assign last_word  = !half_many[0] && !half_many[1] && !(half_any[0] && half_any[1]);
   assign turnaround = !cmd.write && previous_write;
   assign issue      = !rst && cmd_valid && !turnaround;
   assign cmd_ready  = issue && last_word;
@@ -135,11 +149,16 @@ module qlb_sram_ctrl
 
   for (genvar i = 0; i < W; i++) begin : g_dq
 `ifdef SYNTHESIS
-    // M stays open, because nextpnr refuses an I/O register with M tied
+    // M stays open, because nextpnr refuses an I/O register with M tied.
+    // LSR and CE stay open too (CEMUX "1" enables it, an open LSR is
+    // inactive): nextpnr 0.11 frees an I/O register that it packs but leaves
+    // it on the tie-off nets, and its constant packing then reads the freed
+    // cell, which stopped packing with a segmentation fault on about half
+    // of all runs.
     /* verilator lint_off PINMISSING */
     (* syn_useioff = 1, keep = 1 *)
     TRELLIS_FF #(.GSR("ENABLED"), .CEMUX("1"), .CLKMUX("CLK"), .LSRMUX("LSR"), .REGSET("SET"))
-      u_float (.CLK(clk), .LSR(1'b0), .CE(1'b1), .DI(!write_stage2), .Q(dq_float_q[i]));
+      u_float (.CLK(clk), .DI(!write_stage2), .Q(dq_float_q[i]));
     /* verilator lint_on PINMISSING */
     TRELLIS_IO #(.DIR("BIDIR")) u_io (.B(sram_dq[i]), .I(dq_out_q[i]), .T(dq_float_q[i]), .O(dq_pad[i]));
 `else
