@@ -575,7 +575,7 @@ of JOIN_DEPTH, QUEUE_DEPTH or any of these credits must resize KNOWN.
 
 At the present rates the earlier store of 4 entries filled but did not
 overflow. A port's ends of back-to-back minimum QUIC frames come 48 cycles
-apart (46 at the least in our runs), and a decision with a record read takes
+apart (46 at the least in our runs), and a decision with a record read took
 6 cycles, so a frame with 30 operations ahead of it leaves about 186 cycles
 after its grant. A fifth stored end needs more than 4 x 46 = 184 cycles from
 the oldest end to its exit, so those 4 entries had no margin. In
@@ -583,6 +583,10 @@ the oldest end to its exit, so those 4 entries had no margin. In
 ends on every port. A test copy whose record decisions took one cycle more
 dropped six ends in that case and finished with four SRAM words that
 differed from the model. The same copy with 32 entries passed.
+
+A decision now leaves the cycle after its last output was taken, from its
+done flags, which takes 5 cycles for a frame and 7 with a record read. This
+is the case of the test copy above, and the 32 entries cover it.
 
 Note that 32 entries take two LUT RAMs of 16 words a port where 4 took one,
 three more DPR16X4 a port. A simulation check in the record manager stops

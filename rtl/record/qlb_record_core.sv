@@ -1104,23 +1104,28 @@ module qlb_record_core
     end
   end
 
-  // A frame has no handshake but its decision, so its exit, which fills the
-  // port slot, is decoded on its own and kept off the long handshake terms.
+  // An operation leaves the cycle after its last output was taken, from the
+  // done flags alone. Leaving in the cycle of the last handshake put the
+  // ready of every output link, placed with its receiver, into the enable of
+  // q_head and the state, which was the longest clk_core path. It costs one
+  // cycle a decision, 5 for a frame and 7 with a record read, against 8.75
+  // a packet at line rate. A frame's exit, which fills the port slot, is
+  // decoded on its own.
   logic op_frame;
 
   always_ff @(posedge clk) begin
     if (dstate == D_COLLECT) op_frame <= head_op.kind == OP_FRAME;
   end
 
-  assign exit_frame = dstate == D_EMIT && op_frame && (done_decision || decision_ready) &&
+  assign exit_frame = dstate == D_EMIT && op_frame && (!emit.has_decision || done_decision) &&
                       port_quiet && (!emit.write_rec || slot_empty[op.port]);
   assign emit_exit  = exit_frame || (dstate == D_EMIT && !op_frame &&
-                     (!emit.has_decision || done_decision || decision_ready) &&
-                     (!emit.has_result   || done_result   || report_result_ready) &&
-                     (!emit.release_rec  || done_release  || release_ready) &&
-                     (!emit.has_followup || done_followup || fu_push) &&
-                     (!emit_direct       || done_rec      || (emit_push && emit_push_rec && !emit.write_loc)) &&
-                     (!emit.write_loc    || done_loc      || (emit_push && !emit_push_rec)));
+                     (!emit.has_decision || done_decision) &&
+                     (!emit.has_result   || done_result) &&
+                     (!emit.release_rec  || done_release) &&
+                     (!emit.has_followup || done_followup) &&
+                     (!emit_direct       || done_rec) &&
+                     (!emit.write_loc    || done_loc));
 
   // ring and slot bookkeeping for every write put on the command port
   logic [NUM_PORTS-1:0] cancel;
