@@ -1,8 +1,10 @@
 // Writes the top-level testbench cases tests/cases/top_*.scn
+#include <cmath>
 #include <cstdio>
 #include <fstream>
 #include <sstream>
 #include <string>
+#include <utility>
 #include <vector>
 
 #include "frames.h"
@@ -553,6 +555,98 @@ void cfg_write_race() {
     c.write();
 }
 
+// Pause before a frame in byte times, or run after it in cycles, that makes a write issued
+// with the frame land `offset` cycles after a point `lead` ns into the frame's step, when the
+// write lands `landing` ns after its transaction starts
+std::pair<int, int> placement(double lead, double landing, double offset) {
+    double gap = landing - lead - 12.8 * offset;
+    if (gap >= 0) return {int(gap / 8 + 0.5), 0};
+    return {0, int(-gap / 12.8 + 0.5)};
+}
+
+// PORT_MAC writes of port 2 that land in the frame generator around the build of a frame for
+// that port. The placement uses figures of the card at its pins: a write lands 2.50 us after
+// its transaction starts and the transaction ends at 3.04 us, and a build starts 2.42 us
+// after a report's SFD or 0.94 us after an ARP request's SFD. A build before the transaction
+// starts must use the old MAC, one 1 us after its end the new MAC, and one between may use
+// either. An ARP request is answered at any destination MAC, so replies take the offsets
+// close to the build. A report is taken only at the port MAC, so its write starts 40 cycles
+// or more after its SFD, when the parser has its first word.
+//
+// The free_mac window holds the port's MAC as it opens and the model's MAC as each frame is
+// linked. The bench hands a write to the model only when its transaction ends, so a frame
+// that the card builds after the write lands but links before then would find only the old
+// MAC there. We therefore open the window, change the MAC with a first write, and let the
+// racing write put back the MAC that the window holds.
+void port_mac_race() {
+    Case c("port_mac_race", "PORT_MAC writes of port 2 landing around the build of an acknowledgement or ARP reply");
+    Bytes cid = T::cid(1, 1, 0x601);
+    std::string issue = c.issue(1, cid, CLIENT_A, 5000);
+    c.line("expect " + issue + " ack applied");
+    Bytes arp = T::arp_request(2, T::server_mac(1), T::server_ip(1), T::CARD_IP);
+    uint32_t high = uint32_t(T::port_mac(2) >> 32), low = uint32_t(T::port_mac(2));
+    const double landing = 2500, end = 3040, margin = 150;
+    int count = 0;
+
+    auto race = [&](bool report, int pause, int run) {
+        double lead = report ? 2480 : 1004;
+        double build = lead + 8.0 * pause - 12.8 * run;
+        bool old_only = build < -margin, new_only = build > end + 1000 + margin;
+        bool high_word = count++ % 2 == 0;
+        uint32_t address = high_word ? 0x001c : 0x001d;
+        uint32_t& word = high_word ? high : low;
+        uint32_t other = word ^ (high_word ? 0x0a00 : 0x00c0ff00);
+
+        char note[200];
+        std::snprintf(note, sizeof note, "# PORT_MAC_%s lands %.1f cycles %s the build of the %s, which %s",
+                      high_word ? "HI" : "LO", std::abs(landing - build) / 12.8, landing > build ? "after" : "before",
+                      report ? "acknowledgement" : "ARP reply",
+                      old_only ? "must carry the old MAC" : new_only ? "must carry the new MAC" : "may carry either MAC");
+        c.line(note);
+        uint32_t written = other;
+        if (!old_only && !new_only) {
+            c.line("#tb free_mac 2");
+            c.line(reg_line(address, other));
+            written = word;
+            std::swap(word, other);
+        }
+        c.line("#tb burst");
+        c.line("#tb live");
+        if (pause > 0) c.line("#tb pause 2 " + std::to_string(pause));
+        std::string label;
+        if (report) {
+            Bytes frame = readdressed(T::report(1, 4, c.seq[1]++, cid, {}, CLIENT_A, 5000), uint64_t(high) << 32 | low);
+            label = c.frame(2, frame, "ACTIVE_PATH slot 1");
+        } else {
+            label = c.frame(2, arp, "server asks for the card");
+        }
+        if (run > 0) c.line("#tb run " + std::to_string(run));
+        c.line(reg_line(address, written));
+        word = written;
+        c.line("#tb serial");
+        if (!old_only && !new_only) c.line("#tb fixed_mac 2");
+        c.line("expect " + label + (report ? " ack applied" : " reply"));
+    };
+
+    for (double offset : {45, 75, 125, 175, 225, 300}) {
+        auto [pause, run] = placement(2480, landing, offset);
+        race(true, pause, run);
+    }
+    for (double offset : {100, 60, 30, 15, -15, -30, -60, -100, -180, -300}) {
+        auto [pause, run] = placement(1004, landing, offset);
+        race(false, pause, run);
+    }
+
+    // Every byte time from 10 cycles after the build to 9 before it, then twice more from 4
+    // cycles after it to 4 before it with the write held back by one and two cycles
+    for (int pause = placement(1004, landing, 10).first; pause <= placement(1004, landing, -9).first; pause++)
+        race(false, pause, 0);
+    for (int run = 1; run <= 2; run++)
+        for (int pause = placement(1004, landing, 4 - run).first; pause <= placement(1004, landing, -4 - run).first; pause++)
+            race(false, pause, run);
+    c.write();
+}
+
 int main(int argc, char** argv) {
     if (argc < 2) {
         std::printf("usage: gen_top_cases DIR\n0 passed, 1 failed\n");
@@ -578,6 +672,7 @@ int main(int argc, char** argv) {
     mdio();
     join_full();
     cfg_write_race();
-    std::printf("15 files written\n");
+    port_mac_race();
+    std::printf("16 files written\n");
     return 0;
 }
