@@ -647,6 +647,105 @@ void port_mac_race() {
     c.write();
 }
 
+Address documentation_address(uint16_t last) {
+    Address a{0x20, 0x01, 0x0d, 0xb8};
+    a[14] = uint8_t(last >> 8);
+    a[15] = uint8_t(last);
+    return a;
+}
+
+// Neighbour rows committed while a request from port 2 searches the table. No commit here
+// changes the reply, whichever table the request sees, so every reply is checked exactly.
+// Rows 3 and 4 gain or lose port 5 and answer port 2 either way. Row 5 moves between the
+// address asked for and another, and row 11 answers for that address with the same MAC. Rows
+// 9 and 10 answer for the addresses of rows 3 and 4 with other MACs, so a search that passes
+// over a row that matches in both tables sends a wrong reply.
+//
+// The placement uses figures of the card: a commit lands in the frame generator 2.48 us
+// after its transaction starts, and the search reads row 0 0.38 us after the request's last
+// byte and one row a cycle after that.
+void neighbour_row_race() {
+    Case c("neighbour_row_race", "neighbour rows committed while a request from port 2 searches the table");
+    struct Row {
+        Address address;
+        uint64_t mac;
+        uint8_t ports;
+    };
+    auto stage = [&](int index, const Row& row) {
+        Bytes address(row.address.begin(), row.address.end());
+        c.line(reg_line(0x0068, uint32_t(index)));
+        for (uint32_t i = 0; i < 4; i++) c.line(reg_line(0x0069 + i, get32(address, 4 * i)));
+        c.line(reg_line(0x006d, uint32_t(row.mac >> 32)));
+        c.line(reg_line(0x006e, uint32_t(row.mac)));
+        c.line(reg_line(0x006f, uint32_t(row.ports) << 8 | 1));
+    };
+
+    // rows and requests
+    const uint32_t gateway = 0x0a0000fe, other_gateway = 0x0a0000fd;
+    const Address router = documentation_address(0xfe);
+    const Address solicited = {0xff, 0x02, 0, 0, 0, 0, 0, 0, 0, 0, 0, 1, 0xff, 0, 0, 0xfe};
+    Bytes solicitation =
+        build_neighbour(0x3333ff0000feULL, T::server_mac(1), false, documentation_address(0x101), solicited, router, T::server_mac(1));
+    append_fcs(solicitation);
+    struct Kind {
+        int index;
+        Row rows[2];
+        Bytes request;
+        std::string note;
+    };
+    std::vector<Kind> kinds = {
+        {3, {{ipv4_mapped(gateway), 0x02000000a003ULL, 0x04}, {ipv4_mapped(gateway), 0x02000000a003ULL, 0x24}},
+         T::arp_request(2, T::server_mac(1), T::server_ip(1), gateway), "server asks for its gateway"},
+        {4, {{router, 0x02000000a004ULL, 0x04}, {router, 0x02000000a004ULL, 0x24}}, solicitation,
+         "server solicits its router"},
+        {5, {{ipv4_mapped(other_gateway), 0x02000000a005ULL, 0x04}, {ipv4_mapped(0x0a0000fa), 0x02000000a0faULL, 0x04}},
+         T::arp_request(2, T::server_mac(1), T::server_ip(1), other_gateway), "server asks for its other gateway"},
+    };
+    std::vector<std::pair<int, Row>> rows = {{9, {ipv4_mapped(gateway), 0x02000000a009ULL, 0x3f}},
+                                             {10, {router, 0x02000000a00aULL, 0x3f}},
+                                             {11, {ipv4_mapped(other_gateway), 0x02000000a005ULL, 0x3f}}};
+    for (const Kind& kind : kinds) rows.push_back({kind.index, kind.rows[0]});
+    for (auto& [index, row] : rows) {
+        stage(index, row);
+        c.line(reg_line(0x0070, 1));
+    }
+
+    // Commits at a few offsets from the read of the kind's row, then at every byte time from
+    // 10 cycles after the read to 14 before it, and twice more from 5 cycles after the read to
+    // 5 before it with the commit held back by one and two cycles
+    const double landing = 2480;
+    for (const Kind& kind : kinds) {
+        double lead = 64 + 8.0 * double(kind.request.size()) + 382 + 12.8 * kind.index;
+        std::vector<std::pair<int, int>> steps;
+        for (double offset : {-250, -100, -30, 30, 100, 250}) steps.push_back(placement(lead, landing, offset));
+        for (int pause = placement(lead, landing, 10).first; pause <= placement(lead, landing, -14).first; pause++)
+            steps.push_back({pause, 0});
+        for (int run = 1; run <= 2; run++)
+            for (int pause = placement(lead, landing, 5 - run).first; pause <= placement(lead, landing, -5 - run).first; pause++)
+                steps.push_back({pause, run});
+
+        int next = 1;
+        for (auto [pause, run] : steps) {
+            double offset = (landing + 12.8 * run - lead - 8.0 * pause) / 12.8;
+            char note[120];
+            std::snprintf(note, sizeof note, "# row %d commit lands %.1f cycles %s the row's read", kind.index,
+                          std::abs(offset), offset >= 0 ? "after" : "before");
+            c.line(note);
+            stage(kind.index, kind.rows[next]);
+            next ^= 1;
+            c.line("#tb burst");
+            c.line("#tb live");
+            if (pause > 0) c.line("#tb pause 2 " + std::to_string(pause));
+            std::string label = c.frame(2, kind.request, kind.note);
+            if (run > 0) c.line("#tb run " + std::to_string(run));
+            c.line(reg_line(0x0070, 1));
+            c.line("#tb serial");
+            c.line("expect " + label + " reply");
+        }
+    }
+    c.write();
+}
+
 int main(int argc, char** argv) {
     if (argc < 2) {
         std::printf("usage: gen_top_cases DIR\n0 passed, 1 failed\n");
@@ -673,6 +772,7 @@ int main(int argc, char** argv) {
     join_full();
     cfg_write_race();
     port_mac_race();
-    std::printf("16 files written\n");
+    neighbour_row_race();
+    std::printf("17 files written\n");
     return 0;
 }
