@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# The listed-misses judge must pass a run that matches its list and fail every kind of mismatch
+# The listed-misses judge must pass a run that matches its list and fail every kind of mismatch, and the I/O register tie check must fail a tied CE
 set -u
 cd "$(dirname "$0")/../../.."
 work=$(mktemp -d)
@@ -47,6 +47,25 @@ fake 0 1 0
 expect fail "a listed case that did not run" "case_b cause\ncase_c cause\n"
 printf '#!/bin/sh\necho nothing\n' > "$work/run.sh"
 expect fail "a run with no case line" ""
+
+# The I/O register tie check must pass open CEs and fail a tied CE, an empty
+# netlist and an unreadable one
+ioff() {
+  local want=$1 label=$2 file=$3
+  python3 scripts/check_ioff_ties.py "$file" > "$work/out.txt" 2>&1
+  local got=$?
+  if { [ "$want" = pass ] && [ $got -eq 0 ]; } || { [ "$want" = fail ] && [ $got -ne 0 ]; }; then
+    echo "pass: $label"; passed=$((passed + 1))
+  else
+    echo "FAIL: $label"; cat "$work/out.txt"; failed=$((failed + 1))
+  fi
+}
+
+ioff pass "I/O registers with CE open" tests/cases/ioff_ties/open.json
+ioff fail "an I/O register with CE tied" tests/cases/ioff_ties/tied.json
+ioff fail "a netlist without I/O registers" tests/cases/ioff_ties/none.json
+head -c 100 tests/cases/ioff_ties/open.json > "$work/cut.json"
+ioff fail "a cut netlist" "$work/cut.json"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
