@@ -40,7 +40,7 @@ synth: files
 units: files
 	mkdir -p $(BUILD)/units
 	$(STAGE) $(BUILD)/units/units.stamp --inputs $(RTL) $(PRIMS) flow/synth_units.ys \
-	  --outputs $(BUILD)/units/stat.txt -- yosys -q -l $(BUILD)/units/yosys.log flow/synth_units.ys
+	  --outputs $(BUILD)/units/stat.txt $(BUILD)/units/send.txt -- yosys -q -l $(BUILD)/units/yosys.log flow/synth_units.ys
 	python3 scripts/unit_utilization.py $(BUILD)/units/stat.txt --out $(BUILD)/units/units.md
 
 pack: synth

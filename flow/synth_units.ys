@@ -2,3 +2,9 @@
 read_slang flow/ecp5_blackbox.sv -f build/synth/files.f --top qlb_top -D SYNTHESIS --empty-blackboxes --best-effort-hierarchy
 synth_ecp5 -top qlb_top -nowidelut -noflatten
 tee -q -o build/units/stat.txt stat
+
+# Sending halves of the hold links
+# Both halves of a hold link share one module, so its sender's cells are
+# counted apart: the registers named *_send and the logic that feeds them, up
+# to the receiver's flip-flops.
+tee -q -o build/units/send.txt stat qlb_hold_link*/w:*_send %ci1 %ci*:-TRELLIS_FF[Q]
