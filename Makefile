@@ -41,7 +41,7 @@ units: files
 	mkdir -p $(BUILD)/units
 	$(STAGE) $(BUILD)/units/units.stamp --inputs $(RTL) $(PRIMS) flow/synth_units.ys \
 	  --outputs $(BUILD)/units/stat.txt $(BUILD)/units/send.txt -- yosys -q -l $(BUILD)/units/yosys.log flow/synth_units.ys
-	python3 scripts/unit_utilization.py $(BUILD)/units/stat.txt --out $(BUILD)/units/units.md
+	python3 scripts/unit_utilization.py $(BUILD)/units/stat.txt $(BUILD)/units/send.txt --out $(BUILD)/units/units.md
 
 pack: synth
 	nextpnr-ecp5 $(DEVICE) --json $(BUILD)/synth/qlb_top.json --lpf $(LPF) --pack-only \
