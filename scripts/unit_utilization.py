@@ -42,8 +42,8 @@ UNITS = {
 }
 
 # Links between units in the core: instance, sender, receiver. The receiving
-# half (u_in) counts to the receiver, and everything else in the link's
-# scope, its reset copy included, to the sender.
+# half (u_in) counts to the receiver and the rest of the link's scope to the
+# sender. Reset copies outside a link's scope are listed with their unit.
 LINKS = [
     (r"g_rx_link\[\d\]", "mac", "parser"),
     (r"g_desc_link\[\d\]\.u_link", "parser", "lookup"),
