@@ -1007,4 +1007,50 @@ module qlb_steer
     end
   end
 
+`ifndef SYNTHESIS
+  // synthesis translate_off
+  // reads that meet a write
+  // The memories above have no collision logic, so the EBR returns undefined
+  // data for a read of the address written at the same edge. The free list
+  // and the cell memory use every read they make and are checked as they
+  // read. The end and meta memories are read in every idle cycle, so a
+  // collision is noted with the read and checked where the data is taken.
+  // Icarus carries on after $error, so each check stops the run itself.
+  logic              end_collided, meta_collided;
+  logic [CELL_W-1:0] end_collided_cell, meta_collided_cell;
+
+  always_ff @(posedge clk) begin
+    if (qm_state == QM_IDLE) begin
+      end_collided       <= end_bus_valid && end_bus_handle == qm_end_address;
+      end_collided_cell  <= qm_end_address;
+      meta_collided      <= meta_write && meta_address == pop_head;
+      meta_collided_cell <= pop_head;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      if (free_push && free_load && free_wr == free_rd) begin
+        $error("%m: free list entry %0d read as it is written", free_rd);
+        $stop;
+      end
+      if (write_held && read_issue && write_held_address == read_issue_address) begin
+        $error("%m: cell %0d quarter %0d read as it is written", read_issue_address[CELL_W+1:2],
+               read_issue_address[1:0]);
+        $stop;
+      end
+      if (end_collided && (qm_state == QM_DECISION && !link_current
+                           || verdict_valid && verdict_forward && !verdict_current
+                           || resp_valid && pop_in_port != 3'(GEN) && !qm_captured)) begin
+        $error("%m: end memory read of frame %0d that met its write is used", end_collided_cell);
+        $stop;
+      end
+      if (meta_collided && qm_state == QM_POP) begin
+        $error("%m: meta memory read of frame %0d that met its write is used", meta_collided_cell);
+        $stop;
+      end
+    end
+  end
+  // synthesis translate_on
+`endif
 endmodule
