@@ -1430,4 +1430,45 @@ module qlb_record_core
 
   assign idle = ready && q_head == q_tail && dstate == D_COLLECT && !(|slot_good) &&
                 reads_out == '0 && fu_count == '0 && !fu_fetch && !followup_valid && owed == '0;
+
+`ifndef SYNTHESIS
+  // synthesis translate_off
+  // reads that meet a write
+  // The queue, key ring and follow-up RAMs have no collision logic, so a
+  // block RAM read of the address written at the same edge returns undefined
+  // data. Each is read every cycle, so a collision is noted with the read and
+  // checked where the data is taken. Icarus carries on after $error, so each
+  // check stops the run itself.
+  logic head_collided, wide_collided, ring_collided, fu_collided;
+
+  always_ff @(posedge clk) begin
+    head_collided <= accept && head_addr[QUEUE_AW-1:0] == q_tail[QUEUE_AW-1:0];
+    wide_collided <= accept && q_head[QUEUE_AW-1:0] == q_tail[QUEUE_AW-1:0];
+    ring_collided <= loc_pick == loc_wr;
+    fu_collided   <= fu_push && fu_head == fu_tail;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      if (capture && head_collided) begin
+        $error("%m: queue entry %0d captured from a read that met its write", q_head[QUEUE_AW-1:0]);
+        $stop;
+      end
+      if (dstate != D_COLLECT && wide_collided) begin
+        $error("%m: wide part of queue entry %0d used from a read that met its write",
+               q_head[QUEUE_AW-1:0]);
+        $stop;
+      end
+      if (dstate == D_PREP && loc_hit_ring && ring_collided) begin
+        $error("%m: key ring entry %0d compared from a read that met its write", loc_pick);
+        $stop;
+      end
+      if (fu_fetch && fu_collided) begin
+        $error("%m: follow-up entry %0d fetched from a read that met its write", fu_head);
+        $stop;
+      end
+    end
+  end
+  // synthesis translate_on
+`endif
 endmodule
