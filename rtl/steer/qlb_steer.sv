@@ -1010,10 +1010,10 @@ module qlb_steer
 `ifndef SYNTHESIS
   // synthesis translate_off
   // reads that meet a write
-  // The memories above have no collision logic, so the EBR returns undefined
-  // data for a read of the address written at the same edge. The free list
-  // and the cell memory use every read they make and are checked as they
-  // read. The end and meta memories are read in every idle cycle, so a
+  // The cell, end, meta and free list memories have no collision logic, so a
+  // read of the address written at the same edge returns undefined data. The
+  // free list and cell memory use every read they make and are checked as
+  // they read. The end and meta memories are read in every idle cycle, so a
   // collision is noted with the read and checked where the data is taken.
   // Icarus carries on after $error, so each check stops the run itself.
   logic              end_collided, meta_collided;
