@@ -4,7 +4,8 @@ module qlb_async_fifo #(
   parameter int W     = 36,
   parameter int AW    = 9,
   parameter int AFULL = 2,     // w_afull when fewer than AFULL free entries
-  parameter bit BLOCK = 0      // memory in EBRs even where LUT RAM would do
+  parameter bit BLOCK = 0,     // memory in EBRs even where LUT RAM would do
+  parameter bit SLOTS = 0      // two output registers, loaded without r_ready
 ) (
   input  logic          wclk,
   input  logic          wrst,
@@ -88,10 +89,12 @@ module qlb_async_fifo #(
     else      wbin_r <= gray2bin(wgray_r);
   end
 
+  // The RAM stage moves on when the output can take its word: with one
+  // output register when it is empty or read, with two slots when one of
+  // them was free at the edge.
   logic fetch;
   logic out_free;
-  assign out_free = !r_valid || r_ready;
-  assign fetch    = !rrst && (rbin != wbin_r) && (!ram_valid || out_free);
+  assign fetch = !rrst && (rbin != wbin_r) && (!ram_valid || out_free);
 
   // A shallow wide FIFO in LUT RAM takes six logic cells for every 64 bits,
   // so the wide ones can be placed in EBRs.
@@ -118,18 +121,60 @@ module qlb_async_fifo #(
       rbin      <= '0;
       rgray_r   <= '0;
       ram_valid <= 1'b0;
-      r_valid   <= 1'b0;
     end else begin
       if (fetch) begin
         rbin    <= rbin + 1'b1;
         rgray_r <= (rbin + 1'b1) ^ ((rbin + 1'b1) >> 1);
       end
-      if (out_free) begin
+      if (fetch)         ram_valid <= 1'b1;
+      else if (out_free) ram_valid <= 1'b0;
+    end
+  end
+
+  if (SLOTS) begin : g_slots
+    // Each slot loads from the RAM stage on registered state alone, so the
+    // reader's r_ready reaches only the slot pointers and flags, and not the
+    // enable of W data flip-flops.
+    logic [W-1:0] slot [2];
+    logic         head, tail;
+    logic [1:0]   count, count_next;
+    logic         full;
+    logic         load, pop;
+
+    assign out_free   = !full;
+    assign load       = ram_valid && !full;
+    assign pop        = r_valid && r_ready;
+    assign count_next = count + 2'(load) - 2'(pop);
+    assign r_data     = slot[head];
+
+    always_ff @(posedge rclk)
+      if (load) slot[tail] <= ram_q;
+
+    always_ff @(posedge rclk) begin
+      if (rrst) begin
+        head    <= 1'b0;
+        tail    <= 1'b0;
+        count   <= '0;
+        full    <= 1'b0;
+        r_valid <= 1'b0;
+      end else begin
+        head    <= head ^ pop;
+        tail    <= tail ^ load;
+        count   <= count_next;
+        full    <= count_next == 2'd2;
+        r_valid <= count_next != 2'd0;
+      end
+    end
+  end else begin : g_single
+    assign out_free = !r_valid || r_ready;
+
+    always_ff @(posedge rclk) begin
+      if (rrst) begin
+        r_valid <= 1'b0;
+      end else if (out_free) begin
         r_valid <= ram_valid;
         if (ram_valid) r_data <= ram_q;
       end
-      if (fetch)         ram_valid <= 1'b1;
-      else if (out_free) ram_valid <= 1'b0;
     end
   end
 endmodule

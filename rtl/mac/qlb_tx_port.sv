@@ -112,7 +112,7 @@ module qlb_tx_port #(
   logic [35:0] r_data;
 
   // The FIFO raises w_afull with fewer than its AFULL free, one above ours.
-  qlb_async_fifo #(.W(36), .AW(9), .AFULL(AFULL + 1)) u_fifo (
+  qlb_async_fifo #(.W(36), .AW(9), .AFULL(AFULL + 1), .SLOTS(1)) u_fifo (
     .wclk   (clk),
     .wrst   (wrst),
     .w_valid(in_valid),
