@@ -74,6 +74,8 @@ module qlb_rx_port (
   logic [31:0] word;
   logic [2:0]  word_bytes;
   logic        word_first;
+  logic        word_full;    // word_bytes == 4
+  logic        word_empty;   // word_bytes == 0
 
   logic        w_valid;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -99,7 +101,7 @@ module qlb_rx_port (
     if (rx_state == RX_FRAME) begin
       if (rx_dv && rx_er) begin
         write_next = 1'b1;
-      end else if (rx_dv && word_bytes == 3'd4 || !rx_dv && word_bytes != 3'd0) begin
+      end else if (rx_dv && word_full || !rx_dv && !word_empty) begin
         if (!afull_q) begin
           write_next = 1'b1;
           if (!rx_dv)          data_next = {2'b01, 2'(word_bytes - 3'd1), word};
@@ -130,6 +132,8 @@ module qlb_rx_port (
       rx_state   <= RX_WAIT_IDLE;
       word_bytes <= '0;
       word_first <= 1'b1;
+      word_full  <= 1'b0;
+      word_empty <= 1'b1;
     end else begin
       case (rx_state)
         RX_WAIT_IDLE: if (!rx_dv) rx_state <= RX_IDLE;
@@ -137,6 +141,8 @@ module qlb_rx_port (
         RX_IDLE, RX_PREAMBLE: begin
           word_bytes <= '0;
           word_first <= 1'b1;
+          word_full  <= 1'b0;
+          word_empty <= 1'b1;
           if (!rx_dv)                   rx_state <= RX_IDLE;
           else if (rx_er)               rx_state <= RX_WAIT_IDLE;
           else if (rx_byte == 8'hD5)    rx_state <= RX_FRAME;
@@ -150,13 +156,16 @@ module qlb_rx_port (
           end else if (rx_er || rx_overflow) begin
             rx_state <= RX_WAIT_IDLE;
           end else begin
-            if (word_bytes == 3'd4) begin
+            word_empty <= 1'b0;
+            if (word_full) begin
               word       <= {24'd0, rx_byte};
               word_bytes <= 3'd1;
               word_first <= 1'b0;
+              word_full  <= 1'b0;
             end else begin
               word[8*word_bytes[1:0] +: 8] <= rx_byte;
               word_bytes <= word_bytes + 1'b1;
+              word_full  <= word_bytes == 3'd3;
             end
           end
         end
@@ -165,6 +174,21 @@ module qlb_rx_port (
       endcase
     end
   end
+
+`ifndef SYNTHESIS
+  // synthesis translate_off
+  /* verilator lint_off PROCASSINIT */
+  logic word_was_reset = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge rgmii_rxc) begin
+    if (rst_rx) word_was_reset <= 1'b1;
+    if (!rst_rx && word_was_reset &&
+        (word_full != (word_bytes == 3'd4) || word_empty != (word_bytes == 3'd0)))
+      $error("%m: word flags differ from the byte count %0d", word_bytes);
+  end
+  // synthesis translate_on
+`endif
 
   // FIFO, both sides held in reset together
 

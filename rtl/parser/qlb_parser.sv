@@ -648,7 +648,9 @@ module qlb_parser #(
 
 `ifndef SYNTHESIS
   // synthesis translate_off
+  /* verilator lint_off PROCASSINIT */
   logic delay_was_reset = 1'b0;
+  /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge clk) begin
     if (rst) delay_was_reset <= 1'b1;
