@@ -69,20 +69,30 @@ The figures below name the run record and the commit of each.
 
 ### Cells per unit
 
-`make units` at 6e2906c, hierarchical synthesis (the flat synthesis of the same commit gives 43,741 LUT4, 2,461 carry cells, 718 DPR16X4, 37,292 FF and 189 EBRs, because it optimizes across units). nextpnr counts a DPR16X4 as six logic cells and a carry cell as two.
+`make units` at d90be3f (the RTL of badc7e2), hierarchical synthesis with the
+boundary optimisations of `flow/synth_units.ys`. Each link half, configuration
+node and reset copy of `qlb_core` counts in its unit; "glue of the core" is
+the registers of `qlb_core` itself between units. The flat synthesis of the
+same RTL gives 44,375 LUT4, 2,623 carry cells, 1,118 DPR16X4, 44,181 FF and
+189 EBRs, because it optimizes across units. nextpnr counts a DPR16X4 as six
+logic cells and a carry cell as two.
 
 | Unit | LUT4 | carry (CCU2C) | LUT RAM (DPR16X4) | FF | EBR | estimate LUTs | estimate RAMs |
 |---|---|---|---|---|---|---|---|
-| RGMII MAC with FIFOs, six | 3,157 | 558 | 0 | 3,690 | 12 | 12,000 | 12 |
-| header parser, six | 8,062 | 396 | 150 | 8,946 | 0 | 7,200 | 0 |
-| AES-128 decryptors, three | 5,535 | 0 | 96 | 1,293 | 32 | 9,000 | 3 |
-| CID table | 7,609 | 25 | 0 | 4,750 | 64 | 8,000 | 64 |
-| record manager, SRAM controller, path tracker, aging | 3,816 | 199 | 133 | 3,539 | 39 | 6,500 | 16 |
-| steering, route stage, output queues | 7,076 | 236 | 36 | 5,471 | 30 | 6,000 | 24 |
-| host registers, statistics, reports | 7,764 | 1,019 | 162 | 9,090 | 12 | 3,500 | 6 |
-| lookup arbiter (not in the estimate) | 1,920 | 10 | 157 | 733 | 0 | 0 | 0 |
-| top level, clocks and resets | 30 | 16 | 0 | 40 | 0 | 0 | 0 |
-| whole design | 44,969 | 2,459 | 734 | 37,552 | 189 | 52,000 | 125 |
+| RGMII MAC with FIFOs, six | 3,395 | 588 | 0 | 4,476 | 12 | 12,000 | 12 |
+| header parser, six | 10,042 | 444 | 210 | 15,545 | 0 | 7,200 | 0 |
+| AES-128 decryptors, three | 5,480 | 0 | 96 | 1,450 | 32 | 9,000 | 3 |
+| CID table | 7,081 | 5 | 43 | 3,626 | 64 | 8,000 | 64 |
+| record manager, SRAM controller, path tracker, aging | 3,627 | 249 | 268 | 3,482 | 39 | 6,500 | 16 |
+| steering, route stage, output queues | 6,891 | 205 | 149 | 4,704 | 30 | 6,000 | 24 |
+| host registers, statistics, reports | 7,797 | 1,091 | 195 | 8,232 | 12 | 3,500 | 6 |
+| lookup arbiter (not in the estimate) | 2,061 | 6 | 157 | 1,547 | 0 | 0 | 0 |
+| top level, clocks and resets | 4 | 0 | 0 | 32 | 0 | 0 | 0 |
+| glue of the core | 27 | 16 | 0 | 1,589 | 0 | 0 | 0 |
+| whole design | 46,405 | 2,604 | 1,118 | 44,683 | 189 | 52,000 | 125 |
+
+The parsers hold 2,273 flip-flops in their configuration nodes, because each
+node passes the whole configuration bus on to the next.
 
 ### Open
 
