@@ -194,8 +194,14 @@ module qlb_tx_port #(
   logic [1:0]  last_lane;
   logic        short;
 
-  assign last_lane = fw_is_eof(word[35:32]) ? word[33:32] : 2'd3;
-  assign word_done = state == TX_DATA && lane == last_lane;
+  function automatic logic [1:0] last_lane_of(input logic [3:0] tag);
+    return fw_is_eof(tag) ? tag[1:0] : 2'd3;
+  endfunction
+
+  // The word's last lane is found a cycle ahead and kept in word_done,
+  // because the lane compare and the tag decode began the longest clk_125
+  // paths, through pop into the word and state enables.
+  assign last_lane = last_lane_of(word[35:32]);
   assign short     = length < 11'(MIN_FRAME - 1);
 
   always_comb begin
@@ -227,6 +233,7 @@ module qlb_tx_port #(
   always_ff @(posedge clk_125) begin
     case (state)
       TX_IDLE: begin
+        word_done <= 1'b0;
         tx_en   <= 1'b0;
         tx_byte <= 8'h00;
         bad     <= 1'b0;
@@ -240,6 +247,7 @@ module qlb_tx_port #(
       end
 
       TX_PREAMBLE: begin
+        word_done <= count == 4'd7 && !(rst_125 || cut) && last_lane == 2'd0;
         tx_en   <= 1'b1;
         tx_byte <= (count == 4'd7) ? 8'hD5 : 8'h55;
         count   <= count + 1'b1;
@@ -260,18 +268,22 @@ module qlb_tx_port #(
         crc     <= crc_byte(crc, word[8*lane +: 8]);
         length  <= length + 1'b1;
         lane    <= lane + 1'b1;
+        word_done <= lane + 2'd1 == last_lane;
         if (rst_125) begin
           bad   <= 1'b1;
           cut   <= 1'b1;
           state <= tx_state_e'(short ? TX_PAD : TX_FCS);
           count <= '0;
+          word_done <= 1'b0;
         end else if (word_done) begin
+          word_done <= 1'b0;
           if (fw_is_eof(word[35:32])) begin
             state <= tx_state_e'(short ? TX_PAD : TX_FCS);
             count <= '0;
           end else if (word_valid && word_data[35:32] != FW_ABORT) begin
             word <= word_data;
             lane <= '0;
+            word_done <= last_lane_of(word_data[35:32]) == 2'd0;
           end else begin
             bad     <= 1'b1;
             discard <= !word_valid;
@@ -282,6 +294,7 @@ module qlb_tx_port #(
       end
 
       TX_PAD: begin
+        word_done <= 1'b0;
         tx_en   <= 1'b1;
         tx_byte <= 8'h00;
         crc     <= crc_byte(crc, 8'h00);
@@ -292,6 +305,7 @@ module qlb_tx_port #(
       end
 
       TX_FCS: begin
+        word_done <= 1'b0;
         tx_en   <= 1'b1;
         tx_byte <= bad ? crc[8*count[1:0] +: 8] : ~crc[8*count[1:0] +: 8];
         count   <= count + 1'b1;
@@ -306,12 +320,14 @@ module qlb_tx_port #(
       // time. With 13 idle bytes a minimum frame takes 85 byte times and a
       // line-rate input slowly fills its output queue.
       TX_GAP: begin
+        word_done <= 1'b0;
         tx_en <= 1'b0;
         count <= count + 1'b1;
         if (count == 4'(GAP_BYTES - 2)) state <= tx_state_e'((discard && !rst_125) ? TX_DISCARD : TX_IDLE);
       end
 
       TX_DISCARD: begin
+        word_done <= 1'b0;
         tx_en   <= 1'b0;
         count   <= '0;
         if (rst_125 || (word_valid && is_end(word_data[35:32]))) begin
@@ -321,6 +337,7 @@ module qlb_tx_port #(
       end
 
       default: begin
+        word_done <= 1'b0;
         tx_en <= 1'b0;
         state <= TX_IDLE;
       end
@@ -332,16 +349,33 @@ module qlb_tx_port #(
     end
   end
 
+`ifndef SYNTHESIS
+  // synthesis translate_off
+  always_ff @(posedge clk_125)
+    if (state == TX_IDLE || state == TX_DATA)
+      if (word_done !== (state == TX_DATA && lane == last_lane))
+        $error("%m: word_done differs from the lane compare");
+  // synthesis translate_on
+`endif
+
   // TX report
   // A frame that a reset reaches anywhere before its last FCS byte is not
   // reported. The same reset clears the counters, and a reset shorter than the
   // closing of the frame would otherwise count it after the clear.
+  // The pulse passes one more register on its way to the synchronizer,
+  // which is placed towards the core.
+  logic      report_next;
   logic      report;
   tx_event_t report_word;
 
   always_ff @(posedge clk_125) begin
-    if (rst_125) report <= 1'b0;
-    else report <= state == TX_FCS && count == 4'd3 && !cut;
+    if (rst_125) begin
+      report_next <= 1'b0;
+      report      <= 1'b0;
+    end else begin
+      report_next <= state == TX_FCS && count == 4'd3 && !cut;
+      report      <= report_next;
+    end
     if (state == TX_FCS && count == 4'd3) begin
       report_word.aborted <= bad;
       report_word.length  <= length + 11'd4;
