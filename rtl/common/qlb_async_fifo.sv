@@ -135,7 +135,9 @@ module qlb_async_fifo #(
     // Each slot loads from the RAM stage on registered state alone, so the
     // reader's r_ready reaches only the slot pointers and flags, and not the
     // enable of W data flip-flops.
-    logic [W-1:0] slot [2];
+    // two registers, not an array, which synthesis would put in LUT RAM
+    // behind the EBR's slow output
+    logic [W-1:0] slot0, slot1;
     logic         head, tail;
     logic [1:0]   count, count_next;
     logic         full;
@@ -145,10 +147,12 @@ module qlb_async_fifo #(
     assign load       = ram_valid && !full;
     assign pop        = r_valid && r_ready;
     assign count_next = count + 2'(load) - 2'(pop);
-    assign r_data     = slot[head];
+    assign r_data     = head ? slot1 : slot0;
 
-    always_ff @(posedge rclk)
-      if (load) slot[tail] <= ram_q;
+    always_ff @(posedge rclk) begin
+      if (load && !tail) slot0 <= ram_q;
+      if (load && tail)  slot1 <= ram_q;
+    end
 
     always_ff @(posedge rclk) begin
       if (rrst) begin
