@@ -131,7 +131,7 @@ module qlb_record
   );
 
   // commands to clk_125
-  qlb_async_fifo #(.W(CMD_W), .AW(4), .BLOCK(1), .SLOTS(1)) u_cmd_fifo (
+  qlb_async_fifo #(.W(CMD_W), .AW(4), .BLOCK(1)) u_cmd_fifo (
     .wclk    (clk_core),
     .wrst    (core_rst),
     .w_valid (core_cmd_valid),
