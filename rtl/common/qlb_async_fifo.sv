@@ -134,9 +134,9 @@ module qlb_async_fifo #(
   if (SLOTS) begin : g_slots
     // Each slot loads from the RAM stage on registered state alone, so the
     // reader's r_ready reaches only the slot pointers and flags, and not the
-    // enable of W data flip-flops.
-    // two registers, not an array, which synthesis would put in LUT RAM
-    // behind the EBR's slow output
+    // enable of W data flip-flops. The slots are two registers, not an array,
+    // which synthesis would put in LUT RAM behind the EBR's slow output. The
+    // occupancy is kept only as its two flags.
     logic [W-1:0] slot0, slot1;
     logic         head, tail;
     logic [1:0]   count, count_next;
@@ -146,6 +146,7 @@ module qlb_async_fifo #(
     assign out_free   = !full;
     assign load       = ram_valid && !full;
     assign pop        = r_valid && r_ready;
+    assign count      = full ? 2'd2 : 2'(r_valid);
     assign count_next = count + 2'(load) - 2'(pop);
     assign r_data     = head ? slot1 : slot0;
 
@@ -158,13 +159,11 @@ module qlb_async_fifo #(
       if (rrst) begin
         head    <= 1'b0;
         tail    <= 1'b0;
-        count   <= '0;
         full    <= 1'b0;
         r_valid <= 1'b0;
       end else begin
         head    <= head ^ pop;
         tail    <= tail ^ load;
-        count   <= count_next;
         full    <= count_next == 2'd2;
         r_valid <= count_next != 2'd0;
       end

@@ -231,9 +231,9 @@ module qlb_tx_port #(
   // A reset does not cut a frame short on the wire. The frame in flight is
   // closed with padding and the inverted FCS, then the MAC goes idle.
   always_ff @(posedge clk_125) begin
+    word_done <= 1'b0;
     case (state)
       TX_IDLE: begin
-        word_done <= 1'b0;
         tx_en   <= 1'b0;
         tx_byte <= 8'h00;
         bad     <= 1'b0;
@@ -294,7 +294,6 @@ module qlb_tx_port #(
       end
 
       TX_PAD: begin
-        word_done <= 1'b0;
         tx_en   <= 1'b1;
         tx_byte <= 8'h00;
         crc     <= crc_byte(crc, 8'h00);
@@ -305,7 +304,6 @@ module qlb_tx_port #(
       end
 
       TX_FCS: begin
-        word_done <= 1'b0;
         tx_en   <= 1'b1;
         tx_byte <= bad ? crc[8*count[1:0] +: 8] : ~crc[8*count[1:0] +: 8];
         count   <= count + 1'b1;
@@ -320,14 +318,12 @@ module qlb_tx_port #(
       // time. With 13 idle bytes a minimum frame takes 85 byte times and a
       // line-rate input slowly fills its output queue.
       TX_GAP: begin
-        word_done <= 1'b0;
         tx_en <= 1'b0;
         count <= count + 1'b1;
         if (count == 4'(GAP_BYTES - 2)) state <= tx_state_e'((discard && !rst_125) ? TX_DISCARD : TX_IDLE);
       end
 
       TX_DISCARD: begin
-        word_done <= 1'b0;
         tx_en   <= 1'b0;
         count   <= '0;
         if (rst_125 || (word_valid && is_end(word_data[35:32]))) begin
@@ -337,7 +333,6 @@ module qlb_tx_port #(
       end
 
       default: begin
-        word_done <= 1'b0;
         tx_en <= 1'b0;
         state <= TX_IDLE;
       end

@@ -22,16 +22,22 @@ SH
 
 passed=0
 failed=0
-expect() {
-  local want=$1 label=$2 list=$3
-  printf '%b' "$list" > "$work/list.txt"
-  python3 scripts/listed_misses.py "$work/list.txt" -- "$work/run.sh" > "$work/out.txt" 2>&1
+# WANT LABEL COMMAND...: the command must exit 0 for pass and not 0 for fail
+judge() {
+  local want=$1 label=$2
+  shift 2
+  "$@" > "$work/out.txt" 2>&1
   local got=$?
   if { [ "$want" = pass ] && [ $got -eq 0 ]; } || { [ "$want" = fail ] && [ $got -ne 0 ]; }; then
     echo "pass: $label"; passed=$((passed + 1))
   else
     echo "FAIL: $label"; cat "$work/out.txt"; failed=$((failed + 1))
   fi
+}
+
+expect() {
+  printf '%b' "$3" > "$work/list.txt"
+  judge "$1" "$2" python3 scripts/listed_misses.py "$work/list.txt" -- "$work/run.sh"
 }
 
 fake 0 2 0
@@ -51,14 +57,7 @@ expect fail "a run with no case line" ""
 # The I/O register tie check must pass open CEs and fail a tied CE, an empty
 # netlist and an unreadable one
 ioff() {
-  local want=$1 label=$2 file=$3
-  python3 scripts/check_ioff_ties.py "$file" > "$work/out.txt" 2>&1
-  local got=$?
-  if { [ "$want" = pass ] && [ $got -eq 0 ]; } || { [ "$want" = fail ] && [ $got -ne 0 ]; }; then
-    echo "pass: $label"; passed=$((passed + 1))
-  else
-    echo "FAIL: $label"; cat "$work/out.txt"; failed=$((failed + 1))
-  fi
+  judge "$1" "$2" python3 scripts/check_ioff_ties.py "$3"
 }
 
 ioff pass "I/O registers with CE open" tests/cases/ioff_ties/open.json
