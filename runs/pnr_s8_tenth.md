@@ -166,7 +166,7 @@ the single output register before.
 
 | Check | Commit | Figure |
 |---|---|---|
-| CI, `bash .ci/run` in a clean clone with an empty HOME | 48685bf, 0166d71 | 28 passed, 0 failed each, `make test` 497 s beside eight place-and-route runs at 48685bf, `.ci/run` 421 s at 0166d71 |
+| CI, `bash .ci/run` in a clean clone with an empty HOME | 48685bf, 0166d71, 400fbe0 | 28 passed, 0 failed each, `make test` 325 s at 400fbe0, `make test` 497 s beside eight place-and-route runs at 48685bf, `.ci/run` 421 s at 0166d71 |
 | `make fullrate`, working tree | d1373a8, 72a2672, 5ad885e, bdae4f9, 48685bf | 5 passed, 0 failed each, figures above |
 | top-level CI cases | 48685bf | 45 passed, 47,042 checks, 0 failed |
 | `make units` | d90be3f (RTL of badc7e2) | completes; table in the README |
@@ -175,7 +175,7 @@ the single output register before.
 ## Failed and not run
 
 - No commit meets clk_125 on any seed; its best figure is 120.15 MHz (59c7fd4, seed 3).
-- 0166d71, the last RTL commit, was not placed and routed.
+- 0166d71 and 400fbe0, the last RTL commits, were not placed and routed. 400fbe0 only clears the TX port's word_done once before its state case and derives the TX FIFO slots' count from their flags; the TX port was not timed out of context again after it.
 - The four-state run, line coverage and the netlist smoke test (`make
   signoff`) were not run on this session's RTL; their last figures are of
   6fcfc07.
