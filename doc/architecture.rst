@@ -170,13 +170,13 @@ first bit out.
    * - decision and linking
      - 60 ns
    * - output side and TX FIFO, with the TX MAC's word register
-     - 258 ns
+     - 266 ns
    * - registers at the unit boundaries, 14 core cycles
      - 179 ns
    * - total
-     - 2.00 us
+     - 2.01 us
 
-That leaves 2.00 us, which at 125 bytes/us is about 250 bytes already queued
+That leaves 1.99 us, which at 125 bytes/us is about 250 bytes already queued
 on the output ahead of the frame. Cut-through is what keeps frames from one
 input within the bound: a minimum frame that follows a 1,518-byte frame from
 the same input finds the output still sending that frame, but it was linked
@@ -186,16 +186,16 @@ and see about 13 us.
 
 Frames from other inputs that are already queued on the output cannot be
 overtaken, and no design removes that wait. Two minimum frames ahead
-(2 x 84 = 168 bytes, 1.34 us) bring the total to 3.34 us. Three
-(252 bytes, 2.02 us) bring it to 4.02 us, just over the bound, because the
-registered TX write, the TX MAC's word register and the link from the RX
-port to the parser added 46 ns. The bound cannot hold under these loads,
+(2 x 84 = 168 bytes, 1.34 us) bring the total to 3.35 us. Three
+(252 bytes, 2.02 us) bring it to 4.03 us, just over the bound, because the
+registered TX write, the TX MAC's word register, the TX FIFO's two-cycle
+pointer conversion and the link from the RX port to the parser added 54 ns. The bound cannot hold under these loads,
 which are listed as a known issue:
 
 * One frame longer than about 250 bytes from another input queued ahead,
   for example a 1,518-byte frame, which alone takes 12.3 us on the wire.
 * Three or more minimum frames from other inputs arriving together for one
-  output, 3 x 0.672 us + 2.00 us = 4.02 us for the last one.
+  output, 3 x 0.672 us + 2.01 us = 4.03 us for the last one.
 * Any output receiving more than 125 M bytes/s, where the queue grows until
   its threshold drops frames.
 

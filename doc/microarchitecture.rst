@@ -448,7 +448,14 @@ discards the rest of its frame because it does not start with ``FW_SOF``.
 
 The MAC takes FIFO words through a register of its own, so the FIFO's output
 register has a single load and sits beside the EBR, whose read takes over
-4 ns of the 8 ns clk_125 cycle.
+4 ns of the 8 ns clk_125 cycle. The word's tag is decoded as it loads, and
+the MAC keeps its word decisions in registers a cycle ahead (the last lane,
+whether a FIFO word must follow it, whether the frame is still short of 60
+bytes, and the idle and discard states), so the read of the next word
+depends on five flip-flops. The word is shifted out a byte a cycle and the
+FCS shifts out of the CRC register. The start rule compares frame ends in
+Gray code, and the word count and the FIFO's write pointer are converted
+over two cycles, which delays a frame's start by one clk_125 cycle.
 
 Every clk_125 register of the TX port resets on ``rst_125`` as it arrives,
 with no gate in front, so that the one registered copy the port receives

@@ -5,7 +5,8 @@ module qlb_async_fifo #(
   parameter int AW    = 9,
   parameter int AFULL = 2,     // w_afull when fewer than AFULL free entries
   parameter bit BLOCK = 0,     // memory in EBRs even where LUT RAM would do
-  parameter bit SLOTS = 0      // two output registers, loaded without r_ready
+  parameter bit SLOTS = 0,     // two output registers, loaded without r_ready
+  parameter bit SPLIT_READ = 0 // write pointer converted over two read cycles
 ) (
   input  logic          wclk,
   input  logic          wrst,
@@ -84,9 +85,35 @@ module qlb_async_fifo #(
 
   qlb_sync #(.W(AW+1)) u_wsync (.clk(rclk), .rst(rrst), .d(wgray), .q(wgray_r));
 
-  always_ff @(posedge rclk) begin
-    if (rrst) wbin_r <= '0;
-    else      wbin_r <= gray2bin(wgray_r);
+  if (SPLIT_READ) begin : g_split_read
+    // The same split as the write side's, for read clocks that cannot take
+    // the whole chain in one cycle. A new word shows a cycle later.
+    logic [AW:SPLIT]  wbin_hi, wbin_hi_next;
+    logic [SPLIT-1:0] wgray_lo, wbin_lo;
+
+    always_comb begin
+      wbin_hi_next[AW] = wgray_r[AW];
+      for (int i = AW - 1; i >= SPLIT; i--) wbin_hi_next[i] = wbin_hi_next[i+1] ^ wgray_r[i];
+      wbin_lo[SPLIT-1] = wbin_hi[SPLIT] ^ wgray_lo[SPLIT-1];
+      for (int i = SPLIT - 2; i >= 0; i--) wbin_lo[i] = wbin_lo[i+1] ^ wgray_lo[i];
+    end
+
+    always_ff @(posedge rclk) begin
+      if (rrst) begin
+        wbin_hi  <= '0;
+        wgray_lo <= '0;
+        wbin_r   <= '0;
+      end else begin
+        wbin_hi  <= wbin_hi_next;
+        wgray_lo <= wgray_r[SPLIT-1:0];
+        wbin_r   <= {wbin_hi, wbin_lo};
+      end
+    end
+  end else begin : g_whole_read
+    always_ff @(posedge rclk) begin
+      if (rrst) wbin_r <= '0;
+      else      wbin_r <= gray2bin(wgray_r);
+    end
   end
 
   // The RAM stage moves on when the output can take its word: with one

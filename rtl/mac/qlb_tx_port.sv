@@ -41,10 +41,10 @@ module qlb_tx_port #(
     return c;
   endfunction
 
-  function automatic logic [9:0] gray_to_bin(input logic [9:0] g);
-    logic [9:0] b;
-    b[9] = g[9];
-    for (int i = 8; i >= 0; i--) b[i] = b[i+1] ^ g[i];
+  function automatic logic [4:0] gray_to_bin(input logic [4:0] g);
+    logic [4:0] b;
+    b[4] = g[4];
+    for (int i = 3; i >= 0; i--) b[i] = b[i+1] ^ g[i];
     return b;
   endfunction
 
@@ -112,7 +112,7 @@ module qlb_tx_port #(
   logic [35:0] r_data;
 
   // The FIFO raises w_afull with fewer than its AFULL free, one above ours.
-  qlb_async_fifo #(.W(36), .AW(9), .AFULL(AFULL + 1), .SLOTS(1)) u_fifo (
+  qlb_async_fifo #(.W(36), .AW(9), .AFULL(AFULL + 1), .SLOTS(1), .SPLIT_READ(1)) u_fifo (
     .wclk   (clk),
     .wrst   (wrst),
     .w_valid(in_valid),
@@ -127,48 +127,68 @@ module qlb_tx_port #(
   );
 
   // MAC word register
-  // The FIFO's output register only feeds this one, so it can sit beside the
-  // EBR, whose read takes over 4 ns of the 8 ns cycle.
+  // The FIFO's output slots only feed this one, so they can sit beside the
+  // EBR, whose read takes over 4 ns of the 8 ns cycle. The tag is decoded as
+  // the word loads, so the MAC's word decisions start from flip-flops.
   logic        word_valid;
-  logic [35:0] word_data;
+  logic [31:0] word_data;
+  logic        next_sof;
+  logic        next_abort;
+  logic        next_end;
+  logic        next_eof;
+  logic [1:0]  next_last;
   logic        pop;
+
+  function automatic logic [1:0] last_lane_of(input logic [3:0] tag);
+    return fw_is_eof(tag) ? tag[1:0] : 2'd3;
+  endfunction
 
   assign r_ready = !word_valid || pop;
 
   always_ff @(posedge clk_125) begin
     if (rst_125)      word_valid <= 1'b0;
     else if (r_ready) word_valid <= r_valid;
-    if (r_ready) word_data <= r_data;
+    if (r_ready) begin
+      word_data  <= r_data[31:0];
+      next_sof   <= r_data[35:32] == FW_SOF;
+      next_abort <= r_data[35:32] == FW_ABORT;
+      next_end   <= is_end(r_data[35:32]);
+      next_eof   <= fw_is_eof(r_data[35:32]);
+      next_last  <= last_lane_of(r_data[35:32]);
+    end
   end
 
   // read side counts
-
+  // Frame ends are compared in Gray code, which needs no conversion. The
+  // word count is converted over two cycles, upper half first, because the
+  // conversion is a chain through every bit.
   logic [9:0] words_in_sync;
   logic [9:0] ends_in_sync;
   logic [9:0] words_out;
   logic [9:0] ends_out;
-  logic [9:0] words_ahead;
-  logic       frame_held;
-  logic       can_start;
+  logic [9:0] ends_out_gray;
+  logic [9:5] words_high;
+  logic [4:0] words_low_gray;
+  logic [9:0] words_in_bin;
+  logic [4:0] words_low;
 
   qlb_sync #(.W(10)) u_words_sync (.clk(clk_125), .rst(rst_125), .d(words_in_gray), .q(words_in_sync));
   qlb_sync #(.W(10)) u_ends_sync  (.clk(clk_125), .rst(rst_125), .d(ends_in_gray),  .q(ends_in_sync));
 
-  // The start rule is registered two cycles late. The MAC reaches idle only
-  // through the gap, so the rule is fresh again by then.
-  logic       start_rule;
-  logic [9:0] words_in_bin;
-  logic [9:0] ends_in_bin;
+  assign words_low = gray_to_bin(words_low_gray) ^ {5{words_high[5]}};
+
+  // The start rule is registered three cycles after the synchronizers. Late
+  // counts only hold a start back, and the MAC reaches idle only through the
+  // gap, by which time the rule has seen the end it last took.
+  logic start_rule;
 
   always_ff @(posedge clk_125) begin
-    words_in_bin <= gray_to_bin(words_in_sync);
-    ends_in_bin  <= gray_to_bin(ends_in_sync);
-    start_rule   <= !rst_125 && (frame_held || words_ahead >= 10'(START_WORDS));
+    words_high     <= gray_to_bin(words_in_sync[9:5]);
+    words_low_gray <= words_in_sync[4:0];
+    words_in_bin   <= {words_high, words_low};
+    start_rule     <= !rst_125 && (ends_in_sync != ends_out_gray ||
+                                   words_in_bin - words_out >= 10'(START_WORDS));
   end
-
-  assign words_ahead = words_in_bin - words_out;
-  assign frame_held  = ends_in_bin != ends_out;
-  assign can_start   = word_valid && start_rule;
 
   // transmit state
 
@@ -179,139 +199,164 @@ module qlb_tx_port #(
   // The reset acts only between frames, so yosys must keep this encoding. Its
   // one-hot recoding powers up with no state bit set and never leaves it.
   (* fsm_encoding = "none" *) tx_state_e state;
+  tx_state_e   state_next;
+  logic        idle;
+  logic        discarding;
+  logic        padding;
   logic [3:0]  count;
-  logic [35:0] word;
+  logic [31:0] bytes;
+  logic        word_eof;
+  logic [1:0]  word_last;
   logic [1:0]  lane;
   logic [31:0] crc;
   logic [10:0] length;
+  logic        short;
   logic        bad;
   logic        cut;
   logic        discard;
   logic [7:0]  tx_byte;
   logic        tx_en;
-
   logic        word_done;
-  logic [1:0]  last_lane;
-  logic        short;
+  logic        word_next;
+  logic        start;
 
-  function automatic logic [1:0] last_lane_of(input logic [3:0] tag);
-    return fw_is_eof(tag) ? tag[1:0] : 2'd3;
-  endfunction
-
-  // The word's last lane is found a cycle ahead and kept in word_done,
-  // because the lane compare and the tag decode began the longest clk_125
-  // paths, through pop into the word and state enables.
-  assign last_lane = last_lane_of(word[35:32]);
-  assign short     = length < 11'(MIN_FRAME - 1);
+  // Registered decisions. word_done marks the cycle that sends the word's
+  // last lane, and word_next the same cycle when a FIFO word must follow.
+  // short is length < MIN_FRAME - 1, kept a cycle ahead.
+  assign pop   = word_valid && !rst_125 && ((idle && (start_rule || !next_sof)) || word_next || discarding);
+  assign start = word_valid && !rst_125 && idle && start_rule && next_sof;
 
   always_comb begin
-    pop = 1'b0;
-    if (!rst_125 && word_valid) begin
-      case (state)
-        TX_IDLE:    pop = can_start || word_data[35:32] != FW_SOF;
-        TX_DATA:    pop = word_done && !fw_is_eof(word[35:32]);
-        TX_DISCARD: pop = 1'b1;
-        default:    pop = 1'b0;
-      endcase
-    end
+    state_next = state;
+    case (state)
+      TX_IDLE:     if (start) state_next = TX_PREAMBLE;
+      TX_PREAMBLE: if (count == 4'd7) state_next = tx_state_e'((rst_125 || cut) ? TX_PAD : TX_DATA);
+      TX_DATA: begin
+        if (rst_125 || (word_done && (word_eof || !word_valid || next_abort)))
+          state_next = tx_state_e'(short ? TX_PAD : TX_FCS);
+      end
+      TX_PAD:      if (!short) state_next = TX_FCS;
+      TX_FCS:      if (count == 4'd3) state_next = TX_GAP;
+      TX_GAP:      if (count == 4'(GAP_BYTES - 2)) state_next = tx_state_e'((discard && !rst_125) ? TX_DISCARD : TX_IDLE);
+      TX_DISCARD:  if (rst_125 || (word_valid && next_end)) state_next = TX_GAP;
+      default:     state_next = TX_IDLE;
+    endcase
+    if (rst_125 && (state == TX_IDLE || state == TX_GAP || state == TX_DISCARD)) state_next = TX_IDLE;
+  end
+
+  always_ff @(posedge clk_125) begin
+    state      <= state_next;
+    idle       <= state_next == TX_IDLE;
+    discarding <= state_next == TX_DISCARD;
+    padding    <= state_next == TX_PAD;
   end
 
   always_ff @(posedge clk_125) begin
     if (rst_125 || pop) begin
       if (rst_125) begin
-        words_out <= '0;
-        ends_out  <= '0;
+        words_out     <= '0;
+        ends_out      <= '0;
+        ends_out_gray <= '0;
       end else begin
         words_out <= words_out + 1'b1;
-        if (is_end(word_data[35:32])) ends_out <= ends_out + 1'b1;
+        if (next_end) begin
+          ends_out      <= ends_out + 1'b1;
+          ends_out_gray <= (ends_out + 1'b1) ^ ((ends_out + 1'b1) >> 1);
+        end
       end
     end
   end
 
+  // datapath
+  // The word is shifted out a byte a cycle, and a FIFO word takes its place
+  // in the cycle that sends the last lane. The CRC takes the same byte, or a
+  // zero while padding, and shifts out in the FCS bytes.
   // A reset does not cut a frame short on the wire. The frame in flight is
   // closed with padding and the inverted FCS, then the MAC goes idle.
   always_ff @(posedge clk_125) begin
     word_done <= 1'b0;
+    word_next <= 1'b0;
     case (state)
       TX_IDLE: begin
-        tx_en   <= 1'b0;
-        tx_byte <= 8'h00;
-        bad     <= 1'b0;
-        cut     <= 1'b0;
-        discard <= 1'b0;
-        if (pop && word_data[35:32] == FW_SOF && can_start) begin
-          word    <= word_data;
-          state   <= TX_PREAMBLE;
-          count   <= '0;
-        end
+        tx_en     <= 1'b0;
+        tx_byte   <= 8'h00;
+        bad       <= 1'b0;
+        cut       <= 1'b0;
+        discard   <= 1'b0;
+        bytes     <= word_data[31:0];
+        word_eof  <= next_eof;
+        word_last <= next_last;
+        count     <= '0;
       end
 
       TX_PREAMBLE: begin
-        word_done <= count == 4'd7 && !(rst_125 || cut) && last_lane == 2'd0;
+        word_done <= count == 4'd7 && !(rst_125 || cut) && word_last == 2'd0;
+        word_next <= count == 4'd7 && !(rst_125 || cut) && word_last == 2'd0 && !word_eof;
         tx_en   <= 1'b1;
         tx_byte <= (count == 4'd7) ? 8'hD5 : 8'h55;
         count   <= count + 1'b1;
         lane    <= '0;
         crc     <= '1;
         length  <= '0;
+        short   <= 1'b1;
         // a reset during the preamble still lets the SFD out first
         if (rst_125) begin
           bad <= 1'b1;
           cut <= 1'b1;
         end
-        if (count == 4'd7) state <= tx_state_e'((rst_125 || cut) ? TX_PAD : TX_DATA);
       end
 
       TX_DATA: begin
-        tx_en   <= 1'b1;
-        tx_byte <= word[8*lane +: 8];
-        crc     <= crc_byte(crc, word[8*lane +: 8]);
-        length  <= length + 1'b1;
-        lane    <= lane + 1'b1;
-        word_done <= lane + 2'd1 == last_lane;
+        tx_en     <= 1'b1;
+        tx_byte   <= bytes[7:0] & {8{!padding}};
+        crc       <= crc_byte(crc, bytes[7:0] & {8{!padding}});
+        length    <= length + 1'b1;
+        short     <= length < 11'(MIN_FRAME - 2);
+        lane      <= lane + 1'b1;
+        bytes     <= bytes >> 8;
+        word_done <= lane + 2'd1 == word_last;
+        word_next <= lane + 2'd1 == word_last && !word_eof;
+        count     <= '0;
         if (rst_125) begin
-          bad   <= 1'b1;
-          cut   <= 1'b1;
-          state <= tx_state_e'(short ? TX_PAD : TX_FCS);
-          count <= '0;
+          bad       <= 1'b1;
+          cut       <= 1'b1;
           word_done <= 1'b0;
+          word_next <= 1'b0;
         end else if (word_done) begin
           word_done <= 1'b0;
-          if (fw_is_eof(word[35:32])) begin
-            state <= tx_state_e'(short ? TX_PAD : TX_FCS);
-            count <= '0;
-          end else if (word_valid && word_data[35:32] != FW_ABORT) begin
-            word <= word_data;
-            lane <= '0;
-            word_done <= last_lane_of(word_data[35:32]) == 2'd0;
+          word_next <= 1'b0;
+          if (word_eof) begin
+          end else if (word_valid && !next_abort) begin
+            bytes     <= word_data[31:0];
+            word_eof  <= next_eof;
+            word_last <= next_last;
+            lane      <= '0;
+            word_done <= next_last == 2'd0;
+            word_next <= next_last == 2'd0 && !next_eof;
           end else begin
             bad     <= 1'b1;
             discard <= !word_valid;
-            state   <= tx_state_e'(short ? TX_PAD : TX_FCS);
-            count   <= '0;
           end
         end
       end
 
       TX_PAD: begin
         tx_en   <= 1'b1;
-        tx_byte <= 8'h00;
-        crc     <= crc_byte(crc, 8'h00);
+        tx_byte <= bytes[7:0] & {8{!padding}};
+        crc     <= crc_byte(crc, bytes[7:0] & {8{!padding}});
         length  <= length + 1'b1;
+        short   <= length < 11'(MIN_FRAME - 2);
         count   <= '0;
         if (rst_125) cut <= 1'b1;
-        if (!short) state <= TX_FCS;
       end
 
       TX_FCS: begin
         tx_en   <= 1'b1;
-        tx_byte <= bad ? crc[8*count[1:0] +: 8] : ~crc[8*count[1:0] +: 8];
+        tx_byte <= bad ? crc[7:0] : ~crc[7:0];
+        crc     <= crc >> 8;
         count   <= count + 1'b1;
         if (rst_125) cut <= 1'b1;
-        if (count == 4'd3) begin
-          state <= TX_GAP;
-          count <= '0;
-        end
+        if (count == 4'd3) count <= '0;
       end
 
       // The gap leaves a byte early because TX_IDLE takes the twelfth byte
@@ -320,36 +365,41 @@ module qlb_tx_port #(
       TX_GAP: begin
         tx_en <= 1'b0;
         count <= count + 1'b1;
-        if (count == 4'(GAP_BYTES - 2)) state <= tx_state_e'((discard && !rst_125) ? TX_DISCARD : TX_IDLE);
       end
 
       TX_DISCARD: begin
-        tx_en   <= 1'b0;
-        count   <= '0;
-        if (rst_125 || (word_valid && is_end(word_data[35:32]))) begin
-          discard <= 1'b0;
-          state   <= TX_GAP;
-        end
+        tx_en <= 1'b0;
+        count <= '0;
+        if (rst_125 || (word_valid && next_end)) discard <= 1'b0;
       end
 
-      default: begin
-        tx_en <= 1'b0;
-        state <= TX_IDLE;
-      end
+      default: tx_en <= 1'b0;
     endcase
 
-    if (rst_125 && (state == TX_IDLE || state == TX_GAP || state == TX_DISCARD)) begin
-      state <= TX_IDLE;
-      tx_en <= 1'b0;
-    end
+    if (rst_125 && (state == TX_IDLE || state == TX_GAP || state == TX_DISCARD)) tx_en <= 1'b0;
   end
 
 `ifndef SYNTHESIS
   // synthesis translate_off
-  always_ff @(posedge clk_125)
+  // The flags hold their power-up value until the first edge.
+  /* verilator lint_off PROCASSINIT */
+  logic checks_armed = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always @(posedge clk_125) checks_armed <= 1'b1;
+
+  always @(posedge clk_125) if (checks_armed) begin
     if (state == TX_IDLE || state == TX_DATA)
-      if (word_done !== (state == TX_DATA && lane == last_lane))
+      if (word_done !== (state == TX_DATA && lane == word_last))
         $error("%m: word_done differs from the lane compare");
+    if (word_next !== (word_done && !word_eof))
+      $error("%m: word_next differs from word_done without an end");
+    if (state == TX_DATA || state == TX_PAD)
+      if (short !== (length < 11'(MIN_FRAME - 1)))
+        $error("%m: short differs from the length compare");
+    if (idle !== (state == TX_IDLE) || discarding !== (state == TX_DISCARD) || padding !== (state == TX_PAD))
+      $error("%m: state flags differ from the state");
+  end
   // synthesis translate_on
 `endif
 
@@ -357,10 +407,11 @@ module qlb_tx_port #(
   // A frame that a reset reaches anywhere before its last FCS byte is not
   // reported. The same reset clears the counters, and a reset shorter than the
   // closing of the frame would otherwise count it after the clear.
-  // The pulse passes one more register on its way to the synchronizer,
-  // which is placed towards the core.
+  // The report leaves two registers, so the crossing's own registers can be
+  // placed towards the core without pulling the MAC's logic after them.
   logic      report_next;
   logic      report;
+  tx_event_t report_local;
   tx_event_t report_word;
 
   always_ff @(posedge clk_125) begin
@@ -372,9 +423,10 @@ module qlb_tx_port #(
       report      <= report_next;
     end
     if (state == TX_FCS && count == 4'd3) begin
-      report_word.aborted <= bad;
-      report_word.length  <= length + 11'd4;
+      report_local.aborted <= bad;
+      report_local.length  <= length + 11'd4;
     end
+    if (report_next) report_word <= report_local;
   end
 
   // The word is held until the next report, at least 84 clk_125 cycles later,

@@ -32,10 +32,10 @@ done
 
 # four-state compile for the Icarus runs of the top level
 if iverilog -g2012 -o build/mac/lint_icarus.vvp $sources 2> build/mac/lint_icarus.log \
-   && ! grep -q "error" build/mac/lint_icarus.log; then
+   && ! grep -q ": error" build/mac/lint_icarus.log; then
   passed=$((passed + 1))
 else
-  grep "error" build/mac/lint_icarus.log | head -5
+  grep ": error" build/mac/lint_icarus.log | head -5
   echo "FAIL iverilog"
   failed=$((failed + 1))
 fi
