@@ -366,6 +366,7 @@ module qlb_record_core
   logic [NUM_PORTS-1:0]   slot_anc   [NUM_PORTS];
   logic [NUM_PORTS-1:0]   slot_good;
   logic [NUM_PORTS-1:0]   occupied;
+  logic [NUM_PORTS-1:0]   fe_valid;
 
   always_comb begin
     for (int p = 0; p < NUM_PORTS; p++) begin
@@ -509,6 +510,7 @@ module qlb_record_core
 
   // decision state
   dstate_e   dstate;
+  logic      in_emit;
   /* verilator lint_off UNUSEDSIGNAL */
   op_t       op;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -528,7 +530,7 @@ module qlb_record_core
   logic       head_loaded;
   logic [QUEUE_AW:0] head_addr;
 
-  assign head_addr = (dstate == D_EMIT) ? q_head + 1'b1 : q_head;
+  assign head_addr = in_emit ? q_head + 1'b1 : q_head;
 
   always_ff @(posedge clk) begin
     head_op <= queue_mem[head_addr[QUEUE_AW-1:0]];
@@ -965,15 +967,13 @@ module qlb_record_core
   // emission
   logic [NUM_PORTS-1:0] emit_anc;
   logic done_decision, done_result, done_rec, done_loc, done_release, done_followup;
-  logic exit_frame;
   logic emit_exit;
-  logic port_quiet;
-  logic [NUM_PORTS-1:0] quiet, slot_empty;
+  logic [NUM_PORTS-1:0] exit_port;
 
   // frames write through their port slot, everything else from here
   logic emit_direct;
 
-  assign want_emit     = dstate == D_EMIT && ((emit_direct && !done_rec) || (emit.write_loc && !done_loc));
+  assign want_emit     = in_emit && ((emit_direct && !done_rec) || (emit.write_loc && !done_loc));
   assign emit_push_rec = emit_direct && !done_rec;
 
   // A write command carries both the record words and the key words, and
@@ -998,9 +998,9 @@ module qlb_record_core
   end
 
 
-  assign decision_valid      = dstate == D_EMIT && emit.has_decision && !done_decision;
-  assign report_result_valid = dstate == D_EMIT && emit.has_result && !done_result;
-  assign release_valid       = dstate == D_EMIT && emit.release_rec && !done_release;
+  assign decision_valid      = in_emit && emit.has_decision && !done_decision;
+  assign report_result_valid = in_emit && emit.has_result && !done_result;
+  assign release_valid       = in_emit && emit.release_rec && !done_release;
   assign release_ptr         = op.ptr;
 
   always_comb begin
@@ -1043,7 +1043,7 @@ module qlb_record_core
   logic           fu_push, fu_pop;
   logic           fu_fetch;
 
-  assign fu_push = dstate == D_EMIT && emit.has_followup && !done_followup &&
+  assign fu_push = in_emit && emit.has_followup && !done_followup &&
                    fu_count != (FAW+1)'(FOLLOWUP_DEPTH);
   assign fu_pop  = followup_valid && followup_ready;
 
@@ -1109,23 +1109,55 @@ module qlb_record_core
   // ready of every output link, placed with its receiver, into the enable of
   // q_head and the state, which was the longest clk_core path. It costs one
   // cycle a decision, 5 for a frame and 7 with a record read, against 8.75
-  // a packet at line rate. A frame's exit, which fills the port slot, is
-  // decoded on its own.
-  logic op_frame;
+  // a packet at line rate.
+  //
+  // The exit itself is one LUT of four registers, because its enable fans
+  // out to q_head, the state, the done flags and the counters. Each register
+  // takes at the edge the value that its terms will have after it. A frame
+  // waits for its decision, for a cycle without a frame end on its port and,
+  // if it writes, for an empty slot. Any other operation waits for all of
+  // its outputs, and nothing_due lets one without outputs leave in its
+  // first emit cycle, when the done flags still belong to the last one.
+  logic                 op_frame;
+  logic [NUM_PORTS-1:0] frame_port;
 
   always_ff @(posedge clk) begin
-    if (dstate == D_COLLECT) op_frame <= head_op.kind == OP_FRAME;
+    if (dstate == D_COLLECT) begin
+      op_frame   <= head_op.kind == OP_FRAME;
+      frame_port <= head_op.kind == OP_FRAME ? NUM_PORTS'(1) << head_op.port : '0;
+    end
   end
 
-  assign exit_frame = dstate == D_EMIT && op_frame && (!emit.has_decision || done_decision) &&
-                      port_quiet && (!emit.write_rec || slot_empty[op.port]);
-  assign emit_exit  = exit_frame || (dstate == D_EMIT && !op_frame &&
-                     (!emit.has_decision || done_decision) &&
-                     (!emit.has_result   || done_result) &&
-                     (!emit.release_rec  || done_release) &&
-                     (!emit.has_followup || done_followup) &&
-                     (!emit_direct       || done_rec) &&
-                     (!emit.write_loc    || done_loc));
+  logic taken_decision, taken_result, taken_release, taken_followup, taken_rec, taken_loc;
+  logic decision_taken, exit_gate, nothing_due;
+
+  assign taken_decision = done_decision || (decision_valid && decision_ready);
+  assign taken_result   = done_result || (report_result_valid && report_result_ready);
+  assign taken_release  = done_release || (release_valid && release_ready);
+  assign taken_followup = done_followup || fu_push;
+  assign taken_rec      = done_rec || (emit_push && emit_push_rec);
+  assign taken_loc      = done_loc || (emit_push && !emit_push_rec);
+
+  always_ff @(posedge clk) begin
+    decision_taken <= !op_frame || taken_decision;
+    nothing_due    <= !rst && dstate == D_DECIDE && !op_frame &&
+                      !verdict.has_result && !verdict.release_rec && !verdict.has_followup &&
+                      !verdict.write_rec && !verdict.write_loc;
+    if (op_frame) begin
+      exit_gate <= in_emit && !(|(frame_port & (frame_end_valid | fe_valid))) &&
+                   (!emit.write_rec || |(frame_port & ~occupied));
+    end else begin
+      exit_gate <= in_emit &&
+                   (!emit.has_result   || taken_result) &&
+                   (!emit.release_rec  || taken_release) &&
+                   (!emit.has_followup || taken_followup) &&
+                   (!emit_direct       || taken_rec) &&
+                   (!emit.write_loc    || taken_loc);
+    end
+  end
+
+  assign emit_exit = nothing_due || (in_emit && decision_taken && exit_gate);
+  assign exit_port = frame_port & {NUM_PORTS{in_emit && decision_taken && exit_gate}};
 
   // ring and slot bookkeeping for every write put on the command port
   logic [NUM_PORTS-1:0] cancel;
@@ -1148,7 +1180,6 @@ module qlb_record_core
   end
 
   // frame ends, held while a decision samples the slots
-  logic [NUM_PORTS-1:0] fe_valid;
   logic [CELL_W-1:0]    fe_handle [NUM_PORTS];
   logic [NUM_PORTS-1:0] fe_good;
   logic [NUM_PORTS-1:0] await_valid;
@@ -1196,23 +1227,16 @@ module qlb_record_core
   // The frame being emitted learns its FCS from the stored frame ends. The
   // match is registered, so a frame leaves only after its port has had no
   // frame end for a cycle and the stored head cannot have moved under it.
-  // Quiet and empty are registered per port too. A slot seen empty a cycle
-  // ago is still empty, because only this exit fills it.
-  logic exit_known, exit_good;
+  // A slot seen empty a cycle ago is still empty, because only this exit
+  // fills it.
   logic [NUM_PORTS-1:0] known_match, known_match_good;
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < NUM_PORTS; p++) begin
       known_match[p]      <= known_valid[p] && known_first[p] == op.handle;
       known_match_good[p] <= known_first_good[p];
-      quiet[p]            <= !rst && !frame_end_valid[p] && !fe_valid[p];
-      slot_empty[p]       <= !rst && slot_state[p] == SLOT_EMPTY;
     end
   end
-
-  assign port_quiet    = quiet[op.port];
-  assign exit_known    = known_match[op.port];
-  assign exit_good     = known_match_good[op.port];
 
   always_comb begin
     vacate = cancel;
@@ -1231,8 +1255,8 @@ module qlb_record_core
   always_comb begin
     for (int p = 0; p < NUM_PORTS; p++) begin
       known_valid[p] = known_count[p] != '0;
-      known_pop[p]   = exit_frame && op.port == 3'(p) && known_valid[p];
-      known_push[p]  = !(exit_frame && op.port == 3'(p)) && fe_valid[p] && !fe_hold &&
+      known_pop[p]   = exit_port[p] && known_valid[p];
+      known_push[p]  = !exit_port[p] && fe_valid[p] && !fe_hold &&
                        !(await_valid[p] && await_handle[p] == fe_handle[p]) &&
                        known_count[p] != (KW+1)'(KNOWN);
       known_tail[p]  = known_head[p] + known_count[p][KW-1:0];
@@ -1259,13 +1283,13 @@ module qlb_record_core
         end
         if (vacate[p]) slot_state[p] <= SLOT_EMPTY;
 
-        if (exit_frame && op.port == 3'(p)) begin
-          if (!exit_known) begin
+        if (exit_port[p]) begin
+          if (!known_match[p]) begin
             await_valid[p]  <= 1'b1;
             await_handle[p] <= op.handle;
           end
-          if (emit.write_rec && (!exit_known || exit_good)) begin
-            slot_state[p] <= exit_known ? SLOT_GOOD : SLOT_PENDING;
+          if (emit.write_rec && (!known_match[p] || known_match_good[p])) begin
+            slot_state[p] <= known_match[p] ? SLOT_GOOD : SLOT_PENDING;
             slot_index[p] <= op.ptr;
             slot_mask[p]  <= emit.mask;
             slot_anc[p]   <= emit_anc & occupied & ~vacate;
@@ -1315,8 +1339,10 @@ module qlb_record_core
   always_ff @(posedge clk) begin
     if (rst) begin
       slot_bank <= '0;
-    end else if (exit_frame && emit.write_rec && (!exit_known || exit_good)) begin
-      slot_bank[op.port] <= !slot_bank[op.port];
+    end else begin
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        if (exit_port[p] && emit.write_rec && (!known_match[p] || known_match_good[p])) slot_bank[p] <= !slot_bank[p];
+      end
     end
   end
 
@@ -1324,6 +1350,7 @@ module qlb_record_core
   always_ff @(posedge clk) begin
     if (rst) begin
       dstate         <= D_COLLECT;
+      in_emit        <= 1'b0;
       q_tail         <= '0;
       q_head         <= '0;
       have_rec       <= 1'b0;
@@ -1366,17 +1393,19 @@ module qlb_record_core
           emit_direct <= verdict.write_rec && op.kind != OP_FRAME;
           emit_anc <= verdict.write_rec ? look_anc : '0;
           dstate   <= D_EMIT;
+          in_emit  <= 1'b1;
         end
         D_EMIT: begin
-          if (decision_valid && decision_ready)           done_decision <= 1'b1;
-          if (report_result_valid && report_result_ready) done_result   <= 1'b1;
-          if (release_valid && release_ready)             done_release  <= 1'b1;
-          if (fu_push)                                    done_followup <= 1'b1;
-          if (emit_push && emit_push_rec)                 done_rec      <= 1'b1;
-          if (emit_push && !emit_push_rec)                done_loc      <= 1'b1;
+          done_decision <= taken_decision;
+          done_result   <= taken_result;
+          done_release  <= taken_release;
+          done_followup <= taken_followup;
+          done_rec      <= taken_rec;
+          done_loc      <= taken_loc;
           emit_anc <= emit_anc & occupied & ~vacate;
           if (emit_exit) begin
             dstate        <= D_COLLECT;
+            in_emit       <= 1'b0;
             q_head        <= q_head + 1'b1;
             have_rec      <= 1'b0;
             have_loc      <= 1'b0;
@@ -1470,6 +1499,63 @@ module qlb_record_core
       end
       if (fu_fetch && fu_collided) begin
         $error("%m: follow-up entry %0d fetched from a read that met its write", fu_head);
+        $stop;
+      end
+    end
+  end
+
+  // registered exit terms against the expressions they replace
+  logic [NUM_PORTS-1:0] quiet, slot_empty;
+  logic                 exit_frame_ref, emit_exit_ref, gate_ref;
+  logic                 emit_again;
+
+  always_ff @(posedge clk) begin
+    emit_again <= dstate == D_EMIT && !emit_exit;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      quiet[p]      <= !rst && !frame_end_valid[p] && !fe_valid[p];
+      slot_empty[p] <= !rst && slot_state[p] == SLOT_EMPTY;
+    end
+  end
+
+  assign exit_frame_ref = dstate == D_EMIT && op_frame && (!emit.has_decision || done_decision) &&
+                          quiet[op.port] && (!emit.write_rec || slot_empty[op.port]);
+  assign emit_exit_ref  = exit_frame_ref || (dstate == D_EMIT && !op_frame &&
+                          (!emit.has_decision || done_decision) &&
+                          (!emit.has_result   || done_result) &&
+                          (!emit.release_rec  || done_release) &&
+                          (!emit.has_followup || done_followup) &&
+                          (!emit_direct       || done_rec) &&
+                          (!emit.write_loc    || done_loc));
+  assign gate_ref       = op_frame ? quiet[op.port] && (!emit.write_rec || slot_empty[op.port]) :
+                          (!emit.has_result   || done_result) &&
+                          (!emit.release_rec  || done_release) &&
+                          (!emit.has_followup || done_followup) &&
+                          (!emit_direct       || done_rec) &&
+                          (!emit.write_loc    || done_loc);
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      if (in_emit != (dstate == D_EMIT)) begin
+        $error("%m: in_emit %0d in state %s", in_emit, dstate.name());
+        $stop;
+      end
+      if (dstate != D_COLLECT && frame_port != (op_frame ? NUM_PORTS'(1) << op.port : '0)) begin
+        $error("%m: frame_port %b for port %0d, frame %0d", frame_port, op.port, op_frame);
+        $stop;
+      end
+      if (dstate == D_EMIT && decision_taken != (!emit.has_decision || done_decision)) begin
+        $error("%m: decision_taken %0d where the done flags give %0d", decision_taken,
+               !emit.has_decision || done_decision);
+        $stop;
+      end
+      if (dstate == D_EMIT && (emit_again || !op_frame) && (exit_gate || nothing_due) != gate_ref) begin
+        $error("%m: exit gate %0d, nothing due %0d, where the done flags and ports give %0d",
+               exit_gate, nothing_due, gate_ref);
+        $stop;
+      end
+      if (emit_exit != emit_exit_ref || exit_port != (exit_frame_ref ? NUM_PORTS'(1) << op.port : '0)) begin
+        $error("%m: exit %0d, port exits %b, where the done flags and ports give %0d", emit_exit,
+               exit_port, emit_exit_ref);
         $stop;
       end
     end
