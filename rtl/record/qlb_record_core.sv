@@ -755,6 +755,21 @@ module qlb_record_core
     if (dstate == D_SAMPLE) now <= epoch;
   end
 
+  // The key and fingerprint are copied out of the queue's block RAM every
+  // cycle, so the compares of the prepare cycle and the decision start at
+  // flip-flops. The copies hold op's values from the cycle after the sample.
+  // The key words read from the SRAM are compared a cycle ahead, which
+  // leaves the key ring's block RAM output a plain compare.
+  logic [71:0] op_key;
+  logic [63:0] op_fp;
+  logic        key_read_ok;
+
+  always_ff @(posedge clk) begin
+    op_key      <= op_wide.key;
+    op_fp       <= op_wide.fp;
+    key_read_ok <= loc_read == op_key;
+  end
+
   // The age of the last-seen epoch is the smaller of the two ages, so the
   // idle and seen tests take both ages side by side instead of in series.
   logic [EPOCH_W-1:0] age_w0, age_w5;
@@ -768,13 +783,13 @@ module qlb_record_core
       seen_now        <= age_w0 == '0 || age_w5 == '0;
       idle_long       <= age_w0 > cfg.idle_timeout && age_w5 > cfg.idle_timeout;
       pend_stale      <= cur_rec.pend_valid && age_of(now, cur_rec.w5.pend_start) > cfg.path_timeout;
-      on_current      <= op.fp == cur_rec.cur;
-      on_pending      <= cur_rec.pend_valid && cur_rec.pend == op.fp;
+      on_current      <= op_fp == cur_rec.cur;
+      on_pending      <= cur_rec.pend_valid && cur_rec.pend == op_fp;
       tokens_ok       <= cur_rec.w5.tokens >= TOKEN_W'(op.cost);
       tokens_left     <= cur_rec.w5.tokens - TOKEN_W'(op.cost);
       tokens_refilled <= cur_rec.w5.tokens >= cfg.refill_cap ? cur_rec.w5.tokens :
                          refilled > {1'b0, cfg.refill_cap} ? cfg.refill_cap : refilled[TOKEN_W-1:0];
-      key_ok          <= (loc_hit_ring ? ring_loc_read : loc_read) == op.key;
+      key_ok          <= loc_hit_ring ? ring_loc_read == op_key : key_read_ok;
       record_ok       <= cur_rec.w0.valid && cur_rec.w0.slot == op.rpt_slot;
       slot_ok         <= cur_rec.w0.valid && cur_rec.w0.slot == op.slot;
       count_full      <= cur_rec.w0.count == 4'd15;
@@ -810,7 +825,7 @@ module qlb_record_core
             end else begin
               if (!on_pending) r.w5.pend_start = now;
               r.pend_valid = 1'b1;
-              r.pend       = op.fp;
+              r.pend       = op_fp;
               r.w5.epoch   = now;
               if (tokens_ok) begin
                 r.w5.tokens = tokens_left;
@@ -845,7 +860,7 @@ module qlb_record_core
             r.w0.count      = 4'd1;
             r.w0.reserved   = '0;
             r.w0.epoch      = now;
-            r.cur           = op.fp;
+            r.cur           = op_fp;
             r.pend_valid    = 1'b0;
             r.pend          = '0;
             r.w5.pass       = scan_pass;
@@ -890,7 +905,7 @@ module qlb_record_core
           v.has_followup      = 1'b1;
           v.followup_kind     = OP_RETIRE_DEL;
         end else begin
-          r.cur           = op.fp;
+          r.cur           = op_fp;
           if (on_pending) r.pend_valid = 1'b0;
           r.w5.tokens     = cfg.budget_full;
           v.write_rec     = 1'b1;
@@ -1537,6 +1552,14 @@ module qlb_record_core
     if (!rst) begin
       if (in_emit != (dstate == D_EMIT)) begin
         $error("%m: in_emit %0d in state %s", in_emit, dstate.name());
+        $stop;
+      end
+      if (dstate != D_COLLECT && dstate != D_SAMPLE && (op_key != op.key || op_fp != op.fp)) begin
+        $error("%m: key or fingerprint copy differs from queue entry %0d", q_head[QUEUE_AW-1:0]);
+        $stop;
+      end
+      if (dstate == D_PREP && key_read_ok != (loc_read == op.key)) begin
+        $error("%m: key_read_ok %0d for queue entry %0d", key_read_ok, q_head[QUEUE_AW-1:0]);
         $stop;
       end
       if (dstate != D_COLLECT && frame_port != (op_frame ? NUM_PORTS'(1) << op.port : '0)) begin
