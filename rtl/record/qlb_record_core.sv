@@ -1126,13 +1126,13 @@ module qlb_record_core
   // cycle a decision, 5 for a frame and 7 with a record read, against 8.75
   // a packet at line rate.
   //
-  // The exit itself is one LUT of four registers, because its enable fans
-  // out to q_head, the state, the done flags and the counters. Each register
-  // takes at the edge the value that its terms will have after it. A frame
-  // waits for its decision, for a cycle without a frame end on its port and,
-  // if it writes, for an empty slot. Any other operation waits for all of
-  // its outputs, and nothing_due lets one without outputs leave in its
-  // first emit cycle, when the done flags still belong to the last one.
+  // The exit is a single LUT of four registers, because its enable fans out
+  // to q_head, the state, the done flags and the counters. Each register is
+  // loaded with what its terms will be after the edge. A frame waits for its
+  // decision, for a cycle without a frame end on its port and, if it writes,
+  // for an empty slot. Any other operation waits for all of its outputs.
+  // nothing_due lets one without outputs leave in its first emit cycle, in
+  // which exit_gate is still clear.
   logic                 op_frame;
   logic [NUM_PORTS-1:0] frame_port;
 
@@ -1356,7 +1356,9 @@ module qlb_record_core
       slot_bank <= '0;
     end else begin
       for (int p = 0; p < NUM_PORTS; p++) begin
-        if (exit_port[p] && emit.write_rec && (!known_match[p] || known_match_good[p])) slot_bank[p] <= !slot_bank[p];
+        if (exit_port[p] && emit.write_rec && (!known_match[p] || known_match_good[p])) begin
+          slot_bank[p] <= !slot_bank[p];
+        end
       end
     end
   end
@@ -1571,6 +1573,7 @@ module qlb_record_core
                !emit.has_decision || done_decision);
         $stop;
       end
+      // a frame cannot leave in its first emit cycle, and its gate is loaded only from then on
       if (dstate == D_EMIT && (emit_again || !op_frame) && (exit_gate || nothing_due) != gate_ref) begin
         $error("%m: exit gate %0d, nothing due %0d, where the done flags and ports give %0d",
                exit_gate, nothing_due, gate_ref);
