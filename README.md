@@ -133,7 +133,7 @@ the drain state have not been started.
 | I/O timing budgets | every device, PHY, SRAM and board figure is assumed, because the data sheet is not on this machine (`doc/io_timing.rst`) |
 | MDIO | the two clause 22 masters pass `tests/unit/mdio` and `top_mdio`, and the whole design synthesizes and packs with them (inventory and pin checks pass), and places with them (`runs/pnr_s8_sixth.md`, no routed run); their pin flops are in the fabric, not the I/O cells, and the read hold margin of 3.5 ns rests on assumed route and board figures (`doc/io_timing.rst`) |
 | lookup out of context | 119.3 MHz on the default seed and 106.8 on seed 1, but 103.9 MHz on seed 2 against 104, on the fan-out of the pick into about 280 grant bits (`runs/lookup_ooc.md`) |
-| record core and TX port out of context | the record core reaches 103.58 and 103.55 MHz against 104 on seeds 1 and 3 (109.29 on seed 2), on the wide queue EBR through the key compare into `key_ok`, 4.26 ns of it the EBR's clock to output; the TX port reaches 165.26 MHz against 167 on seed 2, on the EBR output into a FIFO slot register (`runs/pnr_s8_tenth.md`) |
+| record core and TX port out of context | the record core meets 104 MHz on seeds 1 to 3 since the key and fingerprint are copied out of the queue EBR: 109.18, 112.80 and 113.46 MHz with `tests/unit/record/ooc.sh` (the full flow's synthesis and static placer), but only 110.44, 104.18 and 106.77 MHz with the older command of `runs/record_ooc.md`, on the key ring's EBR output into `key_ok`; the TX port reaches 165.26 MHz against 167 on seed 2, on the EBR output into a FIFO slot register (`runs/pnr_s8_tenth.md`) |
 | table and record pipeline model | the Murphi model still has the follow-up space and reserve signals and does not contain the credit stalls of the lookup; the RTL's follow-up rule counts places as before (design review row 37) |
 | first cell of a frame through the cell link | a parser and the frame generator take their frame's first cell number from steering's registered `cw_cell` when they hand over the first cell's last quarter. For a parser this is right only because one credit keeps that hand-over behind the write of the previous frame's last quarter. The frame generator's link now has four credits, and it relies on a generated frame's first cell always ending with its fourth transfer, by which time the previous frame's link request has left the buffer; a simulation check in `qlb_core` compares the two on every frame |
 | report and neighbour request rate | a parser's report slot or neighbour request is held until the host takes it and answered over two registers, at most one every six cycles (13 M/s against 0.96 M/s needed); the report unit takes a new report at most every 14 cycles, 8 cycles short of the busy limit at the full report rate. A port of back-to-back reports costs its parser 78 cycles a report against 81.25 on the wire (4% margin), and the frame generator's acknowledgements run at about 6.5 M/s (derived from the RTL, not measured); five server ports sending at once were not run, because the full-rate SRAM case puts two slots on one port. An RX FIFO overflow shows in the bench only as a port that does not settle (design review rows 44 and 45) |

@@ -325,3 +325,73 @@ compare now has an EBR output on both sides, so the 0.2 ns of slack that seed 2
 keeps depends on where the two RAMs are placed. The seed 2 figure of e7d970a is
 from an older core and was not run again. Grade 7, hold time and the routed
 full design were not run.
+
+## Exit from registers, key and fingerprint copies
+
+In the routed full-size runs of d1373a8, 59c7fd4 and 48685bf the worst
+clk_core path of one or two seeds each was the enable of `q_head`, 13.36 to
+14.31 ns (`runs/pnr_s8_tenth.md`). It ran from `op_control` (the port and the
+kind) through the done flags, `op_frame`, the port-indexed `quiet` and
+`slot_empty` flags and the AND-OR of `emit_exit`, into the enables of
+`q_head`, the state, the done flags and the counters, four LUTs with most of
+the delay in routing.
+
+The exit is now a single LUT of four registers, and every one of them is
+loaded with what its terms will be after the edge, so no cycle changes.
+`in_emit` is set with the state D_EMIT. `decision_taken` says that a frame's
+decision has been taken. `exit_gate` holds, for a frame, the port's quiet
+flag and empty slot, chosen by a one-hot of the frame's port taken at
+collection (`frame_port`), and for any other operation the done flags of its
+outputs. `nothing_due` lets an operation without any output leave in its
+first emit cycle, in which `exit_gate` is still clear. The per-port updates
+of the slot, the frame-end store and the slot bank are enabled by
+`frame_port` and the exit, so `known_match` needs no selection by `op.port`
+either. Counted in the synthesized core, the enables of `q_head` and
+`records_in_use` went from 6 LUT levels to 2 and that of `slot_bank` from 7
+to 2. `nothing_due` takes the verdict and is 8 levels deep, where `emit` is 7.
+
+The core's own recipe is now `tests/unit/record/ooc.sh` (read_slang with
+`-D SYNTHESIS`, `synth_ecp5 -nowidelut`, nextpnr with `--placer static`, as
+in the full flow, seeds 1 to 3 side by side). On it the exit change alone
+did not help the core out of context, because the limiting paths lay
+elsewhere. They started at the wide part of the queue, whose block RAM output
+(4.1 to 4.26 ns) fed the key compare into `key_ok` and the fingerprint
+compares into `on_pending` and `on_current`. The key and the fingerprint are
+now copied out of that RAM every cycle into `op_key` and `op_fp`, which hold
+op's values from the cycle after the sample, and the key words read from the
+SRAM are compared against the copy a cycle ahead (`key_read_ok`). The prepare
+cycle then compares only the key ring's output, with no choice in front of
+it. The copies add 138 flip-flops.
+
+| Run | Seed 1 | Seed 2 | Seed 3 | LUT4 | FF | Limiting path |
+|---|---|---|---|---|---|---|
+| before (2117aa9) | 103.68 | 107.69 | 99.23 | 4,646 | 1,733 | queue EBR output to `key_ok` (seeds 1, 3) or `on_pending` (seed 2), 9.3 to 10.1 ns |
+| exit from registers (93ef5f6) | 98.74 | 101.21 | 101.64 | 4,599 | 1,730 | the same paths |
+| key and fingerprint copies (8542821) | 109.18 | 112.80 | 113.46 | 4,634 | 1,868 | `op_control` to the slot RAM's write data, 7.1 ns of 9.2 routing (seeds 1, 2); `slot_push_port` to the reset of `issue_loc_done` (seed 3) |
+
+```
+Info: Max frequency for clock 'clk': 109.18 MHz (PASS at 104.00 MHz)
+Info: Max frequency for clock 'clk': 112.80 MHz (PASS at 104.00 MHz)
+Info: Max frequency for clock 'clk': 113.46 MHz (PASS at 104.00 MHz)
+```
+
+Figures are MHz against 104, and LUT4 is the TRELLIS_COMB count. The
+command of the first section (`-U SYNTHESIS`, wide LUTs, the default placer,
+`--seed N`) gives 103.58, 109.29 and 103.55 MHz before, the figures of the
+tenth full-size run, and 110.44, 104.18 and 106.77 MHz after. With that
+command the key ring's block RAM output into `key_ok` is still the limiting
+path on all three seeds (9.06 to 9.60 ns), so seed 2 keeps only 0.2 MHz.
+
+A simulation check compares each new register with the expression that it
+replaces, in every cycle in which that expression is used, and stops the run
+on a difference. Six mistakes planted one at a time in a copy of the core
+each stopped the record testbench within 125 us: the quiet term without
+`fe_valid`, `nothing_due` without the follow-up, `frame_port` for the wrong
+port, `in_emit` a cycle late, the key copy taken only in the prepare cycle,
+and `key_read_ok` cleared in the merge cycle. They were not committed.
+
+The record unit test passes (372,113 checks, the five planted faults of
+`faults.sh` caught), and so do the 45 top-level CI cases (47,042 checks) and
+`make lint`. No row of `tests/mutants.tsv` plants a fault in the record
+manager, so the table's rows say nothing about this change. Grade 7 and hold
+out of context were not run.
