@@ -110,7 +110,7 @@ the drain state have not been started.
 
 | Item | Best figure and cause |
 |---|---|
-| full-size place and route on grade 8, timing | Every seed routes with hold met, but no seed meets clk_125. Best routed figures: clk_125 120.15 MHz against 125 (59c7fd4, seed 3); clk_core 80.03 MHz (72a2672, seed 3), 79.80 and 79.42 (59c7fd4, seeds 1 and 4) and 78.13 (badc7e2, seed 2) against 78.125, with 67.13 to 75.08 on the other seeds; RX clocks 131 to 216 MHz since 5ad885e (`runs/pnr_s8_tenth.md`). 48685bf, whose SRAM command FIFO had two register slots, reached only 101.34 to 107.61 MHz on clk_125 and 69.36 to 74.82 on clk_core; 0166d71 gives that FIFO its single register back; neither it nor 400fbe0 (the same logic written more simply) was placed and routed. The clk_125 paths are the TX ports' word, lane and state logic into the word, count and state registers and the SRAM controller's last-word test through the command FIFO, 8.3 to 8.9 ns with 6 to 7 ns of routing, so each TX port's logic lies spread over its side. The clk_core paths that remain are `q_head`'s enable through the port-indexed quiet and slot flags, the parsers' input handshakes, the lookup's pick and the frame generator's neighbour request, with 10 to 12 ns of routing. Since 6fcfc07 each link's sending half has its own reset copy, the parser's delay flags, the RX port's word flags and the TX port's word end are registers, a record manager decision leaves from its done flags, and the TX and SRAM command FIFOs have two output slots; together they took clk_core from 65.61 to 73.61 MHz (6fcfc07) to 72.90 to 80.03 |
+| full-size place and route on grade 8, timing | Every seed routes with hold met, but no seed meets clk_125. Best routed figures: clk_125 120.15 MHz against 125 (59c7fd4, seed 3); clk_core 80.03 MHz (72a2672, seed 3), 79.80 and 79.42 (59c7fd4, seeds 1 and 4) and 78.13 (badc7e2, seed 2) against 78.125, with 67.13 to 75.08 on the other seeds; RX clocks 131 to 216 MHz since 5ad885e (`runs/pnr_s8_tenth.md`). 48685bf, whose SRAM command FIFO had two register slots, reached only 101.34 to 107.61 MHz on clk_125 and 69.36 to 74.82 on clk_core; 0166d71 gives that FIFO its single register back; neither it nor 400fbe0 (the same logic written more simply) was placed and routed. The clk_125 paths are the TX ports' word, lane and state logic into the word, count and state registers and the SRAM controller's last-word test through the command FIFO, 8.3 to 8.9 ns with 6 to 7 ns of routing, so each TX port's logic lies spread over its side. The clk_core paths that remain are the parsers' input handshakes, the lookup's pick and the frame generator's neighbour request, with 10 to 12 ns of routing. `q_head`'s enable, which went through the port-indexed quiet and slot flags, is one LUT of registers since 93ef5f6; seed 3 of 8542821 reaches 76.90 MHz on the lookup's pick, and its other seeds were not run (`runs/record_ooc.md`). Since 6fcfc07 each link's sending half has its own reset copy, the parser's delay flags, the RX port's word flags and the TX port's word end are registers, a record manager decision leaves from its done flags, and the TX and SRAM command FIFOs have two output slots; together they took clk_core from 65.61 to 73.61 MHz (6fcfc07) to 72.90 to 80.03 |
 | floorplan | `make pnr` fixes every unit's EBRs to a run of neighbouring sites (`flow/ebr_plan.py`) and leaves the logic free; this cut the wirelength by about 12% and lifted clk_125 by 13 to 15 MHz on seeds 3 and 1, but does not keep units without EBRs, such as the parsers, together (`doc/floorplan.rst`). Region plans have now failed four times: three attempts on the RTL before the boundary change (`runs/floorplan_place.md`), and regions for only the parsers and ports of each side, whose static placement stalled in its strict legalisation on two seeds (`runs/pnr_s8_sixth.md`). A fifth attempt anchors flip-flops of each unit's links and ports to sites in the unit's area before placement, so the static placer draws each unit there by its own nets (`flow/anchor_plan.py`, `make pnr ANCHOR=packed`, opt-in). On placements of b9bad44 it lifts the clk_core estimate from 48.03 to 57.04 MHz (seed 3) and from 42.69 to 61.40 MHz (seed 1) with clk_125 at 97.34 and 92.50, but still leaves two to four RX clocks below 125 MHz, raises the wirelength by 18 to 20%, and was not routed (`runs/floorplan_anchor.md`). On badc7e2 it raised the wirelength by 15% and routed so much slower than the runs without it that both seeds were stopped (`runs/pnr_s8_tenth.md`) |
 | clock crossings and I/O registers on the routed run | pass on the committed seed of `make release` of 59c7fd4 (clean clone) and of the runs of badc7e2 and d56926e: 47 passed, 0 failed and 196 passed, 0 failed, with the links' own reset copies (`runs/pnr_s8_tenth.md`, `runs/pnr_s8_ninth.md`). The check was run on the committed seed only |
 | the whole design is 45,099 LUT4, 2,622 carry cells, 1,118 DPR16X4, 44,747 flip-flops and 189 EBRs after synthesis (48685bf) against the customer's estimate of about 52,000 LUTs and 125 block RAMs | the LUT4 figure is within the estimate; the EBRs are 64 over it (32 for the S-box ROMs, 28 LUT RAMs of the record manager and the frame generator moved into EBRs). The flat LUT4 count moves by a few hundred between netlists of equal logic. Per unit (`make units`, above), the parsers (10,042 LUT4 against 7,200) and the host (7,797 against 3,500) are over their estimates |

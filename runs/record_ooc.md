@@ -390,6 +390,27 @@ each stopped the record testbench within 125 us: the quiet term without
 port, `in_emit` a cycle late, the key copy taken only in the prepare cycle,
 and `key_read_ok` cleared in the merge cycle. They were not committed.
 
+The whole design at 8542821 was placed and routed once, with `make pnr`
+on the committed seed 3 (static placer, 3,215 s of router1). clk_core
+reaches 76.90 MHz against 78.125, limited by the lookup's pick into its
+grant (13.00 ns, 10.81 of it routing), so every record manager path is
+shorter. The same seed of 59c7fd4 gave 73.3 MHz on the enable of `q_head`
+(13.65 ns), and that of 48685bf 13.36 ns on the same path. clk_125 reaches
+114.73 MHz against 125, on the SRAM controller's `remaining` into its data
+stage (8.72 ns), which this change does not touch. nextpnr names only the
+worst path of each clock, so the record manager's own routed worst path is
+not known. Before routing, `scripts/place_paths.py` put the exit among the
+record manager's longer estimates, from `in_emit` through the exit LUT into
+the reset of `event_pulse` (14.70 ns estimated), because the exit LUT was
+placed far from both. A copy of the exit for `event_pulse` and
+`records_in_use` was not made, since yosys merges identical registers and
+LUTs, and seeds 1, 2 and 4 were not run.
+
+```
+ERROR: Max frequency for clock                    '$glbnet$clk_125': 114.73 MHz (FAIL at 125.00 MHz)
+ERROR: Max frequency for clock                   '$glbnet$clk_core': 76.90 MHz (FAIL at 78.12 MHz)
+```
+
 The record unit test passes (372,113 checks, the five planted faults of
 `faults.sh` caught), and so do the 45 top-level CI cases (47,042 checks) and
 `make lint`. No row of `tests/mutants.tsv` plants a fault in the record
