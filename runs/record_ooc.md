@@ -367,7 +367,7 @@ it. The copies add 138 flip-flops.
 |---|---|---|---|---|---|---|
 | before (2117aa9) | 103.68 | 107.69 | 99.23 | 4,646 | 1,733 | queue EBR output to `key_ok` (seeds 1, 3) or `on_pending` (seed 2), 9.3 to 10.1 ns |
 | exit from registers (93ef5f6) | 98.74 | 101.21 | 101.64 | 4,599 | 1,730 | the same paths |
-| key and fingerprint copies (8542821) | 109.18 | 112.80 | 113.46 | 4,634 | 1,868 | `op_control` to the slot RAM's write data, 7.1 ns of 9.2 routing (seeds 1, 2); `slot_push_port` to the reset of `issue_loc_done` (seed 3) |
+| key and fingerprint copies (8542821) | 109.18 | 112.80 | 113.46 | 4,634 | 1,868 | `op_control` to the slot RAM's write data, 9.2 ns with 7.1 of it routing (seeds 1, 2); `slot_push_port` to the reset of `issue_loc_done` (seed 3) |
 
 ```
 Info: Max frequency for clock 'clk': 109.18 MHz (PASS at 104.00 MHz)
