@@ -110,7 +110,7 @@ the drain state have not been started.
 
 | Item | Best figure and cause |
 |---|---|
-| full-size place and route on grade 8, timing | Every seed routes with hold met, but no seed meets clk_125. Best routed figures: clk_125 120.15 MHz against 125 (59c7fd4, seed 3); clk_core 80.03 MHz (72a2672, seed 3), 79.80 and 79.42 (59c7fd4, seeds 1 and 4) and 78.13 (badc7e2, seed 2) against 78.125, with 67.13 to 75.08 on the other seeds; RX clocks 131 to 216 MHz since 5ad885e (`runs/pnr_s8_tenth.md`). 48685bf, whose SRAM command FIFO had two register slots, reached only 101.34 to 107.61 MHz on clk_125 and 69.36 to 74.82 on clk_core; 0166d71 gives that FIFO its single register back; neither it nor 400fbe0 (the same logic written more simply) was placed and routed. The clk_125 paths are the TX ports' word, lane and state logic into the word, count and state registers and the SRAM controller's last-word test through the command FIFO, 8.3 to 8.9 ns with 6 to 7 ns of routing, so each TX port's logic lies spread over its side. The clk_core paths that remain are `q_head`'s enable through the port-indexed quiet and slot flags, the parsers' input handshakes, the lookup's pick and the frame generator's neighbour request, with 10 to 12 ns of routing. Since 6fcfc07 each link's sending half has its own reset copy, the parser's delay flags, the RX port's word flags and the TX port's word end are registers, a record manager decision leaves from its done flags, and the TX and SRAM command FIFOs have two output slots; together they took clk_core from 65.61 to 73.61 MHz (6fcfc07) to 72.90 to 80.03 |
+| full-size place and route on grade 8, timing | Every seed routes with hold met, but no seed meets clk_125. Best routed figures: clk_125 120.15 MHz against 125 (59c7fd4, seed 3); clk_core 80.03 MHz (72a2672, seed 3), 79.80 and 79.42 (59c7fd4, seeds 1 and 4) and 78.13 (badc7e2, seed 2) against 78.125, with 67.13 to 75.08 on the other seeds; RX clocks 131 to 216 MHz since 5ad885e (`runs/pnr_s8_tenth.md`). 48685bf, whose SRAM command FIFO had two register slots, reached only 101.34 to 107.61 MHz on clk_125 and 69.36 to 74.82 on clk_core; 0166d71 gives that FIFO its single register back; neither it nor 400fbe0 (the same logic written more simply) was placed and routed. The clk_125 paths are the TX ports' word, lane and state logic into the word, count and state registers and the SRAM controller's last-word test through the command FIFO, 8.3 to 8.9 ns with 6 to 7 ns of routing, so each TX port's logic lies spread over its side. The clk_core paths that remain are the parsers' input handshakes, the lookup's pick and the frame generator's neighbour request, with 10 to 12 ns of routing. `q_head`'s enable, which went through the port-indexed quiet and slot flags, is one LUT of registers since 93ef5f6; seed 3 of 8542821 reaches 76.90 MHz on the lookup's pick, and its other seeds were not run (`runs/record_ooc.md`). Since 6fcfc07 each link's sending half has its own reset copy, the parser's delay flags, the RX port's word flags and the TX port's word end are registers, a record manager decision leaves from its done flags, and the TX and SRAM command FIFOs have two output slots; together they took clk_core from 65.61 to 73.61 MHz (6fcfc07) to 72.90 to 80.03 |
 | floorplan | `make pnr` fixes every unit's EBRs to a run of neighbouring sites (`flow/ebr_plan.py`) and leaves the logic free; this cut the wirelength by about 12% and lifted clk_125 by 13 to 15 MHz on seeds 3 and 1, but does not keep units without EBRs, such as the parsers, together (`doc/floorplan.rst`). Region plans have now failed four times: three attempts on the RTL before the boundary change (`runs/floorplan_place.md`), and regions for only the parsers and ports of each side, whose static placement stalled in its strict legalisation on two seeds (`runs/pnr_s8_sixth.md`). A fifth attempt anchors flip-flops of each unit's links and ports to sites in the unit's area before placement, so the static placer draws each unit there by its own nets (`flow/anchor_plan.py`, `make pnr ANCHOR=packed`, opt-in). On placements of b9bad44 it lifts the clk_core estimate from 48.03 to 57.04 MHz (seed 3) and from 42.69 to 61.40 MHz (seed 1) with clk_125 at 97.34 and 92.50, but still leaves two to four RX clocks below 125 MHz, raises the wirelength by 18 to 20%, and was not routed (`runs/floorplan_anchor.md`). On badc7e2 it raised the wirelength by 15% and routed so much slower than the runs without it that both seeds were stopped (`runs/pnr_s8_tenth.md`) |
 | clock crossings and I/O registers on the routed run | pass on the committed seed of `make release` of 59c7fd4 (clean clone) and of the runs of badc7e2 and d56926e: 47 passed, 0 failed and 196 passed, 0 failed, with the links' own reset copies (`runs/pnr_s8_tenth.md`, `runs/pnr_s8_ninth.md`). The check was run on the committed seed only |
 | the whole design is 45,099 LUT4, 2,622 carry cells, 1,118 DPR16X4, 44,747 flip-flops and 189 EBRs after synthesis (48685bf) against the customer's estimate of about 52,000 LUTs and 125 block RAMs | the LUT4 figure is within the estimate; the EBRs are 64 over it (32 for the S-box ROMs, 28 LUT RAMs of the record manager and the frame generator moved into EBRs). The flat LUT4 count moves by a few hundred between netlists of equal logic. Per unit (`make units`, above), the parsers (10,042 LUT4 against 7,200) and the host (7,797 against 3,500) are over their estimates |
@@ -133,7 +133,7 @@ the drain state have not been started.
 | I/O timing budgets | every device, PHY, SRAM and board figure is assumed, because the data sheet is not on this machine (`doc/io_timing.rst`) |
 | MDIO | the two clause 22 masters pass `tests/unit/mdio` and `top_mdio`, and the whole design synthesizes and packs with them (inventory and pin checks pass), and places with them (`runs/pnr_s8_sixth.md`, no routed run); their pin flops are in the fabric, not the I/O cells, and the read hold margin of 3.5 ns rests on assumed route and board figures (`doc/io_timing.rst`) |
 | lookup out of context | 119.3 MHz on the default seed and 106.8 on seed 1, but 103.9 MHz on seed 2 against 104, on the fan-out of the pick into about 280 grant bits (`runs/lookup_ooc.md`) |
-| record core and TX port out of context | the record core reaches 103.58 and 103.55 MHz against 104 on seeds 1 and 3 (109.29 on seed 2), on the wide queue EBR through the key compare into `key_ok`, 4.26 ns of it the EBR's clock to output; the TX port reaches 165.26 MHz against 167 on seed 2, on the EBR output into a FIFO slot register (`runs/pnr_s8_tenth.md`) |
+| record core and TX port out of context | the record core meets 104 MHz on seeds 1 to 3 since the key and fingerprint are copied out of the queue EBR: 109.18, 112.80 and 113.46 MHz with `tests/unit/record/ooc.sh` (the full flow's synthesis and static placer), but only 110.44, 104.18 and 106.77 MHz with the older command of `runs/record_ooc.md`, on the key ring's EBR output into `key_ok`; the TX port reaches 165.26 MHz against 167 on seed 2, on the EBR output into a FIFO slot register (`runs/pnr_s8_tenth.md`) |
 | table and record pipeline model | the Murphi model still has the follow-up space and reserve signals and does not contain the credit stalls of the lookup; the RTL's follow-up rule counts places as before (design review row 37) |
 | first cell of a frame through the cell link | a parser and the frame generator take their frame's first cell number from steering's registered `cw_cell` when they hand over the first cell's last quarter. For a parser this is right only because one credit keeps that hand-over behind the write of the previous frame's last quarter. The frame generator's link now has four credits, and it relies on a generated frame's first cell always ending with its fourth transfer, by which time the previous frame's link request has left the buffer; a simulation check in `qlb_core` compares the two on every frame |
 | report and neighbour request rate | a parser's report slot or neighbour request is held until the host takes it and answered over two registers, at most one every six cycles (13 M/s against 0.96 M/s needed); the report unit takes a new report at most every 14 cycles, 8 cycles short of the busy limit at the full report rate. A port of back-to-back reports costs its parser 78 cycles a report against 81.25 on the wire (4% margin), and the frame generator's acknowledgements run at about 6.5 M/s (derived from the RTL, not measured); five server ports sending at once were not run, because the full-rate SRAM case puts two slots on one port. An RX FIFO overflow shows in the bench only as a port that does not settle (design review rows 44 and 45) |
