@@ -384,8 +384,21 @@ package qlb_pkg;
     logic                 write;
     logic [PTR_W-1:0]     index;    // record index, address = {index, word}
     logic [7:0]           mask;     // word enables, bit w for word w
+    logic                 single;   // at most one bit of mask set
     logic [8*36-1:0]      data;     // word w in [36*w +: 36]
   } sram_cmd_t;
+
+  // at most one word, written out because read_slang has no $onehot0
+  function automatic logic single_word(input logic [7:0] mask);
+    logic [1:0] any, many;
+    for (int h = 0; h < 2; h++) begin
+      any[h]  = |mask[4*h +: 4];
+      many[h] = 1'b0;
+      for (int i = 0; i < 4; i++)
+        for (int j = i + 1; j < 4; j++) many[h] |= mask[4*h + i] && mask[4*h + j];
+    end
+    return !many[0] && !many[1] && !(any[0] && any[1]);
+  endfunction
 
   // report frame as the report unit loads it from the copy port of its parser
   typedef struct packed {

@@ -986,14 +986,17 @@ module qlb_record_core
     cmd.write = want_emit || want_slot;
     cmd.data  = {op.key[35:0], op.key[71:36], words_of(write_value)};
     if (want_emit) begin
-      cmd.index = emit_push_rec ? op.ptr : op.loc;
-      cmd.mask  = emit_push_rec ? {2'b00, emit.mask} : 8'hC0;
+      cmd.index  = emit_push_rec ? op.ptr : op.loc;
+      cmd.mask   = emit_push_rec ? {2'b00, emit.mask} : 8'hC0;
+      cmd.single = emit_push_rec && single_word({2'b00, emit.mask});
     end else if (want_slot) begin
-      cmd.index = slot_index[slot_push_port];
-      cmd.mask  = {2'b00, slot_mask[slot_push_port]};
+      cmd.index  = slot_index[slot_push_port];
+      cmd.mask   = {2'b00, slot_mask[slot_push_port]};
+      cmd.single = single_word({2'b00, slot_mask[slot_push_port]});
     end else begin
-      cmd.index = read_index;
-      cmd.mask  = read_mask;
+      cmd.index  = read_index;
+      cmd.mask   = read_mask;
+      cmd.single = single_word(read_mask);
     end
   end
 

@@ -27,58 +27,62 @@ module qlb_sram_ctrl
 );
   localparam int W = SRAM_WORD_W;
 
-  // The command stays at the head of its FIFO until its last word is issued
-  logic        started;
-  logic [7:0]  remaining;
-  logic [7:0]  pending;
-  logic [2:0]  word;
-  logic        last_word;
-  logic        turnaround;
-  logic        issue;
-  logic        previous_write;
+  function automatic logic [7:0] lowest(input logic [7:0] mask);
+    logic [7:0] result;
+    for (int w = 0; w < 8; w++) result[w] = mask[w] && !(|(mask & 8'((1 << w) - 1)));
+    return result;
+  endfunction
+
+  function automatic logic [2:0] lowest_index(input logic [7:0] mask);
+    logic [2:0] result;
+    result = 3'd0;
+    for (int w = 7; w >= 0; w--) begin
+      if (mask[w]) result = 3'(w);
+    end
+    return result;
+  endfunction
+
+  function automatic logic [7:0] clear_lowest(input logic [7:0] mask);
+    logic [7:0] result;
+    for (int w = 0; w < 8; w++) result[w] = mask[w] && (|(mask & 8'((1 << w) - 1)));
+    return result;
+  endfunction
+
+  // The command stays at the head of its FIFO until its last word is issued.
+  // Once it has started, the next word and whether it is the last come from
+  // registers set at the previous issue, and a new head's last-word test is
+  // its single bit. That keeps the FIFO's output enable two LUTs from
+  // registers.
+  logic         started;
+  logic [7:0]   next_first;
+  logic [2:0]   next_word;
+  logic         next_last;
+  logic [7:0]   later;
+
+  logic [7:0]   first;
+  logic [2:0]   word;
+  logic         last_word;
+  logic         turnaround;
+  logic         issue;
+  logic         previous_write;
   logic [W-1:0] cmd_word [8];
 
   for (genvar w = 0; w < 8; w++) begin : g_word
     assign cmd_word[w] = cmd.data[W*w +: W];
   end
 
-  assign pending = started ? remaining : cmd.mask;
+  assign first     = started ? next_first : lowest(cmd.mask);
+  assign word      = started ? next_word  : lowest_index(cmd.mask);
+  assign last_word = started ? next_last  : cmd.single;
 
-  logic [7:0]   first;
-  logic [W-1:0] word_data;
-
-  always_comb begin
-    word = 3'd0;
-    for (int w = 7; w >= 0; w--) begin
-      if (pending[w]) word = 3'(w);
-    end
-  end
-
-  // lowest pending word, one-hot, and an AND-OR select of its data. Both
-  // are written without a subtraction, because a carry chain here lies on
-  // the path from the pending mask to the command FIFO's read enable.
-  always_comb begin
-    for (int w = 0; w < 8; w++) first[w] = pending[w] && !(|(pending & 8'((1 << w) - 1)));
-    word_data = '0;
-    for (int w = 0; w < 8; w++) word_data |= {W{first[w]}} & cmd_word[w];
-  end
-
-  // The word is the last one when at most one bit of pending is set.
-  logic [1:0] half_any, half_many;
-
-  always_comb begin
-    for (int h = 0; h < 2; h++) begin
-      half_any[h]  = |pending[4*h +: 4];
-      half_many[h] = 1'b0;
-      for (int i = 0; i < 4; i++)
-        for (int j = i + 1; j < 4; j++) half_many[h] |= pending[4*h + i] && pending[4*h + j];
-    end
-  end
-
-  assign last_word  = !half_many[0] && !half_many[1] && !(half_any[0] && half_any[1]);
   assign turnaround = !cmd.write && previous_write;
   assign issue      = !rst && cmd_valid && !turnaround;
   assign cmd_ready  = issue && last_word;
+
+  // following word
+  logic [7:0] fresh_rest;
+
+  assign fresh_rest = clear_lowest(cmd.mask);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -86,10 +90,16 @@ module qlb_sram_ctrl
       previous_write <= 1'b0;
     end else begin
       previous_write <= issue && cmd.write;
-      if (issue) begin
-        started   <= !last_word;
-        remaining <= pending & ~first;
-      end
+      if (issue) started <= !last_word;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      next_first <= started ? lowest(later)       : lowest(fresh_rest);
+      next_word  <= started ? lowest_index(later) : lowest_index(fresh_rest);
+      next_last  <= started ? single_word(later)  : single_word(fresh_rest);
+      later      <= started ? clear_lowest(later) : clear_lowest(fresh_rest);
     end
   end
 
@@ -128,6 +138,14 @@ module qlb_sram_ctrl
   always_ff @(posedge clk) begin
     if (rst || !issue) a_q <= '0;
     else               a_q <= {cmd.index, word};
+  end
+
+  // AND-OR select of the word's data
+  logic [W-1:0] word_data;
+
+  always_comb begin
+    word_data = '0;
+    for (int w = 0; w < 8; w++) word_data |= {W{first[w]}} & cmd_word[w];
   end
 
   always_ff @(posedge clk) begin
@@ -206,4 +224,12 @@ module qlb_sram_ctrl
     if (rst) resp_valid <= 1'b0;
     else     resp_valid <= capture_valid && capture_last;
   end
+
+`ifndef SYNTHESIS
+  // synthesis translate_off
+  always_ff @(posedge clk)
+    if (!rst && cmd_valid && cmd.single != single_word(cmd.mask))
+      $error("%m: command single bit %b with mask %h", cmd.single, cmd.mask);
+  // synthesis translate_on
+`endif
 endmodule

@@ -37,10 +37,11 @@ module sram_pack_top
     end
   end
 
-  assign cmd.write = count[3];
-  assign cmd.index = count[18:4];
-  assign cmd.mask  = count[3] ? 8'h38 : 8'h3F;
-  assign cmd.data  = pattern;
+  assign cmd.write  = count[3];
+  assign cmd.index  = count[18:4];
+  assign cmd.mask   = count[3] ? 8'h38 : 8'h3F;
+  assign cmd.single = 1'b0;
+  assign cmd.data   = pattern;
 
   always_ff @(posedge clk_125) begin
     if (resp_valid) check <= ^resp_data;

@@ -68,7 +68,7 @@ module tb_sram_ctrl;
       expect_q.push_back(want);
       expect_mask.push_back(mask);
     end
-    cmd       <= {write, 15'(index), mask, data};
+    cmd       <= {write, 15'(index), mask, single_word(mask), data};
     cmd_valid <= 1'b1;
     @(posedge clk);
     while (!cmd_ready) @(posedge clk);
@@ -133,6 +133,13 @@ module tb_sram_ctrl;
     send(1'b0, 15'h7FFF, 8'hFF, 0);
     send(1'b1, 0, 8'h01, 3);
     send(1'b0, 0, 8'h01, 0);
+
+    // every non-empty mask, written and read back
+    for (int m = 1; m < 256; m++) begin
+      send(1'b1, 15'h4000 + m, 8'(m), m);
+      send(1'b0, 15'h4000 + m, 8'(m), 0);
+      send(1'b0, 15'h4000 + m, 8'hFF, 0);
+    end
 
     // throughput of back-to-back six-word reads
     start_cycle = cycle;
