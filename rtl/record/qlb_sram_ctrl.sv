@@ -54,11 +54,13 @@ module qlb_sram_ctrl
   // its single bit. That keeps the FIFO's output enable two LUTs from
   // registers.
   logic         started;
+  logic [7:0]   remaining;
   logic [7:0]   next_first;
   logic [2:0]   next_word;
   logic         next_last;
   logic [7:0]   later;
 
+  logic [7:0]   pending;
   logic [7:0]   first;
   logic [2:0]   word;
   logic         last_word;
@@ -71,6 +73,7 @@ module qlb_sram_ctrl
     assign cmd_word[w] = cmd.data[W*w +: W];
   end
 
+  assign pending   = started ? remaining  : cmd.mask;
   assign first     = started ? next_first : lowest(cmd.mask);
   assign word      = started ? next_word  : lowest_index(cmd.mask);
   assign last_word = started ? next_last  : cmd.single;
@@ -96,6 +99,7 @@ module qlb_sram_ctrl
 
   always_ff @(posedge clk) begin
     if (issue) begin
+      remaining  <= started ? later               : fresh_rest;
       next_first <= started ? lowest(later)       : lowest(fresh_rest);
       next_word  <= started ? lowest_index(later) : lowest_index(fresh_rest);
       next_last  <= started ? single_word(later)  : single_word(fresh_rest);
@@ -115,7 +119,7 @@ module qlb_sram_ctrl
 
   // write data two cycles behind its address
   logic          write_stage1, write_stage2;
-  logic [W-1:0]  data_stage1, data_stage2;
+  logic [W-1:0]  data_stage2;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -140,19 +144,32 @@ module qlb_sram_ctrl
     else               a_q <= {cmd.index, word};
   end
 
-  // AND-OR select of the word's data
-  logic [W-1:0] word_data;
+  // The word select is split over the two data stages. Stage 1 keeps the
+  // lower pending word of each pair, stage 2 the one of the lowest pending
+  // pair.
+  logic [3:0][W-1:0] pair_data;
+  logic [3:0][W-1:0] data_stage1;
+  logic [2:0]        pair_pending;
+  logic [2:0]        pair_stage1;
 
   always_comb begin
-    word_data = '0;
-    for (int w = 0; w < 8; w++) word_data |= {W{first[w]}} & cmd_word[w];
+    for (int p = 0; p < 4; p++) begin
+      if (pending[2*p])        pair_data[p] = cmd_word[2*p];
+      else if (pending[2*p+1]) pair_data[p] = cmd_word[2*p+1];
+      else                     pair_data[p] = '0;
+    end
+    for (int p = 0; p < 3; p++) pair_pending[p] = |pending[2*p +: 2];
   end
 
   always_ff @(posedge clk) begin
-    data_stage1 <= word_data;
-    data_stage2 <= data_stage1;
-    dq_out_q    <= data_stage2;
-    dq_in_q     <= dq_pad;
+    pair_stage1 <= pair_pending;
+    data_stage1 <= pair_data;
+    if (pair_stage1[0])      data_stage2 <= data_stage1[0];
+    else if (pair_stage1[1]) data_stage2 <= data_stage1[1];
+    else if (pair_stage1[2]) data_stage2 <= data_stage1[2];
+    else                     data_stage2 <= data_stage1[3];
+    dq_out_q <= data_stage2;
+    dq_in_q  <= dq_pad;
   end
 
   assign sram_a    = a_q;
