@@ -618,3 +618,28 @@ checks these rules, and each one fails the model when it is switched off
      - A re-inserted look-alike is never deleted. An entry aliased between find and delete is refused and left to the scanner.
    * - A find pass or a scanner entry is granted only with a follow-up place, which the lookup counts and ``followup_return`` gives back.
      - A decision never meets a full follow-up queue, for which there is no stall.
+
+SRAM controller
+---------------
+
+The record manager writes each SRAM command (``sram_cmd_t``) into the
+16-entry command FIFO, which carries it to clk_125 in nine EBRs. The
+controller issues the words of the mask one a cycle in ascending order and
+takes the command from the FIFO head with its last word, so the next command
+follows without a gap. Beside the mask the writer sets ``single`` when at
+most one mask bit is set, which makes the FIFO 313 bits wide.
+
+The last-word test drives the output enable of all 313 bits of the FIFO's
+output register, so it reads registers only. For the first word of a command
+it is the head's ``single`` bit. At each issue the controller registers the
+following word one-hot and as an index, whether it is the last, and the words
+still to come, so a started command needs no decode of its mask. For a mask
+of 0x29 the first word (0) comes from the head's mask, words 3 and 5 from
+those registers, and the flag set when word 3 goes out marks word 5 as the
+last.
+
+Write data leaves two cycles after its address, and the word select is split
+over those two stages. Stage 1 holds the lower pending word of each pair
+(words 0 and 1, 2 and 3, and so on), and stage 2 takes the lowest pair that
+has a pending word. A simulation check in the controller reports a command
+whose ``single`` bit does not match its mask.
