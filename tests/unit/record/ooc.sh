@@ -1,13 +1,19 @@
 #!/bin/bash
-# Out-of-context runs of the SRAM command path on grade 8, static placer, seeds 1 to 3
-# usage: ooc.sh [ctrl|path ...]
+# Out-of-context runs of the SRAM controller, its command path and the record unit on grade 8, static placer, seeds 1 to 3
+# usage: ooc.sh [ctrl|path|unit ...]
 cd "$(dirname "$0")/../../.." || exit 1
 export TMPDIR=/tmp
 out=build/sram/ooc
 mkdir -p $out
 
-rtl="rtl/common/qlb_pkg.sv rtl/common/qlb_sync.sv rtl/common/qlb_reset_sync.sv rtl/common/qlb_async_fifo.sv
-     rtl/record/qlb_sram_ctrl.sv tests/unit/record/sram_ooc_top.sv"
+common="rtl/common/qlb_pkg.sv rtl/common/qlb_sync.sv rtl/common/qlb_reset_sync.sv rtl/common/qlb_async_fifo.sv"
+
+# The SRAM clock's ODDR has no pin out of context, so a plain register stands in.
+cat > $out/ddr_stub.sv <<'STUB'
+module qlb_ddr_out (input logic clk, input logic d_rise, input logic d_fall, output logic pin);
+  always_ff @(posedge clk) pin <= d_rise ^ d_fall;
+endmodule
+STUB
 
 # a third above clk_125 and clk_core
 cat > $out/clocks.py <<'PY'
@@ -19,8 +25,11 @@ PY
 status=0
 for run in ${*:-ctrl path}; do
   case $run in
-    ctrl) top=qlb_sram_ctrl; clocks=1 ;;
-    path) top=sram_ooc_top; clocks=2 ;;
+    ctrl) top=qlb_sram_ctrl; clocks=1; rtl="$common rtl/record/qlb_sram_ctrl.sv" ;;
+    path) top=sram_ooc_top; clocks=2; rtl="$common rtl/record/qlb_sram_ctrl.sv tests/unit/record/sram_ooc_top.sv" ;;
+    unit) top=qlb_record; clocks=2
+          rtl="$common $out/ddr_stub.sv rtl/record/qlb_sram_ctrl.sv rtl/record/qlb_free_pool.sv
+               rtl/record/qlb_record_core.sv rtl/record/qlb_record.sv" ;;
     *) echo "unknown run $run"; exit 1 ;;
   esac
 
