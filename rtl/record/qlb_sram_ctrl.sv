@@ -51,8 +51,8 @@ module qlb_sram_ctrl
   // The command stays at the head of its FIFO until its last word is issued.
   // Once it has started, the next word and whether it is the last come from
   // registers set at the previous issue, and a new head's last-word test is
-  // its single bit. That keeps the FIFO's output enable two LUTs from
-  // registers.
+  // its single bit. That keeps cmd_ready, which enables the FIFO's 313-bit
+  // output register, two LUTs from registers.
   logic         started;
   logic [7:0]   remaining;
   logic [7:0]   next_first;
