@@ -27,58 +27,65 @@ module qlb_sram_ctrl
 );
   localparam int W = SRAM_WORD_W;
 
-  // The command stays at the head of its FIFO until its last word is issued
-  logic        started;
-  logic [7:0]  remaining;
-  logic [7:0]  pending;
-  logic [2:0]  word;
-  logic        last_word;
-  logic        turnaround;
-  logic        issue;
-  logic        previous_write;
+  function automatic logic [7:0] lowest(input logic [7:0] mask);
+    logic [7:0] result;
+    for (int w = 0; w < 8; w++) result[w] = mask[w] && !(|(mask & 8'((1 << w) - 1)));
+    return result;
+  endfunction
+
+  function automatic logic [2:0] lowest_index(input logic [7:0] mask);
+    logic [2:0] result;
+    result = 3'd0;
+    for (int w = 7; w >= 0; w--) begin
+      if (mask[w]) result = 3'(w);
+    end
+    return result;
+  endfunction
+
+  function automatic logic [7:0] clear_lowest(input logic [7:0] mask);
+    logic [7:0] result;
+    for (int w = 0; w < 8; w++) result[w] = mask[w] && (|(mask & 8'((1 << w) - 1)));
+    return result;
+  endfunction
+
+  // The command stays at the head of its FIFO until its last word is issued.
+  // Once it has started, the next word and whether it is the last come from
+  // registers set at the previous issue, and a new head's last-word test is
+  // its single bit. That keeps cmd_ready, which enables the FIFO's 313-bit
+  // output register, two LUTs from registers.
+  logic         started;
+  logic [7:0]   remaining;
+  logic [7:0]   next_first;
+  logic [2:0]   next_word;
+  logic         next_last;
+  logic [7:0]   later;
+
+  logic [7:0]   pending;
+  logic [7:0]   first;
+  logic [2:0]   word;
+  logic         last_word;
+  logic         turnaround;
+  logic         issue;
+  logic         previous_write;
   logic [W-1:0] cmd_word [8];
 
   for (genvar w = 0; w < 8; w++) begin : g_word
     assign cmd_word[w] = cmd.data[W*w +: W];
   end
 
-  assign pending = started ? remaining : cmd.mask;
+  assign pending   = started ? remaining  : cmd.mask;
+  assign first     = started ? next_first : lowest(cmd.mask);
+  assign word      = started ? next_word  : lowest_index(cmd.mask);
+  assign last_word = started ? next_last  : cmd.single;
 
-  logic [7:0]   first;
-  logic [W-1:0] word_data;
-
-  always_comb begin
-    word = 3'd0;
-    for (int w = 7; w >= 0; w--) begin
-      if (pending[w]) word = 3'(w);
-    end
-  end
-
-  // lowest pending word, one-hot, and an AND-OR select of its data. Both
-  // are written without a subtraction, because a carry chain here lies on
-  // the path from the pending mask to the command FIFO's read enable.
-  always_comb begin
-    for (int w = 0; w < 8; w++) first[w] = pending[w] && !(|(pending & 8'((1 << w) - 1)));
-    word_data = '0;
-    for (int w = 0; w < 8; w++) word_data |= {W{first[w]}} & cmd_word[w];
-  end
-
-  // The word is the last one when at most one bit of pending is set.
-  logic [1:0] half_any, half_many;
-
-  always_comb begin
-    for (int h = 0; h < 2; h++) begin
-      half_any[h]  = |pending[4*h +: 4];
-      half_many[h] = 1'b0;
-      for (int i = 0; i < 4; i++)
-        for (int j = i + 1; j < 4; j++) half_many[h] |= pending[4*h + i] && pending[4*h + j];
-    end
-  end
-
-  assign last_word  = !half_many[0] && !half_many[1] && !(half_any[0] && half_any[1]);
   assign turnaround = !cmd.write && previous_write;
   assign issue      = !rst && cmd_valid && !turnaround;
   assign cmd_ready  = issue && last_word;
+
+  // following word
+  logic [7:0] fresh_rest;
+
+  assign fresh_rest = clear_lowest(cmd.mask);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -86,10 +93,17 @@ module qlb_sram_ctrl
       previous_write <= 1'b0;
     end else begin
       previous_write <= issue && cmd.write;
-      if (issue) begin
-        started   <= !last_word;
-        remaining <= pending & ~first;
-      end
+      if (issue) started <= !last_word;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      remaining  <= started ? later               : fresh_rest;
+      next_first <= started ? lowest(later)       : lowest(fresh_rest);
+      next_word  <= started ? lowest_index(later) : lowest_index(fresh_rest);
+      next_last  <= started ? single_word(later)  : single_word(fresh_rest);
+      later      <= started ? clear_lowest(later) : clear_lowest(fresh_rest);
     end
   end
 
@@ -105,7 +119,7 @@ module qlb_sram_ctrl
 
   // write data two cycles behind its address
   logic          write_stage1, write_stage2;
-  logic [W-1:0]  data_stage1, data_stage2;
+  logic [W-1:0]  data_stage2;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -130,11 +144,32 @@ module qlb_sram_ctrl
     else               a_q <= {cmd.index, word};
   end
 
+  // The word select is split over the two data stages. Stage 1 keeps the
+  // lower pending word of each pair, stage 2 the one of the lowest pending
+  // pair.
+  logic [3:0][W-1:0] pair_data;
+  logic [3:0][W-1:0] data_stage1;
+  logic [2:0]        pair_pending;
+  logic [2:0]        pair_stage1;
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      if (pending[2*p])        pair_data[p] = cmd_word[2*p];
+      else if (pending[2*p+1]) pair_data[p] = cmd_word[2*p+1];
+      else                     pair_data[p] = '0;
+    end
+    for (int p = 0; p < 3; p++) pair_pending[p] = |pending[2*p +: 2];
+  end
+
   always_ff @(posedge clk) begin
-    data_stage1 <= word_data;
-    data_stage2 <= data_stage1;
-    dq_out_q    <= data_stage2;
-    dq_in_q     <= dq_pad;
+    pair_stage1 <= pair_pending;
+    data_stage1 <= pair_data;
+    if (pair_stage1[0])      data_stage2 <= data_stage1[0];
+    else if (pair_stage1[1]) data_stage2 <= data_stage1[1];
+    else if (pair_stage1[2]) data_stage2 <= data_stage1[2];
+    else                     data_stage2 <= data_stage1[3];
+    dq_out_q <= data_stage2;
+    dq_in_q  <= dq_pad;
   end
 
   assign sram_a    = a_q;
@@ -206,4 +241,12 @@ module qlb_sram_ctrl
     if (rst) resp_valid <= 1'b0;
     else     resp_valid <= capture_valid && capture_last;
   end
+
+`ifndef SYNTHESIS
+  // synthesis translate_off
+  always_ff @(posedge clk)
+    if (!rst && cmd_valid && cmd.single != single_word(cmd.mask))
+      $error("%m: command single bit %b with mask %h", cmd.single, cmd.mask);
+  // synthesis translate_on
+`endif
 endmodule
