@@ -1,10 +1,11 @@
 // Receiving half of a quarter-cell link with frame ends. Quarter cells leave
 // with the receiver's ready; an end leaves with end_ready, in link order.
 module qlb_cell_link_in #(
-  parameter int CELL_W = 1,
-  parameter int END_W  = 1,
-  parameter int DEPTH  = 1,
-  localparam int W     = 1 + (CELL_W > END_W ? CELL_W : END_W)
+  parameter int CELL_W          = 1,
+  parameter int END_W           = 1,
+  parameter int DEPTH           = 1,
+  parameter bit REGISTERED_HEAD = 1'b0,
+  localparam int W              = 1 + (CELL_W > END_W ? CELL_W : END_W)
 ) (
   input  logic              clk,
   input  logic              rst,
@@ -24,7 +25,7 @@ module qlb_cell_link_in #(
   logic         out_valid, out_ready;
   logic [W-1:0] out_data;
 
-  qlb_link_in #(.W(W), .DEPTH(DEPTH)) u_link (
+  qlb_link_in #(.W(W), .DEPTH(DEPTH), .REGISTERED_HEAD(REGISTERED_HEAD)) u_link (
     .clk         (clk),
     .rst         (rst),
     .link_valid  (link_valid),
