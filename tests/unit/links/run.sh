@@ -68,10 +68,11 @@ if build tb_links $rtl/common/qlb_link_out.sv $rtl/common/qlb_link_in.sv $links_
   fi
 
   # Planted bad uses must stop the run with the half's own assertion, once
-  for plant in depth credit; do
+  for plant in depth depth_head credit; do
     case $plant in
-      depth)  message="transfer into a full buffer of 1" ;;
-      credit) message="credit returned beyond 1" ;;
+      depth)      message="transfer into a full buffer of 1" ;;
+      depth_head) message="transfer into a full buffer of 2" ;;
+      credit)     message="credit returned beyond 1" ;;
     esac
     start=$SECONDS
     timeout 60 $out/tb_links/Vtb_links +plant=$plant > $out/tb_links_$plant.log 2>&1
@@ -94,7 +95,8 @@ fi
 
 # Cell links with frame ends, and the reset copy
 cell_cases="delivery:cell_links_delivery frame_order:cell_links_order outstanding:cell_links_outstanding
-            end_taken:cell_links_end_taken rate:cell_links_rate reset_copy:reset_copy"
+            end_taken:cell_links_end_taken rate:cell_links_rate same_as_plain:cell_links_same_as_plain
+            reset_copy:reset_copy"
 
 if build tb_cell_links $rtl/common/qlb_link_out.sv $rtl/common/qlb_link_in.sv $rtl/common/qlb_cell_link_out.sv \
      $rtl/common/qlb_cell_link_in.sv $rtl/common/qlb_reset_copy.sv $cell_src; then

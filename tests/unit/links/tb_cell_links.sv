@@ -1,4 +1,4 @@
-// Quarter-cell links with frame ends, and the reset copy, against the placement rules of the architecture
+// Quarter-cell links with frame ends, plain and with a registered head, and the reset copy, against the placement rules of the architecture
 `timescale 1ns/1ps
 
 // One cell link pair, wired register to register, with a random sender of
@@ -8,7 +8,8 @@
 module cell_link_check #(
   parameter int CREDITS = 1,
   parameter int CELL_W  = 20,
-  parameter int END_W   = 12
+  parameter int END_W   = 12,
+  parameter bit HEAD    = 1'b0
 ) (
   input logic clk
 );
@@ -45,7 +46,7 @@ module cell_link_check #(
     .link_credit (tx_link_credit)
   );
 
-  qlb_cell_link_in #(.CELL_W(CELL_W), .END_W(END_W), .DEPTH(CREDITS)) receiver (
+  qlb_cell_link_in #(.CELL_W(CELL_W), .END_W(END_W), .DEPTH(CREDITS), .REGISTERED_HEAD(HEAD)) receiver (
     .clk, .rst,
     .link_valid  (rx_link_valid),
     .link_data   (rx_link_data),
@@ -57,6 +58,32 @@ module cell_link_check #(
     .end_ready   (take_end_ready),
     .end_data    (take_end)
   );
+
+  // a plain receiver beside the registered head, on the same link and ready
+  logic              plain_cell_valid, plain_end_valid, plain_credit;
+  logic [CELL_W-1:0] plain_cell;
+  logic [END_W-1:0]  plain_end;
+
+  if (HEAD) begin : g_plain
+    qlb_cell_link_in #(.CELL_W(CELL_W), .END_W(END_W), .DEPTH(CREDITS)) plain (
+      .clk, .rst,
+      .link_valid  (rx_link_valid),
+      .link_data   (rx_link_data),
+      .link_credit (plain_credit),
+      .cell_valid  (plain_cell_valid),
+      .cell_ready  (take_cell_ready),
+      .cell_data   (plain_cell),
+      .end_valid   (plain_end_valid),
+      .end_ready   (take_end_ready),
+      .end_data    (plain_end)
+    );
+  end else begin : g_no_plain
+    assign plain_cell_valid = take_cell_valid;
+    assign plain_end_valid  = take_end_valid;
+    assign plain_credit     = link_credit;
+    assign plain_cell       = take_cell;
+    assign plain_end        = take_end;
+  end
 
   // Planted faults
 
@@ -93,18 +120,23 @@ module cell_link_check #(
 
   // Results, one tally a check
 
-  localparam int CHECKS = 5;
-  localparam int DELIVERY = 0, ORDER = 1, OUTSTANDING = 2, END_TAKEN = 3, RATE = 4;
+  localparam int CHECKS = 6;
+  localparam int DELIVERY = 0, ORDER = 1, OUTSTANDING = 2, END_TAKEN = 3, RATE = 4, SAME = 5;
 
-  string names[CHECKS] = '{"delivery", "frame order", "outstanding", "end taken", "rate"};
+  string names[CHECKS] = '{"delivery", "frame order", "outstanding", "end taken", "rate", "same as plain"};
   int    errors[CHECKS] = '{default: 0};
   bit    checked[CHECKS] = '{default: 0};
+
+  function automatic string kind();
+    if (HEAD) return " head";
+    return "";
+  endfunction
 
   task automatic note(input bit ok, input int check, input string what);
     checked[check] = 1'b1;
     if (!ok) begin
       if (errors[check] < 3)
-        $display("FAIL credits %0d cell %0d end %0d %s: %s at %0t", CREDITS, CELL_W, END_W, names[check], what, $time);
+        $display("FAIL credits %0d cell %0d end %0d%s %s: %s at %0t", CREDITS, CELL_W, END_W, kind(), names[check], what, $time);
       errors[check]++;
     end
   endtask
@@ -262,6 +294,15 @@ module cell_link_check #(
 
     note(!(take_cell_valid && take_end_valid), ORDER, "cell and end readable together");
 
+    // the registered head shows what the plain buffer shows, in the same cycle
+    if (HEAD)
+      note(take_cell_valid === plain_cell_valid && take_end_valid === plain_end_valid &&
+           (!take_cell_valid || take_cell === plain_cell) && (!take_end_valid || take_end === plain_end) &&
+           link_credit === plain_credit, SAME,
+           $sformatf("cell %b %h end %b %h credit %b, plain buffer %b %h %b %h %b",
+                     take_cell_valid, take_cell, take_end_valid, take_end, link_credit,
+                     plain_cell_valid, plain_cell, plain_end_valid, plain_end, plain_credit));
+
     // scoreboard, sender side
     if (cell_take) begin
       sent.push_back('{is_end: 1'b0, frame: frame, data: 64'(send_cell)});
@@ -322,8 +363,8 @@ module cell_link_check #(
     // offers a cell, or the end from the cycle after the frame's last cell.
     repeat (40) step('{100, 100, 100, 0, 6});
     repeat (400) step('{100, 100, 100, 0, 6}, 1'b0, 1'b1);
-    $display("credits %0d cell %0d end %0d rate: %0d transfers (%0d cells, %0d ends) in 400 cycles, one every %0.2f cycles, longest gap %0d",
-             CREDITS, CELL_W, END_W, deliveries, cells_delivered, ends_delivered,
+    $display("credits %0d cell %0d end %0d%s rate: %0d transfers (%0d cells, %0d ends) in 400 cycles, one every %0.2f cycles, longest gap %0d",
+             CREDITS, CELL_W, END_W, kind(), deliveries, cells_delivered, ends_delivered,
              deliveries == 0 ? 0.0 : 400.0 / real'(deliveries), longest_gap);
     note(deliveries >= 400 / 5 && longest_gap <= 5 && last_delivery >= 0 && cycle - last_delivery <= 5, RATE,
          $sformatf("%0d transfers in 400 cycles, longest gap %0d, needed one every 5 cycles", deliveries, longest_gap));
@@ -333,7 +374,7 @@ module cell_link_check #(
     note(sent.size() == 0, DELIVERY, $sformatf("%0d transfers never arrived", sent.size()));
     note(frame_cells.size() == 0, ORDER, $sformatf("%0d frames never ended at the receiver", frame_cells.size()));
     note(rx_frame == frame, DELIVERY, $sformatf("%0d frames sent, %0d ended at the receiver", frame, rx_frame));
-    $display("credits %0d cell %0d end %0d: %0d frames, %0d link transfers", CREDITS, CELL_W, END_W, frame, sends);
+    $display("credits %0d cell %0d end %0d%s: %0d frames, %0d link transfers", CREDITS, CELL_W, END_W, kind(), frame, sends);
     done = 1;
   endtask
 endmodule
@@ -390,36 +431,49 @@ module tb_cell_links;
   cell_link_check #(.CREDITS(1), .CELL_W(10), .END_W(24)) one_wide (.clk);
   cell_link_check #(.CREDITS(2), .CELL_W(20), .END_W(12)) two_narrow (.clk);
   cell_link_check #(.CREDITS(2), .CELL_W(10), .END_W(24)) two_wide (.clk);
+  cell_link_check #(.CREDITS(2), .CELL_W(10), .END_W(24), .HEAD(1'b1)) two_wide_head (.clk);
+  cell_link_check #(.CREDITS(3), .CELL_W(20), .END_W(12), .HEAD(1'b1)) three_narrow_head (.clk);
   reset_copy_check copy (.clk);
 
   int passed = 0;
   int failed = 0;
 
-  task automatic tally(input int check, input string name);
-    int p, f;
+  // One result a pair. The comparison with a plain buffer is made only
+  // beside a registered head.
+  task automatic tally(input int check, input string name, input bit plain_pairs = 1'b1);
+    int p, f, pairs;
     bit ran;
 
-    ran = one_narrow.checked[check] && one_wide.checked[check] && two_narrow.checked[check] && two_wide.checked[check];
-    p   = int'(one_narrow.errors[check] == 0) + int'(one_wide.errors[check] == 0) +
-          int'(two_narrow.errors[check] == 0) + int'(two_wide.errors[check] == 0);
+    ran   = two_wide_head.checked[check] && three_narrow_head.checked[check];
+    p     = int'(two_wide_head.errors[check] == 0) + int'(three_narrow_head.errors[check] == 0);
+    pairs = 2;
+    if (plain_pairs) begin
+      ran = ran && one_narrow.checked[check] && one_wide.checked[check] && two_narrow.checked[check] &&
+            two_wide.checked[check];
+      p  += int'(one_narrow.errors[check] == 0) + int'(one_wide.errors[check] == 0) +
+            int'(two_narrow.errors[check] == 0) + int'(two_wide.errors[check] == 0);
+      pairs += 4;
+    end
     if (!ran) begin
       $display("FAIL %s: not checked in every pair", name);
       p = 0;
     end
-    f = 4 - p;
+    f = pairs - p;
     $display("%s: %0d passed, %0d failed", name, p, f);
     passed += p;
     failed += f;
   endtask
 
   initial begin
-    wait (one_narrow.done && one_wide.done && two_narrow.done && two_wide.done && copy.done);
+    wait (one_narrow.done && one_wide.done && two_narrow.done && two_wide.done && two_wide_head.done &&
+          three_narrow_head.done && copy.done);
     #1;
     tally(0, "delivery");
     tally(1, "frame order");
     tally(2, "outstanding");
     tally(3, "end taken");
     tally(4, "rate");
+    tally(5, "same as plain", 1'b0);
     $display("reset copy: %0d passed, %0d failed", copy.errors == 0, copy.errors != 0);
     passed += int'(copy.errors == 0);
     failed += int'(copy.errors != 0);
