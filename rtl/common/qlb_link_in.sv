@@ -2,9 +2,6 @@
 // DEPTH entries, and a credit goes back, registered, when an entry is read.
 // DEPTH must equal the sender's CREDITS. With one entry the sender's data
 // register holds the transfer until its credit returns, so it is read in place.
-// With REGISTERED_HEAD the oldest entry is copied into a register of its own,
-// which drives out_valid and out_data, and a transfer that finds nothing
-// waiting goes straight into it, so the reader sees it in the same cycle.
 module qlb_link_in #(
   parameter int W               = 1,
   parameter int DEPTH           = 1,
@@ -75,8 +72,10 @@ module qlb_link_in #(
     // synthesis translate_on
 `endif
   end else begin : g_head
-    // The buffer is written as without the head. The head holds a copy of
-    // the oldest entry, and waiting counts the entries behind it.
+    // The oldest entry is copied into a head register that drives the
+    // outputs, and waiting counts the entries behind it. A transfer that finds
+    // nothing waiting loads the head directly, so the reader sees it in the
+    // same cycle as it would see it from the plain buffer.
     logic [W-1:0]  entry [DEPTH];
     logic [W-1:0]  head;
     logic          head_valid;
