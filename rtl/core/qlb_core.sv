@@ -142,7 +142,9 @@ module qlb_core
   // RX ports to parsers
   // A port's words and its flush share one link, the flush as the end of the
   // quarter-cell links, so that it reaches the parser behind every word taken
-  // before it. The port sends no word once it has flushed.
+  // before it. The port sends no word once it has flushed. The receiving
+  // half keeps its head in registers, because the parser's take decision
+  // reads the word's tag and would otherwise start at the buffer's LUT RAM.
   localparam int RX_CREDITS = 3;
 
   logic [NUM_PORTS-1:0] parser_in_valid, parser_in_ready, parser_in_flush;
@@ -163,7 +165,7 @@ module qlb_core
       .end_valid(rx_flush[p]), .end_ready(flush_ready), .end_data(1'b0),
       .link_valid(link_valid), .link_data(link_data), .link_credit(link_credit));
 
-    qlb_cell_link_in #(.CELL_W(36), .END_W(1), .DEPTH(RX_CREDITS)) u_in (
+    qlb_cell_link_in #(.CELL_W(36), .END_W(1), .DEPTH(RX_CREDITS), .REGISTERED_HEAD(1'b1)) u_in (
       .clk(clk_core), .rst(rst_parser[p]),
       .link_valid(link_valid), .link_data(link_data), .link_credit(link_credit),
       .cell_valid(parser_in_valid[p]), .cell_ready(parser_in_ready[p]), .cell_data(parser_in_data[p]),
