@@ -22,23 +22,39 @@ module qlb_cell_link_in #(
   input  logic              end_ready,
   output logic [END_W-1:0]  end_data
 );
-  logic         out_valid, out_ready;
-  logic [W-1:0] out_data;
+  localparam bit FLAGS  = REGISTERED_HEAD && DEPTH > 1;
+  localparam int LINK_W = FLAGS ? W + 1 : W;
 
-  qlb_link_in #(.W(W), .DEPTH(DEPTH), .REGISTERED_HEAD(REGISTERED_HEAD)) u_link (
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic              out_valid;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic              out_ready;
+  logic [LINK_W-1:0] in_word, out_data;
+
+  qlb_link_in #(.W(LINK_W), .DEPTH(DEPTH), .REGISTERED_HEAD(REGISTERED_HEAD)) u_link (
     .clk         (clk),
     .rst         (rst),
     .link_valid  (link_valid),
-    .link_data   (link_data),
+    .link_data   (in_word),
     .link_credit (link_credit),
     .out_valid   (out_valid),
     .out_ready   (out_ready),
     .out_data    (out_data)
   );
 
-  assign cell_valid = out_valid && !out_data[W-1];
-  assign end_valid  = out_valid && out_data[W-1];
-  assign cell_data  = out_data[CELL_W-1:0];
-  assign end_data   = out_data[END_W-1:0];
-  assign out_ready  = out_data[W-1] ? end_ready : cell_ready;
+  // With a registered head, a cell flag is stored beside the end flag, and
+  // the head reads zero while it is empty, so both valids leave flip-flops.
+  if (FLAGS) begin : g_flags
+    assign in_word    = {!link_data[W-1], link_data};
+    assign cell_valid = out_data[W];
+    assign end_valid  = out_data[W-1];
+  end else begin : g_gated
+    assign in_word    = link_data;
+    assign cell_valid = out_valid && !out_data[W-1];
+    assign end_valid  = out_valid && out_data[W-1];
+  end
+
+  assign cell_data = out_data[CELL_W-1:0];
+  assign end_data  = out_data[END_W-1:0];
+  assign out_ready = out_data[W-1] ? end_ready : cell_ready;
 endmodule

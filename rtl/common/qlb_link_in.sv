@@ -75,7 +75,8 @@ module qlb_link_in #(
     // The oldest entry is copied into a head register that drives the
     // outputs, and waiting counts the entries behind it. A transfer that finds
     // nothing waiting loads the head directly, so the reader sees it in the
-    // same cycle as it would see it from the plain buffer.
+    // same cycle as it would see it from the plain buffer. The head is
+    // cleared when it empties, so a flag in the data can serve as a valid.
     logic [W-1:0]  entry [DEPTH];
     logic [W-1:0]  head;
     logic          head_valid;
@@ -94,7 +95,9 @@ module qlb_link_in #(
 
     always_ff @(posedge clk) if (link_valid) entry[wr_ptr] <= link_data;
 
-    always_ff @(posedge clk) if (load) head <= any_waiting ? entry[next_ptr] : link_data;
+    always_ff @(posedge clk)
+      if (rst)       head <= '0;
+      else if (load) head <= any_waiting ? entry[next_ptr] : link_valid ? link_data : '0;
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -130,7 +133,7 @@ module qlb_link_in #(
     always_ff @(posedge clk) begin
       if (!rst && link_valid && plain_count == (AW+1)'(DEPTH) && !pop)
         $error("%m: transfer into a full buffer of %0d", DEPTH);
-      if (!rst && (head_valid != plain_valid || (head_valid && head != entry[plain_ptr])))
+      if (!rst && (head_valid != plain_valid || head != (head_valid ? entry[plain_ptr] : '0)))
         $error("%m: head %b %h where the buffer reads %b %h", head_valid, head, plain_valid, entry[plain_ptr]);
     end
     // synthesis translate_on
