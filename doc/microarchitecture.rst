@@ -14,9 +14,10 @@ the valid and ready pair becomes a credit link (``qlb_link_out`` in the
 sender, ``qlb_link_in`` in the receiver), so that every signal that crosses
 a unit boundary leaves a flip-flop and drives flip-flops, as the
 architecture's placement section describes. On the links from the RX ports
-to the parsers we keep the oldest entry of the receiving buffer in a head
-register (``REGISTERED_HEAD``), so the parser's take decision starts at
-flip-flops and not at the buffer's LUT RAM read. A word that finds the
+to the parsers we keep the oldest entry of the receiving buffer, with a
+cell flag beside its end flag, in a head register (``REGISTERED_HEAD``) that
+is cleared when it empties, so the parser's valid, flush and take decision
+start at flip-flops and not at the buffer's LUT RAM read. A word that finds the
 buffer empty is loaded into the head directly and is readable in the cycle
 after its transfer, as from the plain buffer. Each unit has one clock and an
 active-high reset synchronized to it (``rst_core``, ``rst_125``,

@@ -356,3 +356,56 @@ All three seeds end where the runs at b9bad44 did, in a delay line pointer
 into the LSR input of a capture register (`rx_bytes`, `u_crc.upper_left`,
 `ip_word`), 7.55 to 8.47 ns. The change took 73 flip-flops out and added 8
 LUT4. Grade 7, hold time and the whole-design flow were not run.
+
+## Registered head on the RX link
+
+In the full image one of the worst clk_core paths runs from the RX link's
+read pointer through the buffer's LUT RAM into the parser's take decision
+and on to the enables of its capture registers. The parser alone cannot
+show it, since its inputs are ports there, so `tests/unit/parser/ooc_rx.sh`
+places one parser behind the receiving half of its link
+(`tests/unit/parser/qlb_parser_rx.sv`, three credits as in the core):
+
+    yosys -p "read_slang rtl/common/qlb_pkg.sv rtl/common/qlb_link_in.sv rtl/common/qlb_cell_link_in.sv \
+      rtl/parser/qlb_parser.sv tests/unit/parser/qlb_parser_rx.sv --top qlb_parser_rx -D SYNTHESIS -G REGISTERED_HEAD=1; \
+      synth_ecp5 -nowidelut -top qlb_parser_rx -json parser_rx.json"
+    nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static --freq 104 --seed N \
+      --json parser_rx.json
+
+The RX links now keep the buffer's oldest entry in a head register that is
+cleared when it empties, with a cell flag stored beside the end flag, so the
+parser's `in_valid`, `in_flush` and `in_data` all leave flip-flops. A first
+version registered only the head and its valid, and the parser's valid and
+flush were still gates on it. It moved the LUT RAM off the path, but the
+mapper put the saved level back into the parser's take logic and the worst
+path kept its nine levels.
+
+| Run | Fmax clk, seeds 1, 2, 3 (MHz) | mean of seeds 1 to 10 | LUT4 | FF |
+|---|---|---|---|---|
+| plain buffer, RTL of 2117aa9 | 109.29, 120.61, 121.64 | 117.14 | 1,800 | 1,740 |
+| plain buffer, `REGISTERED_HEAD=0` | 120.47, 112.08, 126.55 | 120.68 | 1,800 | 1,740 |
+| head and valid registered, flags gated | 121.40, 129.65, 118.37 | 122.85 | 1,821 | 1,777 |
+| head, valid and both flags registered | 135.14, 133.71, 135.67 | 129.78 | 1,838 | 1,778 |
+
+The first two rows are the same logic under different cell names, and
+differ by up to 8.5 MHz on one seed, which is the noise of these figures.
+The worst path launched by the link, with routed arc delays and cell delays
+taken from the critical path reports, is as follows.
+
+| Seed | Plain buffer | Registered head and flags |
+|---|---|---|
+| 1 | 8.2 ns, LUT RAM read and 8 LUTs | 7.1 ns, 8 LUTs |
+| 2 | 9.1 ns, LUT RAM read and 8 LUTs | 7.4 ns, 8 LUTs |
+| 3 | 8.1 ns, LUT RAM read and 8 LUTs | 7.4 ns, 7 LUTs |
+
+    Info: Max frequency for clock 'clk': 135.67 MHz (PASS at 104.00 MHz)
+    Info:   clk-to-q  0.40  0.40 Source u_in.u_link.g_head.head_TRELLIS_FF_Q_25.Q
+    Info:      setup  0.29  7.48 Source u_parser.rx_bytes_TRELLIS_FF_Q_15.LSR
+    Info: 2.12 ns logic, 5.36 ns routing      (seed 2)
+
+On seeds 1 and 3 the worst path no longer starts at the link (the delay read
+pointer into `delay_full`, and a payload word into the classifier). The
+parser alone, with the same commands, gives 138.01, 139.76 and 132.14 MHz.
+The head costs 38 LUT4 and 38 flip-flops a link, and the flag one more LUT
+RAM bit, which fits the ten DPR16X4 that the 37-bit buffer already used.
+The full image, grade 7 and hold time were not run.
