@@ -380,7 +380,7 @@ flush were still gates on it. It moved the LUT RAM off the path, but the
 mapper put the saved level back into the parser's take logic and the worst
 path kept its nine levels.
 
-| Run | Fmax clk, seeds 1, 2, 3 (MHz) | mean of seeds 1 to 10 | LUT4 | FF |
+| Run | Fmax clk, seeds 1, 2, 3 (MHz) | mean of seeds 1 to 10 | TRELLIS_COMB | FF |
 |---|---|---|---|---|
 | plain buffer, RTL of 2117aa9 | 109.29, 120.61, 121.64 | 117.14 | 1,800 | 1,740 |
 | plain buffer, `REGISTERED_HEAD=0` | 120.47, 112.08, 126.55 | 120.68 | 1,800 | 1,740 |
@@ -406,6 +406,7 @@ taken from the critical path reports, is as follows.
 On seeds 1 and 3 the worst path no longer starts at the link (the delay read
 pointer into `delay_full`, and a payload word into the classifier). The
 parser alone, with the same commands, gives 138.01, 139.76 and 132.14 MHz.
-The head costs 38 LUT4 and 38 flip-flops a link, and the flag one more LUT
-RAM bit, which fits the ten DPR16X4 that the 37-bit buffer already used.
+The head costs 38 LUT4 (1,710 to 1,748 in nextpnr's count) and 38
+flip-flops a link, and the flag one more LUT RAM bit, which fits the ten
+DPR16X4 that the 37-bit buffer already used.
 The full image, grade 7 and hold time were not run.
