@@ -408,5 +408,7 @@ pointer into `delay_full`, and a payload word into the classifier). The
 parser alone, with the same commands, gives 138.01, 139.76 and 132.14 MHz.
 The head costs 38 LUT4 (1,710 to 1,748 in nextpnr's count) and 38
 flip-flops a link, and the flag one more LUT RAM bit, which fits the ten
-DPR16X4 that the 37-bit buffer already used.
-The full image, grade 7 and hold time were not run.
+DPR16X4 that the 37-bit buffer already used. The flat synthesis of the
+whole design (`make synth`) goes from 44,648 to 45,047 LUT4 and from 44,433
+to 44,661 flip-flops, with 1,118 DPR16X4 before and after. The full image was
+not placed and routed, and grade 7 and hold time were not run.
