@@ -37,7 +37,38 @@ module qlb_link_in #(
     end
   end
 
-  if (DEPTH == 1 || !REGISTERED_HEAD) begin : g_read
+  if (DEPTH == 1 && REGISTERED_HEAD) begin : g_held
+    // With one entry the transfer is read in place, and a flag of its own
+    // says that it is held, so the valid leaves a flip-flop rather than a
+    // compare of the count. The data is not cleared when it is taken.
+    logic held;
+
+    assign out_valid = held;
+    assign out_data  = link_data;
+    assign pop       = held && out_ready;
+
+    always_ff @(posedge clk)
+      if (rst) held <= 1'b0;
+      else     held <= link_valid || (held && !out_ready);
+
+`ifndef SYNTHESIS
+    // synthesis translate_off
+    // the count of the plain read, kept beside the flag and compared with it
+    logic [1:0] plain_count;
+
+    always_ff @(posedge clk)
+      if (rst) plain_count <= '0;
+      else     plain_count <= plain_count + 2'(link_valid) - 2'(pop);
+
+    always_ff @(posedge clk) begin
+      if (!rst && link_valid && plain_count == 2'd1 && !pop)
+        $error("%m: transfer into a full buffer of %0d", DEPTH);
+      if (!rst && held != (plain_count != '0))
+        $error("%m: held flag %b where the buffer holds %0d", held, plain_count);
+    end
+    // synthesis translate_on
+`endif
+  end else if (DEPTH == 1 || !REGISTERED_HEAD) begin : g_read
     logic [AW-1:0] rd_ptr;
     logic [AW:0]   count;
 

@@ -68,10 +68,11 @@ if build tb_links $rtl/common/qlb_link_out.sv $rtl/common/qlb_link_in.sv $links_
   fi
 
   # Planted bad uses must stop the run with the half's own assertion, once
-  for plant in depth depth_head credit; do
+  for plant in depth depth_head depth_held credit; do
     case $plant in
       depth)      message="transfer into a full buffer of 1" ;;
       depth_head) message="transfer into a full buffer of 2" ;;
+      depth_held) message="held_receiver.*transfer into a full buffer of 1" ;;
       credit)     message="credit returned beyond 1" ;;
     esac
     start=$SECONDS

@@ -338,6 +338,9 @@ module link_plant (
   logic [7:0]  stray_data;
   logic        stray_credit = 1'b0;
   logic        head_in_valid = 1'b0;
+  logic        held_in_valid = 1'b0;
+  logic        held_in_ready, held_link_valid, held_link_credit, held_out_valid;
+  logic [7:0]  held_link_data, held_out_data;
   logic        head_in_ready, head_link_valid, head_link_credit, head_out_valid;
   logic [7:0]  head_link_data, head_out_data;
 
@@ -359,6 +362,17 @@ module link_plant (
   qlb_link_in #(.W(8), .DEPTH(2), .REGISTERED_HEAD(1'b1)) head_receiver (
     .clk, .rst, .link_valid(head_link_valid), .link_data(head_link_data), .link_credit(head_link_credit),
     .out_valid(head_out_valid), .out_ready(1'b0), .out_data(head_out_data)
+  );
+
+  // two credits into a held flag of one entry
+  qlb_link_out #(.W(8), .CREDITS(2)) held_sender (
+    .clk, .rst, .in_valid(held_in_valid), .in_ready(held_in_ready), .in_data,
+    .link_valid(held_link_valid), .link_data(held_link_data), .link_credit(held_link_credit)
+  );
+
+  qlb_link_in #(.W(8), .DEPTH(1), .REGISTERED_HEAD(1'b1)) held_receiver (
+    .clk, .rst, .link_valid(held_link_valid), .link_data(held_link_data), .link_credit(held_link_credit),
+    .out_valid(held_out_valid), .out_ready(1'b0), .out_data(held_out_data)
   );
 
   // a credit with no transfer outstanding
@@ -393,6 +407,15 @@ module link_plant (
       $display("0 passed, 1 failed");
       $finish;
     end
+    if (plant == "depth_held") begin
+      #2 held_in_valid = 1'b1;
+      repeat (2) @(posedge clk);
+      #2 held_in_valid = 1'b0;
+      repeat (6) @(posedge clk);
+      $display("FAIL planted transfer into a full held entry was not caught");
+      $display("0 passed, 1 failed");
+      $finish;
+    end
     if (plant == "credit") begin
       #2 stray_credit = 1'b1;
       @(posedge clk);
@@ -412,13 +435,14 @@ module tb_links;
   link_check #(.CREDITS(1)) one (.clk);
   link_check #(.CREDITS(2)) two (.clk);
   link_check #(.CREDITS(4)) four (.clk);
+  link_check #(.CREDITS(1), .HEAD(1'b1)) one_head (.clk);
   link_check #(.CREDITS(2), .HEAD(1'b1)) two_head (.clk);
   link_check #(.CREDITS(3), .HEAD(1'b1)) three_head (.clk);
   link_check #(.CREDITS(4), .HEAD(1'b1)) four_head (.clk);
   link_plant plant (.clk);
 
-  function automatic int sum(input int a, b, c, d, e, f);
-    return a + b + c + d + e + f;
+  function automatic int sum(input int a, b, c, d, e, f, g);
+    return a + b + c + d + e + f + g;
   endfunction
 
   string planted;
@@ -431,13 +455,15 @@ module tb_links;
       $display("0 passed, 1 failed");
       $finish;
     end
-    wait (one.done && two.done && four.done && two_head.done && three_head.done && four_head.done);
+    wait (one.done && two.done && four.done && one_head.done && two_head.done && three_head.done && four_head.done);
     #1;
-    passed = sum(one.passed, two.passed, four.passed, two_head.passed, three_head.passed, four_head.passed);
-    failed = sum(one.failed, two.failed, four.failed, two_head.failed, three_head.failed, four_head.failed);
-    reset_passed = sum(one.reset_passed, two.reset_passed, four.reset_passed,
+    passed = sum(one.passed, two.passed, four.passed, one_head.passed, two_head.passed, three_head.passed,
+                 four_head.passed);
+    failed = sum(one.failed, two.failed, four.failed, one_head.failed, two_head.failed, three_head.failed,
+                 four_head.failed);
+    reset_passed = sum(one.reset_passed, two.reset_passed, four.reset_passed, one_head.reset_passed,
                        two_head.reset_passed, three_head.reset_passed, four_head.reset_passed);
-    reset_failed = sum(one.reset_failed, two.reset_failed, four.reset_failed,
+    reset_failed = sum(one.reset_failed, two.reset_failed, four.reset_failed, one_head.reset_failed,
                        two_head.reset_failed, three_head.reset_failed, four_head.reset_failed);
     $display("pair: %0d passed, %0d failed", passed, failed);
     $display("reset_accept: %0d passed, %0d failed", reset_passed, reset_failed);
