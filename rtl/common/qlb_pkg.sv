@@ -197,6 +197,19 @@ package qlb_pkg;
     logic [PTR_W-1:0]    ptr;      // allocated record, ISSUE_NEW
   } report_op_t;
 
+  // Decodes that the links into the arbiter carry beside their word, so that
+  // the arbiter's requests read them from a register
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic needs_decryption(input desc_t d);
+    return (d.cls == CLS_SHORT || d.cls == CLS_HANDSHAKE || d.cls == CLS_INITIAL || d.cls == CLS_ZERO_RTT)
+           && d.dcid_len == 5'd17;
+  endfunction
+
+  function automatic logic emits_followup(input op_kind_e k);
+    return k == OP_SIBLING_FIND || k == OP_RETIRE_FIND;
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
   // follow-up operation, record manager to arbiter
   typedef struct packed {
     op_kind_e            kind;

@@ -358,14 +358,18 @@ module qlb_core
   end
 
   // Descriptor links into the lookup
-  logic [NUM_PORTS-1:0] desc_valid, desc_ready;
+  // Each descriptor carries its decryption decode, and the receiving half
+  // keeps its valid in a flag of its own, so that the lookup's requests start
+  // at flip-flops.
+  logic [NUM_PORTS-1:0] desc_valid, desc_ready, desc_needs_aes;
   desc_t                desc [NUM_PORTS];
 
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_desc_link
-    qlb_link #(.W($bits(desc_t)), .CREDITS(1)) u_link (
+    qlb_link #(.W($bits(desc_t) + 1), .CREDITS(1), .REGISTERED_HEAD(1'b1)) u_link (
       .clk(clk_core), .rst_send(rst_desc_link[p]), .rst_receive(rst_lookup),
-      .in_valid(parser_desc_valid[p]), .in_ready(parser_desc_ready[p]), .in_data(parser_desc[p]),
-      .out_valid(desc_valid[p]), .out_ready(desc_ready[p]), .out_data(desc[p]));
+      .in_valid(parser_desc_valid[p]), .in_ready(parser_desc_ready[p]),
+      .in_data({needs_decryption(parser_desc[p]), parser_desc[p]}),
+      .out_valid(desc_valid[p]), .out_ready(desc_ready[p]), .out_data({desc_needs_aes[p], desc[p]}));
   end
 
   // Frame ends into the record manager
@@ -381,6 +385,7 @@ module qlb_core
   // lookup arbiter and join
   logic         report_op_valid, report_op_ready;
   report_op_t   report_op;
+  logic         report_op_followup;
   logic         followup_valid, followup_ready, followup_return;
   followup_t    followup;
   logic         scan_valid, scan_ready;
@@ -403,9 +408,11 @@ module qlb_core
     .desc_valid        (desc_valid),
     .desc_ready        (desc_ready),
     .desc              (desc),
+    .desc_needs_aes    (desc_needs_aes),
     .report_op_valid   (report_op_valid),
     .report_op_ready   (report_op_ready),
     .report_op         (report_op),
+    .report_op_followup(report_op_followup),
     .followup_valid    (followup_valid),
     .followup_ready    (followup_ready),
     .followup          (followup),
@@ -781,10 +788,10 @@ module qlb_core
   logic       host_op_valid, host_op_ready;
   report_op_t host_op;
 
-  qlb_link #(.W($bits(report_op_t)), .CREDITS(1)) u_report_op_link (
+  qlb_link #(.W($bits(report_op_t) + 1), .CREDITS(1), .REGISTERED_HEAD(1'b1)) u_report_op_link (
     .clk(clk_core), .rst_send(rst_report_op_link), .rst_receive(rst_lookup),
-    .in_valid(host_op_valid), .in_ready(host_op_ready), .in_data(host_op),
-    .out_valid(report_op_valid), .out_ready(report_op_ready), .out_data(report_op));
+    .in_valid(host_op_valid), .in_ready(host_op_ready), .in_data({emits_followup(host_op.kind), host_op}),
+    .out_valid(report_op_valid), .out_ready(report_op_ready), .out_data({report_op_followup, report_op}));
 
   // Copy port: the address is registered at each parser and the block at the host
   logic [3:0]  copy_addr;

@@ -15,15 +15,17 @@ module qlb_lookup
   input  logic               clk,
   input  logic               rst,
 
-  // parsers
+  // parsers, each descriptor with its needs_decryption decode
   input  logic [NUM_PORTS-1:0] desc_valid,
   output logic [NUM_PORTS-1:0] desc_ready,
   input  desc_t                desc [NUM_PORTS],
+  input  logic [NUM_PORTS-1:0] desc_needs_aes,
 
-  // report unit
+  // report unit, each operation with its emits_followup decode
   input  logic               report_op_valid,
   output logic               report_op_ready,
   input  report_op_t         report_op,
+  input  logic               report_op_followup,
 
   // record manager follow-ups, and the places of its follow-up queue coming back
   input  logic               followup_valid,
@@ -67,14 +69,6 @@ module qlb_lookup
   localparam int TW      = $clog2(TABLE_CREDITS + 1);
   localparam int FW      = $clog2(FOLLOWUP_DEPTH + 1);
 
-  function automatic logic quic_class(input class_e c);
-    return c == CLS_SHORT || c == CLS_HANDSHAKE || c == CLS_INITIAL || c == CLS_ZERO_RTT;
-  endfunction
-
-  function automatic logic report_emits_followup(input op_kind_e k);
-    return k == OP_SIBLING_FIND || k == OP_RETIRE_FIND;
-  endfunction
-
   // join occupancy
   logic [CW-1:0] in_flight;
   logic          grant_fire;
@@ -92,16 +86,27 @@ module qlb_lookup
 
   // request conditions; a follow-up masks them all, so the pick is zero then
   logic [NUM_REQ-1:0] request;
-  logic [NUM_PORTS-1:0] desc_needs_aes;
 
   always_comb begin
-    for (int p = 0; p < NUM_PORTS; p++) begin
-      desc_needs_aes[p] = quic_class(desc[p].cls) && desc[p].dcid_len == 5'd17;
+    for (int p = 0; p < NUM_PORTS; p++)
       request[p] = !followup_valid && desc_valid[p] && (!desc_needs_aes[p] || engine_free);
-    end
-    request[REPORT]  = !followup_valid && report_op_valid && (!report_emits_followup(report_op.kind) || place_free);
+    request[REPORT]  = !followup_valid && report_op_valid && (!report_op_followup || place_free);
     request[SCANNER] = !followup_valid && scan_valid && place_free;
   end
+
+`ifndef SYNTHESIS
+  // synthesis translate_off
+  // decodes carried on the links against the words beside them
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < NUM_PORTS; p++)
+      if (!rst && desc_valid[p] && desc_needs_aes[p] != needs_decryption(desc[p]))
+        $error("%m: port %0d descriptor needs_aes %b, class %0d and DCID length %0d",
+               p, desc_needs_aes[p], desc[p].cls, desc[p].dcid_len);
+    if (!rst && report_op_valid && report_op_followup != emits_followup(report_op.kind))
+      $error("%m: report operation follow-up flag %b with kind %0d", report_op_followup, report_op.kind);
+  end
+  // synthesis translate_on
+`endif
 
   // round robin, from the requests after the last grant first
   logic [NUM_REQ-1:0] after_last;
@@ -132,7 +137,7 @@ module qlb_lookup
   assign pick_fire     = accept && (followup_valid || (|request));
   assign aes_take      = accept && |(pick[NUM_PORTS-1:0] & desc_needs_aes);
   assign place_take    = accept &&
-                         ((pick[REPORT] && report_emits_followup(report_op.kind)) || pick[SCANNER]);
+                         ((pick[REPORT] && report_op_followup) || pick[SCANNER]);
 
   always_comb begin
     for (int p = 0; p < NUM_PORTS; p++) desc_ready[p] = accept && pick[p];

@@ -48,23 +48,24 @@ module qlb_lookup_links
   output logic                 obs_grant_valid,
   output grant_t               obs_grant
 );
-  logic [NUM_PORTS-1:0] desc_valid, desc_ready;
+  logic [NUM_PORTS-1:0] desc_valid, desc_ready, desc_needs_aes;
   desc_t                desc [NUM_PORTS];
 
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_desc_link
-    qlb_link #(.W($bits(desc_t)), .CREDITS(1)) u_link (
+    qlb_link #(.W($bits(desc_t) + 1), .CREDITS(1), .REGISTERED_HEAD(1'b1)) u_link (
       .clk(clk), .rst_send(rst_send), .rst_receive(rst),
-      .in_valid(parser_desc_valid[p]), .in_ready(parser_desc_ready[p]), .in_data(parser_desc[p]),
-      .out_valid(desc_valid[p]), .out_ready(desc_ready[p]), .out_data(desc[p]));
+      .in_valid(parser_desc_valid[p]), .in_ready(parser_desc_ready[p]),
+      .in_data({needs_decryption(parser_desc[p]), parser_desc[p]}),
+      .out_valid(desc_valid[p]), .out_ready(desc_ready[p]), .out_data({desc_needs_aes[p], desc[p]}));
   end
 
-  logic       report_op_valid, report_op_ready;
+  logic       report_op_valid, report_op_ready, report_op_followup;
   report_op_t report_op;
 
-  qlb_link #(.W($bits(report_op_t)), .CREDITS(1)) u_report_op_link (
+  qlb_link #(.W($bits(report_op_t) + 1), .CREDITS(1), .REGISTERED_HEAD(1'b1)) u_report_op_link (
     .clk(clk), .rst_send(rst_send), .rst_receive(rst),
-    .in_valid(host_op_valid), .in_ready(host_op_ready), .in_data(host_op),
-    .out_valid(report_op_valid), .out_ready(report_op_ready), .out_data(report_op));
+    .in_valid(host_op_valid), .in_ready(host_op_ready), .in_data({emits_followup(host_op.kind), host_op}),
+    .out_valid(report_op_valid), .out_ready(report_op_ready), .out_data({report_op_followup, report_op}));
 
   logic      followup_valid, followup_ready;
   followup_t followup;
@@ -82,7 +83,8 @@ module qlb_lookup_links
     .out_valid(scan_valid), .out_ready(scan_ready), .out_data(scan_loc));
 
   qlb_lookup u_lookup (
-    .clk, .rst, .desc_valid, .desc_ready, .desc, .report_op_valid, .report_op_ready, .report_op,
+    .clk, .rst, .desc_valid, .desc_ready, .desc, .desc_needs_aes,
+    .report_op_valid, .report_op_ready, .report_op, .report_op_followup,
     .followup_valid, .followup_ready, .followup, .followup_return,
     .scan_valid, .scan_ready, .scan_loc, .table_up, .table_credit,
     .table_req_valid, .table_req, .table_resp_valid, .table_resp, .aes_req_valid,

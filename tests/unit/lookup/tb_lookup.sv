@@ -8,9 +8,9 @@ module tb_lookup;
   logic rst = 1'b1;
   always #5 clk = ~clk;
 
-  logic [NUM_PORTS-1:0] desc_valid, desc_ready;
+  logic [NUM_PORTS-1:0] desc_valid, desc_ready, desc_needs_aes;
   desc_t                desc [NUM_PORTS];
-  logic                 report_op_valid, report_op_ready;
+  logic                 report_op_valid, report_op_ready, report_op_followup;
   report_op_t           report_op;
   logic                 followup_valid, followup_ready;
   followup_t            followup;
@@ -31,13 +31,22 @@ module tb_lookup;
   grant_t               obs_grant;
 
   qlb_lookup dut (
-    .clk, .rst, .desc_valid, .desc_ready, .desc, .report_op_valid, .report_op_ready, .report_op,
+    .clk, .rst, .desc_valid, .desc_ready, .desc, .desc_needs_aes,
+    .report_op_valid, .report_op_ready, .report_op, .report_op_followup,
     .followup_valid, .followup_ready, .followup, .followup_return,
     .scan_valid, .scan_ready, .scan_loc, .table_up, .table_credit,
     .table_req_valid, .table_req, .table_resp_valid, .table_resp, .aes_req_valid,
     .aes_req_codepoint, .aes_req_ct, .aes_resp_valid, .aes_resp, .joined_valid, .joined_ready,
     .joined, .obs_grant_valid, .obs_grant
   );
+
+  // the decodes that the core's links carry beside each word
+  always_comb begin
+    for (int p = 0; p < NUM_PORTS; p++)
+      desc_needs_aes[p] = desc[p].cls inside {CLS_SHORT, CLS_HANDSHAKE, CLS_INITIAL, CLS_ZERO_RTT}
+                          && desc[p].dcid_len == 5'd17;
+    report_op_followup = report_op.kind inside {OP_SIBLING_FIND, OP_RETIRE_FIND};
+  end
 
   int passed = 0;
   int failed = 0;
