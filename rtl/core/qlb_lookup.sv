@@ -108,21 +108,19 @@ module qlb_lookup
   // synthesis translate_on
 `endif
 
-  // round robin, from the requests after the last grant first
-  logic [NUM_REQ-1:0] after_last;
-  logic [NUM_REQ-1:0] pick;
+  // round robin, from the requester after the last grant
+  // ahead[i][j] is set when requester j comes before requester i. The order
+  // is kept in registers, so that a pick is a single AND-OR of the requests
+  // and the grant select follows it directly.
+  logic [NUM_REQ-1:0][NUM_REQ-1:0] ahead;
+  logic [NUM_REQ-1:0]              pick;
 
-  // The priority is written out for each requester, two OR trees deep, so
-  // that no carry or ripple chain sits between the requests and the grant mux.
-  always_comb begin
-    logic [NUM_REQ-1:0] later;
-    logic               any_later;
-    later     = request & after_last;
-    any_later = |later;
-    for (int i = 0; i < NUM_REQ; i++)
-      pick[i] = request[i] && (after_last[i] ? !(|(later & NUM_REQ'((1 << i) - 1)))
-                                             : !any_later && !(|(request & NUM_REQ'((1 << i) - 1))));
-  end
+  always_comb
+    for (int i = 0; i < NUM_REQ; i++) pick[i] = request[i] && !(|(request & ahead[i]));
+
+  function automatic logic [NUM_REQ-1:0] span(input int low, input int high);
+    for (int k = 0; k < NUM_REQ; k++) span[k] = k >= low && k <= high;
+  endfunction
 
   // The pick is registered before it reaches the table, the decryptors and the
   // join.
@@ -146,11 +144,45 @@ module qlb_lookup
     followup_ready  = take_followup;
   end
 
+  // After a grant to g the order starts at g + 1, so a lower j stays ahead of
+  // i unless g lies in [j, i - 1], and a higher j moves ahead only if g lies
+  // in [i, j - 1].
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int i = 0; i < NUM_REQ; i++)
+        for (int j = 0; j < NUM_REQ; j++) ahead[i][j] <= j < i;
+    end else if (pick_fire && !followup_valid) begin
+      for (int i = 0; i < NUM_REQ; i++)
+        for (int j = 0; j < NUM_REQ; j++)
+          ahead[i][j] <= j < i ? !(|(pick & span(j, i - 1))) : |(pick & span(i, j - 1));
+    end
+  end
+
+`ifndef SYNTHESIS
+  // synthesis translate_off
+  // The round robin as a thermometer of the requesters after the last grant,
+  // kept beside the order registers and compared with their pick
+  logic [NUM_REQ-1:0] after_last, thermometer_pick;
+
+  always_comb begin
+    logic [NUM_REQ-1:0] later;
+    logic               any_later;
+    later     = request & after_last;
+    any_later = |later;
+    for (int i = 0; i < NUM_REQ; i++)
+      thermometer_pick[i] = request[i] && (after_last[i] ? !(|(later & NUM_REQ'((1 << i) - 1)))
+                                                         : !any_later && !(|(request & NUM_REQ'((1 << i) - 1))));
+  end
+
   always_ff @(posedge clk) begin
     if (rst) after_last <= '0;
     else if (pick_fire && !followup_valid)
       for (int i = 0; i < NUM_REQ; i++) after_last[i] <= |(pick & NUM_REQ'((1 << i) - 1));
+    if (!rst && pick != thermometer_pick)
+      $error("%m: pick %b from the order registers, %b from the last grant", pick, thermometer_pick);
   end
+  // synthesis translate_on
+`endif
 
   // Each count below takes a pick into account a cycle late, from a
   // register, so that no pick feeds back into the flags of the next one. Two
@@ -316,19 +348,40 @@ module qlb_lookup
   end
 
   // The table operation is decoded before the grant register, so that the
-  // table request is register bits only.
+  // table request is register bits only. Each source's operation comes from
+  // its own word and is selected by the pick like the grant fields. TOP_READ
+  // is all ones, so the select works on inverted codes, in which a scanner
+  // entry, a frame without a decryption and an empty grant are all zero.
   table_op_e next_op, table_op;
 
-  always_comb begin
-    case (next_grant.kind)
-      OP_FRAME:                          next_op = next_grant.need_aes ? TOP_LOOKUP : TOP_READ;
-      OP_ISSUE_NEW, OP_SIBLING_ADD:      next_op = TOP_INSERT;
+  function automatic table_op_e table_op_of(input op_kind_e kind, input logic need_aes);
+    case (kind)
+      OP_FRAME:                          return need_aes ? TOP_LOOKUP : TOP_READ;
+      OP_ISSUE_NEW, OP_SIBLING_ADD:      return TOP_INSERT;
       OP_SIBLING_FIND, OP_RETIRE_FIND,
-      OP_ACTIVE_PATH:                    next_op = TOP_LOOKUP;
-      OP_RETIRE_DEL, OP_SCAN_DEL:        next_op = TOP_DELETE_IF;
-      default:                           next_op = TOP_READ;
+      OP_ACTIVE_PATH:                    return TOP_LOOKUP;
+      OP_RETIRE_DEL, OP_SCAN_DEL:        return TOP_DELETE_IF;
+      default:                           return TOP_READ;
     endcase
+  endfunction
+
+  always_comb begin
+    logic [1:0] inverted;
+    inverted = (~table_op_of(followup.kind, 1'b0) & {2{followup_valid}})
+             | (~table_op_of(report_op.kind, 1'b0) & {2{pick[REPORT]}});
+    for (int p = 0; p < NUM_PORTS; p++)
+      inverted = inverted | (~table_op_of(OP_FRAME, desc_needs_aes[p]) & {2{pick[p]}});
+    next_op = table_op_e'(~inverted);
   end
+
+`ifndef SYNTHESIS
+  // synthesis translate_off
+  always_ff @(posedge clk)
+    if (!rst && next_op != table_op_of(next_grant.kind, next_grant.need_aes))
+      $error("%m: table operation %0d selected, %0d decoded from the grant", next_op,
+             table_op_of(next_grant.kind, next_grant.need_aes));
+  // synthesis translate_on
+`endif
 
   always_ff @(posedge clk) begin
     if (rst) begin
