@@ -185,9 +185,11 @@ module qlb_lookup
 `endif
 
   // Each count below takes a pick into account a cycle late, from a
-  // register, so that no pick feeds back into the flags of the next one. Two
-  // flags say whether one or two are left before that pick, and the
-  // registered pick chooses between them.
+  // register, so that no pick feeds back into the count. Two flags say
+  // whether one or two are left before that pick, and the registered pick
+  // chooses between them. The engine and place flags that the requests read
+  // are registered after that choice, taken with the pick of this cycle, so
+  // a request starts at one flip-flop.
 
   // table credits
   logic [TW-1:0] table_credits, table_credits_next;
@@ -220,7 +222,6 @@ module qlb_lookup
   logic [AES_ENGINES-1:0][3:0] reserved;
   logic [AES_ENGINES-1:0]      reserve_busy, reserve_set;
   logic [1:0]                  engines_left;
-  logic                        engine_one, engine_two;
 
   always_comb begin
     logic found;
@@ -234,20 +235,16 @@ module qlb_lookup
     end
   end
 
-  assign engine_free = aes_req_valid ? engine_two : engine_one;
-
   always_ff @(posedge clk) begin
     if (rst) begin
-      reserved   <= '0;
-      engine_one <= 1'b1;
-      engine_two <= 1'b1;
+      reserved    <= '0;
+      engine_free <= 1'b1;
     end else begin
       for (int e = 0; e < AES_ENGINES; e++) begin
         if (reserve_set[e])       reserved[e] <= 4'd8;
         else if (reserve_busy[e]) reserved[e] <= reserved[e] - 1'b1;
       end
-      engine_one <= engines_left >= 2'd1;
-      engine_two <= engines_left >= 2'd2;
+      engine_free <= engines_left >= (aes_take ? 2'd2 : 2'd1);
     end
   end
 
@@ -256,27 +253,48 @@ module qlb_lookup
   // manager returns it when the follow-up leaves its queue or the operation
   // ends without one.
   logic [FW-1:0] places, places_next;
-  logic          place_grant, place_one, place_two;
+  logic          place_grant;
 
   assign places_next = places - FW'(place_grant) + FW'(followup_return);
-  assign place_free  = place_grant ? place_two : place_one;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       places      <= FW'(FOLLOWUP_DEPTH);
       place_grant <= 1'b0;
-      place_one   <= 1'b1;
-      place_two   <= 1'b1;
+      place_free  <= 1'b1;
     end else begin
       places      <= places_next;
       place_grant <= place_take;
-      place_one   <= places_next >= FW'(1);
-      place_two   <= places_next >= FW'(2);
+      place_free  <= places_next >= (place_take ? FW'(2) : FW'(1));
     end
   end
 
 `ifndef SYNTHESIS
   // synthesis translate_off
+  // The flags chosen a cycle late by the registered pick, as the counts
+  // give them, against the registered flags
+  logic engine_one, engine_two, place_one, place_two;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      engine_one <= 1'b1;
+      engine_two <= 1'b1;
+      place_one  <= 1'b1;
+      place_two  <= 1'b1;
+    end else begin
+      engine_one <= engines_left >= 2'd1;
+      engine_two <= engines_left >= 2'd2;
+      place_one  <= places_next >= FW'(1);
+      place_two  <= places_next >= FW'(2);
+    end
+    if (!rst && engine_free != (aes_req_valid ? engine_two : engine_one))
+      $error("%m: engine flag %b where the reservations give %b", engine_free,
+             aes_req_valid ? engine_two : engine_one);
+    if (!rst && place_free != (place_grant ? place_two : place_one))
+      $error("%m: place flag %b where the place count gives %b", place_free,
+             place_grant ? place_two : place_one);
+  end
+
   always_ff @(posedge clk) begin
     if (!rst && followup_return && !place_grant && places == FW'(FOLLOWUP_DEPTH))
       $error("%m: follow-up place returned beyond %0d", FOLLOWUP_DEPTH);
