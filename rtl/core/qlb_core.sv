@@ -679,12 +679,14 @@ module qlb_core
   );
 
   // Record manager to lookup: follow-ups and scanner entries
-  qlb_link #(.W($bits(followup_t)), .CREDITS(1)) u_followup_link (
+  // Both valids leave held flags, because every request of the lookup reads
+  // followup_valid.
+  qlb_link #(.W($bits(followup_t)), .CREDITS(1), .REGISTERED_HEAD(1'b1)) u_followup_link (
     .clk(clk_core), .rst_send(rst_followup_link), .rst_receive(rst_lookup),
     .in_valid(record_followup_valid), .in_ready(record_followup_ready), .in_data(record_followup),
     .out_valid(followup_valid), .out_ready(followup_ready), .out_data(followup));
 
-  qlb_link #(.W($bits(loc_t)), .CREDITS(1)) u_scan_link (
+  qlb_link #(.W($bits(loc_t)), .CREDITS(1), .REGISTERED_HEAD(1'b1)) u_scan_link (
     .clk(clk_core), .rst_send(rst_scan_link), .rst_receive(rst_lookup),
     .in_valid(record_scan_valid), .in_ready(record_scan_ready), .in_data(record_scan_loc),
     .out_valid(scan_valid), .out_ready(scan_ready), .out_data(scan_loc));

@@ -72,12 +72,12 @@ module qlb_lookup_links
   logic      scan_valid, scan_ready;
   loc_t      scan_loc;
 
-  qlb_link #(.W($bits(followup_t)), .CREDITS(1)) u_followup_link (
+  qlb_link #(.W($bits(followup_t)), .CREDITS(1), .REGISTERED_HEAD(1'b1)) u_followup_link (
     .clk(clk), .rst_send(rst_send), .rst_receive(rst),
     .in_valid(record_followup_valid), .in_ready(record_followup_ready), .in_data(record_followup),
     .out_valid(followup_valid), .out_ready(followup_ready), .out_data(followup));
 
-  qlb_link #(.W($bits(loc_t)), .CREDITS(1)) u_scan_link (
+  qlb_link #(.W($bits(loc_t)), .CREDITS(1), .REGISTERED_HEAD(1'b1)) u_scan_link (
     .clk(clk), .rst_send(rst_send), .rst_receive(rst),
     .in_valid(record_scan_valid), .in_ready(record_scan_ready), .in_data(record_scan_loc),
     .out_valid(scan_valid), .out_ready(scan_ready), .out_data(scan_loc));
