@@ -19,7 +19,9 @@ cell flag beside its end flag, in a head register (``REGISTERED_HEAD``) that
 is cleared when it empties, so the parser's valid, flush and take decision
 start at flip-flops and not at the buffer's LUT RAM read. A word that finds the
 buffer empty is loaded into the head directly and is readable in the cycle
-after its transfer, as from the plain buffer. Each unit has one clock and an
+after its transfer, as from the plain buffer. The one-credit links into the
+lookup set the same option, which for a single entry keeps only a held flag
+in place of the occupancy count (see Lookup inputs). Each unit has one clock and an
 active-high reset synchronized to it (``rst_core``, ``rst_125``,
 ``rst_rx[p]``, ``rst_mgmt``), taken through a register of its own. Nothing is
 accepted while the unit is in reset.
@@ -138,6 +140,65 @@ so frame ends never wait on the cell buffer. OUT_THRESH counts the cells an
 output holds (linked and not yet read). A generated frame that finds its
 output over the threshold is dropped as queue full, and an output port number
 of 6 or 7 is a disabled port.
+
+Lookup inputs
+-------------
+
+The lookup grants from eight requesters, numbered parsers 0 to 5, the report
+unit 6 and the scanner 7, and a follow-up masks all of them. Every request
+is one LUT of flip-flops, so the request, the pick and the grant select are
+all the logic between a register and the grant register.
+
+All nine links into the lookup have one credit and ``REGISTERED_HEAD`` set.
+A one-entry link is read in place from the sender's data register, and the
+option replaces the receiver's occupancy count with a held flag, set by the
+transfer and cleared when the lookup takes it. The data is not cleared when
+it is taken, so only the flag says that the word is valid. The descriptor
+and report operation links carry one decode beside their word. It is
+computed from the sender's word as the transfer is taken and loaded into the
+same data register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lookup input
+     - Link
+     - Decode beside the word
+   * - ``desc_valid[p]``, ``desc[p]``, ``desc_needs_aes[p]``
+     - ``g_desc_link[p]``
+     - ``needs_decryption`` of the descriptor, set for a short, Handshake, Initial or 0-RTT frame with a 17-byte DCID
+   * - ``report_op_valid``, ``report_op``, ``report_op_followup``
+     - ``u_report_op_link``
+     - ``emits_followup`` of the kind, set for SIBLING_FIND and RETIRE_FIND
+   * - ``followup_valid``, ``followup``
+     - ``u_followup_link``
+     - none
+   * - ``scan_valid``, ``scan_loc``
+     - ``u_scan_link``
+     - none
+
+The lookup's own flags that the requests read are registers as well. The
+engine and place counts still take a pick a cycle late, but the flags
+``engine_free`` and ``place_free`` are chosen in the cycle of the pick,
+between one left and two left, by the pick's own decryption or place take,
+and then registered. After a decryption pick, a descriptor that needs an
+engine can request in the next cycle only if two engines were left.
+
+The round-robin order is kept in 56 registers, where ``ahead[i][j]`` is set
+when requester j comes before requester i, and a requester is picked when
+it requests and no requester ahead of it does. After a grant to requester g
+the order starts at g + 1. After a grant to parser 2, for example, the order
+is 3, 4, 5, report unit, scanner, 0, 1, 2, so ``ahead[1][4]`` is set and
+``ahead[4][1]`` is clear. The table operation of a grant is selected by the
+pick from each source's own decode, in the same AND-OR select as the grant
+fields.
+
+Each register that replaced a decode has a simulation check beside it: the
+held flag against the count of the plain buffer, the two link decodes
+against their words, the order against the thermometer pick of the requests
+after the last grant, the engine and place flags against the flags that the
+registered pick chooses, and the table operation against the decode of the
+grant word.
 
 Lookup, table and decryptor handshakes
 --------------------------------------
