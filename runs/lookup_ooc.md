@@ -97,3 +97,103 @@ other two seeds end in the grant register as well, from `engine_two` (8.38 ns,
 no seed) and from `aes_req_valid` (9.36 ns, seed 1). So this run says nothing
 about the new links, which only a run of the core or of the full design
 times.
+
+## Requests from registers
+
+A full-size routed run on seed 2 had its worst clk_core path in the lookup,
+13.92 ns against 12.8 with 11.73 ns of routing and 9 LUTs: `engine_one`,
+the `engine_free` mux, the occupancy compare of a descriptor link, the
+port's request, the round robin and the pick, then the AND-OR grant select
+into a grant bit. The descriptor links have one credit, so the descriptor
+was already read in place from the sender's data register. Only the valid
+came from logic, the compare of a two-bit count, and the request decoded the
+class and DCID length on top of it.
+
+We took every step in front of the pick back to a register, without moving
+a grant by a cycle:
+
+| Commit | Change |
+|---|---|
+| 3738c68 | a one-entry `qlb_link_in` with `REGISTERED_HEAD` keeps a held flag in place of its count |
+| 6dd218c | the descriptor links carry `needs_decryption` and the report operation link `emits_followup` beside the word, all with held flags |
+| a7ab39a | the round-robin order is 56 registers `ahead[i][j]`, so a pick is one AND-OR of the requests, and the table operation is selected from each source's own decode |
+| d77c2e4 | `engine_free` and `place_free` are registered, chosen by the pick's own take |
+| bcb245f | the follow-up and scanner links into the lookup get held flags too |
+
+`tests/unit/lookup/ooc.sh` runs the recipe above, seeds 1 to 3, either on
+`qlb_lookup` alone or on `qlb_lookup_links`, which puts the nine links of
+the core in front of it, both halves each, so the link side is timed as
+well. LUT4 is the TRELLIS_COMB count of nextpnr and the last column gives
+the LUTs on the worst path of each seed.
+
+| Run | Seed 1 | Seed 2 | Seed 3 | LUT4 | FF | Worst path LUTs |
+|---|---|---|---|---|---|---|
+| alone, before (ac597d0) | 106.80 | 103.94, fail | 110.67 | 2,928 | 761 | 10, 10, 10 |
+| alone, decodes (6dd218c) | 118.04 | 117.07 | 115.92 | 2,923 | 761 | 9, 9, 9 |
+| alone, order (a7ab39a) | 132.57 | 118.51 | 120.85 | 3,977 | 810 | 8, 7, 7 |
+| alone, after (bcb245f) | 138.91 | 144.26 | 135.74 | 3,005 | 808 | 7, 7, 7 |
+| with links, before (b06aa6d) | 104.19 | 105.17 | 106.75 | 2,997 | 3,086 | 10, 10, 10 |
+| with links, decodes (6dd218c) | 109.12 | 103.53, fail | 107.94 | 2,978 | 3,086 | 9, 9, 9 |
+| with links, order (a7ab39a) | 135.15 | 132.29 | 131.41 | 3,652 | 3,139 | 7, 7, 6 |
+| with links, after (bcb245f) | 137.74 | 148.26 | 145.54 | 3,148 | 3,135 | 6, 6, 7 |
+
+Fmax in MHz against 104. The before runs with links use the wrapper as first
+committed, with the links of the core at ac597d0.
+
+```
+ERROR: Max frequency for clock 'clk': 103.94 MHz (FAIL at 104.00 MHz)   alone, before, seed 2
+from engine_one_TRELLIS_FF_Q.Q to grant_TRELLIS_FF_Q_102.DI, 10 LUTs, 2.19 ns logic, 7.43 ns routing
+Info: Max frequency for clock 'clk': 148.26 MHz (PASS at 104.00 MHz)    with links, after, seed 2
+from u_lookup.ahead_TRELLIS_FF_Q.Q to u_lookup.grant_TRELLIS_FF_Q_75.DI, 6 LUTs, 1.48 ns logic, 5.27 ns routing
+```
+
+The decodes alone took one LUT off the path, and the links' seed 2 still
+missed, on the follow-up link's count through every request. The order
+registers took the pick to two levels, but synthesis spent 670 to 1,050
+LUT4 more on the grant and key selects to meet the shallower depth, while
+the `engine_free` and `place_free` muxes were still the deepest inputs. With
+those two registered the lookup alone has 77 LUT4 and 47 flip-flops more
+than before (151 and 49 with its links), and the worst paths end in the
+grant, the order registers or the join's `out` register. As a trial, the
+order registers with the old table operation decode gave 2,061 LUT4 in
+Yosys against 1,959 at 6dd218c, with 8-LUT paths, and the new table
+operation select without the order registers gave 2,556.
+
+In the synthesis of the whole design (`make synth`, then
+`scripts/lut_depth.py build/synth/qlb_top.json --match u_lookup`, which
+gives the deepest LUT chain into each register of the flat netlist) the
+lookup's registers end these chains:
+
+| Register | Before (ac597d0) | After (bcb245f) |
+|---|---|---|
+| grant (`obs_grant`, `table_req`) | 11 | 7 |
+| round-robin order (`after_last`, then `ahead`) | 11 | 9 |
+| `aes_req_valid` | 9 | 7 |
+| `engine_free`, `place_free` | | 8, 7 |
+| whole design LUT4 | 45,047 | 44,863 |
+| whole design FF | 44,661 | 44,710 |
+
+The flat mapping lets a chain grow up to the deepest one in the design (12
+levels in both netlists, in the host's report unit), which is why the order
+registers reach 9 there against 7 out of context.
+
+`bash tests/unit/lookup/run.sh` passes with 74,191 checks (73,334 before,
+the count follows the random stream, which the added processes reorder).
+A copy of the bench that runs the lookup of ac597d0 beside the new one on
+the same inputs found every output equal in every cycle, over 49,104 cycles
+and over five further random seeds. Each new simulation check fired on a
+planted copy (the held flag dropped while the reader stalls, the bench's
+decodes with a wrong DCID length or without RETIRE_FIND, the order updated
+over one requester too many, the report's table operation fixed, each flag
+registered without the pick's take). A sending half in the core that sent
+the decryption flag as zero stopped `top_smoke` at the first 17-byte
+descriptor. None of these plants is committed. `make -C tests/top ci`
+passes its 45 cases with 47,042 checks, as before.
+
+Not checked: grade 7, a full-size routed run of these commits, and the
+directed decryption burst of the lookup bench under other random seeds. With
+`+verilator+seed+1` the burst grants its decryptions at cycles 0, 1, 3, 10,
+11 and 13, because the random phase before it leaves the round robin at
+another requester. The check then fails, and the lookup of ac597d0, run
+beside it in the copy above, gives the same grants.
+`tests/mutants.tsv` has no row in the lookup or its links.
