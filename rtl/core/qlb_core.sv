@@ -142,7 +142,9 @@ module qlb_core
   // RX ports to parsers
   // A port's words and its flush share one link, the flush as the end of the
   // quarter-cell links, so that it reaches the parser behind every word taken
-  // before it. The port sends no word once it has flushed.
+  // before it. The port sends no word once it has flushed. The receiving
+  // half keeps its head in registers, because the parser's take decision
+  // reads the word's tag and would otherwise start at the buffer's LUT RAM.
   localparam int RX_CREDITS = 3;
 
   logic [NUM_PORTS-1:0] parser_in_valid, parser_in_ready, parser_in_flush;
@@ -163,7 +165,7 @@ module qlb_core
       .end_valid(rx_flush[p]), .end_ready(flush_ready), .end_data(1'b0),
       .link_valid(link_valid), .link_data(link_data), .link_credit(link_credit));
 
-    qlb_cell_link_in #(.CELL_W(36), .END_W(1), .DEPTH(RX_CREDITS)) u_in (
+    qlb_cell_link_in #(.CELL_W(36), .END_W(1), .DEPTH(RX_CREDITS), .REGISTERED_HEAD(1'b1)) u_in (
       .clk(clk_core), .rst(rst_parser[p]),
       .link_valid(link_valid), .link_data(link_data), .link_credit(link_credit),
       .cell_valid(parser_in_valid[p]), .cell_ready(parser_in_ready[p]), .cell_data(parser_in_data[p]),
@@ -356,14 +358,18 @@ module qlb_core
   end
 
   // Descriptor links into the lookup
-  logic [NUM_PORTS-1:0] desc_valid, desc_ready;
+  // Each descriptor carries its decryption decode, and the receiving half
+  // keeps its valid in a flag of its own, so that the lookup's requests start
+  // at flip-flops.
+  logic [NUM_PORTS-1:0] desc_valid, desc_ready, desc_needs_aes;
   desc_t                desc [NUM_PORTS];
 
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_desc_link
-    qlb_link #(.W($bits(desc_t)), .CREDITS(1)) u_link (
+    qlb_link #(.W($bits(desc_t) + 1), .CREDITS(1), .REGISTERED_HEAD(1'b1)) u_link (
       .clk(clk_core), .rst_send(rst_desc_link[p]), .rst_receive(rst_lookup),
-      .in_valid(parser_desc_valid[p]), .in_ready(parser_desc_ready[p]), .in_data(parser_desc[p]),
-      .out_valid(desc_valid[p]), .out_ready(desc_ready[p]), .out_data(desc[p]));
+      .in_valid(parser_desc_valid[p]), .in_ready(parser_desc_ready[p]),
+      .in_data({needs_decryption(parser_desc[p]), parser_desc[p]}),
+      .out_valid(desc_valid[p]), .out_ready(desc_ready[p]), .out_data({desc_needs_aes[p], desc[p]}));
   end
 
   // Frame ends into the record manager
@@ -379,6 +385,7 @@ module qlb_core
   // lookup arbiter and join
   logic         report_op_valid, report_op_ready;
   report_op_t   report_op;
+  logic         report_op_followup;
   logic         followup_valid, followup_ready, followup_return;
   followup_t    followup;
   logic         scan_valid, scan_ready;
@@ -401,9 +408,11 @@ module qlb_core
     .desc_valid        (desc_valid),
     .desc_ready        (desc_ready),
     .desc              (desc),
+    .desc_needs_aes    (desc_needs_aes),
     .report_op_valid   (report_op_valid),
     .report_op_ready   (report_op_ready),
     .report_op         (report_op),
+    .report_op_followup(report_op_followup),
     .followup_valid    (followup_valid),
     .followup_ready    (followup_ready),
     .followup          (followup),
@@ -670,12 +679,14 @@ module qlb_core
   );
 
   // Record manager to lookup: follow-ups and scanner entries
-  qlb_link #(.W($bits(followup_t)), .CREDITS(1)) u_followup_link (
+  // Both valids leave held flags, because every request of the lookup reads
+  // followup_valid.
+  qlb_link #(.W($bits(followup_t)), .CREDITS(1), .REGISTERED_HEAD(1'b1)) u_followup_link (
     .clk(clk_core), .rst_send(rst_followup_link), .rst_receive(rst_lookup),
     .in_valid(record_followup_valid), .in_ready(record_followup_ready), .in_data(record_followup),
     .out_valid(followup_valid), .out_ready(followup_ready), .out_data(followup));
 
-  qlb_link #(.W($bits(loc_t)), .CREDITS(1)) u_scan_link (
+  qlb_link #(.W($bits(loc_t)), .CREDITS(1), .REGISTERED_HEAD(1'b1)) u_scan_link (
     .clk(clk_core), .rst_send(rst_scan_link), .rst_receive(rst_lookup),
     .in_valid(record_scan_valid), .in_ready(record_scan_ready), .in_data(record_scan_loc),
     .out_valid(scan_valid), .out_ready(scan_ready), .out_data(scan_loc));
@@ -779,10 +790,10 @@ module qlb_core
   logic       host_op_valid, host_op_ready;
   report_op_t host_op;
 
-  qlb_link #(.W($bits(report_op_t)), .CREDITS(1)) u_report_op_link (
+  qlb_link #(.W($bits(report_op_t) + 1), .CREDITS(1), .REGISTERED_HEAD(1'b1)) u_report_op_link (
     .clk(clk_core), .rst_send(rst_report_op_link), .rst_receive(rst_lookup),
-    .in_valid(host_op_valid), .in_ready(host_op_ready), .in_data(host_op),
-    .out_valid(report_op_valid), .out_ready(report_op_ready), .out_data(report_op));
+    .in_valid(host_op_valid), .in_ready(host_op_ready), .in_data({emits_followup(host_op.kind), host_op}),
+    .out_valid(report_op_valid), .out_ready(report_op_ready), .out_data({report_op_followup, report_op}));
 
   // Copy port: the address is registered at each parser and the block at the host
   logic [3:0]  copy_addr;

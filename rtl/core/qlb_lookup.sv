@@ -15,15 +15,17 @@ module qlb_lookup
   input  logic               clk,
   input  logic               rst,
 
-  // parsers
+  // parsers, each descriptor with its needs_decryption decode
   input  logic [NUM_PORTS-1:0] desc_valid,
   output logic [NUM_PORTS-1:0] desc_ready,
   input  desc_t                desc [NUM_PORTS],
+  input  logic [NUM_PORTS-1:0] desc_needs_aes,
 
-  // report unit
+  // report unit, each operation with its emits_followup decode
   input  logic               report_op_valid,
   output logic               report_op_ready,
   input  report_op_t         report_op,
+  input  logic               report_op_followup,
 
   // record manager follow-ups, and the places of its follow-up queue coming back
   input  logic               followup_valid,
@@ -67,14 +69,6 @@ module qlb_lookup
   localparam int TW      = $clog2(TABLE_CREDITS + 1);
   localparam int FW      = $clog2(FOLLOWUP_DEPTH + 1);
 
-  function automatic logic quic_class(input class_e c);
-    return c == CLS_SHORT || c == CLS_HANDSHAKE || c == CLS_INITIAL || c == CLS_ZERO_RTT;
-  endfunction
-
-  function automatic logic report_emits_followup(input op_kind_e k);
-    return k == OP_SIBLING_FIND || k == OP_RETIRE_FIND;
-  endfunction
-
   // join occupancy
   logic [CW-1:0] in_flight;
   logic          grant_fire;
@@ -92,32 +86,41 @@ module qlb_lookup
 
   // request conditions; a follow-up masks them all, so the pick is zero then
   logic [NUM_REQ-1:0] request;
-  logic [NUM_PORTS-1:0] desc_needs_aes;
 
   always_comb begin
-    for (int p = 0; p < NUM_PORTS; p++) begin
-      desc_needs_aes[p] = quic_class(desc[p].cls) && desc[p].dcid_len == 5'd17;
+    for (int p = 0; p < NUM_PORTS; p++)
       request[p] = !followup_valid && desc_valid[p] && (!desc_needs_aes[p] || engine_free);
-    end
-    request[REPORT]  = !followup_valid && report_op_valid && (!report_emits_followup(report_op.kind) || place_free);
+    request[REPORT]  = !followup_valid && report_op_valid && (!report_op_followup || place_free);
     request[SCANNER] = !followup_valid && scan_valid && place_free;
   end
 
-  // round robin, from the requests after the last grant first
-  logic [NUM_REQ-1:0] after_last;
-  logic [NUM_REQ-1:0] pick;
-
-  // The priority is written out for each requester, two OR trees deep, so
-  // that no carry or ripple chain sits between the requests and the grant mux.
-  always_comb begin
-    logic [NUM_REQ-1:0] later;
-    logic               any_later;
-    later     = request & after_last;
-    any_later = |later;
-    for (int i = 0; i < NUM_REQ; i++)
-      pick[i] = request[i] && (after_last[i] ? !(|(later & NUM_REQ'((1 << i) - 1)))
-                                             : !any_later && !(|(request & NUM_REQ'((1 << i) - 1))));
+`ifndef SYNTHESIS
+  // synthesis translate_off
+  // decodes carried on the links against the words beside them
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < NUM_PORTS; p++)
+      if (!rst && desc_valid[p] && desc_needs_aes[p] != needs_decryption(desc[p]))
+        $error("%m: port %0d descriptor needs_aes %b, class %0d and DCID length %0d",
+               p, desc_needs_aes[p], desc[p].cls, desc[p].dcid_len);
+    if (!rst && report_op_valid && report_op_followup != emits_followup(report_op.kind))
+      $error("%m: report operation follow-up flag %b with kind %0d", report_op_followup, report_op.kind);
   end
+  // synthesis translate_on
+`endif
+
+  // round robin, from the requester after the last grant
+  // ahead[i][j] is set when requester j comes before requester i. The order
+  // is kept in registers, so that a pick is a single AND-OR of the requests
+  // and the grant select follows it directly.
+  logic [NUM_REQ-1:0][NUM_REQ-1:0] ahead;
+  logic [NUM_REQ-1:0]              pick;
+
+  always_comb
+    for (int i = 0; i < NUM_REQ; i++) pick[i] = request[i] && !(|(request & ahead[i]));
+
+  function automatic logic [NUM_REQ-1:0] span(input int low, input int high);
+    for (int k = 0; k < NUM_REQ; k++) span[k] = k >= low && k <= high;
+  endfunction
 
   // The pick is registered before it reaches the table, the decryptors and the
   // join.
@@ -132,7 +135,7 @@ module qlb_lookup
   assign pick_fire     = accept && (followup_valid || (|request));
   assign aes_take      = accept && |(pick[NUM_PORTS-1:0] & desc_needs_aes);
   assign place_take    = accept &&
-                         ((pick[REPORT] && report_emits_followup(report_op.kind)) || pick[SCANNER]);
+                         ((pick[REPORT] && report_op_followup) || pick[SCANNER]);
 
   always_comb begin
     for (int p = 0; p < NUM_PORTS; p++) desc_ready[p] = accept && pick[p];
@@ -141,16 +144,52 @@ module qlb_lookup
     followup_ready  = take_followup;
   end
 
+  // After a grant to g the order starts at g + 1, so a lower j stays ahead of
+  // i unless g lies in [j, i - 1], and a higher j moves ahead only if g lies
+  // in [i, j - 1].
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int i = 0; i < NUM_REQ; i++)
+        for (int j = 0; j < NUM_REQ; j++) ahead[i][j] <= j < i;
+    end else if (pick_fire && !followup_valid) begin
+      for (int i = 0; i < NUM_REQ; i++)
+        for (int j = 0; j < NUM_REQ; j++)
+          ahead[i][j] <= j < i ? !(|(pick & span(j, i - 1))) : |(pick & span(i, j - 1));
+    end
+  end
+
+`ifndef SYNTHESIS
+  // synthesis translate_off
+  // The round robin as a thermometer of the requesters after the last grant,
+  // kept beside the order registers and compared with their pick
+  logic [NUM_REQ-1:0] after_last, thermometer_pick;
+
+  always_comb begin
+    logic [NUM_REQ-1:0] later;
+    logic               any_later;
+    later     = request & after_last;
+    any_later = |later;
+    for (int i = 0; i < NUM_REQ; i++)
+      thermometer_pick[i] = request[i] && (after_last[i] ? !(|(later & NUM_REQ'((1 << i) - 1)))
+                                                         : !any_later && !(|(request & NUM_REQ'((1 << i) - 1))));
+  end
+
   always_ff @(posedge clk) begin
     if (rst) after_last <= '0;
     else if (pick_fire && !followup_valid)
       for (int i = 0; i < NUM_REQ; i++) after_last[i] <= |(pick & NUM_REQ'((1 << i) - 1));
+    if (!rst && pick != thermometer_pick)
+      $error("%m: pick %b from the order registers, %b from the last grant", pick, thermometer_pick);
   end
+  // synthesis translate_on
+`endif
 
   // Each count below takes a pick into account a cycle late, from a
-  // register, so that no pick feeds back into the flags of the next one. Two
-  // flags say whether one or two are left before that pick, and the
-  // registered pick chooses between them.
+  // register, so that no pick feeds back into the count. Two flags say
+  // whether one or two are left before that pick, and the registered pick
+  // chooses between them. The engine and place flags that the requests read
+  // are registered after that choice, taken with the pick of this cycle, so
+  // a request starts at one flip-flop.
 
   // table credits
   logic [TW-1:0] table_credits, table_credits_next;
@@ -183,7 +222,6 @@ module qlb_lookup
   logic [AES_ENGINES-1:0][3:0] reserved;
   logic [AES_ENGINES-1:0]      reserve_busy, reserve_set;
   logic [1:0]                  engines_left;
-  logic                        engine_one, engine_two;
 
   always_comb begin
     logic found;
@@ -197,20 +235,16 @@ module qlb_lookup
     end
   end
 
-  assign engine_free = aes_req_valid ? engine_two : engine_one;
-
   always_ff @(posedge clk) begin
     if (rst) begin
-      reserved   <= '0;
-      engine_one <= 1'b1;
-      engine_two <= 1'b1;
+      reserved    <= '0;
+      engine_free <= 1'b1;
     end else begin
       for (int e = 0; e < AES_ENGINES; e++) begin
         if (reserve_set[e])       reserved[e] <= 4'd8;
         else if (reserve_busy[e]) reserved[e] <= reserved[e] - 1'b1;
       end
-      engine_one <= engines_left >= 2'd1;
-      engine_two <= engines_left >= 2'd2;
+      engine_free <= engines_left >= (aes_take ? 2'd2 : 2'd1);
     end
   end
 
@@ -219,27 +253,48 @@ module qlb_lookup
   // manager returns it when the follow-up leaves its queue or the operation
   // ends without one.
   logic [FW-1:0] places, places_next;
-  logic          place_grant, place_one, place_two;
+  logic          place_grant;
 
   assign places_next = places - FW'(place_grant) + FW'(followup_return);
-  assign place_free  = place_grant ? place_two : place_one;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       places      <= FW'(FOLLOWUP_DEPTH);
       place_grant <= 1'b0;
-      place_one   <= 1'b1;
-      place_two   <= 1'b1;
+      place_free  <= 1'b1;
     end else begin
       places      <= places_next;
       place_grant <= place_take;
-      place_one   <= places_next >= FW'(1);
-      place_two   <= places_next >= FW'(2);
+      place_free  <= places_next >= (place_take ? FW'(2) : FW'(1));
     end
   end
 
 `ifndef SYNTHESIS
   // synthesis translate_off
+  // The flags chosen a cycle late by the registered pick, as the counts
+  // give them, against the registered flags
+  logic engine_one, engine_two, place_one, place_two;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      engine_one <= 1'b1;
+      engine_two <= 1'b1;
+      place_one  <= 1'b1;
+      place_two  <= 1'b1;
+    end else begin
+      engine_one <= engines_left >= 2'd1;
+      engine_two <= engines_left >= 2'd2;
+      place_one  <= places_next >= FW'(1);
+      place_two  <= places_next >= FW'(2);
+    end
+    if (!rst && engine_free != (aes_req_valid ? engine_two : engine_one))
+      $error("%m: engine flag %b where the reservations give %b", engine_free,
+             aes_req_valid ? engine_two : engine_one);
+    if (!rst && place_free != (place_grant ? place_two : place_one))
+      $error("%m: place flag %b where the place count gives %b", place_free,
+             place_grant ? place_two : place_one);
+  end
+
   always_ff @(posedge clk) begin
     if (!rst && followup_return && !place_grant && places == FW'(FOLLOWUP_DEPTH))
       $error("%m: follow-up place returned beyond %0d", FOLLOWUP_DEPTH);
@@ -311,19 +366,40 @@ module qlb_lookup
   end
 
   // The table operation is decoded before the grant register, so that the
-  // table request is register bits only.
+  // table request is register bits only. Each source's operation comes from
+  // its own word and is selected by the pick like the grant fields. TOP_READ
+  // is all ones, so the select works on inverted codes, in which a scanner
+  // entry, a frame without a decryption and an empty grant are all zero.
   table_op_e next_op, table_op;
 
-  always_comb begin
-    case (next_grant.kind)
-      OP_FRAME:                          next_op = next_grant.need_aes ? TOP_LOOKUP : TOP_READ;
-      OP_ISSUE_NEW, OP_SIBLING_ADD:      next_op = TOP_INSERT;
+  function automatic table_op_e table_op_of(input op_kind_e kind, input logic need_aes);
+    case (kind)
+      OP_FRAME:                          return need_aes ? TOP_LOOKUP : TOP_READ;
+      OP_ISSUE_NEW, OP_SIBLING_ADD:      return TOP_INSERT;
       OP_SIBLING_FIND, OP_RETIRE_FIND,
-      OP_ACTIVE_PATH:                    next_op = TOP_LOOKUP;
-      OP_RETIRE_DEL, OP_SCAN_DEL:        next_op = TOP_DELETE_IF;
-      default:                           next_op = TOP_READ;
+      OP_ACTIVE_PATH:                    return TOP_LOOKUP;
+      OP_RETIRE_DEL, OP_SCAN_DEL:        return TOP_DELETE_IF;
+      default:                           return TOP_READ;
     endcase
+  endfunction
+
+  always_comb begin
+    logic [1:0] inverted;
+    inverted = (~table_op_of(followup.kind, 1'b0) & {2{followup_valid}})
+             | (~table_op_of(report_op.kind, 1'b0) & {2{pick[REPORT]}});
+    for (int p = 0; p < NUM_PORTS; p++)
+      inverted = inverted | (~table_op_of(OP_FRAME, desc_needs_aes[p]) & {2{pick[p]}});
+    next_op = table_op_e'(~inverted);
   end
+
+`ifndef SYNTHESIS
+  // synthesis translate_off
+  always_ff @(posedge clk)
+    if (!rst && next_op != table_op_of(next_grant.kind, next_grant.need_aes))
+      $error("%m: table operation %0d selected, %0d decoded from the grant", next_op,
+             table_op_of(next_grant.kind, next_grant.need_aes));
+  // synthesis translate_on
+`endif
 
   always_ff @(posedge clk) begin
     if (rst) begin
