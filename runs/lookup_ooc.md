@@ -100,14 +100,14 @@ times.
 
 ## Requests from registers
 
-A full-size routed run on seed 2 had its worst clk_core path in the lookup,
-13.92 ns against 12.8 with 11.73 ns of routing and 9 LUTs: `engine_one`,
-the `engine_free` mux, the occupancy compare of a descriptor link, the
-port's request, the round robin and the pick, then the AND-OR grant select
-into a grant bit. The descriptor links have one credit, so the descriptor
-was already read in place from the sender's data register. Only the valid
-came from logic, the compare of a two-bit count, and the request decoded the
-class and DCID length on top of it.
+On a full-size routed run of ac597d0 on seed 2 (below) the worst clk_core
+path was the lookup's, 12.74 ns against 12.8 with 10.54 ns of routing and
+10 LUTs: `engine_two`, the `engine_free` mux, a port's request, the round
+robin and the pick, then four LUTs of the AND-OR grant select into a grant
+bit. Out of context a path of the same kind failed seed 2. The descriptor links have
+one credit, so the descriptor was already read in place from the sender's
+data register. Its valid came from the compare of a two-bit count, though,
+and the request decoded the class and DCID length on top of it.
 
 We took every step in front of the pick back to a register, without moving
 a grant by a cycle:
@@ -190,7 +190,37 @@ the decryption flag as zero stopped `top_smoke` at the first 17-byte
 descriptor. None of these plants is committed. `make -C tests/top ci`
 passes its 45 cases with 47,042 checks, as before.
 
-Not checked: grade 7, a full-size routed run of these commits, and the
+We placed and routed the whole design once on seed 2 (`make pnr-run
+SEED=2`, static placer, router1) before (ac597d0) and after (bcb245f), from
+the synthesis above. To see the lookup's own worst path where it is not the
+worst of the clock, we loaded each routed netlist into nextpnr again with
+`--no-place` and `flow/dump_placement.py` as the pre-route hook, which then
+writes the routed arc delays, and listed paths with `scripts/place_paths.py`.
+Its stand-in cell delays put about 2.4 ns more on a 10-LUT path than
+nextpnr does, so only the differences count.
+
+| Seed 2, full size | Before (ac597d0) | After (bcb245f) |
+|---|---|---|
+| clk_core (target 78.125) | 78.51 MHz, met | 75.23 MHz, missed |
+| worst clk_core path | lookup, `engine_two` to a grant bit, 12.74 ns, 10 LUTs, 10.54 ns routing | parser 2's input handshake into its payload enable, 13.29 ns, 10 LUTs, 11.28 ns routing |
+| lookup's worst path, `place_paths.py` figures | 15.16 ns, 10 LUTs, `engine_two` to a grant bit | 13.13 ns, 7 LUTs, `desc_needs_aes[4]` to a grant bit |
+| clk_125 (target 125) | 117.32 MHz | 118.60 MHz |
+| router1 time | 3,356 s | 3,709 s |
+
+```
+Info: Max frequency for clock                   '$glbnet$clk_core': 78.51 MHz (PASS at 78.12 MHz)   before
+ERROR: Max frequency for clock                   '$glbnet$clk_core': 75.23 MHz (FAIL at 78.12 MHz)  after
+```
+
+On this seed the lookup no longer limits clk_core, and its worst path lost
+about 2 ns and three LUTs. The clock itself missed, on a parser path that
+this change does not touch and that was also the worst path of seeds 1 and
+4 of 59c7fd4. On the lookup path, 4.13 ns of the 9.72 ns of routing is one
+hop of the pick's fan-out to a grant bit placed 46 columns and 40 rows
+away, so what remains there is placement rather than logic. One seed says nothing about the spread between seeds,
+which was up to 13 MHz before.
+
+Not checked: grade 7, the other full-size seeds, and the
 directed decryption burst of the lookup bench under other random seeds. With
 `+verilator+seed+1` the burst grants its decryptions at cycles 0, 1, 3, 10,
 11 and 13, because the random phase before it leaves the round robin at
