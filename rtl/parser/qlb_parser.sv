@@ -108,7 +108,7 @@ module qlb_parser #(
   assign in_count = in_eof ? {1'b0, in_tag[1:0]} + 3'd1 : 3'd4;
 
   logic        in_frame;
-  logic [2:0]  head_word;        // word of the frame, saturating at 7
+  logic [7:1]  head_slot;        // one-hot, the word of the frame taken next, saturating at 7
   logic [15:0] rx_bytes;
   logic        fcs_ok;
   logic        crc_busy;
@@ -116,6 +116,7 @@ module qlb_parser #(
   drop_e       end_reason;
 
   logic        delay_full;
+  logic        delay_full_next;
   logic        delay_push;
   logic [35:0] delay_in;
 
@@ -141,17 +142,31 @@ module qlb_parser #(
   drop_e       early_reason;
   logic [10:0] early_length;
 
+  // take decision
+  // Every term of the input ready but the input's own valid, flush and tag
+  // is folded into registered flags, set from the next state of the frame,
+  // the delay and the FCS check. A take is then two LUT levels from the
+  // link's head register.
+  logic first_ready;     // !in_frame && !ending && !delay_full && !crc_busy
+  logic next_ready;      // in_frame && !ending && !delay_full && !crc_busy && !flush_pending
+  logic frame_open;      // in_frame && !ending && !delay_full
+  logic flush_cut;       // frame_open && flush_pending
+
   // A SOF inside a frame or a flush ends the frame without taking a word.
   logic cut_short;
-  logic take;
   logic take_first;
   logic take_next;
+  logic take_word;
+  logic take_outside;    // a word that belongs to no frame
+  logic take_abort;
 
-  assign cut_short  = !ending && in_frame && (flush_pending || in_flush || (in_valid && in_sof)) && !delay_full;
-  assign in_ready   = !rst && !ending && !delay_full && !crc_busy && !(in_frame && (in_sof || flush_pending || in_flush));
-  assign take       = in_valid && in_ready;
-  assign take_first = take && !in_frame && in_sof;
-  assign take_next  = take && in_frame && !in_abort;
+  assign in_ready     = !rst && (first_ready || (next_ready && !in_flush && !in_sof));
+  assign take_first   = in_valid && !rst && first_ready && in_sof;
+  assign take_outside = in_valid && !rst && first_ready && !in_sof;
+  assign take_next    = in_valid && !rst && next_ready && !in_flush && !in_sof && !in_abort;
+  assign take_abort   = in_valid && !rst && next_ready && !in_flush && in_abort;
+  assign take_word    = take_first || take_next;
+  assign cut_short    = flush_cut || (frame_open && (in_flush || (in_valid && in_sof)));
 
   always_ff @(posedge clk) begin
     if (take_first) begin
@@ -173,16 +188,20 @@ module qlb_parser #(
 
   qlb_parser_crc u_crc (
     .clk(clk), .init(rst || end_release),
-    .update(take_first || take_next), .word(in_word), .count(in_count),
+    .update(take_word), .word(in_word), .count(in_count),
     .busy(crc_busy), .upper(upper_half), .ok(fcs_ok)
   );
 
-  // Word positions relative to the IP header (ip_word) and the UDP header
-  // (udp_word) count up from their own start, so no capture compares offsets.
+  // Word positions relative to the IP header (ip_slot) and the UDP header
+  // (udp_word) start at their own header, so no capture compares offsets.
+  // The compares of udp_word that the captures use are registered beside it.
   logic        l4_known;
   logic [31:0] aligned_word;
-  logic [3:0]  ip_word;
+  logic [7:0]  ip_slot;          // one-hot, IP header word taken next, saturating at 7, none before the header
   logic [5:0]  udp_word;
+  logic        udp_at_ports;     // udp_word == 0
+  logic        udp_at_length;    // udp_word == 1
+  logic        udp_at_payload;   // udp_word from 2 to 17
   logic        ipv4_type;
   logic        ipv6_type;
   logic        arp_type;
@@ -191,105 +210,176 @@ module qlb_parser #(
   assign aligned_word = {in_word[15:0], upper_half};
   assign in_type      = be16(in_word, 0);
 
-  always_ff @(posedge clk) begin
-    early_event <= 1'b0;
+  // frame control, next state
+  logic in_frame_next;
+  logic ending_next;
+  logic flush_pending_next;
+  logic crc_busy_next;
+
+  always_comb begin
+    in_frame_next      = in_frame;
+    ending_next        = ending;
+    flush_pending_next = flush_pending;
 
     if (rst || end_release) begin
-      in_frame      <= 1'b0;
-      ending        <= 1'b0;
-      l4_known      <= 1'b0;
-      frame_done    <= 1'b0;
-      type_have     <= 1'b0;
-      inner_have    <= 1'b0;
-      vlan          <= 1'b0;
-      l3_have       <= '0;
-      l4_have       <= '0;
-      payload_have  <= '0;
-      payload_slot  <= '0;
-      end_reason    <= DR_NONE;
-      if (rst) flush_pending <= 1'b0;
+      in_frame_next = 1'b0;
+      ending_next   = 1'b0;
+      if (rst) flush_pending_next = 1'b0;
     end else begin
-      if (in_flush && in_frame && !ending) flush_pending <= 1'b1;
+      if (in_flush && in_frame && !ending) flush_pending_next = 1'b1;
 
       if (cut_short) begin
-        ending        <= 1'b1;
-        frame_done    <= 1'b1;
-        flush_pending <= 1'b0;
-        end_reason    <= drop_e'((flush_pending || in_flush) ? DR_CLOCK_LOSS : DR_FCS);
-      end else if (take && !in_frame) begin
-        if (in_sof) begin
-          in_frame    <= 1'b1;
-          head_word   <= 3'd1;
-          rx_bytes    <= 16'd4;
-          mac_word    <= in_word;
-          ip_word     <= '1;
-          udp_word    <= '1;
-          l4_known    <= 1'b0;
-        end else if (in_eof || in_abort) begin
-          early_event  <= 1'b1;
-          early_reason <= drop_e'(in_eof ? DR_RUNT : in_word[4:0]);
-          early_length <= in_eof ? 11'(in_count) : 11'd0;
-        end
-      end else if (take) begin
-        if (in_abort) begin
-          ending     <= 1'b1;
-          frame_done <= 1'b1;
-          end_reason <= drop_e'(in_word[4:0]);
-        end else begin
-          if (head_word != 3'd7) head_word <= head_word + 3'd1;
-          if (below(rx_bytes, 16'(65535 - 3))) rx_bytes <= rx_bytes + 16'(in_count);
-          else                                 rx_bytes <= 16'hFFFF;
+        ending_next        = 1'b1;
+        flush_pending_next = 1'b0;
+      end else if (take_first) begin
+        in_frame_next = 1'b1;
+      end else if (take_abort || (take_next && in_eof)) begin
+        ending_next = 1'b1;
+      end
+    end
+  end
 
-          // Ethernet header, the type behind at most one tag
-          if (head_word == 3'd1) mac_low <= in_word[15:0];
-          if (head_word == 3'd3) begin
-            ipv4_type <= in_type == 16'h0800;
-            ipv6_type <= in_type == 16'h86DD;
-            arp_type  <= in_type == 16'h0806;
-            vlan      <= in_type == 16'h8100;
-            type_have <= 1'b1;
-          end
-          if (head_word == 3'd4) begin
-            if (vlan) begin
-              ipv4_type <= in_type == 16'h0800;
-              ipv6_type <= in_type == 16'h86DD;
-              arp_type  <= in_type == 16'h0806;
-            end
-            inner_have <= 1'b1;
-          end
+  // The FCS check takes the upper half of a word of three or four bytes on
+  // the next cycle.
+  assign crc_busy_next = take_word && (!in_eof || in_tag[1]);
 
-          if (head_word == 3'd3)                         ip_word <= in_type == 16'h8100 ? '1 : '0;
-          else if (head_word > 3'd3 && ip_word != 4'd7) ip_word <= ip_word + 4'd1;
+  always_ff @(posedge clk) begin
+    in_frame      <= in_frame_next;
+    ending        <= ending_next;
+    frame_done    <= ending_next;
+    flush_pending <= flush_pending_next;
 
-          // IP header words
-          if (ip_word < 4'd7) l3_have[ip_word[2:0]] <= 1'b1;
-          if (ip_word == 4'd0) ip_head       <= aligned_word;
-          if (ip_word == 4'd1) ip_second     <= aligned_word;
-          if (ip_word == 4'd2) ipv4_protocol <= aligned_word[15:8];
-          if (ipv6_type ? ip_word == 4'd5 : ip_word == 4'd3) src_word[3] <= aligned_word;
+    if (rst) begin
+      first_ready <= 1'b1;
+      next_ready  <= 1'b0;
+      frame_open  <= 1'b0;
+      flush_cut   <= 1'b0;
+    end else begin
+      first_ready <= !in_frame_next && !ending_next && !delay_full_next && !crc_busy_next;
+      next_ready  <= in_frame_next && !ending_next && !delay_full_next && !crc_busy_next && !flush_pending_next;
+      frame_open  <= in_frame_next && !ending_next && !delay_full_next;
+      flush_cut   <= in_frame_next && !ending_next && !delay_full_next && flush_pending_next;
+    end
+  end
 
-          if (ip_word == 4'd0) begin
-            udp_word <= ipv6_type ? 6'h37 : 6'd1 - 6'(aligned_word[3:0]);
-            l4_known <= ipv6_type || (ipv4_type && aligned_word[7:4] == 4'd4 && aligned_word[3:0] >= 4'd5);
-          end else if (udp_word != 6'd18) begin
-            udp_word <= udp_word + 6'd1;
-          end
+  always_ff @(posedge clk) begin
+    if (rst || end_release) end_reason <= DR_NONE;
+    else if (cut_short)     end_reason <= drop_e'((flush_pending || in_flush) ? DR_CLOCK_LOSS : DR_FCS);
+    else if (take_abort)    end_reason <= drop_e'(in_word[4:0]);
+  end
 
-          if (l4_known) begin
-            if (udp_word == 6'd0) udp_ports  <= aligned_word;
-            if (udp_word == 6'd1) udp_length <= be16(aligned_word, 0);
-            if (udp_word < 6'd2) l4_have[udp_word[0]] <= 1'b1;
-            for (int k = 0; k < 16; k++) if (payload_slot[k]) payload_have[k] <= 1'b1;
-            for (int k = 0; k < 2; k++) if (payload_slot[k]) payload[k] <= aligned_word;
-            payload_slot <= {payload_slot[14:0], udp_word == 6'd1};
-          end
+  // words outside a frame
+  always_ff @(posedge clk) begin
+    early_event <= take_outside && (in_eof || in_abort);
+    if (take_outside) begin
+      early_reason <= drop_e'(in_eof ? DR_RUNT : in_word[4:0]);
+      early_length <= in_eof ? 11'(in_count) : 11'd0;
+    end
+  end
 
-          if (in_eof) begin
-            ending     <= 1'b1;
-            frame_done <= 1'b1;
-          end
+  // word positions
+  // The first word of a frame loads them and every later word steps them,
+  // so in_frame selects between the two and the enable is the take alone.
+  always_ff @(posedge clk) begin
+    if (take_word) begin
+      if (!in_frame) begin
+        head_slot      <= 7'b0000001;
+        rx_bytes       <= 16'd4;
+        ip_slot        <= '0;
+        udp_word       <= '1;
+        udp_at_ports   <= 1'b0;
+        udp_at_length  <= 1'b0;
+        udp_at_payload <= 1'b0;
+      end else begin
+        head_slot <= {head_slot[7] || head_slot[6], head_slot[5:1], 1'b0};
+        if (below(rx_bytes, 16'(65535 - 3))) rx_bytes <= rx_bytes + 16'(in_count);
+        else                                 rx_bytes <= 16'hFFFF;
+
+        if (head_slot[3]) ip_slot <= {7'd0, in_type != 16'h8100};
+        else              ip_slot <= {ip_slot[7] || ip_slot[6], ip_slot[5:0], head_slot[4] && vlan};
+
+        if (ip_slot[0]) begin
+          udp_word       <= ipv6_type ? 6'h37 : 6'd1 - 6'(aligned_word[3:0]);
+          udp_at_ports   <= !ipv6_type && aligned_word[3:0] == 4'd1;
+          udp_at_length  <= !ipv6_type && aligned_word[3:0] == 4'd0;
+          udp_at_payload <= 1'b0;
+        end else if (udp_word != 6'd18) begin
+          udp_word       <= udp_word + 6'd1;
+          udp_at_ports   <= udp_word == 6'd63;
+          udp_at_length  <= udp_word == 6'd0;
+          udp_at_payload <= udp_word >= 6'd1 && udp_word <= 6'd16;
         end
       end
+    end
+  end
+
+  // Ethernet header, the type behind at most one tag
+  always_ff @(posedge clk) begin
+    if (take_first) mac_word <= in_word;
+    if (take_next && head_slot[1]) mac_low <= in_word[15:0];
+    if (take_next && (head_slot[3] || (head_slot[4] && vlan))) begin
+      ipv4_type <= in_type == 16'h0800;
+      ipv6_type <= in_type == 16'h86DD;
+      arp_type  <= in_type == 16'h0806;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || end_release) begin
+      vlan       <= 1'b0;
+      type_have  <= 1'b0;
+      inner_have <= 1'b0;
+    end else if (take_next) begin
+      if (head_slot[3]) begin
+        vlan      <= in_type == 16'h8100;
+        type_have <= 1'b1;
+      end
+      if (head_slot[4]) inner_have <= 1'b1;
+    end
+  end
+
+  // IP header words
+  always_ff @(posedge clk) begin
+    if (take_next) begin
+      if (ip_slot[0]) ip_head       <= aligned_word;
+      if (ip_slot[1]) ip_second     <= aligned_word;
+      if (ip_slot[2]) ipv4_protocol <= aligned_word[15:8];
+      if (ipv6_type ? ip_slot[5] : ip_slot[3]) src_word[3] <= aligned_word;
+    end
+  end
+
+  // have flags, held until the release
+  always_ff @(posedge clk) begin
+    if (rst || end_release) begin
+      l3_have      <= '0;
+      l4_known     <= 1'b0;
+      l4_have      <= '0;
+      payload_have <= '0;
+      payload_slot <= '0;
+    end else if (take_next) begin
+      for (int k = 0; k < 7; k++) if (ip_slot[k]) l3_have[k] <= 1'b1;
+      if (ip_slot[0])
+        l4_known <= ipv6_type || (ipv4_type && aligned_word[7:4] == 4'd4 && aligned_word[3:0] >= 4'd5);
+
+      if (l4_known) begin
+        if (udp_at_ports)  l4_have[0] <= 1'b1;
+        if (udp_at_length) l4_have[1] <= 1'b1;
+        for (int k = 0; k < 16; k++) if (payload_slot[k]) payload_have[k] <= 1'b1;
+        payload_slot <= {payload_slot[14:0], udp_at_length};
+      end
+    end
+  end
+
+  // UDP header and the first payload words
+  logic [16:2] dcid_fits;        // DCID byte k lies inside the length of a long header
+
+  always_ff @(posedge clk) begin
+    if (take_next && l4_known) begin
+      if (udp_at_ports)  udp_ports  <= aligned_word;
+      if (udp_at_length) udp_length <= be16(aligned_word, 0);
+      for (int k = 0; k < 2; k++) if (payload_slot[k]) payload[k] <= aligned_word;
+      if (payload_slot[1])
+        for (int k = 2; k < 17; k++) dcid_fits[k] <= 5'(k) < aligned_word[12:8];
     end
   end
 
@@ -299,14 +389,14 @@ module qlb_parser #(
 
   for (genvar k = 0; k < 3; k++) begin : g_src_word
     always_ff @(posedge clk) begin
-      if (take_first)                                          src_word[k] <= MAPPED[95 - 32*k -: 32];
-      else if (take_next && ipv6_type && ip_word == 4'(2 + k)) src_word[k] <= aligned_word;
+      if (take_first)                                  src_word[k] <= MAPPED[95 - 32*k -: 32];
+      else if (take_next && ipv6_type && ip_slot[2 + k]) src_word[k] <= aligned_word;
     end
   end
 
   // Words of a frame go on to the cell stage, with a synthetic abort when the
   // frame is cut short.
-  assign delay_push = cut_short || (take && (in_frame || in_sof));
+  assign delay_push = cut_short || take_first || take_next || take_abort;
   assign delay_in   = cut_short ? {FW_ABORT, 32'd0} : in_data;
 
   //--------------------------------------------------------------------------
@@ -630,9 +720,16 @@ module qlb_parser #(
   // ready, empty the cell stage's pop.
   logic [4:0]  delay_count;
   logic [4:0]  delay_count_next;
+  logic        delay_empty_next;
+  logic        delay_write;
 
-  assign delay_count_next = delay_count + 5'(delay_push && !delay_full) - 5'(delay_pop);
+  assign delay_write      = delay_push && !delay_full;
+  assign delay_count_next = delay_count + 5'(delay_write) - 5'(delay_pop);
   assign delay_head       = delay_mem[delay_rd[3:0]];
+
+  // from the count before the adder, to keep its carry chain off the flags
+  assign delay_full_next  = !delay_pop && (delay_full || (delay_write && delay_count == 5'd15));
+  assign delay_empty_next = !delay_write && (delay_empty || (delay_pop && delay_count == 5'd1));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -641,8 +738,8 @@ module qlb_parser #(
       delay_empty <= 1'b1;
     end else begin
       delay_count <= delay_count_next;
-      delay_full  <= delay_count_next == 5'd16;
-      delay_empty <= delay_count_next == 5'd0;
+      delay_full  <= delay_full_next;
+      delay_empty <= delay_empty_next;
     end
   end
 
@@ -659,11 +756,50 @@ module qlb_parser #(
          delay_empty != (delay_wr == delay_rd)))
       $error("%m: delay flags differ from the pointers");
   end
+
+  // registered flags against the expressions they stand for
+  logic [2:0] check_head_word;
+  logic [3:0] check_ip_word;
+
+  always_ff @(posedge clk) begin
+    if (take_first) begin
+      check_head_word <= 3'd1;
+      check_ip_word   <= '1;
+    end else if (take_next) begin
+      if (check_head_word != 3'd7) check_head_word <= check_head_word + 3'd1;
+      if (check_head_word == 3'd3)
+        check_ip_word <= in_type == 16'h8100 ? '1 : '0;
+      else if (check_head_word > 3'd3 && check_ip_word != 4'd7)
+        check_ip_word <= check_ip_word + 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && delay_was_reset) begin
+      if (first_ready != (!in_frame && !ending && !delay_full && !crc_busy) ||
+          next_ready  != (in_frame && !ending && !delay_full && !crc_busy && !flush_pending) ||
+          frame_open  != (in_frame && !ending && !delay_full) ||
+          flush_cut   != (in_frame && !ending && !delay_full && flush_pending))
+        $error("%m: take flags differ from the frame state");
+      if (in_frame &&
+          (udp_at_ports   != (udp_word == 6'd0) ||
+           udp_at_length  != (udp_word == 6'd1) ||
+           udp_at_payload != (udp_word >= 6'd2 && udp_word < 6'd18)))
+        $error("%m: UDP word flags differ from udp_word %0d", udp_word);
+      if (in_frame && {head_slot, 1'b0} != 8'(1) << check_head_word)
+        $error("%m: head_slot %b differs from word %0d", head_slot, check_head_word);
+      if (in_frame && ip_slot != (check_ip_word > 4'd7 ? 8'd0 : 8'(1) << check_ip_word))
+        $error("%m: ip_slot %b differs from word %0d", ip_slot, check_ip_word);
+      for (int k = 2; k < 17; k++)
+        if (!$isunknown(payload_byte[5]) && dcid_fits[k] != (5'(k) < payload_byte[5][4:0]))
+          $error("%m: dcid_fits[%0d] differs from the DCID length %0d", k, payload_byte[5][4:0]);
+    end
+  end
   // synthesis translate_on
 `endif
 
   always_ff @(posedge clk) begin
-    if (delay_push && !delay_full) delay_mem[delay_wr[3:0]] <= delay_in;
+    if (delay_write) delay_mem[delay_wr[3:0]] <= delay_in;
   end
 
   always_ff @(posedge clk) begin
@@ -671,7 +807,7 @@ module qlb_parser #(
       delay_wr <= '0;
       delay_rd <= '0;
     end else begin
-      if (delay_push && !delay_full) delay_wr <= delay_wr + 1'b1;
+      if (delay_write) delay_wr <= delay_wr + 1'b1;
       if (delay_pop)                 delay_rd <= delay_rd + 1'b1;
     end
   end
@@ -868,23 +1004,29 @@ module qlb_parser #(
   // A short header's DCID starts at payload byte 1 and a long header's at
   // byte 6, so rotating the aligned word by one or two bytes puts DCID byte k
   // in lane k mod 4 and each byte has a single source. In payload word 0 the
-  // header form is read from the word itself. Capture stops once the
+  // header form is read from the word itself, and in payload word 1 the DCID
+  // length. Later words compare against flags set with payload word 1, so
+  // every byte enable is the take and a few registers. Capture stops once the
   // descriptor is loaded, and a class without a DCID clears it then.
   logic         dcid_long;
-  logic [4:0]   dcid_limit;
   logic [31:0]  dcid_word;
   logic [16:0]  dcid_take;
   logic [135:0] dcid;
 
   assign dcid_long  = payload_slot[0] ? aligned_word[7] : payload_byte[0][7];
-  assign dcid_limit = payload_slot[1] ? aligned_word[12:8] : payload_byte[5][4:0];
   assign dcid_word  = dcid_long ? {aligned_word[15:0], aligned_word[31:16]}
                                 : {aligned_word[7:0], aligned_word[31:8]};
 
   always_comb begin
-    for (int k = 0; k < 17; k++)
+    for (int k = 0; k < 17; k++) begin
+      logic long_fits;
+      logic short_form;
+      long_fits  = k < 2 ? 5'(k) < aligned_word[12:8] : dcid_fits[k < 2 ? 2 : k];
+      short_form = k < 3 ? !aligned_word[7] : !payload_byte[0][7];
       dcid_take[k] = take_next && l4_known && !desc_loaded &&
-                     (dcid_long ? payload_slot[(k + 6) / 4] && 5'(k) < dcid_limit : payload_slot[(k + 1) / 4]);
+                     ((payload_byte[0][7] && payload_slot[(k + 6) / 4] && long_fits) ||
+                      (short_form && payload_slot[(k + 1) / 4]));
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -1111,17 +1253,17 @@ module qlb_parser #(
   // Payload word k is taken at UDP word k + 2.
   always_comb begin
     capture = 1'b1;
-    if (head_word == 3'd2)                   capture_addr = 5'd16;
-    else if (head_word == 3'd3)              capture_addr = 5'd17;
-    else if (l4_known && udp_word == 6'd0)   capture_addr = 5'd18;
-    else if (ip_word == 4'd3)                capture_addr = 5'd19;
-    else if (ip_word == 4'd4)                capture_addr = 5'd20;
-    else if (ip_word == 4'd5)                capture_addr = 5'd21;
-    else if (ip_word == 4'd2)                capture_addr = 5'd22;
-    else if (arp_type && ip_word == 4'd6)    capture_addr = 5'd3;
+    if (head_slot[2])                    capture_addr = 5'd16;
+    else if (head_slot[3])               capture_addr = 5'd17;
+    else if (l4_known && udp_at_ports)   capture_addr = 5'd18;
+    else if (ip_slot[3])                 capture_addr = 5'd19;
+    else if (ip_slot[4])                 capture_addr = 5'd20;
+    else if (ip_slot[5])                 capture_addr = 5'd21;
+    else if (ip_slot[2])                 capture_addr = 5'd22;
+    else if (arp_type && ip_slot[6])     capture_addr = 5'd3;
     else begin
       capture_addr = {1'b0, udp_word[3:0] - 4'd2};
-      capture      = l4_known && udp_word >= 6'd2 && udp_word < 6'd18;
+      capture      = l4_known && udp_at_payload;
     end
   end
 
