@@ -116,7 +116,6 @@ module qlb_parser #(
   drop_e       end_reason;
 
   logic        delay_full;
-  logic        delay_full_next;
   logic        delay_push;
   logic [35:0] delay_in;
 
@@ -143,13 +142,13 @@ module qlb_parser #(
   logic [10:0] early_length;
 
   // take decision
-  // Every term of the input ready but the input's own valid, flush and tag
-  // is folded into registered flags, set from the next state of the frame,
-  // the delay and the FCS check. A take is then two LUT levels from the
-  // link's head register.
-  logic first_ready;     // !in_frame && !ending && !delay_full && !crc_busy
-  logic next_ready;      // in_frame && !ending && !delay_full && !crc_busy && !flush_pending
-  logic frame_open;      // in_frame && !ending && !delay_full
+  // The terms of the input ready from the frame state and the FCS check are
+  // folded into registered flags, set from their next state, so a take is
+  // two LUT levels from the link's head register. The delay's full flag
+  // stays apart to keep the cell stage's pop out of these flags.
+  logic first_ready;     // !in_frame && !ending && !crc_busy
+  logic next_ready;      // in_frame && !ending && !crc_busy && !flush_pending
+  logic frame_open;      // in_frame && !ending
   logic flush_cut;       // frame_open && flush_pending
 
   // A SOF inside a frame or a flush ends the frame without taking a word.
@@ -160,13 +159,13 @@ module qlb_parser #(
   logic take_outside;    // a word that belongs to no frame
   logic take_abort;
 
-  assign in_ready     = !rst && (first_ready || (next_ready && !in_flush && !in_sof));
-  assign take_first   = in_valid && !rst && first_ready && in_sof;
-  assign take_outside = in_valid && !rst && first_ready && !in_sof;
-  assign take_next    = in_valid && !rst && next_ready && !in_flush && !in_sof && !in_abort;
-  assign take_abort   = in_valid && !rst && next_ready && !in_flush && in_abort;
+  assign in_ready     = !rst && !delay_full && (first_ready || (next_ready && !in_flush && !in_sof));
+  assign take_first   = in_valid && !rst && !delay_full && first_ready && in_sof;
+  assign take_outside = in_valid && !rst && !delay_full && first_ready && !in_sof;
+  assign take_next    = in_valid && !rst && !delay_full && next_ready && !in_flush && !in_sof && !in_abort;
+  assign take_abort   = in_valid && !rst && !delay_full && next_ready && !in_flush && in_abort;
   assign take_word    = take_first || take_next;
-  assign cut_short    = flush_cut || (frame_open && (in_flush || (in_valid && in_sof)));
+  assign cut_short    = !delay_full && (flush_cut || (frame_open && (in_flush || (in_valid && in_sof))));
 
   always_ff @(posedge clk) begin
     if (take_first) begin
@@ -210,55 +209,47 @@ module qlb_parser #(
   assign aligned_word = {in_word[15:0], upper_half};
   assign in_type      = be16(in_word, 0);
 
-  // frame control, next state
-  logic in_frame_next;
-  logic ending_next;
-  logic flush_pending_next;
-  logic crc_busy_next;
+  // frame control
+  // The flags are written out case by case from the frame state, each as one
+  // or two LUT levels behind the take. A word taken inside a frame either
+  // ends it or leaves the FCS check busy, and ending implies in_frame.
+  logic take_last;       // abort or end of frame, inside a frame
 
-  always_comb begin
-    in_frame_next      = in_frame;
-    ending_next        = ending;
-    flush_pending_next = flush_pending;
-
-    if (rst || end_release) begin
-      in_frame_next = 1'b0;
-      ending_next   = 1'b0;
-      if (rst) flush_pending_next = 1'b0;
-    end else begin
-      if (in_flush && in_frame && !ending) flush_pending_next = 1'b1;
-
-      if (cut_short) begin
-        ending_next        = 1'b1;
-        flush_pending_next = 1'b0;
-      end else if (take_first) begin
-        in_frame_next = 1'b1;
-      end else if (take_abort || (take_next && in_eof)) begin
-        ending_next = 1'b1;
-      end
-    end
-  end
-
-  // The FCS check takes the upper half of a word of three or four bytes on
-  // the next cycle.
-  assign crc_busy_next = take_word && (!in_eof || in_tag[1]);
+  assign take_last = in_valid && !rst && !delay_full && next_ready && !in_flush && (in_abort || in_eof);
 
   always_ff @(posedge clk) begin
-    in_frame      <= in_frame_next;
-    ending        <= ending_next;
-    frame_done    <= ending_next;
-    flush_pending <= flush_pending_next;
+    if (rst || end_release) begin
+      in_frame   <= 1'b0;
+      ending     <= 1'b0;
+      frame_done <= 1'b0;
+    end else begin
+      if (take_first) in_frame <= 1'b1;
+      if (cut_short || take_last) begin
+        ending     <= 1'b1;
+        frame_done <= 1'b1;
+      end
+    end
+
+    if (rst)                                 flush_pending <= 1'b0;
+    else if (end_release)                    flush_pending <= flush_pending;
+    else if (cut_short)                      flush_pending <= 1'b0;
+    else if (in_flush && frame_open)         flush_pending <= 1'b1;
 
     if (rst) begin
       first_ready <= 1'b1;
       next_ready  <= 1'b0;
       frame_open  <= 1'b0;
       flush_cut   <= 1'b0;
+    end else if (end_release) begin
+      first_ready <= 1'b1;
+      next_ready  <= 1'b0;
+      frame_open  <= 1'b0;
+      flush_cut   <= 1'b0;
     end else begin
-      first_ready <= !in_frame_next && !ending_next && !delay_full_next && !crc_busy_next;
-      next_ready  <= in_frame_next && !ending_next && !delay_full_next && !crc_busy_next && !flush_pending_next;
-      frame_open  <= in_frame_next && !ending_next && !delay_full_next;
-      flush_cut   <= in_frame_next && !ending_next && !delay_full_next && flush_pending_next;
+      first_ready <= !in_frame && !ending && !take_first;
+      next_ready  <= frame_open && !flush_cut && !in_flush && !(in_valid && !delay_full && (next_ready || in_sof));
+      frame_open  <= take_first || (frame_open && !cut_short && !take_last);
+      flush_cut   <= (take_first && flush_pending) || (frame_open && delay_full && (flush_pending || in_flush));
     end
   end
 
@@ -429,7 +420,10 @@ module qlb_parser #(
 
   assign ihl           = ip_head[3:0];
   assign ip_total      = be16(ip_head, 2);
-  assign ipv4_ok       = l3_have[0] && ip_head[7:4] == 4'd4 && ihl >= 4'd5 && !below(ip_total, {10'd0, ihl, 2'b00});
+  // The total length is compared in words of four bytes, since the header
+  // length has no lower bits, to keep the compare out of a 16-bit ripple.
+  assign ipv4_ok       = l3_have[0] && ip_head[7:4] == 4'd4 && ihl >= 4'd5
+                         && (ip_total[15:6] != '0 || ip_total[5:2] >= ihl);
   assign ipv4_fragment = ip_second[21] || ip_second[20:16] != '0 || ip_second[31:24] != '0;
 
   // IPv6
@@ -720,10 +714,11 @@ module qlb_parser #(
   // ready, empty the cell stage's pop.
   logic [4:0]  delay_count;
   logic [4:0]  delay_count_next;
+  logic        delay_full_next;
   logic        delay_empty_next;
   logic        delay_write;
 
-  assign delay_write      = delay_push && !delay_full;
+  assign delay_write      = delay_push;     // every push term holds off a full delay
   assign delay_count_next = delay_count + 5'(delay_write) - 5'(delay_pop);
   assign delay_head       = delay_mem[delay_rd[3:0]];
 
@@ -776,10 +771,10 @@ module qlb_parser #(
 
   always_ff @(posedge clk) begin
     if (!rst && delay_was_reset) begin
-      if (first_ready != (!in_frame && !ending && !delay_full && !crc_busy) ||
-          next_ready  != (in_frame && !ending && !delay_full && !crc_busy && !flush_pending) ||
-          frame_open  != (in_frame && !ending && !delay_full) ||
-          flush_cut   != (in_frame && !ending && !delay_full && flush_pending))
+      if (first_ready != (!in_frame && !ending && !crc_busy) ||
+          next_ready  != (in_frame && !ending && !crc_busy && !flush_pending) ||
+          frame_open  != (in_frame && !ending) ||
+          flush_cut   != (in_frame && !ending && flush_pending))
         $error("%m: take flags differ from the frame state");
       if (in_frame &&
           (udp_at_ports   != (udp_word == 6'd0) ||
@@ -854,7 +849,10 @@ module qlb_parser #(
                             || final_write);
 
   assign head_tag   = delay_head[35:32];
-  assign cell_room  = !quarter_full || (quarter_move && !quarter_last) || skip;
+  // Only the pop reads the room, and only without the frame end seen, so the
+  // move is written out here without its own frame end and skip terms.
+  assign cell_room  = skip || !quarter_full
+                      || (!cw_valid && !quarter_last && (store || final_write || cell_quarter != 2'd3));
 
   // The head word is taken once the held word can go into the cell. A word is
   // held back one step because the last four bytes of a frame are its FCS.
@@ -1355,21 +1353,25 @@ module qlb_parser_crc (
 
   // The lower half of a word goes in as it is taken and the upper half on
   // the next cycle, while the header stage holds off its next word.
+  // The header stage never updates at init or while busy, so the update
+  // alone loads the upper half.
   always_ff @(posedge clk) begin
-    if (init) begin
-      crc        <= '1;
-      upper_left <= 1'b0;
-      odd        <= 1'b0;
-    end else if (busy) begin
-      crc        <= crc_next;
-      upper_left <= 1'b0;
-    end else if (update) begin
-      crc        <= crc_next;
-      upper      <= {count == 3'd3 ? 8'd0 : word[31:24], word[23:16]};
-      upper_left <= count[2] || count == 3'd3;
-      odd        <= count[0];
-    end
+    if (init)                crc <= '1;
+    else if (busy || update) crc <= crc_next;
+
+    if (init)        odd <= 1'b0;
+    else if (update) odd <= count[0];
+
+    if (update) upper <= {count == 3'd3 ? 8'd0 : word[31:24], word[23:16]};
+    upper_left <= update && (count[2] || count == 3'd3);
   end
+
+`ifndef SYNTHESIS
+  // synthesis translate_off
+  always_ff @(posedge clk)
+    if (update && (init || busy)) $error("%m: update at init or while busy");
+  // synthesis translate_on
+`endif
 endmodule
 
 // Toeplitz path fingerprint over 18 bytes, four input bits a cycle.
