@@ -254,6 +254,55 @@ Follow-ups leave the queue's block RAM through a register, so
 sends at most one follow-up every two cycles. The scanner offers an entry
 whenever one is due, and the lookup's place count holds its grant.
 
+Parser input
+------------
+
+The parser takes a word from its RX link when the link offers one and
+``in_ready`` is high. The link's head is a register (see Conventions), and we
+keep the parser's own side of that decision in registers too, so a take is
+the link's valid, flush and tag against a few flip-flops, two LUT levels
+deep. The frame state and the FCS check's busy cycle go into four flags,
+each set from the next state of the frame, and the delay's full flag is read
+beside them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Equals
+   * - ``first_ready``
+     - ``!in_frame && !ending && !crc_busy``
+   * - ``next_ready``
+     - ``in_frame && !ending && !crc_busy && !flush_pending``
+   * - ``frame_open``
+     - ``in_frame && !ending``
+   * - ``flush_cut``
+     - ``in_frame && !ending && flush_pending``
+
+A SOF is taken on ``first_ready``, and a data, end or abort word on
+``next_ready`` when no flush comes with it. A flush, a pending flush or a
+SOF inside a frame cuts the frame short through ``frame_open`` and
+``flush_cut``. Every word taken inside a frame either ends it or leaves the
+FCS check busy for a cycle, so ``next_ready`` always falls after a take and
+the input still takes at most one word every other cycle.
+
+The capture registers are enabled by a take and a word position, and every
+position is a register. ``head_slot`` (words 1 to 7 of the frame) and
+``ip_slot`` (IP header words 0 to 7) are one-hot and saturate in their top
+bit. The UDP word count stays binary, because the copy RAM's address comes
+from it, and the three compares that the captures need (ports, length and a
+payload word) are registered beside it. The long-header DCID length is
+compared with every byte position as payload word 1 is taken, so the later
+DCID bytes are enabled by flags. Captures that a new frame loads or never
+reads before loading them have no reset or cut-short term. The have flags
+that the classifier reads keep theirs, since they must be clear between
+frames. In simulation the parser checks every one of these registers against
+the expression it stands for on every cycle.
+
+The delay's full and empty flags are computed from the count before its
+adder (full when 15 words are held and one is pushed without a pop), so the
+carry chain stays out of the flags.
+
 Cell writes
 -----------
 

@@ -230,17 +230,11 @@ module qlb_parser #(
       end
     end
 
-    if (rst)                                 flush_pending <= 1'b0;
-    else if (end_release)                    flush_pending <= flush_pending;
-    else if (cut_short)                      flush_pending <= 1'b0;
-    else if (in_flush && frame_open)         flush_pending <= 1'b1;
+    // The release comes only while ending, so it never meets a cut or a new flush.
+    if (rst || cut_short)            flush_pending <= 1'b0;
+    else if (in_flush && frame_open) flush_pending <= 1'b1;
 
-    if (rst) begin
-      first_ready <= 1'b1;
-      next_ready  <= 1'b0;
-      frame_open  <= 1'b0;
-      flush_cut   <= 1'b0;
-    end else if (end_release) begin
+    if (rst || end_release) begin
       first_ready <= 1'b1;
       next_ready  <= 1'b0;
       frame_open  <= 1'b0;
@@ -386,7 +380,8 @@ module qlb_parser #(
   end
 
   // Words of a frame go on to the cell stage, with a synthetic abort when the
-  // frame is cut short.
+  // frame is cut short. Every term holds off a full delay, so a push always
+  // writes.
   assign delay_push = cut_short || take_first || take_next || take_abort;
   assign delay_in   = cut_short ? {FW_ABORT, 32'd0} : in_data;
 
@@ -716,15 +711,13 @@ module qlb_parser #(
   logic [4:0]  delay_count_next;
   logic        delay_full_next;
   logic        delay_empty_next;
-  logic        delay_write;
 
-  assign delay_write      = delay_push;     // every push term holds off a full delay
-  assign delay_count_next = delay_count + 5'(delay_write) - 5'(delay_pop);
+  assign delay_count_next = delay_count + 5'(delay_push) - 5'(delay_pop);
   assign delay_head       = delay_mem[delay_rd[3:0]];
 
   // from the count before the adder, to keep its carry chain off the flags
-  assign delay_full_next  = !delay_pop && (delay_full || (delay_write && delay_count == 5'd15));
-  assign delay_empty_next = !delay_write && (delay_empty || (delay_pop && delay_count == 5'd1));
+  assign delay_full_next  = !delay_pop && (delay_full || (delay_push && delay_count == 5'd15));
+  assign delay_empty_next = !delay_push && (delay_empty || (delay_pop && delay_count == 5'd1));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -794,7 +787,7 @@ module qlb_parser #(
 `endif
 
   always_ff @(posedge clk) begin
-    if (delay_write) delay_mem[delay_wr[3:0]] <= delay_in;
+    if (delay_push) delay_mem[delay_wr[3:0]] <= delay_in;
   end
 
   always_ff @(posedge clk) begin
@@ -802,7 +795,7 @@ module qlb_parser #(
       delay_wr <= '0;
       delay_rd <= '0;
     end else begin
-      if (delay_write) delay_wr <= delay_wr + 1'b1;
+      if (delay_push) delay_wr <= delay_wr + 1'b1;
       if (delay_pop)                 delay_rd <= delay_rd + 1'b1;
     end
   end
