@@ -263,37 +263,35 @@ module qlb_parser #(
   end
 
   // word positions
-  // The first word of a frame loads them and every later word steps them,
-  // so in_frame selects between the two and the enable is the take alone.
+  // The first word of a frame loads them, mostly with zeros, so the first
+  // take becomes their flip-flop reset.
   always_ff @(posedge clk) begin
-    if (take_word) begin
-      if (!in_frame) begin
-        head_slot      <= 7'b0000001;
-        rx_bytes       <= 16'd4;
-        ip_slot        <= '0;
-        udp_word       <= '1;
-        udp_at_ports   <= 1'b0;
-        udp_at_length  <= 1'b0;
+    if (take_first) begin
+      head_slot      <= 7'b0000001;
+      rx_bytes       <= 16'd4;
+      ip_slot        <= '0;
+      udp_word       <= '1;
+      udp_at_ports   <= 1'b0;
+      udp_at_length  <= 1'b0;
+      udp_at_payload <= 1'b0;
+    end else if (take_next) begin
+      head_slot <= {head_slot[7] || head_slot[6], head_slot[5:1], 1'b0};
+      if (below(rx_bytes, 16'(65535 - 3))) rx_bytes <= rx_bytes + 16'(in_count);
+      else                                 rx_bytes <= 16'hFFFF;
+
+      if (head_slot[3]) ip_slot <= {7'd0, in_type != 16'h8100};
+      else              ip_slot <= {ip_slot[7] || ip_slot[6], ip_slot[5:0], head_slot[4] && vlan};
+
+      if (ip_slot[0]) begin
+        udp_word       <= ipv6_type ? 6'h37 : 6'd1 - 6'(aligned_word[3:0]);
+        udp_at_ports   <= !ipv6_type && aligned_word[3:0] == 4'd1;
+        udp_at_length  <= !ipv6_type && aligned_word[3:0] == 4'd0;
         udp_at_payload <= 1'b0;
-      end else begin
-        head_slot <= {head_slot[7] || head_slot[6], head_slot[5:1], 1'b0};
-        if (below(rx_bytes, 16'(65535 - 3))) rx_bytes <= rx_bytes + 16'(in_count);
-        else                                 rx_bytes <= 16'hFFFF;
-
-        if (head_slot[3]) ip_slot <= {7'd0, in_type != 16'h8100};
-        else              ip_slot <= {ip_slot[7] || ip_slot[6], ip_slot[5:0], head_slot[4] && vlan};
-
-        if (ip_slot[0]) begin
-          udp_word       <= ipv6_type ? 6'h37 : 6'd1 - 6'(aligned_word[3:0]);
-          udp_at_ports   <= !ipv6_type && aligned_word[3:0] == 4'd1;
-          udp_at_length  <= !ipv6_type && aligned_word[3:0] == 4'd0;
-          udp_at_payload <= 1'b0;
-        end else if (udp_word != 6'd18) begin
-          udp_word       <= udp_word + 6'd1;
-          udp_at_ports   <= udp_word == 6'd63;
-          udp_at_length  <= udp_word == 6'd0;
-          udp_at_payload <= udp_word >= 6'd1 && udp_word <= 6'd16;
-        end
+      end else if (udp_word != 6'd18) begin
+        udp_word       <= udp_word + 6'd1;
+        udp_at_ports   <= udp_word == 6'd63;
+        udp_at_length  <= udp_word == 6'd0;
+        udp_at_payload <= udp_word >= 6'd1 && udp_word <= 6'd16;
       end
     end
   end
