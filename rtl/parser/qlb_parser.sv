@@ -957,7 +957,6 @@ module qlb_parser #(
 
   assign desc_load = desc_load_early || desc_load_end;
   assign fp_hold   = desc_load || desc_loaded;
-  assign fp_zero   = desc_load && !quic_class;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -1104,6 +1103,19 @@ module qlb_parser #(
   logic do_neighbour;
 
   assign desc_load_end = end_state == END_DESC && do_desc && !desc_loaded && (desc_end_bad || !quic_class || fp_done);
+
+  // A class without a fingerprint clears it at the load. Written out from the
+  // two load conditions, where the integrity and the fingerprint's done drop
+  // out, so the clear does not wait for the end checks.
+  assign fp_zero = !quic_class && !desc_loaded
+                   && ((in_frame && !ending && cells_written && class_known_q) || (end_state == END_DESC && do_desc));
+
+`ifndef SYNTHESIS
+  // synthesis translate_off
+  always_ff @(posedge clk)
+    if (!rst && fp_zero != (desc_load && !quic_class)) $error("%m: fingerprint clear differs from the load");
+  // synthesis translate_on
+`endif
 
   always_ff @(posedge clk) begin
     frame_end_valid   <= 1'b0;
