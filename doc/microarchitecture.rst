@@ -301,7 +301,10 @@ the expression it stands for on every cycle.
 
 The delay's full and empty flags are computed from the count before its
 adder (full when 15 words are held and one is pushed without a pop), so the
-carry chain stays out of the flags.
+carry chain stays out of the flags. The fingerprint of a class without one
+is cleared from the descriptor's two load conditions written out for that
+class. The integrity check and the fingerprint's done flag drop out of them,
+so the clear does not wait for the end checks.
 
 Cell writes
 -----------

@@ -412,3 +412,119 @@ DPR16X4 that the 37-bit buffer already used. The flat synthesis of the
 whole design (`make synth`) goes from 44,648 to 45,047 LUT4 and from 44,433
 to 44,661 flip-flops, with 1,118 DPR16X4 before and after. The full image was
 not placed and routed, and grade 7 and hold time were not run.
+
+## Take logic from registers
+
+In the full image on grade 8, the longest clk_core paths of the placement ran
+from an RX link's head register through one parser's take decision into the
+enables of its capture registers, 8 to 10 LUT levels. The link head has been a
+flip-flop since the registered head, so the levels were all the parser's. The
+tag was decoded, `in_ready` was built from eight terms, the take was split
+into first and next word, and each capture enable then compared a word count
+under the reset, release and cut-short priority of one large block.
+
+We now keep the parser's own terms of the decision in four registers
+(`first_ready`, `next_ready`, `frame_open`, `flush_cut`, see Microarchitecture,
+Parser input), set case by case from the take of the same cycle, with
+`delay_full` read beside them. A take is the link's valid, flush and tag
+against these flags. The word positions `head_slot` and `ip_slot` are one-hot,
+the compares of `udp_word` and the long-header DCID length compares are
+registered one word ahead, the positions load on the first take, and the
+captures sit in blocks of their own without the priority terms that never
+meet a take. The delay's full and empty flags come from the count before its
+adder. Beside the take logic, the FCS unit loads its upper half on the update
+alone, the cell stage's pop reads its room without the move's redundant terms,
+the IPv4 length check compares in words of four bytes, and the fingerprint's
+clear at the descriptor load no longer waits for the integrity check.
+
+Deepest LUT chains into the parser's registers, from
+`python3 scripts/lut_depth.py parser_rx.json --match u_parser --top 40` on the
+netlist of `tests/unit/parser/ooc_rx.sh` (`-G REGISTERED_HEAD=1`), and chains
+that start at the link head (`in_data`, `in_valid`, `in_flush` and the link's
+own registers), counted per register input group (D, CE or LSR of one name).
+
+| Netlist | Deepest | Groups at 8 | Groups at 7 | From the link head, deepest | Head groups at 6 or more | LUT4 |
+|---|---|---|---|---|---|---|
+| before (2dda0ba) | 8 | 10 | 27 | 8 | 40 | 1,400 |
+| after (6177b3a) | 7 | 0 | 14 | 7 | 3 | 1,381 |
+
+    before  8 u_parser.head_word.CE    in_data, 4 LUTs, take_first, 3 LUTs
+    after   5 u_parser.payload.CE, 5 u_parser.dcid_fits.CE, 5 u_parser.ip_slot.DI, 5 u_parser.copy_write.DI
+    after   7 u_parser.delay_full.DI   delay_full, 2 LUTs, take_first, 4 LUTs to delay_full_next
+    after   7 u_parser.u_crc.crc.DI    in_data, 7 LUTs of the 16-bit FCS step
+
+In the flat synthesis of the whole design (`make synth`, 2dda0ba against
+6177b3a), `python3 scripts/lut_depth.py qlb_top.json --match g_parser` folds
+the six parsers into one group and gives 10, 10 and 10 before and 10, 10 and 8
+after for CE, DI and LSR. Counted per register input group of parsers 0, 2
+and 5, with the same tracing as above:
+
+| Netlist | Deepest | From the link head, deepest | Head groups at 6 or more | From `end_release`, deepest | LUT4 of the design |
+|---|---|---|---|---|---|
+| before (2dda0ba) | 10, 10, 9 | 10, 9, 9 (`head_word` LSR) | 56, 31, 31 | 4, 6, 4 | 44,711 |
+| after (6177b3a) | 10, 10, 9 | 9, 9, 9 (`u_crc.crc` DI) | 3, 3, 3 | 5, 4, 5 | 44,761 |
+
+The deepest chain from the link head in the whole design is now the FCS
+step, from the data of the link head through 9 LUTs into `u_crc.crc` (8
+before), and it may become the parser's longest path in the full image. The
+deepest chain overall is still the UDP end check (`udp_past_end`, 10).
+
+`tests/unit/parser/ooc_rx.sh` with `-G REGISTERED_HEAD=1`, grade 8, 104 MHz,
+static placer. The before row is the script run now on the files of 2dda0ba,
+and it gives the recorded figures of the registered head to the hundredth.
+The after rows are one run per seed.
+
+| Run | Fmax clk, seeds 1, 2, 3 (MHz) | TRELLIS_COMB | FF | TRELLIS_RAMW |
+|---|---|---|---|---|
+| before (2dda0ba) | 135.14, 133.71, 135.67 | 1,838 | 1,778 | 35 |
+| take flags and positions (9a29856) | 134.26, 148.94, 144.20 | 1,808 | 1,804 | 35 |
+| positions loaded on the first take (46fbcad) | 148.85, 148.70, 145.94 | 1,816 | 1,804 | 35 |
+| fingerprint clear from the load conditions (6177b3a) | 155.35, 141.56, 144.28 | 1,813 | 1,804 | 35 |
+
+```
+2dda0ba  Info:   clk-to-q  0.40  0.40 Source u_in.u_link.g_head.head_TRELLIS_FF_Q_25.Q
+         Info:      setup  0.29  7.48 Source u_parser.rx_bytes_TRELLIS_FF_Q_15.LSR     (seed 2)
+46fbcad  Info:   clk-to-q  0.40  0.40 Source u_parser.integrity_TRELLIS_FF_Q_4.Q
+         Info:      setup  0.29  6.72 Source u_parser.u_fp.fp_TRELLIS_FF_Q_47.LSR      (seed 1)
+6177b3a  Info:   clk-to-q  0.40  0.40 Source u_parser.delay_full_TRELLIS_FF_Q.Q
+         Info:      setup  0.00  7.06 Source u_parser.delay_count_TRELLIS_FF_Q_4.DI
+         Info: 2.03 ns logic, 5.03 ns routing                                     (seed 2)
+```
+
+At 9a29856 no worst path started at the link any more. Two seeds ended in
+the cell stage (the pop into the enables of `fill`) and one in the
+descriptor's IP length adder. At 46fbcad all three ran from the integrity
+or end state register through the descriptor load into the clear of
+`u_fp.fp`, the second group of the full image, which 6177b3a takes out. At
+6177b3a seeds 2 and 3 end in the delay count's adder behind the take (2.03 ns
+of logic, 5 ns of routing) and seed 1 in the IP length adder. The parser alone
+(`tests/unit/parser/ooc.sh`) is 1,661 LUT4 and 1,756 flip-flops at 6177b3a
+against 1,680 and 1,730 at 2dda0ba, under its limit of 1,800 LUT4, with
+164.83, 177.34 and 168.46 MHz against 147.38, 146.26 and 143.43.
+
+The goal of at most about five LUT levels into every parser register is not
+met. The take, the word positions and the captures are at five or fewer, and
+the deepest chain from `end_release` is 4 LUTs. The cell stage's pop, the
+classifier into `class_q` and `route_q`, the end stage's `do_desc`, the FCS
+state, the UDP end check and the delay flags are still at 7. Synthesis maps
+with ABC9, which spends the slack of shorter cones on area, so the delay
+flags and the FCS state read as 7 from the link head while the deepest cone
+elsewhere is 7. The full image was not placed and routed, and grade 7 and
+hold time were not run.
+
+The ports behave as before, cycle for cycle. `tests/unit/parser/run.sh`
+passes with the figures of 2dda0ba (1,844 checks in tb_parser, its planted
+fault caught, 14 in tb_chain, 81 in tb_crc, 4 of 4 steps), and `make -s -C
+tests/top ci` prints the same 47,042 passed checks and the same latency
+figures on 2dda0ba, beb3b63, 9a29856, 46fbcad and 6177b3a. A bench outside the tree
+ran the parser of 2dda0ba beside the new one on the stimulus of tb_parser and
+compared every output on every one of 36,025 cycles, with no difference. New
+simulation checks compare each registered flag, one-hot position and the
+fingerprint clear with the expression it replaces, and the FCS unit checks
+that no update comes at init or while busy. Each check stopped tb_parser once
+on a fault planted for it and not committed (a flag term dropped, a UDP
+compare, a saturation, the VLAN step of `ip_slot`, a DCID compare, an update
+at the release and the fingerprint clear without its `!ending` term).
+`tests/mutants.tsv` holds no planted fault in the parser, so no parser row
+could run. The rows that `tests/checks.txt` runs as `mutants` give 6 caught
+and m2 shown equivalent.
