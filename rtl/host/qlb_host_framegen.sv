@@ -176,7 +176,9 @@ module qlb_host_framegen
   assign entry_addr    = ram_q[127:0];
   assign entry_flags   = ram_q[134:128];
 
-  assign unspecified_source = req.v6 && req.src_ip == '0;
+  // The source is complete when the search starts, and the first match is three cycles
+  // later, so the 128-bit zero test is registered.
+  always_ff @(posedge clk) unspecified_source <= req.v6 && req.src_ip == '0;
 
   always_ff @(posedge clk) begin
     if (rst || state != G_SEARCH) begin
@@ -397,12 +399,51 @@ module qlb_host_framegen
   // An advertisement (86 bytes) takes six quarters, the other frames four.
   assign quarters = kind == F_NA ? 3'd6 : 3'd4;
 
-  always_comb begin
-    neighbour_req_ready = '0;
-    if (state == G_RELEASE && kind != F_ACK) neighbour_req_ready[req_port] = 1'b1;
-    if (state == G_SEARCH && match_last && !match_hit) neighbour_req_ready[req_port] = 1'b1;
-    if (state == G_SEARCH && match_hit && unspecified_source) neighbour_req_ready[req_port] = 1'b1;
+  // Request release, registered
+  // The ready crosses to the hold links in the core, so it leaves a flip-flop. It is decoded
+  // one cycle ahead from what loads match_hit and match_last, and from the write of the last
+  // quarter, so that it is asserted in the same cycle as the state decode it replaced and no
+  // cycle opens in which the held request could be picked again.
+  logic hit_next, search_release, write_release;
+
+  assign hit_next       = part_valid && part_equal == 4'hF;
+  assign search_release = state == G_SEARCH && !match_hit && !match_last &&
+                          (hit_next ? unspecified_source : part_last);
+  assign write_release  = state == G_WRITE && (!cw_valid || cw_ready) && quarter == quarters &&
+                          kind != F_ACK;
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < NUM_PORTS; p++)
+      neighbour_req_ready[p] <= !rst && (search_release || write_release) && req_port == 3'(p);
   end
+
+`ifndef SYNTHESIS
+  // synthesis translate_off
+  // The registered ready against the state decode that it replaced, and one release for
+  // each request picked, of that request's port only
+  logic [NUM_PORTS-1:0] ready_decode;
+  logic                 request_open;
+
+  always_comb begin
+    ready_decode = '0;
+    if ((state == G_RELEASE && kind != F_ACK) ||
+        (state == G_SEARCH && (match_hit ? unspecified_source : match_last)))
+      ready_decode[req_port] = 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) request_open <= 1'b0;
+    else if (state == G_IDLE && !ack_valid && req_found) request_open <= 1'b1;
+    else if (neighbour_req_ready != '0) request_open <= 1'b0;
+    if (!rst && neighbour_req_ready != ready_decode)
+      $error("%m: neighbour_req_ready %b, state decode %b", neighbour_req_ready, ready_decode);
+    if (!rst && neighbour_req_ready != '0 &&
+        (!request_open || neighbour_req_ready != NUM_PORTS'(1 << req_port)))
+      $error("%m: neighbour_req_ready %b with request open %b on port %0d",
+             neighbour_req_ready, request_open, req_port);
+  end
+  // synthesis translate_on
+`endif
 
   assign ack_ready = state == G_RELEASE && kind == F_ACK;
 
