@@ -103,6 +103,7 @@ module qlb_host_framegen
   gen_state_e  state;
   frame_kind_e kind;
   logic [2:0]  req_port;
+  logic [NUM_PORTS-1:0] req_select;
   logic [2:0]  rr_next;
   logic [3:0]  search_index;
   logic [7:0]  sum_select;   // one-hot, MAC word k in step k
@@ -399,11 +400,11 @@ module qlb_host_framegen
   // An advertisement (86 bytes) takes six quarters, the other frames four.
   assign quarters = kind == F_NA ? 3'd6 : 3'd4;
 
-  // Request release, registered
-  // The ready crosses to the hold links in the core, so it leaves a flip-flop. It is decoded
-  // one cycle ahead from what loads match_hit and match_last, and from the write of the last
-  // quarter, so that it is asserted in the same cycle as the state decode it replaced and no
-  // cycle opens in which the held request could be picked again.
+  // Request release
+  // The ready goes to the hold links in the core, so it is registered. We decode it a cycle
+  // early, from the inputs of match_hit and match_last and from the last quarter's write, so
+  // that it comes in the same cycle as the old state decode and the hold link masks the
+  // request before G_IDLE could pick it again.
   logic hit_next, search_release, write_release;
 
   assign hit_next       = part_valid && part_equal == 4'hF;
@@ -413,8 +414,8 @@ module qlb_host_framegen
                           kind != F_ACK;
 
   always_ff @(posedge clk) begin
-    for (int p = 0; p < NUM_PORTS; p++)
-      neighbour_req_ready[p] <= !rst && (search_release || write_release) && req_port == 3'(p);
+    if (rst) neighbour_req_ready <= '0;
+    else     neighbour_req_ready <= search_release || write_release ? req_select : '0;
   end
 
 `ifndef SYNTHESIS
@@ -452,6 +453,7 @@ module qlb_host_framegen
       state        <= G_IDLE;
       kind         <= F_ACK;
       req_port     <= '0;
+      req_select   <= '0;
       req          <= '0;
       rr_next      <= '0;
       search_index <= '0;
@@ -487,6 +489,7 @@ module qlb_host_framegen
             state <= G_ACK_SUM;
           end else if (req_found) begin
             req_port <= req_pick;
+            for (int p = 0; p < NUM_PORTS; p++) req_select[p] <= req_pick == 3'(p);
             req.port <= req_pick;
             req.v6   <= neighbour_req_v6[req_pick];
             rr_next  <= req_pick == 3'(NUM_PORTS - 1) ? 3'd0 : req_pick + 3'd1;
