@@ -453,6 +453,38 @@ can land in between collides with the EBR read, and a collided read never
 matches, so the MAC of a match always belongs to the addresses compared. The
 matching MAC stays in ``match_mac`` until the next search.
 
+The frame generator releases a neighbour request in three cases: when the
+search passes row 15 without a match, when it matches a solicitation from the
+unspecified address (both dropped and counted), and in ``G_RELEASE`` once an
+answer is written. ``neighbour_req_ready`` goes to the hold links in the core,
+so it is a register. We decode it one cycle early, from the values that load
+``match_hit`` and ``match_last`` in the search and from the write of the last
+quarter, which puts the release in exactly the cycle in which the state decode
+used to give it. The register loads a one-hot copy of the request's port
+(``req_select``), and the decode reaches it through the reset input. The hold
+link therefore masks the request before the
+generator is back in ``G_IDLE``, as before, and no request can be picked or
+searched twice. Order, outcome and timing at the parsers are unchanged.
+The zero test of a solicitation's 128-bit source (``unspecified_source``) is
+registered too. The source is complete when the search starts, and a match
+comes three cycles later at the earliest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Decoded in the cycle before
+   * - no match in the table
+     - ``G_SEARCH`` with ``match_hit`` and ``match_last`` clear, ``part_last`` set and not all four words equal
+   * - match, unspecified source
+     - ``G_SEARCH`` with ``match_hit`` and ``match_last`` clear, ``part_valid`` and all four words equal, ``unspecified_source`` set
+   * - ARP reply or advertisement written
+     - ``G_WRITE`` with ``quarter`` equal to ``quarters`` and no quarter waiting for ``cw_ready``
+
+In simulation the register is compared with the old state decode in every
+cycle, and a release is allowed only for the port of a request picked since
+the last release.
+
 Acknowledgements leave in the order their reports finish. A report finishes
 when its result is taken, or at its decision when it needs no table
 operation (a repeat or an ISSUE_NEW without a free record). Results are never

@@ -753,3 +753,79 @@ stopped unfinished. With everything merged, seed 1 ends in a job register
 into `full_q` (8.90 ns) and seed 2 in a SipHash core's block select into a
 job register (8.85 ns). `tests/unit/host/run.sh` gives 7,576 passed, 0
 failed on the fixed report unit. Seeds 3 and 4 and hold time were not run.
+
+# Neighbour request ready from a register
+
+On seeds 3 and 4 of the full-size grade 8 runs at 4ded994, one of the longest clk_core
+paths in the placement started at the frame generator's held request (`req`) and ended at
+`taken` of a neighbour hold link in the core, 10 LUTs and about 5 ns of routing across the
+die. `neighbour_req_ready` was a state decode. Its search terms used `match_hit` together
+with the 128-bit zero test of the request's source (`unspecified_source`), so the whole
+compare ran in front of the hold link, across a unit boundary.
+
+The ready is now a register. We decode it a cycle ahead, from the inputs of `match_hit` and
+`match_last` and from the write of the last quarter, so it is asserted in exactly the cycle
+of the old decode, and the parsers and the C++ model see no change. The register loads a
+one-hot copy of the request's port (`req_select`), and the release decode reaches it through
+the reset input. `unspecified_source` is registered as well. A simulation check compares the
+register with the old decode in every cycle, and allows a release only for the port of a
+request picked since the last release. Planted by hand in a copy of the RTL, a ready held for
+a second cycle and a ready taken from the registered match a cycle late both stopped the
+frame generator bench on that check (not committed).
+
+LUT levels by `scripts/lut_depth.py` on the full netlist of `make synth` (which maps with
+`-nowidelut`), 2dda0ba before and 332db70 after:
+
+| Register group | 2dda0ba | 332db70 |
+|---|---|---|
+| `u_core.g_host_link` DI, all links (`--match g_host_link`) | 10 | 6 |
+| neighbour links' `taken` and `answer_receive` | 10, from `u_framegen.req` | 2, from `neighbour_req_ready` through 1 |
+| report links' `taken` and `answer_receive` | 5 | 6 |
+| `u_core.neighbour_req_ready` LSR (new register) | | 5 |
+| `u_framegen.unspecified_source` DI (new register) | | 6 |
+| `u_framegen.state` DI | 10 | 11 |
+| `u_framegen.req`, `u_framegen.rr_next` DI | 10 | 10 |
+| LUT4, flip-flops | 44,711, 45,204 | 44,724, 45,217 |
+
+Before, the neighbour links' `taken` saw `u_framegen.req` through 10 LUTs, `match_hit` through
+6 and `match_last` through 5. After, its only frame generator source is the ready register.
+The report links' figure is the report unit's own ready, which this change does not touch.
+
+Out of context (`tests/unit/host/ooc.sh`, clk_core at 104 MHz), where the ready is an output
+port and not timed:
+
+| Commit | Seed | clk_core | Worst path | `--match framegen` deepest |
+|---|---|---|---|---|
+| 2dda0ba | 1 | 110.49 MHz, pass | neighbour table EBR into `part_equal` | 7 (`sum_acc`) |
+| 2dda0ba | 2 | 111.79 MHz, pass | report SipHash `done` into a job register | same netlist |
+| ae6756f | 1 | 106.43 MHz, pass | report job register into a job register | 8 (`rr_next`) |
+| 332db70 | 1 | 108.04 MHz, pass | report job register into a job register | 6 (`req_select`, `rr_next`, `sum_acc`) |
+| 332db70 | 2 | 112.07 MHz, pass | neighbour table EBR into `part_equal` | same netlist |
+
+```
+332db70 seed 1  Info: Max frequency for clock 'clk_core': 108.04 MHz (PASS at 104.00 MHz)
+332db70 seed 2  Info: Max frequency for clock 'clk_core': 112.07 MHz (PASS at 104.00 MHz)
+                Info:           TRELLIS_FF:    7640/  83640     9%
+                Info:         TRELLIS_COMB:   11634/  83640    13%
+```
+
+ae6756f is the first step, with the port compare in the register's data input (6 LUTs into
+`neighbour_req_ready` out of context, 4 after the one-hot select).
+
+## Checks
+
+At 332db70: `make lint`, `tests/unit/framegen/run.sh` (6,012 passed, 0 failed),
+`tests/unit/host/run.sh` (7,576 passed, 0 failed), `make -C tests/top ci JOBS=8` (45 cases,
+47,042 passed, 0 failed, with neighbour_row_race, review_13_neighbours and port_mac_race) and
+planted fault m9 (caught by unit_framegen).
+
+## Not done and not checked
+
+The full-size place and route was not run, so the gain on the seed 3 and 4 paths is not
+measured. Two paths of the same kind stay. The report slot's ready is still a decode of the
+report unit and the copy pipeline, 5 to 6 LUTs into the report hold links. The requests
+themselves reach the frame generator's round robin from the hold links' `out_valid`, and
+from there `req`, `rr_next` and `state` are 10 to 11 LUTs deep in the full netlist. A one-hot
+pick against a registered mask gave 8 to 9 levels out of context with `-nowidelut` and was
+not kept. Registering the requests would move a pick by a cycle and could reorder two
+requests that arrive together. Hold time is not reported out of context.
