@@ -461,10 +461,10 @@ so it is a register. We decode it one cycle early, from the values that load
 ``match_hit`` and ``match_last`` in the search and from the write of the last
 quarter, which puts the release in exactly the cycle in which the state decode
 used to give it. The register loads a one-hot copy of the request's port
-(``req_select``), and the decode reaches it through the reset input. The hold
-link therefore masks the request before the
-generator is back in ``G_IDLE``, as before, and no request can be picked or
-searched twice. Order, outcome and timing at the parsers are unchanged.
+(``req_select``, set at the pick), so the decode only gates it. The hold link
+therefore masks the request before the generator is back in ``G_IDLE``, as
+before, and no request can be picked or searched twice. Order, outcome and
+timing at the parsers are unchanged.
 The zero test of a solicitation's 128-bit source (``unspecified_source``) is
 registered too. The source is complete when the search starts, and a match
 comes three cycles later at the earliest.
