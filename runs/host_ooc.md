@@ -816,8 +816,9 @@ ae6756f is the first step, with the port compare in the register's data input (6
 
 At 332db70: `make lint`, `tests/unit/framegen/run.sh` (6,012 passed, 0 failed),
 `tests/unit/host/run.sh` (7,576 passed, 0 failed), `make -C tests/top ci JOBS=8` (45 cases,
-47,042 passed, 0 failed, with neighbour_row_race, review_13_neighbours and port_mac_race) and
-planted fault m9 (caught by unit_framegen).
+47,042 passed, 0 failed, with neighbour_row_race, review_13_neighbours and port_mac_race),
+planted fault m9 (caught by unit_framegen) and the four-state run `tests/top/fourstate.sh`
+(48,619 passed, 0 failed).
 
 ## Not done and not checked
 
