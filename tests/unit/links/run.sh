@@ -20,7 +20,11 @@ result() {
 build() {
   local top=$1
   shift
+  # The link benches unroll into about 11 MB of C++, which takes over ten
+  # minutes to compile optimized and under half a minute unoptimized, while
+  # each run takes a few seconds either way.
   if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module $top \
+       -MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_SLOW=-O0 -MAKEFLAGS OPT_GLOBAL=-O0 \
        -Mdir $out/$top "$@" > $out/$top.build.log 2>&1; then
     tail -20 $out/$top.build.log
     echo "FAIL $top does not build"
