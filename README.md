@@ -47,6 +47,35 @@ The specification is in `doc/`: start with `doc/architecture.rst`, then
 this machine: yosys 0.69 with read_slang, nextpnr-ecp5 0.11, ecppack,
 Verilator 5.046, Icarus Verilog 13, rumur 2025.02.02 (Debian package).
 
+## Release 1.0
+
+Release 1.0 is commit 4ded994 on grade 8 (`runs/release_1.0.md`). Its
+figures all come from clean clones of that commit.
+
+| Target | Figure | Run |
+|---|---|---|
+| clk_core 78.125 MHz | 80.12 MHz on the committed seed 3, 80.34 on seed 1; 78.32 on seed 4; seed 2 77.14 (missed) | `make release SPEED=8` |
+| clk_125 125 MHz | 130.82 MHz on seed 3, 139.70 on seed 1, 134.07 on seed 2, 126.25 on seed 4 | `make release SPEED=8` |
+| six RX clocks 125 MHz, clk_mgmt 25 MHz | RX clocks 129.08 MHz and above, clk_mgmt 115.62 MHz and above, on every seed | `make release SPEED=8` |
+| hold | no violation on any seed | `make release SPEED=8` |
+| every clock crossing listed, synchronized and bounded; SRAM and RGMII registers in I/O logic; every port with its pin and I/O standard | 47, 196 and 16 checks passed on the committed seed | `scripts/release_report.py` in `make release` |
+| 8.93 Mpps of minimum frames in and out, no drop | 8.9286 Mpps in, 8.9285 Mpps out, none dropped over 10 ms | `make fullrate` |
+| minimum-frame latency 4 us | 2,504 ns worst at line rate, 2,904 ns for a client frame under a report storm | `make fullrate` |
+| SRAM at the worst case within 87.5 M cycles/s | 82.17 M record words/s, 86.16 M bus cycles/s | `make fullrate` |
+| key changeover and a PHY clock stop without a lost packet | none lost, the other ports unchanged, the port resumes without a reset | `make fullrate` |
+| line coverage 90% | 94.8% (4,355 of 4,592 lines) | `make signoff` |
+| smoke test on the synthesized netlist | 329 passed, 0 failed | `make signoff` |
+| no unknown control output after reset, four-state run | 48,619 passed, 0 failed | `make signoff` |
+| CI with an empty HOME | 26 passed, 2 failed, both time-outs with place-and-route runs beside it (`unit_links` compiling its testbench, `neighbour_row_race` over 300 s); fixed in the test scripts after the release, see CI under Met | `.ci/run` |
+| grade 7 | not started | |
+| drain state | not started | |
+
+Since the release, 01614fa takes the parsers' take logic (the worst
+clk_core path of seeds 1 to 3) and the frame generator's neighbour-request
+ready back to registers, without moving a cycle at any port. `make fullrate`
+and `make signoff` on it give the release's figures (coverage 95.2%).
+Of its `make release`, seeds 3 and 4 had routed when this was written: clk_core 85.19 and 85.11 MHz, clk_125 129.80 and 124.53 MHz (seed 4 misses by 0.47 MHz, on a TX port's reset copy into its padding flag), hold met; seeds 1 and 2 had not finished, so it has no release report (`runs/pnr_s8_eleventh.md`).
+
 ## Status
 
 The figures below name the run record and the commit of each.
@@ -55,15 +84,16 @@ The figures below name the run record and the commit of each.
 
 | Item | Figure | Run, commit |
 |---|---|---|
-| CI (`bash .ci/run`, clean clone, empty HOME) | 28 passed, 0 failed, `make test` in 325 s of wall time at 400fbe0, 418 s at 0166d71, 497 s at 48685bf beside eight place-and-route runs: lint, model, pins, sign-off tools, eleven unit testbenches (with the frame generator's EBR collision test and the collision checks of steering's and the record manager's memories), the host RAM proofs, netlist checks of 14 small units, planted faults (two checks), nextpnr log checks, the check that no I/O register has a tied CE, all 45 top-level cases (47,042 checks, no listed miss), whole-design synthesis and pack. The four-state run is under `make signoff` since 2de32df (48,619 passed, 0 failed at 3a626bb) | `tests/checks.txt`, 400fbe0, 0166d71 and 48685bf |
+| CI (`bash .ci/run`, clean clone, empty HOME) | 28 passed, 0 failed, `make test` in 566 s of wall time at 5525841 beside two place-and-route runs: lint, model, pins, sign-off tools, eleven unit testbenches (with the frame generator's EBR collision test and the collision checks of steering's and the record manager's memories), the host RAM proofs, netlist checks of 14 small units, planted faults (two checks), nextpnr log checks, the check that no I/O register has a tied CE, all 45 top-level cases (47,042 checks, no listed miss), whole-design synthesis and pack. At 2dda0ba and 4ded994 (the RTL of release 1.0) it gave 26 passed, 2 failed beside five or six place-and-route runs, on two time-outs that d0abc85 and 5525841 remove in the test scripts (`runs/pnr_s8_eleventh.md`). The four-state run is under `make signoff` | `tests/checks.txt`, 5525841 |
 | reference model vectors | AES-128 (FIPS 197 C.1), the QUIC-LB single-pass vector, SipHash-2-4 and CRC-32 match; 509 model checks pass | `runs/model_tests.md`, 09f02ab |
 | protocol models | report protocol 6.0 M states, table and record pipeline 25.1 M states, no error, each rule's mutant caught | `runs/murphi.md`, af9bd36 |
 | top-level testbench at the pins | all 45 CI cases pass against the model (47,042 checks), including the report burst (`top_issue_burst`), the two scanner races of the pipeline model (`murphi_sibling_scan`, `murphi_retire_scan`), the configuration-write races (`cfg_write_race`, `port_mac_race` with a PORT_MAC write from 300 cycles before to 300 after a generated frame's build, `neighbour_row_race` with neighbour rows committed from 250 cycles before to 250 after the read of the matching row) and `top_join_full`, which fills the lookup's join to 16 of 16 | `tests/top/ci.list`; CI at 48685bf |
-| latency, minimum frame | 2.14 us worst into an idle output (`top_smoke`), 2.43 us worst in a mixed-size stream (`top_stream`), 2.51 us at line rate on six ports (`top_linerate`) and over 10 ms of line rate on six ports (`make fullrate`), against 4 us. A record manager decision takes one cycle more since d1373a8, which added 80 ns at line rate | top-level CI at 48685bf; `runs/pnr_s8_tenth.md`, 48685bf |
-| out of context, grade 8, a third above each clock | lookup 119.3 and 106.8 (seed 2 misses, see known issues), CID table 114.5/116.5/115.1, route 112.2/116.3, steering 107.9/108.1/116.1, host 112.4/113.0 MHz against 104, and AES 120.0 with the static placer (the default placer misses, see known issues); parser 147.4/146.3/143.4 and record core 103.6/109.3/103.6 MHz against 104 (seeds 1 and 3 miss, see known issues); TX port 172.6/165.3/167.9 on clk_125 (seed 2 misses, see known issues), RX port 224.2/214.4/217.4 on the RX clock and SRAM controller 205.3/220.6 MHz against 167. The parser, record core, both ports and the SRAM controller were timed on the RTL of 48685bf, the lookup, CID table and route stage at d56926e, steering and the host at 6fcfc07; those units have not changed for synthesis since (the lookup's netlist at d56926e has the cells of b3ca839) | `runs/pnr_s8_tenth.md`, 48685bf; `runs/lookup_ooc.md`, `table_ooc.md`, `aes_ooc.md`, `steer_ooc.md`, `host_ooc.md`; commits b3ca839, de3e814, cecc7a5, 228ebea, d56926e and 6fcfc07 |
-| full-length runs at the pins, 10 ms each (`make fullrate`) | six ports of minimum frames at 8.9286 Mpps in and out, none dropped, worst latency 2.51 us against 4 us; SRAM worst case (full table, scanner running) 82.17 M record words/s and 86.16 M bus cycles/s against 87.5 M; report storm on one bucket with no client frame lost; key changeover and a PHY clock stop with no frame lost and the other ports unchanged. 5 passed, 0 failed on the working trees of d1373a8, 72a2672, 5ad885e, bdae4f9 and 48685bf; before d1373a8 the same runs gave 2.43 us and 85.33 M bus cycles/s (clean checkouts of b9bad44 to 6fcfc07) | `runs/pnr_s8_tenth.md`, 48685bf; `runs/fullrate.md`, 828b64f; `runs/pnr_s8_ninth.md`, 6fcfc07 |
-| line coverage of the top-level CI cases | 4,112 of 4,345 RTL lines, 94.6%, against 90% (`make -C tests/top coverage`, part of `make signoff`) | `runs/pnr_s8_ninth.md`, 6fcfc07 |
-| smoke test on the synthesized netlist | `top_smoke` on the netlist of the whole design: 329 passed, 0 failed (`tests/top/netlist.sh all`, clean checkout, part of `make signoff`), also at 3ae39d0, 3a626bb, 0de7df2 and 6fcfc07 | `runs/netlist_smoke.md`, 828b64f; `runs/pnr_s8_ninth.md`, 6fcfc07 |
+| latency, minimum frame | 2.50 us worst at line rate on six ports, both in `top_linerate` and over 10 ms of line rate on six ports (`make fullrate`), against 4 us; 2.90 us worst for a client frame under a report storm. The registered TX decisions, record exit and link heads of this round left the line-rate figure at 2.50 us (2.51 us at 48685bf) | `runs/release_1.0.md`, 4ded994 (clean clone); `runs/pnr_s8_tenth.md`, 48685bf |
+| out of context, grade 8, a third above each clock | lookup 138.9/144.3/135.7 alone and 137.7/148.3/145.5 behind its nine links (bcb245f), parser behind its RX link 135.1/133.7/135.7 (registered head), record core 109.2/112.8/113.5 (8542821, `tests/unit/record/ooc.sh`), CID table 114.5/116.5/115.1, route 112.2/116.3, steering 107.9/108.1/116.1, host 112.4/113.0 MHz against 104, and AES 120.0 with the static placer (the default placer misses, see known issues); TX port 170.5/169.3/171.6 on clk_125 (4ded994), RX port 224.2/214.4/217.4 on the RX clock and SRAM controller with its command FIFO 185.9/188.9/186.9 MHz on clk_125 (cd00f57) against 167. The whole record unit misses on clk_core (see known issues). The CID table and route stage were timed at d56926e, steering and the host at 6fcfc07, the RX port at 48685bf; those units have not changed for synthesis since | `runs/pnr_s8_eleventh.md`, 4ded994; `runs/lookup_ooc.md`, `parser_ooc.md`, `record_ooc.md`, `sram_ooc.md`, `mac_ooc.md`, `table_ooc.md`, `aes_ooc.md`, `steer_ooc.md`, `host_ooc.md` |
+| full-length runs at the pins, 10 ms each (`make fullrate`) | six ports of minimum frames at 8.9286 Mpps in and 8.9285 Mpps out, none dropped, worst latency 2,504 ns against 4 us; SRAM worst case (full table, scanner running) 82.17 M record words/s and 86.16 M bus cycles/s against 87.5 M; report storm on one bucket, 6.080 M record manager decisions/s with no client frame lost; key changeover and a PHY clock stop with no frame lost and the other ports unchanged. 5 passed, 0 failed on a clean clone of 4ded994; the same figures on the working trees of 48685bf and earlier | `runs/release_1.0.md`, 4ded994; `runs/pnr_s8_tenth.md`, 48685bf; `runs/fullrate.md`, 828b64f |
+| line coverage of the top-level CI cases | 4,355 of 4,592 RTL lines, 94.8%, against 90% (`make -C tests/top coverage`, part of `make signoff`, clean clone) | `runs/release_1.0.md`, 4ded994 |
+| smoke test on the synthesized netlist | `top_smoke` on the netlist of the whole design: 329 passed, 0 failed (`tests/top/netlist.sh all`, clean clone, part of `make signoff`), also at 6fcfc07 and earlier | `runs/release_1.0.md`, 4ded994; `runs/netlist_smoke.md`, 828b64f |
+| four-state run after reset | the Icarus four-state run of the CI cases, 48,619 passed, 0 failed (`make -C tests/top fourstate`, part of `make signoff`, clean clone) | `runs/release_1.0.md`, 4ded994 |
 | pins | all 149 ports located with their I/O standard, RX clocks on PCLKT pins of their own side, oscillator on a PLL input; checked against the Trellis database | `runs/pins.md` |
 | SRAM registers in I/O cells | 58 of 58 in SIOLOGIC | `runs/sram_ooc.md`, d9f5c65 |
 
@@ -96,48 +126,43 @@ node passes the whole configuration bus on to the next.
 
 ### Open
 
-Everything in the known-issues list below. No release has been made,
-because no seed meets clk_125. clk_core now meets its target on some seeds
-(78.13 to 80.03 MHz on badc7e2, 72a2672 and 59c7fd4), and the RX clocks and
-clk_mgmt meet with margin, but clk_125 reaches only 110.67 to 120.15 MHz
-against 125 in the TX ports and the SRAM controller. `make release SPEED=8`
-of 59c7fd4 from a clean clone passes the crossing check (47 passed), the I/O
-register check (196 passed) and the pin check on its committed seed, with hold
-met on every routed seed (`runs/pnr_s8_tenth.md`). The grade-7 release and
-the drain state have not been started.
+Everything in the known-issues list below. Release 1.0 meets every clock of
+grade 8 on its committed seed and one other, with the full-length runs and
+sign-off runs of the same commit. The grade-7 release and the drain state
+have not been started.
 
 ## Known issues
 
 | Item | Best figure and cause |
 |---|---|
-| full-size place and route on grade 8, timing | Every seed routes with hold met, but no seed meets clk_125. Best routed figures: clk_125 120.15 MHz against 125 (59c7fd4, seed 3); clk_core 80.03 MHz (72a2672, seed 3), 79.80 and 79.42 (59c7fd4, seeds 1 and 4) and 78.13 (badc7e2, seed 2) against 78.125, with 67.13 to 75.08 on the other seeds; RX clocks 131 to 216 MHz since 5ad885e (`runs/pnr_s8_tenth.md`). 48685bf, whose SRAM command FIFO had two register slots, reached only 101.34 to 107.61 MHz on clk_125 and 69.36 to 74.82 on clk_core; 0166d71 gives that FIFO its single register back; neither it nor 400fbe0 (the same logic written more simply) was placed and routed. The clk_125 paths are the TX ports' word, lane and state logic into the word, count and state registers and the SRAM controller's last-word test through the command FIFO, 8.3 to 8.9 ns with 6 to 7 ns of routing, so each TX port's logic lies spread over its side. The clk_core paths that remain are the parsers' input handshakes, the lookup's pick and the frame generator's neighbour request, with 10 to 12 ns of routing. `q_head`'s enable, which went through the port-indexed quiet and slot flags, is one LUT of registers since 93ef5f6; seed 3 of 8542821 reaches 76.90 MHz on the lookup's pick, and its other seeds were not run (`runs/record_ooc.md`). Since 6fcfc07 each link's sending half has its own reset copy, the parser's delay flags, the RX port's word flags and the TX port's word end are registers, a record manager decision leaves from its done flags, and the TX and SRAM command FIFOs have two output slots; together they took clk_core from 65.61 to 73.61 MHz (6fcfc07) to 72.90 to 80.03 |
+| full-size place and route on grade 8, timing | Met on release 1.0 (4ded994): every clock with hold on seeds 3 and 1, clk_core 80.12 and 80.34 MHz, clk_125 130.82 and 139.70 MHz. Seed 4 meets every clock too (clk_core 78.32, clk_125 126.25 MHz), and seed 2 misses clk_core at 77.14 MHz, so the margin on clk_core is 2.8% at best and one seed of four misses. The worst clk_core path of seeds 1 to 3 is a parser's take logic, from its RX link's head into a capture enable, 12.45 to 12.96 ns with 10 to 11.3 ns of routing on every seed, because each parser spreads over about 50 columns; 01614fa takes that logic back to registers (seven LUT levels to at most five from the link head out of context). The clk_125 paths are a TX port's state or reset copy and the SRAM command FIFO's output, 7.16 to 7.92 ns. Router1 took 9,580 to 12,096 s a seed with other runs beside it (`runs/release_1.0.md`, `runs/pnr_s8_eleventh.md`). Before this round no seed had met clk_125 (best 120.15 MHz, 59c7fd4, `runs/pnr_s8_tenth.md`) |
 | floorplan | `make pnr` fixes every unit's EBRs to a run of neighbouring sites (`flow/ebr_plan.py`) and leaves the logic free; this cut the wirelength by about 12% and lifted clk_125 by 13 to 15 MHz on seeds 3 and 1, but does not keep units without EBRs, such as the parsers, together (`doc/floorplan.rst`). Region plans have now failed four times: three attempts on the RTL before the boundary change (`runs/floorplan_place.md`), and regions for only the parsers and ports of each side, whose static placement stalled in its strict legalisation on two seeds (`runs/pnr_s8_sixth.md`). A fifth attempt anchors flip-flops of each unit's links and ports to sites in the unit's area before placement, so the static placer draws each unit there by its own nets (`flow/anchor_plan.py`, `make pnr ANCHOR=packed`, opt-in). On placements of b9bad44 it lifts the clk_core estimate from 48.03 to 57.04 MHz (seed 3) and from 42.69 to 61.40 MHz (seed 1) with clk_125 at 97.34 and 92.50, but still leaves two to four RX clocks below 125 MHz, raises the wirelength by 18 to 20%, and was not routed (`runs/floorplan_anchor.md`). On badc7e2 it raised the wirelength by 15% and routed so much slower than the runs without it that both seeds were stopped (`runs/pnr_s8_tenth.md`) |
-| clock crossings and I/O registers on the routed run | pass on the committed seed of `make release` of 59c7fd4 (clean clone) and of the runs of badc7e2 and d56926e: 47 passed, 0 failed and 196 passed, 0 failed, with the links' own reset copies (`runs/pnr_s8_tenth.md`, `runs/pnr_s8_ninth.md`). The check was run on the committed seed only |
+| clock crossings and I/O registers on the routed run | pass on the committed seed of release 1.0 (4ded994, clean clone): 47 passed, 0 failed and 196 passed, 0 failed, as on 59c7fd4, badc7e2 and d56926e before (`runs/release_1.0.md`). The checks run on the committed seed only |
 | the whole design is 45,099 LUT4, 2,622 carry cells, 1,118 DPR16X4, 44,747 flip-flops and 189 EBRs after synthesis (48685bf) against the customer's estimate of about 52,000 LUTs and 125 block RAMs | the LUT4 figure is within the estimate; the EBRs are 64 over it (32 for the S-box ROMs, 28 LUT RAMs of the record manager and the frame generator moved into EBRs). The flat LUT4 count moves by a few hundred between netlists of equal logic. Per unit (`make units`, above), the parsers (10,042 LUT4 against 7,200) and the host (7,797 against 3,500) are over their estimates |
 | drop reason of a bad frame refused as queue full near its end | within the few cycles between steering's frame end and the record manager's FCS take, such a frame may count queue full where the model counts its end reason, or the reverse (no case hits it) |
 | TX counters across a short reset | a frame that a core or clk_125 reset reaches on the wire is not counted; only the MAC unit test (`tests/unit/mac`, a 4-cycle clk_125 reset) shows this for a reset shorter than the frame's closing, because every top-level reset lasts 2 to 3 us |
 | latency under load | 31.3 us worst when six inputs load one uplink (`top_traffic`, a220c7d). The architecture's arithmetic gives 2.00 us for a minimum frame into an idle output, so the bound holds with at most about 250 bytes queued ahead; three minimum frames from other inputs arriving together for one output reach 4.02 us, just over the bound, since the registered TX write, the TX MAC's word register and the link from each RX port to its parser added 46 ns (`doc/architecture.rst`) |
 | AES out of context with the default placer | 101.4 MHz on seed 1 against 104 after the registered request input (seed 2 not run), 120.0 MHz with the static placer of the full flow; the round is EBR clock-to-out and two LUTs, and the default placer puts each engine's logic far from its EBRs (`runs/aes_ooc.md`) |
 | CID table margin on grade 7 | 97.8 MHz out of context against 104 before the per-half-way writes of 1742d26, not run on grade 7 since (`runs/table_ooc.md`); the grade-7 restructuring of the AES round is not built |
-| crossing and I/O register checks, other seeds | run on the committed seed of each release report only (d56926e, badc7e2, 59c7fd4); hold was read from every seed |
+| crossing and I/O register checks, other seeds | run on the committed seed of each release report only (d56926e, badc7e2, 59c7fd4, 4ded994); hold was read from every seed |
 | memories without collision logic | steering's end memory, free list, cell memory and meta memory and the record manager's queue, key ring and follow-up RAMs are marked `no_rw_check`. Six of them are read at the address written in the same cycle in the top-level cases (the end memory in 23, the record queue and key ring in all), and the RTL argues that such a read is never used. Simulation checks now stop any run in which one is used; none fires in the unit, top-level or full-rate runs, and each was seen to fire on a planted fault (free-list row m10 of `tests/mutants.tsv`). This is checked by simulation, not proven (the host's memories have a proof in `formal/host_memories`) |
 | host register staging | the key, report key and neighbour writes are staged in their output registers, and the frame generator reads the port MACs from LUT RAM and a neighbour row's MAC a cycle after its EBR read. `port_mac_race` and `neighbour_row_race` now run these races at the pins and pass; the bench gives the model a register write only when its QSPI transaction ends, so a frame built between the write's arrival and that end may only carry the old MAC, and a neighbour commit that changes the only matching row's MAC is not run, because the bench cannot accept either MAC inside an ARP reply |
 | record core's response FIFO | the core holds one read's words at the FIFO head after returning its credit, so 14 credits and the head must fit in 16 entries; a simulation check stops any run that would push into a full FIFO, and it fires with a FIFO of 2 entries but not of 8 in the 1 ms SRAM worst case, so the margin is large but not proven |
 | nextpnr crash | traced and avoided: nextpnr 0.11 frees an I/O register that it packs into the I/O logic but leaves it on the constant net of a tied CE, and its constant packing then reads the freed cell (valgrind), which crashed about half of all runs of the 6fcfc07 and 18d79bb netlists. The SRAM data pins' tristate registers leave CE open since badc7e2, and CI checks the netlist for a tied CE on an I/O register (`runs/pnr_s8_tenth.md`) |
 | anchor plan on the current netlist | on badc7e2, seeds 3 and 4 with `ANCHOR=packed` lifted the placer's clk_core estimate to 57.26 and 54.00 MHz (49.07 to 53.25 without) but raised the wirelength by 15% and had about 100,000 arcs left at 500k router iterations, against about 70,000 without; they were stopped (`runs/pnr_s8_tenth.md`) |
-| checks that a planted fault does not reach | The lookup's join slot freed early is now reached at the top level. `top_join_full` queues the minimum frames of all six ports behind six ARP requests each, so the parsers work through an RX FIFO backlog faster than the wire while the scanner deletes idle entries, and the join holds 16 of its 16 grants for about 500 cycles. Both forms that free a slot one grant early (room compared with `<=`, or without the grant in the register) then fail it with 157 failed checks, and the case as it was before, at 11 grants, missed both. A slot freed at its pop fails every top-level case. The planted-fault table still has no row for the join slot. In this case the record manager's store of frame ends that arrive before their decision reached all four entries of a port, with no margin at the present rates, so the store now has 32 entries, the most frames of one port that can have ended before their decision, and a simulation check stops any run that would drop an end (it fires on a copy whose decisions take one cycle longer; no case at the pins fills more than 4). The frame generator's read-again after a neighbour EBR collision is now run by `tests/unit/framegen` against a simulation model of the EBR that returns the inverted word on a collision (planted fault m9 caught; the host unit test misses it). A follow-up shown before its read fails the record testbench through a stall time-out, and the host RAMs' `no_rw_check` is proven with sby (`formal/host_memories`) |
+| checks that a planted fault does not reach | The lookup's join slot freed early is now reached at the top level. `top_join_full` queues the minimum frames of all six ports behind six ARP requests each, so the parsers work through an RX FIFO backlog faster than the wire while the scanner deletes idle entries, and the join holds 16 of its 16 grants for about 500 cycles. Both forms that free a slot one grant early (room compared with `<=`, or without the grant in the register) then fail it with 157 failed checks, and the case as it was before, at 11 grants, missed both. A slot freed at its pop fails every top-level case. The planted-fault table still has no row for the join slot. In this case the record manager's store of frame ends that arrive before their decision reached all four entries of a port, with no margin at the present rates, so the store now has 32 entries, the most frames of one port that can have ended before their decision, and a simulation check stops any run that would drop an end (it fires on a copy whose decisions take one cycle longer; no case at the pins fills more than 4). The frame generator's read-again after a neighbour EBR collision is now run by `tests/unit/framegen` against a simulation model of the EBR that returns the inverted word on a collision (planted fault m9 caught; the host unit test misses it). A follow-up shown before its read fails the record testbench through a stall time-out, and the host RAMs' `no_rw_check` is proven with sby (`formal/host_memories`). The planted-fault table `tests/mutants.tsv` has no rows in the parser, the lookup, the record core or the links, so none of the recent changes to their take, pick and exit logic is covered by a drawn fault; their simulation checks were each seen to fire on a fault planted by hand and not committed |
 | record manager follow-up rate | follow-ups leave a register after the EBR, at most one every two cycles; the rate under a report storm was not measured on the boundary RTL |
 | record manager throughput | 6.08 M decisions/s measured under a storm of 2 M reports/s over two client ports at line rate, with no client frame lost; a storm at the full report rate of the server ports was not run, because its acks oversubscribe the server outputs (`runs/fullrate.md`) |
 | SRAM margin at the worst case | 85.33 M bus cycles/s against 87.5 M (2.5%) at 828b64f: the turnaround cycle before a read that follows a write adds 3.2 M/s to the 82.17 M record words/s, and the architecture's budget leaves it out (`runs/fullrate.md`) |
 | full-rate bench limits | the RX drivers' clock drift rounds to nothing, so no input runs faster than its output; the packets-out rate of runs much shorter than 10 ms falls below the floor from the latency spread alone (`runs/fullrate.md`) |
 | I/O timing budgets | every device, PHY, SRAM and board figure is assumed, because the data sheet is not on this machine (`doc/io_timing.rst`) |
 | MDIO | the two clause 22 masters pass `tests/unit/mdio` and `top_mdio`, and the whole design synthesizes and packs with them (inventory and pin checks pass), and places with them (`runs/pnr_s8_sixth.md`, no routed run); their pin flops are in the fabric, not the I/O cells, and the read hold margin of 3.5 ns rests on assumed route and board figures (`doc/io_timing.rst`) |
-| lookup out of context | 119.3 MHz on the default seed and 106.8 on seed 1, but 103.9 MHz on seed 2 against 104, on the fan-out of the pick into about 280 grant bits (`runs/lookup_ooc.md`) |
-| record core and TX port out of context | the record core meets 104 MHz on seeds 1 to 3 since the key and fingerprint are copied out of the queue EBR: 109.18, 112.80 and 113.46 MHz with `tests/unit/record/ooc.sh` (the full flow's synthesis and static placer), but only 110.44, 104.18 and 106.77 MHz with the older command of `runs/record_ooc.md`, on the key ring's EBR output into `key_ok`; the TX port reaches 165.26 MHz against 167 on seed 2, on the EBR output into a FIFO slot register (`runs/pnr_s8_tenth.md`) |
+| lookup test under other random seeds | the lookup meets 104 MHz out of context on seeds 1 to 3 since its requests read registers (138.91, 144.26 and 135.74 MHz alone, `runs/lookup_ooc.md`, bcb245f). Its testbench's directed decryption burst expects the three engines granted in consecutive cycles, and with `+verilator+seed+1` it grants them at cycles 0, 1, 3, 10, 11 and 13, because the random phase before it leaves the round robin elsewhere; this was the same before the change, CI runs the default seed only, and the check was not rewritten |
+| record unit out of context | the record core alone meets 104 MHz (109.18, 112.80 and 113.46 MHz, `tests/unit/record/ooc.sh`, 8542821) and the TX port meets 167 MHz on clk_125 (170.47, 169.26 and 171.59 MHz, 4ded994), but the whole record unit (`tests/unit/record/sram_ooc.sh unit`: record core, SRAM controller, free pool and their FIFOs) misses on seeds 1 to 3 at 4ded994: clk_core 101.16, 100.34 and 101.71 MHz against 104, on the key ring's EBR output into `key_ok` (9.97 ns, 4.26 of it the EBR's clock to output), and clk_125 155.26, 138.01 and 160.95 MHz against 167, on the SRAM controller's decode of a new command's word mask from the command FIFO's output register into `next_last` (7.25 ns on seed 2, seven LUTs where three would do) (`runs/pnr_s8_eleventh.md`) |
 | table and record pipeline model | the Murphi model still has the follow-up space and reserve signals and does not contain the credit stalls of the lookup; the RTL's follow-up rule counts places as before (design review row 37) |
 | first cell of a frame through the cell link | a parser and the frame generator take their frame's first cell number from steering's registered `cw_cell` when they hand over the first cell's last quarter. For a parser this is right only because one credit keeps that hand-over behind the write of the previous frame's last quarter. The frame generator's link now has four credits, and it relies on a generated frame's first cell always ending with its fourth transfer, by which time the previous frame's link request has left the buffer; a simulation check in `qlb_core` compares the two on every frame |
 | report and neighbour request rate | a parser's report slot or neighbour request is held until the host takes it and answered over two registers, at most one every six cycles (13 M/s against 0.96 M/s needed); the report unit takes a new report at most every 14 cycles, 8 cycles short of the busy limit at the full report rate. A port of back-to-back reports costs its parser 78 cycles a report against 81.25 on the wire (4% margin), and the frame generator's acknowledgements run at about 6.5 M/s (derived from the RTL, not measured); five server ports sending at once were not run, because the full-rate SRAM case puts two slots on one port. An RX FIFO overflow shows in the bench only as a port that does not settle (design review rows 44 and 45) |
 | free record pointer at a burst of ISSUE_NEW | the host checks for a free record 5 cycles after its last take; if the free-pointer link buffer is empty then, the report gets "no record"; how often depends on the link's timing and was not measured |
 | key commit without an answer | a KEY_COMMIT holds later register accesses until the decryptors answer; if they never do, register access stays blocked until a core reset |
 | parser flip-flops | holding the configuration for a whole frame adds about 1,800 flip-flops over the six parsers, which the architecture's estimate does not include |
-| CI duration | `make test` in 325 s on a clean clone of 400fbe0, `.ci/run` in 421 s on a clean clone of 0166d71, `make test` in 497 s on a clean clone of 48685bf beside eight place-and-route runs, 368 s on a clean clone of db9b251 beside four, 1,004 s on a clean clone of 0de7df2 beside the sign-off runs, 863 s at 3ec9310 (908 s at 2de32df under six to eight place-and-route runs), within the aim of twenty minutes, because the four-state Icarus run (about 38 minutes, most of it the Icarus compile of the elaborated RTL) moved to `make signoff` and ten checks now run side by side, the longest first. Whole-design synthesis, single-threaded at about 880 s, is now the floor. The unit tests have time limits of about three times their time alone, because they run at a lower priority than synthesis and beside other work |
+| CI duration | `make test` in 566 s on a clean clone of 5525841 beside two place-and-route runs, 1,208 s at 4ded994 beside five, within the aim of twenty minutes. The link testbenches compile at -O0 since d0abc85 (24 s against 13 minutes at -Os), and `neighbour_row_race` has a 600 s limit since 5525841, because it passed 300 s in two CI runs beside place-and-route runs while it takes 75 to 88 s alone and took 238 s in the passing run; why it alone slows by more than three times under load was not found. Whole-design synthesis, single-threaded at about 880 s, is the floor |
