@@ -43,9 +43,10 @@ below, after routing, meets every clock. The CID table (red) fills the
 lower middle around EBR rows 70 and 82, the decryptors (orange) lie above
 row 46 between the RX FIFOs, the record manager (blue) fills the upper right
 under the SRAM pins, steering (green) the lower right, and the host
-(purple) spreads over the lower left and parts of the top. The parsers (cyan) still spread over most of the middle band,
-about 50 columns from their RX links, and their take logic is the worst
-clk_core path of that run (run record "Release 1.0, grade 8").
+(purple) spreads over the lower left and parts of the top. The parsers
+(cyan) still spread over most of the middle band, about 50 columns from
+their RX links, and their take logic is the worst clk_core path of that run
+(run record "Release 1.0, grade 8").
 
 .. image:: ../runs/release_1.0_placement.png
    :alt: placement of seed 3 of release 1.0

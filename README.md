@@ -71,7 +71,7 @@ figures all come from clean clones of that commit.
 | drain state | not started | |
 
 Since the release, 01614fa takes the parsers' take logic (the worst
-clk_core path of seeds 1 to 3) and the frame generator's neighbour-request
+clk_core path of every seed) and the frame generator's neighbour-request
 ready back to registers, without moving a cycle at any port. `make fullrate`
 and `make signoff` on it give the release's figures (coverage 95.2%).
 Of its `make release`, seeds 3 and 4 had routed when this was written: clk_core 85.19 and 85.11 MHz, clk_125 129.80 and 124.53 MHz (seed 4 misses by 0.47 MHz, on a TX port's reset copy into its padding flag), hold met; seeds 1 and 2 had not finished, so it has no release report (`runs/pnr_s8_eleventh.md`).
@@ -89,7 +89,7 @@ The figures below name the run record and the commit of each.
 | protocol models | report protocol 6.0 M states, table and record pipeline 25.1 M states, no error, each rule's mutant caught | `runs/murphi.md`, af9bd36 |
 | top-level testbench at the pins | all 45 CI cases pass against the model (47,042 checks), including the report burst (`top_issue_burst`), the two scanner races of the pipeline model (`murphi_sibling_scan`, `murphi_retire_scan`), the configuration-write races (`cfg_write_race`, `port_mac_race` with a PORT_MAC write from 300 cycles before to 300 after a generated frame's build, `neighbour_row_race` with neighbour rows committed from 250 cycles before to 250 after the read of the matching row) and `top_join_full`, which fills the lookup's join to 16 of 16 | `tests/top/ci.list`; CI at 48685bf |
 | latency, minimum frame | 2.50 us worst at line rate on six ports, both in `top_linerate` and over 10 ms of line rate on six ports (`make fullrate`), against 4 us; 2.90 us worst for a client frame under a report storm. The registered TX decisions, record exit and link heads of this round left the line-rate figure at 2.50 us (2.51 us at 48685bf) | `runs/release_1.0.md`, 4ded994 (clean clone); `runs/pnr_s8_tenth.md`, 48685bf |
-| out of context, grade 8, a third above each clock | lookup 138.9/144.3/135.7 alone and 137.7/148.3/145.5 behind its nine links (bcb245f), parser behind its RX link 135.1/133.7/135.7 (registered head), record core 109.2/112.8/113.5 (8542821, `tests/unit/record/ooc.sh`), CID table 114.5/116.5/115.1, route 112.2/116.3, steering 107.9/108.1/116.1, host 112.4/113.0 MHz against 104, and AES 120.0 with the static placer (the default placer misses, see known issues); TX port 170.5/169.3/171.6 on clk_125 (4ded994), RX port 224.2/214.4/217.4 on the RX clock and SRAM controller with its command FIFO 185.9/188.9/186.9 MHz on clk_125 (cd00f57) against 167. The whole record unit misses on clk_core (see known issues). The CID table and route stage were timed at d56926e, steering and the host at 6fcfc07, the RX port at 48685bf; those units have not changed for synthesis since | `runs/pnr_s8_eleventh.md`, 4ded994; `runs/lookup_ooc.md`, `parser_ooc.md`, `record_ooc.md`, `sram_ooc.md`, `mac_ooc.md`, `table_ooc.md`, `aes_ooc.md`, `steer_ooc.md`, `host_ooc.md` |
+| out of context, grade 8, a third above each clock | lookup 138.9/144.3/135.7 alone and 137.7/148.3/145.5 behind its nine links (bcb245f), parser behind its RX link 135.1/133.7/135.7 at the release and 155.4/141.6/144.3 at 01614fa, record core 109.2/112.8/113.5 (8542821, `tests/unit/record/ooc.sh`), CID table 114.5/116.5/115.1, route 112.2/116.3, steering 107.9/108.1/116.1, host 112.4/113.0 at 6fcfc07 and 108.0/112.1 at 332db70 MHz against 104, and AES 120.0 with the static placer (the default placer misses, see known issues); TX port 170.5/169.3/171.6 on clk_125 (4ded994), RX port 224.2/214.4/217.4 on the RX clock (4ded994) and SRAM controller with its command FIFO 185.9/188.9/186.9 MHz on clk_125 (cd00f57) against 167. The whole record unit misses on clk_core (see known issues). The CID table and route stage were timed at d56926e and steering at 6fcfc07; those units have not changed for synthesis since | `runs/pnr_s8_eleventh.md`, 4ded994; `runs/lookup_ooc.md`, `parser_ooc.md`, `record_ooc.md`, `sram_ooc.md`, `mac_ooc.md`, `table_ooc.md`, `aes_ooc.md`, `steer_ooc.md`, `host_ooc.md` |
 | full-length runs at the pins, 10 ms each (`make fullrate`) | six ports of minimum frames at 8.9286 Mpps in and 8.9285 Mpps out, none dropped, worst latency 2,504 ns against 4 us; SRAM worst case (full table, scanner running) 82.17 M record words/s and 86.16 M bus cycles/s against 87.5 M; report storm on one bucket, 6.080 M record manager decisions/s with no client frame lost; key changeover and a PHY clock stop with no frame lost and the other ports unchanged. 5 passed, 0 failed on a clean clone of 4ded994; the same figures on the working trees of 48685bf and earlier | `runs/release_1.0.md`, 4ded994; `runs/pnr_s8_tenth.md`, 48685bf; `runs/fullrate.md`, 828b64f |
 | line coverage of the top-level CI cases | 4,355 of 4,592 RTL lines, 94.8%, against 90% (`make -C tests/top coverage`, part of `make signoff`, clean clone) | `runs/release_1.0.md`, 4ded994 |
 | smoke test on the synthesized netlist | `top_smoke` on the netlist of the whole design: 329 passed, 0 failed (`tests/top/netlist.sh all`, clean clone, part of `make signoff`), also at 6fcfc07 and earlier | `runs/release_1.0.md`, 4ded994; `runs/netlist_smoke.md`, 828b64f |
@@ -135,7 +135,7 @@ have not been started.
 
 | Item | Best figure and cause |
 |---|---|
-| full-size place and route on grade 8, timing | Met on release 1.0 (4ded994): every clock with hold on seeds 3 and 1, clk_core 80.12 and 80.34 MHz, clk_125 130.82 and 139.70 MHz. Seed 4 meets every clock too (clk_core 78.32, clk_125 126.25 MHz), and seed 2 misses clk_core at 77.14 MHz, so the margin on clk_core is 2.8% at best and one seed of four misses. The worst clk_core path of seeds 1 to 3 is a parser's take logic, from its RX link's head into a capture enable, 12.45 to 12.96 ns with 10 to 11.3 ns of routing on every seed, because each parser spreads over about 50 columns; 01614fa takes that logic back to registers (seven LUT levels to at most five from the link head out of context). The clk_125 paths are a TX port's state or reset copy and the SRAM command FIFO's output, 7.16 to 7.92 ns. Router1 took 9,580 to 12,096 s a seed with other runs beside it (`runs/release_1.0.md`, `runs/pnr_s8_eleventh.md`). Before this round no seed had met clk_125 (best 120.15 MHz, 59c7fd4, `runs/pnr_s8_tenth.md`) |
+| full-size place and route on grade 8, timing | Met on release 1.0 (4ded994): every clock with hold on seeds 3 and 1, clk_core 80.12 and 80.34 MHz, clk_125 130.82 and 139.70 MHz. Seed 4 meets every clock too (clk_core 78.32, clk_125 126.25 MHz), and seed 2 misses clk_core at 77.14 MHz, so the margin on clk_core is 2.8% at best and one seed of four misses. The worst clk_core path of every seed is a parser's take logic, from its RX link's head into a capture enable, 12.45 to 12.96 ns with 10 to 11.3 ns of routing, because each parser spreads over about 50 columns; 01614fa takes that logic back to registers (seven LUT levels to at most five from the link head out of context). The clk_125 paths are a TX port's state or reset copy and the SRAM command FIFO's output, 7.16 to 7.92 ns. Router1 took 9,580 to 12,096 s a seed with other runs beside it (`runs/release_1.0.md`, `runs/pnr_s8_eleventh.md`). Before this round no seed had met clk_125 (best 120.15 MHz, 59c7fd4, `runs/pnr_s8_tenth.md`) |
 | floorplan | `make pnr` fixes every unit's EBRs to a run of neighbouring sites (`flow/ebr_plan.py`) and leaves the logic free; this cut the wirelength by about 12% and lifted clk_125 by 13 to 15 MHz on seeds 3 and 1, but does not keep units without EBRs, such as the parsers, together (`doc/floorplan.rst`). Region plans have now failed four times: three attempts on the RTL before the boundary change (`runs/floorplan_place.md`), and regions for only the parsers and ports of each side, whose static placement stalled in its strict legalisation on two seeds (`runs/pnr_s8_sixth.md`). A fifth attempt anchors flip-flops of each unit's links and ports to sites in the unit's area before placement, so the static placer draws each unit there by its own nets (`flow/anchor_plan.py`, `make pnr ANCHOR=packed`, opt-in). On placements of b9bad44 it lifts the clk_core estimate from 48.03 to 57.04 MHz (seed 3) and from 42.69 to 61.40 MHz (seed 1) with clk_125 at 97.34 and 92.50, but still leaves two to four RX clocks below 125 MHz, raises the wirelength by 18 to 20%, and was not routed (`runs/floorplan_anchor.md`). On badc7e2 it raised the wirelength by 15% and routed so much slower than the runs without it that both seeds were stopped (`runs/pnr_s8_tenth.md`) |
 | clock crossings and I/O registers on the routed run | pass on the committed seed of release 1.0 (4ded994, clean clone): 47 passed, 0 failed and 196 passed, 0 failed, as on 59c7fd4, badc7e2 and d56926e before (`runs/release_1.0.md`). The checks run on the committed seed only |
 | the whole design is 45,099 LUT4, 2,622 carry cells, 1,118 DPR16X4, 44,747 flip-flops and 189 EBRs after synthesis (48685bf) against the customer's estimate of about 52,000 LUTs and 125 block RAMs | the LUT4 figure is within the estimate; the EBRs are 64 over it (32 for the S-box ROMs, 28 LUT RAMs of the record manager and the frame generator moved into EBRs). The flat LUT4 count moves by a few hundred between netlists of equal logic. Per unit (`make units`, above), the parsers (10,042 LUT4 against 7,200) and the host (7,797 against 3,500) are over their estimates |
@@ -165,4 +165,4 @@ have not been started.
 | free record pointer at a burst of ISSUE_NEW | the host checks for a free record 5 cycles after its last take; if the free-pointer link buffer is empty then, the report gets "no record"; how often depends on the link's timing and was not measured |
 | key commit without an answer | a KEY_COMMIT holds later register accesses until the decryptors answer; if they never do, register access stays blocked until a core reset |
 | parser flip-flops | holding the configuration for a whole frame adds about 1,800 flip-flops over the six parsers, which the architecture's estimate does not include |
-| CI duration | `make test` in 566 s on a clean clone of 5525841 beside two place-and-route runs, 1,208 s at 4ded994 beside five, within the aim of twenty minutes. The link testbenches compile at -O0 since d0abc85 (24 s against 13 minutes at -Os), and `neighbour_row_race` has a 600 s limit since 5525841, because it passed 300 s in two CI runs beside place-and-route runs while it takes 75 to 88 s alone and took 238 s in the passing run; why it alone slows by more than three times under load was not found. Whole-design synthesis, single-threaded at about 880 s, is the floor |
+| CI duration | `make test` in 566 s on a clean clone of 5525841 beside two place-and-route runs, within the aim of twenty minutes; at 4ded994 beside five it took 1,208 s and failed on two time-outs. The link testbenches compile at -O0 since d0abc85 (24 s against 13 minutes at -Os), and `neighbour_row_race` has a 600 s limit since 5525841, because it went over 300 s in two CI runs beside place-and-route runs while it takes 75 to 88 s alone and took 238 s in the passing run; why it alone slows by more than three times under load was not found. Whole-design synthesis, single-threaded at about 880 s, is the floor |
