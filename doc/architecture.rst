@@ -133,11 +133,12 @@ frame, which is 0.96 M x 12 = 11.5 M words/s for a port, less than the
 port sending reports never raises the worst case. Frames from server ports
 touch no record.
 
-The scanner visits one table entry every 256 core cycles by default, 305 k
-entries a second. With a full table every entry reads its record, and each
-record writes word 5 once a pass for the refill and the pass bit, which is at
-most 7 words an entry and 2.1 M words/s. The worst case is therefore
-82.5 M words/s, 5 M words/s (6%) under the limit.
+The scanner visits one table location every 257 core cycles by default
+(SCAN_INTERVAL 256 plus one), 304 k locations a second. With a full table
+every entry reads its record, and each record writes word 5 once a pass for
+the refill and the pass bit, which is at most 7 words an entry and 2.1 M
+words/s. The worst case is therefore 82.5 M words/s, 5 M words/s (6%) under
+the limit.
 
 The I/O cells register the SRAM output enable, so the bus needs one
 deselected cycle at each switch from write to read, at most one for each

@@ -213,11 +213,15 @@ Clock crossings
 
 Every crossing goes through a primitive of ``rtl/common``. The Gray pointers
 of an asynchronous FIFO need each bit to reach the first synchronizer flop
-within one period of the faster clock, less a quarter for clock-to-output and
-setup. A single-bit level, toggle or reset only needs to settle within one
-destination period. A data bus that a handshake holds stable must settle
-before the synchronized request is seen, two destination periods after it
-moves, which we bound by one destination period.
+within one period of the faster clock, counted from the launching edge with
+the source flop's clock-to-output. That is 8.0 ns with a 125 MHz clock and
+12.8 ns between ``clk_core`` and ``clk_mgmt``. A single-bit level or toggle
+only needs to settle within one destination period. A data bus that a
+handshake holds stable must settle before the synchronized request is seen,
+two destination periods after it moves, which we bound by one destination
+period. A reset has no bound, because it is asserted asynchronously and
+released by the chain on its own clock, and neither has the PLL lock, which
+no fabric clock launches.
 
 .. list-table::
    :header-rows: 1
@@ -231,7 +235,7 @@ moves, which we bound by one destination period.
      - 6
      - ``rx_clk[p]``, ``clk_core``
      - ``qlb_async_fifo`` in ``qlb_rx_port``
-     - 6.0 ns
+     - 8.0 ns
    * - RX clock monitor (divider bit 2)
      - 6
      - ``rx_clk[p]``, ``clk_core``
@@ -246,17 +250,17 @@ moves, which we bound by one destination period.
      - 6
      - ``clk_core``, ``rx_clk[p]``
      - ``qlb_reset_sync`` (``u_rst_rx``)
-     - 8.0 ns
+     - none
    * - TX data FIFO
      - 6
      - ``clk_core``, ``clk_125``
      - ``qlb_async_fifo`` in ``qlb_tx_port``
-     - 6.0 ns
+     - 8.0 ns
    * - TX word and frame-end counts
      - 6
      - ``clk_core``, ``clk_125``
      - Gray counts through ``qlb_sync``
-     - 6.0 ns
+     - 8.0 ns
    * - TX report for the counters
      - 6
      - ``clk_125``, ``clk_core``
@@ -266,27 +270,27 @@ moves, which we bound by one destination period.
      - 12
      - both ways
      - ``qlb_reset_sync``
-     - 8.0 ns
+     - none
    * - SRAM command FIFO
      - 1
      - ``clk_core``, ``clk_125``
      - ``qlb_async_fifo`` in ``qlb_record``
-     - 6.0 ns
+     - 8.0 ns
    * - SRAM response FIFO
      - 1
      - ``clk_125``, ``clk_core``
      - ``qlb_async_fifo`` in ``qlb_record``
-     - 6.0 ns
+     - 8.0 ns
    * - Record reset cross-coupling
      - 2
      - both ways
      - ``qlb_reset_sync``
-     - 8.0 ns
+     - none
    * - Register bridge requests
      - 1
      - ``clk_mgmt``, ``clk_core``
      - ``qlb_async_fifo`` in ``qlb_host_bridge``
-     - 9.6 ns
+     - 12.8 ns
    * - Register bridge answer
      - 1
      - ``clk_core``, ``clk_mgmt``
@@ -296,9 +300,9 @@ moves, which we bound by one destination period.
      - 3
      - both ways
      - ``qlb_sync``, ``qlb_reset_sync``
-     - 12.8 ns
+     - 40 ns for the ready bit, none for the resets
    * - STATUS bits
-     - 13
+     - 12
      - ``clk_core``, ``clk_mgmt``
      - ``qlb_sync`` (``u_status_sync``)
      - 40 ns
@@ -311,17 +315,17 @@ moves, which we bound by one destination period.
      - 2
      - pin, PLL, ``clk_mgmt``, then ``clk_core`` and ``clk_125``
      - ``qlb_reset_sync`` (``u_sync_core``, ``u_sync_125``)
-     - 8.0 ns
+     - none
    * - Management reset
      - 1
      - pin, ``clk_mgmt``
      - ``qlb_reset_sync`` (``u_sync_mgmt``)
-     - 40 ns
+     - none
    * - PLL lock
      - 1
      - PLL, ``clk_mgmt``
      - ``qlb_sync`` (``u_sync_lock``)
-     - 40 ns
+     - none
    * - QSPI pins
      - 6
      - pins, ``clk_mgmt``
@@ -332,15 +336,11 @@ nextpnr's ``set_false_path`` does nothing, and nextpnr neither fails nor
 hides a crossing. It reports the worst path of every clock pair as
 ``Max delay <from> -> <to>``, and the JSON report (``--report``) lists it
 under ``critical_paths``. With ``--detailed-timing-report`` the report also
-gives, for every net, the routed delay to each sink and the clock of the
-driver and of the sink. The bound is checked on the routed design in two
-steps. First, the worst path of each clock pair must be within the smallest
-bound of that pair in the table (6.0 ns for any pair with a 125 MHz clock).
-A pair that passes needs nothing more. For a pair that fails, each net whose
-sink is the first flop of a synchronizer (``meta`` in ``qlb_sync``, ``chain``
-in ``qlb_reset_sync``) or the read side of a FIFO memory, and whose driver is
-on the other clock, is compared with its own row, adding the driver's
-clock-to-output (0.40 ns on grade 8).
+gives, for every net, the arrival time at each sink and the clock of the
+driver and of the sink. The sign-off check of :doc:`cdc` takes every sink
+whose clock differs from its driver's, finds its row in the crossing list on
+that page, and compares the arrival time with the row's bound. It also
+requires the worst path of every clock pair to be one of those sinks.
 
 Reset of one domain alone
 -------------------------
@@ -360,7 +360,7 @@ offered in the first cycle after the reset ends.
      - First access after release
    * - ``rx_clk[p]`` (clock loss or RESET_CTRL bit 8+p)
      - RX MAC p and both sides of its FIFO
-     - a frame in progress ends as bad (drop reason 17), STATUS bits 8+p and 16+p clear, other ports and the table carry on
+     - a frame in progress ends as bad (drop reason 17), STATUS bit 16+p clears, and bit 8+p too when the clock has stopped, while other ports and the table carry on
      - the MAC takes the next SFD, never the middle of a frame, and the parser sees a FIFO word only once one is written
    * - ``clk_core`` (RESET_CTRL bit 0)
      - core, clk_125 and every RX domain, as for bit 1
@@ -380,7 +380,13 @@ offered in the first cycle after the reset ends.
      - STATUS and RESET_CTRL answer at once, because they are in the management domain, and other registers answer "not ready" until the sweep ends
 
 A reset of the management domain alone cannot happen, because its only
-source is ``rst_n``, which resets every domain. The oscillator stopping stops
-``clk_mgmt`` and unlocks the PLL, so the card sits in reset until the
-reference returns, then relocks in about 5 us and releases the core and 125 MHz
-domains three of their cycles later.
+source is ``rst_n``, which resets every domain. When the oscillator stops,
+``clk_mgmt`` stops with it and the PLL drops its lock and stops its outputs,
+so only the PHY receive clocks run on. ``irq_n`` (a ``clk_mgmt`` register) and
+``phy_rst_n`` (a ``clk_core`` register) keep the levels they had, so a card
+that was ready keeps ``irq_n`` high and the PHYs out of reset for the whole
+stop. When the reference returns, ``irq_n`` goes low on the third
+``clk_mgmt`` edge and ``phy_rst_n`` on the second ``clk_core`` edge after the
+PLL outputs start again, both within 200 ns (the PLL simulation model starts
+them on the third reference edge). The PLL relocks in about 5 us, and the
+card then resets and sweeps the table as after a PLL unlock.

@@ -75,7 +75,7 @@ Top-level ports
      - out
      - 6/7, 2/3
      - LVCMOS25
-     - PHY reset, held low while the card is in reset
+     - PHY reset, held low while the card is in reset, and with ``osc_25`` stopped it keeps its level
    * - ``mdc[s]``, ``mdio[s]``
      - 2, 2
      - out, inout
@@ -99,7 +99,7 @@ Top-level ports
      - out
      - 6/7
      - LVCMOS25
-     - interrupt, open drain style, low while the core is not ready or the PLL is unlocked
+     - interrupt, open drain style, low while the core is not ready or the PLL is unlocked, and with ``osc_25`` stopped it keeps its level
    * - ``sram_a``
      - 18
      - out
@@ -240,7 +240,7 @@ staging window and a commit register, so each entry changes in one core cycle.
    * - 0x002D
      - SCAN_INTERVAL
      - RW
-     - [15:0] core cycles between scanner entries (256), 0 stops the scanner
+     - [15:0] N (256), where the scanner offers a location N + 1 core cycles after the previous one was taken and 0 stops the scanner
    * - 0x002E
      - OUT_THRESH
      - RW
@@ -997,6 +997,13 @@ Aging scanner
 - The scanner takes one grant per table location, in location order
   {bank, bucket, way} from 0 to 32,767, empty locations included. Its pass bit
   is 0 after a core reset and toggles when the location wraps to 0.
+- With SCAN_INTERVAL N the scanner offers a location N + 1 core cycles after
+  the previous one was taken. Its link to the lookup holds one location at a
+  time, and the lookup keeps each location in one of its four follow-up places
+  until the record manager has decided it. The scanner therefore needs at
+  least 8.5 core cycles a location on average over empty locations, and more
+  where locations hold entries, whatever N. Every N from 1 to 7 gives this
+  floor.
 - Ages are the current epoch minus a stored one, modulo 2,048. A timeout has
   passed when the age is strictly greater than it.
 - An entry whose record is invalid or idle gets a SCAN_DEL follow-up and no
