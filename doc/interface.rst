@@ -156,6 +156,10 @@ after it has seen the rising SCK edge on which the master sampled the previous
 one, so the master samples each answer nibble on a rising edge. Writes are
 applied in the order received.
 
+A write whose CS# rises after its eighth data nibble is taken like a complete
+one, and a write cut earlier is ignored. A read cut short is dropped. Either
+way the slave takes the next transaction at the next CS# fall.
+
 Register map
 ~~~~~~~~~~~~
 
@@ -176,15 +180,15 @@ staging window and a commit register, so each entry changes in one core cycle.
    * - 0x0001
      - STATUS
      - RO
-     - [0] core ready, [1] PLL locked, [13:8] RX clock present, [21:16] RX domain out of reset
+     - [0] core ready, [1] PLL locked, [13:8] RX clock present, [21:16] RX domain out of reset, and [13:8] and [21:16] read 0 while the core is in reset
    * - 0x0002
      - RESET_CTRL
      - RW, management domain
      - [0] and [1] each hold the core, clk_125 and every RX domain in reset, [13:8] hold RX domain p in reset
    * - 0x0003
      - SCRATCH
-     - RW
-     - any value
+     - RW, management domain
+     - any value (0), kept through a core reset and cleared by ``rst_n``
    * - 0x0004 + 2s
      - MDIO_CTRL[s]
      - RW, management domain
@@ -196,15 +200,15 @@ staging window and a commit register, so each entry changes in one core cycle.
    * - 0x0010 + p
      - PORT_CFG[p]
      - RW
-     - [0] enable, [1] role (0 client, 1 server), [6:4] uplink of a server port
+     - [0] enable, [1] role (0 client, 1 server), [6:4] uplink of a server port, where 6 and 7 name no port and a frame sent there is dropped as to a disabled output (reason 5)
    * - 0x0018 + 2p
      - PORT_MAC_HI[p]
      - RW
-     - [15:0] MAC bytes 0 and 1
+     - [15:0] MAC bytes 0 and 1, byte 0 in bits [15:8]
    * - 0x0019 + 2p
      - PORT_MAC_LO[p]
      - RW
-     - [31:0] MAC bytes 2 to 5
+     - [31:0] MAC bytes 2 to 5, byte 2 in bits [31:24]
    * - 0x0024, 0x0025
      - GW_MAC_HI, GW_MAC_LO
      - RW
@@ -272,11 +276,11 @@ staging window and a commit register, so each entry changes in one core cycle.
    * - 0x0046
      - KEY_SID_LEN
      - RW
-     - [3:0] server ID length in bytes, 5 to 12
+     - [3:0] server ID length in bytes, 5 to 12, staged with the key, so a write alone changes no routing
    * - 0x0047
      - KEY_COMMIT
      - WO
-     - loads the staged key into KEY_INDEX, refused while that codepoint is enabled
+     - loads the staged key and server ID length into codepoint KEY_INDEX, refused while that codepoint is enabled
    * - 0x0048
      - KEY_STATUS
      - RO
@@ -296,7 +300,7 @@ staging window and a commit register, so each entry changes in one core cycle.
    * - 0x0056
      - SRV_CTRL
      - RW
-     - [1:0] state (0 down, 1 up), [6:4] port
+     - [1:0] state (0 down, 1 up), [6:4] port, where 6 and 7 are as in PORT_CFG
    * - 0x0057
      - SRV_COMMIT
      - WO
@@ -324,11 +328,11 @@ staging window and a commit register, so each entry changes in one core cycle.
    * - 0x0061
      - MAC_HI
      - RW
-     - [15:0] MAC bytes 0 and 1, [16] valid, [22:20] port
+     - [15:0] MAC bytes 0 and 1 as PORT_MAC, [16] valid, [22:20] port, where 6 and 7 are as in PORT_CFG
    * - 0x0062
      - MAC_LO
      - RW
-     - MAC bytes 2 to 5
+     - MAC bytes 2 to 5 as PORT_MAC
    * - 0x0063
      - MAC_COMMIT
      - WO
@@ -344,7 +348,7 @@ staging window and a commit register, so each entry changes in one core cycle.
    * - 0x006D, 0x006E
      - NB_MAC_HI, NB_MAC_LO
      - RW
-     - MAC answered for the address
+     - MAC answered for the address, as PORT_MAC
    * - 0x006F
      - NB_CTRL
      - RW
@@ -375,7 +379,10 @@ staging window and a commit register, so each entry changes in one core cycle.
      - [7:0] server slot of hash bucket i, i = 0 to 4,095
 
 Reset values are in parentheses. Counters are 32 bits, count up, wrap, and are
-cleared by a core reset only. An event reaches its counter within 100 clk_core
+cleared by a core reset only. EVENT_COUNT 14 and 15 are not counters but the
+current numbers of records in use and of table entries, and they never wrap.
+The WO registers (KEY_COMMIT, SRV_COMMIT, RPT_COMMIT, MAC_COMMIT and
+NB_COMMIT) read as zero. An event reaches its counter within 100 clk_core
 cycles (1.3 us), so a read shows every event counted before that.
 
 MDIO
@@ -832,7 +839,7 @@ Parser
   whose headers are cut short, reports and neighbour requests that end bad are
   always parser drops.
 - Frames on a disabled port and reports whose UDP payload is not 64 bytes are
-  parser drops without cells. Broadcast, multicast, Retry, version 0 and
+  parser drops without cells (reasons 5 and 13). Broadcast, multicast, Retry, version 0 and
   malformed QUIC headers are descriptors of class ``CLS_DROP`` and are granted
   like any other frame.
 - The QUIC header of a short header packet is the first byte and 17 DCID
@@ -878,6 +885,11 @@ Steering and counters
   (clean hit with a matching record), 1 (miss), 2 (ambiguous) and 3 (hit on a
   record that is invalid or of another slot). An Initial or 0-RTT packet also
   counts event 4 when it goes by its decrypted server, or event 5 when hashed.
+  A frame to a disabled output is dropped at the route stage (reason 5)
+  before its record is read, so it changes no record and counts none of
+  events 0 to 5, whether it hit or missed and whether it is an Initial that
+  goes by its decrypted server or by hash. An Initial dropped because no
+  server is up (reason 9) counts no event 5.
 - A server slot is up when its state is 1. A report is accepted on its slot's
   port whatever the slot's state.
 - A frame steered to a disabled output port is dropped with reason 5.
@@ -885,6 +897,9 @@ Steering and counters
   that was forwarded and then ends bad counts its end reason. It counts a TX
   frame and a TX abort on its output only if that output had started it (see
   Port counters below).
+- A frame dropped at its header (reason 5 or 6) that also ends bad counts one
+  of the two reasons, and which one is free. Likewise a frame that ends bad
+  close to its refusal as queue full counts either 11 or its end reason.
 - A frame dropped for queue full keeps its record update, which is written
   when its FCS passes.
 
@@ -908,7 +923,7 @@ clock, so a frame is counted a few core cycles after it ends on the wire.
      - every frame that reached the parser, dropped ones included
    * - 1
      - RX bytes
-     - the length of each of those frames from the SFD on, FCS included, saturating at 65,535 bytes a frame
+     - the bytes after the SFD of each of those frames, FCS included, saturating at 65,535 bytes a frame
    * - 2, 3, 4
      - FCS errors, runts, too long
      - frames that end with that reason (drop reasons 1, 2 and 3), also after their descriptor went out
@@ -1018,8 +1033,8 @@ Registers
 
 - A core reset restores every register to its reset value and clears the
   server, bucket, MAC and neighbour tables, the codepoint keys with their
-  ready bits and the report keys. RESET_CTRL is in the management domain and
-  keeps its value.
+  ready bits and the report keys. RESET_CTRL, SCRATCH and the MDIO registers
+  are in the management domain and keep their values.
 - KEY_COMMIT with KEY_INDEX 7 is refused like a commit to an enabled
   codepoint.
 - Fields read back masked to their width, and unused bits read as zero.
