@@ -93,6 +93,7 @@ module qlb_host
   logic [NUM_PORTS-1:0] rx_present_core, rx_in_reset_core;
   logic [NUM_PORTS-1:0] rx_present_mgmt, rx_in_reset_mgmt;
   logic                 core_ready_mgmt;
+  logic                 regs_ready;
   logic [31:0]          status;
 
   // The RX status bits are registered in clk_core here, so the synchronizer never sees the
@@ -111,7 +112,7 @@ module qlb_host
   assign status = {10'h0, ~rx_in_reset_mgmt, 2'b00, rx_present_mgmt, 6'h00, pll_locked, core_ready_mgmt};
 
   always_ff @(posedge clk_mgmt) begin
-    if (rst_mgmt) irq_n <= 1'b1;
+    if (rst_mgmt) irq_n <= 1'b0;
     else          irq_n <= core_ready_mgmt && pll_locked;
   end
 
@@ -157,7 +158,7 @@ module qlb_host
     .req_accept(req_accept),
     .resp_valid(resp_valid), .resp_ok(resp_ok), .resp_data(resp_data),
     .core_ready_mgmt(core_ready_mgmt),
-    .clk_core(clk_core), .rst_core(rst_core), .core_ready(core_ready),
+    .clk_core(clk_core), .rst_core(rst_core), .core_ready(regs_ready),
     .bus_valid(bus_valid), .bus_write(bus_write), .bus_addr(bus_addr), .bus_wdata(bus_wdata),
     .bus_ready(bus_ready),
     .bus_rvalid(bus_rvalid), .bus_rok(bus_rok), .bus_rdata(bus_rdata)
@@ -184,7 +185,7 @@ module qlb_host
   logic [31:0]  cnt_rd_data;
 
   qlb_host_regs u_regs (
-    .clk(clk_core), .rst(rst_core), .core_ready(core_ready),
+    .clk(clk_core), .rst(rst_core), .core_ready(core_ready), .ready(regs_ready),
     .bus_valid(bus_valid), .bus_write(bus_write), .bus_addr(bus_addr), .bus_wdata(bus_wdata),
     .bus_ready(bus_ready), .bus_rvalid(bus_rvalid), .bus_rok(bus_rok), .bus_rdata(bus_rdata),
     .cfg_bus(regs_bus),

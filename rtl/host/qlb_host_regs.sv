@@ -12,6 +12,7 @@ module qlb_host_regs
   input  logic                      clk,
   input  logic                      rst,
   input  logic                      core_ready,
+  output logic                      ready,
 
   // bridge
   input  logic                      bus_valid,
@@ -255,6 +256,15 @@ module qlb_host_regs
   assign shadow_ready = sweep[12:7] != '0;
   assign sweep_server = sweep[12:8] == '0;
   assign sweep_mac    = sweep[12:8] == 5'd1;
+
+  // The core's ready comes after its 1,024-cycle table sweep, but the bucket sweep here takes
+  // 4,096 cycles. The bridge takes its ready from here, so it accepts no request before both
+  // are over. A table write taken earlier would wait in the bridge FIFO for the sweep, and
+  // the reads queued behind it would time out.
+  always_ff @(posedge clk) begin
+    if (rst) ready <= 1'b0;
+    else     ready <= core_ready && !sweeping;
+  end
 
   // Read-back copy of the registers at 0x0000 to 0x007F. Reads are taken only with no write
   // in flight, so the read-during-write bypass is left out.

@@ -237,6 +237,19 @@ module tb_host #(
     check(status == 8'hA5, $sformatf("read %04x answered %02x", addr, status));
   endtask
 
+  // core cycles since the core reset ended
+  int core_cycles = 0;
+
+  always @(posedge clk_core) core_cycles = rst_core ? 0 : core_cycles + 1;
+
+  // The register sweep zeros the 4,096 bucket entries, one a cycle, and table writes wait
+  // for it, so irq_n may rise no sooner.
+  task automatic wait_irq(input string what);
+    while (!irq_n && core_cycles < 8000) @(posedge clk_mgmt);
+    check(irq_n && core_cycles >= 4096 && core_cycles < 4160,
+          $sformatf("%s: irq_n high %0d core cycles after the core reset", what, core_cycles));
+  endtask
+
   // ---------------------------------------------------------------- reference functions
   function automatic logic [63:0] rotl(input logic [63:0] x, input int b);
     return (x << b) | (x >> (64 - b));
@@ -909,6 +922,7 @@ module tb_host #(
     for (int s = 0; s < 256; s++) for (int i = 0; i < 16; i++) slot_key[s][i] = 8'h00;
 
     repeat (5) @(posedge clk_mgmt);
+    check(irq_n == 1'b0, "irq_n low in the management reset");
     rst_mgmt = 1'b0;
     repeat (5) @(posedge clk_mgmt);
 
@@ -937,10 +951,15 @@ module tb_host #(
     repeat (2) @(posedge clk_core);
     qspi_read(16'h0026, status, data);
     check(status == 8'h5A, $sformatf("read before core ready answered %02x", status));
+    @(negedge clk_core);
     core_ready = 1'b1;
     repeat (4) @(posedge clk_mgmt);
+    qspi_read(16'h0026, status, data);
+    check(status == 8'h5A && data == 0,
+          $sformatf("read in the register sweep answered %02x %08x", status, data));
+    check(irq_n == 1'b0, "irq_n low in the register sweep");
+    wait_irq("bring-up");
     read_expect(16'h0080, 32'h0, "CARD_IPV4 after the refused write");
-    check(irq_n == 1'b1, "irq_n released when ready");
 
     // reset values and read-back of every register
     add_reg(16'h0010, 0, 32'h0000_0073); add_reg(16'h0011, 0, 32'h73); add_reg(16'h0012, 0, 32'h73);
@@ -1557,7 +1576,7 @@ module tb_host #(
     // the core reset cleared the slot's port and key, so the report is bad
     repeat (800) @(posedge clk_core);
     check(ops.size() == 0 && frames.size() == 0, "report after reset dropped");
-    repeat (4) @(posedge clk_mgmt);
+    wait_irq("core reset");
     read_expect(16'h0026, {16'd7447, 16'd443}, "UDP_PORTS reset by the core reset");
     read_expect(16'h0010 + 16'd3, 32'h0, "PORT_CFG reset by the core reset");
     read_expect(16'h0058, 32'h0, "RPT_INDEX reset by the core reset");
@@ -1568,7 +1587,6 @@ module tb_host #(
                    128'h0000_0000_0000_0000_0000_FFFF_0A00_0005);
     repeat (100) @(posedge clk_core);
     check(frames.size() == 0, "neighbour table cleared by the core reset");
-    repeat (4000) @(posedge clk_core);
     check(sweep_writes[0] == 256 && sweep_writes[1] == 256 && sweep_writes[2] == 4096 && sweep_writes[3] == 16,
           $sformatf("reset sweep wrote %0d server, %0d MAC, %0d bucket and %0d neighbour entries",
                     sweep_writes[0], sweep_writes[1], sweep_writes[2], sweep_writes[3]));
@@ -1600,6 +1618,7 @@ module tb_host #(
     @(negedge clk_mgmt);
     rst_mgmt = 1'b1;
     repeat (3) @(negedge clk_mgmt);
+    check(irq_n == 1'b0, "irq_n low in a management reset with the core ready");
     rst_mgmt = 1'b0;
     read_expect(16'h0000, 32'h51B0_0100, "ID after a management reset");
     read_expect(16'h002A, 32'd2048, "core register after a management reset");
@@ -1875,6 +1894,42 @@ module tb_host #(
       end
       check(order.size() == 5 && order[0] == 0 && order[1] == 3 && order[2] == 4 && order[3] == 1 &&
             order[4] == 2, $sformatf("acknowledgements in finishing order: %p", order));
+    end
+
+    // A RESET_CTRL core reset and a PLL unlock, with ready from the core after its own
+    // 1,024-cycle sweep. A table write in the first transaction after irq_n rises must not
+    // hold up the reads behind it.
+    for (int round = 0; round < 2; round++) begin
+      string what;
+      what = round == 0 ? "RESET_CTRL core reset" : "PLL unlock";
+      if (round == 0) begin
+        write_ok(16'h0002, 32'h1);
+        check(reset_ctrl == 16'h0001, "RESET_CTRL bit 0 set");
+      end
+      @(negedge clk_core);
+      if (round == 1) pll_locked = 1'b0;
+      rst_core = 1'b1;
+      core_ready = 1'b0;
+      repeat (5) @(posedge clk_mgmt);
+      check(irq_n == 1'b0, $sformatf("%s: irq_n low five management cycles after it", what));
+      if (round == 0) write_ok(16'h0002, 32'h0);
+      else begin
+        pll_locked = 1'b1;
+        repeat (4) @(posedge clk_mgmt);
+      end
+      @(negedge clk_core);
+      rst_core = 1'b0;
+      fork
+        begin
+          repeat (1026) @(negedge clk_core);
+          core_ready = 1'b1;
+        end
+        wait_irq(what);
+      join
+      qspi_write(16'h1800, 32'd7, status);
+      check(status == 8'hA5, $sformatf("%s: BUCKET write at ready answered %02x", what, status));
+      read_expect(16'h0026, {16'd7447, 16'd443}, $sformatf("%s: UDP_PORTS behind a BUCKET write", what));
+      read_expect(16'h1800, 32'd7, $sformatf("%s: BUCKET behind a BUCKET write", what));
     end
 
     check(cfg_wrong == 0 && cfg_expect_addr.size() == 0,
