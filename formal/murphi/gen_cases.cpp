@@ -178,14 +178,16 @@ Case written_then_discarded() {
     return c;
 }
 
-// The scanner race cases stop the scanner before bring-up, so that it waits a few
-// locations past 0, and start it again with the reports. Record k's first CID sits
+// The scanner race cases stop the scanner before bring-up and start it again with the
+// reports. The stop is the first register write, which the card takes only after its
+// 4,096-cycle reset sweep, so at the reset SCAN_INTERVAL of 256 the scanner has passed
+// some 18 locations by then, just short of bucket RACE_BUCKET. Record k's first CID sits
 // alone in bank 0 at location 4 (RACE_BUCKET + k), which the scanner reaches every
 // 4 x SCAN_STEP cycles, while the reports on one port come every 81 cycles. Each
 // pair is thus a few cycles further out of step than the one before, and some pair
 // falls in the window whatever the exact latencies of the card.
 const int RACE_PAIRS = 24;
-const int RACE_BUCKET = 2;
+const int RACE_BUCKET = 5;
 const int SCAN_STEP = 21;
 
 std::string reg_line(uint32_t address, uint32_t data) {
@@ -198,7 +200,7 @@ Bytes race_cid(int pair, int member) { return fill_cid(32 * (RACE_BUCKET + pair)
 
 // records of slot 2 whose CIDs are idle from the next epoch on
 void race_setup(Case& c, int members, uint32_t* seq) {
-    c.lines.insert(c.lines.end() - 1, "# scanner stopped near location 0 for the whole set-up");
+    c.lines.insert(c.lines.end() - 1, "# scanner stopped short of the first record for the whole set-up");
     c.lines.insert(c.lines.end() - 1, reg_line(0x002d, 0));
     c.step(reg_line(0x0027, 2000));   // EPOCH_CYCLES
     c.step(reg_line(0x0029, 0));      // IDLE_TIMEOUT
