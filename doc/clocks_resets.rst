@@ -365,7 +365,7 @@ offered in the first cycle after the reset ends.
    * - ``clk_core`` (RESET_CTRL bit 0)
      - core, clk_125 and every RX domain, as for bit 1
      - frames in progress are lost, TX frames are cut short (the far end counts an FCS error), PHY resets go low (the PHYs return to their register defaults), counters clear, the table sweep starts
-     - the register bridge answers 0x5A (not ready) until the 1,024-cycle table sweep ends, and a refused write changes nothing
+     - the register bridge answers 0x5A (not ready) until the 4,096-cycle reset sweep of the host tables ends, and a refused write changes nothing
    * - ``clk_125`` (RESET_CTRL bit 1)
      - the same as bit 0
      - the same as bit 0, and the SRAM controller deselects the SRAM (CE# high, DQ released)

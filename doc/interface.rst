@@ -148,10 +148,13 @@ phase uses all four data lines, mode 0, most significant nibble first.
      - after 16 wait cycles, a status byte (2 nibbles) and data (8 nibbles)
 
 The status byte is 0xA5 when the core accepted the write or returned the
-data, and 0x5A when the core is in reset or still sweeping the table ("not
-ready"). ID, STATUS, RESET_CTRL, SCRATCH and the MDIO registers (0x0000 to
-0x0007) live in the management domain and answer 0xA5 even then. ``irq_n`` is low while the core
-is not ready or the PLL is unlocked. A refused write changes nothing. The card changes its output nibble
+data, and 0x5A when the core is in reset or still sweeping its tables ("not
+ready"). The reset sweep ends 4,096 core cycles after the core reset is
+released. ID, STATUS, RESET_CTRL, SCRATCH and the MDIO registers (0x0000 to
+0x0007) live in the management domain and answer 0xA5 even then. ``irq_n``
+is the AND of STATUS bits 0 and 1, registered on ``clk_mgmt``, so it follows
+them one management cycle later. It is low from the first ``clk_mgmt`` edge
+after ``rst_n`` falls until the sweep after the release ends. A refused write changes nothing. The card changes its output nibble
 after it has seen the rising SCK edge on which the master sampled the previous
 one, so the master samples each answer nibble on a rising edge. Writes are
 applied in the order received.

@@ -490,9 +490,14 @@ high, and the register file takes no other write until the commit has been
 accepted, so a separate staging copy would never differ from the output at
 a transfer. The commit's slot and sequence number are read in place from
 RPT_INDEX and the held write data for the same reason. The server and MAC
-entries keep a staging copy beside their output register, because staging
-writes are taken from cycle 128 of the reset sweep while the sweep still
-sends zeros to those tables through the output register.
+entries keep a staging copy beside their output register, because the reset
+sweep sends zeros to those tables through the output register. The register
+file would take staging writes from cycle 128 of its sweep, but the bridge
+offers none before the sweep is over. The bridge, STATUS bit 0 and
+``irq_n`` take their ready from the register file, which passes on the
+core's ready only once the bucket sweep has also ended. A table write taken
+earlier would wait for the sweep in the bridge FIFO, and the reads queued
+behind it would time out.
 
 The frame generator keeps the six port MACs in LUT RAM instead of its node.
 The RAM is written from the bus that leaves the node, a cycle after the node
