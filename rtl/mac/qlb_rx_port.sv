@@ -1,6 +1,8 @@
 // RGMII receive port: RX MAC, RX FIFO and RX clock monitor.
 // The MAC runs on the PHY's receive clock, drops the preamble and packs the
-// frame from its SFD into FIFO words, FCS included. The core side watches that
+// frame from its SFD into FIFO words, FCS included. A frame cut by RX_ER or a
+// full FIFO writes nothing more and ends with one FW_ABORT word when RX_DV
+// falls, carrying the frame's whole length. The core side watches that
 // clock through a divided toggle and holds the whole RX domain, both FIFO sides
 // with it, in reset while the clock is missing, held by the host or the core
 // is in reset. Reset is released once the clock has run steadily for a full
@@ -76,6 +78,10 @@ module qlb_rx_port (
   logic        word_first;
   logic        word_full;    // word_bytes == 4
   logic        word_empty;   // word_bytes == 0
+  logic        dropping;
+  drop_e       drop_reason;
+  logic [16:0] frame_bytes;  // bit 16 sticks once 65,536 bytes have passed
+  logic [15:0] frame_length;
 
   logic        w_valid;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -88,20 +94,28 @@ module qlb_rx_port (
   logic [35:0] data_next;
   logic        rx_overflow;
 
+  assign frame_length = frame_bytes[16] ? 16'hFFFF : frame_bytes[15:0];
+
   // Writes leave through a register and the almost-full flag is registered
   // too, which keeps the FIFO's pointer compare off the data path. With both
   // delays at most one other write is in flight, so data goes in only while
-  // four entries were free and an abort always finds one. An abort word
-  // carries its drop reason in data[4:0] for the parser.
+  // four entries were free and the abort of a frame that has written a word
+  // always finds one. A frame with no word written yet writes its abort only
+  // while the flag is low, otherwise it counts as an overflow and is lost
+  // whole. An abort word carries the frame's length in data[31:16] and its
+  // drop reason in data[4:0] for the parser.
   always_comb begin
     write_next  = 1'b0;
-    data_next   = {FW_ABORT, 27'd0, DR_FCS};
+    data_next   = {FW_ABORT, frame_length, 11'd0, drop_reason};
     rx_overflow = 1'b0;
 
     if (rx_state == RX_FRAME) begin
-      if (rx_dv && rx_er) begin
-        write_next = 1'b1;
-      end else if (rx_dv && word_full || !rx_dv && !word_empty) begin
+      if (dropping) begin
+        if (!rx_dv) begin
+          write_next  = !word_first || !afull_q;
+          rx_overflow = word_first && afull_q;
+        end
+      end else if (rx_dv && !rx_er && word_full || !rx_dv && !word_empty) begin
         if (!afull_q) begin
           write_next = 1'b1;
           if (!rx_dv)          data_next = {2'b01, 2'(word_bytes - 3'd1), word};
@@ -109,8 +123,8 @@ module qlb_rx_port (
           else                 data_next = {FW_MID, word};
         end else begin
           rx_overflow = 1'b1;
-          write_next  = !word_first;
-          data_next   = {FW_ABORT, 27'd0, DR_RX_OVERFLOW};
+          write_next  = !word_first && !rx_dv;
+          data_next   = {FW_ABORT, frame_length, 11'd0, DR_RX_OVERFLOW};
         end
       end
     end
@@ -129,20 +143,24 @@ module qlb_rx_port (
 
   always_ff @(posedge rgmii_rxc) begin
     if (rst_rx) begin
-      rx_state   <= RX_WAIT_IDLE;
-      word_bytes <= '0;
-      word_first <= 1'b1;
-      word_full  <= 1'b0;
-      word_empty <= 1'b1;
+      rx_state    <= RX_WAIT_IDLE;
+      word_bytes  <= '0;
+      word_first  <= 1'b1;
+      word_full   <= 1'b0;
+      word_empty  <= 1'b1;
+      dropping    <= 1'b0;
+      frame_bytes <= '0;
     end else begin
       case (rx_state)
         RX_WAIT_IDLE: if (!rx_dv) rx_state <= RX_IDLE;
 
         RX_IDLE, RX_PREAMBLE: begin
-          word_bytes <= '0;
-          word_first <= 1'b1;
-          word_full  <= 1'b0;
-          word_empty <= 1'b1;
+          word_bytes  <= '0;
+          word_first  <= 1'b1;
+          word_full   <= 1'b0;
+          word_empty  <= 1'b1;
+          dropping    <= 1'b0;
+          frame_bytes <= '0;
           if (!rx_dv)                   rx_state <= RX_IDLE;
           else if (rx_er)               rx_state <= RX_WAIT_IDLE;
           else if (rx_byte == 8'hD5)    rx_state <= RX_FRAME;
@@ -150,12 +168,18 @@ module qlb_rx_port (
           else                          rx_state <= RX_WAIT_IDLE;
         end
 
+        // A drop keeps counting the bytes up to the end of RX_DV, because
+        // RX bytes takes the whole frame.
         RX_FRAME: begin
+          if (rx_dv && !frame_bytes[16]) frame_bytes <= frame_bytes + 1'b1;
+
           if (!rx_dv) begin
             rx_state <= RX_IDLE;
-          end else if (rx_er || rx_overflow) begin
-            rx_state <= RX_WAIT_IDLE;
-          end else begin
+          end else if (!dropping && (rx_er || rx_overflow)) begin
+            dropping    <= 1'b1;
+            drop_reason <= drop_e'(rx_er ? DR_FCS : DR_RX_OVERFLOW);
+            if (!rx_er && word_first) rx_state <= RX_WAIT_IDLE;
+          end else if (!dropping) begin
             word_empty <= 1'b0;
             if (word_full) begin
               word       <= {24'd0, rx_byte};
@@ -213,12 +237,15 @@ module qlb_rx_port (
 
   assign out_valid = r_valid && !fifo_rrst;
 
+  // The core side of the toggle resets with the FIFO's read side. The RX
+  // side clears its toggle at every RX reset, and a toggle that falls from 1
+  // outside the core side's reset would count one more overflow.
   qlb_pulse_sync u_overflow (
     .src_clk  (rgmii_rxc),
     .src_rst  (rst_rx),
     .src_pulse(rx_overflow),
     .dst_clk  (clk),
-    .dst_rst  (rst),
+    .dst_rst  (fifo_rrst),
     .dst_pulse(overflow)
   );
 

@@ -139,7 +139,7 @@ module qlb_parser #(
 
   logic        early_event;
   drop_e       early_reason;
-  logic [10:0] early_length;
+  logic [15:0] early_length;
 
   // take decision
   // The terms of the input ready from the frame state and the FCS check are
@@ -258,8 +258,19 @@ module qlb_parser #(
     early_event <= take_outside && (in_eof || in_abort);
     if (take_outside) begin
       early_reason <= drop_e'(in_eof ? DR_RUNT : in_word[4:0]);
-      early_length <= in_eof ? 11'(in_count) : 11'd0;
+      early_length <= in_eof ? 16'(in_count) : in_word[31:16];
     end
+  end
+
+  // An abort word brings the frame's whole length from the RX port. It
+  // replaces the count of the words taken a cycle after the take, to keep
+  // the take off this load, and the end stage reads it much later.
+  logic        abort_taken;
+  logic [15:0] abort_length;
+
+  always_ff @(posedge clk) begin
+    abort_taken  <= take_abort;
+    abort_length <= in_word[31:16];
   end
 
   // word positions
@@ -294,6 +305,8 @@ module qlb_parser #(
         udp_at_payload <= udp_word >= 6'd1 && udp_word <= 6'd16;
       end
     end
+
+    if (abort_taken) rx_bytes <= abort_length;
   end
 
   // Ethernet header, the type behind at most one tag
@@ -1127,7 +1140,7 @@ module qlb_parser #(
       parse_event_valid <= 1'b1;
       event_outcome     <= PO_DROP;
       event_drop        <= early_reason;
-      event_length      <= 16'(early_length);
+      event_length      <= early_length;
     end
 
     if (rst) begin

@@ -153,6 +153,8 @@ module tb_mac;
   end
 
   // pull one frame out of the collected words; returns 0 on a format error
+  logic [15:0] abort_length;
+
   function automatic int pop_frame(output byte unsigned data[$], output logic aborted, output logic [4:0] reason);
     logic [35:0] w;
     data = {};
@@ -163,6 +165,7 @@ module tb_mac;
     if (w[35:32] == FW_ABORT) begin
       aborted = 1;
       reason = w[4:0];
+      abort_length = w[31:16];
       return 1;
     end
     if (w[35:32] != FW_SOF) return 0;
@@ -173,6 +176,7 @@ module tb_mac;
       if (w[35:32] == FW_ABORT) begin
         aborted = 1;
         reason = w[4:0];
+        abort_length = w[31:16];
         return 1;
       end
       if (fw_is_eof(w[35:32])) begin
@@ -203,6 +207,48 @@ module tb_mac;
 
   task automatic wait_core(input int n);
     repeat (n) @(posedge clk);
+  endtask
+
+  // overflows until the RX side's toggle is at 1, then an RX reset alone
+  task automatic rx_reset_alone(input bit clock_stop);
+    byte unsigned frame[$];
+    byte unsigned got[$];
+    logic aborted;
+    logic [4:0] reason;
+    int count_before;
+    int cycles;
+    int ok;
+    out_ready = 0;
+    count_before = overflow_count;
+    for (int n = 0; n < 20 && (overflow_count == count_before || !dut_rx.u_overflow.toggle); n++) begin
+      make_frame(frame, 300, 100 + n);
+      rx_frame(frame);
+      repeat (5) @(negedge clk);
+    end
+    check(dut_rx.u_overflow.toggle, "overflow toggle left at 1");
+    out_ready = 1;
+    wait_core(800);
+    rx_words.delete();
+    count_before = overflow_count;
+    if (clock_stop) begin
+      rx_run = 0;
+      #2us;
+      rx_run = 1;
+    end else begin
+      rx_hold = 1;
+      #5us;
+      rx_hold = 0;
+    end
+    wait_rx_running(3000, cycles);
+    wait_core(20);
+    check(overflow_count == count_before,
+          $sformatf("%s adds no overflow (%0d before, %0d after)", clock_stop ? "RX clock stop" : "RX hold",
+                    count_before, overflow_count));
+    make_frame(frame, 64, 120 + int'(clock_stop));
+    rx_frame(frame);
+    wait_core(20);
+    ok = pop_frame(got, aborted, reason);
+    check(ok == 1 && !aborted && frame_matches(got, frame), "frame after the RX reset alone");
   endtask
 
   //--------------------------------------------------------------------------
@@ -416,6 +462,21 @@ module tb_mac;
     ok = pop_frame(got, aborted, reason);
     check(ok == 1 && !aborted && frame_matches(got, frame), "frame after an RX_ER frame");
 
+    // RX_ER on one byte with RX_DV held to the end: one abort with the whole length
+    begin
+      int error_bytes[5] = '{0, 13, 40, 59, 63};
+      foreach (error_bytes[i]) begin
+        make_frame(frame, 64, 43 + i);
+        rx_frame(frame, error_bytes[i]);
+        wait_core(20);
+        abort_length = 0;
+        ok = pop_frame(got, aborted, reason);
+        check(ok == 1 && aborted && reason == 5'(DR_FCS) && abort_length == 16'd68 && rx_words.size() == 0,
+              $sformatf("RX_ER on byte %0d of 68: abort with %0d bytes, %0d words after it",
+                        error_bytes[i], abort_length, rx_words.size()));
+      end
+    end
+
     // overflow with the core side stalled, one entry is kept for the abort
     out_ready = 0;
     for (int n = 0; n < 8; n++) begin
@@ -423,6 +484,16 @@ module tb_mac;
       rx_frame(frame);
     end
     check(overflow_count >= 1, "overflow event pulse");
+
+    // a PHY error in a frame that finds the FIFO full writes nothing
+    begin
+      int count_before;
+      count_before = overflow_count;
+      make_frame(frame, 100, 58);
+      rx_frame(frame, 2);
+      repeat (5) @(negedge clk);
+      check(overflow_count == count_before + 1, "RX_ER frame that finds the FIFO full counts one overflow");
+    end
     out_ready = 1;
     wait_core(700);
     begin
@@ -432,7 +503,10 @@ module tb_mac;
       abort_seen = 0;
       for (int n = 0; n < 8 && rx_words.size() != 0; n++) begin
         ok = pop_frame(got, aborted, reason);
-        if (ok && aborted && reason == 5'(DR_RX_OVERFLOW)) abort_seen++;
+        if (ok && aborted && reason == 5'(DR_RX_OVERFLOW)) begin
+          abort_seen++;
+          check(abort_length == 16'd304, $sformatf("overflow abort carries the whole length (%0d)", abort_length));
+        end
         else if (ok && !aborted) begin
           make_frame(frame, 300, 50 + n);
           if (frame_matches(got, frame)) good_frames++;
@@ -544,6 +618,11 @@ module tb_mac;
     wait_core(20);
     ok = pop_frame(got, aborted, reason);
     check(ok == 1 && !aborted && frame_matches(got, frame), "frame after the core reset");
+
+    // An RX reset alone, by the host hold or a clock stop between frames,
+    // with the overflow toggle left at 1, adds no overflow.
+    rx_reset_alone(0);
+    rx_reset_alone(1);
 
     //------------------------------------------------------------------------
     // TX

@@ -186,8 +186,31 @@ module tb_chain;
     end
   endtask
 
+  // reason and length of the next parse event, whatever its outcome
+  task automatic expect_length(input string name, input drop_e reason, input int length);
+    int cycles;
+    cycles = 0;
+    while (events.size() == 0 && cycles < 5000) begin
+      @(posedge clk);
+      cycles++;
+    end
+    if (events.size() == 0) begin
+      check(0, {name, ": no parse event"});
+      return;
+    end
+    begin
+      parse_event_t ev;
+      ev = events.pop_front();
+      check(ev.reason == reason && int'(ev.length) == length,
+            $sformatf("%s: reason %0d and %0d bytes, expected %0d and %0d", name, ev.reason, ev.length, reason, length));
+    end
+  endtask
+
   initial begin
     bytes_t frame;
+    int error_bytes[5];
+
+    error_bytes = '{0, 13, 40, 59, 63};
 
     cfg = '0;
     cfg.port_enable = 6'b111111;
@@ -221,6 +244,16 @@ module tb_chain;
     descs.delete();
     frame_ends.delete();
 
+    // RX_ER on one byte with RX_DV held to the end still counts the whole frame
+    rx_frame(quic_frame(4, 4));
+    expect_length("68-byte frame", DR_NONE, 68);
+    foreach (error_bytes[i]) begin
+      rx_frame(quic_frame(5 + i, 4), error_bytes[i]);
+      expect_length($sformatf("RX_ER on byte %0d of 68", error_bytes[i]), DR_FCS, 68);
+    end
+    descs.delete();
+    frame_ends.delete();
+
     // the cell buffer stalls the parser, the RX FIFO overflows
     cw_ready = 0;
     for (int n = 0; n < 4; n++) rx_frame(quic_frame(10 + n, 900));
@@ -238,7 +271,10 @@ module tb_chain;
         if (events.size() != 0) begin
           parse_event_t ev;
           ev = events.pop_front();
-          if (ev.reason == DR_RX_OVERFLOW) overflow_events++;
+          if (ev.reason == DR_RX_OVERFLOW) begin
+            overflow_events++;
+            check(ev.length == 16'd964, $sformatf("overflow: the whole frame's %0d bytes counted", ev.length));
+          end
           else if (ev.outcome == PO_DESC && ev.reason == DR_NONE) good_events++;
         end
       end

@@ -401,7 +401,7 @@ module tb_parser;
       e.word = '0;
       if (cut_at >= 0 && k / 4 == cut_at) begin
         if (flush) e.flush = 1;
-        else e.word = {FW_ABORT, 27'd0, 5'(abort_reason)};
+        else e.word = {FW_ABORT, 16'(n), 11'd0, 5'(abort_reason)};
         q.push_back(e);
         return;
       end
@@ -950,7 +950,6 @@ module tb_parser;
       e = expect_quic("overflow abort after the first cell", frame, CLS_SHORT, 8 + 318, dcid, fp_v4(CLIENT_V4, 3000));
       e.good = 0;
       e.reason = DR_RX_OVERFLOW;
-      e.wire_length = 4 * 40;
       run_case(e, with_fcs(frame), 40, 0, DR_RX_OVERFLOW);
 
       frame = {eth(PORT_MAC, CLIENT_MAC, 16'h0800), ipv4(CLIENT_V4, CARD_V4, 17, udp(3000, 443, quic_short(dcid, 300)))};
@@ -961,9 +960,11 @@ module tb_parser;
       run_case(e, with_fcs(frame), 50, 1);
 
       frame = pad60({eth(PORT_MAC, CLIENT_MAC, 16'h0800), ipv4(CLIENT_V4, CARD_V4, 17, udp(3000, 443, quic_short(dcid, 4)))});
-      e = expect_drop("PHY error in the first cell", frame, DR_FCS);
-      e.wire_length = 4 * 5;
-      run_case(e, with_fcs(frame), 5, 0, DR_FCS);
+      run_case(expect_drop("PHY error in the first cell", frame, DR_FCS), with_fcs(frame), 5, 0, DR_FCS);
+
+      // an abort as the frame's first word is a frame of its own length
+      frame = {eth(PORT_MAC, CLIENT_MAC, 16'h0800), ipv4(CLIENT_V4, CARD_V4, 17, udp(3000, 443, quic_short(dcid, 1400)))};
+      run_case(expect_drop("PHY error in the first word", frame, DR_FCS), with_fcs(frame), 0, 0, DR_FCS);
 
       // a frame that ends inside its first word
       frame = '{8'h01, 8'h02, 8'h03};
