@@ -104,21 +104,27 @@ module qlb_host_bridge (
   end
 
   // read answer, management side
+  // The toggle's receiver resets with the FIFO's write side. A core reset
+  // clears the toggle, and a fall from 1 seen outside reset would be taken
+  // as one more answer.
   logic toggle_sync, toggle_seen, toggle_changed;
 
-  qlb_sync u_toggle_sync (.clk(clk_mgmt), .rst(rst_mgmt), .d(answer_toggle), .q(toggle_sync));
+  qlb_sync u_toggle_sync (.clk(clk_mgmt), .rst(fifo_wrst), .d(answer_toggle), .q(toggle_sync));
 
   assign toggle_changed = toggle_sync != toggle_seen;
 
   always_ff @(posedge clk_mgmt) begin
+    if (fifo_wrst) toggle_seen <= 1'b0;
+    else           toggle_seen <= toggle_sync;
+  end
+
+  always_ff @(posedge clk_mgmt) begin
     if (rst_mgmt) begin
-      toggle_seen <= 1'b0;
       read_id     <= '0;
       resp_valid  <= 1'b0;
       resp_ok     <= 1'b0;
       resp_data   <= '0;
     end else begin
-      toggle_seen <= toggle_sync;
       resp_valid  <= toggle_changed && answer_id == read_id - 2'd1;
       resp_ok     <= answer_ok;
       resp_data   <= answer_data;

@@ -223,6 +223,11 @@ module tb_host #(
     check(status == 8'hA5, $sformatf("write %04x answered %02x", addr, status));
   endtask
 
+  // answers arriving at the management side of the register bridge
+  int answer_events = 0;
+
+  always @(posedge clk_mgmt) if (!rst_mgmt && dut.u_bridge.toggle_changed) answer_events++;
+
   task automatic read_expect(input logic [15:0] addr, input logic [31:0] expected, input string what);
     logic [7:0]  status;
     logic [31:0] data;
@@ -873,6 +878,7 @@ module tb_host #(
   initial begin
     logic [7:0]  status;
     logic [31:0] data;
+    int          answers_before_reset;
     report_op_t  op;
     bit          got;
     frame_t      f;
@@ -1519,6 +1525,12 @@ module tb_host #(
       read_expect(16'h0880 + 16'd15, 32'd1, "DROP_COUNT report busy");
     end
 
+    // A core reset with the bridge's answer toggle at 1 brings no answer
+    // to the management side.
+    if (!dut.u_bridge.answer_toggle) read_value(16'h0026, data);
+    check(dut.u_bridge.answer_toggle, "answer toggle at 1 before the core reset");
+    answers_before_reset = answer_events;
+
     // a report and a neighbour request in the first cycle after a core reset
     @(negedge clk_core);
     rst_core = 1'b1;
@@ -1552,6 +1564,8 @@ module tb_host #(
     report_in_valid[3] = 1'b0;
     qspi_write(16'h0080, 32'h0, status);
     check(status == 8'h5A, "write refused before core ready");
+    check(answer_events == answers_before_reset,
+          $sformatf("%0d read answers seen across the core reset", answer_events - answers_before_reset));
     core_ready = 1'b1;
 
     // the core reset cleared the slot's port and key, so the report is bad
