@@ -321,6 +321,37 @@ so a reset stage may fall under no row. The
 check accepts such a flop when it comes from ``qlb_reset_sync`` and the
 crossing enters through its LSR pin, and lists these as other reset stages.
 
+Toggles and resets
+------------------
+
+A toggle's sender clears it at every reset of its own domain. Its receiver
+must be held in reset over that clear, or a toggle that falls from 1 would
+arrive as one more pulse. Each receiver therefore resets whenever its sender
+can, from a reset that starts no later and ends after the clear.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Toggle
+     - Sender reset
+     - Receiver reset
+   * - RX overflow pulse
+     - ``rst_rx[p]`` (core reset, RX clock loss, RESET_CTRL bit 8+p)
+     - core reset or RX domain p not running, as the RX FIFO's read side
+   * - TX report toggle
+     - ``rst_125``
+     - the synchronizer of ``rst_125`` into ``clk_core``, as the TX FIFO's write side
+   * - Register bridge answer toggle
+     - ``rst_core``
+     - ``rst_mgmt`` or the synchronizer of ``rst_core`` into ``clk_mgmt``, as the request FIFO's write side
+
+The RX side clears its toggle during the 1,024-cycle window in which the RX
+clock must run before the domain leaves reset, so the core side needs no RX
+clock for its own reset. A management reset alone would leave the answer
+toggle set in the core, but it cannot happen (see :doc:`clocks_resets`). The
+RX clock monitor's divider has no reset, and its receiver counts edges
+rather than pulses.
+
 Checking a routed run
 ---------------------
 

@@ -359,7 +359,7 @@ offered in the first cycle after the reset ends.
      - What the rest of the card sees
      - First access after release
    * - ``rx_clk[p]`` (clock loss or RESET_CTRL bit 8+p)
-     - RX MAC p and both sides of its FIFO
+     - RX MAC p, both sides of its FIFO and the core side of its overflow pulse
      - a frame in progress ends as bad (drop reason 17), STATUS bits 8+p and 16+p clear, other ports and the table carry on
      - the MAC takes the next SFD, never the middle of a frame, and the parser sees a FIFO word only once one is written
    * - ``clk_core`` (RESET_CTRL bit 0)

@@ -908,13 +908,13 @@ clock, so a frame is counted a few core cycles after it ends on the wire.
      - every frame that reached the parser, dropped ones included
    * - 1
      - RX bytes
-     - the length of each of those frames from the SFD on, FCS included, saturating at 65,535 bytes a frame
+     - the length of each of those frames from the SFD on, FCS included, up to the end of RX_DV also after RX_ER or an RX FIFO overflow, saturating at 65,535 bytes a frame
    * - 2, 3, 4
      - FCS errors, runts, too long
      - frames that end with that reason (drop reasons 1, 2 and 3), also after their descriptor went out
    * - 5
      - RX overflow
-     - frames cut by a full RX FIFO
+     - frames cut by a full RX FIFO, and frames lost whole because the FIFO was full before their first word, which count on no other counter
    * - 6
      - TX frames
      - every frame the TX MAC has started on the wire, sent or aborted

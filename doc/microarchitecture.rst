@@ -83,9 +83,13 @@ Data path
 1. The RX MAC writes 36-bit words into its FIFO: data[31:0] with the first
    byte in [7:0], tag[35:32] as ``FW_SOF``, ``FW_MID``, ``FW_EOF`` with the
    count of valid bytes minus one, or ``FW_ABORT``, which ends a bad frame.
-   The FCS stays in the data, and the parser checks it. An ``FW_ABORT`` word
-   carries its drop reason in data[4:0], and an ``FW_EOF`` with no
-   ``FW_SOF`` before it is a whole frame of 1 to 4 bytes.
+   The FCS stays in the data, and the parser checks it. A frame cut by
+   RX_ER or a full FIFO writes no further word and ends with one
+   ``FW_ABORT`` word when RX_DV falls. That word carries the frame's whole
+   length (bytes after the SFD, saturating at 65,535) in data[31:16] and its
+   drop reason in data[4:0]. An ``FW_EOF`` with no ``FW_SOF`` before it is
+   a whole frame of 1 to 4 bytes, and an ``FW_ABORT`` with none is a bad
+   frame that wrote no other word.
 2. The parser reads one word a cycle, assembles 64-byte cells and writes them
    to the cell buffer a quarter at a time (a frame's first cell gives its
    handle, see Cell writes below), and sends a
@@ -284,7 +288,10 @@ A SOF is taken on ``first_ready``, and a data, end or abort word on
 SOF inside a frame cuts the frame short through ``frame_open`` and
 ``flush_cut``. Every word taken inside a frame either ends it or leaves the
 FCS check busy for a cycle, so ``next_ready`` always falls after a take and
-the input still takes at most one word every other cycle.
+the input still takes at most one word every other cycle. The frame's byte
+count adds up the words taken, and an abort word replaces it with the
+length that the word carries one cycle after its take, well before the end
+stage reads it.
 
 The capture registers are enabled by a take and a word position, and every
 position is a register. ``head_slot`` (words 1 to 7 of the frame) and

@@ -830,3 +830,28 @@ from there `req`, `rr_next` and `state` are 10 to 11 LUTs deep in the full netli
 pick against a registered mask gave 8 to 9 levels out of context with `-nowidelut` and was
 not kept. Registering the requests would move a pick by a cycle and could reorder two
 requests that arrive together. Hold time is not reported out of context.
+
+## Register bridge answer receiver reset
+
+The answer toggle's management side was reset only by the management reset,
+while a core reset alone clears the toggle, so a core reset with the toggle
+at 1 showed one more answer at the management side. Its synchronizer and last
+value now reset with the request FIFO's write side, which takes in the core
+reset through its synchronizer. That adds one OR to a management-side reset
+and moves no data path.
+
+`tests/unit/host/ooc.sh` (seed 1), before on a copy of 170353f, after 86aebe3:
+
+| Run | clk_core (104 MHz) | clk_mgmt (33.33 MHz) | TRELLIS_COMB | TRELLIS_FF |
+|---|---|---|---|---|
+| before (170353f) | 108.04 MHz | 150.83 MHz | 11,634 | 7,640 |
+| after (86aebe3) | 108.32 MHz | 155.91 MHz | 11,648 | 7,640 |
+
+```
+Info: Max frequency for clock 'clk_mgmt': 155.91 MHz (PASS at 33.33 MHz)
+Info: Max frequency for clock 'clk_core': 108.32 MHz (PASS at 104.00 MHz)
+```
+
+Both clocks pass. Seed 2 and hold were not run. `tests/unit/host/run.sh`
+gives 7,584 passed, 0 failed, with the new count of answers across the core
+reset, which finds one answer on 170353f.

@@ -144,3 +144,34 @@ TX clk now ends in the new `rbin_w` register through the pointer difference
 and `w_ready` into the clock enable of the frame end count (5.56 ns). That
 domain needs only 104 MHz in the design. Grade 7 and the RGMII pin timing were
 not run.
+
+## Whole-frame abort and the overflow toggle's reset
+
+A frame cut by RX_ER or a full RX FIFO used to end with an abort word at
+once, so RX bytes counted only the whole words before the cut (0, 12, 36, 56
+and 60 bytes of a 68-byte frame with RX_ER on byte 0, 13, 40, 59 or 63). The
+RX MAC now counts the frame's bytes to the end of RX_DV in a 17-bit counter
+whose top bit sticks, and writes one abort word with the length in
+data[31:16] when RX_DV falls. The overflow pulse's core side now resets with
+the FIFO's read side, which is one more gate on a core-side reset.
+
+`tests/unit/mac/ooc.sh qlb_rx_port`, every clock at 167 MHz. The before row
+is the same script on a copy of 170353f, the after row ea03565.
+
+| Run | RX clock, seeds 1, 2, 3 (MHz) | clk, seeds 1, 2, 3 (MHz) | LUT4 | FF |
+|---|---|---|---|---|
+| before (170353f) | 224.22, 214.36, 217.39 | 177.18, 181.95, 194.63 | 230 | 276 |
+| after (ea03565) | 218.91, 218.63, 217.49 | 197.01, 198.02, 197.01 | 291 | 296 |
+
+```
+Info: Max frequency for clock 'rgmii_rxc': 217.49 MHz (PASS at 167.00 MHz)      after, seed 3
+Info: Max frequency for clock       'clk': 197.01 MHz (PASS at 167.00 MHz)      after, seed 1
+Source u_fifo.wbin_TRELLIS_FF_Q_2.Q -> Sink u_fifo.g_lut.mem.0.0.ADA3, 1.54 ns logic, 3.03 ns routing
+Source u_fifo.g_lut.mem.0.0.DOB8 -> Sink u_fifo.r_data_TRELLIS_FF_Q_26.M, 4.26 ns logic, 0.81 ns routing
+```
+
+Every seed passes 167 MHz on both clocks. The worst paths stay inside the
+FIFO (the write pointer into the EBR address, the EBR read into `r_data`), and
+the byte counter and the abort word's data are not among them. The port grows
+by 61 LUT4 and 20 flip-flops, about 370 LUT4 over six ports. Grade 7, hold
+and the RGMII pin timing were not run.

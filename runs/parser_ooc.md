@@ -528,3 +528,36 @@ at the release and the fingerprint clear without its `!ending` term).
 `tests/mutants.tsv` holds no planted fault in the parser, so no parser row
 could run. The rows that `tests/checks.txt` runs as `mutants` give 6 caught
 and m2 shown equivalent.
+
+## Length of an aborted frame
+
+The parser counted the words it took, so a frame that the RX port ended with
+an abort word counted only the words before it. The abort word now brings
+the frame's whole length in data[31:16]. The parser registers the word's
+upper half and the take on every cycle and loads the length into `rx_bytes`
+one cycle later, so the take decision and the loads behind it are as before.
+A frame whose first word is an abort takes its length for the parse event
+directly, in the 16-bit `early_length`.
+
+Before is the same script on a copy of 170353f, after is ea03565.
+
+| Run | clk, seeds 1, 2, 3 (MHz) | LUT4 or TRELLIS_COMB | FF |
+|---|---|---|---|
+| `ooc.sh`, before (170353f) | 164.83, 177.34, 168.46 | 1,661 LUT4 | 1,756 |
+| `ooc.sh`, after (ea03565) | 167.39, 171.88, 175.22 | 1,707 LUT4 (limit 1,800) | 1,786 |
+| `ooc_rx.sh`, before (170353f) | 140.25, 136.33, 131.46 | 1,766 | 1,766 |
+| `ooc_rx.sh`, after (ea03565) | 127.40, 131.63, 134.90 | 1,807 | 1,796 |
+
+```
+Info: Max frequency for clock 'clk': 127.40 MHz (PASS at 104.00 MHz)      ooc_rx.sh, after, seed 1
+Source u_in.u_link.pop_LUT4_D_Z_TRELLIS_FF_DI_Q_TRELLIS_FF_Q.Q -> Sink u_parser.delay_count_TRELLIS_FF_Q_4.DI
+2.03 ns logic, 5.82 ns routing
+```
+
+Every seed passes 104 MHz. The worst path behind the link is the one of the
+runs before, from the link's pop into the delay count or the FCS register,
+with more routing on seed 1 (5.82 ns against 5.30) and none of the new registers on
+it. The parser grows by 46 LUT4 and 30 flip-flops, about 280 LUT4 over six
+parsers. `tests/unit/parser/run.sh` passes (1,864 checks in tb_parser with
+its planted fault caught, 21 in tb_chain, 81 in tb_crc). The full image was
+not placed and routed, and grade 7 and hold were not run.
