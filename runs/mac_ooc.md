@@ -175,3 +175,10 @@ FIFO (the write pointer into the EBR address, the EBR read into `r_data`), and
 the byte counter and the abort word's data are not among them. The port grows
 by 61 LUT4 and 20 flip-flops, about 370 LUT4 over six ports. Grade 7, hold
 and the RGMII pin timing were not run.
+
+Whole-design synthesis (`make synth`, 170353f against 86aebe3) goes from
+44,676 to 45,193 LUT4, from 2,613 to 2,670 carry cells and from 45,373 to
+45,673 flip-flops, with 189 EBRs before and after. On
+86aebe3 the crossing inventory (`scripts/check_cdc.py --inventory`, 472
+passed, 0 failed), the pin and I/O register checks and `make pack` pass. The
+full image was not placed and routed.
