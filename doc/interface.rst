@@ -859,15 +859,43 @@ Neighbour replies and acknowledgements
   the ingress port and holds the target address. A solicitation from the
   unspecified address is not answered.
 - An ARP reply is untagged and padded with zeros to 60 bytes. It goes to the
-  requester's sender MAC from PORT_MAC, with NB_MAC as sender hardware address,
-  the target as sender protocol address, and the requester's addresses as
-  target.
+  requester's sender hardware address from PORT_MAC, with NB_MAC as sender
+  hardware address, the target as sender protocol address, and the
+  requester's addresses as target. The request's Ethernet source is not used,
+  because a bridge or proxy may have sent the request.
 - A neighbour advertisement goes to the requester's Ethernet source from
   PORT_MAC, from the target address to the requester's source address, with
   hop limit 255, the solicited and override flags, and a target link-layer
   option holding NB_MAC. It is 86 bytes without FCS.
 - An acknowledgement is untagged, with IPv4 identification 0, DF set, TTL 64
   and type of service 0, and is padded with zeros to 60 bytes.
+
+The frame generator serves one request at a time, picked in round robin over
+the ports, and an acknowledgement that is waiting goes first. From one pick
+to the next, a request takes 30 core cycles when it is not answered, 23 + e
+cycles for an ARP reply from neighbour entry e and 33 + e for a neighbour
+advertisement. Waits for the copy port (one report load, at most 10 cycles),
+the cell buffer and the link to steering come on top. The frame generator
+therefore takes at most one request every 23 cycles (294 ns). While requests
+wait, it takes at least one every 48 cycles (614 ns) when nothing else holds
+it up, which is 1.6 million requests a second over all ports.
+
+A request waits to be picked only until the first word of its port's next
+frame is at the parser. If it has not been picked by then, it is released
+unanswered and counts drop reason 16. The parser goes on with the next frame
+at most 14 cycles after that word arrived, or after the request was raised
+if the word was there first. A request with no frame behind it waits for its
+pick as long as needed, so requests that arrive on several ports together
+are all served when nothing follows them. A picked request holds its parser
+until 11 cycles after the pick, later when the copy port is busy, and the
+frame is built without it. The frames behind requests are therefore never
+lost, even when every port carries requests at line rate.
+
+Every request counts exactly one of event 10 (ARP reply), event 11
+(neighbour advertisement) and drop reason 16. Reason 16 covers a request
+that no entry answers, a solicitation from the unspecified address and a
+request that was not picked in time. A reply refused as queue full counts
+reason 11 besides its event, as described under Port counters.
 
 Steering and counters
 ~~~~~~~~~~~~~~~~~~~~~
