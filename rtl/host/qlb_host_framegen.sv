@@ -113,8 +113,8 @@ module qlb_host_framegen
   logic [2:0]  quarters;
   logic [CELL_W-1:0] first_cell;
 
-  // The request is loaded from blocks 0 and 1 (the target) and 8 to 11 (the source MAC and
-  // address), and released when its frame is written.
+  // The request is loaded from blocks 0 and 1 (the target) and 8 to 11 (the Ethernet source
+  // and the addresses of IP header words 2 to 5), and released when its frame is written.
   typedef struct packed {
     logic [PORT_W-1:0] port;
     logic              v6;
@@ -332,13 +332,16 @@ module qlb_host_framegen
     for (int b = 0; b < 16; b++) ack_frame[42 + b] = ack_payload[127 - 8*b -: 8];
   end
 
+  // An ARP reply goes to the sender hardware address, which is not always the Ethernet
+  // source (a proxy or bridge may have sent the request). It is IP header word 2 and the
+  // upper half of word 3, so it sits in src_ip[127:80].
   always_comb begin
     for (int b = 0; b < 64; b++) arp_frame[b] = 8'h00;
     for (int b = 0; b < 6; b++) begin
-      arp_frame[b]      = req.src_mac[47 - 8*b -: 8];
+      arp_frame[b]      = req.src_ip[127 - 8*b -: 8];
       arp_frame[6 + b]  = frame_mac[47 - 8*b -: 8];
       arp_frame[22 + b] = match_mac[47 - 8*b -: 8];
-      arp_frame[32 + b] = req.src_mac[47 - 8*b -: 8];
+      arp_frame[32 + b] = req.src_ip[127 - 8*b -: 8];
     end
     arp_frame[12] = 8'h08;
     arp_frame[13] = 8'h06;

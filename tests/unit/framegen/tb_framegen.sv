@@ -104,7 +104,8 @@ module tb_framegen;
 
   int           req_port;
   bit           req_v6;
-  logic [47:0]  req_mac;
+  logic [47:0]  req_mac;        // ARP sender hardware address, or the solicitation's Ethernet source
+  logic [47:0]  req_source_mac; // Ethernet source
   logic [127:0] req_source;
   logic [127:0] req_target;
   int           answer_row;
@@ -160,6 +161,7 @@ module tb_framegen;
     req_port   = below(NUM_PORTS);
     req_v6     = below(2) == 1;
     req_mac    = {8'h02, random32(), 8'(random32())};
+    req_source_mac = req_v6 || below(2) == 0 ? req_mac : {8'h0C, random32(), 8'(random32())};
     req_target = req_v6 ? random128() : {96'h0000_0000_0000_0000_0000_FFFF, random32()};
     if (!req_v6)
       req_source = {96'h0000_0000_0000_0000_0000_FFFF, random32()};
@@ -233,7 +235,7 @@ module tb_framegen;
     case (index)
       4'd0:    return req_v6 ? req_target[127:64] : {filler, random32()};
       4'd1:    return req_v6 ? req_target[63:0] : {filler, req_target[31:0]};
-      4'd8:    return {req_mac, req_v6 ? 16'h86DD : 16'h0806};
+      4'd8:    return {req_source_mac, req_v6 ? 16'h86DD : 16'h0806};
       4'd9:    return {filler, ip_word[3]};
       4'd10:   return {ip_word[4], ip_word[5]};
       default: return {ip_word[2], filler};
