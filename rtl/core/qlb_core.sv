@@ -183,6 +183,7 @@ module qlb_core
   logic [NUM_PORTS-1:0] parser_report_valid, parser_report_ready;
   logic [7:0]           parser_report_slot [NUM_PORTS];
   logic [NUM_PORTS-1:0] parser_neighbour_valid, parser_neighbour_ready, parser_neighbour_v6;
+  logic [NUM_PORTS-1:0] parser_neighbour_late;
   logic [3:0]           parser_copy_addr [NUM_PORTS];
   logic [63:0]          parser_copy_block [NUM_PORTS];
   logic [NUM_PORTS-1:0] parser_event_valid;
@@ -212,6 +213,7 @@ module qlb_core
       .neighbour_req_valid (parser_neighbour_valid[p]),
       .neighbour_req_ready (parser_neighbour_ready[p]),
       .neighbour_req_v6    (parser_neighbour_v6[p]),
+      .neighbour_req_late  (parser_neighbour_late[p]),
       .copy_addr           (parser_copy_addr[p]),
       .copy_block          (parser_copy_block[p]),
       .parse_event_valid   (parser_event_valid[p]),
@@ -771,7 +773,7 @@ module qlb_core
   // Parsers to host: report slots and neighbour requests, answered when taken
   logic [NUM_PORTS-1:0] report_in_valid, report_in_ready;
   logic [7:0]           report_in_slot [NUM_PORTS];
-  logic [NUM_PORTS-1:0] neighbour_req_valid, neighbour_req_ready, neighbour_req_v6;
+  logic [NUM_PORTS-1:0] neighbour_req_valid, neighbour_req_ready, neighbour_req_v6, neighbour_req_late;
 
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_host_link
     qlb_hold_link #(.W(8)) u_report (
@@ -779,11 +781,12 @@ module qlb_core
       .in_valid(parser_report_valid[p]), .in_ready(parser_report_ready[p]), .in_data(parser_report_slot[p]),
       .out_valid(report_in_valid[p]), .out_ready(report_in_ready[p]), .out_data(report_in_slot[p]));
 
-    qlb_hold_link #(.W(1)) u_neighbour (
+    qlb_hold_link #(.W(2)) u_neighbour (
       .clk(clk_core), .rst_send(rst_parser[p]), .rst_receive(rst_host),
       .in_valid(parser_neighbour_valid[p]), .in_ready(parser_neighbour_ready[p]),
-      .in_data(parser_neighbour_v6[p]),
-      .out_valid(neighbour_req_valid[p]), .out_ready(neighbour_req_ready[p]), .out_data(neighbour_req_v6[p]));
+      .in_data({parser_neighbour_late[p], parser_neighbour_v6[p]}),
+      .out_valid(neighbour_req_valid[p]), .out_ready(neighbour_req_ready[p]),
+      .out_data({neighbour_req_late[p], neighbour_req_v6[p]}));
   end
 
   // Host to lookup: report operations
@@ -909,6 +912,7 @@ module qlb_core
     .neighbour_req_valid (neighbour_req_valid),
     .neighbour_req_ready (neighbour_req_ready),
     .neighbour_req_v6    (neighbour_req_v6),
+    .neighbour_req_late  (neighbour_req_late),
     .copy_addr           (copy_addr),
     .copy_block          (copy_block),
     .cw_valid            (host_cw_valid),

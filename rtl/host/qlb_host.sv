@@ -76,6 +76,7 @@ module qlb_host
   input  logic [NUM_PORTS-1:0]         neighbour_req_valid,
   output logic [NUM_PORTS-1:0]         neighbour_req_ready,
   input  logic [NUM_PORTS-1:0]         neighbour_req_v6,
+  input  logic [NUM_PORTS-1:0]         neighbour_req_late,
 
   // copy port of the parsers
   output logic [3:0]                   copy_addr,
@@ -299,11 +300,13 @@ module qlb_host
   end
 
   // The block passes the parser's register and ours on its way back, so the parser has
-  // read it two cycles before it arrives. The report's parser is answered then.
-  logic copy_report_read;
+  // read it two cycles before it arrives. The parser of the load is answered then.
+  logic copy_report_read, copy_request_read;
 
-  assign copy_report_read = pipe_valid[COPY_DELAY-4] && pipe_report[COPY_DELAY-4] &&
-                            pipe_index[COPY_DELAY-4] == 4'd9;
+  assign copy_report_read  = pipe_valid[COPY_DELAY-4] && pipe_report[COPY_DELAY-4] &&
+                             pipe_index[COPY_DELAY-4] == 4'd9;
+  assign copy_request_read = pipe_valid[COPY_DELAY-4] && !pipe_report[COPY_DELAY-4] &&
+                             pipe_index[COPY_DELAY-4] == 4'd11;
 
   assign block_valid  = pipe_valid[COPY_DELAY-2];
   assign block_report = pipe_report[COPY_DELAY-2];
@@ -349,8 +352,9 @@ module qlb_host
     .nb_wr_valid(nb_wr_valid), .nb_wr_index(nb_wr_index), .nb_wr_addr(nb_wr_addr),
     .nb_wr_mac(nb_wr_mac), .nb_wr_entry_valid(nb_wr_entry_valid), .nb_wr_ports(nb_wr_ports),
     .neighbour_req_valid(neighbour_req_valid), .neighbour_req_ready(neighbour_req_ready),
-    .neighbour_req_v6(neighbour_req_v6),
+    .neighbour_req_v6(neighbour_req_v6), .neighbour_req_late(neighbour_req_late),
     .copy_want(copy_request_want), .copy_port(copy_request_port), .copy_start(copy_request_start),
+    .copy_read_last(copy_request_read),
     .block_valid(block_valid && !block_report), .block_index(block_index), .block(block),
     .ack_valid(ack_valid), .ack_ready(ack_ready), .ack_port(ack_port), .ack_mac(ack_mac),
     .ack_ip(ack_ip), .ack_udp(ack_udp), .ack_payload(ack_payload),

@@ -1,10 +1,11 @@
 // Frame generator: report acknowledgements, ARP replies and neighbour advertisements
 //
-// One frame is built at a time from a request that is loaded from its parser's copy port and
-// still held at its source, written to the cell buffer a quarter cell at a time and then
-// linked to its output. A neighbour request searches the 16-entry table one entry a cycle.
-// The addresses of the ICMPv6 checksum are summed as they load and the MAC in G_SUM. A
-// request with no valid entry for its port is dropped and counted.
+// One frame is built at a time, written to the cell buffer a quarter cell at a time and then
+// linked to its output. A neighbour request is loaded from its parser's copy port, which
+// releases the parser, and then searches the 16-entry table one entry a cycle. The addresses
+// of the ICMPv6 checksum are summed as they load and the MAC in G_SUM. A request with no
+// valid entry for its port, or one that its parser marks late before we pick it, is dropped
+// and counted.
 module qlb_host_framegen
   import qlb_pkg::*;
 (
@@ -26,9 +27,11 @@ module qlb_host_framegen
   input  logic [NUM_PORTS-1:0]   neighbour_req_valid,
   output logic [NUM_PORTS-1:0]   neighbour_req_ready,
   input  logic [NUM_PORTS-1:0]   neighbour_req_v6,
+  input  logic [NUM_PORTS-1:0]   neighbour_req_late,
   output logic                   copy_want,
   output logic [PORT_W-1:0]      copy_port,
   input  logic                   copy_start,
+  input  logic                   copy_read_last,   // the parser reads block 11 of our load
   input  logic                   block_valid,
   input  logic [3:0]             block_index,
   input  logic [63:0]            block,
@@ -114,7 +117,7 @@ module qlb_host_framegen
   logic [CELL_W-1:0] first_cell;
 
   // The request is loaded from blocks 0 and 1 (the target) and 8 to 11 (the Ethernet source
-  // and the addresses of IP header words 2 to 5), and released when its frame is written.
+  // and the addresses of IP header words 2 to 5).
   typedef struct packed {
     logic [PORT_W-1:0] port;
     logic              v6;
@@ -148,7 +151,7 @@ module qlb_host_framegen
   logic       req_found;
   logic [2:0] req_pick;
 
-  assign {req_found, req_pick} = port_round_robin(neighbour_req_valid, rr_next);
+  assign {req_found, req_pick} = port_round_robin(neighbour_req_valid & ~neighbour_req_late, rr_next);
 
   assign copy_want = state == G_COPY;
   assign copy_port = req_port;
@@ -404,47 +407,46 @@ module qlb_host_framegen
   assign quarters = kind == F_NA ? 3'd6 : 3'd4;
 
   // Request release
-  // The ready goes to the hold links in the core, so it is registered. We decode it a cycle
-  // early, from the inputs of match_hit and match_last and from the last quarter's write, so
-  // that it comes in the same cycle as the old state decode and the hold link masks the
-  // request before G_IDLE could pick it again.
-  logic hit_next, search_release, write_release;
+  // The parser is released when it reads the last block of our load, so the search and the
+  // frame go on without it. A late request is released unanswered unless it is the one being
+  // loaded, lowest port first, and one a cycle so that each drop is counted apart. The ready
+  // goes to the hold links in the core, so it is a register. A released port leaves
+  // neighbour_req_valid in the next cycle, and until then its ready masks it.
+  logic                 load_release, search_drop;
+  logic [NUM_PORTS-1:0] late_waiting, late_select;
 
-  assign hit_next       = part_valid && part_equal == 4'hF;
-  assign search_release = state == G_SEARCH && !match_hit && !match_last &&
-                          (hit_next ? unspecified_source : part_last);
-  assign write_release  = state == G_WRITE && (!cw_valid || cw_ready) && quarter == quarters &&
-                          kind != F_ACK;
+  assign load_release = state == G_LOAD && copy_read_last;
+  assign search_drop  = state == G_SEARCH && (match_hit ? unspecified_source : match_last);
+  assign late_waiting = neighbour_req_valid & neighbour_req_late & ~neighbour_req_ready &
+                        ~(state == G_COPY || state == G_LOAD ? req_select : '0);
+
+  always_comb begin
+    late_select = '0;
+    for (int p = NUM_PORTS - 1; p >= 0; p--) if (late_waiting[p]) late_select = NUM_PORTS'(1 << p);
+    if (search_drop) late_select = '0;
+  end
 
   always_ff @(posedge clk) begin
     if (rst) neighbour_req_ready <= '0;
-    else     neighbour_req_ready <= search_release || write_release ? req_select : '0;
+    else     neighbour_req_ready <= (load_release ? req_select : '0) | late_select;
   end
 
 `ifndef SYNTHESIS
   // synthesis translate_off
-  // The registered ready against the state decode that it replaced, and one release for
-  // each request picked, of that request's port only
-  logic [NUM_PORTS-1:0] ready_decode;
-  logic                 request_open;
-
-  always_comb begin
-    ready_decode = '0;
-    if ((state == G_RELEASE && kind != F_ACK) ||
-        (state == G_SEARCH && (match_hit ? unspecified_source : match_last)))
-      ready_decode[req_port] = 1'b1;
-  end
+  // A release only for a port with a request, and exactly one for each request picked,
+  // before its search
+  logic request_open;
 
   always_ff @(posedge clk) begin
     if (rst) request_open <= 1'b0;
     else if (state == G_IDLE && !ack_valid && req_found) request_open <= 1'b1;
-    else if (neighbour_req_ready != '0) request_open <= 1'b0;
-    if (!rst && neighbour_req_ready != ready_decode)
-      $error("%m: neighbour_req_ready %b, state decode %b", neighbour_req_ready, ready_decode);
-    if (!rst && neighbour_req_ready != '0 &&
-        (!request_open || neighbour_req_ready != NUM_PORTS'(1 << req_port)))
-      $error("%m: neighbour_req_ready %b with request open %b on port %0d",
-             neighbour_req_ready, request_open, req_port);
+    else if (load_release) request_open <= 1'b0;
+    if (!rst && (neighbour_req_ready & ~neighbour_req_valid) != '0)
+      $error("%m: neighbour_req_ready %b without a request, %b", neighbour_req_ready, neighbour_req_valid);
+    if (!rst && load_release && !request_open)
+      $error("%m: second release of the request of port %0d", req_port);
+    if (!rst && state == G_SEARCH && request_open)
+      $error("%m: search of port %0d before its release", req_port);
   end
   // synthesis translate_on
 `endif
@@ -476,7 +478,7 @@ module qlb_host_framegen
       event_arp    <= 1'b0;
       event_na     <= 1'b0;
     end else begin
-      drop_valid <= 1'b0;
+      drop_valid <= search_drop || late_select != '0;
       event_ack  <= 1'b0;
       event_arp  <= 1'b0;
       event_na   <= 1'b0;
@@ -541,14 +543,12 @@ module qlb_host_framegen
             kind       <= req.v6 ? F_NA : F_ARP;
             sum_select <= 8'd1;
             if (unspecified_source) begin
-              drop_valid <= 1'b1;
-              state      <= G_IDLE;
+              state <= G_IDLE;
             end else begin
               state <= req.v6 ? G_SUM : G_BUILD;
             end
           end else if (match_last) begin
-            drop_valid <= 1'b1;
-            state      <= G_IDLE;
+            state <= G_IDLE;
           end
         end
 

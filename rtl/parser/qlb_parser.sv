@@ -42,6 +42,7 @@ module qlb_parser #(
   output logic                        neighbour_req_valid,
   input  logic                        neighbour_req_ready,
   output logic                        neighbour_req_v6,
+  output logic                        neighbour_req_late,
 
   input  logic [3:0]                  copy_addr,
   output logic [63:0]                 copy_block,
@@ -1135,6 +1136,7 @@ module qlb_parser #(
       final_write         <= 1'b0;
       report_in_valid     <= 1'b0;
       neighbour_req_valid <= 1'b0;
+      neighbour_req_late  <= 1'b0;
     end else begin
       case (end_state)
         END_IDLE: begin
@@ -1184,6 +1186,7 @@ module qlb_parser #(
           report_in_valid     <= do_report;
           neighbour_req_valid <= do_neighbour;
           neighbour_req_v6    <= !arp_q;
+          neighbour_req_late  <= in_valid;
           if (do_frame_end) begin
             frame_end_valid <= 1'b1;
             end_good        <= !frame_bad;
@@ -1193,10 +1196,14 @@ module qlb_parser #(
           end_state <= END_OUTPUT;
         end
 
-        // the parse event and the release go with the last answer
+        // The parse event and the release go with the last answer. A request
+        // still held when the next frame's first word is at our input is marked
+        // late, and the frame generator then drops it instead of loading it, so
+        // a busy frame generator never stalls the port.
         END_OUTPUT: begin
           if (report_in_ready)     report_in_valid     <= 1'b0;
           if (neighbour_req_ready) neighbour_req_valid <= 1'b0;
+          if (in_valid)            neighbour_req_late  <= 1'b1;
           if ((!report_in_valid || report_in_ready) && (!neighbour_req_valid || neighbour_req_ready)) begin
             parse_event_valid   <= 1'b1;
             event_outcome       <= parse_outcome_e'(desc_loaded  ? PO_DESC :

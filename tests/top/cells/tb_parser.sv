@@ -28,6 +28,7 @@ module tb_parser #(
     frame_end_t     frame_end;
     logic [7:0]     report_in_slot;
     logic           neighbour_req_v6;
+    logic           neighbour_req_late;
     logic [63:0]    copy_block;
     parse_event_t   parse_event;
   } outputs_t;
@@ -39,6 +40,7 @@ module tb_parser #(
     .desc_valid(rtl_out.desc_valid), .desc(rtl_out.desc), .frame_end_valid(rtl_out.frame_end_valid),
     .frame_end(rtl_out.frame_end), .report_in_valid(rtl_out.report_in_valid), .report_in_slot(rtl_out.report_in_slot),
     .neighbour_req_valid(rtl_out.neighbour_req_valid), .neighbour_req_v6(rtl_out.neighbour_req_v6),
+    .neighbour_req_late(rtl_out.neighbour_req_late),
     .copy_block(rtl_out.copy_block),
     .parse_event_valid(rtl_out.parse_event_valid), .parse_event(rtl_out.parse_event)
   );
@@ -47,7 +49,8 @@ module tb_parser #(
     .desc_valid(netlist_out.desc_valid), .desc(netlist_out.desc), .frame_end_valid(netlist_out.frame_end_valid),
     .frame_end(netlist_out.frame_end), .report_in_valid(netlist_out.report_in_valid),
     .report_in_slot(netlist_out.report_in_slot), .neighbour_req_valid(netlist_out.neighbour_req_valid),
-    .neighbour_req_v6(netlist_out.neighbour_req_v6), .copy_block(netlist_out.copy_block), .parse_event_valid(netlist_out.parse_event_valid),
+    .neighbour_req_v6(netlist_out.neighbour_req_v6),
+    .neighbour_req_late(netlist_out.neighbour_req_late), .copy_block(netlist_out.copy_block), .parse_event_valid(netlist_out.parse_event_valid),
     .parse_event(netlist_out.parse_event)
   );
 
@@ -182,6 +185,7 @@ module tb_parser #(
     if (!value.frame_end_valid) result.frame_end = '0;
     if (!value.report_in_valid) result.report_in_slot = '0;
     if (!value.neighbour_req_valid) result.neighbour_req_v6 = '0;
+    if (!value.neighbour_req_valid) result.neighbour_req_late = '0;
     if (!value.parse_event_valid) result.parse_event = '0;
     return result;
   endfunction

@@ -206,6 +206,7 @@ module cells_parser
   output logic frame_end_valid, output frame_end_t frame_end,
   input  logic report_in_ready, output logic report_in_valid, output logic [7:0] report_in_slot,
   input  logic neighbour_req_ready, output logic neighbour_req_valid, output logic neighbour_req_v6,
+  output logic neighbour_req_late,
   input  logic [3:0] copy_addr, output logic [63:0] copy_block,
   output logic parse_event_valid, output parse_event_t parse_event
 );

@@ -28,7 +28,7 @@ for seed in 1 2; do
   log=$out/tb_framegen_seed$seed.log
   timeout 300 "$out/tb_framegen/Vtb_framegen" +seed=$seed > "$log" 2>&1
   status=$?
-  grep -E '^(FAIL|  request|collisions|[0-9]+ requests)' "$log" | head -30
+  grep -E '^(FAIL|  request|collisions|late requests|[0-9]+ requests)' "$log" | head -30
   line=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$log" | tail -1)
   if [ -z "$line" ]; then
     echo "seed $seed: no result line (exit $status), see $log"

@@ -1,4 +1,5 @@
-// Frame generator against neighbour writes that meet the table search on the row it reads
+// Frame generator against neighbour writes that meet the table search on the row it reads,
+// and against late requests from other ports while it is busy
 `timescale 1ns/1ps
 module tb_framegen;
   import qlb_pkg::*;
@@ -25,9 +26,11 @@ module tb_framegen;
   logic [NUM_PORTS-1:0] neighbour_req_valid = '0;
   logic [NUM_PORTS-1:0] neighbour_req_ready;
   logic [NUM_PORTS-1:0] neighbour_req_v6 = '0;
+  logic [NUM_PORTS-1:0] neighbour_req_late = '0;
   logic                 copy_want;
   logic [PORT_W-1:0]    copy_port;
   logic                 copy_start = 1'b0;
+  logic                 copy_read_last = 1'b0;
   logic                 block_valid = 1'b0;
   logic [3:0]           block_index = '0;
   logic [63:0]          block = '0;
@@ -46,8 +49,9 @@ module tb_framegen;
     .nb_wr_valid(nb_wr_valid), .nb_wr_index(nb_wr_index), .nb_wr_addr(nb_wr_addr),
     .nb_wr_mac(nb_wr_mac), .nb_wr_entry_valid(nb_wr_entry_valid), .nb_wr_ports(nb_wr_ports),
     .neighbour_req_valid(neighbour_req_valid), .neighbour_req_ready(neighbour_req_ready),
-    .neighbour_req_v6(neighbour_req_v6),
+    .neighbour_req_v6(neighbour_req_v6), .neighbour_req_late(neighbour_req_late),
     .copy_want(copy_want), .copy_port(copy_port), .copy_start(copy_start),
+    .copy_read_last(copy_read_last),
     .block_valid(block_valid), .block_index(block_index), .block(block),
     .ack_valid(1'b0), .ack_ready(ack_ready), .ack_port('0), .ack_mac('0), .ack_ip('0),
     .ack_udp('0), .ack_payload('0),
@@ -254,13 +258,18 @@ module tb_framegen;
       copy_start = 1'b1;
       @(negedge clk);
       copy_start = 1'b0;
+      // The picked request is sometimes marked late during its load, which must not drop it.
+      if (below(2) == 0) neighbour_req_late[req_port] = 1'b1;
       repeat (below(4)) @(negedge clk);
+      // The parser reads a block two cycles before it arrives.
       for (int i = 0; i < 6; i++) begin
-        block_valid = 1'b1;
-        block_index = BLOCK_ORDER[i];
-        block       = request_block(BLOCK_ORDER[i]);
+        block_valid    = 1'b1;
+        block_index    = BLOCK_ORDER[i];
+        block          = request_block(BLOCK_ORDER[i]);
+        copy_read_last = i == 3;
         @(negedge clk);
       end
+      copy_read_last = 1'b0;
       block_valid = 1'b0;
       block_index = 4'd0;
       block       = {random32(), random32()};
@@ -312,6 +321,34 @@ module tb_framegen;
     end
   end
 
+  // ---------------------------------------------------------------- late requests
+  // While a request is served, the other ports raise requests that are late from the start,
+  // as when the parser's next frame is already waiting. Each must be released within a few
+  // cycles, counted as one drop, and never loaded.
+  localparam int LATE_WAIT = 8;
+
+  logic [NUM_PORTS-1:0] late_open = '0;
+  int                   late_age [NUM_PORTS];
+  int                   late_raised = 0;
+  bit                   late_traffic = 1'b0;
+
+  always @(negedge clk) begin
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      if (p == req_port && active) continue;
+      if (neighbour_req_valid[p] && !late_open[p]) begin
+        neighbour_req_valid[p] = 1'b0;
+        neighbour_req_late[p]  = 1'b0;
+      end else if (late_traffic && !neighbour_req_valid[p] && below(100) < 4) begin
+        neighbour_req_valid[p] = 1'b1;
+        neighbour_req_late[p]  = 1'b1;
+        neighbour_req_v6[p]    = below(2) == 1;
+        late_open[p]           = 1'b1;
+        late_age[p]            = 0;
+        late_raised++;
+      end
+    end
+  end
+
   // ---------------------------------------------------------------- collisions and outcomes
   // A collision is a neighbour write to the row that the search reads at the same edge. The
   // read it returns is compared with the inverse of the row one edge later, which shows that
@@ -323,6 +360,10 @@ module tb_framegen;
   logic [134:0] probe_word;
   int           released = 0;
   int           wrong_ready = 0;
+  bit           late_now;
+  int           late_released = 0;
+  int           late_uncounted = 0;
+  int           late_wait_max = 0;
   int           drops = 0;
   int           arp_events = 0;
   int           na_events = 0;
@@ -343,13 +384,24 @@ module tb_framegen;
       row_addr[nb_wr_index]  = nb_wr_addr;
     end
 
-    if (neighbour_req_ready != '0) begin
-      if (active && neighbour_req_valid[req_port] && neighbour_req_ready == NUM_PORTS'(1 << req_port))
-        released++;
-      else
+    late_now = 1'b0;
+    for (int p = 0; p < NUM_PORTS; p++) if (neighbour_req_ready[p]) begin
+      if (!neighbour_req_valid[p]) begin
         wrong_ready++;
+      end else if (active && p == req_port) begin
+        released++;
+      end else if (late_open[p]) begin
+        late_open[p]     = 1'b0;
+        late_now         = 1'b1;
+        late_released++;
+        if (late_age[p] > late_wait_max) late_wait_max = late_age[p];
+      end else begin
+        wrong_ready++;
+      end
     end
-    if (drop_valid) drops++;
+    for (int p = 0; p < NUM_PORTS; p++) if (late_open[p]) late_age[p]++;
+    if (late_now && !drop_valid) late_uncounted++;
+    if (drop_valid && !late_now) drops++;
     if (event_arp)  arp_events++;
     if (event_na)   na_events++;
     if (event_ack)  ack_events++;
@@ -449,8 +501,10 @@ module tb_framegen;
     got_frame      = 1'b0;
     first_handle   = -1;
     neighbour_req_v6[req_port]    = req_v6;
+    neighbour_req_late[req_port]  = 1'b0;
     neighbour_req_valid[req_port] = 1'b1;
     active = 1'b1;
+    late_traffic = 1'b1;
 
     cycles = 0;
     while (released == start_released) begin
@@ -459,10 +513,17 @@ module tb_framegen;
       if (cycles == 2000) finish($sformatf("FAIL: request %0d: no release after %0d cycles", n, cycles));
     end
     neighbour_req_valid[req_port] = 1'b0;
+    neighbour_req_late[req_port]  = 1'b0;
     while (!(drops != start_drops || arp_events != start_arp || na_events != start_na)) begin
       @(negedge clk);
       cycles++;
       if (cycles == 2000) finish($sformatf("FAIL: request %0d: no frame and no drop after %0d cycles", n, cycles));
+    end
+    late_traffic = 1'b0;
+    while (late_open != '0) begin
+      @(negedge clk);
+      cycles++;
+      if (cycles == 2000) finish($sformatf("FAIL: request %0d: late requests %b still held", n, late_open));
     end
     repeat (4) @(negedge clk);
     active = 1'b0;
@@ -524,6 +585,11 @@ module tb_framegen;
     check(copy_port_errors == 0, $sformatf("%0d copy requests for another port", copy_port_errors));
     check(quarter_errors == 0, $sformatf("%0d quarters out of order", quarter_errors));
     check(wrong_ready == 0, $sformatf("%0d releases of a port without a request", wrong_ready));
+    $display("late requests: %0d raised, %0d released, longest wait %0d cycles, %0d not counted",
+             late_raised, late_released, late_wait_max, late_uncounted);
+    check(late_raised > 0 && late_released == late_raised, "every late request released");
+    check(late_wait_max <= LATE_WAIT, $sformatf("a late request waited %0d cycles", late_wait_max));
+    check(late_uncounted == 0, $sformatf("%0d late releases without a drop", late_uncounted));
     check(ack_events == 0, $sformatf("%0d acknowledgement events", ack_events));
 
     $display("%0d passed, %0d failed", passed, failed);

@@ -60,6 +60,7 @@ module tb_host #(
   logic [2:0]     obs_port;
 
   logic [5:0]     neighbour_req_valid, neighbour_req_ready, neighbour_req_v6;
+  logic [5:0]     neighbour_req_late = '0;
   logic [3:0]     copy_addr;
   logic [63:0]    copy_block [6];
   logic           cw_valid, cw_ready, gen_valid, gen_ready;
@@ -92,7 +93,8 @@ module tb_host #(
     .free_take(free_take), .obs_report_in_valid(obs_valid), .obs_report_in_port(obs_port),
     .obs_report_in_busy(obs_busy),
     .neighbour_req_valid(neighbour_req_valid), .neighbour_req_ready(neighbour_req_ready),
-    .neighbour_req_v6(neighbour_req_v6), .copy_addr(copy_addr), .copy_block(copy_block),
+    .neighbour_req_v6(neighbour_req_v6), .neighbour_req_late(neighbour_req_late),
+    .copy_addr(copy_addr), .copy_block(copy_block),
     .cw_valid(cw_valid), .cw_ready(cw_ready), .cw(cw),
     .cw_cell(cw_cell), .gen_valid(gen_valid), .gen_ready(gen_ready), .gen(gen)
   );
@@ -623,22 +625,34 @@ module tb_host #(
 
   always_comb for (int p = 0; p < 6; p++) copy_block[p] = block_pipe[p][COPY_DELAY-3];
 
-  // A report's parser may be answered once it has read block 9 of the load, not before.
+  // A report's parser may be answered once it has read block 9 of the load, not before, and
+  // a request's once it has read block 11.
   int  early_answers = 0;
   int  answers = 0;
-  logic [5:0] last_read;
+  int  early_request_answers = 0;
+  int  request_answers = 0;
+  logic [5:0] last_read, request_read;
 
   always @(posedge clk_core) begin
     if (rst_core) begin
-      last_read = '0;
+      last_read    = '0;
+      request_read = '0;
     end else begin
       if (dut.copy_report_next) last_read[dut.copy_report_port] = 1'b0;
+      if (dut.copy_request_start) request_read[dut.copy_request_port] = 1'b0;
       if (parser_copy_active && parser_copy_report && parser_copy_addr == 4'd9)
         last_read[parser_copy_port] = 1'b1;
+      if (parser_copy_active && !parser_copy_report && parser_copy_addr == 4'd11)
+        request_read[parser_copy_port] = 1'b1;
       for (int p = 0; p < 6; p++) begin
         if (report_in_ready[p] && !(dut.u_report.drop_busy && dut.u_report.busy_port == 3'(p))) begin
           answers++;
           if (!last_read[p]) early_answers++;
+        end
+        if (neighbour_req_ready[p]) begin
+          request_answers++;
+          if (!request_read[p]) early_request_answers++;
+          request_read[p] = 1'b0;
         end
       end
     end
@@ -1733,6 +1747,9 @@ module tb_host #(
           $sformatf("%0d of %0d copied blocks out of order or wrong", copy_collisions, copy_blocks));
     check(early_answers == 0 && answers > 0,
           $sformatf("%0d of %0d reports answered before their parser read block 9", early_answers, answers));
+    check(early_request_answers == 0 && request_answers > 0,
+          $sformatf("%0d of %0d requests answered before their parser read block 11", early_request_answers,
+                    request_answers));
 
     // two fingerprints in flight, the second from the other job register
     for (int k = 0; k < 8; k++) write_ok(16'h0038 + 16'(k), fp_words[k]);

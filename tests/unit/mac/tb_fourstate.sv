@@ -74,6 +74,7 @@ module tb_fourstate;
   logic [7:0]     report_in_slot;
   logic           neighbour_req_valid;
   logic           neighbour_req_v6;
+  logic           neighbour_req_late;
   logic [63:0]    copy_block;
   logic           parse_event_valid;
   parse_event_t   parse_event;
@@ -86,6 +87,7 @@ module tb_fourstate;
     .frame_end_valid(frame_end_valid), .frame_end(frame_end),
     .report_in_valid(report_in_valid), .report_in_ready(1'b1), .report_in_slot(report_in_slot),
     .neighbour_req_valid(neighbour_req_valid), .neighbour_req_ready(1'b1), .neighbour_req_v6(neighbour_req_v6),
+    .neighbour_req_late(neighbour_req_late),
     .copy_addr(4'd0), .copy_block(copy_block),
     .parse_event_valid(parse_event_valid), .parse_event(parse_event)
   );

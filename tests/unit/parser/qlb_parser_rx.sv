@@ -29,6 +29,7 @@ module qlb_parser_rx #(
   output logic                        neighbour_req_valid,
   input  logic                        neighbour_req_ready,
   output logic                        neighbour_req_v6,
+  output logic                        neighbour_req_late,
 
   input  logic [3:0]                  copy_addr,
   output logic [63:0]                 copy_block,
@@ -49,6 +50,6 @@ module qlb_parser_rx #(
     .clk, .rst, .cfg, .in_valid, .in_ready, .in_data, .in_flush,
     .cw_valid, .cw_ready, .cw, .cw_cell, .desc_valid, .desc_ready, .desc,
     .frame_end_valid, .frame_end, .report_in_valid, .report_in_ready, .report_in_slot,
-    .neighbour_req_valid, .neighbour_req_ready, .neighbour_req_v6,
+    .neighbour_req_valid, .neighbour_req_ready, .neighbour_req_v6, .neighbour_req_late,
     .copy_addr, .copy_block, .parse_event_valid, .parse_event);
 endmodule

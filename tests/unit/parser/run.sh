@@ -13,7 +13,7 @@ failed=0
 
 timeout 600 $out/Vtb_parser > $out/run.log 2>&1
 status=$?
-grep -E "FAIL|passed|line rate" $out/run.log
+grep -E "FAIL|passed|line rate|busy frame generator" $out/run.log
 if [ $status -eq 0 ] && grep -q " passed, 0 failed" $out/run.log; then
   passed=$((passed + 1))
 else

@@ -211,6 +211,7 @@ module tb_parser;
   logic           neighbour_req_valid;
   logic           neighbour_req_ready = 0;
   logic           neighbour_req_v6;
+  logic           neighbour_req_late;
   logic [3:0]     copy_addr = 0;
   logic [63:0]    copy_block;
   logic           parse_event_valid;
@@ -224,7 +225,8 @@ module tb_parser;
     .frame_end_valid(frame_end_valid), .frame_end(frame_end),
     .report_in_valid(report_in_valid), .report_in_ready(report_in_ready), .report_in_slot(report_in_slot),
     .neighbour_req_valid(neighbour_req_valid), .neighbour_req_ready(neighbour_req_ready),
-    .neighbour_req_v6(neighbour_req_v6), .copy_addr(copy_addr), .copy_block(copy_block),
+    .neighbour_req_v6(neighbour_req_v6), .neighbour_req_late(neighbour_req_late),
+    .copy_addr(copy_addr), .copy_block(copy_block),
     .parse_event_valid(parse_event_valid), .parse_event(parse_event)
   );
 
@@ -293,6 +295,22 @@ module tb_parser;
     return n;
   endfunction
 
+  // A busy frame generator loads no request. It answers one that is marked late after the
+  // five cycles that the hold links and its ready register take in the core.
+  bit host_busy = 0;
+  int late_cycles = 0;
+  int late_answers = 0;
+
+  task automatic busy_host();
+    if (!host_busy) return;
+    if (neighbour_req_valid && neighbour_req_late) late_cycles++;
+    else                                           late_cycles = 0;
+    if (late_cycles == 5) begin
+      neighbour_req_ready = 1;
+      late_answers++;
+    end
+  endtask
+
   task automatic copy_reader();
     report_in_ready     = 0;
     neighbour_req_ready = 0;
@@ -301,7 +319,8 @@ module tb_parser;
       else if (read_block[read_last] !== copy_block) read_errors++;
     end
     read_last = -1;
-    if (!reading && (report_in_valid || neighbour_req_valid) && $urandom_range(99) >= stall_percent) begin
+    if (!reading && (report_in_valid || (neighbour_req_valid && !host_busy)) &&
+        $urandom_range(99) >= stall_percent) begin
       reading     = 1;
       read_report = report_in_valid;
       read_index  = 0;
@@ -342,6 +361,7 @@ module tb_parser;
     cw_ready            = $urandom_range(99) >= stall_percent;
     desc_ready          = $urandom_range(99) >= stall_percent;
     copy_reader();
+    busy_host();
     #1;
     if (in_valid && in_ready) begin
       if (debug) $display("%0t take %h", $time, in_data);
@@ -693,6 +713,79 @@ module tb_parser;
     join
     $display("%s: %0d frames of %0d bytes, input backlog at most %0d words", name, frames, frame.size() + 4, max_depth);
     check(max_depth <= 24, $sformatf("%s: input backlog at most %0d words", name, max_depth));
+  endtask
+
+  // Neighbour requests at line rate behind a busy frame generator: rounds of four ARP
+  // requests and a data frame, all of minimum size. Each request must be marked late by the
+  // next frame and let go, every data frame must pass, and the backlog must stay small.
+  task automatic neighbour_rate(input bytes_t request, input bytes_t data, input bytes_t dcid);
+    localparam int ROUNDS = 50;
+    int requests, passed_frames, wrong;
+    realtime next;
+    entry_t request_words[$], data_words[$];
+    frame_words(request_words, with_fcs(request));
+    frame_words(data_words, with_fcs(data));
+    stall_percent = 0;
+    max_depth = 0;
+    late_answers = 0;
+    host_busy = 1;
+    events.delete();
+    descs.delete();
+    neighbours.delete();
+    fork
+      begin
+        next = $realtime;
+        for (int n = 0; n < 5 * ROUNDS; n++) begin
+          if (n % 5 == 4) begin
+            foreach (data_words[k]) begin
+              next += 32.0;
+              #(next - $realtime);
+              input_queue.push_back(data_words[k]);
+            end
+          end else begin
+            foreach (request_words[k]) begin
+              next += 32.0;
+              #(next - $realtime);
+              input_queue.push_back(request_words[k]);
+            end
+          end
+          next += 20 * 8.0;
+        end
+      end
+      begin
+        requests = 0;
+        passed_frames = 0;
+        wrong = 0;
+        for (int t = 0; t < 40000 && requests + passed_frames < 5 * ROUNDS; t++) begin
+          @(posedge clk);
+          if (events.size() != 0) begin
+            parse_event_t ev;
+            ev = events.pop_front();
+            if ((requests + passed_frames) % 5 == 4) begin
+              if (ev.outcome == PO_DESC && ev.reason == DR_NONE) passed_frames++;
+              else wrong++;
+            end else begin
+              if (ev.outcome == PO_NEIGHBOUR && ev.reason == DR_NONE) requests++;
+              else wrong++;
+            end
+          end
+        end
+      end
+    join
+    host_busy = 0;
+    foreach (descs[k]) if (descs[k].cls != CLS_SHORT || descs[k].dcid[135 -: 8] != dcid[0]) wrong++;
+    $display("neighbour requests behind a busy frame generator: %0d requests, %0d let go late, %0d data frames, input backlog at most %0d words",
+             requests, late_answers, passed_frames, max_depth);
+    check(requests == 4 * ROUNDS && late_answers == requests && passed_frames == ROUNDS && wrong == 0 &&
+          descs.size() == ROUNDS && neighbours.size() == requests,
+          $sformatf("busy frame generator: %0d requests, %0d late, %0d data frames, %0d wrong",
+                    requests, late_answers, passed_frames, wrong));
+    check(max_depth <= 24, $sformatf("busy frame generator: input backlog at most %0d words", max_depth));
+    descs.delete();
+    frame_ends.delete();
+    neighbours.delete();
+    cell_bytes = {};
+    cell_count = 0;
   endtask
 
   //--------------------------------------------------------------------------
@@ -1062,6 +1155,25 @@ module tb_parser;
     // the shortest IPv6 QUIC frame, whose fingerprint has all 18 bytes to hash
     frame = {eth(PORT_MAC, CLIENT_MAC, 16'h86DD), ipv6(CLIENT_V6, CARD_V6, 17, udp(40001, 443, quic_short(dcid, 0)))};
     line_rate("line rate IPv6", frame, fp_v6(CLIENT_V6, 40001), dcid);
+
+    // ARP requests at line rate, each followed by the next frame before any load
+    begin
+      bytes_t request;
+      set_port(1, 0);
+      payload = {};
+      put16(payload, 1);
+      put16(payload, 16'h0800);
+      payload.push_back(8'd6);
+      payload.push_back(8'd4);
+      put16(payload, 1);
+      put_bytes(payload, mac_bytes(CLIENT_MAC));
+      for (int k = 0; k < 4; k++) payload.push_back(CLIENT_V4[31 - 8*k -: 8]);
+      for (int k = 0; k < 6; k++) payload.push_back(8'h00);
+      for (int k = 0; k < 4; k++) payload.push_back(CARD_V4[31 - 8*k -: 8]);
+      request = pad60({eth(48'hFFFF_FFFF_FFFF, CLIENT_MAC, 16'h0806), payload});
+      frame = pad60({eth(PORT_MAC, CLIENT_MAC, 16'h0800), ipv4(CLIENT_V4, CARD_V4, 17, udp(50123, 443, quic_short(dcid, 0)))});
+      neighbour_rate(request, frame, dcid);
+    end
 
     // Reports queued back to back behind each other, read with stalls and holds. The next
     // frame waits at the input, so every report must still read as its own.
