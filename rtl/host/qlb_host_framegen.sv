@@ -410,25 +410,30 @@ module qlb_host_framegen
   // The parser is released when it reads the last block of our load, so the search and the
   // frame go on without it. A late request is released unanswered unless it is the one being
   // loaded, lowest port first, and one a cycle so that each drop is counted apart. The ready
-  // goes to the hold links in the core, so it is a register. A released port leaves
-  // neighbour_req_valid in the next cycle, and until then its ready masks it.
+  // goes to the hold links in the core, so it is a register. The late requests are
+  // registered in late_waiting first, which keeps the hold links' valid a single AND from
+  // the ready, and a port leaves late_waiting in the cycle it is selected.
   logic                 load_release, search_drop;
-  logic [NUM_PORTS-1:0] late_waiting, late_select;
+  logic [NUM_PORTS-1:0] late_waiting, late_first, late_select;
 
   assign load_release = state == G_LOAD && copy_read_last;
   assign search_drop  = state == G_SEARCH && (match_hit ? unspecified_source : match_last);
-  assign late_waiting = neighbour_req_valid & neighbour_req_late & ~neighbour_req_ready &
-                        ~(state == G_COPY || state == G_LOAD ? req_select : '0);
 
   always_comb begin
-    late_select = '0;
-    for (int p = NUM_PORTS - 1; p >= 0; p--) if (late_waiting[p]) late_select = NUM_PORTS'(1 << p);
-    if (search_drop) late_select = '0;
+    late_first = '0;
+    for (int p = NUM_PORTS - 1; p >= 0; p--) if (late_waiting[p]) late_first = NUM_PORTS'(1 << p);
+    late_select = search_drop ? '0 : late_first & neighbour_req_valid;
   end
 
   always_ff @(posedge clk) begin
-    if (rst) neighbour_req_ready <= '0;
-    else     neighbour_req_ready <= (load_release ? req_select : '0) | late_select;
+    if (rst) begin
+      late_waiting        <= '0;
+      neighbour_req_ready <= '0;
+    end else begin
+      late_waiting        <= neighbour_req_valid & neighbour_req_late & ~neighbour_req_ready & ~late_select &
+                             ~(state == G_COPY || state == G_LOAD ? req_select : '0);
+      neighbour_req_ready <= (load_release ? req_select : '0) | late_select;
+    end
   end
 
 `ifndef SYNTHESIS

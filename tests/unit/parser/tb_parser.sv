@@ -296,7 +296,7 @@ module tb_parser;
   endfunction
 
   // A busy frame generator loads no request. It answers one that is marked late after the
-  // five cycles that the hold links and its ready register take in the core.
+  // six cycles that the hold links and its two registers take in the core.
   bit host_busy = 0;
   int late_cycles = 0;
   int late_answers = 0;
@@ -305,7 +305,7 @@ module tb_parser;
     if (!host_busy) return;
     if (neighbour_req_valid && neighbour_req_late) late_cycles++;
     else                                           late_cycles = 0;
-    if (late_cycles == 5) begin
+    if (late_cycles == 6) begin
       neighbour_req_ready = 1;
       late_answers++;
     end
