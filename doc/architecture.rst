@@ -380,7 +380,13 @@ one request every six cycles at most. A report is answered in the cycle in
 which its parser reads the last block of the copy, and the parser takes
 no word of the next frame before that. A port of back-to-back reports
 therefore costs the parser 78 cycles a report against 81.25 on the wire
-(:doc:`microarchitecture`, Copy port).
+(:doc:`microarchitecture`, Copy port). A neighbour request is answered in
+the same way once its parser reads its last block. The frame generator
+serves one request at a time, slower than six ports can send them, so a
+request that has not been picked when the first word of its port's next
+frame reaches the parser is let go unanswered and counted (reason 16). A
+busy frame generator therefore never stalls a port (:doc:`interface`,
+Neighbour replies and acknowledgements).
 
 The RX FIFO's read side was first taken as part of its parser, which read
 the FIFO directly. The placer does not keep a parser beside its port, and

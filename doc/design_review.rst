@@ -467,3 +467,27 @@ new handshakes, and are fixed as the table says.
        between the lookup's pick and the exit), and a simulation check
        stops on a dropped end.
      - ``top_join_full.scn`` and the check, run in every top-level case
+   * - 49
+     - An ARP request sent through a bridge or proxy has a sender hardware
+       address other than its Ethernet source. The reply went to the
+       Ethernet source, with it as target hardware address, where RFC 826
+       (Packet Reception) sends it to the sender hardware address.
+     - medium
+     - The reply takes the sender hardware address from IP header words 2
+       and 3 of the copy. A neighbour advertisement still goes to the
+       Ethernet source.
+     - ``tests/unit/framegen`` (half of its ARP requests come from another
+       Ethernet source)
+   * - 50
+     - Six ports at line rate with minimum frames, each sending rounds of
+       four ARP requests and a data frame, lost 239 of 300 data frames to
+       RX overflow, because a parser held each request until the frame
+       generator, which serves one at a time, had answered it.
+     - high
+     - The parser is let go once its request is loaded, and a request not
+       picked when the port's next frame reaches the parser is dropped
+       with reason 16.
+     - ``tests/unit/parser`` (rounds at line rate behind a busy frame
+       generator), ``tests/unit/framegen`` (late requests while one is
+       served), the run record "Neighbour requests at line rate, and the ARP
+       reply's destination"

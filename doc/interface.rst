@@ -883,7 +883,7 @@ it up, which is 1.6 million requests a second over all ports.
 A request waits to be picked only until the first word of its port's next
 frame is at the parser. If it has not been picked by then, it is released
 unanswered and counts drop reason 16. The parser goes on with the next frame
-at most 14 cycles after that word arrived, or after the request was raised
+at most 15 cycles after that word arrived, or after the request was raised
 if the word was there first. A request with no frame behind it waits for its
 pick as long as needed, so requests that arrive on several ports together
 are all served when nothing follows them. A picked request holds its parser

@@ -419,8 +419,10 @@ so that the key fetch can start before block 0 is in, and
      - requests
 
 An IPv4 source is IP header word 3, and an IPv6 source is words 2 to 5. An ARP
-sender address sits in the lower half of word 3 and the upper half of word 4,
-and the frame generator gives an ARP target the ``::ffff:`` prefix. IP header
+sender protocol address sits in the lower half of word 3 and the upper half of
+word 4, and the sender hardware address in word 2 and the upper half of word
+3, which the frame generator loads with the source address and sends the ARP
+reply to. The frame generator gives an ARP target the ``::ffff:`` prefix. IP header
 word 5 of an IPv4 frame with a 20-byte header is overwritten by the UDP ports,
 which is harmless because only an IPv6 source uses it.
 
@@ -442,8 +444,8 @@ from a path RAM that holds the blocks of both jobs. The parser's
 ``report_in_ready`` comes in cycle 10, in which the parser reads block 9
 into its block register. The block passes that register and the host's on
 its way back, so it arrives two cycles later whatever delay the wiring adds,
-and the answer can never overtake the read. A request is released by the
-frame generator as before.
+and the answer can never overtake the read. A request's parser is answered in
+the same way when it reads block 11.
 
 The RAM stays valid while the host reads, because the header stage takes no
 word of the next frame before the end stage releases the current one, and that
@@ -461,6 +463,15 @@ That makes 78 cycles a report, 3.25 under the wire time. With those two
 steps, a separate event step and the answer at block 9's arrival, a report
 took 83 cycles, and a port of back-to-back reports gained about one RX FIFO
 word a report until the FIFO overflowed.
+
+A minimum neighbour request takes 52.5 cycles on the wire and 32 in the header
+stage, whose word every two cycles lets it make up 7.5 cycles of delay within
+one minimum frame. A request that is let go late holds the next frame's first
+word for 9 cycles, and one raised while that word is already waiting is let go
+8 cycles after it is raised, so the backlog shrinks again behind it. A request
+that is picked is answered 11 cycles after the pick. In the parser testbench,
+50 rounds of four minimum ARP requests and a data frame at line rate behind a
+frame generator that never loads kept the backlog at 4 words at most.
 
 At five ports of 110-byte reports a report arrives every 16.25 cycles. A
 report holds the copy port for 10 address cycles, but the report unit picks
@@ -505,37 +516,60 @@ can land in between collides with the EBR read, and a collided read never
 matches, so the MAC of a match always belongs to the addresses compared. The
 matching MAC stays in ``match_mac`` until the next search.
 
-The frame generator releases a neighbour request in three cases: when the
-search passes row 15 without a match, when it matches a solicitation from the
-unspecified address (both dropped and counted), and in ``G_RELEASE`` once an
-answer is written. ``neighbour_req_ready`` goes to the hold links in the core,
-so it is a register. We decode it one cycle early, from the values that load
-``match_hit`` and ``match_last`` in the search and from the write of the last
-quarter, which puts the release in exactly the cycle in which the state decode
-used to give it. The register loads a one-hot copy of the request's port
-(``req_select``, set at the pick), so the decode only gates it. The hold link
-therefore masks the request before the generator is back in ``G_IDLE``, as
-before, and no request can be picked or searched twice. Order, outcome and
-timing at the parsers are unchanged.
-The zero test of a solicitation's 128-bit source (``unspecified_source``) is
-registered too. The source is complete when the search starts, and a match
-comes three cycles later at the earliest.
+The frame generator releases a neighbour request's parser as soon as the
+parser has read block 11 of the load, because the search and the frame take
+their fields from the generator's own registers. The host raises
+``copy_request_read`` in the cycle in which the parser reads that block, two
+cycles before the block arrives, just as ``copy_report_read`` does for block
+9 of a report. With the copy port free, the pick is in cycle c, the first
+address in c + 2, the release register in c + 9 and the search starts in
+c + 11. ``neighbour_req_ready`` goes to the hold links in the core, so it is a
+register, and it loads a one-hot copy of the request's port (``req_select``,
+set at the pick).
+
+A parser marks its request late (``neighbour_req_late``, carried beside
+``neighbour_req_v6`` on the hold link) when the first word of its next frame
+is at its input. The flag is registered from the parser's ``in_valid`` in the
+end stage and stays set, because the header stage takes no word until the
+release. The generator picks only requests that are not late, and releases a
+late request without loading it unless it is the request being loaded. One
+late request is released a cycle, lowest port first, and none in a cycle in
+which the search drops its own request, so that ``drop_valid`` counts each
+drop (reason 16) by itself. The late requests are first registered in
+``late_waiting``, from which the pick takes the lowest port and gates it with
+the hold link's valid, so ``neighbour_req_ready`` is 4 LUTs behind registers
+in the full netlist. A port leaves ``late_waiting`` in the cycle in which it
+is selected, and it leaves ``neighbour_req_valid`` in the cycle after its
+release.
+
+The timing of a late drop, counted from the cycle in which the next frame's
+first word is at the parser, is one cycle for the late flag, two through the
+hold link, one for ``late_waiting``, one for the ready register, two back and
+one for the parser's release. The parser takes the word in cycle 9, and up
+to 6 cycles later when other ports are released first or the search drops in
+the same cycle.
 
 .. list-table::
    :header-rows: 1
 
    * - Release
      - Decoded in the cycle before
-   * - no match in the table
-     - ``G_SEARCH`` with ``match_hit`` and ``match_last`` clear, ``part_last`` set and not all four words equal
-   * - match, unspecified source
-     - ``G_SEARCH`` with ``match_hit`` and ``match_last`` clear, ``part_valid`` and all four words equal, ``unspecified_source`` set
-   * - ARP reply or advertisement written
-     - ``G_WRITE`` with ``quarter`` equal to ``quarters`` and no quarter waiting for ``cw_ready``
+     - Counted
+   * - request loaded
+     - ``G_LOAD`` with ``copy_read_last``
+     - later, as a reply event or a search drop
+   * - late request
+     - lowest port of ``late_waiting`` (valid and late a cycle earlier, not ``req_select`` in ``G_COPY`` or ``G_LOAD``), still valid, no search drop
+     - reason 16 with the release
 
-In simulation the register is compared with the old state decode in every
-cycle, and a release is allowed only for the port of a request picked since
-the last release.
+A search that passes row 15 without a match, or matches a solicitation from
+the unspecified address, drops its request (reason 16) but releases nothing,
+because its parser was let go at the load. In simulation every release is
+checked against a valid request, and a picked request must be released
+exactly once, before its search starts.
+The zero test of a solicitation's 128-bit source (``unspecified_source``) is
+registered. The source is complete when the search starts, and a match
+comes three cycles later at the earliest.
 
 Acknowledgements leave in the order their reports finish. A report finishes
 when its result is taken, or at its decision when it needs no table
