@@ -740,6 +740,34 @@ void Model::on_clock_loss(int port) {
     if (port_ok(port)) count(REG_PORT_COUNT + 16 * port + PC_CLOCK_LOSS);
 }
 
+// The RX MAC writes nothing of such a frame, so the parser never sees it. The
+// frame counts an RX overflow and no RX frame, RX byte or drop reason.
+bool Model::on_rx_lost(int port) {
+    if (!port_ok(port) || rx_queue_[port].empty())
+        return fail("frame lost at the RX FIFO of port " + std::to_string(port) + " with no frame");
+    int id = rx_queue_[port].back();
+    rx_queue_[port].pop_back();
+    RxItem& item = items_[id];
+
+    // take back what rx_frame counted
+    uint32_t base = REG_PORT_COUNT + 16 * port;
+    counters_[base + PC_RX_FRAMES] -= 1;
+    counters_[base + PC_RX_BYTES] -= uint32_t(std::min<size_t>(item.bytes.size(), 65535));
+    switch (item.parsed.end_reason) {
+    case DR_FCS: counters_[base + PC_FCS] -= 1; break;
+    case DR_RUNT: counters_[base + PC_RUNT] -= 1; break;
+    case DR_TOO_LONG: counters_[base + PC_TOO_LONG] -= 1; break;
+    default: break;
+    }
+
+    count(base + PC_RX_OVERFLOW);
+    fates_[id].kind = FrameFate::Dropped;
+    fates_[id].reason = DR_RX_OVERFLOW;
+    item.dropped = true;
+    release(id);
+    return true;
+}
+
 void Model::drop_frame(int id, Drop reason) {
     RxItem& item = items_[id];
     fates_[id].kind = FrameFate::Dropped;

@@ -189,6 +189,7 @@ public:
     bool on_link(int in_port, bool queue_full);
     bool on_report_in(int port, bool busy);
     void on_clock_loss(int port);        // the RX clock monitor saw the clock of port stop
+    bool on_rx_lost(int port);           // the newest frame of port met a full RX FIFO with its first word
     bool on_gen_link(int out_port, int length, bool queue_full);   // length without FCS
     void on_tx(int out_port, bool aborted, uint32_t length);       // a frame on the wire, length after the SFD
 

@@ -82,7 +82,12 @@ Scenario read_scenario(const std::string& path) {
             for (size_t i = 3; i < w.size(); i++) {
                 if (w[i] == "hold") step.hold = true;
                 else if (w[i] == "phy_error") step.error = RxError::Phy;
-                else if (w[i] == "clock_loss") step.error = RxError::ClockLoss;
+                else if (w[i].rfind("phy_error=", 0) == 0) {
+                    step.error = RxError::Phy;
+                    step.error_at = int(number(w[i].substr(10)));
+                    if (step.error_at >= int(step.bytes.size()))
+                        throw std::runtime_error(path + " line " + std::to_string(line) + ": RX_ER past the frame end");
+                } else if (w[i] == "clock_loss") step.error = RxError::ClockLoss;
                 else if (w[i][0] == '@') step.label = w[i];
                 else throw std::runtime_error(path + " line " + std::to_string(line) + ": unknown frame flag " + w[i]);
             }

@@ -16,6 +16,7 @@ struct Step {
     Bytes bytes;                      // Frame
     bool hold = false;                // Frame: its FCS is resolved by a later End
     RxError error = RxError::None;    // Frame
+    int error_at = -1;                // Frame: byte that carries RX_ER, -1 for the middle one
     std::string label;                // Frame
     uint64_t count = 0;               // Wait cycles, Scan entries
     int slot = 0, records = 0, per_record = 0;   // Fill

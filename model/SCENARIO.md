@@ -9,7 +9,7 @@ in `tests/cases/` share their card bring-up through `include bring_up.inc`.
 |---|---|
 | `include FILE` | steps of FILE, relative to this file |
 | `reg ADDR DATA` | register write |
-| `frame PORT HEX [@label] [hold] [phy_error] [clock_loss]` | frame delivered to PORT, bytes after the SFD including the FCS |
+| `frame PORT HEX [@label] [hold] [phy_error[=BYTE]] [clock_loss]` | frame delivered to PORT, bytes after the SFD including the FCS |
 | `end PORT` | the oldest held frame of PORT reaches its end |
 | `wait CYCLES` | core clock cycles pass |
 | `clock_stop PORT`, `clock_start PORT` | the RX clock of PORT stops or runs again |
@@ -19,9 +19,10 @@ in `tests/cases/` share their card bring-up through `include bring_up.inc`.
 | `sequence SLOT NEXT` | sets the expected report sequence number (testbench backdoor) |
 | `expect ...` | an assertion, below |
 
-A frame flagged `phy_error` carries RX_ER, and one flagged `clock_loss` is cut
-after its last given byte because the RX clock stops there (the next
-`clock_stop` of that port). The flag `hold` and the `end` step only order the
+A frame flagged `phy_error` carries RX_ER on its middle byte, or on byte BYTE
+after the SFD with `phy_error=BYTE`, and RX_DV stays high to the frame's end.
+One flagged `clock_loss` is cut after its last given byte because the RX clock
+stops there (the next `clock_stop` of that port). The flag `hold` and the `end` step only order the
 standalone run of the model. The testbench drives the frame normally, and its
 own timing decides when the FCS is seen.
 
