@@ -11,6 +11,7 @@ module tb_rgmii_rx #(
 );
   import "DPI-C" function int  tb_rx_next(input int port, output int flags, output int gap);
   import "DPI-C" function byte tb_rx_byte(input int port, input int index);
+  import "DPI-C" function int  tb_rx_error_at(input int port);
   import "DPI-C" function void tb_rx_started(input int port, input longint time_ps);
   import "DPI-C" function int  tb_rx_ppm(input int port, input longint time_ps);
 
@@ -120,7 +121,8 @@ module tb_rgmii_rx #(
       send_byte(8'hD5, 1'b1, 1'b0);
       tb_rx_started(PORT, $time);
 
-      error_at = (flags & FLAG_PHY_ERROR) != 0 ? length / 2 : -1;
+      error_at = -1;
+      if ((flags & FLAG_PHY_ERROR) != 0) error_at = tb_rx_error_at(PORT) >= 0 ? tb_rx_error_at(PORT) : length / 2;
       for (int i = 0; i < length; i++) send_byte(tb_rx_byte(PORT, i), 1'b1, i == error_at);
 
       if ((flags & FLAG_CLOCK_LOSS) != 0) begin

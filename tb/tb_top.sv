@@ -17,6 +17,9 @@ module tb_top;
   import "DPI-C" function void tb_state_done();
   import "DPI-C" function int  tb_finish();
   import "DPI-C" function void tb_fail(input string text);
+  import "DPI-C" function void tb_result(input int ok, input string text);
+  import "DPI-C" function int  tb_irq_watch();
+  import "DPI-C" function void tb_obs_rx_lost(input int port);
   import "DPI-C" function void tb_obs_desc(input int port, input int cls, input int reason);
   import "DPI-C" function void tb_obs_grant(input int source, input int port, input int kind, input int ptr);
   import "DPI-C" function void tb_obs_decide();
@@ -45,6 +48,7 @@ module tb_top;
   localparam int ACT_STATE     = 9;
   localparam int ACT_FAST_SCAN = 11;
   localparam int ACT_MDIO_WAIT = 12;
+  localparam int ACT_BLOCK     = 13;
 
   localparam logic [15:0] REG_STATUS     = 16'h0001;
   localparam logic [15:0] REG_RESET_CTRL = 16'h0002;
@@ -150,6 +154,67 @@ module tb_top;
   logic core_tick;
   initial core_tick = 1'b0;
   always #6400 core_tick = ~core_tick;
+
+  // irq_n at the pins, in cases that ask for it (#tb irq). A reset opens a
+  // window in which irq_n must be low, from the reset's assertion until irq_n
+  // rises after its release, and irq_n may fall only inside a window. The
+  // grace covers the reset's way to the pin through its synchronizers.
+  localparam longint IRQ_GRACE_PS = 500000;
+
+  logic   irq_watch;
+  logic   irq_window, irq_released;
+  longint irq_from_ps, irq_start_ps, irq_high_ps, irq_first_high_ps;
+  string  irq_reset;
+
+  initial begin
+    irq_watch    = 1'b0;
+    irq_window   = 1'b0;
+    irq_released = 1'b0;
+  end
+
+  task automatic irq_open(input string what);
+    irq_window        = 1'b1;
+    irq_released      = 1'b0;
+    irq_reset         = what;
+    irq_start_ps      = $time;
+    irq_from_ps       = 64'h7fff_ffff_ffff_ffff;
+    irq_high_ps       = 0;
+    irq_first_high_ps = -1;
+  endtask
+
+  always @(posedge core_tick) begin
+    if (irq_watch && irq_window && $time >= irq_from_ps + IRQ_GRACE_PS && irq_n !== 1'b0) begin
+      if (irq_first_high_ps < 0) irq_first_high_ps = $time;
+      irq_high_ps += 12800;
+    end
+  end
+
+  always @(posedge irq_n) begin
+    if (irq_watch && irq_window && irq_released) begin
+      irq_window = 1'b0;
+      tb_result(int'(irq_high_ps == 0),
+                $sformatf("irq_n was high for %0d ns, from %0.3f us, between the %s reset at %0.3f us and its rise at %0.3f us",
+                          irq_high_ps / 1000, irq_first_high_ps / 1.0e6, irq_reset, irq_start_ps / 1.0e6, $realtime / 1.0e6));
+    end
+  end
+
+  always @(negedge irq_n) begin
+    if (irq_watch && !irq_window) tb_result(0, $sformatf("irq_n fell at %0.3f us with no reset", $realtime / 1.0e6));
+  end
+
+  // The steps after a reset start at irq_n's rise, within one core tick
+  task automatic irq_wait_rise(input int limit_us);
+    longint waited;
+    waited = 0;
+    while (irq_window && waited < longint'(limit_us) * 1000000) begin
+      @(posedge core_tick);
+      waited += 12800;
+    end
+    if (irq_window) begin
+      irq_window = 1'b0;
+      tb_result(0, $sformatf("irq_n did not rise within %0d us of the release of the %s reset", limit_us, irq_reset));
+    end
+  endtask
 
 `ifdef NETLIST
   // Only the pins exist, so the model runs in its own order and RX drivers
@@ -270,6 +335,29 @@ module tb_top;
     if ($test$plusargs("trace_rx")) $display("trace %0.3f us: rx_in_reset %b", $realtime / 1.0e6, dut.rx_in_reset);
   end
 
+  // Backdoor of #tb block: the link to the parser takes no word from the RX
+  // FIFO, so the FIFO fills while the frames go on arriving
+  logic [5:0] rx_blocked;
+  initial rx_blocked = '0;
+
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_block
+    always @(rx_blocked[p]) begin
+      if (rx_blocked[p]) begin
+        force dut.rx_valid[p] = 1'b0;
+        force dut.rx_ready[p] = 1'b0;
+      end else begin
+        release dut.rx_valid[p];
+        release dut.rx_ready[p];
+      end
+    end
+
+    // a frame that meets a full FIFO with its first word leaves nothing for the parser
+    always @(posedge rgmii_rxc[p]) begin
+      if (!dut.g_port[p].u_rx.rst_rx && dut.g_port[p].u_rx.rx_overflow && dut.g_port[p].u_rx.word_first)
+        tb_obs_rx_lost(p);
+    end
+  end
+
 `endif
 
   // register port
@@ -328,18 +416,23 @@ module tb_top;
       2: hold = 32'h0100 << port;
       default: hold = 32'h0000;
     endcase
+    if (irq_watch && kind != 2) irq_open(kind == 3 ? "rst_n" : kind == 1 ? "RESET_CTRL clk_125" : "RESET_CTRL core");
     if (kind == 3) begin
+      irq_from_ps = $time;
       rst_n = 1'b0;
       #2000000;
       rst_n = 1'b1;
     end else begin
       u_qspi.write(REG_RESET_CTRL, hold, status);
+      irq_from_ps = $time;
       if (status != 8'hA5) tb_fail($sformatf("RESET_CTRL write answered 0x%02x", status));
       #3000000;
       u_qspi.write(REG_RESET_CTRL, 32'h0, status);
       if (status != 8'hA5) tb_fail($sformatf("RESET_CTRL release answered 0x%02x", status));
     end
-    if (kind != 2) first_access();
+    irq_released = 1'b1;
+    if (kind != 2 && irq_watch) irq_wait_rise(400);
+    else if (kind != 2) first_access();
   endtask
 
   // final table and SRAM state
@@ -380,10 +473,17 @@ module tb_top;
       $finish;
     end
     u_link.u_sram.clear(36'd0);
+    irq_watch = tb_irq_watch() != 0;
+    if (irq_watch) begin
+      irq_open("power-up");
+      irq_from_ps = 0;
+    end
 
     #1000000;
     rst_n = 1'b1;
-    wait_ready(400);
+    irq_released = 1'b1;
+    if (irq_watch) irq_wait_rise(400);
+    else wait_ready(400);
 `ifdef NETLIST
     rx_running = '1;
 `endif
@@ -393,7 +493,7 @@ module tb_top;
       if (kind == ACT_DONE) break;
       case (kind)
         ACT_REG: begin
-          reg_write(16'(a), 32'(b), 400, status, tries);
+          reg_write(16'(a), 32'(b), c != 0 ? 1 : 400, status, tries);
           tb_reg_done(int'(a), int'(b), int'(status), tries);
         end
         ACT_READ: begin
@@ -438,6 +538,13 @@ module tb_top;
             reg_write(REG_SCAN, 32'(b), 400, status, tries);
             tb_reg_done(int'(REG_SCAN), int'(b), int'(status), tries);
           end
+        end
+        ACT_BLOCK: begin
+`ifndef NETLIST
+          rx_blocked[3'(a)] = b != 0;
+`else
+          tb_fail("RX FIFO backdoor on a netlist");
+`endif
         end
         ACT_PEEK: tb_peek_done(a, longint'(u_link.u_sram.mem[18'(a)]));
         ACT_MDIO_WAIT: begin

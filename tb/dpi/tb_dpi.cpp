@@ -30,6 +30,7 @@ namespace {
 enum Action {
     ACT_DONE = 0, ACT_REG = 1, ACT_READ = 2, ACT_WAIT = 3, ACT_SETTLE = 4, ACT_RESET = 5,
     ACT_BUCKET = 6, ACT_SCAN = 7, ACT_PEEK = 8, ACT_STATE = 9, ACT_FAST_SCAN = 11, ACT_MDIO_WAIT = 12,
+    ACT_BLOCK = 13,
     // handled here, never returned
     ACT_FRAME = 100, ACT_CONTROL = 101, ACT_EXPECT = 102, ACT_LATENCY = 103, ACT_SCAN_PASS = 104,
     ACT_FAIL = 105, ACT_MAC_WINDOW = 106
@@ -51,6 +52,7 @@ struct RxItem {
     int flags = 0;
     int gap = 0;
     RxError error = RxError::None;
+    int error_at = -1;
     std::string label;
     std::string latency;
 };
@@ -163,6 +165,8 @@ struct Bench {
     std::vector<Bin> bins;
     int sram_last = 0, sram_idle = 0;
     bool live = false;   // register writes without settling first
+    bool at_once = false;   // register accesses back to back, each tried once
+    bool irq_watch = false;
 
     Bin& bin() {
         size_t at = size_t(now_ps / 1000000);
@@ -237,8 +241,16 @@ void Bench::directive(const std::vector<std::string>& w, const std::string& wher
         live = true;
         return;
     }
+    if (w[0] == "at_once") {
+        at_once = true;
+        return;
+    }
+    if (w[0] == "irq") {
+        irq_watch = true;
+        return;
+    }
     if (w[0] == "serial" || w[0] == "settle") {
-        if (w[0] == "serial") *burst = false, live = false;
+        if (w[0] == "serial") *burst = false, live = false, at_once = false;
         p.kind = ACT_SETTLE;
     } else if (w[0] == "run" && w.size() >= 2) {
         // core cycles pass while queued frames keep flowing
@@ -250,6 +262,12 @@ void Bench::directive(const std::vector<std::string>& w, const std::string& wher
         p.port = int(number(w[1]));
         p.item.flags = F_PAUSE;
         p.item.gap = int(number(w[2]));
+    } else if ((w[0] == "block" || w[0] == "unblock") && w.size() >= 2) {
+        // a testbench backdoor: the core stops or resumes taking words from the RX FIFO of a port
+        p.kind = ACT_BLOCK;
+        p.a = int64_t(number(w[1]));
+        p.b = w[0] == "block";
+        if (p.a < 0 || p.a >= NUM_PORTS) throw std::runtime_error(where + ": no port " + w[1]);
     } else if (w[0] == "window" && w.size() >= 2) {
         // the case must have made this race in the card at least once
         if (w[1] != "sibling_scan" && w[1] != "retire_scan")
@@ -283,7 +301,7 @@ void Bench::directive(const std::vector<std::string>& w, const std::string& wher
     } else if (w[0] == "read" && w.size() >= 2) {
         // a register read whose value is compared with the model, and with a
         // given value where one follows
-        plan.push_back(Plan{ACT_WAIT, 128, 0, 0, 0, {}, {}, where});
+        if (!at_once) plan.push_back(Plan{ACT_WAIT, 128, 0, 0, 0, {}, {}, where});
         p.kind = ACT_EXPECT;
         p.words = {"counter", w[1], w.size() >= 3 && w[2][0] != '#' ? w[2] : "model"};
     } else if (w[0] == "gap" && w.size() >= 3) {
@@ -303,10 +321,11 @@ void Bench::add_step(const Step& s, bool burst, const std::string& where) {
     p.where = where;
     switch (s.kind) {
     case Step::Reg:
-        p.kind = (backdoor_buckets && s.addr >= 0x1000 && s.addr < 0x2000) ? ACT_BUCKET : ACT_REG;
+        p.kind = (backdoor_buckets && !at_once && s.addr >= 0x1000 && s.addr < 0x2000) ? ACT_BUCKET : ACT_REG;
         p.a = s.addr;
         p.b = s.data;
-        if (p.kind == ACT_REG && !live) plan.push_back(Plan{ACT_SETTLE, 0, 0, 0, 0, {}, {}, where});
+        p.c = at_once;
+        if (p.kind == ACT_REG && !live && !at_once) plan.push_back(Plan{ACT_SETTLE, 0, 0, 0, 0, {}, {}, where});
 
         // a write that starts an MDIO frame returns once MDIO_STATUS shows it done
         if (s.addr >= REG_MDIO_CTRL && s.addr < REG_MDIO_CTRL + 2 * MDIO_BUSES && !((s.addr - REG_MDIO_CTRL) & 1) &&
@@ -322,6 +341,7 @@ void Bench::add_step(const Step& s, bool burst, const std::string& where) {
         p.item.bytes = s.bytes;
         p.item.error = s.error;
         p.item.label = s.label;
+        p.item.error_at = s.error_at;
         if (s.error == RxError::Phy) p.item.flags |= F_PHY;
         if (s.error == RxError::ClockLoss) p.item.flags |= F_CLOCK_LOSS;
         plan.push_back(p);
@@ -386,6 +406,11 @@ void Bench::add_step(const Step& s, bool burst, const std::string& where) {
         break;
     }
     case Step::Expect:
+        if (at_once) {
+            p.kind = ACT_EXPECT;
+            p.words = s.words;
+            break;
+        }
         plan.push_back(Plan{ACT_SETTLE, 0, 0, 0, 0, {}, {}, where});
         // a counter takes its pending events once a sweep of 92 cycles
         if (!s.words.empty() && s.words[0] == "counter") plan.push_back(Plan{ACT_WAIT, 128, 0, 0, 0, {}, {}, where});
@@ -1142,6 +1167,10 @@ int tb_finish() {
 
 void tb_fail(const char* text) { bench->check(false, "%s", text); }
 
+void tb_result(int ok, const char* text) { bench->check(ok != 0, "%s", text); }
+
+int tb_irq_watch() { return bench->irq_watch ? 1 : 0; }
+
 // RX drivers
 
 int tb_rx_ppm(int port, long long now_ps) {
@@ -1170,6 +1199,8 @@ int tb_rx_next(int port, int* flags, int* gap) {
 }
 
 char tb_rx_byte(int port, int index) { return char(bench->rx_current[port].bytes[size_t(index)]); }
+
+int tb_rx_error_at(int port) { return bench->rx_current[port].error_at; }
 
 void tb_rx_started(int port, long long now_ps) {
     Bench& t = *bench;
@@ -1343,6 +1374,13 @@ void tb_obs_reset() {
 void tb_obs_flush() { bench->pull(); }
 
 void tb_obs_join_peak(int in_flight) { bench->join_peak = in_flight; }
+
+// seen in the RX domain, where the frame's start was handed to the model
+void tb_obs_rx_lost(int port) {
+    Bench& t = *bench;
+    if (std::getenv("TB_TRACE")) std::printf("trace %.3f us: frame lost whole at the RX FIFO of port %d\n", double(t.now_ps) * 1e-6, port);
+    t.model_result(t.model.on_rx_lost(port), "a frame lost at the RX FIFO");
+}
 
 // One SRAM clock at the part's pins: 0 no command, 1 read, 2 write. The
 // controller leaves one cycle free when a read follows a write, and that cycle
