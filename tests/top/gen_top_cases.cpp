@@ -746,6 +746,33 @@ void neighbour_row_race() {
     c.write();
 }
 
+// irq_n at the pins from the assertion of each reset until the table sweep after its release
+// ends, at power-up, for the board reset pin and for both RESET_CTRL resets. The bench judges
+// every window (#tb irq), and the steps after each reset start at irq_n's rise.
+void irq_reset() {
+    Case c("top_irq_reset", "irq_n low through power-up, a board reset and both RESET_CTRL resets", "top_bring_up.inc",
+           "#tb irq");
+    Bytes cid = T::cid(1, 1, 0x1a1);
+    std::string report = c.issue(1, cid, CLIENT_A, 5000);
+    std::string before = c.frame(0, T::short_packet(0, cid, CLIENT_A, 5000, 10), "the card is up");
+    c.line("expect " + report + " ack applied");
+    c.line("expect " + before + " forward 2");
+    Model fresh;
+    std::string ports = "expect counter 0x0026 " + hex32(fresh.read_reg(0x0026)) + "   # UDP_PORTS from reset";
+    for (const char* via : {"pin", "", "125"}) {
+        if (*via) c.line(std::string("#tb reset_via ") + via);
+        c.line("reset core");
+        c.line(ports);
+    }
+    c.line("include top_bring_up.inc");
+    c.seq[1] = 0;
+    std::string again = c.issue(1, cid, CLIENT_A, 5000);
+    std::string after = c.frame(0, T::short_packet(0, cid, CLIENT_A, 5000, 10), "the card is up again");
+    c.line("expect " + again + " ack applied");
+    c.line("expect " + after + " forward 2");
+    c.write();
+}
+
 int main(int argc, char** argv) {
     if (argc < 2) {
         std::printf("usage: gen_top_cases DIR\n0 passed, 1 failed\n");
@@ -773,6 +800,7 @@ int main(int argc, char** argv) {
     cfg_write_race();
     port_mac_race();
     neighbour_row_race();
-    std::printf("17 files written\n");
+    irq_reset();
+    std::printf("18 files written\n");
     return 0;
 }
