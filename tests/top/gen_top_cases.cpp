@@ -804,6 +804,45 @@ void ready_access() {
     c.write();
 }
 
+// An ARP reply goes to the request's sender hardware address, and a neighbour advertisement to
+// the solicitation's Ethernet source, also where those differ from the other address
+void arp_sender() {
+    Case c("top_arp_sender", "ARP replies to the sender hardware address and advertisements to the Ethernet source");
+    const uint32_t gateway = 0x0a0000fe;
+    const Address router = documentation_address(0xfe);
+    const uint64_t sender = 0x0c00000000aaULL, bridge = 0x0c00000000bbULL;
+    auto entry = [&](int index, const Address& address, uint64_t mac) {
+        Bytes bytes(address.begin(), address.end());
+        c.line(reg_line(0x0068, uint32_t(index)));
+        for (uint32_t i = 0; i < 4; i++) c.line(reg_line(0x0069 + i, get32(bytes, 4 * i)));
+        c.line(reg_line(0x006d, uint32_t(mac >> 32)));
+        c.line(reg_line(0x006e, uint32_t(mac)));
+        c.line(reg_line(0x006f, 0x3f00 | 1));
+        c.line(reg_line(0x0070, 1));
+    };
+    entry(0, ipv4_mapped(gateway), 0x02000000a001ULL);
+    entry(1, router, 0x02000000a002ULL);
+
+    auto arp = [&](uint64_t source, uint64_t hardware, uint32_t ip) {
+        Bytes f = build_arp(0xffffffffffffULL, source, 1, hardware, ip, 0, gateway);
+        append_fcs(f);
+        return f;
+    };
+    std::vector<std::string> replies;
+    replies.push_back(c.frame(0, arp(sender, sender, 0x0a000077), "sender and Ethernet source the same"));
+    const Address solicited = {0xff, 0x02, 0, 0, 0, 0, 0, 0, 0, 0, 0, 1, 0xff, 0, 0, 0xfe};
+    Bytes solicitation = build_neighbour(0x3333ff0000feULL, bridge, false, documentation_address(0x177), solicited,
+                                         router, sender);
+    append_fcs(solicitation);
+    replies.push_back(c.frame(0, solicitation, "solicitation whose link-layer option differs from its Ethernet source"));
+    replies.push_back(c.frame(0, arp(bridge, sender, 0x0a000077), "client behind a bridge asks for the gateway"));
+    replies.push_back(c.frame(2, arp(bridge, T::server_mac(1), T::server_ip(1)), "server behind a proxy asks for the gateway"));
+    for (const std::string& label : replies) c.line("expect " + label + " reply");
+    c.line("expect counter 0x08aa 3   # ARP replies");
+    c.line("expect counter 0x08ab 1   # neighbour advertisements");
+    c.write();
+}
+
 int main(int argc, char** argv) {
     if (argc < 2) {
         std::printf("usage: gen_top_cases DIR\n0 passed, 1 failed\n");
@@ -833,6 +872,7 @@ int main(int argc, char** argv) {
     neighbour_row_race();
     irq_reset();
     ready_access();
-    std::printf("19 files written\n");
+    arp_sender();
+    std::printf("20 files written\n");
     return 0;
 }
