@@ -843,6 +843,36 @@ void arp_sender() {
     c.write();
 }
 
+// RX bytes of a 68-byte frame with RX_ER on one byte and RX_DV to its end is the whole frame
+void rx_error_bytes() {
+    Case c("top_rx_error_bytes", "RX bytes of 68-byte frames with RX_ER on byte 0, 13, 40, 59 and 63", "top_bring_up.inc");
+    Bytes cid = T::cid(1, 1, 0x5e1);
+    std::string report = c.issue(1, cid, CLIENT_A, 5000);
+    c.line("expect " + report + " ack applied");
+    int overhead = int(T::short_packet(0, cid, CLIENT_A, 5000, 0).size());
+    Bytes frame = T::short_packet(0, cid, CLIENT_A, 5000, 68 - overhead);
+    uint32_t bytes = 0, frames = 0;
+    std::string first = c.frame(0, frame, "68 bytes, whole");
+    bytes += uint32_t(frame.size());
+    frames++;
+    c.line("expect " + first + " forward 2");
+    c.line("expect counter 0x0801 " + std::to_string(bytes) + "   # port 0 RX bytes");
+    for (int at : {0, 13, 40, 59, 63}) {
+        c.frame(0, frame, "RX_ER on byte " + std::to_string(at), "phy_error=" + std::to_string(at));
+        bytes += uint32_t(frame.size());
+        frames++;
+        c.line("expect counter 0x0801 " + std::to_string(bytes) + "   # port 0 RX bytes");
+    }
+    std::string last = c.frame(0, frame, "68 bytes, whole");
+    bytes += uint32_t(frame.size());
+    frames++;
+    c.line("expect " + last + " forward 2");
+    c.line("expect counter 0x0800 " + std::to_string(frames) + "   # port 0 RX frames");
+    c.line("expect counter 0x0801 " + std::to_string(bytes) + "   # port 0 RX bytes");
+    c.line("expect counter 0x0802 5   # port 0 FCS errors");
+    c.write();
+}
+
 int main(int argc, char** argv) {
     if (argc < 2) {
         std::printf("usage: gen_top_cases DIR\n0 passed, 1 failed\n");
@@ -873,6 +903,7 @@ int main(int argc, char** argv) {
     irq_reset();
     ready_access();
     arp_sender();
-    std::printf("20 files written\n");
+    rx_error_bytes();
+    std::printf("21 files written\n");
     return 0;
 }
