@@ -873,6 +873,56 @@ void rx_error_bytes() {
     c.write();
 }
 
+// An ARP request padded to a given length, for an address that no neighbour entry holds
+Bytes long_request(int length) {
+    Bytes f = build_arp(0xffffffffffffULL, T::client_mac(1), 1, T::client_mac(1), 0x0a000079, 0, 0x0a0000fa);
+    f.resize(size_t(length - 4), 0);
+    append_fcs(f);
+    return f;
+}
+
+// The RX overflow counter of a port is unchanged by a reset of that RX domain alone, through
+// RESET_CTRL and through a clock stop between frames, each after an odd number of overflows
+// since the domain last ran from reset. The overflows come from a backdoor that keeps the core
+// from reading the port's RX FIFO: the first 1,400-byte frame fits in its 512 words, and the
+// second is cut by the full FIFO, which leaves an abort word for the parser.
+void rx_reset_overflow() {
+    Case c("top_rx_reset_overflow", "RX overflow counter of port 1 across a reset of its RX domain alone",
+           "top_bring_up.inc");
+    Bytes cid = T::cid(1, 1, 0x6f1);
+    std::string report = c.issue(1, cid, CLIENT_A, 5000);
+    c.line("expect " + report + " ack applied");
+    auto overflow = [&](int count) {
+        c.line("#tb burst");
+        c.line("#tb block 1");
+        c.frame(1, long_request(1400), "fills 350 of the 512 FIFO words");
+        c.frame(1, long_request(1400), "cut by the full FIFO");
+        c.line("#tb run 2000");
+        c.line("#tb unblock 1");
+        c.line("#tb serial");
+        c.line("#tb read 0x0815 " + std::to_string(count) + "   # port 1 RX overflows");
+    };
+    auto carries_on = [&](const std::string& note) {
+        std::string label = c.frame(1, T::short_packet(1, cid, CLIENT_A, 5000, 10), note);
+        c.line("expect " + label + " forward 2");
+    };
+
+    overflow(1);
+    c.line("#tb reset rx 1");
+    c.line("#tb read 0x0815 1   # unchanged by the reset");
+    carries_on("first frame after the RX reset");
+
+    overflow(2);
+    c.line("clock_stop 1");
+    c.line("wait 160");
+    c.line("clock_start 1");
+    c.line("wait 2048");
+    c.line("#tb read 0x0815 2   # unchanged by the clock stop");
+    c.line("expect counter 0x0819 1   # port 1 clock losses");
+    carries_on("first frame after the clock returns");
+    c.write();
+}
+
 int main(int argc, char** argv) {
     if (argc < 2) {
         std::printf("usage: gen_top_cases DIR\n0 passed, 1 failed\n");
@@ -904,6 +954,7 @@ int main(int argc, char** argv) {
     ready_access();
     arp_sender();
     rx_error_bytes();
-    std::printf("21 files written\n");
+    rx_reset_overflow();
+    std::printf("22 files written\n");
     return 0;
 }
