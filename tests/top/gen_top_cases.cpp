@@ -923,6 +923,52 @@ void rx_reset_overflow() {
     c.write();
 }
 
+// Line rate of minimum frames on six ports, where every port sends four ARP requests for an
+// address that no neighbour entry holds ahead of each data frame. Server ports 4 and 5 go to
+// uplink 1, so that no output carries more than 40% of its rate.
+void neighbour_flood() {
+    const int rounds = 20;
+    Case c("top_neighbour_flood", "six ports at line rate, four unanswerable ARP requests ahead of every data frame",
+           "top_bring_up.inc");
+    c.line(reg_line(0x0014, 0x13) + "   # PORT_CFG[4], uplink 1");
+    c.line(reg_line(0x0015, 0x13) + "   # PORT_CFG[5], uplink 1");
+    std::vector<Bytes> cids;
+    for (int slot : {1, 2, 3, 4}) {
+        cids.push_back(T::cid(1, slot, 0x7e0 + uint64_t(slot)));
+        c.line("expect " + c.issue(slot, cids.back(), CLIENT_A, 5000) + " ack applied");
+    }
+
+    c.line("#tb burst");
+    std::vector<std::string> expects;
+    for (int round = 0; round < rounds; round++) {
+        for (int port = 0; port < 6; port++) {
+            c.line("#tb latency none");
+            for (int i = 0; i < 4; i++)
+                c.frame(port, T::arp_request(port, T::client_mac(port), 0x0a000070 + uint32_t(port), 0x0a0000fa),
+                        "request for an address with no entry");
+            c.line("#tb latency flood");
+            if (port < 2) {
+                int slot = (round + 2 * port) % 4 + 1;
+                std::string label = c.frame(port, T::short_packet(port, cids[size_t(slot - 1)], CLIENT_A, 5000, 0),
+                                            "minimum frame of a live connection");
+                expects.push_back("expect " + label + " forward " + std::to_string(T::server_port(slot)));
+            } else {
+                std::string label = c.frame(port, server_frame(port - 1, 18), "minimum frame to the uplink");
+                expects.push_back("expect " + label + " forward " + std::to_string(port < 4 ? 0 : 1));
+            }
+        }
+    }
+    c.line("#tb latency none");
+    c.line("#tb serial");
+    for (int port = 0; port < 6; port++)
+        c.line("expect counter " + address(0x0805 + 16 * uint32_t(port)) + " 0   # port " + std::to_string(port) +
+               " RX overflows");
+    c.line("expect counter 0x0890 " + std::to_string(4 * 6 * rounds) + "   # requests not answered");
+    c.line("expect counter 0x08aa 0   # ARP replies");
+    for (const std::string& line : expects) c.line(line);
+    c.write();
+}
+
 int main(int argc, char** argv) {
     if (argc < 2) {
         std::printf("usage: gen_top_cases DIR\n0 passed, 1 failed\n");
@@ -955,6 +1001,7 @@ int main(int argc, char** argv) {
     arp_sender();
     rx_error_bytes();
     rx_reset_overflow();
-    std::printf("22 files written\n");
+    neighbour_flood();
+    std::printf("23 files written\n");
     return 0;
 }
