@@ -161,7 +161,8 @@ have not been started.
 | record unit out of context | the record core alone meets 104 MHz (109.18, 112.80 and 113.46 MHz, `tests/unit/record/ooc.sh`, 8542821) and the TX port meets 167 MHz on clk_125 (170.47, 169.26 and 171.59 MHz, 4ded994), but the whole record unit (`tests/unit/record/sram_ooc.sh unit`: record core, SRAM controller, free pool and their FIFOs) misses on seeds 1 to 3 at 4ded994: clk_core 101.16, 100.34 and 101.71 MHz against 104, on the key ring's EBR output into `key_ok` (9.97 ns, 4.26 of it the EBR's clock to output), and clk_125 155.26, 138.01 and 160.95 MHz against 167, on the SRAM controller's decode of a new command's word mask from the command FIFO's output register into `next_last` (7.25 ns on seed 2, seven LUTs where three would do) (`runs/pnr_s8_eleventh.md`) |
 | table and record pipeline model | the Murphi model still has the follow-up space and reserve signals and does not contain the credit stalls of the lookup; the RTL's follow-up rule counts places as before (design review row 37) |
 | first cell of a frame through the cell link | a parser and the frame generator take their frame's first cell number from steering's registered `cw_cell` when they hand over the first cell's last quarter. For a parser this is right only because one credit keeps that hand-over behind the write of the previous frame's last quarter. The frame generator's link now has four credits, and it relies on a generated frame's first cell always ending with its fourth transfer, by which time the previous frame's link request has left the buffer; a simulation check in `qlb_core` compares the two on every frame |
-| report and neighbour request rate | a parser's report slot or neighbour request is held until the host takes it and answered over two registers, at most one every six cycles (13 M/s against 0.96 M/s needed); the report unit takes a new report at most every 14 cycles, 8 cycles short of the busy limit at the full report rate. A port of back-to-back reports costs its parser 78 cycles a report against 81.25 on the wire (4% margin), and the frame generator's acknowledgements run at about 6.5 M/s (derived from the RTL, not measured); five server ports sending at once were not run, because the full-rate SRAM case puts two slots on one port. An RX FIFO overflow shows in the bench only as a port that does not settle (design review rows 44 and 45) |
+| report and neighbour request rate | a parser's report slot or neighbour request is held until the host takes it and answered over two registers, at most one every six cycles (13 M/s against 0.96 M/s needed); the report unit takes a new report at most every 14 cycles, 8 cycles short of the busy limit at the full report rate. A port of back-to-back reports costs its parser 78 cycles a report against 81.25 on the wire (4% margin), and the frame generator's acknowledgements run at about 6.5 M/s (derived from the RTL, not measured); five server ports sending at once were not run, because the full-rate SRAM case puts two slots on one port. Neighbour requests at line rate on six ports overflow the RX FIFOs, because the frame generator serves one request at a time and each parser waits for its load (`top_neighbour_flood` below) |
+| top-level cases that fail at the pins | six cases are listed misses (`tests/top/listed_misses.txt`, causes there): `top_irq_reset` (`irq_n` high while `rst_n` is low), `top_ready_access` (six reads behind a table write at `irq_n`'s rise answer 0x5A and the seventh returns another register's data, after every reset), `top_arp_sender` (an ARP reply goes to the Ethernet source, not the sender hardware address), `top_rx_error_bytes` (RX bytes of a frame with RX_ER counts only the words before the error), `top_rx_reset_overflow` (an RX domain reset adds an RX overflow) and `top_neighbour_flood` (56 of 120 data frames lost and 280 RX overflows behind unanswerable ARP requests at line rate). `make -C tests/top ci` judged against the list at 36ac6b4: 45 passed, 0 failed, 6 listed misses, 49,801 checks passed and the 145 failed ones all in those six. The RX overflows of `top_rx_reset_overflow` come from a bench backdoor that stops the core's reads of one RX FIFO, because at the pins only the neighbour request stall overflows a FIFO. The end-of-case counter reads leave out RX bytes and too long, so only `top_rx_error_bytes` and `top_long_frames` check RX bytes |
 | free record pointer at a burst of ISSUE_NEW | the host checks for a free record 5 cycles after its last take; if the free-pointer link buffer is empty then, the report gets "no record"; how often depends on the link's timing and was not measured |
 | key commit without an answer | a KEY_COMMIT holds later register accesses until the decryptors answer; if they never do, register access stays blocked until a core reset |
 | parser flip-flops | holding the configuration for a whole frame adds about 1,800 flip-flops over the six parsers, which the architecture's estimate does not include |
