@@ -74,7 +74,7 @@ one at a time, each after the card has settled.
 |---|---|
 | `#tb burst`, `#tb serial` | frames that follow queue on their ports without settling in between, until `serial`, which settles and ends `live` and `at_once` too |
 | `#tb live` | register writes that follow do not wait for the card to settle |
-| `#tb at_once` | register writes and counter reads that follow run back to back, each its own QSPI transaction tried once, with no settling or counter delay; BUCKET writes then go over QSPI instead of the backdoor |
+| `#tb at_once` | register writes and counter reads that follow run back to back, each its own QSPI transaction tried once, with no settling or counter delay. BUCKET writes then go over QSPI instead of the backdoor |
 | `#tb settle` | waits until the card is quiet |
 | `#tb run N` | N core cycles pass while queued frames keep flowing |
 | `#tb pause PORT N`, `#tb gap PORT N` | PORT idles N byte times once, or after every later frame |
@@ -84,7 +84,7 @@ one at a time, each after the card has settled.
 | `#tb irq` | for the whole case, see below |
 | `#tb block PORT`, `#tb unblock PORT` | a backdoor that stops and resumes the core's reads of the RX FIFO of PORT, so that frames meet a full FIFO |
 | `#tb latency CLASS` | frames that follow are timed in CLASS (`none` ends it), and every class but `loaded` must stay within 4 us |
-| `#tb free_mac PORT`, `#tb fixed_mac PORT` | between the two, a frame from PORT may carry the old or the new PORT_MAC |
+| `#tb free_mac PORT`, `#tb fixed_mac PORT` | between the two, a frame that leaves PORT may carry the old or the new PORT_MAC |
 | `#tb join_peak N`, `#tb window NAME` | the lookup's join must have held N grants, or the named race must have happened, by here |
 
 With `#tb irq` the testbench judges `irq_n` at the pins. Every reset opens a
@@ -92,9 +92,10 @@ window, from its assertion (the fall of `rst_n`, the end of the RESET_CTRL
 write, or time 0 at power-up) until `irq_n` rises after the release. Inside
 it `irq_n` must be low, after a grace of 500 ns for the reset's way to the pin,
 and each window is one check. `irq_n` must not fall outside a window, and it
-must rise within 400 us of the release. The testbench waits for that rise
-instead of polling STATUS, at power-up and after every reset other than an RX
-domain reset, and starts the next step within one core tick of it.
+must rise within 400 us of the release. At power-up and after every reset
+other than an RX domain reset, the testbench waits for that rise instead of
+polling STATUS and making its own first access, and starts the next step
+within one core tick of it.
 
 A frame that meets a full RX FIFO with its first word leaves nothing for the
 parser. The testbench sees this inside the RX port and tells the model, which
