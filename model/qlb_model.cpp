@@ -944,6 +944,7 @@ void Model::decide_frame(int id) {
     int out_port = -1;
     Drop reason = DR_NONE;
 
+    auto enabled = [&](int output) { return (reg(A_PORT_CFG + output) & 1) != 0; };
     auto to_slot = [&](int slot) {
         const Server& s = servers_[slot];
         out_port = s.port;
@@ -978,7 +979,15 @@ void Model::decide_frame(int id) {
         Location loc;
         Entry entry;
         if (p.dcid.size() == 17) hit = lookup(key_of(p.dcid), &loc, &entry);
+
+        // A frame to a disabled output is dropped at the route stage, before its record is
+        // read, so it counts no event and changes no record
         if (route) {
+            to_slot(slot);
+            if (!enabled(out_port)) {
+                reason = DR_PORT_DISABLED;
+                break;
+            }
             Record r;
             if (hit == TableHit::Hit) r = newest(entry.ptr);
             bool clean = hit == TableHit::Hit && r.valid && r.slot == slot;
@@ -987,7 +996,6 @@ void Model::decide_frame(int id) {
             else if (hit == TableHit::Ambiguous) count(REG_EVENT_COUNT + EV_AMBIGUOUS);
             else count(REG_EVENT_COUNT + EV_ROUTABLE_MISS);
             if (initial) count(REG_EVENT_COUNT + EV_INITIAL_DECRYPTED);
-            to_slot(slot);
             if (clean) {
                 // path check
                 Record next = r;
@@ -1019,15 +1027,16 @@ void Model::decide_frame(int id) {
             if (s < 0) {
                 reason = DR_NO_SERVER;
             } else {
-                count(REG_EVENT_COUNT + EV_INITIAL_HASHED);
                 to_slot(s);
+                if (!enabled(out_port)) reason = DR_PORT_DISABLED;
+                else count(REG_EVENT_COUNT + EV_INITIAL_HASHED);
             }
         }
         break;
     }
     }
 
-    if (reason == DR_NONE && !(reg(A_PORT_CFG + out_port) & 1)) reason = DR_PORT_DISABLED;
+    if (reason == DR_NONE && !enabled(out_port)) reason = DR_PORT_DISABLED;
     item.decided = true;
     if (reason != DR_NONE) {
         drop_frame(id, reason);

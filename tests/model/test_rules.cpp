@@ -538,7 +538,14 @@ void classes() {
     m.write_reg(0x0011, 0);
     expect(send(m, T::short_packet(1, cid, CLIENT_A, 1), 1).reason == DR_PORT_DISABLED, "disabled input port");
     m.write_reg(0x0013, 0);
+    uint32_t before = 0;
+    for (int e = EV_CLEAN_HIT; e <= EV_INITIAL_HASHED; e++) before += events(m, Event(e));
     expect(send(m, T::short_packet(0, T::cid(1, 2, 1), CLIENT_A, 1)).reason == DR_PORT_DISABLED, "disabled output");
+    expect(send(m, T::long_packet(0, 0, T::cid(1, 2, 2), CLIENT_A, 1, 1200)).reason == DR_PORT_DISABLED,
+           "Initial to a disabled output");
+    uint32_t after = 0;
+    for (int e = EV_CLEAN_HIT; e <= EV_INITIAL_HASHED; e++) after += events(m, Event(e));
+    expect(after == before, "a frame to a disabled output counts no event 0 to 5");
 
     // a frame over 1,518 bytes is linked, then ends bad as too long
     f = send(m, T::short_packet(0, T::cid(1, 3, 1), CLIENT_A, 1, 1500));

@@ -358,6 +358,12 @@ std::string address(uint32_t value) {
     return text;
 }
 
+std::string hex36(uint64_t value) {
+    char text[24];
+    std::snprintf(text, sizeof text, "0x%09llx", static_cast<unsigned long long>(value));
+    return text;
+}
+
 uint32_t mdio_command(bool read, int phy, int reg, uint16_t data) {
     return 1u << 31 | uint32_t(read) << 26 | uint32_t(phy) << 21 | uint32_t(reg) << 16 | (read ? 0 : data);
 }
@@ -969,6 +975,82 @@ void neighbour_flood() {
     c.write();
 }
 
+// A client-chosen DCID under codepoint 3, which bring-up leaves disabled, that the hash
+// sends to slot `slot`
+Bytes hashed_dcid(const Model& planner, int slot, int start) {
+    Bytes dcid(17);
+    for (int seed = start;; seed++) {
+        dcid[0] = 3 << 5 | 0x0b;
+        for (int i = 1; i < 17; i++) dcid[size_t(i)] = uint8_t(i * 29 + seed * 113 + (seed >> 3));
+        if (planner.hash_slot(dcid.data(), 17) == slot) return dcid;
+    }
+}
+
+// Frames to a disabled output leave the route stage before their record is read. A hit on
+// the current path, a hit from a new path, a miss and Initials by decrypted server and by
+// hash all go to port 3 while it is disabled, and a hashed Initial comes when no server is
+// up. Frames of each kind to enabled port 2 first show that the event counters count.
+void disabled_output() {
+    Case c("top_disabled_output", "hits, misses and Initials to a disabled output, and an Initial with no server up",
+           "bring_up.inc", reg_line(0x0027, 0) + "   # EPOCH_CYCLES, the epoch stays 0");
+    Model planner;
+    planner.write_reg(0x0027, 0);
+    for (auto [a, d] : T::bring_up()) planner.write_reg(a, d);
+
+    Bytes cid = T::cid(1, 2, 0xd15);
+    Bytes report = T::report(2, 1, c.seq[2], cid, {}, CLIENT_A, 5000);
+    std::string issue = c.issue(2, cid, CLIENT_A, 5000);
+    planner.run_frame(T::server_port(2), report);
+    int record = planner.fates().back().record;
+    c.line("expect " + issue + " ack applied");
+
+    // enabled output
+    Bytes to_port2 = hashed_dcid(planner, 1, 0);
+    std::string hit = c.frame(0, T::short_packet(0, cid, CLIENT_A, 5000, 0), "hit on the current path, port 3 enabled");
+    std::string decrypted = c.frame(0, T::long_packet(0, 0, T::cid(1, 1, 0xd16), CLIENT_A, 5001, 1200),
+                                    "Initial to slot 1 by its decrypted server, a miss");
+    std::string hashed = c.frame(1, T::long_packet(1, 0, to_port2, CLIENT_B, 6000, 1200), "Initial hashed to slot 1");
+    c.line("expect " + hit + " forward 3");
+    c.line("expect " + decrypted + " forward 2");
+    c.line("expect " + hashed + " forward 2");
+
+    // disabled output
+    c.line(reg_line(0x0013, 2) + "   # PORT_CFG[3] disabled, server role kept");
+    Bytes to_port3 = hashed_dcid(planner, 2, 0);
+    std::vector<std::string> dropped;
+    dropped.push_back(c.frame(0, T::short_packet(0, cid, CLIENT_A, 5000, 0), "hit on the current path"));
+    dropped.push_back(c.frame(1, T::short_packet(1, cid, CLIENT_B, 6001, 40), "hit from a new path"));
+    dropped.push_back(c.frame(0, T::short_packet(0, T::cid(1, 2, 0xd17), CLIENT_A, 5002, 0), "miss"));
+    dropped.push_back(c.frame(0, T::long_packet(0, 0, T::cid(1, 2, 0xd18), CLIENT_A, 5003, 1200),
+                              "Initial by its decrypted server, a miss"));
+    dropped.push_back(c.frame(1, T::long_packet(1, 1, cid, CLIENT_B, 6002, 1200), "0-RTT by its decrypted server, a hit"));
+    dropped.push_back(c.frame(1, T::long_packet(1, 0, to_port3, CLIENT_B, 6003, 1200), "Initial hashed to slot 2"));
+    for (const std::string& label : dropped) c.line("expect " + label + " drop port_disabled");
+
+    // no server up
+    for (int slot : T::slots())
+        for (auto [a, d] : T::server(slot, 0)) {
+            c.line(reg_line(a, d));
+            planner.write_reg(a, d);
+        }
+    std::string none = c.frame(0, T::long_packet(0, 0, to_port2, CLIENT_A, 5004, 1200), "Initial with no server up");
+    c.line("expect " + none + " drop no_server");
+
+    const uint32_t events[6] = {1, 1, 0, 0, 1, 1};
+    const char* notes[6] = {"clean hits", "misses", "ambiguous", "server mismatches", "Initials by decrypted server",
+                            "Initials hashed"};
+    for (uint32_t e = 0; e < 6; e++)
+        c.line("expect counter " + address(REG_EVENT_COUNT + e) + " " + std::to_string(events[e]) + "   # " + notes[e]);
+    c.line("expect counter " + address(REG_DROP_COUNT + DR_PORT_DISABLED) + " 6   # disabled output");
+    c.line("expect counter " + address(REG_DROP_COUNT + DR_NO_SERVER) + " 1   # no server up");
+    for (int word = 0; word < 6; word++)
+        c.line("expect record " + issue + " " + std::to_string(word) + " " +
+               hex36(planner.record_word(uint16_t(record), word)) + "   # as issued");
+    c.line("expect entries 1");
+    c.line("expect records 1");
+    c.write();
+}
+
 int main(int argc, char** argv) {
     if (argc < 2) {
         std::printf("usage: gen_top_cases DIR\n0 passed, 1 failed\n");
@@ -1002,6 +1084,7 @@ int main(int argc, char** argv) {
     rx_error_bytes();
     rx_reset_overflow();
     neighbour_flood();
-    std::printf("23 files written\n");
+    disabled_output();
+    std::printf("24 files written\n");
     return 0;
 }
