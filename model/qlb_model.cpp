@@ -193,6 +193,8 @@ void Model::reset_core() {
         link_queue_[p].clear();
         report_queue_[p].clear();
         gen_queue_[p].clear();
+        neighbour_parsed_[p].clear();
+        neighbour_released_[p].clear();
     }
     report_ops_.clear();
     followups_.clear();
@@ -825,11 +827,58 @@ bool Model::on_parse(int port, ParseOutcome outcome, Drop reason, FrameClass cls
         report_queue_[port].push_back(id);
         break;
     case ParseOutcome::Neighbour:
-        neighbour_reply(port, id);
-        release(id);
+        if (neighbour_releases_) {
+            neighbour_parsed_[port].push_back(id);
+            settle_neighbours(port);
+        } else {
+            neighbour_reply(port, id);
+            release(id);
+        }
         break;
     }
     return true;
+}
+
+// The frame generator releases a held request at its load once picked, or unanswered when the
+// first word of the port's next frame reached the parser before the pick. The release usually
+// comes before the request's parse event, and the two are paired in order on each port.
+bool Model::on_neighbour_release(int port, bool late) {
+    if (!port_ok(port)) return fail("neighbour request released on port " + std::to_string(port));
+    const char* what = late ? "let go late" : "picked";
+    size_t behind;
+    if (!neighbour_parsed_[port].empty()) {
+        behind = rx_queue_[port].size();
+    } else {
+        ParseOutcome outcome;
+        Drop reason;
+        FrameClass cls;
+        if (!own_parse(port, &outcome, &reason, &cls) || outcome != ParseOutcome::Neighbour ||
+            neighbour_released_[port].size() > 0)
+            return fail(std::string("neighbour request ") + what + " on port " + std::to_string(port) +
+                        ", which holds no request");
+        behind = rx_queue_[port].size() - 1;
+    }
+    // a request with no frame behind it waits for its pick
+    if (late && behind == 0)
+        return fail("neighbour request of port " + std::to_string(port) + " let go late with no frame behind it");
+    neighbour_released_[port].push_back(late);
+    settle_neighbours(port);
+    return true;
+}
+
+void Model::settle_neighbours(int port) {
+    while (!neighbour_parsed_[port].empty() && !neighbour_released_[port].empty()) {
+        int id = neighbour_parsed_[port].front();
+        bool late = neighbour_released_[port].front();
+        neighbour_parsed_[port].pop_front();
+        neighbour_released_[port].pop_front();
+        if (late) {
+            drop_frame(id, DR_NEIGHBOUR);
+        } else {
+            neighbour_reply(port, id);
+        }
+        release(id);
+    }
 }
 
 void Model::emit(int out_port, OutFrame frame) {
@@ -1434,6 +1483,9 @@ bool Model::pending_frame_end(int port) const { return port_ok(port) && !end_que
 bool Model::pending_link(int port) const { return port_ok(port) && !link_queue_[port].empty(); }
 bool Model::pending_report(int port) const { return port_ok(port) && !report_queue_[port].empty(); }
 bool Model::pending_gen_link(int port) const { return port_ok(port) && !gen_queue_[port].empty(); }
+bool Model::pending_neighbour(int port) const {
+    return port_ok(port) && (!neighbour_parsed_[port].empty() || !neighbour_released_[port].empty());
+}
 
 bool Model::pending_grant(Source source, int port, OpKind* kind) const {
     switch (source) {

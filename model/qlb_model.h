@@ -191,12 +191,17 @@ public:
     void on_clock_loss(int port);        // the RX clock monitor saw the clock of port stop
     bool on_rx_lost(int port);           // the newest frame of port met a full RX FIFO with its first word
     bool on_gen_link(int out_port, int length, bool queue_full);   // length without FCS
+    bool on_neighbour_release(int port, bool late);                  // the frame generator picked the request of port, or let it go late
     void on_tx(int out_port, bool aborted, uint32_t length);       // a frame on the wire, length after the SFD
 
     // Without these, the model puts every linked frame on the wire itself, and
     // links every generated frame at once.
     void set_wire_reports(bool on) { wire_reports_ = on; }
     void set_gen_links(bool on) { gen_links_ = on; }
+
+    // Without this, every neighbour request is picked. With it, a request waits for its
+    // release from on_neighbour_release, and one let go late counts reason 16 and gets no reply.
+    void set_neighbour_releases(bool on) { neighbour_releases_ = on; }
 
     // next item a source would offer, for standalone ordering and testbench checks
     bool pending_parse(int port) const;
@@ -205,6 +210,7 @@ public:
     bool pending_link(int port) const;
     bool pending_report(int port) const;
     bool pending_gen_link(int port) const;
+    bool pending_neighbour(int port) const;   // a parsed request or a release waits for the other
     int free_record() const;             // lowest free pointer, -1 if none
     Location scan_location() const { return Location::unpack(scan_location_); }   // next OP_SCAN
     bool own_parse(int port, ParseOutcome* outcome, Drop* reason, FrameClass* cls) const;
@@ -319,6 +325,7 @@ private:
     void decide_frame(int id);
     void finish_frame(int id);
     void neighbour_reply(int port, int id);
+    void settle_neighbours(int port);
     void report_take(int port, int id);
     bool report_grant(ReportOp& op, uint16_t ptr);
     void followup_grant(const ReportOp& op);
@@ -385,6 +392,8 @@ private:
     std::array<std::deque<int>, NUM_PORTS> link_queue_;      // forwarded, awaiting link
     std::array<std::deque<int>, NUM_PORTS> report_queue_;    // reports not yet taken
     std::array<std::deque<OutFrame>, NUM_PORTS> gen_queue_;  // generated, not yet linked
+    std::array<std::deque<int>, NUM_PORTS> neighbour_parsed_;     // requests parsed, not yet released
+    std::array<std::deque<bool>, NUM_PORTS> neighbour_released_;  // releases, late or picked, before their parse
     std::deque<ReportOp> report_ops_;
     std::deque<ReportOp> followups_;
     std::vector<RxItem> items_;
@@ -394,6 +403,7 @@ private:
     std::string error_;
     bool wire_reports_ = false;
     bool gen_links_ = false;
+    bool neighbour_releases_ = false;
 };
 
 }  // namespace qlb

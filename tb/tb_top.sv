@@ -33,6 +33,8 @@ module tb_top;
   import "DPI-C" function void tb_obs_reset();
   import "DPI-C" function void tb_obs_flush();
   import "DPI-C" function void tb_obs_join_peak(input int in_flight);
+  import "DPI-C" function void tb_obs_neighbour(input int port, input int late, input int word_seen);
+  import "DPI-C" function void tb_obs_neighbour_gone(input int port, input int cycles);
   import "DPI-C" function void tb_sram_cycle(input int kind);
 
   // runner actions, numbered as in tb/dpi/tb_dpi.cpp
@@ -237,6 +239,34 @@ module tb_top;
     join_peak   = 0;
   end
 
+  // Neighbour requests held by a parser. word_from is the cycle from which the port's next
+  // frame had a word at the parser while the request was raised, -1 until then.
+  longint               core_cycle;
+  longint               word_from [NUM_PORTS];
+  logic [NUM_PORTS-1:0] let_go;
+
+  initial begin
+    core_cycle = 0;
+    let_go     = '0;
+    for (int p = 0; p < NUM_PORTS; p++) word_from[p] = -1;
+  end
+
+  always @(posedge dut.clk_core) begin
+    core_cycle++;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      if (dut.u_core.rst_host || !dut.u_core.parser_neighbour_valid[p]) begin
+        word_from[p] = -1;
+        let_go[p]    = 1'b0;
+      end else begin
+        if (word_from[p] < 0 && dut.u_core.parser_in_valid[p]) word_from[p] = core_cycle;
+
+        // the parser goes on once its request is answered
+        if (dut.u_core.parser_neighbour_ready[p] && let_go[p])
+          tb_obs_neighbour_gone(p, int'(core_cycle - word_from[p]));
+      end
+    end
+  end
+
   // the most grants the join has held at once, for cases that must fill it
   always @(posedge dut.clk_core) begin
     if (int'(dut.u_core.u_lookup.in_flight) > join_peak) begin
@@ -310,6 +340,17 @@ module tb_top;
       for (int p = 0; p < NUM_PORTS; p++) begin
         if (dut.u_core.obs_parse_valid[p]) begin
           tb_obs_parse(p, int'(dut.u_core.obs_parse[p].outcome), int'(dut.u_core.obs_parse[p].reason));
+          any = 1'b1;
+        end
+      end
+
+      // The frame generator releases a request at its load, or unanswered once the parser
+      // has marked it late
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        if (dut.u_core.u_host.u_framegen.late_select[p] ||
+            (dut.u_core.u_host.u_framegen.load_release && dut.u_core.u_host.u_framegen.req_select[p])) begin
+          tb_obs_neighbour(p, int'(dut.u_core.u_host.u_framegen.late_select[p]), int'(word_from[p] >= 0));
+          if (dut.u_core.u_host.u_framegen.late_select[p]) let_go[p] = 1'b1;
           any = 1'b1;
         end
       end

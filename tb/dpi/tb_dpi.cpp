@@ -46,6 +46,7 @@ constexpr uint32_t REG_RPT_SEQ = 0x005E;
 constexpr uint32_t REG_EVENTS = 0x08A0;
 constexpr uint32_t REG_PORT_MAC = 0x0018;   // + 2p, high word first
 constexpr int64_t WAIT_LIMIT = 3000000;   // core cycles a single wait may take in simulation
+constexpr int LATE_GONE_LIMIT = 15;       // cycles from the next frame's word, or the raise, until a late request's parser goes on
 
 struct RxItem {
     Bytes bytes;
@@ -67,7 +68,7 @@ struct Plan {
 };
 
 struct Ev {
-    enum Kind { Parse, Grant, FrameEnd, Link, GenLink, ReportIn, ClockLoss, Epoch, RegWrite } kind = Parse;
+    enum Kind { Parse, Grant, FrameEnd, Link, GenLink, ReportIn, ClockLoss, Epoch, RegWrite, Neighbour } kind = Parse;
     int port = 0, a = 0, b = 0, c = 0;
     int64_t at_ps = 0;
     bool has_desc = false;
@@ -143,6 +144,7 @@ struct Bench {
     std::deque<Ev> recent_grants;   // in decision order, for the race windows
     int windows_seen[2] = {};
     int join_peak = 0;
+    int neighbours_picked = 0, neighbours_late = 0, late_gone_max = -1;
     bool mac_window[NUM_PORTS] = {};
     uint32_t mac_before[NUM_PORTS][2] = {};
 
@@ -538,6 +540,10 @@ void Bench::feed(const Ev& e) {
         std::snprintf(what, sizeof what, "report in on port %d busy %d", e.port, e.a);
         model_result(model.on_report_in(e.port, e.a != 0), what);
         break;
+    case Ev::Neighbour:
+        std::snprintf(what, sizeof what, "neighbour request of port %d %s", e.port, e.a ? "let go late" : "picked");
+        model_result(model.on_neighbour_release(e.port, e.a != 0), what);
+        break;
     case Ev::ClockLoss: model.on_clock_loss(e.port); break;
     case Ev::Epoch: model.set_epoch(uint16_t(e.a)); break;
     case Ev::RegWrite:
@@ -726,6 +732,7 @@ bool Bench::quiet(int busy, std::string* why) {
         if (model.pending_frame_end(p)) text << " end" << p;
         if (model.pending_link(p)) text << " link" << p;
         if (model.pending_report(p)) text << " report" << p;
+        if (model.pending_neighbour(p)) text << " neighbour" << p;
         for (const Pending& q : pending[p]) {
             bool may_skip = q.frame.may_fail || (q.frame.frame_id >= 0 && model.fates()[q.frame.frame_id].fcs_failed);
             if (!q.matched && !may_skip) {
@@ -924,6 +931,11 @@ int Bench::finish() {
         check(m.second || failed_in, "frame %d ended good but left with an inverted FCS", m.first);
     }
     check(events.empty(), "%zu observed events could not be fed to the model", events.size());
+    for (int p = 0; p < NUM_PORTS; p++)
+        check(!model.pending_neighbour(p), "port %d: a neighbour request and its release were never paired", p);
+    if (neighbours_picked || neighbours_late)
+        std::printf("neighbour requests: %d picked, %d let go late, parser on at most %d cycles after the next word\n",
+                    neighbours_picked, neighbours_late, late_gone_max);
     int undecided = 0;
     for (const Ev& g : grants) undecided += g.a != int(Source::Scanner);
     check(undecided == 0, "%d grants never reached a record manager decision", undecided);
@@ -957,6 +969,7 @@ int tb_init(const char* scenario, int backdoor, int pins_only) {
     bench->pins_only = pins_only != 0;
     bench->model.set_wire_reports(true);
     bench->model.set_gen_links(pins_only == 0);
+    bench->model.set_neighbour_releases(pins_only == 0);
     try {
         bench->load(scenario);
     } catch (const std::exception& error) {
@@ -1372,6 +1385,29 @@ void tb_obs_reset() {
 }
 
 void tb_obs_flush() { bench->pull(); }
+
+// The frame generator released the request of port. One let go late must have had a word of
+// the port's next frame at the parser while it was raised.
+void tb_obs_neighbour(int port, int late, int word_seen) {
+    Bench& t = *bench;
+    if (late) t.neighbours_late++;
+    else t.neighbours_picked++;
+    if (late)
+        t.check(word_seen != 0, "port %d: neighbour request let go late before a word of the next frame was at the parser",
+                port);
+    Ev e;
+    e.kind = Ev::Neighbour;
+    e.port = port;
+    e.a = late;
+    t.events.push_back(e);
+}
+
+void tb_obs_neighbour_gone(int port, int cycles) {
+    Bench& t = *bench;
+    t.late_gone_max = std::max(t.late_gone_max, cycles);
+    t.check(cycles <= LATE_GONE_LIMIT, "port %d: parser went on %d cycles after the word that made its request late", port,
+            cycles);
+}
 
 void tb_obs_join_peak(int in_flight) { bench->join_peak = in_flight; }
 

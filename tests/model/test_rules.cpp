@@ -554,6 +554,49 @@ void classes() {
            "too long and TX abort counted");
 }
 
+// Requests released by the frame generator: picked ones are answered, late ones count reason
+// 16, and a release that no held request can explain is refused
+void neighbour_releases() {
+    Model m;
+    bring_up(m);
+    m.set_neighbour_releases(true);
+    Bytes request = T::arp_request(0, T::client_mac(9), 0x0a000009, T::CARD_IP);
+    Bytes data = T::short_packet(0, T::cid(1, 1, 1), CLIENT_A, 5000);
+    auto parse = [&](int port) {
+        ParseOutcome outcome;
+        Drop reason;
+        FrameClass cls;
+        m.own_parse(port, &outcome, &reason, &cls);
+        return m.on_parse(port, outcome, reason, cls);
+    };
+
+    m.rx_frame(0, request);
+    expect(m.on_neighbour_release(0, false) && parse(0), "picked request paired with its parse");
+    expect(events(m, EV_ARP_REPLY) == 1 && m.expected(0).size() == 1, "picked request answered");
+
+    m.rx_frame(0, request);
+    parse(0);
+    expect(m.pending_neighbour(0) && events(m, EV_ARP_REPLY) == 1, "parsed request waits for its release");
+    m.rx_frame(0, data);
+    expect(m.on_neighbour_release(0, true), "late release after the parse, with a frame behind");
+    expect(drops(m, DR_NEIGHBOUR) == 1 && events(m, EV_ARP_REPLY) == 1 && m.expected(0).size() == 1 &&
+               !m.pending_neighbour(0),
+           "late request counts reason 16 and gets no reply");
+    parse(0);
+
+    m.rx_frame(1, T::arp_request(1, T::client_mac(9), 0x0a000009, T::CARD_IP));
+    expect(!m.on_neighbour_release(1, true), "late release refused with no frame behind");
+    m.clear_error();
+    m.rx_frame(1, data);
+    expect(!m.on_neighbour_release(2, false), "release refused on a port without a request");
+    m.clear_error();
+    expect(m.on_neighbour_release(1, true), "late release with a frame behind");
+    expect(!m.on_neighbour_release(1, false), "second release of one request refused");
+    m.clear_error();
+    parse(1);
+    expect(drops(m, DR_NEIGHBOUR) == 2 && events(m, EV_ARP_REPLY) == 1, "one outcome for each request");
+}
+
 }  // namespace
 
 int main() {
@@ -565,5 +608,6 @@ int main() {
     aging();
     neighbours_and_reset();
     classes();
+    neighbour_releases();
     return check::finish();
 }

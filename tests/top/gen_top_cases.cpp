@@ -447,8 +447,9 @@ Bytes placed_cid(int first, int rest, int tag) {
 // The join only fills while the record manager is saturated. At the wire rate minimum frames on
 // six ports take about 70% of its decision cycles, and the aging scanner, held by its four
 // follow-up places, then keeps the join at 11. So every port first sends six ARP requests for
-// the card. The frame generator answers one every 24 cycles and each parser holds its request
-// until then, so the minimum frames behind wait in the RX FIFOs. The parsers then work through
+// the card. The frame generator serves one at a time and each parser holds its request until
+// it is picked or, once the next frame waits, let go, so the minimum frames behind wait in the
+// RX FIFOs. Most requests are let go (30 of 36 at the pins). The parsers then work through
 // that backlog at a frame every 48 cycles instead of 52.5, which leaves the scanner too little
 // to keep the join below 16. The 128 idle keys go to bank 0 from location 0, because bucket
 // 1000 of every other bank is filled first.

@@ -161,7 +161,7 @@ have not been started.
 | table and record pipeline model | the Murphi model still has the follow-up space and reserve signals and does not contain the credit stalls of the lookup; the RTL's follow-up rule counts places as before (design review row 37) |
 | first cell of a frame through the cell link | a parser and the frame generator take their frame's first cell number from steering's registered `cw_cell` when they hand over the first cell's last quarter. For a parser this is right only because one credit keeps that hand-over behind the write of the previous frame's last quarter. The frame generator's link now has four credits, and it relies on a generated frame's first cell always ending with its fourth transfer, by which time the previous frame's link request has left the buffer; a simulation check in `qlb_core` compares the two on every frame |
 | report and neighbour request rate | a parser's report slot or neighbour request is held until the host takes it and answered over two registers, at most one every six cycles (13 M/s against 0.96 M/s needed); the report unit takes a new report at most every 14 cycles, 8 cycles short of the busy limit at the full report rate. A port of back-to-back reports costs its parser 78 cycles a report against 81.25 on the wire (4% margin), and the frame generator's acknowledgements run at about 6.5 M/s (derived from the RTL, not measured); five server ports sending at once were not run, because the full-rate SRAM case puts two slots on one port. |
-| neighbour requests behind waiting frames | the frame generator serves one request at a time (23 to 48 cycles each, derived from the RTL), and a request not picked when its port's next frame reaches the parser is let go with reason 16, so six ports of ARP requests at line rate lose no data frame (1,200 requests, 300 of 300 data frames forwarded, no RX overflow, against 61 of 300 before; `runs/neighbour_requests.md`, b3802ae). The model still answers every request that an entry holds, so `top_join_full`, which queues six ARP requests a port in front of its frames, counts 30 drops of reason 16 and 6 replies where the model has 36 replies; it is a listed miss of `make -C tests/top ci` until the model follows Interface |
+| neighbour requests behind waiting frames | the frame generator serves one request at a time (23 to 48 cycles each, derived from the RTL), and a request not picked when its port's next frame reaches the parser is let go with reason 16, so six ports of ARP requests at line rate lose no data frame (1,200 requests, 300 of 300 data frames forwarded, no RX overflow, against 61 of 300 before; `runs/neighbour_requests.md`, b3802ae). Which requests are let go depends on timing, so the testbench takes each release, picked or late, from the frame generator and the model pairs it with its request. The standalone model has no timing and picks every request, so a case's own assertions on a request that may be let go are checked only at the pins |
 | counters read at the end of a case | the end-of-case counter reads leave out RX bytes and too long, so only `top_rx_error_bytes` and `top_long_frames` check RX bytes at the pins |
 | free record pointer at a burst of ISSUE_NEW | the host checks for a free record 5 cycles after its last take; if the free-pointer link buffer is empty then, the report gets "no record"; how often depends on the link's timing and was not measured |
 | key commit without an answer | a KEY_COMMIT holds later register accesses until the decryptors answer; if they never do, register access stays blocked until a core reset |

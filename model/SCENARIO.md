@@ -102,3 +102,15 @@ parser. The testbench sees this inside the RX port and tells the model, which
 then counts an RX overflow for the frame and no RX frame, RX byte or drop
 reason. A frame cut later leaves an abort word and is a parser drop with
 reason 4.
+
+Which neighbour requests are answered depends on the frame generator's
+timing. The testbench sees each release inside the frame generator, either
+at the request's load (picked) or unanswered because the parser marked it
+late, and tells the model. The model answers a picked request from its
+neighbour entries and counts reason 16 with no reply for a late one. It
+refuses a release on a port that holds no request, a second release of one
+request, and a late release of a request with no frame behind it on its
+port. The testbench also checks that a word of the port's next frame was at
+the parser before each late release, and that the parser went on within the
+bound of Interface (Neighbour replies and acknowledgements). The standalone
+run picks every request.
