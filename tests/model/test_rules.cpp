@@ -538,13 +538,63 @@ void classes() {
     m.write_reg(0x0011, 0);
     expect(send(m, T::short_packet(1, cid, CLIENT_A, 1), 1).reason == DR_PORT_DISABLED, "disabled input port");
     m.write_reg(0x0013, 0);
+    uint32_t before = 0;
+    for (int e = EV_CLEAN_HIT; e <= EV_INITIAL_HASHED; e++) before += events(m, Event(e));
     expect(send(m, T::short_packet(0, T::cid(1, 2, 1), CLIENT_A, 1)).reason == DR_PORT_DISABLED, "disabled output");
+    expect(send(m, T::long_packet(0, 0, T::cid(1, 2, 2), CLIENT_A, 1, 1200)).reason == DR_PORT_DISABLED,
+           "Initial to a disabled output");
+    uint32_t after = 0;
+    for (int e = EV_CLEAN_HIT; e <= EV_INITIAL_HASHED; e++) after += events(m, Event(e));
+    expect(after == before, "a frame to a disabled output counts no event 0 to 5");
 
     // a frame over 1,518 bytes is linked, then ends bad as too long
     f = send(m, T::short_packet(0, T::cid(1, 3, 1), CLIENT_A, 1, 1500));
     expect(f.kind == FrameFate::Forwarded && f.fcs_failed && drops(m, DR_TOO_LONG) == 1, "too long frame aborted");
     expect(m.read_reg(REG_PORT_COUNT + PC_TOO_LONG) == 1 && m.read_reg(REG_PORT_COUNT + 16 * 4 + PC_TX_ABORT) == 1,
            "too long and TX abort counted");
+}
+
+// Requests released by the frame generator: picked ones are answered, late ones count reason
+// 16, and a release that no held request can explain is refused
+void neighbour_releases() {
+    Model m;
+    bring_up(m);
+    m.set_neighbour_releases(true);
+    Bytes request = T::arp_request(0, T::client_mac(9), 0x0a000009, T::CARD_IP);
+    Bytes data = T::short_packet(0, T::cid(1, 1, 1), CLIENT_A, 5000);
+    auto parse = [&](int port) {
+        ParseOutcome outcome;
+        Drop reason;
+        FrameClass cls;
+        m.own_parse(port, &outcome, &reason, &cls);
+        return m.on_parse(port, outcome, reason, cls);
+    };
+
+    m.rx_frame(0, request);
+    expect(m.on_neighbour_release(0, false) && parse(0), "picked request paired with its parse");
+    expect(events(m, EV_ARP_REPLY) == 1 && m.expected(0).size() == 1, "picked request answered");
+
+    m.rx_frame(0, request);
+    parse(0);
+    expect(m.pending_neighbour(0) && events(m, EV_ARP_REPLY) == 1, "parsed request waits for its release");
+    m.rx_frame(0, data);
+    expect(m.on_neighbour_release(0, true), "late release after the parse, with a frame behind");
+    expect(drops(m, DR_NEIGHBOUR) == 1 && events(m, EV_ARP_REPLY) == 1 && m.expected(0).size() == 1 &&
+               !m.pending_neighbour(0),
+           "late request counts reason 16 and gets no reply");
+    parse(0);
+
+    m.rx_frame(1, T::arp_request(1, T::client_mac(9), 0x0a000009, T::CARD_IP));
+    expect(!m.on_neighbour_release(1, true), "late release refused with no frame behind");
+    m.clear_error();
+    m.rx_frame(1, data);
+    expect(!m.on_neighbour_release(2, false), "release refused on a port without a request");
+    m.clear_error();
+    expect(m.on_neighbour_release(1, true), "late release with a frame behind");
+    expect(!m.on_neighbour_release(1, false), "second release of one request refused");
+    m.clear_error();
+    parse(1);
+    expect(drops(m, DR_NEIGHBOUR) == 2 && events(m, EV_ARP_REPLY) == 1, "one outcome for each request");
 }
 
 }  // namespace
@@ -558,5 +608,6 @@ int main() {
     aging();
     neighbours_and_reset();
     classes();
+    neighbour_releases();
     return check::finish();
 }
