@@ -2,6 +2,7 @@
 // read as empty blackboxes by synthesis and lint only
 /* verilator lint_off UNDRIVEN */
 /* verilator lint_off UNUSEDSIGNAL */
+/* verilator lint_off UNUSEDPARAM */
 /* verilator lint_off DECLFILENAME */
 (* blackbox *)
 module EHXPLLL #(
@@ -41,6 +42,13 @@ endmodule
 
 (* blackbox *)
 module DCCA (input CLKI, input CE, output CLKO);
+endmodule
+
+(* blackbox *)
+module DELAYG #(
+  parameter string DEL_MODE = "USER_DEFINED",
+  parameter int DEL_VALUE = 0
+) (input A, output Z);
 endmodule
 
 (* blackbox *)

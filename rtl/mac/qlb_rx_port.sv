@@ -31,6 +31,11 @@ module qlb_rx_port (
   localparam int EDGES_MIN   = 384;    // 409.6 edges expected in a window
   localparam int EDGES_MAX   = 435;
 
+  // RXC reaches the IDDRX1F through the PCLKT buffer and the global network,
+  // later than the data, so every data and control pin is delayed by 50 taps
+  // (about 1.25 ns) to meet hold against RGMII-ID timing.
+  localparam int DELAY_TAPS  = 50;
+
   logic rst_rx;
   logic running;
 
@@ -42,9 +47,13 @@ module qlb_rx_port (
   logic       ctl_fall;
 
   for (genvar i = 0; i < 4; i++) begin : g_rxd
-    qlb_ddr_in u_rxd (.clk(rgmii_rxc), .pin(rgmii_rxd[i]), .q_rise(data_rise[i]), .q_fall(data_fall[i]));
+    qlb_ddr_in #(.DELAY_TAPS(DELAY_TAPS)) u_rxd (
+      .clk(rgmii_rxc), .pin(rgmii_rxd[i]), .q_rise(data_rise[i]), .q_fall(data_fall[i])
+    );
   end
-  qlb_ddr_in u_rx_ctl (.clk(rgmii_rxc), .pin(rgmii_rx_ctl), .q_rise(ctl_rise), .q_fall(ctl_fall));
+  qlb_ddr_in #(.DELAY_TAPS(DELAY_TAPS)) u_rx_ctl (
+    .clk(rgmii_rxc), .pin(rgmii_rx_ctl), .q_rise(ctl_rise), .q_fall(ctl_fall)
+  );
 
   logic [7:0] rx_byte;
   logic       rx_dv;

@@ -10,6 +10,11 @@ module DCCA (input CLKI, input CE, output CLKO);
   assign CLKO = CE ? CLKI : 1'b0;
 endmodule
 
+// DELAYG passes its pin straight through, because the benches have no pin delays
+module DELAYG #(parameter string DEL_MODE = "USER_DEFINED", parameter integer DEL_VALUE = 0) (input A, output Z);
+  assign Z = A;
+endmodule
+
 // IDDRX1F takes D at a rising edge and at the falling edge after it, and
 // presents both on Q0 and Q1 at the next rising edge
 module IDDRX1F #(parameter string GSR = "ENABLED") (input D, input SCLK, input RST, output reg Q0, output reg Q1);

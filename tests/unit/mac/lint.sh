@@ -21,7 +21,7 @@ done
 
 mkdir -p build/mac
 for define in "" "-D SYNTHESIS"; do
-  if TMPDIR=/tmp yosys -q -l build/mac/lint_yosys.log -p "read_verilog -lib +/ecp5/cells_bb.v; read_slang $define $(echo $sources) --top qlb_rx_port --top qlb_tx_port --top qlb_parser; hierarchy -check" \
+  if TMPDIR=/tmp yosys -q -l build/mac/lint_yosys.log -p "read_slang $define flow/ecp5_blackbox.sv $(echo $sources) --empty-blackboxes --top qlb_rx_port --top qlb_tx_port --top qlb_parser; hierarchy -check" \
      && ! grep -i "warning" build/mac/lint_yosys.log | grep -vq " 0 warnings"; then
     passed=$((passed + 1))
   else

@@ -7,7 +7,7 @@ mkdir -p $out
 # An out-of-context run has no pins, so the DDR cells are replaced by plain
 # registers of the same clock here.
 cat > $out/ddr_stub.sv <<'STUB'
-module qlb_ddr_in (input logic clk, input logic pin, output logic q_rise, output logic q_fall);
+module qlb_ddr_in #(parameter int DELAY_TAPS = 0) (input logic clk, input logic pin, output logic q_rise, output logic q_fall);
   always_ff @(posedge clk) begin q_rise <= pin; q_fall <= q_rise; end
 endmodule
 module qlb_ddr_out (input logic clk, input logic d_rise, input logic d_fall, output logic pin);

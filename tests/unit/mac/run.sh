@@ -1,5 +1,5 @@
 #!/bin/sh
-# RGMII MAC testbench in Verilator, where a planted fault must fail, and the four-state run
+# RGMII MAC testbench in Verilator, where a planted fault must fail, the four-state run and the routed RX pins
 cd "$(dirname "$0")/../../.." || exit 1
 out=build/mac/tb
 mkdir -p $out
@@ -37,6 +37,14 @@ if sh tests/unit/mac/fourstate.sh; then
   passed=$((passed + 1))
 else
   echo "FAIL four-state run"
+  failed=$((failed + 1))
+fi
+
+# the RX port placed and routed on real pins, receive delay in the bitstream
+if sh tests/unit/mac/rx_pins.sh; then
+  passed=$((passed + 1))
+else
+  echo "FAIL receive delay on the RX pins"
   failed=$((failed + 1))
 fi
 

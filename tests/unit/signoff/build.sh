@@ -11,9 +11,8 @@ lpf=tests/unit/signoff/signoff_top.lpf
 synthesize() {
   local out=$1 defines=$2
   mkdir -p $out
-  yosys -q -l $out/yosys.log -p "read_verilog -lib +/ecp5/cells_bb.v; \
-    read_slang -D SYNTHESIS $defines $sources rtl/record/qlb_ecp5_cells.sv tests/unit/signoff/signoff_top.sv \
-      --top signoff_top; \
+  yosys -q -l $out/yosys.log -p "read_slang -D SYNTHESIS $defines flow/ecp5_blackbox.sv $sources \
+      rtl/record/qlb_ecp5_cells.sv tests/unit/signoff/signoff_top.sv --top signoff_top --empty-blackboxes; \
     synth_ecp5 -top signoff_top -json $out/synth.json"
 }
 
@@ -24,7 +23,8 @@ route() {
   shift 2
   mkdir -p $out
   local command="nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json $netlist --lpf $lpf \
---report $out/report.json --detailed-timing-report --write $out/placed.json --log $out/nextpnr.log $*"
+--report $out/report.json --detailed-timing-report --write $out/placed.json \
+--textcfg $out/$(basename $lpf .lpf).config --log $out/nextpnr.log $*"
   echo "$command" > $out/command.txt
   $command > /dev/null 2>&1
 }
@@ -41,11 +41,14 @@ route build/signoff/gated build/signoff/gated/synth.json --seed 1
 synthesize build/signoff/fabric "-D SIGNOFF_FABRIC_REG"
 route build/signoff/fabric build/signoff/fabric/synth.json --seed 1
 
+synthesize build/signoff/nodelay "-D SIGNOFF_NO_RX_DELAY"
+route build/signoff/nodelay build/signoff/nodelay/synth.json --seed 1
+
 # real RX and TX ports, and the register bridge, under their top-level names
 mkdir -p build/signoff/pair build/signoff/bridge
-yosys -q -l build/signoff/pair/yosys.log -p "read_verilog -lib +/ecp5/cells_bb.v; read_slang -D SYNTHESIS \
-  rtl/common/qlb_pkg.sv $sources rtl/mac/qlb_rx_port.sv rtl/mac/qlb_tx_port.sv tests/unit/signoff/port_pair.sv \
-  --top port_pair; synth_ecp5 -top port_pair -json build/signoff/pair/synth.json"
+yosys -q -l build/signoff/pair/yosys.log -p "read_slang -D SYNTHESIS flow/ecp5_blackbox.sv rtl/common/qlb_pkg.sv \
+  $sources rtl/mac/qlb_rx_port.sv rtl/mac/qlb_tx_port.sv tests/unit/signoff/port_pair.sv --top port_pair \
+  --empty-blackboxes; synth_ecp5 -top port_pair -json build/signoff/pair/synth.json"
 lpf=tests/unit/signoff/port_pair.lpf
 route build/signoff/pair build/signoff/pair/synth.json --seed 1
 

@@ -22,13 +22,22 @@ module signoff_top (
   qlb_reset_sync u_rst_core (.clk(clk_core), .rst_in(!rst_n), .rst_out(rst_core));
 
   // receive side
+`ifdef SIGNOFF_NO_RX_DELAY
+  localparam int RX_DELAY_TAPS = 0;
+`else
+  localparam int RX_DELAY_TAPS = 50;
+`endif
   logic [1:0] rxd_rise, rxd_fall;
   logic       ctl_rise, ctl_fall;
 
   for (genvar i = 0; i < 2; i++) begin : g_rxd
-    qlb_ddr_in u_rxd (.clk(clk_rx), .pin(rgmii_rxd[i]), .q_rise(rxd_rise[i]), .q_fall(rxd_fall[i]));
+    qlb_ddr_in #(.DELAY_TAPS(RX_DELAY_TAPS)) u_rxd (
+      .clk(clk_rx), .pin(rgmii_rxd[i]), .q_rise(rxd_rise[i]), .q_fall(rxd_fall[i])
+    );
   end
-  qlb_ddr_in u_rx_ctl (.clk(clk_rx), .pin(rgmii_rx_ctl), .q_rise(ctl_rise), .q_fall(ctl_fall));
+  qlb_ddr_in #(.DELAY_TAPS(RX_DELAY_TAPS)) u_rx_ctl (
+    .clk(clk_rx), .pin(rgmii_rx_ctl), .q_rise(ctl_rise), .q_fall(ctl_fall)
+  );
 
   logic [5:0] rx_word;
   logic       rx_valid;
