@@ -7,6 +7,8 @@ import re
 import sys
 from pathlib import Path
 
+from check_rx_delay import DEFAULT_PORTS as DELAYED_PORTS, DEFAULT_TAPS
+
 # Pins whose registers must be in the I/O cell, and the exceptions among them
 DEFAULT_PORTS = r"sram_.*|rgmii_.*"
 DEFAULT_EXCLUDE = r"rgmii_rxc(\[\d+\])?"
@@ -14,14 +16,24 @@ DEFAULT_EXCLUDE = r"rgmii_rxc(\[\d+\])?"
 IOLOGIC_TYPES = ("IOLOGIC", "SIOLOGIC")
 DDR_MODES = ("IDDRX1_ODDRX1",)
 
+# IDDRX1_ODDRX1 covers both directions, so the side that this use needs must
+# also be wired: the IDDR outputs for an input, the ODDR inputs for an output.
+DDR_PINS = {"input": ("RXDATA0", "RXDATA1"), "output": ("TXDATA0", "TXDATA1"), "enable": ("TSDATA0", "TSDATA1")}
+
 
 def registered(cell, use):
     """True when an I/O logic cell holds a register for this use of the pad."""
     parameters = cell["parameters"]
     if parameters.get("MODE") in DDR_MODES:
-        return True
+        return any(cell["connections"].get(pin) for pin in DDR_PINS[use])
     key = {"output": "OUTREG.OUTREGMODE", "enable": "TSREG.OUTREGMODE", "input": "FF.INREGMODE"}[use]
     return parameters.get(key) == "FF"
+
+
+def delay_taps(cell):
+    """Input delay of an I/O logic cell in DELAYG taps, None when unreadable."""
+    value = str(cell["parameters"].get("DELAY.DEL_VALUE", "0"))
+    return int(value, 2) if re.fullmatch(r"[01]+", value) else None
 
 
 def main():
@@ -29,6 +41,8 @@ def main():
     parser.add_argument("netlist", help="routed JSON from nextpnr --write")
     parser.add_argument("--ports", default=DEFAULT_PORTS, help="regular expression of the checked port names")
     parser.add_argument("--exclude", default=DEFAULT_EXCLUDE, help="regular expression of ports left out")
+    parser.add_argument("--delayed", default=DELAYED_PORTS, help="inputs that must carry the receive delay")
+    parser.add_argument("--taps", type=int, default=DEFAULT_TAPS, help="their delay in DELAYG taps, every other input 0")
     args = parser.parse_args()
 
     if not Path(args.netlist).is_file():
@@ -95,6 +109,12 @@ def main():
             in_iologic = [s for s in sites if s[0] in IOLOGIC_TYPES]
             ok = bool(in_iologic) and len(in_iologic) == len(sites) and all(registered(s[2], use) for s in in_iologic)
             where = ", ".join(f"{kind} {bel}" for kind, bel, _ in sites) or "nothing"
+            if use == "input" and in_iologic:
+                wanted_taps = args.taps if re.fullmatch(args.delayed, port.split("[")[0]) else 0
+                taps = [delay_taps(s[2]) for s in in_iologic]
+                if any(t != wanted_taps for t in taps):
+                    ok = False
+                    where += f", delay {'/'.join(str(t) for t in taps)} taps, wanted {wanted_taps}"
             rows.append((port, pad_name, use, ("pass " if ok else "FAIL ") + where))
             if ok:
                 passed += 1

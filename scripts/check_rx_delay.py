@@ -32,21 +32,29 @@ def read_textcfg(path):
     """Device name and each tile's lines of a nextpnr --textcfg file."""
     device = None
     tiles = {}
-    current = None
+    section = None
+    lines = None
     for number, line in enumerate(Path(path).read_text().splitlines(), 1):
         line = line.strip()
         if not line:
             continue
-        if line.startswith(".device "):
-            device = line.split()[1]
-        elif line.startswith(".tile "):
-            current = tiles.setdefault(line.split()[1], [])
-        elif line.startswith("."):
-            current = None
-        elif current is not None:
-            if not re.fullmatch(r"(arc|word|enum|unknown): \S+( \S+)?", line):
-                raise SystemExit(f"{path}:{number}: unparsed line '{line}'")
-            current.append(line)
+        if line.startswith("."):
+            section, _, rest = line.partition(" ")
+            lines = None
+            if section == ".device":
+                device = rest
+            elif section == ".tile":
+                lines = tiles.setdefault(rest, [])
+            elif section == ".tile_group":
+                lines = []
+            elif section not in (".comment", ".sysconfig", ".bram_init"):
+                raise SystemExit(f"{path}:{number}: unknown section '{section}'")
+            continue
+        if section == ".bram_init" and re.fullmatch(r"[0-9a-fA-F ]+", line):
+            continue
+        if lines is None or not re.fullmatch(r"(arc|word|enum|unknown): \S+( \S+)?", line):
+            raise SystemExit(f"{path}:{number}: unparsed line '{line}'")
+        lines.append(line)
     if device is None:
         raise SystemExit(f"{path}: no .device line")
     if not tiles:

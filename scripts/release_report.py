@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Release sign-off of the routed seeds: clocks, hold, crossings, I/O registers, pins and options."""
+"""Release sign-off of the routed seeds: clocks, hold, crossings, I/O registers and delays, pins and options."""
 
 import argparse
 import json
@@ -89,7 +89,8 @@ def release_met(seeds, committed):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("runs", nargs="+", help="run folders holding report.json, placed.json and nextpnr.log")
+    parser.add_argument("runs", nargs="+",
+                        help="run folders holding report.json, placed.json, nextpnr.log and <top>.config")
     parser.add_argument("--committed", type=int, default=1, help="the committed seed")
     parser.add_argument("--lpf", default=str(ROOT / "constraints" / "qlb_top.lpf"))
     parser.add_argument("--netlist", default=str(ROOT / "build" / "synth" / "qlb_top.json"))
@@ -159,6 +160,10 @@ def main():
         code, output = run([sys.executable, str(SCRIPTS / "check_iologic.py"),
                             str(committed_dir / "placed.json")], 600)
         checks.append(("SRAM and RGMII registers in I/O logic", code == 0, last_line(output)))
+        code, output = run([sys.executable, str(SCRIPTS / "check_rx_delay.py"), str(committed_dir / "placed.json"),
+                            "--textcfg", str(committed_dir / f"{args.top}.config"), "--lpf", args.lpf], 600)
+        checks.append(("RGMII receive delay on every RXD and RX_CTL input of the bitstream", code == 0,
+                       last_line(output)))
 
     code, output = run([sys.executable, str(SCRIPTS / "check_pins.py"), "--lpf", args.lpf,
                         "--json", args.netlist, "--top", args.top], 600)

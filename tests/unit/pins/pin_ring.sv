@@ -1,5 +1,7 @@
 // I/O ring of qlb_top with the real I/O cells, to place and route the pin plan
-module pin_ring (
+module pin_ring #(
+  parameter int RX_DELAY_TAPS = 50
+) (
   input  logic        osc_25,
   input  logic        rst_n,
   input  logic [5:0]  rgmii_rxc,
@@ -37,10 +39,14 @@ module pin_ring (
     logic       seen;
     for (genvar i = 0; i < 5; i++) begin : g_bit
       logic delayed;
-      DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(50)) u_delay (
-        .A (i < 4 ? rgmii_rxd[4*p+i] : rgmii_rx_ctl[p]),
-        .Z (delayed)
-      );
+      if (RX_DELAY_TAPS > 0) begin : g_delay
+        DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(RX_DELAY_TAPS)) u_delay (
+          .A (i < 4 ? rgmii_rxd[4*p+i] : rgmii_rx_ctl[p]),
+          .Z (delayed)
+        );
+      end else begin : g_direct
+        assign delayed = i < 4 ? rgmii_rxd[4*p+i] : rgmii_rx_ctl[p];
+      end
       IDDRX1F u_iddr (
         .D    (delayed),
         .SCLK (rgmii_rxc[p]),

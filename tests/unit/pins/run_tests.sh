@@ -7,8 +7,8 @@ export TMPDIR=/tmp
 # Old outputs are removed first, so that a step can never pass on a file left
 # by an earlier run.
 out=build/pins
-rm -rf "$out/sim" "$out/ring" "$out/broken" "$out"/clock_reset*
-mkdir -p "$out/sim" "$out/ring"
+rm -rf "$out/sim" "$out/ring" "$out/ring_no_delay" "$out/broken" "$out"/clock_reset*
+mkdir -p "$out/sim" "$out/ring" "$out/ring_no_delay"
 passed=0
 failed=0
 
@@ -58,7 +58,7 @@ step "ring synthesis" yosys -q -l $out/ring/synth.log -p "read_slang $bb $rtl --
   read_verilog -sv tests/unit/pins/pin_ring.sv; synth_ecp5 -top pin_ring -json $out/ring/pin_ring.json"
 step "ring place and route" timeout 900 nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
   --json $out/ring/pin_ring.json --lpf constraints/qlb_top.lpf --textcfg $out/ring/pin_ring.config \
-  --report $out/ring/report.json --log $out/ring/pnr.log
+  --write $out/ring/placed.json --report $out/ring/report.json --log $out/ring/pnr.log
 step "ring pins packed in I/O cells" python3 - "$out/ring/report.json" <<'PY'
 import json, sys
 use = json.load(open(sys.argv[1]))["utilization"]
@@ -71,6 +71,26 @@ step "ring PLL VCO in range" bash -c "grep -q 'Input frequency of PLL' $out/ring
 step "ring keeps every LPF constraint" bash -c "! grep -i 'ignoring\|does not exist' $out/ring/pnr.log"
 step "ring netlist ports match the LPF" python3 scripts/check_pins.py --json $out/ring/pin_ring.json --top pin_ring
 step "ring bitstream packs" ecppack $out/ring/pin_ring.config $out/ring/pin_ring.bit
+step "ring I/O registers and delays" bash -c "python3 scripts/check_iologic.py $out/ring/placed.json \
+  > $out/ring/iologic.txt && grep -q '^196 passed, 0 failed' $out/ring/iologic.txt"
+step "ring receive delay in the bitstream" bash -c "python3 scripts/check_rx_delay.py $out/ring/placed.json \
+  --textcfg $out/ring/pin_ring.config --lpf constraints/qlb_top.lpf > $out/ring/rx_delay.txt \
+  && grep -q '^30 passed, 0 failed' $out/ring/rx_delay.txt"
+
+# The same ring with its pins straight into the IDDRX1F must fail both checks
+ring=$out/ring_no_delay
+step "ring without delay synthesis" yosys -q -l $ring/synth.log -p "read_slang $bb $rtl --top qlb_clock_reset; \
+  read_verilog -sv tests/unit/pins/pin_ring.sv; chparam -set RX_DELAY_TAPS 0 pin_ring; \
+  synth_ecp5 -top pin_ring -json $ring/pin_ring.json"
+step "ring without delay place and route" timeout 900 nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
+  --json $ring/pin_ring.json --lpf constraints/qlb_top.lpf --textcfg $ring/pin_ring.config \
+  --write $ring/placed.json --log $ring/pnr.log
+step "check_iologic fails on the ring without delay" bash -c "python3 scripts/check_iologic.py $ring/placed.json \
+  > $ring/iologic.txt; [ \$? -eq 1 ] && grep -q '^166 passed, 30 failed' $ring/iologic.txt"
+step "check_rx_delay fails on the ring without delay" bash -c "python3 scripts/check_rx_delay.py $ring/placed.json \
+  --textcfg $ring/pin_ring.config --lpf constraints/qlb_top.lpf > $ring/rx_delay.txt; [ \$? -eq 1 ] \
+  && grep -q '^0 passed, 30 failed' $ring/rx_delay.txt \
+  && [ \$(grep -c 'FAIL netlist delay 0; bitstream DEL_VALUE 0000000 |' $ring/rx_delay.txt) -eq 30 ]"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -38,7 +38,7 @@ sources="rtl/common/qlb_sync.sv rtl/common/qlb_pulse_sync.sv rtl/common/qlb_rese
 sources="$sources rtl/common/qlb_async_fifo.sv rtl/common/qlb_ddr_in.sv rtl/common/qlb_ddr_out.sv"
 
 # lint of the test design, in every variant
-for defines in "" "-DSIGNOFF_UNSYNC -DSIGNOFF_GATED_SYNC -DSIGNOFF_FABRIC_REG"; do
+for defines in "" "-DSIGNOFF_UNSYNC -DSIGNOFF_GATED_SYNC -DSIGNOFF_FABRIC_REG -DSIGNOFF_NO_RX_DELAY"; do
   for synthesis in "" "-DSYNTHESIS"; do
     name=lint_verilator${defines:+_faulty}${synthesis:+_synthesis}
     expect $name 0 "" verilator --lint-only -Wall -Wno-DECLFILENAME $defines $synthesis \
@@ -56,7 +56,8 @@ for top in port_pair bridge_pair; do
 done
 expect lint_slang 0 "" yosys -q -p "read_slang -D SYNTHESIS flow/ecp5_blackbox.sv rtl/record/qlb_ecp5_cells.sv \
   $sources tests/unit/signoff/signoff_top.sv --top signoff_top; hierarchy -check -top signoff_top"
-expect python_syntax 0 "" python3 -m py_compile scripts/check_cdc.py scripts/check_iologic.py scripts/release_report.py
+expect python_syntax 0 "" python3 -m py_compile scripts/check_cdc.py scripts/check_iologic.py scripts/check_rx_delay.py \
+  scripts/release_report.py
 
 expect build 0 "" timeout 900 tests/unit/signoff/build.sh
 
@@ -105,6 +106,45 @@ expect cdc_inventory_spare_row fail "listed crossing 'Spare level' matches no sy
 expect iologic_good 0 "^9 passed, 0 failed" python3 scripts/check_iologic.py $out/good/placed.json
 expect iologic_fabric_register fail "sram_a\[1\] .* FAIL TRELLIS_FF .*SLICE" python3 scripts/check_iologic.py $out/fabric/placed.json
 expect iologic_no_port fail "no port matches" python3 scripts/check_iologic.py $out/good/placed.json --ports "nothing_.*"
+expect iologic_no_rx_delay fail "rgmii_rxd\[0\] .* FAIL IOLOGIC .*, delay 0 taps, wanted 50" \
+  python3 scripts/check_iologic.py $out/nodelay/placed.json
+expect iologic_delay_on_other_input fail "rgmii_rxd\[0\] .* FAIL IOLOGIC .*, delay 50 taps, wanted 0" \
+  python3 scripts/check_iologic.py $out/good/placed.json --delayed "nothing_.*"
+expect iologic_ddr_side 0 "^4 passed, 0 failed" python3 - <<'PY'
+import sys
+sys.path.insert(0, "scripts")
+from check_iologic import registered
+ddr = {"MODE": "IDDRX1_ODDRX1"}
+cases = [({"parameters": ddr, "connections": {"RXDATA0": [7], "TXDATA0": []}}, "input", True),
+         ({"parameters": ddr, "connections": {"TXDATA0": [7], "RXDATA0": []}}, "input", False),
+         ({"parameters": ddr, "connections": {"TXDATA0": [7]}}, "output", True),
+         ({"parameters": ddr, "connections": {"RXDATA0": [7]}}, "output", False)]
+passed = sum(registered(cell, use) == want for cell, use, want in cases)
+print(f"{passed} passed, {len(cases) - passed} failed")
+sys.exit(passed != len(cases))
+PY
+
+# receive delay in the routed netlist and the bitstream configuration
+rx_delay() {
+  local run=$1 top=$2
+  shift 2
+  timeout 600 python3 scripts/check_rx_delay.py $out/$run/placed.json --textcfg $out/$run/$top.config "$@"
+}
+expect rx_delay_good 0 "^3 passed, 0 failed" rx_delay good signoff_top --lpf tests/unit/signoff/signoff_top.lpf
+expect rx_delay_port_pair 0 "^5 passed, 0 failed" rx_delay pair port_pair --lpf tests/unit/signoff/port_pair.lpf
+expect rx_delay_missing fail "rgmii_rxd\[0\] .* FAIL netlist delay 0; bitstream DEL_VALUE 0000000" \
+  rx_delay nodelay signoff_top
+grep -v "DELAY.DEL_VALUE" $out/good/signoff_top.config > $out/no_word.config
+expect rx_delay_word_missing fail "rgmii_rx_ctl .* FAIL bitstream DEL_VALUE missing \|" python3 scripts/check_rx_delay.py \
+  $out/good/placed.json --textcfg $out/no_word.config
+sed '0,/^\.tile /s//garbage here\n&/;/^\.tile .*PICL0$/a garbage here' $out/good/signoff_top.config > $out/unparsed.config
+expect rx_delay_unparsed_config fail "unparsed line 'garbage here'" python3 scripts/check_rx_delay.py \
+  $out/good/placed.json --textcfg $out/unparsed.config
+expect rx_delay_no_config fail "missing" python3 scripts/check_rx_delay.py $out/good/placed.json --textcfg $out/none.config
+{ cat tests/unit/signoff/signoff_top.lpf; echo 'LOCATE COMP "rgmii_rxd[2]" SITE "E4";'; } > $out/extra_rx.lpf
+expect rx_delay_lpf_port_absent fail "rgmii_rxd\[2\] .* FAIL located in the LPF but not in the netlist" \
+  rx_delay good signoff_top --lpf $out/extra_rx.lpf
+expect rx_delay_no_port fail "no port matches" rx_delay good signoff_top --ports "nothing_.*"
 
 # release summary
 release() {
@@ -115,6 +155,8 @@ seeds="$out/release/s8_seed1 $out/release/s8_seed2 $out/release/s8_seed3 $out/re
 expect release_seeds_met fail "committed seed and one other meet every clock with hold \| pass \| seeds met: 1, 2, 3, 4" release $seeds
 expect release_crossings_pass fail "clock crossings listed, synchronized and bounded \| pass" release $seeds
 expect release_iologic_pass fail "registers in I/O logic \| pass" release $seeds
+expect release_rx_delay_pass fail "receive delay on every RXD and RX_CTL input of the bitstream \| pass \| 3 passed, 0 failed" \
+  release $seeds
 expect release_allow_fail fail "\| 5 \| .*command.txt: --timing-allow-fail; placed.json: timing/allowFail" \
   release $seeds $out/allow/s8_seed5
 expect release_three_seeds fail "FAIL only 3 seeds given" release $out/release/s8_seed1 $out/release/s8_seed2 $out/release/s8_seed3
