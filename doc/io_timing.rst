@@ -141,12 +141,23 @@ Setup margin = 1.2 - 0.1 + (fastest input buffer + shortest insertion) -
      - 0.070, 0.528
      - -0.011, 0.477
 
-Without a delay the receive path fails hold by about 1 ns. We need DELAYG
-with ``DEL_MODE = "USER_DEFINED"`` and ``DEL_VALUE = 50`` on every RXD and
-RX_CTL pin, which balances the two margins on both grades. The margin is
-about 0.2 ns at grade 7 and rests on the assumed clock insertion, so this is
-the first figure to confirm from the data sheet's input timing for a centred
-DDR input on a PCLK clock.
+Without a delay the receive path fails hold by about 1 ns. Every RXD and
+RX_CTL pin therefore has a DELAYG with ``DEL_MODE = "USER_DEFINED"`` and
+``DEL_VALUE = 50``, which balances the two margins on both grades. The margin
+is about 0.2 ns at grade 7 and rests on the assumed clock insertion, so this
+is the first figure to confirm from the data sheet's input timing for a
+centred DDR input on a PCLK clock.
+
+The RX port sets the delay through the ``DELAY_TAPS`` parameter of its DDR
+input cells (``qlb_ddr_in``), which place the DELAYG directly on the pad.
+nextpnr packs it into the pad's I/O logic together with the IDDRX1F and
+writes the taps as that I/O logic's ``DELAY.DEL_VALUE`` word (``0110010``) in
+the tile configuration. No other input of the card has a delay. The release
+report reads that word for each of the 30 receive inputs of the LPF, and the
+I/O-logic check requires 50 taps on them and none on any other input of the
+routed netlist. The testbenches have no pin delays, so simulation cannot show
+the delay. The simulation model of ``qlb_ddr_in`` and the netlist model of
+DELAYG pass the pin through unchanged.
 
 RGMII transmit
 --------------

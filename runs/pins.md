@@ -1,8 +1,9 @@
 # Pins, clocks and resets
 
 All runs on nextpnr-ecp5 0.11, yosys 0.69, grade 8, from
-`tests/unit/pins/run_tests.sh`, which ends with `16 passed, 0 failed`. The
-outputs are in `build/pins/`.
+`tests/unit/pins/run_tests.sh`, which ended with `16 passed, 0 failed` when
+this record was first written and with `22 passed, 0 failed` at 6287b67,
+after the receive delay checks were added. The outputs are in `build/pins/`.
 
 ## qlb_clock_reset out of context
 
@@ -37,11 +38,14 @@ path is one flop to the next. What limits it at the top level is the fanout of
 
 ## I/O ring on the LPF
 
-`tests/unit/pins/pin_ring.sv` has the ports of `qlb_top` and the I/O cells
-that the units use: DELAYG (50 taps) and IDDRX1F on every RGMII input,
-ODDRX1F on every RGMII output and on `sram_clk`, and output, tristate and
-input registers in the I/O cells of the SRAM pins. It is placed and routed on
-`constraints/qlb_top.lpf` and packed by ecppack.
+`tests/unit/pins/pin_ring.sv` has the ports of `qlb_top` and I/O cells of
+the kinds that the units use: DELAYG (50 taps) and IDDRX1F on every RGMII
+input, ODDRX1F on every RGMII output and on `sram_clk`, and output, tristate
+and input registers in the I/O cells of the SRAM pins. It is placed and routed
+on `constraints/qlb_top.lpf` and packed by ecppack. The ring instantiates its
+own cells and none of the RTL's, so what it shows is that the pin plan, the
+PLL and these cells place, route and pack on the LPF. It does not show what
+the RTL puts on a pin.
 
 ```
 Info:          TRELLIS_IO:     149/    365    40%
@@ -54,8 +58,10 @@ Info: Max frequency for clock '$glbnet$rgmii_rxc[5]$TRELLIS_IO_IN': 247.95 MHz (
 ```
 
 Every LPF constraint was applied (no "does not exist" or "ignoring" line),
-the PLL sits at the upper-left corner on its dedicated input, and all 30
-receive inputs carry `DEL_VALUE 0110010` in the bitstream configuration.
+and the PLL sits at the upper-left corner on its dedicated input. In the
+ring's own tile configuration all 30 receive inputs carry `DEL_VALUE 0110010`
+(50 taps), which `scripts/check_rx_delay.py` now reads for each of them
+(`30 passed, 0 failed`).
 
 | Run | clk_125 | Cause | Fix |
 |---|---|---|---|
@@ -68,6 +74,18 @@ The second row is the finding that matters for the units. `rst_125` crosses
 the die from the PLL corner, so every clk_125 unit must register it once near
 its own logic. Yosys merged our six identical local registers into one, which
 still passed here but will not in the full design, so the copies need `keep`.
+
+The `DEL_VALUE` figure above was measured on the ring and not on the card.
+Until 1284a1d the RTL's DDR input cell (`qlb_ddr_in`) fed the pin straight
+into its IDDRX1F, so no full-size run of the design before that commit has a
+delay on any receive input, release 1.0 (4ded994) included. Only a routed run
+of the whole design can give the card's figure. The ring is now also routed
+with `RX_DELAY_TAPS = 0`, and both checks must fail on that copy:
+
+| Ring | check_iologic.py | check_rx_delay.py |
+|---|---|---|
+| DELAYG of 50 taps on every RXD and RX_CTL pin | 196 passed, 0 failed | 30 passed, 0 failed |
+| pins straight into the IDDRX1F | 166 passed, 30 failed | 0 passed, 30 failed (netlist delay 0, DEL_VALUE 0000000) |
 
 ## Faults found on the way
 
@@ -120,4 +138,7 @@ Info:            SIOLOGIC:      58/    141    41%
   logic at 131% of the device's LUTs at that state of the tree.
 - Global clock insertion, I/O register skew and PLL phase error are not in
   any database here, and the budgets in `doc/io_timing.rst` assume them.
+- The receive delay of the card's own routed image. The I/O ring above
+  carries it, and the RTL has carried it since 1284a1d, but that commit was
+  not placed and routed at full size here.
 - No board and no data sheet, so nothing is measured.
