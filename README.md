@@ -139,7 +139,7 @@ have not been started.
 | floorplan | `make pnr` fixes every unit's EBRs to a run of neighbouring sites (`flow/ebr_plan.py`) and leaves the logic free; this cut the wirelength by about 12% and lifted clk_125 by 13 to 15 MHz on seeds 3 and 1, but does not keep units without EBRs, such as the parsers, together (`doc/floorplan.rst`). Region plans have now failed four times: three attempts on the RTL before the boundary change (`runs/floorplan_place.md`), and regions for only the parsers and ports of each side, whose static placement stalled in its strict legalisation on two seeds (`runs/pnr_s8_sixth.md`). A fifth attempt anchors flip-flops of each unit's links and ports to sites in the unit's area before placement, so the static placer draws each unit there by its own nets (`flow/anchor_plan.py`, `make pnr ANCHOR=packed`, opt-in). On placements of b9bad44 it lifts the clk_core estimate from 48.03 to 57.04 MHz (seed 3) and from 42.69 to 61.40 MHz (seed 1) with clk_125 at 97.34 and 92.50, but still leaves two to four RX clocks below 125 MHz, raises the wirelength by 18 to 20%, and was not routed (`runs/floorplan_anchor.md`). On badc7e2 it raised the wirelength by 15% and routed so much slower than the runs without it that both seeds were stopped (`runs/pnr_s8_tenth.md`) |
 | clock crossings and I/O registers on the routed run | pass on the committed seed of release 1.0 (4ded994, clean clone): 47 passed, 0 failed and 196 passed, 0 failed, as on 59c7fd4, badc7e2 and d56926e before (`runs/release_1.0.md`). The checks run on the committed seed only |
 | the whole design is 45,099 LUT4, 2,622 carry cells, 1,118 DPR16X4, 44,747 flip-flops and 189 EBRs after synthesis (48685bf) against the customer's estimate of about 52,000 LUTs and 125 block RAMs | the LUT4 figure is within the estimate; the EBRs are 64 over it (32 for the S-box ROMs, 28 LUT RAMs of the record manager and the frame generator moved into EBRs). The flat LUT4 count moves by a few hundred between netlists of equal logic. Per unit (`make units`, above), the parsers (10,042 LUT4 against 7,200) and the host (7,797 against 3,500) are over their estimates |
-| RGMII receive delay | every RXD and RX_CTL pin has carried its DELAYG of 50 taps since 1284a1d (30 in the synthesized netlist), and the release report checks the delay in the routed netlist and the tile configuration since 6287b67. Release 1.0 (4ded994) and every full-size run before 1284a1d have no delay on any receive input, so they fail receive hold by about 1 ns on every port (`doc/io_timing.rst`), and the I/O register figure of release 1.0 came from a check that did not read the delay. The RTL with the delay has not been placed and routed at full size (`runs/rx_delay.md`) |
+| RGMII receive delay | every RXD and RX_CTL pin has carried its DELAYG of 50 taps since 1284a1d (30 in the synthesized netlist), and the release report checks the delay in the routed netlist and the tile configuration since 6287b67. Release 1.0 (4ded994) and every full-size run before 1284a1d have no delay on any receive input, so they fail receive hold by about 1 ns on every port (`doc/io_timing.rst`), and the I/O register figure of release 1.0 came from a check that did not read the delay. On the routed run of 170353f (seed 3) both checks fail on all 30 receive inputs. The RTL with the delay has not been placed and routed at full size (`runs/rx_delay.md`) |
 | drop reason of a bad frame refused as queue full near its end | within the few cycles between steering's frame end and the record manager's FCS take, such a frame may count queue full where the model counts its end reason, or the reverse (no case hits it) |
 | TX counters across a short reset | a frame that a core or clk_125 reset reaches on the wire is not counted; only the MAC unit test (`tests/unit/mac`, a 4-cycle clk_125 reset) shows this for a reset shorter than the frame's closing, because every top-level reset lasts 2 to 3 us |
 | latency under load | 31.3 us worst when six inputs load one uplink (`top_traffic`, a220c7d). The architecture's arithmetic gives 2.00 us for a minimum frame into an idle output, so the bound holds with at most about 250 bytes queued ahead; three minimum frames from other inputs arriving together for one output reach 4.02 us, just over the bound, since the registered TX write, the TX MAC's word register and the link from each RX port to its parser added 46 ns (`doc/architecture.rst`) |

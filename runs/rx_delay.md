@@ -53,6 +53,31 @@ On 6287b67 `make -C tests/top ci` gives 47,042 passed, 0 failed and
 | rgmii_rx_ctl | X0/Y38/PIOC | MIB_R40C0:PICL2_DQS1 | pass 50 taps |
 ```
 
+## The card before the fix
+
+A full-size routed run of 170353f on seed 3 (`make pnr SPEED=8`, the
+committed seed) met every clock with no hold violation in nextpnr, which does
+not time the pin paths, and packed into a bitstream. On its `placed.json` and
+`qlb_top.config` both checks fail on all 30 receive inputs, while the
+I/O-logic check as it stood at 170353f passes the same netlist:
+
+| Check on the 170353f run, seed 3 | Result |
+|---|---|
+| `check_iologic.py` of 170353f | 196 passed, 0 failed |
+| `check_iologic.py` of 6287b67 | 166 passed, 30 failed (delay 0 taps, wanted 50) |
+| `check_rx_delay.py` of 6287b67 | 0 passed, 30 failed |
+| `release_report.py` of 6287b67, this seed alone | receive delay row FAIL, 0 passed, 30 failed |
+
+```
+| rgmii_rxd[23] | X126/Y83/PIOB | MIB_R83C126:PICR0 | FAIL netlist delay 0; bitstream DEL_VALUE 0000000 |
+0 passed, 30 failed
+```
+
+`make pack` of 1284a1d packs the 30 DELAYG cells into the same 66 IOLOGIC
+sites as before, one on each receive pad, with SIOLOGIC at 58 of 141.
+
+## Failing inputs of the checks
+
 The sign-off test builds the two-clock test design with and without the
 delay, and feeds the check a configuration without the `DEL_VALUE` words,
 one with an unparsed line, an LPF with a receive pin that the netlist lacks,
@@ -63,7 +88,5 @@ The ring table in `runs/pins.md` shows both checks on the full pin plan.
 
 - The card's routed image with the delay. 1284a1d was not placed and routed
   at full size here, because those runs belong to the release flow.
-- The routed run of 170353f (seed 3) was not finished when this was written,
-  so the check has not yet been seen to fail on a full-size run.
 - The delay itself is not simulated, and the margins rest on the assumed
   clock insertion and tap figures of the I/O timing budget.
