@@ -112,8 +112,9 @@ Plan review
        hold, and the registered output enable overlaps the read turn-on.
      - high
      - Every SRAM I/O register is on clk_125, the SRAM clock is forwarded
-       inverted, read data is captured on a later edge with DELAYG trim, and
-       one deselected cycle separates a write from a following read.
+       inverted, read data is captured on a later edge without a delay
+       cell (I/O timing, SRAM read), and one deselected cycle separates a
+       write from a following read.
      - ``review_10_sram_turnaround.scn``
    * - 11
      - One EBR of round keys gives 36 bits a cycle, about 44 cycles a block
