@@ -954,7 +954,7 @@ clock, so a frame is counted a few core cycles after it ends on the wire.
      - every frame that reached the parser, dropped ones included
    * - 1
      - RX bytes
-     - the bytes after the SFD of each of those frames, FCS included, up to the end of RX_DV also after RX_ER or an RX FIFO overflow, saturating at 65,535 bytes a frame
+     - the bytes after the SFD of each of those frames, FCS included, up to the end of RX_DV also after RX_ER or an RX FIFO overflow, saturating at 65,535 bytes a frame. A frame cut by a stop of its RX clock counts only the words that its RX MAC wrote to the RX FIFO before the stop, which leaves out the bytes still in the MAC
    * - 2, 3, 4
      - FCS errors, runts, too long
      - frames that end with that reason (drop reasons 1, 2 and 3), also after their descriptor went out
@@ -977,7 +977,8 @@ clock, so a frame is counted a few core cycles after it ends on the wire.
 The TX MAC aborts a frame when steering ends it with ``FW_ABORT``, because
 its input ended bad after the output had started it, and when the TX FIFO runs
 dry in the middle of it (an underrun, for example behind an input whose RX
-clock stopped). An aborted frame counts the bytes that left, so a 1,518-byte
+clock stopped, or behind a frame with RX_ER, whose abort reaches the core only
+at the end of RX_DV). An aborted frame counts the bytes that left, so a 1,518-byte
 frame aborted after 500 bytes of data adds 504 to TX bytes.
 
 Frames that never reach the TX FIFO are not TX frames. This takes in a frame
