@@ -17,11 +17,13 @@ fail() {
 
 make -s files > /dev/null || fail "make files"
 rm -f "$out/qlb_top_rtl.v" "$out/fourstate"
+# The hierarchy is kept, because Icarus looks each signal up by a linear search of its scope:
+# the flattened core of 51,735 signals took 2 to over 20 minutes to compile, and 4 s kept apart
 timeout 600 yosys -q -l "$out/yosys.log" -p "read_slang flow/ecp5_blackbox.sv -f build/synth/files.f --top qlb_top \
-  --empty-blackboxes --no-synthesis-define; hierarchy -top qlb_top; proc; setattr -set keep 1 w:obs_*valid; \
-  bwmuxmap; opt_clean; write_verilog -noattr $out/qlb_top_rtl.v" || fail "yosys could not elaborate the RTL"
-# Icarus needs over 20 minutes for the elaborated design with the unit boundary registers when the other checks load the machine
-timeout 3600 iverilog -g2012 -o "$out/fourstate" -s tb_fourstate "$out/qlb_top_rtl.v" tb/models/EHXPLLL.v tb/models/zbt_sram.sv \
+  --keep-hierarchy --empty-blackboxes --no-synthesis-define; hierarchy -top qlb_top; proc; \
+  setattr -set keep 1 w:obs_*valid; bwmuxmap; opt_clean; write_verilog -noattr $out/qlb_top_rtl.v" \
+  || fail "yosys could not elaborate the RTL"
+timeout 1200 iverilog -g2012 -o "$out/fourstate" -s tb_fourstate "$out/qlb_top_rtl.v" tb/models/EHXPLLL.v tb/models/zbt_sram.sv \
   tb/tb_qspi.sv tb/tb_sram_link.sv tb/tb_fourstate.sv > "$out/iverilog.log" 2>&1 || { cat "$out/iverilog.log"; fail "iverilog"; }
 timeout 1800 vvp -n "$out/fourstate" > "$out/vvp.log" 2>&1
 status=$?
