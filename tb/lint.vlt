@@ -9,6 +9,7 @@ lint_off -rule BLKSEQ -file "*tb/tb_*.sv"
 // Clock periods and the watchdog are computed at run time and are never zero
 lint_off -rule ZERODLY -file "*tb/tb_rgmii_rx.sv"
 lint_off -rule ZERODLY -file "*tb/tb_top.sv"
+lint_off -rule ZERODLY -file "*tb/tb_fourstate.sv"
 
 // The PHY model's read delay is set at run time, and the unit test also runs it at zero
 lint_off -rule ZERODLY -file "*tb/models/mdio_phy.sv"

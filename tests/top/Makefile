@@ -113,8 +113,10 @@ lint: $(ROOT)/build/synth/files.f
 	cd $(ROOT) && for mode in "" -DNETLIST; do \
 	  verilator --lint-only -Wall --timing --timescale 1ps/1ps $$mode tb/lint.vlt -f $(FILES) \
 	    $(TB_SV:$(ROOT)/%=%) --top-module tb_top || exit 1; done
+	./fourstate.sh nets
 	cd $(ROOT) && verilator --lint-only -Wall --timing --timescale 1ps/1ps tb/lint.vlt -f $(FILES) \
-	  tb/models/EHXPLLL.v tb/models/zbt_sram.sv tb/tb_qspi.sv tb/tb_sram_link.sv tb/tb_fourstate.sv --top-module tb_fourstate
+	  tb/models/EHXPLLL.v tb/models/zbt_sram.sv tb/tb_qspi.sv tb/tb_sram_link.sv -Ibuild/tb/iv_nets tb/tb_fourstate.sv \
+	  --top-module tb_fourstate
 
 clean:
 	rm -rf $(O)
