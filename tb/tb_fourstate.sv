@@ -363,12 +363,22 @@ module tb_fourstate;
     if (first === 8'hA5) reg_write(16'h002E, 32'd160);
   endtask
 
+  // The card is quiet once every queued frame has left its source and no
+  // frame has been at the pins for 10 us, over twice the latency bound.
+  localparam longint QUIET_PS = 10000000;
+
+  function automatic logic frames_queued();
+    for (int p = 0; p < 6; p++)
+      if (rx_busy[p] || queue_head[p] != queue_tail[p]) return 1'b1;
+    return 1'b0;
+  endfunction
+
   task settle;
     longint start;
     start = $time;
-    while ((rx_busy != 6'd0 || $time - last_activity_ps < 64'd5000000) && $time - start < 64'd1000000000)
+    while ((frames_queued() || $time - last_activity_ps < QUIET_PS) && $time - start < 64'd1000000000)
       #100000;
-    check(rx_busy == 6'd0 && $time - last_activity_ps >= 64'd5000000, "card settled within 1 ms");
+    check(!frames_queued() && $time - last_activity_ps >= QUIET_PS, "card settled within 1 ms");
   endtask
 
   task wait_core(input int cycles);
