@@ -108,6 +108,11 @@ length of the stimulus.
 | judged | 21 signal groups on each clk_core edge, 48,619 judgements | 19 pin and enable groups and 176 nets every 2 ns, 458,983,715 judgements |
 | wall time | 44 s with the kept hierarchy, about 40 minutes flattened under load | 24 minutes |
 
+The same bench on the RTL of release 1.0 (`rtl/` of 4ded994 elaborated in
+`build/`, with the cases and bench of 5bab3e1, by hand rather than through
+the script) gives the same figures to the sample: 458,983,715 passed, 0
+failed, in 24 minutes 40 s.
+
 ## Runs before the last
 
 | Run | What was wrong | Result |
