@@ -93,7 +93,7 @@ against the model: 5 passed, 0 failed.
 
 | Run | Result |
 |---|---|
-| four-state run of the CI cases, Icarus (`make -C tests/top fourstate`) | 48,619 passed, 0 failed, no unknown control output after reset |
+| four-state run, Icarus (`make -C tests/top fourstate` of 4ded994) | 48,619 passed, 0 failed. That bench judged from STATUS ready on, over one PORT_CFG write and one frame into port 0, and judged no window after a reset, so it did not show what the requirement asks. The bench of 5bab3e1, which judges from the release of every reset over five CI cases, gives 458,983,715 passed, 0 failed on the RTL of 4ded994 (`runs/fourstate.md`) |
 | line coverage of the top-level CI cases (`make -C tests/top coverage`) | 4,355 of 4,592 RTL lines, 94.8%, against 90% |
 | `top_smoke` on the synthesized netlist (`tests/top/netlist.sh all`) | 329 passed, 0 failed |
 | CI, `.ci/run` with an empty HOME | 26 passed, 2 failed at 4ded994 with five place-and-route runs beside it: `unit_links` timed out at 1,200 s while its link testbench compiled (13 minutes for 11 MB of C++ at -Os), and `neighbour_row_race` hit its 300 s limit inside `top_ci` (88 s alone); every other check, all 44 other top-level cases included, passed. d0abc85 compiles the link testbenches at -O0 (24 s) and 5525841 gives `neighbour_row_race` 600 s; CI at 5525841 is in the eleventh full-size record |
