@@ -124,6 +124,19 @@ against the model: 5 passed, 0 failed.
 - Router1 took 9,580 to 12,096 s a seed here, with other runs beside it, against
   3,000 to 3,800 s for the runs of the tenth record.
 
+## Faults found at the pins after the release
+
+Seven faults of this commit were found later and are mended in release 1.1
+(`runs/pnr_s8_twelfth.md`). The one that the release checks above should
+have caught is the RGMII receive delay: no RXD or RX_CTL input carries a
+DELAYG, so on a board built as the I/O timing document says every port
+fails receive hold by about 1 ns, and the 196 I/O register checks above
+passed because the check accepted an input register without its delay.
+The others are `irq_n` high during a board reset, register reads answering
+"not ready" behind a table write just after ready, ARP replies sent to the
+Ethernet source, RX bytes of a frame with RX_ER, an extra RX overflow after
+an RX-domain reset, and data frames lost behind neighbour requests.
+
 ![placement](release_1.0_placement.png)
 
 Seed 3 of 4ded994 after routing. Colours: table red, decryptors orange,
