@@ -38,18 +38,19 @@ second plan with steering in the middle of row 46 and the decryptors split
 between rows 46 and 82. It gave about 6 MHz more on clk_core and 18 to 26
 MHz less on clk_125 on two seeds, so it is not the default.
 
-The release is placed this way. On seed 3 of release 1.0 the placement
+The release is placed this way. On seed 3 of release 1.1 the placement
 below, after routing, meets every clock. The CID table (red) fills the
-lower middle around EBR rows 70 and 82, the decryptors (orange) lie above
-row 46 between the RX FIFOs, the record manager (blue) fills the upper right
-under the SRAM pins, steering (green) the lower right, and the host
-(purple) spreads over the lower left and parts of the top. The parsers
-(cyan) still spread over most of the middle band, about 50 columns from
-their RX links, and their take logic is the worst clk_core path of that run
-(run record "Release 1.0, grade 8").
+lower middle around EBR rows 70 and 82, the decryptors (orange) lie in the
+band above it, the record manager (blue) fills the upper right under the
+SRAM pins, steering (green) the lower right, the route stage (dark green)
+and the lookup (yellow) the upper left, and the host (purple) spreads over
+the lower left and the right of the middle. The parsers (cyan) still
+spread over most of the middle band, but since their take logic went back
+to registers it is no longer among the worst clk_core paths (run record
+"Twelfth full-size run, grade 8").
 
-.. image:: ../runs/release_1.0_placement.png
-   :alt: placement of seed 3 of release 1.0
+.. image:: ../runs/pnr_s8_twelfth_placement.png
+   :alt: placement of seed 3 of release 1.1
 
 Colours: table red, decryptors orange, record manager blue, steering green,
 route stage dark green, host purple, lookup yellow, parsers cyan, ports

@@ -40,41 +40,54 @@ The specification is in `doc/`: start with `doc/architecture.rst`, then
 | `make release SPEED=8` | synthesis, then the four seeds as background jobs and the release summary, outside CI |
 | `make model` | the Murphi models, outside CI |
 | `make -C tests/top ci` | the top-level testbench cases of CI, twelve at a time (`JOBS`), those with the longest time limit first |
-| `make signoff` | the release runs of the testbench, outside CI: the Icarus four-state run (`make -C tests/top fourstate`, about 40 minutes, most of it the Icarus compile) and then line coverage of the CI cases (`make -C tests/top coverage`), beside `top_smoke` on the synthesized netlist (`tests/top/netlist.sh all`). Each run writes its log to `build/signoff`, and the target fails if any of them fails |
+| `make signoff` | the release runs of the testbench, outside CI: the Icarus four-state run (`make -C tests/top fourstate`: the five cases of `tests/top/fourstate.list`, each from power-up, three at a time, about 24 minutes), judged from the release of every reset, then line coverage of the CI cases (`make -C tests/top coverage`), beside `top_smoke` on the synthesized netlist (`tests/top/netlist.sh all`). Each run writes its log to `build/signoff`, and the target fails if any of them fails |
 | `make fullrate` | five runs at the pins of 10 ms of full-rate traffic each (`LENGTH_US` sets another length), checked against the model, with `build/fullrate/summary.md`, outside CI |
 
 `build/` holds every output and is not committed. The tools are the ones on
 this machine: yosys 0.69 with read_slang, nextpnr-ecp5 0.11, ecppack,
 Verilator 5.046, Icarus Verilog 13, rumur 2025.02.02 (Debian package).
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 4ded994 on grade 8 (`runs/release_1.0.md`). Its
-figures all come from clean clones of that commit.
+Release 1.1 mends seven faults that release 1.0 shows at its pins: the RGMII
+receive inputs had no delay, `irq_n` read ready during a board reset,
+register reads behind a table write just after ready answered "not ready",
+ARP replies went to the Ethernet source, RX bytes of a frame with RX_ER
+stopped at the error, an RX-domain reset added an RX overflow, and data
+frames were lost behind neighbour requests (`runs/pnr_s8_twelfth.md`).
+Its design is commit 9935aa7. Place and route, the full-length runs and CI
+come from clean clones of 9935aa7, and the sign-off runs from a clean clone
+of ff512ef, whose `rtl/`, `flow/`, `constraints/` and Makefile are the
+same and which adds the four-state bench that judges from every reset.
 
 | Target | Figure | Run |
 |---|---|---|
-| clk_core 78.125 MHz | 80.12 MHz on the committed seed 3, 80.34 on seed 1; 78.32 on seed 4; seed 2 77.14 (missed) | `make release SPEED=8` |
-| clk_125 125 MHz | 130.82 MHz on seed 3, 139.70 on seed 1, 134.07 on seed 2, 126.25 on seed 4 | `make release SPEED=8` |
-| six RX clocks 125 MHz, clk_mgmt 25 MHz | RX clocks 129.08 MHz and above, clk_mgmt 115.62 MHz and above, on every seed | `make release SPEED=8` |
-| hold | no violation on any seed | `make release SPEED=8` |
-| every clock crossing listed, synchronized and bounded; SRAM and RGMII registers in I/O logic; every port with its pin and I/O standard | 47, 196 and 16 checks passed on the committed seed | `scripts/release_report.py` in `make release` |
-| 8.93 Mpps of minimum frames in and out, no drop | 8.9286 Mpps in, 8.9285 Mpps out, none dropped over 10 ms | `make fullrate` |
-| minimum-frame latency 4 us | 2,504 ns worst at line rate, 2,904 ns for a client frame under a report storm | `make fullrate` |
-| SRAM at the worst case within 87.5 M cycles/s | 82.17 M record words/s, 86.16 M bus cycles/s | `make fullrate` |
-| key changeover and a PHY clock stop without a lost packet | none lost, the other ports unchanged, the port resumes without a reset | `make fullrate` |
-| line coverage 90% | 94.8% (4,355 of 4,592 lines) | `make signoff` |
-| smoke test on the synthesized netlist | 329 passed, 0 failed | `make signoff` |
-| no unknown control output after reset, four-state run | 48,619 passed, 0 failed | `make signoff` |
-| CI with an empty HOME | 26 passed, 2 failed, both time-outs with place-and-route runs beside it (`unit_links` compiling its testbench, `neighbour_row_race` over 300 s); fixed in the test scripts after the release, see CI under Met | `.ci/run` |
+| clk_core 78.125 MHz | 79.71 MHz on the committed seed 3, 80.52 on seed 1, 82.26 on seed 2, 80.49 on seed 4 | `make release SPEED=8`, 9935aa7 |
+| clk_125 125 MHz | 138.93 MHz on seed 3, 138.56 on seed 1, 133.58 on seed 2, 133.69 on seed 4 | `make release SPEED=8`, 9935aa7 |
+| six RX clocks 125 MHz, clk_mgmt 25 MHz | RX clocks 131.18 MHz and above on seeds 3, 1 and 2; on seed 4 RX clock 0 misses at 116.25 MHz. clk_mgmt 125.19 MHz and above | `make release SPEED=8`, 9935aa7 |
+| hold | no violation on any seed | `make release SPEED=8`, 9935aa7 |
+| every clock with hold on the committed seed and one other | met on seeds 3, 1 and 2 | `scripts/release_report.py` in `make release`, 9935aa7 |
+| every clock crossing listed, synchronized and bounded; SRAM and RGMII registers in I/O logic; a 50-tap DELAYG on each of the 30 receive inputs in the bitstream; every port with its pin and I/O standard | 47, 196, 30 and 16 checks passed on the committed seed | `scripts/release_report.py` in `make release`, 9935aa7 |
+| 8.93 Mpps of minimum frames in and out, no drop | 8.9286 Mpps in, 8.9286 Mpps out, none dropped over 10 ms | `make fullrate`, 9935aa7 |
+| minimum-frame latency 4 us | 2,504 ns worst at line rate, 2,920 ns for a client frame under a report storm | `make fullrate`, 9935aa7 |
+| SRAM at the worst case within 87.5 M cycles/s | 82.18 M record words/s, 86.17 M bus cycles/s | `make fullrate`, 9935aa7 |
+| key changeover and a PHY clock stop without a lost packet | none lost, the other ports unchanged, the port resumes without a reset | `make fullrate`, 9935aa7 |
+| line coverage 90% | 95.6% (4,463 of 4,668 lines) | `make signoff`, ff512ef |
+| smoke test on the synthesized netlist | 335 passed, 0 failed | `make signoff`, ff512ef |
+| no unknown control output after reset, four-state run | 488,593,091 judgements passed, 0 failed, over nine windows from the release of a power-up, core, clk_125 or board reset, 2,543,114 samples | `make signoff`, ff512ef |
+| CI with an empty HOME | 28 passed, 0 failed at 9935aa7 in 362 s beside the four place-and-route runs; 29 passed, 0 failed at 2bb9a93 (with the four-state planted fault) in 354 s | `.ci/run` |
 | grade 7 | not started | |
 | drain state | not started | |
 
-Since the release, 01614fa takes the parsers' take logic (the worst
-clk_core path of every seed) and the frame generator's neighbour-request
-ready back to registers, without moving a cycle at any port. `make fullrate`
-and `make signoff` on it give the release's figures (coverage 95.2%).
-Of its `make release`, seeds 3 and 4 had routed when this was written: clk_core 85.19 and 85.11 MHz, clk_125 129.80 and 124.53 MHz (seed 4 misses by 0.47 MHz, on a TX port's reset copy into its padding flag), hold met; seeds 1 and 2 had not finished, so it has no release report (`runs/pnr_s8_eleventh.md`).
+## Release 1.0
+
+Release 1.0 is commit 4ded994 on grade 8 (`runs/release_1.0.md`). It met
+every clock with hold on seeds 3, 1 and 4 (clk_core 80.12, 80.34 and 78.32
+MHz, clk_125 130.82, 139.70 and 126.25 MHz), with the full-length runs of
+release 1.1's table at the same rates. Its receive inputs carry no delay,
+so on a board built as `doc/io_timing.rst` says it fails receive hold by
+about 1 ns on every port, and its four-state run judged the card only from
+STATUS ready on, over one write and one frame. Release 1.1 replaces it.
 
 ## Status
 
@@ -84,16 +97,16 @@ The figures below name the run record and the commit of each.
 
 | Item | Figure | Run, commit |
 |---|---|---|
-| CI (`bash .ci/run`, clean clone, empty HOME) | 28 passed, 0 failed, `make test` in 566 s of wall time at 5525841 beside two place-and-route runs: lint, model, pins, sign-off tools, eleven unit testbenches (with the frame generator's EBR collision test and the collision checks of steering's and the record manager's memories), the host RAM proofs, netlist checks of 14 small units, planted faults (two checks), nextpnr log checks, the check that no I/O register has a tied CE, all 45 top-level cases (47,042 checks, no listed miss), whole-design synthesis and pack. At 2dda0ba and 4ded994 (the RTL of release 1.0) it gave 26 passed, 2 failed beside five or six place-and-route runs, on two time-outs that d0abc85 and 5525841 remove in the test scripts (`runs/pnr_s8_eleventh.md`). The four-state run is under `make signoff` | `tests/checks.txt`, 5525841 |
+| CI (`bash .ci/run`, clean clone, empty HOME) | 29 passed, 0 failed, `make test` in 354 s of wall time at 2bb9a93: lint, model, pins, sign-off tools with the receive delay and I/O-logic checks, eleven unit testbenches (with the frame generator's EBR collision test and the collision checks of steering's and the record manager's memories), the host RAM proofs, netlist checks of 14 small units, planted faults (two checks), the four-state planted fault (`fourstate_plant`), nextpnr log checks, the check that no I/O register has a tied CE, all 52 top-level cases (52,112 checks, no listed miss), whole-design synthesis and pack. At 9935aa7, the design of release 1.1, 28 passed, 0 failed in 362 s beside four place-and-route runs | `tests/checks.txt`, 2bb9a93 |
 | reference model vectors | AES-128 (FIPS 197 C.1), the QUIC-LB single-pass vector, SipHash-2-4 and CRC-32 match; 509 model checks pass | `runs/model_tests.md`, 09f02ab |
 | protocol models | report protocol 6.0 M states, table and record pipeline 25.1 M states, no error, each rule's mutant caught | `runs/murphi.md`, af9bd36 |
-| top-level testbench at the pins | all 45 CI cases pass against the model (47,042 checks), including the report burst (`top_issue_burst`), the two scanner races of the pipeline model (`murphi_sibling_scan`, `murphi_retire_scan`), the configuration-write races (`cfg_write_race`, `port_mac_race` with a PORT_MAC write from 300 cycles before to 300 after a generated frame's build, `neighbour_row_race` with neighbour rows committed from 250 cycles before to 250 after the read of the matching row) and `top_join_full`, which fills the lookup's join to 16 of 16 | `tests/top/ci.list`; CI at 48685bf |
-| latency, minimum frame | 2.50 us worst at line rate on six ports, both in `top_linerate` and over 10 ms of line rate on six ports (`make fullrate`), against 4 us; 2.90 us worst for a client frame under a report storm. The registered TX decisions, record exit and link heads of this round left the line-rate figure at 2.50 us (2.51 us at 48685bf) | `runs/release_1.0.md`, 4ded994 (clean clone); `runs/pnr_s8_tenth.md`, 48685bf |
-| out of context, grade 8, a third above each clock | lookup 138.9/144.3/135.7 alone and 137.7/148.3/145.5 behind its nine links (bcb245f), parser behind its RX link 135.1/133.7/135.7 at the release and 155.4/141.6/144.3 at 01614fa, record core 109.2/112.8/113.5 (8542821, `tests/unit/record/ooc.sh`), CID table 114.5/116.5/115.1, route 112.2/116.3, steering 107.9/108.1/116.1, host 112.4/113.0 at 6fcfc07 and 108.0/112.1 at 332db70 MHz against 104, and AES 120.0 with the static placer (the default placer misses, see known issues); TX port 170.5/169.3/171.6 on clk_125 (4ded994), RX port 224.2/214.4/217.4 on the RX clock (4ded994) and SRAM controller with its command FIFO 185.9/188.9/186.9 MHz on clk_125 (cd00f57) against 167. The whole record unit misses on clk_core (see known issues). The CID table and route stage were timed at d56926e and steering at 6fcfc07; those units have not changed for synthesis since | `runs/pnr_s8_eleventh.md`, 4ded994; `runs/lookup_ooc.md`, `parser_ooc.md`, `record_ooc.md`, `sram_ooc.md`, `mac_ooc.md`, `table_ooc.md`, `aes_ooc.md`, `steer_ooc.md`, `host_ooc.md` |
-| full-length runs at the pins, 10 ms each (`make fullrate`) | six ports of minimum frames at 8.9286 Mpps in and 8.9285 Mpps out, none dropped, worst latency 2,504 ns against 4 us; SRAM worst case (full table, scanner running) 82.17 M record words/s and 86.16 M bus cycles/s against 87.5 M; report storm on one bucket, 6.080 M record manager decisions/s with no client frame lost; key changeover and a PHY clock stop with no frame lost and the other ports unchanged. 5 passed, 0 failed on a clean clone of 4ded994; the same figures on the working trees of 48685bf and earlier | `runs/release_1.0.md`, 4ded994; `runs/pnr_s8_tenth.md`, 48685bf; `runs/fullrate.md`, 828b64f |
-| line coverage of the top-level CI cases | 4,355 of 4,592 RTL lines, 94.8%, against 90% (`make -C tests/top coverage`, part of `make signoff`, clean clone) | `runs/release_1.0.md`, 4ded994 |
-| smoke test on the synthesized netlist | `top_smoke` on the netlist of the whole design: 329 passed, 0 failed (`tests/top/netlist.sh all`, clean clone, part of `make signoff`), also at 6fcfc07 and earlier | `runs/release_1.0.md`, 4ded994; `runs/netlist_smoke.md`, 828b64f |
-| four-state run after reset | the Icarus four-state run of the CI cases, 48,619 passed, 0 failed (`make -C tests/top fourstate`, part of `make signoff`, clean clone) | `runs/release_1.0.md`, 4ded994 |
+| top-level testbench at the pins | all 52 CI cases pass against the model (52,112 checks), including the report burst (`top_issue_burst`), the two scanner races of the pipeline model (`murphi_sibling_scan`, `murphi_retire_scan`), the configuration-write races (`cfg_write_race`, `port_mac_race`, `neighbour_row_race`), `top_join_full`, which fills the lookup's join to 16 of 16, and the cases of the faults that release 1.1 mends: `irq_n` through every reset (`top_irq_reset`), register accesses from `irq_n`'s rise (`top_ready_access`), ARP replies to the sender hardware address (`top_arp_sender`), RX bytes of frames with RX_ER (`top_rx_error_bytes`), RX overflow across RX-domain resets (`top_rx_reset_overflow`), six ports of neighbour requests at line rate (`top_neighbour_flood`) and frames to a disabled output (`top_disabled_output`). Each of the first six failed on the RTL of 170353f | `tests/top/ci.list`; CI at 2bb9a93 |
+| latency, minimum frame | 2.50 us worst at line rate on six ports, both in `top_linerate` and over 10 ms of line rate on six ports (`make fullrate`), against 4 us; 2.92 us worst for a client frame under a report storm; 2.99 us worst for a data frame behind neighbour requests on six ports (`top_neighbour_flood`) | `runs/pnr_s8_twelfth.md`, 9935aa7 (clean clone) |
+| out of context, grade 8, a third above each clock | lookup 138.9/144.3/135.7 alone and 137.7/148.3/145.5 behind its nine links (bcb245f), parser behind its RX link 137.7/141.8/138.4 at 9935aa7, record core 109.2/112.8/113.5 (8542821, `tests/unit/record/ooc.sh`), CID table 114.5/116.5/115.1, route 112.2/116.3, steering 107.9/108.1/116.1, host 112.4 on seed 1 at 9935aa7 (106.1/105.5 on seeds 1 and 2 at 5f33d94) MHz against 104, and AES 120.0 with the static placer (the default placer misses, see known issues); TX port 170.5/169.3/171.6 on clk_125 (4ded994), RX port 218.9/218.6/217.5 on the RX clock and 197.0/198.0/197.0 on its core side (9935aa7) and SRAM controller with its command FIFO 185.9/188.9/186.9 MHz on clk_125 (cd00f57) against 167. The whole record unit misses on clk_core (see known issues). The CID table and route stage were timed at d56926e and steering at 6fcfc07; those units have not changed for synthesis since | `runs/release_1.1.md`, 9935aa7; `runs/pnr_s8_eleventh.md`, 4ded994; `runs/lookup_ooc.md`, `parser_ooc.md`, `record_ooc.md`, `sram_ooc.md`, `mac_ooc.md`, `table_ooc.md`, `aes_ooc.md`, `steer_ooc.md`, `host_ooc.md` |
+| full-length runs at the pins, 10 ms each (`make fullrate`) | six ports of minimum frames at 8.9286 Mpps in and out, none dropped, worst latency 2,504 ns against 4 us; SRAM worst case (full table, scanner running) 82.18 M record words/s and 86.17 M bus cycles/s against 87.5 M; report storm on one bucket, 6.080 M record manager decisions/s with no client frame lost; key changeover and a PHY clock stop with no frame lost and the other ports unchanged. 5 passed, 0 failed in 197 s on a clean clone of 9935aa7 | `runs/pnr_s8_twelfth.md`, 9935aa7; `runs/fullrate.md`, 828b64f |
+| line coverage of the top-level CI cases | 4,463 of 4,668 RTL lines, 95.6%, against 90% (`make -C tests/top coverage`, part of `make signoff`, clean clone) | `runs/release_1.1.md`, ff512ef |
+| smoke test on the synthesized netlist | `top_smoke` on the netlist of the whole design: 335 passed, 0 failed (`tests/top/netlist.sh all`, clean clone, part of `make signoff`) | `runs/release_1.1.md`, ff512ef; `runs/netlist_smoke.md`, 828b64f |
+| four-state run after reset | every output pin, the enables and data of the bidirectional pins and 176 handshake nets of the core, sampled every 2 ns from the release of `rst_n` through a core reset, two clk_125 resets and a board reset in mid-traffic, over five CI cases each from power-up: 2,543,114 samples, 488,593,091 passed, 0 failed (`make -C tests/top fourstate`, part of `make signoff`, clean clone) | `runs/release_1.1.md`, ff512ef; `runs/fourstate.md` |
 | pins | all 149 ports located with their I/O standard, RX clocks on PCLKT pins of their own side, oscillator on a PLL input; checked against the Trellis database | `runs/pins.md` |
 | SRAM registers in I/O cells | 58 of 58 in SIOLOGIC | `runs/sram_ooc.md`, d9f5c65 |
 
@@ -126,25 +139,25 @@ node passes the whole configuration bus on to the next.
 
 ### Open
 
-Everything in the known-issues list below. Release 1.0 meets every clock of
-grade 8 on its committed seed and one other, with the full-length runs and
-sign-off runs of the same commit. The grade-7 release and the drain state
-have not been started.
+Everything in the known-issues list below. Release 1.1 meets every clock of
+grade 8, hold too, on its committed seed and two others, with the
+full-length runs and sign-off runs of the same design. The grade-7 release
+and the drain state have not been started.
 
 ## Known issues
 
 | Item | Best figure and cause |
 |---|---|
-| full-size place and route on grade 8, timing | Met on release 1.0 (4ded994): every clock with hold on seeds 3 and 1, clk_core 80.12 and 80.34 MHz, clk_125 130.82 and 139.70 MHz. Seed 4 meets every clock too (clk_core 78.32, clk_125 126.25 MHz), and seed 2 misses clk_core at 77.14 MHz, so the margin on clk_core is 2.8% at best and one seed of four misses. The worst clk_core path of every seed is a parser's take logic, from its RX link's head into a capture enable, 12.45 to 12.96 ns with 10 to 11.3 ns of routing, because each parser spreads over about 50 columns; 01614fa takes that logic back to registers (seven LUT levels to at most five from the link head out of context). The clk_125 paths are a TX port's state or reset copy and the SRAM command FIFO's output, 7.16 to 7.92 ns. Router1 took 9,580 to 12,096 s a seed with other runs beside it (`runs/release_1.0.md`, `runs/pnr_s8_eleventh.md`). Before this round no seed had met clk_125 (best 120.15 MHz, 59c7fd4, `runs/pnr_s8_tenth.md`) |
+| full-size place and route on grade 8, timing | Met on release 1.1 (9935aa7): every clock with hold on seeds 3, 1 and 2, clk_core 79.71, 80.52 and 82.26 MHz, clk_125 138.93, 138.56 and 133.58 MHz, so the margin on clk_core is 2.0% on the committed seed. Seed 4 misses RX clock 0 at 116.25 MHz: RX port 0, at the far left of the die, now decides an RX FIFO overflow beside its byte packing (so that RX bytes counts a cut frame whole), and the path from `word_empty` through that decision, `dropping` and `word_full` into the reset of `word` is nine LUT levels and 8.60 ns, 6.47 of it routing; it is the worst RX path on every seed (7.62 ns on seed 3). Registering the overflow decision would take it back to the old depth and was not done. The worst clk_core paths are the CID table's held request into its write buffer, the record core's key ring EBR into `key_ok` and a report checker's block select (12.16 to 12.55 ns); the parser's take logic is no longer among them. Router1 took 3,770 to 4,176 s a seed (`runs/pnr_s8_twelfth.md`) |
 | floorplan | `make pnr` fixes every unit's EBRs to a run of neighbouring sites (`flow/ebr_plan.py`) and leaves the logic free; this cut the wirelength by about 12% and lifted clk_125 by 13 to 15 MHz on seeds 3 and 1, but does not keep units without EBRs, such as the parsers, together (`doc/floorplan.rst`). Region plans have now failed four times: three attempts on the RTL before the boundary change (`runs/floorplan_place.md`), and regions for only the parsers and ports of each side, whose static placement stalled in its strict legalisation on two seeds (`runs/pnr_s8_sixth.md`). A fifth attempt anchors flip-flops of each unit's links and ports to sites in the unit's area before placement, so the static placer draws each unit there by its own nets (`flow/anchor_plan.py`, `make pnr ANCHOR=packed`, opt-in). On placements of b9bad44 it lifts the clk_core estimate from 48.03 to 57.04 MHz (seed 3) and from 42.69 to 61.40 MHz (seed 1) with clk_125 at 97.34 and 92.50, but still leaves two to four RX clocks below 125 MHz, raises the wirelength by 18 to 20%, and was not routed (`runs/floorplan_anchor.md`). On badc7e2 it raised the wirelength by 15% and routed so much slower than the runs without it that both seeds were stopped (`runs/pnr_s8_tenth.md`) |
-| clock crossings and I/O registers on the routed run | pass on the committed seed of release 1.0 (4ded994, clean clone): 47 passed, 0 failed and 196 passed, 0 failed, as on 59c7fd4, badc7e2 and d56926e before (`runs/release_1.0.md`). The checks run on the committed seed only |
-| the whole design is 45,099 LUT4, 2,622 carry cells, 1,118 DPR16X4, 44,747 flip-flops and 189 EBRs after synthesis (48685bf) against the customer's estimate of about 52,000 LUTs and 125 block RAMs | the LUT4 figure is within the estimate; the EBRs are 64 over it (32 for the S-box ROMs, 28 LUT RAMs of the record manager and the frame generator moved into EBRs). The flat LUT4 count moves by a few hundred between netlists of equal logic. Per unit (`make units`, above), the parsers (10,042 LUT4 against 7,200) and the host (7,797 against 3,500) are over their estimates |
-| RGMII receive delay | every RXD and RX_CTL pin has carried its DELAYG of 50 taps since 1284a1d (30 in the synthesized netlist), and the release report checks the delay in the routed netlist and the tile configuration since 6287b67. Release 1.0 (4ded994) and every full-size run before 1284a1d have no delay on any receive input, so they fail receive hold by about 1 ns on every port (`doc/io_timing.rst`), and the I/O register figure of release 1.0 came from a check that did not read the delay. On the routed run of 170353f (seed 3) both checks fail on all 30 receive inputs. The RTL with the delay has not been placed and routed at full size (`runs/rx_delay.md`) |
+| clock crossings, I/O registers and receive delay on the routed run | pass on the committed seed of release 1.1 (9935aa7, clean clone): 47 passed, 196 passed and 30 passed, 0 failed each (`runs/pnr_s8_twelfth.md`). The checks run on the committed seed only. nextpnr does not time the pin paths, so the receive hold margin rests on the budget of `doc/io_timing.rst` and its assumed figures, about 0.2 ns on grade 7 |
+| the whole design is 45,415 LUT4, 2,671 carry cells, 1,118 DPR16X4, 45,699 flip-flops, 189 EBRs and 30 DELAYG after synthesis (9935aa7) against the customer's estimate of about 52,000 LUTs and 125 block RAMs | the LUT4 figure is within the estimate; the EBRs are 64 over it (32 for the S-box ROMs, 28 LUT RAMs of the record manager and the frame generator moved into EBRs). The flat LUT4 count moves by a few hundred between netlists of equal logic. Per unit (`make units`, above, d90be3f), the parsers (10,042 LUT4 against 7,200) and the host (7,797 against 3,500) are over their estimates |
+| RGMII receive delay | every RXD and RX_CTL pin carries a DELAYG of 50 taps since 1284a1d, and the routed release 1.1 carries it on all 30 inputs in its tile configuration. Simulation has no pin delays, so no testbench shows the delay. The value 50 is written in `qlb_rx_port`, in the check's default, in the pin ring and in the sign-off test design. `tests/unit/mac/ddr_pack.sh` is not run by any check (`runs/rx_delay.md`) |
 | TX counters across a short reset | a frame that a core or clk_125 reset reaches on the wire is not counted; only the MAC unit test (`tests/unit/mac`, a 4-cycle clk_125 reset) shows this for a reset shorter than the frame's closing, because every top-level reset lasts 2 to 3 us |
 | latency under load | 31.3 us worst when six inputs load one uplink (`top_traffic`, a220c7d). The architecture's arithmetic gives 2.00 us for a minimum frame into an idle output, so the bound holds with at most about 250 bytes queued ahead; three minimum frames from other inputs arriving together for one output reach 4.02 us, just over the bound, since the registered TX write, the TX MAC's word register and the link from each RX port to its parser added 46 ns (`doc/architecture.rst`) |
 | AES out of context with the default placer | 101.4 MHz on seed 1 against 104 after the registered request input (seed 2 not run), 120.0 MHz with the static placer of the full flow; the round is EBR clock-to-out and two LUTs, and the default placer puts each engine's logic far from its EBRs (`runs/aes_ooc.md`) |
 | CID table margin on grade 7 | 97.8 MHz out of context against 104 before the per-half-way writes of 1742d26, not run on grade 7 since (`runs/table_ooc.md`); the grade-7 restructuring of the AES round is not built |
-| crossing and I/O register checks, other seeds | run on the committed seed of each release report only (d56926e, badc7e2, 59c7fd4, 4ded994); hold was read from every seed |
+| crossing, I/O register and receive delay checks, other seeds | run on the committed seed of each release report only (d56926e, badc7e2, 59c7fd4, 4ded994, 9935aa7); hold was read from every seed |
 | memories without collision logic | steering's end memory, free list, cell memory and meta memory and the record manager's queue, key ring and follow-up RAMs are marked `no_rw_check`. Six of them are read at the address written in the same cycle in the top-level cases (the end memory in 23, the record queue and key ring in all), and the RTL argues that such a read is never used. Simulation checks now stop any run in which one is used; none fires in the unit, top-level or full-rate runs, and each was seen to fire on a planted fault (free-list row m10 of `tests/mutants.tsv`). This is checked by simulation, not proven (the host's memories have a proof in `formal/host_memories`) |
 | host register staging | the key, report key and neighbour writes are staged in their output registers, and the frame generator reads the port MACs from LUT RAM and a neighbour row's MAC a cycle after its EBR read. `port_mac_race` and `neighbour_row_race` now run these races at the pins and pass; the bench gives the model a register write only when its QSPI transaction ends, so a frame built between the write's arrival and that end may only carry the old MAC, and a neighbour commit that changes the only matching row's MAC is not run, because the bench cannot accept either MAC inside an ARP reply |
 | record core's response FIFO | the core holds one read's words at the FIFO head after returning its credit, so 14 credits and the head must fit in 16 entries; a simulation check stops any run that would push into a full FIFO, and it fires with a FIFO of 2 entries but not of 8 in the 1 ms SRAM worst case, so the margin is large but not proven |
@@ -156,15 +169,18 @@ have not been started.
 | SRAM margin at the worst case | 85.33 M bus cycles/s against 87.5 M (2.5%) at 828b64f: the turnaround cycle before a read that follows a write adds 3.2 M/s to the 82.17 M record words/s, and the architecture's budget leaves it out (`runs/fullrate.md`) |
 | full-rate bench limits | the RX drivers' clock drift rounds to nothing, so no input runs faster than its output; the packets-out rate of runs much shorter than 10 ms falls below the floor from the latency spread alone (`runs/fullrate.md`) |
 | I/O timing budgets | every device, PHY, SRAM and board figure is assumed, because the data sheet is not on this machine (`doc/io_timing.rst`) |
-| MDIO | the two clause 22 masters pass `tests/unit/mdio` and `top_mdio`, and the whole design synthesizes and packs with them (inventory and pin checks pass), and places with them (`runs/pnr_s8_sixth.md`, no routed run); their pin flops are in the fabric, not the I/O cells, and the read hold margin of 3.5 ns rests on assumed route and board figures (`doc/io_timing.rst`) |
+| MDIO | the two clause 22 masters pass `tests/unit/mdio` and `top_mdio`, and the whole design synthesizes and packs with them (inventory and pin checks pass), and every full-size run since the sixth places and routes them (`runs/pnr_s8_twelfth.md`); their pin flops are in the fabric, not the I/O cells, and the read hold margin of 3.5 ns rests on assumed route and board figures (`doc/io_timing.rst`) |
 | lookup test under other random seeds | the lookup meets 104 MHz out of context on seeds 1 to 3 since its requests read registers (138.91, 144.26 and 135.74 MHz alone, `runs/lookup_ooc.md`, bcb245f). Its testbench's directed decryption burst expects the three engines granted in consecutive cycles, and with `+verilator+seed+1` it grants them at cycles 0, 1, 3, 10, 11 and 13, because the random phase before it leaves the round robin elsewhere; this was the same before the change, CI runs the default seed only, and the check was not rewritten |
 | record unit out of context | the record core alone meets 104 MHz (109.18, 112.80 and 113.46 MHz, `tests/unit/record/ooc.sh`, 8542821) and the TX port meets 167 MHz on clk_125 (170.47, 169.26 and 171.59 MHz, 4ded994), but the whole record unit (`tests/unit/record/sram_ooc.sh unit`: record core, SRAM controller, free pool and their FIFOs) misses on seeds 1 to 3 at 4ded994: clk_core 101.16, 100.34 and 101.71 MHz against 104, on the key ring's EBR output into `key_ok` (9.97 ns, 4.26 of it the EBR's clock to output), and clk_125 155.26, 138.01 and 160.95 MHz against 167, on the SRAM controller's decode of a new command's word mask from the command FIFO's output register into `next_last` (7.25 ns on seed 2, seven LUTs where three would do) (`runs/pnr_s8_eleventh.md`) |
 | table and record pipeline model | the Murphi model still has the follow-up space and reserve signals and does not contain the credit stalls of the lookup; the RTL's follow-up rule counts places as before (design review row 37) |
 | first cell of a frame through the cell link | a parser and the frame generator take their frame's first cell number from steering's registered `cw_cell` when they hand over the first cell's last quarter. For a parser this is right only because one credit keeps that hand-over behind the write of the previous frame's last quarter. The frame generator's link now has four credits, and it relies on a generated frame's first cell always ending with its fourth transfer, by which time the previous frame's link request has left the buffer; a simulation check in `qlb_core` compares the two on every frame |
 | report and neighbour request rate | a parser's report slot or neighbour request is held until the host takes it and answered over two registers, at most one every six cycles (13 M/s against 0.96 M/s needed); the report unit takes a new report at most every 14 cycles, 8 cycles short of the busy limit at the full report rate. A port of back-to-back reports costs its parser 78 cycles a report against 81.25 on the wire (4% margin), and the frame generator's acknowledgements run at about 6.5 M/s (derived from the RTL, not measured); five server ports sending at once were not run, because the full-rate SRAM case puts two slots on one port. |
-| neighbour requests behind waiting frames | the frame generator serves one request at a time (23 to 48 cycles each, derived from the RTL), and a request not picked when its port's next frame reaches the parser is let go with reason 16, so six ports of ARP requests at line rate lose no data frame (1,200 requests, 300 of 300 data frames forwarded, no RX overflow, against 61 of 300 before; `runs/neighbour_requests.md`, b3802ae). Which requests are let go depends on timing, so the testbench takes each release, picked or late, from the frame generator and the model pairs it with its request. The standalone model has no timing and picks every request, so a case's own assertions on a request that may be let go are checked only at the pins |
-| counters read at the end of a case | the end-of-case counter reads leave out RX bytes and too long, so only `top_rx_error_bytes` and `top_long_frames` check RX bytes at the pins |
+| neighbour requests behind waiting frames | the frame generator serves one request at a time (23 to 48 cycles each, derived from the RTL), and a request not picked when its port's next frame reaches the parser is let go with reason 16, so six ports of ARP requests at line rate lose no data frame (1,200 requests, 300 of 300 data frames forwarded, no RX overflow, against 61 of 300 before; `runs/neighbour_requests.md`, b3802ae). Under a backlog almost every request is let go, even where the card could have waited; a rule on the RX FIFO's room would answer more but needs more logic. The late flag also rises when a stray word outside any frame waits at the parser. Which requests are let go depends on timing, so the testbench takes each release, picked or late, from the frame generator and the model pairs it with its request; the bench does not catch a request picked in the few cycles after the next frame's word reached the parser, because the late flag takes about 4 cycles to reach the frame generator and the interface gives no tolerance. `top_neighbour_flood` sends only requests that no entry answers, so answered requests under load are run only in `top_join_full` (6 picked, 30 let go) |
+| RX bytes at the pins | the end-of-case counter reads leave out RX bytes and too long, so only `top_rx_error_bytes` and `top_long_frames` check RX bytes. A frame cut by an RX clock stop counts only the words its RX MAC wrote before the stop (284 of 291 bytes in `tests/unit/parser` tb_chain), as the interface states, while the model counts the bytes it was given, so a case that read RX bytes after a clock loss would fail; none does. An RX overflow in the last three core cycles before an RX-domain reset can go uncounted |
 | free record pointer at a burst of ISSUE_NEW | the host checks for a free record 5 cycles after its last take; if the free-pointer link buffer is empty then, the report gets "no record"; how often depends on the link's timing and was not measured |
 | key commit without an answer | a KEY_COMMIT holds later register accesses until the decryptors answer; if they never do, register access stays blocked until a core reset |
+| RPT_COMMIT under a report storm | an RPT_COMMIT waits for the report unit's checker to go idle; whether that wait can pass the bridge's 16-cycle read window under a storm, so that a queued read answers 0x5A on a ready card, was not checked |
+| ready after a reset | the card reports ready once the register file's 4,096-cycle table sweep ends, about 4,200 core cycles after a core reset; the scanner races of `murphi_sibling_scan` and `murphi_retire_scan` were moved three buckets out to stay behind the later ready. The model's STATUS does not change during a core reset or an RX hold, so a case cannot check STATUS there against it |
+| four-state run limits | the four-state bench compares no values against the model, judges `mdc` and the MDIO data only while idle, samples every 2 ns, so an unknown shorter than that is missed, and replays five cases; no clk_125 reset in it meets a frame on the TX wire (`runs/fourstate.md`) |
 | parser flip-flops | holding the configuration for a whole frame adds about 1,800 flip-flops over the six parsers, which the architecture's estimate does not include |
-| CI duration | `make test` in 566 s on a clean clone of 5525841 beside two place-and-route runs, within the aim of twenty minutes; at 4ded994 beside five it took 1,208 s and failed on two time-outs. The link testbenches compile at -O0 since d0abc85 (24 s against 13 minutes at -Os), and `neighbour_row_race` has a 600 s limit since 5525841, because it went over 300 s in two CI runs beside place-and-route runs while it takes 75 to 88 s alone and took 238 s in the passing run; why it alone slows by more than three times under load was not found. Whole-design synthesis, single-threaded at about 880 s, is the floor |
+| CI duration | `make test` in 354 s on a clean clone of 2bb9a93 and 362 s at 9935aa7 beside four place-and-route runs, within the aim of twenty minutes. Whole-design synthesis, single-threaded at about 340 s on this machine, is the floor |
