@@ -78,9 +78,12 @@ still passed here but will not in the full design, so the copies need `keep`.
 The `DEL_VALUE` figure above was measured on the ring and not on the card.
 Until 1284a1d the RTL's DDR input cell (`qlb_ddr_in`) fed the pin straight
 into its IDDRX1F, so no full-size run of the design before that commit has a
-delay on any receive input, release 1.0 (4ded994) included. Only a routed run
-of the whole design can give the card's figure. The ring is now also routed
-with `RX_DELAY_TAPS = 0`, and both checks must fail on that copy:
+delay on any receive input, release 1.0 (4ded994) included. The card's own
+figure comes from the routed run of 9935aa7 (release 1.1, committed seed 3),
+where both checks pass on all 30 receive inputs: 196 I/O register checks and
+30 receive delay checks passed, 0 failed (`runs/pnr_s8_twelfth.md`). The ring
+is now also routed with `RX_DELAY_TAPS = 0`, and both checks must fail on
+that copy:
 
 | Ring | check_iologic.py | check_rx_delay.py |
 |---|---|---|
@@ -138,7 +141,4 @@ Info:            SIOLOGIC:      58/    141    41%
   logic at 131% of the device's LUTs at that state of the tree.
 - Global clock insertion, I/O register skew and PLL phase error are not in
   any database here, and the budgets in `doc/io_timing.rst` assume them.
-- The receive delay of the card's own routed image. The I/O ring above
-  carries it, and the RTL has carried it since 1284a1d, but that commit was
-  not placed and routed at full size here.
 - No board and no data sheet, so nothing is measured.
