@@ -12,7 +12,8 @@ module tb_rgmii_rx #(
   import "DPI-C" function int  tb_rx_next(input int port, output int flags, output int gap);
   import "DPI-C" function byte tb_rx_byte(input int port, input int index);
   import "DPI-C" function int  tb_rx_error_at(input int port);
-  import "DPI-C" function void tb_rx_started(input int port, input longint time_ps);
+  import "DPI-C" function void tb_rx_started(input int port, input longint time_ps, input int in_reset);
+  import "DPI-C" function void tb_rx_ended(input int port);
   import "DPI-C" function int  tb_rx_ppm(input int port, input longint time_ps);
 
   localparam int FLAG_PHY_ERROR  = 1;
@@ -119,11 +120,14 @@ module tb_rgmii_rx #(
       // preamble and SFD
       for (int i = 0; i < 7; i++) send_byte(8'h55, 1'b1, 1'b0);
       send_byte(8'hD5, 1'b1, 1'b0);
-      tb_rx_started(PORT, $time);
+
+      // A reset that lands during the preamble leaves the MAC waiting for the next SFD
+      tb_rx_started(PORT, $time, int'(!running));
 
       error_at = -1;
       if ((flags & FLAG_PHY_ERROR) != 0) error_at = tb_rx_error_at(PORT) >= 0 ? tb_rx_error_at(PORT) : length / 2;
       for (int i = 0; i < length; i++) send_byte(tb_rx_byte(PORT, i), 1'b1, i == error_at);
+      tb_rx_ended(PORT);
 
       if ((flags & FLAG_CLOCK_LOSS) != 0) begin
         clock_on  = 1'b0;

@@ -8,6 +8,7 @@
 #include <deque>
 #include <fstream>
 #include <map>
+#include <set>
 #include <sstream>
 #include <stdexcept>
 #include <string>
@@ -48,6 +49,11 @@ constexpr uint32_t REG_PORT_MAC = 0x0018;   // + 2p, high word first
 constexpr int64_t WAIT_LIMIT = 3000000;   // core cycles a single wait may take in simulation
 constexpr int LATE_GONE_LIMIT = 15;       // cycles from the next frame's word, or the raise, until a late request's parser goes on
 
+// A TX MAC that starts a frame just before the reset reaches it puts the preamble on the wire up
+// to three clk_125 cycles later, after the bench has seen the core reset. No frame starts within
+// this time after a reset, because every reset lasts at least 2 us.
+constexpr int64_t RESET_TX_LAG_PS = 100000;
+
 struct RxItem {
     Bytes bytes;
     int flags = 0;
@@ -80,7 +86,19 @@ struct Received {
     Bytes bytes;
     int errors = 0;
     int64_t first_ps = 0;
-    bool in_reset_window = false;
+};
+
+// where a frame was when a core reset landed
+enum Place { ON_RX_WIRE = 0, IN_CARD = 1, ON_TX_WIRE = 2 };
+
+// A frame that the last core reset met. Its outcome is free, but bounded: it leaves whole and
+// good, leaves cut short with the inverted FCS, or is not seen at all.
+struct Met {
+    int id = -1;   // model frame, -1 for a generated frame or one the model never saw
+    int in_port = 0, out_port = -1;
+    int place = IN_CARD;
+    std::string label;
+    std::string outcome;   // empty while not seen
 };
 
 struct Pending {
@@ -159,8 +177,22 @@ struct Bench {
     int settle_failures = 0;
     int emitted[NUM_PORTS] = {};
     int received[NUM_PORTS] = {};
-    int64_t reset_window_end_ps = -1;
     int64_t reset_start_ps = -1;
+    bool at_reset(int64_t first_ps) const { return reset_start_ps >= 0 && first_ps <= reset_start_ps + RESET_TX_LAG_PS; }
+
+    // frames in flight at the last core reset
+    std::vector<Met> met;
+    std::vector<Pending> met_outputs[NUM_PORTS];   // their expected outputs, each matched at most once
+    std::vector<size_t> met_entry[NUM_PORTS];       // the entry of met for each
+    size_t met_scan_from = 0;                        // frames before this one ended before the last reset
+    std::vector<int> frame_port;                     // input port of each model frame
+    int rx_on_wire[NUM_PORTS] = {-1, -1, -1, -1, -1, -1};   // frame between its SFD and its last byte
+    struct Lost {
+        int port;
+        std::string label;
+        int64_t at_ps;
+    };
+    std::vector<Lost> lost;   // frames whose SFD came while their RX domain was in reset
     int64_t now_ps = 0;
     std::map<std::string, Stat> latency;
     std::map<int, Measured> measured;
@@ -187,6 +219,9 @@ struct Bench {
     void feed(const Ev& e);
     void collect_expected();
     void match();
+    bool match_met(const Received& got);
+    void note_reset();
+    void flush_at_reset();
     bool quiet(int busy, std::string* why);
     void expect(const Plan& p);
     void note_windows(const Ev& e);
@@ -640,6 +675,11 @@ bool same_but_source(const Pending& q, const Bytes& got) {
 void Bench::match() {
     for (size_t r = 0; r < unmatched.size();) {
         Received& got = unmatched[r];
+        if (at_reset(got.first_ps)) {
+            if (match_met(got)) unmatched.erase(unmatched.begin() + long(r));
+            else r++;
+            continue;
+        }
         std::vector<Pending>& list = pending[got.port];
         int found = -1;
         for (size_t i = 0; i < list.size() && found < 0; i++) {
@@ -722,6 +762,115 @@ void Bench::match() {
     }
 }
 
+// What a reset leaves of a frame on the wire: a prefix of its data, padded with zeros to 60 bytes
+bool reset_cut_of(const Bytes& want, const Bytes& data) {
+    size_t length = want.size() - 4;
+    if (data.size() < 60 || data.size() > length) return false;
+    size_t same = 0;
+    while (same < data.size() && data[same] == want[same]) same++;
+    if (same == data.size()) return true;
+    return data.size() == 60 && std::all_of(data.begin() + long(same), data.end(), [](uint8_t b) { return b == 0; });
+}
+
+// A frame that was on a TX wire when the last core reset landed
+bool Bench::match_met(const Received& got) {
+    std::vector<Pending>& list = met_outputs[got.port];
+    Bytes data(got.bytes.begin(), got.bytes.end() - 4);
+    bool good = fcs_good(got.bytes);
+    uint32_t crc = ~crc32(data.data(), data.size());
+    bool inverted = true;
+    for (int k = 0; k < 4; k++) inverted &= got.bytes[data.size() + size_t(k)] == uint8_t(crc >> (8 * k));
+    for (size_t i = 0; i < list.size(); i++) {
+        if (list[i].matched) continue;
+        bool whole = good && (same_data(list[i].frame.bytes, got.bytes) || same_but_source(list[i], got.bytes));
+        if (!whole && !(inverted && reset_cut_of(list[i].frame.bytes, data))) continue;
+        list[i].matched = true;
+        Met& m = met[met_entry[got.port][i]];
+        m.place = ON_TX_WIRE;
+        m.outcome = whole ? "left whole" : "cut after " + std::to_string(data.size()) + " of " +
+                                               std::to_string(list[i].frame.bytes.size() - 4) + " bytes";
+        return true;
+    }
+    return false;
+}
+
+// An event that waits for a parse event, which the parser in reset will never send, is fed with
+// the model's own parse, so that every frame that the card linked has its expected output
+void Bench::flush_at_reset() {
+    while (!events.empty()) {
+        pull();
+        int port = -1;
+        if (events.empty() || ready(events.front(), &port)) continue;
+        ParseOutcome outcome;
+        Drop reason;
+        FrameClass cls;
+        if (port < 0 || !model.own_parse(port, &outcome, &reason, &cls)) break;
+        Ev e;
+        e.kind = Ev::Parse;
+        e.port = port;
+        e.a = int(outcome);
+        e.b = int(reason);
+        e.has_desc = outcome == ParseOutcome::Desc;
+        e.desc_cls = int(cls);
+        e.desc_reason = int(reason);
+        if (std::getenv("TB_TRACE")) std::printf("trace at the reset: parse of port %d from the model\n", port);
+        feed(e);
+    }
+}
+
+// Takes stock of the frames in flight as a core reset lands, and moves their expected outputs aside
+void Bench::note_reset() {
+    if (std::getenv("TB_TRACE")) {
+        for (const Ev& e : events)
+            std::printf("trace at the reset: event %d port %d %d %d %d left\n", int(e.kind), e.port, e.a, e.b, e.c);
+        for (const Ev& e : grants)
+            std::printf("trace at the reset: grant source %d port %d kind %d undecided\n", e.a, e.port, e.b);
+        for (int o = 0; o < NUM_PORTS; o++)
+            if (!tx_bytes[o].empty()) std::printf("trace at the reset: %zu bytes on TX wire %d\n", tx_bytes[o].size(), o);
+    }
+    met.clear();
+    std::map<int, size_t> entry;
+    auto add = [&](int id, int in_port, int place) {
+        Met m;
+        m.id = id;
+        m.in_port = in_port;
+        m.place = place;
+        met.push_back(m);
+        if (id >= 0) entry[id] = met.size() - 1;
+        return met.size() - 1;
+    };
+    for (int p = 0; p < NUM_PORTS; p++)
+        if (rx_on_wire[p] >= 0) add(rx_on_wire[p], p, ON_RX_WIRE);
+
+    // every frame since the previous reset that the card has not finished
+    std::set<int> left;
+    for (auto& m : matched_frames) left.insert(m.first);
+    const std::vector<FrameFate>& fates = model.fates();
+    for (size_t id = met_scan_from; id < fates.size(); id++) {
+        const FrameFate& f = fates[id];
+        bool open = f.kind == FrameFate::Pending ||
+                    (f.kind == FrameFate::Forwarded && !f.fcs_failed && !left.count(int(id))) ||
+                    (f.kind == FrameFate::Report && f.ack_status < 0);
+        if (open && !entry.count(int(id))) add(int(id), id < frame_port.size() ? frame_port[id] : -1, IN_CARD);
+    }
+    met_scan_from = fates.size();
+
+    for (int o = 0; o < NUM_PORTS; o++) {
+        met_outputs[o].clear();
+        met_entry[o].clear();
+        for (Pending& q : pending[o]) {
+            if (q.matched) continue;
+            auto it = entry.find(q.frame.frame_id);
+            size_t index = it != entry.end() ? it->second : add(q.frame.frame_id, q.frame.in_port, IN_CARD);
+            met[index].out_port = o;
+            met_outputs[o].push_back(q);
+            met_entry[o].push_back(index);
+        }
+    }
+    for (auto& [label, id] : labels)
+        if (entry.count(id)) met[entry[id]].label = label;
+}
+
 bool Bench::quiet(int busy, std::string* why) {
     std::ostringstream text;
     for (int p = 0; p < NUM_PORTS; p++) {
@@ -754,11 +903,7 @@ bool Bench::quiet(int busy, std::string* why) {
             text << " undecided grants";
             break;
         }
-    for (const Received& r : unmatched)
-        if (!r.in_reset_window || fcs_good(r.bytes)) {
-            text << " unmatched output";
-            break;
-        }
+    if (!unmatched.empty()) text << " unmatched output";
     *why = text.str();
     return why->empty();
 }
@@ -916,8 +1061,10 @@ int Bench::finish() {
         }
     }
     for (const Received& r : unmatched) {
-        check(r.in_reset_window && !fcs_good(r.bytes), "port %d: frame of %zu bytes matches no expected frame (%s FCS)",
-              r.port, r.bytes.size(), fcs_good(r.bytes) ? "good" : "bad");
+        check(false, "port %d: frame of %zu bytes from %.3f us matches no expected frame%s (%s FCS)", r.port,
+              r.bytes.size(), double(r.first_ps) * 1e-6,
+              at_reset(r.first_ps) ? " in flight at the reset" : "",
+              fcs_good(r.bytes) ? "good" : "bad");
         if (!std::getenv("TB_TRACE")) continue;
         for (const Pending& q : pending[r.port]) {
             if (q.matched || q.frame.bytes.size() != r.bytes.size()) continue;
@@ -1215,10 +1362,16 @@ char tb_rx_byte(int port, int index) { return char(bench->rx_current[port].bytes
 
 int tb_rx_error_at(int port) { return bench->rx_current[port].error_at; }
 
-void tb_rx_started(int port, long long now_ps) {
+void tb_rx_started(int port, long long now_ps, int in_reset) {
     Bench& t = *bench;
     const RxItem& item = t.rx_current[port];
     t.pull();
+    if (in_reset) {
+        if (std::getenv("TB_TRACE"))
+            std::printf("trace %.3f us: frame on port %d meets a reset in its preamble\n", double(now_ps) * 1e-6, port);
+        t.lost.push_back(Bench::Lost{port, item.label, now_ps});
+        return;
+    }
     int id;
     if (t.pins_only) {
         id = int(t.model.fates().size());
@@ -1229,6 +1382,10 @@ void tb_rx_started(int port, long long now_ps) {
     }
     if (std::getenv("TB_TRACE")) std::printf("trace %.3f us: frame %d starts on port %d\n", double(now_ps) * 1e-6, id, port);
     t.model_result(id >= 0, "a received frame");
+    if (id < 0) return;
+    t.rx_on_wire[port] = id;
+    if (t.frame_port.size() <= size_t(id)) t.frame_port.resize(size_t(id) + 1, -1);
+    t.frame_port[size_t(id)] = port;
     t.rx_start_ps[id] = now_ps - 64000;   // first preamble bit
     if (!item.label.empty()) t.labels[item.label] = id;
     if (!item.latency.empty()) {
@@ -1236,6 +1393,8 @@ void tb_rx_started(int port, long long now_ps) {
         t.measured[id] = Measured{port, now_ps - 64000, -1, -1};
     }
 }
+
+void tb_rx_ended(int port) { bench->rx_on_wire[port] = -1; }
 
 // TX monitors
 
@@ -1249,7 +1408,7 @@ void tb_tx_end(int port, int errors, long long first_ps) {
 
     // The TX counters take every frame on the wire but one that a core reset
     // overlaps, which the MAC does not report
-    if (bytes.size() >= 8 && first_ps > t.reset_start_ps) {
+    if (bytes.size() >= 8 && !t.at_reset(first_ps)) {
         Bytes frame(bytes.begin() + 8, bytes.end());
         t.model.on_tx(port, !fcs_good(frame), uint32_t(frame.size()));
     } else if (bytes.size() >= 8) {
@@ -1269,7 +1428,6 @@ void tb_tx_end(int port, int errors, long long first_ps) {
     r.bytes.assign(bytes.begin() + 8, bytes.end());
     r.errors = errors;
     r.first_ps = first_ps;
-    r.in_reset_window = first_ps <= t.reset_window_end_ps;
     t.unmatched.push_back(r);
     t.pull();
 }
@@ -1366,10 +1524,11 @@ void tb_obs_epoch(int epoch) {
     bench->events.push_back(e);
 }
 
-// The core reset starts: events before it are fed, and what was in flight is lost
+// The core reset starts: events before it are fed, and what was in flight is set aside
 void tb_obs_reset() {
     Bench& t = *bench;
-    t.pull();
+    t.flush_at_reset();
+    t.note_reset();
     t.events.clear();
     t.grants.clear();
     for (int p = 0; p < NUM_PORTS; p++) {
@@ -1381,7 +1540,6 @@ void tb_obs_reset() {
     }
     t.model.reset_core();
     t.reset_start_ps = t.now_ps;
-    t.reset_window_end_ps = t.now_ps + 30000000;
 }
 
 void tb_obs_flush() { bench->pull(); }
