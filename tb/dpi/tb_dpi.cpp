@@ -222,6 +222,7 @@ struct Bench {
     bool match_met(const Received& got);
     void note_reset();
     void flush_at_reset();
+    void in_flight(const Plan& p);
     bool quiet(int busy, std::string* why);
     void expect(const Plan& p);
     void note_windows(const Ev& e);
@@ -318,6 +319,12 @@ void Bench::directive(const std::vector<std::string>& w, const std::string& wher
         p.kind = ACT_MAC_WINDOW;
         p.port = int(number(w[1]));
         p.a = w[0] == "free_mac";
+    } else if (w[0] == "in_flight" && w.size() >= 4) {
+        // the last core reset must have met this many frames on the RX wires, inside the card
+        // and on the TX wires
+        plan.push_back(Plan{ACT_SETTLE, 0, 0, 0, 0, {}, {}, where});
+        p.kind = ACT_EXPECT;
+        p.words = {"in_flight", w[1], w[2], w[3]};
     } else if (w[0] == "join_peak" && w.size() >= 2) {
         // the join must have held this many grants at once by here
         p.kind = ACT_EXPECT;
@@ -402,7 +409,8 @@ void Bench::add_step(const Step& s, bool burst, const std::string& where) {
         p.item.flags = s.kind == Step::ClockStop ? F_STOP : F_START;
         break;
     case Step::Reset:
-        plan.push_back(Plan{ACT_SETTLE, 0, 0, 0, 0, {}, {}, where});
+        // under burst the reset meets the frames still on their way
+        if (!burst) plan.push_back(Plan{ACT_SETTLE, 0, 0, 0, 0, {}, {}, where});
         p.kind = ACT_RESET;
         p.a = reset_via;
         reset_via = RESET_CORE;
@@ -871,6 +879,36 @@ void Bench::note_reset() {
         if (entry.count(id)) met[entry[id]].label = label;
 }
 
+// The last core reset met at least the given number of frames in each place
+void Bench::in_flight(const Plan& p) {
+    static const char* places[] = {"on an RX wire", "inside the card", "on a TX wire"};
+    int count[3] = {};
+    std::vector<Met> all = met;
+
+    // a frame lost in its preamble can come a few ns before the bench sees the reset
+    for (const Lost& l : lost) {
+        if (reset_start_ps < 0 || l.at_ps < reset_start_ps - 1000000) continue;
+        Met m;
+        m.in_port = l.port;
+        m.place = ON_RX_WIRE;
+        m.label = l.label;
+        all.push_back(m);
+    }
+    std::printf("reset at %.3f us met %zu frames in flight\n", double(reset_start_ps) * 1e-6, all.size());
+    for (const Met& m : all) {
+        count[m.place]++;
+        std::string from = m.in_port == GENERATED ? "generated" : "from port " + std::to_string(m.in_port);
+        std::string to = m.out_port >= 0 ? " to port " + std::to_string(m.out_port) : "";
+        std::printf("  frame %d %s %s%s %s: %s\n", m.id, m.label.empty() ? "-" : m.label.c_str(), from.c_str(),
+                    to.c_str(), places[m.place], m.outcome.empty() ? "not seen" : m.outcome.c_str());
+    }
+    int want[3];
+    for (int k = 0; k < 3; k++) want[k] = int(number(p.words[size_t(k) + 1]));
+    check(reset_start_ps >= 0 && count[0] >= want[0] && count[1] >= want[1] && count[2] >= want[2],
+          "%s: the reset met %d frames on the RX wires, %d inside the card and %d on the TX wires, not at least %d, %d "
+          "and %d", p.where.c_str(), count[0], count[1], count[2], want[0], want[1], want[2]);
+}
+
 bool Bench::quiet(int busy, std::string* why) {
     std::ostringstream text;
     for (int p = 0; p < NUM_PORTS; p++) {
@@ -956,6 +994,7 @@ void Bench::expect(const Plan& p) {
         }
         return;
     }
+    if (w[0] == "in_flight") return in_flight(p);
     if (w[0] == "join_peak") {
         std::printf("join peak: %d grants in flight\n", join_peak);
         check(join_peak >= int(number(w[1])), "%s: the join held at most %d grants, not %s", at, join_peak,

@@ -25,7 +25,7 @@ RESET_CORE, RESET_125, RESET_RX, RESET_PIN = 0, 1, 2, 3
 END_READS = [0x0800 + 16 * p + k for p in range(PORTS) for k in (0, 6)]
 
 # directives that only steer the reference model's checks
-MODEL_ONLY = {"window", "join_peak", "latency", "free_mac", "fixed_mac"}
+MODEL_ONLY = {"window", "join_peak", "latency", "free_mac", "fixed_mac", "in_flight"}
 
 
 class Case:

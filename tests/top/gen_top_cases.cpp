@@ -196,7 +196,10 @@ void reset_rx() {
     c.write();
 }
 
-// The standalone model sees a core reset in each case, as the card does
+// The standalone model sees a core reset in each case, as the card does.
+// The reset lands 4 to 5 us into the burst, when port 0 is still receiving,
+// frames from port 1 wait in the output queue and port 2 is sending. The
+// RESET_CTRL write itself takes about 180 core cycles before the reset lands.
 void reset_domain(const std::string& name, const std::string& via, const std::string& title) {
     Case c(name, title);
     Bytes cid = T::cid(1, 1, 0x902);
@@ -204,9 +207,11 @@ void reset_domain(const std::string& name, const std::string& via, const std::st
     c.line("#tb burst");
     for (int i = 0; i < 3; i++) c.frame(0, T::short_packet(0, cid, CLIENT_A, 5000, 300), "in flight at the reset");
     for (int i = 0; i < 3; i++) c.frame(1, T::short_packet(1, cid, CLIENT_A, 5000, 40), "in flight at the reset");
+    c.line(via == "pin" ? "#tb run 300" : "#tb run 200");
     if (!via.empty()) c.line("#tb reset_via " + via);
     c.line("reset core");
     c.line("#tb serial");
+    c.line("#tb in_flight 1 2 1");
     c.line("expect entries 0");
     c.line("expect records 0");
     c.line("include bring_up.inc");

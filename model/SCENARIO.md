@@ -72,7 +72,7 @@ one at a time, each after the card has settled.
 
 | Directive | Meaning |
 |---|---|
-| `#tb burst`, `#tb serial` | frames that follow queue on their ports without settling in between, until `serial`, which settles and ends `live` and `at_once` too |
+| `#tb burst`, `#tb serial` | frames that follow queue on their ports without settling in between, and a `reset core` step does not settle first, until `serial`, which settles and ends `live` and `at_once` too |
 | `#tb live` | register writes that follow do not wait for the card to settle |
 | `#tb at_once` | register writes and counter reads that follow run back to back, each its own QSPI transaction tried once, with no settling or counter delay. BUCKET writes then go over QSPI instead of the backdoor |
 | `#tb settle` | waits until the card is quiet |
@@ -86,6 +86,7 @@ one at a time, each after the card has settled.
 | `#tb latency CLASS` | frames that follow are timed in CLASS (`none` ends it), and every class but `loaded` must stay within 4 us |
 | `#tb free_mac PORT`, `#tb fixed_mac PORT` | between the two, a frame that leaves PORT may carry the old or the new PORT_MAC |
 | `#tb join_peak N`, `#tb window NAME` | the lookup's join must have held N grants, or the named race must have happened, by here |
+| `#tb in_flight RX CARD TX` | after a settle, the last core reset must have met at least RX frames on the RX wires, CARD inside the card and TX on the TX wires, see below |
 
 With `#tb irq` the testbench judges `irq_n` at the pins. Every reset opens a
 window, from its assertion (the fall of `rst_n`, the end of the RESET_CTRL
@@ -96,6 +97,37 @@ must rise within 400 us of the release. At power-up and after every reset
 other than an RX domain reset, the testbench waits for that rise instead of
 polling STATUS and making its own first access, and starts the next step
 within one core tick of it.
+
+## Frames in flight at a core reset
+
+A core reset under `burst` lands among frames that are still on their way,
+and the testbench takes stock of them in the cycle that the units see it. A
+frame between its SFD and its last byte is on an RX wire. So is a frame whose
+SFD comes while its RX domain is in reset, which the MAC never takes and the
+model never gets. A frame whose output has started is on a TX wire, and it
+counts there even if its input has not ended. Every other frame that the card
+has taken and not finished, generated frames included, is inside the card.
+Observed events that still wait for a parse event at that point are fed with
+the model's own parse, because the parser in reset will never send it, so
+every frame that the card has linked has its expected output.
+
+The model cannot know what the reset does to these frames, so each one's
+outcome is free within bounds. It leaves whole with a good FCS, or leaves cut
+short with the inverted FCS of what was sent, its data a prefix of the
+expected frame padded with zeros to 60 bytes, or is not seen at all. Each
+expected output is taken at most once. A frame that starts on a TX wire more
+than 100 ns after the units see the reset must match the model exactly, like
+every counter, register, table way and SRAM word after the reset. The 100 ns
+cover the TX MAC's output registers, because a frame that the MAC starts just
+before the reset reaches it arrives at the pins after that. A frame in flight
+counts on no TX counter, as Interface (Port counters) says.
+
+`#tb in_flight` prints every frame in flight with its place and outcome, for
+example `frame 2 @t1 from port 0 to port 2 on a TX wire: cut after 305 of 360
+bytes`, and fails if a place holds fewer frames than it asks for, so a case
+whose reset has drifted to an idle card fails.
+
+## RX FIFO and neighbour requests
 
 A frame that meets a full RX FIFO with its first word leaves nothing for the
 parser. The testbench sees this inside the RX port and tells the model, which
