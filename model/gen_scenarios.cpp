@@ -816,8 +816,11 @@ void reset_mid_traffic() {
     Case c("reset_mid_traffic", "core reset with entries and a held frame, then an access right after");
     Bytes cid = T::cid(1, 1, 0xf001);
     c.issue(1, cid, CLIENT_A, 5000);
+    c.step("#tb burst");
     c.packet(0, cid, CLIENT_B, 6000, 400, "in flight at the reset", "hold");
     c.step("reset core");
+    c.step("#tb serial");
+    c.step("#tb in_flight 1 0 0");
     c.expect("entries 0");
     c.expect("records 0");
     c.expect("counter 0x0010 0   # PORT_CFG back to disabled");
