@@ -72,6 +72,15 @@ counter or a hang.
 tests/top ci JOBS=6` gave 52 passed, 0 failed (52,008 checks, no listed miss)
 at 7e45a5a, and `make -C model test` 1150 passed, 0 failed.
 
+The four-state run (`bash tests/top/fourstate.sh` on the working tree of
+6842a06, three at a time) replays the `#tb run` before each reset and gave
+489,453,251 passed, 0 failed over its five cases. Its bench logs the three
+reset cases' resets with a frame arriving on port 0 and port 2 sending:
+
+```
+core reset (RESET_CTRL bit 0) at 508.838 us: RX frames 000001, TX active 000100, SRAM active 0
+```
+
 ## Not checked
 
 - No case shows a frame leaving whole after a reset that met its padding or
@@ -79,9 +88,7 @@ at 7e45a5a, and `make -C model test` 1150 passed, 0 failed.
 - An RX domain reset alone still meets no frame on its own port.
   `top_reset_rx` resets port 1 while only port 0 carries traffic, and the
   bench cannot yet give the model the drop (reason 17) of a frame cut by it.
-- The four-state run and the netlist smoke test were not run on these
-  commits. The four-state replay of the three cases now has the `#tb run`
-  before the reset.
+- The netlist smoke test was not run on these commits.
 - The settle does not wait for generated frames that the frame generator has
   not yet linked, so the acknowledgement of `@t0` can still be on its way when
   the burst starts. At the committed landing it has left before the reset,
