@@ -106,7 +106,7 @@ The figures below name the run record and the commit of each.
 | full-length runs at the pins, 10 ms each (`make fullrate`) | six ports of minimum frames at 8.9286 Mpps in and out, none dropped, worst latency 2,504 ns against 4 us; SRAM worst case (full table, scanner running) 82.18 M record words/s and 86.17 M bus cycles/s against 87.5 M; report storm on one bucket, 6.080 M record manager decisions/s with no client frame lost; key changeover and a PHY clock stop with no frame lost and the other ports unchanged. 5 passed, 0 failed in 197 s on a clean clone of 9935aa7 | `runs/pnr_s8_twelfth.md`, 9935aa7; `runs/fullrate.md`, 828b64f |
 | line coverage of the top-level CI cases | 4,463 of 4,668 RTL lines, 95.6%, against 90% (`make -C tests/top coverage`, part of `make signoff`, clean clone) | `runs/release_1.1.md`, ff512ef |
 | smoke test on the synthesized netlist | `top_smoke` on the netlist of the whole design: 335 passed, 0 failed (`tests/top/netlist.sh all`, clean clone, part of `make signoff`) | `runs/release_1.1.md`, ff512ef; `runs/netlist_smoke.md`, 828b64f |
-| four-state run after reset | every output pin, the enables and data of the bidirectional pins and 176 handshake nets of the core, sampled every 2 ns from the release of `rst_n` through a core reset, two clk_125 resets and a board reset in mid-traffic, over five CI cases each from power-up: 2,543,114 samples, 488,593,091 passed, 0 failed (`make -C tests/top fourstate`, part of `make signoff`, clean clone) | `runs/release_1.1.md`, ff512ef; `runs/fourstate.md` |
+| four-state run after reset | every output pin, the enables and data of the bidirectional pins and 176 handshake nets of the core, sampled every 2 ns from the release of `rst_n` through a core reset, two clk_125 resets and a board reset in mid-traffic, over five CI cases each from power-up: 2,543,114 samples, 488,593,091 passed, 0 failed (`make -C tests/top fourstate`, part of `make signoff`, clean clone); with the reset cases' mid-traffic landing of 7e45a5a, 489,453,251 passed, 0 failed | `runs/release_1.1.md`, ff512ef; `runs/fourstate.md`, `runs/reset_in_flight.md` |
 | pins | all 149 ports located with their I/O standard, RX clocks on PCLKT pins of their own side, oscillator on a PLL input; checked against the Trellis database | `runs/pins.md` |
 | SRAM registers in I/O cells | 58 of 58 in SIOLOGIC | `runs/sram_ooc.md`, d9f5c65 |
 
