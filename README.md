@@ -73,9 +73,9 @@ same and which adds the four-state bench that judges from every reset.
 | SRAM at the worst case within 87.5 M cycles/s | 82.18 M record words/s, 86.17 M bus cycles/s | `make fullrate`, 9935aa7 |
 | key changeover and a PHY clock stop without a lost packet | none lost, the other ports unchanged, the port resumes without a reset | `make fullrate`, 9935aa7 |
 | line coverage 90% | 95.6% (4,463 of 4,668 lines) | `make signoff`, ff512ef |
-| smoke test on the synthesized netlist | 335 passed, 0 failed | `make signoff`, ff512ef |
+| smoke test on the synthesized netlist | 335 passed, 0 failed at ff512ef and with the bench of 88f79fa | `make signoff`, ff512ef; `tests/top/netlist.sh all`, 88f79fa |
 | no unknown control output after reset, four-state run | 488,593,091 judgements passed, 0 failed, over nine windows from the release of a power-up, core, clk_125 or board reset, 2,543,114 samples | `make signoff`, ff512ef |
-| CI with an empty HOME | 28 passed, 0 failed at 9935aa7 in 362 s beside the four place-and-route runs; 29 passed, 0 failed at 2bb9a93 (with the four-state planted fault) in 354 s | `.ci/run` |
+| CI with an empty HOME | 28 passed, 0 failed at 9935aa7 in 362 s beside the four place-and-route runs; 29 passed, 0 failed at 88f79fa (with the four-state planted fault and the resets in mid-traffic) in 477 s | `.ci/run` |
 | grade 7 | not started | |
 | drain state | not started | |
 
@@ -97,10 +97,10 @@ The figures below name the run record and the commit of each.
 
 | Item | Figure | Run, commit |
 |---|---|---|
-| CI (`bash .ci/run`, clean clone, empty HOME) | 29 passed, 0 failed, `make test` in 354 s of wall time at 2bb9a93: lint, model, pins, sign-off tools with the receive delay and I/O-logic checks, eleven unit testbenches (with the frame generator's EBR collision test and the collision checks of steering's and the record manager's memories), the host RAM proofs, netlist checks of 14 small units, planted faults (two checks), the four-state planted fault (`fourstate_plant`), nextpnr log checks, the check that no I/O register has a tied CE, all 52 top-level cases (52,112 checks, no listed miss), whole-design synthesis and pack. At 9935aa7, the design of release 1.1, 28 passed, 0 failed in 362 s beside four place-and-route runs | `tests/checks.txt`, 2bb9a93 |
+| CI (`bash .ci/run`, clean clone, empty HOME) | 29 passed, 0 failed in 477 s of wall time at 88f79fa: lint, model, pins, sign-off tools with the receive delay and I/O-logic checks, eleven unit testbenches (with the frame generator's EBR collision test and the collision checks of steering's and the record manager's memories), the host RAM proofs, netlist checks of 14 small units, planted faults (two checks), the four-state planted fault (`fourstate_plant`), nextpnr log checks, the check that no I/O register has a tied CE, all 52 top-level cases (52,008 checks, no listed miss), whole-design synthesis and pack. At 9935aa7, the design of release 1.1, 28 passed, 0 failed in 362 s beside four place-and-route runs | `tests/checks.txt`, 88f79fa |
 | reference model vectors | AES-128 (FIPS 197 C.1), the QUIC-LB single-pass vector, SipHash-2-4 and CRC-32 match; 509 model checks pass | `runs/model_tests.md`, 09f02ab |
 | protocol models | report protocol 6.0 M states, table and record pipeline 25.1 M states, no error, each rule's mutant caught | `runs/murphi.md`, af9bd36 |
-| top-level testbench at the pins | all 52 CI cases pass against the model (52,008 checks at 7e45a5a), including the resets of `top_reset_core`, `top_reset_125`, `top_reset_pin` and `reset_mid_traffic` in mid-traffic: each case fails unless its reset meets at least one frame on an RX wire, two inside the card and one on a TX wire (`reset_mid_traffic`: one on an RX wire), and every frame in flight must leave whole, cut short with the inverted FCS, or not at all (`runs/reset_in_flight.md`); and the report burst (`top_issue_burst`), the two scanner races of the pipeline model (`murphi_sibling_scan`, `murphi_retire_scan`), the configuration-write races (`cfg_write_race`, `port_mac_race`, `neighbour_row_race`), `top_join_full`, which fills the lookup's join to 16 of 16, and the cases of the faults that release 1.1 mends: `irq_n` through every reset (`top_irq_reset`), register accesses from `irq_n`'s rise (`top_ready_access`), ARP replies to the sender hardware address (`top_arp_sender`), RX bytes of frames with RX_ER (`top_rx_error_bytes`), RX overflow across RX-domain resets (`top_rx_reset_overflow`), six ports of neighbour requests at line rate (`top_neighbour_flood`) and frames to a disabled output (`top_disabled_output`). Each of the first six failed on the RTL of 170353f | `tests/top/ci.list`; CI at 37f21d1 |
+| top-level testbench at the pins | all 52 CI cases pass against the model (52,008 checks at 7e45a5a), including the resets of `top_reset_core`, `top_reset_125`, `top_reset_pin` and `reset_mid_traffic` in mid-traffic: each case fails unless its reset meets at least one frame on an RX wire, two inside the card and one on a TX wire (`reset_mid_traffic`: one on an RX wire), and every frame in flight must leave whole, cut short with the inverted FCS, or not at all (`runs/reset_in_flight.md`); and the report burst (`top_issue_burst`), the two scanner races of the pipeline model (`murphi_sibling_scan`, `murphi_retire_scan`), the configuration-write races (`cfg_write_race`, `port_mac_race`, `neighbour_row_race`), `top_join_full`, which fills the lookup's join to 16 of 16, and the cases of the faults that release 1.1 mends: `irq_n` through every reset (`top_irq_reset`), register accesses from `irq_n`'s rise (`top_ready_access`), ARP replies to the sender hardware address (`top_arp_sender`), RX bytes of frames with RX_ER (`top_rx_error_bytes`), RX overflow across RX-domain resets (`top_rx_reset_overflow`), six ports of neighbour requests at line rate (`top_neighbour_flood`) and frames to a disabled output (`top_disabled_output`). Each of the first six failed on the RTL of 170353f | `tests/top/ci.list`; CI at 88f79fa |
 | latency, minimum frame | 2.50 us worst at line rate on six ports, both in `top_linerate` and over 10 ms of line rate on six ports (`make fullrate`), against 4 us; 2.92 us worst for a client frame under a report storm; 2.99 us worst for a data frame behind neighbour requests on six ports (`top_neighbour_flood`) | `runs/pnr_s8_twelfth.md`, 9935aa7 (clean clone) |
 | out of context, grade 8, a third above each clock | lookup 138.9/144.3/135.7 alone and 137.7/148.3/145.5 behind its nine links (bcb245f), parser behind its RX link 137.7/141.8/138.4 at 9935aa7, record core 109.2/112.8/113.5 (8542821, `tests/unit/record/ooc.sh`), CID table 114.5/116.5/115.1, route 112.2/116.3, steering 107.9/108.1/116.1, host 112.4 on seed 1 at 9935aa7 (106.1/105.5 on seeds 1 and 2 at 5f33d94) MHz against 104, and AES 120.0 with the static placer (the default placer misses, see known issues); TX port 170.5/169.3/171.6 on clk_125 (4ded994), RX port 218.9/218.6/217.5 on the RX clock and 197.0/198.0/197.0 on its core side (9935aa7) and SRAM controller with its command FIFO 185.9/188.9/186.9 MHz on clk_125 (cd00f57) against 167. The whole record unit misses on clk_core (see known issues). The CID table and route stage were timed at d56926e and steering at 6fcfc07; those units have not changed for synthesis since | `runs/release_1.1.md`, 9935aa7; `runs/pnr_s8_eleventh.md`, 4ded994; `runs/lookup_ooc.md`, `parser_ooc.md`, `record_ooc.md`, `sram_ooc.md`, `mac_ooc.md`, `table_ooc.md`, `aes_ooc.md`, `steer_ooc.md`, `host_ooc.md` |
 | full-length runs at the pins, 10 ms each (`make fullrate`) | six ports of minimum frames at 8.9286 Mpps in and out, none dropped, worst latency 2,504 ns against 4 us; SRAM worst case (full table, scanner running) 82.18 M record words/s and 86.17 M bus cycles/s against 87.5 M; report storm on one bucket, 6.080 M record manager decisions/s with no client frame lost; key changeover and a PHY clock stop with no frame lost and the other ports unchanged. 5 passed, 0 failed in 197 s on a clean clone of 9935aa7 | `runs/pnr_s8_twelfth.md`, 9935aa7; `runs/fullrate.md`, 828b64f |
@@ -184,4 +184,4 @@ and the drain state have not been started.
 | four-state run limits | the four-state bench compares no values against the model, judges `mdc` and the MDIO data only while idle, samples every 2 ns, so an unknown shorter than that is missed, and replays five cases; no clk_125 reset in it meets a frame on the TX wire (`runs/fourstate.md`) |
 | resets that still meet a quiet card | `top_reset_rx` resets port 1 while only port 0 carries traffic, so a frame cut by its own RX-domain reset (drop reason 17) is not run at the pins, because the bench cannot yet give the model that drop. `top_irq_reset`, `top_mdio` and `top_ready_access` settle before their resets. No run shows a frame leaving whole after a reset met its padding or FCS, only cut frames. The bench's settle does not wait for a generated frame that is not yet linked, so a settle can return with an acknowledgement pending (`runs/reset_in_flight.md`) |
 | parser flip-flops | holding the configuration for a whole frame adds about 1,800 flip-flops over the six parsers, which the architecture's estimate does not include |
-| CI duration | `make test` in 354 s on a clean clone of 2bb9a93 and 362 s at 9935aa7 beside four place-and-route runs, within the aim of twenty minutes. Whole-design synthesis, single-threaded at about 340 s on this machine, is the floor |
+| CI duration | `.ci/run` in 477 s on a clean clone of 88f79fa and 362 s at 9935aa7 beside four place-and-route runs, within the aim of twenty minutes. Whole-design synthesis, single-threaded at about 340 s on this machine, is the floor |
