@@ -55,8 +55,11 @@ netlist: 335 passed, 0 failed
 ## CI
 
 `.ci/run` with an empty HOME: 28 passed, 0 failed at 9935aa7 in 362 s beside
-the four place-and-route runs, and 29 passed, 0 failed at 2bb9a93, which
-adds the four-state planted fault, in 354 s.
+the four place-and-route runs, 29 passed, 0 failed at 2bb9a93, which
+adds the four-state planted fault, in 354 s, and 29 passed, 0 failed at
+88f79fa, whose reset cases land in mid-traffic (`runs/reset_in_flight.md`),
+in 477 s. At 88f79fa `top_smoke` on the synthesized netlist gives 335
+passed, 0 failed.
 
 ## Out of context
 
